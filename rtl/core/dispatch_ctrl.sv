@@ -72,13 +72,17 @@ module dispatch_ctrl
   (* ram_style = "block" *)       logic [35:0] desc_words [512];
 
   logic        tag_we;
-  logic [7:0]  tag_waddr, tag_raddr;
+  logic [7:0]  tag_waddr;
+  logic [7:0]  tag_raddr;    // set a cycle ahead of each read
   logic [1:0]  tag_wdata, tag_rdata;
   logic        next_we;
   logic [7:0]  next_waddr, next_raddr;
   logic [7:0]  next_wdata, next_rdata;
   logic        row_we;
   logic [7:0]  row_waddr, row_raddr;
+  logic        broken_q;
+  logic        push_now;
+  logic [ENGINES-1:0] push_q;
   stream_row_t row_wdata, row_rdata;
   logic        word_we;
   logic [8:0]  word_waddr, word_raddr;
@@ -88,13 +92,33 @@ module dispatch_ctrl
   assign next_rdata = next_tag[next_raddr];
   assign row_rdata  = stream_rows[row_raddr];
 
+  // Writes reach the tables a cycle after the decision. Every read of an
+  // entry comes two cycles or more after its write, so none sees it stale.
+  logic        tag_we_q, next_we_q, row_we_q;
+  logic [7:0]  tag_waddr_q, next_waddr_q, row_waddr_q;
+  logic [1:0]  tag_wdata_q;
+  logic [7:0]  next_wdata_q;
+  stream_row_t row_wdata_q;
+
   always_ff @(posedge clk) begin
-    if (tag_we)
-      tag_state[tag_waddr] <= tag_wdata;
-    if (next_we)
-      next_tag[next_waddr] <= next_wdata;
-    if (row_we)
-      stream_rows[row_waddr] <= row_wdata;
+    tag_we_q     <= tag_we && !rst;
+    next_we_q    <= next_we && !rst;
+    row_we_q     <= row_we && !rst;
+    tag_waddr_q  <= tag_waddr;
+    next_waddr_q <= next_waddr;
+    row_waddr_q  <= row_waddr;
+    tag_wdata_q  <= tag_wdata;
+    next_wdata_q <= next_wdata;
+    row_wdata_q  <= row_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_we_q)
+      tag_state[tag_waddr_q] <= tag_wdata_q;
+    if (next_we_q)
+      next_tag[next_waddr_q] <= next_wdata_q;
+    if (row_we_q)
+      stream_rows[row_waddr_q] <= row_wdata_q;
   end
 
   always_ff @(posedge clk) begin
@@ -178,6 +202,9 @@ module dispatch_ctrl
   logic        cut_pending;
   logic [1:0]  engine;
   logic [7:0]  stream;
+
+  // every operation sets stream before it reads the stream table
+  assign row_raddr = stream;
   logic [7:0]  tag;
   logic [1:0]  state_q;
   stream_row_t row_q;
@@ -232,7 +259,7 @@ module dispatch_ctrl
     for (int k = ENGINES - 1; k >= 0; k--) begin
       logic [1:0] e;
       e = 2'((int'(pop_turn) + k) % ENGINES);
-      if (bound[e] && !pop_block[e] && pending[e] && can_take[e]) begin
+      if (bound[e] && !pop_block[e] && pending[e] && can_take[e] && !push_q[e]) begin
         pop_found  = 1'b1;
         pop_engine = e;
       end
@@ -249,14 +276,14 @@ module dispatch_ctrl
   assign drain_stop = op == OP_DRAIN && step == 3'd5 && !head_cut && head_desc.start;
 
   always_comb begin
-    tag_we = 1'b0;  tag_waddr = tag;  tag_wdata = TAG_ACTIVE;  tag_raddr = tag;
+    tag_we = 1'b0;  tag_waddr = tag;  tag_wdata = TAG_ACTIVE;
     next_we = 1'b0; next_waddr = row_q.tail; next_wdata = desc_tag; next_raddr = row_q.head;
-    row_we = 1'b0;  row_waddr = stream; row_wdata = row_q; row_raddr = stream;
+    row_we = 1'b0;  row_waddr = stream; row_wdata = row_q;
     word_we = 1'b0; word_waddr = {desc_tag, 1'b0}; word_wdata = '0; word_raddr = {tag, 1'b0};
     bind_push = 1'b0; bind_push_stream = stream; bind_pop = 1'b0;
     end_push = 1'b0; end_push_data = '0; end_pop = 1'b0;
     dup_push = 1'b0; dup_pop = 1'b0;
-    push_valid = '0; set_broken = '0;
+    push_now = 1'b0; set_broken = '0;
     desc_ready = 1'b0; release_ready = 1'b0; unbind_ready = 1'b0;
 
     case (op)
@@ -267,7 +294,6 @@ module dispatch_ctrl
 
       // the sweep reads one tag and marks the one read a cycle before
       OP_CUT: begin
-        tag_raddr = index;
         tag_waddr = cut_addr;
         tag_wdata = TAG_CUT;
         tag_we    = cut_mark;
@@ -279,9 +305,7 @@ module dispatch_ctrl
       end
 
       OP_NEW: begin
-        tag_raddr = desc_tag;
-        row_raddr = new_desc.stream;
-        if (step == 3'd1) begin
+        if (step == 3'd2) begin
           if (state_q != TAG_FREE) begin
             dup_push   = !dup_full;
             desc_ready = 1'b1;
@@ -319,7 +343,7 @@ module dispatch_ctrl
             end
           end
         end
-        if (step == 3'd2) begin
+        if (step == 3'd3) begin
           word_we    = 1'b1;
           word_waddr = {desc_tag, 1'b1};
           word_wdata = {4'd0, new_desc.out_limit};
@@ -330,7 +354,6 @@ module dispatch_ctrl
       // step 0 takes a queued stream, 1 reads its row, 2 its head, 3 and 4
       // the head's descriptor words, 5 acts
       OP_POP, OP_DRAIN: begin
-        tag_raddr  = row_q.head;
         next_raddr = row_q.head;
         word_raddr = {step == 3'd2 ? row_q.head : tag, step == 3'd3};
         if (step == 3'd0 && op == OP_DRAIN && drain_from_queue)
@@ -353,26 +376,24 @@ module dispatch_ctrl
             if (op == OP_DRAIN) begin
               end_push      = 1'b1;
               end_push_data = {tag, head_cut ? END_LINK_ERROR : END_STREAM_FAILED, 1'b0, 2'd0};
-            end else if (head_cut || (broken[engine] && !head_desc.start)) begin
+            end else if (head_cut || (broken_q && !head_desc.start)) begin
               end_push      = 1'b1;
               end_push_data = {tag, head_cut ? END_LINK_ERROR : END_STREAM_FAILED,
                                head_desc.finish, engine};
               set_broken[engine] = head_cut;
             end else begin
-              push_valid[engine] = 1'b1;
+              push_now = 1'b1;
             end
           end
         end
       end
 
       OP_UNBIND: begin
-        row_raddr = stream;
-        if (step == 3'd1)
+        if (step == 3'd2)
           unbind_ready = 1'b1;
       end
 
       OP_BIND: begin
-        row_raddr = stream;
         if (step == 3'd0)
           bind_pop = 1'b1;
         if (step == 3'd2) begin
@@ -395,8 +416,19 @@ module dispatch_ctrl
     endcase
   end
 
-  assign push_tag  = tag;
-  assign push_desc = head_desc;
+  // The push to an engine is registered. That engine is not chosen again
+  // until the push has landed and its queue shows it.
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      push_q <= '0;
+    else
+      push_q <= push_now ? ENGINES'(1) << engine : '0;
+    push_tag  <= tag;
+    push_desc <= head_desc;
+  end
+
+  assign push_valid = push_q;
   assign busy      = !init_done || op == OP_CUT || cut_pending;
 
   // SEQUENCER
@@ -429,6 +461,7 @@ module dispatch_ctrl
           if (cut_pending || cut) begin
             op          <= OP_CUT;
             index       <= '0;
+            tag_raddr   <= '0;
             cut_pending <= 1'b0;
           end else if (release_valid) begin
             op <= OP_RELEASE;
@@ -436,7 +469,6 @@ module dispatch_ctrl
             op               <= OP_DRAIN;
             drain_from_queue <= !drain_valid;
             if (drain_valid) begin
-              stream      <= drain_stream;
               drain_valid <= 1'b0;
             end else begin
               drain_count <= drain_count - 1'b1;
@@ -444,7 +476,6 @@ module dispatch_ctrl
           end else if (unbind_valid) begin
             op     <= OP_UNBIND;
             engine <= unbind_engine;
-            stream <= bound_stream[unbind_engine];
           end else if (desc_valid && release_settled) begin
             op <= OP_NEW;
           end else if (!bind_empty && free_found) begin
@@ -453,7 +484,6 @@ module dispatch_ctrl
           end else if (pop_found) begin
             op       <= OP_POP;
             engine   <= pop_engine;
-            stream   <= bound_stream[pop_engine];
             pop_turn <= pop_engine + 1'b1 == 2'(ENGINES) ? 2'd0 : pop_engine + 1'b1;
           end else if ((!end_empty || !dup_empty) && store_room) begin
             op <= OP_MOVE;
@@ -469,7 +499,8 @@ module dispatch_ctrl
         end
 
         OP_CUT: begin
-          index    <= index + 1'b1;
+          index     <= index + 1'b1;
+          tag_raddr <= index + 1'b1;
           cut_addr <= index;
           cut_mark <= step == 3'd0 && tag_rdata == TAG_WAITING;
           if (index == 8'd255)
@@ -488,13 +519,17 @@ module dispatch_ctrl
         OP_NEW: begin
           step <= step + 1'b1;
           if (step == 3'd0) begin
+            stream    <= new_desc.stream;
+            tag_raddr <= desc_tag;
+          end
+          if (step == 3'd1) begin
             state_q      <= tag_rdata;
             row_q        <= row_rdata;
             hit_q        <= |hit;
             hit_engine_q <= hit_engine;
             new_bad_q    <= new_bad;
           end
-          if (step == 3'd1) begin
+          if (step == 3'd2) begin
             if (state_q != TAG_FREE) begin
               op <= OP_IDLE;
             end else begin
@@ -503,19 +538,26 @@ module dispatch_ctrl
                 pending[hit_engine_q] <= 1'b1;
             end
           end
-          if (step == 3'd2)
+          if (step == 3'd3)
             op <= OP_IDLE;
         end
 
         OP_POP, OP_DRAIN: begin
           step <= step + 1'b1;
-          if (step == 3'd0 && op == OP_DRAIN && drain_from_queue)
-            stream <= bind_head;
+          if (step == 3'd0) begin
+            if (op == OP_POP)
+              stream <= bound_stream[engine];
+            else if (drain_from_queue)
+              stream <= bind_head;
+            else
+              stream <= drain_stream;
+            drain_from_queue <= 1'b0;
+          end
           if (step == 3'd1)
             row_q <= row_rdata;
           if (step == 3'd2) begin
-            tag     <= row_q.head;
-            state_q <= tag_rdata;
+            tag       <= row_q.head;
+            tag_raddr <= row_q.head;
             next_q  <= next_rdata;
             if (!row_q.nonempty) begin
               op <= OP_IDLE;
@@ -523,8 +565,12 @@ module dispatch_ctrl
                 pending[engine] <= 1'b0;
             end
           end
-          if (step == 3'd3)
+          if (step == 3'd3) begin
             word0_q <= word_rdata;
+            state_q <= tag_rdata;
+          end
+          if (step == 3'd4)
+            broken_q <= broken[engine];
           if (step == 3'd4)
             word1_q <= word_rdata[31:0];
           if (step == 3'd5) begin
@@ -536,20 +582,23 @@ module dispatch_ctrl
             end else if (drain_stop) begin
               op <= OP_IDLE;
             end else begin
-              step <= 3'd1;
+              step         <= 3'd0;
+              drain_stream <= stream;
             end
           end
         end
 
         OP_UNBIND: begin
           step <= step + 1'b1;
-          if (step == 3'd0) begin
+          if (step == 3'd0)
+            stream <= bound_stream[engine];
+          if (step == 3'd1) begin
             row_q             <= row_rdata;
             bound[engine]     <= 1'b0;
             pop_block[engine] <= 1'b0;
             pending[engine]   <= 1'b0;
           end
-          if (step == 3'd1) begin
+          if (step == 3'd2) begin
             op <= OP_IDLE;
             if (row_q.nonempty) begin
               drain_valid  <= 1'b1;

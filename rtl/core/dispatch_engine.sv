@@ -88,6 +88,20 @@ module dispatch_engine
   output logic [1:0]   queue_count
 );
 
+  // ENGINE OUTPUT REGISTER
+  // The engine's beats enter through a register slice, so the packer starts
+  // from flip-flops beside it.
+  logic         packer_valid, packer_ready, packer_last;
+  logic [127:0] packer_data;
+  logic [4:0]   packer_bytes;
+
+  core_slice #(.WIDTH(134)) output_slice (
+    .clk, .rst, .clear(1'b0),
+    .in_valid(out_valid), .in_ready(out_ready), .in_data({out_last, out_bytes, out_data}),
+    .out_valid(packer_valid), .out_ready(packer_ready),
+    .out_data({packer_last, packer_bytes, packer_data})
+  );
+
   import hi_pkg::*;
 
   typedef struct packed {
@@ -173,18 +187,25 @@ module dispatch_engine
   logic [3:0]  beat_use;
   logic        input_complete;
   logic        left_small;
+  logic        has_credit;
+
+  // a frame's first payload beat comes a cycle after its header at the earliest
+  always_ff @(posedge clk)
+    has_credit <= received != granted;
   logic [23:0] left_next;
 
   assign route_open     = in_active;
   assign route_tag      = in_tag;
   assign beat_ready     = !in_valid || in_ready;
   assign beat_take      = beat_valid && beat_ready;
-  assign beat_ok        = frame_open_in ? frame_ok : in_active && received != granted;
-  // left_small is in_left < 16, kept in a register to keep 24-bit compares
-  // off the beat path
+  // The credit check and in_left < 16 come straight from registers, which
+  // keeps every wide compare off the beat path.
+  assign left_small     = in_left[23:4] == 20'd0;
+  assign beat_ok        = frame_open_in ? frame_ok : in_active && has_credit;
   assign beat_use       = !beat_ok ? 4'd0 :
                           (left_small && beat_bytes > in_left[3:0] ? in_left[3:0] : beat_bytes);
-  assign input_complete = beat_take && beat_use != 4'd0 && left_small && in_left[3:0] == beat_use;
+  assign input_complete = beat_take && beat_ok && left_small && in_left[3:0] != 4'd0 &&
+                          beat_bytes >= in_left[3:0];
   assign left_next      = in_left - 24'(beat_use);
   assign credit_open    = in_active;
   assign credit_tag     = in_tag;
@@ -205,7 +226,6 @@ module dispatch_engine
       frame_ok      <= 1'b0;
       in_tag        <= '0;
       in_left       <= '0;
-      left_small    <= 1'b1;
       granted       <= '0;
       received      <= '0;
     end else begin
@@ -219,9 +239,8 @@ module dispatch_engine
         if (beat_use != 4'd0) begin
           in_valid <= 1'b1;
           in_data  <= beat_data;
-          in_bytes   <= beat_use;
-          in_left    <= left_next;
-          left_small <= left_next[23:4] == 20'd0;
+          in_bytes <= beat_use;
+          in_left  <= left_next;
         end
         if (beat_last && beat_ok)
           received <= received + 1'b1;
@@ -231,9 +250,8 @@ module dispatch_engine
 
       if (job_taken) begin
         in_active <= !tail.abort_on_take;
-        in_tag     <= job_tag[tail_index];
-        in_left    <= tail_desc.length;
-        left_small <= tail_desc.length[23:4] == 20'd0;
+        in_tag    <= job_tag[tail_index];
+        in_left   <= tail_desc.length;
         granted   <= '0;
         received  <= '0;
       end
@@ -246,14 +264,16 @@ module dispatch_engine
   end
 
   // CREDIT GRANTS
-  // A grant is computed from values registered one cycle earlier, so a
-  // second grant waits two cycles for them to catch up.
+  // A grant is computed from values registered over two cycles, so a second
+  // grant waits three cycles for them to catch up. Values that lag can only
+  // show less room or more outstanding frames than there are.
   logic [2:0]  room_frames;
   logic [3:0]  outstanding;
-  logic [15:0] need_frames;
+  logic [23:0] need_bytes, need_bytes_q;
+  logic        need_small;     // seven frames or fewer still to grant
+  logic [2:0]  need_low;       // those frames, when need_small
   logic [1:0]  cooldown;
   logic [15:0] outstanding_full;
-  logic [23:0] need_bytes;
   logic [23:0] covered_bytes;
   logic [3:0]  grantable;
 
@@ -263,21 +283,26 @@ module dispatch_engine
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      room_frames <= '0;
-      outstanding <= '0;
-      need_frames <= '0;
+      room_frames  <= '0;
+      outstanding  <= '0;
+      need_bytes_q <= '0;
+      need_small   <= 1'b1;
+      need_low     <= '0;
     end else begin
-      room_frames <= in_room >= 13'(ROOM_MARGIN + 512) ? 3'((in_room - 13'(ROOM_MARGIN)) >> 9) : 3'd0;
-      outstanding <= outstanding_full > 16'd15 ? 4'd15 : outstanding_full[3:0];
-      need_frames <= 16'((need_bytes + 24'd511) >> 9);
+      room_frames  <= in_room >= 13'(ROOM_MARGIN + 512) ? 3'((in_room - 13'(ROOM_MARGIN)) >> 9) : 3'd0;
+      outstanding  <= outstanding_full > 16'd15 ? 4'd15 : outstanding_full[3:0];
+      need_bytes_q <= need_bytes;
+      need_small   <= need_bytes_q <= 24'd3584;
+      need_low     <= 3'((need_bytes_q[11:0] + 12'd511) >> 9);
     end
   end
 
   always_comb begin
     grantable    = {1'b0, room_frames} > outstanding ? {1'b0, room_frames} - outstanding : 4'd0;
-    grant_frames = 16'(grantable) > need_frames ? need_frames[2:0] : grantable[2:0];
+    grant_frames = need_small && {1'b0, need_low} < grantable ? need_low : grantable[2:0];
     grant        = in_active && !job_taken && cooldown == 2'd0 && grant_frames != 3'd0 &&
-                   (grant_frames >= 3'd4 || 16'(grant_frames) == need_frames || outstanding == 4'd0);
+                   (grant_frames >= 3'd4 || (need_small && grant_frames == need_low) ||
+                    outstanding == 4'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -287,7 +312,7 @@ module dispatch_engine
     end else begin
       credit_changed <= grant;
       if (grant || job_taken)
-        cooldown <= 2'd2;
+        cooldown <= 2'd3;
       else if (cooldown != 2'd0)
         cooldown <= cooldown - 1'b1;
     end
@@ -321,26 +346,33 @@ module dispatch_engine
   logic [2:0]   slots_busy, slots_closed;
   logic         frame_active;
   logic [5:0]   frame_rows;
-  logic [9:0]   frame_bytes;
+  logic [4:0]   last_row_bytes;   // bytes of the frame's latest row
   logic [9:0]   slot_length [4];
   logic [3:0]   slot_id;
   logic [7:0]   slot_tag [4];
 
 
   logic [63:0]  chunk;
-  logic [3:0]   chunk_bytes;
+  logic [2:0]   chunk_bytes;  // bytes of the chunk, modulo a word
   logic         two_halves;
   logic         last_chunk;
   logic [63:0]  rotated;
-  logic [4:0]   sum;
+  logic [2:0]   sum;          // fill after the chunk, modulo a word
   logic [63:0]  merged;
   logic [7:0]   keep_mask;
 
-  assign two_halves  = out_bytes > 5'd8;
-  assign chunk       = half ? out_data[127:64] : out_data[63:0];
-  assign chunk_bytes = half ? 4'(out_bytes - 5'd8) : (two_halves ? 4'd8 : out_bytes[3:0]);
+  assign two_halves  = packer_bytes > 5'd8;
+  assign chunk       = half ? packer_data[127:64] : packer_data[63:0];
+  assign chunk_bytes = half ? 3'(packer_bytes - 5'd8) : (two_halves ? 3'd0 : packer_bytes[2:0]);
   assign last_chunk  = !two_halves || half;
-  assign sum         = 5'(fill) + 5'(chunk_bytes);
+  assign sum         = fill + chunk_bytes;
+
+  // A chunk completes a word when the beat holds at least this many bytes.
+  // It depends on registers only, so the decision waits on one compare.
+  logic [4:0] word_threshold;
+  logic       word_full;
+  assign word_threshold = (half ? 5'd16 : 5'd8) - 5'(fill);
+  assign word_full      = packer_bytes >= word_threshold;
   assign keep_mask   = ~(8'hFF << fill);
 
   always_comb begin
@@ -370,14 +402,14 @@ module dispatch_engine
   assign row_free    = !row_valid;
   assign slot_ok     = frame_active || slots_busy != 3'd4;
   assign can_row     = row_free && slot_ok && !close_pending;
-  assign chunk_go    = out_valid && !drop_output && !flushing && can_row;
-  assign out_ready   = drop_output || (chunk_go && last_chunk);
+  assign chunk_go    = packer_valid && !drop_output && !flushing && can_row;
+  assign packer_ready = drop_output || (chunk_go && last_chunk);
 
   always_comb begin
     word_out   = 1'b0;
     word_data  = merged;
     word_bytes = 4'd8;
-    if (chunk_go && sum >= 5'd8) begin
+    if (chunk_go && word_full) begin
       word_out = 1'b1;
     end else if (flush_step == 2'd1 && can_row && fill != 3'd0) begin
       word_out   = 1'b1;
@@ -422,7 +454,7 @@ module dispatch_engine
       slots_closed  <= '0;
       frame_active  <= 1'b0;
       frame_rows    <= '0;
-      frame_bytes   <= '0;
+      last_row_bytes <= '0;
     end else begin
       if (row_valid && row_ready)
         row_valid <= 1'b0;
@@ -430,9 +462,9 @@ module dispatch_engine
       // chunks
       if (chunk_go) begin
         half <= !last_chunk;
-        fill <= sum[2:0];
-        acc  <= sum >= 5'd8 ? rotated : merged;
-        if (last_chunk && out_last)
+        fill <= sum;
+        acc  <= word_full ? rotated : merged;
+        if (last_chunk && packer_last)
           flush_step <= 2'd1;
       end
 
@@ -467,6 +499,8 @@ module dispatch_engine
         row_addr <= {2'(ENGINE_ID), fill_slot, frame_rows[4:0]};
       end
       open_pending <= 1'b0;
+      if (!frame_active)
+        open_index <= out_index;
       if (open_pending) begin
         slot_id[fill_slot]  <= open_index;
         slot_tag[fill_slot] <= job_tag[open_index];
@@ -477,10 +511,9 @@ module dispatch_engine
         if (!frame_active) begin
           frame_active <= 1'b1;
           open_pending <= 1'b1;
-          open_index   <= out_index;
         end
         frame_rows  <= frame_rows + 1'b1;
-        frame_bytes <= frame_bytes + 10'(row_out_bytes);
+        last_row_bytes <= row_out_bytes;
         if (frame_rows == 6'd31)
           close_pending <= 1'b1;
       end
@@ -489,11 +522,10 @@ module dispatch_engine
       if (close_now) begin
         close_pending <= 1'b0;
         if (frame_active) begin
-          slot_length[fill_slot] <= frame_bytes;
+          slot_length[fill_slot] <= {frame_rows[4:0] - 5'd1, 4'd0} + 10'(last_row_bytes);
           fill_slot              <= fill_slot + 1'b1;
           frame_active           <= 1'b0;
           frame_rows             <= '0;
-          frame_bytes            <= '0;
         end
       end
 
@@ -561,6 +593,65 @@ module dispatch_engine
 
   assign void_span = void_end - void_first;
 
+  // A void is applied a cycle after the event, from registered compares.
+  // Nothing is sent in between, and a slot filled in that cycle is skipped.
+  logic [1:0] void_seen, pushed;
+  logic       sweep_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      void_seen  <= '0;
+      pushed     <= '0;
+      sweep_seen <= 1'b0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        void_seen[k] <= void_event && entries[k].valid && entries[k].has_data &&
+                        16'(entries[k].data_seq - void_first) < void_span;
+        pushed[k]    <= push_valid && push_slot == k[0];
+      end
+      sweep_seen <= sweep_hit;
+    end
+  end
+
+  // The marks follow in queue order a cycle later. A slot filled in either
+  // cycle is left alone.
+  logic [1:0] void_mark, fail_mark, mark_void, mark_fail;
+  logic       broken_mark, mark_broken;
+
+  always_comb begin
+    logic failing;
+    failing   = sweep_seen;
+    mark_void = '0;
+    mark_fail = '0;
+    for (int i = 0; i < 2; i++) begin
+      logic p;
+      p = head_slot ^ i[0];
+      if (entries[p].valid && !pushed[p] && !(push_valid && push_slot == p)) begin
+        if (void_seen[p]) begin
+          mark_void[p] = 1'b1;
+          failing      = 1'b1;
+        end else if (job_desc[p].start) begin
+          failing = 1'b0;
+        end else begin
+          mark_fail[p] = failing;
+        end
+      end
+    end
+    mark_broken = failing;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      void_mark   <= '0;
+      fail_mark   <= '0;
+      broken_mark <= 1'b0;
+    end else begin
+      void_mark   <= mark_void;
+      fail_mark   <= mark_fail;
+      broken_mark <= mark_broken && (|void_seen || sweep_seen);
+    end
+  end
+
   // Each field of each slot is decided from registered state and this
   // cycle's events only, never from another field's next value.
 
@@ -573,33 +664,18 @@ module dispatch_engine
   end
 
   always_comb begin
-    logic failing;
     logic close_index;
     logic take_index;
 
     close_index = slot_id[fill_slot];
     take_index  = head_slot_entry;
 
-    // void marks, then their effect in queue order
+    // void and stream-failed marks worked out a cycle earlier
     for (int k = 0; k < 2; k++) begin
-      void_hit[k] = void_event && entries[k].valid && entries[k].has_data &&
-                    16'(entries[k].data_seq - void_first) < void_span;
-      fail_hit[k] = 1'b0;
+      void_hit[k] = void_mark[k] && entries[k].valid;
+      fail_hit[k] = fail_mark[k] && entries[k].valid;
     end
-    failing = sweep_hit;
-    for (int i = 0; i < 2; i++) begin
-      logic p;
-      p = head_slot ^ i[0];
-      if (entries[p].valid) begin
-        if (void_hit[p])
-          failing = 1'b1;
-        else if (job_desc[p].start)
-          failing = 1'b0;
-        else
-          fail_hit[p] = failing;
-      end
-    end
-    broken_from_void = failing;
+    broken_from_void = broken_mark;
 
     for (int i = 0; i < 2; i++) begin
       logic in_done_now;

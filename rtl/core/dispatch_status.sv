@@ -102,7 +102,18 @@ module dispatch_status
   logic        sweeping, sweep_wait;
   logic [PW:0] sweep_ptr;
 
-  assign sweep_busy = sweeping || sweep_wait;
+  logic        mark;
+  logic        sweep_step;
+  logic [2:0]  sweep_tail;   // the engines apply the marks a few cycles later
+
+  // registered, and raised by the void event itself
+  always_ff @(posedge clk) begin
+    if (rst)
+      sweep_busy <= 1'b0;
+    else
+      sweep_busy <= void_event || sweeping || sweep_wait || sweep_step || mark ||
+                    sweep_tail != 3'd0;
+  end
 
   // WRITER
   // The controller's records have two entries kept for them, so a record
@@ -228,19 +239,33 @@ module dispatch_status
   /* verilator lint_on UNUSEDSIGNAL */
   logic         send_void, send_sent;
   logic         data_acked;
+  logic         acked_q;       // data_acked a cycle ago, for the entry at send_ptr_q
+  logic [PW:0]  send_ptr_q;
+
+  always_ff @(posedge clk) begin
+    acked_q    <= data_acked;
+    send_ptr_q <= send_ptr;
+  end
   logic [255:0] record_final;
   logic         rewind;
   logic         offer_void;
+  logic         offer_first;   // the entry at send_ptr was never sent
   logic         count_next;
   logic [PW:0]  first_send;
   logic [2:0]   read_word;
 
-  assign read_word = read_count[2:0] - 3'd1;
+  // The block RAM's output is registered once before it is placed in the
+  // record, so word k lands two cycles after its read.
+  logic [31:0] word_q;
+  always_ff @(posedge clk)
+    word_q <= word_rdata;
+
+  assign read_word = read_count[2:0] - 3'd2;
 
   assign send_meta  = metas[send_ptr[PW-1:0]];
   assign send_void  = offer_void;
   // entries are first sent in order, so the ones behind first_send were sent before
-  assign send_sent  = send_ptr != first_send;
+  assign send_sent  = !offer_first;
   assign data_acked = !send_meta.has_data ||
                       16'(send_meta.data_seq - last_ack) >= 16'(next_seq - last_ack);
   assign word_raddr = {send_ptr[PW-1:0], read_count[2:0]};
@@ -257,7 +282,7 @@ module dispatch_status
   assign status_tag    = record_final[7:0];
   assign status_data   = status_payload(record_final);
   assign unbind_valid  = send_state == T_UNBIND;
-  assign unbind_engine = send_meta.unbind_engine;
+
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -279,16 +304,18 @@ module dispatch_status
       case (send_state)
         T_IDLE: begin
           read_count <= '0;
-          if (send_ptr != write_ptr && !sweep_busy && !void_event && data_acked)
+          if (send_ptr != write_ptr && !sweep_busy && !void_event && acked_q &&
+              send_ptr == send_ptr_q)
             send_state <= T_READ;
         end
 
         T_READ: begin
-          read_count <= read_count + 1'b1;
+          read_count  <= read_count + 1'b1;
+          offer_first <= send_ptr == first_send;
           offer_void <= voids[send_ptr[PW-1:0]];
-          if (read_count != 4'd0)
-            record_out[32*read_word +: 32] <= word_rdata;
-          if (read_count == 4'd8)
+          if (read_count >= 4'd2)
+            record_out[32*read_word +: 32] <= word_q;
+          if (read_count == 4'd9)
             send_state <= T_OFFER;
         end
 
@@ -299,7 +326,8 @@ module dispatch_status
             count_next <= 1'b1;
           end
           if (!send_sent && send_meta.unbind) begin
-            send_state <= T_UNBIND;
+            send_state    <= T_UNBIND;
+            unbind_engine <= send_meta.unbind_engine;
           end else begin
             if (!send_sent)
               first_send <= first_send + 1'b1;
@@ -366,7 +394,7 @@ module dispatch_status
       last_ack_q    <= last_ack;
       release_ptr_q <= release_ptr;
       release_settled <= !head_due_q && !releasing && last_ack == last_ack_q &&
-                         release_ptr == release_ptr_q && !head_due;
+                         release_ptr == release_ptr_q;
       head_due_q    <= head_due && !void_event;
       release_own_q <= release_meta.release_tag;
       release_tag   <= release_meta.tag;
@@ -385,21 +413,40 @@ module dispatch_status
   end
 
   // VOID SWEEP
+  // An entry's record is read in one cycle, compared in the next and marked
+  // in the one after.
   /* verilator lint_off UNUSEDSIGNAL */
-  meta_t sweep_meta;
+  meta_t         sweep_meta;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic  sweep_void;
+  logic          sweep_has_data, sweep_has_engine;
+  logic [15:0]   sweep_seq;
+  logic [1:0]    sweep_engine;
+  logic [PW-1:0] sweep_index;
+  logic [15:0]   void_span;
+  logic          sweep_void;
+  logic [PW-1:0] mark_index;
+  logic          mark_engine_valid;
+  logic [1:0]    mark_engine;
 
   assign sweep_meta = metas[sweep_ptr[PW-1:0]];
-  assign sweep_void = sweep_meta.has_data &&
-                      16'(sweep_meta.data_seq - void_first) < 16'(void_end - void_first);
+  assign sweep_void = sweep_step && sweep_has_data &&
+                      16'(sweep_seq - void_first) < void_span;
 
   // one write port: the sweep marks entries, a new entry is cleared, never both
   always_ff @(posedge clk) begin
-    if (sweeping && sweep_ptr != write_ptr && sweep_void)
-      voids[sweep_ptr[PW-1:0]] <= 1'b1;
+    if (mark)
+      voids[mark_index] <= 1'b1;
     else if (accept)
       voids[write_ptr[PW-1:0]] <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    void_span    <= void_end - void_first;
+    sweep_has_data   <= sweep_meta.has_data;
+    sweep_seq        <= sweep_meta.data_seq;
+    sweep_has_engine <= sweep_meta.has_engine;
+    sweep_engine     <= sweep_meta.engine;
+    sweep_index      <= sweep_ptr[PW-1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -408,8 +455,23 @@ module dispatch_status
       sweep_wait <= 1'b0;
       sweep_ptr  <= '0;
       sweep_hit  <= '0;
+      sweep_step <= 1'b0;
+      mark       <= 1'b0;
+      sweep_tail <= '0;
     end else begin
-      sweep_hit <= '0;
+      sweep_hit  <= '0;
+      sweep_step <= 1'b0;
+      mark       <= sweep_void;
+      if (sweeping || sweep_step || mark)
+        sweep_tail <= 3'd4;
+      else if (sweep_tail != 3'd0)
+        sweep_tail <= sweep_tail - 1'b1;
+      if (mark && mark_engine_valid)
+        sweep_hit[mark_engine] <= 1'b1;
+      mark_index        <= sweep_index;
+      mark_engine_valid <= sweep_has_engine;
+      mark_engine       <= sweep_engine;
+
       if (void_event) begin
         sweep_wait <= 1'b1;
       end else if (sweep_wait && !writing) begin
@@ -420,11 +482,8 @@ module dispatch_status
         if (sweep_ptr == write_ptr) begin
           sweeping <= 1'b0;
         end else begin
-          sweep_ptr <= sweep_ptr + 1'b1;
-          if (sweep_void) begin
-            if (sweep_meta.has_engine)
-              sweep_hit[sweep_meta.engine] <= 1'b1;
-          end
+          sweep_ptr  <= sweep_ptr + 1'b1;
+          sweep_step <= 1'b1;
         end
       end
     end

@@ -133,8 +133,14 @@ module dispatch_tx #(
   assign out_first    = beat_head[133];
   assign out_last     = beat_head[134];
   assign beat_pop     = out_valid && out_ready;
-  assign tx_ctrl_done = beat_pop && beat_head[135] && beat_head[134];
-  assign tx_ctrl_op   = beat_head[7:0];
+  // the CTRL frame's leaving is reported a cycle later, from registers
+  always_ff @(posedge clk) begin
+    if (rst)
+      tx_ctrl_done <= 1'b0;
+    else
+      tx_ctrl_done <= beat_pop && beat_head[135] && beat_head[134] && !tx_abort;
+    tx_ctrl_op <= beat_head[7:0];
+  end
 
   // CREDIT FRAME
   logic [ENGINES-1:0] dirty;

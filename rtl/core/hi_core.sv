@@ -72,10 +72,12 @@ module hi_core #(
   // The link state survives a peer LINK_RESET, the job state does not.
   // Both resets start asserted from configuration, so no engine runs in the
   // cycles before core_rst has been sampled.
+  /* verilator lint_off PROCASSINIT */
   logic       rst = 1'b1;
+  logic       job_rst = 1'b1;
+  /* verilator lint_on PROCASSINIT */
   logic       flush;
   logic [2:0] flush_count;
-  logic       job_rst = 1'b1;
 
   always_ff @(posedge clk) begin
     rst <= core_rst;

@@ -120,13 +120,20 @@ module link_seq #(
 
   assign credit_left    = credit - data_sent;
   assign credit_behind  = $signed(credit_count - credit) < 0;
-  // Registered, so it lags data_sent by two cycles. A DATA frame takes three
-  // cycles or more in the builder, so no frame starts on a stale credit.
+  // Two register stages, so the flag lags data_sent by three cycles. A DATA
+  // frame keeps the builder four cycles or more, so no frame starts on a
+  // stale credit.
+  logic [31:0] credit_left_q;
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      credit_left_q  <= '0;
       data_credit_ok <= 1'b0;
-    else
-      data_credit_ok <= !credit_left[31] && credit_left != 32'd0 && !data_full && !(tx_header && tx_data);
+    end else begin
+      credit_left_q  <= credit_left;
+      data_credit_ok <= !credit_left_q[31] && credit_left_q != 32'd0 && !data_full &&
+                        !(tx_header && tx_data);
+    end
   end
 
   // CONTROL REQUESTS

@@ -1,5 +1,3 @@
-// Self-checking testbench of hi_core with echo engines: an ASIC model on
-// the link side and a model of the shell's crossings and retain buffer.
 #include "Vhi_core.h"
 #include "verilated.h"
 
@@ -93,6 +91,8 @@ struct Bench {
   bool log_stall = false;
   uint32_t asic_buffer = 8;          // outbound DATA frames the ASIC model holds
   uint64_t data_first = 0, data_last = 0, data_bytes = 0;
+  uint32_t core_data_sent = 0, credit_max = 0;   // since the last link reset
+  bool check_credit = true;
 
   // inbound crossing
   std::deque<Frame> rx_queue;
@@ -127,6 +127,7 @@ struct Bench {
   int a_accepts = 0;
   uint64_t a_ack_time = 0;
   bool a_ack_hold = false;         // acknowledges stay at a_ack_held
+  bool a_ack_frames = true;        // ACK frames, besides the acknowledge in every header
   uint16_t a_ack_held = 0;
   uint32_t a_data_accepted = 0;
   uint32_t a_credit_sent = 0;
@@ -146,6 +147,8 @@ struct Bench {
   int replays = 0;
 
   void reset_asic_link() {
+    core_data_sent = 0;
+    credit_max = 0;
     a_next = 0; a_retain.clear(); a_sent = 0; a_control.clear();
     a_expected = 0; a_nak_sent = false; a_ack_sent = 0; a_accepts = 0;
     a_data_accepted = 0; a_credit_sent = 0; a_credit_time = 0; a_progress = cycle;
@@ -278,7 +281,7 @@ struct Bench {
     }
     if (!asic_up) return;
     if (a_expected != a_ack_sent && (a_accepts >= 2 || cycle - a_ack_time > 100) &&
-        a_control.empty() && !a_ack_hold)
+        a_control.empty() && !a_ack_hold && a_ack_frames)
       a_control.push_back(asic_frame(T_ACK));
     uint32_t grant = a_data_accepted + asic_buffer;
     if (grant - a_credit_sent >= 4 || (cycle - a_credit_time > 4000 && grant != a_credit_sent) ||
@@ -288,6 +291,7 @@ struct Bench {
       a_control.push_back(f);
       a_credit_sent = grant;
       a_credit_time = cycle;
+      credit_max = std::max(credit_max, grant);
     }
   }
 
@@ -417,6 +421,8 @@ struct Bench {
     if ((int)f.payload.size() != length)
       fail("outbound frame type %d: length %d, payload %zu", f.type, length, f.payload.size());
     if (f.type == T_DATA) {
+      if (asic_up && !asic_reset_wait && ++core_data_sent > credit_max && check_credit)
+        fail("DATA frame %u beyond the outbound credit of %u", core_data_sent, credit_max);
       if (data_first == 0) data_first = cycle;
       data_last = cycle;
       data_bytes += f.payload.size();
@@ -746,8 +752,38 @@ static void scenario_rx_lost(Bench& b) {
   b.expect(6, E_OK);
 }
 
+// Jobs waiting for an engine while every engine holds a stream end with
+// LINK_ERROR at a loss, without an engine coming free.
+static void scenario_rx_lost_waiting(Bench& b) {
+  if (!wait_link(b)) return;
+  for (int s = 0; s < ENGINES; s++) b.add_job(1 + s, s, true, false, 600);
+  b.run_until([&] {
+    for (int s = 0; s < ENGINES; s++) if (!b.jobs[1 + s].done()) return false;
+    return true;
+  });
+  b.add_job(20, 9, true, false, 900);
+  b.add_job(21, 9, false, false, 900);
+  b.add_job(22, 10, true, true, 900);
+  b.run(3000);
+  if (b.jobs[20].done() || b.jobs[22].done()) fail("a stream ran without a free engine");
+  b.rx_queue.clear();
+  b.rx_active = false;
+  b.rx_lost_pulse = true;
+  b.rx_up = false;
+  b.run(300);
+  b.rx_up = true;
+  b.run_until([&] { return b.jobs[20].done() && b.jobs[21].done() && b.jobs[22].done(); }, 20000);
+  b.expect(20, E_LINK_ERROR);
+  b.expect(21, E_LINK_ERROR);
+  b.expect(22, E_LINK_ERROR);
+  b.add_job(30, 0, false, true, 500);
+  b.run_until([&] { return b.jobs[30].done(); });
+  b.expect(30, E_OK);
+}
+
 static void scenario_tx_reset(Bench& b) {
   if (!wait_link(b)) return;
+  b.check_credit = false;   // the void frames' credit is used again
   for (int s = 0; s < 4; s++) b.add_job(1 + s, s, true, true, 30000);
   b.add_job(9, 5, true, true, 100);
   b.run_until([&] { return b.jobs[9].done() && b.jobs[1].out.size() > 8000; });
@@ -820,6 +856,22 @@ static void scenario_rate(Bench& b) {
   if (rate < 8.0) fail("output rate %.2f bytes a cycle, below 720 MB/s at 90 MHz", rate);
 }
 
+// A tag is used again as soon as its status arrives, so the descriptor's
+// header carries the acknowledge that frees the tag.
+static void scenario_reuse(Bench& b) {
+  if (!wait_link(b)) return;
+  b.a_ack_frames = false;
+  for (int round = 0; round < 12 && failure.empty(); round++) {
+    for (int tag = 3; tag < 5; tag++) {
+      b.jobs.erase(tag);
+      b.add_job(tag, tag, true, true, 100 + 300 * round);
+    }
+    b.run_until([&] { return b.jobs[3].done() && b.jobs[4].done(); });
+    b.expect(3, E_OK);
+    b.expect(4, E_OK);
+  }
+}
+
 static void scenario_peer_reset(Bench& b) {
   if (!wait_link(b)) return;
   for (int s = 0; s < ENGINES; s++) b.add_job(1 + s, s, true, true, 20000);
@@ -856,6 +908,7 @@ int main(int argc, char** argv) {
     {"loss", scenario_loss},         {"rx_lost", scenario_rx_lost},
     {"tx_reset", scenario_tx_reset}, {"core_reset", scenario_core_reset},
     {"rate", scenario_rate},         {"peer_reset", scenario_peer_reset},
+    {"reuse", scenario_reuse},       {"rx_lost_waiting", scenario_rx_lost_waiting},
   };
   std::vector<std::string> names;
   for (int i = 1; i < argc; i++)
