@@ -47,6 +47,16 @@ def main():
         print(f"{clock:44s} {target:6.1f}  {achieved:8.2f}  {verdict}")
         failed |= verdict != "PASS"
     print()
+
+    # nextpnr prints its hold check only when it finds violations
+    hold = re.findall(r"Info: (\d+) Hold/min time violations", text)
+    hold_count = int(hold[-1]) if hold else 0
+    worst = re.findall(r"Info:\s+hold\s+(-?[\d.]+)\s+(-?[\d.]+)", text)
+    if hold_count:
+        print(f"hold: {hold_count} violations, worst path total {min(float(total) for _, total in worst):.2f} ns")
+    else:
+        print("hold: no violation reported")
+    failed |= hold_count > 0
     print("timing: " + ("FAIL" if failed else "PASS"))
 
 

@@ -7,6 +7,7 @@ MODEL   ?= $(abspath $(BUILD)/../model)
 CORPUS  ?= $(abspath $(BUILD)/../corpus_ci)
 FULL    ?= $(abspath $(BUILD)/../corpus)
 JOBS    ?= 2
+FULL_PARTS ?= 12
 SEED    ?= 1
 
 # SOURCES
@@ -48,7 +49,7 @@ ci: $(SIM)
 
 full: $(SIM)
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(FULL)/manifest.tsv --log-dir $(BUILD)/logs_full \
-	  --jobs 1 --seed $(SEED) --wall-limit 86400 --sim-limit-us 0 corpus
+	  --jobs $(FULL_PARTS) --parts $(FULL_PARTS) --seed $(SEED) --wall-limit 86400 --sim-limit-us 0 corpus
 
 # The bench must pass a stream and then fail it when one expected byte is wrong.
 PLANT_STREAM ?= distance_runs

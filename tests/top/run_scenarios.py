@@ -13,9 +13,12 @@ RESULT = re.compile(r"^SCENARIO (\S+) (PASS|FAIL): (\d+) failures, ([\d.]+) us s
 # A scenario may carry its own seed, as in random_init@2.
 def run(args, label):
     name, _, seed = label.partition("@")
+    name, _, part = name.partition("#")
     seed = seed or str(args.seed)
-    log_path = os.path.join(args.log_dir, label.replace("@", "_") + ("_planted" if args.plant else "") + ".log")
-    command = [args.sim, "--scenario", name, "--manifest", args.manifest, "--seed", seed]
+    manifest = part_manifest(args, int(part)) if part else args.manifest
+    log_path = os.path.join(args.log_dir, label.replace("@", "_").replace("#", "_part") +
+                            ("_planted" if args.plant else "") + ".log")
+    command = [args.sim, "--scenario", name, "--manifest", manifest, "--seed", seed]
     if args.sim_limit_us:
         command += ["--limit-us", str(args.sim_limit_us)]
     if args.plant:
@@ -50,6 +53,19 @@ def run(args, label):
     return label, verdict, reason, wall, log_path
 
 
+# Every part takes each n-th stream, so the long streams are spread. The
+# part manifests sit beside the original, as the stream files are named
+# relative to it.
+def part_manifest(args, part):
+    with open(args.manifest) as source:
+        header, *rows = source.readlines()
+    path = f"{args.manifest}.part{part}of{args.parts}"
+    with open(path, "w") as out:
+        out.write(header)
+        out.writelines(rows[part::args.parts])
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True)
@@ -62,8 +78,12 @@ def main():
     parser.add_argument("--plant", action="store_true")
     parser.add_argument("--stream", default="")
     parser.add_argument("--expect-fail", action="store_true")
+    parser.add_argument("--parts", type=int, default=1, help="split each scenario's manifest into this many runs")
     parser.add_argument("scenarios", nargs="+")
     args = parser.parse_args()
+    if args.parts > 1:
+        args.scenarios = [f"{name.partition('@')[0]}#{part}" + (f"@{name.partition('@')[2]}" if "@" in name else "")
+                          for name in args.scenarios for part in range(args.parts)]
 
     for path in (args.sim, args.manifest):
         if not os.path.isfile(path):
