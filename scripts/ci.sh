@@ -60,6 +60,7 @@ background synth make -j3 BUILD="$build" synth
 background mutants make BUILD="$build" mutants
 
 stage pins make BUILD="$build" pins
+stage hold-probe flow/hold_probe/run.sh "$build"
 stage docs make BUILD="$build" docs
 stage lint make BUILD="$build" lint
 stage model-check make BUILD="$build" model-check
