@@ -336,6 +336,13 @@ module stream_framing
   end
 
   // ERRORS
+  logic error_found;              // a decode, copier or header error is latched this cycle
+
+  assign error_found = !abort_now && !limit_hit &&
+                       ((state inside {S_RUN, S_QUIESCE} && copy_error_valid && error_rank < RANK_COPIER) ||
+                        (state == S_RUN && error_rank == 2'd0 &&
+                         ((check_pending && header_error) || core_error_valid)));
+
   always_ff @(posedge clk) begin
     if (rst || job_accept) begin
       error_rank <= 2'd0;
@@ -596,6 +603,7 @@ module stream_framing
   logic        timer_running;
   logic [31:0] timer;
   logic [31:0] cycles;
+  logic [20:0] input_words;
   logic        last_delivered;
 
   always_ff @(posedge clk) begin
@@ -607,9 +615,14 @@ module stream_framing
       if (push) timer_running <= 1'b1;
       if (timer_running || push) timer <= timer + 32'd1;
       // the last input beat counts too, so a job without output still has its time
-      if (push || (copy_take && take_count != 4'd0)) cycles <= timer + 32'd1;
+      if (push || (copy_take && take_count != 4'd0) || error_found) cycles <= timer + 32'd1;
     end
   end
+
+  // The status can leave before input discarded after an error has come in,
+  // so the job's input is counted at 8 bytes a cycle instead.
+  always_ff @(posedge clk)
+    if (job_accept) input_words <= job_length[23:3] + 21'(job_length[2:0] != 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst || job_accept) last_delivered <= 1'b0;
@@ -728,7 +741,7 @@ module stream_framing
           st.bytes_in      <= consumed - 32'(leftover);
           st.bytes_out     <= job_out;
           st.check         <= (wrapper == WRAP_ZLIB) ? adler_check : crc_check;
-          st.cycles        <= cycles;
+          st.cycles        <= (cycles < 32'(input_words)) ? 32'(input_words) : cycles;
           stream_failed    <= stream_failed || code != ERR_OK;
           if (complete) stream_ended <= 1'b1;
           draining         <= !input_exhausted && !abort_valid;
