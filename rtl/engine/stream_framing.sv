@@ -219,16 +219,14 @@ module stream_framing
   logic [7:0]  header_byte0;      // CMF, ID1, CM, XLEN low or HCRC low
   logic [4:1]  gzip_flags;        // FHCRC, FEXTRA, FNAME, FCOMMENT
   logic [15:0] header_left;
-  logic [31:0] header_crc;
-  logic [31:0] header_crc_next;
+  logic        header_crc_live;   // the CRC unit holds the gzip header CRC
+  logic [31:0] crc_check;
   logic [4:0]  zlib_fold1;
   logic [6:0]  zlib_fold0;
   logic [5:0]  zlib_residue;
   logic        zlib_check_ok;
   logic        header_error;
   logic [7:0]  header_code;
-
-  crc32_byte header_step (.state(header_crc), .data(front_byte), .next(header_crc_next));
 
   // HEADER CHECKS
   // A byte that completes a header check is judged in the next cycle from
@@ -289,7 +287,7 @@ module stream_framing
         else                              header_error = 1'b0;
       end
       H_GZIP_HCRC1: begin
-        header_error = {check_byte, check_byte0} != ~header_crc[15:0];
+        header_error = {check_byte, check_byte0} != crc_check[15:0];
         header_code  = ERR_BAD_HEADER_CRC;
       end
       default: ;
@@ -305,9 +303,7 @@ module stream_framing
         WRAP_GZIP: header <= H_GZIP_ID1;
         default:   header <= H_DONE;
       endcase
-      header_crc <= '1;
     end else if (header_take) begin
-      if (header != H_GZIP_HCRC0 && header != H_GZIP_HCRC1) header_crc <= header_crc_next;
       header_left <= header_left - 16'd1;
       case (header)
         H_ZLIB_CMF:     begin header_byte0 <= front_byte; header <= H_ZLIB_FLG; end
@@ -333,6 +329,19 @@ module stream_framing
         default:        header <= H_DONE;
       endcase
     end
+  end
+
+  // The gzip header CRC runs in the data CRC unit, which restarts for the
+  // data once the header and its check are done. Until then a status gives
+  // the CRC of no output.
+  logic crc_restart;
+
+  assign crc_restart = header_crc_live && header == H_DONE && !check_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst)               header_crc_live <= 1'b0;
+    else if (stream_reset) header_crc_live <= job_wrapper == WRAP_GZIP;
+    else if (crc_restart)  header_crc_live <= 1'b0;
   end
 
   // ERRORS
@@ -435,6 +444,21 @@ module stream_framing
     end
   end
 
+  // A residue flush at END or at the job's end takes no new bytes, so the
+  // valid bytes of the combined word are all residue and every word loads it.
+  logic word_load;
+
+  assign word_load = !rst && !job_accept &&
+                     ((copy_take && (copy_end ? residue_fill != 3'd0 : 4'(residue_fill) + take_count >= 4'd8)) ||
+                      flush_word);
+
+  always_ff @(posedge clk)
+    if (word_load) begin
+      word_data  <= combined;
+      word_count <= (copy_take && !copy_end) ? 4'd8 : 4'(residue_fill);
+      word_last  <= !copy_take;
+    end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid   <= 1'b0;
@@ -442,36 +466,18 @@ module stream_framing
       end_seen     <= 1'b0;
     end else begin
       if (word_fire) word_valid <= 1'b0;
+      if (word_load) word_valid <= 1'b1;
       if (stream_reset) end_seen <= 1'b0;
 
       if (job_accept) begin
         residue_fill <= 3'd0;
       end else if (copy_take && copy_end) begin
-        end_seen <= 1'b1;
-        if (residue_fill != 3'd0) begin
-          word_valid   <= 1'b1;
-          word_data    <= residue;
-          word_count   <= 4'(residue_fill);
-          word_last    <= 1'b0;
-          residue_fill <= 3'd0;
-        end
+        end_seen     <= 1'b1;
+        residue_fill <= 3'd0;
       end else if (copy_take) begin
-        if (4'(residue_fill) + take_count >= 4'd8) begin
-          word_valid   <= 1'b1;
-          word_data    <= combined;
-          word_count   <= 4'd8;
-          word_last    <= 1'b0;
-          residue      <= rotated;
-          residue_fill <= 3'(4'(residue_fill) + take_count - 4'd8);
-        end else begin
-          residue      <= combined;
-          residue_fill <= 3'(4'(residue_fill) + take_count);
-        end
+        residue      <= (4'(residue_fill) + take_count >= 4'd8) ? rotated : combined;
+        residue_fill <= 3'(4'(residue_fill) + take_count);
       end else if (flush_word) begin
-        word_valid   <= 1'b1;
-        word_data    <= residue;
-        word_count   <= 4'(residue_fill);
-        word_last    <= 1'b1;
         residue_fill <= 3'd0;
       end
     end
@@ -499,19 +505,21 @@ module stream_framing
   end
 
   // CHECKSUMS
-  logic [31:0] crc_check, adler_check;
+  logic [31:0] adler_check;
   logic        crc_busy, adler_busy;
 
   crc32_pipe crc_unit (
     .clk,
     .rst,
-    .init     (stream_reset),
-    .in_valid (word_fire),
-    .in_ready (crc_ready),
-    .in_data  (word_data),
-    .in_count (word_count),
-    .check    (crc_check),
-    .busy     (crc_busy)
+    .init       (stream_reset || crc_restart),
+    .in_valid   (word_fire),
+    .in_ready   (crc_ready),
+    .in_data    (word_data),
+    .in_count   (word_count),
+    .byte_valid (header_take && header_crc_live && header != H_GZIP_HCRC0 && header != H_GZIP_HCRC1),
+    .byte_data  (front_byte),
+    .check      (crc_check),
+    .busy       (crc_busy)
   );
 
   adler32_pipe adler_unit (
@@ -526,13 +534,14 @@ module stream_framing
   );
 
   // BEAT ASSEMBLY
-  // A full beat is held back until the next word shows whether it is the
+  // A full beat is written only when the next word shows whether it is the
   // job's last, so that out_last never comes on an empty beat after output.
+  // The job's last word goes into the beat first and the beat is written in
+  // the next cycle, so the FIFO is always written from the beat register.
   logic [127:0] beat;
   logic [4:0]   beat_count;
-  logic         second_write;
+  logic         beat_close;      // write the beat as the job's last
   logic         beat_push;
-  logic [133:0] beat_word;
   logic [$clog2(OUT_DEPTH):0] out_fifo_free;
   logic         out_fifo_ready;
   logic         out_room;
@@ -543,47 +552,33 @@ module stream_framing
   always_ff @(posedge clk)
     out_room <= out_fifo_free >= ($bits(out_fifo_free))'(4);
 
-  assign assembler_ready = out_room && !second_write;
+  assign assembler_ready = out_room && !beat_close;
+  assign beat_push       = beat_close || (word_fire && beat_count[4]);
 
   always_ff @(posedge clk) begin
-    beat_push <= 1'b0;
     if (rst) begin
-      beat_count   <= 5'd0;
-      second_write <= 1'b0;
-    end else if (second_write) begin
-      beat_push    <= 1'b1;
-      beat_word    <= {1'b1, beat_count, beat};
-      beat_count   <= 5'd0;
-      second_write <= 1'b0;
+      beat_count <= 5'd0;
+      beat_close <= 1'b0;
+    end else if (beat_close) begin
+      beat_count <= 5'd0;
+      beat_close <= 1'b0;
     end else if (word_fire) begin
-      if (beat_count == 5'd16) begin
-        if (word_count != 4'd0) begin
-          beat_push    <= 1'b1;
-          beat_word    <= {1'b0, beat_count, beat};
-          beat[63:0]   <= word_data;
-          beat_count   <= 5'(word_count);
-          second_write <= word_last;
-        end else if (word_last) begin
-          beat_push  <= 1'b1;
-          beat_word  <= {1'b1, beat_count, beat};
-          beat_count <= 5'd0;
-        end
+      if (beat_count[4]) begin
+        beat_count <= 5'(word_count);
+        beat_close <= word_last && word_count != 4'd0;
+        if (word_last && word_count == 4'd0) beat_count <= 5'd0;
       end else begin
-        automatic logic [127:0] filled = beat;
-        if (word_count != 4'd0) begin
-          if (beat_count[3]) filled[127:64] = word_data;
-          else               filled[63:0]   = word_data;
-        end
-        beat       <= filled;
         beat_count <= beat_count + 5'(word_count);
-        if (word_last) begin
-          beat_push  <= 1'b1;
-          beat_word  <= {1'b1, beat_count + 5'(word_count), filled};
-          beat_count <= 5'd0;
-        end
+        beat_close <= word_last;
       end
     end
   end
+
+  always_ff @(posedge clk)
+    if (word_fire && word_count != 4'd0) begin
+      if (beat_count[3]) beat[127:64] <= word_data;
+      else               beat[63:0]   <= word_data;
+    end
 
   hi_fifo #(.WIDTH(134), .DEPTH(OUT_DEPTH), .STYLE("block")) out_fifo (
     .clk,
@@ -591,7 +586,7 @@ module stream_framing
     .clear     (1'b0),
     .in_valid  (beat_push),
     .in_ready  (out_fifo_ready),
-    .in_data   (beat_word),
+    .in_data   ({beat_close || (word_last && word_count == 4'd0), beat_count, beat}),
     .out_valid,
     .out_ready,
     .out_data  ({out_last, out_bytes, out_data}),
@@ -711,7 +706,7 @@ module stream_framing
             core_flush <= 1'b1;
             copy_flush <= 1'b1;
           end
-          if (flush_sent && !word_valid && !second_write && !beat_push) state <= S_SETTLE;
+          if (flush_sent && !word_valid && !beat_close) state <= S_SETTLE;
         end
 
         S_SETTLE: begin
@@ -740,7 +735,7 @@ module stream_framing
           st.stream_failed <= stream_failed || code != ERR_OK;
           st.bytes_in      <= consumed - 32'(leftover);
           st.bytes_out     <= job_out;
-          st.check         <= (wrapper == WRAP_ZLIB) ? adler_check : crc_check;
+          st.check         <= (wrapper == WRAP_ZLIB) ? adler_check : header_crc_live ? 32'd0 : crc_check;
           st.cycles        <= (cycles < 32'(input_words)) ? 32'(input_words) : cycles;
           stream_failed    <= stream_failed || code != ERR_OK;
           if (complete) stream_ended <= 1'b1;
