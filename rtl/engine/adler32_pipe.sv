@@ -1,12 +1,13 @@
-// Adler-32 of the output stream, one word of up to 8 bytes a cycle.
+// Adler-32 of the output stream, one 8-byte word or one byte a cycle.
 module adler32_pipe (
   input  logic        clk,
   input  logic        rst,
   input  logic        init,        // restart the checksum, only while not busy
 
-  input  logic        in_valid,
-  input  logic [63:0] in_data,     // byte 0 first
-  input  logic [3:0]  in_count,    // 0 to 8
+  input  logic        word_valid,  // eight bytes, byte 0 first
+  input  logic [63:0] word_data,
+  input  logic        byte_valid,
+  input  logic [7:0]  byte_data,
 
   output logic [31:0] check,       // valid while not busy
   output logic        busy
@@ -15,30 +16,31 @@ module adler32_pipe (
   localparam logic [16:0] MOD = 17'd65521;
 
   // For n bytes the sums grow by a += sum(d) and b += n*a + sum((n-i)*d[i]).
-  // The weighted sum is taken over all eight lanes with the unused ones
-  // zeroed, which counts every byte 8-n times too often. Weights are built
-  // from shifts so that no multiplier is inferred.
+  // A single byte goes in the last lane with the others zeroed, so the
+  // weighted sum over eight lanes holds for both sizes and only n*a differs.
+  // Weights are built from shifts so that no multiplier is inferred.
 
   // LANES
   logic        l_valid;
-  logic [3:0]  l_count;
+  logic        l_single;
   logic [7:0]  lane [8];
 
   always_ff @(posedge clk) begin
-    l_valid <= !rst && in_valid;
-    l_count <= in_count;
-    for (int i = 0; i < 8; i++) lane[i] <= (4'(i) < in_count) ? in_data[8*i +: 8] : 8'h0;
+    l_valid  <= !rst && (word_valid || byte_valid);
+    l_single <= byte_valid;
+    for (int i = 0; i < 7; i++) lane[i] <= byte_valid ? 8'h0 : word_data[8*i +: 8];
+    lane[7] <= byte_valid ? byte_data : word_data[63:56];
   end
 
   // PAIR SUMS
   logic        p_valid;
-  logic [3:0]  p_count;
+  logic        p_single;
   logic [8:0]  pair_sum [4];
   logic [13:0] pair_weighted [4];
 
   always_ff @(posedge clk) begin
     p_valid          <= !rst && l_valid;
-    p_count          <= l_count;
+    p_single         <= l_single;
     for (int k = 0; k < 4; k++) pair_sum[k] <= 9'(lane[2*k]) + 9'(lane[2*k+1]);
     pair_weighted[0] <= (14'(lane[0]) << 3) + ((14'(lane[1]) << 3) - 14'(lane[1]));
     pair_weighted[1] <= ((14'(lane[2]) << 2) + (14'(lane[2]) << 1)) + ((14'(lane[3]) << 2) + 14'(lane[3]));
@@ -48,13 +50,13 @@ module adler32_pipe (
 
   // WORD SUMS
   logic        s_valid;
-  logic [3:0]  s_count;
+  logic        s_single;
   logic [10:0] s_sum;
   logic [13:0] s_weighted;
 
   always_ff @(posedge clk) begin
     s_valid    <= !rst && p_valid;
-    s_count    <= p_count;
+    s_single   <= p_single;
     s_sum      <= (11'(pair_sum[0]) + 11'(pair_sum[1])) + (11'(pair_sum[2]) + 11'(pair_sum[3]));
     s_weighted <= (pair_weighted[0] + pair_weighted[1]) + (pair_weighted[2] + pair_weighted[3]);
   end
@@ -65,24 +67,14 @@ module adler32_pipe (
   logic        t_valid;
   logic [19:0] t_scaled;        // n*a
   logic [13:0] t_weighted;      // sum((n-i)*d[i])
-  logic [13:0] excess;
-  logic [19:0] scaled;
-
-  always_comb begin
-    automatic logic [3:0] unused = 4'd8 - s_count;
-    excess = (unused[2] ? 14'(s_sum) << 2 : 14'h0) + (unused[1] ? 14'(s_sum) << 1 : 14'h0) +
-             (unused[0] ? 14'(s_sum) : 14'h0);
-    scaled = (s_count[3] ? 20'(a) << 3 : 20'h0) + (s_count[2] ? 20'(a) << 2 : 20'h0) +
-             (s_count[1] ? 20'(a) << 1 : 20'h0) + (s_count[0] ? 20'(a) : 20'h0);
-  end
 
   always_ff @(posedge clk) begin
     automatic logic [16:0] a_sum = 17'(a) + 17'(s_sum);
     if (rst || init)  a <= 16'd1;
     else if (s_valid) a <= 16'((a_sum >= MOD) ? a_sum - MOD : a_sum);
     t_valid    <= !rst && s_valid;
-    t_scaled   <= scaled;
-    t_weighted <= s_weighted - excess;
+    t_scaled   <= s_single ? 20'(a) : 20'(a) << 3;
+    t_weighted <= s_weighted;
   end
 
   // B TERM

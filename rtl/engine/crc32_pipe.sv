@@ -1,14 +1,11 @@
-// CRC-32 of the output stream, one 8-byte word a cycle and short words or header bytes a byte at a time.
+// CRC-32 of the output stream, one 8-byte word or one byte a cycle.
 module crc32_pipe (
   input  logic        clk,
   input  logic        rst,
   input  logic        init,        // restart the CRC, only while not busy
 
-  input  logic        in_valid,
-  output logic        in_ready,
-  input  logic [63:0] in_data,     // byte 0 first
-  input  logic [3:0]  in_count,    // 0 to 8
-
+  input  logic        word_valid,  // eight bytes, byte 0 first
+  input  logic [63:0] word_data,
   input  logic        byte_valid,  // one byte, only while not busy
   input  logic [7:0]  byte_data,
 
@@ -42,51 +39,36 @@ module crc32_pipe (
   logic [31:0] mixed;
   logic [31:0] high_term, loop_term;
 
-  logic        word_valid;
+  logic        loop_valid;
   logic [31:0] word_low;
   logic [31:0] word_high;
-  logic        tail_busy;
-  logic [3:0]  tail_left;
-  logic [63:0] tail_data;
   logic [31:0] byte_next;
 
   assign mixed = state ^ word_low;
 
   always_comb
     for (int j = 0; j < 32; j++) begin
-      high_term[j] = ^(in_data[63:32] & HIGH_MATRIX[j]);
+      high_term[j] = ^(word_data[63:32] & HIGH_MATRIX[j]);
       loop_term[j] = ^(mixed & LOOP_MATRIX[j]) ^ word_high[j];
     end
 
-  assign in_ready = !rst && !tail_busy;
-  assign busy     = word_valid || tail_busy;
-  assign check    = ~state;
+  assign busy  = loop_valid;
+  assign check = ~state;
 
-  crc32_byte byte_step (.state(state), .data(tail_busy ? tail_data[7:0] : byte_data), .next(byte_next));
+  crc32_byte byte_step (.state(state), .data(byte_data), .next(byte_next));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_valid <= 1'b0;
-      tail_busy  <= 1'b0;
+      loop_valid <= 1'b0;
       state      <= '1;
     end else begin
-      word_valid <= in_valid && in_ready && in_count == 4'd8;
-      word_low   <= in_data[31:0];
+      loop_valid <= word_valid;
+      word_low   <= word_data[31:0];
       word_high  <= high_term;
 
       if (init) state <= '1;
-      else if (word_valid) state <= loop_term;
-      else if (tail_busy ? tail_left != 4'd0 : byte_valid) state <= byte_next;
-
-      if (in_valid && in_ready && in_count != 4'd8) begin
-        tail_busy <= 1'b1;
-        tail_left <= in_count;
-        tail_data <= in_data;
-      end else if (tail_busy) begin
-        tail_data <= tail_data >> 8;
-        tail_left <= tail_left - 4'd1;
-        if (tail_left <= 4'd1) tail_busy <= 1'b0;
-      end
+      else if (loop_valid) state <= loop_term;
+      else if (byte_valid) state <= byte_next;
     end
   end
 

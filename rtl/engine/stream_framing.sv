@@ -417,10 +417,10 @@ module stream_framing
   logic [63:0] combined;
   logic [31:0] job_out;
   logic [31:0] stream_out;
-  logic        crc_ready;
   logic        assembler_ready;
+  logic        serial_busy;       // a short word goes to the checksums
 
-  assign word_fire   = word_valid && crc_ready && assembler_ready;
+  assign word_fire   = word_valid && !serial_busy && assembler_ready;
   assign word_free   = !word_valid || word_fire;
   assign drop_output = error_rank == RANK_FINAL;
   assign copy_ready  = !rst && (drop_output || word_free);
@@ -505,19 +505,41 @@ module stream_framing
   end
 
   // CHECKSUMS
+  // A word of fewer than 8 bytes goes to the checksums a byte at a time
+  // from a copy, and the next word waits until the copy is done.
   logic [31:0] adler_check;
   logic        crc_busy, adler_busy;
+  logic [3:0]  serial_left;
+  logic [63:0] serial_data;
+  logic        serial_step;
+  logic        full_word;
+
+  assign serial_step = serial_busy && serial_left != 4'd0;
+  assign full_word   = word_fire && word_count[3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      serial_busy <= 1'b0;
+    end else if (word_fire && !word_count[3]) begin
+      serial_busy <= 1'b1;
+      serial_left <= word_count;
+      serial_data <= word_data;
+    end else if (serial_busy) begin
+      serial_data <= serial_data >> 8;
+      serial_left <= serial_left - 4'd1;
+      if (serial_left <= 4'd1) serial_busy <= 1'b0;
+    end
+  end
 
   crc32_pipe crc_unit (
     .clk,
     .rst,
     .init       (stream_reset || crc_restart),
-    .in_valid   (word_fire),
-    .in_ready   (crc_ready),
-    .in_data    (word_data),
-    .in_count   (word_count),
-    .byte_valid (header_take && header_crc_live && header != H_GZIP_HCRC0 && header != H_GZIP_HCRC1),
-    .byte_data  (front_byte),
+    .word_valid (full_word),
+    .word_data,
+    .byte_valid (serial_step ||
+                 (header_take && header_crc_live && header != H_GZIP_HCRC0 && header != H_GZIP_HCRC1)),
+    .byte_data  (serial_busy ? serial_data[7:0] : front_byte),
     .check      (crc_check),
     .busy       (crc_busy)
   );
@@ -525,12 +547,13 @@ module stream_framing
   adler32_pipe adler_unit (
     .clk,
     .rst,
-    .init     (stream_reset),
-    .in_valid (word_fire),
-    .in_data  (word_data),
-    .in_count (word_count),
-    .check    (adler_check),
-    .busy     (adler_busy)
+    .init       (stream_reset),
+    .word_valid (full_word),
+    .word_data,
+    .byte_valid (serial_step),
+    .byte_data  (serial_data[7:0]),
+    .check      (adler_check),
+    .busy       (adler_busy)
   );
 
   // BEAT ASSEMBLY
@@ -714,7 +737,7 @@ module stream_framing
             core_flush <= 1'b1;
             copy_flush <= 1'b1;
           end
-          if (!crc_busy && !adler_busy && !abort_now) state <= S_VERDICT;
+          if (!serial_busy && !crc_busy && !adler_busy && !abort_now) state <= S_VERDICT;
         end
 
         S_VERDICT: begin
