@@ -144,7 +144,7 @@ module stream_framing
       intake_open <= 1'b0;
     end else if (push) begin
       intake_left <= intake_left - 24'(in_bytes);
-      if (intake_left <= 24'(in_bytes)) intake_open <= 1'b0;
+      if (intake_left[23:4] == 20'd0 && intake_left[3:0] <= in_bytes) intake_open <= 1'b0;
     end
   end
 
@@ -438,8 +438,8 @@ module stream_framing
 
   always_comb begin
     automatic logic [2:0] shift = copy_lane - residue_fill;
+    rotated = 64'({copy_data, copy_data} >> {shift, 3'b000});
     for (int k = 0; k < 8; k++) begin
-      rotated[8*k +: 8]  = copy_data[8*3'(3'(k) + shift) +: 8];
       combined[8*k +: 8] = (3'(k) < residue_fill) ? residue[8*k +: 8] : rotated[8*k +: 8];
     end
   end
@@ -622,6 +622,7 @@ module stream_framing
   logic [31:0] timer;
   logic [31:0] cycles;
   logic [20:0] input_words;
+  logic        error_seen;
   logic        last_delivered;
 
   always_ff @(posedge clk) begin
@@ -633,9 +634,13 @@ module stream_framing
       if (push) timer_running <= 1'b1;
       if (timer_running || push) timer <= timer + 32'd1;
       // the last input beat counts too, so a job without output still has its time
-      if (push || (copy_take && take_count != 4'd0) || error_found) cycles <= timer + 32'd1;
+      if (push || (copy_take && take_count != 4'd0) || error_seen) cycles <= timer + 32'd1;
     end
   end
+
+  // An error counts a cycle late, from a register, which keeps the header
+  // checks off the enable of the count.
+  always_ff @(posedge clk) error_seen <= error_found;
 
   // The status can leave before input discarded after an error has come in,
   // so the job's input is counted at 8 bytes a cycle instead.
