@@ -221,9 +221,9 @@ module stream_framing
   logic [15:0] header_left;
   logic        header_crc_live;   // the CRC unit holds the gzip header CRC
   logic [31:0] crc_check;
-  logic [4:0]  zlib_fold1;
-  logic [6:0]  zlib_fold0;
-  logic [5:0]  zlib_residue;
+  logic [5:0]  zlib_part;         // CMF share of the digit sum, mod 31
+  logic [4:0]  zlib_target;       // FLG digit sum, mod 31, that passes
+  logic [5:0]  zlib_flag_sum;
   logic        zlib_check_ok;
   logic        header_error;
   logic [7:0]  header_code;
@@ -245,12 +245,19 @@ module stream_framing
     check_byte0   <= header_byte0;
   end
 
-  // (CMF * 256 + FLG) mod 31 by folding five-bit digits, since 32 is 1 mod 31.
-  assign zlib_fold0    = 7'(check_byte[4:0]) + 7'({check_byte0[1:0], check_byte[7:5]}) +
-                         7'(check_byte0[6:2]) + 7'(check_byte0[7]);
-  assign zlib_fold1    = 5'(zlib_fold0[4:0]);
-  assign zlib_residue  = 6'(zlib_fold1) + 6'(zlib_fold0[6:5]);
-  assign zlib_check_ok = zlib_residue == 6'd0 || zlib_residue == 6'd31;
+  // (CMF * 256 + FLG) mod 31 by summing five-bit digits, since 32 is 1 mod
+  // 31. The CMF digits are summed from header_byte0 ahead of the check, so
+  // the check itself adds only the two FLG digits.
+  always_comb begin
+    zlib_part = 6'({header_byte0[1:0], 3'b000}) + 6'(header_byte0[6:2]) + 6'(header_byte0[7]);
+    if (zlib_part >= 6'd31) zlib_part = zlib_part - 6'd31;
+  end
+
+  always_ff @(posedge clk)
+    zlib_target <= (zlib_part == 6'd0) ? 5'd0 : 5'(6'd31 - zlib_part);
+
+  assign zlib_flag_sum = 6'(check_byte[4:0]) + 6'(check_byte[7:5]);
+  assign zlib_check_ok = zlib_flag_sum == 6'(zlib_target) || zlib_flag_sum == 6'(zlib_target) + 6'd31;
 
   // Optional gzip fields in their order: extra, name, comment, header CRC.
   function automatic header_t gzip_after(input logic [4:1] flags, input int field);
