@@ -144,7 +144,7 @@ module stream_framing
       intake_open <= 1'b0;
     end else if (push) begin
       intake_left <= intake_left - 24'(in_bytes);
-      if (intake_left <= 24'(in_bytes)) intake_open <= 1'b0;
+      if (intake_left[23:4] == 20'd0 && intake_left[3:0] <= in_bytes) intake_open <= 1'b0;
     end
   end
 
@@ -219,16 +219,14 @@ module stream_framing
   logic [7:0]  header_byte0;      // CMF, ID1, CM, XLEN low or HCRC low
   logic [4:1]  gzip_flags;        // FHCRC, FEXTRA, FNAME, FCOMMENT
   logic [15:0] header_left;
-  logic [31:0] header_crc;
-  logic [31:0] header_crc_next;
-  logic [4:0]  zlib_fold1;
-  logic [6:0]  zlib_fold0;
-  logic [5:0]  zlib_residue;
+  logic        header_crc_live;   // the CRC unit holds the gzip header CRC
+  logic [31:0] crc_check;
+  logic [5:0]  zlib_part;         // CMF share of the digit sum, mod 31
+  logic [4:0]  zlib_target;       // FLG digit sum, mod 31, that passes
+  logic [5:0]  zlib_flag_sum;
   logic        zlib_check_ok;
   logic        header_error;
   logic [7:0]  header_code;
-
-  crc32_byte header_step (.state(header_crc), .data(front_byte), .next(header_crc_next));
 
   // HEADER CHECKS
   // A byte that completes a header check is judged in the next cycle from
@@ -247,12 +245,19 @@ module stream_framing
     check_byte0   <= header_byte0;
   end
 
-  // (CMF * 256 + FLG) mod 31 by folding five-bit digits, since 32 is 1 mod 31.
-  assign zlib_fold0    = 7'(check_byte[4:0]) + 7'({check_byte0[1:0], check_byte[7:5]}) +
-                         7'(check_byte0[6:2]) + 7'(check_byte0[7]);
-  assign zlib_fold1    = 5'(zlib_fold0[4:0]);
-  assign zlib_residue  = 6'(zlib_fold1) + 6'(zlib_fold0[6:5]);
-  assign zlib_check_ok = zlib_residue == 6'd0 || zlib_residue == 6'd31;
+  // (CMF * 256 + FLG) mod 31 by summing five-bit digits, since 32 is 1 mod
+  // 31. The CMF digits are summed from header_byte0 ahead of the check, so
+  // the check itself adds only the two FLG digits.
+  always_comb begin
+    zlib_part = 6'({header_byte0[1:0], 3'b000}) + 6'(header_byte0[6:2]) + 6'(header_byte0[7]);
+    if (zlib_part >= 6'd31) zlib_part = zlib_part - 6'd31;
+  end
+
+  always_ff @(posedge clk)
+    zlib_target <= (zlib_part == 6'd0) ? 5'd0 : 5'(6'd31 - zlib_part);
+
+  assign zlib_flag_sum = 6'(check_byte[4:0]) + 6'(check_byte[7:5]);
+  assign zlib_check_ok = zlib_flag_sum == 6'(zlib_target) || zlib_flag_sum == 6'(zlib_target) + 6'd31;
 
   // Optional gzip fields in their order: extra, name, comment, header CRC.
   function automatic header_t gzip_after(input logic [4:1] flags, input int field);
@@ -289,7 +294,7 @@ module stream_framing
         else                              header_error = 1'b0;
       end
       H_GZIP_HCRC1: begin
-        header_error = {check_byte, check_byte0} != ~header_crc[15:0];
+        header_error = {check_byte, check_byte0} != crc_check[15:0];
         header_code  = ERR_BAD_HEADER_CRC;
       end
       default: ;
@@ -305,9 +310,7 @@ module stream_framing
         WRAP_GZIP: header <= H_GZIP_ID1;
         default:   header <= H_DONE;
       endcase
-      header_crc <= '1;
     end else if (header_take) begin
-      if (header != H_GZIP_HCRC0 && header != H_GZIP_HCRC1) header_crc <= header_crc_next;
       header_left <= header_left - 16'd1;
       case (header)
         H_ZLIB_CMF:     begin header_byte0 <= front_byte; header <= H_ZLIB_FLG; end
@@ -335,7 +338,27 @@ module stream_framing
     end
   end
 
+  // The gzip header CRC runs in the data CRC unit, which restarts for the
+  // data once the header and its check are done. Until then a status gives
+  // the CRC of no output.
+  logic crc_restart;
+
+  assign crc_restart = header_crc_live && header == H_DONE && !check_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst)               header_crc_live <= 1'b0;
+    else if (stream_reset) header_crc_live <= job_wrapper == WRAP_GZIP;
+    else if (crc_restart)  header_crc_live <= 1'b0;
+  end
+
   // ERRORS
+  logic error_found;              // a decode, copier or header error is latched this cycle
+
+  assign error_found = !abort_now && !limit_hit &&
+                       ((state inside {S_RUN, S_QUIESCE} && copy_error_valid && error_rank < RANK_COPIER) ||
+                        (state == S_RUN && error_rank == 2'd0 &&
+                         ((check_pending && header_error) || core_error_valid)));
+
   always_ff @(posedge clk) begin
     if (rst || job_accept) begin
       error_rank <= 2'd0;
@@ -401,10 +424,10 @@ module stream_framing
   logic [63:0] combined;
   logic [31:0] job_out;
   logic [31:0] stream_out;
-  logic        crc_ready;
   logic        assembler_ready;
+  logic        serial_busy;       // a short word goes to the checksums
 
-  assign word_fire   = word_valid && crc_ready && assembler_ready;
+  assign word_fire   = word_valid && !serial_busy && assembler_ready;
   assign word_free   = !word_valid || word_fire;
   assign drop_output = error_rank == RANK_FINAL;
   assign copy_ready  = !rst && (drop_output || word_free);
@@ -422,11 +445,26 @@ module stream_framing
 
   always_comb begin
     automatic logic [2:0] shift = copy_lane - residue_fill;
+    rotated = 64'({copy_data, copy_data} >> {shift, 3'b000});
     for (int k = 0; k < 8; k++) begin
-      rotated[8*k +: 8]  = copy_data[8*3'(3'(k) + shift) +: 8];
       combined[8*k +: 8] = (3'(k) < residue_fill) ? residue[8*k +: 8] : rotated[8*k +: 8];
     end
   end
+
+  // A residue flush at END or at the job's end takes no new bytes, so the
+  // valid bytes of the combined word are all residue and every word loads it.
+  logic word_load;
+
+  assign word_load = !rst && !job_accept &&
+                     ((copy_take && (copy_end ? residue_fill != 3'd0 : 4'(residue_fill) + take_count >= 4'd8)) ||
+                      flush_word);
+
+  always_ff @(posedge clk)
+    if (word_load) begin
+      word_data  <= combined;
+      word_count <= (copy_take && !copy_end) ? 4'd8 : 4'(residue_fill);
+      word_last  <= !copy_take;
+    end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -435,36 +473,18 @@ module stream_framing
       end_seen     <= 1'b0;
     end else begin
       if (word_fire) word_valid <= 1'b0;
+      if (word_load) word_valid <= 1'b1;
       if (stream_reset) end_seen <= 1'b0;
 
       if (job_accept) begin
         residue_fill <= 3'd0;
       end else if (copy_take && copy_end) begin
-        end_seen <= 1'b1;
-        if (residue_fill != 3'd0) begin
-          word_valid   <= 1'b1;
-          word_data    <= residue;
-          word_count   <= 4'(residue_fill);
-          word_last    <= 1'b0;
-          residue_fill <= 3'd0;
-        end
+        end_seen     <= 1'b1;
+        residue_fill <= 3'd0;
       end else if (copy_take) begin
-        if (4'(residue_fill) + take_count >= 4'd8) begin
-          word_valid   <= 1'b1;
-          word_data    <= combined;
-          word_count   <= 4'd8;
-          word_last    <= 1'b0;
-          residue      <= rotated;
-          residue_fill <= 3'(4'(residue_fill) + take_count - 4'd8);
-        end else begin
-          residue      <= combined;
-          residue_fill <= 3'(4'(residue_fill) + take_count);
-        end
+        residue      <= (4'(residue_fill) + take_count >= 4'd8) ? rotated : combined;
+        residue_fill <= 3'(4'(residue_fill) + take_count);
       end else if (flush_word) begin
-        word_valid   <= 1'b1;
-        word_data    <= residue;
-        word_count   <= 4'(residue_fill);
-        word_last    <= 1'b1;
         residue_fill <= 3'd0;
       end
     end
@@ -492,40 +512,66 @@ module stream_framing
   end
 
   // CHECKSUMS
-  logic [31:0] crc_check, adler_check;
+  // A word of fewer than 8 bytes goes to the checksums a byte at a time
+  // from a copy, and the next word waits until the copy is done.
+  logic [31:0] adler_check;
   logic        crc_busy, adler_busy;
+  logic [3:0]  serial_left;
+  logic [63:0] serial_data;
+  logic        serial_step;
+  logic        full_word;
+
+  assign serial_step = serial_busy && serial_left != 4'd0;
+  assign full_word   = word_fire && word_count[3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      serial_busy <= 1'b0;
+    end else if (word_fire && !word_count[3]) begin
+      serial_busy <= 1'b1;
+      serial_left <= word_count;
+      serial_data <= word_data;
+    end else if (serial_busy) begin
+      serial_data <= serial_data >> 8;
+      serial_left <= serial_left - 4'd1;
+      if (serial_left <= 4'd1) serial_busy <= 1'b0;
+    end
+  end
 
   crc32_pipe crc_unit (
     .clk,
     .rst,
-    .init     (stream_reset),
-    .in_valid (word_fire),
-    .in_ready (crc_ready),
-    .in_data  (word_data),
-    .in_count (word_count),
-    .check    (crc_check),
-    .busy     (crc_busy)
+    .init       (stream_reset || crc_restart),
+    .word_valid (full_word),
+    .word_data,
+    .byte_valid (serial_step ||
+                 (header_take && header_crc_live && header != H_GZIP_HCRC0 && header != H_GZIP_HCRC1)),
+    .byte_data  (serial_busy ? serial_data[7:0] : front_byte),
+    .check      (crc_check),
+    .busy       (crc_busy)
   );
 
   adler32_pipe adler_unit (
     .clk,
     .rst,
-    .init     (stream_reset),
-    .in_valid (word_fire),
-    .in_data  (word_data),
-    .in_count (word_count),
-    .check    (adler_check),
-    .busy     (adler_busy)
+    .init       (stream_reset),
+    .word_valid (full_word),
+    .word_data,
+    .byte_valid (serial_step),
+    .byte_data  (serial_data[7:0]),
+    .check      (adler_check),
+    .busy       (adler_busy)
   );
 
   // BEAT ASSEMBLY
-  // A full beat is held back until the next word shows whether it is the
+  // A full beat is written only when the next word shows whether it is the
   // job's last, so that out_last never comes on an empty beat after output.
+  // The job's last word goes into the beat first and the beat is written in
+  // the next cycle, so the FIFO is always written from the beat register.
   logic [127:0] beat;
   logic [4:0]   beat_count;
-  logic         second_write;
+  logic         beat_close;      // write the beat as the job's last
   logic         beat_push;
-  logic [133:0] beat_word;
   logic [$clog2(OUT_DEPTH):0] out_fifo_free;
   logic         out_fifo_ready;
   logic         out_room;
@@ -536,47 +582,33 @@ module stream_framing
   always_ff @(posedge clk)
     out_room <= out_fifo_free >= ($bits(out_fifo_free))'(4);
 
-  assign assembler_ready = out_room && !second_write;
+  assign assembler_ready = out_room && !beat_close;
+  assign beat_push       = beat_close || (word_fire && beat_count[4]);
 
   always_ff @(posedge clk) begin
-    beat_push <= 1'b0;
     if (rst) begin
-      beat_count   <= 5'd0;
-      second_write <= 1'b0;
-    end else if (second_write) begin
-      beat_push    <= 1'b1;
-      beat_word    <= {1'b1, beat_count, beat};
-      beat_count   <= 5'd0;
-      second_write <= 1'b0;
+      beat_count <= 5'd0;
+      beat_close <= 1'b0;
+    end else if (beat_close) begin
+      beat_count <= 5'd0;
+      beat_close <= 1'b0;
     end else if (word_fire) begin
-      if (beat_count == 5'd16) begin
-        if (word_count != 4'd0) begin
-          beat_push    <= 1'b1;
-          beat_word    <= {1'b0, beat_count, beat};
-          beat[63:0]   <= word_data;
-          beat_count   <= 5'(word_count);
-          second_write <= word_last;
-        end else if (word_last) begin
-          beat_push  <= 1'b1;
-          beat_word  <= {1'b1, beat_count, beat};
-          beat_count <= 5'd0;
-        end
+      if (beat_count[4]) begin
+        beat_count <= 5'(word_count);
+        beat_close <= word_last && word_count != 4'd0;
+        if (word_last && word_count == 4'd0) beat_count <= 5'd0;
       end else begin
-        automatic logic [127:0] filled = beat;
-        if (word_count != 4'd0) begin
-          if (beat_count[3]) filled[127:64] = word_data;
-          else               filled[63:0]   = word_data;
-        end
-        beat       <= filled;
         beat_count <= beat_count + 5'(word_count);
-        if (word_last) begin
-          beat_push  <= 1'b1;
-          beat_word  <= {1'b1, beat_count + 5'(word_count), filled};
-          beat_count <= 5'd0;
-        end
+        beat_close <= word_last;
       end
     end
   end
+
+  always_ff @(posedge clk)
+    if (word_fire && word_count != 4'd0) begin
+      if (beat_count[3]) beat[127:64] <= word_data;
+      else               beat[63:0]   <= word_data;
+    end
 
   hi_fifo #(.WIDTH(134), .DEPTH(OUT_DEPTH), .STYLE("block")) out_fifo (
     .clk,
@@ -584,7 +616,7 @@ module stream_framing
     .clear     (1'b0),
     .in_valid  (beat_push),
     .in_ready  (out_fifo_ready),
-    .in_data   (beat_word),
+    .in_data   ({beat_close || (word_last && word_count == 4'd0), beat_count, beat}),
     .out_valid,
     .out_ready,
     .out_data  ({out_last, out_bytes, out_data}),
@@ -596,6 +628,8 @@ module stream_framing
   logic        timer_running;
   logic [31:0] timer;
   logic [31:0] cycles;
+  logic [20:0] input_words;
+  logic        error_seen;
   logic        last_delivered;
 
   always_ff @(posedge clk) begin
@@ -607,9 +641,18 @@ module stream_framing
       if (push) timer_running <= 1'b1;
       if (timer_running || push) timer <= timer + 32'd1;
       // the last input beat counts too, so a job without output still has its time
-      if (push || (copy_take && take_count != 4'd0)) cycles <= timer + 32'd1;
+      if (push || (copy_take && take_count != 4'd0) || error_seen) cycles <= timer + 32'd1;
     end
   end
+
+  // An error counts a cycle late, from a register, which keeps the header
+  // checks off the enable of the count.
+  always_ff @(posedge clk) error_seen <= error_found;
+
+  // The status can leave before input discarded after an error has come in,
+  // so the job's input is counted at 8 bytes a cycle instead.
+  always_ff @(posedge clk)
+    if (job_accept) input_words <= job_length[23:3] + 21'(job_length[2:0] != 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst || job_accept) last_delivered <= 1'b0;
@@ -698,7 +741,7 @@ module stream_framing
             core_flush <= 1'b1;
             copy_flush <= 1'b1;
           end
-          if (flush_sent && !word_valid && !second_write && !beat_push) state <= S_SETTLE;
+          if (flush_sent && !word_valid && !beat_close) state <= S_SETTLE;
         end
 
         S_SETTLE: begin
@@ -706,7 +749,7 @@ module stream_framing
             core_flush <= 1'b1;
             copy_flush <= 1'b1;
           end
-          if (!crc_busy && !adler_busy && !abort_now) state <= S_VERDICT;
+          if (!serial_busy && !crc_busy && !adler_busy && !abort_now) state <= S_VERDICT;
         end
 
         S_VERDICT: begin
@@ -727,8 +770,8 @@ module stream_framing
           st.stream_failed <= stream_failed || code != ERR_OK;
           st.bytes_in      <= consumed - 32'(leftover);
           st.bytes_out     <= job_out;
-          st.check         <= (wrapper == WRAP_ZLIB) ? adler_check : crc_check;
-          st.cycles        <= cycles;
+          st.check         <= (wrapper == WRAP_ZLIB) ? adler_check : header_crc_live ? 32'd0 : crc_check;
+          st.cycles        <= (cycles < 32'(input_words)) ? 32'(input_words) : cycles;
           stream_failed    <= stream_failed || code != ERR_OK;
           if (complete) stream_ended <= 1'b1;
           draining         <= !input_exhausted && !abort_valid;
