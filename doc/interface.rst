@@ -245,7 +245,7 @@ accepted payload or 4 us, whichever comes first.
      - error code, see `Error codes`_
    * - 1 [0]
      - stream_end
-     - the final block and the trailer were decoded in this job
+     - the final block and the trailer were decoded in this job without error
    * - 1 [1]
      - stream_failed
      - the stream is failed after this job

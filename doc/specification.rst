@@ -502,7 +502,10 @@ checked header byte) and up to 7 for the CRC tail of a job.
 The cycle-level constants live in one header of the model
 (``model/engine_timing.h``) and in the RTL's parameters, and the top-level
 testbench checks each job's cycle count against the model's within 3% plus
-64 cycles a block.
+64 cycles a block. The model times one engine alone, so the bound is the
+longer of the model's count and the job's inbound link time, plus the cycles
+in which the job's copier waited on a full framing FIFO, which is the shared
+outbound link's doing.
 
 History copier
 ~~~~~~~~~~~~~~

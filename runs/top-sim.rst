@@ -69,8 +69,10 @@ Checks
 * Cycles within 3% plus 64 cycles a block of the model's count. A job cannot
   finish before its last input byte has crossed the link, so when the
   job's first-to-last DATA frame time on the link is longer, that time in
-  core cycles replaces the model's count as the upper bound. Both figures
-  are printed for every job. The check is off in ``stalls``, ``errors`` and
+  core cycles replaces the model's count as the upper bound. The cycles in
+  which the job's copier waited on a full framing FIFO are added to the
+  bound, because the four engines share the outbound link and the model
+  times one engine alone. All three figures are printed for every job. The check is off in ``stalls``, ``errors`` and
   the reset scenarios, whose stalls are deliberate, and in ``corpus``.
 * Exactly one status per job, no ``DATA`` or ``STATUS`` frame for a tag
   without an open job, and no status before the job's last ``DATA`` frame is

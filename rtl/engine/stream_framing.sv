@@ -766,7 +766,7 @@ module stream_framing
             code = ERR_TRUNCATED;
           end
           st.error         <= code;
-          st.stream_end    <= complete;
+          st.stream_end    <= complete && code == ERR_OK;
           st.stream_failed <= stream_failed || code != ERR_OK;
           st.bytes_in      <= consumed - 32'(leftover);
           st.bytes_out     <= job_out;

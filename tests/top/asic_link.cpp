@@ -183,7 +183,10 @@ bool AsicLink::pick_frame() {
     size = std::min(size, job->input.size() - job->sent);
     entry.frame = make_frame(kData, job->tag);
     entry.frame.payload.assign(job->input.begin() + job->sent, job->input.begin() + job->sent + size);
-    if (job->sent == 0) job->first_data_time = now;
+    if (job->sent == 0) {
+      job->first_data_time = now;
+      for (int e = 0; e < 4; e++) job->held_at_start[e] = copier_held ? copier_held(e) : 0;
+    }
     job->sent += size;
     job->frames++;
     job->last_data_time = now + uint64_t((8 + size + 4 + 2) / 3 * 6667);
@@ -432,6 +435,7 @@ void AsicLink::handle(const Frame& frame) {
       job->status = frame.payload;
       job->ended = true;
       job->ended_time = now;
+      for (int e = 0; e < 4; e++) job->held_at_end[e] = copier_held ? copier_held(e) : 0;
       open.erase(found);
     }
     return;

@@ -48,6 +48,7 @@ struct AsicJob {
   uint16_t credit = 0;      // DATA frames granted
   bool input_acked = false;
   uint64_t first_data_time = 0, last_data_time = 0;  // ps, first DATA frame begun, last one ended
+  uint32_t held_at_start[4] = {}, held_at_end[4] = {}; // copier waits of each engine, then
   std::vector<uint8_t> output;
   uint16_t last_output_seq = 0;
   bool has_output = false;
@@ -82,6 +83,7 @@ class AsicLink {
   uint64_t now = 0;            // ps
   std::function<void(const std::string&)> fail;
   std::function<void()> on_link_reset;
+  std::function<uint32_t(int)> copier_held;  // an engine's copier cycles spent waiting on framing
   bool trace = false;
 
   LinkStats stats;

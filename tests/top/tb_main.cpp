@@ -104,6 +104,7 @@ class Bench {
     out_.debug = options.trace;
     link_.fail = [this](const std::string& message) { fail(message); };
     link_.on_link_reset = [this]() { link_resets_seen_++; };
+    link_.copier_held = [this](int engine) { return uint32_t(top_->copier_held[engine]); };
     in_.next_word = [this](uint32_t& data, uint8_t& frame) { link_.inbound_word(data, frame); };
     out_.on_word = [this](const uint8_t* bytes, uint8_t frame) { link_.outbound_word(bytes, frame); };
     out_.on_pattern = [this](int kind) { link_.outbound_pattern(kind); };
@@ -451,12 +452,15 @@ class Bench {
       // A job cannot end before its last input byte has crossed the link, so the link time replaces
       // the model's count when it is longer.
       uint64_t link_cycles = (asic.last_data_time - asic.first_data_time) * 90 / kUs;
-      uint64_t bound = std::max<uint64_t>(expect.cycles, link_cycles);
+      // The engines share the outbound link, so cycles in which the job's copier waited on a full
+      // framing FIFO are the link's and are added to the bound.
+      uint64_t held = engine < 4 ? asic.held_at_end[engine] - asic.held_at_start[engine] : 0;
+      uint64_t bound = std::max<uint64_t>(expect.cycles, link_cycles) + held;
       double margin = 0.03 * double(bound) + 64.0 * double(blocks);
       std::printf("job %-32s part %d tag %3d engine %3d error %2d/%2d out %7u/%7zu cycles %8u, model %8" PRIu64
-                  ", link %8" PRIu64 " (margin %.0f), input bytes %zu to %zu\n",
+                  ", link %8" PRIu64 ", held %6" PRIu64 " (margin %.0f), input bytes %zu to %zu\n",
                   job.name.c_str(), job.part, asic.tag, engine, error, expect.error, bytes_out,
-                  expect.output.size(), cycles, expect.cycles, link_cycles, margin, job.from,
+                  expect.output.size(), cycles, expect.cycles, link_cycles, held, margin, job.from,
                   job.from + asic.input.size());
       checked++;
       bytes += asic.output.size();
@@ -494,7 +498,7 @@ class Bench {
       }
       if (enforce_cycles && (double(cycles) > double(bound) + margin || double(cycles) < double(expect.cycles) - margin))
         fail(who + ": cycles " + std::to_string(cycles) + ", model " + std::to_string(expect.cycles) + ", link " +
-             std::to_string(link_cycles));
+             std::to_string(link_cycles) + ", held " + std::to_string(held));
     }
     if (checked == 0 && !jobs.empty()) fail("no job status was checked");
     std::printf("%s: %d statuses checked, %" PRIu64 " output bytes\n", scenario, checked, bytes);

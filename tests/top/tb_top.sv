@@ -31,7 +31,8 @@ module tb_top #(
   output logic        rx_rst_out,
   output logic        tx_rst_out,
   output logic [3:0]  bridge_request,     // core, sdram, rx, tx
-  output int          sdram_errors
+  output int          sdram_errors,
+  output logic [127:0] copier_held        // per engine, core cycles a copier waited on framing
 );
 
   // OSCILLATOR
@@ -62,6 +63,21 @@ module tb_top #(
   assign rx_rst_out    = dut.shell.rx_rst;
   assign tx_rst_out    = dut.shell.tx_rst;
   assign bridge_request = dut.shell.dom_req;
+
+  // OUTPUT BACK-PRESSURE
+  // A copier that waits on a full framing FIFO waits for the shared outbound
+  // link, which the model does not count.
+  localparam int ENGINES = (VARIANT == 0) ? 4 : 3;
+  for (genvar e = 0; e < 4; e++) begin : held
+    if (e < ENGINES) begin : count
+      logic [31:0] cycles = '0;
+      always @(posedge dut.core_clk)
+        if (dut.core.lane[e].decoder.copy_valid && !dut.core.lane[e].decoder.copy_ready) cycles <= cycles + 1;
+      assign copier_held[32*e +: 32] = cycles;
+    end else begin : none
+      assign copier_held[32*e +: 32] = '0;
+    end
+  end
 
   // SDRAM
   sdram_model memory (
