@@ -497,7 +497,8 @@ ran dry, one to re-read an entry when a byte arrives while a lookup waits,
 one for ``END`` after the final end-of-block code, an alignment cycle and 4
 trailer bytes a cycle, a second cycle for a code length symbol when fewer
 than 14 bits are buffered, one a byte for wrapper headers (one more for each
-checked header byte) and up to 7 for the CRC tail of a job.
+checked header byte), up to 7 for the CRC tail of a job and one or two at a
+format error.
 
 The cycle-level constants live in one header of the model
 (``model/engine_timing.h``) and in the RTL's parameters, and the top-level
