@@ -11,6 +11,7 @@ module decode_core
   output logic                  in_ready,
   input  logic [63:0]           in_data,
   input  logic [3:0]            in_bytes,
+  input  logic                  input_final,
   output logic                  tok_valid,
   input  logic                  tok_ready,
   output logic [TOKEN_BITS-1:0] tok,
@@ -35,7 +36,7 @@ module decode_core
   logic             sample;
 
   always_ff @(posedge clk) begin
-    sample <= ^{stream_start, wrapper, in_valid, in_data, in_bytes, tok_ready, flush};
+    sample <= ^{stream_start, wrapper, in_valid, in_data, in_bytes, input_final, tok_ready, flush};
     chain  <= rst ? '0 : {chain[WIDTH-2:0], sample};
   end
 

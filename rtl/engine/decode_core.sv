@@ -11,6 +11,7 @@ module decode_core
   output logic        in_ready,
   input  logic [63:0] in_data,
   input  logic [3:0]  in_bytes,         // 1 to 8, from byte 0
+  input  logic        input_final,      // the stream's last job has no input left
 
   output logic        tok_valid,
   input  logic        tok_ready,
@@ -160,20 +161,28 @@ module decode_core
   // window it waits for the root bits. Each source tests its own entry and
   // the one-hot select comes last, to keep the select off the fit path.
   logic        fits_sub;
+  logic        fits_lit;
   logic [4:0]  source_fit;
   logic        table_fit;
 
-  function automatic logic entry_fits(input logic [7:0] entry, input logic [6:0] bits, input logic sub_fit);
-    return (entry[7:5] == EK_SUB) ? sub_fit : 7'(entry[4:0]) <= bits;
+  function automatic logic entry_fits(input logic [7:0] entry, input logic [6:0] bits, input logic sub_fit,
+                                      input logic lit_fit);
+    if (entry[7:5] == EK_SUB) return sub_fit;
+    return 7'(entry[4:0]) <= bits && (entry[7:5] != EK_LIT || lit_fit);
   endfunction
 
+  // The literals packed into a LIT entry depend on every index bit, so until
+  // the stream's input has ended a LIT waits for the whole index. A job cut
+  // then never changes the packing. Distance entries share the kind code of
+  // LIT, and a long-table entry is wider than the index anyway.
   always_comb begin
     fits_sub = (phase == P_DIST) ? addr_bits >= 7'd9 : addr_bits >= 7'd10;
-    source_fit[0] = use_table[0] && entry_fits(lit_low_entry[7:0], addr_bits, fits_sub);
-    source_fit[1] = use_table[1] && entry_fits(lit_high_entry[7:0], addr_bits, fits_sub);
-    source_fit[2] = use_table[2] && entry_fits(dist_entry[7:0], addr_bits, fits_sub);
-    source_fit[3] = use_table[3] && entry_fits(long_entry[7:0], addr_bits, fits_sub);
-    source_fit[4] = use_held && entry_fits(held_entry[7:0], addr_bits, fits_sub);
+    fits_lit = addr_bits >= 7'd10 || input_final || phase == P_DIST || phase == P_LONG_DIST;
+    source_fit[0] = use_table[0] && entry_fits(lit_low_entry[7:0], addr_bits, fits_sub, fits_lit);
+    source_fit[1] = use_table[1] && entry_fits(lit_high_entry[7:0], addr_bits, fits_sub, fits_lit);
+    source_fit[2] = use_table[2] && entry_fits(dist_entry[7:0], addr_bits, fits_sub, 1'b1);
+    source_fit[3] = use_table[3] && entry_fits(long_entry[7:0], addr_bits, fits_sub, 1'b1);
+    source_fit[4] = use_held && entry_fits(held_entry[7:0], addr_bits, fits_sub, fits_lit);
     table_fit = source_fit != 0;
   end
   assign table_commit = state == S_DECODE && !relookup && room && table_fit;

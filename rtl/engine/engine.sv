@@ -44,6 +44,7 @@ module engine
   logic        core_in_valid, core_in_ready;
   logic [63:0] core_in_data;
   logic [3:0]  core_in_bytes;
+  logic        core_input_final;
   logic        core_trailer_valid;
   logic [63:0] core_trailer;
   logic        core_done;
@@ -104,6 +105,7 @@ module engine
     .core_in_ready,
     .core_in_data,
     .core_in_bytes,
+    .core_input_final,
     .core_tok_valid     (tok_valid),
     .core_trailer_valid,
     .core_trailer,
@@ -135,6 +137,7 @@ module engine
     .in_ready       (core_in_ready),
     .in_data        (core_in_data),
     .in_bytes       (core_in_bytes),
+    .input_final    (core_input_final),
     .tok_valid,
     .tok_ready,
     .tok,

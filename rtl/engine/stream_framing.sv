@@ -40,6 +40,7 @@ module stream_framing
   input  logic           core_in_ready,
   output logic [63:0]    core_in_data,
   output logic [3:0]     core_in_bytes,
+  output logic           core_input_final,
   input  logic           core_tok_valid,
   input  logic           core_trailer_valid,
   input  logic [63:0]    core_trailer,
@@ -190,6 +191,7 @@ module stream_framing
   assign feed            = state == S_RUN && !error_pending && !done_seen && !abort_valid;
   assign header_take     = feed && header != H_DONE && front_valid && !check_pending;
   assign input_exhausted = !intake_open && front_empty && byte_index == 3'd0;
+  assign core_input_final = job_is_end && input_exhausted;
 
   always_comb begin
     core_in_valid = 1'b0;

@@ -96,6 +96,7 @@ class Bench {
     dut_->stream_start = 0;
     dut_->flush = 0;
     dut_->in_valid = 0;
+    dut_->input_final = 0;
     dut_->tok_ready = 0;
     if (feed.reset) {
       dut_->rst = 1;
@@ -144,6 +145,8 @@ class Bench {
       uint64_t word = 0;
       if (offering)
         for (int i = 0; i < beat; i++) word |= uint64_t(data[position + i]) << (8 * i);
+      // every run is the stream's last job, ended by its last beat taken
+      dut_->input_final = position >= data.size();
       dut_->in_valid = offering;
       dut_->in_data = offering ? word : 0;
       dut_->in_bytes = offering ? beat : 0;

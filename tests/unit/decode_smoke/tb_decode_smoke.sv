@@ -12,6 +12,7 @@ module tb_decode_smoke;
   logic        in_ready;
   logic [63:0] in_data = '0;
   logic [3:0]  in_bytes = '0;
+  logic        input_final = 1'b0;
   logic        tok_valid;
   logic        tok_ready = 1'b0;
   logic [TOKEN_BITS-1:0] tok;
@@ -197,6 +198,7 @@ module tb_decode_smoke;
     @(negedge clk);
     flush = 1'b0;
     stream_start = 1'b1;
+    input_final = 1'b0;
     wrapper = 2'(wrap);
     produced_count = 0;
     end_seen = 1'b0;
@@ -227,6 +229,7 @@ module tb_decode_smoke;
         if (cycle_count - start > limit) break;
       end
       in_valid = 1'b0;
+      input_final = job == splits;
       if (job != splits)
         repeat (60) begin
           tok_ready = pick_ready();

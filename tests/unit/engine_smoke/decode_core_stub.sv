@@ -10,6 +10,7 @@ module decode_core
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]            wrapper,
   input  logic [63:0]           in_data,
+  input  logic                  input_final,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  in_valid,
   output logic                  in_ready,
