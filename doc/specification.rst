@@ -464,6 +464,11 @@ The following rules settle what the list above leaves open:
   from the stream's previous job are there in cycle 0. Wrapper header bytes
   cost the decoder no cycles. Job cycles include taking in the whole job
   input at 8 bytes a cycle, so discarded input counts.
+* A job's cycles end with the latest of its last output byte leaving the
+  copier, the intake of its last byte and the decoder's last step on its
+  bits. Header symbols, table builds and a lookup that ends the job with an
+  error are such steps, so a job that ends inside a dynamic header counts the
+  decoding of its part of the header.
 * A lookup commits only when the window holds its entry's ``total`` bits.
   A ``LIT`` entry also waits for the full 10-bit index until the stream's
   last job has ended, so a split stream decodes exactly as a whole one. Bits

@@ -608,8 +608,9 @@ module stream_framing
     end else begin
       if (push) timer_running <= 1'b1;
       if (timer_running || push) timer <= timer + 32'd1;
-      // the last input beat counts too, so a job without output still has its time
-      if (push || (copy_take && take_count != 4'd0)) cycles <= timer + 32'd1;
+      // the last input beat and the core's work count too, so a job without output still has its time
+      if (push || (copy_take && take_count != 4'd0) || (feed && header == H_DONE && !core_starved))
+        cycles <= timer + 32'd1;
     end
   end
 
