@@ -20,7 +20,7 @@ module decode_core
   output logic        trailer_valid,
   output logic [63:0] trailer,
   output logic        done,
-  output logic [4:0]  leftover_bytes,
+  output logic [4:0]  leftover_bytes,   // whole bytes after the last consumed bit, once done or failed
   output logic        starved,
   output logic        error_valid,
   output logic [7:0]  error_code,
@@ -841,7 +841,7 @@ module decode_core
   end
 
   assign done = state == S_DONE;
-  assign leftover_bytes = done ? 5'(buffer_count) : 5'd0;
+  assign leftover_bytes = (state == S_DONE || state == S_ERROR) ? 5'(buffer_count) - 5'(bit_offset != 3'd0) : 5'd0;
   assign error_valid = state == S_ERROR;
 
 endmodule

@@ -679,7 +679,8 @@ module stream_framing
             copy_flush <= 1'b1;
             state      <= S_FLUSH;
           end else if (error_pending) begin
-            state <= S_QUIESCE;
+            leftover <= core_leftover;
+            state    <= S_QUIESCE;
           end else if (done_seen && end_seen) begin
             complete <= 1'b1;
             leftover <= core_leftover;
