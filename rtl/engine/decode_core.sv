@@ -235,7 +235,6 @@ module decode_core
 
   logic [18:0][2:0] cl_length;
   logic [18:0][6:0] cl_code;          // MSB-aligned to 7 bits
-  logic [7:1][4:0]  cl_count;
   logic [10:0]      cl_running;       // Kraft sum in 1/128
   logic             cl_empty;
   logic [3:0]       cl_step;
@@ -325,15 +324,33 @@ module decode_core
   end
 
   // CL TABLE BUILD STEP
-  logic [18:0] cl_of_length;
+  // Each build step handles one code length. A symbol's rank among those of
+  // that length is the count in the groups of four before it plus a short
+  // popcount inside its group. The group sums are paired to keep them two
+  // adders deep, and their total is the count of the length.
+  logic [19:0] cl_of_length;          // bit 19 is never set
   logic [18:0][4:0] cl_rank;
+  logic [4:0][2:0] cl_group_count;
+  logic [4:0][4:0] cl_group_base;
+  logic [4:0]  cl_length_count;
+  logic [18:0] cl_is_longest;
+  logic [4:0]  cl_longest_count;      // codes of 7 bits, for the final Kraft check
   logic [2:0]  cl_build_length;
 
-  // Each rank is its own popcount, which is shallower than a running sum.
   always_comb begin
     cl_build_length = cl_step[2:0];
     for (int s = 0; s < 19; s++) cl_of_length[s] = cl_length[s] == cl_build_length;
-    for (int s = 0; s < 19; s++) cl_rank[s] = 5'($countones(cl_of_length & 19'((20'd1 << s) - 20'd1)));
+    cl_of_length[19] = 1'b0;
+    for (int s = 0; s < 19; s++) cl_is_longest[s] = cl_length[s] == 3'd7;
+    for (int g = 0; g < 5; g++) cl_group_count[g] = 3'($countones(cl_of_length[4 * g +: 4]));
+    cl_group_base[0] = '0;
+    cl_group_base[1] = 5'(cl_group_count[0]);
+    cl_group_base[2] = 5'(cl_group_count[0]) + 5'(cl_group_count[1]);
+    cl_group_base[3] = cl_group_base[2] + 5'(cl_group_count[2]);
+    cl_group_base[4] = cl_group_base[2] + (5'(cl_group_count[2]) + 5'(cl_group_count[3]));
+    for (int s = 0; s < 19; s++)
+      cl_rank[s] = cl_group_base[s / 4] + 5'($countones(cl_of_length[4 * (s / 4) +: 4] & 4'((5'd1 << (s % 4)) - 5'd1)));
+    cl_length_count = cl_group_base[4] + 5'(cl_group_count[4]);
   end
 
   // TABLE BUILDER
@@ -564,7 +581,7 @@ module decode_core
       end
       S_CL_LENGTHS: hungry = !avail_3;
       S_CL_BUILD:
-        if (cl_step == 4'd7 && !cl_empty && cl_running + 11'(cl_count[7]) != 11'd128) begin
+        if (cl_step == 4'd7 && !cl_empty && cl_running + 11'(cl_longest_count) != 11'd128) begin
           fail = 1'b1;
           fail_code = ERR_BAD_CL_SET;
         end
@@ -709,13 +726,8 @@ module decode_core
       S_CL_BUILD: begin
         cl_step <= cl_step + 4'd1;
         if (cl_step == 0) begin
-          for (int l = 1; l <= 7; l++) begin
-            logic [4:0] count;
-            count = '0;
-            for (int s = 0; s < 19; s++) count = count + 5'(cl_length[s] == 3'(l));
-            cl_count[l] <= count;
-          end
           for (int s = 0; s < 19; s++) cl_total[s] <= 4'(cl_length[s]) + cl_extra(s);
+          cl_longest_count <= 5'($countones(cl_is_longest));
           for (int s = 0; s < 19; s++)
             for (int i = 0; i < 7; i++) cl_mask[s][i] <= 3'(i) < cl_length[s];
           cl_empty <= cl_length == '0;
@@ -723,7 +735,7 @@ module decode_core
         end else begin
           for (int s = 0; s < 19; s++)
             if (cl_of_length[s]) cl_code[s] <= 7'(cl_running) + 7'(cl_rank[s] << (3'd7 - cl_build_length));
-          cl_running <= cl_running + (11'(cl_count[cl_build_length]) << (3'd7 - cl_build_length));
+          cl_running <= cl_running + (11'(cl_length_count) << (3'd7 - cl_build_length));
         end
         if (cl_step == 4'd7) begin
           have <= '0;
@@ -778,9 +790,8 @@ module decode_core
         if (stored_bytes != 0) begin
           stage_valid <= 1'b1;
           stage_direct <= 1'b1;
-          stage_direct_token <= {merged[63:0] & ((64'd1 << {stored_bytes[2:0], 3'b000}) - 64'd1 |
-                                                 {64{stored_bytes[3]}}),
-                                 stored_bytes, TK_LITS};
+          // bytes past the count are not cleared, since the copier and framing ignore them
+          stage_direct_token <= {merged[63:0], stored_bytes, TK_LITS};
           stored_left <= stored_left - 16'(stored_bytes);
           stored_short <= stored_left - 16'(stored_bytes) < 16'd8;
           if (16'(stored_bytes) == stored_left) state <= final_block ? S_TRAILER : S_HEADER;
