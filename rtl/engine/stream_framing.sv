@@ -40,6 +40,7 @@ module stream_framing
   input  logic           core_in_ready,
   output logic [63:0]    core_in_data,
   output logic [3:0]     core_in_bytes,
+  output logic           core_input_final,
   input  logic           core_tok_valid,
   input  logic           core_trailer_valid,
   input  logic [63:0]    core_trailer,
@@ -190,6 +191,7 @@ module stream_framing
   assign feed            = state == S_RUN && !error_pending && !done_seen && !abort_valid;
   assign header_take     = feed && header != H_DONE && front_valid && !check_pending;
   assign input_exhausted = !intake_open && front_empty && byte_index == 3'd0;
+  assign core_input_final = job_is_end && input_exhausted;
 
   always_comb begin
     core_in_valid = 1'b0;
@@ -640,8 +642,9 @@ module stream_framing
     end else begin
       if (push) timer_running <= 1'b1;
       if (timer_running || push) timer <= timer + 32'd1;
-      // the last input beat counts too, so a job without output still has its time
-      if (push || (copy_take && take_count != 4'd0) || error_seen) cycles <= timer + 32'd1;
+      // the last input beat, the core's work and an error count too, so a job without output still has its time
+      if (push || (copy_take && take_count != 4'd0) || error_seen || (feed && header == H_DONE && !core_starved))
+        cycles <= timer + 32'd1;
     end
   end
 
@@ -719,7 +722,8 @@ module stream_framing
             copy_flush <= 1'b1;
             state      <= S_FLUSH;
           end else if (error_pending) begin
-            state <= S_QUIESCE;
+            leftover <= core_leftover;
+            state    <= S_QUIESCE;
           end else if (done_seen && end_seen) begin
             complete <= 1'b1;
             leftover <= core_leftover;
