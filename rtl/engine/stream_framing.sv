@@ -772,7 +772,10 @@ module stream_framing
           st.error         <= code;
           st.stream_end    <= complete && code == ERR_OK;
           st.stream_failed <= stream_failed || code != ERR_OK;
-          st.bytes_in      <= consumed - 32'(leftover);
+          // zlib stops at a bad gzip CRC before it reads ISIZE
+          st.bytes_in      <= consumed - 32'(leftover) -
+                              ((wrapper == WRAP_GZIP && complete && !error_pending && crc_check != trailer[31:0]) ?
+                               32'd4 : 32'd0);
           st.bytes_out     <= job_out;
           st.check         <= (wrapper == WRAP_ZLIB) ? adler_check : header_crc_live ? 32'd0 : crc_check;
           st.cycles        <= (cycles < 32'(input_words)) ? 32'(input_words) : cycles;
