@@ -441,6 +441,9 @@ def check_engine(streams, jobs, results):
                     '' if len(output) != len(expected) else ', content differs'))
         if wanted in (OK, BAD_DATA_CHECK, BAD_LENGTH_CHECK):
             consumed = len(stream.bytes)
+            # zlib stops at a bad gzip CRC before it reads ISIZE
+            if wanted == BAD_DATA_CHECK and stream.wrapper == GZIP:
+                consumed -= 4
             if total_in != consumed:
                 failures.append('%s: %d input bytes consumed, expected %d' % (name, total_in, consumed))
         if wanted == OK and stream.wrapper != RAW:
