@@ -10,7 +10,7 @@ STUB     := $(CURDIR)/engine_echo.sv
 TIMING   := $(CURDIR)/engine_timing.sv
 TIMERS   := -GACK_CYCLES=60 -GREPLAY_CYCLES=600 -GCREDIT_REPEAT=1500
 
-.PHONY: all lint sim synth ooc clean
+.PHONY: all lint sim synth pack ooc clean
 
 all: lint sim
 
@@ -26,6 +26,7 @@ lint:
 
 # SIMULATION
 $(BUILD)/sim_%/Vhi_core: tb_core.cpp $(CORE_SRC) $(STUB)
+	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 -O2 -Wno-fatal --top-module hi_core \
 	  -GVARIANT=$(if $(filter b,$*),1,0) $(TIMERS) lint.vlt \
 	  --Mdir $(BUILD)/sim_$* -o Vhi_core \
@@ -43,15 +44,22 @@ $(BUILD)/synth/hi_core_%.json: $(CORE_SRC) $(TIMING)
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/hi_core_$*.log -p "read_slang --top hi_core \
 	  -G VARIANT=$(if $(filter b,$*),1,0) $(CORE_SRC) $(TIMING); \
-	  synth_ecp5 -top hi_core -json $@; tee -o $(BUILD)/synth/hi_core_$*.stat stat"
+	  synth_ecp5 -top hi_core -nowidelut -json $@; tee -o $(BUILD)/synth/hi_core_$*.stat stat"
 
 $(BUILD)/synth/hier_a.stat: $(CORE_SRC) $(TIMING)
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/hier_a.log -p "read_slang --best-effort-hierarchy \
 	  --top hi_core -G VARIANT=0 $(CORE_SRC) $(TIMING); \
-	  synth_ecp5 -noflatten -top hi_core; tee -o $@ stat"
+	  synth_ecp5 -noflatten -nowidelut -top hi_core; tee -o $@ stat"
 
 synth: $(BUILD)/synth/hi_core_a.json $(BUILD)/synth/hi_core_b.json $(BUILD)/synth/hier_a.stat
+
+pack: $(BUILD)/synth/hi_core_a.json $(BUILD)/synth/hi_core_b.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+	  --json $(BUILD)/synth/hi_core_a.json --pack-only -l $(BUILD)/synth/pack_a.log
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+	  --json $(BUILD)/synth/hi_core_b.json --pack-only -l $(BUILD)/synth/pack_b.log
+	grep -E 'TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW' $(BUILD)/synth/pack_a.log $(BUILD)/synth/pack_b.log
 
 ooc: $(BUILD)/synth/hi_core_a.json
 	mkdir -p $(BUILD)/ooc/seed$(SEED)
