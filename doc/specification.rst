@@ -287,7 +287,10 @@ The engine takes a job only when it is idle, so the next job's data is
 never fetched early. The dispatcher sends exactly ``in_length`` bytes after
 the job, each beat taking 8 bytes of the input FIFO's room whatever its byte
 count. After an abort it sends no more of the job's data. A job of a failed
-stream gets its status at once and its input is drained behind it. A job
+stream gets its status at once and its input is drained behind it. The ASIC
+sends none of a job's data once it has the status, so when an engine gives a
+status before the job's input is all in, the dispatcher stops granting
+credit, drops the rest of the job's data and aborts the engine's drain. A job
 without ``start`` after a reset gets ``STREAM_FAILED``. ``OUTPUT_LIMIT``
 delivers exactly ``out_limit`` bytes. A trailer check error sets both
 ``stream_end`` and ``stream_failed``, and ``TRUNCATED`` fails the stream.

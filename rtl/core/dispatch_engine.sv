@@ -214,6 +214,7 @@ module dispatch_engine
   logic cut_input;
   logic done_pulse;      // the input job's last byte went in a cycle ago
   logic done_slot;
+  logic drop_rest;       // the head job's status left before its input ended
   logic grant;
   logic [2:0] grant_frames;
   assign cut_input = cut && input_found && !(done_pulse && done_slot == input_index);
@@ -247,6 +248,11 @@ module dispatch_engine
       end
       if (input_complete)
         in_active <= 1'b0;
+      if (drop_rest) begin
+        in_active <= 1'b0;
+        in_valid  <= 1'b0;
+        frame_ok  <= 1'b0;
+      end
 
       if (job_taken) begin
         in_active <= !tail.abort_on_take;
@@ -323,7 +329,7 @@ module dispatch_engine
     if (rst) begin
       abort_valid <= 1'b0;
     end else begin
-      abort_valid <= cut_input || (job_taken && tail.abort_on_take);
+      abort_valid <= cut_input || (job_taken && tail.abort_on_take) || drop_rest;
     end
   end
   assign abort_code = ERR_LINK_ERROR;
@@ -564,6 +570,13 @@ module dispatch_engine
                      head.beat_done;
   assign rec_valid = held_valid;
   assign status_go = held_valid && rec_taken;
+
+  // An engine gives its status before the end of the input after a format
+  // error or a trailer. The host sends none of a job's data once it has the
+  // status, so the rest is dropped here and the engine's drain is ended by
+  // an abort. No later job is queued while the head's input is open.
+  assign drop_rest = status_go &&
+                     !(head.in_done || (done_pulse && done_slot == head_slot));
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -43,6 +43,9 @@ module engine #(
   logic         o_valid, o_ready, o_last;
   logic [127:0] o_data;
   logic [4:0]   o_bytes;
+  logic         c_valid, c_ready, c_last;
+  logic [127:0] c_data;
+  logic [4:0]   c_bytes;
 
   core_slice #(.WIDTH(134)) output_slice (
     .clk, .rst, .clear(1'b0),
@@ -53,6 +56,7 @@ module engine #(
   localparam int AW = $clog2(INPUT_BEATS);
   localparam logic [31:0] FAIL_LIMIT   = 32'h0000DEAD;   // out_limit that makes the job fail
   localparam logic [31:0] DOUBLE_LIMIT = 32'h00020000;   // out_limit that sends every beat twice
+  localparam logic [31:0] EARLY_LIMIT  = 32'h0000EA51;   // out_limit that fails at once and drains the input
 
   // JOBS
   logic [1:0]  job_count;
@@ -63,9 +67,16 @@ module engine #(
   logic        fail [2];
   logic        finish [2];
   logic        double [2];
+  logic        early [2];
 
-  assign job_ready = job_count != 2'd2;
-  assign busy      = job_count != 2'd0;
+  // An early job's input is counted and dropped. What is left of it once
+  // its status is taken is drained before the next job, as the real engine
+  // does, unless an abort ends the drain.
+  logic        drain;
+  logic [23:0] drain_left;
+
+  assign job_ready = job_count != 2'd2 && !drain;
+  assign busy      = job_count != 2'd0 || drain;
 
   // INPUT FIFO
   logic [67:0] beats [INPUT_BEATS];
@@ -76,6 +87,13 @@ module engine #(
 
   assign beat_count = write_ptr - read_ptr;
   assign in_room    = 13'((INPUT_BEATS - int'(beat_count)) * 8);
+
+  logic        in_take, drop_beat;
+  logic [23:0] early_left;
+  assign in_take    = in_valid && in_ready;
+  assign drop_beat  = drain || (input_slot_found && early[input_slot]);
+  assign early_left = length[0] - received[0] -
+                      (in_take && !drain && input_slot_found && !input_slot ? 24'(in_bytes) : 24'd0);
 
   always_comb begin
     input_slot_found = 1'b0;
@@ -100,6 +118,7 @@ module engine #(
   logic [31:0] check;
   logic [31:0] cycles;
   logic        last_sent;
+  logic        chunk_end;     // the job's last chunk has gone to the assembly
   logic [2:0]  offset;
   logic [67:0] head, second;
   logic [3:0]  head_left;
@@ -118,7 +137,7 @@ module engine #(
   assign head_left = head[67:64] - 4'(offset);
   assign have_job  = job_count != 2'd0;
   assign target    = aborted[0] ? received[0] : length[0];
-  assign target_out = double[0] ? {target[22:0], 1'b0} : target;
+  assign target_out = early[0] ? 24'd0 : double[0] ? {target[22:0], 1'b0} : target;
 
   always_comb begin
     take  = head_left;
@@ -135,38 +154,79 @@ module engine #(
   end
 
   always_comb begin
-    o_valid = 1'b0;
-    o_data  = '0;
-    o_bytes = '0;
-    o_last  = 1'b0;
-    if (have_job && !last_sent) begin
+    c_valid = 1'b0;
+    c_data  = '0;
+    c_bytes = '0;
+    c_last  = 1'b0;
+    if (have_job && !chunk_end) begin
       if (emitted == target_out) begin
-        o_valid = 1'b1;
-        o_last  = 1'b1;
+        c_valid = 1'b1;
+        c_last  = 1'b1;
       end else if (beat_count != 0) begin
-        o_valid = 1'b1;
+        c_valid = 1'b1;
         if (double[0] && head[67:64] == 4'd8) begin
-          o_data  = {head[63:0], head[63:0]};
-          o_bytes = 5'd16;
+          c_data  = {head[63:0], head[63:0]};
+          c_bytes = 5'd16;
         end else if (double[0]) begin
-          o_data[63:0] = head[63:0];
-          o_bytes      = 5'(head[67:64]);
+          c_data[63:0] = head[63:0];
+          c_bytes      = 5'(head[67:64]);
         end else if (merge) begin
-          o_data  = {second[63:0], head[63:0]};
-          o_bytes = 5'd8 + 5'(second[67:64]);
+          c_data  = {second[63:0], head[63:0]};
+          c_bytes = 5'd8 + 5'(second[67:64]);
         end else begin
-          o_data[63:0] = head[63:0] >> (8 * offset);
-          o_bytes      = 5'(take);
+          c_data[63:0] = head[63:0] >> (8 * offset);
+          c_bytes      = 5'(take);
         end
-        o_last = emitted + 24'(o_bytes) == target_out;
+        c_last = emitted + 24'(c_bytes) == target_out;
       end
     end
   end
 
+  // BEAT ASSEMBLY
+  // Chunks of any size are packed into 16-byte beats, and only a job's last
+  // beat may be shorter, as the engine port requires.
+  logic [255:0] pack;
+  logic [5:0]   pack_bytes;
+  logic         pack_last;     // the job's last chunk is in pack
+
+  assign c_ready = pack_bytes <= 6'd16 && !pack_last;
+  always_comb begin
+    o_valid = pack_last || pack_bytes >= 6'd16;
+    o_last  = pack_last && pack_bytes <= 6'd16;
+    o_bytes = o_last ? 5'(pack_bytes) : 5'd16;
+    o_data  = pack[127:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pack_bytes <= '0;
+      pack_last  <= 1'b0;
+    end else begin
+      automatic logic [255:0] next_pack  = pack;
+      automatic logic [5:0]   next_bytes = pack_bytes;
+      if (o_valid && o_ready) begin
+        next_pack  = next_pack >> (8 * int'(o_bytes));
+        next_bytes = next_bytes - 6'(o_bytes);
+        if (o_last)
+          pack_last <= 1'b0;
+      end
+      if (c_valid && c_ready) begin
+        for (int b = 0; b < 16; b++)
+          if (b < int'(c_bytes))
+            next_pack[8*(int'(next_bytes) + b) +: 8] = c_data[8*b +: 8];
+        next_bytes = next_bytes + 6'(c_bytes);
+        if (c_last)
+          pack_last <= 1'b1;
+      end
+      pack       <= next_pack;
+      pack_bytes <= next_bytes;
+    end
+  end
+
   assign st_valid         = have_job && last_sent && sum_bytes == 5'd0;
-  assign st.error         = aborted[0] ? code[0] : (fail[0] ? 8'd9 : 8'd0);
-  assign st.stream_end    = finish[0] && !aborted[0] && !fail[0];
-  assign st.stream_failed = aborted[0] || fail[0];
+  assign st.error         = aborted[0] ? code[0] : (fail[0] || early[0] ? 8'd9 : 8'd0);
+  assign st.stream_end    = finish[0] && !aborted[0] && !fail[0] && !early[0];
+  assign st.stream_failed = aborted[0] || fail[0] || early[0];
   assign st.bytes_in      = 32'(target);
   assign st.bytes_out     = 32'(emitted);
   assign st.check         = check;
@@ -188,7 +248,7 @@ module engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid && in_ready)
+    if (in_take && !drop_beat)
       beats[write_ptr[AW-1:0]] <= {in_bytes, in_data};
   end
 
@@ -202,11 +262,14 @@ module engine #(
       check     <= '0;
       cycles    <= '0;
       last_sent <= 1'b0;
+      chunk_end <= 1'b0;
       offset    <= '0;
       sum_bytes <= '0;
       offered   <= 1'b0;
       merge_held <= 1'b0;
       copy      <= 1'b0;
+      drain     <= 1'b0;
+      drain_left <= '0;
       for (int i = 0; i < 2; i++) begin
         length[i]   <= '0;
         received[i] <= '0;
@@ -215,21 +278,29 @@ module engine #(
         fail[i]     <= 1'b0;
         finish[i]   <= 1'b0;
         double[i]   <= 1'b0;
+        early[i]    <= 1'b0;
       end
     end else begin
       // the beat on offer must not change until it is taken
-      if (o_valid && o_ready)
+      if (c_valid && c_ready)
         lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-      offered    <= o_valid && !o_ready;
+      offered    <= c_valid && !c_ready;
       merge_held <= merge;
       if (have_job)
         cycles <= cycles + 1'b1;
 
       // input
-      if (in_valid && in_ready) begin
-        write_ptr            <= write_ptr + 1'b1;
+      if (in_take && !drop_beat)
+        write_ptr <= write_ptr + 1'b1;
+      if (in_take && drain) begin
+        drain_left <= drain_left - 24'(in_bytes);
+        if (drain_left <= 24'(in_bytes))
+          drain <= 1'b0;
+      end else if (in_take) begin
         received[input_slot] <= received[input_slot] + 24'(in_bytes);
       end
+      if (abort_valid && drain)
+        drain <= 1'b0;
       if (abort_valid && input_slot_found) begin
         aborted[input_slot] <= 1'b1;
         code[input_slot]    <= abort_code;
@@ -239,12 +310,16 @@ module engine #(
       sum_bytes <= '0;
       check     <= check + out_sum;
       if (o_valid && o_ready) begin
-        emitted   <= emitted + 24'(o_bytes);
         sum_data  <= o_data;
         sum_bytes <= o_bytes;
         if (o_last)
           last_sent <= 1'b1;
-        if (o_bytes != 5'd0) begin
+      end
+      if (c_valid && c_ready) begin
+        emitted <= emitted + 24'(c_bytes);
+        if (c_last)
+          chunk_end <= 1'b1;
+        if (c_bytes != 5'd0) begin
           if (double[0] && head[67:64] != 4'd8 && !copy) begin
             copy <= 1'b1;
           end else if (double[0]) begin
@@ -264,6 +339,7 @@ module engine #(
       // status, then the next job moves up
       if (st_valid && st_ready) begin
         last_sent <= 1'b0;
+        chunk_end <= 1'b0;
         emitted   <= '0;
         check     <= '0;
         cycles    <= '0;
@@ -274,7 +350,13 @@ module engine #(
         fail[0]     <= fail[1];
         finish[0]   <= finish[1];
         double[0]   <= double[1];
+        early[0]    <= early[1];
+        early[1]    <= 1'b0;
         aborted[1]  <= 1'b0;
+        if (early[0] && !aborted[0] && early_left != 24'd0 && !abort_valid) begin
+          drain      <= 1'b1;
+          drain_left <= early_left;
+        end
         received[1] <= '0;
       end
 
@@ -286,6 +368,7 @@ module engine #(
         fail[new_slot]     <= job_out_limit == FAIL_LIMIT;
         finish[new_slot]   <= job_end;
         double[new_slot]   <= job_out_limit == DOUBLE_LIMIT;
+        early[new_slot]    <= job_out_limit == EARLY_LIMIT;
       end
       job_count <= job_count + 2'(job_valid && job_ready) - 2'(st_valid && st_ready);
     end

@@ -21,6 +21,7 @@ enum { E_OK = 0, E_BAD_LITLEN_CODE = 9, E_STREAM_FAILED = 32, E_LINK_ERROR = 33,
 
 static const uint32_t FAIL_LIMIT = 0xDEAD;       // out_limit that makes the echo engine fail
 static const uint32_t DOUBLE_LIMIT = 0x20000;    // out_limit that makes it send every beat twice
+static const uint32_t EARLY_LIMIT = 0xEA51;      // out_limit that makes it fail before its input is in
 static const uint64_t TIMEOUT = 2000000;
 #ifndef TB_ENGINES
 #define TB_ENGINES 4
@@ -692,6 +693,29 @@ static void scenario_descriptors(Bench& b) {
   if (b.dut->irq) fail("irq still up after JOBS_FAILED was read");
 }
 
+// The host sends no more of a job's data once it has the status, so a job
+// that fails before its input is in must not hold its engine. The next job
+// has start on the same stream, which is still bound.
+static void scenario_early_status(Bench& b) {
+  if (!wait_link(b)) return;
+  int tag = 1;
+  for (int round = 0; round < 2; round++) {
+    for (int s = 0; s < ENGINES; s++) {
+      b.add_job(tag++, s, true, false, 1500 + 2000 * s, EARLY_LIMIT);
+      b.add_job(tag++, s, true, true, 2500);
+    }
+    b.run_until([&] { return b.all_done(); });
+  }
+  for (int t = 1; t < tag; t += 2) {
+    b.expect(t, E_BAD_LITLEN_CODE);
+    b.expect(t + 1, E_OK);
+    if (!failure.empty()) return;
+    if (b.jobs[t].statuses.front().engine != b.jobs[t + 1].statuses.front().engine)
+      fail("tag %d ran on engine %d after the failed job on engine %d", t + 1,
+           b.jobs[t + 1].statuses.front().engine, b.jobs[t].statuses.front().engine);
+  }
+}
+
 static void scenario_binding(Bench& b) {
   if (!wait_link(b)) return;
   // every engine takes a stream, one more stream waits for an engine
@@ -909,6 +933,7 @@ int main(int argc, char** argv) {
     {"tx_reset", scenario_tx_reset}, {"core_reset", scenario_core_reset},
     {"rate", scenario_rate},         {"peer_reset", scenario_peer_reset},
     {"reuse", scenario_reuse},       {"rx_lost_waiting", scenario_rx_lost_waiting},
+    {"early_status", scenario_early_status},
   };
   std::vector<std::string> names;
   for (int i = 1; i < argc; i++)
