@@ -310,6 +310,11 @@ into tokens with one table lookup a cycle. The copier turns tokens into
 output bytes, up to 8 a cycle, and framing computes the checksums over the
 output and checks the trailer.
 
+Framing hands the output to the dispatcher in beats of 16 bytes. Only the
+last beat of a job may be shorter, and it carries 0 to 16 bytes, so every
+other beat is one row of the dispatcher's frame buffer as it stands. The
+dispatcher's engine port stops a simulation on any other beat.
+
 Decode tables
 ~~~~~~~~~~~~~
 

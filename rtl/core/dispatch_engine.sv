@@ -334,20 +334,13 @@ module dispatch_engine
   end
   assign abort_code = ERR_LINK_ERROR;
 
-  // OUTPUT PACKING
-  // Beats of up to 16 bytes are packed 8 bytes a cycle into 8-byte words,
-  // two words make a 16-byte row of the frame buffer.
-  logic         half;
-  logic [63:0]  acc;
-  logic [2:0]   fill;
-  logic [63:0]  low_word;
-  logic         low_valid;
-  logic [3:0]   low_bytes;
-  logic [1:0]   flush_step;
+  // OUTPUT ROWS
+  // Every beat but a job's last carries 16 bytes, so each beat with data is
+  // one row of the frame buffer and only a frame's last row may be short.
+  logic         ending;           // the job's last beat is in, its frame closes next
   logic         close_pending;
   logic         open_pending;
   logic         open_index;
-
   logic [1:0]   fill_slot, send_slot;
   logic [2:0]   slots_busy, slots_closed;
   logic         frame_active;
@@ -357,83 +350,25 @@ module dispatch_engine
   logic [3:0]   slot_id;
   logic [7:0]   slot_tag [4];
 
-
-  logic [63:0]  chunk;
-  logic [2:0]   chunk_bytes;  // bytes of the chunk, modulo a word
-  logic         two_halves;
-  logic         last_chunk;
-  logic [63:0]  rotated;
-  logic [2:0]   sum;          // fill after the chunk, modulo a word
-  logic [63:0]  merged;
-  logic [7:0]   keep_mask;
-
-  assign two_halves  = packer_bytes > 5'd8;
-  assign chunk       = half ? packer_data[127:64] : packer_data[63:0];
-  assign chunk_bytes = half ? 3'(packer_bytes - 5'd8) : (two_halves ? 3'd0 : packer_bytes[2:0]);
-  assign last_chunk  = !two_halves || half;
-  assign sum         = fill + chunk_bytes;
-
-  // A chunk completes a word when the beat holds at least this many bytes.
-  // It depends on registers only, so the decision waits on one compare.
-  logic [4:0] word_threshold;
-  logic       word_full;
-  assign word_threshold = (half ? 5'd16 : 5'd8) - 5'(fill);
-  assign word_full      = packer_bytes >= word_threshold;
-  assign keep_mask   = ~(8'hFF << fill);
-
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      rotated[8*j +: 8] = chunk[8*((j - int'(fill)) & 7) +: 8];
-      merged[8*j +: 8]  = keep_mask[j] ? acc[8*j +: 8] : rotated[8*j +: 8];
-    end
-  end
-
-  // ROW EMISSION
-  logic         row_free;
+  logic         drop_output;
   logic         slot_ok;
   logic         can_row;
-  logic         word_out;
-  logic [63:0]  word_data;
-  logic [3:0]   word_bytes;
+  logic         beat_go;
   logic         row_out;
-  logic [127:0] row_out_data;
-  logic [4:0]   row_out_bytes;
-  logic         chunk_go;
-  logic         flushing;
-  logic         drop_output;
 
-  assign flushing    = flush_step != 2'd0;
-  assign drop_output = !out_found;
+  assign drop_output  = !out_found;
   // A row waits a cycle after its write, which keeps the write choice out of the packer.
-  assign row_free    = !row_valid;
-  assign slot_ok     = frame_active || slots_busy != 3'd4;
-  assign can_row     = row_free && slot_ok && !close_pending;
-  assign chunk_go    = packer_valid && !drop_output && !flushing && can_row;
-  assign packer_ready = drop_output || (chunk_go && last_chunk);
+  assign slot_ok      = frame_active || slots_busy != 3'd4;
+  assign can_row      = !row_valid && slot_ok && !close_pending && !ending;
+  assign beat_go      = packer_valid && !drop_output && can_row;
+  assign packer_ready = drop_output || can_row;
+  assign row_out      = beat_go && packer_bytes != 5'd0;
 
-  always_comb begin
-    word_out   = 1'b0;
-    word_data  = merged;
-    word_bytes = 4'd8;
-    if (chunk_go && word_full) begin
-      word_out = 1'b1;
-    end else if (flush_step == 2'd1 && can_row && fill != 3'd0) begin
-      word_out   = 1'b1;
-      word_data  = acc;
-      word_bytes = {1'b0, fill};
-    end
-    // A row is full unless the flush writes it, so its size comes from registers.
-    row_out       = 1'b0;
-    row_out_data  = {word_data, low_word};
-    row_out_bytes = flush_step == 2'd1 ? 5'd8 + 5'(fill) : 5'd16;
-    if (word_out && low_valid) begin
-      row_out = 1'b1;
-    end else if (flush_step == 2'd2 && can_row && low_valid) begin
-      row_out       = 1'b1;
-      row_out_data  = {64'd0, low_word};
-      row_out_bytes = 5'(low_bytes);
-    end
-  end
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && out_valid && !out_last && out_bytes != 5'd16)
+      $error("engine %0d: beat of %0d bytes before the job's last", ENGINE_ID, out_bytes);
+`endif
 
   // FRAME CLOSE
   logic close_now;
@@ -442,66 +377,30 @@ module dispatch_engine
 
   assign close_now    = close_pending && !row_valid;
   assign closed_frame = close_now && frame_active;
-  assign out_done_now = flush_step == 2'd3 && !close_pending;
+  assign out_done_now = ending && !close_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      half          <= 1'b0;
-      fill          <= '0;
-      low_valid     <= 1'b0;
-      low_bytes     <= '0;
-      flush_step    <= '0;
-      close_pending <= 1'b0;
-      open_pending  <= 1'b0;
-      row_valid     <= 1'b0;
-      fill_slot     <= '0;
-      send_slot     <= '0;
-      slots_busy    <= '0;
-      slots_closed  <= '0;
-      frame_active  <= 1'b0;
-      frame_rows    <= '0;
+      ending         <= 1'b0;
+      close_pending  <= 1'b0;
+      open_pending   <= 1'b0;
+      row_valid      <= 1'b0;
+      fill_slot      <= '0;
+      send_slot      <= '0;
+      slots_busy     <= '0;
+      slots_closed   <= '0;
+      frame_active   <= 1'b0;
+      frame_rows     <= '0;
       last_row_bytes <= '0;
     end else begin
       if (row_valid && row_ready)
         row_valid <= 1'b0;
 
-      // chunks
-      if (chunk_go) begin
-        half <= !last_chunk;
-        fill <= sum;
-        acc  <= word_full ? rotated : merged;
-        if (last_chunk && packer_last)
-          flush_step <= 2'd1;
-      end
-
-      // flush steps
-      case (flush_step)
-        2'd1: if (can_row) begin
-          fill       <= '0;
-          flush_step <= 2'd2;
-        end
-        2'd2: if (can_row) begin
-          flush_step <= 2'd3;
-          if (low_valid || frame_active)
-            close_pending <= 1'b1;
-        end
-        2'd3: if (!close_pending)
-          flush_step <= 2'd0;
-        default: ;
-      endcase
-
-      // words into rows
-      // The word and row registers load whenever they are empty, so only
-      // their valid bits wait on the packing decision. A new frame's slot
-      // is labelled a cycle after its first row.
-      if (!low_valid) begin
-        low_word  <= word_data;
-        low_bytes <= word_bytes;
-      end
-      if (word_out && !low_valid)
-        low_valid <= 1'b1;
+      // The row register loads whenever it is empty, so only its valid bit
+      // waits on the beat. A new frame's slot is labelled a cycle after its
+      // first row.
       if (!row_valid) begin
-        row_data <= row_out_data;
+        row_data <= packer_data;
         row_addr <= {2'(ENGINE_ID), fill_slot, frame_rows[4:0]};
       end
       open_pending <= 1'b0;
@@ -512,17 +411,25 @@ module dispatch_engine
         slot_tag[fill_slot] <= job_tag[open_index];
       end
       if (row_out) begin
-        low_valid <= 1'b0;
-        row_valid <= 1'b1;
+        row_valid      <= 1'b1;
         if (!frame_active) begin
           frame_active <= 1'b1;
           open_pending <= 1'b1;
         end
-        frame_rows  <= frame_rows + 1'b1;
-        last_row_bytes <= row_out_bytes;
+        frame_rows     <= frame_rows + 1'b1;
+        last_row_bytes <= packer_bytes;
         if (frame_rows == 6'd31)
           close_pending <= 1'b1;
       end
+
+      // job end
+      if (beat_go && packer_last) begin
+        ending <= 1'b1;
+        if (row_out || frame_active)
+          close_pending <= 1'b1;
+      end
+      if (out_done_now)
+        ending <= 1'b0;
 
       // closing a frame waits for its last row to reach the frame buffer
       if (close_now) begin
