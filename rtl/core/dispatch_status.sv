@@ -54,7 +54,6 @@ module dispatch_status
 
   // LOG AND COUNTS
   output logic                      log_valid,
-  input  logic                      log_ready,
   output logic [255:0]              log_data,
   output logic                      job_done,
   output logic                      job_failed
@@ -251,6 +250,7 @@ module dispatch_status
   logic         offer_void;
   logic         offer_first;   // the entry at send_ptr was never sent
   logic         count_next;
+  logic         count_ok;
   logic [PW:0]  first_send;
   logic [2:0]   read_word;
 
@@ -283,6 +283,10 @@ module dispatch_status
   assign status_data   = status_payload(record_final);
   assign unbind_valid  = send_state == T_UNBIND;
 
+  // The core's log register takes the record as the status leaves
+  assign log_valid = send_state == T_OFFER && status_taken && !send_sent;
+  assign log_data  = record_final;
+
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -291,15 +295,13 @@ module dispatch_status
       send_ptr   <= '0;
       first_send <= '0;
       rewind     <= 1'b0;
-      log_valid  <= 1'b0;
       count_next <= 1'b0;
       job_done   <= 1'b0;
       job_failed <= 1'b0;
     end else begin
-      log_valid  <= 1'b0;
       count_next <= 1'b0;
-      job_done   <= count_next && log_data[39:32] == ERR_OK;
-      job_failed <= count_next && log_data[39:32] != ERR_OK;
+      job_done   <= count_next && count_ok;
+      job_failed <= count_next && !count_ok;
 
       case (send_state)
         T_IDLE: begin
@@ -321,9 +323,8 @@ module dispatch_status
 
         T_OFFER: if (status_taken) begin
           if (!send_sent) begin
-            log_valid  <= log_ready;
-            log_data   <= record_final;
             count_next <= 1'b1;
+            count_ok   <= record_final[39:32] == ERR_OK;
           end
           if (!send_sent && send_meta.unbind) begin
             send_state    <= T_UNBIND;

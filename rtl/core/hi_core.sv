@@ -331,16 +331,24 @@ module hi_core #(
     .release_valid, .release_ready, .release_tag, .release_settled,
     .unbind_valid, .unbind_ready, .unbind_engine,
     .void_event, .void_first, .void_end, .sweep_hit, .sweep_busy,
-    .log_valid(log_push), .log_ready(log_accept), .log_data(log_record),
+    .log_valid(log_push), .log_data(log_record),
     .job_done, .job_failed
   );
 
+  // LOG REGISTER
   // A full log port drops the record, so a status never waits for the descriptor store.
-  core_slice #(.WIDTH(256)) log_slice (
-    .clk, .rst, .clear(core_rst),
-    .in_valid(log_push), .in_ready(log_accept), .in_data(log_record),
-    .out_valid(log_valid), .out_ready(log_ready), .out_data(log_data)
-  );
+  assign log_accept = !log_valid || log_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || core_rst)
+      log_valid <= 1'b0;
+    else if (log_push && log_accept)
+      log_valid <= 1'b1;
+    else if (log_ready)
+      log_valid <= 1'b0;
+    if (log_push && log_accept)
+      log_data <= log_record;
+  end
 
   // OUTBOUND FRAMES
   logic         tx_valid, tx_ready, tx_first, tx_last;
