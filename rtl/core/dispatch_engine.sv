@@ -88,20 +88,6 @@ module dispatch_engine
   output logic [1:0]   queue_count
 );
 
-  // ENGINE OUTPUT REGISTER
-  // The engine's beats enter through a register slice, so the packer starts
-  // from flip-flops beside it.
-  logic         packer_valid, packer_ready, packer_last;
-  logic [127:0] packer_data;
-  logic [4:0]   packer_bytes;
-
-  core_slice #(.WIDTH(134)) output_slice (
-    .clk, .rst, .clear(1'b0),
-    .in_valid(out_valid), .in_ready(out_ready), .in_data({out_last, out_bytes, out_data}),
-    .out_valid(packer_valid), .out_ready(packer_ready),
-    .out_data({packer_last, packer_bytes, packer_data})
-  );
-
   import hi_pkg::*;
 
   typedef struct packed {
@@ -360,9 +346,9 @@ module dispatch_engine
   // A row waits a cycle after its write, which keeps the write choice out of the packer.
   assign slot_ok      = frame_active || slots_busy != 3'd4;
   assign can_row      = !row_valid && slot_ok && !close_pending && !ending;
-  assign beat_go      = packer_valid && !drop_output && can_row;
-  assign packer_ready = drop_output || can_row;
-  assign row_out      = beat_go && packer_bytes != 5'd0;
+  assign beat_go      = out_valid && !drop_output && can_row;
+  assign out_ready    = drop_output || can_row;
+  assign row_out      = beat_go && out_bytes != 5'd0;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
@@ -397,10 +383,11 @@ module dispatch_engine
         row_valid <= 1'b0;
 
       // The row register loads whenever it is empty, so only its valid bit
-      // waits on the beat. A new frame's slot is labelled a cycle after its
-      // first row.
+      // and out_ready wait on the beat, and it is the one stage between the
+      // engine and the frame buffer. A new frame's slot is labelled a cycle
+      // after its first row.
       if (!row_valid) begin
-        row_data <= packer_data;
+        row_data <= out_data;
         row_addr <= {2'(ENGINE_ID), fill_slot, frame_rows[4:0]};
       end
       open_pending <= 1'b0;
@@ -417,13 +404,13 @@ module dispatch_engine
           open_pending <= 1'b1;
         end
         frame_rows     <= frame_rows + 1'b1;
-        last_row_bytes <= packer_bytes;
+        last_row_bytes <= out_bytes;
         if (frame_rows == 6'd31)
           close_pending <= 1'b1;
       end
 
       // job end
-      if (beat_go && packer_last) begin
+      if (beat_go && out_last) begin
         ending <= 1'b1;
         if (row_out || frame_active)
           close_pending <= 1'b1;

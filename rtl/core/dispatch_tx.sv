@@ -99,9 +99,22 @@ module dispatch_tx #(
     row_ready[write_index] = write_pick;
   end
 
+  // The chosen row is written a cycle later from registers, which keeps the
+  // choice off the path into the block RAM. A frame is read only once it is
+  // closed, many cycles after its last row was taken.
+  logic         write_valid;
+  logic [8:0]   write_addr;
+  logic [127:0] write_data;
+
   always_ff @(posedge clk) begin
-    if (write_pick)
-      frame_rows[row_addr[write_index]] <= row_data[write_index];
+    write_valid <= write_pick && !rst;
+    write_addr  <= row_addr[write_index];
+    write_data  <= row_data[write_index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid)
+      frame_rows[write_addr] <= write_data;
     read_data <= frame_rows[read_addr];
   end
 
