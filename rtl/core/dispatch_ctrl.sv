@@ -139,12 +139,11 @@ module dispatch_ctrl
   // queue's write port directly. Nothing reads a queue in the next cycle.
   logic       bind_push_q, end_push_q;
   logic [7:0] bind_push_stream_q;
-  logic [12:0] end_push_data_q;
-  logic [12:0] end_push_data, end_head;
+  logic [11:0] end_push_data_q;
+  logic [11:0] end_push_data;    // tag and ending
   logic       dup_push, dup_pop, dup_empty, dup_full;
   logic [75:0] dup_head;
-  logic        unused_bind_full, unused_end_full;
-  logic [8:0]  unused_end_count;
+  logic        unused_bind_full;
   logic [2:0]  unused_dup_count;
 
   core_fifo #(.WIDTH(8), .DEPTH(256)) bind_queue (
@@ -154,12 +153,21 @@ module dispatch_ctrl
     .empty(bind_empty), .full(unused_bind_full), .count(bind_count)
   );
 
-  core_fifo #(.WIDTH(13), .DEPTH(256)) end_queue (
-    .clk, .rst, .clear(1'b0),
-    .push(end_push_q), .push_data(end_push_data_q),
-    .pop(end_pop), .pop_data(end_head),
-    .empty(end_empty), .full(unused_end_full), .count(unused_end_count)
-  );
+  // JOBS ENDED WITHOUT AN ENGINE
+  // They wait for the status store in a list linked through next_tag, which
+  // a job no longer needs once it has left its stream's queue. The ending
+  // is kept in the spare bits of the job's second descriptor word:
+  // {1, link error, engine} for a job that releases its engine, else
+  // {00, ending code}.
+  logic [7:0] end_first, end_last;
+  logic [8:0] end_count;
+
+  assign end_empty = end_count == 9'd0;
+
+  function automatic logic [3:0] ending(input logic [1:0] code, input logic unbind,
+                                        input logic [1:0] engine);
+    return unbind ? {1'b1, code == END_LINK_ERROR, engine} : {2'b00, code};
+  endfunction
 
   // A duplicate tag keeps the open job's descriptor, so the answer carries its own.
   core_fifo #(.WIDTH(76), .DEPTH(4)) dup_queue (
@@ -192,6 +200,24 @@ module dispatch_ctrl
     end
     bind_push_stream_q <= bind_push_stream;
     end_push_data_q    <= end_push_data;
+  end
+
+  // Pops come from MOVE only, never in a cycle with a push.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_count <= '0;
+    end else begin
+      if (end_push_q) begin
+        if (end_empty)
+          end_first <= end_push_data_q[11:4];
+        end_last  <= end_push_data_q[11:4];
+        end_count <= end_count + 1'b1;
+      end
+      if (end_pop && !end_empty) begin
+        end_first <= next_rdata;
+        end_count <= end_count - 1'b1;
+      end
+    end
   end
 
   // CONTROLLER STATE
@@ -319,7 +345,7 @@ module dispatch_ctrl
             if (new_bad_q) begin
               tag_wdata     = TAG_ACTIVE;
               end_push      = 1'b1;
-              end_push_data = {desc_tag, END_BAD_DESCRIPTOR, 1'b0, 2'd0};
+              end_push_data = {desc_tag, ending(END_BAD_DESCRIPTOR, 1'b0, 2'd0)};
             end else if (hit_q || row_q.waiting || row_q.nonempty || new_desc.start) begin
               tag_wdata = TAG_WAITING;
               row_we    = 1'b1;
@@ -339,14 +365,14 @@ module dispatch_ctrl
             end else begin
               tag_wdata     = TAG_ACTIVE;
               end_push      = 1'b1;
-              end_push_data = {desc_tag, END_STREAM_FAILED, 1'b0, 2'd0};
+              end_push_data = {desc_tag, ending(END_STREAM_FAILED, 1'b0, 2'd0)};
             end
           end
         end
         if (step == 3'd3) begin
           word_we    = 1'b1;
           word_waddr = {desc_tag, 1'b1};
-          word_wdata = {4'd0, new_desc.out_limit};
+          word_wdata = {end_push_q ? end_push_data_q[3:0] : 4'd0, new_desc.out_limit};
           desc_ready = 1'b1;
         end
       end
@@ -375,11 +401,12 @@ module dispatch_ctrl
               row_wdata.head = next_q;
             if (op == OP_DRAIN) begin
               end_push      = 1'b1;
-              end_push_data = {tag, head_cut ? END_LINK_ERROR : END_STREAM_FAILED, 1'b0, 2'd0};
+              end_push_data = {tag, ending(head_cut ? END_LINK_ERROR : END_STREAM_FAILED, 1'b0,
+                                           2'd0)};
             end else if (head_cut || (broken_q && !head_desc.start)) begin
               end_push      = 1'b1;
-              end_push_data = {tag, head_cut ? END_LINK_ERROR : END_STREAM_FAILED,
-                               head_desc.finish, engine};
+              end_push_data = {tag, ending(head_cut ? END_LINK_ERROR : END_STREAM_FAILED,
+                                           head_desc.finish, engine)};
               set_broken[engine] = head_cut;
             end else begin
               push_now = 1'b1;
@@ -406,6 +433,7 @@ module dispatch_ctrl
 
       OP_MOVE: begin
         word_raddr = {tag, step == 3'd2};
+        next_raddr = end_first;
         if (step == 3'd0) begin
           end_pop = !end_empty;
           dup_pop = end_empty;
@@ -414,6 +442,21 @@ module dispatch_ctrl
 
       default: ;
     endcase
+
+    // the ending goes into the second descriptor word, which POP and DRAIN
+    // do not write otherwise
+    if ((op == OP_POP || op == OP_DRAIN) && end_push) begin
+      word_we    = 1'b1;
+      word_waddr = {tag, 1'b1};
+      word_wdata = {end_push_data[3:0], word1_q};
+    end
+
+    // a job joins the list a cycle after its push, when no operation writes next_tag
+    if (end_push_q && !end_empty) begin
+      next_we    = 1'b1;
+      next_waddr = end_last;
+      next_wdata = end_push_data_q[11:4];
+    end
   end
 
   // The push to an engine is registered. That engine is not chosen again
@@ -485,7 +528,8 @@ module dispatch_ctrl
             op       <= OP_POP;
             engine   <= pop_engine;
             pop_turn <= pop_engine + 1'b1 == 2'(ENGINES) ? 2'd0 : pop_engine + 1'b1;
-          end else if ((!end_empty || !dup_empty) && store_room) begin
+          end else if ((!end_empty || !dup_empty) && store_room && !end_push_q) begin
+            // a link written this cycle lands too late for a MOVE that starts next cycle
             op <= OP_MOVE;
           end
         end
@@ -629,10 +673,7 @@ module dispatch_ctrl
           if (step == 3'd0) begin
             end_from_dup <= end_empty;
             if (!end_empty) begin
-              tag          <= end_head[12:5];
-              end_code     <= end_head[4:3];
-              end_unbind_q <= end_head[2];
-              end_engine_q <= end_head[1:0];
+              tag <= end_first;
             end else begin
               tag          <= dup_head[75:68];
               end_code     <= END_BAD_DESCRIPTOR;
@@ -645,8 +686,15 @@ module dispatch_ctrl
             word0_q <= word_rdata;
           end
           if (step == 3'd3) begin
-            if (!end_from_dup)
-              move_desc <= {word_rdata[31:0], word0_q[23:0], word0_q[27:24], word0_q[35:28]};
+            if (!end_from_dup) begin
+              move_desc    <= {word_rdata[31:0], word0_q[23:0], word0_q[27:24], word0_q[35:28]};
+              end_unbind_q <= word_rdata[35];
+              end_engine_q <= word_rdata[33:32];
+              if (word_rdata[35])
+                end_code <= word_rdata[34] ? END_LINK_ERROR : END_STREAM_FAILED;
+              else
+                end_code <= word_rdata[33:32];
+            end
             end_valid <= 1'b1;
           end
           if (step >= 3'd4) begin
@@ -662,6 +710,12 @@ module dispatch_ctrl
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && end_push_q && (end_pop || (op == OP_NEW && step == 3'd2)))
+      $error("ended-job list joined in a cycle that pops it or writes next_tag");
+`endif
 
   // END RECORD
   logic [7:0] end_error;
