@@ -225,7 +225,6 @@ module dispatch_engine
           frame_ok <= beat_ok;
         if (beat_use != 4'd0) begin
           in_valid <= 1'b1;
-          in_data  <= beat_data;
           in_bytes <= beat_use;
           in_left  <= left_next;
         end
@@ -254,6 +253,12 @@ module dispatch_engine
         granted <= granted + 16'(grant_frames);
     end
   end
+
+  // The data register loads whenever it may take a beat, so only in_valid
+  // waits on the byte count.
+  always_ff @(posedge clk)
+    if (beat_ready)
+      in_data <= beat_data;
 
   // CREDIT GRANTS
   // A grant is computed from values registered over two cycles, so a second

@@ -52,7 +52,7 @@ module dispatch_rx #(
   import hi_pkg::*;
 
   typedef enum logic [3:0] {
-    S_HEADER, S_DESC, S_DESC_WAIT, S_DATA, S_TAKE, S_CREDIT, S_CTRL, S_DROP, S_GAP
+    S_HEADER, S_DESC, S_DESC_WAIT, S_ROUTE, S_DATA, S_TAKE, S_CREDIT, S_CTRL, S_DROP, S_GAP
   } state_t;
 
   state_t      state;
@@ -66,6 +66,7 @@ module dispatch_rx #(
   logic [15:0] h_seq, h_length;
   logic        header;
   logic        in_order;
+  logic [7:0]  data_tag;
   logic [ENGINES-1:0] match;
   logic        matched;
   logic [$clog2(ENGINES > 1 ? ENGINES : 2)-1:0] match_index;
@@ -81,7 +82,7 @@ module dispatch_rx #(
     match_index = '0;
     matched     = 1'b0;
     for (int e = ENGINES - 1; e >= 0; e--) begin
-      match[e] = route_open[e] && route_tag[e] == h_tag;
+      match[e] = route_open[e] && route_tag[e] == data_tag;
       if (match[e]) begin
         match_index = e[$bits(match_index)-1:0];
         matched     = 1'b1;
@@ -96,7 +97,7 @@ module dispatch_rx #(
     in_ready   = 1'b1;
     beat_valid = '0;
     case (state)
-      S_DESC_WAIT, S_GAP: in_ready = 1'b0;
+      S_DESC_WAIT, S_ROUTE, S_GAP: in_ready = 1'b0;
       S_DATA: begin
         in_ready           = beat_ready[engine];
         beat_valid[engine] = in_valid;
@@ -175,11 +176,11 @@ module dispatch_rx #(
                   state <= in_last ? S_DESC_WAIT : S_DESC;
               end
               FT_DATA: begin
-                engine <= match_index;
+                data_tag <= h_tag;
                 if (!in_order || in_last)
                   state <= in_last ? S_HEADER : S_DROP;
                 else
-                  state <= matched ? S_DATA : S_TAKE;
+                  state <= S_ROUTE;
               end
               FT_CREDIT: state <= in_last ? S_HEADER : S_CREDIT;
               FT_CTRL:   state <= in_last ? S_HEADER : S_CTRL;
@@ -201,6 +202,13 @@ module dispatch_rx #(
 
         S_DESC_WAIT: if (desc_ready)
           state <= S_HEADER;
+
+        // The frame's engine is found a cycle after its header, from the
+        // registered tag, which keeps the tag compare off the header's path.
+        S_ROUTE: begin
+          engine <= match_index;
+          state  <= matched ? S_DATA : S_TAKE;
+        end
 
         S_DATA, S_TAKE, S_DROP: if (pop && in_last)
           state <= S_HEADER;
