@@ -78,25 +78,22 @@ module dispatch_tx #(
   // FRAME BUFFER
   (* ram_style = "block" *) logic [127:0] frame_rows [512];
 
-  logic         write_pick;
-  logic [1:0]   write_index;
-  logic [1:0]   write_turn;
+  logic [ENGINES-1:0] write_grant;
+  logic [ENGINES-1:0] write_after;   // engines after the one served last
   logic [8:0]   read_addr;
   logic [127:0] read_data;
 
+  // Round robin as a masked first-one search, with a one-hot grant that
+  // drives the row multiplexer directly, so the choice is two levels deep.
+  function automatic logic [ENGINES-1:0] first_one(input logic [ENGINES-1:0] bits);
+    first_one = bits & ~(bits - 1'b1);
+  endfunction
+
   always_comb begin
-    write_pick  = 1'b0;
-    write_index = '0;
-    for (int k = ENGINES - 1; k >= 0; k--) begin
-      logic [1:0] e;
-      e = 2'((int'(write_turn) + k) % ENGINES);
-      if (row_valid[e]) begin
-        write_pick  = 1'b1;
-        write_index = e;
-      end
-    end
-    row_ready = '0;
-    row_ready[write_index] = write_pick;
+    logic [ENGINES-1:0] later;
+    later       = row_valid & write_after;
+    write_grant = |later ? first_one(later) : first_one(row_valid);
+    row_ready   = write_grant;
   end
 
   // The chosen row is written a cycle later from registers, which keeps the
@@ -106,10 +103,22 @@ module dispatch_tx #(
   logic [8:0]   write_addr;
   logic [127:0] write_data;
 
+  logic [8:0]   grant_addr;
+  logic [127:0] grant_data;
+
+  always_comb begin
+    grant_addr = '0;
+    grant_data = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      grant_addr = grant_addr | (row_addr[e] & {9{write_grant[e]}});
+      grant_data = grant_data | (row_data[e] & {128{write_grant[e]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    write_valid <= write_pick && !rst;
-    write_addr  <= row_addr[write_index];
-    write_data  <= row_data[write_index];
+    write_valid <= |write_grant && !rst;
+    write_addr  <= grant_addr;
+    write_data  <= grant_data;
   end
 
   always_ff @(posedge clk) begin
@@ -120,9 +129,9 @@ module dispatch_tx #(
 
   always_ff @(posedge clk) begin
     if (rst)
-      write_turn <= '0;
-    else if (write_pick)
-      write_turn <= write_index + 1'b1 == 2'(ENGINES) ? 2'd0 : write_index + 1'b1;
+      write_after <= '0;
+    else if (|write_grant)
+      write_after <= ~((write_grant << 1) - 1'b1);
   end
 
   // BEAT QUEUE
@@ -232,8 +241,14 @@ module dispatch_tx #(
     end
   end
 
-  assign can_start    = build == B_IDLE && tx_up && !tx_abort && !flush &&
-                        beat_count <= ($bits(beat_count))'(BEAT_DEPTH - 2);
+  // The queue gains at most a beat a cycle, so last cycle's count, one
+  // lower, stands in for this cycle's and keeps the queue's read pointer
+  // off the frame choice.
+  logic beat_space;
+  always_ff @(posedge clk)
+    beat_space <= !rst && beat_count <= ($bits(beat_count))'(BEAT_DEPTH - 3);
+
+  assign can_start    = build == B_IDLE && tx_up && !tx_abort && !flush && beat_space;
   assign beat_room    = beat_count != ($bits(beat_count))'(BEAT_DEPTH);
   assign start_ctrl   = can_start && ctrl_req && !ctrl_in_flight;
   assign start_ack    = can_start && !start_ctrl && link_up && (ack_req || nak_req);
