@@ -208,3 +208,67 @@ Not checked
   stand-ins. It differs from A in the engine count only.
 - The real engines are not in this run. Their port timing is the engines'
   own out-of-context run.
+
+Area cut
+--------
+
+Commit: 172c25f
+
+We cut the core's area in steps and synthesized it alone after each, now
+with ``-nowidelut`` as the whole design is (``make -C tests/unit/dispatch
+pack`` and ``ooc SEED=n``). The first row is commit 44458ea in the same
+flow, so its seed 1 differs from the 122.07 MHz above. Figures are packed
+cells of variant A with its four stand-in engines (about 400 LUTs and 400
+flip-flops of the total).
+
+.. list-table:: Variant A, packed, and ``core_clk`` out of context
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Step
+     - LUT cells
+     - Flip-flops
+     - Seeds 1, 2, 3, 4 (MHz)
+   * - before, 44458ea
+     - 15,136
+     - 8,300
+     - 116.40, 107.98, not run, not run
+   * - one row a beat, no rotator
+     - 12,823
+     - 7,364
+     - 114.48, 116.48, not run, not run
+   * - statistics in distributed RAM
+     - 12,481
+     - 7,071
+     - not run
+   * - one log register
+     - 12,204
+     - 6,557
+     - not run
+   * - no engine output slices, registered row write
+     - 11,903
+     - 6,067
+     - 114.65, 110.30, 116.01, 119.96
+   * - ended jobs linked through ``next_tag``
+     - 11,421
+     - 6,073
+     - not run
+   * - inbound routing a cycle after the header
+     - 11,424
+     - 6,081
+     - 112.10, 118.22, 113.57, 118.16
+   * - one-hot row arbitration, registered beat room
+     - 11,429
+     - 6,083
+     - 117.14, 117.04, 120.35, 122.74
+
+Variant B ends at 10,051 LUT cells and 5,356 flip-flops (12,986 and 7,156
+before). Both keep 6 EBRs. The last run's critical paths are the link
+sequencing's acknowledge window compare into ``last_ack`` (seed 1) and the
+inbound parser's ready chain into the descriptor register (seed 2), both
+unchanged by these steps.
+
+Not checked: the engine port now takes the engine's beats without a
+register slice, so ``out_ready`` reaches the framing output FIFO through a
+few LUTs. The stand-in engine registers it, so this run does not time that
+path, and only a full-design run will.
