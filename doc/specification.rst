@@ -451,8 +451,8 @@ last output byte leaves the copier.
 * A block header takes one cycle. A dynamic header takes one more for the
   code length code lengths, 8 to build the code length table, and one cycle
   per code length symbol, repeats included.
-* The table builder takes ``24 + max(HLIT + 257, HDIST + 1) + 512`` cycles
-  from the header's last bit, 822 at most. The decoder waits for it.
+* The table builder takes ``24 + max(HLIT + 257, HDIST + 1) + 1024`` cycles
+  from the header's last bit, 1,334 at most. The decoder waits for it.
 * A stored block takes two cycles for alignment and ``LEN`` and ``NLEN``,
   then passes 8 bytes a cycle.
 * The copier takes one token a cycle. ``LITS`` take one cycle and a match of
@@ -475,7 +475,7 @@ The following rules settle what the list above leaves open:
   extra bits.
 * The build starts in the cycle after the header's last symbol, so the
   table-ready latency equals the build formula. A fixed block builds the
-  fixed code (288 and 32 lengths, 824 cycles) unless the active table set
+  fixed code (288 and 32 lengths, 1,336 cycles) unless the active table set
   already holds it.
 * ``PAIR`` and ``DIST`` totals include the distance extra bits. ``PAIR``
   entries are made only for distance symbols 0 to 29. An ``ERR`` entry

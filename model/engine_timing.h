@@ -23,7 +23,7 @@ constexpr int kStoredBytesPerCycle = 8;
 // TABLE BUILDER
 // build = kBuildSetupCycles + max(HLIT + 257, HDIST + 1) + litlen entries / kBuildEntriesPerCycle
 constexpr int kBuildSetupCycles = 24;
-constexpr int kBuildEntriesPerCycle = 2;
+constexpr int kBuildEntriesPerCycle = 1;
 constexpr int kFixedLitLenCodes = 288;
 constexpr int kFixedDistCodes = 32;
 constexpr bool kReuseFixedTables = true;  // a fixed block after a fixed block builds nothing

@@ -34,7 +34,7 @@ module table_builder
 );
 
   localparam int SETUP      = 17;       // start, one cycle a code length, set check
-  localparam int FILL       = 512;
+  localparam int FILL       = 1024;
   localparam int LAST_FIXED = 24 + 288 + FILL - 1;
 
   // RFC 1951 TABLES
@@ -148,8 +148,8 @@ module table_builder
   // STATE
   typedef enum logic [2:0] {B_IDLE, B_SETUP, B_SORT, B_FILL, B_DONE} build_state_t;
   build_state_t state;
-  logic [9:0]  cycle;
-  logic [9:0]  last_cycle;
+  logic [10:0] cycle;
+  logic [10:0] last_cycle;
   logic        read_set;
   logic        fixed_set;
   logic        fixed_cached_q;
@@ -188,7 +188,7 @@ module table_builder
   // SETUP RESULTS
   logic [15:0][16:0] lit_first;
   logic [10:1][10:0] lit_limit;
-  logic [15:0][8:0]  lit_base;     // sorted index minus code, even
+  logic [15:0][8:0]  lit_base;     // sorted index minus code
   logic [15:0][8:0]  lit_offset;   // first sorted position of each length
   logic [15:11][9:0] lit_prefix_low, lit_prefix_high;
   logic [15:0][16:0] dist_first_code;
@@ -209,38 +209,34 @@ module table_builder
   logic [15:0][4:0] dist_cursor;
 
   // SORTED SYMBOLS
-  // Two EBRs hold the lit/len symbols in canonical order, two to a word. Each
-  // length starts at an even index minus code, so the two codes that differ
-  // only in the last index bit share a word. The first EBR also keeps the
-  // header's run list in its upper half. Port A only reads. Port B writes
-  // during the header and the sort pass and reads during the fill.
+  // Two EBRs hold the lit/len symbols in canonical order, one a word. The
+  // first EBR also keeps the header's run list in its upper half. Port A
+  // only reads. Port B writes during the header and the sort pass and reads
+  // during the fill.
   logic        sort_write;
   logic [8:0]  sort_position;
   logic [8:0]  sort_symbol;
   logic [9:0]  sort_index;
+  logic        run_store;
 
-  (* no_rw_check *) logic [17:0] sort_one [1024];
-  (* no_rw_check *) logic [17:0] sort_two [1024];
-  logic [9:0]  one_a_addr, one_b_addr, two_a_addr, two_b_addr;
-  logic [17:0] one_a_data, one_b_data, two_a_data, two_b_data;
-  logic [1:0]  sort_lanes;
-  logic [1:0]  run_lanes;
-  logic [17:0] one_b_value;
+  (* no_rw_check *) logic [11:0] sort_one [1024];
+  (* no_rw_check *) logic [8:0]  sort_two [512];
+  logic [9:0]  one_a_addr, one_b_addr;
+  logic [8:0]  two_a_addr, two_b_addr;
+  logic [11:0] one_a_data, one_b_value;
+  logic [8:0]  one_b_data, two_a_data, two_b_data;
 
   always_ff @(posedge clk) begin
     one_a_data <= sort_one[one_a_addr];
-    if (sort_lanes[0] || run_lanes[0]) sort_one[one_b_addr][8:0] <= one_b_value[8:0];
-    if (sort_lanes[1] || run_lanes[1]) sort_one[one_b_addr][17:9] <= one_b_value[17:9];
-    one_b_data <= sort_one[one_b_addr];
+    if (sort_write || run_store) sort_one[one_b_addr] <= one_b_value;
+    one_b_data <= 9'(sort_one[one_b_addr]);
     two_a_data <= sort_two[two_a_addr];
-    if (sort_lanes[0]) sort_two[two_b_addr][8:0] <= sort_symbol;
-    if (sort_lanes[1]) sort_two[two_b_addr][17:9] <= sort_symbol;
+    if (sort_write) sort_two[two_b_addr] <= sort_symbol;
     two_b_data <= sort_two[two_b_addr];
   end
 
   // Distance symbols in canonical order, one LUT RAM copy for each reader.
-  logic [4:0] dist_sorted_pair0 [32];
-  logic [4:0] dist_sorted_pair1 [32];
+  logic [4:0] dist_sorted_pair [32];
   logic [4:0] dist_sorted_root [32];
   logic [4:0] dist_sorted_walk [32];
   logic       dist_sort_write;
@@ -248,8 +244,7 @@ module table_builder
 
   always_ff @(posedge clk) begin
     if (dist_sort_write) begin
-      dist_sorted_pair0[dist_sort_position] <= sort_index[4:0];
-      dist_sorted_pair1[dist_sort_position] <= sort_index[4:0];
+      dist_sorted_pair[dist_sort_position] <= sort_index[4:0];
       dist_sorted_root[dist_sort_position] <= sort_index[4:0];
       dist_sorted_walk[dist_sort_position] <= sort_index[4:0];
     end
@@ -283,8 +278,7 @@ module table_builder
 
   assign sort_write       = sort_pending;
   assign sort_position    = lit_cursor[sort_pending_length];
-  assign sort_lanes       = {2{sort_write}} & {sort_position[0], !sort_position[0]};
-  assign run_lanes        = {2{run_valid && lit_run_count != 0}};
+  assign run_store        = run_valid && lit_run_count != 0;
   assign run_advance      = lit_sorting && !fixed_set && run_used + 8'd1 == run_word[7:0];
   assign run_read_next    = (state == B_SORT) ? run_read + 9'(run_advance) : '0;
   assign dist_sort_write  = dist_sorting && dist_sort_length != 0;
@@ -321,87 +315,63 @@ module table_builder
   assign prefix_scan = prefix_scan_full[9:0];
   assign prefix_scan_width = lit_width(prefix_scan, lit_prefix_low, lit_prefix_high, lit_count);
 
-  // FILL PIPELINE: LIT/LEN ROOT, TWO ENTRIES A CYCLE
-  // The two entries of a cycle differ only in the last index bit, so they
-  // share every code that ends before it and read neighbouring symbols of
-  // one word otherwise. Six stages: first code, first sorted index and
-  // second code, first symbol and third code, pair distance code, sorted
-  // distance index, entry assembly.
+  // FILL PIPELINE: LIT/LEN ROOT
+  // One entry a cycle in code order. Six stages: first code, first sorted
+  // index and second code, first symbol and third code, pair distance code,
+  // sorted distance index, entry assembly.
   logic        fill_issue;
-  logic [8:0]  fill_index;
+  logic [9:0]  fill_index;
   logic [9:0]  sub_running;
 
-  match_t      first_shared;
-  logic [1:0]  first_tail;
-  logic [1:0][3:0] root_width;
-  logic [1:0][9:0] root_base;
+  match_t      first;
+  logic [3:0]  root_width;
 
   always_comb begin
-    first_shared = first_code10({fill_index, 1'b0}, 4'd9, lit_limit);
-    first_tail[0] = {1'b0, fill_index, 1'b0} < lit_limit[10];
-    first_tail[1] = {1'b0, fill_index, 1'b1} < lit_limit[10];
-    for (int e = 0; e < 2; e++)
-      root_width[e] = lit_width({fill_index, 1'(e)}, lit_prefix_low, lit_prefix_high, lit_count);
-    root_base[0] = sub_running;
-    root_base[1] = sub_running +
-                   ((!first_shared.hit && !first_tail[0] && root_width[0] != 0) ?
-                    10'd1 << root_width[0] : 10'd0);
+    first = first_code10(fill_index, 4'd10, lit_limit);
+    root_width = lit_width(fill_index, lit_prefix_low, lit_prefix_high, lit_count);
   end
 
   always_ff @(posedge clk) begin
     if (state != B_FILL) sub_running <= '0;
-    else if (fill_issue)
-      sub_running <= root_base[1] +
-                     ((!first_shared.hit && !first_tail[1] && root_width[1] != 0) ?
-                      10'd1 << root_width[1] : 10'd0);
+    else if (fill_issue && !first.hit && root_width != 0) sub_running <= sub_running + (10'd1 << root_width);
   end
 
   // stage 1: first code
   logic        f1_valid;
-  logic [8:0]  f1_index;
-  logic [1:0]  f1_hit;
+  logic [9:0]  f1_index;
+  logic        f1_hit;
   logic [3:0]  f1_length;
   logic [8:0]  f1_code;
-  logic        f1_shared;
-  logic [1:0][9:0] f1_sub_base;
-  logic [1:0][3:0] f1_sub_width;
+  logic [9:0]  f1_sub_base;
+  logic [3:0]  f1_sub_width;
 
   always_ff @(posedge clk) begin
     f1_valid <= fill_issue;
     f1_index <= fill_index;
-    f1_hit <= first_shared.hit ? 2'b11 : first_tail;
-    f1_length <= first_shared.hit ? first_shared.length : 4'd10;
-    f1_code <= first_shared.hit ? first_shared.code[8:0] : {fill_index[7:0], 1'b0};
-    f1_shared <= first_shared.hit;
-    f1_sub_base <= root_base;
+    f1_hit <= first.hit;
+    f1_length <= first.length;
+    f1_code <= first.code[8:0];
+    f1_sub_base <= sub_running;
     f1_sub_width <= root_width;
   end
 
   // stage 2: first sorted index, second code
   logic        f2_valid;
-  logic [8:0]  f2_index;
-  logic [1:0]  f2_hit;
+  logic [9:0]  f2_index;
+  logic        f2_hit;
   logic [3:0]  f2_length;
-  logic [1:0]  f2_lane;
-  logic [1:0][9:0] f2_sub_base;
-  logic [1:0][3:0] f2_sub_width;
-  logic [1:0]  f2_hit2;
+  logic [9:0]  f2_sub_base;
+  logic [3:0]  f2_sub_width;
+  logic        f2_hit2;
   logic [3:0]  f2_length2;
   logic [8:0]  f2_code2;
-  logic [1:0]  f2_tail2;         // second code reaches the last index bit
 
-  match_t      second0;
-  match_t      second1;
-  logic [1:0][9:0] after_first;
-  logic [3:0]  room_after_first;
+  match_t      second;
   logic [8:0]  first_sorted;
 
   always_comb begin
     first_sorted = lit_base[f1_length] + f1_code;
-    for (int e = 0; e < 2; e++) after_first[e] = {f1_index, 1'(e)} << f1_length;
-    room_after_first = 4'd10 - f1_length;
-    second0 = first_code10(after_first[0], room_after_first, lit_limit);
-    second1 = first_code10(after_first[1], room_after_first, lit_limit);
+    second = first_code10(f1_index << f1_length, 4'd10 - f1_length, lit_limit);
   end
 
   always_ff @(posedge clk) begin
@@ -409,49 +379,38 @@ module table_builder
     f2_index <= f1_index;
     f2_hit <= f1_hit;
     f2_length <= f1_length;
-    f2_lane <= f1_shared ? {2{first_sorted[0]}} : 2'b10;
     f2_sub_base <= f1_sub_base;
     f2_sub_width <= f1_sub_width;
-    f2_hit2 <= {second1.hit, second0.hit};
-    f2_length2 <= second0.length;
-    f2_code2 <= second0.code[8:0];
-    f2_tail2 <= {second1.hit && second1.length == room_after_first,
-                 second0.hit && second0.length == room_after_first};
+    f2_hit2 <= second.hit;
+    f2_length2 <= second.length;
+    f2_code2 <= second.code[8:0];
   end
 
   // stage 3: first symbol, second sorted index, third code
   logic        f3_valid;
-  logic [8:0]  f3_index;
-  logic [1:0]  f3_hit;
+  logic [9:0]  f3_index;
+  logic        f3_hit;
   logic [3:0]  f3_length;
-  logic [1:0][8:0] f3_symbol;
-  logic [1:0][3:0] f3_extra;
-  logic [1:0][9:0] f3_sub_base;
-  logic [1:0][3:0] f3_sub_width;
-  logic [1:0]  f3_hit2;
+  logic [8:0]  f3_symbol;
+  logic [3:0]  f3_extra;
+  logic [9:0]  f3_sub_base;
+  logic [3:0]  f3_sub_width;
+  logic        f3_hit2;
   logic [3:0]  f3_length2;
-  logic [1:0]  f3_lane2;
-  logic [1:0]  f3_hit3;
-  logic [1:0][3:0] f3_length3;
+  logic        f3_hit3;
+  logic [3:0]  f3_length3;
   logic [8:0]  f3_code3;
-  logic        f3_tail3;        // odd entry's third code reaches the last index bit
 
-  match_t      third0;
-  match_t      third1;
-  logic [1:0][9:0] after_second;
-  logic [3:0]  room_after_second;
+  match_t      third;
+  logic [3:0]  used_two;
   logic [8:0]  second_sorted;
-  logic [1:0][8:0] first_symbol;
+  logic [8:0]  first_symbol;
 
   always_comb begin
     second_sorted = lit_base[f2_length2] + f2_code2;
-    for (int e = 0; e < 2; e++) begin
-      first_symbol[e] = f2_lane[e] ? one_a_data[17:9] : one_a_data[8:0];
-      after_second[e] = {f2_index, 1'(e)} << (f2_length + f2_length2);
-    end
-    room_after_second = 4'd10 - f2_length - f2_length2;
-    third0 = first_code10(after_second[0], room_after_second, lit_limit);
-    third1 = first_code10(after_second[1], room_after_second, lit_limit);
+    first_symbol = one_a_data[8:0];
+    used_two = f2_length + f2_length2;
+    third = first_code10(f2_index << used_two, 4'd10 - used_two, lit_limit);
   end
 
   always_ff @(posedge clk) begin
@@ -460,56 +419,43 @@ module table_builder
     f3_hit <= f2_hit;
     f3_length <= f2_length;
     f3_symbol <= first_symbol;
-    for (int e = 0; e < 2; e++)
-      f3_extra[e] <= (first_symbol[e] > 9'd256 && first_symbol[e] < 9'd286) ?
-                     length_extra(5'(first_symbol[e] - 9'd257)) : 4'd0;
+    f3_extra <= (first_symbol > 9'd256 && first_symbol < 9'd286) ? length_extra(5'(first_symbol - 9'd257)) : 4'd0;
     f3_sub_base <= f2_sub_base;
     f3_sub_width <= f2_sub_width;
     f3_hit2 <= f2_hit2;
     f3_length2 <= f2_length2;
-    f3_lane2 <= {second_sorted[0] | f2_tail2[1], second_sorted[0]};
-    f3_hit3 <= {third1.hit && !f2_tail2[1], third0.hit && !f2_tail2[0]};
-    f3_length3[0] <= third0.length;
-    f3_length3[1] <= third1.length;
-    f3_code3 <= third0.code[8:0];
-    f3_tail3 <= third1.hit && third1.length == room_after_second;
+    f3_hit3 <= third.hit;
+    f3_length3 <= third.length;
+    f3_code3 <= third.code[8:0];
   end
 
   // stage 4: second symbol, third sorted index, distance code of a pair
   logic        f4_valid;
-  logic [8:0]  f4_index;
-  logic [1:0]  f4_hit;
+  logic [9:0]  f4_index;
+  logic        f4_hit;
   logic [3:0]  f4_length;
-  logic [1:0][8:0] f4_symbol;
-  logic [1:0][9:0] f4_sub_base;
-  logic [1:0][3:0] f4_sub_width;
-  logic [1:0]  f4_hit2;
+  logic [8:0]  f4_symbol;
+  logic [9:0]  f4_sub_base;
+  logic [3:0]  f4_sub_width;
+  logic        f4_hit2;
   logic [3:0]  f4_length2;
-  logic [1:0][8:0] f4_symbol2;
-  logic [1:0]  f4_hit3;
-  logic [1:0][3:0] f4_length3;
-  logic [1:0]  f4_lane3;
-  logic [1:0]  f4_hit_dist;
-  logic [1:0][3:0] f4_dist_length;
-  logic [1:0][8:0] f4_dist_code;
-  logic [1:0][4:0] f4_extra_value;
+  logic [8:0]  f4_symbol2;
+  logic        f4_hit3;
+  logic [3:0]  f4_length3;
+  logic        f4_hit_dist;
+  logic [3:0]  f4_dist_length;
+  logic [4:0]  f4_dist_code;
+  logic [4:0]  f4_extra_value;
 
   logic [8:0]  third_sorted;
-  logic [1:0][4:0] dist_start;
-  logic [1:0][9:0] after_length;
-  logic [1:0][3:0] room_after_length;
-  match_t      pair_dist [2];
-  logic [1:0][9:0] stream_index;
+  logic [4:0]  dist_start;
+  match_t      pair_dist;
 
   always_comb begin
-    third_sorted = lit_base[f3_length3[0]] + f3_code3;
-    for (int e = 0; e < 2; e++) begin
-      dist_start[e] = 5'(f3_length) + 5'(f3_extra[e]);
-      after_length[e] = {f3_index, 1'(e)} << dist_start[e];
-      room_after_length[e] = (dist_start[e] < 5'd10) ? 4'(5'd10 - dist_start[e]) : 4'd0;
-      pair_dist[e] = first_code10(after_length[e], room_after_length[e], dist_limit);
-      stream_index[e] = reverse10({f3_index, 1'(e)});
-    end
+    third_sorted = lit_base[f3_length3] + f3_code3;
+    dist_start = 5'(f3_length) + 5'(f3_extra);
+    pair_dist = first_code10(f3_index << dist_start, (dist_start < 5'd10) ? 4'(5'd10 - dist_start) : 4'd0,
+                             dist_limit);
   end
 
   always_ff @(posedge clk) begin
@@ -522,37 +468,33 @@ module table_builder
     f4_sub_width <= f3_sub_width;
     f4_hit2 <= f3_hit2;
     f4_length2 <= f3_length2;
-    f4_symbol2[0] <= f3_lane2[0] ? one_b_data[17:9] : one_b_data[8:0];
-    f4_symbol2[1] <= f3_lane2[1] ? one_b_data[17:9] : one_b_data[8:0];
+    f4_symbol2 <= one_b_data;
     f4_hit3 <= f3_hit3;
     f4_length3 <= f3_length3;
-    f4_lane3 <= {third_sorted[0] | f3_tail3, third_sorted[0]};
-    for (int e = 0; e < 2; e++) begin
-      f4_hit_dist[e] <= pair_dist[e].hit;
-      f4_dist_length[e] <= pair_dist[e].length;
-      f4_dist_code[e] <= pair_dist[e].code[8:0];
-      f4_extra_value[e] <= 5'((stream_index[e] >> f3_length) & ((10'd1 << f3_extra[e]) - 10'd1));
-    end
+    f4_hit_dist <= pair_dist.hit;
+    f4_dist_length <= pair_dist.length;
+    f4_dist_code <= pair_dist.code[4:0];
+    f4_extra_value <= 5'((reverse10(f3_index) >> f3_length) & ((10'd1 << f3_extra) - 10'd1));
   end
 
   // stage 5: third symbol, sorted distance index
   logic        f5_valid;
-  logic [8:0]  f5_index;
-  logic [1:0]  f5_hit;
+  logic [9:0]  f5_index;
+  logic        f5_hit;
   logic [3:0]  f5_length;
-  logic [1:0][8:0] f5_symbol;
-  logic [1:0][9:0] f5_sub_base;
-  logic [1:0][3:0] f5_sub_width;
-  logic [1:0]  f5_hit2;
+  logic [8:0]  f5_symbol;
+  logic [9:0]  f5_sub_base;
+  logic [3:0]  f5_sub_width;
+  logic        f5_hit2;
   logic [3:0]  f5_length2;
-  logic [1:0][8:0] f5_symbol2;
-  logic [1:0]  f5_hit3;
-  logic [1:0][3:0] f5_length3;
-  logic [1:0][8:0] f5_symbol3;
-  logic [1:0]  f5_hit_dist;
-  logic [1:0][3:0] f5_dist_length;
-  logic [1:0][4:0] f5_dist_sorted;
-  logic [1:0][4:0] f5_extra_value;
+  logic [8:0]  f5_symbol2;
+  logic        f5_hit3;
+  logic [3:0]  f5_length3;
+  logic [8:0]  f5_symbol3;
+  logic        f5_hit_dist;
+  logic [3:0]  f5_dist_length;
+  logic [4:0]  f5_dist_sorted;
+  logic [4:0]  f5_extra_value;
 
   always_ff @(posedge clk) begin
     f5_valid <= f4_valid;
@@ -567,73 +509,71 @@ module table_builder
     f5_symbol2 <= f4_symbol2;
     f5_hit3 <= f4_hit3;
     f5_length3 <= f4_length3;
-    f5_symbol3[0] <= f4_lane3[0] ? two_a_data[17:9] : two_a_data[8:0];
-    f5_symbol3[1] <= f4_lane3[1] ? two_a_data[17:9] : two_a_data[8:0];
+    f5_symbol3 <= two_a_data;
     f5_hit_dist <= f4_hit_dist;
     f5_dist_length <= f4_dist_length;
-    for (int e = 0; e < 2; e++) f5_dist_sorted[e] <= dist_base[f4_dist_length[e]] + 5'(f4_dist_code[e]);
+    f5_dist_sorted <= dist_base[f4_dist_length] + f4_dist_code;
     f5_extra_value <= f4_extra_value;
   end
 
   // stage 6: entry assembly
   logic        f6_write;
+  logic        f6_high;
   logic [8:0]  f6_address;
-  logic [1:0][35:0] f6_entry;
-  logic [1:0][35:0] root_entry;
+  logic [35:0] f6_entry;
+  logic [35:0] root_entry;
 
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      logic [8:0]  symbol;
-      logic [4:0]  total;
-      logic [1:0]  count;
-      logic [23:0] literals;
-      logic [4:0]  length_index;
-      logic [3:0]  extra;
-      logic [4:0]  dsym;
-      logic [4:0]  doff;
-      symbol = f5_symbol[e];
-      length_index = 5'(symbol - 9'd257);
-      extra = length_extra(length_index);
-      dsym = (e == 0) ? dist_sorted_pair0[f5_dist_sorted[0]] : dist_sorted_pair1[f5_dist_sorted[1]];
-      doff = 5'(f5_length) + 5'(extra) + 5'(f5_dist_length[e]);
-      total = 5'(f5_length);
-      count = 2'd1;
-      literals = {16'd0, symbol[7:0]};
-      if (!f5_hit[e]) begin
-        if (f5_sub_width[e] != 0) root_entry[e] = make_sub(f5_sub_base[e], f5_sub_width[e]);
-        else root_entry[e] = make_simple(EK_ERR, 5'd1);
-      end else if (symbol < 9'd256) begin
-        if (f5_hit2[e] && f5_symbol2[e] < 9'd256) begin
-          count = 2'd2;
-          total = total + 5'(f5_length2);
-          literals[15:8] = f5_symbol2[e][7:0];
-          if (f5_hit3[e] && f5_symbol3[e] < 9'd256) begin
-            count = 2'd3;
-            total = total + 5'(f5_length3[e]);
-            literals[23:16] = f5_symbol3[e][7:0];
-          end
+    logic [4:0]  total;
+    logic [1:0]  count;
+    logic [23:0] literals;
+    logic [4:0]  length_index;
+    logic [4:0]  dsym;
+    logic [4:0]  doff;
+    length_index = 5'(f5_symbol - 9'd257);
+    dsym = dist_sorted_pair[f5_dist_sorted];
+    doff = 5'(f5_length) + 5'(length_extra(length_index)) + 5'(f5_dist_length);
+    total = 5'(f5_length);
+    count = 2'd1;
+    literals = {16'd0, f5_symbol[7:0]};
+    if (!f5_hit) begin
+      if (f5_sub_width != 0) root_entry = make_sub(f5_sub_base, f5_sub_width);
+      else root_entry = make_simple(EK_ERR, 5'd1);
+    end else if (f5_symbol < 9'd256) begin
+      if (f5_hit2 && f5_symbol2 < 9'd256) begin
+        count = 2'd2;
+        total = total + 5'(f5_length2);
+        literals[15:8] = f5_symbol2[7:0];
+        if (f5_hit3 && f5_symbol3 < 9'd256) begin
+          count = 2'd3;
+          total = total + 5'(f5_length3);
+          literals[23:16] = f5_symbol3[7:0];
         end
-        root_entry[e] = {2'd0, literals, count, EK_LIT, total};
-      end else if (symbol == 9'd256) begin
-        root_entry[e] = make_simple(EK_EOB, 5'(f5_length));
-      end else if (symbol > 9'd285) begin
-        root_entry[e] = make_simple(EK_ERR, 5'(f5_length));
-      end else if (f5_hit_dist[e] && dsym <= 5'd29) begin
-        root_entry[e] = {9'd0, doff, dsym, length_base(length_index) + 9'(f5_extra_value[e]),
-                         EK_PAIR, doff + 5'(distance_extra(dsym))};
-      end else begin
-        root_entry[e] = make_len(symbol, f5_length);
       end
+      root_entry = {2'd0, literals, count, EK_LIT, total};
+    end else if (f5_symbol == 9'd256) begin
+      root_entry = make_simple(EK_EOB, 5'(f5_length));
+    end else if (f5_symbol > 9'd285) begin
+      root_entry = make_simple(EK_ERR, 5'(f5_length));
+    end else if (f5_hit_dist && dsym <= 5'd29) begin
+      root_entry = {9'd0, doff, dsym, length_base(length_index) + 9'(f5_extra_value), EK_PAIR,
+                    doff + 5'(distance_extra(dsym))};
+    end else begin
+      root_entry = make_len(f5_symbol, f5_length);
     end
   end
 
   always_ff @(posedge clk) begin
     f6_write <= f5_valid;
-    f6_address <= reverse10({f5_index, 1'b0})[8:0];
+    f6_high <= f5_index[0];
+    f6_address <= reverse10(f5_index)[8:0];
     f6_entry <= root_entry;
   end
 
-  // FILL PIPELINE: DISTANCE ROOT, ONE ENTRY A CYCLE
+  // FILL PIPELINE: DISTANCE ROOT
+  // One entry a cycle over the first half of the lit/len fill.
+  logic        dist_issue;
+  logic [8:0]  dist_index;
   logic        d1_valid;
   logic [8:0]  d1_index;
   logic        d1_hit;
@@ -645,21 +585,24 @@ module table_builder
   match_t      dist_root;
   logic [3:0]  dist_root_width;
 
+  assign dist_issue = fill_issue && !fill_index[9];
+  assign dist_index = fill_index[8:0];
+
   always_comb begin
-    dist_root = first_code10({fill_index, 1'b0}, 4'd9, dist_limit);
-    dist_root_width = dist_width(fill_index, dist_prefix_low, dist_prefix_high, dist_count_of);
+    dist_root = first_code10({dist_index, 1'b0}, 4'd9, dist_limit);
+    dist_root_width = dist_width(dist_index, dist_prefix_low, dist_prefix_high, dist_count_of);
   end
 
   always_ff @(posedge clk) begin
-    d1_valid <= fill_issue;
-    d1_index <= fill_index;
+    d1_valid <= dist_issue;
+    d1_index <= dist_index;
     d1_hit <= dist_root.hit;
     d1_length <= dist_root.length;
     d1_code <= dist_root.code[4:0];
     d1_sub_base <= dist_sub_running;
     d1_sub_width <= dist_root_width;
     if (state != B_FILL) dist_sub_running <= lit_long_total;
-    else if (fill_issue && !dist_root.hit && dist_root_width != 0)
+    else if (dist_issue && !dist_root.hit && dist_root_width != 0)
       dist_sub_running <= dist_sub_running + (10'd1 << dist_root_width);
   end
 
@@ -874,8 +817,7 @@ module table_builder
     w1_position <= walk_position[4:0];
   end
 
-  assign walk_symbol = w1_dist ? 9'(dist_sorted_walk[w1_position[4:0]])
-                               : (w1_position[0] ? two_b_data[17:9] : two_b_data[8:0]);
+  assign walk_symbol = w1_dist ? 9'(dist_sorted_walk[w1_position]) : two_b_data;
 
   always_ff @(posedge clk) begin
     w2_write <= w1_valid;
@@ -886,12 +828,11 @@ module table_builder
 
   // SORTED SYMBOL ADDRESSES
   always_comb begin
-    one_a_addr = (state == B_FILL) ? {2'b00, first_sorted[8:1]} : {1'b1, run_read_next};
-    one_b_addr = sort_pending ? {2'b00, sort_position[8:1]} :
-                 (state == B_FILL) ? {2'b00, second_sorted[8:1]} : {1'b1, run_write};
-    one_b_value = sort_pending ? {sort_symbol, sort_symbol} : {6'd0, run_value, lit_run_count[7:0]};
-    two_a_addr = {2'b00, third_sorted[8:1]};
-    two_b_addr = sort_pending ? {2'b00, sort_position[8:1]} : {2'b00, walk_position[8:1]};
+    one_a_addr = (state == B_FILL) ? {1'b0, first_sorted} : {1'b1, run_read_next};
+    one_b_addr = sort_pending ? {1'b0, sort_position} : (state == B_FILL) ? {1'b0, second_sorted} : {1'b1, run_write};
+    one_b_value = sort_pending ? {3'd0, sort_symbol} : {run_value, lit_run_count[7:0]};
+    two_a_addr = third_sorted;
+    two_b_addr = sort_pending ? sort_position : walk_position;
   end
 
   // TABLE MEMORIES
@@ -909,11 +850,13 @@ module table_builder
   (* no_rw_check *) logic [17:0] long_b      [1024];
 
   always_ff @(posedge clk) begin
-    if (f6_write) begin
-      lit_low_a[{!read_set, f6_address}] <= f6_entry[0][17:0];
-      lit_low_b[{!read_set, f6_address}] <= f6_entry[0][35:18];
-      lit_high_a[{!read_set, f6_address}] <= f6_entry[1][17:0];
-      lit_high_b[{!read_set, f6_address}] <= f6_entry[1][35:18];
+    if (f6_write && !f6_high) begin
+      lit_low_a[{!read_set, f6_address}] <= f6_entry[17:0];
+      lit_low_b[{!read_set, f6_address}] <= f6_entry[35:18];
+    end
+    if (f6_write && f6_high) begin
+      lit_high_a[{!read_set, f6_address}] <= f6_entry[17:0];
+      lit_high_b[{!read_set, f6_address}] <= f6_entry[35:18];
     end
     if (d3_write) begin
       dist_a[{!read_set, d3_address}] <= d3_entry[17:0];
@@ -938,7 +881,7 @@ module table_builder
   logic [8:0] widest;
   assign widest = (litlen_count > 9'(dist_count)) ? litlen_count : 9'(dist_count);
   logic       fill_over;
-  logic [8:0] fill_count;
+  logic [9:0] fill_count;
   logic [9:0] sort_count;
   assign fill_issue = state == B_FILL && !fill_over;
   assign fill_index = fill_count;
@@ -977,11 +920,9 @@ module table_builder
       B_IDLE: begin
         if (build_dynamic || build_fixed) begin
           state <= B_SETUP;
-          cycle <= 10'd1;
+          cycle <= 11'd1;
           fixed_set <= build_fixed;
-          last_cycle <= build_fixed ? 10'(LAST_FIXED)
-                                    : 10'(24 + FILL - 1) + ((litlen_count > 9'(dist_count)) ?
-                                                           10'(litlen_count) : 10'(dist_count));
+          last_cycle <= build_fixed ? 11'(LAST_FIXED) : 11'(24 + FILL - 1) + 11'(widest);
           if (build_fixed) begin
             litlen_count <= 9'd288;
             dist_count <= 6'd32;
@@ -1009,24 +950,22 @@ module table_builder
       end
 
       B_SETUP: begin
-        cycle <= cycle + 10'd1;
+        cycle <= cycle + 11'd1;
         if (setup_length != 0) begin
           // one code length a cycle: first code, sorted offset, Kraft sum
           logic [8:0]  count_l;
           logic [5:0]  dcount_l;
-          logic [9:0]  start;
           logic signed [17:0] left;
           count_l = lit_count[setup_length];
           dcount_l = dist_count_of[setup_length];
-          start = lit_position + 10'((lit_position[0] ^ lit_code[0]) ? 1 : 0);
           lit_first[setup_length] <= lit_code[16:0];
-          lit_offset[setup_length] <= start[8:0];
-          lit_base[setup_length] <= start[8:0] - lit_code[8:0];
-          lit_cursor[setup_length] <= start[8:0];
+          lit_offset[setup_length] <= lit_position[8:0];
+          lit_base[setup_length] <= lit_position[8:0] - lit_code[8:0];
+          lit_cursor[setup_length] <= lit_position[8:0];
           if (setup_length <= 4'd10)
             lit_limit[setup_length] <= (lit_code + 18'(count_l) > 18'd2047) ? 11'd2047
                                                                             : 11'(lit_code + 18'(count_l));
-          lit_position <= start + 10'(count_l);
+          lit_position <= lit_position + 10'(count_l);
           lit_code <= (lit_code + 18'(count_l)) << 1;
           left = (lit_left <<< 1) - 18'(count_l);
           lit_left <= (left < 0) ? 18'sd0 : left;
@@ -1049,7 +988,7 @@ module table_builder
           setup_length <= (setup_length == 4'd15) ? 4'd0 : setup_length + 4'd1;
         end
         // root prefixes of the long codes, each length at its own constant shift
-        if (cycle == 10'(SETUP - 1)) begin
+        if (cycle == 11'(SETUP - 1)) begin
           for (int l = 11; l <= 15; l++) begin
             lit_prefix_low[l] <= 10'(lit_first[l] >> (l - 10));
             lit_prefix_high[l] <= 10'((lit_first[l] + 17'(lit_count[l]) - 17'd1) >> (l - 10));
@@ -1059,7 +998,7 @@ module table_builder
             dist_prefix_high[l] <= 10'((dist_first_code[l] + 17'(dist_count_of[l]) - 17'd1) >> (l - 9));
           end
         end
-        if (cycle == 10'(SETUP - 1)) begin
+        if (cycle == 11'(SETUP - 1)) begin
           if (eob_length == 0 || lit_bad || dist_bad) begin
             set_error <= 1'b1;
             set_error_code <= (eob_length == 0) ? ERR_MISSING_EOB
@@ -1076,7 +1015,7 @@ module table_builder
       end
 
       B_SORT: begin
-        cycle <= cycle + 10'd1;
+        cycle <= cycle + 11'd1;
         if (lit_sorting) begin
           if (!fixed_set) begin
             run_read <= run_read_next;
@@ -1093,10 +1032,10 @@ module table_builder
       end
 
       B_FILL: begin
-        cycle <= cycle + 10'd1;
-        if (fill_issue) fill_count <= fill_count + 9'd1;
-        if (fill_issue && fill_count == 9'd511) fill_over <= 1'b1;
-        if (cycle + 10'd1 == last_cycle) begin
+        cycle <= cycle + 11'd1;
+        if (fill_issue) fill_count <= fill_count + 10'd1;
+        if (fill_issue && fill_count == 10'd1023) fill_over <= 1'b1;
+        if (cycle + 11'd1 == last_cycle) begin
           ready <= 1'b1;
           state <= B_IDLE;
           read_set <= !read_set;

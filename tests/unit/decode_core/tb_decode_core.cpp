@@ -260,7 +260,7 @@ class Bench {
 
 // Build cycles of the specification's Engine timing, from the header's last bit
 int build_formula(int litlen_codes, int dist_codes) {
-  return 24 + std::max(litlen_codes, dist_codes) + 512;
+  return 24 + std::max(litlen_codes, dist_codes) + 1024;
 }
 
 struct Prepared {

@@ -618,7 +618,7 @@ int main(int argc, char** argv) {
     int latency = int(bench.cycle() - bench.build_cycle_);
     if (!set.fixed) {
       dynamic_builds++;
-      formula_offset.push_back({latency - (24 + std::max(set.litlen_codes, set.dist_codes) + 512), 1});
+      formula_offset.push_back({latency - (24 + std::max(set.litlen_codes, set.dist_codes) + 1024), 1});
       if (latency > most) most = latency, most_name = set.name;
     }
     bench.tick();
