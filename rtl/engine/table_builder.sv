@@ -190,12 +190,12 @@ module table_builder
   logic [10:1][10:0] lit_limit;
   logic [15:0][8:0]  lit_base;     // sorted index minus code
   logic [15:0][8:0]  lit_offset;   // first sorted position of each length
-  logic [15:11][9:0] lit_prefix_low, lit_prefix_high;
+  logic [15:11][9:0] lit_prefix_low;
   logic [15:0][16:0] dist_first_code;
   logic [10:1][10:0] dist_limit;   // 10 bits of index, only 1 to 9 decode in the root
   logic [15:0][4:0]  dist_base;
   logic [15:0][4:0]  dist_offset;
-  logic [15:10][9:0] dist_prefix_low, dist_prefix_high;
+  logic [15:10][8:0] dist_prefix_low;
 
   logic [17:0] lit_code, dist_code;
   logic [9:0]  lit_position;
@@ -286,34 +286,33 @@ module table_builder
 
 
   // LONG PREFIX WIDTHS
-  function automatic logic [3:0] lit_width(input logic [9:0] prefix,
-                                           input logic [15:11][9:0] low,
-                                           input logic [15:11][9:0] high,
-                                           input logic [15:0][8:0] count);
-    lit_width = '0;
-    for (int l = 11; l <= 15; l++)
-      if (count[l] != 0 && prefix >= low[l] && prefix <= high[l]) lit_width = 4'(l - 10);
-  endfunction
-
-  function automatic logic [3:0] dist_width(input logic [8:0] prefix,
-                                            input logic [15:10][9:0] low,
-                                            input logic [15:10][9:0] high,
-                                            input logic [15:0][5:0] count);
-    dist_width = '0;
-    for (int l = 10; l <= 15; l++)
-      if (count[l] != 0 && {1'b0, prefix} >= low[l] && {1'b0, prefix} <= high[l])
-        dist_width = 4'(l - 9);
-  endfunction
-
-  // Lit/len long total, so distance sub-tables can follow it during the fill
-  logic [10:0] prefix_scan_full;
-  logic [9:0]  prefix_scan;
-  logic [3:0]  prefix_scan_width;
+  // A sub-table is as wide as the longest code under its prefix. In a
+  // complete code the first prefix of each length is at or after the first
+  // prefix of every shorter length, so a walk over rising prefixes only has
+  // to widen where some length starts. Sets that are not complete have no
+  // long codes, because the setup check rejects them otherwise.
+  logic [15:1] lit_present, dist_present;
   logic [9:0]  lit_long_total;
 
-  assign prefix_scan_full = lit_limit[10] + 11'(sort_index);
-  assign prefix_scan = prefix_scan_full[9:0];
-  assign prefix_scan_width = lit_width(prefix_scan, lit_prefix_low, lit_prefix_high, lit_count);
+  always_comb
+    for (int l = 1; l <= 15; l++) begin
+      lit_present[l] = lit_count[l] != 0;
+      dist_present[l] = dist_count_of[l] != 0;
+    end
+
+  function automatic logic [3:0] lit_starts(input logic [9:0] prefix, input logic [15:11][9:0] low,
+                                            input logic [15:1] present);
+    lit_starts = '0;
+    for (int l = 11; l <= 15; l++)
+      if (present[l] && prefix == low[l]) lit_starts = 4'(l - 10);
+  endfunction
+
+  function automatic logic [3:0] dist_starts(input logic [8:0] prefix, input logic [15:10][8:0] low,
+                                             input logic [15:1] present);
+    dist_starts = '0;
+    for (int l = 10; l <= 15; l++)
+      if (present[l] && prefix == low[l]) dist_starts = 4'(l - 9);
+  endfunction
 
   // FILL PIPELINE: LIT/LEN ROOT
   // One entry a cycle in code order. Six stages: first code, first sorted
@@ -324,16 +323,24 @@ module table_builder
   logic [9:0]  sub_running;
 
   match_t      first;
+  logic [3:0]  root_starts;
   logic [3:0]  root_width;
+  logic [3:0]  root_width_held;
 
   always_comb begin
     first = first_code10(fill_index, 4'd10, lit_limit);
-    root_width = lit_width(fill_index, lit_prefix_low, lit_prefix_high, lit_count);
+    root_starts = lit_starts(fill_index, lit_prefix_low, lit_present);
+    root_width = (root_starts != 0) ? root_starts : root_width_held;
   end
 
   always_ff @(posedge clk) begin
-    if (state != B_FILL) sub_running <= '0;
-    else if (fill_issue && !first.hit && root_width != 0) sub_running <= sub_running + (10'd1 << root_width);
+    if (state != B_FILL) begin
+      sub_running <= '0;
+      root_width_held <= '0;
+    end else if (fill_issue) begin
+      root_width_held <= root_width;
+      if (!first.hit && root_width != 0) sub_running <= sub_running + (10'd1 << root_width);
+    end
   end
 
   // stage 1: first code
@@ -571,7 +578,9 @@ module table_builder
   end
 
   // FILL PIPELINE: DISTANCE ROOT
-  // One entry a cycle over the first half of the lit/len fill.
+  // One entry a cycle over the second half of the lit/len fill. Its
+  // sub-tables follow the lit/len ones, whose total the long-code walk has
+  // settled by then, as the walk emits at most 308 lit/len entries.
   logic        dist_issue;
   logic [8:0]  dist_index;
   logic        d1_valid;
@@ -583,14 +592,17 @@ module table_builder
   logic [3:0]  d1_sub_width;
   logic [9:0]  dist_sub_running;
   match_t      dist_root;
+  logic [3:0]  dist_root_starts;
   logic [3:0]  dist_root_width;
+  logic [3:0]  dist_root_width_held;
 
-  assign dist_issue = fill_issue && !fill_index[9];
+  assign dist_issue = fill_issue && fill_index[9];
   assign dist_index = fill_index[8:0];
 
   always_comb begin
     dist_root = first_code10({dist_index, 1'b0}, 4'd9, dist_limit);
-    dist_root_width = dist_width(dist_index, dist_prefix_low, dist_prefix_high, dist_count_of);
+    dist_root_starts = dist_starts(dist_index, dist_prefix_low, dist_present);
+    dist_root_width = (dist_root_starts != 0) ? dist_root_starts : dist_root_width_held;
   end
 
   always_ff @(posedge clk) begin
@@ -601,9 +613,13 @@ module table_builder
     d1_code <= dist_root.code[4:0];
     d1_sub_base <= dist_sub_running;
     d1_sub_width <= dist_root_width;
-    if (state != B_FILL) dist_sub_running <= lit_long_total;
-    else if (dist_issue && !dist_root.hit && dist_root_width != 0)
-      dist_sub_running <= dist_sub_running + (10'd1 << dist_root_width);
+    if (!dist_issue) begin
+      dist_sub_running <= lit_long_total;
+      dist_root_width_held <= '0;
+    end else begin
+      dist_root_width_held <= dist_root_width;
+      if (!dist_root.hit && dist_root_width != 0) dist_sub_running <= dist_sub_running + (10'd1 << dist_root_width);
+    end
   end
 
   logic        d2_valid;
@@ -641,15 +657,10 @@ module table_builder
   // works out each code's prefix and sub-table width over three stages, and
   // the emitter writes the code's entries of that sub-table, one a cycle.
   // While a code fills more than one entry the whole generator stalls.
-  logic [15:1] lit_present, dist_present;
   logic [3:0]  lit_walk_first, dist_walk_first;
   logic        lit_walk_any, dist_walk_any;
 
   always_comb begin
-    for (int l = 1; l <= 15; l++) begin
-      lit_present[l] = lit_count[l] != 0;
-      dist_present[l] = dist_count_of[l] != 0;
-    end
     lit_walk_first = '0;
     lit_walk_any = 1'b0;
     dist_walk_first = '0;
@@ -688,6 +699,7 @@ module table_builder
   logic [5:0]  g3_sub;
   logic [2:0]  g3_sub_bits;
   logic [8:0]  g3_position;
+  logic [3:0]  g3_starts;
   logic [3:0]  g3_width;
   logic [5:0]  g3_repeats;
 
@@ -705,9 +717,6 @@ module table_builder
       end
     g2_sub_bits = 3'(g2_length - (g2_dist ? 4'd9 : 4'd10));
     g2_prefix = 10'(g2_code >> g2_sub_bits);
-    g3_width = g3_dist ? dist_width(g3_prefix[8:0], dist_prefix_low, dist_prefix_high, dist_count_of)
-                       : lit_width(g3_prefix, lit_prefix_low, lit_prefix_high, lit_count);
-    g3_repeats = 6'((7'd1 << (g3_width - 4'(g3_sub_bits))) - 7'd1);
   end
 
   // emitter
@@ -721,10 +730,21 @@ module table_builder
   logic [8:0]  emit_position;
   logic [3:0]  emit_length;
   logic [9:0]  emit_base;
+  logic [9:0]  emit_next_base;
   logic [8:0]  walk_address;
   logic [8:0]  walk_position;
 
   assign advance = !emit_valid || emit_repeat == emit_repeats;
+
+  // A new table always begins where one of its lengths starts.
+  always_comb begin
+    g3_starts = g3_dist ? dist_starts(g3_prefix[8:0], dist_prefix_low, dist_present)
+                        : lit_starts(g3_prefix, lit_prefix_low, lit_present);
+    g3_width = (g3_starts != 0) ? g3_starts : emit_width;
+    g3_repeats = 6'((7'd1 << (g3_width - 4'(g3_sub_bits))) - 7'd1);
+  end
+
+  assign emit_next_base = emit_base + (10'd1 << emit_width);
   assign walk_address = emit_base[8:0] + 9'(emit_sub) + 9'(emit_repeat << emit_sub_bits);
   assign walk_position = emit_position;
 
@@ -739,6 +759,7 @@ module table_builder
       g3_valid <= 1'b0;
       emit_valid <= 1'b0;
       emit_started <= 1'b0;
+      lit_long_total <= '0;
     end else if (advance) begin
       g1_valid <= gen_active;
       g1_dist <= gen_dist;
@@ -787,8 +808,9 @@ module table_builder
         emit_position <= g3_position;
         emit_length <= g3_length;
         // sub-tables follow each other, distance ones after all lit/len ones
-        if (!emit_started || g3_dist != emit_dist) emit_base <= g3_dist ? lit_long_total : 10'd0;
-        else if (g3_prefix != emit_prefix) emit_base <= emit_base + (10'd1 << emit_width);
+        if (!emit_started) emit_base <= '0;
+        else if (g3_dist != emit_dist || g3_prefix != emit_prefix) emit_base <= emit_next_base;
+        if (g3_dist && emit_started && !emit_dist) lit_long_total <= emit_next_base;
       end
     end else begin
       emit_repeat <= emit_repeat + 6'd1;
@@ -991,11 +1013,9 @@ module table_builder
         if (cycle == 11'(SETUP - 1)) begin
           for (int l = 11; l <= 15; l++) begin
             lit_prefix_low[l] <= 10'(lit_first[l] >> (l - 10));
-            lit_prefix_high[l] <= 10'((lit_first[l] + 17'(lit_count[l]) - 17'd1) >> (l - 10));
           end
           for (int l = 10; l <= 15; l++) begin
-            dist_prefix_low[l] <= 10'(dist_first_code[l] >> (l - 9));
-            dist_prefix_high[l] <= 10'((dist_first_code[l] + 17'(dist_count_of[l]) - 17'd1) >> (l - 9));
+            dist_prefix_low[l] <= 9'(dist_first_code[l] >> (l - 9));
           end
         end
         if (cycle == 11'(SETUP - 1)) begin
@@ -1009,7 +1029,6 @@ module table_builder
           end
           run_read <= '0;
           run_used <= '0;
-          lit_long_total <= '0;
           sort_count <= '0;
         end
       end
@@ -1023,8 +1042,6 @@ module table_builder
           end
         end
         if (dist_sort_write) dist_cursor[dist_sort_length] <= dist_sort_position + 5'd1;
-        if (prefix_scan_full < 11'd1024 && prefix_scan_width != 0)
-          lit_long_total <= lit_long_total + (10'd1 << prefix_scan_width);
         sort_count <= sort_count + 10'd1;
         if (sort_index + 10'd1 == 10'(widest)) state <= B_FILL;
         fill_count <= '0;
