@@ -186,16 +186,15 @@ module table_builder
   end
 
   // SETUP RESULTS
-  logic [15:0][16:0] lit_first;
   logic [10:1][10:0] lit_limit;
   logic [15:0][8:0]  lit_base;     // sorted index minus code
-  logic [15:0][8:0]  lit_offset;   // first sorted position of each length
   logic [15:11][9:0] lit_prefix_low;
-  logic [15:0][16:0] dist_first_code;
   logic [10:1][10:0] dist_limit;   // 10 bits of index, only 1 to 9 decode in the root
   logic [15:0][4:0]  dist_base;
-  logic [15:0][4:0]  dist_offset;
   logic [15:10][8:0] dist_prefix_low;
+  logic [14:0]       lit_walk_code, dist_walk_code;   // first long code
+  logic [8:0]        lit_walk_position;
+  logic [4:0]        dist_walk_position;
 
   logic [17:0] lit_code, dist_code;
   logic [9:0]  lit_position;
@@ -677,21 +676,24 @@ module table_builder
       end
   end
 
-  // generator: iterator and three stages
+  // generator: iterator and two stages
+  // Long codes of one table are consecutive in sorted order and in code
+  // value, so the iterator steps both from the first long code that the
+  // setup pass recorded.
   logic        gen_active, gen_dist;
   logic [3:0]  gen_length;
   logic [8:0]  gen_rank;
   logic [8:0]  gen_count;
+  logic [14:0] gen_code;
+  logic [15:0] gen_code_next;
+  logic [8:0]  gen_position;
   logic [3:0]  gen_next_length;
   logic        gen_next_found;
   logic        advance;
 
-  logic        g1_valid, g1_dist;
-  logic [3:0]  g1_length;
-  logic [8:0]  g1_rank;
   logic        g2_valid, g2_dist;
   logic [3:0]  g2_length;
-  logic [16:0] g2_code;
+  logic [14:0] g2_code;
   logic [8:0]  g2_position;
   logic        g3_valid, g3_dist;
   logic [3:0]  g3_length;
@@ -715,6 +717,7 @@ module table_builder
         gen_next_length = 4'(l);
         gen_next_found = 1'b1;
       end
+    gen_code_next = 16'(gen_code) + 16'd1;
     g2_sub_bits = 3'(g2_length - (g2_dist ? 4'd9 : 4'd10));
     g2_prefix = 10'(g2_code >> g2_sub_bits);
   end
@@ -753,39 +756,40 @@ module table_builder
       gen_active <= lit_walk_any || dist_walk_any;
       gen_dist <= !lit_walk_any;
       gen_length <= lit_walk_any ? lit_walk_first : dist_walk_first;
+      gen_code <= lit_walk_any ? lit_walk_code : dist_walk_code;
+      gen_position <= lit_walk_any ? lit_walk_position : 9'(dist_walk_position);
       gen_rank <= '0;
-      g1_valid <= 1'b0;
       g2_valid <= 1'b0;
       g3_valid <= 1'b0;
       emit_valid <= 1'b0;
       emit_started <= 1'b0;
       lit_long_total <= '0;
     end else if (advance) begin
-      g1_valid <= gen_active;
-      g1_dist <= gen_dist;
-      g1_length <= gen_length;
-      g1_rank <= gen_rank;
+      g2_valid <= gen_active;
+      g2_dist <= gen_dist;
+      g2_length <= gen_length;
+      g2_code <= gen_code;
+      g2_position <= gen_position;
       if (gen_active) begin
+        gen_code <= gen_code_next[14:0];
+        gen_position <= gen_position + 9'd1;
         if (gen_rank + 9'd1 != gen_count) begin
           gen_rank <= gen_rank + 9'd1;
         end else begin
           gen_rank <= '0;
           if (gen_next_found) begin
             gen_length <= gen_next_length;
+            gen_code <= 15'(gen_code_next << (gen_next_length - gen_length));
           end else if (!gen_dist && dist_walk_any) begin
             gen_dist <= 1'b1;
             gen_length <= dist_walk_first;
+            gen_code <= dist_walk_code;
+            gen_position <= 9'(dist_walk_position);
           end else begin
             gen_active <= 1'b0;
           end
         end
       end
-
-      g2_valid <= g1_valid;
-      g2_dist <= g1_dist;
-      g2_length <= g1_length;
-      g2_code <= (g1_dist ? dist_first_code[g1_length] : lit_first[g1_length]) + 17'(g1_rank);
-      g2_position <= (g1_dist ? 9'(dist_offset[g1_length]) : lit_offset[g1_length]) + g1_rank;
 
       g3_valid <= g2_valid;
       g3_dist <= g2_dist;
@@ -980,8 +984,6 @@ module table_builder
           logic signed [17:0] left;
           count_l = lit_count[setup_length];
           dcount_l = dist_count_of[setup_length];
-          lit_first[setup_length] <= lit_code[16:0];
-          lit_offset[setup_length] <= lit_position[8:0];
           lit_base[setup_length] <= lit_position[8:0] - lit_code[8:0];
           lit_cursor[setup_length] <= lit_position[8:0];
           if (setup_length <= 4'd10)
@@ -994,8 +996,6 @@ module table_builder
           if (left < 0) lit_over <= 1'b1;
           if (count_l != 0) lit_max <= setup_length;
 
-          dist_first_code[setup_length] <= dist_code[16:0];
-          dist_offset[setup_length] <= 5'(dist_position);
           dist_base[setup_length] <= 5'(dist_position) - dist_code[4:0];
           dist_cursor[setup_length] <= 5'(dist_position);
           if (setup_length <= 4'd10)
@@ -1008,14 +1008,19 @@ module table_builder
           if (left < 0) dist_over <= 1'b1;
           if (dcount_l != 0) dist_max <= setup_length;
           setup_length <= (setup_length == 4'd15) ? 4'd0 : setup_length + 4'd1;
-        end
-        // root prefixes of the long codes, each length at its own constant shift
-        if (cycle == 11'(SETUP - 1)) begin
-          for (int l = 11; l <= 15; l++) begin
-            lit_prefix_low[l] <= 10'(lit_first[l] >> (l - 10));
+
+          // root prefix of each long length, and where the long-code walk starts
+          for (int l = 11; l <= 15; l++)
+            if (setup_length == 4'(l)) lit_prefix_low[l] <= 10'(lit_code >> (l - 10));
+          for (int l = 10; l <= 15; l++)
+            if (setup_length == 4'(l)) dist_prefix_low[l] <= 9'(dist_code >> (l - 9));
+          if (setup_length == lit_walk_first) begin
+            lit_walk_code <= 15'(lit_code);
+            lit_walk_position <= lit_position[8:0];
           end
-          for (int l = 10; l <= 15; l++) begin
-            dist_prefix_low[l] <= 9'(dist_first_code[l] >> (l - 9));
+          if (setup_length == dist_walk_first) begin
+            dist_walk_code <= 15'(dist_code);
+            dist_walk_position <= 5'(dist_position);
           end
         end
         if (cycle == 11'(SETUP - 1)) begin
