@@ -156,8 +156,7 @@ module table_builder
 
   logic [8:0]  litlen_count;
   logic [5:0]  dist_count;
-  logic [15:0][8:0] lit_count;
-  logic [15:0][5:0] dist_count_of;
+  logic [15:1] lit_seen, dist_seen;     // length has a count in the store
   logic [31:0][3:0] dist_length;
   logic [3:0]  eob_length;
 
@@ -187,10 +186,8 @@ module table_builder
 
   // SETUP RESULTS
   logic [10:1][10:0] lit_limit;
-  logic [15:0][8:0]  lit_base;     // sorted index minus code
   logic [15:11][9:0] lit_prefix_low;
   logic [10:1][10:0] dist_limit;   // 10 bits of index, only 1 to 9 decode in the root
-  logic [15:0][4:0]  dist_base;
   logic [15:10][8:0] dist_prefix_low;
   logic [14:0]       lit_walk_code, dist_walk_code;   // first long code
   logic [8:0]        lit_walk_position;
@@ -204,8 +201,20 @@ module table_builder
   logic [3:0]  lit_max, dist_max;
   logic [3:0]  setup_length;
 
-  logic [15:0][8:0] lit_cursor;
-  logic [15:0][4:0] dist_cursor;
+  // PER-LENGTH TABLES
+  // LUT RAMs, written one length a cycle. The counts are held only for the
+  // lengths marked seen, so clearing the seen marks clears the store, and
+  // the fixed code's counts are constants selected with fixed_set.
+  logic        setup_write;
+  logic [3:0]  count_address;
+  logic [8:0]  lit_count_stored, lit_count_now;
+  logic [5:0]  dist_count_stored, dist_count_now;
+  logic [8:0]  lit_count_ram [16];
+  logic [5:0]  dist_count_ram [16];
+  logic [8:0]  lit_base [16];      // sorted index minus code
+  logic [4:0]  dist_base [16];
+  logic [8:0]  lit_cursor [16];
+  logic [4:0]  dist_cursor [16];
 
   // SORTED SYMBOLS
   // Two EBRs hold the lit/len symbols in canonical order, one a word. The
@@ -293,11 +302,8 @@ module table_builder
   logic [15:1] lit_present, dist_present;
   logic [9:0]  lit_long_total;
 
-  always_comb
-    for (int l = 1; l <= 15; l++) begin
-      lit_present[l] = lit_count[l] != 0;
-      dist_present[l] = dist_count_of[l] != 0;
-    end
+  assign lit_present  = fixed_set ? 15'b000000111000000 : lit_seen;
+  assign dist_present = fixed_set ? 15'b000000000010000 : dist_seen;
 
   function automatic logic [3:0] lit_starts(input logic [9:0] prefix, input logic [15:11][9:0] low,
                                             input logic [15:1] present);
@@ -709,7 +715,7 @@ module table_builder
   logic [9:0]  g2_prefix;
 
   always_comb begin
-    gen_count = gen_dist ? 9'(dist_count_of[gen_length]) : lit_count[gen_length];
+    gen_count = gen_dist ? 9'(dist_count_now) : lit_count_now;
     gen_next_length = '0;
     gen_next_found = 1'b0;
     for (int l = 15; l >= 1; l--)
@@ -903,6 +909,42 @@ module table_builder
     long_entry     <= {long_b[{read_set, long_addr}], long_a[{read_set, long_addr}]};
   end
 
+  // PER-LENGTH TABLE PORTS
+  function automatic logic [8:0] fixed_lit_count(input logic [3:0] length);
+    case (length)
+      4'd7: return 9'd24;
+      4'd8: return 9'd152;
+      4'd9: return 9'd112;
+      default: return 9'd0;
+    endcase
+  endfunction
+
+  always_comb begin
+    setup_write = state == B_SETUP && setup_length != 0;
+    count_address = run_valid ? run_value : (state == B_SETUP) ? setup_length : gen_length;
+    lit_count_stored = (count_address != 0 && lit_seen[count_address]) ? lit_count_ram[count_address] : '0;
+    dist_count_stored = (count_address != 0 && dist_seen[count_address]) ? dist_count_ram[count_address] : '0;
+    lit_count_now = fixed_set ? fixed_lit_count(count_address) : lit_count_stored;
+    dist_count_now = fixed_set ? ((count_address == 4'd5) ? 6'd32 : 6'd0) : dist_count_stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_valid && !header_start && run_value != 0) begin
+      lit_count_ram[run_value] <= lit_count_stored + lit_run_count;
+      dist_count_ram[run_value] <= dist_count_stored + 6'(dist_end - dist_first);
+    end
+    if (setup_write) begin
+      lit_base[setup_length] <= lit_position[8:0] - lit_code[8:0];
+      dist_base[setup_length] <= 5'(dist_position) - dist_code[4:0];
+    end
+    if (sort_pending || setup_write)
+      lit_cursor[sort_pending ? sort_pending_length : setup_length] <= sort_pending ? sort_position + 9'd1
+                                                                                   : lit_position[8:0];
+    if (dist_sort_write || setup_write)
+      dist_cursor[dist_sort_write ? dist_sort_length : setup_length] <= dist_sort_write ? dist_sort_position + 5'd1
+                                                                                        : 5'(dist_position);
+  end
+
   // CONTROL
   logic [8:0] widest;
   assign widest = (litlen_count > 9'(dist_count)) ? litlen_count : 9'(dist_count);
@@ -926,15 +968,15 @@ module table_builder
     if (header_start) begin
       litlen_count <= litlen_codes;
       dist_count <= dist_codes;
-      lit_count <= '0;
-      dist_count_of <= '0;
+      lit_seen <= '0;
+      dist_seen <= '0;
       dist_length <= '0;
       eob_length <= '0;
       run_write <= '0;
     end else if (run_valid) begin
       if (run_value != 0) begin
-        lit_count[run_value] <= lit_count[run_value] + lit_run_count;
-        dist_count_of[run_value] <= dist_count_of[run_value] + 6'(dist_end - dist_first);
+        if (lit_run_count != 0) lit_seen[run_value] <= 1'b1;
+        if (dist_end != dist_first) dist_seen[run_value] <= 1'b1;
       end
       for (int d = 0; d < 32; d++)
         if (dist_range[d]) dist_length[d] <= run_value;
@@ -952,12 +994,6 @@ module table_builder
           if (build_fixed) begin
             litlen_count <= 9'd288;
             dist_count <= 6'd32;
-            lit_count <= '0;
-            lit_count[7] <= 9'd24;
-            lit_count[8] <= 9'd152;
-            lit_count[9] <= 9'd112;
-            dist_count_of <= '0;
-            dist_count_of[5] <= 6'd32;
             for (int d = 0; d < 32; d++) dist_length[d] <= 4'd5;
             eob_length <= 4'd7;
           end
@@ -982,10 +1018,8 @@ module table_builder
           logic [8:0]  count_l;
           logic [5:0]  dcount_l;
           logic signed [17:0] left;
-          count_l = lit_count[setup_length];
-          dcount_l = dist_count_of[setup_length];
-          lit_base[setup_length] <= lit_position[8:0] - lit_code[8:0];
-          lit_cursor[setup_length] <= lit_position[8:0];
+          count_l = lit_count_now;
+          dcount_l = dist_count_now;
           if (setup_length <= 4'd10)
             lit_limit[setup_length] <= (lit_code + 18'(count_l) > 18'd2047) ? 11'd2047
                                                                             : 11'(lit_code + 18'(count_l));
@@ -996,8 +1030,6 @@ module table_builder
           if (left < 0) lit_over <= 1'b1;
           if (count_l != 0) lit_max <= setup_length;
 
-          dist_base[setup_length] <= 5'(dist_position) - dist_code[4:0];
-          dist_cursor[setup_length] <= 5'(dist_position);
           if (setup_length <= 4'd10)
             dist_limit[setup_length] <= (dist_code + 18'(dcount_l) > 18'd2047) ? 11'd2047
                                                                              : 11'(dist_code + 18'(dcount_l));
@@ -1046,7 +1078,6 @@ module table_builder
             run_used <= run_advance ? 8'd0 : run_used + 8'd1;
           end
         end
-        if (dist_sort_write) dist_cursor[dist_sort_length] <= dist_sort_position + 5'd1;
         sort_count <= sort_count + 10'd1;
         if (sort_index + 10'd1 == 10'(widest)) state <= B_FILL;
         fill_count <= '0;
@@ -1068,7 +1099,6 @@ module table_builder
       default: state <= B_IDLE;
     endcase
 
-    if (sort_pending) lit_cursor[sort_pending_length] <= sort_position + 9'd1;
     if (build_dynamic || build_fixed) fixed_cached_q <= 1'b0;
     if (abort) begin
       state <= B_IDLE;
