@@ -157,18 +157,16 @@ module table_builder
   logic [8:0]  litlen_count;
   logic [5:0]  dist_count;
   logic [15:1] lit_seen, dist_seen;     // length has a count in the store
-  logic [31:0][3:0] dist_length;
   logic [3:0]  eob_length;
 
   // LENGTH STORE
+  // Lit/len and distance runs are listed apart, each in the upper half of
+  // its sorted-symbol EBR, and a run across the boundary goes into both.
   logic [8:0]  run_write;
+  logic [5:0]  dist_run_write;
   logic [9:0]  run_end;
   logic [8:0]  lit_run_count;
-  logic [9:0]  dist_first;
-  logic [9:0]  dist_end;
-
-  logic [5:0]  dist_first_clip, dist_end_clip;
-  logic [31:0] dist_range;
+  logic [7:0]  dist_run_count;
 
   always_comb begin
     run_end = {1'b0, run_position} + 10'(run_count);
@@ -176,12 +174,7 @@ module table_builder
     if (run_position < litlen_count)
       lit_run_count = 9'(((run_end < {1'b0, litlen_count}) ? run_end : {1'b0, litlen_count}) -
                          {1'b0, run_position});
-    dist_first = ((run_position > litlen_count) ? {1'b0, run_position} : {1'b0, litlen_count}) -
-                 {1'b0, litlen_count};
-    dist_end = (run_end > {1'b0, litlen_count}) ? run_end - {1'b0, litlen_count} : 10'd0;
-    dist_first_clip = (dist_first > 10'd32) ? 6'd32 : 6'(dist_first);
-    dist_end_clip = (dist_end > 10'd32) ? 6'd32 : 6'(dist_end);
-    dist_range = 32'((33'd1 << dist_end_clip) - 33'd1) & ~32'((33'd1 << dist_first_clip) - 33'd1);
+    dist_run_count = run_count - lit_run_count[7:0];
   end
 
   // SETUP RESULTS
@@ -217,30 +210,28 @@ module table_builder
   logic [4:0]  dist_cursor [16];
 
   // SORTED SYMBOLS
-  // Two EBRs hold the lit/len symbols in canonical order, one a word. The
-  // first EBR also keeps the header's run list in its upper half. Port A
-  // only reads. Port B writes during the header and the sort pass and reads
-  // during the fill.
+  // Two EBRs hold the lit/len symbols in canonical order, one a word, and
+  // the run lists in their upper halves. Port A only reads. Port B writes
+  // during the header and the sort pass and reads during the fill.
   logic        sort_write;
   logic [8:0]  sort_position;
   logic [8:0]  sort_symbol;
   logic [9:0]  sort_index;
-  logic        run_store;
+  logic        run_store, dist_run_store;
 
   (* no_rw_check *) logic [11:0] sort_one [1024];
-  (* no_rw_check *) logic [8:0]  sort_two [512];
-  logic [9:0]  one_a_addr, one_b_addr;
-  logic [8:0]  two_a_addr, two_b_addr;
-  logic [11:0] one_a_data, one_b_value;
-  logic [8:0]  one_b_data, two_a_data, two_b_data;
+  (* no_rw_check *) logic [11:0] sort_two [1024];
+  logic [9:0]  one_a_addr, one_b_addr, two_a_addr, two_b_addr;
+  logic [11:0] one_a_data, one_b_value, two_a_data, two_b_value;
+  logic [8:0]  one_b_data, two_b_data;
 
   always_ff @(posedge clk) begin
     one_a_data <= sort_one[one_a_addr];
     if (sort_write || run_store) sort_one[one_b_addr] <= one_b_value;
     one_b_data <= 9'(sort_one[one_b_addr]);
     two_a_data <= sort_two[two_a_addr];
-    if (sort_write) sort_two[two_b_addr] <= sort_symbol;
-    two_b_data <= sort_two[two_b_addr];
+    if (sort_write || dist_run_store) sort_two[two_b_addr] <= two_b_value;
+    two_b_data <= 9'(sort_two[two_b_addr]);
   end
 
   // Distance symbols in canonical order, one LUT RAM copy for each reader.
@@ -264,6 +255,10 @@ module table_builder
   logic [7:0]  run_used;
   logic        run_advance;
   logic [11:0] run_word;
+  logic [5:0]  dist_run_read;
+  logic [5:0]  dist_run_read_next;
+  logic [7:0]  dist_run_used;
+  logic        dist_run_advance;
   logic [3:0]  sort_length;
   logic [3:0]  dist_sort_length;
   logic        lit_sorting, dist_sorting;
@@ -272,7 +267,7 @@ module table_builder
   assign lit_sorting      = state == B_SORT && sort_index < {1'b0, litlen_count};
   assign dist_sorting     = state == B_SORT && sort_index < {4'd0, dist_count};
   assign sort_length      = fixed_set ? fixed_length(sort_index[8:0]) : run_word[11:8];
-  assign dist_sort_length = dist_length[sort_index[4:0]];
+  assign dist_sort_length = fixed_set ? 4'd5 : two_a_data[11:8];
   // The lit/len write is a cycle behind its length, so the run list read
   // and the cursor select are in separate cycles.
   logic        sort_pending;
@@ -287,8 +282,11 @@ module table_builder
   assign sort_write       = sort_pending;
   assign sort_position    = lit_cursor[sort_pending_length];
   assign run_store        = run_valid && lit_run_count != 0;
+  assign dist_run_store   = run_valid && dist_run_count != 0;
   assign run_advance      = lit_sorting && !fixed_set && run_used + 8'd1 == run_word[7:0];
   assign run_read_next    = (state == B_SORT) ? run_read + 9'(run_advance) : '0;
+  assign dist_run_advance = dist_sorting && !fixed_set && dist_run_used + 8'd1 == two_a_data[7:0];
+  assign dist_run_read_next = (state == B_SORT) ? dist_run_read + 6'(dist_run_advance) : '0;
   assign dist_sort_write  = dist_sorting && dist_sort_length != 0;
   assign dist_sort_position = dist_cursor[dist_sort_length];
 
@@ -521,7 +519,7 @@ module table_builder
     f5_symbol2 <= f4_symbol2;
     f5_hit3 <= f4_hit3;
     f5_length3 <= f4_length3;
-    f5_symbol3 <= two_a_data;
+    f5_symbol3 <= two_a_data[8:0];
     f5_hit_dist <= f4_hit_dist;
     f5_dist_length <= f4_dist_length;
     f5_dist_sorted <= dist_base[f4_dist_length] + f4_dist_code;
@@ -863,8 +861,10 @@ module table_builder
     one_a_addr = (state == B_FILL) ? {1'b0, first_sorted} : {1'b1, run_read_next};
     one_b_addr = sort_pending ? {1'b0, sort_position} : (state == B_FILL) ? {1'b0, second_sorted} : {1'b1, run_write};
     one_b_value = sort_pending ? {3'd0, sort_symbol} : {run_value, lit_run_count[7:0]};
-    two_a_addr = third_sorted;
-    two_b_addr = sort_pending ? sort_position : walk_position;
+    two_a_addr = (state == B_FILL) ? {1'b0, third_sorted} : {4'b1000, dist_run_read_next};
+    two_b_addr = sort_pending ? {1'b0, sort_position} : (state == B_FILL) ? {1'b0, walk_position}
+                                                                          : {4'b1000, dist_run_write};
+    two_b_value = sort_pending ? {3'd0, sort_symbol} : {run_value, dist_run_count};
   end
 
   // TABLE MEMORIES
@@ -931,7 +931,7 @@ module table_builder
   always_ff @(posedge clk) begin
     if (run_valid && !header_start && run_value != 0) begin
       lit_count_ram[run_value] <= lit_count_stored + lit_run_count;
-      dist_count_ram[run_value] <= dist_count_stored + 6'(dist_end - dist_first);
+      dist_count_ram[run_value] <= dist_count_stored + 6'(dist_run_count);
     end
     if (setup_write) begin
       lit_base[setup_length] <= lit_position[8:0] - lit_code[8:0];
@@ -970,18 +970,17 @@ module table_builder
       dist_count <= dist_codes;
       lit_seen <= '0;
       dist_seen <= '0;
-      dist_length <= '0;
       eob_length <= '0;
       run_write <= '0;
+      dist_run_write <= '0;
     end else if (run_valid) begin
       if (run_value != 0) begin
         if (lit_run_count != 0) lit_seen[run_value] <= 1'b1;
-        if (dist_end != dist_first) dist_seen[run_value] <= 1'b1;
+        if (dist_run_count != 0) dist_seen[run_value] <= 1'b1;
       end
-      for (int d = 0; d < 32; d++)
-        if (dist_range[d]) dist_length[d] <= run_value;
       if (run_position <= 9'd256 && run_end > 10'd256) eob_length <= run_value;
       if (lit_run_count != 0) run_write <= run_write + 9'd1;
+      if (dist_run_count != 0) dist_run_write <= dist_run_write + 6'd1;
     end
 
     case (state)
@@ -994,7 +993,6 @@ module table_builder
           if (build_fixed) begin
             litlen_count <= 9'd288;
             dist_count <= 6'd32;
-            for (int d = 0; d < 32; d++) dist_length[d] <= 4'd5;
             eob_length <= 4'd7;
           end
           lit_code <= '0;
@@ -1066,6 +1064,8 @@ module table_builder
           end
           run_read <= '0;
           run_used <= '0;
+          dist_run_read <= '0;
+          dist_run_used <= '0;
           sort_count <= '0;
         end
       end
@@ -1077,6 +1077,10 @@ module table_builder
             run_read <= run_read_next;
             run_used <= run_advance ? 8'd0 : run_used + 8'd1;
           end
+        end
+        if (dist_sorting && !fixed_set) begin
+          dist_run_read <= dist_run_read_next;
+          dist_run_used <= dist_run_advance ? 8'd0 : dist_run_used + 8'd1;
         end
         sort_count <= sort_count + 10'd1;
         if (sort_index + 10'd1 == 10'(widest)) state <= B_FILL;
@@ -1111,6 +1115,7 @@ module table_builder
       fixed_cached_q <= 1'b0;
       fixed_set <= 1'b0;
       run_write <= '0;
+      dist_run_write <= '0;
       litlen_count <= 9'd257;
       dist_count <= 6'd1;
     end
