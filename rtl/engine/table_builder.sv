@@ -122,6 +122,8 @@ module table_builder
   // CANONICAL DECODE
   // The first code of an MSB-first value `bits` with `known` valid bits, by
   // comparing each length's prefix with the end of that length's codes.
+  // Callers that can never match the longest lengths pass those limits as
+  // zero, which removes their compares.
   typedef struct packed {
     logic       hit;
     logic [3:0] length;
@@ -131,17 +133,15 @@ module table_builder
   function automatic match_t first_code10(input logic [9:0] bits, input logic [3:0] known,
                                           input logic [10:1][10:0] limit);
     match_t m;
-    logic [9:0] prefix;
-    m = '0;
+    logic [10:1] below;
     // Each compare is l + 1 bits wide, as a limit never exceeds 2^l.
-    for (int l = 10; l >= 1; l--) begin
-      prefix = bits >> (10 - l);
-      if (4'(l) <= known && {1'b0, prefix} < (limit[l] & 11'((12'd1 << (l + 1)) - 12'd1))) begin
-        m.hit = 1'b1;
-        m.length = 4'(l);
-        m.code = prefix;
-      end
-    end
+    for (int l = 1; l <= 10; l++)
+      below[l] = 4'(l) <= known && {1'b0, bits >> (10 - l)} < (limit[l] & 11'((12'd1 << (l + 1)) - 12'd1));
+    m.hit = |below;
+    m.length = '0;
+    for (int l = 10; l >= 1; l--)
+      if (below[l]) m.length = 4'(l);
+    m.code = bits >> (4'd10 - m.length);
     return m;
   endfunction
 
@@ -381,7 +381,7 @@ module table_builder
 
   always_comb begin
     first_sorted = lit_base[f1_length] + f1_code;
-    second = first_code10(f1_index << f1_length, 4'd10 - f1_length, lit_limit);
+    second = first_code10(f1_index << f1_length, 4'd10 - f1_length, {11'd0, lit_limit[9:1]});
   end
 
   always_ff @(posedge clk) begin
@@ -420,7 +420,7 @@ module table_builder
     second_sorted = lit_base[f2_length2] + f2_code2;
     first_symbol = one_a_data[8:0];
     used_two = f2_length + f2_length2;
-    third = first_code10(f2_index << used_two, 4'd10 - used_two, lit_limit);
+    third = first_code10(f2_index << used_two, 4'd10 - used_two, {22'd0, lit_limit[8:1]});
   end
 
   always_ff @(posedge clk) begin
@@ -465,7 +465,7 @@ module table_builder
     third_sorted = lit_base[f3_length3] + f3_code3;
     dist_start = 5'(f3_length) + 5'(f3_extra);
     pair_dist = first_code10(f3_index << dist_start, (dist_start < 5'd10) ? 4'(5'd10 - dist_start) : 4'd0,
-                             dist_limit);
+                             {11'd0, dist_limit[9:1]});
   end
 
   always_ff @(posedge clk) begin
@@ -1018,9 +1018,9 @@ module table_builder
           logic signed [17:0] left;
           count_l = lit_count_now;
           dcount_l = dist_count_now;
-          if (setup_length <= 4'd10)
-            lit_limit[setup_length] <= (lit_code + 18'(count_l) > 18'd2047) ? 11'd2047
-                                                                            : 11'(lit_code + 18'(count_l));
+          // An accepted set never has a limit above 2^l, and a rejected one
+          // never reaches the fill, so the limits need no clamp.
+          if (setup_length <= 4'd10) lit_limit[setup_length] <= 11'(lit_code + 18'(count_l));
           lit_position <= lit_position + 10'(count_l);
           lit_code <= (lit_code + 18'(count_l)) << 1;
           left = (lit_left <<< 1) - 18'(count_l);
@@ -1028,9 +1028,7 @@ module table_builder
           if (left < 0) lit_over <= 1'b1;
           if (count_l != 0) lit_max <= setup_length;
 
-          if (setup_length <= 4'd10)
-            dist_limit[setup_length] <= (dist_code + 18'(dcount_l) > 18'd2047) ? 11'd2047
-                                                                             : 11'(dist_code + 18'(dcount_l));
+          if (setup_length <= 4'd10) dist_limit[setup_length] <= 11'(dist_code + 18'(dcount_l));
           dist_position <= dist_position + dcount_l;
           dist_code <= (dist_code + 18'(dcount_l)) << 1;
           left = (dist_left <<< 1) - 18'(dcount_l);
