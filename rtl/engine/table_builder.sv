@@ -178,9 +178,9 @@ module table_builder
   end
 
   // SETUP RESULTS
-  logic [10:1][10:0] lit_limit;
+  logic [9:1][10:0]  lit_limit;    // only codes after the first of an entry are decoded
   logic [15:11][9:0] lit_prefix_low;
-  logic [10:1][10:0] dist_limit;   // 10 bits of index, only 1 to 9 decode in the root
+  logic [9:1][10:0]  dist_limit;
   logic [15:10][8:0] dist_prefix_low;
   logic [14:0]       lit_walk_code, dist_walk_code;   // first long code
   logic [8:0]        lit_walk_position;
@@ -206,6 +206,8 @@ module table_builder
   logic [5:0]  dist_count_ram [16];
   logic [8:0]  lit_base [16];      // sorted index minus code
   logic [4:0]  dist_base [16];
+  logic [8:0]  lit_end [16];       // sorted index after the length's last symbol
+  logic [5:0]  dist_end [16];
   logic [8:0]  lit_cursor [16];
   logic [4:0]  dist_cursor [16];
 
@@ -310,6 +312,13 @@ module table_builder
       if (present[l] && prefix == low[l]) lit_starts = 4'(l - 10);
   endfunction
 
+  // Shortest length above `after` that has codes, 0 for none
+  function automatic logic [3:0] next_length(input logic [15:1] present, input logic [3:0] after);
+    next_length = '0;
+    for (int l = 15; l >= 1; l--)
+      if (4'(l) > after && present[l]) next_length = 4'(l);
+  endfunction
+
   function automatic logic [3:0] dist_starts(input logic [8:0] prefix, input logic [15:10][8:0] low,
                                              input logic [15:1] present);
     dist_starts = '0;
@@ -325,24 +334,42 @@ module table_builder
   logic [9:0]  fill_index;
   logic [9:0]  sub_running;
 
-  match_t      first;
   logic [3:0]  root_starts;
   logic [3:0]  root_width;
   logic [3:0]  root_width_held;
 
+  // The first code of a rising index changes only where that code ends,
+  // and then to the next sorted symbol, so it is counted, not decoded.
+  logic        first_hit;
+  logic [3:0]  first_length;
+  logic [8:0]  first_sorted;
+  logic [3:0]  first_next_length;
+  logic        first_ends;
+
   always_comb begin
-    first = first_code10(fill_index, 4'd10, lit_limit);
+    first_ends = &(fill_index | ~10'((11'd1 << (4'd10 - first_length)) - 11'd1));
+    first_next_length = next_length(lit_present & 15'h3ff, first_length);
     root_starts = lit_starts(fill_index, lit_prefix_low, lit_present);
     root_width = (root_starts != 0) ? root_starts : root_width_held;
   end
 
   always_ff @(posedge clk) begin
     if (state != B_FILL) begin
+      first_length <= next_length(lit_present & 15'h3ff, 4'd0);
+      first_hit <= (lit_present & 15'h3ff) != 0;
+      first_sorted <= '0;
       sub_running <= '0;
       root_width_held <= '0;
     end else if (fill_issue) begin
+      if (first_hit && first_ends) begin
+        first_sorted <= first_sorted + 9'd1;
+        if (first_sorted + 9'd1 == lit_end[first_length]) begin
+          first_length <= first_next_length;
+          first_hit <= first_next_length != 0;
+        end
+      end
       root_width_held <= root_width;
-      if (!first.hit && root_width != 0) sub_running <= sub_running + (10'd1 << root_width);
+      if (!first_hit && root_width != 0) sub_running <= sub_running + (10'd1 << root_width);
     end
   end
 
@@ -351,16 +378,16 @@ module table_builder
   logic [9:0]  f1_index;
   logic        f1_hit;
   logic [3:0]  f1_length;
-  logic [8:0]  f1_code;
+  logic [8:0]  f1_sorted;
   logic [9:0]  f1_sub_base;
   logic [3:0]  f1_sub_width;
 
   always_ff @(posedge clk) begin
     f1_valid <= fill_issue;
     f1_index <= fill_index;
-    f1_hit <= first.hit;
-    f1_length <= first.length;
-    f1_code <= first.code[8:0];
+    f1_hit <= first_hit;
+    f1_length <= first_length;
+    f1_sorted <= first_sorted;
     f1_sub_base <= sub_running;
     f1_sub_width <= root_width;
   end
@@ -377,11 +404,9 @@ module table_builder
   logic [8:0]  f2_code2;
 
   match_t      second;
-  logic [8:0]  first_sorted;
 
   always_comb begin
-    first_sorted = lit_base[f1_length] + f1_code;
-    second = first_code10(f1_index << f1_length, 4'd10 - f1_length, {11'd0, lit_limit[9:1]});
+    second = first_code10(f1_index << f1_length, 4'd10 - f1_length, {11'd0, lit_limit});
   end
 
   always_ff @(posedge clk) begin
@@ -465,7 +490,7 @@ module table_builder
     third_sorted = lit_base[f3_length3] + f3_code3;
     dist_start = 5'(f3_length) + 5'(f3_extra);
     pair_dist = first_code10(f3_index << dist_start, (dist_start < 5'd10) ? 4'(5'd10 - dist_start) : 4'd0,
-                             {11'd0, dist_limit[9:1]});
+                             {11'd0, dist_limit});
   end
 
   always_ff @(posedge clk) begin
@@ -590,11 +615,15 @@ module table_builder
   logic [8:0]  d1_index;
   logic        d1_hit;
   logic [3:0]  d1_length;
-  logic [4:0]  d1_code;
+  logic [4:0]  d1_sorted;
   logic [9:0]  d1_sub_base;
   logic [3:0]  d1_sub_width;
   logic [9:0]  dist_sub_running;
-  match_t      dist_root;
+  logic        dist_first_hit;
+  logic [3:0]  dist_first_length;
+  logic [4:0]  dist_first_sorted;
+  logic [3:0]  dist_first_next_length;
+  logic        dist_first_ends;
   logic [3:0]  dist_root_starts;
   logic [3:0]  dist_root_width;
   logic [3:0]  dist_root_width_held;
@@ -603,7 +632,8 @@ module table_builder
   assign dist_index = fill_index[8:0];
 
   always_comb begin
-    dist_root = first_code10({dist_index, 1'b0}, 4'd9, dist_limit);
+    dist_first_ends = &(dist_index | ~9'((10'd1 << (4'd9 - dist_first_length)) - 10'd1));
+    dist_first_next_length = next_length(dist_present & 15'h1ff, dist_first_length);
     dist_root_starts = dist_starts(dist_index, dist_prefix_low, dist_present);
     dist_root_width = (dist_root_starts != 0) ? dist_root_starts : dist_root_width_held;
   end
@@ -611,17 +641,27 @@ module table_builder
   always_ff @(posedge clk) begin
     d1_valid <= dist_issue;
     d1_index <= dist_index;
-    d1_hit <= dist_root.hit;
-    d1_length <= dist_root.length;
-    d1_code <= dist_root.code[4:0];
+    d1_hit <= dist_first_hit;
+    d1_length <= dist_first_length;
+    d1_sorted <= dist_first_sorted;
     d1_sub_base <= dist_sub_running;
     d1_sub_width <= dist_root_width;
     if (!dist_issue) begin
+      dist_first_length <= next_length(dist_present & 15'h1ff, 4'd0);
+      dist_first_hit <= (dist_present & 15'h1ff) != 0;
+      dist_first_sorted <= '0;
       dist_sub_running <= lit_long_total;
       dist_root_width_held <= '0;
     end else begin
+      if (dist_first_hit && dist_first_ends) begin
+        dist_first_sorted <= dist_first_sorted + 5'd1;
+        if (6'(dist_first_sorted) + 6'd1 == dist_end[dist_first_length]) begin
+          dist_first_length <= dist_first_next_length;
+          dist_first_hit <= dist_first_next_length != 0;
+        end
+      end
       dist_root_width_held <= dist_root_width;
-      if (!dist_root.hit && dist_root_width != 0) dist_sub_running <= dist_sub_running + (10'd1 << dist_root_width);
+      if (!dist_first_hit && dist_root_width != 0) dist_sub_running <= dist_sub_running + (10'd1 << dist_root_width);
     end
   end
 
@@ -638,7 +678,7 @@ module table_builder
     d2_index <= d1_index;
     d2_hit <= d1_hit;
     d2_length <= d1_length;
-    d2_sorted <= dist_base[d1_length] + d1_code;
+    d2_sorted <= d1_sorted;
     d2_sub_base <= d1_sub_base;
     d2_sub_width <= d1_sub_width;
   end
@@ -714,13 +754,8 @@ module table_builder
 
   always_comb begin
     gen_count = gen_dist ? 9'(dist_count_now) : lit_count_now;
-    gen_next_length = '0;
-    gen_next_found = 1'b0;
-    for (int l = 15; l >= 1; l--)
-      if (4'(l) > gen_length && (gen_dist ? dist_present[l] : lit_present[l])) begin
-        gen_next_length = 4'(l);
-        gen_next_found = 1'b1;
-      end
+    gen_next_length = next_length(gen_dist ? dist_present : lit_present, gen_length);
+    gen_next_found = gen_next_length != 0;
     gen_code_next = 16'(gen_code) + 16'd1;
     g2_sub_bits = 3'(g2_length - (g2_dist ? 4'd9 : 4'd10));
     g2_prefix = 10'(g2_code >> g2_sub_bits);
@@ -858,7 +893,7 @@ module table_builder
 
   // SORTED SYMBOL ADDRESSES
   always_comb begin
-    one_a_addr = (state == B_FILL) ? {1'b0, first_sorted} : {1'b1, run_read_next};
+    one_a_addr = (state == B_FILL) ? {1'b0, f1_sorted} : {1'b1, run_read_next};
     one_b_addr = sort_pending ? {1'b0, sort_position} : (state == B_FILL) ? {1'b0, second_sorted} : {1'b1, run_write};
     one_b_value = sort_pending ? {3'd0, sort_symbol} : {run_value, lit_run_count[7:0]};
     two_a_addr = (state == B_FILL) ? {1'b0, third_sorted} : {4'b1000, dist_run_read_next};
@@ -936,6 +971,8 @@ module table_builder
     if (setup_write) begin
       lit_base[setup_length] <= lit_position[8:0] - lit_code[8:0];
       dist_base[setup_length] <= 5'(dist_position) - dist_code[4:0];
+      lit_end[setup_length] <= 9'(lit_position + 10'(lit_count_now));
+      dist_end[setup_length] <= dist_position + dist_count_now;
     end
     if (sort_pending || setup_write)
       lit_cursor[sort_pending ? sort_pending_length : setup_length] <= sort_pending ? sort_position + 9'd1
@@ -1020,7 +1057,7 @@ module table_builder
           dcount_l = dist_count_now;
           // An accepted set never has a limit above 2^l, and a rejected one
           // never reaches the fill, so the limits need no clamp.
-          if (setup_length <= 4'd10) lit_limit[setup_length] <= 11'(lit_code + 18'(count_l));
+          if (setup_length <= 4'd9) lit_limit[setup_length] <= 11'(lit_code + 18'(count_l));
           lit_position <= lit_position + 10'(count_l);
           lit_code <= (lit_code + 18'(count_l)) << 1;
           left = (lit_left <<< 1) - 18'(count_l);
@@ -1028,7 +1065,7 @@ module table_builder
           if (left < 0) lit_over <= 1'b1;
           if (count_l != 0) lit_max <= setup_length;
 
-          if (setup_length <= 4'd10) dist_limit[setup_length] <= 11'(dist_code + 18'(dcount_l));
+          if (setup_length <= 4'd9) dist_limit[setup_length] <= 11'(dist_code + 18'(dcount_l));
           dist_position <= dist_position + dcount_l;
           dist_code <= (dist_code + 18'(dcount_l)) << 1;
           left = (dist_left <<< 1) - 18'(dcount_l);
