@@ -182,7 +182,9 @@ module table_builder
   logic [15:11][9:0] lit_prefix_low;
   logic [9:1][10:0]  dist_limit;
   logic [15:10][8:0] dist_prefix_low;
-  logic [14:0]       lit_walk_code, dist_walk_code;   // first long code
+  logic [3:0]        lit_short_first, dist_short_first;  // shortest length, if in the root
+  logic [3:0]        lit_walk_first, dist_walk_first;    // shortest length beyond the root
+  logic [14:0]       lit_walk_code, dist_walk_code;      // first long code
   logic [8:0]        lit_walk_position;
   logic [4:0]        dist_walk_position;
 
@@ -208,6 +210,8 @@ module table_builder
   logic [4:0]  dist_base [16];
   logic [8:0]  lit_end [16];       // sorted index after the length's last symbol
   logic [5:0]  dist_end [16];
+  logic [3:0]  lit_next [16];      // next length with codes, 0 after the last
+  logic [3:0]  dist_next [16];
   logic [8:0]  lit_cursor [16];
   logic [4:0]  dist_cursor [16];
 
@@ -312,13 +316,6 @@ module table_builder
       if (present[l] && prefix == low[l]) lit_starts = 4'(l - 10);
   endfunction
 
-  // Shortest length above `after` that has codes, 0 for none
-  function automatic logic [3:0] next_length(input logic [15:1] present, input logic [3:0] after);
-    next_length = '0;
-    for (int l = 15; l >= 1; l--)
-      if (4'(l) > after && present[l]) next_length = 4'(l);
-  endfunction
-
   function automatic logic [3:0] dist_starts(input logic [8:0] prefix, input logic [15:10][8:0] low,
                                              input logic [15:1] present);
     dist_starts = '0;
@@ -348,15 +345,15 @@ module table_builder
 
   always_comb begin
     first_ends = &(fill_index | ~10'((11'd1 << (4'd10 - first_length)) - 11'd1));
-    first_next_length = next_length(lit_present & 15'h3ff, first_length);
+    first_next_length = (lit_next[first_length] <= 4'd10) ? lit_next[first_length] : 4'd0;
     root_starts = lit_starts(fill_index, lit_prefix_low, lit_present);
     root_width = (root_starts != 0) ? root_starts : root_width_held;
   end
 
   always_ff @(posedge clk) begin
     if (state != B_FILL) begin
-      first_length <= next_length(lit_present & 15'h3ff, 4'd0);
-      first_hit <= (lit_present & 15'h3ff) != 0;
+      first_length <= lit_short_first;
+      first_hit <= lit_short_first != 0;
       first_sorted <= '0;
       sub_running <= '0;
       root_width_held <= '0;
@@ -633,7 +630,7 @@ module table_builder
 
   always_comb begin
     dist_first_ends = &(dist_index | ~9'((10'd1 << (4'd9 - dist_first_length)) - 10'd1));
-    dist_first_next_length = next_length(dist_present & 15'h1ff, dist_first_length);
+    dist_first_next_length = (dist_next[dist_first_length] <= 4'd9) ? dist_next[dist_first_length] : 4'd0;
     dist_root_starts = dist_starts(dist_index, dist_prefix_low, dist_present);
     dist_root_width = (dist_root_starts != 0) ? dist_root_starts : dist_root_width_held;
   end
@@ -647,8 +644,8 @@ module table_builder
     d1_sub_base <= dist_sub_running;
     d1_sub_width <= dist_root_width;
     if (!dist_issue) begin
-      dist_first_length <= next_length(dist_present & 15'h1ff, 4'd0);
-      dist_first_hit <= (dist_present & 15'h1ff) != 0;
+      dist_first_length <= dist_short_first;
+      dist_first_hit <= dist_short_first != 0;
       dist_first_sorted <= '0;
       dist_sub_running <= lit_long_total;
       dist_root_width_held <= '0;
@@ -700,25 +697,10 @@ module table_builder
   // works out each code's prefix and sub-table width over three stages, and
   // the emitter writes the code's entries of that sub-table, one a cycle.
   // While a code fills more than one entry the whole generator stalls.
-  logic [3:0]  lit_walk_first, dist_walk_first;
   logic        lit_walk_any, dist_walk_any;
 
-  always_comb begin
-    lit_walk_first = '0;
-    lit_walk_any = 1'b0;
-    dist_walk_first = '0;
-    dist_walk_any = 1'b0;
-    for (int l = 15; l >= 11; l--)
-      if (lit_present[l]) begin
-        lit_walk_first = 4'(l);
-        lit_walk_any = 1'b1;
-      end
-    for (int l = 15; l >= 10; l--)
-      if (dist_present[l]) begin
-        dist_walk_first = 4'(l);
-        dist_walk_any = 1'b1;
-      end
-  end
+  assign lit_walk_any = lit_walk_first != 0;
+  assign dist_walk_any = dist_walk_first != 0;
 
   // generator: iterator and two stages
   // Long codes of one table are consecutive in sorted order and in code
@@ -754,7 +736,7 @@ module table_builder
 
   always_comb begin
     gen_count = gen_dist ? 9'(dist_count_now) : lit_count_now;
-    gen_next_length = next_length(gen_dist ? dist_present : lit_present, gen_length);
+    gen_next_length = gen_dist ? dist_next[gen_length] : lit_next[gen_length];
     gen_next_found = gen_next_length != 0;
     gen_code_next = 16'(gen_code) + 16'd1;
     g2_sub_bits = 3'(g2_length - (g2_dist ? 4'd9 : 4'd10));
@@ -974,6 +956,13 @@ module table_builder
       lit_end[setup_length] <= 9'(lit_position + 10'(lit_count_now));
       dist_end[setup_length] <= dist_position + dist_count_now;
     end
+
+    // Each length with codes links the previous one to itself, and the
+    // cycle after the last length closes the list with 0.
+    if (state == B_SETUP && lit_max != 0 && (setup_length == 0 || lit_count_now != 0))
+      lit_next[lit_max] <= setup_length;
+    if (state == B_SETUP && dist_max != 0 && (setup_length == 0 || dist_count_now != 0))
+      dist_next[dist_max] <= setup_length;
     if (sort_pending || setup_write)
       lit_cursor[sort_pending ? sort_pending_length : setup_length] <= sort_pending ? sort_position + 9'd1
                                                                                    : lit_position[8:0];
@@ -1042,6 +1031,10 @@ module table_builder
           dist_over <= 1'b0;
           lit_max <= '0;
           dist_max <= '0;
+          lit_short_first <= '0;
+          dist_short_first <= '0;
+          lit_walk_first <= '0;
+          dist_walk_first <= '0;
           setup_length <= 4'd1;
         end
       end
@@ -1079,11 +1072,15 @@ module table_builder
             if (setup_length == 4'(l)) lit_prefix_low[l] <= 10'(lit_code >> (l - 10));
           for (int l = 10; l <= 15; l++)
             if (setup_length == 4'(l)) dist_prefix_low[l] <= 9'(dist_code >> (l - 9));
-          if (setup_length == lit_walk_first) begin
+          if (count_l != 0 && lit_max == 0 && setup_length <= 4'd10) lit_short_first <= setup_length;
+          if (dcount_l != 0 && dist_max == 0 && setup_length <= 4'd9) dist_short_first <= setup_length;
+          if (count_l != 0 && lit_walk_first == 0 && setup_length >= 4'd11) begin
+            lit_walk_first <= setup_length;
             lit_walk_code <= 15'(lit_code);
             lit_walk_position <= lit_position[8:0];
           end
-          if (setup_length == dist_walk_first) begin
+          if (dcount_l != 0 && dist_walk_first == 0 && setup_length >= 4'd10) begin
+            dist_walk_first <= setup_length;
             dist_walk_code <= 15'(dist_code);
             dist_walk_position <= 5'(dist_position);
           end
