@@ -123,7 +123,9 @@ module table_builder
   // The first code of an MSB-first value `bits` with `known` valid bits, by
   // comparing each length's prefix with the end of that length's codes.
   // Callers that can never match the longest lengths pass those limits as
-  // zero, which removes their compares.
+  // zero, which removes their compares. In an accepted set a prefix below
+  // its limit stays below at every longer length, so the lengths that match
+  // are contiguous and the shortest is found without a priority chain.
   typedef struct packed {
     logic       hit;
     logic [3:0] length;
@@ -133,15 +135,19 @@ module table_builder
   function automatic match_t first_code10(input logic [9:0] bits, input logic [3:0] known,
                                           input logic [10:1][10:0] limit);
     match_t m;
-    logic [10:1] below;
+    logic [10:0] below;
     // Each compare is l + 1 bits wide, as a limit never exceeds 2^l.
+    below[0] = 1'b0;
     for (int l = 1; l <= 10; l++)
       below[l] = 4'(l) <= known && {1'b0, bits >> (10 - l)} < (limit[l] & 11'((12'd1 << (l + 1)) - 12'd1));
     m.hit = |below;
     m.length = '0;
-    for (int l = 10; l >= 1; l--)
-      if (below[l]) m.length = 4'(l);
-    m.code = bits >> (4'd10 - m.length);
+    m.code = '0;
+    for (int l = 1; l <= 10; l++)
+      if (below[l] && !below[l - 1]) begin
+        m.length |= 4'(l);
+        m.code |= bits >> (10 - l);
+      end
     return m;
   endfunction
 
@@ -708,8 +714,8 @@ module table_builder
   // setup pass recorded.
   logic        gen_active, gen_dist;
   logic [3:0]  gen_length;
-  logic [8:0]  gen_rank;
-  logic [8:0]  gen_count;
+  logic [8:0]  gen_position_next;
+  logic        gen_last;             // last code of its length
   logic [14:0] gen_code;
   logic [15:0] gen_code_next;
   logic [8:0]  gen_position;
@@ -735,7 +741,8 @@ module table_builder
   logic [9:0]  g2_prefix;
 
   always_comb begin
-    gen_count = gen_dist ? 9'(dist_count_now) : lit_count_now;
+    gen_position_next = gen_position + 9'd1;
+    gen_last = gen_dist ? 6'(gen_position_next) == dist_end[gen_length] : gen_position_next == lit_end[gen_length];
     gen_next_length = gen_dist ? dist_next[gen_length] : lit_next[gen_length];
     gen_next_found = gen_next_length != 0;
     gen_code_next = 16'(gen_code) + 16'd1;
@@ -779,7 +786,6 @@ module table_builder
       gen_length <= lit_walk_any ? lit_walk_first : dist_walk_first;
       gen_code <= lit_walk_any ? lit_walk_code : dist_walk_code;
       gen_position <= lit_walk_any ? lit_walk_position : 9'(dist_walk_position);
-      gen_rank <= '0;
       g2_valid <= 1'b0;
       g3_valid <= 1'b0;
       emit_valid <= 1'b0;
@@ -793,11 +799,8 @@ module table_builder
       g2_position <= gen_position;
       if (gen_active) begin
         gen_code <= gen_code_next[14:0];
-        gen_position <= gen_position + 9'd1;
-        if (gen_rank + 9'd1 != gen_count) begin
-          gen_rank <= gen_rank + 9'd1;
-        end else begin
-          gen_rank <= '0;
+        gen_position <= gen_position_next;
+        if (gen_last) begin
           if (gen_next_found) begin
             gen_length <= gen_next_length;
             gen_code <= 15'(gen_code_next << (gen_next_length - gen_length));
@@ -851,10 +854,14 @@ module table_builder
   logic [8:0]  w1_address;
   logic [3:0]  w1_length;
   logic [4:0]  w1_position;
-  logic        w2_write;
+  logic        w2_valid;
+  logic        w2_dist;
   logic [8:0]  w2_address;
-  logic [35:0] w2_entry;
-  logic [8:0]  walk_symbol;
+  logic [3:0]  w2_length;
+  logic [8:0]  w2_symbol;
+  logic        w3_write;
+  logic [8:0]  w3_address;
+  logic [35:0] w3_entry;
 
   always_ff @(posedge clk) begin
     w1_valid <= emit_valid && state == B_FILL;
@@ -864,13 +871,20 @@ module table_builder
     w1_position <= walk_position[4:0];
   end
 
-  assign walk_symbol = w1_dist ? 9'(dist_sorted_walk[w1_position]) : two_b_data;
+  // The symbol is registered before the entry is made, because the EBR
+  // output has no register of its own.
+  always_ff @(posedge clk) begin
+    w2_valid <= w1_valid;
+    w2_dist <= w1_dist;
+    w2_address <= w1_address;
+    w2_length <= w1_length;
+    w2_symbol <= w1_dist ? 9'(dist_sorted_walk[w1_position]) : two_b_data;
+  end
 
   always_ff @(posedge clk) begin
-    w2_write <= w1_valid;
-    w2_address <= w1_address;
-    w2_entry <= w1_dist ? make_dist(walk_symbol[4:0], w1_length)
-                        : make_long_litlen(walk_symbol, w1_length);
+    w3_write <= w2_valid;
+    w3_address <= w2_address;
+    w3_entry <= w2_dist ? make_dist(w2_symbol[4:0], w2_length) : make_long_litlen(w2_symbol, w2_length);
   end
 
   // SORTED SYMBOL ADDRESSES
@@ -911,9 +925,9 @@ module table_builder
       dist_a[{!read_set, d3_address}] <= d3_entry[17:0];
       dist_b[{!read_set, d3_address}] <= d3_entry[35:18];
     end
-    if (w2_write) begin
-      long_a[{!read_set, w2_address}] <= w2_entry[17:0];
-      long_b[{!read_set, w2_address}] <= w2_entry[35:18];
+    if (w3_write) begin
+      long_a[{!read_set, w3_address}] <= w3_entry[17:0];
+      long_b[{!read_set, w3_address}] <= w3_entry[35:18];
     end
   end
 
@@ -938,7 +952,7 @@ module table_builder
 
   always_comb begin
     setup_write = state == B_SETUP && setup_length != 0;
-    count_address = run_valid ? run_value : (state == B_SETUP) ? setup_length : gen_length;
+    count_address = run_valid ? run_value : setup_length;
     lit_count_stored = (count_address != 0 && lit_seen[count_address]) ? lit_count_ram[count_address] : '0;
     dist_count_stored = (count_address != 0 && dist_seen[count_address]) ? dist_count_ram[count_address] : '0;
     lit_count_now = fixed_set ? fixed_lit_count(count_address) : lit_count_stored;
