@@ -33,9 +33,8 @@ module table_builder
   output logic [35:0] long_entry
 );
 
-  localparam int SETUP      = 17;       // start, one cycle a code length, set check
-  localparam int FILL       = 1024;
-  localparam int LAST_FIXED = 24 + 288 + FILL - 1;
+  localparam int FILL      = 1024;     // lit/len root entries, one a cycle
+  localparam int FILL_LAST = FILL + 5;  // fill cycle of the last root write
 
   // RFC 1951 TABLES
   function automatic logic [8:0] length_base(input logic [4:0] index);
@@ -154,8 +153,6 @@ module table_builder
   // STATE
   typedef enum logic [2:0] {B_IDLE, B_SETUP, B_SORT, B_FILL, B_DONE} build_state_t;
   build_state_t state;
-  logic [10:0] cycle;
-  logic [10:0] last_cycle;
   logic        read_set;
   logic        fixed_set;
   logic        fixed_cached_q;
@@ -988,11 +985,10 @@ module table_builder
   // CONTROL
   logic [8:0] widest;
   assign widest = (litlen_count > 9'(dist_count)) ? litlen_count : 9'(dist_count);
-  logic       fill_over;
-  logic [9:0] fill_count;
+  logic [10:0] fill_count;
   logic [9:0] sort_count;
-  assign fill_issue = state == B_FILL && !fill_over;
-  assign fill_index = fill_count;
+  assign fill_issue = state == B_FILL && !fill_count[10];
+  assign fill_index = fill_count[9:0];
   assign sort_index = sort_count;
   assign fixed_cached = fixed_cached_q;
 
@@ -1027,9 +1023,7 @@ module table_builder
       B_IDLE: begin
         if (build_dynamic || build_fixed) begin
           state <= B_SETUP;
-          cycle <= 11'd1;
           fixed_set <= build_fixed;
-          last_cycle <= build_fixed ? 11'(LAST_FIXED) : 11'(24 + FILL - 1) + 11'(widest);
           if (build_fixed) begin
             litlen_count <= 9'd288;
             dist_count <= 6'd32;
@@ -1054,7 +1048,6 @@ module table_builder
       end
 
       B_SETUP: begin
-        cycle <= cycle + 11'd1;
         if (setup_length != 0) begin
           // one code length a cycle: first code, sorted offset, Kraft sum
           logic [8:0]  count_l;
@@ -1099,7 +1092,8 @@ module table_builder
             dist_walk_position <= 5'(dist_position);
           end
         end
-        if (cycle == 11'(SETUP - 1)) begin
+        // set check in the cycle after the last length
+        if (setup_length == 0) begin
           if (eob_length == 0 || lit_bad || dist_bad) begin
             set_error <= 1'b1;
             set_error_code <= (eob_length == 0) ? ERR_MISSING_EOB
@@ -1117,7 +1111,6 @@ module table_builder
       end
 
       B_SORT: begin
-        cycle <= cycle + 11'd1;
         if (lit_sorting) begin
           if (!fixed_set) begin
             run_read <= run_read_next;
@@ -1131,14 +1124,11 @@ module table_builder
         sort_count <= sort_count + 10'd1;
         if (sort_index + 10'd1 == 10'(widest)) state <= B_FILL;
         fill_count <= '0;
-        fill_over <= 1'b0;
       end
 
       B_FILL: begin
-        cycle <= cycle + 11'd1;
-        if (fill_issue) fill_count <= fill_count + 10'd1;
-        if (fill_issue && fill_count == 10'd1023) fill_over <= 1'b1;
-        if (cycle + 11'd1 == last_cycle) begin
+        fill_count <= fill_count + 11'd1;
+        if (fill_count == 11'(FILL_LAST)) begin
           ready <= 1'b1;
           state <= B_IDLE;
           read_set <= !read_set;

@@ -591,7 +591,7 @@ int main(int argc, char** argv) {
   std::string previous_name;
   int most = 0;
   std::string most_name;
-  std::vector<std::pair<int, int>> formula_offset;
+  std::set<int> formula_offsets;  // latency minus the build formula, every set
   int dynamic_builds = 0, shadow_checks = 0;
   std::string shadow_fault;
 
@@ -616,9 +616,9 @@ int main(int argc, char** argv) {
     }
     (void)cycles;
     int latency = int(bench.cycle() - bench.build_cycle_);
+    formula_offsets.insert(latency - (24 + std::max(set.litlen_codes, set.dist_codes) + 1024));
     if (!set.fixed) {
       dynamic_builds++;
-      formula_offset.push_back({latency - (24 + std::max(set.litlen_codes, set.dist_codes) + 1024), 1});
       if (latency > most) most = latency, most_name = set.name;
     }
     bench.tick();
@@ -643,6 +643,10 @@ int main(int argc, char** argv) {
               most_name.c_str(), kTableReadyLimit);
   result(dynamic_builds > 0 && most <= kTableReadyLimit, "R4 build latency of every dynamic set",
          format("maximum %d cycles", most));
+  std::string offsets;
+  for (int offset : formula_offsets) offsets += format(" %d", offset);
+  result(formula_offsets.size() == 1, "every build takes 24 + max(HLIT + 257, HDIST + 1) + 1024 cycles",
+         "latency minus formula:" + offsets);
 
   // REJECTED SETS
   struct Rejected {
