@@ -938,8 +938,8 @@ module table_builder
   end
 
   // PER-LENGTH TABLE PORTS
-  function automatic logic [8:0] fixed_lit_count(input logic [3:0] length);
-    case (length)
+  function automatic logic [8:0] fixed_lit_count(input logic [3:0] code_length);
+    case (code_length)
       4'd7: return 9'd24;
       4'd8: return 9'd152;
       4'd9: return 9'd112;
