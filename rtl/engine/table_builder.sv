@@ -327,8 +327,8 @@ module table_builder
   endfunction
 
   // FILL PIPELINE: LIT/LEN ROOT
-  // One entry a cycle in code order. Six stages: first code, first sorted
-  // index and second code, first symbol and third code, pair distance code,
+  // One entry a cycle in code order. Six stages: first code and its sorted
+  // index, second code, first symbol and third code, pair distance code,
   // sorted distance index, entry assembly.
   logic        fill_issue;
   logic [9:0]  fill_index;
@@ -373,7 +373,7 @@ module table_builder
     end
   end
 
-  // stage 1: first code
+  // stage 1: first code, first sorted index
   logic        f1_valid;
   logic [9:0]  f1_index;
   logic        f1_hit;
@@ -392,7 +392,7 @@ module table_builder
     f1_sub_width <= root_width;
   end
 
-  // stage 2: first sorted index, second code
+  // stage 2: second code
   logic        f2_valid;
   logic [9:0]  f2_index;
   logic        f2_hit;
@@ -697,7 +697,7 @@ module table_builder
 
   // LONG-CODE WALK
   // Codes longer than the root in canonical order, lit/len first. A generator
-  // works out each code's prefix and sub-table width over three stages, and
+  // works out each code's prefix and sub-table width over two stages, and
   // the emitter writes the code's entries of that sub-table, one a cycle.
   // While a code fills more than one entry the whole generator stalls.
   logic        lit_walk_any, dist_walk_any;
