@@ -33,9 +33,8 @@ module table_builder
   output logic [35:0] long_entry
 );
 
-  localparam int SETUP      = 17;       // start, one cycle a code length, set check
-  localparam int FILL       = 512;
-  localparam int LAST_FIXED = 24 + 288 + FILL - 1;
+  localparam int FILL      = 1024;     // lit/len root entries, one a cycle
+  localparam int FILL_LAST = FILL + 5;  // fill cycle of the last root write
 
   // RFC 1951 TABLES
   function automatic logic [8:0] length_base(input logic [4:0] index);
@@ -122,6 +121,10 @@ module table_builder
   // CANONICAL DECODE
   // The first code of an MSB-first value `bits` with `known` valid bits, by
   // comparing each length's prefix with the end of that length's codes.
+  // Callers that can never match the longest lengths pass those limits as
+  // zero, which removes their compares. In an accepted set a prefix below
+  // its limit stays below at every longer length, so the lengths that match
+  // are contiguous and the shortest is found without a priority chain.
   typedef struct packed {
     logic       hit;
     logic [3:0] length;
@@ -131,45 +134,42 @@ module table_builder
   function automatic match_t first_code10(input logic [9:0] bits, input logic [3:0] known,
                                           input logic [10:1][10:0] limit);
     match_t m;
-    logic [9:0] prefix;
-    m = '0;
+    logic [10:0] below;
     // Each compare is l + 1 bits wide, as a limit never exceeds 2^l.
-    for (int l = 10; l >= 1; l--) begin
-      prefix = bits >> (10 - l);
-      if (4'(l) <= known && {1'b0, prefix} < (limit[l] & 11'((12'd1 << (l + 1)) - 12'd1))) begin
-        m.hit = 1'b1;
-        m.length = 4'(l);
-        m.code = prefix;
+    below[0] = 1'b0;
+    for (int l = 1; l <= 10; l++)
+      below[l] = 4'(l) <= known && {1'b0, bits >> (10 - l)} < (limit[l] & 11'((12'd1 << (l + 1)) - 12'd1));
+    m.hit = |below;
+    m.length = '0;
+    m.code = '0;
+    for (int l = 1; l <= 10; l++)
+      if (below[l] && !below[l - 1]) begin
+        m.length |= 4'(l);
+        m.code |= bits >> (10 - l);
       end
-    end
     return m;
   endfunction
 
   // STATE
   typedef enum logic [2:0] {B_IDLE, B_SETUP, B_SORT, B_FILL, B_DONE} build_state_t;
   build_state_t state;
-  logic [9:0]  cycle;
-  logic [9:0]  last_cycle;
   logic        read_set;
   logic        fixed_set;
   logic        fixed_cached_q;
 
   logic [8:0]  litlen_count;
   logic [5:0]  dist_count;
-  logic [15:0][8:0] lit_count;
-  logic [15:0][5:0] dist_count_of;
-  logic [31:0][3:0] dist_length;
+  logic [15:1] lit_seen, dist_seen;     // length has a count in the store
   logic [3:0]  eob_length;
 
   // LENGTH STORE
+  // Lit/len and distance runs are listed apart, each in the upper half of
+  // its sorted-symbol EBR, and a run across the boundary goes into both.
   logic [8:0]  run_write;
+  logic [5:0]  dist_run_write;
   logic [9:0]  run_end;
   logic [8:0]  lit_run_count;
-  logic [9:0]  dist_first;
-  logic [9:0]  dist_end;
-
-  logic [5:0]  dist_first_clip, dist_end_clip;
-  logic [31:0] dist_range;
+  logic [7:0]  dist_run_count;
 
   always_comb begin
     run_end = {1'b0, run_position} + 10'(run_count);
@@ -177,25 +177,19 @@ module table_builder
     if (run_position < litlen_count)
       lit_run_count = 9'(((run_end < {1'b0, litlen_count}) ? run_end : {1'b0, litlen_count}) -
                          {1'b0, run_position});
-    dist_first = ((run_position > litlen_count) ? {1'b0, run_position} : {1'b0, litlen_count}) -
-                 {1'b0, litlen_count};
-    dist_end = (run_end > {1'b0, litlen_count}) ? run_end - {1'b0, litlen_count} : 10'd0;
-    dist_first_clip = (dist_first > 10'd32) ? 6'd32 : 6'(dist_first);
-    dist_end_clip = (dist_end > 10'd32) ? 6'd32 : 6'(dist_end);
-    dist_range = 32'((33'd1 << dist_end_clip) - 33'd1) & ~32'((33'd1 << dist_first_clip) - 33'd1);
+    dist_run_count = run_count - lit_run_count[7:0];
   end
 
   // SETUP RESULTS
-  logic [15:0][16:0] lit_first;
-  logic [10:1][10:0] lit_limit;
-  logic [15:0][8:0]  lit_base;     // sorted index minus code, even
-  logic [15:0][8:0]  lit_offset;   // first sorted position of each length
-  logic [15:11][9:0] lit_prefix_low, lit_prefix_high;
-  logic [15:0][16:0] dist_first_code;
-  logic [10:1][10:0] dist_limit;   // 10 bits of index, only 1 to 9 decode in the root
-  logic [15:0][4:0]  dist_base;
-  logic [15:0][4:0]  dist_offset;
-  logic [15:10][9:0] dist_prefix_low, dist_prefix_high;
+  logic [9:1][10:0]  lit_limit;    // only codes after the first of an entry are decoded
+  logic [15:11][9:0] lit_prefix_low;
+  logic [9:1][10:0]  dist_limit;
+  logic [15:10][8:0] dist_prefix_low;
+  logic [3:0]        lit_short_first, dist_short_first;  // shortest length, if in the root
+  logic [3:0]        lit_walk_first, dist_walk_first;    // shortest length beyond the root
+  logic [14:0]       lit_walk_code, dist_walk_code;      // first long code
+  logic [8:0]        lit_walk_position;
+  logic [4:0]        dist_walk_position;
 
   logic [17:0] lit_code, dist_code;
   logic [9:0]  lit_position;
@@ -205,42 +199,52 @@ module table_builder
   logic [3:0]  lit_max, dist_max;
   logic [3:0]  setup_length;
 
-  logic [15:0][8:0] lit_cursor;
-  logic [15:0][4:0] dist_cursor;
+  // PER-LENGTH TABLES
+  // LUT RAMs, written one length a cycle. The counts are held only for the
+  // lengths marked seen, so clearing the seen marks clears the store, and
+  // the fixed code's counts are constants selected with fixed_set.
+  logic        setup_write;
+  logic [3:0]  count_address;
+  logic [8:0]  lit_count_stored, lit_count_now;
+  logic [5:0]  dist_count_stored, dist_count_now;
+  logic [8:0]  lit_count_ram [16];
+  logic [5:0]  dist_count_ram [16];
+  logic [8:0]  lit_base [16];      // sorted index minus code
+  logic [4:0]  dist_base [16];
+  logic [8:0]  lit_end [16];       // sorted index after the length's last symbol
+  logic [5:0]  dist_end [16];
+  logic [3:0]  lit_next [16];      // next length with codes, 0 after the last
+  logic [3:0]  dist_next [16];
+  logic [8:0]  lit_cursor [16];
+  logic [4:0]  dist_cursor [16];
 
   // SORTED SYMBOLS
-  // Two EBRs hold the lit/len symbols in canonical order, two to a word. Each
-  // length starts at an even index minus code, so the two codes that differ
-  // only in the last index bit share a word. The first EBR also keeps the
-  // header's run list in its upper half. Port A only reads. Port B writes
+  // Two EBRs hold the lit/len symbols in canonical order, one a word, and
+  // the run lists in their upper halves. Port A only reads. Port B writes
   // during the header and the sort pass and reads during the fill.
   logic        sort_write;
   logic [8:0]  sort_position;
   logic [8:0]  sort_symbol;
   logic [9:0]  sort_index;
+  logic        run_store, dist_run_store;
 
-  (* no_rw_check *) logic [17:0] sort_one [1024];
-  (* no_rw_check *) logic [17:0] sort_two [1024];
+  (* no_rw_check *) logic [11:0] sort_one [1024];
+  (* no_rw_check *) logic [11:0] sort_two [1024];
   logic [9:0]  one_a_addr, one_b_addr, two_a_addr, two_b_addr;
-  logic [17:0] one_a_data, one_b_data, two_a_data, two_b_data;
-  logic [1:0]  sort_lanes;
-  logic [1:0]  run_lanes;
-  logic [17:0] one_b_value;
+  logic [11:0] one_a_data, one_b_value, two_a_data, two_b_value;
+  logic [8:0]  one_b_data, two_b_data;
 
   always_ff @(posedge clk) begin
     one_a_data <= sort_one[one_a_addr];
-    if (sort_lanes[0] || run_lanes[0]) sort_one[one_b_addr][8:0] <= one_b_value[8:0];
-    if (sort_lanes[1] || run_lanes[1]) sort_one[one_b_addr][17:9] <= one_b_value[17:9];
-    one_b_data <= sort_one[one_b_addr];
+    if (sort_write || run_store) sort_one[one_b_addr] <= one_b_value;
+    one_b_data <= 9'(sort_one[one_b_addr]);
     two_a_data <= sort_two[two_a_addr];
-    if (sort_lanes[0]) sort_two[two_b_addr][8:0] <= sort_symbol;
-    if (sort_lanes[1]) sort_two[two_b_addr][17:9] <= sort_symbol;
-    two_b_data <= sort_two[two_b_addr];
+    if (sort_write || dist_run_store) sort_two[two_b_addr] <= two_b_value;
+    two_b_data <= 9'(sort_two[two_b_addr]);
   end
 
   // Distance symbols in canonical order, one LUT RAM copy for each reader.
-  logic [4:0] dist_sorted_pair0 [32];
-  logic [4:0] dist_sorted_pair1 [32];
+  logic [4:0] dist_sorted_pair [32];
   logic [4:0] dist_sorted_root [32];
   logic [4:0] dist_sorted_walk [32];
   logic       dist_sort_write;
@@ -248,8 +252,7 @@ module table_builder
 
   always_ff @(posedge clk) begin
     if (dist_sort_write) begin
-      dist_sorted_pair0[dist_sort_position] <= sort_index[4:0];
-      dist_sorted_pair1[dist_sort_position] <= sort_index[4:0];
+      dist_sorted_pair[dist_sort_position] <= sort_index[4:0];
       dist_sorted_root[dist_sort_position] <= sort_index[4:0];
       dist_sorted_walk[dist_sort_position] <= sort_index[4:0];
     end
@@ -261,6 +264,10 @@ module table_builder
   logic [7:0]  run_used;
   logic        run_advance;
   logic [11:0] run_word;
+  logic [5:0]  dist_run_read;
+  logic [5:0]  dist_run_read_next;
+  logic [7:0]  dist_run_used;
+  logic        dist_run_advance;
   logic [3:0]  sort_length;
   logic [3:0]  dist_sort_length;
   logic        lit_sorting, dist_sorting;
@@ -269,7 +276,7 @@ module table_builder
   assign lit_sorting      = state == B_SORT && sort_index < {1'b0, litlen_count};
   assign dist_sorting     = state == B_SORT && sort_index < {4'd0, dist_count};
   assign sort_length      = fixed_set ? fixed_length(sort_index[8:0]) : run_word[11:8];
-  assign dist_sort_length = dist_length[sort_index[4:0]];
+  assign dist_sort_length = fixed_set ? 4'd5 : two_a_data[11:8];
   // The lit/len write is a cycle behind its length, so the run list read
   // and the cursor select are in separate cycles.
   logic        sort_pending;
@@ -283,125 +290,123 @@ module table_builder
 
   assign sort_write       = sort_pending;
   assign sort_position    = lit_cursor[sort_pending_length];
-  assign sort_lanes       = {2{sort_write}} & {sort_position[0], !sort_position[0]};
-  assign run_lanes        = {2{run_valid && lit_run_count != 0}};
+  assign run_store        = run_valid && lit_run_count != 0;
+  assign dist_run_store   = run_valid && dist_run_count != 0;
   assign run_advance      = lit_sorting && !fixed_set && run_used + 8'd1 == run_word[7:0];
   assign run_read_next    = (state == B_SORT) ? run_read + 9'(run_advance) : '0;
+  assign dist_run_advance = dist_sorting && !fixed_set && dist_run_used + 8'd1 == two_a_data[7:0];
+  assign dist_run_read_next = (state == B_SORT) ? dist_run_read + 6'(dist_run_advance) : '0;
   assign dist_sort_write  = dist_sorting && dist_sort_length != 0;
   assign dist_sort_position = dist_cursor[dist_sort_length];
 
 
   // LONG PREFIX WIDTHS
-  function automatic logic [3:0] lit_width(input logic [9:0] prefix,
-                                           input logic [15:11][9:0] low,
-                                           input logic [15:11][9:0] high,
-                                           input logic [15:0][8:0] count);
-    lit_width = '0;
-    for (int l = 11; l <= 15; l++)
-      if (count[l] != 0 && prefix >= low[l] && prefix <= high[l]) lit_width = 4'(l - 10);
-  endfunction
-
-  function automatic logic [3:0] dist_width(input logic [8:0] prefix,
-                                            input logic [15:10][9:0] low,
-                                            input logic [15:10][9:0] high,
-                                            input logic [15:0][5:0] count);
-    dist_width = '0;
-    for (int l = 10; l <= 15; l++)
-      if (count[l] != 0 && {1'b0, prefix} >= low[l] && {1'b0, prefix} <= high[l])
-        dist_width = 4'(l - 9);
-  endfunction
-
-  // Lit/len long total, so distance sub-tables can follow it during the fill
-  logic [10:0] prefix_scan_full;
-  logic [9:0]  prefix_scan;
-  logic [3:0]  prefix_scan_width;
+  // A sub-table is as wide as the longest code under its prefix. In a
+  // complete code the first prefix of each length is at or after the first
+  // prefix of every shorter length, so a walk over rising prefixes only has
+  // to widen where some length starts. Sets that are not complete have no
+  // long codes, because the setup check rejects them otherwise.
+  logic [15:1] lit_present, dist_present;
   logic [9:0]  lit_long_total;
 
-  assign prefix_scan_full = lit_limit[10] + 11'(sort_index);
-  assign prefix_scan = prefix_scan_full[9:0];
-  assign prefix_scan_width = lit_width(prefix_scan, lit_prefix_low, lit_prefix_high, lit_count);
+  assign lit_present  = fixed_set ? 15'b000000111000000 : lit_seen;
+  assign dist_present = fixed_set ? 15'b000000000010000 : dist_seen;
 
-  // FILL PIPELINE: LIT/LEN ROOT, TWO ENTRIES A CYCLE
-  // The two entries of a cycle differ only in the last index bit, so they
-  // share every code that ends before it and read neighbouring symbols of
-  // one word otherwise. Six stages: first code, first sorted index and
-  // second code, first symbol and third code, pair distance code, sorted
-  // distance index, entry assembly.
+  function automatic logic [3:0] lit_starts(input logic [9:0] prefix, input logic [15:11][9:0] low,
+                                            input logic [15:1] present);
+    lit_starts = '0;
+    for (int l = 11; l <= 15; l++)
+      if (present[l] && prefix == low[l]) lit_starts = 4'(l - 10);
+  endfunction
+
+  function automatic logic [3:0] dist_starts(input logic [8:0] prefix, input logic [15:10][8:0] low,
+                                             input logic [15:1] present);
+    dist_starts = '0;
+    for (int l = 10; l <= 15; l++)
+      if (present[l] && prefix == low[l]) dist_starts = 4'(l - 9);
+  endfunction
+
+  // FILL PIPELINE: LIT/LEN ROOT
+  // One entry a cycle in code order. Six stages: first code and its sorted
+  // index, second code, first symbol and third code, pair distance code,
+  // sorted distance index, entry assembly.
   logic        fill_issue;
-  logic [8:0]  fill_index;
+  logic [9:0]  fill_index;
   logic [9:0]  sub_running;
 
-  match_t      first_shared;
-  logic [1:0]  first_tail;
-  logic [1:0][3:0] root_width;
-  logic [1:0][9:0] root_base;
+  logic [3:0]  root_starts;
+  logic [3:0]  root_width;
+  logic [3:0]  root_width_held;
+
+  // The first code of a rising index changes only where that code ends,
+  // and then to the next sorted symbol, so it is counted, not decoded.
+  logic        first_hit;
+  logic [3:0]  first_length;
+  logic [8:0]  first_sorted;
+  logic [3:0]  first_next_length;
+  logic        first_ends;
 
   always_comb begin
-    first_shared = first_code10({fill_index, 1'b0}, 4'd9, lit_limit);
-    first_tail[0] = {1'b0, fill_index, 1'b0} < lit_limit[10];
-    first_tail[1] = {1'b0, fill_index, 1'b1} < lit_limit[10];
-    for (int e = 0; e < 2; e++)
-      root_width[e] = lit_width({fill_index, 1'(e)}, lit_prefix_low, lit_prefix_high, lit_count);
-    root_base[0] = sub_running;
-    root_base[1] = sub_running +
-                   ((!first_shared.hit && !first_tail[0] && root_width[0] != 0) ?
-                    10'd1 << root_width[0] : 10'd0);
+    first_ends = &(fill_index | ~10'((11'd1 << (4'd10 - first_length)) - 11'd1));
+    first_next_length = (lit_next[first_length] <= 4'd10) ? lit_next[first_length] : 4'd0;
+    root_starts = lit_starts(fill_index, lit_prefix_low, lit_present);
+    root_width = (root_starts != 0) ? root_starts : root_width_held;
   end
 
   always_ff @(posedge clk) begin
-    if (state != B_FILL) sub_running <= '0;
-    else if (fill_issue)
-      sub_running <= root_base[1] +
-                     ((!first_shared.hit && !first_tail[1] && root_width[1] != 0) ?
-                      10'd1 << root_width[1] : 10'd0);
+    if (state != B_FILL) begin
+      first_length <= lit_short_first;
+      first_hit <= lit_short_first != 0;
+      first_sorted <= '0;
+      sub_running <= '0;
+      root_width_held <= '0;
+    end else if (fill_issue) begin
+      if (first_hit && first_ends) begin
+        first_sorted <= first_sorted + 9'd1;
+        if (first_sorted + 9'd1 == lit_end[first_length]) begin
+          first_length <= first_next_length;
+          first_hit <= first_next_length != 0;
+        end
+      end
+      root_width_held <= root_width;
+      if (!first_hit && root_width != 0) sub_running <= sub_running + (10'd1 << root_width);
+    end
   end
 
-  // stage 1: first code
+  // stage 1: first code, first sorted index
   logic        f1_valid;
-  logic [8:0]  f1_index;
-  logic [1:0]  f1_hit;
+  logic [9:0]  f1_index;
+  logic        f1_hit;
   logic [3:0]  f1_length;
-  logic [8:0]  f1_code;
-  logic        f1_shared;
-  logic [1:0][9:0] f1_sub_base;
-  logic [1:0][3:0] f1_sub_width;
+  logic [8:0]  f1_sorted;
+  logic [9:0]  f1_sub_base;
+  logic [3:0]  f1_sub_width;
 
   always_ff @(posedge clk) begin
     f1_valid <= fill_issue;
     f1_index <= fill_index;
-    f1_hit <= first_shared.hit ? 2'b11 : first_tail;
-    f1_length <= first_shared.hit ? first_shared.length : 4'd10;
-    f1_code <= first_shared.hit ? first_shared.code[8:0] : {fill_index[7:0], 1'b0};
-    f1_shared <= first_shared.hit;
-    f1_sub_base <= root_base;
+    f1_hit <= first_hit;
+    f1_length <= first_length;
+    f1_sorted <= first_sorted;
+    f1_sub_base <= sub_running;
     f1_sub_width <= root_width;
   end
 
-  // stage 2: first sorted index, second code
+  // stage 2: second code
   logic        f2_valid;
-  logic [8:0]  f2_index;
-  logic [1:0]  f2_hit;
+  logic [9:0]  f2_index;
+  logic        f2_hit;
   logic [3:0]  f2_length;
-  logic [1:0]  f2_lane;
-  logic [1:0][9:0] f2_sub_base;
-  logic [1:0][3:0] f2_sub_width;
-  logic [1:0]  f2_hit2;
+  logic [9:0]  f2_sub_base;
+  logic [3:0]  f2_sub_width;
+  logic        f2_hit2;
   logic [3:0]  f2_length2;
   logic [8:0]  f2_code2;
-  logic [1:0]  f2_tail2;         // second code reaches the last index bit
 
-  match_t      second0;
-  match_t      second1;
-  logic [1:0][9:0] after_first;
-  logic [3:0]  room_after_first;
-  logic [8:0]  first_sorted;
+  match_t      second;
 
   always_comb begin
-    first_sorted = lit_base[f1_length] + f1_code;
-    for (int e = 0; e < 2; e++) after_first[e] = {f1_index, 1'(e)} << f1_length;
-    room_after_first = 4'd10 - f1_length;
-    second0 = first_code10(after_first[0], room_after_first, lit_limit);
-    second1 = first_code10(after_first[1], room_after_first, lit_limit);
+    second = first_code10(f1_index << f1_length, 4'd10 - f1_length, {11'd0, lit_limit});
   end
 
   always_ff @(posedge clk) begin
@@ -409,49 +414,38 @@ module table_builder
     f2_index <= f1_index;
     f2_hit <= f1_hit;
     f2_length <= f1_length;
-    f2_lane <= f1_shared ? {2{first_sorted[0]}} : 2'b10;
     f2_sub_base <= f1_sub_base;
     f2_sub_width <= f1_sub_width;
-    f2_hit2 <= {second1.hit, second0.hit};
-    f2_length2 <= second0.length;
-    f2_code2 <= second0.code[8:0];
-    f2_tail2 <= {second1.hit && second1.length == room_after_first,
-                 second0.hit && second0.length == room_after_first};
+    f2_hit2 <= second.hit;
+    f2_length2 <= second.length;
+    f2_code2 <= second.code[8:0];
   end
 
   // stage 3: first symbol, second sorted index, third code
   logic        f3_valid;
-  logic [8:0]  f3_index;
-  logic [1:0]  f3_hit;
+  logic [9:0]  f3_index;
+  logic        f3_hit;
   logic [3:0]  f3_length;
-  logic [1:0][8:0] f3_symbol;
-  logic [1:0][3:0] f3_extra;
-  logic [1:0][9:0] f3_sub_base;
-  logic [1:0][3:0] f3_sub_width;
-  logic [1:0]  f3_hit2;
+  logic [8:0]  f3_symbol;
+  logic [3:0]  f3_extra;
+  logic [9:0]  f3_sub_base;
+  logic [3:0]  f3_sub_width;
+  logic        f3_hit2;
   logic [3:0]  f3_length2;
-  logic [1:0]  f3_lane2;
-  logic [1:0]  f3_hit3;
-  logic [1:0][3:0] f3_length3;
+  logic        f3_hit3;
+  logic [3:0]  f3_length3;
   logic [8:0]  f3_code3;
-  logic        f3_tail3;        // odd entry's third code reaches the last index bit
 
-  match_t      third0;
-  match_t      third1;
-  logic [1:0][9:0] after_second;
-  logic [3:0]  room_after_second;
+  match_t      third;
+  logic [3:0]  used_two;
   logic [8:0]  second_sorted;
-  logic [1:0][8:0] first_symbol;
+  logic [8:0]  first_symbol;
 
   always_comb begin
     second_sorted = lit_base[f2_length2] + f2_code2;
-    for (int e = 0; e < 2; e++) begin
-      first_symbol[e] = f2_lane[e] ? one_a_data[17:9] : one_a_data[8:0];
-      after_second[e] = {f2_index, 1'(e)} << (f2_length + f2_length2);
-    end
-    room_after_second = 4'd10 - f2_length - f2_length2;
-    third0 = first_code10(after_second[0], room_after_second, lit_limit);
-    third1 = first_code10(after_second[1], room_after_second, lit_limit);
+    first_symbol = one_a_data[8:0];
+    used_two = f2_length + f2_length2;
+    third = first_code10(f2_index << used_two, 4'd10 - used_two, {22'd0, lit_limit[8:1]});
   end
 
   always_ff @(posedge clk) begin
@@ -460,56 +454,43 @@ module table_builder
     f3_hit <= f2_hit;
     f3_length <= f2_length;
     f3_symbol <= first_symbol;
-    for (int e = 0; e < 2; e++)
-      f3_extra[e] <= (first_symbol[e] > 9'd256 && first_symbol[e] < 9'd286) ?
-                     length_extra(5'(first_symbol[e] - 9'd257)) : 4'd0;
+    f3_extra <= (first_symbol > 9'd256 && first_symbol < 9'd286) ? length_extra(5'(first_symbol - 9'd257)) : 4'd0;
     f3_sub_base <= f2_sub_base;
     f3_sub_width <= f2_sub_width;
     f3_hit2 <= f2_hit2;
     f3_length2 <= f2_length2;
-    f3_lane2 <= {second_sorted[0] | f2_tail2[1], second_sorted[0]};
-    f3_hit3 <= {third1.hit && !f2_tail2[1], third0.hit && !f2_tail2[0]};
-    f3_length3[0] <= third0.length;
-    f3_length3[1] <= third1.length;
-    f3_code3 <= third0.code[8:0];
-    f3_tail3 <= third1.hit && third1.length == room_after_second;
+    f3_hit3 <= third.hit;
+    f3_length3 <= third.length;
+    f3_code3 <= third.code[8:0];
   end
 
   // stage 4: second symbol, third sorted index, distance code of a pair
   logic        f4_valid;
-  logic [8:0]  f4_index;
-  logic [1:0]  f4_hit;
+  logic [9:0]  f4_index;
+  logic        f4_hit;
   logic [3:0]  f4_length;
-  logic [1:0][8:0] f4_symbol;
-  logic [1:0][9:0] f4_sub_base;
-  logic [1:0][3:0] f4_sub_width;
-  logic [1:0]  f4_hit2;
+  logic [8:0]  f4_symbol;
+  logic [9:0]  f4_sub_base;
+  logic [3:0]  f4_sub_width;
+  logic        f4_hit2;
   logic [3:0]  f4_length2;
-  logic [1:0][8:0] f4_symbol2;
-  logic [1:0]  f4_hit3;
-  logic [1:0][3:0] f4_length3;
-  logic [1:0]  f4_lane3;
-  logic [1:0]  f4_hit_dist;
-  logic [1:0][3:0] f4_dist_length;
-  logic [1:0][8:0] f4_dist_code;
-  logic [1:0][4:0] f4_extra_value;
+  logic [8:0]  f4_symbol2;
+  logic        f4_hit3;
+  logic [3:0]  f4_length3;
+  logic        f4_hit_dist;
+  logic [3:0]  f4_dist_length;
+  logic [4:0]  f4_dist_code;
+  logic [4:0]  f4_extra_value;
 
   logic [8:0]  third_sorted;
-  logic [1:0][4:0] dist_start;
-  logic [1:0][9:0] after_length;
-  logic [1:0][3:0] room_after_length;
-  match_t      pair_dist [2];
-  logic [1:0][9:0] stream_index;
+  logic [4:0]  dist_start;
+  match_t      pair_dist;
 
   always_comb begin
-    third_sorted = lit_base[f3_length3[0]] + f3_code3;
-    for (int e = 0; e < 2; e++) begin
-      dist_start[e] = 5'(f3_length) + 5'(f3_extra[e]);
-      after_length[e] = {f3_index, 1'(e)} << dist_start[e];
-      room_after_length[e] = (dist_start[e] < 5'd10) ? 4'(5'd10 - dist_start[e]) : 4'd0;
-      pair_dist[e] = first_code10(after_length[e], room_after_length[e], dist_limit);
-      stream_index[e] = reverse10({f3_index, 1'(e)});
-    end
+    third_sorted = lit_base[f3_length3] + f3_code3;
+    dist_start = 5'(f3_length) + 5'(f3_extra);
+    pair_dist = first_code10(f3_index << dist_start, (dist_start < 5'd10) ? 4'(5'd10 - dist_start) : 4'd0,
+                             {11'd0, dist_limit});
   end
 
   always_ff @(posedge clk) begin
@@ -522,37 +503,33 @@ module table_builder
     f4_sub_width <= f3_sub_width;
     f4_hit2 <= f3_hit2;
     f4_length2 <= f3_length2;
-    f4_symbol2[0] <= f3_lane2[0] ? one_b_data[17:9] : one_b_data[8:0];
-    f4_symbol2[1] <= f3_lane2[1] ? one_b_data[17:9] : one_b_data[8:0];
+    f4_symbol2 <= one_b_data;
     f4_hit3 <= f3_hit3;
     f4_length3 <= f3_length3;
-    f4_lane3 <= {third_sorted[0] | f3_tail3, third_sorted[0]};
-    for (int e = 0; e < 2; e++) begin
-      f4_hit_dist[e] <= pair_dist[e].hit;
-      f4_dist_length[e] <= pair_dist[e].length;
-      f4_dist_code[e] <= pair_dist[e].code[8:0];
-      f4_extra_value[e] <= 5'((stream_index[e] >> f3_length) & ((10'd1 << f3_extra[e]) - 10'd1));
-    end
+    f4_hit_dist <= pair_dist.hit;
+    f4_dist_length <= pair_dist.length;
+    f4_dist_code <= pair_dist.code[4:0];
+    f4_extra_value <= 5'((reverse10(f3_index) >> f3_length) & ((10'd1 << f3_extra) - 10'd1));
   end
 
   // stage 5: third symbol, sorted distance index
   logic        f5_valid;
-  logic [8:0]  f5_index;
-  logic [1:0]  f5_hit;
+  logic [9:0]  f5_index;
+  logic        f5_hit;
   logic [3:0]  f5_length;
-  logic [1:0][8:0] f5_symbol;
-  logic [1:0][9:0] f5_sub_base;
-  logic [1:0][3:0] f5_sub_width;
-  logic [1:0]  f5_hit2;
+  logic [8:0]  f5_symbol;
+  logic [9:0]  f5_sub_base;
+  logic [3:0]  f5_sub_width;
+  logic        f5_hit2;
   logic [3:0]  f5_length2;
-  logic [1:0][8:0] f5_symbol2;
-  logic [1:0]  f5_hit3;
-  logic [1:0][3:0] f5_length3;
-  logic [1:0][8:0] f5_symbol3;
-  logic [1:0]  f5_hit_dist;
-  logic [1:0][3:0] f5_dist_length;
-  logic [1:0][4:0] f5_dist_sorted;
-  logic [1:0][4:0] f5_extra_value;
+  logic [8:0]  f5_symbol2;
+  logic        f5_hit3;
+  logic [3:0]  f5_length3;
+  logic [8:0]  f5_symbol3;
+  logic        f5_hit_dist;
+  logic [3:0]  f5_dist_length;
+  logic [4:0]  f5_dist_sorted;
+  logic [4:0]  f5_extra_value;
 
   always_ff @(posedge clk) begin
     f5_valid <= f4_valid;
@@ -567,100 +544,125 @@ module table_builder
     f5_symbol2 <= f4_symbol2;
     f5_hit3 <= f4_hit3;
     f5_length3 <= f4_length3;
-    f5_symbol3[0] <= f4_lane3[0] ? two_a_data[17:9] : two_a_data[8:0];
-    f5_symbol3[1] <= f4_lane3[1] ? two_a_data[17:9] : two_a_data[8:0];
+    f5_symbol3 <= two_a_data[8:0];
     f5_hit_dist <= f4_hit_dist;
     f5_dist_length <= f4_dist_length;
-    for (int e = 0; e < 2; e++) f5_dist_sorted[e] <= dist_base[f4_dist_length[e]] + 5'(f4_dist_code[e]);
+    f5_dist_sorted <= dist_base[f4_dist_length] + f4_dist_code;
     f5_extra_value <= f4_extra_value;
   end
 
   // stage 6: entry assembly
   logic        f6_write;
+  logic        f6_high;
   logic [8:0]  f6_address;
-  logic [1:0][35:0] f6_entry;
-  logic [1:0][35:0] root_entry;
+  logic [35:0] f6_entry;
+  logic [35:0] root_entry;
 
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      logic [8:0]  symbol;
-      logic [4:0]  total;
-      logic [1:0]  count;
-      logic [23:0] literals;
-      logic [4:0]  length_index;
-      logic [3:0]  extra;
-      logic [4:0]  dsym;
-      logic [4:0]  doff;
-      symbol = f5_symbol[e];
-      length_index = 5'(symbol - 9'd257);
-      extra = length_extra(length_index);
-      dsym = (e == 0) ? dist_sorted_pair0[f5_dist_sorted[0]] : dist_sorted_pair1[f5_dist_sorted[1]];
-      doff = 5'(f5_length) + 5'(extra) + 5'(f5_dist_length[e]);
-      total = 5'(f5_length);
-      count = 2'd1;
-      literals = {16'd0, symbol[7:0]};
-      if (!f5_hit[e]) begin
-        if (f5_sub_width[e] != 0) root_entry[e] = make_sub(f5_sub_base[e], f5_sub_width[e]);
-        else root_entry[e] = make_simple(EK_ERR, 5'd1);
-      end else if (symbol < 9'd256) begin
-        if (f5_hit2[e] && f5_symbol2[e] < 9'd256) begin
-          count = 2'd2;
-          total = total + 5'(f5_length2);
-          literals[15:8] = f5_symbol2[e][7:0];
-          if (f5_hit3[e] && f5_symbol3[e] < 9'd256) begin
-            count = 2'd3;
-            total = total + 5'(f5_length3[e]);
-            literals[23:16] = f5_symbol3[e][7:0];
-          end
+    logic [4:0]  total;
+    logic [1:0]  count;
+    logic [23:0] literals;
+    logic [4:0]  length_index;
+    logic [4:0]  dsym;
+    logic [4:0]  doff;
+    length_index = 5'(f5_symbol - 9'd257);
+    dsym = dist_sorted_pair[f5_dist_sorted];
+    doff = 5'(f5_length) + 5'(length_extra(length_index)) + 5'(f5_dist_length);
+    total = 5'(f5_length);
+    count = 2'd1;
+    literals = {16'd0, f5_symbol[7:0]};
+    if (!f5_hit) begin
+      if (f5_sub_width != 0) root_entry = make_sub(f5_sub_base, f5_sub_width);
+      else root_entry = make_simple(EK_ERR, 5'd1);
+    end else if (f5_symbol < 9'd256) begin
+      if (f5_hit2 && f5_symbol2 < 9'd256) begin
+        count = 2'd2;
+        total = total + 5'(f5_length2);
+        literals[15:8] = f5_symbol2[7:0];
+        if (f5_hit3 && f5_symbol3 < 9'd256) begin
+          count = 2'd3;
+          total = total + 5'(f5_length3);
+          literals[23:16] = f5_symbol3[7:0];
         end
-        root_entry[e] = {2'd0, literals, count, EK_LIT, total};
-      end else if (symbol == 9'd256) begin
-        root_entry[e] = make_simple(EK_EOB, 5'(f5_length));
-      end else if (symbol > 9'd285) begin
-        root_entry[e] = make_simple(EK_ERR, 5'(f5_length));
-      end else if (f5_hit_dist[e] && dsym <= 5'd29) begin
-        root_entry[e] = {9'd0, doff, dsym, length_base(length_index) + 9'(f5_extra_value[e]),
-                         EK_PAIR, doff + 5'(distance_extra(dsym))};
-      end else begin
-        root_entry[e] = make_len(symbol, f5_length);
       end
+      root_entry = {2'd0, literals, count, EK_LIT, total};
+    end else if (f5_symbol == 9'd256) begin
+      root_entry = make_simple(EK_EOB, 5'(f5_length));
+    end else if (f5_symbol > 9'd285) begin
+      root_entry = make_simple(EK_ERR, 5'(f5_length));
+    end else if (f5_hit_dist && dsym <= 5'd29) begin
+      root_entry = {9'd0, doff, dsym, length_base(length_index) + 9'(f5_extra_value), EK_PAIR,
+                    doff + 5'(distance_extra(dsym))};
+    end else begin
+      root_entry = make_len(f5_symbol, f5_length);
     end
   end
 
   always_ff @(posedge clk) begin
     f6_write <= f5_valid;
-    f6_address <= reverse10({f5_index, 1'b0})[8:0];
+    f6_high <= f5_index[0];
+    f6_address <= reverse10(f5_index)[8:0];
     f6_entry <= root_entry;
   end
 
-  // FILL PIPELINE: DISTANCE ROOT, ONE ENTRY A CYCLE
+  // FILL PIPELINE: DISTANCE ROOT
+  // One entry a cycle over the second half of the lit/len fill. Its
+  // sub-tables follow the lit/len ones, whose total the long-code walk has
+  // settled by then, as the walk emits at most 308 lit/len entries.
+  logic        dist_issue;
+  logic [8:0]  dist_index;
   logic        d1_valid;
   logic [8:0]  d1_index;
   logic        d1_hit;
   logic [3:0]  d1_length;
-  logic [4:0]  d1_code;
+  logic [4:0]  d1_sorted;
   logic [9:0]  d1_sub_base;
   logic [3:0]  d1_sub_width;
   logic [9:0]  dist_sub_running;
-  match_t      dist_root;
+  logic        dist_first_hit;
+  logic [3:0]  dist_first_length;
+  logic [4:0]  dist_first_sorted;
+  logic [3:0]  dist_first_next_length;
+  logic        dist_first_ends;
+  logic [3:0]  dist_root_starts;
   logic [3:0]  dist_root_width;
+  logic [3:0]  dist_root_width_held;
+
+  assign dist_issue = fill_issue && fill_index[9];
+  assign dist_index = fill_index[8:0];
 
   always_comb begin
-    dist_root = first_code10({fill_index, 1'b0}, 4'd9, dist_limit);
-    dist_root_width = dist_width(fill_index, dist_prefix_low, dist_prefix_high, dist_count_of);
+    dist_first_ends = &(dist_index | ~9'((10'd1 << (4'd9 - dist_first_length)) - 10'd1));
+    dist_first_next_length = (dist_next[dist_first_length] <= 4'd9) ? dist_next[dist_first_length] : 4'd0;
+    dist_root_starts = dist_starts(dist_index, dist_prefix_low, dist_present);
+    dist_root_width = (dist_root_starts != 0) ? dist_root_starts : dist_root_width_held;
   end
 
   always_ff @(posedge clk) begin
-    d1_valid <= fill_issue;
-    d1_index <= fill_index;
-    d1_hit <= dist_root.hit;
-    d1_length <= dist_root.length;
-    d1_code <= dist_root.code[4:0];
+    d1_valid <= dist_issue;
+    d1_index <= dist_index;
+    d1_hit <= dist_first_hit;
+    d1_length <= dist_first_length;
+    d1_sorted <= dist_first_sorted;
     d1_sub_base <= dist_sub_running;
     d1_sub_width <= dist_root_width;
-    if (state != B_FILL) dist_sub_running <= lit_long_total;
-    else if (fill_issue && !dist_root.hit && dist_root_width != 0)
-      dist_sub_running <= dist_sub_running + (10'd1 << dist_root_width);
+    if (!dist_issue) begin
+      dist_first_length <= dist_short_first;
+      dist_first_hit <= dist_short_first != 0;
+      dist_first_sorted <= '0;
+      dist_sub_running <= lit_long_total;
+      dist_root_width_held <= '0;
+    end else begin
+      if (dist_first_hit && dist_first_ends) begin
+        dist_first_sorted <= dist_first_sorted + 5'd1;
+        if (6'(dist_first_sorted) + 6'd1 == dist_end[dist_first_length]) begin
+          dist_first_length <= dist_first_next_length;
+          dist_first_hit <= dist_first_next_length != 0;
+        end
+      end
+      dist_root_width_held <= dist_root_width;
+      if (!dist_first_hit && dist_root_width != 0) dist_sub_running <= dist_sub_running + (10'd1 << dist_root_width);
+    end
   end
 
   logic        d2_valid;
@@ -676,7 +678,7 @@ module table_builder
     d2_index <= d1_index;
     d2_hit <= d1_hit;
     d2_length <= d1_length;
-    d2_sorted <= dist_base[d1_length] + d1_code;
+    d2_sorted <= d1_sorted;
     d2_sub_base <= d1_sub_base;
     d2_sub_width <= d1_sub_width;
   end
@@ -695,49 +697,32 @@ module table_builder
 
   // LONG-CODE WALK
   // Codes longer than the root in canonical order, lit/len first. A generator
-  // works out each code's prefix and sub-table width over three stages, and
+  // works out each code's prefix and sub-table width over two stages, and
   // the emitter writes the code's entries of that sub-table, one a cycle.
   // While a code fills more than one entry the whole generator stalls.
-  logic [15:1] lit_present, dist_present;
-  logic [3:0]  lit_walk_first, dist_walk_first;
   logic        lit_walk_any, dist_walk_any;
 
-  always_comb begin
-    for (int l = 1; l <= 15; l++) begin
-      lit_present[l] = lit_count[l] != 0;
-      dist_present[l] = dist_count_of[l] != 0;
-    end
-    lit_walk_first = '0;
-    lit_walk_any = 1'b0;
-    dist_walk_first = '0;
-    dist_walk_any = 1'b0;
-    for (int l = 15; l >= 11; l--)
-      if (lit_present[l]) begin
-        lit_walk_first = 4'(l);
-        lit_walk_any = 1'b1;
-      end
-    for (int l = 15; l >= 10; l--)
-      if (dist_present[l]) begin
-        dist_walk_first = 4'(l);
-        dist_walk_any = 1'b1;
-      end
-  end
+  assign lit_walk_any = lit_walk_first != 0;
+  assign dist_walk_any = dist_walk_first != 0;
 
-  // generator: iterator and three stages
+  // generator: iterator and two stages
+  // Long codes of one table are consecutive in sorted order and in code
+  // value, so the iterator steps both from the first long code that the
+  // setup pass recorded.
   logic        gen_active, gen_dist;
   logic [3:0]  gen_length;
-  logic [8:0]  gen_rank;
-  logic [8:0]  gen_count;
+  logic [8:0]  gen_position_next;
+  logic        gen_last;             // last code of its length
+  logic [14:0] gen_code;
+  logic [15:0] gen_code_next;
+  logic [8:0]  gen_position;
   logic [3:0]  gen_next_length;
   logic        gen_next_found;
   logic        advance;
 
-  logic        g1_valid, g1_dist;
-  logic [3:0]  g1_length;
-  logic [8:0]  g1_rank;
   logic        g2_valid, g2_dist;
   logic [3:0]  g2_length;
-  logic [16:0] g2_code;
+  logic [14:0] g2_code;
   logic [8:0]  g2_position;
   logic        g3_valid, g3_dist;
   logic [3:0]  g3_length;
@@ -745,6 +730,7 @@ module table_builder
   logic [5:0]  g3_sub;
   logic [2:0]  g3_sub_bits;
   logic [8:0]  g3_position;
+  logic [3:0]  g3_starts;
   logic [3:0]  g3_width;
   logic [5:0]  g3_repeats;
 
@@ -752,19 +738,13 @@ module table_builder
   logic [9:0]  g2_prefix;
 
   always_comb begin
-    gen_count = gen_dist ? 9'(dist_count_of[gen_length]) : lit_count[gen_length];
-    gen_next_length = '0;
-    gen_next_found = 1'b0;
-    for (int l = 15; l >= 1; l--)
-      if (4'(l) > gen_length && (gen_dist ? dist_present[l] : lit_present[l])) begin
-        gen_next_length = 4'(l);
-        gen_next_found = 1'b1;
-      end
+    gen_position_next = gen_position + 9'd1;
+    gen_last = gen_dist ? 6'(gen_position_next) == dist_end[gen_length] : gen_position_next == lit_end[gen_length];
+    gen_next_length = gen_dist ? dist_next[gen_length] : lit_next[gen_length];
+    gen_next_found = gen_next_length != 0;
+    gen_code_next = 16'(gen_code) + 16'd1;
     g2_sub_bits = 3'(g2_length - (g2_dist ? 4'd9 : 4'd10));
     g2_prefix = 10'(g2_code >> g2_sub_bits);
-    g3_width = g3_dist ? dist_width(g3_prefix[8:0], dist_prefix_low, dist_prefix_high, dist_count_of)
-                       : lit_width(g3_prefix, lit_prefix_low, lit_prefix_high, lit_count);
-    g3_repeats = 6'((7'd1 << (g3_width - 4'(g3_sub_bits))) - 7'd1);
   end
 
   // emitter
@@ -778,10 +758,21 @@ module table_builder
   logic [8:0]  emit_position;
   logic [3:0]  emit_length;
   logic [9:0]  emit_base;
+  logic [9:0]  emit_next_base;
   logic [8:0]  walk_address;
   logic [8:0]  walk_position;
 
   assign advance = !emit_valid || emit_repeat == emit_repeats;
+
+  // A new table always begins where one of its lengths starts.
+  always_comb begin
+    g3_starts = g3_dist ? dist_starts(g3_prefix[8:0], dist_prefix_low, dist_present)
+                        : lit_starts(g3_prefix, lit_prefix_low, lit_present);
+    g3_width = (g3_starts != 0) ? g3_starts : emit_width;
+    g3_repeats = 6'((7'd1 << (g3_width - 4'(g3_sub_bits))) - 7'd1);
+  end
+
+  assign emit_next_base = emit_base + (10'd1 << emit_width);
   assign walk_address = emit_base[8:0] + 9'(emit_sub) + 9'(emit_repeat << emit_sub_bits);
   assign walk_position = emit_position;
 
@@ -790,38 +781,36 @@ module table_builder
       gen_active <= lit_walk_any || dist_walk_any;
       gen_dist <= !lit_walk_any;
       gen_length <= lit_walk_any ? lit_walk_first : dist_walk_first;
-      gen_rank <= '0;
-      g1_valid <= 1'b0;
+      gen_code <= lit_walk_any ? lit_walk_code : dist_walk_code;
+      gen_position <= lit_walk_any ? lit_walk_position : 9'(dist_walk_position);
       g2_valid <= 1'b0;
       g3_valid <= 1'b0;
       emit_valid <= 1'b0;
       emit_started <= 1'b0;
+      lit_long_total <= '0;
     end else if (advance) begin
-      g1_valid <= gen_active;
-      g1_dist <= gen_dist;
-      g1_length <= gen_length;
-      g1_rank <= gen_rank;
+      g2_valid <= gen_active;
+      g2_dist <= gen_dist;
+      g2_length <= gen_length;
+      g2_code <= gen_code;
+      g2_position <= gen_position;
       if (gen_active) begin
-        if (gen_rank + 9'd1 != gen_count) begin
-          gen_rank <= gen_rank + 9'd1;
-        end else begin
-          gen_rank <= '0;
+        gen_code <= gen_code_next[14:0];
+        gen_position <= gen_position_next;
+        if (gen_last) begin
           if (gen_next_found) begin
             gen_length <= gen_next_length;
+            gen_code <= 15'(gen_code_next << (gen_next_length - gen_length));
           end else if (!gen_dist && dist_walk_any) begin
             gen_dist <= 1'b1;
             gen_length <= dist_walk_first;
+            gen_code <= dist_walk_code;
+            gen_position <= 9'(dist_walk_position);
           end else begin
             gen_active <= 1'b0;
           end
         end
       end
-
-      g2_valid <= g1_valid;
-      g2_dist <= g1_dist;
-      g2_length <= g1_length;
-      g2_code <= (g1_dist ? dist_first_code[g1_length] : lit_first[g1_length]) + 17'(g1_rank);
-      g2_position <= (g1_dist ? 9'(dist_offset[g1_length]) : lit_offset[g1_length]) + g1_rank;
 
       g3_valid <= g2_valid;
       g3_dist <= g2_dist;
@@ -844,8 +833,9 @@ module table_builder
         emit_position <= g3_position;
         emit_length <= g3_length;
         // sub-tables follow each other, distance ones after all lit/len ones
-        if (!emit_started || g3_dist != emit_dist) emit_base <= g3_dist ? lit_long_total : 10'd0;
-        else if (g3_prefix != emit_prefix) emit_base <= emit_base + (10'd1 << emit_width);
+        if (!emit_started) emit_base <= '0;
+        else if (g3_dist != emit_dist || g3_prefix != emit_prefix) emit_base <= emit_next_base;
+        if (g3_dist && emit_started && !emit_dist) lit_long_total <= emit_next_base;
       end
     end else begin
       emit_repeat <= emit_repeat + 6'd1;
@@ -861,10 +851,14 @@ module table_builder
   logic [8:0]  w1_address;
   logic [3:0]  w1_length;
   logic [4:0]  w1_position;
-  logic        w2_write;
+  logic        w2_valid;
+  logic        w2_dist;
   logic [8:0]  w2_address;
-  logic [35:0] w2_entry;
-  logic [8:0]  walk_symbol;
+  logic [3:0]  w2_length;
+  logic [8:0]  w2_symbol;
+  logic        w3_write;
+  logic [8:0]  w3_address;
+  logic [35:0] w3_entry;
 
   always_ff @(posedge clk) begin
     w1_valid <= emit_valid && state == B_FILL;
@@ -874,24 +868,31 @@ module table_builder
     w1_position <= walk_position[4:0];
   end
 
-  assign walk_symbol = w1_dist ? 9'(dist_sorted_walk[w1_position[4:0]])
-                               : (w1_position[0] ? two_b_data[17:9] : two_b_data[8:0]);
+  // The symbol is registered before the entry is made, because the EBR
+  // output has no register of its own.
+  always_ff @(posedge clk) begin
+    w2_valid <= w1_valid;
+    w2_dist <= w1_dist;
+    w2_address <= w1_address;
+    w2_length <= w1_length;
+    w2_symbol <= w1_dist ? 9'(dist_sorted_walk[w1_position]) : two_b_data;
+  end
 
   always_ff @(posedge clk) begin
-    w2_write <= w1_valid;
-    w2_address <= w1_address;
-    w2_entry <= w1_dist ? make_dist(walk_symbol[4:0], w1_length)
-                        : make_long_litlen(walk_symbol, w1_length);
+    w3_write <= w2_valid;
+    w3_address <= w2_address;
+    w3_entry <= w2_dist ? make_dist(w2_symbol[4:0], w2_length) : make_long_litlen(w2_symbol, w2_length);
   end
 
   // SORTED SYMBOL ADDRESSES
   always_comb begin
-    one_a_addr = (state == B_FILL) ? {2'b00, first_sorted[8:1]} : {1'b1, run_read_next};
-    one_b_addr = sort_pending ? {2'b00, sort_position[8:1]} :
-                 (state == B_FILL) ? {2'b00, second_sorted[8:1]} : {1'b1, run_write};
-    one_b_value = sort_pending ? {sort_symbol, sort_symbol} : {6'd0, run_value, lit_run_count[7:0]};
-    two_a_addr = {2'b00, third_sorted[8:1]};
-    two_b_addr = sort_pending ? {2'b00, sort_position[8:1]} : {2'b00, walk_position[8:1]};
+    one_a_addr = (state == B_FILL) ? {1'b0, f1_sorted} : {1'b1, run_read_next};
+    one_b_addr = sort_pending ? {1'b0, sort_position} : (state == B_FILL) ? {1'b0, second_sorted} : {1'b1, run_write};
+    one_b_value = sort_pending ? {3'd0, sort_symbol} : {run_value, lit_run_count[7:0]};
+    two_a_addr = (state == B_FILL) ? {1'b0, third_sorted} : {4'b1000, dist_run_read_next};
+    two_b_addr = sort_pending ? {1'b0, sort_position} : (state == B_FILL) ? {1'b0, walk_position}
+                                                                          : {4'b1000, dist_run_write};
+    two_b_value = sort_pending ? {3'd0, sort_symbol} : {run_value, dist_run_count};
   end
 
   // TABLE MEMORIES
@@ -909,19 +910,21 @@ module table_builder
   (* no_rw_check *) logic [17:0] long_b      [1024];
 
   always_ff @(posedge clk) begin
-    if (f6_write) begin
-      lit_low_a[{!read_set, f6_address}] <= f6_entry[0][17:0];
-      lit_low_b[{!read_set, f6_address}] <= f6_entry[0][35:18];
-      lit_high_a[{!read_set, f6_address}] <= f6_entry[1][17:0];
-      lit_high_b[{!read_set, f6_address}] <= f6_entry[1][35:18];
+    if (f6_write && !f6_high) begin
+      lit_low_a[{!read_set, f6_address}] <= f6_entry[17:0];
+      lit_low_b[{!read_set, f6_address}] <= f6_entry[35:18];
+    end
+    if (f6_write && f6_high) begin
+      lit_high_a[{!read_set, f6_address}] <= f6_entry[17:0];
+      lit_high_b[{!read_set, f6_address}] <= f6_entry[35:18];
     end
     if (d3_write) begin
       dist_a[{!read_set, d3_address}] <= d3_entry[17:0];
       dist_b[{!read_set, d3_address}] <= d3_entry[35:18];
     end
-    if (w2_write) begin
-      long_a[{!read_set, w2_address}] <= w2_entry[17:0];
-      long_b[{!read_set, w2_address}] <= w2_entry[35:18];
+    if (w3_write) begin
+      long_a[{!read_set, w3_address}] <= w3_entry[17:0];
+      long_b[{!read_set, w3_address}] <= w3_entry[35:18];
     end
   end
 
@@ -934,14 +937,58 @@ module table_builder
     long_entry     <= {long_b[{read_set, long_addr}], long_a[{read_set, long_addr}]};
   end
 
+  // PER-LENGTH TABLE PORTS
+  function automatic logic [8:0] fixed_lit_count(input logic [3:0] code_length);
+    case (code_length)
+      4'd7: return 9'd24;
+      4'd8: return 9'd152;
+      4'd9: return 9'd112;
+      default: return 9'd0;
+    endcase
+  endfunction
+
+  always_comb begin
+    setup_write = state == B_SETUP && setup_length != 0;
+    count_address = run_valid ? run_value : setup_length;
+    lit_count_stored = (count_address != 0 && lit_seen[count_address]) ? lit_count_ram[count_address] : '0;
+    dist_count_stored = (count_address != 0 && dist_seen[count_address]) ? dist_count_ram[count_address] : '0;
+    lit_count_now = fixed_set ? fixed_lit_count(count_address) : lit_count_stored;
+    dist_count_now = fixed_set ? ((count_address == 4'd5) ? 6'd32 : 6'd0) : dist_count_stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_valid && !header_start && run_value != 0) begin
+      lit_count_ram[run_value] <= lit_count_stored + lit_run_count;
+      dist_count_ram[run_value] <= dist_count_stored + 6'(dist_run_count);
+    end
+    if (setup_write) begin
+      lit_base[setup_length] <= lit_position[8:0] - lit_code[8:0];
+      dist_base[setup_length] <= 5'(dist_position) - dist_code[4:0];
+      lit_end[setup_length] <= 9'(lit_position + 10'(lit_count_now));
+      dist_end[setup_length] <= dist_position + dist_count_now;
+    end
+
+    // Each length with codes links the previous one to itself, and the
+    // cycle after the last length closes the list with 0.
+    if (state == B_SETUP && lit_max != 0 && (setup_length == 0 || lit_count_now != 0))
+      lit_next[lit_max] <= setup_length;
+    if (state == B_SETUP && dist_max != 0 && (setup_length == 0 || dist_count_now != 0))
+      dist_next[dist_max] <= setup_length;
+    if (sort_pending || setup_write)
+      lit_cursor[sort_pending ? sort_pending_length : setup_length] <= sort_pending ? sort_position + 9'd1
+                                                                                   : lit_position[8:0];
+    if (dist_sort_write || setup_write)
+      dist_cursor[dist_sort_write ? dist_sort_length : setup_length] <= dist_sort_write ? dist_sort_position + 5'd1
+                                                                                        : 5'(dist_position);
+  end
+
   // CONTROL
   logic [8:0] widest;
   assign widest = (litlen_count > 9'(dist_count)) ? litlen_count : 9'(dist_count);
-  logic       fill_over;
-  logic [8:0] fill_count;
+  logic [10:0] fill_count;
   logic [9:0] sort_count;
-  assign fill_issue = state == B_FILL && !fill_over;
-  assign fill_index = fill_count;
+  assign fill_issue = state == B_FILL && !fill_count[10];
+  assign fill_index = fill_count[9:0];
   assign sort_index = sort_count;
   assign fixed_cached = fixed_cached_q;
 
@@ -957,41 +1004,29 @@ module table_builder
     if (header_start) begin
       litlen_count <= litlen_codes;
       dist_count <= dist_codes;
-      lit_count <= '0;
-      dist_count_of <= '0;
-      dist_length <= '0;
+      lit_seen <= '0;
+      dist_seen <= '0;
       eob_length <= '0;
       run_write <= '0;
+      dist_run_write <= '0;
     end else if (run_valid) begin
       if (run_value != 0) begin
-        lit_count[run_value] <= lit_count[run_value] + lit_run_count;
-        dist_count_of[run_value] <= dist_count_of[run_value] + 6'(dist_end - dist_first);
+        if (lit_run_count != 0) lit_seen[run_value] <= 1'b1;
+        if (dist_run_count != 0) dist_seen[run_value] <= 1'b1;
       end
-      for (int d = 0; d < 32; d++)
-        if (dist_range[d]) dist_length[d] <= run_value;
       if (run_position <= 9'd256 && run_end > 10'd256) eob_length <= run_value;
       if (lit_run_count != 0) run_write <= run_write + 9'd1;
+      if (dist_run_count != 0) dist_run_write <= dist_run_write + 6'd1;
     end
 
     case (state)
       B_IDLE: begin
         if (build_dynamic || build_fixed) begin
           state <= B_SETUP;
-          cycle <= 10'd1;
           fixed_set <= build_fixed;
-          last_cycle <= build_fixed ? 10'(LAST_FIXED)
-                                    : 10'(24 + FILL - 1) + ((litlen_count > 9'(dist_count)) ?
-                                                           10'(litlen_count) : 10'(dist_count));
           if (build_fixed) begin
             litlen_count <= 9'd288;
             dist_count <= 6'd32;
-            lit_count <= '0;
-            lit_count[7] <= 9'd24;
-            lit_count[8] <= 9'd152;
-            lit_count[9] <= 9'd112;
-            dist_count_of <= '0;
-            dist_count_of[5] <= 6'd32;
-            for (int d = 0; d < 32; d++) dist_length[d] <= 4'd5;
             eob_length <= 4'd7;
           end
           lit_code <= '0;
@@ -1004,42 +1039,33 @@ module table_builder
           dist_over <= 1'b0;
           lit_max <= '0;
           dist_max <= '0;
+          lit_short_first <= '0;
+          dist_short_first <= '0;
+          lit_walk_first <= '0;
+          dist_walk_first <= '0;
           setup_length <= 4'd1;
         end
       end
 
       B_SETUP: begin
-        cycle <= cycle + 10'd1;
         if (setup_length != 0) begin
           // one code length a cycle: first code, sorted offset, Kraft sum
           logic [8:0]  count_l;
           logic [5:0]  dcount_l;
-          logic [9:0]  start;
           logic signed [17:0] left;
-          count_l = lit_count[setup_length];
-          dcount_l = dist_count_of[setup_length];
-          start = lit_position + 10'((lit_position[0] ^ lit_code[0]) ? 1 : 0);
-          lit_first[setup_length] <= lit_code[16:0];
-          lit_offset[setup_length] <= start[8:0];
-          lit_base[setup_length] <= start[8:0] - lit_code[8:0];
-          lit_cursor[setup_length] <= start[8:0];
-          if (setup_length <= 4'd10)
-            lit_limit[setup_length] <= (lit_code + 18'(count_l) > 18'd2047) ? 11'd2047
-                                                                            : 11'(lit_code + 18'(count_l));
-          lit_position <= start + 10'(count_l);
+          count_l = lit_count_now;
+          dcount_l = dist_count_now;
+          // An accepted set never has a limit above 2^l, and a rejected one
+          // never reaches the fill, so the limits need no clamp.
+          if (setup_length <= 4'd9) lit_limit[setup_length] <= 11'(lit_code + 18'(count_l));
+          lit_position <= lit_position + 10'(count_l);
           lit_code <= (lit_code + 18'(count_l)) << 1;
           left = (lit_left <<< 1) - 18'(count_l);
           lit_left <= (left < 0) ? 18'sd0 : left;
           if (left < 0) lit_over <= 1'b1;
           if (count_l != 0) lit_max <= setup_length;
 
-          dist_first_code[setup_length] <= dist_code[16:0];
-          dist_offset[setup_length] <= 5'(dist_position);
-          dist_base[setup_length] <= 5'(dist_position) - dist_code[4:0];
-          dist_cursor[setup_length] <= 5'(dist_position);
-          if (setup_length <= 4'd10)
-            dist_limit[setup_length] <= (dist_code + 18'(dcount_l) > 18'd2047) ? 11'd2047
-                                                                             : 11'(dist_code + 18'(dcount_l));
+          if (setup_length <= 4'd9) dist_limit[setup_length] <= 11'(dist_code + 18'(dcount_l));
           dist_position <= dist_position + dcount_l;
           dist_code <= (dist_code + 18'(dcount_l)) << 1;
           left = (dist_left <<< 1) - 18'(dcount_l);
@@ -1047,19 +1073,27 @@ module table_builder
           if (left < 0) dist_over <= 1'b1;
           if (dcount_l != 0) dist_max <= setup_length;
           setup_length <= (setup_length == 4'd15) ? 4'd0 : setup_length + 4'd1;
-        end
-        // root prefixes of the long codes, each length at its own constant shift
-        if (cycle == 10'(SETUP - 1)) begin
-          for (int l = 11; l <= 15; l++) begin
-            lit_prefix_low[l] <= 10'(lit_first[l] >> (l - 10));
-            lit_prefix_high[l] <= 10'((lit_first[l] + 17'(lit_count[l]) - 17'd1) >> (l - 10));
+
+          // root prefix of each long length, and where the long-code walk starts
+          for (int l = 11; l <= 15; l++)
+            if (setup_length == 4'(l)) lit_prefix_low[l] <= 10'(lit_code >> (l - 10));
+          for (int l = 10; l <= 15; l++)
+            if (setup_length == 4'(l)) dist_prefix_low[l] <= 9'(dist_code >> (l - 9));
+          if (count_l != 0 && lit_max == 0 && setup_length <= 4'd10) lit_short_first <= setup_length;
+          if (dcount_l != 0 && dist_max == 0 && setup_length <= 4'd9) dist_short_first <= setup_length;
+          if (count_l != 0 && lit_walk_first == 0 && setup_length >= 4'd11) begin
+            lit_walk_first <= setup_length;
+            lit_walk_code <= 15'(lit_code);
+            lit_walk_position <= lit_position[8:0];
           end
-          for (int l = 10; l <= 15; l++) begin
-            dist_prefix_low[l] <= 10'(dist_first_code[l] >> (l - 9));
-            dist_prefix_high[l] <= 10'((dist_first_code[l] + 17'(dist_count_of[l]) - 17'd1) >> (l - 9));
+          if (dcount_l != 0 && dist_walk_first == 0 && setup_length >= 4'd10) begin
+            dist_walk_first <= setup_length;
+            dist_walk_code <= 15'(dist_code);
+            dist_walk_position <= 5'(dist_position);
           end
         end
-        if (cycle == 10'(SETUP - 1)) begin
+        // set check in the cycle after the last length
+        if (setup_length == 0) begin
           if (eob_length == 0 || lit_bad || dist_bad) begin
             set_error <= 1'b1;
             set_error_code <= (eob_length == 0) ? ERR_MISSING_EOB
@@ -1070,33 +1104,31 @@ module table_builder
           end
           run_read <= '0;
           run_used <= '0;
-          lit_long_total <= '0;
+          dist_run_read <= '0;
+          dist_run_used <= '0;
           sort_count <= '0;
         end
       end
 
       B_SORT: begin
-        cycle <= cycle + 10'd1;
         if (lit_sorting) begin
           if (!fixed_set) begin
             run_read <= run_read_next;
             run_used <= run_advance ? 8'd0 : run_used + 8'd1;
           end
         end
-        if (dist_sort_write) dist_cursor[dist_sort_length] <= dist_sort_position + 5'd1;
-        if (prefix_scan_full < 11'd1024 && prefix_scan_width != 0)
-          lit_long_total <= lit_long_total + (10'd1 << prefix_scan_width);
+        if (dist_sorting && !fixed_set) begin
+          dist_run_read <= dist_run_read_next;
+          dist_run_used <= dist_run_advance ? 8'd0 : dist_run_used + 8'd1;
+        end
         sort_count <= sort_count + 10'd1;
         if (sort_index + 10'd1 == 10'(widest)) state <= B_FILL;
         fill_count <= '0;
-        fill_over <= 1'b0;
       end
 
       B_FILL: begin
-        cycle <= cycle + 10'd1;
-        if (fill_issue) fill_count <= fill_count + 9'd1;
-        if (fill_issue && fill_count == 9'd511) fill_over <= 1'b1;
-        if (cycle + 10'd1 == last_cycle) begin
+        fill_count <= fill_count + 11'd1;
+        if (fill_count == 11'(FILL_LAST)) begin
           ready <= 1'b1;
           state <= B_IDLE;
           read_set <= !read_set;
@@ -1107,7 +1139,6 @@ module table_builder
       default: state <= B_IDLE;
     endcase
 
-    if (sort_pending) lit_cursor[sort_pending_length] <= sort_position + 9'd1;
     if (build_dynamic || build_fixed) fixed_cached_q <= 1'b0;
     if (abort) begin
       state <= B_IDLE;
@@ -1120,6 +1151,7 @@ module table_builder
       fixed_cached_q <= 1'b0;
       fixed_set <= 1'b0;
       run_write <= '0;
+      dist_run_write <= '0;
       litlen_count <= 9'd257;
       dist_count <= 6'd1;
     end
