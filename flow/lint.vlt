@@ -7,10 +7,6 @@ lint_off -rule UNUSEDPARAM -file "*rtl/pkg/hi_pkg.sv"
 // resets on it asynchronously and the core samples it as a synchronous reset.
 lint_off -rule SYNCASYNCNET -file "*rtl/shell/reg_bridge_port.sv"
 
-// The odd entry's second and third codes are the even entry's or the next one, so only hit and length are read
-lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/table_builder.sv" -match "*'second1'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/table_builder.sv" -match "*'third1'*"
-
 // Entry bits 35:34 are zero in every entry format
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/decode_core.sv" -match "*'table_entry'[35:34]*"
 
