@@ -53,10 +53,10 @@ A second reading of the plan against the requirements added R13 to R17.
        takes 1,500 to 1,800 cycles with a serial count, sort and fill.
      - high
      - Lengths are counted as they arrive and the three tables fill at once,
-       about 830 cycles.
-     - the worst code set builds in 822 cycles in the model and the RTL,
-       and every block's latency is asserted in the decode core unit
-       test.
+       about 830 cycles, and 1,334 since R18.
+     - the worst code set builds in 1,334 cycles in the model and the RTL,
+       the builder testbench checks every build against the formula, and
+       every block's latency is asserted in the decode core unit test.
      - closed
    * - R5
      - An over-subscribed code set in mid-job either stops credits or leaves
@@ -64,9 +64,10 @@ A second reading of the plan against the requirements added R13 to R17.
      - high
      - After an error the job's input is discarded to its end with credits
        returned, and the stream is failed until a job with ``start``.
-     - ``malformed`` top-level scenario. It fails: a ``start`` job on a
-       failed stream is never granted credit.
-     - open
+     - ``malformed`` top-level scenario. Every job ends, with its status
+       and output as the model's. ``bytes_in`` after ``DIST_TOO_FAR`` is
+       still a few bytes high.
+     - closed, one count open
    * - R6
      - One CRC error loses a credit grant or a data frame for good.
      - high
@@ -102,9 +103,9 @@ A second reading of the plan against the requirements added R13 to R17.
      - Short distances are served from a register of the latest output
        bytes (see R17 for the bound).
      - the copier unit test and the engine smoke test pass distances 1 to
-       40 at length 258. The ``distances`` scenario takes 10% more cycles
-       than the model.
-     - data closed, rate open
+       40 at length 258, and so does the ``distances`` scenario, whose cycle
+       bound counts the cycles the copier waits on the shared outbound link.
+     - closed
    * - R10
      - In B a pre-build for a resuming stream delays the running stream's own
        build past 1,500 cycles, and can read a record not yet saved.
