@@ -43,7 +43,8 @@ clean:
 
 # OUT-OF-CONTEXT TIMING
 # The link logic is placed alone at a third above its clocks: 200 MHz for rx and tx, 120 MHz for core.
-# The lane cells need pins, so they stay out of this run.
+# The lane cells need pins, so they stay out of this run. Synthesis matches the full design (no wide LUTs),
+# and each seed keeps its own log, so seeds can run side by side.
 CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SEED  ?= 1
 RX_SRC := $(addprefix $(ROOT)/rtl/shell/, cdc_sync.sv cdc_reset.sv cdc_event.sv cdc_fifo.sv \
@@ -52,26 +53,34 @@ TX_SRC := $(addprefix $(ROOT)/rtl/shell/, cdc_sync.sv cdc_reset.sv cdc_event.sv 
             link_tx_retain.sv link_tx_frame.sv link_tx.sv)
 OOC := $(ROOT)/build/link/ooc
 
-.PHONY: ooc ooc-rx ooc-tx
+.PHONY: ooc ooc-rx ooc-tx ooc-area
 
 ooc: ooc-rx ooc-tx
 
+# packed LUT cells (TRELLIS_COMB, carry included)
+ooc-area: $(OOC)/link_rx.json $(OOC)/link_tx.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --pack-only \
+	  --json $(OOC)/link_rx.json -l $(OOC)/link_rx_pack.log
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --pack-only \
+	  --json $(OOC)/link_tx.json -l $(OOC)/link_tx_pack.log
+	grep -h "TRELLIS_COMB:" $(OOC)/link_rx_pack.log $(OOC)/link_tx_pack.log
+
 $(OOC)/link_rx.json: $(RX_SRC)
 	mkdir -p $(OOC)
-	yosys -q -l $(OOC)/link_rx_synth.log -p "read_slang -v $(CELLS) $(RX_SRC) --top link_rx; \
-	  synth_ecp5 -top link_rx -json $@; tee -q -o $(OOC)/link_rx.stat stat"
+	yosys -q -l $(OOC)/link_rx_synth.log -p "read_verilog -lib +/ecp5/cells_sim.v; read_slang -v $(CELLS) $(RX_SRC) --top link_rx; \
+	  synth_ecp5 -nowidelut -top link_rx -json $@; tee -q -o $(OOC)/link_rx.stat stat"
 
 $(OOC)/link_tx.json: $(TX_SRC)
 	mkdir -p $(OOC)
-	yosys -q -l $(OOC)/link_tx_synth.log -p "read_slang -v $(CELLS) $(TX_SRC) --top link_tx; \
-	  synth_ecp5 -top link_tx -json $@; tee -q -o $(OOC)/link_tx.stat stat"
+	yosys -q -l $(OOC)/link_tx_synth.log -p "read_verilog -lib +/ecp5/cells_sim.v; read_slang -v $(CELLS) $(TX_SRC) --top link_tx; \
+	  synth_ecp5 -nowidelut -top link_tx -json $@; tee -q -o $(OOC)/link_tx.stat stat"
 
 ooc-rx: $(OOC)/link_rx.json
 	printf 'ctx.addClock("rx_clk", 200)\nctx.addClock("core_clk", 120)\n' > $(OOC)/link_rx_clocks.py
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $(SEED) \
-	  --json $< --pre-pack $(OOC)/link_rx_clocks.py -l $(OOC)/link_rx_pnr.log
+	  --json $< --pre-pack $(OOC)/link_rx_clocks.py -l $(OOC)/link_rx_pnr_$(SEED).log
 
 ooc-tx: $(OOC)/link_tx.json
 	printf 'ctx.addClock("tx_clk", 200)\nctx.addClock("core_clk", 120)\n' > $(OOC)/link_tx_clocks.py
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $(SEED) \
-	  --json $< --pre-pack $(OOC)/link_tx_clocks.py -l $(OOC)/link_tx_pnr.log
+	  --json $< --pre-pack $(OOC)/link_tx_clocks.py -l $(OOC)/link_tx_pnr_$(SEED).log
