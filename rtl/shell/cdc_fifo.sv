@@ -97,15 +97,19 @@ module cdc_fifo #(
     end
 
   // READ SIDE
-  logic [ADDR_BITS:0] rd_ptr, wr_gray_at_rd, wr_ptr_at_rd;
-  logic               stage_valid, out_valid, out_take, stage_move, issue;
+  logic [ADDR_BITS:0] rd_ptr, rd_ptr_step, wr_gray_at_rd, wr_ptr_at_rd, wr_ptr_at_rd_next;
+  logic               stage_valid, out_valid, out_take, stage_move, issue, filled;
   logic [WIDTH-1:0]   stage_data;
 
   cdc_sync #(.WIDTH(ADDR_BITS + 1)) wr_gray_sync (.clk(rd_clk), .rst(rd_reset), .in(wr_gray), .out(wr_gray_at_rd));
 
   assign out_take   = ~out_valid | rd_ready;
   assign stage_move = stage_valid & out_take;
-  assign issue      = wr_alive & (rd_ptr != wr_ptr_at_rd) & (~stage_valid | stage_move);
+  assign issue      = wr_alive & filled & (~stage_valid | stage_move);
+
+  // The pointer compare is registered, and the pointer is kept a step ahead as well, so the read
+  // enable is a single gate from rd_ready.
+  assign wr_ptr_at_rd_next = from_gray(wr_gray_at_rd);
 
   always_ff @(posedge rd_clk)
     if (issue) stage_data <= memory[rd_ptr[ADDR_BITS-1:0]];
@@ -113,19 +117,23 @@ module cdc_fifo #(
   always_ff @(posedge rd_clk or posedge rd_reset)
     if (rd_reset) begin
       rd_ptr      <= '0;
+      rd_ptr_step <= (ADDR_BITS+1)'(1);
       rd_gray_out <= '0;
+      filled      <= 1'b0;
       stage_valid <= 1'b0;
       out_valid    <= 1'b0;
       rd_data      <= '0;
       wr_ptr_at_rd <= '0;
       rd_level     <= '0;
     end else begin
-      wr_ptr_at_rd <= from_gray(wr_gray_at_rd);
+      wr_ptr_at_rd <= wr_ptr_at_rd_next;
+      filled       <= issue ? (rd_ptr_step != wr_ptr_at_rd_next) : (rd_ptr != wr_ptr_at_rd_next);
       rd_level     <= {1'b0, wr_ptr_at_rd - rd_ptr} + {{ADDR_BITS+1{1'b0}}, stage_valid}
                     + {{ADDR_BITS+1{1'b0}}, out_valid};
       if (issue) begin
-        rd_ptr      <= rd_ptr + 1'b1;
-        rd_gray_out <= to_gray(rd_ptr + 1'b1);
+        rd_ptr      <= rd_ptr_step;
+        rd_ptr_step <= rd_ptr_step + 1'b1;
+        rd_gray_out <= to_gray(rd_ptr_step);
       end
       stage_valid <= issue | (stage_valid & ~stage_move);
       out_valid   <= stage_move | (out_valid & ~rd_ready);

@@ -22,6 +22,12 @@ module link_tx_frame #(
 );
 
   localparam int          WB         = LANES / 2;   // bytes per word
+  localparam int          GRAIN      = (WB % 4 == 0) ? 4 : (WB % 2 == 0) ? 2 : 1;
+  localparam int          POSITIONS  = 16 / GRAIN;  // offsets a word can start at
+
+  if (WB != 3 && WB != 6) begin : unsupported
+    $error("link_tx_frame supports 6 or 12 lanes");
+  end
   localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
 
   function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [8*WB-1:0] data);
@@ -76,15 +82,17 @@ module link_tx_frame #(
 
   localparam logic [WB-1:0][31:0] START_TERM = start_terms();
 
-  function automatic logic [2:0] bytes_mod(input logic [9:0] value);
-    logic [3:0] digits;
+  // Byte counts modulo 3 or 6 come from the sum of the base-4 digits, in two register stages.
+  function automatic logic [3:0] digit_sum(input logic [9:0] value);
+    return 4'(value[1:0]) + 4'(value[3:2]) + 4'(value[5:4]) + 4'(value[7:6]) + 4'(value[9:8]);
+  endfunction
+
+  function automatic logic [2:0] digits_mod(input logic [3:0] digits, input logic odd);
     logic [2:0] folded, mod3;
-    if (WB != 3 && WB != 6) return 3'(value % WB);
-    digits = 4'(value[1:0]) + 4'(value[3:2]) + 4'(value[5:4]) + 4'(value[7:6]) + 4'(value[9:8]);
     folded = 3'(digits[1:0]) + 3'(digits[3:2]);
     mod3   = (folded >= 3'd6) ? folded - 3'd6 : (folded >= 3'd3) ? folded - 3'd3 : folded;
     if (WB == 3) return mod3;
-    return (mod3[0] == value[0]) ? mod3 : mod3 + 3'd3;
+    return (mod3[0] == odd) ? mod3 : mod3 + 3'd3;
   endfunction
 
   // CRC bytes that do not fit behind the data go into whole tail words.
@@ -98,7 +106,7 @@ module link_tx_frame #(
   typedef enum logic [1:0] {M_TRAIN, M_LOCKED, M_FRAMES} mode_t;
 
   // LINK STATE
-  mode_t      mode;
+  mode_t      mode, mode_next;
   logic [1:0] phase;
   logic [3:0] lock_periods;             // whole locked-pattern periods sent since entering M_LOCKED
   logic       locked_sync, training_sync, ready_sync;
@@ -108,6 +116,7 @@ module link_tx_frame #(
 
   // GEARBOX STATE
   logic               in_frame, first_word, corrupt, last_word;
+  logic               next_last;            // the word after this one is the last
   logic [9:0]         remaining;            // data bytes left, this word included
   logic [3:0]         offset;
   logic [15:0][7:0]   current, following;
@@ -116,7 +125,8 @@ module link_tx_frame #(
   logic [2:0]         lead;                 // zero bytes in front of the first CRC word
   logic [3:0]         last_bytes;           // data bytes in the last word
   logic [1:0]         tail_words;           // words after the last data word that carry CRC bytes
-  logic [WB-1:0]      byte_mask;            // data bytes of the current word
+  logic [WB-1:0][POSITIONS-1:0] byte_select;   // one-hot offset per byte, zero for bytes that carry no data
+  logic [WB-1:0]      lead_select;          // one-hot lead
   logic [1:0]         tails_left;
   logic [WB-1:0][7:0] previous;
 
@@ -127,9 +137,11 @@ module link_tx_frame #(
   logic [9:0] next_data_bytes;
   logic [2:0] next_lead;
   logic [3:0] next_last_bytes;
-  logic [5:0] next_beats;
+  logic [5:0] next_beats, next_need;
+  logic [3:0] data_digits;
+  logic       data_odd;
   logic [2:0] next_mod;
-  logic       next_first, head_ok;
+  logic       next_first, head_first, head_enough;
   logic [1:0] since_pop;
   logic       start;
 
@@ -138,26 +150,37 @@ module link_tx_frame #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       next_data_bytes <= '0;
-      next_mod        <= '0;
       next_beats      <= '0;
+      next_need       <= '0;
       next_first      <= 1'b0;
-      head_ok         <= 1'b0;
+      data_digits     <= '0;
+      data_odd        <= 1'b0;
+      head_first      <= 1'b0;
+      head_enough     <= 1'b0;
+      next_mod        <= '0;
       since_pop       <= '0;
     end else begin
       next_data_bytes <= head_length + 10'd8;
-      next_mod        <= bytes_mod(next_data_bytes);
       next_beats      <= 6'((head_length + 10'd31) >> 4);    // the header beat and the payload beats
+      next_need       <= (head_length >= 10'(16 * START_BEATS - 31)) ? 6'(START_BEATS) : 6'((head_length + 10'd31) >> 4);
       next_first      <= beat_valid && beat[133];
-      head_ok         <= next_first && beat_level >= ((next_beats < 6'(START_BEATS)) ? next_beats : 6'(START_BEATS));
+
+      data_digits     <= digit_sum(next_data_bytes);
+      data_odd        <= next_data_bytes[0];
+      head_first      <= next_first;
+      head_enough     <= beat_level >= next_need;   // a cycle old, which is safe since no pop came since
+
+      next_mod        <= digits_mod(data_digits, data_odd);
       since_pop       <= beat_ready ? 2'd0 : (since_pop == 2'd3) ? since_pop : since_pop + 1'b1;
     end
 
   assign next_lead       = (next_mod == 3'd0) ? 3'd0 : 3'(WB) - next_mod;
   assign next_last_bytes = (next_mod == 3'd0) ? 4'(WB) : 4'(next_mod);
-  assign start = head_ok && since_pop == 2'd3 && (mode == M_FRAMES) && !in_frame && (tails_left <= 2'd1);
 
-  // Word extraction
-  // Offsets step by a constant, so the next offset and the beat move are small tables of the offset.
+  // WORD EXTRACTION
+  // Offsets start at 8 and step by the word size, so they are multiples of GRAIN. Each byte has its
+  // own one-hot copy of the offset, cleared where the byte carries no data, which keeps the choice
+  // a two-level AND-OR with eight loads on each select.
   logic [31:0][7:0]   window;
   logic [WB-1:0][7:0] word_bytes;
   logic               available, crosses, reaches;
@@ -169,20 +192,51 @@ module link_tx_frame #(
     crosses     = 5'(offset) + 5'(WB) >= 5'd16;            // a full word ends in or past the second beat
     reaches     = last_word ? (5'(offset) + 5'(last_bytes) > 5'd16) : (5'(offset) + 5'(WB) > 5'd16);
     available   = (!reaches || following_valid) && !(crosses && !last_word && !following_valid);
-    // One 16-way choice per byte, selected by the offset alone
     for (int j = 0; j < WB; j++) begin
-      logic [15:0][7:0] choices;
-      for (int o = 0; o < 16; o++) choices[o] = window[o + j];
-      word_bytes[j] = byte_mask[j] ? choices[offset] : 8'h00;
+      word_bytes[j] = '0;
+      for (int p = 0; p < POSITIONS; p++) word_bytes[j] |= {8{byte_select[j][p]}} & window[GRAIN * p + j];
     end
   end
 
   // The second beat is refilled the cycle after it moves down, which is early enough because a
   // word never reaches into the second beat right after a move.
-  logic shift_beats, refill, more_beats;
+  logic shift_beats, refill, more_beats, wanting;
   assign shift_beats = in_frame && !last_word && crosses;
-  assign refill      = in_frame && !following_valid && more_beats && beat_valid;
+  assign refill      = wanting && beat_valid;
   assign beat_ready  = start || refill;
+
+  // POPS
+  // A start and the wish for a refill are flip-flops, worked out from the next state, because
+  // beat_ready enables every data register of the crossing's read side. The first frame after
+  // entering M_FRAMES starts a cycle later than the mode allows.
+  logic leaving;
+  assign leaving = !in_frame && tails_left == 2'd0 && !start && !(locked_sync && !training_sync);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      start   <= 1'b0;
+      wanting <= 1'b0;
+    end else begin
+      start   <= mode == M_FRAMES && !leaving && head_first && head_enough && !beat_ready && since_pop >= 2'd2
+              && (start ? 1'b0 : in_frame ? (last_word && tail_words <= 2'd1) : (tails_left <= 2'd2));
+      wanting <= refill ? 1'b0 : start ? (next_beats > 6'd1)
+               : (in_frame && !last_word && more_beats && (shift_beats || !following_valid));
+    end
+
+  // Mode changes happen between frames, and between pattern periods. The locked pattern goes
+  // out for at least eight periods, so the peer always has time to recognize it.
+  always_comb begin
+    mode_next = mode;
+    if (!in_frame && tails_left == 2'd0 && !start)
+      unique case (mode)
+        M_TRAIN:  if (locked_sync && phase == 2'd3) mode_next = M_LOCKED;
+        M_LOCKED: if (!locked_sync && phase == 2'd3) mode_next = M_TRAIN;
+                  else if (ready_sync && !training_sync && phase == 2'd3 && lock_periods[3]) mode_next = M_FRAMES;
+        M_FRAMES: if (!locked_sync) mode_next = M_TRAIN;
+                  else if (training_sync) mode_next = M_LOCKED;
+        default:  mode_next = M_TRAIN;
+      endcase
+  end
 
   // STAGE 1 OUTPUT
   typedef enum logic [1:0] {K_IDLE, K_PATTERN, K_DATA, K_TAIL} kind_t;
@@ -191,7 +245,11 @@ module link_tx_frame #(
   logic [3:0]         s1_pattern;
   logic               s1_first, s1_last, s1_corrupt;
   logic [2:0]         s1_lead;
+  logic [WB-1:0]      s1_lead_select;
   logic signed [4:0]  s1_crc_base;          // byte of this word that carries CRC byte 0
+  logic [3:0]         pattern;
+
+  assign pattern = (mode == M_LOCKED) ? LOCK_PATTERN[4*phase +: 4] : TRAIN_PATTERN[4*phase +: 4];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -202,6 +260,7 @@ module link_tx_frame #(
       first_word      <= 1'b0;
       corrupt         <= 1'b0;
       last_word       <= 1'b0;
+      next_last       <= 1'b0;
       remaining       <= '0;
       offset          <= '0;
       current         <= '0;
@@ -213,7 +272,8 @@ module link_tx_frame #(
       lead            <= '0;
       last_bytes      <= '0;
       tail_words      <= '0;
-      byte_mask       <= '0;
+      byte_select     <= '0;
+      lead_select     <= '0;
       tails_left      <= '0;
       previous        <= '0;
       s1_kind         <= K_IDLE;
@@ -224,6 +284,7 @@ module link_tx_frame #(
       s1_last         <= 1'b0;
       s1_corrupt      <= 1'b0;
       s1_lead         <= '0;
+      s1_lead_select  <= '0;
       s1_crc_base     <= '0;
       frame_started   <= 1'b0;
       underflow       <= 1'b0;
@@ -234,26 +295,16 @@ module link_tx_frame #(
       s1_kind       <= K_IDLE;
       s1_first      <= 1'b0;
       s1_last       <= 1'b0;
-      s1_bytes      <= '0;
+      s1_bytes      <= word_bytes;
 
-      // Mode changes happen between frames, and between pattern periods. The locked pattern goes
-      // out for at least eight periods, so the peer always has time to recognize it.
       if (mode != M_LOCKED) lock_periods <= '0;
       else if (phase == 2'd3 && !lock_periods[3]) lock_periods <= lock_periods + 1'b1;
-      if (!in_frame && tails_left == 2'd0 && !start) begin
-        unique case (mode)
-          M_TRAIN:  if (locked_sync && phase == 2'd3) mode <= M_LOCKED;
-          M_LOCKED: if (!locked_sync && phase == 2'd3) mode <= M_TRAIN;
-                    else if (ready_sync && !training_sync && phase == 2'd3 && lock_periods[3]) mode <= M_FRAMES;
-          M_FRAMES: if (!locked_sync) mode <= M_TRAIN;
-                    else if (training_sync) mode <= M_LOCKED;
-          default:  mode <= M_TRAIN;
-        endcase
-      end
+      mode <= mode_next;
 
       if (mode != M_FRAMES && !in_frame && tails_left == 2'd0) begin
         s1_kind    <= K_PATTERN;
-        s1_pattern <= (mode == M_LOCKED) ? LOCK_PATTERN[4*phase +: 4] : TRAIN_PATTERN[4*phase +: 4];
+        s1_pattern <= pattern;
+        s1_bytes   <= {LANES{pattern}};
       end
 
       // Tail word with the rest of the CRC
@@ -270,6 +321,7 @@ module link_tx_frame #(
         corrupt         <= 1'b0;
         remaining       <= next_data_bytes;
         last_word       <= next_data_bytes <= 10'(WB);
+        next_last       <= next_data_bytes <= 10'(2 * WB);
         // The header beat carries 8 bytes. It goes into the upper half, so the payload beats that
         // follow continue the window without a gap.
         offset          <= 4'd8;
@@ -281,22 +333,26 @@ module link_tx_frame #(
         lead            <= next_lead;
         last_bytes      <= next_last_bytes;
         tail_words      <= tails_for(next_last_bytes);
-        byte_mask       <= '1;
+        byte_select     <= {WB{POSITIONS'(1) << (8 / GRAIN)}};
+        lead_select     <= WB'(1) << next_lead;
       end
 
       // Data word
       if (in_frame) begin
         s1_kind      <= K_DATA;
-        s1_bytes     <= word_bytes;
         s1_previous  <= first_word ? '0 : previous;
         s1_first     <= first_word;
         s1_last      <= last_word;
         s1_lead      <= lead;
+        s1_lead_select <= lead_select;
         first_word   <= 1'b0;
         previous     <= word_bytes;
         remaining    <= remaining - 10'(WB);
-        last_word    <= remaining <= 10'(2 * WB);
-        for (int j = 0; j < WB; j++) byte_mask[j] <= !(remaining <= 10'(2 * WB)) || 4'(j) < last_bytes;
+        last_word    <= next_last;
+        next_last    <= remaining <= 10'(3 * WB);
+        for (int j = 0; j < WB; j++)
+          byte_select[j] <= (last_word || (next_last && 4'(j) >= last_bytes)) ? '0
+                          : POSITIONS'({byte_select[j], byte_select[j]} >> (POSITIONS - WB / GRAIN));
         offset       <= offset_step;
         if (!available) begin
           corrupt   <= 1'b1;
@@ -328,13 +384,12 @@ module link_tx_frame #(
   logic [WB-1:0][7:0]   crc_bytes;
 
   // The CRC words lag the wire words by the lead bytes. They are built from registered words in
-  // a stage of their own.
+  // a stage of their own. The previous word is already zero in a frame's first word.
   always_comb begin
-    crc_window = {s1_bytes, s1_first ? {WB{8'h00}} : s1_previous};
+    crc_window = {s1_bytes, s1_previous};
     for (int j = 0; j < WB; j++) begin
-      logic [WB-1:0][7:0] choices;
-      for (int l = 0; l < WB; l++) choices[l] = crc_window[j + WB - l];
-      crc_bytes[j] = choices[s1_lead];
+      crc_bytes[j] = '0;
+      for (int l = 0; l < WB; l++) crc_bytes[j] |= {8{s1_lead_select[l]}} & crc_window[j + WB - l];
     end
   end
 
@@ -374,8 +429,7 @@ module link_tx_frame #(
   logic [31:0]        sc_term;
   logic [3:0]         sc_pattern;
   logic               sc_first, sc_last, sc_corrupt;
-  logic [2:0]         sc_lead;
-  logic [WB-1:0][2:0] sc_select;            // per byte: 0 data, c + 1 for CRC byte c
+  logic [WB-1:0][3:0] sc_select;            // per byte, one-hot: CRC byte c
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -386,22 +440,21 @@ module link_tx_frame #(
       sc_first    <= 1'b0;
       sc_last     <= 1'b0;
       sc_corrupt  <= 1'b0;
-      sc_lead     <= '0;
       sc_select   <= '0;
     end else begin
       sc_kind     <= sb_kind;
       sc_bytes    <= sb_bytes;
-      for (int i = 0; i < 32; i++) sc_term[i] <= ^(sb_crc_bytes & DATA_MASK[i]);
+      // A frame's first term carries the start value, so the loop only clears the register.
+      for (int i = 0; i < 32; i++) sc_term[i] <= ^(sb_crc_bytes & DATA_MASK[i]) ^ (sb_first && START_TERM[sb_lead][i]);
       sc_pattern  <= sb_pattern;
       sc_first    <= sb_first;
       sc_last     <= sb_last;
       sc_corrupt  <= sb_corrupt;
-      sc_lead     <= sb_lead;
       for (int j = 0; j < WB; j++) begin
-        sc_select[j] <= 3'd0;
+        sc_select[j] <= '0;
         if ((sb_kind == K_DATA && sb_last) || sb_kind == K_TAIL)
           for (int c = 0; c < 4; c++)
-            if (sb_crc_base == 5'(j - c)) sc_select[j] <= 3'(c + 1);
+            if (sb_crc_base == 5'(j - c)) sc_select[j][c] <= 1'b1;
       end
     end
 
@@ -410,7 +463,7 @@ module link_tx_frame #(
   logic [WB-1:0][7:0] s2_bytes;
   logic [3:0]         s2_pattern;
   logic               s2_first, s2_corrupt;
-  logic [WB-1:0][2:0] s2_select;
+  logic [WB-1:0][3:0] s2_select;
   logic [31:0]        crc, crc_state;
 
   always_comb
@@ -432,7 +485,7 @@ module link_tx_frame #(
       s2_first    <= sc_first;
       s2_select   <= sc_select;
       if (sc_kind == K_DATA && sc_last) s2_corrupt <= sc_corrupt;
-      if (sc_kind == K_DATA) crc <= (sc_first ? START_TERM[sc_lead] : crc_state) ^ sc_term;
+      if (sc_kind == K_DATA) crc <= (sc_first ? '0 : crc_state) ^ sc_term;
     end
 
   // STAGE 3: WIRE WORD
@@ -442,12 +495,11 @@ module link_tx_frame #(
   // A frame that ran dry is sent with a wrong CRC, so the peer drops it and asks for it again.
   assign crc_sent = ~crc ^ {31'h0, s2_corrupt};
 
+  // Bytes that carry CRC are zero in the data path, and pattern words come with their bytes filled in.
   always_comb
     for (int j = 0; j < WB; j++) begin
-      logic [4:0][7:0] choices;
-      choices[0] = s2_bytes[j];
-      for (int c = 0; c < 4; c++) choices[c + 1] = crc_sent[8*c +: 8];
-      wire_bytes[j] = choices[s2_select[j]];
+      wire_bytes[j] = s2_bytes[j];
+      for (int c = 0; c < 4; c++) wire_bytes[j] |= {8{s2_select[j][c]}} & crc_sent[8*c +: 8];
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -456,21 +508,9 @@ module link_tx_frame #(
       frame_word <= '0;
       sending    <= 1'b0;
     end else begin
-      sending <= mode == M_FRAMES;
-      unique case (s2_kind)
-        K_PATTERN: begin
-          data_word  <= {LANES{s2_pattern}};
-          frame_word <= s2_pattern;
-        end
-        K_DATA, K_TAIL: begin
-          data_word  <= wire_bytes;
-          frame_word <= (s2_kind == K_DATA && s2_first) ? 4'hF : 4'h0;
-        end
-        default: begin
-          data_word  <= '0;
-          frame_word <= '0;
-        end
-      endcase
+      sending    <= mode == M_FRAMES;
+      data_word  <= wire_bytes;
+      frame_word <= (s2_kind == K_PATTERN) ? s2_pattern : (s2_kind == K_DATA && s2_first) ? 4'hF : 4'h0;
     end
 
   logic unused;
