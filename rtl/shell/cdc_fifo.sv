@@ -47,9 +47,9 @@ module cdc_fifo #(
   // WRITE SIDE
   // The far pointer is converted to binary in a register, and room for two entries is worked out
   // a cycle ahead, so wr_ready comes from flip-flops. One entry of the FIFO is never used.
-  logic [ADDR_BITS:0] wr_ptr, wr_published, rd_gray_at_wr, rd_ptr_at_wr;
+  logic [ADDR_BITS:0] wr_ptr, wr_ptr_step, wr_published, rd_gray_at_wr, rd_ptr_at_wr;
   logic [ADDR_BITS:0] wr_ptr_next, wr_published_next;
-  logic               write, lost, wr_open;
+  logic               write, lost, wr_open, rewind;
 
   cdc_sync #(.WIDTH(ADDR_BITS + 1)) rd_gray_sync (.clk(wr_clk), .rst(wr_reset), .in(rd_gray_out), .out(rd_gray_at_wr));
 
@@ -61,17 +61,20 @@ module cdc_fifo #(
 
   // A group that lost an entry to a full FIFO is dropped whole at its commit.
   always_comb begin
-    wr_ptr_next       = wr_ptr + {{ADDR_BITS{1'b0}}, write};
+    wr_ptr_next       = write ? wr_ptr_step : wr_ptr;
     wr_published_next = wr_published;
     wr_dropped        = 1'b0;
+    rewind            = 1'b0;
     if (!COMMIT) begin
       wr_published_next = wr_ptr_next;
     end else if (wr_discard) begin
       wr_ptr_next = wr_published;
+      rewind      = 1'b1;
     end else if (wr_commit) begin
       if (lost || (wr_valid && !wr_ready)) begin
         wr_ptr_next = wr_published;
         wr_dropped  = 1'b1;
+        rewind      = 1'b1;
       end else begin
         wr_published_next = wr_ptr_next;
       end
@@ -81,6 +84,7 @@ module cdc_fifo #(
   always_ff @(posedge wr_clk or posedge wr_reset)
     if (wr_reset) begin
       wr_ptr       <= '0;
+      wr_ptr_step  <= (ADDR_BITS+1)'(1);
       wr_published <= '0;
       wr_gray      <= '0;
       lost         <= 1'b0;
@@ -92,6 +96,7 @@ module cdc_fifo #(
       if (wr_commit || wr_discard) lost <= 1'b0;
       else if (wr_valid && !wr_ready) lost <= 1'b1;
       wr_ptr       <= wr_ptr_next;
+      wr_ptr_step  <= rewind ? wr_published + 1'b1 : write ? wr_ptr_step + 1'b1 : wr_ptr_step;
       wr_published <= wr_published_next;
       wr_gray      <= to_gray(wr_published_next);
     end
