@@ -142,10 +142,10 @@ module link_rx_train #(
     end
 
   // PHASE SEARCH
-  // Each lane window is compared with one rotation of each pattern per cycle. The compares are
-  // registered, so the results land a cycle later and the plan is used three cycles after the search.
-  logic [15:0]         rotated_train, rotated_lock;
-  logic [NL-1:0][15:0] captured;
+  // Each lane window is turned one bit per cycle and compared with both patterns, which is the
+  // same as comparing it with one rotation of each. The compares are registered, so the results
+  // land a cycle later and the plan is used three cycles after the search.
+  logic [NL-1:0][15:0] captured;          // turned one bit left per search cycle
   logic [NL-1:0][3:0]  phase;
   logic [NL-1:0]       found, found_lock;
   logic [NL-1:0][2:0]  shift_next;
@@ -161,8 +161,8 @@ module link_rx_train #(
       hit_phase <= '0;
     end else begin
       for (int l = 0; l < NL; l++) begin
-        hit_train[l] <= state == S_SEARCH && captured[l] == rotated_train;
-        hit_lock[l]  <= state == S_SEARCH && captured[l] == rotated_lock;
+        hit_train[l] <= state == S_SEARCH && captured[l] == TRAIN_PATTERN;
+        hit_lock[l]  <= state == S_SEARCH && captured[l] == LOCK_PATTERN;
       end
       hit_phase <= count[3:0];
     end
@@ -245,8 +245,6 @@ module link_rx_train #(
       tap_last        <= 1'b0;
       tap_before_last <= 1'b0;
       eyes_ok         <= 1'b0;
-      rotated_train   <= TRAIN_PATTERN;
-      rotated_lock    <= LOCK_PATTERN;
       captured        <= '0;
       phase           <= '0;
       found           <= '0;
@@ -332,9 +330,7 @@ module link_rx_train #(
         end
 
         S_ALIGN_SETTLE: begin
-          rotated_train <= TRAIN_PATTERN;
-          rotated_lock  <= LOCK_PATTERN;
-          found         <= '0;
+          found <= '0;
           if (at_settle) begin
             for (int l = 0; l < NL; l++) captured[l] <= history[l][19:4];
             clear = 1'b1;
@@ -343,8 +339,7 @@ module link_rx_train #(
         end
 
         S_SEARCH: begin
-          rotated_train <= {rotated_train[0], rotated_train[15:1]};
-          rotated_lock  <= {rotated_lock[0], rotated_lock[15:1]};
+          for (int l = 0; l < NL; l++) captured[l] <= {captured[l][14:0], captured[l][15]};
           if (at_15) begin
             clear = 1'b1;
             state <= S_SHIFT;
