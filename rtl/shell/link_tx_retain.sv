@@ -49,8 +49,8 @@ module link_tx_retain #(
   logic                input_busy;        // inside a frame
   logic                held_valid, source_valid, source_first, source_last, accept;
   logic [134:0]        held_beat, source_beat;
-  logic [RING_BITS:0]  free_beats;
-  logic [TABLE_BITS:0] free_frames;
+  logic [RING_BITS:0]  used_beats;
+  logic [TABLE_BITS:0] used_frames;
   logic                room_data, room_other;
   logic [RING_BITS:0]  entry_start;
   logic [15:0]         entry_seq;
@@ -63,8 +63,8 @@ module link_tx_retain #(
 
   // DATA frames keep a reserve free, so a full retain ring never holds back a status, grant or
   // acknowledge. Room is worked out a cycle early with one beat and one frame of margin.
-  assign free_beats  = (RING_BITS+1)'(RING) - (beat_head - beat_tail);
-  assign free_frames = (TABLE_BITS+1)'(TABLE) - (frame_head - frame_tail);
+  assign used_beats  = beat_head - beat_tail;
+  assign used_frames = frame_head - frame_tail;
   assign accept      = source_valid && (input_busy || (source_beat[3:0] == 4'd2 ? room_data : room_other));
 
   always_ff @(posedge clk or posedge rst)
@@ -75,10 +75,10 @@ module link_tx_retain #(
       held_beat  <= '0;
       txf_ready  <= 1'b0;
     end else begin
-      room_other <= free_beats >= (RING_BITS+1)'(MAX_BEATS + 1)
-                 && free_frames >= (TABLE_BITS+1)'(2);
-      room_data  <= free_beats >= (RING_BITS+1)'(MAX_BEATS + 1 + DATA_RESERVE_BEATS)
-                 && free_frames >= (TABLE_BITS+1)'(2 + DATA_RESERVE_FRAMES);
+      room_other <= used_beats <= (RING_BITS+1)'(RING - MAX_BEATS - 1)
+                 && used_frames <= (TABLE_BITS+1)'(TABLE - 2);
+      room_data  <= used_beats <= (RING_BITS+1)'(RING - MAX_BEATS - 1 - DATA_RESERVE_BEATS)
+                 && used_frames <= (TABLE_BITS+1)'(TABLE - 2 - DATA_RESERVE_FRAMES);
       if (txf_valid && txf_ready && !accept) begin
         held_valid <= 1'b1;
         held_beat  <= {txf_last, txf_first, txf_bytes, txf_data};
