@@ -180,3 +180,161 @@ Not checked
   The pin plan now gives them ``PULLMODE=DOWN``, the pin check rejects any
   pull mode other than ``UP``, ``DOWN`` and ``NONE``, and the shell placed
   and routed again with the same figures packs without error.
+
+Area cut and 200 MHz
+--------------------
+
+Commit: 903c240
+
+The link logic was cut while the units were made to fit variant A, and the
+word clocks were brought to 200 MHz out of context. The frames, CRC, sequence
+numbers, replay, credits and training rules are unchanged. We measured each
+unit synthesized alone with ``synth_ecp5 -nowidelut``, as the full design now
+is, and counted packed LUT cells (``TRELLIS_COMB``, carry included). The
+``ooc-rx`` and ``ooc-tx`` targets now synthesize the same way, keep one log per
+seed, and ``ooc-area`` gives the packed counts.
+
+Where the area went:
+
+* **The transmit gearbox.** With 12 lanes a word starts at an even offset into
+  the two-beat window, so each byte has 8 candidates, not 16. Each byte now has
+  its own one-hot copy of the offset, cleared where the byte carries no data,
+  and the choice is an AND-OR. The lead alignment of the CRC words and the
+  choice of CRC bytes on the wire are one-hot as well, and pattern words carry
+  their bytes through the pipeline, so the last stage needs no three-way choice.
+* **The receive packer.** The shifting 16-byte accumulator with its flush
+  buffer became a ring of two beats written at a one-hot write position. A
+  frame starts on a beat boundary, so each beat is one half of the ring, and a
+  last beat that spills behind a complete one goes out in the next cycle.
+* **The training state.** The seven lanes share one set of run and eye
+  arithmetic. After each tap the per-lane state rotates once round during the
+  move and settle that follow, and the centres are taken in a second pass at
+  the end of the sweep. The phase search turns each captured window and
+  compares it with the fixed patterns, and shifts are kept to the 0 to 7 bits
+  that a valid plan gives.
+* **Room in the retain ring.** The space in use is compared with constants
+  instead of subtracting it from the sizes first.
+
+Where the time went, once the long paths were known:
+
+* The pops from the transmit crossing enable every data register of its read
+  side. A frame start and the wish for a refill are now flip-flops worked out
+  from the next state, the header arithmetic takes one more stage, and the
+  crossing keeps its pointer compares and pointer steps in registers.
+* The CRC start value of a frame rides in its first data term, so the
+  transmit loop only clears the register.
+* Inbound words pass one more register stage, which holds the lane compare and
+  the frame-lane history, and the length checks and the expected residue are
+  registered.
+* The training sequencer's count compares, pattern compares, shift plan and
+  lane agreement are registered. The plan is used three cycles after the
+  search, and the verify step sees each word two cycles late.
+
+Packed LUT cells, each unit synthesized alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - 537e794
+     - 903c240
+     - Change
+   * - ``link_rx_train``
+     - 1,541
+     - 965
+     - -576
+   * - ``link_rx_frame``
+     - 1,484
+     - 1,104
+     - -380
+   * - ``link_rx`` (whole, with crossing and registers)
+     - 3,378
+     - 2,420
+     - -958
+   * - ``link_tx_frame``
+     - 1,792
+     - 1,611
+     - -181
+   * - ``link_tx_retain``
+     - 1,287
+     - 1,260
+     - -27
+   * - ``link_tx`` (whole, with crossing and registers)
+     - 3,526
+     - 3,312
+     - -214
+
+The carry cells of ``link_rx`` fell from 239 to 160 and its flip-flops from
+1,544 to 1,526. ``link_tx`` has 161 carry cells against 154 and 2,136
+flip-flops against 2,077. The EBRs (2 and 4) and the 101 distributed RAM
+cells of ``link_tx`` are unchanged.
+
+Maximum frequency after routing, ``--placer static``, rx and tx at 200 MHz and
+core at 120 MHz (MHz, 537e794 on seeds 1 to 3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Seed
+     - rx_clk
+     - core_clk (rx)
+     - tx_clk
+     - core_clk (tx)
+   * - 1
+     - 202.6 (169.0)
+     - 189.4 (192.3)
+     - 209.7 (185.1)
+     - 168.2 (158.3)
+   * - 2
+     - 208.7 (178.8)
+     - 192.3 (195.2)
+     - 207.8 (185.0)
+     - 160.9 (166.3)
+   * - 3
+     - 202.3 (174.2)
+     - 196.4 (194.0)
+     - 204.5 (174.7)
+     - 163.5 (166.2)
+   * - 4
+     - 201.0
+     - 194.9
+     - 199.7
+     - 172.2
+   * - 5
+     - 199.9
+     - 190.5
+     - 210.6
+     - 162.3
+
+::
+
+  Info: Max frequency for clock   'rx_clk': 202.63 MHz (PASS at 200.00 MHz)
+  Info: Max frequency for clock 'core_clk': 189.39 MHz (PASS at 120.00 MHz)
+  Info: Max frequency for clock   'tx_clk': 209.69 MHz (PASS at 200.00 MHz)
+  Info: Max frequency for clock 'core_clk': 168.18 MHz (PASS at 120.00 MHz)
+
+Both word clocks pass on seeds 1 to 3. Seed 5 misses by 0.1% on rx_clk and
+seed 4 by 0.2% on tx_clk, so the margin at 200 MHz is thin. The worst
+remaining paths are five or six LUTs with long routes, in the training
+sequencer's next state and in the receive ring's write selects.
+
+The loopback test passed after every step, on seeds 1 to 5. Against the
+previous RTL it gives the same trained taps and shifts on seeds 1 to 3, and a
+link-up at 43.9 us against 43.7 us. The extra time is the centre pass and the
+pipeline stages, about 0.1 us a training. ``make unit`` and ``make top-sim``
+give the results of 537e794, with the same 12 of 17 scenarios passing.
+
+Not met or not checked:
+
+* The requirements' estimates are still exceeded: ``link_rx`` by 620 LUT
+  cells (2,420 against 1,800) and ``link_tx`` by 1,712 (3,312 against 1,600).
+  The largest parts left are the transmit CRC terms over 48-bit words, the
+  retain ring's frame table in distributed RAM with two read ports and its
+  holding register, and the receive ring's byte placement.
+* The full design was not synthesized again, so the per-module counts with the
+  hierarchy kept were not remeasured.
+* The 12-lane receiver and 6-lane transmitter of the far end are covered only
+  by the loopback test, not by a timing run.
+* The placed shell with a stub core and the four-state run were not repeated.
