@@ -47,9 +47,9 @@ module cdc_fifo #(
   // WRITE SIDE
   // The far pointer is converted to binary in a register, and room for two entries is worked out
   // a cycle ahead, so wr_ready comes from flip-flops. One entry of the FIFO is never used.
-  logic [ADDR_BITS:0] wr_ptr, wr_published, rd_gray_at_wr, rd_ptr_at_wr;
+  logic [ADDR_BITS:0] wr_ptr, wr_ptr_step, wr_published, rd_gray_at_wr, rd_ptr_at_wr;
   logic [ADDR_BITS:0] wr_ptr_next, wr_published_next;
-  logic               write, lost, wr_open;
+  logic               write, lost, wr_open, rewind;
 
   cdc_sync #(.WIDTH(ADDR_BITS + 1)) rd_gray_sync (.clk(wr_clk), .rst(wr_reset), .in(rd_gray_out), .out(rd_gray_at_wr));
 
@@ -61,17 +61,20 @@ module cdc_fifo #(
 
   // A group that lost an entry to a full FIFO is dropped whole at its commit.
   always_comb begin
-    wr_ptr_next       = wr_ptr + {{ADDR_BITS{1'b0}}, write};
+    wr_ptr_next       = write ? wr_ptr_step : wr_ptr;
     wr_published_next = wr_published;
     wr_dropped        = 1'b0;
+    rewind            = 1'b0;
     if (!COMMIT) begin
       wr_published_next = wr_ptr_next;
     end else if (wr_discard) begin
       wr_ptr_next = wr_published;
+      rewind      = 1'b1;
     end else if (wr_commit) begin
       if (lost || (wr_valid && !wr_ready)) begin
         wr_ptr_next = wr_published;
         wr_dropped  = 1'b1;
+        rewind      = 1'b1;
       end else begin
         wr_published_next = wr_ptr_next;
       end
@@ -81,6 +84,7 @@ module cdc_fifo #(
   always_ff @(posedge wr_clk or posedge wr_reset)
     if (wr_reset) begin
       wr_ptr       <= '0;
+      wr_ptr_step  <= (ADDR_BITS+1)'(1);
       wr_published <= '0;
       wr_gray      <= '0;
       lost         <= 1'b0;
@@ -92,20 +96,25 @@ module cdc_fifo #(
       if (wr_commit || wr_discard) lost <= 1'b0;
       else if (wr_valid && !wr_ready) lost <= 1'b1;
       wr_ptr       <= wr_ptr_next;
+      wr_ptr_step  <= rewind ? wr_published + 1'b1 : write ? wr_ptr_step + 1'b1 : wr_ptr_step;
       wr_published <= wr_published_next;
       wr_gray      <= to_gray(wr_published_next);
     end
 
   // READ SIDE
-  logic [ADDR_BITS:0] rd_ptr, wr_gray_at_rd, wr_ptr_at_rd;
-  logic               stage_valid, out_valid, out_take, stage_move, issue;
+  logic [ADDR_BITS:0] rd_ptr, rd_ptr_step, wr_gray_at_rd, wr_ptr_at_rd, wr_ptr_at_rd_next;
+  logic               stage_valid, out_valid, out_take, stage_move, issue, filled;
   logic [WIDTH-1:0]   stage_data;
 
   cdc_sync #(.WIDTH(ADDR_BITS + 1)) wr_gray_sync (.clk(rd_clk), .rst(rd_reset), .in(wr_gray), .out(wr_gray_at_rd));
 
   assign out_take   = ~out_valid | rd_ready;
   assign stage_move = stage_valid & out_take;
-  assign issue      = wr_alive & (rd_ptr != wr_ptr_at_rd) & (~stage_valid | stage_move);
+  assign issue      = wr_alive & filled & (~stage_valid | stage_move);
+
+  // The pointer compare is registered, and the pointer is kept a step ahead as well, so the read
+  // enable is a single gate from rd_ready.
+  assign wr_ptr_at_rd_next = from_gray(wr_gray_at_rd);
 
   always_ff @(posedge rd_clk)
     if (issue) stage_data <= memory[rd_ptr[ADDR_BITS-1:0]];
@@ -113,19 +122,23 @@ module cdc_fifo #(
   always_ff @(posedge rd_clk or posedge rd_reset)
     if (rd_reset) begin
       rd_ptr      <= '0;
+      rd_ptr_step <= (ADDR_BITS+1)'(1);
       rd_gray_out <= '0;
+      filled      <= 1'b0;
       stage_valid <= 1'b0;
       out_valid    <= 1'b0;
       rd_data      <= '0;
       wr_ptr_at_rd <= '0;
       rd_level     <= '0;
     end else begin
-      wr_ptr_at_rd <= from_gray(wr_gray_at_rd);
+      wr_ptr_at_rd <= wr_ptr_at_rd_next;
+      filled       <= issue ? (rd_ptr_step != wr_ptr_at_rd_next) : (rd_ptr != wr_ptr_at_rd_next);
       rd_level     <= {1'b0, wr_ptr_at_rd - rd_ptr} + {{ADDR_BITS+1{1'b0}}, stage_valid}
                     + {{ADDR_BITS+1{1'b0}}, out_valid};
       if (issue) begin
-        rd_ptr      <= rd_ptr + 1'b1;
-        rd_gray_out <= to_gray(rd_ptr + 1'b1);
+        rd_ptr      <= rd_ptr_step;
+        rd_ptr_step <= rd_ptr_step + 1'b1;
+        rd_gray_out <= to_gray(rd_ptr_step);
       end
       stage_valid <= issue | (stage_valid & ~stage_move);
       out_valid   <= stage_move | (out_valid & ~rd_ready);
