@@ -21,7 +21,7 @@ VERILATE := verilator --cc --exe --build -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wn
 
 # Unit testbenches, then the developer tests of other folders
 UNIT   := decode_core table_builder history_copier
-OTHERS := decode_smoke engine_smoke link_loop sdram_spi dispatch
+OTHERS := decode_smoke engine_smoke link_loop sdram_spi dispatch bridge_first_cycle bridge_mid_access
 
 .PHONY: all fresh unit others planted summary full clean $(UNIT) $(OTHERS) \
         $(addprefix planted-,$(UNIT))
@@ -138,6 +138,15 @@ sdram_spi:
 dispatch:
 	$(call record,dispatch,mkdir -p $(OUT)/dispatch && \
 	  timeout $(LIMIT) $(MAKE) -C dispatch sim BUILD=$(OUT)/dispatch)
+
+# Both parts share one build, so the second waits for the first.
+bridge_first_cycle:
+	$(call record,bridge_first_cycle,mkdir -p $(OUT)/reg_bridge && \
+	  timeout $(LIMIT) $(MAKE) -C reg_bridge run PART=first BUILD=$(OUT)/reg_bridge,count)
+
+bridge_mid_access: bridge_first_cycle
+	$(call record,bridge_mid_access,mkdir -p $(OUT)/reg_bridge && \
+	  timeout $(LIMIT) $(MAKE) -C reg_bridge run PART=mid BUILD=$(OUT)/reg_bridge,count)
 
 # SUMMARY
 # A run without a status file did not run, and counts as failed.
