@@ -250,3 +250,140 @@ Not checked
   the copier takes its corpus tokens from the harness decoder.
 * The trailer port's layout is not in the interface note. We checked it as
   the trailer bytes in order, byte 0 in bits 7:0.
+
+Register bridge at domain resets
+================================
+
+Commit: 3f42d1d (testbench, run with the message wording that this record commits), RTL of ``rtl/shell`` at ba6037b
+
+Through SPI the earliest register access lands hundreds of domain cycles
+after a reset ends, so we drive ``spi_regs`` directly in
+``tests/unit/reg_bridge``. The register port is reached by SPI frames at
+6.25 MHz, and each domain port talks to a register block that answers 1 to
+4 cycles after its request. The clocks run at 25, 90, 125, 150 and 150 MHz
+with phases drawn from the seed. A domain reset is asserted at any instant
+and released just after a clock edge of its domain, as its synchronizer
+would release it.
+
+.. code-block:: sh
+
+   make -C tests/unit bridge_first_cycle bridge_mid_access
+   make -C tests/unit/reg_bridge run PART=all SEEDS="1 2 3"
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Checks, for each of core, sdram, rx and tx
+   * - ``first``
+     - A read and a write held against a domain in reset: no ``dom_req``,
+       acknowledge or busy while the reset is asserted, no request taken,
+       the error word ``0xDEAD000n`` with status bit 0 exactly 56 mgmt
+       cycles after the access leaves idle, ``BRIDGE_ERROR`` naming the
+       domain, and the write dropped. Then the reset released from 80 ns
+       before the request rises to 40 ns after it, in half-cycle steps:
+       exactly one request, taken three edges after the port first sees
+       the request (edge 4 when it was up during the reset), the right
+       read data or a write that reads back, and status 0.
+   * - ``mid``
+     - A reset asserted 40 to 340 ns after the access starts, in steps of
+       one domain cycle, held for 1 to 6 domain cycles or for 76 mgmt
+       cycles. The outcome depends on where the access was when the reset
+       came. Before the domain took the request it is an access to a domain
+       in reset. Once the domain has it, the access must end with the
+       bridge error and not run again. After the management side has the
+       acknowledge, the answer may be kept or turned into the error, but no
+       other data may be returned. The next access must then work.
+
+Results
+-------
+
+Each part ran with seeds 1 and 2. The first part takes 3 s a seed and the
+second 9 s, with a 20 s build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - Run
+     - Passed
+     - Failed
+     - Note
+   * - ``first``, current bridge
+     - 1,096
+     - 0
+     -
+   * - ``first``, bridge with the request synchronizer not reset
+     - 1,022
+     - 74
+     - every case with the request up as the reset ends
+   * - ``mid``, current bridge
+     - 2,269
+     - 269
+     - listed in ``tests/known_misses.tsv``
+
+The broken copy (outside the repository) clocks ``request_sync`` without
+the reset, so the request is carried through the synchronizer during the
+reset::
+
+   404050300 FAIL core request taken at edge 2 after the reset, seen rising at edge 1, expected edge 4
+
+The second part found two faults in the bridge, in 624 resets over the two
+seeds (142 before the domain took the request, 98 with the access in the
+domain and 384 after the acknowledge had crossed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Failure
+     - Short reset
+     - Long reset
+   * - access in the domain answered normally, where the bridge error is due
+     - 46
+     - 0
+   * - request run again once the reset ends
+     - 102
+     - 0
+   * - next read returns a write that was made before the reset
+     - 48
+     - 0
+   * - read answered ``0x00000000`` with status 0
+     - 38
+     - 35
+
+From the reports::
+
+   3689624961 FAIL rx write reset 106.72 ns after its start, already in the domain: 00000000 status 00, expected the bridge error
+   3689624961 FAIL rx write repeated 1 times after the reset
+   3702904961 FAIL first access after a reset during an access: rx read 881f1a41 status 00, expected a002000c
+   1490656846 FAIL core read reset 171.76 ns after its start, already answered: 00000000 status 00, expected a0000038
+
+The domain reset clears ``request_sync``, ``pending`` and ``acknowledge`` in
+``reg_bridge_port``, but the management side keeps ``request`` high until it
+sees an acknowledge or its timeout. A reset shorter than the remaining
+timeout is therefore followed by the same request again. The domain runs
+the access a second time, the management side answers it normally, and a
+write lands after the reset that should have cleared it. The same repeat
+happens when the acknowledge has already crossed but ``request`` has not yet
+fallen. An rx reset after a loss of framing lasts about 16 mgmt cycles, so
+the real design meets this case. The interface note ends such an access
+with the bridge error.
+
+The reset also clears ``read_data`` while the acknowledge is still in the
+management synchronizer. The management side then takes ``port_data`` as
+zero and returns it with status 0, whatever the length of the reset.
+
+A fix needs the management side to learn that the domain was reset during
+its access, for example a reset flag synchronized to mgmt that ends the
+access with the error, and the read data held until the acknowledge has
+been taken. The bridge is unchanged here.
+
+Not checked
+-----------
+
+* The real register blocks of each domain, which stand behind the ports in
+  the top-level testbench. Here one register model serves every domain.
+* SPI clocks below 6.25 MHz, where a read's answer is sampled later.
+* A reset of the mgmt domain during an access.

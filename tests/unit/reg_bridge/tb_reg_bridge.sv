@@ -136,6 +136,11 @@ module tb_reg_bridge;
     for (int i = 0; i < 16; i++) expected[d][i] = reset_value(d, i);
   endfunction
 
+  function automatic string kind(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
   // CHECK BOOKKEEPING
   int passed, failed;
 
@@ -269,7 +274,7 @@ module tb_reg_bridge;
                         NAME[d], offset, answer, status, expected[d][index]));
       end
       check(accesses[d] == taken + 1,
-            $sformatf("%s %s, reset end %0.2f ns: %0d requests", NAME[d], write ? "write" : "read",
+            $sformatf("%s %s, reset end %0.2f ns: %0d requests", NAME[d], kind(write),
                       offset, accesses[d] - taken));
       check(access_edge[d] == expected_edge,
             $sformatf("%s request taken at edge %0d after the reset, seen rising at edge %0d, expected edge %0d",
@@ -328,13 +333,13 @@ module tb_reg_bridge;
           if (long_reset) begin
             check(write ? status inside {8'h01, 8'h02} : answer == (ERROR_WORD | 32'(d)) && status == 8'h01,
                   $sformatf("%s %s reaching a reset past the timeout: %h status %h", NAME[d],
-                            write ? "write" : "read", answer, status));
+                            kind(write), answer, status));
             check(after_release == 0,
                   $sformatf("%s took %0d requests after a timed-out access", NAME[d], after_release));
           end else begin
             check(answered && (write || answer == reset_value(d, index)),
                   $sformatf("%s %s reaching a short reset: %h status %h", NAME[d],
-                            write ? "write" : "read", answer, status));
+                            kind(write), answer, status));
             check(accesses[d] == taken + 1,
                   $sformatf("%s took %0d requests for an access reaching a short reset", NAME[d],
                             accesses[d] - taken));
@@ -347,10 +352,10 @@ module tb_reg_bridge;
         IN_DOMAIN: begin
           check(write ? status inside {8'h01, 8'h02} : answer == (ERROR_WORD | 32'(d)) && status == 8'h01,
                 $sformatf("%s %s reset %0.2f ns after its start, already in the domain: %h status %h, expected the bridge error",
-                          NAME[d], write ? "write" : "read", offset, answer, status));
+                          NAME[d], kind(write), offset, answer, status));
           check(after_release == 0,
                 $sformatf("%s %s repeated %0d times after the reset", NAME[d],
-                          write ? "write" : "read", after_release));
+                          kind(write), after_release));
         end
 
         // Either the answer taken taken the reset or the bridge error, never other data
@@ -359,10 +364,10 @@ module tb_reg_bridge;
                       : (answered && answer == old_value) ||
                         (answer == (ERROR_WORD | 32'(d)) && status == 8'h01),
                 $sformatf("%s %s reset %0.2f ns after its start, already answered: %h status %h, expected %h",
-                          NAME[d], write ? "write" : "read", offset, answer, status, old_value));
+                          NAME[d], kind(write), offset, answer, status, old_value));
           check(after_release == 0,
                 $sformatf("%s %s repeated %0d times after the reset", NAME[d],
-                          write ? "write" : "read", after_release));
+                          kind(write), after_release));
         end
       endcase
 
