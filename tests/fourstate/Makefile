@@ -1,0 +1,29 @@
+ROOT  := $(abspath ../..)
+BUILD ?= $(ROOT)/build/fourstate
+
+PKG_SRC := $(ROOT)/rtl/pkg/hi_pkg.sv $(filter-out $(ROOT)/rtl/pkg/hi_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*/*_pkg.sv)))
+RTL_SRC := $(PKG_SRC) $(filter-out $(PKG_SRC),$(sort $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/engine/*.sv \
+             $(ROOT)/rtl/core/*.sv $(ROOT)/rtl/shell/*.sv))) $(ROOT)/rtl/top/hi_top.sv
+PRIM_SRC := $(sort $(wildcard $(ROOT)/rtl/prim/*.sv))
+
+# The testbench comes first, so its 1 ps timescale also covers the RTL and
+# the primitive models, which declare none.
+TB := $(CURDIR)/tb_fourstate.sv $(ROOT)/tests/models/spi_master.sv
+
+.PHONY: run clean
+
+run: $(BUILD)/variant_0.log $(BUILD)/variant_1.log
+	@grep -h "^FAIL\|^variant\| passed, " $^
+	@! grep -q "^FAIL\|did not" $^
+
+$(BUILD)/variant_%.vvp: $(TB) $(RTL_SRC) $(PRIM_SRC)
+	mkdir -p $(BUILD)
+	iverilog -g2012 -Ptb_fourstate.VARIANT=$* -s tb_fourstate -o $@ $(TB) $(RTL_SRC) $(PRIM_SRC) \
+	  > $(BUILD)/variant_$*.compile.log 2>&1 || { grep -v "^\s" $(BUILD)/variant_$*.compile.log | head -40; exit 1; }
+
+$(BUILD)/variant_%.log: $(BUILD)/variant_%.vvp
+	vvp -n $< > $@ 2>&1 || echo "FAIL vvp exit status $$?" >> $@
+	@tail -1 $@ | grep -qE "^[0-9]+ passed, [0-9]+ failed$$" || echo "FAIL the run did not finish" >> $@
+
+clean:
+	rm -rf $(BUILD)
