@@ -20,7 +20,7 @@ ECP5_CELLS := -v $(shell yosys-config --datdir)/ecp5/cells_bb.v
 ECP5_SIM_CELLS := read_verilog -lib +/ecp5/cells_sim.v
 
 .PHONY: all ci docs lint corpus corpus-full refmodel model-check model-check-full model \
-        unit top-sim fourstate synth pack pins mutants release pnr-a pnr-b clean
+        unit top-sim fourstate fourstate-netlist synth pack pins mutants release pnr-a pnr-b clean
 
 all: ci
 
@@ -71,6 +71,10 @@ top-sim: corpus refmodel
 # FOUR-STATE RUN (Icarus)
 fourstate:
 	$(MAKE) -C tests/fourstate BUILD=$(abspath $(BUILD))/fourstate
+
+# the same check through a Verilog netlist written by Yosys, outside CI
+fourstate-netlist:
+	$(MAKE) -C tests/fourstate netlist BUILD=$(abspath $(BUILD))/fourstate
 
 # IMPLEMENTATION
 pins:
