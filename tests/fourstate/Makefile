@@ -26,7 +26,7 @@ $(BUILD)/variant_%.vvp: $(TB) $(RTL_SRC) $(PRIM_SRC)
 
 # NETLIST ROUTE (outside CI)
 # The same check on the design as read_slang elaborates it, written out as
-# plain Verilog. Icarus needs about 20 minutes to compile each variant. The
+# plain Verilog. Icarus needs 12 to 20 minutes to compile a variant. The
 # netlist's muxes turn an X select into X where the RTL takes the else branch.
 netlist: $(BUILD)/netlist_0.log $(BUILD)/netlist_1.log
 	@grep -h "^FAIL\|^variant\| passed, " $^
@@ -45,7 +45,7 @@ $(BUILD)/netlist_%.vvp: $(TB) $(BUILD)/netlist_%.v $(PRIM_SRC)
 
 $(BUILD)/%.log: $(BUILD)/%.vvp
 	vvp -n $< > $@ 2>&1 || echo "FAIL vvp exit status $$?" >> $@
-	@tail -1 $@ | grep -qE "^[0-9]+ passed, [0-9]+ failed$$" || echo "FAIL the run did not finish" >> $@
+	@grep -qE "^[0-9]+ passed, [0-9]+ failed$$" $@ || echo "FAIL the run did not finish" >> $@
 
 clean:
 	rm -rf $(BUILD)
