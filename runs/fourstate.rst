@@ -1,7 +1,8 @@
 Four-state run
 ==============
 
-Commit: a3cf132, RTL at ba6037b, Icarus Verilog 13.0 (stable)
+Commit: a3cf132 (testbench), 82e7a0b (netlist target), RTL at ba6037b, Icarus
+Verilog 13.0 (stable), Yosys with ``read_slang``
 
 The testbench in ``tests/fourstate`` wraps ``hi_top`` with the primitive
 models of ``rtl/prim`` under a 1 ps timescale. A 25 MHz oscillator runs
@@ -33,7 +34,8 @@ for 16 us. The first X or Z on each pin is reported.
 
 .. code-block:: sh
 
-   make fourstate                       # both variants
+   make fourstate                       # both variants, from the RTL
+   make fourstate-netlist               # both variants, through Yosys (outside CI)
 
 Result
 ------
@@ -117,41 +119,70 @@ other files alone. These fail in elaboration as well:
 A module above a failing one was not elaborated, so this list can be
 incomplete. The RTL is left unchanged.
 
-A netlist route
----------------
-
-We also wrote the design out of Yosys after ``read_slang`` (with
-``bwmuxmap``, ``bmuxmap`` and ``demuxmap`` so that every cell has a Verilog
-form) and gave that to Icarus. Elaboration in Yosys takes 42 s for variant A
-and yields 34 MB of Verilog. Icarus took 20 minutes to compile variant A.
-Variant B had passed parsing and elaboration and was still in Icarus's
-functor stage when we stopped it. This route is far outside the two
-minutes that CI allows, and we did not run the check through it. Its muxes are also more pessimistic about X than the RTL's
-``if`` and ``case`` statements, so a clean result there would not stand for
-the RTL and an X would need tracing back by hand. It is not committed.
-
-Planted fault
+Netlist route
 -------------
 
-The design itself never ran, so the check was shown on a stand-in
-``hi_top`` (outside the repository) that drives constant pins, floats
-``spi_miso`` while deselected and answers no register. With ``+plant`` the
-testbench forces ``sdram_cke`` to X for 1 us inside the window::
+Because the RTL does not compile, we ran the same testbench on the design
+as ``read_slang`` elaborates it, written out of Yosys as plain Verilog
+(``bwmuxmap``, ``bmuxmap`` and ``demuxmap`` give every cell a Verilog form).
+``make fourstate-netlist`` builds and runs both. It is not a CI stage,
+because Icarus needs 12 to 20 minutes to compile a variant. The Yosys step
+takes under a minute.
 
-   FAIL PLLs not locked in the window, CLOCK_STATUS 00000000
-   14 passed, 1 failed                       (without +plant)
-   FAIL PLLs not locked in the window, CLOCK_STATUS 00000000
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Run
+     - Compile
+     - Simulation
+     - Result
+   * - RTL, either variant
+     - fails in 0.1 s
+     -
+     - not run
+   * - netlist, variant A
+     - 19 min 49 s
+     - 29 s
+     - 15 passed, 0 failed
+   * - netlist, variant B
+     - about 12 min
+     - 17 s
+     - 15 passed, 0 failed
+   * - netlist, variant A, ``+plant``
+     -
+     - 29 s
+     - 14 passed, 1 failed
+
+Both variants are clean, and the CLOCK_STATUS read shows the three PLLs
+locked. From the variant A report::
+
+   CLOCK_STATUS 00000007 status 00
+   PASS sdram_cke
+   PASS spi_miso
+   15 passed, 0 failed
+
+With ``+plant`` the testbench forces ``sdram_cke`` to X for 1 us inside
+the window, and the check reports it::
+
    FAIL sdram_cke 000000000000x at 10.000 us
-   13 passed, 2 failed                       (with +plant)
+   14 passed, 1 failed
 
-The lock check fails on the stand-in as it should, because nothing answers
-the read.
+The netlist is not the RTL text. Its muxes make X from an X select where an
+``if`` statement takes the else branch, so it tends to show more X than an
+RTL run would. Yosys keeps declaration initializers as initial register
+values, as the FPGA's configuration does. A clean netlist run is a strong
+sign, but the release item names the RTL, which still does not compile.
 
 Not checked
 -----------
 
-* No output pin of either variant has been checked for X or Z. The release
-  item stays open until Icarus compiles the RTL, or the RTL avoids the
-  constructs above.
-* The run time of the check on the real design, and so whether it fits in
-  CI.
+* The RTL itself. The release item stays open until Icarus compiles it or
+  the RTL avoids the constructs above.
+* Whether the RTL run fits in CI. The netlist simulation takes about 30 s a
+  variant, and its compile is the cost.
+* The link with traffic. The inbound link inputs are static, so the rx
+  domain has no clock and the link does not come up (``CLOCK_STATUS`` bits
+  3 to 6 stay clear). The outbound pins were checked with no peer on the
+  link.
+* ``sdram_dq``, which is not a control output.
