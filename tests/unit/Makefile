@@ -142,11 +142,11 @@ dispatch:
 # Both parts share one build, so the second waits for the first.
 bridge_first_cycle:
 	$(call record,bridge_first_cycle,mkdir -p $(OUT)/reg_bridge && \
-	  timeout $(LIMIT) $(MAKE) -C reg_bridge run PART=first BUILD=$(OUT)/reg_bridge,count)
+	  timeout $(LIMIT) $(MAKE) --no-print-directory -C reg_bridge run PART=first BUILD=$(OUT)/reg_bridge,count)
 
 bridge_mid_access: bridge_first_cycle
 	$(call record,bridge_mid_access,mkdir -p $(OUT)/reg_bridge && \
-	  timeout $(LIMIT) $(MAKE) -C reg_bridge run PART=mid BUILD=$(OUT)/reg_bridge,count)
+	  timeout $(LIMIT) $(MAKE) --no-print-directory -C reg_bridge run PART=mid BUILD=$(OUT)/reg_bridge,count)
 
 # SUMMARY
 # A run without a status file did not run, and counts as failed.
