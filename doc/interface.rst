@@ -654,8 +654,10 @@ Where requests meet
        acknowledged. A reset that voids an unacknowledged data frame of the
        job ends it with ``RESET_ERROR`` instead.
    * - a register access and a domain reset
-     - the access ends with the bridge error and the reset proceeds. The
-       order of an access and a reset that meet in one cycle is free.
+     - the access ends with the bridge error and the reset proceeds. An
+       access that the domain had taken is never run again after the reset,
+       and an answer already given keeps its data. The order of an access
+       and a reset that meet in one cycle is free.
    * - a replay and new frames
      - the replay request wins at the next frame boundary. New frames wait
        until every retained frame from the replay point has been resent.

@@ -16,6 +16,21 @@ module reg_bridge_port (
   logic [1:0] request_sync;
   logic       pending;
 
+  // A domain reset in the middle of an access clears the port while the
+  // management side still holds the request. The request level and the
+  // taken flag are kept outside the reset, so the same access is never run
+  // twice and ends at the bridge timeout instead.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] request_level = '0;
+  logic       taken = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge dom_clk) begin
+    request_level <= {request_level[0], request};
+    if (dom_req) taken <= 1'b1;
+    else if (!request_level[1]) taken <= 1'b0;
+  end
+
   assign busy = pending || acknowledge;
 
   always_ff @(posedge dom_clk or posedge dom_rst)
@@ -24,12 +39,11 @@ module reg_bridge_port (
       pending      <= 1'b0;
       acknowledge  <= 1'b0;
       dom_req      <= 1'b0;
-      read_data    <= '0;
     end else begin
       request_sync <= {request_sync[0], request};
       dom_req      <= 1'b0;
 
-      if (request_sync[1] && !pending && !acknowledge) begin
+      if (request_sync[1] && !pending && !acknowledge && !taken) begin
         dom_req <= 1'b1;
         pending <= 1'b1;
       end
@@ -37,10 +51,13 @@ module reg_bridge_port (
       if (pending && dom_ack) begin
         pending     <= 1'b0;
         acknowledge <= 1'b1;
-        read_data   <= dom_rdata;
       end else if (!request_sync[1]) begin
         acknowledge <= 1'b0;
       end
     end
+
+  // The answer survives a reset, so an answer already taken stays intact.
+  always_ff @(posedge dom_clk)
+    if (pending && dom_ack) read_data <= dom_rdata;
 
 endmodule
