@@ -633,9 +633,19 @@ class CaseBuilder:
 
 
 # CORPUS
-def compress(data, level, wrapper, mem_level):
+FLUSH_MODES = {"full": zlib.Z_FULL_FLUSH, "partial": zlib.Z_PARTIAL_FLUSH}
+
+
+def compress(data, level, wrapper, mem_level, every=0, mode="full"):
     encoder = zlib.compressobj(level, zlib.DEFLATED, WBITS[wrapper], mem_level)
-    return encoder.compress(data) + encoder.flush()
+    if not every:
+        return encoder.compress(data) + encoder.flush()
+    # A flush ends the block every so many bytes, as a store that writes
+    # records of that size does. A partial flush adds an empty fixed block.
+    stream = b""
+    for start in range(0, len(data), every):
+        stream += encoder.compress(data[start:start + every]) + encoder.flush(FLUSH_MODES[mode])
+    return stream + encoder.flush()
 
 
 def storage_streams(config, selected):
@@ -653,6 +663,21 @@ def storage_streams(config, selected):
             yield {"name": name, "group": "storage", "wrapper": wrapper, "verdict": "OK",
                    "note": f"{item['kind']} level {level}", "kind": item["kind"],
                    "level": level, "item": item["name"], "good_output": len(data)}, stream, data
+
+    items = {item["name"]: item for item in storage["items"]}
+    for flushed in storage.get("flushed", []):
+        item = items[flushed["item"]]
+        name = f"{item['name']}_l{flushed['level']}_{flushed['wrapper']}_{flushed['mode']}{flushed['every'] // 1024}k"
+        if selected is not None and name not in selected:
+            continue
+        data = make_source(item["kind"], Rng(item["seed"]), kinds).take(item["bytes"])
+        stream = compress(data, flushed["level"], flushed["wrapper"], storage["mem_level"],
+                          flushed["every"], flushed["mode"])
+        yield {"name": name, "group": "storage", "wrapper": flushed["wrapper"], "verdict": "OK",
+               "note": f"{item['kind']} level {flushed['level']}, {flushed['mode']} flush every "
+                       f"{flushed['every']} bytes",
+               "kind": item["kind"], "level": flushed["level"], "item": item["name"],
+               "good_output": len(data)}, stream, data
 
 
 def crafted_streams(config, excluded):
