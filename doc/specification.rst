@@ -503,7 +503,9 @@ one for ``END`` after the final end-of-block code, an alignment cycle and 4
 trailer bytes a cycle, a second cycle for a code length symbol when fewer
 than 14 bits are buffered, one a byte for wrapper headers (one more for each
 checked header byte), up to 7 for the CRC tail of a job and one or two at a
-format error.
+format error. ``DIST_TOO_FAR`` takes two more, because the decode core checks
+a match's distance a cycle after its token is formed, and an ``ERR`` entry
+found in the cycle after a match waits one cycle for that check.
 
 The cycle-level constants live in one header of the model
 (``model/engine_timing.h``) and in the RTL's parameters, and the top-level
@@ -526,7 +528,10 @@ lane ``k mod 8``, so a 5-to-1 select and one 8-to-1 crossbar a lane do the
 rotation and the replication, and the write needs no second rotation. Distances of
 40 and more read RAM that has already been written. A distance beyond the
 bytes produced so far in the stream, or beyond 32,768, ends the job with
-``DIST_TOO_FAR``.
+``DIST_TOO_FAR``. The decode core keeps the same count of the stream's
+output, saturated at 32,768, and stops at such a match itself, so that
+``bytes_in`` ends at the match's last bit as in zlib. The copier's check
+stays in place.
 
 Error handling
 ~~~~~~~~~~~~~~

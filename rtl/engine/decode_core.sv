@@ -145,6 +145,8 @@ module decode_core
   logic        relookup;
   logic        hold;
   logic        table_commit;
+  logic        code_error;           // an ERR entry waits a cycle for the distance check of a match
+  logic [7:0]  code_error_code;
   logic [4:0]  aux_shift;
   logic [6:0]  aux_consume;          // bulk read of the code length code lengths
   logic        byte_mode;
@@ -185,7 +187,7 @@ module decode_core
     source_fit[4] = use_held && entry_fits(held_entry[7:0], addr_bits, fits_sub, fits_lit);
     table_fit = source_fit != 0;
   end
-  assign table_commit = state == S_DECODE && !relookup && room && table_fit;
+  assign table_commit = state == S_DECODE && !relookup && room && table_fit && !code_error;
   assign hold = state == S_DECODE && !relookup && !table_commit;
 
   // The shift is one multiplexer of the four table outputs and the auxiliary
@@ -532,6 +534,42 @@ module decode_core
     if (stage_valid && !stage_direct && !stage_distance && stage_kind == EK_LEN) match_length <= length;
   end
 
+  // OUTPUT COUNT
+  // A match that reaches past the stream's output so far stops the core a
+  // cycle after its stage. The copier would find it later, after more input
+  // had been consumed, so the core keeps the bytes after the match's last bit
+  // in far_leftover for bytes_in.
+  logic [15:0] produced;             // stream output, saturated at 32,768
+  logic [15:0] produced_next;
+  logic [8:0]  token_bytes;
+  logic        token_match;
+  logic        check_pending;        // a match is in stage 2, its check lands next cycle
+  logic        too_far;
+  logic [4:0]  far_leftover;
+
+  always_comb begin
+    token_match = stage_token_value[1:0] == TK_MATCH;
+    case (stage_token_value[1:0])
+      TK_LITS:  token_bytes = 9'(stage_token_value[5:2]);
+      TK_MATCH: token_bytes = stage_token_value[14:6];
+      default:  token_bytes = '0;
+    endcase
+    produced_next = produced + 16'(token_bytes);
+    if (produced_next > 16'd32768) produced_next = 16'd32768;
+    check_pending = stage_valid && !stage_direct && (stage_distance || stage_kind == EK_PAIR);
+  end
+
+  always_ff @(posedge clk) begin
+    too_far <= stage_token && token_match && stage_token_value[37:22] > produced;
+    if (stage_token) produced <= produced_next;
+    if (stage_token && token_match && !too_far && state != S_ERROR)
+      far_leftover <= 5'(merged_count) - 5'(bit_offset != 3'd0);
+    else if (take)
+      far_leftover <= far_leftover + 5'(in_bytes);
+    if (rst || stream_start) produced <= '0;
+    if (rst || flush || stream_start) too_far <= 1'b0;
+  end
+
   // TOKEN FIFO
   logic [TOKEN_BITS-1:0] fifo [TOKEN_FIFO_DEPTH];
   logic [3:0]  fifo_write, fifo_read;
@@ -599,9 +637,13 @@ module decode_core
         end
       S_DECODE: begin
         hungry = !relookup && !table_fit && addr_bits == avail;
-        if (table_commit && entry_kind == EK_ERR) begin
+        if (table_commit && entry_kind == EK_ERR && !check_pending) begin
           fail = 1'b1;
           fail_code = (phase == P_LIT || phase == P_LONG_LIT) ? ERR_BAD_LITLEN_CODE : ERR_BAD_DIST_CODE;
+        end
+        if (code_error) begin
+          fail = 1'b1;
+          fail_code = code_error_code;
         end
       end
       S_STORED_LENGTH: begin
@@ -615,6 +657,11 @@ module decode_core
       S_TRAILER_BYTES: hungry = !avail_32;
       default: ;
     endcase
+    // zlib stops at the match, ahead of anything decoded after it
+    if (too_far && state != S_ERROR) begin
+      fail = 1'b1;
+      fail_code = ERR_DIST_TOO_FAR;
+    end
   end
 
   always_comb begin
@@ -674,6 +721,8 @@ module decode_core
     phase <= phase_next;
     relookup <= hold && take;
     starved_q <= hungry && !take;
+    code_error <= table_commit && entry_kind == EK_ERR && check_pending;
+    code_error_code <= (phase == P_LIT || phase == P_LONG_LIT) ? ERR_BAD_LITLEN_CODE : ERR_BAD_DIST_CODE;
     cl_fit_q <= state == S_CL_SYMBOLS && !cl_go && !take && (cl_fit_q || (!cl_fast && 7'(cl_need) <= avail));
 
     case (state)
@@ -840,6 +889,7 @@ module decode_core
       win_q <= '0;
       addr_bits <= '0;
       relookup <= 1'b0;
+      code_error <= 1'b0;
       cl_fit_q <= 1'b0;
       error_code <= ERR_OK;
       starved_q <= 1'b0;
@@ -852,7 +902,8 @@ module decode_core
   end
 
   assign done = state == S_DONE;
-  assign leftover_bytes = (state == S_DONE || state == S_ERROR) ? 5'(buffer_count) - 5'(bit_offset != 3'd0) : 5'd0;
+  assign leftover_bytes = (state == S_ERROR && error_code == ERR_DIST_TOO_FAR) ? far_leftover :
+                          (state == S_DONE || state == S_ERROR) ? 5'(buffer_count) - 5'(bit_offset != 3'd0) : 5'd0;
   assign error_valid = state == S_ERROR;
 
 endmodule

@@ -150,7 +150,8 @@ class Bench {
       dut_->in_valid = offering;
       dut_->in_data = offering ? word : 0;
       dut_->in_bytes = offering ? beat : 0;
-      dut_->tok_ready = chance(rng) >= feed.tok_stall;
+      // the copier model stops at a distance beyond the output, as the copier does
+      dut_->tok_ready = !out.copier_error && chance(rng) >= feed.tok_stall;
       dut_->eval();
 
       bool take = dut_->in_valid && dut_->in_ready;
@@ -183,9 +184,10 @@ class Bench {
         out.flushed = true;
         break;
       }
-      if (!out.problem.empty() || out.copier_error) break;
+      if (!out.problem.empty()) break;
       if (dut_->error_valid) {
         out.error = dut_->error_code;
+        out.leftover = dut_->leftover_bytes;
         break;
       }
       // END may still be on its way into the FIFO when done rises
@@ -381,8 +383,12 @@ int main(int argc, char** argv) {
     if (p.zlib.verdict == kOk) {
       why = check_complete(o, p);
     } else if (p.zlib.verdict == kDistTooFar) {
-      if (o.copier_error != kDistTooFar || o.error) why = describe(o) + ", expected DIST_TOO_FAR in the tokens";
+      if (o.copier_error != kDistTooFar || o.error != kDistTooFar)
+        why = describe(o) + ", expected DIST_TOO_FAR in the tokens and from the decoder";
       else if (!is_prefix(o.output, p.zlib.output)) why = "output before the error differs from zlib";
+      else if (o.taken - size_t(o.leftover) != p.zlib.consumed)
+        why = format("consumed %zu bytes (taken %zu, leftover %d), zlib %zu", o.taken - size_t(o.leftover), o.taken,
+                     o.leftover, p.zlib.consumed);
     } else if (p.zlib.verdict == kTruncated) {
       if (!o.starved || o.done || o.error) why = describe(o) + ", expected starved";
       else if (!is_prefix(o.output, p.zlib.output)) why = "output differs from zlib's partial output";
