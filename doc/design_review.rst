@@ -8,6 +8,8 @@ exists and passes. The state column gives the result on the design as it
 stands.
 
 A second reading of the plan against the requirements added R13 to R17.
+R18 to R21 come from the review of the table builder's area cut, which
+changed its fill rate.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +180,40 @@ A second reading of the plan against the requirements added R13 to R17.
      - the copier unit test runs distances 31 to 40 back to back at full
        rate with its assertion in place.
      - closed
+   * - R18
+     - With one 10-bit root entry a cycle, a header of 316 code lengths
+       without repeats, mostly 1-bit code length codes, has its last bit in
+       by cycle 7 and its tables ready at about cycle 1,660, past the
+       1,500-cycle limit counted from the header's last bit.
+     - high
+     - A 9-bit literal/length root at one entry a cycle: 512 fill cycles,
+       822 at most, so that header is ready at about cycle 1,150.
+     - the model with a 9-bit index gives 822 cycles at most and 3.329 bytes
+       a cycle over the corpus.
+     - open
+   * - R19
+     - Storage streams flushed every 8 KB build tables every 8 KB and drop
+       below 2 bytes a cycle with the 1,024-cycle fill (text 1.87).
+     - high
+     - The 9-bit root of R18. Flushed streams join the corpus.
+     - four flushed streams in the full corpus, 2.03 to 2.13 bytes a cycle
+       in the model with the 9-bit root.
+     - open
+   * - R20
+     - A fixed block after a dynamic one rebuilds the fixed code although the
+       idle table set still holds it. Alternating 8 KB dynamic and empty
+       fixed blocks run at 1.69 bytes a cycle.
+     - medium
+     - A fixed-code flag for each table set, and a fixed block switches to
+       the set that holds it.
+     - the partially flushed stream of the full corpus.
+     - open
+   * - R21
+     - In B a pre-build that starts while the decoder's own header or build
+       runs is dropped by the idle builder, and the header overwrites the
+       lengths the pre-build reads.
+     - medium
+     - A pre-build starts only while the engine is stalled for its restore,
+       and the builder asserts that a build request finds it idle.
+     - the builder's assertion, once the context manager exists.
+     - open (variant B)

@@ -413,3 +413,72 @@ Not run or not met
   not tried in this attempt.
 - Seeds 3 and 4 of the final core with the library model, seeds 2 to 4 of
   the builder alone, and the floorplan run were not run.
+
+Third attempt
+-------------
+
+Commit: d3f80f8 for the sources measured, dropped versions not committed
+
+The third attempt took the fit test off the loop instead of shortening
+side paths. Every entry commits without a compare when at least 31 bits
+stand behind its address, and a short window holds the entry and decides
+from a registered fit a cycle later. Once the input has ended every lookup
+commits and one that did not fit is cancelled into a truncated state. The
+buffer had to grow to 16 bytes, because with 12 the decode core unit test
+took 1,198 cycles for 1,000 one-literal lookups. Every test passed and the
+decode smoke total fell from 127,459 to 126,596 cycles, but no seed got
+faster. Run out of context at 120 MHz, seeds 1 to 4 side by side, with the
+builder of the one-entry-a-cycle fill and ``-nowidelut``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 30 18
+
+   * - Version
+     - Fmax MHz, seeds 1 to 4
+     - LUT cells
+   * - start of the attempt (a4c50a2)
+     - 68.14, 68.36, 64.08, 65.16
+     - 12,919
+   * - A: commit from registers only, 16-byte buffer
+     - 64.85, 67.08, 65.42, 67.73
+     - 13,415
+   * - B: A with separate auxiliary shifters and a registered select
+     - 63.45, 63.46, 64.26, 61.97
+     - 13,398
+   * - C: A with the decode core's own ``DIST_TOO_FAR`` check
+     - 66.97, 64.60, 63.97, 69.53
+     - 13,513
+   * - D: C with cleared selects and kept copies of the shift amount
+     - 63.44, 63.63, 64.47, 65.01
+     - 13,459
+   * - E: D with ``keep`` on the aligned window
+     - 64.34, 62.26, 64.11, 63.94
+     - 13,482
+   * - F: the start with ``keep`` on the shift amount
+     - 64.96, 66.89, 66.67, 65.66
+     - 12,917
+   * - committed: the start with the ``DIST_TOO_FAR`` check only
+     - 64.56, 64.05, 64.51, 64.57
+     - 13,068
+
+With the fit and hold gone, the next paths were as long: table EBR, shift
+select, offset carry, byte drop and buffer (15.42 ns, 9.36 ns of routing),
+and EBR, shift and window register. The mapper counts the EBR outputs as
+ready at the clock edge, folds the shift-amount select into the entry
+select and merges the bit-offset alignment into the shift, so the EBR paths
+stay 10 to 11 levels deep whatever the RTL's structure. Routing is 55 to 60%
+of every worst path, and the spread between seeds (about 3 MHz each way) is
+larger than any one step. The committed version ends on seed 2 in the error
+logic::
+
+  clk-to-q  4.26   4.26 builder.lit_high_a.0.0.DOB0
+  routing   1.67   5.93 lit_high_entry[0] -> fit compare (CCU2C)
+  logic ...        8.63 source_fit ... code_error ... fail_code
+  setup     0.00  15.61 state_TRELLIS_FF_Q_8.DI     6.96 ns logic, 8.65 ns routing
+
+This is the third well-founded attempt to miss both the 120 MHz
+out-of-context target and the 90 MHz core clock. The best figure is
+68.4 MHz. With the EBR's 4.26 ns clock to output, 120 MHz leaves 4.07 ns for
+the select, the shift and the routing, and the loop alone reaches 95 MHz,
+so the target stays listed as not met with this cause.
