@@ -100,7 +100,7 @@ std::vector<CorpusStream> read_corpus(const std::string& manifest_path) {
 }
 
 const char* kModelOptionsHelp =
-    "  --index-bits N      lit/len index bits (default 10)\n"
+    "  --index-bits N      lit/len index bits (default 9)\n"
     "  --max-literals N    literals a LIT entry (default 3)\n"
     "  --no-pair           no PAIR entries\n"
     "  --shift-limit N     entries consuming more bits take one more cycle (default 31)\n";

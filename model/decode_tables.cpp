@@ -202,15 +202,18 @@ TableSet build_table_set(const uint8_t* lengths, int litlen_codes, int dist_code
     next_long += 1 << width;
   }
   set.long_litlen_used = next_long;
+  next_long = format.dist_long_base;
   std::vector<int> dist_base(1u << droot, -1);
   auto dist_long = long_prefixes(dist, droot);
   for (auto& [prefix, width] : dist_long) {
     dist_base[prefix] = next_long;
     next_long += 1 << width;
   }
-  set.long_dist_used = next_long - set.long_litlen_used;
-  if (next_long > format.long_entries)
-    throw std::runtime_error("long-code table overflow: " + std::to_string(next_long) + " entries");
+  set.long_dist_used = next_long - format.dist_long_base;
+  if (set.long_litlen_used > format.dist_long_base || next_long > format.long_entries)
+    throw std::runtime_error("long-code table overflow: " + std::to_string(set.long_litlen_used) +
+                             " lit/len and " + std::to_string(set.long_dist_used) +
+                             " distance entries");
 
   // LIT/LEN ROOT
   std::vector<int> litlen_width(1u << root, 0);
@@ -258,11 +261,48 @@ TableSet build_table_set(const uint8_t* lengths, int litlen_codes, int dist_code
   return set;
 }
 
+// Canonical codes fill the code space in order of length, so the codes
+// beyond the root share its last prefixes, and a prefix's sub-table is as
+// wide as the code that ends it. The search goes one length at a time over
+// the nodes still open and the codes used so far. Once a length is past the
+// root, the prefixes whose last code has that length are those closed by it.
+int long_entries_bound(int symbols, int root_bits) {
+  constexpr int kMaxLength = 15;
+  constexpr int kNone = -1;
+  int open_limit = symbols;
+  auto at = [&](int depth, int open, int used) {
+    return (size_t(depth) * (open_limit + 1) + open) * (symbols + 1) + used;
+  };
+  std::vector<int> best(size_t(kMaxLength + 1) * (open_limit + 1) * (symbols + 1), kNone);
+  auto closed = [](int open, int width) { return (open + (1 << width) - 1) >> width; };
+  for (int used = 0; used <= symbols; used++) best[at(kMaxLength, 0, used)] = 0;
+  for (int depth = kMaxLength - 1; depth >= 0; depth--)
+    for (int open = 0; open <= open_limit; open++)
+      for (int used = 0; used + open <= symbols; used++) {
+        if (open == 0) {
+          best[at(depth, 0, used)] = 0;
+          continue;
+        }
+        int result = kNone;
+        for (int codes = 0; codes <= 2 * open && used + codes <= symbols; codes++) {
+          int next_open = 2 * open - codes;
+          if (next_open > open_limit) continue;
+          int rest = best[at(depth + 1, next_open, used + codes)];
+          if (rest == kNone) continue;
+          int width = depth + 1 - root_bits;
+          int gained = width > 0 ? (1 << width) * (closed(open, width - 1) - closed(next_open, width)) : 0;
+          result = std::max(result, rest + gained);
+        }
+        best[at(depth, open, used)] = result;
+      }
+  return best[at(0, 1, 0)];
+}
+
 void dump_table_set(std::ostream& out, const TableSet& set, int index) {
   char line[64];
   out << "set " << index << (set.fixed ? " fixed" : " dynamic") << " litlen " << set.litlen_codes
       << " dist " << set.dist_codes << " long " << set.long_litlen_used << " "
-      << set.long_dist_used << "\n";
+      << set.long_dist_used << " from " << set.format.dist_long_base << "\n";
   out << "lengths";
   for (uint8_t l : set.lengths) out << " " << int(l);
   out << "\n";

@@ -8,9 +8,10 @@
 namespace hi {
 
 struct TableFormat {
-  int litlen_index_bits = 10;
+  int litlen_index_bits = 9;
   int dist_index_bits = 9;
   int long_entries = 512;
+  int dist_long_base = 432;  // distance sub-tables from here, lit/len ones from 0
   int max_literals = 3;
   bool pair_entries = true;
 };
@@ -49,15 +50,19 @@ struct TableSet {
   std::vector<uint8_t> lengths;    // lit/len lengths, then distance lengths
   std::vector<uint64_t> litlen;    // 2^litlen_index_bits entries
   std::vector<uint64_t> dist;      // 2^dist_index_bits entries
-  std::vector<uint64_t> longcode;  // lit/len sub-tables from 0, distance sub-tables after
+  std::vector<uint64_t> longcode;  // lit/len sub-tables from 0, distance ones from dist_long_base
   int long_litlen_used = 0;
   int long_dist_used = 0;
 };
 
 // Builds a table set from code lengths that have passed the checks of the
-// dynamic header. Throws std::runtime_error if the long table overflows.
+// dynamic header. Throws std::runtime_error if a long-table region overflows.
 TableSet build_table_set(const uint8_t* lengths, int litlen_codes, int dist_codes, bool fixed,
                          const TableFormat& format);
+
+// Most sub-table entries that any complete code of up to `symbols` codes,
+// at most 15 bits long, needs beyond a root of `root_bits`
+int long_entries_bound(int symbols, int root_bits);
 
 // One line a set, then one line an entry: table letter, address, 36-bit entry in hex
 void dump_table_set(std::ostream& out, const TableSet& set, int index);

@@ -26,7 +26,7 @@ constexpr int kBuildSetupCycles = 24;
 constexpr int kBuildEntriesPerCycle = 1;
 constexpr int kFixedLitLenCodes = 288;
 constexpr int kFixedDistCodes = 32;
-constexpr bool kReuseFixedTables = true;  // a fixed block after a fixed block builds nothing
+constexpr bool kReuseFixedTables = true;  // a fixed block reads either set that holds the fixed code
 constexpr int kTableReadyLimit = 1500;
 
 // ENGINE RATE

@@ -276,6 +276,7 @@ struct InflateModel::State {
     input_base = input_end = bit = 0;
     header_crc = Crc32();
     active = -1;
+    sets[0].fixed = sets[1].fixed = false;
     history.clear();
     checked = 0;
     total_out = 0;
@@ -287,11 +288,18 @@ struct InflateModel::State {
   void built(const TableSet& set) {
     result->table_builds++;
     result->long_entries = std::max(result->long_entries, set.long_litlen_used + set.long_dist_used);
+    result->long_litlen_entries = std::max(result->long_litlen_entries, set.long_litlen_used);
+    result->long_dist_entries = std::max(result->long_dist_entries, set.long_dist_used);
     if (dump) dump_table_set(*dump, set, dumped_sets++);
   }
 
   void use_fixed(uint64_t cycle) {
-    if (kReuseFixedTables && active >= 0 && sets[active].fixed) return;
+    if (kReuseFixedTables)
+      for (int s = 0; s < 2; s++)
+        if (sets[s].fixed) {
+          active = s;
+          return;
+        }
     if (!fixed_set) {
       uint8_t fixed[kFixedLitLenCodes + kFixedDistCodes];
       std::fill(fixed, fixed + 144, 8);

@@ -82,6 +82,8 @@ struct JobResult {
   uint64_t table_builds = 0;
   uint64_t build_cycles = 0;
   int long_entries = 0;  // most long-table entries a set of this job used
+  int long_litlen_entries = 0;
+  int long_dist_entries = 0;
 };
 
 // One engine holding one stream. Jobs of the stream are fed in order; the

@@ -105,6 +105,8 @@ struct Run {
   uint64_t cycles = 0;
   uint64_t bytes_in = 0;
   std::vector<uint32_t> table_ready;
+  int long_litlen_entries = 0;
+  int long_dist_entries = 0;
 };
 
 Run run_model(const CorpusStream& s, const ModelConfig& config, const std::vector<size_t>& ends) {
@@ -126,6 +128,8 @@ Run run_model(const CorpusStream& s, const ModelConfig& config, const std::vecto
     run.cycles += r.cycles;
     run.bytes_in += r.bytes_in;
     run.table_ready.insert(run.table_ready.end(), r.table_ready.begin(), r.table_ready.end());
+    run.long_litlen_entries = std::max(run.long_litlen_entries, r.long_litlen_entries);
+    run.long_dist_entries = std::max(run.long_dist_entries, r.long_dist_entries);
     from = ends[j];
   }
   return run;
@@ -310,6 +314,7 @@ int main(int argc, char** argv) {
   uint64_t dynamic_blocks = 0;
   uint32_t worst_ready = 0;
   std::string worst_ready_stream;
+  int most_long_litlen = 0, most_long_dist = 0;
   for (const CorpusStream& s : corpus) {
     Comparison c = compare(s, config, jobs, seed, true);
     const Run& one = c.one;
@@ -325,6 +330,8 @@ int main(int argc, char** argv) {
       }
     }
     dynamic_blocks += one.table_ready.size();
+    most_long_litlen = std::max(most_long_litlen, one.long_litlen_entries);
+    most_long_dist = std::max(most_long_dist, one.long_dist_entries);
 
     // RATE
     if (one.verdict == kOk) {
@@ -397,6 +404,20 @@ int main(int argc, char** argv) {
               worst_ready_stream.c_str(), timing::kTableReadyLimit);
 
   std::printf("TRUNCATED streams ending short of zlib's output: %d\n", short_of_zlib);
+
+  // LONG-TABLE REGIONS
+  // The bounds cover every complete code that a dynamic header can carry
+  // (286 lit/len and 30 distance codes), so the regions never meet.
+  const TableFormat& format = config.format;
+  int litlen_bound = long_entries_bound(286, format.litlen_index_bits);
+  int dist_bound = long_entries_bound(30, format.dist_index_bits);
+  bool regions_ok = litlen_bound <= format.dist_long_base &&
+                    format.dist_long_base + dist_bound <= format.long_entries;
+  std::printf("long table: corpus uses up to %d lit/len and %d distance entries, bounds %d from 0 "
+              "and %d from %d of %d: %s\n",
+              most_long_litlen, most_long_dist, litlen_bound, dist_bound, format.dist_long_base,
+              format.long_entries, regions_ok ? "disjoint" : "OVERLAP");
+  regions_ok ? passed++ : failed++;
 
   if (rate_floor > 0) {
     bool rate_ok = all.cycles > 0 && average >= rate_floor;

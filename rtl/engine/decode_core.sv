@@ -91,8 +91,8 @@ module decode_core
   // The source of this cycle's entry is registered one-hot. The EBRs read
   // every cycle, and a lookup that waits takes its entry from held_entry,
   // which keeps the late hold away from the EBR clock enables.
-  logic [35:0] lit_low_entry, lit_high_entry, dist_entry, long_entry;
-  logic [3:0]  use_table;            // low half, high half, distance, long
+  logic [35:0] lit_entry, dist_entry, long_entry;
+  logic [2:0]  use_table;            // lit/len, distance, long
   logic        use_held;
   logic [35:0] held_entry;
   logic [35:0] table_entry;
@@ -104,9 +104,8 @@ module decode_core
   logic [8:0]  long_addr;
 
   always_comb begin
-    table_entry = ({36{use_table[0]}} & lit_low_entry) | ({36{use_table[1]}} & lit_high_entry) |
-                  ({36{use_table[2]}} & dist_entry) | ({36{use_table[3]}} & long_entry) |
-                  ({36{use_held}} & held_entry);
+    table_entry = ({36{use_table[0]}} & lit_entry) | ({36{use_table[1]}} & dist_entry) |
+                  ({36{use_table[2]}} & long_entry) | ({36{use_held}} & held_entry);
     entry_kind = table_entry[7:5];
   end
 
@@ -122,7 +121,7 @@ module decode_core
       sub_base = table_entry[16:8];
       sub_width = table_entry[21:18];
     end
-    sub_bits = (phase == P_DIST || phase == P_LONG_DIST) ? aligned[14:9] : aligned[15:10];
+    sub_bits = aligned[14:9];
     sub_bits = sub_bits & 6'((7'd1 << sub_width) - 7'd1);
     long_addr = sub_base + 9'(sub_bits);
   end
@@ -151,7 +150,7 @@ module decode_core
   logic [3:0]  byte_count;
   logic [4:0]  window_shift;
   logic [95:0] byte_dropped;
-  logic [9:0]  address_next;
+  logic [8:0]  address_next;
   logic [6:0]  consume;
   logic [3:0]  carry_sum;
   logic [95:0] dropped;
@@ -162,7 +161,7 @@ module decode_core
   // the one-hot select comes last, to keep the select off the fit path.
   logic        fits_sub;
   logic        fits_lit;
-  logic [4:0]  source_fit;
+  logic [3:0]  source_fit;
   logic        table_fit;
 
   function automatic logic entry_fits(input logic [7:0] entry, input logic [6:0] bits, input logic sub_fit,
@@ -176,43 +175,40 @@ module decode_core
   // then never changes the packing. Distance entries share the kind code of
   // LIT, and a long-table entry is wider than the index anyway.
   always_comb begin
-    fits_sub = (phase == P_DIST) ? addr_bits >= 7'd9 : addr_bits >= 7'd10;
-    fits_lit = addr_bits >= 7'd10 || input_final || phase == P_DIST || phase == P_LONG_DIST;
-    source_fit[0] = use_table[0] && entry_fits(lit_low_entry[7:0], addr_bits, fits_sub, fits_lit);
-    source_fit[1] = use_table[1] && entry_fits(lit_high_entry[7:0], addr_bits, fits_sub, fits_lit);
-    source_fit[2] = use_table[2] && entry_fits(dist_entry[7:0], addr_bits, fits_sub, 1'b1);
-    source_fit[3] = use_table[3] && entry_fits(long_entry[7:0], addr_bits, fits_sub, 1'b1);
-    source_fit[4] = use_held && entry_fits(held_entry[7:0], addr_bits, fits_sub, fits_lit);
+    fits_sub = addr_bits >= 7'd9;
+    fits_lit = addr_bits >= 7'd9 || input_final || phase == P_DIST || phase == P_LONG_DIST;
+    source_fit[0] = use_table[0] && entry_fits(lit_entry[7:0], addr_bits, fits_sub, fits_lit);
+    source_fit[1] = use_table[1] && entry_fits(dist_entry[7:0], addr_bits, fits_sub, 1'b1);
+    source_fit[2] = use_table[2] && entry_fits(long_entry[7:0], addr_bits, fits_sub, 1'b1);
+    source_fit[3] = use_held && entry_fits(held_entry[7:0], addr_bits, fits_sub, fits_lit);
     table_fit = source_fit != 0;
   end
   assign table_commit = state == S_DECODE && !relookup && room && table_fit;
   assign hold = state == S_DECODE && !relookup && !table_commit;
 
-  // The shift is one multiplexer of the four table outputs and the auxiliary
+  // The shift is one multiplexer of the three table outputs and the auxiliary
   // shift, with a select from registers only.
-  logic [2:0]  shift_source;
+  logic [1:0]  shift_source;
   logic [31:0] window_shifted;
 
   always_comb begin
-    shift_source = 3'd4;
+    shift_source = 2'd3;
     if (state == S_DECODE && !relookup && !use_held)
       case (use_table)
-        4'b0001: shift_source = 3'd0;
-        4'b0010: shift_source = 3'd1;
-        4'b0100: shift_source = 3'd2;
-        default: shift_source = 3'd3;
+        3'b001: shift_source = 2'd0;
+        3'b010: shift_source = 2'd1;
+        default: shift_source = 2'd2;
       endcase
     case (shift_source)
-      3'd0: window_shift = lit_low_entry[4:0];
-      3'd1: window_shift = lit_high_entry[4:0];
-      3'd2: window_shift = dist_entry[4:0];
-      3'd3: window_shift = long_entry[4:0];
+      2'd0: window_shift = lit_entry[4:0];
+      2'd1: window_shift = dist_entry[4:0];
+      2'd2: window_shift = long_entry[4:0];
       default: window_shift = aux_shift;
     endcase
   end
 
   decode_shift #(.WIDTH(32)) window_shifter (.data(aligned[62:0]), .shift(window_shift), .result(window_shifted));
-  decode_shift #(.WIDTH(10)) address_shifter (.data(aligned[40:0]), .shift(window_shift), .result(address_next));
+  decode_shift #(.WIDTH(9)) address_shifter (.data(aligned[39:0]), .shift(window_shift), .result(address_next));
 
   // Whole bytes of the consumed bits leave first, then the carry of the bit
   // offset. Byte mode drops its bytes through a multiplexer of its own, so
@@ -365,6 +361,7 @@ module decode_core
   logic        set_error;
   logic [7:0]  set_error_code;
   logic        fixed_cached;
+  logic        select_fixed;
 
   table_builder builder (
     .clk,
@@ -378,16 +375,16 @@ module decode_core
     .run_position,
     .build_dynamic,
     .build_fixed,
+    .select_fixed,
     .abort          (stream_start || flush),
     .ready          (builder_ready),
     .set_error,
     .set_error_code,
     .fixed_cached,
-    .lit_addr       (address_next[8:0]),
-    .dist_addr      (address_next[8:0]),
+    .lit_addr       (address_next),
+    .dist_addr      (address_next),
     .long_addr,
-    .lit_low_entry,
-    .lit_high_entry,
+    .lit_entry,
     .dist_entry,
     .long_entry
   );
@@ -405,6 +402,7 @@ module decode_core
   assign trailer_parts = (wrapper_q == WRAP_GZIP) ? 2'd2 : (wrapper_q == WRAP_ZLIB) ? 2'd1 : 2'd0;
   assign header_need = (win_q[2:1] == 2'd2) ? 5'd17 : 5'd3;
   assign header_ok = (win_q[2:1] == 2'd2) ? avail_17 : avail_3;
+  assign select_fixed = state == S_HEADER && header_ok && win_q[2:1] == 2'd1 && fixed_cached;
   assign header_bad = win_q[2:1] == 2'd3 ||
                       (win_q[2:1] == 2'd2 && (win_q[7:3] > 5'd29 || win_q[12:8] > 5'd29));
   assign stored_ok = win_q[15:0] == ~win_q[31:16];
@@ -668,7 +666,7 @@ module decode_core
       end
       bit_offset <= carry_sum[2:0];
       use_table <= {phase_next == P_LONG_LIT || phase_next == P_LONG_DIST, phase_next == P_DIST,
-                    phase_next == P_LIT && address_next[9], phase_next == P_LIT && !address_next[9]};
+                    phase_next == P_LIT};
       addr_bits <= avail_merged - 7'(window_shift);
     end
     phase <= phase_next;
@@ -832,7 +830,7 @@ module decode_core
       state <= (stream_start && !flush && !rst) ? S_HEADER : S_IDLE;
       accepting <= stream_start && !flush && !rst;
       phase <= P_LIT;
-      use_table <= 4'b0001;
+      use_table <= 3'b001;
       buffer <= '0;
       buffer_count <= '0;
       count_is <= 5'b00001;

@@ -17,24 +17,28 @@ module table_builder
   // BUILD CONTROL
   input  logic        build_dynamic,    // first build cycle
   input  logic        build_fixed,
-  input  logic        abort,            // stops a build and forgets the cached fixed set
+  input  logic        select_fixed,     // fixed block header, lookups move to the set holding the fixed code
+  input  logic        abort,            // stops a build and forgets both fixed marks
   output logic        ready,            // last build cycle, lookups from the next cycle see the new set
   output logic        set_error,        // pulse, code lengths rejected
   output logic [7:0]  set_error_code,
-  output logic        fixed_cached,     // the set being read holds the fixed code
+  output logic        fixed_cached,     // either set holds the fixed code
 
   // LOOKUP PORTS
-  input  logic [8:0]  lit_addr,         // index bits 8:0, both halves
+  input  logic [8:0]  lit_addr,
   input  logic [8:0]  dist_addr,
   input  logic [8:0]  long_addr,
-  output logic [35:0] lit_low_entry,    // index bit 9 clear
-  output logic [35:0] lit_high_entry,   // index bit 9 set
+  output logic [35:0] lit_entry,
   output logic [35:0] dist_entry,
   output logic [35:0] long_entry
 );
 
-  localparam int FILL      = 1024;     // lit/len root entries, one a cycle
+  localparam int FILL      = 512;      // root entries of each table, one a cycle
   localparam int FILL_LAST = FILL + 5;  // fill cycle of the last root write
+
+  // Distance sub-tables start at a fixed address, above the largest lit/len
+  // layout (340 entries) and below the largest distance one (80).
+  localparam logic [8:0] DIST_LONG_BASE = 9'd432;
 
   // RFC 1951 TABLES
   function automatic logic [8:0] length_base(input logic [4:0] index);
@@ -75,8 +79,8 @@ module table_builder
     return 4'd8;
   endfunction
 
-  function automatic logic [9:0] reverse10(input logic [9:0] value);
-    for (int i = 0; i < 10; i++) reverse10[i] = value[9-i];
+  function automatic logic [8:0] reverse9(input logic [8:0] value);
+    for (int i = 0; i < 9; i++) reverse9[i] = value[8-i];
   endfunction
 
   function automatic logic [5:0] reverse_low(input logic [5:0] value, input logic [2:0] width);
@@ -128,24 +132,24 @@ module table_builder
   typedef struct packed {
     logic       hit;
     logic [3:0] length;
-    logic [9:0] code;
+    logic [8:0] code;
   } match_t;
 
-  function automatic match_t first_code10(input logic [9:0] bits, input logic [3:0] known,
-                                          input logic [10:1][10:0] limit);
+  function automatic match_t first_code9(input logic [8:0] bits, input logic [3:0] known,
+                                         input logic [9:1][9:0] limit);
     match_t m;
-    logic [10:0] below;
+    logic [9:0] below;
     // Each compare is l + 1 bits wide, as a limit never exceeds 2^l.
     below[0] = 1'b0;
-    for (int l = 1; l <= 10; l++)
-      below[l] = 4'(l) <= known && {1'b0, bits >> (10 - l)} < (limit[l] & 11'((12'd1 << (l + 1)) - 12'd1));
+    for (int l = 1; l <= 9; l++)
+      below[l] = 4'(l) <= known && {1'b0, bits >> (9 - l)} < (limit[l] & 10'((11'd1 << (l + 1)) - 11'd1));
     m.hit = |below;
     m.length = '0;
     m.code = '0;
-    for (int l = 1; l <= 10; l++)
+    for (int l = 1; l <= 9; l++)
       if (below[l] && !below[l - 1]) begin
         m.length |= 4'(l);
-        m.code |= bits >> (10 - l);
+        m.code |= bits >> (9 - l);
       end
     return m;
   endfunction
@@ -154,8 +158,9 @@ module table_builder
   typedef enum logic [2:0] {B_IDLE, B_SETUP, B_SORT, B_FILL, B_DONE} build_state_t;
   build_state_t state;
   logic        read_set;
+  logic        lookup_set;
   logic        fixed_set;
-  logic        fixed_cached_q;
+  logic [1:0]  fixed_held;             // each set's mark that it holds the fixed code
 
   logic [8:0]  litlen_count;
   logic [5:0]  dist_count;
@@ -181,9 +186,9 @@ module table_builder
   end
 
   // SETUP RESULTS
-  logic [9:1][10:0]  lit_limit;    // only codes after the first of an entry are decoded
-  logic [15:11][9:0] lit_prefix_low;
-  logic [9:1][10:0]  dist_limit;
+  logic [8:1][9:0]   lit_limit;    // only codes after the first of an entry are decoded
+  logic [15:10][8:0] lit_prefix_low;
+  logic [8:1][9:0]   dist_limit;     // only distance codes after a length code
   logic [15:10][8:0] dist_prefix_low;
   logic [3:0]        lit_short_first, dist_short_first;  // shortest length, if in the root
   logic [3:0]        lit_walk_first, dist_walk_first;    // shortest length beyond the root
@@ -307,23 +312,15 @@ module table_builder
   // to widen where some length starts. Sets that are not complete have no
   // long codes, because the setup check rejects them otherwise.
   logic [15:1] lit_present, dist_present;
-  logic [9:0]  lit_long_total;
 
   assign lit_present  = fixed_set ? 15'b000000111000000 : lit_seen;
   assign dist_present = fixed_set ? 15'b000000000010000 : dist_seen;
 
-  function automatic logic [3:0] lit_starts(input logic [9:0] prefix, input logic [15:11][9:0] low,
-                                            input logic [15:1] present);
-    lit_starts = '0;
-    for (int l = 11; l <= 15; l++)
-      if (present[l] && prefix == low[l]) lit_starts = 4'(l - 10);
-  endfunction
-
-  function automatic logic [3:0] dist_starts(input logic [8:0] prefix, input logic [15:10][8:0] low,
+  function automatic logic [3:0] long_starts(input logic [8:0] prefix, input logic [15:10][8:0] low,
                                              input logic [15:1] present);
-    dist_starts = '0;
+    long_starts = '0;
     for (int l = 10; l <= 15; l++)
-      if (present[l] && prefix == low[l]) dist_starts = 4'(l - 9);
+      if (present[l] && prefix == low[l]) long_starts = 4'(l - 9);
   endfunction
 
   // FILL PIPELINE: LIT/LEN ROOT
@@ -331,7 +328,7 @@ module table_builder
   // index, second code, first symbol and third code, pair distance code,
   // sorted distance index, entry assembly.
   logic        fill_issue;
-  logic [9:0]  fill_index;
+  logic [8:0]  fill_index;
   logic [9:0]  sub_running;
 
   logic [3:0]  root_starts;
@@ -347,9 +344,9 @@ module table_builder
   logic        first_ends;
 
   always_comb begin
-    first_ends = &(fill_index | ~10'((11'd1 << (4'd10 - first_length)) - 11'd1));
-    first_next_length = (lit_next[first_length] <= 4'd10) ? lit_next[first_length] : 4'd0;
-    root_starts = lit_starts(fill_index, lit_prefix_low, lit_present);
+    first_ends = &(fill_index | ~9'((10'd1 << (4'd9 - first_length)) - 10'd1));
+    first_next_length = (lit_next[first_length] <= 4'd9) ? lit_next[first_length] : 4'd0;
+    root_starts = long_starts(fill_index, lit_prefix_low, lit_present);
     root_width = (root_starts != 0) ? root_starts : root_width_held;
   end
 
@@ -375,7 +372,7 @@ module table_builder
 
   // stage 1: first code, first sorted index
   logic        f1_valid;
-  logic [9:0]  f1_index;
+  logic [8:0]  f1_index;
   logic        f1_hit;
   logic [3:0]  f1_length;
   logic [8:0]  f1_sorted;
@@ -394,19 +391,19 @@ module table_builder
 
   // stage 2: second code
   logic        f2_valid;
-  logic [9:0]  f2_index;
+  logic [8:0]  f2_index;
   logic        f2_hit;
   logic [3:0]  f2_length;
   logic [9:0]  f2_sub_base;
   logic [3:0]  f2_sub_width;
   logic        f2_hit2;
   logic [3:0]  f2_length2;
-  logic [8:0]  f2_code2;
+  logic [7:0]  f2_code2;
 
   match_t      second;
 
   always_comb begin
-    second = first_code10(f1_index << f1_length, 4'd10 - f1_length, {11'd0, lit_limit});
+    second = first_code9(f1_index << f1_length, 4'd9 - f1_length, {10'd0, lit_limit});
   end
 
   always_ff @(posedge clk) begin
@@ -418,12 +415,12 @@ module table_builder
     f2_sub_width <= f1_sub_width;
     f2_hit2 <= second.hit;
     f2_length2 <= second.length;
-    f2_code2 <= second.code[8:0];
+    f2_code2 <= second.code[7:0];
   end
 
   // stage 3: first symbol, second sorted index, third code
   logic        f3_valid;
-  logic [9:0]  f3_index;
+  logic [8:0]  f3_index;
   logic        f3_hit;
   logic [3:0]  f3_length;
   logic [8:0]  f3_symbol;
@@ -434,7 +431,7 @@ module table_builder
   logic [3:0]  f3_length2;
   logic        f3_hit3;
   logic [3:0]  f3_length3;
-  logic [8:0]  f3_code3;
+  logic [6:0]  f3_code3;
 
   match_t      third;
   logic [3:0]  used_two;
@@ -442,10 +439,10 @@ module table_builder
   logic [8:0]  first_symbol;
 
   always_comb begin
-    second_sorted = lit_base[f2_length2] + f2_code2;
+    second_sorted = lit_base[f2_length2] + 9'(f2_code2);
     first_symbol = one_a_data[8:0];
     used_two = f2_length + f2_length2;
-    third = first_code10(f2_index << used_two, 4'd10 - used_two, {22'd0, lit_limit[8:1]});
+    third = first_code9(f2_index << used_two, 4'd9 - used_two, {20'd0, lit_limit[7:1]});
   end
 
   always_ff @(posedge clk) begin
@@ -461,12 +458,12 @@ module table_builder
     f3_length2 <= f2_length2;
     f3_hit3 <= third.hit;
     f3_length3 <= third.length;
-    f3_code3 <= third.code[8:0];
+    f3_code3 <= third.code[6:0];
   end
 
   // stage 4: second symbol, third sorted index, distance code of a pair
   logic        f4_valid;
-  logic [9:0]  f4_index;
+  logic [8:0]  f4_index;
   logic        f4_hit;
   logic [3:0]  f4_length;
   logic [8:0]  f4_symbol;
@@ -487,10 +484,10 @@ module table_builder
   match_t      pair_dist;
 
   always_comb begin
-    third_sorted = lit_base[f3_length3] + f3_code3;
+    third_sorted = lit_base[f3_length3] + 9'(f3_code3);
     dist_start = 5'(f3_length) + 5'(f3_extra);
-    pair_dist = first_code10(f3_index << dist_start, (dist_start < 5'd10) ? 4'(5'd10 - dist_start) : 4'd0,
-                             {11'd0, dist_limit});
+    pair_dist = first_code9(f3_index << dist_start, (dist_start < 5'd9) ? 4'(5'd9 - dist_start) : 4'd0,
+                            {10'd0, dist_limit});
   end
 
   always_ff @(posedge clk) begin
@@ -509,12 +506,12 @@ module table_builder
     f4_hit_dist <= pair_dist.hit;
     f4_dist_length <= pair_dist.length;
     f4_dist_code <= pair_dist.code[4:0];
-    f4_extra_value <= 5'((reverse10(f3_index) >> f3_length) & ((10'd1 << f3_extra) - 10'd1));
+    f4_extra_value <= 5'((reverse9(f3_index) >> f3_length) & ((9'd1 << f3_extra) - 9'd1));
   end
 
   // stage 5: third symbol, sorted distance index
   logic        f5_valid;
-  logic [9:0]  f5_index;
+  logic [8:0]  f5_index;
   logic        f5_hit;
   logic [3:0]  f5_length;
   logic [8:0]  f5_symbol;
@@ -553,7 +550,6 @@ module table_builder
 
   // stage 6: entry assembly
   logic        f6_write;
-  logic        f6_high;
   logic [8:0]  f6_address;
   logic [35:0] f6_entry;
   logic [35:0] root_entry;
@@ -600,15 +596,13 @@ module table_builder
 
   always_ff @(posedge clk) begin
     f6_write <= f5_valid;
-    f6_high <= f5_index[0];
-    f6_address <= reverse10(f5_index)[8:0];
+    f6_address <= reverse9(f5_index);
     f6_entry <= root_entry;
   end
 
   // FILL PIPELINE: DISTANCE ROOT
-  // One entry a cycle over the second half of the lit/len fill. Its
-  // sub-tables follow the lit/len ones, whose total the long-code walk has
-  // settled by then, as the walk emits at most 308 lit/len entries.
+  // One entry a cycle alongside the lit/len root, with the sub-tables from
+  // DIST_LONG_BASE.
   logic        dist_issue;
   logic [8:0]  dist_index;
   logic        d1_valid;
@@ -628,13 +622,13 @@ module table_builder
   logic [3:0]  dist_root_width;
   logic [3:0]  dist_root_width_held;
 
-  assign dist_issue = fill_issue && fill_index[9];
-  assign dist_index = fill_index[8:0];
+  assign dist_issue = fill_issue;
+  assign dist_index = fill_index;
 
   always_comb begin
     dist_first_ends = &(dist_index | ~9'((10'd1 << (4'd9 - dist_first_length)) - 10'd1));
     dist_first_next_length = (dist_next[dist_first_length] <= 4'd9) ? dist_next[dist_first_length] : 4'd0;
-    dist_root_starts = dist_starts(dist_index, dist_prefix_low, dist_present);
+    dist_root_starts = long_starts(dist_index, dist_prefix_low, dist_present);
     dist_root_width = (dist_root_starts != 0) ? dist_root_starts : dist_root_width_held;
   end
 
@@ -650,7 +644,7 @@ module table_builder
       dist_first_length <= dist_short_first;
       dist_first_hit <= dist_short_first != 0;
       dist_first_sorted <= '0;
-      dist_sub_running <= lit_long_total;
+      dist_sub_running <= 10'(DIST_LONG_BASE);
       dist_root_width_held <= '0;
     end else begin
       if (dist_first_hit && dist_first_ends) begin
@@ -689,14 +683,14 @@ module table_builder
 
   always_ff @(posedge clk) begin
     d3_write <= d2_valid;
-    d3_address <= reverse10({d2_index, 1'b0})[8:0];
+    d3_address <= reverse9(d2_index);
     if (d2_hit) d3_entry <= make_dist(dist_sorted_root[d2_sorted], d2_length);
     else if (d2_sub_width != 0) d3_entry <= make_sub(d2_sub_base, d2_sub_width);
     else d3_entry <= make_simple(EK_ERR, 5'd1);
   end
 
   // LONG-CODE WALK
-  // Codes longer than the root in canonical order, lit/len first. A generator
+  // Codes longer than the roots in canonical order, lit/len first. A generator
   // works out each code's prefix and sub-table width over two stages, and
   // the emitter writes the code's entries of that sub-table, one a cycle.
   // While a code fills more than one entry the whole generator stalls.
@@ -726,7 +720,7 @@ module table_builder
   logic [8:0]  g2_position;
   logic        g3_valid, g3_dist;
   logic [3:0]  g3_length;
-  logic [9:0]  g3_prefix;
+  logic [8:0]  g3_prefix;
   logic [5:0]  g3_sub;
   logic [2:0]  g3_sub_bits;
   logic [8:0]  g3_position;
@@ -735,7 +729,7 @@ module table_builder
   logic [5:0]  g3_repeats;
 
   logic [2:0]  g2_sub_bits;
-  logic [9:0]  g2_prefix;
+  logic [8:0]  g2_prefix;
 
   always_comb begin
     gen_position_next = gen_position + 9'd1;
@@ -743,13 +737,13 @@ module table_builder
     gen_next_length = gen_dist ? dist_next[gen_length] : lit_next[gen_length];
     gen_next_found = gen_next_length != 0;
     gen_code_next = 16'(gen_code) + 16'd1;
-    g2_sub_bits = 3'(g2_length - (g2_dist ? 4'd9 : 4'd10));
-    g2_prefix = 10'(g2_code >> g2_sub_bits);
+    g2_sub_bits = 3'(g2_length - 4'd9);
+    g2_prefix = 9'(g2_code >> g2_sub_bits);
   end
 
   // emitter
   logic        emit_valid, emit_started, emit_dist;
-  logic [9:0]  emit_prefix;
+  logic [8:0]  emit_prefix;
   logic [3:0]  emit_width;
   logic [5:0]  emit_sub;
   logic [2:0]  emit_sub_bits;
@@ -766,8 +760,8 @@ module table_builder
 
   // A new table always begins where one of its lengths starts.
   always_comb begin
-    g3_starts = g3_dist ? dist_starts(g3_prefix[8:0], dist_prefix_low, dist_present)
-                        : lit_starts(g3_prefix, lit_prefix_low, lit_present);
+    g3_starts = g3_dist ? long_starts(g3_prefix, dist_prefix_low, dist_present)
+                        : long_starts(g3_prefix, lit_prefix_low, lit_present);
     g3_width = (g3_starts != 0) ? g3_starts : emit_width;
     g3_repeats = 6'((7'd1 << (g3_width - 4'(g3_sub_bits))) - 7'd1);
   end
@@ -787,7 +781,6 @@ module table_builder
       g3_valid <= 1'b0;
       emit_valid <= 1'b0;
       emit_started <= 1'b0;
-      lit_long_total <= '0;
     end else if (advance) begin
       g2_valid <= gen_active;
       g2_dist <= gen_dist;
@@ -832,10 +825,10 @@ module table_builder
         emit_repeats <= g3_repeats;
         emit_position <= g3_position;
         emit_length <= g3_length;
-        // sub-tables follow each other, distance ones after all lit/len ones
-        if (!emit_started) emit_base <= '0;
-        else if (g3_dist != emit_dist || g3_prefix != emit_prefix) emit_base <= emit_next_base;
-        if (g3_dist && emit_started && !emit_dist) lit_long_total <= emit_next_base;
+        // sub-tables of one root follow each other
+        if (g3_dist && (!emit_started || !emit_dist)) emit_base <= 10'(DIST_LONG_BASE);
+        else if (!emit_started) emit_base <= '0;
+        else if (g3_prefix != emit_prefix) emit_base <= emit_next_base;
       end
     end else begin
       emit_repeat <= emit_repeat + 6'd1;
@@ -900,23 +893,17 @@ module table_builder
   // sets. The set is the top address bit. The builder writes only the set
   // that is not read, so the memories are marked to skip the read-write
   // collision logic that would otherwise sit in front of the address pins.
-  (* no_rw_check *) logic [17:0] lit_low_a   [1024];
-  (* no_rw_check *) logic [17:0] lit_low_b   [1024];
-  (* no_rw_check *) logic [17:0] lit_high_a  [1024];
-  (* no_rw_check *) logic [17:0] lit_high_b  [1024];
-  (* no_rw_check *) logic [17:0] dist_a      [1024];
-  (* no_rw_check *) logic [17:0] dist_b      [1024];
-  (* no_rw_check *) logic [17:0] long_a      [1024];
-  (* no_rw_check *) logic [17:0] long_b      [1024];
+  (* no_rw_check *) logic [17:0] lit_a   [1024];
+  (* no_rw_check *) logic [17:0] lit_b   [1024];
+  (* no_rw_check *) logic [17:0] dist_a  [1024];
+  (* no_rw_check *) logic [17:0] dist_b  [1024];
+  (* no_rw_check *) logic [17:0] long_a  [1024];
+  (* no_rw_check *) logic [17:0] long_b  [1024];
 
   always_ff @(posedge clk) begin
-    if (f6_write && !f6_high) begin
-      lit_low_a[{!read_set, f6_address}] <= f6_entry[17:0];
-      lit_low_b[{!read_set, f6_address}] <= f6_entry[35:18];
-    end
-    if (f6_write && f6_high) begin
-      lit_high_a[{!read_set, f6_address}] <= f6_entry[17:0];
-      lit_high_b[{!read_set, f6_address}] <= f6_entry[35:18];
+    if (f6_write) begin
+      lit_a[{!read_set, f6_address}] <= f6_entry[17:0];
+      lit_b[{!read_set, f6_address}] <= f6_entry[35:18];
     end
     if (d3_write) begin
       dist_a[{!read_set, d3_address}] <= d3_entry[17:0];
@@ -929,12 +916,14 @@ module table_builder
   end
 
   // The set flips as ready rises, so the lookup issued in the ready cycle
-  // already reads the new set.
+  // already reads the new set. A fixed block header moves the lookup it
+  // issues to the other set when only that one holds the fixed code.
+  assign lookup_set = read_set ^ (select_fixed && !fixed_held[read_set]);
+
   always_ff @(posedge clk) begin
-    lit_low_entry  <= {lit_low_b[{read_set, lit_addr}], lit_low_a[{read_set, lit_addr}]};
-    lit_high_entry <= {lit_high_b[{read_set, lit_addr}], lit_high_a[{read_set, lit_addr}]};
-    dist_entry     <= {dist_b[{read_set, dist_addr}], dist_a[{read_set, dist_addr}]};
-    long_entry     <= {long_b[{read_set, long_addr}], long_a[{read_set, long_addr}]};
+    lit_entry  <= {lit_b[{lookup_set, lit_addr}], lit_a[{lookup_set, lit_addr}]};
+    dist_entry <= {dist_b[{lookup_set, dist_addr}], dist_a[{lookup_set, dist_addr}]};
+    long_entry <= {long_b[{lookup_set, long_addr}], long_a[{lookup_set, long_addr}]};
   end
 
   // PER-LENGTH TABLE PORTS
@@ -985,12 +974,12 @@ module table_builder
   // CONTROL
   logic [8:0] widest;
   assign widest = (litlen_count > 9'(dist_count)) ? litlen_count : 9'(dist_count);
-  logic [10:0] fill_count;
+  logic [9:0] fill_count;
   logic [9:0] sort_count;
-  assign fill_issue = state == B_FILL && !fill_count[10];
-  assign fill_index = fill_count[9:0];
+  assign fill_issue = state == B_FILL && !fill_count[9];
+  assign fill_index = fill_count[8:0];
   assign sort_index = sort_count;
-  assign fixed_cached = fixed_cached_q;
+  assign fixed_cached = |fixed_held;
 
   logic lit_bad, dist_bad;
   assign lit_bad  = lit_over || (lit_left != 0 && lit_max > 4'd1);
@@ -1057,7 +1046,7 @@ module table_builder
           dcount_l = dist_count_now;
           // An accepted set never has a limit above 2^l, and a rejected one
           // never reaches the fill, so the limits need no clamp.
-          if (setup_length <= 4'd9) lit_limit[setup_length] <= 11'(lit_code + 18'(count_l));
+          if (setup_length <= 4'd8) lit_limit[setup_length] <= 10'(lit_code + 18'(count_l));
           lit_position <= lit_position + 10'(count_l);
           lit_code <= (lit_code + 18'(count_l)) << 1;
           left = (lit_left <<< 1) - 18'(count_l);
@@ -1065,7 +1054,7 @@ module table_builder
           if (left < 0) lit_over <= 1'b1;
           if (count_l != 0) lit_max <= setup_length;
 
-          if (setup_length <= 4'd9) dist_limit[setup_length] <= 11'(dist_code + 18'(dcount_l));
+          if (setup_length <= 4'd8) dist_limit[setup_length] <= 10'(dist_code + 18'(dcount_l));
           dist_position <= dist_position + dcount_l;
           dist_code <= (dist_code + 18'(dcount_l)) << 1;
           left = (dist_left <<< 1) - 18'(dcount_l);
@@ -1075,13 +1064,14 @@ module table_builder
           setup_length <= (setup_length == 4'd15) ? 4'd0 : setup_length + 4'd1;
 
           // root prefix of each long length, and where the long-code walk starts
-          for (int l = 11; l <= 15; l++)
-            if (setup_length == 4'(l)) lit_prefix_low[l] <= 10'(lit_code >> (l - 10));
           for (int l = 10; l <= 15; l++)
-            if (setup_length == 4'(l)) dist_prefix_low[l] <= 9'(dist_code >> (l - 9));
-          if (count_l != 0 && lit_max == 0 && setup_length <= 4'd10) lit_short_first <= setup_length;
+            if (setup_length == 4'(l)) begin
+              lit_prefix_low[l] <= 9'(lit_code >> (l - 9));
+              dist_prefix_low[l] <= 9'(dist_code >> (l - 9));
+            end
+          if (count_l != 0 && lit_max == 0 && setup_length <= 4'd9) lit_short_first <= setup_length;
           if (dcount_l != 0 && dist_max == 0 && setup_length <= 4'd9) dist_short_first <= setup_length;
-          if (count_l != 0 && lit_walk_first == 0 && setup_length >= 4'd11) begin
+          if (count_l != 0 && lit_walk_first == 0 && setup_length >= 4'd10) begin
             lit_walk_first <= setup_length;
             lit_walk_code <= 15'(lit_code);
             lit_walk_position <= lit_position[8:0];
@@ -1127,28 +1117,30 @@ module table_builder
       end
 
       B_FILL: begin
-        fill_count <= fill_count + 11'd1;
-        if (fill_count == 11'(FILL_LAST)) begin
+        fill_count <= fill_count + 10'd1;
+        if (fill_count == 10'(FILL_LAST)) begin
           ready <= 1'b1;
           state <= B_IDLE;
           read_set <= !read_set;
-          fixed_cached_q <= fixed_set;
+          fixed_held[!read_set] <= fixed_set;
         end
       end
 
       default: state <= B_IDLE;
     endcase
 
-    if (build_dynamic || build_fixed) fixed_cached_q <= 1'b0;
+    // fixed marks and the set a fixed block reads
+    if (select_fixed) read_set <= lookup_set;
+    if (build_dynamic || build_fixed) fixed_held[!read_set] <= 1'b0;
     if (abort) begin
       state <= B_IDLE;
-      fixed_cached_q <= 1'b0;
+      fixed_held <= '0;
     end
 
     if (rst) begin
       state <= B_IDLE;
       read_set <= 1'b0;
-      fixed_cached_q <= 1'b0;
+      fixed_held <= '0;
       fixed_set <= 1'b0;
       run_write <= '0;
       dist_run_write <= '0;
@@ -1156,5 +1148,13 @@ module table_builder
       dist_count <= 6'd1;
     end
   end
+
+`ifndef SYNTHESIS
+  // The length store and the run lists are read until the fill ends, so a
+  // new header or build request must wait for the builder to go idle.
+  always_ff @(posedge clk)
+    if (!rst && !abort && (header_start || run_valid || build_dynamic || build_fixed || select_fixed))
+      assert (state == B_IDLE) else $error("table builder request in build state %0d", state);
+`endif
 
 endmodule

@@ -421,6 +421,36 @@ inline void put_fixed_match(BitWriter& w, int length, int distance) {
   w.put(distance - kDistBase[ds], kDistExtra[ds]);
 }
 
+// A dynamic header whose code length code gives 0 to 15 four bits each, so
+// every length is one symbol and no repeat is used
+inline void put_dynamic_header(BitWriter& w, const std::vector<uint8_t>& lengths, int litlen_codes,
+                               bool final) {
+  w.put(final, 1);
+  w.put(2, 2);
+  w.put(litlen_codes - 257, 5);
+  w.put(int(lengths.size()) - litlen_codes - 1, 5);
+  w.put(15, 4);
+  static const int order[19] = {16, 17, 18, 0, 8, 7, 9, 6, 10, 5, 11, 4, 12, 3, 13, 2, 14, 1, 15};
+  for (int symbol : order) w.put(symbol < 16 ? 4 : 0, 3);
+  for (uint8_t l : lengths) w.code(l, 4);
+}
+
+// Canonical codes of RFC 1951 section 3.2.2, MSB-first values
+inline std::vector<uint32_t> canonical_codes(const uint8_t* lengths, int count) {
+  int per_length[16] = {};
+  for (int s = 0; s < count; s++) per_length[lengths[s]]++;
+  per_length[0] = 0;
+  uint32_t next[16] = {}, value = 0;
+  for (int l = 1; l < 16; l++) {
+    value = (value + per_length[l - 1]) << 1;
+    next[l] = value;
+  }
+  std::vector<uint32_t> codes(count, 0);
+  for (int s = 0; s < count; s++)
+    if (lengths[s]) codes[s] = next[lengths[s]]++;
+  return codes;
+}
+
 inline void put_stored(BitWriter& w, const std::vector<uint8_t>& data, bool final) {
   w.put(final, 1);
   w.put(0, 2);

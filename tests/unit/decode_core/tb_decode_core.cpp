@@ -263,7 +263,7 @@ class Bench {
 
 // Build cycles of the specification's Engine timing, from the header's last bit
 int build_formula(int litlen_codes, int dist_codes) {
-  return 24 + std::max(litlen_codes, dist_codes) + 1024;
+  return 24 + std::max(litlen_codes, dist_codes) + 512;
 }
 
 struct Prepared {
@@ -302,6 +302,16 @@ std::string check_complete(const Outcome& o, const Prepared& p) {
     return format("consumed %zu bytes (taken %zu, leftover %d), expected %zu", consumed, o.taken,
                   o.leftover, p.zlib.consumed);
   return "";
+}
+
+// A directed stream at full input rate, which zlib must decode to `expected`
+std::string run_directed(Bench& bench, const std::vector<uint8_t>& deflate, const std::vector<uint8_t>& expected,
+                         Outcome& o) {
+  Prepared p;
+  p.deflate = deflate;
+  p.zlib = zlib_raw(p.deflate.data(), p.deflate.size());
+  o = bench.run(p.deflate, Feed());
+  return p.zlib.output == expected ? check_complete(o, p) : "directed stream rejected by zlib";
 }
 
 bool is_prefix(const std::vector<uint8_t>& got, const std::vector<uint8_t>& want) {
@@ -588,12 +598,8 @@ int main(int argc, char** argv) {
     put_fixed_literal(w, 256);
     std::vector<uint8_t> expected = plain;
     expected.insert(expected.end(), plain.begin(), plain.end());
-    Prepared p;
-    p.deflate = w.bytes;
-    p.zlib = zlib_raw(p.deflate.data(), p.deflate.size());
-    Feed feed;
-    Outcome o = bench.run(p.deflate, feed);
-    std::string why = p.zlib.output == expected ? check_complete(o, p) : "directed stream rejected by zlib";
+    Outcome o;
+    std::string why = run_directed(bench, w.bytes, expected, o);
     if (why.empty() && (o.tokens.size() < 2 * plain.size() || o.tokens[0].kind != 0)) why = "not one LITS token a literal";
 
     // LITS tokens of each block, one a cycle. The first block is followed by
@@ -634,6 +640,45 @@ int main(int argc, char** argv) {
            build_why.empty() ? format("first %d cycles, second %d", first, second) : build_why);
   }
 
+  // ENGINE TIMING: FIXED CODE KEPT IN THE IDLE SET
+  // Fixed, dynamic, fixed. The last block finds the fixed code in the set
+  // that the dynamic block did not overwrite and builds nothing.
+  {
+    std::mt19937 rng(seed + 43);
+    std::vector<uint8_t> plain(300);
+    for (auto& b : plain) b = uint8_t('a' + rng() % 8);
+    std::vector<uint8_t> lengths(258, 0);
+    for (int s = 'a'; s < 'a' + 7; s++) lengths[s] = 3;
+    lengths['a' + 7] = 4;
+    lengths[256] = 4;
+    lengths[257] = 1;
+    std::vector<uint32_t> codes = canonical_codes(lengths.data(), 257);
+    BitWriter w;
+    w.put(0, 1);
+    w.put(1, 2);
+    for (uint8_t b : plain) put_fixed_literal(w, b);
+    put_fixed_literal(w, 256);
+    put_dynamic_header(w, lengths, 257, false);
+    for (uint8_t b : plain) w.code(codes[b], lengths[b]);
+    w.code(codes[256], lengths[256]);
+    w.put(1, 1);
+    w.put(1, 2);
+    for (uint8_t b : plain) put_fixed_literal(w, b);
+    put_fixed_literal(w, 256);
+    std::vector<uint8_t> expected;
+    for (int k = 0; k < 3; k++) expected.insert(expected.end(), plain.begin(), plain.end());
+    Outcome o;
+    std::string why = run_directed(bench, w.bytes, expected, o);
+    std::vector<int> cycles;
+    for (auto& l : o.latencies) cycles.push_back(int(l.table_ready - l.block_start));
+    if (why.empty() && cycles.size() != 3) why = format("%zu table_ready pulses, expected 3", cycles.size());
+    if (why.empty() && (cycles[0] != build_formula(288, 32) || cycles[1] != build_formula(257, 1) || cycles[2] > 1))
+      why = format("%d, %d and %d cycles, expected %d, %d and at most 1", cycles[0], cycles[1], cycles[2],
+                   build_formula(288, 32), build_formula(257, 1));
+    result(why.empty(), "timing fixed code kept in the idle set during a dynamic block",
+           why.empty() ? format("%d, %d and %d cycles", cycles[0], cycles[1], cycles[2]) : why);
+  }
+
   // ENGINE TIMING: STORED BLOCKS
   for (int size : {1, 7, 8, 9, 100, 1000, 4096, 65535}) {
     std::mt19937 rng(seed + size);
@@ -641,12 +686,8 @@ int main(int argc, char** argv) {
     for (auto& b : plain) b = uint8_t(rng());
     BitWriter w;
     put_stored(w, plain, true);
-    Prepared p;
-    p.deflate = w.bytes;
-    p.zlib = zlib_raw(p.deflate.data(), p.deflate.size());
-    Feed feed;
-    Outcome o = bench.run(p.deflate, feed);
-    std::string why = p.zlib.output == plain ? check_complete(o, p) : "directed stream rejected by zlib";
+    Outcome o;
+    std::string why = run_directed(bench, w.bytes, plain, o);
     int lits = 0;
     uint64_t first = 0, last = 0;
     for (auto& t : o.tokens)

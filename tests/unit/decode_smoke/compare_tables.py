@@ -11,7 +11,11 @@ def model_sets(tool, stream_path, wrapper):
     for line in open(dump):
         f = line.split()
         if f[0] == "set":
-            sets.append({"long": int(f[-2]) + int(f[-1]), "L": {}, "D": {}, "X": {}})
+            # long-table entries in use: lit/len from 0, distance from the given base
+            at = f.index("long")
+            litlen, dist, base = int(f[at + 1]), int(f[at + 2]), int(f[at + 4])
+            used = set(range(litlen)) | set(range(base, base + dist))
+            sets.append({"used": used, "L": {}, "D": {}, "X": {}})
         elif f[0] in "LDX":
             sets[-1][f[0]][int(f[1], 16)] = int(f[2], 16)
     return sets
@@ -40,7 +44,7 @@ def compare(tool, hex_path, rtl_path):
     for n, (m, r) in enumerate(zip(model, rtl)):
         for table in "LDX":
             for a, want in sorted(m[table].items()):
-                if table == "X" and a >= m["long"]:
+                if table == "X" and a not in m["used"]:
                     continue
                 got = r[table].get(a)
                 if got != want:

@@ -97,10 +97,9 @@ module tb_decode_smoke;
     if (table_file != 0 && dut.builder_ready) begin
       @(negedge clk);
       $fdisplay(table_file, "set");
-      for (int i = 0; i < 1024; i++)
-        $fdisplay(table_file, "L %03x %09x", i, i < 512 ?
-                  {dut.builder.lit_low_b[{dut.builder.read_set, 9'(i)}], dut.builder.lit_low_a[{dut.builder.read_set, 9'(i)}]} :
-                  {dut.builder.lit_high_b[{dut.builder.read_set, 9'(i)}], dut.builder.lit_high_a[{dut.builder.read_set, 9'(i)}]});
+      for (int i = 0; i < 512; i++)
+        $fdisplay(table_file, "L %03x %09x", i,
+                  {dut.builder.lit_b[{dut.builder.read_set, 9'(i)}], dut.builder.lit_a[{dut.builder.read_set, 9'(i)}]});
       for (int i = 0; i < 512; i++)
         $fdisplay(table_file, "D %03x %09x", i,
                   {dut.builder.dist_b[{dut.builder.read_set, 9'(i)}], dut.builder.dist_a[{dut.builder.read_set, 9'(i)}]});

@@ -19,9 +19,11 @@ using namespace unit;
 namespace {
 
 constexpr int kTableReadyLimit = 1500;
-constexpr int kLitRoot = 10;
+constexpr int kLitRoot = 9;
 constexpr int kDistRoot = 9;
 constexpr int kLongEntries = 512;
+constexpr int kDistLongBase = 432;  // first distance sub-table
+constexpr int kBuildFill = 512;
 
 int passed = 0;
 int failed = 0;
@@ -267,6 +269,7 @@ class Bench {
     dut_->run_valid = 0;
     dut_->build_dynamic = 0;
     dut_->build_fixed = 0;
+    dut_->select_fixed = 0;
     dut_->__SYM__abort = 0;
   }
 
@@ -344,8 +347,7 @@ class Bench {
     longs.assign(kLongEntries, 0);
     for (int a = 0; a <= 512; a++) {
       if (a > 0) {
-        lit[a - 1] = dut_->lit_low_entry;
-        lit[a - 1 + 512] = dut_->lit_high_entry;
+        lit[a - 1] = dut_->lit_entry;
         dist[a - 1] = dut_->dist_entry;
         longs[a - 1] = dut_->long_entry;
       }
@@ -369,8 +371,8 @@ class Bench {
 };
 
 // Compares a swept table set with the expected one, including the long-table
-// layout: lit/len sub-tables from address 0, distance sub-tables after them,
-// no overlap, all within the table.
+// layout: lit/len sub-tables from address 0, distance sub-tables from
+// kDistLongBase, no overlap, all within the table.
 std::string check_set(const ExpectedSet& x, const std::vector<uint64_t>& lit, const std::vector<uint64_t>& dist,
                       const std::vector<uint64_t>& longs, int& entries_checked) {
   entries_checked = 0;
@@ -427,7 +429,9 @@ std::string check_set(const ExpectedSet& x, const std::vector<uint64_t>& lit, co
     }
   }
   if (any_lit && lit_low != 0) return format("first lit/len sub-table at %d, not 0", lit_low);
-  if (dist_low < lit_end) return format("distance sub-table at %d below the lit/len end %d", dist_low, lit_end);
+  if (dist_low != kLongEntries && dist_low != kDistLongBase)
+    return format("first distance sub-table at %d, not %d", dist_low, kDistLongBase);
+  if (lit_end > kDistLongBase) return format("lit/len sub-tables end at %d, above %d", lit_end, kDistLongBase);
   return "";
 }
 
@@ -490,6 +494,22 @@ CodeSet worst_set() {
   return set;
 }
 
+// The largest sub-table layouts of a 9-bit root: 340 lit/len entries from
+// 286 codes and 80 distance entries from 30 codes, the bounds of the
+// specification's long-code table.
+CodeSet largest_layout_set() {
+  CodeSet set;
+  set.name = "largest sub-table layouts, 340 lit/len and 80 distance entries";
+  set.litlen_codes = 286;
+  set.dist_codes = 30;
+  const std::vector<std::pair<int, int>> lit = {{2, 3}, {10, 233}, {11, 45}, {12, 1}, {13, 1}, {14, 1}, {15, 2}};
+  const std::vector<std::pair<int, int>> dist = {{2, 3}, {3, 1}, {4, 1}, {5, 1}, {6, 1}, {10, 13},
+                                                 {11, 5}, {12, 1}, {13, 1}, {14, 1}, {15, 2}};
+  for (auto& [length, count] : lit) set.lengths.insert(set.lengths.end(), count, uint8_t(length));
+  for (auto& [length, count] : dist) set.lengths.insert(set.lengths.end(), count, uint8_t(length));
+  return set;
+}
+
 bool complete(const uint8_t* lengths, int count) {
   long space = 0;
   for (int s = 0; s < count; s++)
@@ -523,6 +543,7 @@ int main(int argc, char** argv) {
   sets.push_back(fixed);
   sets.push_back(small_set(rng));
   sets.push_back(worst_set());
+  sets.push_back(largest_layout_set());
   {
     CodeSet single;
     single.name = "single one-bit codes";
@@ -537,7 +558,7 @@ int main(int argc, char** argv) {
     std::fill(empty.lengths.begin() + empty.litlen_codes, empty.lengths.end(), 0);
     sets.push_back(empty);
   }
-  for (int i = 1; i < 3; i++)
+  for (int i = 1; i < 4; i++)
     if (!complete(sets[i].lengths.data(), sets[i].litlen_codes) ||
         !complete(sets[i].lengths.data() + sets[i].litlen_codes, sets[i].dist_codes))
       result(false, "directed set " + sets[i].name, "not a complete code");
@@ -594,6 +615,8 @@ int main(int argc, char** argv) {
   std::set<int> formula_offsets;  // latency minus the build formula, every set
   int dynamic_builds = 0, shadow_checks = 0;
   std::string shadow_fault;
+  bool holds_fixed[2] = {false, false};  // by build parity, the set each build writes
+  int builds = 0;
 
   for (auto& set : sets) {
     ExpectedSet x = expect(set);
@@ -616,7 +639,8 @@ int main(int argc, char** argv) {
     }
     (void)cycles;
     int latency = int(bench.cycle() - bench.build_cycle_);
-    formula_offsets.insert(latency - (24 + std::max(set.litlen_codes, set.dist_codes) + 1024));
+    formula_offsets.insert(latency - (24 + std::max(set.litlen_codes, set.dist_codes) + kBuildFill));
+    holds_fixed[builds++ % 2] = set.fixed;
     if (!set.fixed) {
       dynamic_builds++;
       if (latency > most) most = latency, most_name = set.name;
@@ -625,8 +649,9 @@ int main(int argc, char** argv) {
     int checked;
     bench.sweep(lit, dist, longs);
     std::string why = check_set(x, lit, dist, longs, checked);
-    if (why.empty() && bool(bench.dut()->fixed_cached) != set.fixed)
-      why = format("fixed_cached is %d, expected %d", int(bench.dut()->fixed_cached), int(set.fixed));
+    bool cached = holds_fixed[0] || holds_fixed[1];
+    if (why.empty() && bool(bench.dut()->fixed_cached) != cached)
+      why = format("fixed_cached is %d, expected %d", int(bench.dut()->fixed_cached), int(cached));
     result(why.empty(), "entries " + set.name,
            why.empty() ? format("%d entries, ready after %d cycles", checked, latency) : why);
     previous_storage = x;
@@ -645,8 +670,64 @@ int main(int argc, char** argv) {
          format("maximum %d cycles", most));
   std::string offsets;
   for (int offset : formula_offsets) offsets += format(" %d", offset);
-  result(formula_offsets.size() == 1, "every build takes 24 + max(HLIT + 257, HDIST + 1) + 1024 cycles",
+  result(formula_offsets.size() == 1, "every build takes 24 + max(HLIT + 257, HDIST + 1) + 512 cycles",
          "latency minus formula:" + offsets);
+
+  // FIXED CODE IN THE IDLE SET
+  // The fixed code is built, then a dynamic set is read. A fixed block's
+  // header moves the lookups back to the fixed set from the lookup it
+  // issues, and they stay there. The next build goes to the other set and
+  // keeps the fixed one, and the build after it overwrites the fixed set.
+  {
+    CodeSet fixed_code = sets[0];
+    ExpectedSet fixed_expected = expect(fixed_code);
+    std::string why;
+    auto build = [&](const CodeSet& set) {
+      if (set.fixed) bench.start_fixed();
+      else bench.send_lengths(set, rng);
+      int error = 0;
+      if (bench.wait_ready(error) < 0 && why.empty()) why = "no ready pulse for " + set.name;
+      bench.tick();
+    };
+    auto cached = [&](bool want, const char* when) {
+      if (why.empty() && bool(bench.dut()->fixed_cached) != want)
+        why = format("fixed_cached is %d %s", int(bench.dut()->fixed_cached), when);
+    };
+    auto reads = [&](const ExpectedSet& x, const char* when) {
+      int checked;
+      bench.sweep(lit, dist, longs);
+      std::string fault = check_set(x, lit, dist, longs, checked);
+      if (why.empty() && !fault.empty()) why = std::string(when) + ": " + fault;
+    };
+    CodeSet first = small_set(rng), second = small_set(rng), third = small_set(rng);
+    build(fixed_code);
+    build(first);
+    cached(true, "with the fixed code in the idle set");
+    reads(expect(first), "before the fixed block");
+
+    bench.dut()->lit_addr = 0x1f;
+    bench.dut()->select_fixed = 1;
+    bench.tick();
+    bench.idle();
+    std::string first_lookup = compare(bench.dut()->lit_entry, fixed_expected.lit[0x1f]);
+    if (why.empty() && !first_lookup.empty()) why = "lookup issued with select_fixed: " + first_lookup;
+    reads(fixed_expected, "after the fixed block header");
+    cached(true, "after the fixed block header");
+
+    build(second);
+    reads(expect(second), "after the next build");
+    cached(true, "after a build into the other set");
+    build(third);
+    reads(expect(third), "after the build over the fixed set");
+    cached(false, "after the build over the fixed set");
+
+    build(fixed_code);
+    bench.dut()->__SYM__abort = 1;
+    bench.tick();
+    bench.idle();
+    cached(false, "after an abort");
+    result(why.empty(), "fixed code read from the idle set, kept until that set is rebuilt", why);
+  }
 
   // REJECTED SETS
   struct Rejected {
