@@ -318,13 +318,14 @@ dispatcher's engine port stops a simulation on any other beat.
 Decode tables
 ~~~~~~~~~~~~~
 
-Each table set holds a literal/length table indexed by the next 10 bits of
-the stream (1,024 entries of 36 bits, two EBRs), a distance table indexed by
-the next 9 bits (512 entries of 36 bits, one EBR) and a long-code table for
-codes longer than the index (512 entries of 36 bits, one EBR). There are two
-sets, so the builder writes one while the decoder reads the other. Bits are
-taken least significant first, as RFC 1951 packs them, so the index of a
-code is its bit-reversed value.
+Each table set holds a literal/length table and a distance table, both
+indexed by the next 9 bits of the stream, and a long-code table for codes
+longer than 9 bits. Each table has 512 entries of 36 bits. There are two
+sets, so the builder writes one while the decoder reads the other. A pair of
+1,024 by 18 EBRs holds one table of both sets, with the set as the top
+address bit, so the tables take six EBRs and the builder's sorted-symbol
+store two more. Bits are taken least significant first, as RFC 1951 packs
+them, so the index of a code is its bit-reversed value.
 
 Every entry stores ``total``, the number of bits it consumes, code and extra
 bits together, up to 31. That count is the shift of the next lookup.
@@ -368,10 +369,10 @@ bits together, up to 31. That count is the shift of the next lookup.
      - ``SUB``: first long-table address
    * - 21:18
      - width
-     - ``SUB``: index bits taken after the root, 1 to 5
+     - ``SUB``: index bits taken after the root, 1 to 6
 
-A ``LIT`` entry holds every literal whose code ends within the index, up to
-three. A ``PAIR`` entry is made where a length code, its extra bits and the
+A ``LIT`` entry holds every literal whose code ends within the 9-bit index,
+up to three. A ``PAIR`` entry is made where a length code, its extra bits and the
 following distance code all end within the index, so one lookup serves the
 whole match and the distance extra bits are taken from the window at
 ``doff``. A ``LEN`` entry is followed by a distance lookup in the next cycle.
@@ -410,9 +411,31 @@ entry ends the job with ``BAD_LITLEN_CODE``.
 
 Long-table entries use the same formats with ``count`` at most 1, and their
 ``total`` counts from the first bit of the code. Literal/length sub-tables
-are placed from address 0 and distance sub-tables after them. The worst
-code sets need 308 literal/length and 146 distance long entries, which fit
-512.
+are placed from address 0 and distance sub-tables from address 432. The
+builder fills both roots at once, one entry of each a cycle, so a distance
+``SUB`` entry gets its base before the literal/length sub-tables are all
+placed, and the two regions must be fixed in advance.
+
+We bound each region as follows:
+
+* A canonical code fills the code space in order of length, so every code
+  longer than 9 bits lies under the last root prefixes, and each prefix's
+  sub-table is as wide as its last code minus 9 bits.
+* The sub-table entries of a code therefore follow from its count of codes
+  of each length. A search over those counts, length by length, finds the
+  largest total for any complete code of up to 286 literal/length or 30
+  distance codes of at most 15 bits. The model's check runs it.
+* The result is 340 literal/length entries (3 codes of 2 bits, 233 of 10,
+  45 of 11, one each of 12, 13 and 14, two of 15) and 80 distance entries
+  (3 codes of 2 bits, one each of 3 to 6, 13 of 10, 5 of 11, one each of 12
+  to 14, two of 15). The literal/length figure agrees with zlib's
+  ``ENOUGH_LENS`` of 852, which counts the 512 root entries as well.
+* Incomplete sets are accepted only as a single one-bit code, and the fixed
+  code is at most 9 bits long, so neither has sub-tables.
+
+The literal/length region is thus at most addresses 0 to 339 and the
+distance region 432 to 511, and they never overlap. The builder testbench
+builds both largest layouts.
 
 The fixed code of RFC 1951 section 3.2.6 is built by the same builder from
 its code lengths. Literal/length symbols 286 and 287 and distance codes 30
@@ -459,8 +482,8 @@ last output byte leaves the copier.
 * A block header takes one cycle. A dynamic header takes one more for the
   code length code lengths, 8 to build the code length table, and one cycle
   per code length symbol, repeats included.
-* The table builder takes ``24 + max(HLIT + 257, HDIST + 1) + 1024`` cycles
-  from the header's last bit, 1,334 at most. The decoder waits for it.
+* The table builder takes ``24 + max(HLIT + 257, HDIST + 1) + 512`` cycles
+  from the header's last symbol, 822 at most. The decoder waits for it.
 * A stored block takes two cycles for alignment and ``LEN`` and ``NLEN``,
   then passes 8 bytes a cycle.
 * The copier takes one token a cycle. ``LITS`` take one cycle and a match of
@@ -478,7 +501,7 @@ The following rules settle what the list above leaves open:
   error are such steps, so a job that ends inside a dynamic header counts the
   decoding of its part of the header.
 * A lookup commits only when the window holds its entry's ``total`` bits.
-  A ``LIT`` entry also waits for the full 10-bit index until the stream's
+  A ``LIT`` entry also waits for the full 9-bit index until the stream's
   last job has ended, so a split stream decodes exactly as a whole one. Bits
   past the end of the last job read as zero. A truncated stream that ends
   inside a ``LIT`` entry therefore gives up to two literals fewer than
@@ -488,8 +511,11 @@ The following rules settle what the list above leaves open:
   extra bits.
 * The build starts in the cycle after the header's last symbol, so the
   table-ready latency equals the build formula. A fixed block builds the
-  fixed code (288 and 32 lengths, 1,336 cycles) unless the active table set
-  already holds it.
+  fixed code (288 and 32 lengths, 824 cycles) unless either table set holds
+  it. Each set has a fixed mark, which a completed fixed build sets and
+  which a build start into that set or an abort (stream start or flush)
+  clears. A fixed block header then moves the decoder to the marked set
+  from its first lookup, at no cost in cycles.
 * ``PAIR`` and ``DIST`` totals include the distance extra bits. ``PAIR``
   entries are made only for distance symbols 0 to 29. An ``ERR`` entry
   consumes the bits of its code (8 for fixed symbols 286 and 287, 5 for
@@ -503,6 +529,21 @@ The following rules settle what the list above leaves open:
 * ``bytes_in`` counts the job's bytes up to the last byte that holds a
   consumed bit. A job without ``start`` after its stream has ended is
   consumed and ignored and ends with ``OK`` and no output.
+
+The requirements bound the table-ready time from the header's last bit,
+which can arrive long before the decoder reads the last code length. The
+worst header has 316 code lengths without repeats, most of them coded in
+one bit, so all of it arrives within 7 cycles. The decoder spends 10 cycles on the block
+header and the code length code and 316 on the symbols, and the build takes
+822 more, so the tables are ready about 1,150 cycles after the last bit,
+within the 1,500 allowed.
+
+The builder accepts header lengths and a build request only while it is
+idle, because the length store and run lists are read until the fill ends,
+and an assertion in the builder stops a simulation otherwise. In variant B a
+pre-build of a resuming stream's tables may therefore start only while its
+engine is stalled for the restore, when neither the decoder's own build nor
+a header is running.
 
 The RTL adds a few cycles that the model does not count, within the
 tolerance below: one before the first lookup of a job and after the input
