@@ -55,8 +55,8 @@ changed its fill rate.
        takes 1,500 to 1,800 cycles with a serial count, sort and fill.
      - high
      - Lengths are counted as they arrive and the three tables fill at once,
-       about 830 cycles, and 1,334 since R18.
-     - the worst code set builds in 1,334 cycles in the model and the RTL,
+       about 830 cycles.
+     - the worst code set builds in 822 cycles in the model and the RTL,
        the builder testbench checks every build against the formula, and
        every block's latency is asserted in the decode core unit test.
      - closed
@@ -113,7 +113,7 @@ changed its fill rate.
        build past 1,500 cycles, and can read a record not yet saved.
      - medium
      - A resuming stream's tables are rebuilt during its restore, from a
-       valid record only.
+       valid record only, while the engine is stalled (R21).
      - not built (variant B)
      - open
    * - R11
@@ -188,9 +188,10 @@ changed its fill rate.
      - high
      - A 9-bit literal/length root at one entry a cycle: 512 fill cycles,
        822 at most, so that header is ready at about cycle 1,150.
-     - the model with a 9-bit index gives 822 cycles at most and 3.329 bytes
-       a cycle over the corpus.
-     - open
+     - the model and the RTL build in 822 cycles at most, the builder
+       testbench checks every build against the formula, and the model
+       gives 3.329 bytes a cycle over the corpus.
+     - closed
    * - R19
      - Storage streams flushed every 8 KB build tables every 8 KB and drop
        below 2 bytes a cycle with the 1,024-cycle fill (text 1.87).
@@ -198,7 +199,7 @@ changed its fill rate.
      - The 9-bit root of R18. Flushed streams join the corpus.
      - four flushed streams in the full corpus, 2.03 to 2.13 bytes a cycle
        in the model with the 9-bit root.
-     - open
+     - closed
    * - R20
      - A fixed block after a dynamic one rebuilds the fixed code although the
        idle table set still holds it. Alternating 8 KB dynamic and empty
@@ -206,8 +207,10 @@ changed its fill rate.
      - medium
      - A fixed-code flag for each table set, and a fixed block switches to
        the set that holds it.
-     - the partially flushed stream of the full corpus.
-     - open
+     - the builder testbench reads the fixed code from the idle set, and the
+       decode core test builds nothing for the second fixed block of a fixed,
+       dynamic, fixed stream.
+     - closed
    * - R21
      - In B a pre-build that starts while the decoder's own header or build
        runs is dropped by the idle builder, and the header overwrites the
@@ -215,5 +218,6 @@ changed its fill rate.
      - medium
      - A pre-build starts only while the engine is stalled for its restore,
        and the builder asserts that a build request finds it idle.
-     - the builder's assertion, once the context manager exists.
+     - the builder's assertion is in place. The B test needs the context
+       manager.
      - open (variant B)
