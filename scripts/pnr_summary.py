@@ -24,9 +24,16 @@ def main():
         sys.exit(f"{log_path}: no utilisation line for {', '.join(missing)}")
 
     # fmax, last figure of each clock
+    # nextpnr pads the clock names to one width, and every such line must parse
     fmax = {}
-    for clock, achieved, verdict, target in re.findall(
-            r"Max frequency for clock '([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text):
+    pattern = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+    for line in text.splitlines():
+        if "Max frequency for clock" not in line:
+            continue
+        match = pattern.search(line)
+        if not match:
+            sys.exit(f"{log_path}: unparsed line: {line.strip()}")
+        clock, achieved, verdict, target = match.groups()
         fmax[clock] = (float(achieved), float(target), verdict)
     if not fmax:
         sys.exit(f"{log_path}: no clock was timed")

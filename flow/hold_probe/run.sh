@@ -11,8 +11,13 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --no-promote-globals --freq 100 
 
 python3 scripts/pnr_summary.py "$out/nextpnr.log" "$out/report.json" > "$out/summary.txt" || exit 1
 cat "$out/summary.txt"
+clocks=$(grep -c -E "^(clk|reference_clock)[^a-z_]" "$out/summary.txt")
+if [ "$clocks" -ne 2 ]; then
+  echo "hold probe: the summary lists $clocks of the 2 clocks"
+  exit 1
+fi
 if grep -q "^hold: [1-9][0-9]* violations" "$out/summary.txt" && grep -q "^timing: FAIL" "$out/summary.txt"; then
-  echo "hold probe: violations reported and the route judged failed"
+  echo "hold probe: both clocks timed, violations reported and the route judged failed"
 else
   echo "hold probe: the summary missed the hold violations"
   exit 1
