@@ -10,15 +10,15 @@ COLUMNS, ROWS, SCALE = 126, 95, 4
 
 # unit colours, matched against the cell name in order
 UNITS = [
-    (r"engines?\W*0|engine_0|u_engine\[0\]|gen_engine\[0\]", (230, 90, 60)),
-    (r"engines?\W*1|engine_1|u_engine\[1\]|gen_engine\[1\]", (240, 170, 40)),
-    (r"engines?\W*2|engine_2|u_engine\[2\]|gen_engine\[2\]", (90, 180, 80)),
-    (r"engines?\W*3|engine_3|u_engine\[3\]|gen_engine\[3\]", (60, 150, 220)),
-    (r"link_rx", (170, 80, 200)),
-    (r"link_tx", (200, 80, 150)),
-    (r"sdram|desc_store", (120, 120, 120)),
-    (r"spi_regs|reg_bridge|reset_ctrl|clock_gen", (160, 140, 100)),
-    (r"dispatch|stats|hi_core", (40, 40, 40)),
+    (r"^core\.lane\[0\]\.decoder", (230, 90, 60)),
+    (r"^core\.lane\[1\]\.decoder", (240, 170, 40)),
+    (r"^core\.lane\[2\]\.decoder", (90, 180, 80)),
+    (r"^core\.lane\[3\]\.decoder", (60, 150, 220)),
+    (r"^shell\.receiver", (170, 80, 200)),
+    (r"^shell\.transmitter", (200, 80, 150)),
+    (r"^shell\.memory", (120, 120, 120)),
+    (r"^shell\.", (160, 140, 100)),
+    (r"^core\.", (40, 40, 40)),
 ]
 OTHER = (180, 180, 180)
 EMPTY = (250, 250, 250)
