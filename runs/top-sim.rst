@@ -2,7 +2,7 @@ Top-level simulation
 ====================
 
 Commit: c5daddd for the testbench and the first results below, f6c6c9c for
-the latest run.
+the run before the fixes, 491e00e for the latest run and the full corpus.
 
 The testbench runs the whole image, ``hi_top`` with ``VARIANT`` 0 (four
 engines), in Verilator 5.046 with ``--timing``. ``tests/top/tb_top.sv`` wraps
@@ -151,6 +151,31 @@ Results
 
 Latest run
 ~~~~~~~~~~
+
+At 491e00e (RTL as at f153bef) every scenario of the CI set passes, 17 of
+17, and ``tests/known_misses.tsv`` lists none. The fixes since the run
+below were the decode core's wait for the whole 9-bit index at a job cut,
+a job's cycles counting the decode core's work, ``bytes_in`` ending at the
+last consumed byte after a format error (the decode core now raises
+``DIST_TOO_FAR`` itself), the dispatcher closing a job's input once its
+status is taken, ``stream_end`` cleared on a check error, and the cycle
+bound counting the copier's waits on the shared outbound link.
+
+The whole corpus (``make -C tests/top full``, 227 streams of the full set,
+split into 8 runs side by side) passes as well: every stream whole,
+through the real link path with skew and jitter, each output byte, status
+and ``bytes_in`` as the model's, in 156 s of wall time::
+
+  PASS corpus#0 ... PASS corpus#7
+  8 passed, 0 failed
+  output rate: 5250008 bytes of 29 jobs in 7.348 ms of simulated time to the last status, 714.4 MB/s
+
+The output rates of the eight parts run from 574 to 755 MB/s. Each part
+ends with one long stream running alone, so these are not steady-state
+figures and do not show the 720 MB/s rate either way.
+
+Run before the fixes
+~~~~~~~~~~~~~~~~~~~~
 
 At f6c6c9c, with the ASIC model's edge jitter in place, the CI set gives
 10 passed and 7 failed in 97 s of wall time on two cores (152 s with the
@@ -362,13 +387,13 @@ Not checked
   cycles, 648 tx, 508 core, 705 sdram), not in the first cycle. An SPI
   frame needs 24 bits at 6.25 MHz before its request, and the
   ``SOFT_RESET`` write that ends the reset is itself a frame, so the SPI port
-  cannot do better. The first-cycle access needs a test at the bridge
-  ports.
+  cannot do better. The first-cycle access is tested at the bridge ports
+  (see the unit test record).
 * The status-before-acknowledge and one-status checks have not been seen to
   fail, because no run has produced such a fault.
 * The ASIC receiver never lost lock on a tx reset in these runs, so the
   retraining path of R16 on the ASIC side ran only at power-up.
 * Loss of the forwarded clock, ``out_limit``, variant B and the descriptor
   log contents are not exercised.
-* The full-corpus run was made on the middle copy only, and five of its
-  jobs never ended, so its rate is not yet a release figure.
+* No steady-state rate run with four engines busy throughout has been
+  made, so the 720 MB/s figure is not yet shown in Verilator.

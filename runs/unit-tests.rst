@@ -380,6 +380,12 @@ its access, for example a reset flag synchronized to mgmt that ends the
 access with the error, and the read data held until the acknowledge has
 been taken. The bridge is unchanged here.
 
+At bc7b49c the bridge port keeps the request level and a flag for the access
+it has taken outside the domain reset, so it never takes the same access
+twice, and its read data is no longer reset. Both parts then pass on seeds 1
+and 2, ``first`` with 1,096 checks and ``mid`` with 2,538, and the row left
+``tests/known_misses.tsv``.
+
 Not checked
 -----------
 
