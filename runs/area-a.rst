@@ -1,14 +1,15 @@
 Area cut of variant A
 =====================
 
-Commit: dae3929 for the packed figures, the unit commits as named
+Commit: dae3929 and f153bef for the packed figures, the unit commits as named
 
 Variant A packed to 103,638 LUT cells at cc255e0 (124% of 83,640), so it
 could not be placed. We measured every unit alone, cut the largest ones
 without changing what the link or the status carries, and synthesized the
-whole design again. Variant A now packs to 71,204 LUT cells (85%) and
-variant B to 57,304 (68%). Both still exceed the specification's estimates
-of 49,100 and 43,200.
+whole design again. Variant A now packs to 70,090 LUT cells (84%) and 132
+EBRs, and variant B to 56,045 (67%) and 102 EBRs. Both still exceed the
+specification's LUT estimates of 49,100 and 43,200, and both EBR counts are
+within the estimates of 134 and 112.
 
 Each unit was synthesized alone with ``read_slang`` and ``synth_ecp5
 -nowidelut`` and packed with ``nextpnr-ecp5 --out-of-context --pack-only``.
@@ -83,9 +84,10 @@ a cycle made the build ``24 + max(HLIT + 257, HDIST + 1) + 1024`` cycles
 (1,336 at most), and the model's rate fell from 3.459 to 3.334 bytes a
 cycle. A review of that change (R18 in the design review) found that the
 1,500-cycle limit, counted from the header's last bit, is then missed by a
-header of 316 unrepeated code lengths, so the root index is being narrowed
-to 9 bits at one entry a cycle, which the model puts at 822 cycles and
-3.329 bytes a cycle.
+header of 316 unrepeated code lengths, so the root index was narrowed to 9
+bits at one entry a cycle (f153bef). The build is then 822 cycles at most
+again, the model gives 3.329 bytes a cycle, and the builder needs 8 EBRs
+instead of 10 at 3,083 LUT cells.
 
 Whole design
 ------------
@@ -114,6 +116,14 @@ Whole design
      - 57,304 (68%)
      - 26,874
      - 108
+   * - A at f153bef, 9-bit root
+     - 70,090 (84%)
+     - 32,947
+     - 132
+   * - B at f153bef, 9-bit root
+     - 56,045 (67%)
+     - 26,876
+     - 102
 
 ::
 

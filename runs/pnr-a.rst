@@ -1,6 +1,210 @@
 Variant A at full size
 ======================
 
+Commit: f153bef for the latest run, dae3929 for the run before it,
+d3600d9 for the first attempt
+
+After the area cut (area record) variant A fits. We synthesized it with
+``make build/synth/hi_top_a.json`` (``read_slang``, ``synth_ecp5
+-nowidelut``, 15 min 47 s) and ran ``scripts/pnr.sh a SEED`` for seeds 1 to
+4 side by side: ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer
+static --seed SEED`` with ``constraints/hi_top.lpf``, with no allow-fail or
+allow-unconstrained option. Each seed placed in about 12 minutes and
+routed in about 12. nextpnr exits with an error on the failed clocks after
+routing, and writes the routed design and the bitstream configuration
+all the same. The configuration of seed 3 packs with ``ecppack
+--compress`` (1.59 MB).
+
+Every clock but the core clock meets its frequency on seeds 2, 3 and 4.
+Seed 1, the committed seed, also misses the SDRAM clock by 2.4%. The core
+clock reaches 56.8 to 61.1 MHz against 90 MHz. nextpnr's min-delay check
+reported no hold violation on any seed (it prints a count only when there
+are violations, and the hold probe in CI shows that it does on this
+device).
+
+.. list-table:: Variant A at f153bef, MHz after routing
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Clock (target)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Verdict
+   * - core (90)
+     - 56.75
+     - 57.09
+     - 59.00
+     - 61.10
+     - fail
+   * - rx word (150)
+     - 168.86
+     - 182.12
+     - 169.06
+     - 164.02
+     - pass
+   * - tx word (150)
+     - 152.30
+     - 158.23
+     - 167.79
+     - 157.21
+     - pass
+   * - SDRAM (125)
+     - 121.97
+     - 131.80
+     - 129.12
+     - 140.92
+     - seed 1 fails
+   * - management (25)
+     - 121.39
+     - 117.32
+     - 113.57
+     - 112.27
+     - pass
+   * - hold
+     - none
+     - none
+     - none
+     - none
+     - pass
+
+.. list-table:: Utilisation, the same on every seed
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Resource
+     - Used
+     - Device
+     - Share
+   * - LUT cells (``TRELLIS_COMB``)
+     - 70,090
+     - 83,640
+     - 84%
+   * - flip-flops
+     - 32,947
+     - 83,640
+     - 39%
+   * - EBRs
+     - 132
+     - 208
+     - 63%
+   * - distributed RAM (``TRELLIS_RAMW``)
+     - 834
+     - 10,455
+     - 8%
+   * - PLLs, CLKDIVF, ECLKSYNCB, DCCA
+     - 3, 2, 4, 6
+     - 4, 4, 10, 56
+     -
+
+::
+
+  Info: Max frequency for clock          '$glbnet$shell.tx_clk': 152.30 MHz (PASS at 150.01 MHz)
+  Info: Max frequency for clock          '$glbnet$shell.rx_clk': 168.86 MHz (PASS at 150.01 MHz)
+  ERROR: Max frequency for clock   '$glbnet$shell.sdram_clk_int': 121.97 MHz (FAIL at 125.00 MHz)
+  ERROR: Max frequency for clock              '$glbnet$core_clk': 56.75 MHz (FAIL at 90.00 MHz)
+
+The edge clocks sit as the pin plan needs. The transmitter's edge clock
+drives bank 2 ECLK0 and bank 3 ECLK0 and ECLK1 through three ``ECLKSYNCB``
+on the right side, and the receiver's bank 7 ECLK0 on the left::
+
+  Info: Promoted 'shell.lane_eclk[10]' to bank 3 ECLK0.
+  Info: Promoted 'shell.tx_eclk_clock' to bank 3 ECLK1.
+  Info: Promoted 'shell.lane_eclk[0]' to bank 2 ECLK0.
+  Info: Promoted 'shell.rx_eclk' to bank 7 ECLK0.
+
+.. figure:: pictures/pnr-a-seed1.png
+
+   Seed 1 placement, one block a tile. Engines 0 to 3 are red, orange, green
+   and blue, the rest of the core black, the link receiver purple, the
+   transmitter pink, the SDRAM controller grey and the management logic
+   brown.
+
+Paths
+-----
+
+The worst core-clock paths are not the decode loop alone. Each starts in
+another unit and enters the decode core's input merge in the same cycle,
+then runs through the decode loop to a table EBR address:
+
+* seed 1 (17.6 ns, 14.5 ns of routing): ``core.job_rst`` routes 4.2 ns
+  across the chip to framing's flush logic, the decode core's ``in_ready``
+  term, the one-hot count, the 96-bit merge and the builder's distance
+  address;
+* seed 3 (16.9 ns): an engine port's ``abort_valid`` into framing's abort
+  logic and the same merge;
+* seed 4 (16.4 ns): the copier's room compare, its token pop and framing's
+  leftover count into the same merge.
+
+The decode core alone routes at 64 to 68 MHz with registered ports (three
+attempts, decode core record), so registering the decode core's inputs can
+bring the engines up to that figure but not to 90 MHz.
+
+The SDRAM path of seed 1 (8.20 ns, 5.82 ns of routing) runs from the
+controller's bank pick through about nine LUT levels of the job address and
+context chunk logic to the record FIFO's pop. The worst tx path of variant
+B (below) runs through eight LUT levels of the core-to-tx crossing FIFO's
+read side and the framer's refill request. Both pass out of context and
+lose their margin to full-chip routing.
+
+Run before at dae3929
+---------------------
+
+With the 10-bit literal/length root of the first area cut, the older link
+logic and the same flow, variant A packed to 71,204 LUT cells (85%) and 140
+EBRs. Seeds 1 to 3 routed. The link logic then missed its word clocks,
+which the link's own area and timing work fixed:
+
+.. list-table:: Variant A at dae3929, MHz after routing
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock (target)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Verdict
+   * - core (90)
+     - 58.50
+     - 56.33
+     - 57.30
+     - fail
+   * - rx word (150)
+     - 135.30
+     - 138.14
+     - 136.39
+     - fail
+   * - tx word (150)
+     - 154.51
+     - 148.77
+     - 140.41
+     - seeds 2 and 3 fail
+   * - SDRAM (125)
+     - 142.88
+     - 129.50
+     - 133.69
+     - pass
+
+The route summary of that run first judged every route as passing: nextpnr
+pads the clock names to one width and the summary's pattern took only the
+longest one. The pattern was fixed at f40ec22, it now fails on any line it
+cannot parse, and the hold probe checks a two-clock design.
+
+Not checked
+-----------
+
+* The core clock misses 90 MHz on every seed, and the SDRAM clock misses
+  125 MHz on the committed seed.
+* The shell is not yet synthesized and locked separately from the core, and
+  no region constraints are used, so the floorplan of the architecture is
+  not applied.
+* No bitstream was run on a board, and the routed crossing bounds were not
+  extracted.
+
+First attempt
+-------------
+
 Commit: d3600d9
 
 We synthesized variant A (``VARIANT`` 0, four engines) from a clean export of
@@ -68,8 +272,8 @@ its analytic placer, at iteration 4,575, where the LUT cell overlap had stayed n
   Info:                DP16KD:     140/    208    67%
   Info: overlap: COMB=24.4%, FF=0.4%, RAM=0.0%, MUL=0.0%
 
-Cause
------
+Cause of the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The units run well over their estimates. Out of context, per unit:
 
@@ -106,8 +310,8 @@ The four decode cores alone take about 59,000 LUTs. The four multipliers
 came from the code length path of the decode core and were removed at
 08a9606, after this run.
 
-Not checked
------------
+Not checked in the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The edge-clock arrangement for banks 2 and 3 is not proven by this run,
   because placement did not finish. The shell placed and routed with a stub
