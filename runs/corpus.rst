@@ -424,3 +424,22 @@ Not covered
 * A second gzip member is not written. zlib stops after the first member and
   leaves the rest unused, as for ``trailing_bytes``.
 * The corpus has not yet been run through the reference model or the RTL.
+
+Flushed streams
+---------------
+
+Commit: 5fb298e
+
+A review of the table builder's fill rate showed that streams ending a
+dynamic block every 8 KB, as a store writing 8 KB records with a flush
+does, are the worst case for table rebuilds, and the corpus had none. Four
+streams were added to the full set from existing items: ``text_320k`` at
+level 6 in zlib, ``csv_640k`` raw and ``mixed_768k`` in gzip with a full
+flush every 8,192 bytes, and ``text_320k`` raw with a partial flush, which
+adds an empty fixed block after each 8 KB. The full set is now 227 streams,
+20,182,114 bytes compressed, storage-like ratio 2.435. The CI set is
+unchanged (digest ``9f1e6762...``)::
+
+  set full, zlib 1.3.1, 227 streams, 20182114 bytes compressed
+  storage-like ratio 2.435 total, 2.359 mean of 166 streams
+  corpus full: PASS, 0 failures

@@ -148,3 +148,27 @@ Not checked
 only by hand. The cycle counts have not yet been compared with the RTL, and
 the build formula is taken from the specification, not derived from a
 builder design.
+
+Nine-bit root
+-------------
+
+Commit: f153bef
+
+To fit variant A the builder fills one literal/length root entry a cycle.
+With the 10-bit root that made the build 1,336 cycles at most and the
+rate 3.334 bytes a cycle, and the review of the change (R18 to R20) showed
+the 1,500-cycle limit missed when counted from the header's last bit. The
+model now uses a 9-bit literal/length root by default, keeps the fixed code
+in either table set, and checks the long-table regions of the worst code
+sets (340 literal/length entries from 0 and 80 distance entries from 432).
+Over the full corpus of 227 streams (``make model-check-full``)::
+
+  storage            166 streams     47753216 bytes     14496821 cycles  3.294
+  corpus             184 streams     48724299 bytes     14985578 cycles  3.251
+  table-ready latency: 1260 dynamic blocks, maximum 822 cycles (dynamic_far), limit 1500
+  long table: corpus uses up to 280 lit/len and 64 distance entries, bounds 340 from 0 and 80 from 432 of 512: disjoint
+  average 3.251 bytes a cycle, floor 2.0: met
+  230 passed, 0 failed
+
+The four flushed streams give 2.03 to 2.13 bytes a cycle, and 6,320
+mutants still match zlib.

@@ -188,3 +188,22 @@ descriptor traffic competing with swaps in the SDRAM. The ASIC is taken to
 send and sink at link rate. Job progress is even over the job's cycles, so
 bursts inside a job are smoothed, and the FIFO sizes and latencies are
 assumed until the RTL fixes them.
+
+Nine-bit root
+-------------
+
+Commit: f153bef
+
+With the 9-bit literal/length root, one entry a cycle and the four flushed
+streams in the corpus, ``sysmodel --manifest build/corpus/manifest.tsv``
+gives::
+
+  variant A: 4 engines at 90 MHz, one stream each
+    output     858.0 MB/s, bar 720 MB/s: met
+    outbound  891.6 MB/s of 900 raw, load  99.1%, margin   0.9%
+  variant B: 3 engines, 256 streams, switch per 128 KB of output
+    output     670.7 MB/s, bar 400 MB/s: met
+
+A is bound by the outbound link as before. B falls from 695.9 to
+670.7 MB/s. We did not run the model apart on the new streams and on the
+builder change, so the share of each is not known.
