@@ -556,6 +556,18 @@ format error. ``DIST_TOO_FAR`` takes two more, because the decode core checks
 a match's distance a cycle after its token is formed, and an ``ERR`` entry
 found in the cycle after a match waits one cycle for that check.
 
+The decode core takes every input from a register, to keep the other units'
+logic out of its loop, and this costs a few more uncounted cycles:
+
+* one at a stream's start, which reaches the core and the copier from a
+  register;
+* one of input latency at a job's start and after the input ran dry, for the
+  two-entry register slice between the input FIFO and the core;
+* one at the stream's end, because the last job's end of input is registered;
+* a stall of one cycle more when the token FIFO is full, because a pop makes
+  room for a commit only from the next cycle, so the decoder can run at most
+  15 tokens ahead of the copier rather than 16.
+
 The cycle-level constants live in one header of the model
 (``model/engine_timing.h``) and in the RTL's parameters, and the top-level
 testbench checks each job's cycle count against the model's within 3% plus

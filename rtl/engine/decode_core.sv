@@ -127,13 +127,16 @@ module decode_core
   end
 
   // TOKEN FIFO ROOM
+  // A pop in this cycle does not make room, which keeps the copier's ready
+  // off the commit. The model's rule counts the queue at the start of the
+  // push cycle, so a full FIFO lets a token in one cycle later than it.
   logic [4:0]  fifo_count;
   logic        stage_token;
   logic        pop;
   logic        room;
 
   assign pop = tok_valid && tok_ready;
-  assign room = 6'(fifo_count) + 6'(stage_token) - 6'(pop) <= 6'd15;
+  assign room = 6'(fifo_count) + 6'(stage_token) <= 6'd15;
 
   // SHIFT
   // The shift always follows the entry, and the commit, which compares the

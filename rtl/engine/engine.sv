@@ -38,6 +38,30 @@ module engine
   output logic           busy
 );
 
+  // LOCAL RESET
+  // The units run from a registered copy of the reset, which keeps the reset
+  // net from the core off the decode loop. Every handshake port is closed
+  // while either copy is asserted, so no transfer meets a unit in reset.
+  /* verilator lint_off PROCASSINIT */
+  logic        rst_local = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+  logic        port_closed;
+
+  always_ff @(posedge clk) rst_local <= rst;
+  assign port_closed = rst || rst_local;
+
+  // FRAMING PORTS
+  logic        framing_job_ready, framing_in_ready;
+  logic        framing_out_valid, framing_out_ready;
+  logic        framing_st_valid, framing_st_ready;
+
+  assign job_ready         = framing_job_ready && !port_closed;
+  assign in_ready          = framing_in_ready && !port_closed;
+  assign out_valid         = framing_out_valid && !port_closed;
+  assign framing_out_ready = out_ready && !port_closed;
+  assign st_valid          = framing_st_valid && !port_closed;
+  assign framing_st_ready  = st_ready && !port_closed;
+
   // FRAMING TO CORE
   logic        core_stream_start;
   logic [1:0]  core_wrapper;
@@ -75,26 +99,26 @@ module engine
 
   stream_framing framing (
     .clk,
-    .rst,
-    .job_valid,
-    .job_ready,
+    .rst            (rst_local),
+    .job_valid      (job_valid && !port_closed),
+    .job_ready      (framing_job_ready),
     .job_start,
     .job_end,
     .job_wrapper,
     .job_length,
     .job_out_limit,
-    .in_valid,
-    .in_ready,
+    .in_valid       (in_valid && !port_closed),
+    .in_ready       (framing_in_ready),
     .in_data,
     .in_bytes,
     .in_room,
-    .out_valid,
-    .out_ready,
+    .out_valid      (framing_out_valid),
+    .out_ready      (framing_out_ready),
     .out_data,
     .out_bytes,
     .out_last,
-    .st_valid,
-    .st_ready,
+    .st_valid       (framing_st_valid),
+    .st_ready       (framing_st_ready),
     .st,
     .abort_valid,
     .abort_code,
@@ -130,7 +154,7 @@ module engine
 
   decode_core core (
     .clk,
-    .rst,
+    .rst            (rst_local),
     .stream_start   (core_stream_start),
     .wrapper        (core_wrapper),
     .in_valid       (core_in_valid),
@@ -155,7 +179,7 @@ module engine
 
   history_copier copier (
     .clk,
-    .rst,
+    .rst          (rst_local),
     .stream_start (copy_stream_start),
     .flush        (copy_flush),
     .tok_valid,

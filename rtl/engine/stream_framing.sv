@@ -120,9 +120,22 @@ module stream_framing
   assign stream_reset = job_accept && job_start;
   assign abort_now    = abort_valid && state inside {S_RUN, S_QUIESCE, S_FLUSH, S_SETTLE};
 
-  assign core_stream_start = stream_reset;
-  assign copy_stream_start = stream_reset;
-  assign core_wrapper      = stream_reset ? job_wrapper : wrapper;
+  // The core and the copier take the stream start a cycle late, from a
+  // register, and their done, trailer, error and starved outputs still
+  // describe the old stream in that cycle, so they are masked meanwhile.
+  logic        core_starting;
+  logic        decode_done, decode_trailer, decode_error, decode_starved, copier_error;
+
+  always_ff @(posedge clk) core_starting <= !rst && stream_reset;
+
+  assign core_stream_start = core_starting;
+  assign copy_stream_start = core_starting;
+  assign core_wrapper      = wrapper;
+  assign decode_done       = core_done && !core_starting;
+  assign decode_trailer    = core_trailer_valid && !core_starting;
+  assign decode_error      = core_error_valid && !core_starting;
+  assign decode_starved    = core_starved && !core_starting;
+  assign copier_error      = copy_error_valid && !core_starting;
 
   // INTAKE
   logic        intake_open;
@@ -185,31 +198,71 @@ module stream_framing
   logic        header_take;
   logic        byte_step;
   logic        input_exhausted;
+  logic        slice_valid;
+  logic        slice_ready;
+  logic [63:0] slice_data;
+  logic [3:0]  slice_bytes;
+  logic        slice_empty;
   logic [31:0] consumed;          // header bytes and bytes given to the core
 
   assign front_byte      = front_data[8*byte_index +: 8];
   assign feed            = state == S_RUN && !error_pending && !done_seen && !abort_valid;
   assign header_take     = feed && header != H_DONE && front_valid && !check_pending;
   assign input_exhausted = !intake_open && front_empty && byte_index == 3'd0;
-  assign core_input_final = job_is_end && input_exhausted;
 
   always_comb begin
-    core_in_valid = 1'b0;
-    core_in_data  = front_data;
-    core_in_bytes = front_count;
+    slice_valid = 1'b0;
+    slice_data  = front_data;
+    slice_bytes = front_count;
     if (feed && header == H_DONE && !check_pending) begin
-      core_in_valid = front_valid;
+      slice_valid = front_valid;
       if (byte_index != 3'd0) begin
-        core_in_data  = {56'h0, front_byte};
-        core_in_bytes = 4'd1;
+        slice_data  = {56'h0, front_byte};
+        slice_bytes = 4'd1;
       end
     end
   end
 
-  assign byte_step   = header_take || (core_in_valid && core_in_ready && byte_index != 3'd0);
+  assign byte_step   = header_take || (slice_valid && slice_ready && byte_index != 3'd0);
   assign front_ready = draining ||
                        (byte_step && {1'b0, byte_index} + 4'd1 >= front_count) ||
-                       (core_in_valid && core_in_ready && byte_index == 3'd0);
+                       (slice_valid && slice_ready && byte_index == 3'd0);
+
+  // INPUT SLICE
+  // Two registered entries between the front and the core, so that neither
+  // side's handshake reaches the other's logic. The core takes bytes only
+  // while the job runs without an error or the stream end, which are
+  // registers, and bytes left in the slice are cleared with the core.
+  logic [1:0]  slice_count;
+  logic [67:0] slice_head, slice_skid;
+  logic        slice_push, slice_pop;
+  logic        slice_open;
+
+  assign slice_ready = !slice_count[1];
+  assign slice_empty = slice_count == 2'd0;
+  assign slice_open  = state == S_RUN && !error_pending && !done_seen;
+  assign slice_push  = slice_valid && slice_ready;
+  assign slice_pop   = core_in_valid && core_in_ready;
+
+  assign core_in_valid = !slice_empty && slice_open;
+  assign {core_in_bytes, core_in_data} = slice_head;
+
+  always_ff @(posedge clk) begin
+    if (slice_count == 2'd0 || (slice_pop && slice_count == 2'd1)) begin
+      if (slice_push) slice_head <= {slice_bytes, slice_data};
+    end else if (slice_pop) begin
+      slice_head <= slice_skid;
+    end
+    if (slice_push && !slice_pop && slice_count == 2'd1) slice_skid <= {slice_bytes, slice_data};
+
+    if (rst || stream_reset || core_flush) slice_count <= 2'd0;
+    else slice_count <= slice_count + 2'(slice_push) - 2'(slice_pop);
+  end
+
+  // The final flag is registered too. Input cannot arrive behind it, because
+  // the intake is closed and the front and slice are empty.
+  always_ff @(posedge clk)
+    core_input_final <= job_is_end && input_exhausted && slice_empty;
 
   always_ff @(posedge clk) begin
     if (rst || in_fifo_clear) byte_index <= 3'd0;
@@ -357,9 +410,9 @@ module stream_framing
   logic error_found;              // a decode, copier or header error is latched this cycle
 
   assign error_found = !abort_now && !limit_hit &&
-                       ((state inside {S_RUN, S_QUIESCE} && copy_error_valid && error_rank < RANK_COPIER) ||
+                       ((state inside {S_RUN, S_QUIESCE} && copier_error && error_rank < RANK_COPIER) ||
                         (state == S_RUN && error_rank == 2'd0 &&
-                         ((check_pending && header_error) || core_error_valid)));
+                         ((check_pending && header_error) || decode_error)));
 
   always_ff @(posedge clk) begin
     if (rst || job_accept) begin
@@ -375,14 +428,14 @@ module stream_framing
     end else if (limit_hit) begin
       error_rank <= RANK_FINAL;
       error_code <= ERR_OUTPUT_LIMIT;
-    end else if (state inside {S_RUN, S_QUIESCE} && copy_error_valid && error_rank < RANK_COPIER) begin
+    end else if (state inside {S_RUN, S_QUIESCE} && copier_error && error_rank < RANK_COPIER) begin
       error_rank <= RANK_COPIER;
       error_code <= copy_error_code;
     end else if (state == S_RUN && error_rank == 2'd0) begin
       if (check_pending && header_error) begin
         error_rank <= RANK_DECODE;
         error_code <= header_code;
-      end else if (core_error_valid) begin
+      end else if (decode_error) begin
         error_rank <= RANK_DECODE;
         error_code <= core_error_code;
       end
@@ -395,11 +448,11 @@ module stream_framing
       done_seen    <= 1'b0;
       trailer_seen <= 1'b0;
     end else begin
-      if (core_trailer_valid && !trailer_seen) begin
+      if (decode_trailer && !trailer_seen) begin
         trailer_seen <= 1'b1;
         trailer      <= core_trailer;
       end
-      if (core_done && !done_seen && state == S_RUN) done_seen <= 1'b1;
+      if (decode_done && !done_seen && state == S_RUN) done_seen <= 1'b1;
     end
   end
 
@@ -643,7 +696,7 @@ module stream_framing
       if (push) timer_running <= 1'b1;
       if (timer_running || push) timer <= timer + 32'd1;
       // the last input beat, the core's work and an error count too, so a job without output still has its time
-      if (push || (copy_take && take_count != 4'd0) || error_seen || (feed && header == H_DONE && !core_starved))
+      if (push || (copy_take && take_count != 4'd0) || error_seen || (feed && header == H_DONE && !decode_starved))
         cycles <= timer + 32'd1;
     end
   end
@@ -667,8 +720,9 @@ module stream_framing
     if (job_accept) begin
       consumed <= '0;
     end else begin
+      // a beat the core takes in the cycle of an abort is flushed with it
       if (header_take) consumed <= consumed + 32'd1;
-      else if (core_in_valid && core_in_ready) consumed <= consumed + 32'(core_in_bytes);
+      else if (slice_pop && !abort_valid) consumed <= consumed + 32'(core_in_bytes);
     end
   end
 
@@ -681,8 +735,8 @@ module stream_framing
   logic drained_now, drained_before, job_drained;
 
   assign quiet       = drop_output || (copy_idle && !copy_valid && (copy_error_valid || !core_tok_valid));
-  assign drained_now = input_exhausted && (header != H_DONE ||
-                       (core_starved && !core_tok_valid && copy_idle && !copy_valid));
+  assign drained_now = input_exhausted && slice_empty && (header != H_DONE ||
+                       (decode_starved && !core_tok_valid && copy_idle && !copy_valid));
   assign job_drained = drained_now && drained_before;
 
   always_ff @(posedge clk) drained_before <= drained_now && state == S_RUN;
