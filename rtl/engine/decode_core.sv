@@ -7,7 +7,7 @@ module decode_core
   input  logic        stream_start,     // clears every stream state before the first byte
   input  logic [1:0]  wrapper,
 
-  input  logic        in_valid,
+  input  logic        in_valid,         // low while rst or flush is asserted
   output logic        in_ready,
   input  logic [63:0] in_data,
   input  logic [3:0]  in_bytes,         // 1 to 8, from byte 0
@@ -84,7 +84,9 @@ module decode_core
     avail_32 = buffer_count > 4'd4 || (buffer_count == 4'd4 && bit_offset == 3'd0);
   end
 
-  assign in_ready = !rst && !flush && count_is != 0 && accepting;
+  // The sender keeps in_valid low in a reset or flush cycle, so in_ready
+  // leaves both out and depends on this unit's own registers only.
+  assign in_ready = count_is != 0 && accepting;
   assign take = in_valid && in_ready;
 
   // TABLE LOOKUP

@@ -100,6 +100,7 @@ module engine
   stream_framing framing (
     .clk,
     .rst            (rst_local),
+    .rst_early      (rst),
     .job_valid      (job_valid && !port_closed),
     .job_ready      (framing_job_ready),
     .job_start,

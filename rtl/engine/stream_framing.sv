@@ -4,6 +4,7 @@ module stream_framing
 (
   input  logic           clk,
   input  logic           rst,
+  input  logic           rst_early,       // rst a cycle ahead
 
   input  logic           job_valid,
   output logic           job_ready,
@@ -112,6 +113,7 @@ module stream_framing
 
   logic        job_accept;
   logic        stream_reset;
+  logic        flush_request;
   logic        abort_now;
   logic        limit_hit;
 
@@ -230,21 +232,24 @@ module stream_framing
 
   // INPUT SLICE
   // Two registered entries between the front and the core, so that neither
-  // side's handshake reaches the other's logic. The core takes bytes only
-  // while the job runs without an error or the stream end, which are
-  // registers, and bytes left in the slice are cleared with the core.
-  logic [1:0]  slice_count;
+  // side's handshake reaches the other's logic. The core's in_valid is a
+  // register, low in every cycle of a core reset or flush. It follows the
+  // end of a job's feed a cycle late, so a beat that the core takes in that
+  // cycle is left out of bytes_in, and the core is flushed or stopped anyway.
+  logic [1:0]  slice_count, slice_count_next;
   logic [67:0] slice_head, slice_skid;
   logic        slice_push, slice_pop;
   logic        slice_open;
+  logic        slice_clear;
 
   assign slice_ready = !slice_count[1];
   assign slice_empty = slice_count == 2'd0;
   assign slice_open  = state == S_RUN && !error_pending && !done_seen;
   assign slice_push  = slice_valid && slice_ready;
   assign slice_pop   = core_in_valid && core_in_ready;
+  assign slice_clear = rst || stream_reset || core_flush;
+  assign slice_count_next = slice_clear ? 2'd0 : slice_count + 2'(slice_push) - 2'(slice_pop);
 
-  assign core_in_valid = !slice_empty && slice_open;
   assign {core_in_bytes, core_in_data} = slice_head;
 
   always_ff @(posedge clk) begin
@@ -255,8 +260,8 @@ module stream_framing
     end
     if (slice_push && !slice_pop && slice_count == 2'd1) slice_skid <= {slice_bytes, slice_data};
 
-    if (rst || stream_reset || core_flush) slice_count <= 2'd0;
-    else slice_count <= slice_count + 2'(slice_push) - 2'(slice_pop);
+    slice_count   <= slice_count_next;
+    core_in_valid <= !rst_early && !flush_request && slice_open && slice_count_next != 2'd0;
   end
 
   // The final flag is registered too. Input cannot arrive behind it, because
@@ -720,9 +725,9 @@ module stream_framing
     if (job_accept) begin
       consumed <= '0;
     end else begin
-      // a beat the core takes in the cycle of an abort is flushed with it
+      // beats taken after the feed closed or in an abort cycle are dropped with the core's state
       if (header_take) consumed <= consumed + 32'd1;
-      else if (slice_pop && !abort_valid) consumed <= consumed + 32'(core_in_bytes);
+      else if (slice_pop && slice_open && !abort_valid) consumed <= consumed + 32'(core_in_bytes);
     end
   end
 
@@ -741,9 +746,16 @@ module stream_framing
 
   always_ff @(posedge clk) drained_before <= drained_now && state == S_RUN;
 
+  // An abort flushes the core and the copier in every state of a job, and an
+  // error once its job has gone quiet.
+  assign flush_request = !rst && (abort_now || (state == S_QUIESCE && quiet));
+
   always_ff @(posedge clk) begin
-    core_flush <= 1'b0;
-    copy_flush <= 1'b0;
+    core_flush <= flush_request;
+    copy_flush <= flush_request;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       state         <= S_IDLE;
       draining      <= 1'b0;
@@ -772,9 +784,7 @@ module stream_framing
 
         S_RUN:
           if (abort_now) begin
-            core_flush <= 1'b1;
-            copy_flush <= 1'b1;
-            state      <= S_FLUSH;
+            state <= S_FLUSH;
           end else if (error_pending) begin
             leftover <= core_leftover;
             state    <= S_QUIESCE;
@@ -788,25 +798,13 @@ module stream_framing
           end
 
         S_QUIESCE:
-          if (abort_now || quiet) begin
-            core_flush <= 1'b1;
-            copy_flush <= 1'b1;
-            state      <= S_FLUSH;
-          end
+          if (abort_now || quiet) state <= S_FLUSH;
 
         S_FLUSH: begin
-          if (abort_now) begin
-            core_flush <= 1'b1;
-            copy_flush <= 1'b1;
-          end
           if (flush_sent && !word_valid && !beat_close) state <= S_SETTLE;
         end
 
         S_SETTLE: begin
-          if (abort_now) begin
-            core_flush <= 1'b1;
-            copy_flush <= 1'b1;
-          end
           if (!serial_busy && !crc_busy && !adler_busy && !abort_now) state <= S_VERDICT;
         end
 

@@ -53,6 +53,8 @@ module decode_core
   logic        stopped;
 
   logic [TOKEN_BITS-1:0] fifo [$];
+  int                    queued;       // queue size and head as of the last edge
+  logic [TOKEN_BITS-1:0] head;
 
   logic [127:0] record;
   logic [3:0]   record_kind;
@@ -61,8 +63,10 @@ module decode_core
   assign record_kind     = record[127:124];
   assign record_position = longint'(record[123:92]);
 
-  assign tok_valid   = fifo.size() != 0;
-  assign tok         = tok_valid ? fifo[0] : '0;
+  // The queue changes in blocking steps, so the outputs are taken from
+  // registers to avoid a race with the copier on the same edge.
+  assign tok_valid   = queued != 0;
+  assign tok         = head;
   logic need_input;
 
   always_comb
@@ -73,8 +77,8 @@ module decode_core
       default: need_input = 1'b0;
     endcase
 
-  assign in_ready    = !rst && active && !stopped && !done && fifo.size() < 12 && need_input;
-  assign starved     = active && !stopped && !done && fifo.size() == 0 &&
+  assign in_ready    = !rst && active && !stopped && !done && queued < 12 && need_input;
+  assign starved     = active && !stopped && !done && queued == 0 &&
                        (record_kind == R_TOKEN || record_kind == R_FINAL || record_kind == R_ERROR) &&
                        ((record_kind == R_FINAL) ? bytes_in < record_position : bytes_in * 8 < record_position);
   assign block_start = 1'b0;
@@ -134,6 +138,9 @@ module decode_core
         endcase
       end
     end
+
+    queued <= fifo.size();
+    head   <= (fifo.size() != 0) ? fifo[0] : '0;
   end
 
 endmodule
