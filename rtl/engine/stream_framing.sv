@@ -4,6 +4,7 @@ module stream_framing
 (
   input  logic           clk,
   input  logic           rst,
+  input  logic           rst_early,       // rst a cycle ahead
 
   input  logic           job_valid,
   output logic           job_ready,
@@ -112,6 +113,7 @@ module stream_framing
 
   logic        job_accept;
   logic        stream_reset;
+  logic        flush_request;
   logic        abort_now;
   logic        limit_hit;
 
@@ -120,9 +122,22 @@ module stream_framing
   assign stream_reset = job_accept && job_start;
   assign abort_now    = abort_valid && state inside {S_RUN, S_QUIESCE, S_FLUSH, S_SETTLE};
 
-  assign core_stream_start = stream_reset;
-  assign copy_stream_start = stream_reset;
-  assign core_wrapper      = stream_reset ? job_wrapper : wrapper;
+  // The core and the copier take the stream start a cycle late, from a
+  // register, and their done, trailer, error and starved outputs still
+  // describe the old stream in that cycle, so they are masked meanwhile.
+  logic        core_starting;
+  logic        decode_done, decode_trailer, decode_error, decode_starved, copier_error;
+
+  always_ff @(posedge clk) core_starting <= !rst && stream_reset;
+
+  assign core_stream_start = core_starting;
+  assign copy_stream_start = core_starting;
+  assign core_wrapper      = wrapper;
+  assign decode_done       = core_done && !core_starting;
+  assign decode_trailer    = core_trailer_valid && !core_starting;
+  assign decode_error      = core_error_valid && !core_starting;
+  assign decode_starved    = core_starved && !core_starting;
+  assign copier_error      = copy_error_valid && !core_starting;
 
   // INTAKE
   logic        intake_open;
@@ -185,31 +200,74 @@ module stream_framing
   logic        header_take;
   logic        byte_step;
   logic        input_exhausted;
+  logic        slice_valid;
+  logic        slice_ready;
+  logic [63:0] slice_data;
+  logic [3:0]  slice_bytes;
+  logic        slice_empty;
   logic [31:0] consumed;          // header bytes and bytes given to the core
 
   assign front_byte      = front_data[8*byte_index +: 8];
   assign feed            = state == S_RUN && !error_pending && !done_seen && !abort_valid;
   assign header_take     = feed && header != H_DONE && front_valid && !check_pending;
   assign input_exhausted = !intake_open && front_empty && byte_index == 3'd0;
-  assign core_input_final = job_is_end && input_exhausted;
 
   always_comb begin
-    core_in_valid = 1'b0;
-    core_in_data  = front_data;
-    core_in_bytes = front_count;
+    slice_valid = 1'b0;
+    slice_data  = front_data;
+    slice_bytes = front_count;
     if (feed && header == H_DONE && !check_pending) begin
-      core_in_valid = front_valid;
+      slice_valid = front_valid;
       if (byte_index != 3'd0) begin
-        core_in_data  = {56'h0, front_byte};
-        core_in_bytes = 4'd1;
+        slice_data  = {56'h0, front_byte};
+        slice_bytes = 4'd1;
       end
     end
   end
 
-  assign byte_step   = header_take || (core_in_valid && core_in_ready && byte_index != 3'd0);
+  assign byte_step   = header_take || (slice_valid && slice_ready && byte_index != 3'd0);
   assign front_ready = draining ||
                        (byte_step && {1'b0, byte_index} + 4'd1 >= front_count) ||
-                       (core_in_valid && core_in_ready && byte_index == 3'd0);
+                       (slice_valid && slice_ready && byte_index == 3'd0);
+
+  // INPUT SLICE
+  // Two registered entries between the front and the core, so that neither
+  // side's handshake reaches the other's logic. The core's in_valid is a
+  // register, low in every cycle of a core reset or flush. It follows the
+  // end of a job's feed a cycle late, so a beat that the core takes in that
+  // cycle is left out of bytes_in, and the core is flushed or stopped anyway.
+  logic [1:0]  slice_count, slice_count_next;
+  logic [67:0] slice_head, slice_skid;
+  logic        slice_push, slice_pop;
+  logic        slice_open;
+  logic        slice_clear;
+
+  assign slice_ready = !slice_count[1];
+  assign slice_empty = slice_count == 2'd0;
+  assign slice_open  = state == S_RUN && !error_pending && !done_seen;
+  assign slice_push  = slice_valid && slice_ready;
+  assign slice_pop   = core_in_valid && core_in_ready;
+  assign slice_clear = rst || stream_reset || core_flush;
+  assign slice_count_next = slice_clear ? 2'd0 : slice_count + 2'(slice_push) - 2'(slice_pop);
+
+  assign {core_in_bytes, core_in_data} = slice_head;
+
+  always_ff @(posedge clk) begin
+    if (slice_count == 2'd0 || (slice_pop && slice_count == 2'd1)) begin
+      if (slice_push) slice_head <= {slice_bytes, slice_data};
+    end else if (slice_pop) begin
+      slice_head <= slice_skid;
+    end
+    if (slice_push && !slice_pop && slice_count == 2'd1) slice_skid <= {slice_bytes, slice_data};
+
+    slice_count   <= slice_count_next;
+    core_in_valid <= !rst_early && !flush_request && slice_open && slice_count_next != 2'd0;
+  end
+
+  // The final flag is registered too. Input cannot arrive behind it, because
+  // the intake is closed and the front and slice are empty.
+  always_ff @(posedge clk)
+    core_input_final <= job_is_end && input_exhausted && slice_empty;
 
   always_ff @(posedge clk) begin
     if (rst || in_fifo_clear) byte_index <= 3'd0;
@@ -357,9 +415,9 @@ module stream_framing
   logic error_found;              // a decode, copier or header error is latched this cycle
 
   assign error_found = !abort_now && !limit_hit &&
-                       ((state inside {S_RUN, S_QUIESCE} && copy_error_valid && error_rank < RANK_COPIER) ||
+                       ((state inside {S_RUN, S_QUIESCE} && copier_error && error_rank < RANK_COPIER) ||
                         (state == S_RUN && error_rank == 2'd0 &&
-                         ((check_pending && header_error) || core_error_valid)));
+                         ((check_pending && header_error) || decode_error)));
 
   always_ff @(posedge clk) begin
     if (rst || job_accept) begin
@@ -375,14 +433,14 @@ module stream_framing
     end else if (limit_hit) begin
       error_rank <= RANK_FINAL;
       error_code <= ERR_OUTPUT_LIMIT;
-    end else if (state inside {S_RUN, S_QUIESCE} && copy_error_valid && error_rank < RANK_COPIER) begin
+    end else if (state inside {S_RUN, S_QUIESCE} && copier_error && error_rank < RANK_COPIER) begin
       error_rank <= RANK_COPIER;
       error_code <= copy_error_code;
     end else if (state == S_RUN && error_rank == 2'd0) begin
       if (check_pending && header_error) begin
         error_rank <= RANK_DECODE;
         error_code <= header_code;
-      end else if (core_error_valid) begin
+      end else if (decode_error) begin
         error_rank <= RANK_DECODE;
         error_code <= core_error_code;
       end
@@ -395,11 +453,11 @@ module stream_framing
       done_seen    <= 1'b0;
       trailer_seen <= 1'b0;
     end else begin
-      if (core_trailer_valid && !trailer_seen) begin
+      if (decode_trailer && !trailer_seen) begin
         trailer_seen <= 1'b1;
         trailer      <= core_trailer;
       end
-      if (core_done && !done_seen && state == S_RUN) done_seen <= 1'b1;
+      if (decode_done && !done_seen && state == S_RUN) done_seen <= 1'b1;
     end
   end
 
@@ -643,7 +701,7 @@ module stream_framing
       if (push) timer_running <= 1'b1;
       if (timer_running || push) timer <= timer + 32'd1;
       // the last input beat, the core's work and an error count too, so a job without output still has its time
-      if (push || (copy_take && take_count != 4'd0) || error_seen || (feed && header == H_DONE && !core_starved))
+      if (push || (copy_take && take_count != 4'd0) || error_seen || (feed && header == H_DONE && !decode_starved))
         cycles <= timer + 32'd1;
     end
   end
@@ -667,8 +725,9 @@ module stream_framing
     if (job_accept) begin
       consumed <= '0;
     end else begin
+      // beats taken after the feed closed or in an abort cycle are dropped with the core's state
       if (header_take) consumed <= consumed + 32'd1;
-      else if (core_in_valid && core_in_ready) consumed <= consumed + 32'(core_in_bytes);
+      else if (slice_pop && slice_open && !abort_valid) consumed <= consumed + 32'(core_in_bytes);
     end
   end
 
@@ -681,15 +740,22 @@ module stream_framing
   logic drained_now, drained_before, job_drained;
 
   assign quiet       = drop_output || (copy_idle && !copy_valid && (copy_error_valid || !core_tok_valid));
-  assign drained_now = input_exhausted && (header != H_DONE ||
-                       (core_starved && !core_tok_valid && copy_idle && !copy_valid));
+  assign drained_now = input_exhausted && slice_empty && (header != H_DONE ||
+                       (decode_starved && !core_tok_valid && copy_idle && !copy_valid));
   assign job_drained = drained_now && drained_before;
 
   always_ff @(posedge clk) drained_before <= drained_now && state == S_RUN;
 
+  // An abort flushes the core and the copier in every state of a job, and an
+  // error once its job has gone quiet.
+  assign flush_request = !rst && (abort_now || (state == S_QUIESCE && quiet));
+
   always_ff @(posedge clk) begin
-    core_flush <= 1'b0;
-    copy_flush <= 1'b0;
+    core_flush <= flush_request;
+    copy_flush <= flush_request;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       state         <= S_IDLE;
       draining      <= 1'b0;
@@ -718,9 +784,7 @@ module stream_framing
 
         S_RUN:
           if (abort_now) begin
-            core_flush <= 1'b1;
-            copy_flush <= 1'b1;
-            state      <= S_FLUSH;
+            state <= S_FLUSH;
           end else if (error_pending) begin
             leftover <= core_leftover;
             state    <= S_QUIESCE;
@@ -734,25 +798,13 @@ module stream_framing
           end
 
         S_QUIESCE:
-          if (abort_now || quiet) begin
-            core_flush <= 1'b1;
-            copy_flush <= 1'b1;
-            state      <= S_FLUSH;
-          end
+          if (abort_now || quiet) state <= S_FLUSH;
 
         S_FLUSH: begin
-          if (abort_now) begin
-            core_flush <= 1'b1;
-            copy_flush <= 1'b1;
-          end
           if (flush_sent && !word_valid && !beat_close) state <= S_SETTLE;
         end
 
         S_SETTLE: begin
-          if (abort_now) begin
-            core_flush <= 1'b1;
-            copy_flush <= 1'b1;
-          end
           if (!serial_busy && !crc_busy && !adler_busy && !abort_now) state <= S_VERDICT;
         end
 
