@@ -160,9 +160,12 @@ module sdram_ctrl #(
 
   initial warm = 1'b0;
 
+  // The two compares on the count are made a clock ahead, from the count
+  // that the clock before leaves, to keep them off the command registers.
+  logic init_zero, init_early;
+
   assign running   = init_state == INIT_DONE;
-  assign init_step = init_count == '0
-                     || (init_state == INIT_WAIT && warm && init_count < 15'(INIT_CYCLES - 4));
+  assign init_step = init_zero || (init_state == INIT_WAIT && warm && init_early);
 
   always_comb begin
     init_command = CMD_NOP;
@@ -188,9 +191,16 @@ module sdram_ctrl #(
       init_state     <= INIT_WAIT;
       init_count     <= 15'(INIT_CYCLES - 1);
       init_refreshes <= '0;
-    end else if (!init_step) begin
+      init_zero      <= INIT_CYCLES == 1;
+      init_early     <= 1'b0;
+    end else if (!init_step && !running) begin
       init_count <= init_count - 1'b1;
+      init_zero  <= init_count == 15'd1;
+      init_early <= init_count <= 15'(INIT_CYCLES - 4);
     end else begin
+      // every count loaded below is above zero
+      init_zero  <= 1'b0;
+      init_early <= 1'b0;
       unique case (init_state)
         INIT_WAIT: begin
           init_state <= INIT_PRECHARGE;
@@ -360,9 +370,9 @@ module sdram_ctrl #(
     end
 
   // EVALUATE
-  logic        ev_column, ev_activate, ev_precharge, ev_last_beat;
-  logic        ev_job_ready, ev_refresh_ready, ev_close_all, ev_refresh, ev_start_refresh;
-  logic        ev_pick_idle, ev_pick_end;
+  // The commands of the issue clock are chosen here and held in strobes
+  // that are high for the issue clock alone, so the issue clock starts its
+  // state updates from flip-flops.
   source_t     ev_next_source;
   logic [22:0] ev_next_addr;
   logic [12:0] ev_next_left;
@@ -373,12 +383,13 @@ module sdram_ctrl #(
   logic [1:0]  ev_activate_bank, ev_precharge_bank;
   logic [12:0] ev_activate_row;
   logic [63:0] record_beat_q;
+  logic        start_refresh_q, last_beat_q, idle_q, wanted_q, fetch_q, ctx_chosen_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      {ev_column, ev_activate, ev_precharge, ev_last_beat} <= '0;
-      {ev_job_ready, ev_refresh_ready, ev_close_all, ev_refresh, ev_start_refresh} <= '0;
-      {ev_pick_idle, ev_pick_end, ev_next_write, ev_ctx_busy_next} <= '0;
+      {do_column, do_precharge, do_activate, do_precharge_all, do_refresh} <= '0;
+      {start_refresh_q, idle_q, last_beat_q, wanted_q, fetch_q, ctx_chosen_q} <= '0;
+      {ev_next_write, ev_ctx_busy_next} <= '0;
       ev_next_source   <= SRC_NONE;
       ev_next_addr     <= '0;
       ev_next_left     <= '0;
@@ -388,10 +399,14 @@ module sdram_ctrl #(
       ev_precharge_bank <= '0;
       ev_activate_row   <= '0;
       record_beat_q     <= '0;
-    end else if (running && !issue) begin
+    end else if (!running || issue) begin
+      {do_column, do_precharge, do_activate, do_precharge_all, do_refresh} <= '0;
+      {start_refresh_q, idle_q} <= '0;
+    end else begin
       logic any_open, beat_open, beat_hit, beat_column, beat_precharge, beat_activate;
       logic next_open, next_precharge, next_activate;
-      logic rfc_ok, start_refresh, idle, fetch, log_write, ctx;
+      logic rfc_ok, start_refresh, job_ready, refresh_ready, close_all, all_closed;
+      logic fetch, log_write, ctx;
 
       // The current beat needs either a column command, a precharge or an
       // activation of its bank, never two of them. The next row is served
@@ -410,39 +425,42 @@ module sdram_ctrl #(
       next_activate  = next_wanted && !segment_moved && beat_open && beat_hit
                        && !next_open && act_wait[next_bank] == '0;
 
-      ev_column         <= beat_column;
-      ev_precharge      <= beat_precharge || !beat_column && next_precharge;
-      ev_activate       <= beat_activate || !beat_column && next_activate;
       ev_precharge_bank <= beat_open && !beat_hit ? beat_bank : next_bank;
       ev_activate_bank  <= beat_open ? next_bank : beat_bank;
       ev_activate_row   <= beat_open ? next_row : beat_row;
-      ev_last_beat      <= job_left == 13'd1;
 
       // Refresh runs between transfers, and inside one only when four are owed.
       rfc_ok        = rfc_wait == '0;
       start_refresh = !refreshing && refresh_debt != '0
                       && (refresh_debt >= 4'(REFRESH_URGENT)
                           || source == SRC_NONE && !log_fetch_pending && !log_write_pending && !ctx_busy);
+      job_ready     = rfc_ok && !refreshing && !start_refresh && source != SRC_NONE;
+      refresh_ready = rfc_ok && refreshing;
+      close_all     = any_open
+                      && (!bank_open[0] || pre_wait[0] == '0) && (!bank_open[1] || pre_wait[1] == '0)
+                      && (!bank_open[2] || pre_wait[2] == '0) && (!bank_open[3] || pre_wait[3] == '0);
+      all_closed    = !any_open
+                      && act_wait[0] == '0 && act_wait[1] == '0 && act_wait[2] == '0 && act_wait[3] == '0;
 
-      ev_start_refresh <= start_refresh;
-      ev_job_ready     <= rfc_ok && !refreshing && !start_refresh && source != SRC_NONE;
-      ev_refresh_ready <= rfc_ok && refreshing;
-      ev_close_all     <= any_open
-                          && (!bank_open[0] || pre_wait[0] == '0) && (!bank_open[1] || pre_wait[1] == '0)
-                          && (!bank_open[2] || pre_wait[2] == '0) && (!bank_open[3] || pre_wait[3] == '0);
-      ev_refresh       <= !any_open
-                          && act_wait[0] == '0 && act_wait[1] == '0 && act_wait[2] == '0 && act_wait[3] == '0;
+      do_column        <= job_ready && beat_column;
+      do_precharge     <= job_ready && (beat_precharge || !beat_column && next_precharge);
+      do_activate      <= job_ready && (beat_activate || !beat_column && next_activate);
+      do_precharge_all <= refresh_ready && close_all;
+      do_refresh       <= refresh_ready && !close_all && all_closed;
+      start_refresh_q  <= start_refresh;
 
       // The next job is picked when none runs, or in the slot whose column
       // command ends the running one. Requests in their order of priority.
-      idle      = !refreshing && !start_refresh && source == SRC_NONE;
       fetch     = log_fetch_pending;
       log_write = log_write_pending && !log_pop_q && source != SRC_LOG_WRITE;
       ctx       = ctx_busy && ctx_settle == '0 && !core_reset_seen[1]
                   && (ctx_write ? 13'(write_free) >= chunk_q : 13'(read_used) <= read_limit);
 
-      ev_pick_idle <= idle && (fetch || log_write || ctx);
-      ev_pick_end  <= fetch || log_write || ctx;
+      idle_q       <= !refreshing && !start_refresh && source == SRC_NONE;
+      last_beat_q  <= job_left == 13'd1;
+      wanted_q     <= fetch || log_write || ctx;
+      fetch_q      <= fetch;
+      ctx_chosen_q <= !fetch && !log_write && ctx;
 
       // the job that a pick in this slot starts
       ev_next_source   <= fetch ? SRC_LOG_READ : log_write ? SRC_LOG_WRITE : SRC_CTX;
@@ -462,24 +480,14 @@ module sdram_ctrl #(
       endcase
     end
 
-  // ISSUE
-  logic job_ends_now;
-
-  assign do_column        = issue && ev_job_ready && ev_column;
-  assign do_precharge     = issue && ev_job_ready && ev_precharge;
-  assign do_activate      = issue && ev_job_ready && ev_activate;
-  assign do_precharge_all = issue && ev_refresh_ready && ev_close_all;
-  assign do_refresh       = issue && ev_refresh_ready && !ev_close_all && ev_refresh;
-
   // JOB SELECTION
   // Log fetches go first because a LOG_WORD read waits for them, then log
   // writes, then the context path in chunks, so that neither log port
-  // waits behind a long burst.
-  assign job_ends_now   = ev_job_ready && ev_column && ev_last_beat;
-  assign job_ends       = issue && job_ends_now;
-  assign pick           = issue && (ev_pick_idle || job_ends_now && ev_pick_end);
-  assign pick_fetch     = pick && ev_next_source == SRC_LOG_READ;
-  assign pick_ctx       = pick && ev_next_source == SRC_CTX;
+  // waits behind a long burst. Each select is one gate on flip-flops.
+  assign job_ends   = do_column && last_beat_q;
+  assign pick       = wanted_q && (idle_q || job_ends);
+  assign pick_fetch = fetch_q && (idle_q || job_ends);
+  assign pick_ctx   = ctx_chosen_q && (idle_q || job_ends);
 
   assign cmd_ready       = !ctx_busy && source != SRC_CTX && !core_reset_seen[1];
   assign log_fetch_start = pick_fetch;
@@ -555,7 +563,7 @@ module sdram_ctrl #(
       // have changed it after the slot was evaluated.
       if (pick) begin
         source    <= ev_next_source;
-        job_addr  <= ev_next_source == SRC_LOG_READ ? log_fetch_address : ev_next_addr;
+        job_addr  <= pick_fetch ? log_fetch_address : ev_next_addr;
         job_left  <= ev_next_left;
         job_write <= ev_next_write;
         job_beat  <= '0;
@@ -629,24 +637,24 @@ module sdram_ctrl #(
     end
 
   // REFRESH
-  assign refresh_earned = refresh_timer == 10'(REFRESH_INTERVAL - 1);
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       refresh_timer  <= '0;
+      refresh_earned <= 1'b0;
       refresh_debt   <= '0;
       refreshing     <= 1'b0;
       refresh_missed <= 1'b0;
       missed_toggle  <= 1'b0;
     end else if (running) begin
       refresh_timer <= refresh_earned ? '0 : refresh_timer + 1'b1;
+      refresh_earned <= !refresh_earned && refresh_timer == 10'(REFRESH_INTERVAL - 2);   // the timer's last value
 
       if (refresh_earned && !do_refresh && refresh_debt != 4'hF)
         refresh_debt <= refresh_debt + 1'b1;
       else if (!refresh_earned && do_refresh)
         refresh_debt <= refresh_debt - 1'b1;
 
-      if (issue && ev_start_refresh)
+      if (start_refresh_q)
         refreshing <= 1'b1;
       else if (do_refresh && refresh_debt == 4'd1 && !refresh_earned)
         refreshing <= 1'b0;
