@@ -39,8 +39,7 @@ module cdc_fifo #(
 
   function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] gray);
     logic [ADDR_BITS:0] value;
-    value[ADDR_BITS] = gray[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i <= ADDR_BITS; i++) value[i] = ^(gray >> i);   // a tree per bit, not a chain
     return value;
   endfunction
 
@@ -113,7 +112,10 @@ module cdc_fifo #(
   assign issue      = wr_alive & filled & (~stage_valid | stage_move);
 
   // The pointer compare is registered, and the pointer is kept a step ahead as well, so the read
-  // enable is a single gate from rd_ready.
+  // enable is a single gate from rd_ready. The compare is made on gray codes, which are equal
+  // exactly when the pointers are, to keep the gray decoding out of it.
+  logic [ADDR_BITS:0] rd_gray_step;
+
   assign wr_ptr_at_rd_next = from_gray(wr_gray_at_rd);
 
   always_ff @(posedge rd_clk)
@@ -124,6 +126,7 @@ module cdc_fifo #(
       rd_ptr      <= '0;
       rd_ptr_step <= (ADDR_BITS+1)'(1);
       rd_gray_out <= '0;
+      rd_gray_step <= to_gray((ADDR_BITS+1)'(1));
       filled      <= 1'b0;
       stage_valid <= 1'b0;
       out_valid    <= 1'b0;
@@ -132,13 +135,14 @@ module cdc_fifo #(
       rd_level     <= '0;
     end else begin
       wr_ptr_at_rd <= wr_ptr_at_rd_next;
-      filled       <= issue ? (rd_ptr_step != wr_ptr_at_rd_next) : (rd_ptr != wr_ptr_at_rd_next);
+      filled       <= issue ? (rd_gray_step != wr_gray_at_rd) : (rd_gray_out != wr_gray_at_rd);
       rd_level     <= {1'b0, wr_ptr_at_rd - rd_ptr} + {{ADDR_BITS+1{1'b0}}, stage_valid}
                     + {{ADDR_BITS+1{1'b0}}, out_valid};
       if (issue) begin
         rd_ptr      <= rd_ptr_step;
         rd_ptr_step <= rd_ptr_step + 1'b1;
-        rd_gray_out <= to_gray(rd_ptr_step);
+        rd_gray_out <= rd_gray_step;
+        rd_gray_step <= to_gray(rd_ptr_step + 1'b1);
       end
       stage_valid <= issue | (stage_valid & ~stage_move);
       out_valid   <= stage_move | (out_valid & ~rd_ready);

@@ -143,6 +143,7 @@ module link_tx_frame #(
   logic [2:0] next_mod;
   logic       next_first, head_first, head_enough;
   logic [1:0] since_pop;
+  logic       popped;                 // a beat is taken this cycle
   logic       start;
 
   assign head_length = {beat[41:40], beat[39:32]};
@@ -171,7 +172,7 @@ module link_tx_frame #(
       head_enough     <= beat_level >= next_need;   // a cycle old, which is safe since no pop came since
 
       next_mod        <= digits_mod(data_digits, data_odd);
-      since_pop       <= beat_ready ? 2'd0 : (since_pop == 2'd3) ? since_pop : since_pop + 1'b1;
+      since_pop       <= popped ? 2'd0 : (since_pop == 2'd3) ? since_pop : since_pop + 1'b1;
     end
 
   assign next_lead       = (next_mod == 3'd0) ? 3'd0 : 3'(WB) - next_mod;
@@ -203,7 +204,11 @@ module link_tx_frame #(
   logic shift_beats, refill, more_beats, wanting;
   assign shift_beats = in_frame && !last_word && crosses;
   assign refill      = wanting && beat_valid;
-  assign beat_ready  = start || refill;
+  assign popped      = start || refill;
+
+  // beat_ready leaves beat_valid out, which the crossing ignores while it has no beat, so that
+  // the crossing's enables are one gate from its own flip-flops and these two.
+  assign beat_ready  = start || wanting;
 
   // POPS
   // A start and the wish for a refill are flip-flops, worked out from the next state, because
@@ -217,7 +222,7 @@ module link_tx_frame #(
       start   <= 1'b0;
       wanting <= 1'b0;
     end else begin
-      start   <= mode == M_FRAMES && !leaving && head_first && head_enough && !beat_ready && since_pop >= 2'd2
+      start   <= mode == M_FRAMES && !leaving && head_first && head_enough && !popped && since_pop >= 2'd2
               && (start ? 1'b0 : in_frame ? (last_word && tail_words <= 2'd1) : (tails_left <= 2'd2));
       wanting <= refill ? 1'b0 : start ? (next_beats > 6'd1)
                : (in_frame && !last_word && more_beats && (shift_beats || !following_valid));
