@@ -300,13 +300,15 @@ module sdram_ctrl #(
   // CONTEXT FLOW CONTROL
   // A chunk claims its beats of the write FIFO, or its room in the read
   // FIFO, when it starts. The claim pointers run ahead of the FIFO pointers
-  // as seen across the crossing, so the differences below are exact or
-  // conservative. They and the chunk size are registered, so a chunk is
-  // not started until two clocks after the previous one or after a new
-  // command.
-  logic [5:0]  write_claim, write_free;
-  logic [9:0]  read_claim, read_used;
-  logic [12:0] chunk_q, read_limit;
+  // as seen across the crossing, so the room below is exact or
+  // conservative. The room and the chunk size are registered, so a chunk
+  // is not started until two clocks after the previous one or after a new
+  // command. The room flags compare the counts and the chunk size that the
+  // next clock will see, to keep the compares out of the evaluate clock.
+  logic [5:0]  write_claim;
+  logic [9:0]  read_claim;
+  logic [12:0] chunk_q;
+  logic        write_room, read_room;
   logic [1:0]  ctx_settle;
   logic        claim_write, claim_read;
 
@@ -316,17 +318,16 @@ module sdram_ctrl #(
     if (rst) begin
       write_claim <= '0;
       read_claim  <= '0;
-      write_free  <= '0;
-      read_used   <= '0;
       chunk_q     <= '0;
-      read_limit  <= '0;
+      write_room  <= 1'b1;
+      read_room   <= 1'b1;
       claim_write <= 1'b0;
       claim_read  <= 1'b0;
     end else if (core_reset_seen[1]) begin
       write_claim <= '0;
       read_claim  <= '0;
-      write_free  <= '0;
-      read_used   <= '0;
+      write_room  <= chunk_q == '0;
+      read_room   <= 1'b1;
       claim_write <= 1'b0;
       claim_read  <= 1'b0;
     end else begin
@@ -335,10 +336,9 @@ module sdram_ctrl #(
       claim_read  <= pick_ctx && !ctx_write;
       if (claim_write) write_claim <= write_claim + 6'(chunk_q);
       if (claim_read)  read_claim  <= read_claim + 10'(chunk_q);
-      write_free <= wdata_written - write_claim;
-      read_used  <= read_claim - rdata_read;
       chunk_q    <= ctx_chunk;
-      read_limit <= 13'(RDFIFO_DEPTH) - chunk_q;
+      write_room <= 13'(6'(wdata_written - write_claim)) >= ctx_chunk;
+      read_room  <= 13'(10'(read_claim - rdata_read)) <= 13'(RDFIFO_DEPTH) - chunk_q;
     end
 
   // NEXT ROW
@@ -346,11 +346,13 @@ module sdram_ctrl #(
   // next row can be opened while the current one streams. Its address and
   // the wish to open it are registered from the job of the clock before.
   // The address is not used in the slot after the job moved to another
-  // row, and a stale wish only opens a row early or late.
+  // row, and a stale wish only opens a row early or late. The compare of
+  // the next bank's row is a clock late as well. It is wrong only after
+  // that bank was activated, and then tRAS holds off its precharge.
   logic [14:0] next_segment;
   logic [1:0]  beat_bank, next_bank;
   logic [12:0] beat_row, next_row;
-  logic        next_wanted, segment_moved;
+  logic        next_wanted, segment_moved, next_row_differs;
 
   assign beat_bank = job_addr[9:8];
   assign beat_row  = job_addr[22:10];
@@ -362,8 +364,10 @@ module sdram_ctrl #(
       next_segment  <= '0;
       next_wanted   <= 1'b0;
       segment_moved <= 1'b0;
+      next_row_differs <= 1'b0;
     end else begin
       next_segment  <= {job_addr[22:21], job_addr[20:8] + 13'd1};
+      next_row_differs <= bank_row[next_bank] != next_row;
       next_wanted   <= source != SRC_NONE
                        && (job_left > 13'd256 - 13'(job_addr[7:0]) || source == SRC_CTX && ctx_left != '0);
       segment_moved <= pick || (do_column && job_addr[7:0] == 8'hFF);
@@ -421,7 +425,7 @@ module sdram_ctrl #(
       beat_activate  = !beat_open && act_wait[beat_bank] == '0;
       next_open      = bank_open[next_bank];
       next_precharge = next_wanted && !segment_moved && beat_open && beat_hit
-                       && next_open && bank_row[next_bank] != next_row && pre_wait[next_bank] == '0;
+                       && next_open && next_row_differs && pre_wait[next_bank] == '0;
       next_activate  = next_wanted && !segment_moved && beat_open && beat_hit
                        && !next_open && act_wait[next_bank] == '0;
 
@@ -454,7 +458,7 @@ module sdram_ctrl #(
       fetch     = log_fetch_pending;
       log_write = log_write_pending && !log_pop_q && source != SRC_LOG_WRITE;
       ctx       = ctx_busy && ctx_settle == '0 && !core_reset_seen[1]
-                  && (ctx_write ? 13'(write_free) >= chunk_q : 13'(read_used) <= read_limit);
+                  && (ctx_write ? write_room : read_room);
 
       idle_q       <= !refreshing && !start_refresh && source == SRC_NONE;
       last_beat_q  <= job_left == 13'd1;
