@@ -337,7 +337,8 @@ module sdram_ctrl #(
       if (claim_write) write_claim <= write_claim + 6'(chunk_q);
       if (claim_read)  read_claim  <= read_claim + 10'(chunk_q);
       chunk_q    <= ctx_chunk;
-      write_room <= 13'(6'(wdata_written - write_claim)) >= ctx_chunk;
+      // at least min(ctx_left, CHUNK) beats free, without the chunk's own compare in the way
+      write_room <= 6'(wdata_written - write_claim) >= 6'(CHUNK) || ctx_left <= 13'(6'(wdata_written - write_claim));
       read_room  <= 13'(10'(read_claim - rdata_read)) <= 13'(RDFIFO_DEPTH) - chunk_q;
     end
 
