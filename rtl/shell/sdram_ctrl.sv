@@ -160,9 +160,12 @@ module sdram_ctrl #(
 
   initial warm = 1'b0;
 
+  // The two compares on the count are made a clock ahead, from the count
+  // that the clock before leaves, to keep them off the command registers.
+  logic init_zero, init_early;
+
   assign running   = init_state == INIT_DONE;
-  assign init_step = init_count == '0
-                     || (init_state == INIT_WAIT && warm && init_count < 15'(INIT_CYCLES - 4));
+  assign init_step = init_zero || (init_state == INIT_WAIT && warm && init_early);
 
   always_comb begin
     init_command = CMD_NOP;
@@ -188,9 +191,16 @@ module sdram_ctrl #(
       init_state     <= INIT_WAIT;
       init_count     <= 15'(INIT_CYCLES - 1);
       init_refreshes <= '0;
-    end else if (!init_step) begin
+      init_zero      <= INIT_CYCLES == 1;
+      init_early     <= 1'b0;
+    end else if (!init_step && !running) begin
       init_count <= init_count - 1'b1;
+      init_zero  <= init_count == 15'd1;
+      init_early <= init_count <= 15'(INIT_CYCLES - 4);
     end else begin
+      // every count loaded below is above zero
+      init_zero  <= 1'b0;
+      init_early <= 1'b0;
       unique case (init_state)
         INIT_WAIT: begin
           init_state <= INIT_PRECHARGE;
@@ -290,13 +300,15 @@ module sdram_ctrl #(
   // CONTEXT FLOW CONTROL
   // A chunk claims its beats of the write FIFO, or its room in the read
   // FIFO, when it starts. The claim pointers run ahead of the FIFO pointers
-  // as seen across the crossing, so the differences below are exact or
-  // conservative. They and the chunk size are registered, so a chunk is
-  // not started until two clocks after the previous one or after a new
-  // command.
-  logic [5:0]  write_claim, write_free;
-  logic [9:0]  read_claim, read_used;
-  logic [12:0] chunk_q, read_limit;
+  // as seen across the crossing, so the room below is exact or
+  // conservative. The room and the chunk size are registered, so a chunk
+  // is not started until two clocks after the previous one or after a new
+  // command. The room flags compare the counts and the chunk size that the
+  // next clock will see, to keep the compares out of the evaluate clock.
+  logic [5:0]  write_claim;
+  logic [9:0]  read_claim;
+  logic [12:0] chunk_q;
+  logic        write_room, read_room;
   logic [1:0]  ctx_settle;
   logic        claim_write, claim_read;
 
@@ -306,17 +318,16 @@ module sdram_ctrl #(
     if (rst) begin
       write_claim <= '0;
       read_claim  <= '0;
-      write_free  <= '0;
-      read_used   <= '0;
       chunk_q     <= '0;
-      read_limit  <= '0;
+      write_room  <= 1'b1;
+      read_room   <= 1'b1;
       claim_write <= 1'b0;
       claim_read  <= 1'b0;
     end else if (core_reset_seen[1]) begin
       write_claim <= '0;
       read_claim  <= '0;
-      write_free  <= '0;
-      read_used   <= '0;
+      write_room  <= chunk_q == '0;
+      read_room   <= 1'b1;
       claim_write <= 1'b0;
       claim_read  <= 1'b0;
     end else begin
@@ -325,10 +336,10 @@ module sdram_ctrl #(
       claim_read  <= pick_ctx && !ctx_write;
       if (claim_write) write_claim <= write_claim + 6'(chunk_q);
       if (claim_read)  read_claim  <= read_claim + 10'(chunk_q);
-      write_free <= wdata_written - write_claim;
-      read_used  <= read_claim - rdata_read;
       chunk_q    <= ctx_chunk;
-      read_limit <= 13'(RDFIFO_DEPTH) - chunk_q;
+      // at least min(ctx_left, CHUNK) beats free, without the chunk's own compare in the way
+      write_room <= 6'(wdata_written - write_claim) >= 6'(CHUNK) || ctx_left <= 13'(6'(wdata_written - write_claim));
+      read_room  <= 13'(10'(read_claim - rdata_read)) <= 13'(RDFIFO_DEPTH) - chunk_q;
     end
 
   // NEXT ROW
@@ -336,11 +347,13 @@ module sdram_ctrl #(
   // next row can be opened while the current one streams. Its address and
   // the wish to open it are registered from the job of the clock before.
   // The address is not used in the slot after the job moved to another
-  // row, and a stale wish only opens a row early or late.
+  // row, and a stale wish only opens a row early or late. The compare of
+  // the next bank's row is a clock late as well. It is wrong only after
+  // that bank was activated, and then tRAS holds off its precharge.
   logic [14:0] next_segment;
   logic [1:0]  beat_bank, next_bank;
   logic [12:0] beat_row, next_row;
-  logic        next_wanted, segment_moved;
+  logic        next_wanted, segment_moved, next_row_differs;
 
   assign beat_bank = job_addr[9:8];
   assign beat_row  = job_addr[22:10];
@@ -352,17 +365,19 @@ module sdram_ctrl #(
       next_segment  <= '0;
       next_wanted   <= 1'b0;
       segment_moved <= 1'b0;
+      next_row_differs <= 1'b0;
     end else begin
       next_segment  <= {job_addr[22:21], job_addr[20:8] + 13'd1};
+      next_row_differs <= bank_row[next_bank] != next_row;
       next_wanted   <= source != SRC_NONE
                        && (job_left > 13'd256 - 13'(job_addr[7:0]) || source == SRC_CTX && ctx_left != '0);
       segment_moved <= pick || (do_column && job_addr[7:0] == 8'hFF);
     end
 
   // EVALUATE
-  logic        ev_column, ev_activate, ev_precharge, ev_last_beat;
-  logic        ev_job_ready, ev_refresh_ready, ev_close_all, ev_refresh, ev_start_refresh;
-  logic        ev_pick_idle, ev_pick_end;
+  // The commands of the issue clock are chosen here and held in strobes
+  // that are high for the issue clock alone, so the issue clock starts its
+  // state updates from flip-flops.
   source_t     ev_next_source;
   logic [22:0] ev_next_addr;
   logic [12:0] ev_next_left;
@@ -373,12 +388,13 @@ module sdram_ctrl #(
   logic [1:0]  ev_activate_bank, ev_precharge_bank;
   logic [12:0] ev_activate_row;
   logic [63:0] record_beat_q;
+  logic        start_refresh_q, last_beat_q, idle_q, wanted_q, fetch_q, ctx_chosen_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      {ev_column, ev_activate, ev_precharge, ev_last_beat} <= '0;
-      {ev_job_ready, ev_refresh_ready, ev_close_all, ev_refresh, ev_start_refresh} <= '0;
-      {ev_pick_idle, ev_pick_end, ev_next_write, ev_ctx_busy_next} <= '0;
+      {do_column, do_precharge, do_activate, do_precharge_all, do_refresh} <= '0;
+      {start_refresh_q, idle_q, last_beat_q, wanted_q, fetch_q, ctx_chosen_q} <= '0;
+      {ev_next_write, ev_ctx_busy_next} <= '0;
       ev_next_source   <= SRC_NONE;
       ev_next_addr     <= '0;
       ev_next_left     <= '0;
@@ -388,10 +404,14 @@ module sdram_ctrl #(
       ev_precharge_bank <= '0;
       ev_activate_row   <= '0;
       record_beat_q     <= '0;
-    end else if (running && !issue) begin
+    end else if (!running || issue) begin
+      {do_column, do_precharge, do_activate, do_precharge_all, do_refresh} <= '0;
+      {start_refresh_q, idle_q} <= '0;
+    end else begin
       logic any_open, beat_open, beat_hit, beat_column, beat_precharge, beat_activate;
       logic next_open, next_precharge, next_activate;
-      logic rfc_ok, start_refresh, idle, fetch, log_write, ctx;
+      logic rfc_ok, start_refresh, job_ready, refresh_ready, close_all, all_closed;
+      logic fetch, log_write, ctx;
 
       // The current beat needs either a column command, a precharge or an
       // activation of its bank, never two of them. The next row is served
@@ -406,43 +426,46 @@ module sdram_ctrl #(
       beat_activate  = !beat_open && act_wait[beat_bank] == '0;
       next_open      = bank_open[next_bank];
       next_precharge = next_wanted && !segment_moved && beat_open && beat_hit
-                       && next_open && bank_row[next_bank] != next_row && pre_wait[next_bank] == '0;
+                       && next_open && next_row_differs && pre_wait[next_bank] == '0;
       next_activate  = next_wanted && !segment_moved && beat_open && beat_hit
                        && !next_open && act_wait[next_bank] == '0;
 
-      ev_column         <= beat_column;
-      ev_precharge      <= beat_precharge || !beat_column && next_precharge;
-      ev_activate       <= beat_activate || !beat_column && next_activate;
       ev_precharge_bank <= beat_open && !beat_hit ? beat_bank : next_bank;
       ev_activate_bank  <= beat_open ? next_bank : beat_bank;
       ev_activate_row   <= beat_open ? next_row : beat_row;
-      ev_last_beat      <= job_left == 13'd1;
 
       // Refresh runs between transfers, and inside one only when four are owed.
       rfc_ok        = rfc_wait == '0;
       start_refresh = !refreshing && refresh_debt != '0
                       && (refresh_debt >= 4'(REFRESH_URGENT)
                           || source == SRC_NONE && !log_fetch_pending && !log_write_pending && !ctx_busy);
+      job_ready     = rfc_ok && !refreshing && !start_refresh && source != SRC_NONE;
+      refresh_ready = rfc_ok && refreshing;
+      close_all     = any_open
+                      && (!bank_open[0] || pre_wait[0] == '0) && (!bank_open[1] || pre_wait[1] == '0)
+                      && (!bank_open[2] || pre_wait[2] == '0) && (!bank_open[3] || pre_wait[3] == '0);
+      all_closed    = !any_open
+                      && act_wait[0] == '0 && act_wait[1] == '0 && act_wait[2] == '0 && act_wait[3] == '0;
 
-      ev_start_refresh <= start_refresh;
-      ev_job_ready     <= rfc_ok && !refreshing && !start_refresh && source != SRC_NONE;
-      ev_refresh_ready <= rfc_ok && refreshing;
-      ev_close_all     <= any_open
-                          && (!bank_open[0] || pre_wait[0] == '0) && (!bank_open[1] || pre_wait[1] == '0)
-                          && (!bank_open[2] || pre_wait[2] == '0) && (!bank_open[3] || pre_wait[3] == '0);
-      ev_refresh       <= !any_open
-                          && act_wait[0] == '0 && act_wait[1] == '0 && act_wait[2] == '0 && act_wait[3] == '0;
+      do_column        <= job_ready && beat_column;
+      do_precharge     <= job_ready && (beat_precharge || !beat_column && next_precharge);
+      do_activate      <= job_ready && (beat_activate || !beat_column && next_activate);
+      do_precharge_all <= refresh_ready && close_all;
+      do_refresh       <= refresh_ready && !close_all && all_closed;
+      start_refresh_q  <= start_refresh;
 
       // The next job is picked when none runs, or in the slot whose column
       // command ends the running one. Requests in their order of priority.
-      idle      = !refreshing && !start_refresh && source == SRC_NONE;
       fetch     = log_fetch_pending;
       log_write = log_write_pending && !log_pop_q && source != SRC_LOG_WRITE;
       ctx       = ctx_busy && ctx_settle == '0 && !core_reset_seen[1]
-                  && (ctx_write ? 13'(write_free) >= chunk_q : 13'(read_used) <= read_limit);
+                  && (ctx_write ? write_room : read_room);
 
-      ev_pick_idle <= idle && (fetch || log_write || ctx);
-      ev_pick_end  <= fetch || log_write || ctx;
+      idle_q       <= !refreshing && !start_refresh && source == SRC_NONE;
+      last_beat_q  <= job_left == 13'd1;
+      wanted_q     <= fetch || log_write || ctx;
+      fetch_q      <= fetch;
+      ctx_chosen_q <= !fetch && !log_write && ctx;
 
       // the job that a pick in this slot starts
       ev_next_source   <= fetch ? SRC_LOG_READ : log_write ? SRC_LOG_WRITE : SRC_CTX;
@@ -462,24 +485,14 @@ module sdram_ctrl #(
       endcase
     end
 
-  // ISSUE
-  logic job_ends_now;
-
-  assign do_column        = issue && ev_job_ready && ev_column;
-  assign do_precharge     = issue && ev_job_ready && ev_precharge;
-  assign do_activate      = issue && ev_job_ready && ev_activate;
-  assign do_precharge_all = issue && ev_refresh_ready && ev_close_all;
-  assign do_refresh       = issue && ev_refresh_ready && !ev_close_all && ev_refresh;
-
   // JOB SELECTION
   // Log fetches go first because a LOG_WORD read waits for them, then log
   // writes, then the context path in chunks, so that neither log port
-  // waits behind a long burst.
-  assign job_ends_now   = ev_job_ready && ev_column && ev_last_beat;
-  assign job_ends       = issue && job_ends_now;
-  assign pick           = issue && (ev_pick_idle || job_ends_now && ev_pick_end);
-  assign pick_fetch     = pick && ev_next_source == SRC_LOG_READ;
-  assign pick_ctx       = pick && ev_next_source == SRC_CTX;
+  // waits behind a long burst. Each select is one gate on flip-flops.
+  assign job_ends   = do_column && last_beat_q;
+  assign pick       = wanted_q && (idle_q || job_ends);
+  assign pick_fetch = fetch_q && (idle_q || job_ends);
+  assign pick_ctx   = ctx_chosen_q && (idle_q || job_ends);
 
   assign cmd_ready       = !ctx_busy && source != SRC_CTX && !core_reset_seen[1];
   assign log_fetch_start = pick_fetch;
@@ -555,7 +568,7 @@ module sdram_ctrl #(
       // have changed it after the slot was evaluated.
       if (pick) begin
         source    <= ev_next_source;
-        job_addr  <= ev_next_source == SRC_LOG_READ ? log_fetch_address : ev_next_addr;
+        job_addr  <= pick_fetch ? log_fetch_address : ev_next_addr;
         job_left  <= ev_next_left;
         job_write <= ev_next_write;
         job_beat  <= '0;
@@ -629,24 +642,24 @@ module sdram_ctrl #(
     end
 
   // REFRESH
-  assign refresh_earned = refresh_timer == 10'(REFRESH_INTERVAL - 1);
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       refresh_timer  <= '0;
+      refresh_earned <= 1'b0;
       refresh_debt   <= '0;
       refreshing     <= 1'b0;
       refresh_missed <= 1'b0;
       missed_toggle  <= 1'b0;
     end else if (running) begin
       refresh_timer <= refresh_earned ? '0 : refresh_timer + 1'b1;
+      refresh_earned <= !refresh_earned && refresh_timer == 10'(REFRESH_INTERVAL - 2);   // the timer's last value
 
       if (refresh_earned && !do_refresh && refresh_debt != 4'hF)
         refresh_debt <= refresh_debt + 1'b1;
       else if (!refresh_earned && do_refresh)
         refresh_debt <= refresh_debt - 1'b1;
 
-      if (issue && ev_start_refresh)
+      if (start_refresh_q)
         refreshing <= 1'b1;
       else if (do_refresh && refresh_debt == 4'd1 && !refresh_earned)
         refreshing <= 1'b0;
