@@ -148,3 +148,45 @@ Not checked
 * ``engine_boundary`` treats every decode core port as registered. A
   combinational path through the real core's ports is timed only in the
   ``engine`` run, which fails inside the core.
+
+Registered decode core inputs
+-----------------------------
+
+Commit: 6eef948, framing figures at 05e1b31
+
+The full-size routes of variant A at f153bef ended on paths from other
+units into the decode core's input merge: the core's ``job_rst`` across the
+chip into framing's flush logic, an engine port's ``abort_valid`` into
+framing's abort logic, and the copier's room compare and token pop. Each
+engine now has its own registered reset, stream start and the last job's
+end of input reach the core from registers, a two-entry register slice sits
+between framing's input FIFO and the core, framing drives the core's
+``in_valid`` from a register, and the token FIFO's room no longer counts a
+pop of the same cycle. The extra cycles are listed in the specification.
+The engine alone (``--top engine``, ``-nowidelut``, out of context at
+120 MHz) then ends inside the decode core on every seed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Version
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - before (f153bef)
+     - 61.93
+     - 63.71
+     - 63.02
+   * - engine-local reset, slice, registered start (725e51a)
+     - 63.74
+     - 64.88
+     - 65.68
+   * - ``in_valid`` from a register (6eef948)
+     - 65.73
+     - 67.40
+     - 62.92
+
+Stream framing alone, after its area cut (05e1b31), routes at 124.1, 131.8
+and 124.1 MHz on seeds 1 to 3 at 2,895 LUT cells, where it had reached
+only 113.5, 110.7 and 109.2 MHz without wide LUTs before.
