@@ -338,3 +338,40 @@ Not met or not checked:
 * The 12-lane receiver and 6-lane transmitter of the far end are covered only
   by the loopback test, not by a timing run.
 * The placed shell with a stub core and the four-state run were not repeated.
+
+Shorter paths for the full chip
+-------------------------------
+
+Commit: 9a6a72e
+
+At full size (variant B at f153bef) the tx word clock reached only
+137.7 MHz, through eight LUT levels of the core-to-tx crossing FIFO's read
+side and the transmit framer's refill request. The crossing's fill flag now
+compares gray codes directly, the gray pointers are decoded as XOR trees,
+and the framer's ``beat_ready`` no longer includes ``beat_valid``. Out of
+context the fill flag went from 5 to 3 LUT levels and the rx buffer's worst
+path from 6 to 5. Against a tighter 250 MHz target, seeds 1 to 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - rx_clk
+     - 202.6 to 212.2
+     - 208.7 to 209.0
+     - 202.3 to 213.5
+     - 201.0 to 220.9
+   * - tx_clk
+     - 209.7 to 210.6
+     - 207.8 to 207.3
+     - 204.5 to 199.1
+     - 199.7 to 220.7
+
+The spread between seeds (about 5% each way) is larger than the change.
+Seven tx endpoints are still at six levels, in the framer's word
+extraction.

@@ -167,3 +167,21 @@ Not checked
   by hand in the SDRAM note with assumed figures.
 - The crossings are listed with their largest routed delay only. Their
   bound against the receiving clock is for the full-chip run.
+
+Shorter paths for the full chip
+-------------------------------
+
+Commit: 9a6a72e
+
+At full size (variant A at f153bef, seed 1) the SDRAM clock missed 125 MHz
+at 122.0 MHz, through about nine LUT levels from the bank pick to the record
+FIFO's pop. The issue clock's commands and selects now come from registers
+set in the evaluate clock, the init and refresh compares and the context
+FIFO's room flags are registered a clock ahead, and the next bank's row
+compare a clock late, which tRAS keeps safe. The issue-clock paths went from
+up to 7 LUT levels to 3 to 5, but the evaluate clock's compare of the
+current row against the open row of four banks still takes 6 to 7 levels
+and now limits the clock out of context, at 157.8, 156.2, 173.5 and
+165.7 MHz on seeds 1 to 4 (165.3, 169.7, 156.3 and 163.6 before). The
+SDRAM testbench with every test and past the 64 ms retention time passes
+after each change.
