@@ -1,7 +1,7 @@
 Area cut of variant A
 =====================
 
-Commit: dae3929 and f153bef for the packed figures, the unit commits as named
+Commit: dae3929, f153bef and 2566c03 for the packed figures, the unit commits as named
 
 Variant A packed to 103,638 LUT cells at cc255e0 (124% of 83,640), so it
 could not be placed. We measured every unit alone, cut the largest ones
@@ -123,6 +123,14 @@ Whole design
    * - B at f153bef, 9-bit root
      - 56,045 (67%)
      - 26,876
+     - 102
+   * - A at 2566c03, registered decode core inputs
+     - 70,368 (84%)
+     - 33,507
+     - 132
+   * - B at 2566c03
+     - 56,295 (67%)
+     - 27,295
      - 102
 
 ::

@@ -1,26 +1,135 @@
 Variant A at full size
 ======================
 
-Commit: f153bef for the latest run, dae3929 for the run before it,
-d3600d9 for the first attempt
+Commit: 2566c03 for the latest run, f153bef and dae3929 for the runs
+before it, d3600d9 for the first attempt
 
 After the area cut (area record) variant A fits. We synthesized it with
 ``make build/synth/hi_top_a.json`` (``read_slang``, ``synth_ecp5
--nowidelut``, 15 min 47 s) and ran ``scripts/pnr.sh a SEED`` for seeds 1 to
+-nowidelut``, 15 min 39 s) and ran ``scripts/pnr.sh a SEED`` for seeds 1 to
 4 side by side: ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer
 static --seed SEED`` with ``constraints/hi_top.lpf``, with no allow-fail or
-allow-unconstrained option. Each seed placed in about 12 minutes and
-routed in about 12. nextpnr exits with an error on the failed clocks after
-routing, and writes the routed design and the bitstream configuration
-all the same. The configuration of seed 3 packs with ``ecppack
---compress`` (1.59 MB).
+allow-unconstrained option. Each seed placed in 8 to 13 minutes and routed
+in 10 to 22. nextpnr exits with an error on the failed clocks after
+routing, and writes the routed design and the bitstream configuration all
+the same. The configuration of seed 1 packs with ``ecppack --compress``
+(1.60 MB).
 
-Every clock but the core clock meets its frequency on seeds 2, 3 and 4.
-Seed 1, the committed seed, also misses the SDRAM clock by 2.4%. The core
-clock reaches 56.8 to 61.1 MHz against 90 MHz. nextpnr's min-delay check
+On the committed seed 1, and on seeds 3 and 4, every clock but the core
+clock meets its frequency. Seed 2 misses the tx word clock by 1.1%. The core
+clock reaches 55.2 to 63.5 MHz against 90 MHz. nextpnr's min-delay check
 reported no hold violation on any seed (it prints a count only when there
 are violations, and the hold probe in CI shows that it does on this
 device).
+
+.. list-table:: Variant A at 2566c03, MHz after routing
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Clock (target)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Verdict
+   * - core (90)
+     - 60.84
+     - 63.50
+     - 61.35
+     - 55.16
+     - fail
+   * - rx word (150)
+     - 183.82
+     - 168.61
+     - 185.19
+     - 187.76
+     - pass
+   * - tx word (150)
+     - 168.92
+     - 148.37
+     - 189.18
+     - 166.28
+     - seed 2 fails
+   * - SDRAM (125)
+     - 133.23
+     - 137.61
+     - 146.09
+     - 134.73
+     - pass
+   * - management (25)
+     - 132.26
+     - 122.91
+     - 111.32
+     - 123.15
+     - pass
+   * - hold
+     - none
+     - none
+     - none
+     - none
+     - pass
+
+.. list-table:: Utilisation, the same on every seed
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Resource
+     - Used
+     - Device
+     - Share
+   * - LUT cells (``TRELLIS_COMB``)
+     - 70,368
+     - 83,640
+     - 84%
+   * - flip-flops
+     - 33,507
+     - 83,640
+     - 40%
+   * - EBRs
+     - 132
+     - 208
+     - 63%
+   * - PLLs, CLKDIVF, ECLKSYNCB, DCCA
+     - 3, 2, 4, 6
+     - 4, 4, 10, 56
+     -
+
+::
+
+  Info: Max frequency for clock          '$glbnet$shell.tx_clk': 168.92 MHz (PASS at 150.01 MHz)
+  Info: Max frequency for clock   '$glbnet$shell.sdram_clk_int': 133.23 MHz (PASS at 125.00 MHz)
+  Info: Max frequency for clock          '$glbnet$shell.rx_clk': 183.82 MHz (PASS at 150.01 MHz)
+  ERROR: Max frequency for clock              '$glbnet$core_clk': 60.84 MHz (FAIL at 90.00 MHz)
+
+The edge clocks sit as the pin plan needs. The transmitter's edge clock
+drives bank 2 ECLK0 and bank 3 ECLK0 and ECLK1 through three ``ECLKSYNCB``
+on the right side, and the receiver's bank 7 ECLK0 on the left::
+
+  Info: Promoted 'shell.lane_eclk[10]' to bank 3 ECLK0.
+  Info: Promoted 'shell.tx_eclk_clock' to bank 3 ECLK1.
+  Info: Promoted 'shell.lane_eclk[0]' to bank 2 ECLK0.
+  Info: Promoted 'shell.rx_eclk' to bank 7 ECLK0.
+
+.. figure:: pictures/pnr-a-seed1.png
+
+   Seed 1 placement, one block a tile. Engines 0 to 3 are red, orange, green
+   and blue, the rest of the core black, the link receiver purple, the
+   transmitter pink, the SDRAM controller grey and the management logic
+   brown.
+
+Since f153bef the decode core takes every input from a register and the
+shell's crossing and SDRAM paths are shorter (engine and link records). The
+worst core-clock path is now inside a decode core on every seed, for
+example on seed 4 from the distance table EBR through the bit offset carry
+(16.4 ns, 12.3 ns of routing, with 2.6 ns from the EBR at tile (69,46) to
+logic at (22,42)). The engines' logic is spread far from their table EBRs,
+which a floorplan would address.
+
+Run at f153bef
+--------------
+
+With the decode core's inputs still combinational and the shell before
+its last path cuts, variant A packed to 70,090 LUT cells (84%) and 132 EBRs.
 
 .. list-table:: Variant A at f153bef, MHz after routing
    :header-rows: 1
@@ -69,60 +178,9 @@ device).
      - none
      - pass
 
-.. list-table:: Utilisation, the same on every seed
-   :header-rows: 1
-   :widths: 40 20 20 20
 
-   * - Resource
-     - Used
-     - Device
-     - Share
-   * - LUT cells (``TRELLIS_COMB``)
-     - 70,090
-     - 83,640
-     - 84%
-   * - flip-flops
-     - 32,947
-     - 83,640
-     - 39%
-   * - EBRs
-     - 132
-     - 208
-     - 63%
-   * - distributed RAM (``TRELLIS_RAMW``)
-     - 834
-     - 10,455
-     - 8%
-   * - PLLs, CLKDIVF, ECLKSYNCB, DCCA
-     - 3, 2, 4, 6
-     - 4, 4, 10, 56
-     -
-
-::
-
-  Info: Max frequency for clock          '$glbnet$shell.tx_clk': 152.30 MHz (PASS at 150.01 MHz)
-  Info: Max frequency for clock          '$glbnet$shell.rx_clk': 168.86 MHz (PASS at 150.01 MHz)
-  ERROR: Max frequency for clock   '$glbnet$shell.sdram_clk_int': 121.97 MHz (FAIL at 125.00 MHz)
-  ERROR: Max frequency for clock              '$glbnet$core_clk': 56.75 MHz (FAIL at 90.00 MHz)
-
-The edge clocks sit as the pin plan needs. The transmitter's edge clock
-drives bank 2 ECLK0 and bank 3 ECLK0 and ECLK1 through three ``ECLKSYNCB``
-on the right side, and the receiver's bank 7 ECLK0 on the left::
-
-  Info: Promoted 'shell.lane_eclk[10]' to bank 3 ECLK0.
-  Info: Promoted 'shell.tx_eclk_clock' to bank 3 ECLK1.
-  Info: Promoted 'shell.lane_eclk[0]' to bank 2 ECLK0.
-  Info: Promoted 'shell.rx_eclk' to bank 7 ECLK0.
-
-.. figure:: pictures/pnr-a-seed1.png
-
-   Seed 1 placement, one block a tile. Engines 0 to 3 are red, orange, green
-   and blue, the rest of the core black, the link receiver purple, the
-   transmitter pink, the SDRAM controller grey and the management logic
-   brown.
-
-Paths
------
+Paths at f153bef
+~~~~~~~~~~~~~~~~
 
 The worst core-clock paths are not the decode loop alone. Each starts in
 another unit and enters the decode core's input merge in the same cycle,
@@ -194,8 +252,8 @@ cannot parse, and the hold probe checks a two-clock design.
 Not checked
 -----------
 
-* The core clock misses 90 MHz on every seed, and the SDRAM clock misses
-  125 MHz on the committed seed.
+* The core clock misses 90 MHz on every seed, and the tx word clock misses
+  150 MHz on seed 2 of the latest run.
 * The shell is not yet synthesized and locked separately from the core, and
   no region constraints are used, so the floorplan of the architecture is
   not applied.

@@ -1,45 +1,52 @@
 Variant B at full size
 ======================
 
-Commit: f153bef, dae3929 for the run before it
+Commit: 2566c03, f153bef and dae3929 for the runs before it
 
 Variant B has three engines and, so far, no context manager. We ran
 ``scripts/pnr.sh b 1`` on the netlist of ``make build/synth/hi_top_b.json``
 (``synth_ecp5 -nowidelut``, about 12 minutes): ``nextpnr-ecp5 --85k
 --package CABGA381 --speed 8 --placer static --seed 1`` with
 ``constraints/hi_top.lpf``, with no allow-fail or allow-unconstrained
-option. It packs to 56,045 LUT cells (67%), 26,876 flip-flops and 102 EBRs,
-and placed and routed in about 20 minutes.
+option. At 2566c03 it packs to 56,295 LUT cells (67%), 27,295 flip-flops
+and 102 EBRs, and placed and routed in about 20 minutes.
 
 .. list-table:: Variant B, seed 1, MHz after routing
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 24 16 16 16 28
 
    * - Clock (target)
+     - 2566c03
      - f153bef
      - dae3929
-     - Verdict at f153bef
+     - Verdict at 2566c03
    * - core (90)
+     - 59.72
      - 57.37
      - 58.72
      - fail
    * - rx word (150)
+     - 199.60
      - 195.39
      - 138.27
      - pass
    * - tx word (150)
+     - 154.11
      - 137.68
      - 160.64
-     - fail
+     - pass
    * - SDRAM (125)
+     - 144.82
      - 135.28
      - 155.67
      - pass
    * - management (25)
+     - 101.67
      - 113.07
      - 115.92
      - pass
    * - hold
+     - none
      - none
      - none
      - pass
@@ -47,14 +54,14 @@ and placed and routed in about 20 minutes.
 ::
 
   Info:               DP16KD:     102/    208    49%
-  Info:           TRELLIS_FF:   26876/  83640    32%
-  Info:         TRELLIS_COMB:   56045/  83640    67%
+  Info:           TRELLIS_FF:   27295/  83640    32%
+  Info:         TRELLIS_COMB:   56295/  83640    67%
 
-The tx path of f153bef (7.26 ns, 5.43 ns of routing) runs through eight LUT
+The tx path of f153bef (7.26 ns, 5.43 ns of routing) ran through eight LUT
 levels of the core-to-tx crossing FIFO's read side and the transmit
-framer's refill request, between tiles (119,43) and (124,37). The core clock
-is limited as in variant A, by paths from other units into the decode
-core's input merge and on through the decode loop.
+framer's refill request. After the shell's path cuts the tx clock passes.
+The core clock is limited as in variant A, now inside a decode core (table
+EBR, fit test, error into the state register, 16.7 ns).
 
 .. figure:: pictures/pnr-b-seed1.png
 
