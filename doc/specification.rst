@@ -442,6 +442,37 @@ its code lengths. Literal/length symbols 286 and 287 and distance codes 30
 and 31 get ``ERR`` entries, which zlib reports as ``BAD_LITLEN_CODE`` and
 ``BAD_DIST_CODE``.
 
+Decode loop
+~~~~~~~~~~~
+
+The decoder's loop holds the table read and the address select only. In
+each cycle the ``total`` field of the entry on a table's output pins picks
+the next lookup address out of the window through a 32-way select
+(``decode_select``), and that address goes straight to the root and distance
+EBRs' address pins. Nothing else reads the EBR outputs in that cycle. The
+entry is registered, and tokens, errors, the end of a block, headers, the
+fit test and stalls are decided from the registered entry in the next cycle.
+
+The window is 40 bits wide, the index and the widest entry. It is formed in
+each cycle from the registered window and the registered ``total`` of the
+previous entry, so the wide shift runs a cycle behind the loop, in parallel
+with the EBR read. Input bytes are merged into the registered window at a
+position taken from registered counts, and reach the window from the cycle
+after they are taken.
+
+The root, distance and long-code tables each drive their own select from
+their own output pins, and the three results are joined in the select's last
+multiplexer level under a registered table choice. Both table sets share
+each table's EBRs with the set as a registered address bit. A cycle without
+a lookup of its own (after a ``SUB``, an end of block, a header step, a
+stall or a failed fit test) masks the three selects and forms the address
+from registers instead, and the long-code table's address (the ``SUB``
+base plus the bits after the root) is always formed from registers.
+
+The select is two LUT levels with the slice's PFUMX and L6MUX21 multiplexers,
+instantiated by hand in its own hierarchy so that synthesis keeps other logic
+out of it.
+
 Tokens
 ~~~~~~
 
@@ -475,13 +506,18 @@ The model and the RTL count cycles by the same rules. An engine's cycles for
 a job run from the cycle its first input byte is available to the cycle its
 last output byte leaves the copier.
 
-* The decode core makes one lookup a cycle. ``LIT``, ``PAIR`` and ``EOB``
-  take one cycle, ``LEN`` two (length, then distance), and each ``SUB`` one
-  more. It stalls while the token FIFO is full or the bit window holds fewer
-  bits than the lookup can consume.
+* The decode core reads one table entry a cycle. ``LIT``, ``PAIR``,
+  ``DIST`` and ``EOB`` entries take one cycle, and a ``LEN`` is followed by
+  its distance lookup in the next cycle. A ``SUB`` adds two cycles, one for
+  itself and one to form the long-code address from registers.
+* A lookup is fast while the window holds two entries' worth of bits, and
+  takes one cycle. Otherwise it is slow and takes two: the entry is read in
+  one cycle and tested for fit in the next, and the next lookup's address is
+  formed in the test cycle.
 * A block header takes one cycle. A dynamic header takes one more for the
   code length code lengths, 8 to build the code length table, and one cycle
-  per code length symbol, repeats included.
+  per code length symbol, repeats included. The first lookup of a block
+  takes one cycle more, in which its address is formed from registers.
 * The table builder takes ``24 + max(HLIT + 257, HDIST + 1) + 512`` cycles
   from the header's last symbol, 822 at most. The decoder waits for it.
 * A stored block takes two cycles for alignment and ``LEN`` and ``NLEN``,
@@ -491,8 +527,9 @@ last output byte leaves the copier.
 
 The following rules settle what the list above leaves open:
 
-* Byte ``i`` of a job is available in cycle ``floor(i/8)``, and bytes left
-  from the stream's previous job are there in cycle 0. Wrapper header bytes
+* Byte ``i`` of a job is taken in cycle ``floor(i/8)`` and is in the
+  decoder's window from cycle ``floor(i/8) + 1``. Bytes left from the
+  stream's previous job are in the window in cycle 0. Wrapper header bytes
   cost the decoder no cycles. Job cycles include taking in the whole job
   input at 8 bytes a cycle, so discarded input counts.
 * A job's cycles end with the latest of its last output byte leaving the
@@ -500,17 +537,45 @@ The following rules settle what the list above leaves open:
   bits. Header symbols, table builds and a lookup that ends the job with an
   error are such steps, so a job that ends inside a dynamic header counts the
   decoding of its part of the header.
-* A lookup commits only when the window holds its entry's ``total`` bits.
-  A ``LIT`` entry also waits for the full 9-bit index until the stream's
-  last job has ended, so a split stream decodes exactly as a whole one. Bits
-  past the end of the last job read as zero. A truncated stream that ends
-  inside a ``LIT`` entry therefore gives up to two literals fewer than
-  zlib's partial output, and its status is ``TRUNCATED`` either way.
+* Every lookup has a read cycle, in which its entry is on the table outputs,
+  and a commit cycle. A fast lookup commits in its read cycle. A slow one is
+  tested in the cycle after its read and commits there if it fits, and
+  otherwise is read again in the cycle after the test. Its tokens are pushed
+  in the cycle after the read. The lookup after it is read in the cycle after
+  the commit, except as given below for ``SUB``, ``EOB`` and errors.
+* A lookup's address is selected in the cycle before its read, from that
+  cycle's window. The window of a read cycle starts at the first bit of the
+  entry read. The window of any other cycle starts at the first bit that is
+  not consumed by the end of that cycle.
+* A lookup is fast if the window of the cycle that selected its address held
+  at least 71 bits from its start (two entries of 31 bits and an index).
+* A slow lookup fits if its ``total`` bits were in the window of the cycle
+  that selected its address, never counting bits that arrived later.
+  ``LIT``, ``LEN`` and ``SUB`` entries also need the whole 9-bit index in that
+  window, unless it held the last bit of the stream's last job, so a split
+  stream decodes exactly as a whole one. Bits past the end of the last job
+  read as zero. A truncated stream that ends inside a ``LIT`` entry
+  therefore gives up to two literals fewer than zlib's partial output, and
+  its status is ``TRUNCATED`` either way.
+* A ``SUB`` is followed by one cycle in which the long-code address is formed
+  from registers, and the long entry is read in the cycle after it. A long
+  entry that fails its fit test is looked up again from its root entry, so a
+  waiting decoder never holds a half-done long code.
+* After an ``EOB`` the next block's header cycle is the cycle after the
+  commit. A lookup that reaches an ``ERR`` entry ends the job in its commit
+  cycle.
+* A lookup is read only if the tokens queued at the start of its read cycle,
+  plus one if another lookup was read in the cycle before, are fewer than
+  16. A stalled lookup is read in the first cycle that allows it.
+* A decoder that waits for input reads its lookup again in the first cycle
+  in which the lookup would fit. The RTL retries every second cycle, so it
+  may read one cycle later, which the tolerance below covers.
 * The block header cycle takes 17 bits of a dynamic header (BFINAL, BTYPE,
   HLIT, HDIST, HCLEN). A repeat code length symbol takes one cycle with its
   extra bits.
 * The build starts in the cycle after the header's last symbol, so the
-  table-ready latency equals the build formula. A fixed block builds the
+  table-ready latency equals the build formula. The block's first lookup
+  is read two cycles after the build ends. A fixed block builds the
   fixed code (288 and 32 lengths, 824 cycles) unless either table set holds
   it. Each set has a fixed mark, which a completed fixed build sets and
   which a build start into that set or an abort (stream start or flush)
@@ -522,10 +587,11 @@ The following rules settle what the list above leaves open:
   fixed distances 30 and 31, 1 for the unused half of a one-code set).
 * Sub-tables are laid out in canonical order of their root prefix, each as
   wide as its longest code minus the index bits.
-* A token is pushed only if fewer than 16 are queued at the start of the
-  cycle, and the copier can take it from the next cycle. ``END`` is pushed in
-  the cycle of the final end-of-block code, and the trailer is checked in the
-  cycle after ``END`` leaves the copier.
+* A stored block's token is pushed only if fewer than 16 are queued at the
+  start of the cycle. The copier can take a token from the cycle after its
+  push. ``END`` is pushed in the cycle after the final end-of-block code is
+  read, and the trailer is checked in the cycle after ``END`` leaves the
+  copier.
 * ``bytes_in`` counts the job's bytes up to the last byte that holds a
   consumed bit. A job without ``start`` after its stream has ended is
   consumed and ignored and ends with ``OK`` and no output.
@@ -547,8 +613,7 @@ a header is running.
 
 The RTL adds a few cycles that the model does not count, within the
 tolerance below: one before the first lookup of a job and after the input
-ran dry, one to re-read an entry when a byte arrives while a lookup waits,
-one for ``END`` after the final end-of-block code, an alignment cycle and 4
+ran dry, one for ``END`` after the final end-of-block code, an alignment cycle and 4
 trailer bytes a cycle, a second cycle for a code length symbol when fewer
 than 14 bits are buffered, one a byte for wrapper headers (one more for each
 checked header byte), up to 7 for the CRC tail of a job and one or two at a
@@ -563,10 +628,7 @@ logic out of its loop, and this costs a few more uncounted cycles:
   register;
 * one of input latency at a job's start and after the input ran dry, for the
   two-entry register slice between the input FIFO and the core;
-* one at the stream's end, because the last job's end of input is registered;
-* a stall of one cycle more when the token FIFO is full, because a pop makes
-  room for a commit only from the next cycle, so the decoder can run at most
-  15 tokens ahead of the copier rather than 16.
+* one at the stream's end, because the last job's end of input is registered.
 
 The cycle-level constants live in one header of the model
 (``model/engine_timing.h``) and in the RTL's parameters, and the top-level
@@ -664,6 +726,10 @@ The record holds the decoder state at a symbol boundary.
    * - stored bytes left
      - 16
      - stored block only
+   * - pending match
+     - 9 + 1
+     - the length of a committed ``LEN`` whose distance is not yet decoded,
+       and whether the next lookup reads the distance table
    * - code lengths
      - 316 x 4
      - dynamic block, the lengths from which the tables are rebuilt
