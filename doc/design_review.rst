@@ -9,7 +9,8 @@ stands.
 
 A second reading of the plan against the requirements added R13 to R17.
 R18 to R21 come from the review of the table builder's area cut, which
-changed its fill rate.
+changed its fill rate. D1 to D4 come from the review of the rebuilt decode
+loop, in which the loop holds the table read and the address select only.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +222,50 @@ changed its fill rate.
      - the builder's assertion is in place. The B test needs the context
        manager.
      - open (variant B)
+   * - D1
+     - The root, distance and long tables of two sets sit on different EBR
+       outputs, so each count passes a select of up to six sources before
+       the 32-way select. The loop then comes to about 10.5 ns, and a window
+       whose refill merge is a level of its own reaches the select after
+       the count.
+     - high
+     - Both sets share each table's EBRs with the set as a registered
+       address bit. Each table drives its own select from its own pins and
+       the three results join in the last multiplexer level under the
+       registered choice. The window is aligned and registered a cycle
+       ahead.
+     - the loop probe on this structure out of context on four seeds, and
+       the decode core's routed worst path.
+     - open
+   * - D2
+     - A job cut between a length entry and its distance entry leaves the
+       pending length and the next table only in the registered entry, so
+       a resumed stream reads the root table at distance-code bits.
+     - high
+     - The pending length and the table of the next lookup are stream state
+       that the next job resumes from, and fields of the state record.
+     - decode core unit test cutting a job inside the distance code and
+       inside its extra bits (A). The B swap test needs the context manager.
+     - open
+   * - D3
+     - In the one-lookup-every-two-cycles mode the table outputs still show
+       the last entry in the idle cycle, so the select adds its count again
+       and the next read starts too far, or in the wrong table after a
+       length.
+     - medium
+     - The idle cycle masks the selects and forms the address from
+       registers, and its output never enters the registered entry.
+     - decode core unit test ending a job's input inside runs of literals,
+       lengths and paired entries, against the model.
+     - open
+   * - D4
+     - The last 7 valid bits hold 'a' (010) and four bits of 'b' (110010).
+       The missing index bits read as zero, so the lookup returns 'a' and
+       'c' with 9 bits. A beat lands before the fit test, which passes
+       against the new count, and 'c' is committed in place of 'b'.
+     - high
+     - Each lookup carries the bit count of the window that selected its
+       address, and the fit test uses that count only.
+     - decode core unit test with input beats at every cycle offset after
+       a starved lookup, and the top-level job-cut scenarios.
+     - open
