@@ -2,7 +2,8 @@
 module dispatch_ctrl
   import core_pkg::*;
 #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 4,
+  parameter bit CONTEXT = 1'b0   // variant B binds through the context manager
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -44,7 +45,25 @@ module dispatch_ctrl
   output logic                    unbind_ready,
   input  logic [1:0]              unbind_engine,
 
-  output logic [8:0]              open_jobs
+  output logic [8:0]              open_jobs,
+
+  // CONTEXT MANAGER (variant B)
+  input  logic [ENGINES-1:0]      engine_idle,      // engine and its job slots empty
+  input  logic [ENGINES-1:0]      swap_busy,
+  input  logic                    save_done,
+  output logic [ENGINES-1:0]      clear_broken,
+  output logic                    ctx_bind_valid,
+  input  logic                    ctx_bind_ready,
+  output logic [7:0]              ctx_bind_stream,
+  output logic [1:0]              ctx_bind_engine,
+  output logic                    ctx_bind_start,
+  output logic                    ctx_bind_evict,
+  output logic [7:0]              ctx_bind_evict_stream,
+  output logic                    ctx_bind_evict_failed,
+  input  logic [1:0]              ctx_bind_answer,
+  output logic                    ctx_release_valid,
+  input  logic                    ctx_release_ready,
+  output logic [7:0]              ctx_release_stream
 );
 
   import hi_pkg::*;
@@ -251,6 +270,8 @@ module dispatch_ctrl
   logic        end_unbind_q;
   logic [1:0]  end_engine_q;
   job_desc_t   move_desc;
+  logic        bind_requested;
+  logic [7:0]  bind_wait;
 
   // Head descriptor of POP and DRAIN, complete in step 5. Both words are
   // registered first because the block RAM output is slow.
@@ -263,6 +284,13 @@ module dispatch_ctrl
   logic [1:0]  hit_engine;
   logic        free_found, pop_found;
   logic [1:0]  free_engine, pop_engine;
+  logic        evict_found;
+  logic [1:0]  evict_engine;
+  logic [ENGINES-1:0] swapping;
+
+  // In variant B an engine that holds an idle stream may be given another
+  // stream, whose binding saves the held one first.
+  assign swapping = CONTEXT ? swap_busy : '0;
 
   always_comb begin
     hit        = '0;
@@ -275,9 +303,20 @@ module dispatch_ctrl
     free_found  = 1'b0;
     free_engine = '0;
     for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (!bound[e]) begin
+      if (!bound[e] && !swapping[e]) begin
         free_found  = 1'b1;
         free_engine = 2'(e);
+      end
+    end
+    evict_found  = 1'b0;
+    evict_engine = '0;
+    for (int k = ENGINES - 1; k >= 0; k--) begin
+      logic [1:0] e;
+      e = 2'((int'(pop_turn) + k) % ENGINES);
+      if (CONTEXT && bound[e] && !pending[e] && !pop_block[e] && !push_q[e] && engine_idle[e] &&
+          !swapping[e]) begin
+        evict_found  = 1'b1;
+        evict_engine = e;
       end
     end
     pop_found  = 1'b0;
@@ -285,7 +324,7 @@ module dispatch_ctrl
     for (int k = ENGINES - 1; k >= 0; k--) begin
       logic [1:0] e;
       e = 2'((int'(pop_turn) + k) % ENGINES);
-      if (bound[e] && !pop_block[e] && pending[e] && can_take[e] && !push_q[e]) begin
+      if (bound[e] && !pop_block[e] && pending[e] && can_take[e] && !push_q[e] && !swapping[e]) begin
         pop_found  = 1'b1;
         pop_engine = e;
       end
@@ -309,7 +348,7 @@ module dispatch_ctrl
     bind_push = 1'b0; bind_push_stream = stream; bind_pop = 1'b0;
     end_push = 1'b0; end_push_data = '0; end_pop = 1'b0;
     dup_push = 1'b0; dup_pop = 1'b0;
-    push_now = 1'b0; set_broken = '0;
+    push_now = 1'b0; set_broken = '0; clear_broken = '0;
     desc_ready = 1'b0; release_ready = 1'b0; unbind_ready = 1'b0;
 
     case (op)
@@ -346,7 +385,7 @@ module dispatch_ctrl
               tag_wdata     = TAG_ACTIVE;
               end_push      = 1'b1;
               end_push_data = {desc_tag, ending(END_BAD_DESCRIPTOR, 1'b0, 2'd0)};
-            end else if (hit_q || row_q.waiting || row_q.nonempty || new_desc.start) begin
+            end else if (hit_q || row_q.waiting || row_q.nonempty || new_desc.start || CONTEXT) begin
               tag_wdata = TAG_WAITING;
               row_we    = 1'b1;
               row_waddr = new_desc.stream;
@@ -416,18 +455,47 @@ module dispatch_ctrl
       end
 
       OP_UNBIND: begin
-        if (step == 3'd2)
+        if (step == 3'd2 && (!CONTEXT || ctx_release_ready))
           unbind_ready = 1'b1;
       end
 
       OP_BIND: begin
         if (step == 3'd0)
           bind_pop = 1'b1;
-        if (step == 3'd2) begin
+        if (!CONTEXT && step == 3'd2) begin
           row_we = 1'b1;
           row_wdata.waiting = 1'b0;
           if (row_q.nonempty)
             set_broken[engine] = 1'b1;
+        end
+
+        // BINDING IN VARIANT B
+        // Step 2 reads the head job's first word for its start flag, the
+        // context manager answers in step 4. A restored stream is whole, so
+        // its engine's mark of a failed stream is cleared.
+        if (CONTEXT && step == 3'd2) begin
+          word_raddr = {row_q.head, 1'b0};
+          if (!row_q.nonempty) begin
+            row_we = 1'b1;
+            row_wdata.waiting = 1'b0;
+          end
+        end
+        if (CONTEXT && step == 3'd4 && ctx_bind_ready) begin
+          case (ctx_bind_answer)
+            context_pkg::BIND_TAKEN: begin
+              row_we = 1'b1;
+              row_wdata.waiting = 1'b0;
+              if (ctx_bind_start)
+                set_broken[engine] = 1'b1;
+              else
+                clear_broken[engine] = 1'b1;
+            end
+            context_pkg::BIND_WAIT: begin
+              bind_push        = 1'b1;
+              bind_push_stream = stream;
+            end
+            default: ;
+          endcase
         end
       end
 
@@ -472,6 +540,13 @@ module dispatch_ctrl
   end
 
   assign push_valid = push_q;
+
+  // CONTEXT MANAGER REQUESTS
+  // A request drops in the cycle of its answer, so the manager never sees
+  // it twice.
+  assign ctx_bind_valid     = bind_requested && !ctx_bind_ready;
+  assign ctx_release_valid  = CONTEXT && op == OP_UNBIND && step == 3'd2 && !ctx_release_ready;
+  assign ctx_release_stream = stream;
   assign busy      = !init_done || op == OP_CUT || cut_pending;
 
   // SEQUENCER
@@ -494,9 +569,18 @@ module dispatch_ctrl
       engine       <= '0;
       stream       <= '0;
       tag          <= '0;
+      bind_requested <= 1'b0;
+      bind_wait    <= '0;
     end else begin
       if (cut)
         cut_pending <= 1'b1;
+
+      // A stream that waits for its save is tried again after 256 cycles, or
+      // at once when a save completes.
+      if (save_done)
+        bind_wait <= '0;
+      else if (bind_wait != 8'd0)
+        bind_wait <= bind_wait - 1'b1;
 
       case (op)
         OP_IDLE: begin
@@ -521,9 +605,12 @@ module dispatch_ctrl
             engine <= unbind_engine;
           end else if (desc_valid && release_settled) begin
             op <= OP_NEW;
-          end else if (!bind_empty && free_found) begin
+          end else if (!bind_empty && free_found && !CONTEXT) begin
             op     <= OP_BIND;
             engine <= free_engine;
+          end else if (!bind_empty && (free_found || evict_found) && CONTEXT && bind_wait == 8'd0) begin
+            op     <= OP_BIND;
+            engine <= free_found ? free_engine : evict_engine;
           end else if (pop_found) begin
             op       <= OP_POP;
             engine   <= pop_engine;
@@ -643,10 +730,14 @@ module dispatch_ctrl
             pending[engine]   <= 1'b0;
           end
           if (step == 3'd2) begin
-            op <= OP_IDLE;
-            if (row_q.nonempty) begin
-              drain_valid  <= 1'b1;
-              drain_stream <= stream;
+            if (CONTEXT && !ctx_release_ready) begin
+              step <= step;
+            end else begin
+              op <= OP_IDLE;
+              if (row_q.nonempty) begin
+                drain_valid  <= 1'b1;
+                drain_stream <= stream;
+              end
             end
           end
         end
@@ -657,13 +748,46 @@ module dispatch_ctrl
             stream <= bind_head;
           if (step == 3'd1)
             row_q <= row_rdata;
-          if (step == 3'd2) begin
+          if (step == 3'd2 && !CONTEXT) begin
             op <= OP_IDLE;
             if (row_q.nonempty) begin
               bound[engine]        <= 1'b1;
               bound_stream[engine] <= stream;
               pending[engine]      <= 1'b1;
               pop_block[engine]    <= 1'b0;
+            end
+          end
+
+          // variant B asks the context manager
+          if (step == 3'd2 && CONTEXT && !row_q.nonempty)
+            op <= OP_IDLE;
+          if (step == 3'd3 && CONTEXT) begin
+            bind_requested        <= 1'b1;
+            ctx_bind_stream       <= stream;
+            ctx_bind_engine       <= engine;
+            ctx_bind_start        <= word_rdata[24];
+            ctx_bind_evict        <= bound[engine];
+            ctx_bind_evict_stream <= bound_stream[engine];
+            ctx_bind_evict_failed <= broken[engine];
+          end
+          if (step == 3'd4 && CONTEXT) begin
+            step <= step;
+            if (ctx_bind_ready) begin
+              bind_requested <= 1'b0;
+              op             <= OP_IDLE;
+              case (ctx_bind_answer)
+                context_pkg::BIND_TAKEN: begin
+                  bound[engine]        <= 1'b1;
+                  bound_stream[engine] <= stream;
+                  pending[engine]      <= 1'b1;
+                  pop_block[engine]    <= 1'b0;
+                end
+                context_pkg::BIND_DRAIN: begin
+                  drain_valid  <= 1'b1;
+                  drain_stream <= stream;
+                end
+                default: bind_wait <= 8'd255;
+              endcase
             end
           end
         end

@@ -14,6 +14,7 @@ module dispatch_engine
   input  logic [7:0]   push_tag,
   input  job_desc_t    push_desc,
   input  logic         set_broken,
+  input  logic         clear_broken,     // variant B, a restored stream is bound
   output logic         broken,
 
   // ENGINE JOB PORT
@@ -654,7 +655,7 @@ module dispatch_engine
       entries <= next_entries;
       if (status_go)
         head_slot <= !head_slot;
-      if (push_valid && push_desc.start)
+      if ((push_valid && push_desc.start) || clear_broken)
         broken <= 1'b0;
       if (set_broken || cut_input || (cut && job_valid) || broken_from_void)
         broken <= 1'b1;

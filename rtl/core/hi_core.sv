@@ -64,6 +64,7 @@ module hi_core #(
   import core_pkg::*;
 
   localparam int ENGINES = VARIANT == hi_pkg::VARIANT_A ? 4 : 3;
+  localparam bit CONTEXT = VARIANT == hi_pkg::VARIANT_B;
 
   logic clk;
   assign clk = core_clk;
@@ -96,7 +97,6 @@ module hi_core #(
   logic        reg_req_q, reg_write_q;
   logic [15:0] reg_addr_q;
   logic [31:0] reg_wdata_q;
-  logic        ctx_inputs_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -118,18 +118,6 @@ module hi_core #(
     reg_write_q  <= reg_write;
     reg_addr_q   <= reg_addr;
     reg_wdata_q  <= reg_wdata;
-    ctx_inputs_q <= ctx_cmd_ready ^ ctx_wr_ready ^ ctx_rd_valid ^ (^ctx_rd_data) ^ ctx_lost;
-  end
-
-  // The context path is not built yet, so its ports stay idle in both variants.
-  always_ff @(posedge clk) begin
-    ctx_cmd_valid <= 1'b0;
-    ctx_cmd_write <= 1'b0;
-    ctx_cmd_addr  <= '0;
-    ctx_cmd_beats <= '0;
-    ctx_wr_valid  <= 1'b0;
-    ctx_wr_data   <= '0;
-    ctx_rd_ready  <= 1'b0;
   end
 
   logic cut;
@@ -228,7 +216,16 @@ module hi_core #(
   logic [8:0]               open_jobs;
   logic                     unused_control_busy;
 
-  dispatch_ctrl #(.ENGINES(ENGINES)) control (
+  // context manager requests, variant B
+  logic [ENGINES-1:0]       engine_idle, swap_busy, clear_broken;
+  logic                     save_done;
+  logic                     bind_valid, bind_ready, bind_start, bind_evict, bind_evict_failed;
+  logic [7:0]               bind_stream, bind_evict_stream;
+  logic [1:0]               bind_engine, bind_answer;
+  logic                     ctx_release_valid, ctx_release_ready;
+  logic [7:0]               ctx_release_stream;
+
+  dispatch_ctrl #(.ENGINES(ENGINES), .CONTEXT(CONTEXT)) control (
     .clk, .rst(job_rst), .busy(unused_control_busy),
     .desc_valid, .desc_ready, .desc_tag, .desc_data, .desc_short, .release_settled,
     .cut,
@@ -236,7 +233,13 @@ module hi_core #(
     .store_room, .end_valid, .end_ready, .end_record, .end_release, .end_unbind, .end_engine,
     .release_valid, .release_ready, .release_tag,
     .unbind_valid, .unbind_ready, .unbind_engine,
-    .open_jobs
+    .open_jobs,
+    .engine_idle, .swap_busy, .save_done, .clear_broken,
+    .ctx_bind_valid(bind_valid), .ctx_bind_ready(bind_ready), .ctx_bind_stream(bind_stream),
+    .ctx_bind_engine(bind_engine), .ctx_bind_start(bind_start), .ctx_bind_evict(bind_evict),
+    .ctx_bind_evict_stream(bind_evict_stream), .ctx_bind_evict_failed(bind_evict_failed),
+    .ctx_bind_answer(bind_answer),
+    .ctx_release_valid, .ctx_release_ready, .ctx_release_stream
   );
 
   // ENGINES
@@ -260,6 +263,11 @@ module hi_core #(
   logic [ENGINES-1:0][3:0]    in_bytes;
   logic [ENGINES-1:0][4:0]    out_bytes;
   logic [ENGINES-1:0][31:0]   engine_state;
+  logic [ENGINES-1:0]         ctx_save, ctx_restore, ctx_poison, ctx_busy, ctx_failed;
+  logic [ENGINES-1:0][12:0]   ctx_window_beats;
+  logic [ENGINES-1:0]         ctx_out_valid, ctx_out_ready, ctx_in_valid, ctx_in_ready;
+  logic [ENGINES-1:0][63:0]   ctx_out_data;
+  logic [63:0]                ctx_in_data;
 
   for (genvar e = 0; e < ENGINES; e++) begin : lane
     logic         job_valid, job_ready, job_start, job_end;
@@ -279,7 +287,7 @@ module hi_core #(
     dispatch_engine #(.ENGINE_ID(e)) port (
       .clk, .rst(job_rst),
       .can_take(can_take[e]), .push_valid(push_valid[e]), .push_tag, .push_desc,
-      .set_broken(set_broken[e]), .broken(broken[e]),
+      .set_broken(set_broken[e]), .clear_broken(clear_broken[e]), .broken(broken[e]),
       .job_valid, .job_ready, .job_start, .job_end, .job_wrapper, .job_length, .job_out_limit,
       .route_open(route_open[e]), .route_tag(route_tag[e]),
       .beat_valid(beat_valid[e]), .beat_ready(beat_ready[e]), .beat_data, .beat_bytes, .beat_last,
@@ -299,14 +307,20 @@ module hi_core #(
       .queue_count
     );
 
-    engine #(.ENGINE_ID(e)) decoder (
+    engine #(.ENGINE_ID(e), .CONTEXT(CONTEXT)) decoder (
       .clk, .rst(job_rst),
       .job_valid, .job_ready, .job_start, .job_end, .job_wrapper, .job_length, .job_out_limit,
       .in_valid(in_valid[e]), .in_ready(in_ready[e]), .in_data, .in_bytes(in_bytes[e]), .in_room,
       .out_valid(out_valid[e]), .out_ready(out_ready[e]), .out_data, .out_bytes(out_bytes[e]), .out_last,
       .st_valid, .st_ready, .st,
-      .abort_valid, .abort_code, .busy(engine_busy[e])
+      .abort_valid, .abort_code, .busy(engine_busy[e]),
+      .ctx_save(ctx_save[e]), .ctx_restore(ctx_restore[e]), .ctx_poison(ctx_poison[e]),
+      .ctx_busy(ctx_busy[e]), .ctx_failed(ctx_failed[e]), .ctx_window_beats(ctx_window_beats[e]),
+      .ctx_out_valid(ctx_out_valid[e]), .ctx_out_ready(ctx_out_ready[e]), .ctx_out_data(ctx_out_data[e]),
+      .ctx_in_valid(ctx_in_valid[e]), .ctx_in_ready(ctx_in_ready[e]), .ctx_in_data
     );
+
+    assign engine_idle[e] = queue_count == 2'd0 && !engine_busy[e] && !ctx_busy[e];
 
     assign engine_state[e] = {16'd0, bound_stream[e], 2'd0, broken[e], credit_open[e],
                               queue_count, engine_busy[e], bound[e]};
@@ -389,18 +403,76 @@ module hi_core #(
 
   // The registers leave reset with core_rst itself, so that an access in the
   // first cycle after the reset is answered.
+  logic        stats_ack, ctx_reg_ack, ctx_range;
+  logic [31:0] stats_rdata, ctx_reg_rdata;
+
+  assign ctx_range = CONTEXT && reg_addr_q[15:8] == 8'h05;
+  assign reg_ack   = stats_ack || ctx_reg_ack;
+  assign reg_rdata = stats_rdata | ctx_reg_rdata;
+
   stats #(.ENGINES(ENGINES)) counters (
     .clk, .rst(core_rst),
-    .reg_req(reg_req_q), .reg_write(reg_write_q), .reg_addr(reg_addr_q),
-    .reg_ack, .reg_rdata, .irq,
+    .reg_req(reg_req_q && !ctx_range), .reg_write(reg_write_q), .reg_addr(reg_addr_q),
+    .reg_ack(stats_ack), .reg_rdata(stats_rdata), .irq,
     .job_done, .job_failed, .open_jobs,
     .bytes_in_valid(in_taken), .bytes_in(in_bytes),
     .bytes_out_valid(out_taken), .bytes_out(out_bytes),
     .engine_busy, .engine_state
   );
 
-  // registered but unused inputs
-  logic unused;
-  assign unused = ^reg_wdata_q ^ ctx_inputs_q;
+  // CONTEXT MANAGER
+  // Variant A keeps the context ports idle, and its engines have no context port.
+  if (CONTEXT) begin : g_context
+    context_mgr #(.ENGINES(ENGINES)) contexts (
+      .clk, .rst, .clear(job_rst),
+      .bind_valid, .bind_ready, .bind_stream, .bind_engine, .bind_start, .bind_evict,
+      .bind_evict_stream, .bind_evict_failed, .bind_answer,
+      .release_valid(ctx_release_valid), .release_ready(ctx_release_ready),
+      .release_stream(ctx_release_stream),
+      .swap_busy, .save_done,
+      .engine_save(ctx_save), .engine_restore(ctx_restore), .engine_poison(ctx_poison),
+      .engine_busy(ctx_busy), .engine_failed(ctx_failed), .engine_window_beats(ctx_window_beats),
+      .engine_out_valid(ctx_out_valid), .engine_out_ready(ctx_out_ready),
+      .engine_out_data(ctx_out_data),
+      .engine_in_valid(ctx_in_valid), .engine_in_ready(ctx_in_ready), .engine_in_data(ctx_in_data),
+      .ctx_cmd_valid, .ctx_cmd_ready, .ctx_cmd_write, .ctx_cmd_addr, .ctx_cmd_beats,
+      .ctx_wr_valid, .ctx_wr_ready, .ctx_wr_data,
+      .ctx_rd_valid, .ctx_rd_ready, .ctx_rd_data, .ctx_lost,
+      .reg_req(reg_req_q && ctx_range), .reg_write(reg_write_q), .reg_addr(reg_addr_q),
+      .reg_wdata(reg_wdata_q), .reg_ack(ctx_reg_ack), .reg_rdata(ctx_reg_rdata)
+    );
+  end else begin : g_no_context
+    assign bind_ready        = 1'b0;
+    assign bind_answer       = '0;
+    assign ctx_release_ready = 1'b0;
+    assign swap_busy         = '0;
+    assign save_done         = 1'b0;
+    assign ctx_save          = '0;
+    assign ctx_restore       = '0;
+    assign ctx_poison        = '0;
+    assign ctx_out_ready     = '0;
+    assign ctx_in_valid      = '0;
+    assign ctx_in_data       = '0;
+    assign ctx_reg_ack       = 1'b0;
+    assign ctx_reg_rdata     = '0;
+
+    always_ff @(posedge clk) begin
+      ctx_cmd_valid <= 1'b0;
+      ctx_cmd_write <= 1'b0;
+      ctx_cmd_addr  <= '0;
+      ctx_cmd_beats <= '0;
+      ctx_wr_valid  <= 1'b0;
+      ctx_wr_data   <= '0;
+      ctx_rd_ready  <= 1'b0;
+    end
+
+    logic unused_context;
+    assign unused_context = bind_valid ^ bind_start ^ bind_evict ^ bind_evict_failed ^ (^bind_stream) ^
+                            (^bind_evict_stream) ^ (^bind_engine) ^ ctx_release_valid ^
+                            (^ctx_release_stream) ^ (^engine_idle) ^ (^ctx_busy) ^ (^ctx_failed) ^
+                            (^ctx_window_beats) ^ (^ctx_out_valid) ^ (^ctx_out_data) ^ (^ctx_in_ready) ^
+                            ctx_cmd_ready ^ ctx_wr_ready ^ ctx_rd_valid ^ (^ctx_rd_data) ^ ctx_lost ^
+                            (^reg_wdata_q);
+  end
 
 endmodule

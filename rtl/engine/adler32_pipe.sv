@@ -3,6 +3,7 @@ module adler32_pipe (
   input  logic        clk,
   input  logic        rst,
   input  logic        init,        // restart the checksum, only while not busy
+  input  logic [31:0] init_check,  // check value after the restart, 1 for a new stream
 
   input  logic        word_valid,  // eight bytes, byte 0 first
   input  logic [63:0] word_data,
@@ -70,7 +71,8 @@ module adler32_pipe (
 
   always_ff @(posedge clk) begin
     automatic logic [16:0] a_sum = 17'(a) + 17'(s_sum);
-    if (rst || init)  a <= 16'd1;
+    if (rst)          a <= 16'd1;
+    else if (init)    a <= init_check[15:0];
     else if (s_valid) a <= 16'((a_sum >= MOD) ? a_sum - MOD : a_sum);
     t_valid    <= !rst && s_valid;
     t_scaled   <= s_single ? 20'(a) : 20'(a) << 3;
@@ -101,7 +103,8 @@ module adler32_pipe (
 
   always_ff @(posedge clk) begin
     automatic logic [16:0] b_sum = 17'(b) + 17'(g_term);
-    if (rst || init)  b <= 16'd0;
+    if (rst)          b <= 16'd0;
+    else if (init)    b <= init_check[31:16];
     else if (g_valid) b <= 16'((b_sum >= MOD) ? b_sum - MOD : b_sum);
   end
 

@@ -3,6 +3,7 @@ module crc32_pipe (
   input  logic        clk,
   input  logic        rst,
   input  logic        init,        // restart the CRC, only while not busy
+  input  logic [31:0] init_check,  // check value after the restart, zero for a new stream
 
   input  logic        word_valid,  // eight bytes, byte 0 first
   input  logic [63:0] word_data,
@@ -66,7 +67,7 @@ module crc32_pipe (
       word_low   <= word_data[31:0];
       word_high  <= high_term;
 
-      if (init) state <= '1;
+      if (init) state <= ~init_check;
       else if (loop_valid) state <= loop_term;
       else if (byte_valid) state <= byte_next;
     end

@@ -3,8 +3,9 @@ module engine
   import hi_pkg::*;
 #(
   /* verilator lint_off UNUSEDPARAM */
-  parameter int ENGINE_ID = 0             // kept for the dispatcher's instances
+  parameter int ENGINE_ID = 0,            // kept for the dispatcher's instances
   /* verilator lint_on UNUSEDPARAM */
+  parameter bit CONTEXT   = 1'b0          // the context port of variant B
 ) (
   input  logic           clk,
   input  logic           rst,
@@ -35,7 +36,21 @@ module engine
 
   input  logic           abort_valid,
   input  logic [7:0]     abort_code,
-  output logic           busy
+  output logic           busy,
+
+  // CONTEXT PORT
+  input  logic           ctx_save,
+  input  logic           ctx_restore,
+  input  logic           ctx_poison,
+  output logic           ctx_busy,
+  output logic           ctx_failed,
+  output logic [12:0]    ctx_window_beats,
+  output logic           ctx_out_valid,
+  input  logic           ctx_out_ready,
+  output logic [63:0]    ctx_out_data,
+  input  logic           ctx_in_valid,
+  output logic           ctx_in_ready,
+  input  logic [63:0]    ctx_in_data
 );
 
   // LOCAL RESET
@@ -81,6 +96,21 @@ module engine
   // CORE TO COPIER
   logic                  tok_valid, tok_ready;
   logic [TOKEN_BITS-1:0] tok;
+  logic                  copier_tok_valid, copier_tok_ready;
+  logic [TOKEN_BITS-1:0] copier_tok;
+
+  // CONTEXT
+  logic                              hold, clear;
+  context_pkg::framing_context_t     framing_state, framing_load_state;
+  logic                              framing_load, framing_poison;
+  context_pkg::decode_ctx_request_t  decode_request;
+  context_pkg::decode_ctx_response_t decode_response;
+  logic [15:0]                       window_fill;
+  logic                              window_save, window_valid, window_ready;
+  logic [63:0]                       window_data;
+  logic                              replay_valid, replay_ready;
+  logic [TOKEN_BITS-1:0]             replay_token;
+  logic                              copier_out_valid, copier_out_ready;
 
   // COPIER TO FRAMING
   logic        copy_stream_start, copy_flush;
@@ -150,7 +180,11 @@ module engine
     .copy_end,
     .copy_error_valid,
     .copy_error_code,
-    .copy_idle
+    .copy_idle,
+    .ctx_state      (framing_state),
+    .ctx_load       (framing_load),
+    .ctx_load_state (framing_load_state),
+    .ctx_poison     (framing_poison)
   );
 
   decode_core core (
@@ -173,7 +207,7 @@ module engine
     .starved        (core_starved),
     .error_valid    (core_error_valid),
     .error_code     (core_error_code),
-    .flush          (core_flush),
+    .flush          (core_flush || clear),
     .block_start,
     .table_ready
   );
@@ -181,20 +215,108 @@ module engine
   history_copier copier (
     .clk,
     .rst          (rst_local),
-    .stream_start (copy_stream_start),
-    .flush        (copy_flush),
-    .tok_valid,
-    .tok_ready,
-    .tok,
-    .out_valid    (copy_valid),
-    .out_ready    (copy_ready),
+    .stream_start (copy_stream_start || clear),
+    .flush        (copy_flush || clear),
+    .tok_valid    (copier_tok_valid),
+    .tok_ready    (copier_tok_ready),
+    .tok          (copier_tok),
+    .out_valid    (copier_out_valid),
+    .out_ready    (copier_out_ready),
     .out_data     (copy_data),
     .out_lane     (copy_lane),
     .out_count    (copy_count),
     .out_end      (copy_end),
     .error_valid  (copy_error_valid),
     .error_code   (copy_error_code),
-    .idle         (copy_idle)
+    .idle         (copy_idle),
+    .save_start   (window_save),
+    .save_valid   (window_valid),
+    .save_ready   (window_ready),
+    .save_data    (window_data),
+    .fill         (window_fill)
   );
+
+  // While the context port holds the engine, the copier takes the window's
+  // bytes from the port and its output is dropped.
+  assign copier_tok_valid = hold ? replay_valid : tok_valid;
+  assign copier_tok       = hold ? replay_token : tok;
+  assign tok_ready        = copier_tok_ready && !hold;
+  assign replay_ready     = copier_tok_ready && hold;
+  assign copy_valid       = copier_out_valid && !hold;
+  assign copier_out_ready = copy_ready || hold;
+
+  // CONTEXT PORT
+  if (CONTEXT) begin : g_context
+    engine_context port (
+      .clk,
+      .rst            (rst_local),
+      .save           (ctx_save),
+      .restore        (ctx_restore),
+      .poison         (ctx_poison),
+      .busy           (ctx_busy),
+      .failed         (ctx_failed),
+      .window_beats   (ctx_window_beats),
+      .out_valid      (ctx_out_valid),
+      .out_ready      (ctx_out_ready),
+      .out_data       (ctx_out_data),
+      .in_valid       (ctx_in_valid),
+      .in_ready       (ctx_in_ready),
+      .in_data        (ctx_in_data),
+      .hold,
+      .clear,
+      .framing_state,
+      .framing_load,
+      .framing_poison,
+      .framing_load_state,
+      .decode_request,
+      .decode_response,
+      .window_fill,
+      .window_save,
+      .window_valid,
+      .window_ready,
+      .window_data,
+      .replay_valid,
+      .replay_ready,
+      .replay_token,
+      .copier_idle    (copy_idle)
+    );
+  end else begin : g_no_context
+    assign hold               = 1'b0;
+    assign clear              = 1'b0;
+    assign framing_load       = 1'b0;
+    assign framing_poison     = 1'b0;
+    assign framing_load_state = '0;
+    assign decode_request     = '0;
+    assign window_save        = 1'b0;
+    assign window_ready       = 1'b0;
+    assign replay_valid       = 1'b0;
+    assign replay_token       = '0;
+    assign ctx_busy           = 1'b0;
+    assign ctx_failed         = 1'b0;
+    assign ctx_window_beats   = '0;
+    assign ctx_out_valid      = 1'b0;
+    assign ctx_out_data       = '0;
+    assign ctx_in_ready       = 1'b0;
+
+    logic unused_context;
+    assign unused_context = ctx_save ^ ctx_restore ^ ctx_poison ^ ctx_out_ready ^ ctx_in_valid ^
+                            (^ctx_in_data) ^ (^framing_state) ^ (^window_fill) ^ window_valid ^
+                            (^window_data) ^ replay_ready ^ (^decode_response);
+  end
+
+  // DECODE CORE CONTEXT STUB
+  // The decode core has no context port yet, so a restored stream resumes
+  // with a cleared decoder and only stream starts decode correctly.
+  logic build_requested;
+
+  always_ff @(posedge clk)
+    build_requested <= decode_request.build_dynamic || decode_request.build_fixed;
+
+  assign decode_response.state       = '0;
+  assign decode_response.run_data    = '0;
+  assign decode_response.build_ready = build_requested;
+
+  logic unused_decode_request;
+  assign unused_decode_request = ^decode_request;
 
 endmodule

@@ -22,7 +22,14 @@ module history_copier
 
   output logic                  error_valid,   // held until flush or stream_start
   output logic [7:0]            error_code,
-  output logic                  idle           // nothing in flight, and no token unless stopped by an error
+  output logic                  idle,          // nothing in flight, and no token unless stopped by an error
+
+  // CONTEXT SAVE
+  input  logic                  save_start,    // only while idle
+  output logic                  save_valid,
+  input  logic                  save_ready,
+  output logic [63:0]           save_data,     // the valid window, oldest byte first
+  output logic [15:0]           fill           // valid window bytes
 );
 
   localparam int WINDOW_BYTES = 32768;
@@ -147,12 +154,16 @@ module history_copier
   logic [11:0] read_row [8];
   logic [7:0]  bank_data [8];
   logic        read_enable;
+  logic        save_read;
+  logic [14:0] save_address;
+  logic [14:0] read_source;
 
-  assign read_enable = c_valid && c_kind == CH_FAR;
+  assign read_enable = c_valid && c_kind == CH_FAR || save_read;
+  assign read_source = save_read ? save_address : c_source;
 
   always_comb
     for (int b = 0; b < 8; b++)
-      read_row[b] = c_source[14:3] + ((3'(b) < c_source[2:0]) ? 12'd1 : 12'd0);
+      read_row[b] = read_source[14:3] + ((3'(b) < read_source[2:0]) ? 12'd1 : 12'd0);
 
   // CROSSBAR SELECTS
   // Output lane L holds chunk byte i = L - p mod 8. A match byte i copies
@@ -362,6 +373,56 @@ module history_copier
   end
 
   assign idle = (!token_valid || error) && !c_valid && !r_valid && !m_valid && !w_valid && fifo_empty;
+
+  // WINDOW SAVE
+  // A save reads the window from its oldest valid byte, 8 bytes a beat, with
+  // the copier idle. The beat's byte 0 sits in the bank of the start
+  // address, and that lane stays the same for every beat of the save.
+  logic [12:0] save_left;
+  logic [2:0]  save_lane;
+  logic        save_landing;
+  logic [1:0]  save_in_flight;
+  logic [2:0]  save_queued;
+  logic [63:0] save_beat;
+  logic        save_pop;
+  logic [63:0] save_store [4];
+  logic [1:0]  save_write, save_read_index;
+
+  assign fill         = window_fill;
+  assign save_read    = save_left != 13'd0 && 3'(save_queued) + 3'(save_in_flight) < 3'd4;
+  assign save_valid   = save_queued != 3'd0;
+  assign save_data    = save_store[save_read_index];
+  assign save_pop     = save_valid && save_ready;
+
+  always_comb
+    for (int i = 0; i < 8; i++)
+      save_beat[8*i +: 8] = bank_data[3'(save_lane + 3'(i))];
+
+  always_ff @(posedge clk) begin
+    if (rst || stream_start) begin
+      save_left      <= '0;
+      save_landing   <= 1'b0;
+      save_in_flight <= '0;
+      save_queued    <= '0;
+      save_write     <= '0;
+      save_read_index <= '0;
+    end else begin
+      if (save_start) begin
+        save_left    <= 13'((window_fill + 16'd7) >> 3);
+        save_address <= window_position - window_fill[14:0];
+        save_lane    <= window_position[2:0] - window_fill[2:0];
+      end else if (save_read) begin
+        save_left    <= save_left - 13'd1;
+        save_address <= save_address + 15'd8;
+      end
+      save_landing   <= save_read;
+      save_in_flight <= save_in_flight + 2'(save_read) - 2'(save_landing);
+      save_queued    <= save_queued + 3'(save_landing) - 3'(save_pop);
+      if (save_landing) save_write <= save_write + 2'd1;
+      if (save_pop) save_read_index <= save_read_index + 2'd1;
+    end
+    if (save_landing) save_store[save_write] <= save_beat;
+  end
 
 `ifndef SYNTHESIS
   // STALE READ CHECKS

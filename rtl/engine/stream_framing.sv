@@ -63,7 +63,13 @@ module stream_framing
   input  logic           copy_end,
   input  logic           copy_error_valid,
   input  logic [7:0]     copy_error_code,
-  input  logic           copy_idle
+  input  logic           copy_idle,
+
+  // CONTEXT
+  output context_pkg::framing_context_t ctx_state,
+  input  logic           ctx_load,        // only while idle
+  input  context_pkg::framing_context_t ctx_load_state,
+  input  logic           ctx_poison       // the stream fails and its next job ends with RESET_ERROR
 );
 
   localparam int IN_DEPTH  = 512;   // 8-byte words, two EBRs
@@ -98,6 +104,7 @@ module stream_framing
   logic [1:0]  wrapper;
   logic        stream_failed;
   logic        stream_ended;
+  logic        reset_lost;      // the stream's context was lost with the SDRAM
   logic        end_seen;
   logic        done_seen;
   logic        trailer_seen;
@@ -364,6 +371,11 @@ module stream_framing
   always_ff @(posedge clk) begin
     if (rst) begin
       header <= H_DONE;
+    end else if (ctx_load) begin
+      header       <= header_t'(ctx_load_state.header);
+      header_byte0 <= ctx_load_state.header_byte;
+      gzip_flags   <= ctx_load_state.gzip_flags;
+      header_left  <= ctx_load_state.header_left;
     end else if (stream_reset) begin
       case (job_wrapper)
         WRAP_ZLIB: header <= H_ZLIB_CMF;
@@ -407,6 +419,7 @@ module stream_framing
 
   always_ff @(posedge clk) begin
     if (rst)               header_crc_live <= 1'b0;
+    else if (ctx_load)     header_crc_live <= ctx_load_state.header_crc_live;
     else if (stream_reset) header_crc_live <= job_wrapper == WRAP_GZIP;
     else if (crc_restart)  header_crc_live <= 1'b0;
   end
@@ -425,7 +438,7 @@ module stream_framing
       error_code <= ERR_OK;
       if (job_accept && !job_start && stream_failed) begin
         error_rank <= RANK_FINAL;
-        error_code <= ERR_STREAM_FAILED;
+        error_code <= reset_lost ? ERR_RESET_ERROR : ERR_STREAM_FAILED;
       end
     end else if (abort_now) begin
       error_rank <= RANK_FINAL;
@@ -449,7 +462,7 @@ module stream_framing
 
   // STREAM END
   always_ff @(posedge clk) begin
-    if (rst || stream_reset) begin
+    if (rst || stream_reset || ctx_load) begin
       done_seen    <= 1'b0;
       trailer_seen <= 1'b0;
     end else begin
@@ -534,7 +547,7 @@ module stream_framing
     end else begin
       if (word_fire) word_valid <= 1'b0;
       if (word_load) word_valid <= 1'b1;
-      if (stream_reset) end_seen <= 1'b0;
+      if (stream_reset || ctx_load) end_seen <= 1'b0;
 
       if (job_accept) begin
         residue_fill <= 3'd0;
@@ -568,6 +581,7 @@ module stream_framing
       limit_near <= room_after < 32'd8;
     end
     if (stream_reset) stream_out <= '0;
+    else if (ctx_load) stream_out <= ctx_load_state.stream_out;
     else if (copy_take) stream_out <= stream_out + 32'(take_count);
   end
 
@@ -601,7 +615,8 @@ module stream_framing
   crc32_pipe crc_unit (
     .clk,
     .rst,
-    .init       (stream_reset || crc_restart),
+    .init       (stream_reset || crc_restart || ctx_load),
+    .init_check (ctx_load ? ctx_load_state.crc : 32'd0),
     .word_valid (full_word),
     .word_data,
     .byte_valid (serial_step ||
@@ -614,7 +629,8 @@ module stream_framing
   adler32_pipe adler_unit (
     .clk,
     .rst,
-    .init       (stream_reset),
+    .init       (stream_reset || ctx_load),
+    .init_check (ctx_load ? ctx_load_state.adler : 32'd1),
     .word_valid (full_word),
     .word_data,
     .byte_valid (serial_step),
@@ -761,13 +777,24 @@ module stream_framing
       draining      <= 1'b0;
       stream_failed <= 1'b1;
       stream_ended  <= 1'b0;
+      reset_lost    <= 1'b0;
       st_valid      <= 1'b0;
+    end else if (ctx_poison) begin
+      stream_failed <= 1'b1;
+      stream_ended  <= 1'b0;
+      reset_lost    <= 1'b1;
+    end else if (ctx_load) begin
+      wrapper       <= ctx_load_state.wrapper;
+      stream_failed <= ctx_load_state.failed;
+      stream_ended  <= ctx_load_state.ended;
+      reset_lost    <= 1'b0;
     end else begin
       if (draining && (input_exhausted || abort_valid)) draining <= 1'b0;
 
       case (state)
         S_IDLE:
           if (job_accept) begin
+            reset_lost <= 1'b0;
             job_is_end <= job_end;
             complete   <= 1'b0;
             truncated  <= 1'b0;
@@ -848,6 +875,19 @@ module stream_framing
   end
 
   assign busy = state != S_IDLE || draining;
+
+  // CONTEXT STATE
+  assign ctx_state.wrapper         = wrapper;
+  assign ctx_state.failed          = stream_failed;
+  assign ctx_state.ended           = stream_ended;
+  assign ctx_state.header          = 5'(header);
+  assign ctx_state.header_byte     = header_byte0;
+  assign ctx_state.gzip_flags      = gzip_flags;
+  assign ctx_state.header_left     = header_left;
+  assign ctx_state.header_crc_live = header_crc_live;
+  assign ctx_state.crc             = crc_check;
+  assign ctx_state.adler           = adler_check;
+  assign ctx_state.stream_out      = stream_out;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)

@@ -19,11 +19,13 @@ PRIM_SRC := $(sort $(wildcard $(RTL_ROOT)/rtl/prim/*.sv))
 MODELS   := $(ROOT)/tests/models/sdram_model.sv $(ROOT)/tests/models/spi_master.sv
 TB_SV    := $(CURDIR)/tb_top.sv
 TB_CPP   := $(CURDIR)/tb_main.cpp $(CURDIR)/asic_link.cpp
-TB_H     := $(CURDIR)/asic_link.h $(CURDIR)/asic_phy.h
+TB_H     := $(CURDIR)/asic_link.h $(CURDIR)/asic_phy.h $(CURDIR)/scenarios_b.inc
 SIM      := $(BUILD)/obj/Vtb_top
+SIM_B    := $(BUILD)/obj_b/Vtb_top
 
 CI_SCENARIOS := smoke random_init@1 random_init@2 random_init@3 random_init@4 random_init@5 multi stalls errors malformed far worst_table distances \
                 reset_core reset_sdram reset_rx reset_tx
+CI_SCENARIOS_B := b_smoke
 
 .PHONY: all ci full planted list clean
 
@@ -33,19 +35,23 @@ all: ci
 $(MODEL)/libinflate_model.a:
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL) $(MODEL)/libinflate_model.a
 
-$(SIM): $(TB_SV) $(TB_CPP) $(TB_H) $(RTL_ALL) $(PRIM_SRC) $(MODELS) $(MODEL)/libinflate_model.a
-	mkdir -p $(BUILD)/obj
+# Variant B is a second binary from the same bench.
+$(BUILD)/%/Vtb_top: $(TB_SV) $(TB_CPP) $(TB_H) $(RTL_ALL) $(PRIM_SRC) $(MODELS) $(MODEL)/libinflate_model.a
+	mkdir -p $(BUILD)/$*
 	verilator --cc --exe --build --timing -O2 -j $(JOBS) --timescale 1ps/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  --top-module tb_top -GVARIANT=0 -Mdir $(BUILD)/obj -o Vtb_top \
-	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model -I$(CURDIR)" -LDFLAGS "$(MODEL)/libinflate_model.a" \
-	  $(RTL_ALL) $(PRIM_SRC) $(MODELS) $(TB_SV) $(TB_CPP) > $(BUILD)/build.log 2>&1 \
-	  || { tail -40 $(BUILD)/build.log; exit 1; }
+	  --top-module tb_top -GVARIANT=$(if $(filter obj_b,$*),1,0) -Mdir $(BUILD)/$* -o Vtb_top \
+	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model -I$(CURDIR) -DTB_VARIANT=$(if $(filter obj_b,$*),1,0)" \
+	  -LDFLAGS "$(MODEL)/libinflate_model.a" \
+	  $(RTL_ALL) $(PRIM_SRC) $(MODELS) $(TB_SV) $(TB_CPP) > $(BUILD)/build_$*.log 2>&1 \
+	  || { tail -40 $(BUILD)/build_$*.log; exit 1; }
 
 # RUNS
-ci: $(SIM)
+ci: $(SIM) $(SIM_B)
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs \
 	  --jobs $(JOBS) --seed $(SEED) $(CI_SCENARIOS)
+	python3 $(CURDIR)/run_scenarios.py --sim $(SIM_B) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_b \
+	  --jobs $(JOBS) --seed $(SEED) $(CI_SCENARIOS_B)
 
 full: $(SIM)
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(FULL)/manifest.tsv --log-dir $(BUILD)/logs_full \
@@ -60,8 +66,9 @@ planted: $(SIM)
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_planted \
 	  --jobs 1 --seed $(SEED) --stream $(PLANT_STREAM) --plant --expect-fail stream
 
-list: $(SIM)
+list: $(SIM) $(SIM_B)
 	$(SIM) --list
+	$(SIM_B) --list
 
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/logs $(BUILD)/logs_full $(BUILD)/logs_planted
+	rm -rf $(BUILD)/obj $(BUILD)/obj_b $(BUILD)/logs $(BUILD)/logs_b $(BUILD)/logs_full $(BUILD)/logs_planted

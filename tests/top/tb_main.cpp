@@ -26,7 +26,12 @@ using tb::AsicJob;
 constexpr uint64_t kNs = 1000;
 constexpr uint64_t kUs = 1000000;
 constexpr uint64_t kMs = 1000000000;
-constexpr int kEngines = 4;
+#ifndef TB_VARIANT
+#define TB_VARIANT 0
+#endif
+constexpr int kVariant = TB_VARIANT;
+constexpr int kEngines = kVariant == 1 ? 3 : 4;
+constexpr uint32_t kId = kVariant == 1 ? 0x48494642 : 0x48494641;
 
 // REGISTERS
 constexpr uint16_t kSoftReset = 0x0008;
@@ -265,7 +270,7 @@ class Bench {
     }, 500 * kUs, "a quiet link after the LINK_RESET handshake");
 
     auto id = spi(false, 0x0000, 0);
-    if (id.status != 0 || id.data != 0x48494641) fail("ID register reads " + hex(id.data) + " status " + hex(id.status));
+    if (id.status != 0 || id.data != kId) fail("ID register reads " + hex(id.data) + " status " + hex(id.status));
     return true;
   }
 
@@ -647,7 +652,14 @@ void run_reset(Bench& bench, int domain) {
     bench.fail("LINK_RESET after the core reset gives reason " + std::to_string(bench.link().stats.last_reset_reason));
 }
 
+#if TB_VARIANT == 1
+#include "scenarios_b.inc"
+#endif
+
 std::vector<Scenario> scenarios() {
+#if TB_VARIANT == 1
+  return scenarios_b();
+#endif
   return {
       {"smoke", "three storage streams, one job each",
        [](Bench& bench) {

@@ -1,6 +1,7 @@
 // Echo engine for the dispatcher testbench: every job's output is its input.
 module engine #(
   parameter int ENGINE_ID   = 0,
+  parameter bit CONTEXT     = 1'b0,
 `ifdef ECHO_BEATS
   parameter int INPUT_BEATS = `ECHO_BEATS
 `else
@@ -36,7 +37,20 @@ module engine #(
 
   input  logic         abort_valid,
   input  logic [7:0]   abort_code,
-  output logic         busy
+  output logic         busy,
+
+  input  logic         ctx_save,
+  input  logic         ctx_restore,
+  input  logic         ctx_poison,
+  output logic         ctx_busy,
+  output logic         ctx_failed,
+  output logic [12:0]  ctx_window_beats,
+  output logic         ctx_out_valid,
+  input  logic         ctx_out_ready,
+  output logic [63:0]  ctx_out_data,
+  input  logic         ctx_in_valid,
+  output logic         ctx_in_ready,
+  input  logic [63:0]  ctx_in_data
 );
 
   // OUTPUT REGISTER
@@ -374,7 +388,40 @@ module engine #(
     end
   end
 
+  // CONTEXT PORT
+  // An echo engine keeps no stream state, so it saves and restores a record
+  // of zeros and an empty window.
+  logic [7:0] context_beats;
+  logic       context_out, context_in;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctx_poison || !CONTEXT) begin
+      context_out <= 1'b0;
+      context_in  <= 1'b0;
+    end else begin
+      if (ctx_save || ctx_restore) begin
+        context_out   <= ctx_save;
+        context_in    <= ctx_restore;
+        context_beats <= 8'(context_pkg::RECORD_BEATS);
+      end
+      if ((context_out && ctx_out_ready) || (context_in && ctx_in_valid)) begin
+        context_beats <= context_beats - 8'd1;
+        if (context_beats == 8'd1) begin
+          context_out <= 1'b0;
+          context_in  <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign ctx_busy         = context_out || context_in;
+  assign ctx_failed       = 1'b0;
+  assign ctx_window_beats = '0;
+  assign ctx_out_valid    = context_out;
+  assign ctx_out_data     = '0;
+  assign ctx_in_ready     = context_in;
+
   logic unused;
-  assign unused = job_start ^ (^job_wrapper);
+  assign unused = job_start ^ (^job_wrapper) ^ (^ctx_in_data);
 
 endmodule

@@ -136,6 +136,10 @@ struct Bench {
   std::map<int, uint16_t> last_data_seq;
   std::map<int, uint16_t> ack_when_status;
 
+  // context path of variant B: commands and write beats are taken at once,
+  // and a read returns zeros, as the echo engine saves
+  int ctx_reads_owed = 0;
+
   // jobs by tag
   std::map<int, Job> jobs;
   std::deque<int> desc_order;
@@ -450,6 +454,10 @@ struct Bench {
     d->tx_up = tx_up;
     d->tx_retain_lost = retain_lost_pulse;
     d->log_ready = !log_stall || rng() % 4 == 0;
+    d->ctx_cmd_ready = 1;
+    d->ctx_wr_ready = 1;
+    d->ctx_rd_valid = ctx_reads_owed > 0;
+    d->ctx_rd_data = 0;
     rx_lost_pulse = crc_pulse = retain_lost_pulse = false;
 
     d->core_clk = 0;
@@ -457,6 +465,8 @@ struct Bench {
     bool rx_take = d->rxf_valid && d->rxf_ready;
     bool tx_take = d->txf_valid && d->txf_ready;
     bool log_take = d->log_valid && d->log_ready;
+    if (d->ctx_cmd_valid && !d->ctx_cmd_write) ctx_reads_owed += d->ctx_cmd_beats;
+    if (d->ctx_rd_valid && d->ctx_rd_ready) ctx_reads_owed--;
     bool replay = d->tx_replay_valid;
     uint16_t replay_seq = d->tx_replay_seq;
     uint16_t release_seq = d->tx_release_seq;
@@ -627,7 +637,7 @@ static void scenario_basic(Bench& b) {
     out += b.read_reg(0x0444 + 16 * e);
   }
   if (in != total || out != total) fail("ENGINE_BYTES in %u out %u, expected %zu", in, out, total);
-  if (b.read_reg(0x0500) != 0) fail("unlisted register reads non-zero");
+  if (b.read_reg(0x0600) != 0) fail("unlisted register reads non-zero");
   if (b.logs.size() != 12) fail("%zu log records", b.logs.size());
   for (auto& r : b.logs) {
     Job& j = b.jobs[r[0]];
@@ -728,10 +738,12 @@ static void scenario_binding(Bench& b) {
     for (int s = 0; s < ENGINES; s++) if (!b.jobs[30 + s].done()) return false;
     return true;
   });
-  if (b.jobs[20].done()) fail("stream 8 ran without a free engine");
+  // variant B gives an idle engine's stream to the waiting one and saves it first
+  if (ENGINES == 4 && b.jobs[20].done()) fail("stream 8 ran without a free engine");
   for (int s = 0; s < ENGINES; s++) b.add_job(40 + s, s, false, true, 1000);
   b.run_until([&] { return b.all_done(); });
   for (auto& [t, j] : b.jobs) b.expect(t, E_OK);
+  if (ENGINES == 3 && b.read_reg(0x0500) == 0) fail("stream 8 ran without a save");
   if (!b.jobs[20].statuses.empty() && b.jobs[20].statuses.front().engine >= ENGINES)
     fail("stream 8 on engine %d", b.jobs[20].statuses.front().engine);
 }
@@ -789,7 +801,7 @@ static void scenario_rx_lost_waiting(Bench& b) {
   b.add_job(21, 9, false, false, 900);
   b.add_job(22, 10, true, true, 900);
   b.run(3000);
-  if (b.jobs[20].done() || b.jobs[22].done()) fail("a stream ran without a free engine");
+  if (ENGINES == 4 && (b.jobs[20].done() || b.jobs[22].done())) fail("a stream ran without a free engine");
   b.rx_queue.clear();
   b.rx_active = false;
   b.rx_lost_pulse = true;
@@ -797,9 +809,11 @@ static void scenario_rx_lost_waiting(Bench& b) {
   b.run(300);
   b.rx_up = true;
   b.run_until([&] { return b.jobs[20].done() && b.jobs[21].done() && b.jobs[22].done(); }, 20000);
-  b.expect(20, E_LINK_ERROR);
-  b.expect(21, E_LINK_ERROR);
-  b.expect(22, E_LINK_ERROR);
+  // in variant B the streams may have run on engines given up by idle streams
+  for (int t = 20; t <= 22; t++) {
+    int error = b.jobs[t].statuses.empty() ? -1 : b.jobs[t].statuses.front().error;
+    if (ENGINES == 4 || error != E_OK) b.expect(t, E_LINK_ERROR);
+  }
   b.add_job(30, 0, false, true, 500);
   b.run_until([&] { return b.jobs[30].done(); });
   b.expect(30, E_OK);

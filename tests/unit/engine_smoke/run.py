@@ -490,9 +490,9 @@ PLANTS = {
 
 
 def engine_sources(core, replace=None):
-    sources = [RTL / 'pkg' / 'hi_pkg.sv'] + sorted((RTL / 'common').glob('*.sv'))
+    sources = [RTL / 'pkg' / 'hi_pkg.sv', RTL / 'pkg' / 'context_pkg.sv'] + sorted((RTL / 'common').glob('*.sv'))
     names = ['crc32_byte.sv', 'crc32_pipe.sv', 'adler32_pipe.sv', 'history_copier.sv', 'stream_framing.sv',
-             'engine.sv']
+             'engine_context.sv', 'engine.sv']
     sources += [RTL / 'engine' / name for name in names]
     if core == 'real':
         sources += sorted(p for p in (RTL / 'engine').glob('*.sv') if p not in sources)

@@ -27,6 +27,9 @@ module tb_copier;
   logic                  error_valid;
   logic [7:0]            error_code;
   logic                  idle;
+  logic                  save_start = 1'b0, save_valid, save_ready = 1'b0;
+  logic [63:0]           save_data;
+  logic [15:0]           fill;
 
   history_copier dut (.*);
 

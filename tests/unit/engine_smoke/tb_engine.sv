@@ -27,6 +27,15 @@ module tb_engine;
   logic [7:0]     abort_code;
   logic           busy;
 
+  // context port of variant B, idle here
+  logic           ctx_save = 1'b0, ctx_restore = 1'b0, ctx_poison = 1'b0;
+  logic           ctx_busy, ctx_failed;
+  logic [12:0]    ctx_window_beats;
+  logic           ctx_out_valid, ctx_out_ready = 1'b0;
+  logic [63:0]    ctx_out_data;
+  logic           ctx_in_valid = 1'b0, ctx_in_ready;
+  logic [63:0]    ctx_in_data = '0;
+
   engine #(.ENGINE_ID(0)) dut (.*);
 
   // JOB RECORDS
