@@ -15,8 +15,10 @@ RTL_SRC    := $(PKG_SRC) $(COMMON_SRC) $(ENGINE_SRC) $(CORE_SRC) $(SHELL_SRC) $(
 PRIM_SRC   := $(sort $(wildcard rtl/prim/*.sv))
 LPF        := constraints/hi_top.lpf
 
-# the primitives are read by slang itself, so their parameters are known
-ECP5_CELLS := -v $(shell yosys-config --datdir)/ecp5/cells_bb.v
+# the primitives are read by slang itself, so their parameters are known. The
+# library has no such declaration of the slice cells (LUT4, PFUMX, L6MUX21),
+# so flow/ecp5_slice_bb.v declares them.
+ECP5_CELLS := -v $(shell yosys-config --datdir)/ecp5/cells_bb.v,flow/ecp5_slice_bb.v
 ECP5_SIM_CELLS := read_verilog -lib +/ecp5/cells_sim.v
 
 .PHONY: all ci docs lint corpus corpus-full refmodel model-check model-check-full model \

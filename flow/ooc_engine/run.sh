@@ -15,7 +15,7 @@ if [ "$top" = engine_boundary ]; then
   sources="$sources flow/ooc_engine/decode_core_boundary.sv"
 fi
 yosys -q -l "$out/yosys.log" -p "
-  read_slang $sources --top ${top%_boundary}
+  read_slang -v flow/ecp5_slice_bb.v $sources --top ${top%_boundary}
   synth_ecp5 -top ${top%_boundary} -json $out/$top.json
   tee -q -o $out/utilization.txt stat"
 

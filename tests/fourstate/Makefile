@@ -32,10 +32,10 @@ netlist: $(BUILD)/netlist_0.log $(BUILD)/netlist_1.log
 	@grep -h "^FAIL\|^variant\| passed, " $^
 	@! grep -q "^FAIL\|did not" $^
 
-$(BUILD)/netlist_%.v: $(RTL_SRC)
+$(BUILD)/netlist_%.v: $(RTL_SRC) $(ROOT)/flow/ecp5_slice_bb.v
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/netlist_$*.yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
-	  read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v --top hi_top -G VARIANT=$* $(RTL_SRC); \
+	  read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v,$(ROOT)/flow/ecp5_slice_bb.v --top hi_top -G VARIANT=$* $(RTL_SRC); \
 	  bwmuxmap; bmuxmap; demuxmap; write_verilog -noattr $@"
 
 $(BUILD)/netlist_%.vvp: $(TB) $(BUILD)/netlist_%.v $(PRIM_SRC)

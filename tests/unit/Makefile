@@ -11,7 +11,9 @@ JOBS   ?= 2
 OUT    := $(if $(filter unit,$(notdir $(BUILD))),$(BUILD),$(BUILD)/unit)
 
 PKG    := $(ROOT)/rtl/pkg/hi_pkg.sv
-DECODE := $(PKG) $(ROOT)/rtl/engine/table_builder.sv $(sort $(wildcard $(ROOT)/rtl/engine/decode_*.sv))
+SLICE  := $(addprefix $(ROOT)/rtl/prim/,LUT4.sv PFUMX.sv L6MUX21.sv)
+DECODE := $(PKG) $(ROOT)/rtl/engine/table_builder.sv $(sort $(wildcard $(ROOT)/rtl/engine/decode_*.sv)) $(SLICE)
+SELECT := $(ROOT)/rtl/engine/decode_select.sv $(SLICE)
 COPIER := $(PKG) $(ROOT)/rtl/common/hi_fifo.sv $(ROOT)/rtl/common/hi_ram_sdp.sv \
           $(ROOT)/rtl/engine/history_copier.sv
 REF    := $(CURDIR)/decode_core/deflate_ref.h
@@ -20,7 +22,7 @@ VERILATE := verilator --cc --exe --build -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wn
             -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/decode_core" -LDFLAGS -lz
 
 # Unit testbenches, then the developer tests of other folders
-UNIT   := decode_core table_builder history_copier
+UNIT   := decode_core table_builder history_copier decode_select
 OTHERS := decode_smoke engine_smoke link_loop sdram_spi dispatch bridge_first_cycle bridge_mid_access
 
 .PHONY: all fresh unit others planted summary full clean $(UNIT) $(OTHERS) \
@@ -51,6 +53,34 @@ $(OUT)/history_copier/Vhistory_copier: history_copier/tb_history_copier.cpp $(RE
 	  $(COPIER) $(CURDIR)/history_copier/tb_history_copier.cpp > $(@D)/build.log 2>&1 || \
 	  { tail -30 $(@D)/build.log; exit 1; }
 
+# The select is built from its source, from the netlist that synthesis
+# makes of it, and from a copy with a wrong LUT function for the planted run.
+SELECT_SYNTH = read_verilog -lib +/ecp5/cells_sim.v; \
+  read_slang -v $(shell yosys-config --datdir)/ecp5/cells_bb.v,$(ROOT)/flow/ecp5_slice_bb.v $(1) --top decode_select; \
+  synth_ecp5 -top decode_select; write_verilog -noattr $(2)
+
+$(OUT)/decode_select/rtl/Vdecode_select: decode_select/tb_decode_select.cpp $(SELECT)
+	@mkdir -p $(@D)
+	$(VERILATE) --top-module decode_select -Mdir $(@D) -o Vdecode_select \
+	  $(SELECT) $(CURDIR)/decode_select/tb_decode_select.cpp > $(@D)/build.log 2>&1 || \
+	  { tail -30 $(@D)/build.log; exit 1; }
+
+$(OUT)/decode_select/netlist/Vdecode_select: decode_select/tb_decode_select.cpp $(SELECT) $(ROOT)/flow/ecp5_slice_bb.v
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "$(call SELECT_SYNTH,$(ROOT)/rtl/engine/decode_select.sv,$(@D)/decode_select.v)"
+	$(VERILATE) --top-module decode_select -Mdir $(@D) -o Vdecode_select \
+	  $(@D)/decode_select.v $(SLICE) $(CURDIR)/decode_select/tb_decode_select.cpp > $(@D)/build.log 2>&1 || \
+	  { tail -30 $(@D)/build.log; exit 1; }
+
+# The planted copy picks the odd window bit at count bit 0 low.
+$(OUT)/decode_select/planted/Vdecode_select: decode_select/tb_decode_select.cpp $(SELECT)
+	@mkdir -p $(@D)
+	sed "s/PICK = 16'hE400/PICK = 16'hD800/" $(ROOT)/rtl/engine/decode_select.sv > $(@D)/decode_select.sv
+	! cmp -s $(ROOT)/rtl/engine/decode_select.sv $(@D)/decode_select.sv
+	$(VERILATE) --top-module decode_select -Mdir $(@D) -o Vdecode_select \
+	  $(@D)/decode_select.sv $(SLICE) $(CURDIR)/decode_select/tb_decode_select.cpp > $(@D)/build.log 2>&1 || \
+	  { tail -30 $(@D)/build.log; exit 1; }
+
 # Each run keeps its log and exit status. A run also fails on a log line
 # that reports a failure, since some testbenches exit 0 after one. With a
 # third argument the run must end with the line "N passed, 0 failed".
@@ -79,6 +109,12 @@ BUILDER_RUN = $(MAKE) --no-print-directory $(OUT)/table_builder/Vtable_builder &
               $(OUT)/table_builder/Vtable_builder --manifest $(CORPUS)/manifest.tsv --seed $(SEED)
 COPIER_RUN  = $(MAKE) --no-print-directory $(OUT)/history_copier/Vhistory_copier && \
               $(OUT)/history_copier/Vhistory_copier --manifest $(CORPUS)/manifest.tsv --seed $(SEED)
+SELECT_RUN  = $(MAKE) --no-print-directory $(OUT)/decode_select/rtl/Vdecode_select \
+              $(OUT)/decode_select/netlist/Vdecode_select && \
+              $(OUT)/decode_select/rtl/Vdecode_select --seed $(SEED) && \
+              $(OUT)/decode_select/netlist/Vdecode_select --seed $(SEED)
+SELECT_PLANTED = $(MAKE) --no-print-directory $(OUT)/decode_select/planted/Vdecode_select && \
+              $(OUT)/decode_select/planted/Vdecode_select --seed $(SEED)
 
 decode_core:
 	$(call record,decode_core,$(DECODE_RUN),count)
@@ -88,6 +124,9 @@ table_builder:
 
 history_copier:
 	$(call record,history_copier,$(COPIER_RUN),count)
+
+decode_select:
+	$(call record,decode_select,$(SELECT_RUN),count)
 
 # PLANTED FAULTS
 # Each testbench must fail on a wrong expected value, with exit status 1 and
@@ -112,6 +151,9 @@ planted-table_builder:
 
 planted-history_copier:
 	$(call expect_failure,history_copier,$(COPIER_RUN) --plant)
+
+planted-decode_select:
+	$(call expect_failure,decode_select,$(SELECT_PLANTED))
 
 # DEVELOPER TESTS OF OTHER FOLDERS
 # Their makefiles expect the build folder to exist. Each run is cut off

@@ -1,0 +1,31 @@
+// Slice cells that the RTL instantiates, declared for read_slang with their parameters.
+
+(* blackbox *)
+module LUT4 #(
+  parameter [15:0] INIT = 16'h0000
+) (
+  input  A,
+  input  B,
+  input  C,
+  input  D,
+  output Z
+);
+endmodule
+
+(* blackbox *)
+module PFUMX (
+  input  ALUT,
+  input  BLUT,
+  input  C0,
+  output Z
+);
+endmodule
+
+(* blackbox *)
+module L6MUX21 (
+  input  D0,
+  input  D1,
+  input  SD,
+  output Z
+);
+endmodule
