@@ -570,11 +570,39 @@ The following rules settle what the list above leaves open:
 * A decoder that waits for input reads its lookup again in the first cycle
   in which the lookup would fit. The RTL retries every second cycle, so it
   may read one cycle later, which the tolerance below covers.
+* The window in these rules holds every bit that has reached the decoder
+  and is not yet consumed, including the bits queued behind the 40-bit
+  window, so it can hold 71 bits.
+* An entry read before all of its index has arrived may differ from the
+  entry that the complete bits give, but it never passes the fit test,
+  because its ``total`` covers its own codes and ``LIT``, ``LEN`` and ``SUB``
+  entries also need the index. Fits and the cycle of a second read are
+  therefore judged by the entry that the complete bits give, and bits that
+  have not arrived may hold any value.
+* A fast lookup needs no fit test, because 71 bits cover the entry before
+  it, its own entry and its index.
+* A slow ``SUB`` forms the long-code address in its test cycle, so the long
+  entry is read two cycles after the ``SUB`` in either case. After a long
+  entry fails its fit test, the root entry is read again in the first cycle
+  whose select window would hold the long entry's ``total`` bits.
+* Any lookup read in the cycle before counts in the token rule, a ``LEN``
+  included, although it pushes no token.
+* A lookup whose bits run past the end of its job waits for the next job
+  without a read in this one, and reads that the RTL makes on it meanwhile
+  are not counted. The first lookup of a job is read in cycle 1 at the
+  earliest, and no read of the previous job counts in the window or token
+  rules.
+* A match whose distance is beyond the output ends the job in its commit
+  cycle, as an ``ERR`` entry does, and pushes no token.
+* The table-ready latency of a dynamic block runs from the later of the
+  cycle that takes the header's last bit and the block's header cycle, to
+  the cycle after the build ends. The model checks it against the
+  1,500-cycle limit for every dynamic block.
 * The block header cycle takes 17 bits of a dynamic header (BFINAL, BTYPE,
   HLIT, HDIST, HCLEN). A repeat code length symbol takes one cycle with its
   extra bits.
-* The build starts in the cycle after the header's last symbol, so the
-  table-ready latency equals the build formula. The block's first lookup
+* The build starts in the cycle after the header's last symbol and takes
+  the cycles of the build formula. The block's first lookup
   is read two cycles after the build ends. A fixed block builds the
   fixed code (288 and 32 lengths, 824 cycles) unless either table set holds
   it. Each set has a fixed mark, which a completed fixed build sets and

@@ -128,6 +128,57 @@ int wrapper_from_name(const std::string& name) {
   return -1;
 }
 
+const char* trace_kind_name(int table, int kind) {
+  static const char* const literal[] = {"LIT", "LEN", "PAIR", "EOB", "SUB", "ERR", "?", "?"};
+  static const char* const distance[] = {"DIST", "?", "?", "?", "SUB", "ERR", "?", "?"};
+  bool literal_table = table == kTraceLitLen || table == kTraceLitLenLong;
+  return (literal_table ? literal : distance)[kind & 7];
+}
+
+// TRACE LINES
+//   job <first byte> <bytes> <last job 0|1>
+//   block <header cycle> stored|fixed|dynamic <tables> <build cycles> <first read>
+//   read <cycle> <commit cycle, - for a failed fit> fast|slow <table> <kind> <bit> <total> <held>
+//   token <push cycle> <pop cycle> LITS <bytes> | MATCH <length> <distance> | END
+// A block's tables cycle is the one after its last header step, where a build
+// starts, and its first read is the earliest read of its first lookup (0 for a
+// stored block). The table is litlen, dist, litlen-long or dist-long, bit is
+// the stream bit of the lookup's first bit, and held counts the bits of the
+// select cycle's window from that window's start.
+void write_trace_line(std::ostream& out, const TraceRecord& t) {
+  static const char* const tables[] = {"litlen", "dist", "litlen-long", "dist-long"};
+  static const char* const blocks[] = {"stored", "fixed", "dynamic", "reserved"};
+  switch (t.type) {
+    case TraceRecord::kJob:
+      out << "job " << t.job_start << " " << t.job_bytes << " " << int(t.last_job) << "\n";
+      break;
+    case TraceRecord::kBlock:
+      out << "block " << t.header << " " << blocks[t.block_type & 3] << " " << t.tables << " "
+          << t.build << " " << t.first << "\n";
+      break;
+    case TraceRecord::kRead:
+      out << "read " << t.read << " ";
+      if (t.commit < 0)
+        out << "-";
+      else
+        out << t.commit;
+      out << " " << (t.fast ? "fast" : "slow") << " " << tables[t.table & 3] << " "
+          << trace_kind_name(t.table, t.kind) << " " << t.bit << " " << t.total << " " << t.held
+          << "\n";
+      break;
+    case TraceRecord::kToken:
+      out << "token " << t.push << " " << t.pop << " ";
+      if (t.token == kTokenLits)
+        out << "LITS " << t.count;
+      else if (t.token == kTokenMatch)
+        out << "MATCH " << t.count << " " << t.distance;
+      else
+        out << "END";
+      out << "\n";
+      break;
+  }
+}
+
 struct InflateModel::State {
   ModelConfig config;
   std::ostream* dump = nullptr;
@@ -184,11 +235,19 @@ struct InflateModel::State {
   Adler32 adler;
 
   // CYCLES, counted from the job's first cycle
-  uint64_t decoder_free = 0;
+  static constexpr int kTokenRing = 2 * kTokenFifoDepth;
+  uint64_t decoder_free = 0;  // cycle after the decoder's last step
+  uint64_t next_read = 0;     // earliest read of the next lookup
   uint64_t copier_free = 0;
   uint64_t framing_done = 0;
-  uint64_t pop_cycle[kTokenFifoDepth] = {};
+  uint64_t header_cycle = 0;  // of the current block, 0 when it began in an earlier job
+  uint64_t push_cycle[kTokenRing] = {};
+  uint64_t pop_cycle[kTokenRing] = {};
   uint64_t tokens = 0;
+  int64_t last_read = -1;      // cycle of the latest read
+  uint64_t last_read_bit = 0;  // and the first bit of its entry
+
+  TraceSink trace;
 
   JobResult* result = nullptr;
   int error = kOk;
@@ -205,10 +264,24 @@ struct InflateModel::State {
 
   uint8_t byte_at(uint64_t offset) const { return input[offset - input_base]; }
 
+  // WINDOW
+  // First cycle whose window holds the bits up to `end_bit`
   uint64_t arrival(uint64_t end_bit) const {
     if (end_bit <= job_start * 8) return 0;
     uint64_t last = (end_bit + 7) / 8 - 1;
-    return (last - job_start) / kInputBytesPerCycle;
+    return (last - job_start) / kInputBytesPerCycle + kWindowDelayCycles;
+  }
+
+  // Stream bit at which the window of `cycle` ends
+  uint64_t window_end(uint64_t cycle) const {
+    uint64_t taken = cycle < uint64_t(kWindowDelayCycles) ? 0 : cycle + 1 - kWindowDelayCycles;
+    return 8 * (job_start + std::min<uint64_t>(job_end - job_start, taken * kInputBytesPerCycle));
+  }
+
+  // Cycle in which the byte holding the bit before `end_bit` was taken
+  uint64_t taken(uint64_t end_bit) const {
+    uint64_t at = arrival(end_bit);
+    return at < uint64_t(kWindowDelayCycles) ? 0 : at - kWindowDelayCycles;
   }
 
   // False when the job holds too few bits. Bits past the job's end read as zero.
@@ -219,20 +292,151 @@ struct InflateModel::State {
   }
 
   // TOKENS
-  uint64_t fifo_cycle(uint64_t cycle) const {
-    if (tokens >= uint64_t(kTokenFifoDepth))
-      cycle = std::max(cycle, pop_cycle[tokens % kTokenFifoDepth] + 1);
-    return cycle;
+  // Tokens queued at the start of `cycle`, and the cycle in which the oldest of them leaves
+  int queued(uint64_t cycle, uint64_t* oldest_pop = nullptr) const {
+    int count = 0;
+    uint64_t from = tokens > uint64_t(kTokenRing) ? tokens - kTokenRing : 0;
+    if (from > 0 && pop_cycle[from % kTokenRing] >= cycle)
+      throw std::logic_error("more tokens queued than the FIFO holds");
+    for (uint64_t k = from; k < tokens; k++) {
+      int slot = k % kTokenRing;
+      if (push_cycle[slot] >= cycle || pop_cycle[slot] < cycle) continue;
+      if (count++ == 0 && oldest_pop) *oldest_pop = pop_cycle[slot];
+    }
+    return count;
   }
 
-  uint64_t push(uint64_t cycle, uint64_t copier_cycles) {
-    cycle = fifo_cycle(cycle);
-    uint64_t pop = std::max(cycle + 1, copier_free);
+  // First cycle from `cycle` in which a token may be pushed, or a lookup read.
+  // A lookup read in the cycle before pushes its tokens in this one, so it
+  // counts as queued.
+  uint64_t token_room(uint64_t cycle, bool lookup) const {
+    for (;;) {
+      uint64_t oldest = cycle;
+      int ahead = lookup && last_read >= 0 && uint64_t(last_read) + 1 == cycle;
+      if (queued(cycle, &oldest) + ahead < kTokenFifoDepth) return cycle;
+      cycle = std::max(cycle + 1, oldest + 1);
+    }
+  }
+
+  // A lookup's tokens always find room, because its read waited for it
+  uint64_t push(uint64_t cycle, uint64_t copier_cycles, int kind, int count, uint32_t distance,
+                bool may_wait) {
+    uint64_t at = token_room(cycle, false);
+    if (at != cycle && !may_wait) throw std::logic_error("token FIFO full at a lookup's push");
+    uint64_t pop = std::max(at + 1, copier_free);
     copier_free = pop + copier_cycles;
-    pop_cycle[tokens % kTokenFifoDepth] = pop;
+    push_cycle[tokens % kTokenRing] = at;
+    pop_cycle[tokens % kTokenRing] = pop;
     tokens++;
     result->tokens++;
-    return cycle;
+    if (trace) {
+      TraceRecord t;
+      t.type = TraceRecord::kToken;
+      t.push = at;
+      t.pop = pop;
+      t.token = kind;
+      t.count = count;
+      t.distance = distance;
+      trace(t);
+    }
+    return at;
+  }
+
+  // LOOKUPS
+  struct Read {
+    uint64_t read = 0;
+    uint64_t commit = 0;
+    bool fast = false;
+    bool fits = false;
+  };
+
+  int index_bits() const { return config.format.litlen_index_bits; }
+
+  // Stream bit that the select window must hold for `entry` at `start` to fit
+  uint64_t fit_end(uint64_t entry, int table, uint64_t start, int root_bits) const {
+    int kind = entry_kind(entry);
+    uint64_t end = start + entry_total(entry);
+    bool literal_table = table == kTraceLitLen || table == kTraceLitLenLong;
+    if (kind == kSub || (literal_table && (kind == kLit || kind == kLen))) {
+      uint64_t index = start + root_bits;
+      if (last_job) index = std::min(index, 8 * job_end);
+      end = std::max(end, index);
+    }
+    return end;
+  }
+
+  Read read_once(uint64_t floor, uint64_t start, uint64_t need, int table, uint64_t entry) {
+    Read x;
+    x.read = token_room(floor, true);
+    uint64_t select = x.read - 1;
+    uint64_t from = last_read >= 0 && uint64_t(last_read) == select ? last_read_bit : start;
+    uint64_t end = window_end(select);
+    uint64_t held = end > from ? end - from : 0;
+    x.fast = held >= uint64_t(fast_window_bits(index_bits()));
+    x.fits = end >= need;
+    if (x.fast && !x.fits) throw std::logic_error("fast lookup past its window");
+    x.commit = x.fast ? x.read : x.read + kFitTestCycles;
+    last_read = x.read;
+    last_read_bit = start;
+    if (trace) {
+      TraceRecord t;
+      t.type = TraceRecord::kRead;
+      t.read = x.read;
+      t.commit = x.fits ? int64_t(x.commit) : -1;
+      t.fast = x.fast;
+      t.table = table;
+      t.kind = entry_kind(entry);
+      t.bit = start;
+      t.total = entry_total(entry);
+      t.held = held;
+      trace(t);
+    }
+    return x;
+  }
+
+  // Reads the lookup at `bit` until it commits; false when its bits run past
+  // the job. A failed long entry is read again from its root entry.
+  bool lookup(int table, uint64_t root, uint64_t leaf, int root_bits, Read& done) {
+    uint64_t start = bit;
+    bool sub = entry_kind(root) == kSub;
+    int long_table = table == kTraceLitLen ? kTraceLitLenLong : kTraceDistLong;
+    uint64_t root_need = fit_end(root, table, start, root_bits);
+    uint64_t leaf_need = sub ? fit_end(leaf, long_table, start, root_bits) : root_need;
+    if ((std::max(root_need, leaf_need) + 7) / 8 > job_end) return false;
+
+    // A failed lookup is read again once its select window would hold it
+    uint64_t floor = next_read;
+    for (;;) {
+      Read first = read_once(floor, start, root_need, table, root);
+      if (!first.fits) {
+        floor = std::max(first.read + kFitTestCycles + 1, arrival(root_need) + 1);
+        continue;
+      }
+      if (!sub) {
+        done = first;
+        return true;
+      }
+      Read second = read_once(first.read + 1 + kSubAddressCycles, start, leaf_need, long_table, leaf);
+      if (second.fits) {
+        done = second;
+        return true;
+      }
+      floor = std::max(second.read + kFitTestCycles + 1, arrival(leaf_need) + 1);
+    }
+  }
+
+  void trace_block(int type, uint64_t tables, uint64_t build) {
+    if (!trace) return;
+    TraceRecord t;
+    t.type = TraceRecord::kBlock;
+    t.header = header_cycle;
+    t.block_type = type;
+    t.tables = tables;
+    t.build = build;
+    t.first = type == 0 ? 0 : next_read;
+    t.litlen_codes = type == 2 ? litlen_codes : kFixedLitLenCodes;
+    t.dist_codes = type == 2 ? dist_codes : kFixedDistCodes;
+    trace(t);
   }
 
   size_t job_output() const { return history.size() - job_output_start; }
@@ -293,12 +497,13 @@ struct InflateModel::State {
     if (dump) dump_table_set(*dump, set, dumped_sets++);
   }
 
-  void use_fixed(uint64_t cycle) {
+  // Returns the build cycles, 0 when a set holds the fixed code
+  uint64_t use_fixed(uint64_t cycle) {
     if (kReuseFixedTables)
       for (int s = 0; s < 2; s++)
         if (sets[s].fixed) {
           active = s;
-          return;
+          return 0;
         }
     if (!fixed_set) {
       uint8_t fixed[kFixedLitLenCodes + kFixedDistCodes];
@@ -316,6 +521,7 @@ struct InflateModel::State {
     decoder_free = cycle + build;
     result->build_cycles += build;
     built(sets[active]);
+    return build;
   }
 
   void block_done(uint64_t cycle) {
@@ -323,7 +529,7 @@ struct InflateModel::State {
       phase = Phase::kBlockHeader;
       return;
     }
-    uint64_t at = push(cycle, kCopierTokenCycles);
+    uint64_t at = push(cycle, kCopierTokenCycles, kTokenEnd, 0, 0, true);
     decoder_free = std::max(decoder_free, at + 1);
     if (wrapper == kWrapRaw) {
       phase = Phase::kDone;
@@ -341,10 +547,11 @@ struct InflateModel::State {
     return fits ? Step::kNext : fail(kOutputLimit, cycle);
   }
 
-  Step match(int length, uint32_t distance, uint64_t cycle) {
-    if (distance > total_out) return fail(kDistTooFar, cycle);
-    uint64_t at = push(cycle, (length + kCopyBytesPerCycle - 1) / kCopyBytesPerCycle);
-    decoder_free = at + 1;
+  // The decode core stops at a distance beyond the output in the match's commit cycle
+  Step match(int length, uint32_t distance, uint64_t push_at, uint64_t commit) {
+    if (distance > total_out) return fail(kDistTooFar, commit);
+    uint64_t at = push(push_at, (length + kCopyBytesPerCycle - 1) / kCopyBytesPerCycle, kTokenMatch,
+                       length, distance, false);
     size_t count = length;
     bool fits = room(count);
     for (size_t i = 0; i < count; i++) {
@@ -482,17 +689,22 @@ Step InflateModel::State::header_step() {
   if (type == 2 && !ready(bit + 17, decoder_free, t)) return Step::kWait;
   result->blocks++;
   last_block = v & 1;
+  header_cycle = t;
   decoder_free = t + kBlockHeaderCycles;
   switch (type) {
     case 0:
       bit += 3;
+      trace_block(0, decoder_free, 0);
       phase = Phase::kStoredLength;
       return Step::kNext;
-    case 1:
+    case 1: {
       bit += 3;
-      use_fixed(t + kBlockHeaderCycles);
+      uint64_t build = use_fixed(t + kBlockHeaderCycles);
+      next_read = decoder_free + kBlockStartCycles;
+      trace_block(1, t + kBlockHeaderCycles, build);
       phase = Phase::kSymbols;
       return Step::kNext;
+    }
     case 2:
       bit += 17;
       litlen_codes = 257 + ((v >> 3) & 31);
@@ -576,9 +788,16 @@ Step InflateModel::State::code_lengths_step() {
   sets[active] = build_table_set(lengths, litlen_codes, dist_codes, false, config.format);
   uint32_t build = build_cycles(litlen_codes, dist_codes, config.format.litlen_index_bits);
   decoder_free = t + kCodeLengthSymbolCycles + build;
-  result->table_ready.push_back(build);
+  next_read = decoder_free + kBlockStartCycles;
+
+  // Table-ready latency runs from the header's last bit, or from the header
+  // cycle when the decoder comes to the block after that bit was taken
+  uint64_t from = std::max(header_cycle, taken(bit));
+  result->table_ready.push_back(uint32_t(decoder_free - from));
+  result->table_build.push_back(build);
   result->build_cycles += build;
   built(sets[active]);
+  trace_block(2, t + kCodeLengthSymbolCycles, build);
   phase = Phase::kSymbols;
   return Step::kNext;
 }
@@ -606,10 +825,10 @@ Step InflateModel::State::stored_step() {
   // Stored bytes pass as they arrive, so a job may end inside the block
   uint64_t at = bit / 8;
   if (at >= job_end) return Step::kWait;
-  t = fifo_cycle(std::max(decoder_free, arrival(bit + 8)));
-  uint64_t arrived = std::min(job_end, job_start + kInputBytesPerCycle * (t + 1));
+  t = token_room(std::max(decoder_free, arrival(bit + 8)), false);
+  uint64_t arrived = window_end(t) / 8;
   size_t count = std::min<uint64_t>({uint64_t(kStoredBytesPerCycle), stored_left, arrived - at});
-  t = push(t, kCopierTokenCycles);
+  t = push(t, kCopierTokenCycles, kTokenLits, int(count), 0, true);
   decoder_free = t + 1;
   bit += 8 * count;
   stored_left -= count;
@@ -621,83 +840,70 @@ Step InflateModel::State::stored_step() {
 
 Step InflateModel::State::symbol_step() {
   const TableSet& set = sets[active];
-  int root = set.format.litlen_index_bits;
+  int root_bits = set.format.litlen_index_bits;
   uint64_t v = peek();
-  uint64_t e = set.litlen[v & mask(root)];
-  int cycles = kLookupCycles;
-  if (entry_kind(e) == kSub) {
-    e = set.longcode[sub_base(e) + ((v >> root) & mask(sub_width(e)))];
-    cycles += kSubTableCycles;
-  }
-  int total = entry_total(e);
+  uint64_t root = set.litlen[v & mask(root_bits)];
+  uint64_t e = root;
+  if (entry_kind(root) == kSub)
+    e = set.longcode[sub_base(root) + ((v >> root_bits) & mask(sub_width(root)))];
 
   // How many literals a LIT entry packs depends on the bits after its last
-  // code. Before the stream's last job the entry waits for the whole index,
-  // so a job boundary never changes the packing.
-  int needed = total;
-  if (entry_kind(e) == kLit && !last_job) needed = std::max(total, root);
-  uint64_t t;
-  if (!ready(bit + needed, decoder_free, t)) return Step::kWait;
-  if (total > config.shift_limit_bits) cycles++;
+  // code, so the entry waits for the whole index until the stream's last bit
+  // is in. A job boundary then never changes the packing.
+  Read r;
+  if (!lookup(kTraceLitLen, root, e, root_bits, r)) return Step::kWait;
+  int total = entry_total(e);
   result->lookups++;
-  uint64_t last = t + cycles - 1;
+  bit += total;
+  decoder_free = r.commit + 1;
+  next_read = r.commit + 1 + (total > config.shift_limit_bits);
+
+  // Tokens are pushed from the registered entry, in the cycle after the read
+  uint64_t push_at = r.read + 1;
   switch (entry_kind(e)) {
     case kLit: {
       uint8_t bytes[3];
       int count = lit_count(e);
       for (int i = 0; i < count; i++) bytes[i] = lit_byte(e, i);
-      uint64_t at = push(last, kCopierTokenCycles);
-      decoder_free = at + 1;
-      bit += total;
+      uint64_t at = push(push_at, kCopierTokenCycles, kTokenLits, count, 0, false);
       return literals(bytes, count, at);
     }
     case kPair: {
       int dsym = pair_dsym(e);
       uint32_t distance = kDistBase[dsym] + ((v >> pair_doff(e)) & mask(kDistExtra[dsym]));
-      bit += total;
-      decoder_free = last + 1;
-      return match(pair_length(e), distance, last);
+      return match(pair_length(e), distance, push_at, r.commit);
     }
     case kLen:
       match_length = len_base(e) + ((v >> len_code(e)) & mask(len_extra(e)));
-      bit += total;
-      decoder_free = last + 1;
       phase = Phase::kDistance;
       return Step::kNext;
     case kEob:
-      bit += total;
-      decoder_free = last + 1;
-      block_done(last);
+      block_done(push_at);
       return Step::kNext;
     default:
-      bit += total;
-      decoder_free = last + 1;
-      return fail(kBadLitLenCode, last);
+      return fail(kBadLitLenCode, r.commit);
   }
 }
 
 Step InflateModel::State::distance_step() {
   const TableSet& set = sets[active];
-  int root = set.format.dist_index_bits;
+  int root_bits = set.format.dist_index_bits;
   uint64_t v = peek();
-  uint64_t e = set.dist[v & mask(root)];
-  int cycles = kLengthDistanceCycles - kLookupCycles;
-  if (entry_kind(e) == kSub) {
-    e = set.longcode[sub_base(e) + ((v >> root) & mask(sub_width(e)))];
-    cycles += kSubTableCycles;
-  }
+  uint64_t root = set.dist[v & mask(root_bits)];
+  uint64_t e = root;
+  if (entry_kind(root) == kSub)
+    e = set.longcode[sub_base(root) + ((v >> root_bits) & mask(sub_width(root)))];
+  Read r;
+  if (!lookup(kTraceDist, root, e, root_bits, r)) return Step::kWait;
   int total = entry_total(e);
-  uint64_t t;
-  if (!ready(bit + total, decoder_free, t)) return Step::kWait;
-  if (total > config.shift_limit_bits) cycles++;
   result->lookups++;
-  uint64_t last = t + cycles - 1;
   bit += total;
-  decoder_free = last + 1;
-  if (entry_kind(e) == kErr) return fail(kBadDistCode, last);
+  decoder_free = r.commit + 1;
+  next_read = r.commit + 1 + (total > config.shift_limit_bits);
+  if (entry_kind(e) == kErr) return fail(kBadDistCode, r.commit);
   uint32_t distance = dist_base_minus_one(e) + 1 + ((v >> dist_code(e)) & mask(dist_extra(e)));
   phase = Phase::kSymbols;
-  return match(match_length, distance, last);
+  return match(match_length, distance, r.read + 1, r.commit);
 }
 
 Step InflateModel::State::trailer_step() {
@@ -749,6 +955,8 @@ InflateModel::~InflateModel() = default;
 
 void InflateModel::dump_tables_to(std::ostream* out) { state_->dump = out; }
 
+void InflateModel::trace_to(TraceSink sink) { state_->trace = std::move(sink); }
+
 const TableSet* InflateModel::active_tables() const {
   return state_->active < 0 ? nullptr : &state_->sets[state_->active];
 }
@@ -791,9 +999,23 @@ JobResult InflateModel::run(const Job& job) {
   s.job_output_start = s.history.size();
 
   s.decoder_free = s.copier_free = s.framing_done = 0;
+  s.header_cycle = 0;
   s.tokens = 0;
+  s.last_read = -1;
   s.error = kOk;
   s.ended_here = false;
+
+  // The address of a job's first lookup is selected in cycle 0 at the earliest
+  s.next_read = 1;
+
+  if (s.trace) {
+    TraceRecord t;
+    t.type = TraceRecord::kJob;
+    t.job_start = s.job_start;
+    t.job_bytes = job.size;
+    t.last_job = job.end;
+    s.trace(t);
+  }
 
   // DECODE
   if (!s.done) {
