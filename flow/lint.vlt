@@ -8,7 +8,7 @@ lint_off -rule UNUSEDPARAM -file "*rtl/pkg/hi_pkg.sv"
 lint_off -rule SYNCASYNCNET -file "*rtl/shell/reg_bridge_port.sv"
 
 // Entry bits 35:34 are zero in every entry format
-lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/decode_core.sv" -match "*'table_entry'[35:34]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/decode_core.sv" -match "*'entry'[35:34]*"
 
 // The builder keeps its own copy of the distance code functions, which the
 // decode core also declares around the builder's instance

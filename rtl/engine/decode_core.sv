@@ -1,4 +1,4 @@
-// Deflate decoder that turns the compressed bit stream into literal and match tokens, one table lookup a cycle.
+// Deflate decoder that turns the compressed bit stream into literal and match tokens, one table read a cycle.
 module decode_core
   import hi_pkg::*;
 (
@@ -30,206 +30,177 @@ module decode_core
   output logic        table_ready
 );
 
-  localparam int BUFFER_BYTES = 12;
+  localparam int BUFFER_BYTES = 24;
+  localparam int TAKE_LIMIT   = BUFFER_BYTES - 8;  // a beat is taken while at most this many bytes are held
+  localparam int ALIGNED_BITS = 74;                // window span, and the code length code lengths at 17
+  localparam int FAST_BITS    = 71;                // two entries of 31 bits and an index
 
   typedef enum logic [3:0] {
     S_IDLE, S_HEADER, S_CL_LENGTHS, S_CL_BUILD, S_CL_SYMBOLS, S_BUILD, S_DECODE,
-    S_STORED_ALIGN, S_STORED_LENGTH, S_STORED_COPY, S_TRAILER, S_TRAILER_BYTES,
+    S_STORED_ALIGN, S_STORED_LENGTH, S_STORED_COPY, S_END, S_TRAILER, S_TRAILER_BYTES,
     S_DONE, S_ERROR
   } state_t;
 
-  typedef enum logic [1:0] {P_LIT, P_DIST, P_LONG_LIT, P_LONG_DIST} phase_t;
+  localparam logic [2:0] ROOT = 3'b001;
+  localparam logic [2:0] DIST = 3'b010;
+  localparam logic [2:0] LONG = 3'b100;
 
   state_t      state;
-  phase_t      phase;
   logic [1:0]  wrapper_q;
   logic        accepting;            // state is none of S_IDLE, S_DONE and S_ERROR, for in_ready
   logic        final_block;
 
   // BIT BUFFER
-  // Bytes arrive at the top of a 12-byte buffer and leave from the bottom.
-  // The buffer is only shifted by whole bytes, the bit offset selects the
-  // aligned window, and win_q keeps the next 32 bits already aligned.
+  // Whole bytes wait in the buffer from the byte that holds bit A. The
+  // register aligned holds the same bits from A, and shift is what the
+  // previous cycle consumed, so this cycle's window starts at A + shift.
+  // Bits consumed now only reach aligned at the end of the next cycle. The
+  // byte steps (stored length, stored data, trailer) take whole bytes at
+  // once instead, and their count is known a cycle ahead in direct, so every
+  // select of the buffer comes from registers.
   logic [8*BUFFER_BYTES-1:0] buffer;
-  logic [3:0]  buffer_count;
-  logic [4:0]  count_is;             // one-hot buffer_count for 0 to 4, the merge select
-  logic [3:0]  count_next;
-  logic [2:0]  bit_offset;
-  logic [31:0] win_q;
+  logic [4:0]  buffer_count;
+  logic [TAKE_LIMIT:0] count_is;     // one-hot buffer_count up to TAKE_LIMIT, the merge select
+  logic        beat_room;            // buffer_count is at most TAKE_LIMIT
+  logic [ALIGNED_BITS-1:0] aligned;
+  logic [7:0]  have;                 // valid bits from A
+  logic [6:0]  shift;
+  logic [3:0]  direct;               // bytes that a byte step consumes in this cycle
+  logic [6:0]  step;                 // bits that leave the buffer, bit offset of A, shift and direct
+  logic [7:0]  avail;                // valid bits from the window's start
+  logic [7:0]  beat_at;              // where a beat taken now starts in the next aligned
+  logic [39:0] window;
 
   logic        take;
+  logic [3:0]  take_bytes;
   logic [63:0] beat;
-  logic [95:0] merged;
-  logic [3:0]  merged_count;
-  logic [63:0] aligned;
-  logic [6:0]  avail;
-  logic [6:0]  avail_merged;
-  logic        avail_3, avail_17, avail_32;
+  logic [8*BUFFER_BYTES-1:0] merged;
+  logic [8*BUFFER_BYTES-1:0] dropped;
+  logic [ALIGNED_BITS-1:0] aligned_next;
+  logic [6:0]  shift_next;
+  logic [3:0]  direct_next;
+  logic [4:0]  count_next;
+  logic [7:0]  have_next;
+  logic [7:0]  avail_next;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) beat[8*b +: 8] = (4'(b) < in_bytes) ? in_data[8*b +: 8] : 8'd0;
-    merged = buffer;
-    for (int j = 0; j < 5; j++) if (take && count_is[j]) merged = merged | (96'(beat) << (8 * j));
-    merged_count = buffer_count + (take ? in_bytes : 4'd0);
-    aligned = 64'(merged >> bit_offset);
-    avail = {buffer_count, 3'b000} - 7'(bit_offset);
-    avail_merged = {merged_count, 3'b000} - 7'(bit_offset);
-
-    // The fixed thresholds of the header, code length and byte steps are
-    // decoded from the count and offset, to keep the subtraction and a
-    // second carry chain off the window shift. They rely on an empty buffer
-    // having no bit offset, which holds since no step takes more than avail.
-    avail_3 = buffer_count > 4'd1 || (buffer_count == 4'd1 && bit_offset <= 3'd5);
-    avail_17 = buffer_count >= 4'd3;
-    avail_32 = buffer_count > 4'd4 || (buffer_count == 4'd4 && bit_offset == 3'd0);
-  end
-
-  // The sender keeps in_valid low in a reset or flush cycle, so in_ready
-  // leaves both out and depends on this unit's own registers only.
-  assign in_ready = count_is != 0 && accepting;
+  assign in_ready = beat_room && accepting;
   assign take = in_valid && in_ready;
 
+  // The beat lands in aligned right behind the last valid bit, at a
+  // position kept in a register, so it needs no shifted buffer first.
+  always_comb begin
+    for (int b = 0; b < 8; b++) beat[8*b +: 8] = (take && 4'(b) < in_bytes) ? in_data[8*b +: 8] : 8'd0;
+    take_bytes = take ? in_bytes : 4'd0;
+    merged = buffer;
+    for (int j = 0; j <= TAKE_LIMIT; j++)
+      merged = merged | ({8*BUFFER_BYTES{count_is[j]}} & ((8*BUFFER_BYTES)'(beat) << (8 * j)));
+    dropped = merged >> {step[6:3], 3'b000};
+    count_next = buffer_count + 5'(take_bytes) - 5'(step[6:3]);
+    have_next = {count_next, 3'b000} - 8'(step[2:0]);
+    avail_next = have_next - 8'(shift_next);
+    aligned_next = ALIGNED_BITS'(buffer >> step) | ALIGNED_BITS'((ALIGNED_BITS + 64)'(beat) << beat_at);
+  end
+
+  decode_shift #(.WIDTH(40)) window_shift (.data(aligned[70:0]), .shift(shift[4:0]), .result(window));
+
   // TABLE LOOKUP
-  // The source of this cycle's entry is registered one-hot. The EBRs read
-  // every cycle, and a lookup that waits takes its entry from held_entry,
-  // which keeps the late hold away from the EBR clock enables.
+  // The select takes each table's total straight from its EBR output pins
+  // and drives the root and distance address pins. Everything else works on
+  // the registered entry, a cycle after its read.
   logic [35:0] lit_entry, dist_entry, long_entry;
-  logic [2:0]  use_table;            // lit/len, distance, long
-  logic        use_held;
-  logic [35:0] held_entry;
-  logic [35:0] table_entry;
-  logic [2:0]  entry_kind;
-  logic [12:0] sub_saved;            // width and base of the SUB that led to the long table
-  logic [8:0]  sub_base;
-  logic [3:0]  sub_width;
-  logic [5:0]  sub_bits;
-  logic [8:0]  long_addr;
+  logic [2:0]  use_table;
+  logic [8:0]  inject;
+  logic [8:0]  lookup_address;
+  logic [8:0]  long_address, long_formed, long_held;
 
-  always_comb begin
-    table_entry = ({36{use_table[0]}} & lit_entry) | ({36{use_table[1]}} & dist_entry) |
-                  ({36{use_table[2]}} & long_entry) | ({36{use_held}} & held_entry);
-    entry_kind = table_entry[7:5];
-  end
+  assign inject = (use_table == 3'b000) ? window[8:0] : 9'd0;
 
-  // A SUB sends the next lookup to the long table in the same cycle, so the
-  // base is added to the window bits straight from the entry. The bits come
-  // from the merged window, as the root address does, so the entry read
-  // matches win_q in the next cycle even when bytes arrive meanwhile.
-  always_comb begin
-    if (phase == P_LONG_LIT || phase == P_LONG_DIST) begin
-      sub_base = sub_saved[8:0];
-      sub_width = sub_saved[12:9];
-    end else begin
-      sub_base = table_entry[16:8];
-      sub_width = table_entry[21:18];
-    end
-    sub_bits = aligned[14:9];
-    sub_bits = sub_bits & 6'((7'd1 << sub_width) - 7'd1);
-    long_addr = sub_base + 9'(sub_bits);
-  end
+  decode_select select (
+    .window,
+    .count_root (lit_entry[4:0]),
+    .count_dist (dist_entry[4:0]),
+    .count_long (long_entry[4:0]),
+    .use_table,
+    .inject,
+    .address    (lookup_address)
+  );
 
-  // TOKEN FIFO ROOM
-  // A pop in this cycle does not make room, which keeps the copier's ready
-  // off the commit. The model's rule counts the queue at the start of the
-  // push cycle, so a full FIFO lets a token in one cycle later than it.
-  logic [4:0]  fifo_count;
-  logic        stage_token;
-  logic        pop;
+  // LOOKUP STATE
+  // A read cycle has a lookup's entry on the pins of lookup_table. A fast
+  // lookup is consumed by the select in its read cycle. A slow one is read
+  // with the select masked, so the same address is read again, and is tested
+  // in the next cycle, where the select consumes it only if it fits.
+  logic [35:0] entry;
+  logic [2:0]  entry_table;
+  logic        fast_commit;          // entry was read fast in the previous cycle
+  logic        testing;              // entry was read slow in the previous cycle
+  logic        pending;              // a lookup waits on lookup_table
+  logic [2:0]  lookup_table;
+  logic        fast;                 // the next read is fast
+  logic        read_before;          // a lookup was read in the previous cycle
+  logic [7:0]  avail_before;
+  logic [7:0]  lookup_bits;          // bits of the tested entry in the window that selected it
+  logic        lookup_final;         // that window held the stream's last bit
+  logic        final_before;
+  logic        long_from_dist;       // the long entry follows a distance SUB
+  logic        pending_distance;     // the next lookup reads the distance table
+  logic [8:0]  pending_length;       // length of a committed LEN, for its distance
+
+  logic [2:0]  kind;
+  logic        dist_format;
+  logic        is_lit, is_len, is_pair, is_dist, is_eob, is_sub, is_err;
+  logic [4:0]  total;
+  logic        fit, total_fits;
+  logic        lookup_now;
+  logic [2:0]  table_now;
   logic        room;
-
-  assign pop = tok_valid && tok_ready;
-  assign room = 6'(fifo_count) + 6'(stage_token) <= 6'd15;
-
-  // SHIFT
-  // The shift always follows the entry, and the commit, which compares the
-  // entry's total with the bits that were valid when its address was formed,
-  // only picks between the shifted and the held register values. After a
-  // byte arrives during a wait, one cycle re-reads the same position.
-  logic [6:0]  addr_bits;            // valid bits behind this cycle's entry
-  logic        relookup;
-  logic        hold;
-  logic        table_commit;
-  logic        code_error;           // an ERR entry waits a cycle for the distance check of a match
-  logic [7:0]  code_error_code;
-  logic [4:0]  aux_shift;
-  logic [6:0]  aux_consume;          // bulk read of the code length code lengths
-  logic        byte_mode;
-  logic [3:0]  byte_count;
-  logic [4:0]  window_shift;
-  logic [95:0] byte_dropped;
-  logic [8:0]  address_next;
-  logic [6:0]  consume;
-  logic [3:0]  carry_sum;
-  logic [95:0] dropped;
-  logic [3:0]  drop;
-
-  // A SUB consumes nothing but depends on the whole root index, so on a short
-  // window it waits for the root bits. Each source tests its own entry and
-  // the one-hot select comes last, to keep the select off the fit path.
-  logic        fits_sub;
-  logic        fits_lit;
-  logic [3:0]  source_fit;
-  logic        table_fit;
-
-  function automatic logic entry_fits(input logic [7:0] entry, input logic [6:0] bits, input logic sub_fit,
-                                      input logic lit_fit);
-    if (entry[7:5] == EK_SUB) return sub_fit;
-    return 7'(entry[4:0]) <= bits && (entry[7:5] != EK_LIT || lit_fit);
-  endfunction
-
-  // The literals packed into a LIT entry depend on every index bit, so until
-  // the stream's input has ended a LIT waits for the whole index. A job cut
-  // then never changes the packing. Distance entries share the kind code of
-  // LIT, and a long-table entry is wider than the index anyway.
-  always_comb begin
-    fits_sub = addr_bits >= 7'd9;
-    fits_lit = addr_bits >= 7'd9 || input_final || phase == P_DIST || phase == P_LONG_DIST;
-    source_fit[0] = use_table[0] && entry_fits(lit_entry[7:0], addr_bits, fits_sub, fits_lit);
-    source_fit[1] = use_table[1] && entry_fits(dist_entry[7:0], addr_bits, fits_sub, 1'b1);
-    source_fit[2] = use_table[2] && entry_fits(long_entry[7:0], addr_bits, fits_sub, 1'b1);
-    source_fit[3] = use_held && entry_fits(held_entry[7:0], addr_bits, fits_sub, fits_lit);
-    table_fit = source_fit != 0;
-  end
-  assign table_commit = state == S_DECODE && !relookup && room && table_fit && !code_error;
-  assign hold = state == S_DECODE && !relookup && !table_commit;
-
-  // The shift is one multiplexer of the three table outputs and the auxiliary
-  // shift, with a select from registers only.
-  logic [1:0]  shift_source;
-  logic [31:0] window_shifted;
+  logic        read;
+  logic        stage;                // entry commits its tokens in this cycle
+  logic        header_step;
+  logic        too_far;
+  logic        fail;
+  logic [7:0]  fail_code;
+  logic [4:0]  fifo_count;
 
   always_comb begin
-    shift_source = 2'd3;
-    if (state == S_DECODE && !relookup && !use_held)
-      case (use_table)
-        3'b001: shift_source = 2'd0;
-        3'b010: shift_source = 2'd1;
-        default: shift_source = 2'd2;
-      endcase
-    case (shift_source)
-      2'd0: window_shift = lit_entry[4:0];
-      2'd1: window_shift = dist_entry[4:0];
-      2'd2: window_shift = long_entry[4:0];
-      default: window_shift = aux_shift;
-    endcase
+    kind = entry[7:5];
+    total = entry[4:0];
+    dist_format = entry_table[1] || (entry_table[2] && long_from_dist);
+    is_lit = !dist_format && kind == EK_LIT;
+    is_len = !dist_format && kind == EK_LEN;
+    is_pair = !dist_format && kind == EK_PAIR;
+    is_dist = dist_format && kind == EK_DIST;
+    is_eob = !dist_format && kind == EK_EOB;
+    is_sub = kind == EK_SUB;
+    is_err = kind == EK_ERR;
+
+    // A LIT, LEN or SUB entry depends on every index bit, so a slow one
+    // also waits for the index until the window holds the stream's last bit.
+    total_fits = 8'(total) <= lookup_bits;
+    fit = total_fits && (!(is_lit || is_len || is_sub) || lookup_bits >= 8'd9 || lookup_final);
+
+    // After a fast read the next table follows from the entry just registered.
+    lookup_now = fast_commit ? !(is_sub || is_eob || is_err) : pending;
+    table_now = fast_commit ? (is_len ? DIST : ROOT) : lookup_table;
+
+    room = 6'(fifo_count) + 6'(read_before) < 6'd16;
+    read = state == S_DECODE && lookup_now && room;
+    stage = state == S_DECODE && (fast_commit || (testing && fit));
+
+    use_table = 3'b000;
+    if (read && fast) use_table = table_now;
+    if (state == S_DECODE && testing && fit) use_table = entry_table;
   end
 
-  decode_shift #(.WIDTH(32)) window_shifter (.data(aligned[62:0]), .shift(window_shift), .result(window_shifted));
-  decode_shift #(.WIDTH(9)) address_shifter (.data(aligned[39:0]), .shift(window_shift), .result(address_next));
-
-  // Whole bytes of the consumed bits leave first, then the carry of the bit
-  // offset. Byte mode drops its bytes through a multiplexer of its own, so
-  // the stored byte count stays off the bit path.
+  // LONG-CODE ADDRESS
+  // Formed in the commit cycle of a SUB, when aligned starts at the root
+  // index, and held for the read and a test of the long entry.
   always_comb begin
-    byte_dropped = merged >> {byte_count, 3'b000};
-    consume = 7'(window_shift) | aux_consume;   // the held values are picked later
-    carry_sum = 4'(bit_offset) + 4'(consume[2:0]);
-    dropped = merged >> {consume[6:3], 3'b000};
-    drop = consume[6:3] + 4'(carry_sum[3]);
-    if (hold) count_next = merged_count;
-    else if (byte_mode) count_next = merged_count - byte_count;
-    else count_next = merged_count - drop;
+    long_formed = entry[16:8] + 9'(aligned[14:9] & 6'((7'd1 << entry[21:18]) - 7'd1));
+    long_address = (state == S_DECODE && (fast_commit || testing) && is_sub) ? long_formed : long_held;
   end
+
+  always_ff @(posedge clk) long_held <= long_address;
 
   // CODE LENGTH CODE
   localparam logic [18:0][4:0] CL_ORDER = {
@@ -241,14 +212,20 @@ module decode_core
   logic [10:0]      cl_running;       // Kraft sum in 1/128
   logic             cl_empty;
   logic [3:0]       cl_step;
-  logic [4:0]       cl_read;          // lengths read one at a time
   logic [8:0]       litlen_codes;
   logic [5:0]       dist_codes;
   logic [4:0]       cl_codes;
   logic [6:0]       cl_lengths_bits;  // 3 x (HCLEN + 4)
-  logic [3:0]       cl_bulk_bytes;    // bytes that hold them after the header
-  logic [8:0]       have;
+  logic [56:0]      cl_bulk;
+  logic             cl_bulk_go;
+  logic [8:0]       have_lengths;
   logic [3:0]       last_length;
+
+  // The code length code lengths are read at once, as soon as the window
+  // holds them all. The header's 17 bits are still in aligned in the first
+  // cycle after it, and nothing is consumed while they wait.
+  assign cl_bulk = (shift == 7'd17) ? aligned[17 +: 57] : aligned[56:0];
+  assign cl_bulk_go = state == S_CL_LENGTHS && avail >= 8'(cl_lengths_bits);
 
   // CL SYMBOL MATCH
   // Exactly one pattern of a complete code matches, so the fields are ORed
@@ -284,7 +261,7 @@ module decode_core
     for (int s = 0; s < 19; s++) begin
       logic [6:0] stream_code;
       for (int i = 0; i < 7; i++) stream_code[i] = cl_code[s][6 - i];
-      cl_match[s] = cl_mask[s] != 0 && ((win_q[6:0] ^ stream_code) & cl_mask[s]) == 0;
+      cl_match[s] = cl_mask[s] != 0 && ((window[6:0] ^ stream_code) & cl_mask[s]) == 0;
       cl_symbol = cl_symbol | ({5{cl_match[s]}} & 5'(s));
       cl_need = cl_need | ({4{cl_match[s]}} & cl_total[s]);
     end
@@ -292,13 +269,13 @@ module decode_core
       cl_symbol = '0;
       cl_need = 4'd1;
     end
-    cl_fast = buffer_count > 4'd2 || (buffer_count == 4'd2 && bit_offset <= 3'd2);
+    cl_fast = avail >= 8'd14;
     cl_go = state == S_CL_SYMBOLS && !header_full && !repeat_bad && (cl_fast || cl_fit_q);
     // The three repeat symbols have known code lengths, so their counts and
     // checks are worked out from the window at once and the match only selects.
     for (int r = 0; r < 3; r++) begin
       logic [6:0] field;
-      field = 7'(win_q[13:0] >> cl_length[16 + r]);
+      field = 7'(window[13:0] >> cl_length[16 + r]);
       repeat_extra[r] = (r == 0) ? 7'(field[1:0]) : (r == 1) ? 7'(field[2:0]) : field;
       repeat_counts[r] = ((r == 2) ? 8'd11 : 8'd3) + 8'(repeat_extra[r]);
     end
@@ -321,39 +298,32 @@ module decode_core
                    (cl_match[17] && 9'(repeat_counts[1]) == remaining) ||
                    (cl_match[18] && 9'(repeat_counts[2]) == remaining) :
                    remaining == 9'd1;
-    repeat_over = !cl_empty && ((cl_match[16] && (have == 0 || 9'(repeat_counts[0]) > remaining)) ||
+    repeat_over = !cl_empty && ((cl_match[16] && (have_lengths == 0 || 9'(repeat_counts[0]) > remaining)) ||
                                 (cl_match[17] && 9'(repeat_counts[1]) > remaining) ||
                                 (cl_match[18] && 9'(repeat_counts[2]) > remaining));
   end
 
   // CL TABLE BUILD STEP
-  // Each build step handles one code length. A symbol's rank among those of
-  // that length is the count in the groups of four before it plus a short
-  // popcount inside its group. The group sums are paired to keep them two
-  // adders deep, and their total is the count of the length.
-  logic [19:0] cl_of_length;          // bit 19 is never set
+  // Each build step assigns the codes of one length from the running first
+  // code. The symbols of the length, their ranks among it and its count are
+  // worked out a step ahead and registered, so the step itself only shifts
+  // and adds.
+  logic [18:0]      cl_of_length;
   logic [18:0][4:0] cl_rank;
-  logic [4:0][2:0] cl_group_count;
-  logic [4:0][4:0] cl_group_base;
-  logic [4:0]  cl_length_count;
-  logic [18:0] cl_is_longest;
-  logic [4:0]  cl_longest_count;      // codes of 7 bits, for the final Kraft check
-  logic [2:0]  cl_build_length;
+  logic [4:0]       cl_length_count;
+  logic [18:0]      cl_of_next;
+  logic [18:0][4:0] cl_rank_next;
+  logic [4:0]       cl_count_next;
+  logic [18:0]      cl_is_longest;
+  logic [4:0]       cl_longest_count;  // codes of 7 bits, for the final Kraft check
+  logic [2:0]       cl_build_length;
 
   always_comb begin
     cl_build_length = cl_step[2:0];
-    for (int s = 0; s < 19; s++) cl_of_length[s] = cl_length[s] == cl_build_length;
-    cl_of_length[19] = 1'b0;
+    for (int s = 0; s < 19; s++) cl_of_next[s] = cl_length[s] == 3'(cl_step + 4'd1);
+    for (int s = 0; s < 19; s++) cl_rank_next[s] = 5'($countones(cl_of_next & 19'((20'd1 << s) - 20'd1)));
+    cl_count_next = 5'($countones(cl_of_next));
     for (int s = 0; s < 19; s++) cl_is_longest[s] = cl_length[s] == 3'd7;
-    for (int g = 0; g < 5; g++) cl_group_count[g] = 3'($countones(cl_of_length[4 * g +: 4]));
-    cl_group_base[0] = '0;
-    cl_group_base[1] = 5'(cl_group_count[0]);
-    cl_group_base[2] = 5'(cl_group_count[0]) + 5'(cl_group_count[1]);
-    cl_group_base[3] = cl_group_base[2] + 5'(cl_group_count[2]);
-    cl_group_base[4] = cl_group_base[2] + (5'(cl_group_count[2]) + 5'(cl_group_count[3]));
-    for (int s = 0; s < 19; s++)
-      cl_rank[s] = cl_group_base[s / 4] + 5'($countones(cl_of_length[4 * (s / 4) +: 4] & 4'((5'd1 << (s % 4)) - 5'd1)));
-    cl_length_count = cl_group_base[4] + 5'(cl_group_count[4]);
   end
 
   // TABLE BUILDER
@@ -388,102 +358,110 @@ module decode_core
     .set_error,
     .set_error_code,
     .fixed_cached,
-    .lit_addr       (address_next),
-    .dist_addr      (address_next),
-    .long_addr,
+    .lit_addr       (lookup_address),
+    .dist_addr      (lookup_address),
+    .long_addr      (long_address),
     .lit_entry,
     .dist_entry,
     .long_entry
   );
 
   // AUXILIARY STEPS
+  // Headers, code lengths and alignment consume through shift like the
+  // lookups. The stored length, stored bytes and trailer bytes are whole
+  // bytes and leave the buffer at once.
   logic        stored_ok;
   logic [15:0] stored_left;
-  logic [3:0]  stored_bytes;
   logic [1:0]  trailer_parts;
   logic [1:0]  trailer_part;
   logic        header_ok;
   logic        header_bad;           // reserved block type or too many symbols
   logic [4:0]  header_need;
-
-  assign trailer_parts = (wrapper_q == WRAP_GZIP) ? 2'd2 : (wrapper_q == WRAP_ZLIB) ? 2'd1 : 2'd0;
-  assign header_need = (win_q[2:1] == 2'd2) ? 5'd17 : 5'd3;
-  assign header_ok = (win_q[2:1] == 2'd2) ? avail_17 : avail_3;
-  assign select_fixed = state == S_HEADER && header_ok && win_q[2:1] == 2'd1 && fixed_cached;
-  assign header_bad = win_q[2:1] == 2'd3 ||
-                      (win_q[2:1] == 2'd2 && (win_q[7:3] > 5'd29 || win_q[12:8] > 5'd29));
-  assign stored_ok = win_q[15:0] == ~win_q[31:16];
-
-  logic stored_short;                // fewer than 8 bytes left
+  logic [2:0]  align_bits;
+  logic [6:0]  aux_shift;
+  logic        avail_next_32;
+  logic [4:0]  fifo_count_next;
+  logic        avail_3, avail_17, avail_32;
 
   always_comb begin
-    stored_bytes = merged_count;
-    if (stored_bytes > 4'd8) stored_bytes = 4'd8;
-    if (stored_short && stored_bytes > {1'b0, stored_left[2:0]}) stored_bytes = {1'b0, stored_left[2:0]};
-    if (!room) stored_bytes = 4'd0;
+    avail_3 = avail >= 8'd3;
+    avail_17 = avail >= 8'd17;
+    avail_32 = avail >= 8'd32;
+    header_step = !too_far && (state == S_HEADER || (state == S_DECODE && fast_commit && is_eob && !final_block));
+    header_need = (window[2:1] == 2'd2) ? 5'd17 : 5'd3;
+    header_ok = (window[2:1] == 2'd2) ? avail_17 : avail_3;
+    header_bad = window[2:1] == 2'd3 ||
+                 (window[2:1] == 2'd2 && (window[7:3] > 5'd29 || window[12:8] > 5'd29));
+    stored_ok = window[15:0] == ~window[31:16];
+    align_bits = 3'd0 - step[2:0];
+    avail_next_32 = avail_next >= 8'd32;
   end
 
-  logic [2:0] align_bits;
-  assign align_bits = 3'd0 - bit_offset;
+  assign trailer_parts = (wrapper_q == WRAP_GZIP) ? 2'd2 : (wrapper_q == WRAP_ZLIB) ? 2'd1 : 2'd0;
+  assign select_fixed = header_step && header_ok && window[2:1] == 2'd1 && fixed_cached;
 
   always_comb begin
     aux_shift = '0;
-    aux_consume = '0;
-    byte_mode = 1'b0;
-    byte_count = '0;
+    if (header_step && header_ok) aux_shift = 7'(header_need);
     case (state)
-      S_DECODE:
-        if (use_held && !relookup) aux_shift = held_entry[4:0];
-      S_HEADER:
-        if (header_ok) begin
-          aux_shift = header_need;
-        end
       S_CL_LENGTHS:
-        if (cl_read == 0 && buffer_count >= cl_bulk_bytes) begin
-          aux_consume = cl_lengths_bits;
-        end else if (avail_3) begin
-          aux_shift = 5'd3;
-        end
+        if (cl_bulk_go) aux_shift = 7'(cl_lengths_bits);
       S_CL_SYMBOLS:
-        if (cl_go) begin
-          aux_shift = 5'(cl_need);
-        end
-      S_STORED_ALIGN, S_TRAILER: begin
-        aux_shift = 5'(align_bits);
-      end
-      S_STORED_LENGTH: begin
-        byte_mode = 1'b1;
-        if (avail_32) byte_count = 4'd4;
-      end
-      S_STORED_COPY: begin
-        byte_mode = 1'b1;
-        byte_count = stored_bytes;
-      end
-      S_TRAILER_BYTES: begin
-        byte_mode = 1'b1;
-        if (avail_32) byte_count = 4'd4;
-      end
+        if (cl_go) aux_shift = 7'(cl_need);
+      S_STORED_ALIGN, S_END, S_TRAILER:
+        aux_shift = 7'(align_bits);
       default: ;
     endcase
+    shift_next = aux_shift;
+    if (use_table != 3'b000)
+      shift_next = {2'b00, (lit_entry[4:0] & {5{use_table[0]}}) | (dist_entry[4:0] & {5{use_table[1]}}) |
+                           (long_entry[4:0] & {5{use_table[2]}})};
   end
 
-  // STAGE 2: TOKEN FROM ENTRY
-  logic        stage_valid;
-  logic        stage_direct;
-  logic [TOKEN_BITS-1:0] stage_direct_token;
-  logic [33:5] stage_entry;
-  logic [31:0] stage_window;
-  logic        stage_distance;
-  logic [8:0]  match_length;
+  // BYTE STEPS
+  // The bytes that the next cycle consumes, from next values only. A stored
+  // byte passes once it is in the window, up to 8 a cycle.
+  function automatic logic [3:0] copy_bytes(input logic [15:0] left, input logic [4:0] held, input logic room_next);
+    logic [3:0] bytes;
+    bytes = (held > 5'd8) ? 4'd8 : held[3:0];
+    if (left[15:3] == 0 && 16'(bytes) > left) bytes = left[3:0];
+    return room_next ? bytes : 4'd0;
+  endfunction
 
-  logic [2:0]  stage_kind;
+  always_comb begin
+    direct_next = '0;
+    case (state)
+      S_STORED_ALIGN: if (avail_next_32) direct_next = 4'd4;
+      S_STORED_LENGTH:
+        if (direct == 0) begin
+          if (avail_next_32) direct_next = 4'd4;
+        end else if (window[15:0] != 0 && stored_ok) begin
+          direct_next = copy_bytes(window[15:0], count_next, !fifo_count_next[4]);
+        end
+      S_STORED_COPY:
+        if (16'(direct) != stored_left) direct_next = copy_bytes(stored_left - 16'(direct), count_next, !fifo_count_next[4]);
+      S_END: if (!fifo_count[4] && trailer_parts != 0 && avail_next_32) direct_next = 4'd4;
+      S_TRAILER: if (trailer_parts != 0 && avail_next_32) direct_next = 4'd4;
+      S_TRAILER_BYTES:
+        if ((direct == 0 || trailer_part + 2'd1 != trailer_parts) && avail_next_32) direct_next = 4'd4;
+      default: ;
+    endcase
+    if (fail || rst || flush || stream_start) direct_next = '0;
+  end
+
+  // STAGE: TOKEN FROM THE REGISTERED ENTRY
+  // In a commit cycle aligned starts at the entry's first bit, so the extra
+  // bits are taken from it at the entry's offsets.
+  logic        push;
+  logic [TOKEN_BITS-1:0] push_token;
   logic [4:0]  extra_offset;
   logic [3:0]  extra_bits;
   logic [12:0] extra_value;
   logic [4:0]  pair_dsym;
   logic [15:0] distance;
   logic [8:0]  length;
-  logic [TOKEN_BITS-1:0] stage_token_value;
+  logic        entry_token;
+  logic        end_token;
 
   function automatic logic [3:0] distance_extra(input logic [4:0] dsym);
     if (dsym < 5'd4) return 4'd0;
@@ -496,77 +474,74 @@ module decode_core
   endfunction
 
   always_comb begin
-    stage_kind = stage_entry[7:5];
-    pair_dsym = stage_entry[21:17];
-    if (stage_distance) begin
-      extra_offset = 5'(stage_entry[15:12]);
-      extra_bits = stage_entry[11:8];
-    end else if (stage_kind == EK_PAIR) begin
-      extra_offset = stage_entry[26:22];
+    pair_dsym = entry[21:17];
+    if (dist_format) begin
+      extra_offset = 5'(entry[15:12]);
+      extra_bits = entry[11:8];
+    end else if (is_pair) begin
+      extra_offset = entry[26:22];
       extra_bits = distance_extra(pair_dsym);
     end else begin
-      extra_offset = stage_entry[25:21];
-      extra_bits = stage_entry[20:17];
+      extra_offset = entry[25:21];
+      extra_bits = entry[20:17];
     end
-    extra_value = 13'(stage_window >> extra_offset) & 13'((14'd1 << extra_bits) - 14'd1);
-    length = stage_entry[16:8] + 9'(extra_value);
-    if (stage_distance) distance = 16'(stage_entry[30:16]) + 16'd1 + 16'(extra_value);
+    extra_value = 13'(aligned[31:0] >> extra_offset) & 13'((14'd1 << extra_bits) - 14'd1);
+    length = entry[16:8] + 9'(extra_value);
+    if (dist_format) distance = 16'(entry[30:16]) + 16'd1 + 16'(extra_value);
     else distance = distance_base(pair_dsym) + 16'(extra_value);
 
-    stage_token_value = '0;
-    if (stage_direct) begin
-      stage_token_value = stage_direct_token;
-    end else if (stage_distance) begin
-      stage_token_value[1:0] = TK_MATCH;
-      stage_token_value[14:6] = match_length;
-      stage_token_value[37:22] = distance;
-    end else if (stage_kind == EK_PAIR) begin
-      stage_token_value[1:0] = TK_MATCH;
-      stage_token_value[14:6] = stage_entry[16:8];
-      stage_token_value[37:22] = distance;
-    end else begin
-      stage_token_value[1:0] = TK_LITS;
-      stage_token_value[5:2] = {2'b00, stage_entry[9:8]};
-      stage_token_value[29:6] = stage_entry[33:10];
-    end
-    stage_token = stage_valid && (stage_direct || stage_distance || stage_kind == EK_LIT ||
-                                  stage_kind == EK_PAIR);
-  end
+    entry_token = stage && !too_far && (is_lit || is_pair || is_dist);
+    end_token = (stage && !too_far && is_eob && final_block) || (state == S_END && !fifo_count[4]);
 
-  always_ff @(posedge clk) begin
-    if (stage_valid && !stage_direct && !stage_distance && stage_kind == EK_LEN) match_length <= length;
+    push_token = '0;
+    if (state == S_STORED_COPY) begin
+      // bytes past the count are not cleared, since the copier and framing ignore them
+      push_token = {buffer[63:0], direct, TK_LITS};
+    end else if (end_token) begin
+      push_token[1:0] = TK_END;
+    end else if (is_dist) begin
+      push_token[1:0] = TK_MATCH;
+      push_token[14:6] = pending_length;
+      push_token[37:22] = distance;
+    end else if (is_pair) begin
+      push_token[1:0] = TK_MATCH;
+      push_token[14:6] = entry[16:8];
+      push_token[37:22] = distance;
+    end else begin
+      push_token[1:0] = TK_LITS;
+      push_token[5:2] = {2'b00, entry[9:8]};
+      push_token[29:6] = entry[33:10];
+    end
+    push = entry_token || end_token || (state == S_STORED_COPY && direct != 0);
   end
 
   // OUTPUT COUNT
   // A match that reaches past the stream's output so far stops the core a
-  // cycle after its stage. The copier would find it later, after more input
+  // cycle after its commit. The copier would find it later, after more input
   // had been consumed, so the core keeps the bytes after the match's last bit
   // in far_leftover for bytes_in.
   logic [15:0] produced;             // stream output, saturated at 32,768
   logic [15:0] produced_next;
   logic [8:0]  token_bytes;
   logic        token_match;
-  logic        check_pending;        // a match is in stage 2, its check lands next cycle
-  logic        too_far;
   logic [4:0]  far_leftover;
 
   always_comb begin
-    token_match = stage_token_value[1:0] == TK_MATCH;
-    case (stage_token_value[1:0])
-      TK_LITS:  token_bytes = 9'(stage_token_value[5:2]);
-      TK_MATCH: token_bytes = stage_token_value[14:6];
+    token_match = push_token[1:0] == TK_MATCH;
+    case (push_token[1:0])
+      TK_LITS:  token_bytes = 9'(push_token[5:2]);
+      TK_MATCH: token_bytes = push_token[14:6];
       default:  token_bytes = '0;
     endcase
     produced_next = produced + 16'(token_bytes);
     if (produced_next > 16'd32768) produced_next = 16'd32768;
-    check_pending = stage_valid && !stage_direct && (stage_distance || stage_kind == EK_PAIR);
   end
 
   always_ff @(posedge clk) begin
-    too_far <= stage_token && token_match && stage_token_value[37:22] > produced;
-    if (stage_token) produced <= produced_next;
-    if (stage_token && token_match && !too_far && state != S_ERROR)
-      far_leftover <= 5'(merged_count) - 5'(bit_offset != 3'd0);
+    too_far <= push && token_match && push_token[37:22] > produced;
+    if (push) produced <= produced_next;
+    if (push && token_match && !too_far && state != S_ERROR)
+      far_leftover <= 5'((have - 8'(total)) >> 3) + 5'(take_bytes);
     else if (take)
       far_leftover <= far_leftover + 5'(in_bytes);
     if (rst || stream_start) produced <= '0;
@@ -576,13 +551,18 @@ module decode_core
   // TOKEN FIFO
   logic [TOKEN_BITS-1:0] fifo [TOKEN_FIFO_DEPTH];
   logic [3:0]  fifo_write, fifo_read;
+  logic        pop;
+
+  assign pop = tok_valid && tok_ready;
 
   always_ff @(posedge clk) begin
-    if (stage_token) fifo[fifo_write] <= stage_token_value;
+    if (push) fifo[fifo_write] <= push_token;
   end
 
   assign tok_valid = fifo_count != 0;
   assign tok = fifo[fifo_read];
+
+  assign fifo_count_next = fifo_count + 5'(push) - 5'(pop);
 
   always_ff @(posedge clk) begin
     if (rst || flush || stream_start) begin
@@ -590,44 +570,42 @@ module decode_core
       fifo_read <= '0;
       fifo_count <= '0;
     end else begin
-      if (stage_token) fifo_write <= fifo_write + 4'd1;
+      if (push) fifo_write <= fifo_write + 4'd1;
       if (pop) fifo_read <= fifo_read + 4'd1;
-      fifo_count <= fifo_count + 5'(stage_token) - 5'(pop);
+      fifo_count <= fifo_count_next;
     end
   end
 
   // MAIN SEQUENCE
-  logic        fail;
-  logic [7:0]  fail_code;
-  logic        starved_q;
   logic        hungry;
+  logic        index_wait;           // the tested entry failed on its index alone
+  logic        starved_q;
   logic        fixed_hit;
   logic        build_fixed_q;
-  phase_t      phase_next;
 
   always_comb begin
     fail = 1'b0;
     fail_code = ERR_OK;
     hungry = 1'b0;
-    case (state)
-      S_HEADER: begin
-        hungry = !header_ok;
-        if (header_ok && win_q[2:1] == 2'd3) begin
-          fail = 1'b1;
-          fail_code = ERR_BAD_BLOCK_TYPE;
-        end else if (header_ok && win_q[2:1] == 2'd2 && (win_q[7:3] > 5'd29 || win_q[12:8] > 5'd29)) begin
-          fail = 1'b1;
-          fail_code = ERR_TOO_MANY_SYMBOLS;
-        end
+    if (header_step) begin
+      hungry = !header_ok;
+      if (header_ok && window[2:1] == 2'd3) begin
+        fail = 1'b1;
+        fail_code = ERR_BAD_BLOCK_TYPE;
+      end else if (header_ok && window[2:1] == 2'd2 && (window[7:3] > 5'd29 || window[12:8] > 5'd29)) begin
+        fail = 1'b1;
+        fail_code = ERR_TOO_MANY_SYMBOLS;
       end
-      S_CL_LENGTHS: hungry = !avail_3;
+    end
+    case (state)
+      S_CL_LENGTHS: hungry = !cl_bulk_go;
       S_CL_BUILD:
         if (cl_step == 4'd7 && !cl_empty && cl_running + 11'(cl_longest_count) != 11'd128) begin
           fail = 1'b1;
           fail_code = ERR_BAD_CL_SET;
         end
       S_CL_SYMBOLS: begin
-        hungry = !cl_fast && !cl_fit_q && !header_full && 7'(cl_need) > avail;
+        hungry = !cl_fast && !cl_fit_q && !header_full && 8'(cl_need) > avail;
         if (repeat_bad) begin
           fail = 1'b1;
           fail_code = ERR_BAD_REPEAT;
@@ -639,25 +617,24 @@ module decode_core
           fail_code = set_error_code;
         end
       S_DECODE: begin
-        hungry = !relookup && !table_fit && addr_bits == avail;
-        if (table_commit && entry_kind == EK_ERR && !check_pending) begin
+        // The retry after a failed test waits on the same bits, unless the
+        // last byte has come in and only the index was missing.
+        if (testing && !fit && avail == lookup_bits && !(total_fits && input_final)) hungry = 1'b1;
+        if (read && !fast && starved_q && !(index_wait && input_final)) hungry = 1'b1;
+        if (stage && is_err) begin
           fail = 1'b1;
-          fail_code = (phase == P_LIT || phase == P_LONG_LIT) ? ERR_BAD_LITLEN_CODE : ERR_BAD_DIST_CODE;
-        end
-        if (code_error) begin
-          fail = 1'b1;
-          fail_code = code_error_code;
+          fail_code = dist_format ? ERR_BAD_DIST_CODE : ERR_BAD_LITLEN_CODE;
         end
       end
       S_STORED_LENGTH: begin
-        hungry = !avail_32;
-        if (!hungry && !stored_ok) begin
+        hungry = direct == 0 && !avail_32;
+        if (direct != 0 && !stored_ok) begin
           fail = 1'b1;
           fail_code = ERR_BAD_STORED_LEN;
         end
       end
-      S_STORED_COPY: hungry = merged_count == 0;
-      S_TRAILER_BYTES: hungry = !avail_32;
+      S_STORED_COPY: hungry = direct == 0 && avail[7:3] == 0;
+      S_TRAILER_BYTES: hungry = direct == 0 && !avail_32;
       default: ;
     endcase
     // zlib stops at the match, ahead of anything decoded after it
@@ -665,21 +642,6 @@ module decode_core
       fail = 1'b1;
       fail_code = ERR_DIST_TOO_FAR;
     end
-  end
-
-  always_comb begin
-    phase_next = phase;
-    if (table_commit)
-      case (phase)
-        P_LIT, P_LONG_LIT:
-          case (entry_kind)
-            EK_LEN: phase_next = P_DIST;
-            EK_SUB: phase_next = P_LONG_LIT;
-            default: phase_next = P_LIT;
-          endcase
-        default: phase_next = (entry_kind == EK_SUB) ? P_LONG_DIST : P_LIT;
-      endcase
-    if (state != S_DECODE) phase_next = P_LIT;
   end
 
   assign build_dynamic = state == S_CL_SYMBOLS && header_full;
@@ -694,89 +656,111 @@ module decode_core
     fixed_hit <= 1'b0;
     table_ready <= builder_ready || fixed_hit;
     trailer_valid <= 1'b0;
-    stage_valid <= 1'b0;
-    stage_direct <= 1'b0;
     header_full <= 1'b0;
     repeat_bad <= 1'b0;
 
-    // buffer, window and the source of the next entry
+    // bit buffer
+    buffer <= dropped;
     buffer_count <= count_next;
-    for (int j = 0; j < 5; j++) count_is[j] <= count_next == 4'(j);
-    held_entry <= table_entry;
-    use_held <= hold;
-    if (hold) begin
-      buffer <= merged;
-      win_q <= aligned[31:0];
-      use_table <= '0;
-    end else begin
-      if (byte_mode) begin
-        buffer <= byte_dropped;
-        win_q <= byte_dropped[31:0];
-      end else begin
-        buffer <= carry_sum[3] ? (dropped >> 8) : dropped;
-        win_q <= window_shifted;
-      end
-      bit_offset <= carry_sum[2:0];
-      use_table <= {phase_next == P_LONG_LIT || phase_next == P_LONG_DIST, phase_next == P_DIST,
-                    phase_next == P_LIT};
-      addr_bits <= avail_merged - 7'(window_shift);
+    for (int j = 0; j <= TAKE_LIMIT; j++) count_is[j] <= count_next == 5'(j);
+    beat_room <= count_next <= 5'(TAKE_LIMIT);
+    aligned <= aligned_next;
+    have <= have_next;
+    shift <= shift_next;
+    direct <= direct_next;
+    step <= 7'(step[2:0]) + shift_next + {direct_next, 3'b000};
+    avail <= avail_next;
+    beat_at <= have_next - {direct_next, 3'b000} - 8'(shift_next);
+    avail_before <= avail;
+    final_before <= input_final;
+
+    // lookups
+    read_before <= read;
+    fast_commit <= read && fast;
+    testing <= read && !fast;
+    if (read) begin
+      entry <= ({36{table_now[0]}} & lit_entry) | ({36{table_now[1]}} & dist_entry) |
+               ({36{table_now[2]}} & long_entry);
+      entry_table <= table_now;
+      lookup_bits <= avail_before - 8'(shift);
+      lookup_final <= final_before;
     end
-    phase <= phase_next;
-    relookup <= hold && take;
+
+    // The lookup read next, and whether the window of this cycle makes it fast
+    pending <= 1'b0;
+    fast <= avail >= 8'(FAST_BITS);
+    if (state == S_DECODE)
+      if (lookup_now && !room) begin
+        pending <= 1'b1;
+        lookup_table <= table_now;
+      end else if (!read && testing && fit) begin
+        fast <= avail - 8'(total) >= 8'(FAST_BITS);
+        if (!is_eob && !is_err) pending <= 1'b1;
+        lookup_table <= is_sub ? LONG : is_len ? DIST : ROOT;
+      end else if (!read && testing) begin
+        // a long entry that fails is looked up again from its root entry
+        pending <= 1'b1;
+        lookup_table <= entry_table[2] ? (long_from_dist ? DIST : ROOT) : entry_table;
+      end else if (!read && fast_commit) begin
+        pending <= is_sub;
+        lookup_table <= LONG;
+      end else if (!read) begin
+        pending <= 1'b1;
+        lookup_table <= pending_distance ? DIST : ROOT;
+      end
+
+    if (stage) begin
+      if (is_len) begin
+        pending_length <= length;
+        pending_distance <= 1'b1;
+      end
+      if (is_dist) pending_distance <= 1'b0;
+      if (is_sub) long_from_dist <= entry_table[1];
+    end
+
     starved_q <= hungry && !take;
-    code_error <= table_commit && entry_kind == EK_ERR && check_pending;
-    code_error_code <= (phase == P_LIT || phase == P_LONG_LIT) ? ERR_BAD_LITLEN_CODE : ERR_BAD_DIST_CODE;
-    cl_fit_q <= state == S_CL_SYMBOLS && !cl_go && !take && (cl_fit_q || (!cl_fast && 7'(cl_need) <= avail));
+    index_wait <= testing && !fit && total_fits;
+    cl_fit_q <= state == S_CL_SYMBOLS && !cl_go && (cl_fit_q || (!cl_fast && 8'(cl_need) <= avail));
+
+    if (header_step && header_ok && !header_bad) begin
+      final_block <= window[0];
+      case (window[2:1])
+        2'd0: state <= S_STORED_ALIGN;
+        2'd1:
+          if (fixed_cached) begin
+            fixed_hit <= 1'b1;
+            state <= S_DECODE;
+          end else begin
+            build_fixed_q <= 1'b1;
+            state <= S_BUILD;
+          end
+        default: begin
+          litlen_codes <= 9'd257 + 9'(window[7:3]);
+          dist_codes <= 6'd1 + 6'(window[12:8]);
+          cl_codes <= 5'd4 + 5'(window[16:13]);
+          cl_lengths_bits <= 7'd12 + 7'(window[16:13]) + {2'b00, window[16:13], 1'b0};
+          header_start <= 1'b1;
+          state <= S_CL_LENGTHS;
+        end
+      endcase
+    end else if (header_step && state == S_DECODE) begin
+      state <= S_HEADER;
+    end
 
     case (state)
-      S_HEADER:
-        // The header's own check rather than fail, which also carries the
-        // lookup errors from the EBR outputs.
-        if (header_ok && !header_bad) begin
-          final_block <= win_q[0];
-          case (win_q[2:1])
-            2'd0: state <= S_STORED_ALIGN;
-            2'd1:
-              if (fixed_cached) begin
-                fixed_hit <= 1'b1;
-                state <= S_DECODE;
-              end else begin
-                build_fixed_q <= 1'b1;
-                state <= S_BUILD;
-              end
-            default: begin
-              litlen_codes <= 9'd257 + 9'(win_q[7:3]);
-              dist_codes <= 6'd1 + 6'(win_q[12:8]);
-              cl_codes <= 5'd4 + 5'(win_q[16:13]);
-              cl_lengths_bits <= 7'd12 + 7'(win_q[16:13]) + {2'b00, win_q[16:13], 1'b0};
-              // The header takes 17 bits, so the offset moves on by one.
-              cl_bulk_bytes <= 4'((7'd19 + 7'(win_q[16:13]) + {2'b00, win_q[16:13], 1'b0} +
-                                   7'(3'(bit_offset + 3'd1))) >> 3);
-              header_start <= 1'b1;
-              cl_read <= '0;
-              cl_length <= '0;
-              state <= S_CL_LENGTHS;
-            end
-          endcase
-        end
-
       S_CL_LENGTHS:
-        if (cl_read == 0 && buffer_count >= cl_bulk_bytes) begin
+        if (cl_bulk_go) begin
           for (int i = 0; i < 19; i++)
-            cl_length[CL_ORDER[i]] <= (5'(i) < cl_codes) ? aligned[3*i +: 3] : 3'd0;
+            cl_length[CL_ORDER[i]] <= (5'(i) < cl_codes) ? cl_bulk[3*i +: 3] : 3'd0;
           cl_step <= '0;
           state <= S_CL_BUILD;
-        end else if (avail_3) begin
-          cl_length[CL_ORDER[cl_read]] <= win_q[2:0];
-          cl_read <= cl_read + 5'd1;
-          if (cl_read + 5'd1 == cl_codes) begin
-            cl_step <= '0;
-            state <= S_CL_BUILD;
-          end
         end
 
       S_CL_BUILD: begin
         cl_step <= cl_step + 4'd1;
+        cl_of_length <= cl_of_next;
+        cl_rank <= cl_rank_next;
+        cl_length_count <= cl_count_next;
         if (cl_step == 0) begin
           for (int s = 0; s < 19; s++) cl_total[s] <= 4'(cl_length[s]) + cl_extra(s);
           cl_longest_count <= 5'($countones(cl_is_longest));
@@ -790,7 +774,7 @@ module decode_core
           cl_running <= cl_running + (11'(cl_length_count) << (3'd7 - cl_build_length));
         end
         if (cl_step == 4'd7) begin
-          have <= '0;
+          have_lengths <= '0;
           remaining <= 9'(litlen_codes) + 9'(dist_codes);
           last_length <= '0;
           state <= S_CL_SYMBOLS;
@@ -803,8 +787,8 @@ module decode_core
           run_valid <= 1'b1;
           run_value <= repeat_value;
           run_count <= repeat_count;
-          run_position <= have;
-          have <= have + 9'(repeat_count);
+          run_position <= have_lengths;
+          have_lengths <= have_lengths + 9'(repeat_count);
           remaining <= remaining - 9'(repeat_count);
           last_length <= repeat_value;
           header_full <= repeat_fills;
@@ -817,52 +801,47 @@ module decode_core
         if (builder_ready) state <= S_DECODE;
 
       S_DECODE:
-        if (table_commit) begin
-          if (entry_kind == EK_EOB) state <= final_block ? S_TRAILER : S_HEADER;
-          if (entry_kind == EK_SUB) sub_saved <= {table_entry[21:18], table_entry[16:8]};
-          if (entry_kind == EK_LIT || entry_kind == EK_LEN || entry_kind == EK_PAIR) begin
-            stage_valid <= 1'b1;
-            stage_entry <= table_entry[33:5];
-            stage_window <= win_q;
-            stage_distance <= phase == P_DIST || phase == P_LONG_DIST;
-          end
+        if (stage && is_eob && final_block) begin
+          state <= (trailer_parts == 0) ? S_DONE : S_TRAILER;
+          if (trailer_parts == 0) accepting <= 1'b0;
+        end else if (stage && is_eob && testing) begin
+          state <= S_HEADER;
         end
 
       S_STORED_ALIGN: state <= S_STORED_LENGTH;
 
       S_STORED_LENGTH:
-        if (avail_32) begin
-          stored_left <= win_q[15:0];
-          stored_short <= win_q[15:3] == 0;
-          if (win_q[15:0] == 0) state <= final_block ? S_TRAILER : S_HEADER;
+        if (direct != 0) begin
+          stored_left <= window[15:0];
+          if (window[15:0] == 0) state <= final_block ? S_END : S_HEADER;
           else state <= S_STORED_COPY;
         end
 
       S_STORED_COPY:
-        if (stored_bytes != 0) begin
-          stage_valid <= 1'b1;
-          stage_direct <= 1'b1;
-          // bytes past the count are not cleared, since the copier and framing ignore them
-          stage_direct_token <= {merged[63:0], stored_bytes, TK_LITS};
-          stored_left <= stored_left - 16'(stored_bytes);
-          stored_short <= stored_left - 16'(stored_bytes) < 16'd8;
-          if (16'(stored_bytes) == stored_left) state <= final_block ? S_TRAILER : S_HEADER;
+        if (direct != 0) begin
+          stored_left <= stored_left - 16'(direct);
+          if (16'(direct) == stored_left) state <= final_block ? S_END : S_HEADER;
         end
 
-      S_TRAILER:
-        if (room) begin
-          stage_valid <= 1'b1;
-          stage_direct <= 1'b1;
-          stage_direct_token <= {68'd0, TK_END};
+      // A stored final block pushes END here, a coded one in its EOB's commit cycle.
+      S_END:
+        if (!fifo_count[4]) begin
           trailer_part <= '0;
           trailer <= '0;
           state <= (trailer_parts == 0) ? S_DONE : S_TRAILER_BYTES;
           if (trailer_parts == 0) accepting <= 1'b0;
         end
 
+      S_TRAILER: begin
+        trailer_part <= '0;
+        trailer <= '0;
+        state <= (trailer_parts == 0) ? S_DONE : S_TRAILER_BYTES;
+        if (trailer_parts == 0) accepting <= 1'b0;
+      end
+
       S_TRAILER_BYTES:
-        if (avail_32) begin
-          trailer[32*trailer_part +: 32] <= win_q;
+        if (direct != 0) begin
+          trailer[32*trailer_part +: 32] <= window[31:0];
           trailer_part <= trailer_part + 2'd1;
           if (trailer_part + 2'd1 == trailer_parts) begin
             trailer_valid <= 1'b1;
@@ -883,21 +862,26 @@ module decode_core
     if (rst || flush || stream_start) begin
       state <= (stream_start && !flush && !rst) ? S_HEADER : S_IDLE;
       accepting <= stream_start && !flush && !rst;
-      phase <= P_LIT;
-      use_table <= 3'b001;
       buffer <= '0;
       buffer_count <= '0;
-      count_is <= 5'b00001;
-      bit_offset <= '0;
-      win_q <= '0;
-      addr_bits <= '0;
-      relookup <= 1'b0;
-      code_error <= 1'b0;
+      count_is <= (TAKE_LIMIT + 1)'(1);
+      beat_room <= 1'b1;
+      aligned <= '0;
+      have <= '0;
+      shift <= '0;
+      direct <= '0;
+      step <= '0;
+      avail <= '0;
+      beat_at <= '0;
+      read_before <= 1'b0;
+      fast_commit <= 1'b0;
+      testing <= 1'b0;
+      pending <= 1'b0;
+      pending_distance <= 1'b0;
       cl_fit_q <= 1'b0;
       error_code <= ERR_OK;
       starved_q <= 1'b0;
       final_block <= 1'b0;
-      stage_valid <= 1'b0;
       header_full <= 1'b0;
       repeat_bad <= 1'b0;
     end
@@ -906,7 +890,7 @@ module decode_core
 
   assign done = state == S_DONE;
   assign leftover_bytes = (state == S_ERROR && error_code == ERR_DIST_TOO_FAR) ? far_leftover :
-                          (state == S_DONE || state == S_ERROR) ? 5'(buffer_count) - 5'(bit_offset != 3'd0) : 5'd0;
+                          (state == S_DONE || state == S_ERROR) ? 5'(avail >> 3) : 5'd0;
   assign error_valid = state == S_ERROR;
 
 endmodule

@@ -19,7 +19,7 @@ module table_builder
   input  logic        build_fixed,
   input  logic        select_fixed,     // fixed block header, lookups move to the set holding the fixed code
   input  logic        abort,            // stops a build and forgets both fixed marks
-  output logic        ready,            // last build cycle, lookups from the next cycle see the new set
+  output logic        ready,            // last build cycle, addresses from the next cycle read the new set
   output logic        set_error,        // pulse, code lengths rejected
   output logic [7:0]  set_error_code,
   output logic        fixed_cached,     // either set holds the fixed code
@@ -915,15 +915,16 @@ module table_builder
     end
   end
 
-  // The set flips as ready rises, so the lookup issued in the ready cycle
-  // already reads the new set. A fixed block header moves the lookup it
-  // issues to the other set when only that one holds the fixed code.
+  // The read ports take the set from read_set alone, so the set bit is a
+  // register and stays off the lookup address path. It flips as ready rises
+  // and after a fixed block header that finds the fixed code only in the
+  // other set, and the decoder forms its next address in the cycle after.
   assign lookup_set = read_set ^ (select_fixed && !fixed_held[read_set]);
 
   always_ff @(posedge clk) begin
-    lit_entry  <= {lit_b[{lookup_set, lit_addr}], lit_a[{lookup_set, lit_addr}]};
-    dist_entry <= {dist_b[{lookup_set, dist_addr}], dist_a[{lookup_set, dist_addr}]};
-    long_entry <= {long_b[{lookup_set, long_addr}], long_a[{lookup_set, long_addr}]};
+    lit_entry  <= {lit_b[{read_set, lit_addr}], lit_a[{read_set, lit_addr}]};
+    dist_entry <= {dist_b[{read_set, dist_addr}], dist_a[{read_set, dist_addr}]};
+    long_entry <= {long_b[{read_set, long_addr}], long_a[{read_set, long_addr}]};
   end
 
   // PER-LENGTH TABLE PORTS

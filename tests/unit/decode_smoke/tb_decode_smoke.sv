@@ -82,9 +82,9 @@ module tb_decode_smoke;
   initial trace = $test$plusargs("trace");
   always @(posedge clk)
     if (trace)
-      $display("%0d st %0d ph %0d cnt %0d bit %0d win %08x take %0d/%0d ent %09x relookup %0d commit %0d tokv %0d",
-               cycle_count, dut.state, dut.phase, dut.buffer_count, dut.bit_offset, dut.win_q, dut.take,
-               in_bytes, dut.table_entry, dut.relookup, dut.table_commit, tok_valid);
+      $display("%0d st %0d use %0d cnt %0d avail %0d win %010x take %0d/%0d ent %09x test %0d stage %0d tokv %0d",
+               cycle_count, dut.state, dut.use_table, dut.buffer_count, dut.avail, dut.window, dut.take,
+               in_bytes, dut.entry, dut.testing, dut.stage, tok_valid);
 
   // TABLE DUMP, in the reference model's format
   int table_file;

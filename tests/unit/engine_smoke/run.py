@@ -496,6 +496,7 @@ def engine_sources(core, replace=None):
     sources += [RTL / 'engine' / name for name in names]
     if core == 'real':
         sources += sorted(p for p in (RTL / 'engine').glob('*.sv') if p not in sources)
+        sources += [RTL / 'prim' / name for name in ('LUT4.sv', 'PFUMX.sv', 'L6MUX21.sv')]
     else:
         sources.append(HERE / 'decode_core_stub.sv')
     if replace is not None:
