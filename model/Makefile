@@ -4,7 +4,7 @@ CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
 MODEL_DIR ?= $(CURDIR)
 
-LIBRARY_SOURCES = inflate_model.cpp decode_tables.cpp corpus.cpp
+LIBRARY_SOURCES = inflate_model.cpp decode_tables.cpp corpus.cpp trace_check.cpp
 HEADERS = $(wildcard $(MODEL_DIR)/*.h)
 LIBRARY = $(BUILD)/libinflate_model.a
 TOOLS = $(BUILD)/inflate_model $(BUILD)/model_check $(BUILD)/table_study $(BUILD)/sysmodel
@@ -44,18 +44,29 @@ study: $(BUILD)/table_study
 system: $(BUILD)/sysmodel
 	$(BUILD)/sysmodel --manifest $(CORPUS)/manifest.tsv
 
-# The check must reject a model with a planted fault: the length base of
-# code 265 is moved from 11 to 12 in a copy of the sources. Exit 1 is a
-# mismatch; exit 2 or a crash means the check did not run, and fails here.
-planted:
-	rm -rf $(BUILD)/planted && mkdir -p $(BUILD)/planted/src
-	cp $(MODEL_DIR)/*.h $(MODEL_DIR)/*.cpp $(BUILD)/planted/src/
-	sed -i 's/10, 11,  13,  15/10, 12,  13,  15/' $(BUILD)/planted/src/decode_tables.cpp
-	! cmp -s $(MODEL_DIR)/decode_tables.cpp $(BUILD)/planted/src/decode_tables.cpp
-	$(MAKE) -f $(MODEL_DIR)/Makefile MODEL_DIR=$(BUILD)/planted/src BUILD=$(BUILD)/planted $(BUILD)/planted/model_check
-	status=0; $(BUILD)/planted/model_check --manifest $(CORPUS)/manifest.tsv --quiet --rate-floor 0 \
-	  > $(BUILD)/planted/check.log || status=$$?; tail -1 $(BUILD)/planted/check.log; test $$status -eq 1
-	@echo "planted fault detected"
+# PLANTED FAULTS
+# The check must reject a model with a planted fault in a copy of the sources.
+# Exit 1 is a mismatch; exit 2 or a crash means the check did not run, and
+# fails here. The table fault moves the length base of code 265 from 11 to 12,
+# and the timing fault reads a block's first lookup a cycle early, as the
+# rules before the rebuilt decode loop did.
+tables_FILE = decode_tables.cpp
+tables_FAULT = s/10, 11,  13,  15/10, 12,  13,  15/
+timing_FILE = engine_timing.h
+timing_FAULT = s/kBlockStartCycles = 1;/kBlockStartCycles = 0;/
+
+planted: planted-tables planted-timing
+
+planted-%:
+	rm -rf $(BUILD)/planted-$* && mkdir -p $(BUILD)/planted-$*/src
+	cp $(MODEL_DIR)/*.h $(MODEL_DIR)/*.cpp $(BUILD)/planted-$*/src/
+	sed -i '$($*_FAULT)' $(BUILD)/planted-$*/src/$($*_FILE)
+	! cmp -s $(MODEL_DIR)/$($*_FILE) $(BUILD)/planted-$*/src/$($*_FILE)
+	$(MAKE) -f $(MODEL_DIR)/Makefile MODEL_DIR=$(BUILD)/planted-$*/src BUILD=$(BUILD)/planted-$* \
+	  $(BUILD)/planted-$*/model_check
+	status=0; $(BUILD)/planted-$*/model_check --manifest $(CORPUS)/manifest.tsv --quiet --rate-floor 0 \
+	  > $(BUILD)/planted-$*/check.log || status=$$?; tail -1 $(BUILD)/planted-$*/check.log; test $$status -eq 1
+	@echo "planted $* fault detected"
 
 clean:
 	rm -rf $(BUILD)

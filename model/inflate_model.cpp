@@ -313,8 +313,9 @@ struct InflateModel::State {
     for (;;) {
       uint64_t oldest = cycle;
       int ahead = lookup && last_read >= 0 && uint64_t(last_read) + 1 == cycle;
-      if (queued(cycle, &oldest) + ahead < kTokenFifoDepth) return cycle;
-      cycle = std::max(cycle + 1, oldest + 1);
+      int count = queued(cycle, &oldest);
+      if (count + ahead < kTokenFifoDepth) return cycle;
+      cycle = count < kTokenFifoDepth ? cycle + 1 : std::max(cycle + 1, oldest + 1);
     }
   }
 

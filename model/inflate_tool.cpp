@@ -22,6 +22,8 @@ void usage() {
                "  --out-limit N             out_limit of every job (default 0, none)\n"
                "  --out FILE                write the decompressed bytes\n"
                "  --dump-tables FILE        write every table set built\n"
+               "  --trace FILE              write every lookup and token, cycle by cycle\n"
+               "  --trace-job N             trace job N only (default every job)\n"
                "%s",
                kModelOptionsHelp);
 }
@@ -35,7 +37,8 @@ int main(int argc, char** argv) {
   int split = 1;
   uint64_t seed = 1;
   uint32_t out_limit = 0;
-  std::string input_path, out_path, dump_path;
+  std::string input_path, out_path, dump_path, trace_path;
+  long trace_job = -1;
 
   try {
     for (int i = 1; i < argc; i++) {
@@ -57,6 +60,10 @@ int main(int argc, char** argv) {
         out_path = argv[++i];
       } else if (a == "--dump-tables" && i + 1 < argc) {
         dump_path = argv[++i];
+      } else if (a == "--trace" && i + 1 < argc) {
+        trace_path = argv[++i];
+      } else if (a == "--trace-job" && i + 1 < argc) {
+        trace_job = std::stol(argv[++i]);
       } else if (a[0] != '-' && input_path.empty()) {
         input_path = a;
       } else {
@@ -86,6 +93,16 @@ int main(int argc, char** argv) {
       if (!dump) throw std::runtime_error("cannot write " + dump_path);
       model.dump_tables_to(&dump);
     }
+    std::ofstream trace;
+    bool tracing = false;
+    if (!trace_path.empty()) {
+      trace.open(trace_path);
+      if (!trace) throw std::runtime_error("cannot write " + trace_path);
+      if (trace_job >= long(ends.size())) throw std::runtime_error("no job " + std::to_string(trace_job));
+      model.trace_to([&](const TraceRecord& record) {
+        if (tracing) write_trace_line(trace, record);
+      });
+    }
     std::ofstream out;
     if (!out_path.empty()) {
       out.open(out_path, std::ios::binary);
@@ -106,6 +123,7 @@ int main(int argc, char** argv) {
       job.end = j + 1 == ends.size();
       job.wrapper = wrapper;
       job.out_limit = out_limit;
+      tracing = trace_job < 0 || size_t(trace_job) == j;
       JobResult r = model.run(job);
       if (out) out.write(reinterpret_cast<const char*>(r.output.data()), r.output.size());
       std::string ready;

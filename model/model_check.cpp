@@ -12,6 +12,7 @@
 #include "corpus.h"
 #include "engine_timing.h"
 #include "inflate_model.h"
+#include "trace_check.h"
 
 using namespace hi;
 
@@ -109,8 +110,10 @@ struct Run {
   int long_dist_entries = 0;
 };
 
-Run run_model(const CorpusStream& s, const ModelConfig& config, const std::vector<size_t>& ends) {
+Run run_model(const CorpusStream& s, const ModelConfig& config, const std::vector<size_t>& ends,
+              TraceCheck& check) {
   InflateModel model(config);
+  model.trace_to([&](const TraceRecord& record) { check(record); });
   Run run;
   size_t from = 0;
   for (size_t j = 0; j < ends.size(); j++) {
@@ -132,6 +135,7 @@ Run run_model(const CorpusStream& s, const ModelConfig& config, const std::vecto
     run.long_dist_entries = std::max(run.long_dist_entries, r.long_dist_entries);
     from = ends[j];
   }
+  check.finish();
   return run;
 }
 
@@ -154,6 +158,13 @@ struct Comparison {
   std::vector<std::string> faults;
   Run one;
   bool short_of_zlib = false;
+  uint64_t traced_reads = 0;
+  uint64_t traced_tokens = 0;
+  uint64_t traced_slow = 0;
+  uint64_t traced_retries = 0;
+  uint64_t traced_long_retries = 0;
+  uint64_t traced_stalls = 0;
+  int traces_failed = 0;
 };
 
 // Model against zlib, whole and cut into jobs, and against the manifest's verdict
@@ -164,12 +175,26 @@ Comparison compare(const CorpusStream& s, const ModelConfig& config, int jobs, u
   Run& one = c.one;
   ZlibResult z = zlib_inflate(s.data, s.wrapper);
   Run split;
+  TraceCheck one_trace(config), split_trace(config);
   try {
-    one = run_model(s, config, {s.data.size()});
-    split = run_model(s, config, split_points(s.data.size(), jobs, seed ^ name_hash(s.name)));
+    one = run_model(s, config, {s.data.size()}, one_trace);
+    split = run_model(s, config, split_points(s.data.size(), jobs, seed ^ name_hash(s.name)), split_trace);
   } catch (const std::exception& e) {
     faults.push_back(std::string("model threw: ") + e.what());
     return c;
+  }
+
+  // CYCLE RULES
+  for (const TraceCheck* t : {&one_trace, &split_trace}) {
+    c.traced_reads += t->reads();
+    c.traced_tokens += t->tokens();
+    c.traced_slow += t->slow();
+    c.traced_retries += t->retries();
+    c.traced_long_retries += t->long_retries();
+    c.traced_stalls += t->stalls();
+    c.traces_failed += !t->faults().empty();
+    for (const auto& f : t->faults())
+      faults.push_back(std::string(t == &one_trace ? "whole" : "split") + " run, " + f);
   }
 
   // VERDICTS
@@ -311,6 +336,18 @@ int main(int argc, char** argv) {
   GroupTotal all;
   int passed = 0, failed = 0;
   int short_of_zlib = 0;
+  Comparison traced;
+  uint64_t traced_runs = 0;
+  auto count_trace = [&](const Comparison& c) {
+    traced_runs += 2;
+    traced.traced_reads += c.traced_reads;
+    traced.traced_tokens += c.traced_tokens;
+    traced.traced_slow += c.traced_slow;
+    traced.traced_retries += c.traced_retries;
+    traced.traced_long_retries += c.traced_long_retries;
+    traced.traced_stalls += c.traced_stalls;
+    traced.traces_failed += c.traces_failed;
+  };
   uint64_t dynamic_blocks = 0;
   uint32_t worst_ready = 0;
   std::string worst_ready_stream;
@@ -319,6 +356,7 @@ int main(int argc, char** argv) {
     Comparison c = compare(s, config, jobs, seed, true);
     const Run& one = c.one;
     short_of_zlib += c.short_of_zlib;
+    count_trace(c);
 
     // TABLE-READY LATENCY
     for (size_t b = 0; b < one.table_ready.size(); b++) {
@@ -368,6 +406,7 @@ int main(int argc, char** argv) {
     for (int m = 0; m < mutants; m++) {
       CorpusStream variant = mutant(s, random, m);
       Comparison c = compare(variant, config, jobs, seed, false);
+      count_trace(c);
       mutants_compared++;
       short_of_zlib += c.short_of_zlib;
       mutant_verdicts[error_name(c.one.verdict)]++;
@@ -404,6 +443,12 @@ int main(int argc, char** argv) {
               worst_ready_stream.c_str(), timing::kTableReadyLimit);
 
   std::printf("TRUNCATED streams ending short of zlib's output: %d\n", short_of_zlib);
+  auto count = [](uint64_t n) { return static_cast<unsigned long long>(n); };
+  std::printf("cycle rules: %llu runs replayed, %llu reads (%llu slow, %llu failed fits, %llu of them long,"
+              " %llu held for token room) and %llu tokens, %d runs with faults\n",
+              count(traced_runs), count(traced.traced_reads), count(traced.traced_slow),
+              count(traced.traced_retries), count(traced.traced_long_retries),
+              count(traced.traced_stalls), count(traced.traced_tokens), traced.traces_failed);
 
   // LONG-TABLE REGIONS
   // The bounds cover every complete code that a dynamic header can carry
