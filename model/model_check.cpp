@@ -106,6 +106,7 @@ struct Run {
   uint64_t cycles = 0;
   uint64_t bytes_in = 0;
   std::vector<uint32_t> table_ready;
+  std::vector<uint32_t> table_build;
   int long_litlen_entries = 0;
   int long_dist_entries = 0;
 };
@@ -131,6 +132,7 @@ Run run_model(const CorpusStream& s, const ModelConfig& config, const std::vecto
     run.cycles += r.cycles;
     run.bytes_in += r.bytes_in;
     run.table_ready.insert(run.table_ready.end(), r.table_ready.begin(), r.table_ready.end());
+    run.table_build.insert(run.table_build.end(), r.table_build.begin(), r.table_build.end());
     run.long_litlen_entries = std::max(run.long_litlen_entries, r.long_litlen_entries);
     run.long_dist_entries = std::max(run.long_dist_entries, r.long_dist_entries);
     from = ends[j];
@@ -264,7 +266,7 @@ void usage() {
                "  --seed N            seed of the split points and mutants (default 1)\n"
                "  --mutants N         also compare N mutants of every stream under 64 KB\n"
                "  --rate-floor X      bytes a cycle the average must reach (default 2.0, 0 for none)\n"
-               "  --latency-out FILE  write every dynamic block's table-ready latency\n"
+               "  --latency-out FILE  write every dynamic block's table-ready latency and build cycles\n"
                "  --quiet             print mismatches and the summary only\n"
                "%s",
                kModelOptionsHelp);
@@ -324,7 +326,7 @@ int main(int argc, char** argv) {
       std::fprintf(stderr, "model_check: cannot write %s\n", latency_path.c_str());
       return 2;
     }
-    latency << "name\tblock\tcycles\n";
+    latency << "name\tblock\tcycles\tbuild\n";
   }
 
   std::printf("# model %s\n", describe_config(config).c_str());
@@ -349,7 +351,7 @@ int main(int argc, char** argv) {
     traced.traces_failed += c.traces_failed;
   };
   uint64_t dynamic_blocks = 0;
-  uint32_t worst_ready = 0;
+  uint32_t worst_ready = 0, worst_build = 0;
   std::string worst_ready_stream;
   int most_long_litlen = 0, most_long_dist = 0;
   for (const CorpusStream& s : corpus) {
@@ -361,7 +363,8 @@ int main(int argc, char** argv) {
     // TABLE-READY LATENCY
     for (size_t b = 0; b < one.table_ready.size(); b++) {
       uint32_t l = one.table_ready[b];
-      if (latency) latency << s.name << "\t" << b << "\t" << l << "\n";
+      if (latency) latency << s.name << "\t" << b << "\t" << l << "\t" << one.table_build[b] << "\n";
+      worst_build = std::max(worst_build, one.table_build[b]);
       if (l > worst_ready) {
         worst_ready = l;
         worst_ready_stream = s.name;
@@ -438,9 +441,10 @@ int main(int argc, char** argv) {
               static_cast<unsigned long long>(all.cycles), average);
   std::printf("mean of the streams' own rates %.3f\n",
               all.streams ? all.rate_sum / all.streams : 0.0);
-  std::printf("table-ready latency: %llu dynamic blocks, maximum %u cycles (%s), limit %d\n",
+  std::printf("table-ready latency from the header's last bit: %llu dynamic blocks, maximum %u cycles"
+              " (%s), limit %d; builds up to %u cycles\n",
               static_cast<unsigned long long>(dynamic_blocks), worst_ready,
-              worst_ready_stream.c_str(), timing::kTableReadyLimit);
+              worst_ready_stream.c_str(), timing::kTableReadyLimit, worst_build);
 
   std::printf("TRUNCATED streams ending short of zlib's output: %d\n", short_of_zlib);
   auto count = [](uint64_t n) { return static_cast<unsigned long long>(n); };
