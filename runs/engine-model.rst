@@ -172,3 +172,143 @@ Over the full corpus of 227 streams (``make model-check-full``)::
 
 The four flushed streams give 2.03 to 2.13 bytes a cycle, and 6,320
 mutants still match zlib.
+
+Rebuilt decode loop
+-------------------
+
+Commit: 4a1078d
+
+The model now counts cycles by the Engine timing rules written for the
+rebuilt decode loop. The window runs a cycle behind the intake, a lookup is
+fast only while the window of the cycle that selected it holds 71 bits, a
+slow lookup is tested a cycle after its read and read again once it would
+fit, a ``SUB`` takes a cycle to form the long-code address, and a block's
+first lookup is read a cycle later than before. Where the rules left a
+choice, the model's reading is written into the specification's Engine
+timing section. We ran the full corpus on the model before the change
+(51e12d0) and after it, with the same commands::
+
+   make corpus-full
+   build/model/model_check build/corpus/manifest.tsv --mutants 40 \
+     --latency-out build/model/table_ready.tsv
+
+Outputs, check values and verdicts are unchanged for every stream, whole and
+in three jobs, and for all 6,320 mutants. From the report after the change::
+
+  crafted             18 streams       971083 bytes       497061 cycles  1.954
+  storage            166 streams     47753216 bytes     14805212 cycles  3.225
+  corpus             184 streams     48724299 bytes     15302273 cycles  3.184
+  mean of the streams' own rates 3.574
+  table-ready latency from the header's last bit: 1260 dynamic blocks, maximum 1104 cycles (split_blocks), limit 1500; builds up to 822 cycles
+  cycle rules: 13094 runs replayed, 61705331 reads (54037 slow, 4939 failed fits, 0 of them long, 3011722 held for token room) and 57287090 tokens, 0 runs with faults
+  average 3.184 bytes a cycle, floor 2.0: met
+  230 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Full corpus, streams ending OK
+     - before (51e12d0)
+     - after (4a1078d)
+   * - bytes a cycle, total bytes over total cycles
+     - 3.251
+     - 3.184
+   * - storage, crafted
+     - 3.294, 1.987
+     - 3.225, 1.954
+   * - mean of the streams' own rates
+     - 3.607
+     - 3.574
+   * - ``text_320k_l6_zlib_full8k``
+     - 2.027
+     - 2.002
+   * - ``csv_640k_l6_raw_full8k``
+     - 2.116
+     - 2.107
+   * - ``mixed_768k_l6_gzip_full8k``
+     - 2.042
+     - 1.993
+   * - ``text_320k_l6_raw_partial8k``
+     - 2.696
+     - 2.680
+   * - table-ready latency, 1,260 dynamic blocks
+     - 822 (build alone)
+     - 1,104 from the header's last bit
+   * - CI set (70 streams), bytes a cycle
+     - 1.211
+     - 1.201
+   * - full check, one core
+     - 4 s
+     - 46 s
+
+The flushed streams' worst table-ready latencies are 935, 936, 1,098 and 937
+cycles in the order of the table. The latency is now measured from the later
+of the cycle that takes the header's last bit and the block's header cycle,
+so it includes the decoding of the header. The old figure was the build
+alone, which is still 822 cycles at most.
+
+Almost all of the loss is the ``SUB`` address cycle. With that one constant
+set back to 0 in a copy of the model the corpus gives 3.251 bytes a cycle
+again. Setting back the block-start cycle saves 1,277 cycles over the corpus
+and the window's cycle of delay 184. Slow lookups are 0.09% of the reads,
+because the intake runs far ahead of the decoder except at a job's start
+and a stream's end. Streams with many long codes lose the most, up to 6.7%
+for ``mixed_768k`` at level 1.
+
+Cycle rules checked
+-------------------
+
+``inflate_model --trace FILE`` writes every read and token of a run, with an
+optional ``--trace-job N``. ``model_check`` feeds the same records of every
+run, whole, split and mutant, to a checker (``model/trace_check.cpp``) that
+replays them against the rules with the figures typed in from the
+specification, not taken from ``engine_timing.h``. It checks each read's
+window, fast flag, commit, table and the cycle it must fall in, each token's
+push and the copier's take, and each block's build and first read.
+
+On its first run the checker failed 12 runs of the CI set. After a ``LEN``
+met a FIFO of 15 tokens, the model held the distance lookup until the oldest
+token left, although the rule lets it read in the next cycle, once the
+``LEN`` no longer counts. The figures above are from the fixed model, whose
+corpus total changed by 46 cycles.
+
+A planted constant in a copy of the model makes the check fail on the CI set
+for each constant we tried (exit 1 each time).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Planted in ``engine_timing.h``
+     - CI set, checks failed of 71
+   * - block-start cycle 0 (``make planted``)
+     - 58
+   * - fast window of one entry and the index
+     - 58
+   * - token FIFO of 15
+     - 10
+   * - window without its cycle of delay
+     - 58
+   * - ``SUB`` address cycle 0
+     - 50
+   * - fit test two cycles
+     - 58
+   * - block header two cycles
+     - 14
+
+A fast threshold of 9 bits also trips the model's own check that a fast
+lookup lies within its window. The rate floor still fails on an engine
+without ``PAIR`` entries, with one literal an entry and an 8-way shifter
+(1.780 bytes a cycle, exit 1), and the table-ready limit with a 12-bit
+literal/length root (4,688 cycles on the CI set).
+
+Not checked
+-----------
+
+No long entry failed its fit test in any run, whole, in 3 or in 40 jobs.
+The long entry's select window is two cycles after the ``SUB``'s, which
+adds 16 bytes while the job has input, so the rule is never reached at 8
+bytes a cycle. The trace has not yet been compared with the RTL, which is
+being rebuilt to these rules. The checker follows the rules as the model
+reads them, so it cannot catch a misreading that both share.

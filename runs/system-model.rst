@@ -207,3 +207,60 @@ gives::
 A is bound by the outbound link as before. B falls from 695.9 to
 670.7 MB/s. We did not run the model apart on the new streams and on the
 builder change, so the share of each is not known.
+
+Rebuilt decode loop
+-------------------
+
+Commit: 4a1078d
+
+With the engine model counting the rebuilt decode loop's cycles, the engine
+rate on the mix in 64 KB jobs falls from 3.251 to 3.184 bytes a cycle.
+We ran ``sysmodel --manifest build/corpus/manifest.tsv`` with seeds 1 to 3,
+for 400 ms, and on the low-ratio part of the storage group
+(``--group storage --ratio-below 2.5``, 109 streams at 1.984:1), on the
+model before the change (51e12d0) and after it::
+
+  variant A: 4 engines at 90 MHz, one stream each
+    output     857.4 MB/s, bar 720 MB/s: met
+    outbound  891.0 MB/s of 900 raw, load  99.0%, margin   1.0%
+    engines  busy 75.1%, input-starved 5.7%, output-blocked 18.3%, swap 0.0%, idle 0.8%; 3.17 bytes a busy cycle
+  variant B: 3 engines, 256 streams, switch per 128 KB of output
+    output     663.5 MB/s, bar 400 MB/s: met
+    engines  busy 77.8%, input-starved 3.3%, output-blocked 1.9%, swap 17.0%, idle 0.0%; 3.16 bytes a busy cycle
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - A and B, MB/s
+     - before (51e12d0)
+     - after (4a1078d)
+   * - seed 1
+     - 858.0, 670.7
+     - 857.4, 663.5
+   * - seed 2
+     - 856.3, 666.9
+     - 855.6, 661.3
+   * - seed 3
+     - 850.6, 676.5
+     - 850.0, 668.3
+   * - 400 ms
+     - 857.1, 666.0
+     - 856.8, 658.3
+   * - low-ratio storage streams
+     - 816.2, 568.1
+     - 813.7, 554.5
+   * - engine rate on the low-ratio streams
+     - 2.830
+     - 2.745
+
+A is still held by the outbound link, so it barely moves, and B loses about
+1%. Review row R8 rests on the engines running well above 2.0 bytes a cycle,
+and they still do: 3.184 on the mix and 2.745 on the low-ratio streams,
+where A stays 13% above its bar and B 39%.
+The degraded engine (``--no-pair --max-literals 1 --shift-limit 7``, 1.780
+bytes a cycle) with SDRAM at 60 MB/s still misses both bars (628.2 and
+294.5 MB/s, exit 1).
+
+Nothing in the system model itself changed, and the limits of the earlier
+runs still apply.
