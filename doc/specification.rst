@@ -587,9 +587,9 @@ The following rules settle what the list above leaves open:
   whose select window would hold the long entry's ``total`` bits.
 * Any lookup read in the cycle before counts in the token rule, a ``LEN``
   included, although it pushes no token.
-* A lookup whose bits run past the end of its job waits for the next job
-  without a read in this one, and reads that the RTL makes on it meanwhile
-  are not counted. The first lookup of a job is read in cycle 1 at the
+* A lookup whose bits, with the index where it needs one, run past the end
+  of its job waits for the next job without a read in this one, and reads
+  that the RTL makes on it meanwhile are not counted. The first lookup of a job is read in cycle 1 at the
   earliest, and no read of the previous job counts in the window or token
   rules.
 * A match whose distance is beyond the output ends the job in its commit
