@@ -15,6 +15,10 @@ DECODE := $(PKG) $(ROOT)/rtl/engine/table_builder.sv $(sort $(wildcard $(ROOT)/r
 COPIER := $(PKG) $(ROOT)/rtl/common/hi_fifo.sv $(ROOT)/rtl/common/hi_ram_sdp.sv \
           $(ROOT)/rtl/engine/history_copier.sv
 REF    := $(CURDIR)/decode_core/deflate_ref.h
+MODEL_DIR ?= $(ROOT)/model
+MODEL  := $(MODEL_DIR)/inflate_model.cpp $(MODEL_DIR)/decode_tables.cpp
+STREAMS := $(OUT)/decode_core/streams/manifest.tsv
+TRACE  := $(if $(shell grep -l trace_to $(MODEL_DIR)/inflate_model.h 2>/dev/null),-DMODEL_TRACE)
 
 VERILATE := verilator --cc --exe --build -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --assert \
             -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/decode_core" -LDFLAGS -lz
@@ -33,11 +37,16 @@ fresh:
 	rm -rf $(OUT)/results
 
 # BUILDS
-$(OUT)/decode_core/Vdecode_core: decode_core/tb_decode_core.cpp $(REF) $(DECODE)
+# The decode core testbench links the reference model for its cycle counts.
+$(OUT)/decode_core/Vdecode_core: decode_core/tb_decode_core.cpp decode_core/decode_ref.h $(DECODE) $(MODEL) \
+                                 $(wildcard $(MODEL_DIR)/*.h)
 	@mkdir -p $(@D)
-	$(VERILATE) --top-module decode_core -Mdir $(@D) -o Vdecode_core \
-	  $(DECODE) $(CURDIR)/decode_core/tb_decode_core.cpp > $(@D)/build.log 2>&1 || \
+	$(VERILATE) --top-module decode_core -Mdir $(@D) -o Vdecode_core -CFLAGS "-I$(MODEL_DIR) $(TRACE)" \
+	  $(DECODE) $(CURDIR)/decode_core/tb_decode_core.cpp $(MODEL) > $(@D)/build.log 2>&1 || \
 	  { tail -30 $(@D)/build.log; exit 1; }
+
+$(STREAMS): $(ROOT)/tests/cases/gen_decode_core.py $(ROOT)/tests/cases/deflate_writer.py
+	python3 $(ROOT)/tests/cases/gen_decode_core.py --out $(@D) > /dev/null
 
 $(OUT)/table_builder/Vtable_builder: table_builder/tb_table_builder.cpp $(REF) $(DECODE)
 	@mkdir -p $(@D)
@@ -73,8 +82,8 @@ unit: $(UNIT)
 
 # The build runs inside the recorded command, so a build failure is a
 # failed test and the other folders still run.
-DECODE_RUN  = $(MAKE) --no-print-directory $(OUT)/decode_core/Vdecode_core && \
-              $(OUT)/decode_core/Vdecode_core --manifest $(CORPUS)/manifest.tsv --seed $(SEED)
+DECODE_RUN  = $(MAKE) --no-print-directory $(OUT)/decode_core/Vdecode_core $(STREAMS) && \
+              $(OUT)/decode_core/Vdecode_core --manifest $(STREAMS) --seed $(SEED)
 BUILDER_RUN = $(MAKE) --no-print-directory $(OUT)/table_builder/Vtable_builder && \
               $(OUT)/table_builder/Vtable_builder --manifest $(CORPUS)/manifest.tsv --seed $(SEED)
 COPIER_RUN  = $(MAKE) --no-print-directory $(OUT)/history_copier/Vhistory_copier && \
@@ -105,7 +114,7 @@ endef
 planted: $(addprefix planted-,$(UNIT))
 
 planted-decode_core:
-	$(call expect_failure,decode_core,$(DECODE_RUN) --plant)
+	$(call expect_failure,decode_core,$(DECODE_RUN) --plant token)
 
 planted-table_builder:
 	$(call expect_failure,table_builder,$(BUILDER_RUN) --plant)

@@ -1,35 +1,32 @@
 #include <algorithm>
+#include <chrono>
 #include <cstdarg>
 #include <cstdio>
 #include <cstdlib>
+#include <functional>
 #include <map>
 #include <memory>
 #include <random>
 #include <set>
+#include <sstream>
 #include <string>
 #include <vector>
 
 #include "Vdecode_core.h"
-#include "deflate_ref.h"
+#include "decode_ref.h"
+#include "inflate_model.h"
 #include "verilated.h"
 
-using namespace unit;
+using namespace decode_ref;
 
 namespace {
 
 constexpr int kTableReadyLimit = 1500;
-
-int passed = 0;
-int failed = 0;
-
-void result(bool ok, const std::string& name, const std::string& detail) {
-  std::printf("%s %s%s%s\n", ok ? "PASS" : "FAIL", name.c_str(), detail.empty() ? "" : ": ",
-              detail.c_str());
-  (ok ? passed : failed)++;
-}
+constexpr int kFifoDepth = 16;
+constexpr int kBreakLimit = 4000;  // cycles a break may wait for the decoder
 
 std::string format(const char* fmt, ...) {
-  char text[512];
+  char text[1024];
   va_list args;
   va_start(args, fmt);
   std::vsnprintf(text, sizeof text, fmt, args);
@@ -37,49 +34,85 @@ std::string format(const char* fmt, ...) {
   return text;
 }
 
+int passed = 0;
+int failed = 0;
+
+void result(bool ok, const std::string& name, const std::string& detail) {
+  std::printf("%s %s%s%s\n", ok ? "PASS" : "FAIL", name.c_str(), detail.empty() ? "" : ": ", detail.c_str());
+  std::fflush(stdout);
+  (ok ? passed : failed)++;
+}
+
 // RUN SETTINGS
+enum class Ready { kCopier, kHeld, kRandom };
+
+struct Break {
+  size_t at;   // byte offset where the input stops
+  bool job;    // a job boundary: the next beat starts a new job
+};
+
 struct Feed {
-  int wrapper = 0;
-  double in_stall = 0.0;              // chance that a beat is held back a cycle
-  double tok_stall = 0.0;             // chance that tok_ready is low
-  int max_beat = 8;                   // beat sizes drawn from 1 to max_beat
-  std::map<size_t, int> gaps;         // idle cycles before the byte at that offset
-  std::set<size_t> single_bytes;      // offsets sent in beats of one byte
+  size_t size = 0;                   // bytes given as the stream's last job, 0 for all
+  std::vector<Break> breaks;
+  int resume_delay = 3;              // cycles from the decoder's wait to the next beat
+  bool resume_after_starved = false; // count from starved rising, not from the drain
+  bool resume_after_take = false;    // count from the last beat taken
+  Ready ready = Ready::kCopier;
+  int held_low = 0, held_high = 0;
+  double low_chance = 0.0;
+  double in_stall = 0.0;
+  int beat_max = 8;
   uint32_t seed = 1;
-  bool reset = true;                  // without it the stream follows the previous one
-  uint64_t flush_at = 0;              // flush in this cycle and stop, 0 for never
+  int wrapper = 0;
+  bool reset = true;
+  uint64_t flush_at = 0;
 };
 
 struct Token {
-  int kind;
-  int count;
-  std::vector<uint8_t> literals;
-  int length, distance;
-  uint64_t cycle;
+  int kind = 0, count = 0, length = 0, distance = 0;
+  std::vector<uint8_t> bytes;
+  uint64_t pop = 0;      // cycle of the transfer to the copier
+  uint64_t visible = 0;  // first cycle at the head of the FIFO
+  size_t job = 0;
+};
+
+struct JobRecord {
+  uint64_t first_offer = 0;  // the job's cycle 0
+  uint64_t end = 0;          // drained (not the last job) or the end of the run
+  size_t output_at_end = 0;  // bytes given out by then
+  size_t bytes = 0;
+  bool offered = false;
+};
+
+struct BreakRecord {
+  size_t bytes = 0;    // bytes taken before the break
+  size_t output = 0;   // bytes given out when the input resumed
+  bool drained = false;
+  bool over = false;   // the stream had ended or failed by then
 };
 
 struct Latency {
-  uint64_t block_start;
-  uint64_t table_ready;
+  uint64_t block_start, table_ready;
 };
 
 struct Outcome {
-  std::vector<uint8_t> output;
   std::vector<Token> tokens;
+  std::vector<uint8_t> output;
+  std::vector<JobRecord> jobs;
+  std::vector<BreakRecord> breaks;
   std::vector<Latency> latencies;
-  std::string problem;       // token format or protocol fault seen by the harness
-  bool done = false;
-  bool end_token = false;
-  bool starved = false;
-  bool timeout = false;
-  bool flushed = false;
-  int error = 0;             // error_code of the decoder
-  int copier_error = 0;      // DIST_TOO_FAR found by the copier model
+  std::vector<uint64_t> take_cycle;  // per byte
+  std::string problem;
+  bool done = false, end_token = false, starved = false, timeout = false, flushed = false;
+  int error = 0;
+  int leftover = -1;
   size_t taken = 0;
-  int leftover = 0;
   int trailer_pulses = 0;
   uint64_t trailer = 0;
   uint64_t cycles = 0;
+  uint64_t end_cycle = 0;
+  int longest_burst = 0;     // tokens popped on consecutive cycles after a long hold
+  int starved_at_breaks = 0;
 };
 
 // DECODE CORE DRIVER
@@ -87,10 +120,13 @@ class Bench {
  public:
   Bench() : context_(new VerilatedContext), dut_(new Vdecode_core(context_.get())) {}
 
-  Outcome run(const std::vector<uint8_t>& data, const Feed& feed) {
+  uint64_t total_cycles = 0;
+
+  Outcome run(const std::vector<uint8_t>& stream, const Feed& feed) {
     std::mt19937 rng(feed.seed);
     std::uniform_real_distribution<double> chance(0.0, 1.0);
     Outcome out;
+    size_t limit = feed.size ? std::min(feed.size, stream.size()) : stream.size();
 
     // reset, then a stream start
     dut_->stream_start = 0;
@@ -109,58 +145,100 @@ class Bench {
     tick();
     dut_->stream_start = 0;
 
-    size_t position = 0;
-    int hold = 0;
-    bool offering = false;
+    std::vector<Break> breaks;
+    for (auto& b : feed.breaks)
+      if (b.at > 0 && b.at < limit) breaks.push_back(b);
+    std::sort(breaks.begin(), breaks.end(), [](auto& a, auto& b) { return a.at < b.at; });
+    size_t next_break = 0;
+
+    size_t position = 0, job_start = 0;
     int beat = 0;
-    auto next_gap = feed.gaps.begin();
-    uint64_t limit = 400000 + 64 * data.size();
-    uint64_t quiet = 0;
-    uint64_t done_cycles = 0;
-    std::vector<int64_t> open_starts;
+    bool offering = false;
+    enum { kFeeding, kWaiting, kDelay } phase = kFeeding;
+    int delay = 0;
+    uint64_t waited = 0;
+    bool drained_before = false;
+    out.jobs.push_back(JobRecord());
+
+    uint64_t copier_free = 0;    // first cycle the copier model takes a token again
+    uint64_t last_take = 0;
+    bool took_any = false;
+    int held_phase = 0;
+    int hold_run = 0, burst = 0;
+    bool burst_open = false;
+    uint64_t head_since = 0;
+    bool head_valid = false;
+    uint64_t done_cycle = 0, quiet = 0, after_error = 0, idle_after_done = 0;
+    uint64_t cycle_limit = 600000 + 80 * limit;
+    std::vector<uint64_t> open_starts;
 
     for (uint64_t cycle = 0;; cycle++) {
-      // input beat
-      if (!offering && hold == 0 && position < data.size()) {
-        while (next_gap != feed.gaps.end() && next_gap->first < position) next_gap++;
-        if (next_gap != feed.gaps.end() && next_gap->first == position && next_gap->second > 0) {
-          hold = next_gap->second;
-          next_gap++;
-        } else if (chance(rng) >= feed.in_stall) {
-          size_t room = data.size() - position;
-          beat = feed.max_beat == 8 ? 8 : 1 + int(rng() % feed.max_beat);
-          if (feed.single_bytes.count(position)) beat = 1;
-          if (size_t(beat) > room) beat = int(room);
-          for (int i = 1; i < beat; i++)
-            if (feed.single_bytes.count(position + i) ||
-                (next_gap != feed.gaps.end() && next_gap->first == position + i)) {
-              beat = i;
-              break;
-            }
-          offering = true;
+      // TOKEN SIDE
+      bool ready = cycle >= copier_free;
+      if (feed.ready == Ready::kHeld) {
+        int period = feed.held_low + feed.held_high;
+        ready = ready && (held_phase % period) >= feed.held_low;
+        held_phase++;
+      } else if (feed.ready == Ready::kRandom) {
+        ready = ready && chance(rng) >= feed.low_chance;
+      }
+      if (out.error) ready = true;
+      dut_->tok_ready = ready;
+
+      // INPUT SIDE
+      if (phase == kFeeding && !offering && position < limit && chance(rng) >= feed.in_stall) {
+        size_t stop = limit;
+        if (next_break < breaks.size()) stop = std::min(stop, breaks[next_break].at);
+        size_t grid = job_start + ((position - job_start) / 8 + 1) * 8;
+        size_t end = std::min(stop, grid);
+        if (feed.beat_max < 8) end = std::min(stop, position + 1 + rng() % feed.beat_max);
+        beat = int(end - position);
+        offering = beat > 0;
+        JobRecord& job = out.jobs.back();
+        if (offering && !job.offered) {
+          job.offered = true;
+          job.first_offer = cycle;
         }
-      } else if (hold > 0) {
-        hold--;
       }
       uint64_t word = 0;
       if (offering)
-        for (int i = 0; i < beat; i++) word |= uint64_t(data[position + i]) << (8 * i);
-      // every run is the stream's last job, ended by its last beat taken
-      dut_->input_final = position >= data.size();
+        for (int i = 0; i < beat; i++) word |= uint64_t(stream[position + i]) << (8 * i);
       dut_->in_valid = offering;
       dut_->in_data = offering ? word : 0;
       dut_->in_bytes = offering ? beat : 0;
-      // the copier model stops at a distance beyond the output, as the copier does
-      dut_->tok_ready = !out.copier_error && chance(rng) >= feed.tok_stall;
+      dut_->input_final = position >= limit && took_any && cycle > last_take;
       dut_->eval();
 
+      // OBSERVE
       bool take = dut_->in_valid && dut_->in_ready;
       bool pop = dut_->tok_valid && dut_->tok_ready;
-      if (pop) accept_token(out, cycle);
+      if (dut_->tok_valid && !head_valid) {
+        head_valid = true;
+        head_since = cycle;
+      }
+      if (pop) {
+        accept_token(out, cycle, head_since);
+        const Token& t = out.tokens.back();
+        copier_free = cycle + (t.kind == 1 ? (t.length + 7) / 8 : 1);
+        head_valid = false;
+        if (burst_open) burst++;
+      } else if (burst_open) {
+        out.longest_burst = std::max(out.longest_burst, burst);
+        burst_open = false;
+      }
+      if (!dut_->tok_ready && dut_->tok_valid) {
+        hold_run++;
+      } else {
+        if (hold_run >= 40 && pop) {
+          burst_open = true;
+          burst = 1;
+        }
+        hold_run = 0;
+      }
       if (dut_->block_start) open_starts.push_back(cycle);
       if (dut_->table_ready) {
         if (open_starts.empty()) out.problem = "table_ready without block_start";
-        else out.latencies.push_back({uint64_t(open_starts.front()), cycle});
+        else out.latencies.push_back({open_starts.front(), cycle});
         if (!open_starts.empty()) open_starts.erase(open_starts.begin());
       }
       if (dut_->trailer_valid) {
@@ -168,12 +246,60 @@ class Bench {
         out.trailer = dut_->trailer;
       }
       if (take) {
+        JobRecord& job = out.jobs.back();
+        job.bytes += beat;
+        out.take_cycle.insert(out.take_cycle.end(), size_t(beat), cycle);
         out.taken += beat;
         position += beat;
         offering = false;
+        last_take = cycle;
+        took_any = true;
+        if (next_break < breaks.size() && position == breaks[next_break].at) {
+          phase = kWaiting;
+          waited = 0;
+          drained_before = false;
+        }
       }
 
-      // end of run
+      // BREAKS
+      bool copier_idle = cycle + 1 >= copier_free;
+      bool drained_now = dut_->starved && !dut_->tok_valid && copier_idle;
+      if (phase == kWaiting) {
+        const Break& b = breaks[next_break];
+        bool over = out.done || dut_->error_valid;
+        bool go = over || (feed.resume_after_take ? true
+                           : feed.resume_after_starved ? bool(dut_->starved)
+                           : drained_now && drained_before);
+        if (go) {
+          if (dut_->starved || over) out.starved_at_breaks++;
+          BreakRecord record;
+          record.bytes = position;
+          record.output = out.output.size();
+          record.drained = !feed.resume_after_take && !feed.resume_after_starved;
+          record.over = over;
+          out.breaks.push_back(record);
+          if (b.job) {
+            JobRecord& job = out.jobs.back();
+            job.end = cycle;
+            job.output_at_end = out.output.size();
+          }
+          phase = kDelay;
+          delay = feed.resume_delay;
+        } else if (++waited > kBreakLimit) {
+          out.problem = format("no wait for input at byte %zu within %d cycles", b.at, kBreakLimit);
+        }
+      }
+      drained_before = drained_now;
+      if (phase == kDelay && delay-- <= 0) {
+        if (breaks[next_break].job) {
+          job_start = position;
+          out.jobs.push_back(JobRecord());
+        }
+        next_break++;
+        phase = kFeeding;
+      }
+
+      // END OF RUN
       out.cycles = cycle;
       if (feed.flush_at && cycle == feed.flush_at) {
         tick();
@@ -185,30 +311,41 @@ class Bench {
         break;
       }
       if (!out.problem.empty()) break;
-      if (dut_->error_valid) {
+      if (dut_->error_valid && !out.error) {
         out.error = dut_->error_code;
         out.leftover = dut_->leftover_bytes;
-        break;
+        out.end_cycle = cycle + 1;
       }
-      // END may still be on its way into the FIFO when done rises
-      done_cycles = dut_->done ? done_cycles + 1 : 0;
-      if (dut_->done && ((out.end_token && !dut_->tok_valid) || done_cycles > 64)) {
+      if (out.error && ++after_error > 64) break;
+      if (dut_->done && !out.done) {
         out.done = true;
-        out.leftover = dut_->leftover_bytes;
-        break;
+        done_cycle = cycle;
       }
-      bool drained = position >= data.size() && !offering && hold == 0;
-      quiet = (drained && dut_->starved && !dut_->tok_valid) ? quiet + 1 : 0;
+      if (out.done && !out.error) {
+        out.leftover = dut_->leftover_bytes;
+        bool empty = !dut_->tok_valid && copier_idle;
+        idle_after_done = empty ? idle_after_done + 1 : 0;
+        if ((out.end_token && empty) || idle_after_done > 64) {
+          out.end_cycle = std::max(cycle, done_cycle + 1);
+          break;
+        }
+      }
+      bool all_in = position >= limit && !offering;
+      quiet = (all_in && dut_->starved && !dut_->tok_valid && !out.done && !out.error) ? quiet + 1 : 0;
       if (quiet >= 64) {
         out.starved = true;
+        out.end_cycle = cycle - 63;
         break;
       }
-      if (cycle > limit) {
+      if (cycle > cycle_limit) {
         out.timeout = true;
         break;
       }
       tick();
     }
+    JobRecord& last = out.jobs.back();
+    last.end = std::max(out.end_cycle, copier_free);
+    last.output_at_end = out.output.size();
     return out;
   }
 
@@ -221,6 +358,7 @@ class Bench {
     dut_->eval();
     dut_->clk = 0;
     dut_->eval();
+    total_cycles++;
   }
 
   uint64_t token_bits(int low, int width) const {
@@ -232,28 +370,26 @@ class Bench {
     return value;
   }
 
-  // Copier model: literals append, matches copy from the output so far.
-  void accept_token(Outcome& out, uint64_t cycle) {
-    Token t{};
+  void accept_token(Outcome& out, uint64_t cycle, uint64_t visible) {
+    Token t;
     t.kind = int(token_bits(0, 2));
-    t.cycle = cycle;
+    t.pop = cycle;
+    t.visible = visible;
+    t.job = out.jobs.size() - 1;
     if (out.end_token) {
       out.problem = "token after END";
     } else if (t.kind == 0) {
       t.count = int(token_bits(2, 4));
       if (t.count < 1 || t.count > 8) out.problem = format("LITS count %d", t.count);
-      for (int i = 0; i < t.count && i < 8; i++) {
-        t.literals.push_back(uint8_t(token_bits(6 + 8 * i, 8)));
-        out.output.push_back(t.literals.back());
-      }
+      for (int i = 0; i < t.count && i < 8; i++) t.bytes.push_back(uint8_t(token_bits(6 + 8 * i, 8)));
+      out.output.insert(out.output.end(), t.bytes.begin(), t.bytes.end());
     } else if (t.kind == 1) {
       t.length = int(token_bits(6, 9));
       t.distance = int(token_bits(22, 16));
+      if (t.distance == 0) t.distance = 65536;
       if (t.length < 3 || t.length > 258) out.problem = format("MATCH length %d", t.length);
-      else if (t.distance < 1 || t.distance > 32768) out.problem = format("MATCH distance %d", t.distance);
-      else if (size_t(t.distance) > out.output.size()) out.copier_error = kDistTooFar;
-      else
-        for (int i = 0; i < t.length; i++) out.output.push_back(out.output[out.output.size() - t.distance]);
+      for (int i = 0; i < t.length; i++)
+        out.output.push_back(size_t(t.distance) <= out.output.size() ? out.output[out.output.size() - t.distance] : 0);
     } else if (t.kind == 2) {
       out.end_token = true;
     } else {
@@ -263,473 +399,1089 @@ class Bench {
   }
 };
 
-// Build cycles of the specification's Engine timing, from the header's last bit
-int build_formula(int litlen_codes, int dist_codes) {
-  return 24 + std::max(litlen_codes, dist_codes) + 512;
-}
-
+// EXPECTATIONS
 struct Prepared {
-  const CorpusStream* stream;
-  std::vector<uint8_t> deflate;
+  const CaseStream* stream = nullptr;
   ZlibResult zlib;
-  RefResult ref;
+  Reference ref;
+  int intended = 0;
 };
-
-std::string first_difference(const std::vector<uint8_t>& got, const std::vector<uint8_t>& want) {
-  size_t n = std::min(got.size(), want.size());
-  for (size_t i = 0; i < n; i++)
-    if (got[i] != want[i]) return format("byte %zu is %02x, expected %02x", i, got[i], want[i]);
-  if (got.size() != want.size()) return format("%zu bytes, expected %zu", got.size(), want.size());
-  return "";
-}
 
 std::string describe(const Outcome& o) {
   if (o.timeout) return format("no end after %llu cycles", (unsigned long long)o.cycles);
   if (!o.problem.empty()) return o.problem;
-  if (o.error) return format("error %d", o.error);
-  if (o.copier_error) return "copier model saw a distance beyond the data";
+  if (o.error) return format("error %s", error_name(o.error));
   if (o.starved) return "starved";
-  return "done";
+  if (o.done) return "done";
+  return "no end";
 }
 
-// A finished stream must match zlib's output, end with END and consume
-// exactly the Deflate bytes.
-std::string check_complete(const Outcome& o, const Prepared& p) {
-  if (!o.done || !o.end_token || o.error || o.copier_error || !o.problem.empty() || o.timeout)
-    return describe(o) + (o.end_token ? "" : ", no END token");
-  std::string diff = first_difference(o.output, p.zlib.output);
-  if (!diff.empty()) return diff;
-  size_t consumed = o.taken - size_t(o.leftover);
-  if (consumed != p.zlib.consumed)
-    return format("consumed %zu bytes (taken %zu, leftover %d), expected %zu", consumed, o.taken,
-                  o.leftover, p.zlib.consumed);
+std::string token_text(const Token& t) {
+  if (t.kind == 0) {
+    std::string s = format("LITS %d", t.count);
+    for (auto b : t.bytes) s += format(" %02x", b);
+    return s;
+  }
+  if (t.kind == 1) return format("MATCH %d,%d", t.length, t.distance);
+  return "END";
+}
+
+std::string ref_text(const RefToken& t) {
+  if (t.kind == 0) {
+    std::string s = format("%s %zu", t.stored ? "stored" : "LITS", t.bytes.size());
+    for (size_t i = 0; i < t.bytes.size() && i < 8; i++) s += format(" %02x", t.bytes[i]);
+    return s;
+  }
+  if (t.kind == 1) return format("MATCH %d,%d", t.length, t.distance);
+  return "END";
+}
+
+// The tokens must be the reference's, bit for bit. A stored block's bytes
+// may come in tokens of any size from 1 to 8. The decode core checks a
+// match's distance a cycle after its token is formed, so a DIST_TOO_FAR
+// match may be passed on, and so may the tokens of the two cycles after it,
+// which the copier's own check keeps out of the output.
+std::string compare_tokens(const std::vector<Token>& got, const Reference& ref) {
+  const std::vector<RefToken>& want = ref.tokens;
+  size_t g = 0;
+  for (size_t w = 0; w < want.size(); w++) {
+    const RefToken& r = want[w];
+    if (r.stored) {
+      size_t at = 0;
+      while (at < r.bytes.size()) {
+        if (g >= got.size()) return format("stored bytes %zu of %zu missing (token %zu)", at, r.bytes.size(), g);
+        const Token& t = got[g];
+        if (t.kind != 0) return format("token %zu is %s inside a stored block", g, token_text(t).c_str());
+        for (size_t i = 0; i < t.bytes.size(); i++, at++)
+          if (at >= r.bytes.size() || t.bytes[i] != r.bytes[at])
+            return format("token %zu (%s) differs from stored byte %zu", g, token_text(t).c_str(), at);
+        g++;
+      }
+      continue;
+    }
+    if (g >= got.size()) return format("token %zu missing, expected %s", g, ref_text(r).c_str());
+    const Token& t = got[g];
+    bool same = t.kind == r.kind;
+    if (same && r.kind == 0) same = t.bytes == r.bytes;
+    if (same && r.kind == 1) same = t.length == r.length && t.distance == r.distance;
+    if (!same) return format("token %zu is %s, expected %s", g, token_text(t).c_str(), ref_text(r).c_str());
+    g++;
+  }
+  if (ref.verdict == kDistTooFar && g < got.size()) {
+    const Token& t = got[g];
+    if (t.kind != 1 || t.length != ref.too_far.length || t.distance != ref.too_far.distance)
+      return format("token %zu is %s, expected nothing or the match too far back, %s", g, token_text(t).c_str(),
+                    ref_text(ref.too_far).c_str());
+    if (got.size() > g + 3) return format("%zu tokens after the match too far back, at most 2 expected", got.size() - g - 1);
+    return "";
+  }
+  if (g < got.size()) return format("token %zu (%s) beyond the %zu expected", g, token_text(got[g]).c_str(), g);
   return "";
 }
 
-// A directed stream at full input rate, which zlib must decode to `expected`
-std::string run_directed(Bench& bench, const std::vector<uint8_t>& deflate, const std::vector<uint8_t>& expected,
-                         Outcome& o) {
-  Prepared p;
-  p.deflate = deflate;
-  p.zlib = zlib_raw(p.deflate.data(), p.deflate.size());
-  o = bench.run(p.deflate, Feed());
-  return p.zlib.output == expected ? check_complete(o, p) : "directed stream rejected by zlib";
+// Token and status checks of one run against the reference of the input given
+std::string check_run(const Outcome& o, const Reference& ref) {
+  if (o.timeout || !o.problem.empty()) return describe(o);
+  int verdict = ref.verdict;
+  if (verdict == kOk) {
+    if (!o.done || o.error || !o.end_token) return describe(o) + (o.end_token ? "" : ", no END") + ", expected done";
+  } else if (verdict == kTruncated) {
+    if (!o.starved || o.done || o.error) return describe(o) + ", expected starved at the end of the input";
+  } else if (o.error != verdict) {
+    return describe(o) + format(", expected %s", error_name(verdict));
+  }
+  std::string diff = compare_tokens(o.tokens, ref);
+  if (!diff.empty()) return diff;
+  if (verdict != kTruncated) {
+    int expected = int(o.taken) - int((ref.end_bit + 7) / 8);
+    if (o.leftover != expected)
+      return format("leftover_bytes %d, expected %d (%zu bytes taken, last consumed bit %zu)", o.leftover, expected,
+                    o.taken, ref.end_bit);
+  }
+  return "";
 }
 
-bool is_prefix(const std::vector<uint8_t>& got, const std::vector<uint8_t>& want) {
-  return got.size() <= want.size() && std::equal(got.begin(), got.end(), want.begin());
+// COVERAGE
+struct Coverage {
+  std::map<std::string, int> kinds;
+  std::map<int, int> totals;
+  std::map<std::string, int> cuts;
+  std::map<std::string, int> other;
+
+  void add_steps(const Reference& ref) {
+    for (size_t i = 0; i < ref.steps.size(); i++) {
+      const Step& s = ref.steps[i];
+      if (s.step != kLookup) continue;
+      kinds[step_label(s)]++;
+      if (s.total) totals[s.total]++;
+      // a long entry followed at once by another root SUB
+      if (s.kind == kSub && i + 2 < ref.steps.size() && ref.steps[i + 2].kind == kSub &&
+          ref.steps[i + 2].step == kLookup)
+        other[s.distance || ref.steps[i + 2].distance ? "SUB then SUB, lit/len and distance" : "SUB then SUB, lit/len"]++;
+    }
+  }
+
+  static std::string step_label(const Step& s) {
+    if (s.kind == kSub) return s.distance ? "SUB distance" : "SUB lit/len";
+    if (s.kind == kErr) return s.distance ? "ERR distance" : "ERR lit/len";
+    if (s.kind == kLit && !s.long_entry) return format("LIT%d", s.count);
+    return std::string(entry_name(s.kind)) + (s.long_entry ? " long" : "");
+  }
+
+  std::string missing(const std::vector<std::string>& names, const std::map<std::string, int>& seen) const {
+    std::string text;
+    for (auto& n : names)
+      if (!seen.count(n) || seen.at(n) == 0) text += (text.empty() ? "" : ", ") + n;
+    return text;
+  }
+};
+
+std::string cut_label(const Reference& ref, size_t bits) {
+  int i = pending_step(ref, bits);
+  if (i < 0) return "after the last step";
+  const Step& s = ref.steps[i];
+  switch (s.step) {
+    case kBlockHeader: return "block header fields";
+    case kClLengths: return "code length code lengths";
+    case kClSymbol: return "code length symbols";
+    case kStoredHeader: return "stored LEN and NLEN";
+    case kStoredData: return "stored data";
+    default: break;
+  }
+  if (s.kind == kDist && !s.long_entry) {
+    if (bits == s.start) return "after a length alone";
+    return bits < s.start + s.code_bits ? "inside a distance code" : "inside distance extra bits";
+  }
+  if (s.long_entry || s.kind == kSub) return s.distance ? "inside a long distance code" : "inside a long lit/len code";
+  switch (s.kind) {
+    case kLit: return "inside a literal run";
+    case kLen: return "inside a length";
+    case kPair: return "inside a paired entry";
+    case kEob: return "inside an end of block";
+    default: return "inside an ERR entry";
+  }
 }
+
+// MODEL CYCLES
+struct ModelJobs {
+  std::vector<hi::JobResult> jobs;
+#ifdef MODEL_TRACE
+  std::vector<std::vector<hi::TraceRecord>> tokens;  // per job, in push order
+#endif
+};
+
+ModelJobs model_run(const std::vector<uint8_t>& data, size_t size, const std::vector<size_t>& job_ends) {
+  ModelJobs m;
+  hi::InflateModel model;
+#ifdef MODEL_TRACE
+  model.trace_to([&m](const hi::TraceRecord& t) {
+    if (t.type == hi::TraceRecord::kJob) m.tokens.emplace_back();
+    if (t.type == hi::TraceRecord::kToken && !m.tokens.empty()) m.tokens.back().push_back(t);
+  });
+#endif
+  size_t from = 0;
+  std::vector<size_t> ends = job_ends;
+  ends.push_back(size);
+  for (size_t j = 0; j < ends.size(); j++) {
+    hi::Job job;
+    job.data = data.data() + from;
+    job.size = ends[j] - from;
+    job.start = j == 0;
+    job.end = j + 1 == ends.size();
+    job.wrapper = hi::kWrapRaw;
+    m.jobs.push_back(model.run(job));
+    from = ends[j];
+  }
+  return m;
+}
+
+// The specification's tolerance: 3% plus 64 cycles a block
+std::string compare_cycles(const Outcome& o, const ModelJobs& m, int blocks, double scale) {
+  if (o.jobs.size() != m.jobs.size())
+    return format("%zu jobs in the run, %zu in the model", o.jobs.size(), m.jobs.size());
+  std::string text;
+  for (size_t j = 0; j < o.jobs.size(); j++) {
+    uint64_t rtl = o.jobs[j].end - o.jobs[j].first_offer + 1;
+    double model = double(m.jobs[j].cycles) * scale;
+    double bound = 0.03 * model + 64.0 * std::max(1, blocks);
+    if (std::abs(double(rtl) - model) > bound)
+      text += format("%sjob %zu: %llu cycles, model %.0f (bound %.0f)", text.empty() ? "" : "; ", j,
+                     (unsigned long long)rtl, model, bound);
+  }
+  return text;
+}
+
+// Per-token cycles against the model's trace. The ports show a token's push
+// only when the FIFO was empty before it: it then reaches the head in the
+// cycle after its push. Every pop is seen, and the harness copier takes
+// tokens by the model's rule, so pops compare one for one. Each token may be
+// late by the RTL's uncounted cycles listed in Engine timing, and never
+// early.
+struct TokenCycles {
+  int tokens = 0, pushes = 0, skipped = 0;
+  std::map<int, int> late;  // pop lateness : tokens
+  std::string first;
+};
+
+#ifdef MODEL_TRACE
+void compare_token_cycles(const Outcome& o, const ModelJobs& m, const Reference& ref, int shift,
+                          TokenCycles& result) {
+  if (m.tokens.size() != o.jobs.size()) {
+    if (result.first.empty())
+      result.first = format("%zu jobs traced by the model, %zu in the run", m.tokens.size(), o.jobs.size());
+    return;
+  }
+  size_t at_byte = 0;
+  for (size_t j = 0; j < o.jobs.size(); j++) {
+    const JobRecord& job = o.jobs[j];
+    size_t end_bits = 8 * (at_byte + job.bytes);
+
+    // uncounted cycles: the job's first lookup and its retry phase, the
+    // stream's start, the registered end of the last job, and a second
+    // cycle for each code length symbol read with fewer than 14 bits in
+    int allowance = 2 + (j == 0) + (j + 1 == o.jobs.size());
+    for (auto& st : ref.steps)
+      if (st.step == kClSymbol && st.start >= 8 * at_byte && st.start < end_bits && st.start + 14 > end_bits)
+        allowance++;
+    at_byte += job.bytes;
+
+    std::vector<const Token*> rtl;
+    for (auto& t : o.tokens)
+      if (t.job == j) rtl.push_back(&t);
+    const auto& model = m.tokens[j];
+    size_t r = 0, k = 0, r_out = 0, k_out = 0;
+    uint64_t previous_pop = 0;
+    bool first = true;
+    auto size_of = [](int kind, int count) { return kind == 2 ? 0 : count; };
+    while (r < rtl.size() && k < model.size()) {
+      const Token& t = *rtl[r];
+      const hi::TraceRecord& mt = model[k];
+      int rtl_size = size_of(t.kind, t.kind == 0 ? t.count : t.length);
+      int model_size = size_of(mt.token, mt.count);
+      if (r_out == k_out && t.kind == mt.token && rtl_size == model_size) {
+        int extra = t.kind == 2 ? 1 : 0;
+        int64_t pop = int64_t(t.pop - job.first_offer) + shift;
+        int64_t late = pop - int64_t(mt.pop);
+        result.tokens++;
+        result.late[int(late)]++;
+        std::string what;
+        if (late < 0 || late > allowance + extra)
+          what = format("popped in cycle %lld, model %llu", (long long)pop, (unsigned long long)mt.pop);
+        if (first || t.visible > previous_pop + 1) {
+          int64_t push = int64_t(t.visible - job.first_offer) - 1 + shift;
+          int64_t push_late = push - int64_t(mt.push);
+          result.pushes++;
+          if (what.empty() && (push_late < 0 || push_late > allowance + extra))
+            what = format("pushed in cycle %lld, model %llu", (long long)push, (unsigned long long)mt.push);
+        }
+        if (!what.empty() && result.first.empty())
+          result.first = format("job %zu token %zu (%s, output byte %zu) %s, allowed 0 to %d late", j, r,
+                                token_text(t).c_str(), r_out, what.c_str(), allowance + extra);
+        previous_pop = t.pop;
+        first = false;
+        r_out += rtl_size, k_out += model_size, r++, k++;
+      } else if (r_out <= k_out) {
+        previous_pop = t.pop;
+        first = false;
+        r_out += rtl_size, r++, result.skipped++;
+      } else {
+        k_out += model_size, k++;
+      }
+    }
+    if ((r < rtl.size() && ref.verdict != kDistTooFar) || k < model.size()) {
+      if (result.first.empty())
+        result.first = format("job %zu: %zu tokens, the model's trace %zu", j, rtl.size(), model.size());
+    }
+  }
+}
+#endif
 
 }  // namespace
 
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
-  std::string manifest;
-  bool plant = false;
+  std::string manifest, plant, only;
   uint32_t seed = 1;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
     if (arg == "--manifest" && i + 1 < argc) manifest = argv[++i];
-    else if (arg == "--plant") plant = true;
+    else if (arg == "--plant" && i + 1 < argc) plant = argv[++i];
     else if (arg == "--seed" && i + 1 < argc) seed = uint32_t(std::atoi(argv[++i]));
+    else if (arg == "--only" && i + 1 < argc) only = argv[++i];
   }
+  auto started = std::chrono::steady_clock::now();
 
-  // CORPUS
-  std::vector<CorpusStream> corpus;
+  // STREAMS
+  std::vector<CaseStream> streams;
   std::string problem;
-  if (manifest.empty() || !read_manifest(manifest, corpus, problem)) {
-    result(false, "corpus", manifest.empty() ? "no --manifest given" : problem);
+  if (manifest.empty() || !read_manifest(manifest, streams, problem)) {
+    result(false, "streams", manifest.empty() ? "no --manifest given" : problem);
     std::printf("%d passed, %d failed\n", passed, failed);
     return 1;
   }
-  std::vector<Prepared> streams;
-  for (auto& s : corpus) {
-    Prepared p;
-    p.stream = &s;
-    size_t at = deflate_offset(s.data, s.wrapper);
-    p.deflate.assign(s.data.begin() + at, s.data.end());
-    p.zlib = zlib_raw(p.deflate.data(), p.deflate.size());
-    p.ref = RefInflate().run(p.deflate.data(), p.deflate.size());
-    streams.push_back(std::move(p));
+  std::map<std::string, Prepared> prepared;
+  {
+    std::string why;
+    for (auto& s : streams) {
+      Prepared& p = prepared[s.name];
+      p.stream = &s;
+      p.zlib = zlib_raw(s.data.data(), s.data.size());
+      p.ref = reference_decode(s.data, s.data.size());
+      p.intended = error_from_name(s.intended);
+      std::string w;
+      if (p.zlib.verdict != p.intended)
+        w = format("zlib gives %s, the generator meant %s", error_name(p.zlib.verdict), s.intended.c_str());
+      else if (p.ref.verdict != p.zlib.verdict)
+        w = format("reference gives %s, zlib %s", error_name(p.ref.verdict), error_name(p.zlib.verdict));
+      else if (p.zlib.verdict == kOk && p.ref.output != p.zlib.output)
+        w = "reference output differs from zlib";
+      else if (p.zlib.verdict != kOk && !std::equal(p.ref.output.begin(), p.ref.output.end(), p.zlib.output.begin(),
+                                                     p.zlib.output.end()) && p.ref.output.size() > p.zlib.output.size())
+        w = "reference output before the error is longer than zlib's";
+      if (!w.empty()) why += (why.empty() ? "" : "; ") + s.name + ": " + w;
+    }
+    result(why.empty(), "reference decode agrees with zlib",
+           why.empty() ? format("%zu streams", streams.size()) : why);
   }
+  auto with_case = [&](const std::string& group) {
+    std::vector<Prepared*> list;
+    for (auto& s : streams)
+      if (s.group == group) list.push_back(&prepared[s.name]);
+    return list;
+  };
+  auto find = [&](const std::string& name) -> Prepared* {
+    auto it = prepared.find(name);
+    return it == prepared.end() ? nullptr : &it->second;
+  };
+
+  // PLANTED FAULTS
+  // Each one breaks the expectation of one check, which must then fail.
+  std::set<std::string> plants, uncounted;
+  {
+    std::stringstream list(plant);
+    std::string part;
+    while (std::getline(list, part, ',')) plants.insert(part);
+  }
+  for (auto& kind : plants) {
+    if (kind == "token") {
+      for (auto& t : find("kinds_dynamic_fixed")->ref.tokens)
+        if (t.kind == 0 && !t.stored) {
+          t.bytes[0] ^= 1;
+          break;
+        }
+      std::printf("planted: first literal of kinds_dynamic_fixed flipped\n");
+    } else if (kind == "error") {
+      find("err_after_match")->ref.verdict = kBadDistCode;
+      std::printf("planted: err_after_match expected to end with BAD_DIST_CODE\n");
+    } else if (kind == "leftover") {
+      find("err_after_match")->ref.end_bit += 8;
+      std::printf("planted: last consumed bit of err_after_match moved a byte on\n");
+    } else if (kind == "drain") {
+      std::printf("planted: one byte more expected out at every drained break\n");
+    } else if (kind == "cycles") {
+      std::printf("planted: model job cycles scaled by 0.8, token cycles taken 3 early\n");
+    } else if (kind == "coverage") {
+      for (auto& [name, p] : prepared)
+        if (p.stream->group == "totals" || p.stream->group == "sub") uncounted.insert(name);
+      std::printf("planted: entries of the totals and sub streams left out of the coverage\n");
+    } else {
+      result(false, "planted fault", "unknown kind " + kind);
+    }
+  }
+  double model_scale = plants.count("cycles") ? 0.8 : 1.0;
+  int token_shift = plants.count("cycles") ? -3 : 0;
+  size_t drain_bias = plants.count("drain") ? 1 : 0;
+
   Bench bench;
-  std::vector<std::pair<std::string, Latency>> dynamic_latency;
+  Coverage everything;
+  std::map<int, int> error_codes;
+  std::vector<std::pair<std::string, int>> dynamic_latency;
+  std::vector<std::pair<std::string, int>> last_bit_latency;
   std::map<int, int> formula_offsets;
   int formula_blocks = 0;
+  std::vector<std::string> cycle_notes;
+  int cycle_runs = 0, cycle_misses = 0;
+  std::vector<Prepared*> all;
+  for (auto& s : streams) all.push_back(&prepared[s.name]);
 
-  // REFERENCE AGREEMENT
-  // The harness decoder must agree with zlib, and zlib with the manifest, or
-  // no check below can be trusted.
-  for (auto& p : streams) {
-    const CorpusStream& s = *p.stream;
-    std::string why;
-    if (p.zlib.verdict == kOk && (!p.ref.complete || p.ref.output != p.zlib.output))
-      why = "harness decoder disagrees with zlib";
-    else if (s.verdict_code >= 1 && s.verdict_code <= 11 && p.zlib.verdict != s.verdict_code)
-      why = format("zlib gives %d, manifest %s", p.zlib.verdict, s.verdict.c_str());
-    else if (s.verdict_code == kOk && p.zlib.verdict != kOk)
-      why = format("zlib gives %d on an OK stream", p.zlib.verdict);
-    if (!why.empty()) result(false, "reference " + s.name, why);
-  }
+  // One run and its checks: the first failure, empty if none. The steps of
+  // a passing run count towards `cover` and the union of all runs.
+  auto run_checked = [&](Prepared& p, const Feed& feed, Coverage* cover, Outcome* keep = nullptr) {
+    const std::vector<uint8_t>& data = p.stream->data;
+    size_t size = feed.size ? std::min(feed.size, data.size()) : data.size();
+    Reference cut_ref;
+    const Reference* ref = &p.ref;
+    if (size < data.size()) {
+      cut_ref = reference_decode(data, size);
+      ref = &cut_ref;
+    }
+    Outcome o = bench.run(data, feed);
+    std::string why = check_run(o, *ref);
 
-  if (plant) {
-    for (auto& p : streams)
-      if (p.zlib.verdict == kOk && p.zlib.output.size() > 100) {
-        p.zlib.output[100] ^= 0x01;
-        std::printf("planted: expected byte 100 of %s flipped\n", p.stream->name.c_str());
-        break;
+    // Every break that waited for the drain must find every token out
+    // whose bits were in.
+    for (size_t k = 0; k < o.breaks.size() && why.empty(); k++) {
+      const BreakRecord& b = o.breaks[k];
+      if (!b.drained || b.over) continue;
+      size_t want = committed_output(p.ref, 8 * b.bytes) + drain_bias;
+      if (b.output != want)
+        why = format("%zu bytes out when the input stopped at byte %zu (%s), expected %zu", b.output, b.bytes,
+                     cut_label(p.ref, 8 * b.bytes).c_str(), want);
+    }
+    if (why.empty() && !feed.resume_after_take && o.starved_at_breaks < int(o.breaks.size()))
+      why = "starved not raised at a break";
+    if (why.empty()) {
+      if (!uncounted.count(p.stream->name)) {
+        if (cover) cover->add_steps(*ref);
+        everything.add_steps(*ref);
       }
-  }
-
-
-  // CORPUS TOKENS AND VERDICTS
-  for (auto& p : streams) {
-    const CorpusStream& s = *p.stream;
-    Feed feed;
-    feed.seed = seed;
-    Outcome o = bench.run(p.deflate, feed);
-    std::string name = (p.zlib.verdict == kOk ? "tokens " : "verdict ") + s.name;
-    std::string why;
-    if (p.zlib.verdict == kOk) {
-      why = check_complete(o, p);
-    } else if (p.zlib.verdict == kDistTooFar) {
-      if (o.copier_error != kDistTooFar || o.error != kDistTooFar)
-        why = describe(o) + ", expected DIST_TOO_FAR in the tokens and from the decoder";
-      else if (!is_prefix(o.output, p.zlib.output)) why = "output before the error differs from zlib";
-      else if (o.taken - size_t(o.leftover) != p.zlib.consumed)
-        why = format("consumed %zu bytes (taken %zu, leftover %d), zlib %zu", o.taken - size_t(o.leftover), o.taken,
-                     o.leftover, p.zlib.consumed);
-    } else if (p.zlib.verdict == kTruncated) {
-      if (!o.starved || o.done || o.error) why = describe(o) + ", expected starved";
-      else if (!is_prefix(o.output, p.zlib.output)) why = "output differs from zlib's partial output";
-      else if (o.output.size() + 2 < p.zlib.output.size())
-        why = format("%zu bytes, zlib gives %zu", o.output.size(), p.zlib.output.size());
-    } else {
-      if (o.error != p.zlib.verdict) why = describe(o) + format(", expected error %d", p.zlib.verdict);
-      else if (!is_prefix(o.output, p.zlib.output)) why = "output before the error differs from zlib";
+      if (o.error) error_codes[o.error]++;
     }
-    result(why.empty(), name,
-           why.empty() ? format("%zu bytes, %llu cycles, %s", o.output.size(),
-                                (unsigned long long)o.cycles, describe(o).c_str())
-                       : why);
-
-    // table-ready latency of every block with a table
-    std::vector<const RefBlock*> coded;
-    for (auto& b : p.ref.blocks)
-      if (b.type != 0) coded.push_back(&b);
-    for (size_t k = 0; k < o.latencies.size() && k < coded.size(); k++) {
-      if (coded[k]->type != 2) continue;
-      dynamic_latency.push_back({s.name, o.latencies[k]});
-      int measured = int(o.latencies[k].table_ready - o.latencies[k].block_start);
-      formula_offsets[measured - build_formula(coded[k]->litlen_codes, coded[k]->dist_codes)]++;
-      formula_blocks++;
-    }
-  }
-
-  // RANDOM STALLS AND BACK-PRESSURE
-  for (auto& p : streams) {
-    if (p.zlib.verdict != kOk) continue;
-    Feed feed;
-    feed.in_stall = 0.3;
-    feed.tok_stall = 0.4;
-    feed.seed = seed + 11;
-    Outcome o = bench.run(p.deflate, feed);
-    std::string why = check_complete(o, p);
-    result(why.empty(), "stalls " + p.stream->name,
-           why.empty() ? format("%llu cycles", (unsigned long long)o.cycles) : why);
-  }
-
-  // INPUT GAPS AT RANDOM BYTES
-  for (auto& p : streams) {
-    if (p.zlib.verdict != kOk || p.deflate.size() < 2) continue;
-    Feed feed;
-    feed.max_beat = 7;
-    feed.seed = seed + 23;
-    std::mt19937 rng(seed + 29);
-    for (int i = 0; i < 40; i++) feed.gaps[rng() % p.deflate.size()] = 1 + int(rng() % 60);
-    Outcome o = bench.run(p.deflate, feed);
-    std::string why = check_complete(o, p);
-    result(why.empty(), "gaps " + p.stream->name,
-           why.empty() ? format("%zu gaps, %llu cycles", feed.gaps.size(), (unsigned long long)o.cycles)
-                       : why);
-  }
-
-  // INPUT GAPS THROUGH EVERY DYNAMIC HEADER
-  // Every byte of each dynamic header arrives alone, followed by a gap, so the
-  // header decode is stopped at every byte position.
-  for (auto& p : streams) {
-    if (p.zlib.verdict != kOk) continue;
-    Feed feed;
-    feed.seed = seed + 31;
-    int headers = 0;
-    for (auto& b : p.ref.blocks) {
-      if (b.type != 2) continue;
-      headers++;
-      for (size_t byte = b.header_bit / 8; byte <= (b.data_bit + 7) / 8 && byte < p.deflate.size(); byte++) {
-        feed.single_bytes.insert(byte);
-        feed.gaps[byte] = 1 + int(byte % 5);
-      }
-    }
-    if (!headers) continue;
-    Outcome o = bench.run(p.deflate, feed);
-    std::string why = check_complete(o, p);
-    result(why.empty(), "header gaps " + p.stream->name,
-           why.empty() ? format("%d headers, %zu gaps", headers, feed.gaps.size()) : why);
-  }
-
-  // STREAMS BACK TO BACK, AND A FLUSH
-  // Streams follow each other with only a stream start between them, as in
-  // an engine, and every fourth one is cut by a flush in mid-stream first.
-  {
-    int streams_run = 0, flushes = 0;
-    std::string why;
-    std::mt19937 rng(seed + 37);
-    for (auto& p : streams) {
-      if (p.zlib.verdict != kOk || !why.empty()) continue;
-      Feed feed;
-      feed.reset = false;
-      if (streams_run % 4 == 1) {
-        Feed cut = feed;
-        cut.flush_at = 1 + rng() % 1200;
-        Outcome o = bench.run(p.deflate, cut);
-        if (o.flushed) flushes++;
-        else if (!o.done) why = p.stream->name + ": cut run ended " + describe(o);
-      }
-      Outcome o = bench.run(p.deflate, feed);
-      if (why.empty() && !(why = check_complete(o, p)).empty()) why = p.stream->name + ": " + why;
-      streams_run++;
-    }
-    result(why.empty() && flushes > 0, "streams back to back without reset, with flushes",
-           why.empty() ? format("%d streams, %d flushes", streams_run, flushes) : why);
-  }
-
-  // R2: 32 KB DISTANCES
-  auto find = [&](const std::string& name) -> const Prepared* {
-    for (auto& p : streams)
-      if (p.stream->name == name) return &p;
-    return nullptr;
+    if (keep) *keep = o;
+    return why;
   };
-  struct FarCase {
-    const char* stream;
-    int type;
-    int dcode_bits;
-  };
-  for (FarCase c : {FarCase{"fixed_far", 1, 5}, FarCase{"dynamic_far", 2, 15}}) {
-    std::string name = format("R2 distance 32768 in a %s block (%s)", c.type == 1 ? "fixed" : "dynamic", c.stream);
-    const Prepared* p = find(c.stream);
-    if (!p) {
-      result(false, name, "stream missing from the corpus");
-      continue;
-    }
-    int far = 0, far13 = 0;
-    for (auto& t : p->ref.tokens)
-      if (t.kind == 1 && t.distance == 32768) {
-        far++;
-        if (t.dsym == 29 && t.dcode_bits == c.dcode_bits) far13++;
-      }
-    bool typed = std::any_of(p->ref.blocks.begin(), p->ref.blocks.end(), [&](auto& b) { return b.type == c.type; });
-    Feed feed;
-    feed.seed = seed;
-    Outcome o = bench.run(p->deflate, feed);
-    int seen = 0;
-    for (auto& t : o.tokens) seen += t.kind == 1 && t.distance == 32768;
-    std::string why = check_complete(o, *p);
-    if (why.empty() && (!typed || far13 == 0))
-      why = format("stream lacks a %d-bit distance code with 13 extra bits", c.dcode_bits);
-    if (why.empty() && seen != far) why = format("%d MATCH tokens at 32768, expected %d", seen, far);
-    result(why.empty(), name, why.empty() ? format("%d matches at 32768, %d-bit code", far, c.dcode_bits) : why);
-  }
 
-  // R4: WORST CODE SET
-  {
-    std::string name = "R4 worst code set table-ready latency (worst_table)";
-    const Prepared* p = find("worst_table");
-    const RefBlock* worst = nullptr;
-    if (p)
-      for (auto& b : p->ref.blocks) {
-        if (b.type != 2 || b.litlen_codes != 286 || b.dist_codes != 30) continue;
-        int long_codes = int(std::count(b.lengths.begin(), b.lengths.begin() + 286, 15));
-        if (long_codes == 256) worst = &b;
+  // Cycles of each job against the model's, and of each token against the
+  // model's trace, for runs that the model can time: the input at full rate
+  // and every job boundary waiting for the drain
+  TokenCycles token_cycles;
+  int token_runs = 0, token_misses = 0;
+  std::vector<std::string> token_notes;
+  auto check_cycles = [&](Prepared& p, const Feed& feed, const Outcome& o) {
+    std::vector<size_t> ends;
+    for (auto& b : feed.breaks)
+      if (b.job) ends.push_back(b.at);
+    size_t size = feed.size ? std::min(feed.size, p.stream->data.size()) : p.stream->data.size();
+    ModelJobs m = model_run(p.stream->data, size, ends);
+    cycle_runs++;
+    std::string c = compare_cycles(o, m, std::max<int>(1, int(p.ref.blocks.size())), model_scale);
+    if (!c.empty()) {
+      cycle_misses++;
+      if (cycle_notes.size() < 12) cycle_notes.push_back(p.stream->name + " " + c);
+    }
+#ifdef MODEL_TRACE
+    TokenCycles one;
+    compare_token_cycles(o, m, size < p.stream->data.size() ? reference_decode(p.stream->data, size) : p.ref,
+                         token_shift, one);
+    token_runs++;
+    token_cycles.tokens += one.tokens;
+    token_cycles.pushes += one.pushes;
+    token_cycles.skipped += one.skipped;
+    for (auto& [late, n] : one.late) token_cycles.late[late] += n;
+    if (!one.first.empty()) {
+      token_misses++;
+      std::string where;
+      for (auto& b : feed.breaks) where += format(" cut at %zu", b.at);
+      if (token_notes.size() < 8) token_notes.push_back(p.stream->name + where + ": " + one.first);
+    }
+#endif
+  };
+
+  auto run_case = [&](const std::string& name, const std::function<std::string(std::string&)>& body) {
+    if (!only.empty()) {
+      bool wanted = false;
+      std::stringstream list(only);
+      std::string part;
+      while (std::getline(list, part, ',')) wanted |= name.find(part) != std::string::npos;
+      if (!wanted) return;
+    }
+    std::string detail;
+    std::string why = body(detail);
+    result(why.empty(), name, why.empty() ? detail : why);
+  };
+
+  auto note = [](std::string& text, const std::string& what) {
+    if (std::count(text.begin(), text.end(), ';') < 4) text += (text.empty() ? "" : "; ") + what;
+  };
+
+  auto feeds_under_pressure = [&](uint32_t base) {
+    std::vector<Feed> feeds(4);
+    feeds[0].ready = Ready::kHeld, feeds[0].held_low = 60, feeds[0].held_high = 2;
+    feeds[1].ready = Ready::kHeld, feeds[1].held_low = 300, feeds[1].held_high = 30;
+    feeds[2].ready = Ready::kRandom, feeds[2].low_chance = 0.85;
+    feeds[3].ready = Ready::kRandom, feeds[3].low_chance = 0.4, feeds[3].in_stall = 0.2;
+    for (size_t i = 0; i < feeds.size(); i++) feeds[i].seed = base + uint32_t(i);
+    return feeds;
+  };
+
+  // Cut points of a stream, each with the step that waits on it
+  auto cut_points = [&](Prepared& p, size_t every_after, size_t from_byte) {
+    std::vector<size_t> cuts;
+    size_t n = p.stream->data.size();
+    for (size_t c = 1; c < n; c++)
+      if (c < every_after || (c - every_after) % 4 == 0)
+        if (c >= from_byte) cuts.push_back(c);
+    return cuts;
+  };
+
+  // Runs each cut as a pause inside the job and as a job boundary, and
+  // counts the cuts by the step that waits on them.
+  auto sweep = [&](Prepared& p, const std::vector<size_t>& cuts, Coverage& cover, std::string& why,
+                   std::map<std::string, std::set<int>>& modes, bool cycles) {
+    int runs = 0;
+    for (size_t c : cuts) {
+      std::string label = cut_label(p.ref, 8 * c);
+      for (int mode = 0; mode < 2; mode++) {
+        Feed feed;
+        feed.seed = seed + uint32_t(c);
+        feed.breaks.push_back({c, mode == 1});
+        Outcome o;
+        std::string w = run_checked(p, feed, &cover, &o);
+        runs++;
+        if (!w.empty()) {
+          note(why, format("%s cut at byte %zu %s (%s): %s", p.stream->name.c_str(), c,
+                           mode ? "between jobs" : "inside a job", label.c_str(), w.c_str()));
+          continue;
+        }
+        cover.cuts[label]++;
+        modes[label].insert(mode);
+        if (mode == 1 && cycles) check_cycles(p, feed, o);
       }
-    if (!worst) {
-      result(false, name, "no block with 286 codes, 256 of 15 bits, and 30 distance codes");
-    } else {
+    }
+    return runs;
+  };
+
+  auto require_cuts = [](const std::vector<std::string>& names, const std::map<std::string, std::set<int>>& modes) {
+    std::string text;
+    for (auto& n : names) {
+      auto it = modes.find(n);
+      if (it == modes.end() || it->second.size() < 2) text += (text.empty() ? "" : ", ") + n;
+    }
+    return text;
+  };
+
+  auto cut_summary = [](const Coverage& cover) {
+    std::string text;
+    for (auto& [label, n] : cover.cuts) text += format("%s%s %d", text.empty() ? "" : ", ", label.c_str(), n);
+    return text;
+  };
+
+  // TOKENS AND STATUS AT FULL RATE
+  run_case("every stream at full rate, tokens and status", [&](std::string& detail) {
+    std::string why;
+    for (Prepared* p : all) {
       Feed feed;
       feed.seed = seed;
-      Outcome o = bench.run(p->deflate, feed);
-      std::string why = check_complete(o, *p);
-      int worst_latency = 0;
-      for (auto& l : o.latencies) worst_latency = std::max(worst_latency, int(l.table_ready - l.block_start));
-      if (why.empty() && o.latencies.empty()) why = "no block_start and table_ready seen";
-      if (why.empty() && worst_latency > kTableReadyLimit)
-        why = format("%d cycles, limit %d", worst_latency, kTableReadyLimit);
-      std::printf("table-ready latency, worst code set: %d cycles (formula %d, limit %d)\n", worst_latency,
-                  build_formula(286, 30), kTableReadyLimit);
-      result(why.empty(), name, why.empty() ? format("%d cycles", worst_latency) : why);
+      Outcome o;
+      std::string w = run_checked(*p, feed, nullptr, &o);
+      if (!w.empty()) {
+        note(why, p->stream->name + ": " + w);
+        continue;
+      }
+      check_cycles(*p, feed, o);
+
+      std::vector<const RefBlock*> coded;
+      for (auto& b : p->ref.blocks)
+        if (b.type == 1 || b.type == 2) coded.push_back(&b);
+      for (size_t k = 0; k < o.latencies.size() && k < coded.size(); k++) {
+        if (coded[k]->type != 2) continue;
+        int measured = int(o.latencies[k].table_ready - o.latencies[k].block_start);
+        dynamic_latency.push_back({p->stream->name, measured});
+        size_t last_byte = (coded[k]->data_bit - 1) / 8;
+        if (last_byte < o.take_cycle.size())
+          last_bit_latency.push_back({p->stream->name, int(o.latencies[k].table_ready - o.take_cycle[last_byte])});
+        formula_offsets[measured - (24 + std::max(coded[k]->litlen_codes, coded[k]->dist_codes) + 512)]++;
+        formula_blocks++;
+      }
     }
-  }
-  {
-    int most = 0;
-    std::string where;
-    for (auto& [stream, l] : dynamic_latency) {
-      int cycles = int(l.table_ready - l.block_start);
+    detail = format("%zu streams", all.size());
+    return why;
+  });
+
+  // ENTRY KINDS UNDER A FULL TOKEN FIFO
+  run_case("every entry kind under a full token FIFO", [&](std::string& detail) {
+    std::string why;
+    Coverage cover;
+    int runs = 0, burst = 0;
+    for (Prepared* p : all) {
+      const std::string& g = p->stream->group;
+      if (g != "kinds" && g != "tail" && g != "sub" && p->stream->name != "totals_litlen") continue;
+      for (const Feed& feed : feeds_under_pressure(seed + 100)) {
+        Outcome o;
+        std::string w = run_checked(*p, feed, &cover, &o);
+        runs++;
+        burst = std::max(burst, o.longest_burst);
+        if (!w.empty()) note(why, p->stream->name + ": " + w);
+      }
+    }
+    std::string missing = cover.missing({"LIT1", "LIT2", "LIT3", "LIT long", "LEN", "LEN long", "PAIR", "DIST",
+                                         "DIST long", "EOB", "SUB lit/len", "SUB distance", "ERR lit/len",
+                                         "ERR distance"}, cover.kinds);
+    if (why.empty() && !missing.empty()) why = "no run passed with " + missing;
+    if (why.empty() && burst < kFifoDepth) why = format("the FIFO never gave %d tokens back to back after a hold", kFifoDepth);
+    std::string kinds;
+    for (auto& [k, n] : cover.kinds) kinds += format("%s%s %d", kinds.empty() ? "" : ", ", k.c_str(), n);
+    detail = format("%d runs, longest burst after a hold %d tokens; entries %s", runs, burst, kinds.c_str());
+    return why;
+  });
+
+  // INPUT RUNNING DRY (D2)
+  std::vector<std::pair<Prepared*, size_t>> offset_cuts;
+  run_case("input running dry inside each entry kind, inside a job and between jobs (D2)", [&](std::string& detail) {
+    std::string why;
+    Coverage cover;
+    std::map<std::string, std::set<int>> modes;
+    int runs = 0;
+    for (const char* name : {"kinds_dynamic_fixed", "tail_mixed", "tail_lengths", "tail_pairs", "sub_chain",
+                             "totals_litlen", "abc_fit"}) {
+      Prepared* p = find(name);
+      if (!p) {
+        note(why, std::string(name) + " missing");
+        continue;
+      }
+      Prepared& stream = *p;
+      size_t header = stream.ref.blocks.empty() ? 0 : stream.ref.blocks[0].data_bit / 8;
+      runs += sweep(stream, cut_points(stream, 400, header), cover, why, modes, true);
+    }
+    // one cut of each kind for the offset sweep below
+    std::set<std::string> taken;
+    Prepared* kinds = find("kinds_dynamic_fixed");
+    for (size_t c = 1; kinds && c < kinds->stream->data.size(); c++) {
+      std::string label = cut_label(kinds->ref, 8 * c);
+      if (taken.insert(label).second) offset_cuts.push_back({kinds, c});
+    }
+    std::string missing = require_cuts({"inside a literal run", "after a length alone", "inside a paired entry",
+                                        "inside a distance code", "inside distance extra bits",
+                                        "inside a long lit/len code", "inside a long distance code",
+                                        "inside an end of block"}, modes);
+    if (why.empty() && !missing.empty()) why = "no passing cut in both modes " + missing;
+    detail = format("%d runs; cuts %s", runs, cut_summary(cover).c_str());
+    return why;
+  });
+
+  // JOB CUT INSIDE A HEADER
+  run_case("job cut inside a header and mid-block", [&](std::string& detail) {
+    std::string why;
+    Coverage cover;
+    std::map<std::string, std::set<int>> modes;
+    int runs = 0;
+    for (const char* name : {"headers", "blocks", "fixed_reuse"}) {
+      Prepared* p = find(name);
+      if (!p) {
+        note(why, std::string(name) + " missing");
+        continue;
+      }
+      runs += sweep(*p, cut_points(*p, 260, 1), cover, why, modes, true);
+    }
+    std::string missing = require_cuts({"block header fields", "code length code lengths", "code length symbols",
+                                        "stored LEN and NLEN", "stored data", "inside a literal run"}, modes);
+    if (why.empty() && !missing.empty()) why = "no passing cut in both modes " + missing;
+    detail = format("%d runs; cuts %s", runs, cut_summary(cover).c_str());
+    return why;
+  });
+
+  // BEAT AT EVERY OFFSET AFTER A STARVED LOOKUP (D4)
+  run_case("a beat at every cycle offset after a starved lookup (D4)", [&](std::string& detail) {
+    std::string why;
+    Prepared* p = find("abc_fit");
+    if (!p || !p->stream->marks.count("cut")) return std::string("abc_fit or its cut missing");
+    size_t cut = size_t(p->stream->marks.at("cut"));
+
+    // The case must be real: 'a' alone at the seven last bits, and 'a','c'
+    // in nine bits once the bits after the cut read as zero.
+    const Step* a = nullptr;
+    for (auto& s : p->ref.steps)
+      if (s.step == kLookup && s.start == 8 * cut - 7) a = &s;
+    std::vector<uint8_t> zeroed(p->stream->data.begin(), p->stream->data.begin() + cut);
+    zeroed.resize(p->stream->data.size(), 0);
+    Reference z = reference_decode(zeroed, zeroed.size());
+    const Step* ac = nullptr;
+    for (auto& s : z.steps)
+      if (s.step == kLookup && s.start == 8 * cut - 7) ac = &s;
+    if (!a || a->kind != kLit || a->count != 1 || a->total != 3 || p->ref.tokens[a->token].bytes[0] != 'a')
+      return format("no LIT 'a' of 3 bits at bit %zu", 8 * cut - 7);
+    if (!ac || ac->kind != kLit || ac->count != 2 || ac->total != 9 || z.tokens[ac->token].bytes[1] != 'c')
+      return std::string("the zero-filled lookup is not 'a','c' of 9 bits");
+
+    // The token check must reject a decoder that commits 'a','c'.
+    std::vector<Token> wrong;
+    for (int k = 0; k <= ac->token; k++) {
+      Token t;
+      t.kind = z.tokens[k].kind;
+      t.bytes = z.tokens[k].bytes;
+      t.count = int(t.bytes.size());
+      t.length = z.tokens[k].length;
+      t.distance = z.tokens[k].distance;
+      wrong.push_back(t);
+    }
+    std::string rejected = compare_tokens(wrong, p->ref);
+    if (rejected.empty()) return std::string("the token check takes 'a','c' for 'a'");
+
+    int runs = 0;
+    for (int mode = 0; mode < 4; mode++)
+      for (int offset = 0; offset <= 12; offset++) {
+        Feed feed;
+        feed.seed = seed + offset;
+        feed.breaks.push_back({cut, mode % 2 == 1});
+        feed.resume_delay = offset;
+        feed.resume_after_starved = mode < 2;
+        feed.resume_after_take = mode >= 2;
+        std::string w = run_checked(*p, feed, nullptr);
+        runs++;
+        if (!w.empty())
+          note(why, format("offset %d after the %s, %s: %s", offset, mode < 2 ? "wait" : "last beat",
+                           mode % 2 ? "between jobs" : "inside a job", w.c_str()));
+      }
+    for (auto& [stream, c] : offset_cuts)
+      for (int offset = 0; offset <= 10; offset++) {
+        Feed feed;
+        feed.seed = seed + offset;
+        feed.breaks.push_back({c, false});
+        feed.resume_delay = offset;
+        feed.resume_after_starved = true;
+        std::string w = run_checked(*stream, feed, nullptr);
+        runs++;
+        if (!w.empty())
+          note(why, format("%s cut at byte %zu (%s), offset %d: %s", stream->stream->name.c_str(), c,
+                           cut_label(stream->ref, 8 * c).c_str(), offset, w.c_str()));
+      }
+    detail = format("%d runs, 'a','b','c' cut at byte %zu and %zu other cuts; 'a','c' is rejected (%s)", runs, cut,
+                    offset_cuts.size(), rejected.c_str());
+    return why;
+  });
+
+  // ONE LOOKUP EVERY TWO CYCLES NEAR THE END OF THE INPUT (D3)
+  run_case("one lookup every two cycles near the end of the input (D3)", [&](std::string& detail) {
+    std::string why;
+    int runs = 0;
+    std::vector<Prepared*> slow = with_case("tail");
+    slow.push_back(find("kinds_dynamic_fixed"));
+    for (Prepared* p : slow) {
+      std::vector<Feed> feeds = feeds_under_pressure(seed + 200);
+      feeds.push_back(Feed());
+      // beats of one or two bytes keep the window below 71 bits throughout
+      for (int beat : {1, 2}) {
+        Feed trickle;
+        trickle.beat_max = beat;
+        trickle.seed = seed + 210 + beat;
+        feeds.push_back(trickle);
+      }
+      for (const Feed& feed : feeds) {
+        std::string w = run_checked(*p, feed, nullptr);
+        runs++;
+        if (!w.empty()) note(why, p->stream->name + ": " + w);
+      }
+      // the input ends, or pauses, with the window holding the last entries
+      size_t n = p->stream->data.size();
+      for (size_t c = n > 24 ? n - 24 : 1; c < n; c++)
+        for (int offset = 0; offset < 3; offset++) {
+          Feed feed;
+          feed.seed = seed + uint32_t(c);
+          feed.breaks.push_back({c, false});
+          feed.resume_delay = offset;
+          feed.resume_after_starved = true;
+          std::string w = run_checked(*p, feed, nullptr);
+          runs++;
+          if (!w.empty()) note(why, format("%s paused at byte %zu, offset %d: %s", p->stream->name.c_str(), c, offset, w.c_str()));
+        }
+    }
+    detail = format("%d runs", runs);
+    return why;
+  });
+
+  // SUB ENTRIES BACK TO BACK
+  run_case("SUB entries back to back", [&](std::string& detail) {
+    std::string why;
+    Coverage cover;
+    Prepared* p = find("sub_chain");
+    if (!p) return std::string("sub_chain missing");
+    std::vector<Feed> feeds = feeds_under_pressure(seed + 300);
+    feeds.push_back(Feed());
+    for (const Feed& feed : feeds) {
+      std::string w = run_checked(*p, feed, &cover);
+      if (!w.empty()) note(why, w);
+    }
+    std::string missing = cover.missing({"SUB then SUB, lit/len", "SUB then SUB, lit/len and distance"}, cover.other);
+    if (why.empty() && !missing.empty()) why = "no " + missing;
+    detail = format("%zu runs, %d lit/len SUB pairs, %d lit/len and distance", feeds.size(),
+                    cover.other["SUB then SUB, lit/len"], cover.other["SUB then SUB, lit/len and distance"]);
+    return why;
+  });
+
+  // END OF BLOCK INTO EACH HEADER
+  run_case("end of block into stored, fixed and dynamic headers", [&](std::string& detail) {
+    std::string why;
+    std::set<std::string> seen;
+    static const char* names[] = {"stored", "fixed", "dynamic"};
+    for (Prepared* p : with_case("blocks")) {
+      std::vector<Feed> feeds = feeds_under_pressure(seed + 400);
+      feeds.push_back(Feed());
+      for (const Feed& feed : feeds) {
+        std::string w = run_checked(*p, feed, nullptr);
+        if (!w.empty()) note(why, p->stream->name + ": " + w);
+      }
+      if (!why.empty()) continue;
+      for (size_t b = 1; b < p->ref.blocks.size(); b++)
+        seen.insert(std::string(names[p->ref.blocks[b - 1].type]) + " into " + names[p->ref.blocks[b].type]);
+    }
+    std::string missing;
+    for (const char* from : {"fixed", "dynamic"})
+      for (const char* to : {"stored", "fixed", "dynamic"}) {
+        std::string t = std::string(from) + " into " + to;
+        if (!seen.count(t)) missing += (missing.empty() ? "" : ", ") + t;
+      }
+    if (why.empty() && !missing.empty()) why = "no " + missing;
+    std::string list;
+    for (auto& t : seen) list += (list.empty() ? "" : ", ") + t;
+    detail = list;
+    return why;
+  });
+
+  // BIT COUNTS
+  run_case("every bit count from 1 to 28, 13-bit distance extras, 258-byte matches", [&](std::string& detail) {
+    std::string why;
+    Prepared* p = find("totals_far");
+    if (!p) return std::string("totals_far missing");
+    std::vector<Feed> feeds = feeds_under_pressure(seed + 500);
+    feeds.push_back(Feed());
+    for (const Feed& feed : feeds) {
+      std::string w = run_checked(*p, feed, nullptr);
+      if (!w.empty()) note(why, w);
+    }
+    int far_fixed = 0, far_dynamic = 0, long_matches = 0;
+    for (auto& s : p->ref.steps)
+      if (s.step == kLookup && s.kind == kDist && s.token >= 0 && p->ref.tokens[s.token].distance == 32768) {
+        int type = p->ref.blocks[s.block].type;
+        if (type == 1 && s.total == 18) far_fixed++;
+        if (type == 2 && s.total == 28) far_dynamic++;
+      }
+    for (auto& t : p->ref.tokens) long_matches += t.kind == 1 && t.length == 258;
+    std::string missing;
+    for (int total = 1; total <= 28; total++)
+      if (!everything.totals.count(total)) missing += format("%s%d", missing.empty() ? "" : " ", total);
+    if (why.empty() && !missing.empty()) why = "no passing entry of " + missing + " bits";
+    if (why.empty() && (!far_fixed || !far_dynamic || long_matches < 4))
+      why = format("totals_far has %d fixed and %d dynamic 32 KB distances, %d 258-byte matches", far_fixed,
+                   far_dynamic, long_matches);
+    detail = format("totals 1 to 28 seen; 29 to 31 cannot occur (widest entry: 15-bit distance code and 13 extra "
+                    "bits); 32 KB distance %d fixed of 18 bits, %d dynamic of 28 bits; %d matches of 258",
+                    far_fixed, far_dynamic, long_matches);
+    return why;
+  });
+
+  // ERRORS
+  run_case("every error in zlib's order", [&](std::string& detail) {
+    std::string why;
+    int runs = 0;
+    std::map<int, int> seen;
+    for (Prepared* p : all) {
+      if (p->intended == kOk) continue;
+      std::vector<Feed> feeds = feeds_under_pressure(seed + 600);
+      feeds.push_back(Feed());
+      for (size_t c = 1; c < p->stream->data.size(); c += 7) {
+        Feed feed;
+        feed.breaks.push_back({c, (c / 7) % 2 == 1});
+        feeds.push_back(feed);
+      }
+      for (const Feed& feed : feeds) {
+        Outcome o;
+        std::string w = run_checked(*p, feed, nullptr, &o);
+        runs++;
+        if (!w.empty()) note(why, p->stream->name + ": " + w);
+        else seen[o.error]++;
+      }
+    }
+    std::string missing;
+    for (int code = 1; code <= 11; code++)
+      if (!seen.count(code)) missing += format("%s%s", missing.empty() ? "" : ", ", error_name(code));
+    if (why.empty() && !missing.empty()) why = "no passing run ended with " + missing;
+    std::string list;
+    for (auto& [code, n] : seen) list += format("%s%s %d", list.empty() ? "" : ", ", error_name(code), n);
+    detail = format("%d runs: %s", runs, list.c_str());
+    return why;
+  });
+
+  // TRUNCATED STREAMS
+  run_case("TRUNCATED: the stream's last job ends inside each step", [&](std::string& detail) {
+    std::string why;
+    Coverage cover;
+    int runs = 0;
+    for (const char* name : {"kinds_dynamic_fixed", "blocks", "headers", "tail_mixed", "tail_lengths", "abc_fit"}) {
+      Prepared* p = find(name);
+      if (!p) continue;
+      size_t n = p->stream->data.size();
+      for (size_t c = 1; c < n; c += c < 200 ? 1 : 5) {
+        Feed feed;
+        feed.size = c;
+        feed.seed = seed + uint32_t(c);
+        std::string w = run_checked(*p, feed, &cover);
+        runs++;
+        if (!w.empty()) note(why, format("%s ends at byte %zu (%s): %s", name, c, cut_label(p->ref, 8 * c).c_str(), w.c_str()));
+        else cover.cuts[cut_label(p->ref, 8 * c)]++;
+      }
+    }
+    std::string missing = cover.missing({"block header fields", "code length code lengths", "code length symbols",
+                                         "stored LEN and NLEN", "stored data", "inside a literal run",
+                                         "inside a length", "after a length alone", "inside a distance code",
+                                         "inside distance extra bits", "inside a paired entry"}, cover.cuts);
+    if (why.empty() && !missing.empty()) why = "no passing end " + missing;
+    detail = format("%d runs; ends %s", runs, cut_summary(cover).c_str());
+    return why;
+  });
+
+  // ZLIB STREAMS
+  run_case("zlib streams with input stalls, short beats and token back-pressure", [&](std::string& detail) {
+    std::string why;
+    int runs = 0;
+    for (Prepared* p : with_case("zlib")) {
+      Feed feed;
+      feed.seed = seed + 700;
+      feed.ready = Ready::kRandom;
+      feed.low_chance = 0.4;
+      feed.in_stall = 0.3;
+      feed.beat_max = 7;
+      std::string w = run_checked(*p, feed, nullptr);
+      runs++;
+      if (!w.empty()) note(why, p->stream->name + ": " + w);
+      Feed split;
+      split.seed = seed + 701;
+      for (size_t c = 500; c < p->stream->data.size(); c += 1499) split.breaks.push_back({c, true});
+      Outcome o;
+      w = run_checked(*p, split, nullptr, &o);
+      runs++;
+      if (!w.empty()) note(why, p->stream->name + " in jobs: " + w);
+      else check_cycles(*p, split, o);
+    }
+    detail = format("%d runs", runs);
+    return why;
+  });
+
+  // TABLE-READY LATENCY (R4)
+  run_case("table-ready latency of every dynamic block: the build formula, and 1,500 cycles from the header's last bit (R4)",
+           [&](std::string& detail) {
+    int most = 0, latest = 0;
+    std::string where, latest_where;
+    for (auto& [stream, cycles] : dynamic_latency)
       if (cycles > most) most = cycles, where = stream;
-    }
-    std::printf("table-ready latency: %zu dynamic blocks, maximum %d cycles (%s), limit %d\n",
-                dynamic_latency.size(), most, where.c_str(), kTableReadyLimit);
+    for (auto& [stream, cycles] : last_bit_latency)
+      if (cycles > latest) latest = cycles, latest_where = stream;
     std::string offsets;
     for (auto& [offset, blocks] : formula_offsets) offsets += format(" %+d:%d", offset, blocks);
-    std::printf("table-ready latency minus build formula, offset:blocks%s\n", offsets.c_str());
-    bool ok = !dynamic_latency.empty() && most <= kTableReadyLimit;
-    result(ok, "R4 table-ready latency of every dynamic block",
-           dynamic_latency.empty() ? "no dynamic block measured" : format("maximum %d cycles", most));
-    bool exact = formula_blocks > 0 && formula_offsets.size() == 1 && formula_offsets.begin()->first == 0;
-    result(exact, "table-ready latency follows the build formula",
-           format("%d blocks, offsets%s", formula_blocks, offsets.c_str()));
-  }
+    detail = format("%d blocks, build at most %d cycles (%s), offset from the formula:blocks%s; from the header's "
+                    "last bit at most %d cycles (%s), limit %d", formula_blocks, most, where.c_str(), offsets.c_str(),
+                    latest, latest_where.c_str(), kTableReadyLimit);
+    if (formula_blocks == 0 || last_bit_latency.size() != dynamic_latency.size())
+      return std::string("no dynamic block measured, or a block without its last header byte");
+    if (latest > kTableReadyLimit) return detail;
+    if (formula_offsets.size() != 1 || formula_offsets.begin()->first != 0) return detail;
+    bool worst = false, plain = false;
+    for (auto& [stream, cycles] : dynamic_latency) worst |= stream == "headers" && cycles == 24 + 286 + 512;
+    for (auto& [stream, cycles] : last_bit_latency) plain |= stream == "header_latency";
+    if (!worst || !plain) return std::string("the worst code set or the header without repeats was not measured");
+    return std::string();
+  });
 
-  // ENGINE TIMING: LITERAL-ONLY FIXED BLOCKS
-  {
-    std::mt19937 rng(seed + 41);
-    std::vector<uint8_t> plain(1000);
-    for (auto& b : plain) b = uint8_t(rng());
-    BitWriter w;
-    w.put(0, 1);
-    w.put(1, 2);
-    for (uint8_t b : plain) put_fixed_literal(w, b);
-    put_fixed_literal(w, 256);
-    w.put(1, 1);
-    w.put(1, 2);
-    for (uint8_t b : plain) put_fixed_literal(w, b);
-    put_fixed_literal(w, 256);
-    std::vector<uint8_t> expected = plain;
-    expected.insert(expected.end(), plain.begin(), plain.end());
+  // FIXED CODE KEPT (R20)
+  run_case("fixed code built once and kept in the idle set (R20)", [&](std::string& detail) {
+    Prepared* p = find("fixed_reuse");
+    if (!p) return std::string("fixed_reuse missing");
     Outcome o;
-    std::string why = run_directed(bench, w.bytes, expected, o);
-    if (why.empty() && (o.tokens.size() < 2 * plain.size() || o.tokens[0].kind != 0)) why = "not one LITS token a literal";
-
-    // LITS tokens of each block, one a cycle. The first block is followed by
-    // more input, the second ends the stream.
-    const char* names[2] = {"timing literal-only fixed block, one literal a cycle",
-                            "timing literal-only fixed block at the end of the input, one literal a cycle"};
-    for (int block = 0; block < 2; block++) {
-      std::string block_why = why;
-      uint64_t span = 0;
-      if (block_why.empty()) {
-        size_t first = size_t(block) * plain.size();
-        span = o.tokens[first + plain.size() - 1].cycle - o.tokens[first].cycle + 1;
-        if (span != plain.size()) {
-          size_t gap = first;
-          while (gap + 1 < first + plain.size() && o.tokens[gap + 1].cycle == o.tokens[gap].cycle + 1) gap++;
-          block_why = format("%zu literals in %llu cycles, first gap after literal %zu", plain.size(),
-                             (unsigned long long)span, gap - first);
-        }
-      }
-      result(block_why.empty(), names[block],
-             block_why.empty() ? format("%zu literals in %llu cycles", plain.size(), (unsigned long long)span) : block_why);
-    }
-
-    std::string build_why;
-    int first = -1, second = -1;
-    if (o.latencies.size() != 2) {
-      build_why = format("%zu table_ready pulses, expected 2", o.latencies.size());
-    } else {
-      first = int(o.latencies[0].table_ready - o.latencies[0].block_start);
-      second = int(o.latencies[1].table_ready - o.latencies[1].block_start);
-      // A reused set builds nothing. The pulses of that case are allowed one
-      // cycle apart, because fixed_hit is registered after the header cycle.
-      if (first != build_formula(288, 32) || second > 1)
-        build_why = format("first %d cycles (formula %d), second %d (expected at most 1)", first,
-                           build_formula(288, 32), second);
-    }
-    result(build_why.empty(), "timing fixed code built once, then reused",
-           build_why.empty() ? format("first %d cycles, second %d", first, second) : build_why);
-  }
-
-  // ENGINE TIMING: FIXED CODE KEPT IN THE IDLE SET
-  // Fixed, dynamic, fixed. The last block finds the fixed code in the set
-  // that the dynamic block did not overwrite and builds nothing.
-  {
-    std::mt19937 rng(seed + 43);
-    std::vector<uint8_t> plain(300);
-    for (auto& b : plain) b = uint8_t('a' + rng() % 8);
-    std::vector<uint8_t> lengths(258, 0);
-    for (int s = 'a'; s < 'a' + 7; s++) lengths[s] = 3;
-    lengths['a' + 7] = 4;
-    lengths[256] = 4;
-    lengths[257] = 1;
-    std::vector<uint32_t> codes = canonical_codes(lengths.data(), 257);
-    BitWriter w;
-    w.put(0, 1);
-    w.put(1, 2);
-    for (uint8_t b : plain) put_fixed_literal(w, b);
-    put_fixed_literal(w, 256);
-    put_dynamic_header(w, lengths, 257, false);
-    for (uint8_t b : plain) w.code(codes[b], lengths[b]);
-    w.code(codes[256], lengths[256]);
-    w.put(1, 1);
-    w.put(1, 2);
-    for (uint8_t b : plain) put_fixed_literal(w, b);
-    put_fixed_literal(w, 256);
-    std::vector<uint8_t> expected;
-    for (int k = 0; k < 3; k++) expected.insert(expected.end(), plain.begin(), plain.end());
-    Outcome o;
-    std::string why = run_directed(bench, w.bytes, expected, o);
+    std::string why = run_checked(*p, Feed(), nullptr, &o);
+    if (!why.empty()) return why;
     std::vector<int> cycles;
     for (auto& l : o.latencies) cycles.push_back(int(l.table_ready - l.block_start));
-    if (why.empty() && cycles.size() != 3) why = format("%zu table_ready pulses, expected 3", cycles.size());
-    if (why.empty() && (cycles[0] != build_formula(288, 32) || cycles[1] != build_formula(257, 1) || cycles[2] > 1))
-      why = format("%d, %d and %d cycles, expected %d, %d and at most 1", cycles[0], cycles[1], cycles[2],
-                   build_formula(288, 32), build_formula(257, 1));
-    result(why.empty(), "timing fixed code kept in the idle set during a dynamic block",
-           why.empty() ? format("%d, %d and %d cycles", cycles[0], cycles[1], cycles[2]) : why);
-  }
+    int dynamic = 24 + std::max(p->ref.blocks[1].litlen_codes, p->ref.blocks[1].dist_codes) + 512;
+    detail = format("%zu builds:", cycles.size());
+    for (int c : cycles) detail += format(" %d", c);
+    if (cycles.size() != 3 || cycles[0] != 24 + 288 + 512 || cycles[1] != dynamic || cycles[2] > 1)
+      return detail + format(", expected 824, %d and at most 1", dynamic);
+    return std::string();
+  });
 
-  // ENGINE TIMING: STORED BLOCKS
-  for (int size : {1, 7, 8, 9, 100, 1000, 4096, 65535}) {
-    std::mt19937 rng(seed + size);
-    std::vector<uint8_t> plain(size);
-    for (auto& b : plain) b = uint8_t(rng());
-    BitWriter w;
-    put_stored(w, plain, true);
-    Outcome o;
-    std::string why = run_directed(bench, w.bytes, plain, o);
-    int lits = 0;
-    uint64_t first = 0, last = 0;
-    for (auto& t : o.tokens)
-      if (t.kind == 0) {
-        if (!lits) first = t.cycle;
-        last = t.cycle;
-        lits++;
-      }
-    int want = (size + 7) / 8;
-    uint64_t span = lits ? last - first + 1 : 0;
-    if (why.empty() && (lits != want || span != uint64_t(want)))
-      why = format("%d LITS tokens over %llu cycles, expected %d", lits, (unsigned long long)span, want);
-    result(why.empty(), format("timing stored block of %d bytes, 8 bytes a cycle", size),
-           why.empty() ? format("%d tokens in %llu cycles", lits, (unsigned long long)span) : why);
-  }
-
-  // TRAILER CAPTURE
-  for (auto& p : streams) {
-    const CorpusStream& s = *p.stream;
-    if (s.wrapper == "raw" || p.zlib.verdict != kOk) continue;
-    size_t parts = s.wrapper == "gzip" ? 2 : 1;
-    size_t at = p.zlib.consumed;
-    if (at + 4 * parts > p.deflate.size()) continue;
-    uint64_t want = 0;
-    for (size_t i = 0; i < 4 * parts; i++) want |= uint64_t(p.deflate[at + i]) << (8 * i);
-    Feed feed;
-    feed.wrapper = wrapper_code(s.wrapper);
-    Outcome o = bench.run(p.deflate, feed);
+  // TRAILER
+  run_case("trailer after the final block, zlib and gzip", [&](std::string& detail) {
+    Prepared* p = find("zlib_text_6");
+    if (!p) return std::string("zlib_text_6 missing");
     std::string why;
-    if (!o.done || o.trailer_pulses != 1) why = describe(o) + format(", %d trailer pulses", o.trailer_pulses);
-    else if (o.trailer != want) why = format("trailer %016llx, expected %016llx", (unsigned long long)o.trailer,
+    const std::vector<uint8_t>& out = p->zlib.output;
+    uint32_t adler = uint32_t(adler32(1, out.data(), uInt(out.size())));
+    uint32_t crc = uint32_t(crc32(0, out.data(), uInt(out.size())));
+    for (int wrapper : {1, 2}) {
+      std::vector<uint8_t> data = p->stream->data;
+      uint64_t want = 0;
+      std::vector<uint8_t> tail;
+      if (wrapper == 1) {
+        tail = {uint8_t(adler >> 24), uint8_t(adler >> 16), uint8_t(adler >> 8), uint8_t(adler)};
+      } else {
+        for (int i = 0; i < 4; i++) tail.push_back(uint8_t(crc >> (8 * i)));
+        for (int i = 0; i < 4; i++) tail.push_back(uint8_t(out.size() >> (8 * i)));
+      }
+      for (size_t i = 0; i < tail.size(); i++) want |= uint64_t(tail[i]) << (8 * i);
+      data.insert(data.end(), tail.begin(), tail.end());
+      Feed feed;
+      feed.wrapper = wrapper;
+      Outcome o = bench.run(data, feed);
+      std::string w;
+      if (!o.done || o.trailer_pulses != 1) w = describe(o) + format(", %d trailer pulses", o.trailer_pulses);
+      else if (o.trailer != want) w = format("trailer %016llx, expected %016llx", (unsigned long long)o.trailer,
                                              (unsigned long long)want);
-    else if (o.output != p.zlib.output) why = first_difference(o.output, p.zlib.output);
-    result(why.empty(), "trailer " + s.name, why);
-  }
+      else if (o.output != out) w = "output differs from zlib";
+      if (!w.empty()) note(why, (wrapper == 1 ? "zlib: " : "gzip: ") + w);
+    }
+    detail = "trailer bytes in order, byte 0 in bits 7:0";
+    return why;
+  });
 
+  // STREAMS BACK TO BACK
+  run_case("streams back to back without reset, a third cut by a flush first", [&](std::string& detail) {
+    std::string why;
+    int count = 0, flushes = 0;
+    std::mt19937 rng(seed + 800);
+    for (Prepared* p : all) {
+      if (p->intended != kOk || !why.empty()) continue;
+      Feed feed;
+      feed.reset = false;
+      if (count % 3 == 1) {
+        Feed cut = feed;
+        cut.flush_at = 1 + rng() % 900;
+        Outcome o = bench.run(p->stream->data, cut);
+        if (o.flushed) flushes++;
+      }
+      std::string w = run_checked(*p, feed, nullptr);
+      if (!w.empty()) note(why, p->stream->name + ": " + w);
+      count++;
+    }
+    if (why.empty() && !flushes) why = "no run was cut by a flush";
+    detail = format("%d streams, %d flushes", count, flushes);
+    return why;
+  });
+
+  // CYCLES
+  run_case("job cycles against the model within 3% and 64 cycles a block", [&](std::string& detail) {
+    detail = format("%d runs", cycle_runs);
+    if (cycle_runs == 0) return std::string("no run compared");
+    if (cycle_misses == 0) return std::string();
+    std::string text = format("%d of %d runs outside the bound", cycle_misses, cycle_runs);
+    for (auto& n : cycle_notes) text += "; " + n;
+    return text;
+  });
+#ifdef MODEL_TRACE
+  run_case("token cycles against the model's trace, within the RTL's uncounted cycles", [&](std::string& detail) {
+    int early = 0, later = 0, most = 0, least = 0;
+    std::string late;
+    for (auto& [d, n] : token_cycles.late) {
+      if (d < 0) early += n;
+      else if (d > 4) later += n;
+      else late += format(" %+d:%d", d, n);
+      most = std::max(most, d), least = std::min(least, d);
+    }
+    late = format("pop lateness:tokens <0:%d%s >4:%d, from %d to %+d", early, late.c_str(), later, least, most);
+    detail = format("%d runs, %d tokens (%d pushes seen), %d not paired, %s", token_runs, token_cycles.tokens,
+                    token_cycles.pushes, token_cycles.skipped, late.c_str());
+    if (token_runs == 0) return std::string("no run compared");
+    if (token_misses == 0) return std::string();
+    std::string text = format("%d of %d runs outside the allowance", token_misses, token_runs);
+    for (auto& n : token_notes) text += "; " + n;
+    return text + "; " + late;
+  });
+#else
+  run_case("token cycles against the model's trace, within the RTL's uncounted cycles", [&](std::string&) {
+    return std::string("the model built here gives no trace");
+  });
+#endif
+
+  std::printf("%.1f s\n", std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count());
+  std::printf("%llu cycles simulated\n", (unsigned long long)bench.total_cycles);
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }
