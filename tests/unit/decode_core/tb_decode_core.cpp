@@ -1474,6 +1474,48 @@ int main(int argc, char** argv) {
     for (auto& n : token_notes) text += "; " + n;
     return text + "; " + late;
   });
+  // The comparison itself, on tokens made from the model's own trace: every
+  // token must pair, on time.
+  run_case("token cycle comparison on the model's own trace", [&](std::string& detail) {
+    TokenCycles own;
+    int runs = 0;
+    for (Prepared* p : all) {
+      size_t n = p->stream->data.size();
+      std::vector<size_t> ends;
+      if (n > 64 && p->intended == kOk) ends = {n / 3, 2 * n / 3};
+      ModelJobs m = model_run(p->stream->data, n, ends);
+      Outcome o;
+      size_t from = 0;
+      for (size_t j = 0; j < m.tokens.size(); j++) {
+        JobRecord job;
+        job.first_offer = 5000 * (j + 1);
+        job.bytes = (j < ends.size() ? ends[j] : n) - from;
+        from += job.bytes;
+        o.jobs.push_back(job);
+        uint64_t previous_pop = 0;
+        for (auto& mt : m.tokens[j]) {
+          Token t;
+          t.kind = mt.token;
+          t.count = mt.token == 0 ? mt.count : 0;
+          t.length = mt.token == 1 ? mt.count : 0;
+          t.distance = int(mt.distance);
+          t.pop = job.first_offer + mt.pop;
+          t.visible = job.first_offer + std::max(mt.push + 1, previous_pop + 1);
+          t.job = j;
+          previous_pop = mt.pop;
+          o.tokens.push_back(t);
+        }
+      }
+      compare_token_cycles(o, m, p->ref, 0, own);
+      runs++;
+    }
+    std::string late;
+    for (auto& [d, n] : own.late) late += format(" %+d:%d", d, n);
+    detail = format("%d runs, %d tokens, %d pushes seen, lateness:tokens%s", runs, own.tokens, own.pushes, late.c_str());
+    if (!own.first.empty()) return own.first;
+    if (own.late.size() != 1 || own.late.begin()->first != 0 || own.skipped) return detail;
+    return std::string();
+  });
 #else
   run_case("token cycles against the model's trace, within the RTL's uncounted cycles", [&](std::string&) {
     return std::string("the model built here gives no trace");
