@@ -12,6 +12,7 @@
 #include "corpus.h"
 #include "engine_timing.h"
 #include "inflate_model.h"
+#include "trace_check.h"
 
 using namespace hi;
 
@@ -105,12 +106,15 @@ struct Run {
   uint64_t cycles = 0;
   uint64_t bytes_in = 0;
   std::vector<uint32_t> table_ready;
+  std::vector<uint32_t> table_build;
   int long_litlen_entries = 0;
   int long_dist_entries = 0;
 };
 
-Run run_model(const CorpusStream& s, const ModelConfig& config, const std::vector<size_t>& ends) {
+Run run_model(const CorpusStream& s, const ModelConfig& config, const std::vector<size_t>& ends,
+              TraceCheck& check) {
   InflateModel model(config);
+  model.trace_to([&](const TraceRecord& record) { check(record); });
   Run run;
   size_t from = 0;
   for (size_t j = 0; j < ends.size(); j++) {
@@ -128,10 +132,12 @@ Run run_model(const CorpusStream& s, const ModelConfig& config, const std::vecto
     run.cycles += r.cycles;
     run.bytes_in += r.bytes_in;
     run.table_ready.insert(run.table_ready.end(), r.table_ready.begin(), r.table_ready.end());
+    run.table_build.insert(run.table_build.end(), r.table_build.begin(), r.table_build.end());
     run.long_litlen_entries = std::max(run.long_litlen_entries, r.long_litlen_entries);
     run.long_dist_entries = std::max(run.long_dist_entries, r.long_dist_entries);
     from = ends[j];
   }
+  check.finish();
   return run;
 }
 
@@ -154,6 +160,13 @@ struct Comparison {
   std::vector<std::string> faults;
   Run one;
   bool short_of_zlib = false;
+  uint64_t traced_reads = 0;
+  uint64_t traced_tokens = 0;
+  uint64_t traced_slow = 0;
+  uint64_t traced_retries = 0;
+  uint64_t traced_long_retries = 0;
+  uint64_t traced_stalls = 0;
+  int traces_failed = 0;
 };
 
 // Model against zlib, whole and cut into jobs, and against the manifest's verdict
@@ -164,12 +177,26 @@ Comparison compare(const CorpusStream& s, const ModelConfig& config, int jobs, u
   Run& one = c.one;
   ZlibResult z = zlib_inflate(s.data, s.wrapper);
   Run split;
+  TraceCheck one_trace(config), split_trace(config);
   try {
-    one = run_model(s, config, {s.data.size()});
-    split = run_model(s, config, split_points(s.data.size(), jobs, seed ^ name_hash(s.name)));
+    one = run_model(s, config, {s.data.size()}, one_trace);
+    split = run_model(s, config, split_points(s.data.size(), jobs, seed ^ name_hash(s.name)), split_trace);
   } catch (const std::exception& e) {
     faults.push_back(std::string("model threw: ") + e.what());
     return c;
+  }
+
+  // CYCLE RULES
+  for (const TraceCheck* t : {&one_trace, &split_trace}) {
+    c.traced_reads += t->reads();
+    c.traced_tokens += t->tokens();
+    c.traced_slow += t->slow();
+    c.traced_retries += t->retries();
+    c.traced_long_retries += t->long_retries();
+    c.traced_stalls += t->stalls();
+    c.traces_failed += !t->faults().empty();
+    for (const auto& f : t->faults())
+      faults.push_back(std::string(t == &one_trace ? "whole" : "split") + " run, " + f);
   }
 
   // VERDICTS
@@ -239,7 +266,7 @@ void usage() {
                "  --seed N            seed of the split points and mutants (default 1)\n"
                "  --mutants N         also compare N mutants of every stream under 64 KB\n"
                "  --rate-floor X      bytes a cycle the average must reach (default 2.0, 0 for none)\n"
-               "  --latency-out FILE  write every dynamic block's table-ready latency\n"
+               "  --latency-out FILE  write every dynamic block's table-ready latency and build cycles\n"
                "  --quiet             print mismatches and the summary only\n"
                "%s",
                kModelOptionsHelp);
@@ -299,7 +326,7 @@ int main(int argc, char** argv) {
       std::fprintf(stderr, "model_check: cannot write %s\n", latency_path.c_str());
       return 2;
     }
-    latency << "name\tblock\tcycles\n";
+    latency << "name\tblock\tcycles\tbuild\n";
   }
 
   std::printf("# model %s\n", describe_config(config).c_str());
@@ -311,19 +338,33 @@ int main(int argc, char** argv) {
   GroupTotal all;
   int passed = 0, failed = 0;
   int short_of_zlib = 0;
+  Comparison traced;
+  uint64_t traced_runs = 0;
+  auto count_trace = [&](const Comparison& c) {
+    traced_runs += 2;
+    traced.traced_reads += c.traced_reads;
+    traced.traced_tokens += c.traced_tokens;
+    traced.traced_slow += c.traced_slow;
+    traced.traced_retries += c.traced_retries;
+    traced.traced_long_retries += c.traced_long_retries;
+    traced.traced_stalls += c.traced_stalls;
+    traced.traces_failed += c.traces_failed;
+  };
   uint64_t dynamic_blocks = 0;
-  uint32_t worst_ready = 0;
+  uint32_t worst_ready = 0, worst_build = 0;
   std::string worst_ready_stream;
   int most_long_litlen = 0, most_long_dist = 0;
   for (const CorpusStream& s : corpus) {
     Comparison c = compare(s, config, jobs, seed, true);
     const Run& one = c.one;
     short_of_zlib += c.short_of_zlib;
+    count_trace(c);
 
     // TABLE-READY LATENCY
     for (size_t b = 0; b < one.table_ready.size(); b++) {
       uint32_t l = one.table_ready[b];
-      if (latency) latency << s.name << "\t" << b << "\t" << l << "\n";
+      if (latency) latency << s.name << "\t" << b << "\t" << l << "\t" << one.table_build[b] << "\n";
+      worst_build = std::max(worst_build, one.table_build[b]);
       if (l > worst_ready) {
         worst_ready = l;
         worst_ready_stream = s.name;
@@ -368,6 +409,7 @@ int main(int argc, char** argv) {
     for (int m = 0; m < mutants; m++) {
       CorpusStream variant = mutant(s, random, m);
       Comparison c = compare(variant, config, jobs, seed, false);
+      count_trace(c);
       mutants_compared++;
       short_of_zlib += c.short_of_zlib;
       mutant_verdicts[error_name(c.one.verdict)]++;
@@ -399,11 +441,18 @@ int main(int argc, char** argv) {
               static_cast<unsigned long long>(all.cycles), average);
   std::printf("mean of the streams' own rates %.3f\n",
               all.streams ? all.rate_sum / all.streams : 0.0);
-  std::printf("table-ready latency: %llu dynamic blocks, maximum %u cycles (%s), limit %d\n",
+  std::printf("table-ready latency from the header's last bit: %llu dynamic blocks, maximum %u cycles"
+              " (%s), limit %d; builds up to %u cycles\n",
               static_cast<unsigned long long>(dynamic_blocks), worst_ready,
-              worst_ready_stream.c_str(), timing::kTableReadyLimit);
+              worst_ready_stream.c_str(), timing::kTableReadyLimit, worst_build);
 
   std::printf("TRUNCATED streams ending short of zlib's output: %d\n", short_of_zlib);
+  auto count = [](uint64_t n) { return static_cast<unsigned long long>(n); };
+  std::printf("cycle rules: %llu runs replayed, %llu reads (%llu slow, %llu failed fits, %llu of them long,"
+              " %llu held for token room) and %llu tokens, %d runs with faults\n",
+              count(traced_runs), count(traced.traced_reads), count(traced.traced_slow),
+              count(traced.traced_retries), count(traced.traced_long_retries),
+              count(traced.traced_stalls), count(traced.traced_tokens), traced.traces_failed);
 
   // LONG-TABLE REGIONS
   // The bounds cover every complete code that a dynamic header can carry
