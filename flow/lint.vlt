@@ -18,3 +18,7 @@ lint_off -rule VARHIDDEN -file "*rtl/engine/table_builder.sv" -match "*'distance
 // The core's resets take their power-up value from configuration
 lint_off -rule PROCASSINIT -file "*rtl/core/hi_core.sv" -match "*'rst'*"
 lint_off -rule PROCASSINIT -file "*rtl/core/hi_core.sv" -match "*'job_rst'*"
+
+// Builder functions name their arguments as the decode core names its own signals
+lint_off -rule VARHIDDEN -file "*rtl/engine/table_builder.sv" -match "*'kind'*"
+lint_off -rule VARHIDDEN -file "*rtl/engine/table_builder.sv" -match "*'total'*"

@@ -3,7 +3,7 @@ BUILD := $(ROOT)/build/ooc_decode
 FREQ  ?= 120
 SEEDS ?= 1 2 3 4
 CELLS := read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
-RTL   := $(addprefix $(ROOT)/rtl/,pkg/hi_pkg.sv engine/decode_shift.sv engine/table_builder.sv engine/decode_core.sv)
+RTL   := $(addprefix $(ROOT)/rtl/,pkg/hi_pkg.sv pkg/context_pkg.sv engine/decode_shift.sv engine/table_builder.sv engine/decode_core.sv)
 PNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq $(FREQ)
 
 .PHONY: core builder builder-nowide loop loop-nowide nowide region seeds summary clean
@@ -29,7 +29,7 @@ $(BUILD)/table_builder.json: table_builder.ys $(ROOT)/rtl/engine/table_builder.s
 $(BUILD)/decode_core_nowide.json: decode_core.ys $(RTL)
 	mkdir -p $(BUILD)
 	cd $(ROOT) && yosys -q -l $(BUILD)/yosys_decode_core_nowide.log \
-	  -p "$(CELLS)" -p "read_slang rtl/pkg/hi_pkg.sv rtl/engine/decode_shift.sv rtl/engine/table_builder.sv rtl/engine/decode_core.sv --top decode_core" \
+	  -p "$(CELLS)" -p "read_slang rtl/pkg/hi_pkg.sv rtl/pkg/context_pkg.sv rtl/engine/decode_shift.sv rtl/engine/table_builder.sv rtl/engine/decode_core.sv --top decode_core" \
 	  -p "synth_ecp5 -top decode_core -nowidelut -json $@" \
 	  -p "tee -o $(BUILD)/decode_core_nowide_stat.txt stat"
 

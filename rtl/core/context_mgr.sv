@@ -295,7 +295,9 @@ module context_mgr
       if (reg_write && reg_addr == 16'h0510) stream_select <= reg_wdata[7:0];
     end
 
-    // a transfer that ran detached leaves no trace, the loss has handled it
+    // A transfer that ran detached leaves no trace, the loss has handled it.
+    // The next entry waits a cycle for a save's own completion, so that its
+    // stream is suspended before anything starts behind it.
     if (path_done && !path_lost) begin
       if (path_done_entry.restore) begin
         restore_moved[path_done_entry.engine] <= 1'b1;
@@ -355,7 +357,7 @@ module context_mgr
             op <= OP_RESTORED;
           end else if (release_valid) begin
             op <= OP_RELEASE;
-          end else if (path_idle && !detach && !queue_empty && !head_stuck && !path_start) begin
+          end else if (path_idle && !path_done && !detach && !queue_empty && !head_stuck && !path_start) begin
             op <= OP_HEAD;
           end else if (bind_valid) begin
             op <= OP_BIND;

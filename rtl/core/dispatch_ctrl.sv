@@ -303,7 +303,7 @@ module dispatch_ctrl
     free_found  = 1'b0;
     free_engine = '0;
     for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (!bound[e] && !swapping[e]) begin
+      if (!bound[e] && !swapping[e] && (!CONTEXT || engine_idle[e])) begin
         free_found  = 1'b1;
         free_engine = 2'(e);
       end

@@ -27,7 +27,11 @@ module decode_core
   input  logic        flush,
 
   output logic        block_start,
-  output logic        table_ready
+  output logic        table_ready,
+
+  // CONTEXT PORT OF VARIANT B
+  input  context_pkg::decode_ctx_request_t  ctx_request,
+  output context_pkg::decode_ctx_response_t ctx_response
 );
 
   localparam int BUFFER_BYTES = 24;
@@ -340,18 +344,36 @@ module decode_core
   logic        fixed_cached;
   logic        select_fixed;
 
+  // A restore rebuilds the tables through the builder's own inputs while the
+  // engine holds the core, which then sends the builder nothing itself.
+  logic        ctx_hold;
+  logic [8:0]  lit_runs;
+  logic [5:0]  dist_runs;
+  logic [11:0] context_run;
+
+  assign ctx_hold = ctx_request.hold;
+
+  logic        block_fixed;
+  logic        resume_pending, resume_symbols;
+  state_t      resume_state;
+  logic [ALIGNED_BITS-1:0] load_residue;
+  logic [7:0]  load_bits;
+  logic [2:0]  load_offset;
+  logic [4:0]  load_count;
+  logic [3:0]  block_now;
+
   table_builder builder (
     .clk,
     .rst,
-    .header_start,
-    .litlen_codes,
-    .dist_codes,
-    .run_valid,
-    .run_value,
-    .run_count,
-    .run_position,
-    .build_dynamic,
-    .build_fixed,
+    .header_start   (ctx_hold ? ctx_request.header_start : header_start),
+    .litlen_codes   (ctx_hold ? ctx_request.state.litlen_codes : litlen_codes),
+    .dist_codes     (ctx_hold ? ctx_request.state.dist_codes : dist_codes),
+    .run_valid      (ctx_hold ? ctx_request.run_valid : run_valid),
+    .run_value      (ctx_hold ? ctx_request.run_value : run_value),
+    .run_count      (ctx_hold ? ctx_request.run_count : run_count),
+    .run_position   (ctx_hold ? ctx_request.run_position : run_position),
+    .build_dynamic  (ctx_hold ? ctx_request.build_dynamic : build_dynamic),
+    .build_fixed    (ctx_hold ? ctx_request.build_fixed : build_fixed),
     .select_fixed,
     .abort          (stream_start || flush),
     .ready          (builder_ready),
@@ -363,7 +385,11 @@ module decode_core
     .long_addr      (long_address),
     .lit_entry,
     .dist_entry,
-    .long_entry
+    .long_entry,
+    .context_address (ctx_request.run_address),
+    .context_run,
+    .lit_runs,
+    .dist_runs
   );
 
   // AUXILIARY STEPS
@@ -545,6 +571,7 @@ module decode_core
     else if (take)
       far_leftover <= far_leftover + 5'(in_bytes);
     if (rst || stream_start) produced <= '0;
+    else if (ctx_request.load) produced <= ctx_request.state.produced;
     if (rst || flush || stream_start) too_far <= 1'b0;
   end
 
@@ -724,6 +751,7 @@ module decode_core
 
     if (header_step && header_ok && !header_bad) begin
       final_block <= window[0];
+      block_fixed <= window[2:1] == 2'd1;
       case (window[2:1])
         2'd0: state <= S_STORED_ALIGN;
         2'd1:
@@ -774,9 +802,12 @@ module decode_core
           cl_running <= cl_running + (11'(cl_length_count) << (3'd7 - cl_build_length));
         end
         if (cl_step == 4'd7) begin
-          have_lengths <= '0;
-          remaining <= 9'(litlen_codes) + 9'(dist_codes);
-          last_length <= '0;
+          if (!resume_symbols) begin
+            have_lengths <= '0;
+            remaining <= 9'(litlen_codes) + 9'(dist_codes);
+            last_length <= '0;
+          end
+          resume_symbols <= 1'b0;
           state <= S_CL_SYMBOLS;
         end
       end
@@ -884,8 +915,124 @@ module decode_core
       final_block <= 1'b0;
       header_full <= 1'b0;
       repeat_bad <= 1'b0;
+      resume_pending <= 1'b0;
+      resume_symbols <= 1'b0;
     end
     if (stream_start) wrapper_q <= wrapper;
+
+    // CONTEXT LOAD
+    // The state of a cut is loaded while the engine holds the core in
+    // S_IDLE, and the core resumes once the engine lets go, after the
+    // tables are rebuilt. The residue's last bit ends a byte, so bit A sits
+    // at the offset that makes the residue end on a byte boundary.
+    if (ctx_request.load) begin
+      buffer <= (8*BUFFER_BYTES)'(load_residue) << load_offset;
+      buffer_count <= load_count;
+      for (int j = 0; j <= TAKE_LIMIT; j++) count_is[j] <= load_count == 5'(j);
+      beat_room <= load_count <= 5'(TAKE_LIMIT);
+      aligned <= load_residue;
+      have <= load_bits;
+      avail <= load_bits;
+      beat_at <= load_bits;
+      shift <= '0;
+      direct <= '0;
+      step <= 7'(load_offset);
+      final_block <= ctx_request.state.final_block;
+      block_fixed <= ctx_request.state.block == context_pkg::BLOCK_FIXED;
+      stored_left <= ctx_request.state.stored_left;
+      pending_length <= ctx_request.state.pending_length;
+      pending_distance <= ctx_request.state.pending_distance;
+      litlen_codes <= ctx_request.state.litlen_codes;
+      dist_codes <= ctx_request.state.dist_codes;
+      cl_codes <= ctx_request.state.cl_codes;
+      cl_lengths_bits <= 7'(ctx_request.state.cl_codes) * 7'd3;
+      cl_length <= ctx_request.state.cl_lengths;
+      have_lengths <= ctx_request.state.lengths_done;
+      remaining <= 9'(ctx_request.state.litlen_codes) + 9'(ctx_request.state.dist_codes) -
+                   ctx_request.state.lengths_done;
+      last_length <= ctx_request.state.last_length;
+      trailer_part <= ctx_request.state.trailer_part;
+      trailer <= ctx_request.state.trailer;
+      wrapper_q <= ctx_request.state.wrapper;
+      resume_pending <= 1'b1;
+      resume_symbols <= ctx_request.state.block == context_pkg::BLOCK_CL_SYMBOLS;
+    end
+
+    if (resume_pending && !ctx_hold && !ctx_request.load) begin
+      resume_pending <= 1'b0;
+      state <= resume_state;
+      accepting <= resume_state != S_DONE;
+      cl_step <= '0;
+    end
+  end
+
+  // CONTEXT STATE
+  // At a cut the core waits for input with nothing consumed in flight, so
+  // the residue is the window's bits from A.
+  localparam int RESIDUE_BITS = $bits(ctx_response.state.residue);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && ctx_hold && !resume_pending && !(state inside {S_IDLE, S_DONE, S_ERROR}))
+      assert (avail <= 8'(ALIGNED_BITS)) else $error("decode core held with %0d bits, more than a residue holds", avail);
+`endif
+
+
+  assign load_residue = ctx_request.state.residue[ALIGNED_BITS-1:0];
+  assign load_bits    = ctx_request.state.residue_bits;
+  assign load_offset  = 3'd0 - load_bits[2:0];
+  assign load_count   = 5'((load_bits + 8'(load_offset)) >> 3);
+
+  always_comb begin
+    case (ctx_request.state.block)
+      context_pkg::BLOCK_HEADER:     resume_state = S_HEADER;
+      context_pkg::BLOCK_CL_LENGTHS: resume_state = S_CL_LENGTHS;
+      context_pkg::BLOCK_CL_SYMBOLS: resume_state = S_CL_BUILD;
+      context_pkg::BLOCK_DYNAMIC,
+      context_pkg::BLOCK_FIXED:      resume_state = S_DECODE;
+      context_pkg::BLOCK_STORED_LEN: resume_state = S_STORED_LENGTH;
+      context_pkg::BLOCK_STORED:     resume_state = S_STORED_COPY;
+      context_pkg::BLOCK_TRAILER:    resume_state = S_TRAILER_BYTES;
+      default:                       resume_state = S_DONE;
+    endcase
+
+    case (state)
+      S_HEADER:                         block_now = context_pkg::BLOCK_HEADER;
+      S_CL_LENGTHS:                     block_now = context_pkg::BLOCK_CL_LENGTHS;
+      S_CL_SYMBOLS:                     block_now = context_pkg::BLOCK_CL_SYMBOLS;
+      S_DECODE:                         block_now = block_fixed ? context_pkg::BLOCK_FIXED :
+                                                                  context_pkg::BLOCK_DYNAMIC;
+      S_STORED_ALIGN, S_STORED_LENGTH:  block_now = context_pkg::BLOCK_STORED_LEN;
+      S_STORED_COPY:                    block_now = context_pkg::BLOCK_STORED;
+      S_END, S_TRAILER, S_TRAILER_BYTES: block_now = context_pkg::BLOCK_TRAILER;
+      default:                          block_now = context_pkg::BLOCK_DONE;
+    endcase
+  end
+
+  always_comb begin
+    ctx_response = '0;
+    ctx_response.state.residue          = RESIDUE_BITS'(aligned >> shift);
+    ctx_response.state.residue_bits     = avail;
+    ctx_response.state.block            = block_now;
+    ctx_response.state.final_block      = final_block;
+    ctx_response.state.stored_left      = stored_left;
+    ctx_response.state.pending_length   = pending_length;
+    ctx_response.state.pending_distance = pending_distance;
+    ctx_response.state.litlen_codes     = litlen_codes;
+    ctx_response.state.dist_codes       = dist_codes;
+    ctx_response.state.cl_codes         = cl_codes;
+    ctx_response.state.cl_lengths       = cl_length;
+    ctx_response.state.lengths_done     = have_lengths;
+    ctx_response.state.last_length      = last_length;
+    ctx_response.state.lit_runs         = lit_runs;
+    ctx_response.state.dist_runs        = dist_runs;
+    ctx_response.state.trailer_part     = trailer_part;
+    ctx_response.state.trailer          = trailer;
+    ctx_response.state.produced         = produced;
+    ctx_response.state.wrapper          = wrapper_q;
+    ctx_response.state.fixed_cached     = fixed_cached;
+    ctx_response.run_data               = context_run;
+    ctx_response.build_ready            = builder_ready;
   end
 
   assign done = state == S_DONE;

@@ -209,7 +209,9 @@ module engine
     .error_code     (core_error_code),
     .flush          (core_flush || clear),
     .block_start,
-    .table_ready
+    .table_ready,
+    .ctx_request    (decode_request),
+    .ctx_response   (decode_response)
   );
 
   history_copier copier (
@@ -303,20 +305,5 @@ module engine
                             (^ctx_in_data) ^ (^framing_state) ^ (^window_fill) ^ window_valid ^
                             (^window_data) ^ replay_ready ^ (^decode_response);
   end
-
-  // DECODE CORE CONTEXT STUB
-  // The decode core has no context port yet, so a restored stream resumes
-  // with a cleared decoder and only stream starts decode correctly.
-  logic build_requested;
-
-  always_ff @(posedge clk)
-    build_requested <= decode_request.build_dynamic || decode_request.build_fixed;
-
-  assign decode_response.state       = '0;
-  assign decode_response.run_data    = '0;
-  assign decode_response.build_ready = build_requested;
-
-  logic unused_decode_request;
-  assign unused_decode_request = ^decode_request;
 
 endmodule

@@ -43,7 +43,7 @@ module engine_context
 
   typedef enum logic [3:0] {
     C_IDLE, C_SAVE_HEADER, C_SAVE_RUNS, C_SAVE_WINDOW,
-    C_CLEAR, C_HEADER, C_LOAD, C_RUNS, C_WINDOW, C_FINISH
+    C_CLEAR, C_HEADER, C_LOAD, C_FIXED, C_START, C_RUNS, C_WINDOW, C_FINISH
   } phase_t;
 
   localparam int RECORD_BITS = 64 * HEADER_BEATS;
@@ -70,7 +70,9 @@ module engine_context
   assign busy         = phase != C_IDLE || out_valid;
   assign failed       = framing_state.failed;
   assign window_beats = 13'((window_fill + 16'd7) >> 3);
-  assign hold         = busy;
+  // The units stay held in the cycle of a poison, whose clear then empties
+  // the copier before any replayed byte can reach framing.
+  assign hold         = busy || poison;
 
   // RUN LISTS
   // A save reads the builder's run lists one entry a cycle and packs five
@@ -127,7 +129,7 @@ module engine_context
   logic        replay_distance;
   logic        replay_used;
   logic [11:0] replay_run;
-  logic        header_needed, build_needed;
+  logic        header_needed, build_needed, fixed_first;
   logic        build_pending;
   logic        build_dynamic, build_fixed;
 
@@ -135,6 +137,10 @@ module engine_context
   assign replay_used  = replay_index < (replay_distance ? 9'(loaded.decode.dist_runs) : loaded.decode.lit_runs);
   assign header_needed = loaded.decode.block inside {BLOCK_CL_LENGTHS, BLOCK_CL_SYMBOLS, BLOCK_DYNAMIC};
   assign build_needed  = loaded.decode.block inside {BLOCK_DYNAMIC, BLOCK_FIXED};
+
+  // A set that held the fixed code gets it back ahead of the block's own
+  // tables, so a later fixed block starts without a build, as it would have.
+  assign fixed_first   = loaded.decode.fixed_cached && loaded.decode.block != BLOCK_FIXED;
 
   // WINDOW REPLAY
   logic [15:0] replay_left;          // window bytes still to replay
@@ -165,7 +171,7 @@ module engine_context
     decode_request.state         = loaded.decode;
     decode_request.load          = phase == C_LOAD;
     decode_request.run_address   = {run_distance, run_index};
-    decode_request.header_start  = phase == C_LOAD && header_needed;
+    decode_request.header_start  = phase == C_START && header_needed;
     decode_request.run_valid     = phase == C_RUNS && replay_busy && replay_used;
     decode_request.run_value     = replay_run[11:8];
     decode_request.run_count     = replay_run[7:0];
@@ -179,8 +185,12 @@ module engine_context
   assign framing_poison     = poison;
 
   // SEQUENCE
+  logic clear_q;
+
+  assign clear = clear_q || poison;
+
   always_ff @(posedge clk) begin
-    clear                        <= 1'b0;
+    clear_q                      <= 1'b0;
     window_save                  <= 1'b0;
     build_dynamic                <= 1'b0;
     build_fixed                  <= 1'b0;
@@ -190,7 +200,6 @@ module engine_context
       run_beat_full <= 1'b0;
       replay_busy   <= 1'b0;
       build_pending <= 1'b0;
-      clear         <= poison;
     end else begin
       case (phase)
         C_IDLE: begin
@@ -250,8 +259,8 @@ module engine_context
 
         // RESTORE
         C_CLEAR: begin
-          clear <= 1'b1;
-          phase <= C_HEADER;
+          clear_q <= 1'b1;
+          phase   <= C_HEADER;
         end
 
         C_HEADER:
@@ -265,11 +274,19 @@ module engine_context
           end
 
         C_LOAD: begin
-          phase           <= C_RUNS;
+          phase           <= fixed_first ? C_FIXED : C_START;
+          build_fixed     <= fixed_first;
+          build_pending   <= fixed_first;
           replay_distance <= 1'b0;
           replay_index    <= '0;
           replay_position <= '0;
         end
+
+        C_FIXED:
+          if (!build_pending) phase <= C_START;
+
+        // header lengths go to the builder a cycle ahead of the first run
+        C_START: phase <= C_RUNS;
 
         C_RUNS: begin
           if (in_valid && !replay_busy) begin

@@ -450,7 +450,7 @@ module history_copier
   end
 
   always_ff @(posedge clk)
-    if (!rst && read_enable && c_count != 0) begin
+    if (!rst && c_valid && c_kind == CH_FAR && c_count != 0) begin
       automatic longint distance = longint'(15'(c_position - c_source));
       automatic longint first    = c_stream - (distance == 0 ? 32768 : distance);
       automatic longint last     = first + longint'(c_count) - 1;

@@ -254,7 +254,7 @@ module stream_framing
   assign slice_open  = state == S_RUN && !error_pending && !done_seen;
   assign slice_push  = slice_valid && slice_ready;
   assign slice_pop   = core_in_valid && core_in_ready;
-  assign slice_clear = rst || stream_reset || core_flush;
+  assign slice_clear = rst || stream_reset || core_flush || ctx_load;
   assign slice_count_next = slice_clear ? 2'd0 : slice_count + 2'(slice_push) - 2'(slice_pop);
 
   assign {core_in_bytes, core_in_data} = slice_head;

@@ -30,7 +30,13 @@ module table_builder
   input  logic [8:0]  long_addr,
   output logic [35:0] lit_entry,
   output logic [35:0] dist_entry,
-  output logic [35:0] long_entry
+  output logic [35:0] long_entry,
+
+  // RUN LISTS FOR A CONTEXT SAVE
+  input  logic [9:0]  context_address,  // literal/length runs from 0, distance runs from 512
+  output logic [11:0] context_run,      // {value, count} a cycle later, while idle
+  output logic [8:0]  lit_runs,
+  output logic [5:0]  dist_runs
 );
 
   localparam int FILL      = 512;      // root entries of each table, one a cycle
@@ -878,6 +884,15 @@ module table_builder
   end
 
   // SORTED SYMBOL ADDRESSES
+  // Port A of an idle builder reads the run lists for a context save.
+  logic context_distance;
+
+  always_ff @(posedge clk) context_distance <= context_address[9];
+
+  assign context_run = context_distance ? two_a_data : one_a_data;
+  assign lit_runs    = run_write;
+  assign dist_runs   = dist_run_write;
+
   always_comb begin
     one_a_addr = (state == B_FILL) ? {1'b0, f1_sorted} : {1'b1, run_read_next};
     one_b_addr = sort_pending ? {1'b0, sort_position} : (state == B_FILL) ? {1'b0, second_sorted} : {1'b1, run_write};
@@ -886,6 +901,10 @@ module table_builder
     two_b_addr = sort_pending ? {1'b0, sort_position} : (state == B_FILL) ? {1'b0, walk_position}
                                                                           : {4'b1000, dist_run_write};
     two_b_value = sort_pending ? {3'd0, sort_symbol} : {run_value, dist_run_count};
+    if (state == B_IDLE) begin
+      one_a_addr = {1'b1, context_address[8:0]};
+      two_a_addr = {4'b1000, context_address[5:0]};
+    end
   end
 
   // TABLE MEMORIES

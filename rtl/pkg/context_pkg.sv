@@ -53,6 +53,7 @@ package context_pkg;
     logic [63:0]  trailer;
     logic [15:0]  produced;         // stream output, saturated at 32,768
     logic [1:0]   wrapper;
+    logic         fixed_cached;     // a table set holds the fixed code
   } decode_context_t;
 
   typedef struct packed {

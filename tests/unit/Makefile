@@ -10,7 +10,7 @@ JOBS   ?= 2
 # folder named unit, which is then used as it is.
 OUT    := $(if $(filter unit,$(notdir $(BUILD))),$(BUILD),$(BUILD)/unit)
 
-PKG    := $(ROOT)/rtl/pkg/hi_pkg.sv
+PKG    := $(ROOT)/rtl/pkg/hi_pkg.sv $(ROOT)/rtl/pkg/context_pkg.sv
 SLICE  := $(addprefix $(ROOT)/rtl/prim/,LUT4.sv PFUMX.sv L6MUX21.sv)
 DECODE := $(PKG) $(ROOT)/rtl/engine/table_builder.sv $(sort $(wildcard $(ROOT)/rtl/engine/decode_*.sv)) $(SLICE)
 SELECT := $(ROOT)/rtl/engine/decode_select.sv $(SLICE)

@@ -2,7 +2,7 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/decode_smoke
 CASES := $(BUILD)/cases
 SEED  ?= 1
-RTL   := $(ROOT)/rtl/pkg/hi_pkg.sv $(ROOT)/rtl/engine/table_builder.sv $(sort $(wildcard $(ROOT)/rtl/engine/decode_*.sv)) \
+RTL   := $(ROOT)/rtl/pkg/hi_pkg.sv $(ROOT)/rtl/pkg/context_pkg.sv $(ROOT)/rtl/engine/table_builder.sv $(sort $(wildcard $(ROOT)/rtl/engine/decode_*.sv)) \
          $(addprefix $(ROOT)/rtl/prim/,LUT4.sv PFUMX.sv L6MUX21.sv)
 
 .PHONY: run perf tables lint clean
