@@ -60,6 +60,7 @@ module sdram_model #(
   longint      data_words;
   longint      first_data_clock, last_data_clock;
   real         path_ns;
+  real         decay_ns;                    // retention of an unrefreshed row, the part's own by default
 
   // write burst in progress
   bit          write_second;
@@ -91,6 +92,9 @@ module sdram_model #(
     path_ns = PATH_NS;
     if ($value$plusargs("sdram_path_ns=%f", path_ns))
       $display("sdram_model: clock and data path %0.2f ns", path_ns);
+    decay_ns = RETENTION;
+    if ($value$plusargs("sdram_decay_ns=%f", decay_ns))
+      $display("sdram_model: rows decay after %0.0f ns without a refresh or an activation", decay_ns);
   end
 
   function automatic int unsigned key(input logic [1:0] bank, input logic [12:0] row,
@@ -109,7 +113,7 @@ module sdram_model #(
   task automatic check_row(input int bank, input int row);
     bit lost;
     lost = 0;
-    if ($realtime - row_time[bank][row] > RETENTION) begin
+    if ($realtime - row_time[bank][row] > decay_ns) begin
       for (int c = 0; c < 512; c++)
         if (memory.exists(key(2'(bank), 13'(row), 9'(c)))) begin
           memory[key(2'(bank), 13'(row), 9'(c))] = ~memory[key(2'(bank), 13'(row), 9'(c))];

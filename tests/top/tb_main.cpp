@@ -52,6 +52,7 @@ struct Options {
   bool trace = false;
   bool plant = false;
   bool list = false;
+  std::string plusarg;
   int argc = 0;
   char** argv = nullptr;
 };
@@ -80,6 +81,7 @@ class Bench {
     context_->threads(1);
     // Registers start from random values when the scenario asks for it, in place of X.
     std::vector<std::string> args(options.argv, options.argv + options.argc);
+    if (!options.plusarg.empty()) args.push_back(options.plusarg);
     if (options.scenario == "random_init") {
       args.push_back("+verilator+rand+reset+2");
       args.push_back("+verilator+seed+" + std::to_string(options.seed));
@@ -187,8 +189,12 @@ class Bench {
         request_after_release[d] = now_;
       was_requested_[d] = request;
     }
+    if (on_step) on_step();
     if (context_->gotFinish()) throw std::runtime_error("$finish called by the design or a model");
   }
+
+  std::function<void()> on_step;  // a scenario's own observer, after every time step
+  Vtb_top& top() { return *top_; }
 
   bool run_until(const std::function<bool()>& done, uint64_t limit_ps, const std::string& what) {
     uint64_t end = now_ + limit_ps;
@@ -586,6 +592,7 @@ struct Scenario {
   const char* checks;
   std::function<void(Bench&)> run;
   std::function<void(Bench&)> prepare = nullptr;  // before the link comes up
+  const char* plusarg = nullptr;                    // for the models, such as the SDRAM's decay time
 };
 
 std::string chosen_stream;
@@ -844,6 +851,7 @@ int main(int argc, char** argv) {
   try {
     corpus = hi::read_corpus(options.manifest);
     chosen_stream = options.stream;
+    if (chosen->plusarg) options.plusarg = chosen->plusarg;
     Bench bench(options);
     if (chosen->prepare) chosen->prepare(bench);
     if (bench.bring_up()) {

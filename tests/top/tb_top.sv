@@ -32,7 +32,14 @@ module tb_top #(
   output logic        tx_rst_out,
   output logic [3:0]  bridge_request,     // core, sdram, rx, tx
   output int          sdram_errors,
-  output logic [127:0] copier_held        // per engine, core cycles a copier waited on framing
+  output logic [127:0] copier_held,       // per engine, core cycles a copier waited on framing
+
+  // CONTEXT EVENTS OF VARIANT B
+  // A count of each kind and the {engine, stream} of the latest one.
+  output int          save_starts, save_dones, restore_starts, restore_dones,
+  output logic [15:0] save_start_last, save_done_last, restore_start_last, restore_done_last,
+  output int          pending_distance_loads,  // restores into a pending distance lookup
+  output logic [15:0] loaded_blocks            // block states seen by restores, one bit each
 );
 
   // OSCILLATOR
@@ -77,6 +84,56 @@ module tb_top #(
     end else begin : none
       assign copier_held[32*e +: 32] = '0;
     end
+  end
+
+  // CONTEXT EVENTS
+  if (VARIANT == 1) begin : context_events
+    initial begin
+      save_starts = 0; save_dones = 0; restore_starts = 0; restore_dones = 0;
+      pending_distance_loads = 0; loaded_blocks = '0;
+    end
+
+    always @(posedge dut.core_clk) begin
+      if (dut.core.g_context.contexts.path_start) begin
+        if (dut.core.g_context.contexts.path_entry.restore) begin
+          restore_starts++;
+          restore_start_last = {6'd0, dut.core.g_context.contexts.path_entry.engine,
+                                dut.core.g_context.contexts.path_entry.stream};
+        end else begin
+          save_starts++;
+          save_start_last = {6'd0, dut.core.g_context.contexts.path_entry.engine,
+                             dut.core.g_context.contexts.path_entry.stream};
+        end
+      end
+      if (dut.core.g_context.contexts.op.name() == "OP_SAVED") begin
+        save_dones++;
+        save_done_last = {6'd0, dut.core.g_context.contexts.saved_engine, dut.core.g_context.contexts.saved_stream};
+      end
+      if (dut.core.g_context.contexts.op.name() == "OP_RESTORED") begin
+        restore_dones++;
+        restore_done_last = {6'd0, dut.core.g_context.contexts.restored_engine,
+                             dut.core.g_context.contexts.restore_stream[dut.core.g_context.contexts.restored_engine]};
+      end
+    end
+
+    for (genvar e = 0; e < 3; e++) begin : loads
+      always @(posedge dut.core_clk)
+        if (dut.core.lane[e].decoder.g_context.port.phase.name() == "C_LOAD") begin
+          loaded_blocks[dut.core.lane[e].decoder.g_context.port.loaded.decode.block] = 1'b1;
+          if (dut.core.lane[e].decoder.g_context.port.loaded.decode.pending_distance) pending_distance_loads++;
+        end
+    end
+  end else begin : no_context_events
+    assign save_starts = 0;
+    assign save_dones = 0;
+    assign restore_starts = 0;
+    assign restore_dones = 0;
+    assign save_start_last = '0;
+    assign save_done_last = '0;
+    assign restore_start_last = '0;
+    assign restore_done_last = '0;
+    assign pending_distance_loads = 0;
+    assign loaded_blocks = '0;
   end
 
   // SDRAM
