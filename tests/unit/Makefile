@@ -14,6 +14,7 @@ PKG    := $(ROOT)/rtl/pkg/hi_pkg.sv $(ROOT)/rtl/pkg/context_pkg.sv
 SLICE  := $(addprefix $(ROOT)/rtl/prim/,LUT4.sv PFUMX.sv L6MUX21.sv)
 DECODE := $(PKG) $(ROOT)/rtl/engine/table_builder.sv $(sort $(wildcard $(ROOT)/rtl/engine/decode_*.sv)) $(SLICE)
 SELECT := $(ROOT)/rtl/engine/decode_select.sv $(SLICE)
+CONTEXT := $(PKG) $(addprefix $(ROOT)/rtl/core/,core_fifo.sv core_slice.sv context_mgr_path.sv context_mgr.sv)
 COPIER := $(PKG) $(ROOT)/rtl/common/hi_fifo.sv $(ROOT)/rtl/common/hi_ram_sdp.sv \
           $(ROOT)/rtl/engine/history_copier.sv
 REF    := $(CURDIR)/decode_core/deflate_ref.h
@@ -26,7 +27,7 @@ VERILATE := verilator --cc --exe --build -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wn
             -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/decode_core" -LDFLAGS -lz
 
 # Unit testbenches, then the developer tests of other folders
-UNIT   := decode_core table_builder history_copier decode_select
+UNIT   := decode_core table_builder history_copier decode_select context_mgr
 OTHERS := decode_smoke engine_smoke link_loop sdram_spi dispatch bridge_first_cycle bridge_mid_access
 
 .PHONY: all fresh unit others planted summary full clean $(UNIT) $(OTHERS) \
@@ -55,6 +56,12 @@ $(OUT)/table_builder/Vtable_builder: table_builder/tb_table_builder.cpp $(REF) $
 	$(VERILATE) --top-module table_builder -Mdir $(@D) -o Vtable_builder \
 	  $(PKG) $(ROOT)/rtl/engine/table_builder.sv $(CURDIR)/table_builder/tb_table_builder.cpp \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+$(OUT)/context_mgr/Vcontext_mgr: context_mgr/tb_context_mgr.cpp $(CONTEXT)
+	@mkdir -p $(@D)
+	$(VERILATE) --top-module context_mgr -Mdir $(@D) -o Vcontext_mgr \
+	  $(CONTEXT) $(CURDIR)/context_mgr/tb_context_mgr.cpp > $(@D)/build.log 2>&1 || \
+	  { tail -30 $(@D)/build.log; exit 1; }
 
 $(OUT)/history_copier/Vhistory_copier: history_copier/tb_history_copier.cpp $(REF) $(COPIER)
 	@mkdir -p $(@D)
@@ -116,6 +123,8 @@ DECODE_RUN  = $(MAKE) --no-print-directory $(OUT)/decode_core/Vdecode_core $(STR
               $(OUT)/decode_core/Vdecode_core --manifest $(STREAMS) --seed $(SEED)
 BUILDER_RUN = $(MAKE) --no-print-directory $(OUT)/table_builder/Vtable_builder && \
               $(OUT)/table_builder/Vtable_builder --manifest $(CORPUS)/manifest.tsv --seed $(SEED)
+CONTEXT_RUN = $(MAKE) --no-print-directory $(OUT)/context_mgr/Vcontext_mgr && \
+              $(OUT)/context_mgr/Vcontext_mgr --seed $(SEED)
 COPIER_RUN  = $(MAKE) --no-print-directory $(OUT)/history_copier/Vhistory_copier && \
               $(OUT)/history_copier/Vhistory_copier --manifest $(CORPUS)/manifest.tsv --seed $(SEED)
 SELECT_RUN  = $(MAKE) --no-print-directory $(OUT)/decode_select/rtl/Vdecode_select \
@@ -133,6 +142,9 @@ table_builder:
 
 history_copier:
 	$(call record,history_copier,$(COPIER_RUN),count)
+
+context_mgr:
+	$(call record,context_mgr,$(CONTEXT_RUN),count)
 
 decode_select:
 	$(call record,decode_select,$(SELECT_RUN),count)
@@ -160,6 +172,9 @@ planted-table_builder:
 
 planted-history_copier:
 	$(call expect_failure,history_copier,$(COPIER_RUN) --plant)
+
+planted-context_mgr:
+	$(call expect_failure,context_mgr,$(CONTEXT_RUN) --plant)
 
 planted-decode_select:
 	$(call expect_failure,decode_select,$(SELECT_PLANTED))
