@@ -6,7 +6,7 @@ CELLS := read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
 RTL   := $(addprefix $(ROOT)/rtl/,pkg/hi_pkg.sv engine/decode_shift.sv engine/table_builder.sv engine/decode_core.sv)
 PNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq $(FREQ)
 
-.PHONY: core builder builder-nowide loop loop-nowide nowide region seeds summary clean
+.PHONY: core builder builder-nowide loop loop-nowide nowide region seeds select select-free summary clean
 
 core: $(BUILD)/decode_core_seed1.log
 builder: $(BUILD)/table_builder_seed1.log
@@ -16,6 +16,10 @@ loop-nowide: $(BUILD)/decode_loop_nowide_seed1.log
 nowide: $(BUILD)/decode_core_nowide_seed1.log
 region: $(BUILD)/decode_core_region_seed1.log
 seeds: $(foreach s,$(SEEDS),$(BUILD)/decode_core_seed$(s).log)
+
+# the select loop, seeds side by side with make -k -j4
+select: $(foreach s,$(SEEDS),$(BUILD)/select_loop_region_seed$(s).log)
+select-free: $(foreach s,$(SEEDS),$(BUILD)/select_loop_seed$(s).log)
 
 # SYNTHESIS
 $(BUILD)/decode_core.json: decode_core.ys $(RTL)
@@ -51,6 +55,14 @@ $(BUILD)/decode_loop_nowide.json: decode_loop.ys decode_loop_probe.sv $(ROOT)/rt
 	  -p "synth_ecp5 -top decode_loop_probe -nowidelut -json $@" \
 	  -p "tee -o $(BUILD)/decode_loop_nowide_stat.txt stat"
 
+# The select's LUT4, PFUMX and L6MUX21 instances carry an INIT, which
+# read_slang sees only through the declarations in flow/ecp5_slice_bb.v.
+SELECT_RTL := $(addprefix $(ROOT)/,rtl/engine/decode_select.sv flow/ecp5_slice_bb.v) window_shift.sv select_loop_probe.sv
+
+$(BUILD)/select_loop.json: select_loop.ys $(SELECT_RTL)
+	mkdir -p $(BUILD)
+	cd $(ROOT) && yosys -q -l $(BUILD)/yosys_select_loop.log flow/ooc/select_loop.ys
+
 # PLACE AND ROUTE
 .SECONDEXPANSION:
 $(BUILD)/%.log: $(BUILD)/$$(firstword $$(subst _seed, ,$$*)).json
@@ -60,6 +72,10 @@ $(BUILD)/%.log: $(BUILD)/$$(firstword $$(subst _seed, ,$$*)).json
 $(BUILD)/decode_core_region_seed1.log: $(BUILD)/decode_core.json region.py
 	$(PNR) --json $< --seed 1 --pre-place region.py \
 	  --report $(BUILD)/decode_core_region_seed1.report.json -l $@ > /dev/null 2>&1 || (tail -20 $@; false)
+
+$(BUILD)/select_loop_region_seed%.log: $(BUILD)/select_loop.json select_region.py
+	$(PNR) --json $< --seed $* --pre-place select_region.py \
+	  --report $(BUILD)/select_loop_region_seed$*.report.json -l $@ > /dev/null 2>&1 || (tail -20 $@; false)
 
 summary:
 	python3 summary.py $(BUILD)
