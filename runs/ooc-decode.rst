@@ -482,3 +482,167 @@ out-of-context target and the 90 MHz core clock. The best figure is
 68.4 MHz. With the EBR's 4.26 ns clock to output, 120 MHz leaves 4.07 ns for
 the select, the shift and the routing, and the loop alone reaches 95 MHz,
 so the target stays listed as not met with this cause.
+
+Select loop
+-----------
+
+Commit: 786c40c for ``decode_select``, 5357de1 for the probe and the
+floorplan, dropped versions not committed
+
+The rebuilt loop holds only the table read and the address select. The
+entry's ``total`` goes straight from the EBR output pins into
+``decode_select``, and its address goes straight to the root and distance
+EBR address pins. We placed and routed a probe of that loop
+(``flow/ooc/select_loop_probe.sv``) with the following parts:
+
+- three tables of 1,024 by 36 in two 1,024 by 18 EBRs each, with the set
+  bit from a register;
+- ``decode_select`` (``rtl/engine/decode_select.sv``), a 32-way select per
+  address bit and table in two LUT levels (468 ``LUT4``, 234 ``PFUMX``, 171
+  ``L6MUX21``), with the tables joined in the last multiplexers under the
+  registered ``use_table``;
+- the window, shifted each cycle from a 72-bit registered buffer by the
+  registered count of the previous entry (``flow/ooc/window_shift.sv``, an
+  8:1 by count bits 2:0 and a 4:1 by bits 4:3, both hand-mapped), with the
+  refill merged behind the bits left at a position from registered counts;
+- the entry and its count registered, and a stand-in for the decisions
+  (kind decode, next ``use_table``, inject, and the long-table address as
+  base plus window bits through a register, as after a ``SUB``).
+
+The probe is 1,512 LUT cells, 259 flip-flops and 6 EBRs. The commands are
+``make -C flow/ooc -k -j4 select select-free`` and ``python3
+flow/ooc/summary.py build/ooc_decode``. Place and route is
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
+--placer static --freq 120``, seeds 1 to 4 side by side. ``select`` runs
+with ``flow/ooc/select_region.py``, which fixes the six EBRs on row 46
+(root and distance on one block of four sites, the long-code table left of
+it), gives each address bit a cluster of two columns by four rows for its
+six level-one PLCs with level two in the row next to the EBRs, and keeps
+the rest of the loop around the clusters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Run (5357de1)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - floorplan (``select``), MHz
+     - 116.04
+     - 116.77
+     - 115.04
+     - 117.07
+   * - no floorplan (``select-free``), MHz
+     - 100.09
+     - 91.65
+     - 99.46
+     - 99.67
+
+The target of 120 MHz is missed on every seed. Each of the four worst
+paths runs from count bit 0 of the root table through both select levels
+into an address pin of a root or distance EBR. Seed 3::
+
+  clk-to-q  4.26  4.26 Source root_a.0.0.DOB0
+  routing   1.48  5.74 Net entry_TRELLIS_FF_Q_DI_LUT4_Z_26_D[1] (58,46) -> (62,42)
+  logic     0.31  6.05 Source select.g_bit[3].g_table[0].g_half[0].g_pick[2].lut.OFX
+  logic     0.18  6.23 Source select.g_bit[3].g_table[0].g_half[0].g_pick[3].lut.OFX
+  logic     0.18  6.41 Source select.g_bit[3].g_table[0].g_half[0].g_pick[5].lut.OFX
+  routing   0.59  7.00 Net select.g_bit[3].g_table[0].half[0] (62,42) -> (63,45)
+  logic     0.31  7.30 Source select.g_bit[3].g_table[0].lut.OFX
+  logic     0.18  7.48 Source select.g_bit[3].g_table[2].lut.OFX
+  routing   1.04  8.52 Net address[3] (63,45) -> (58,46)
+  setup     0.17  8.69 Source root_a.0.0.ADB7
+  5.59 ns logic, 3.11 ns routing
+
+The other seeds have the same shape, with the count net at 1.34 to 1.48 ns,
+the net between the levels at 0.59 to 0.74 ns and the address net at 0.92 to
+1.04 ns. The level-one multiplexers pack into one PLC with no routing
+inside, as intended. The logic is fixed at 5.59 ns (4.26 ns of EBR clock to
+output), which with the 0.17 ns setup leaves 2.57 ns for the three nets at
+120 MHz. They take 2.95 to 3.11 ns.
+
+Attempts
+~~~~~~~~
+
+Each step was chosen from the routed worst paths of the one before. Rows
+other than the committed ones come from uncommitted copies of the probe,
+region script or select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 30 18
+
+   * - Version
+     - Fmax MHz, seeds 1 to 4
+     - Worst path
+   * - window through a generic 32-way shift, no floorplan
+     - 97.88, 96.78, 102.19, 97.63
+     - EBR, select, 1.9 ns nets each way
+   * - the same in a band beside the EBRs
+     - 105.83, 106.92, 107.15, 108.80
+     - count register, five LUT levels of shift, select (window 6.3 ns into
+       the cycle)
+   * - window shift hand-mapped, same band
+     - 114.69, 113.49, 114.30, 116.13
+     - EBR, select, EBR
+   * - EBR sites fixed, select area kept free of other logic
+     - 111.10, 115.97, 115.62, 116.63
+     - EBR, select, EBR
+   * - copies of count bits 1:0 in entry bits 35:34, level one half fed
+       from the second EBR
+     - 116.97, 115.92, 113.10, 113.06
+     - EBR, select, EBR
+   * - per-bit clusters (committed)
+     - 116.04, 116.77, 115.04, 117.07
+     - EBR, select, EBR
+   * - per-bit clusters with the count copies, split by cluster
+     - 116.52, 115.61, 116.86, 115.14
+     - EBR, select, EBR
+   * - level one grouped by table beside its own EBRs
+     - 115.79, 114.00, 116.58, 114.46
+     - EBR, select, EBR
+
+The hand-mapped window shift is two LUT levels where the generic one was
+five, and no worst path has run through the window since. From then on the
+floorplans and the count copies moved the figures by less than the spread
+between seeds. The count copies do not help because an EBR output needs 1.3
+to 1.5 ns to reach a PLC three or four tiles away whatever its load. A route
+that we traced, two tiles across and two down, took a horizontal and a
+vertical span-two wire of 0.30 ns each, a local wire of 0.14 ns and the
+0.39 ns input multiplexer of the slice, 1.16 ns in all. ``decode_select`` therefore keeps its interface without copies.
+
+Two diagnostic runs bound what is left. With the window taken straight from
+registers the EBR loop alone reached 117.16 to 119.79 MHz, and with the
+long-code table taken out of the select (two tables, one multiplexer level
+less at the join) it reached 117.98 to 119.80 MHz. Neither meets 120 MHz on
+all four seeds.
+
+``decode_select`` is checked by ``make -C tests/unit decode_select
+planted-decode_select``. The testbench compares every count of each table
+with a walking one, a walking zero and 256 random windows, and every inject
+value with no table in use, against the select's function. It runs on the
+source and on the netlist that ``synth_ecp5`` makes of it, and passes 97 of
+97 on both. A copy with a wrong ``INIT`` in the level-one LUTs fails 96 of
+97. Only one-hot and zero values of ``use_table`` are tested, because the
+join is a priority select, not the OR of the three tables.
+
+Not run or not met
+~~~~~~~~~~~~~~~~~~
+
+- The probe misses 120 MHz on all four seeds. This is the third
+  well-founded attempt on this loop (window shift mapping, floorplan, count
+  copies), and the best figure is 117.07 MHz on seed 4. At 90 MHz the
+  worst path of 8.69 ns leaves 2.4 ns.
+- The decode core does not instantiate ``decode_select`` yet, so no
+  full-chip synthesis or place and route includes it. ``make lint`` parses
+  it without reaching it from ``hi_top``, and it was linted alone with
+  ``-Wall``.
+- ``read_slang`` flattens the design, so the ``keep_hierarchy`` attribute
+  takes effect only with ``--best-effort-hierarchy``. The instantiated cells
+  are kept in either case (the cell counts above are unchanged after
+  ``synth_ecp5``).
+- The window shift was checked against ``bits >> count`` for every count on
+  200 random buffers in a developer run in Icarus, which also failed on a
+  wrong ``INIT``. That check is not part of the repository.
