@@ -57,7 +57,7 @@ $(BUILD)/decode_loop_nowide.json: decode_loop.ys decode_loop_probe.sv $(ROOT)/rt
 
 # The select's LUT4, PFUMX and L6MUX21 instances carry an INIT, which
 # read_slang sees only through the declarations in flow/ecp5_slice_bb.v.
-SELECT_RTL := $(addprefix $(ROOT)/,rtl/engine/decode_select.sv flow/ecp5_slice_bb.v) window_shift.sv select_loop_probe.sv
+SELECT_RTL := $(addprefix $(ROOT)/,rtl/engine/decode_select.sv flow/ecp5_slice_bb.v) $(ROOT)/rtl/engine/window_shift.sv select_loop_probe.sv
 
 $(BUILD)/select_loop.json: select_loop.ys $(SELECT_RTL)
 	mkdir -p $(BUILD)
