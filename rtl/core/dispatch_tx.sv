@@ -45,6 +45,7 @@ module dispatch_tx #(
   input  logic                      resync_wait,
   input  logic                      sweep_busy,
   input  logic [15:0]               expected,
+  input  logic [15:0]               acknowledge,
   input  logic [15:0]               next_seq,
   input  logic                      data_credit_ok,
   input  logic                      ack_req,
@@ -283,6 +284,7 @@ module dispatch_tx #(
   logic [7:0]  h_tag;
   logic [15:0] h_length;
   logic [63:0] header;
+  logic [15:0] ack_field;
 
   assign header_go      = build == B_HEADER && kind != K_DROP && !tx_abort;
   assign sequenced_kind = kind == K_STATUS || kind == K_DATA;
@@ -312,16 +314,20 @@ module dispatch_tx #(
       end
       default: ;
     endcase
-    header = {expected, h_length, sequenced_kind ? next_seq : 16'd0, h_tag, 2'b00, link_up,
+    header = {ack_field, h_length, sequenced_kind ? next_seq : 16'd0, h_tag, 2'b00, link_up,
               kind == K_ACK && nak_q, h_type};
   end
+
+  // A nak asks for a replay from the expected number, which a RESYNC may
+  // have moved past the acknowledge.
+  assign ack_field = kind == K_ACK && nak_q ? expected : acknowledge;
 
   assign tx_header      = header_go;
   assign tx_sequenced   = header_go && sequenced_kind;
   assign tx_data        = header_go && kind == K_DATA;
   assign tx_ack_carried = header_go && link_up;
   assign tx_nak_carried = header_go && kind == K_ACK && nak_q;
-  assign tx_ack_field   = expected;
+  assign tx_ack_field   = ack_field;
   assign status_taken   = header_go && kind == K_STATUS;
   assign status_seq     = next_seq;
   assign frame_sent     = header_go && kind == K_DATA;

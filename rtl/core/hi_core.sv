@@ -7,6 +7,7 @@ module hi_core #(
 ) (
   input  logic         core_clk,
   input  logic         core_rst,
+  input  logic [7:0]   core_epoch,
 
   // INBOUND FRAMES
   input  logic         rxf_valid,
@@ -97,6 +98,7 @@ module hi_core #(
   logic [15:0] reg_addr_q;
   logic [31:0] reg_wdata_q;
   logic        ctx_inputs_q;
+  logic [7:0]  epoch_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -114,6 +116,7 @@ module hi_core #(
       tx_up_q          <= tx_up;
       tx_retain_lost_q <= tx_retain_lost;
     end
+    epoch_q      <= core_epoch;
     reg_req_q    <= reg_req && !core_rst;
     reg_write_q  <= reg_write;
     reg_addr_q   <= reg_addr;
@@ -162,8 +165,8 @@ module hi_core #(
   logic [15:0] tx_ack_field;
   logic        tx_ctrl_done;
   logic [7:0]  tx_ctrl_op;
-  logic [15:0] expected, next_seq, last_ack;
-  logic        link_up, data_credit_ok, resync_wait;
+  logic [15:0] expected, acknowledge, next_seq, last_ack;
+  logic        link_up, data_credit_ok, resync_wait, release_settled;
   logic        ack_req, nak_req, ctrl_req;
   logic [7:0]  ctrl_req_op, ctrl_req_byte1;
   logic [15:0] ctrl_req_arg;
@@ -173,7 +176,7 @@ module hi_core #(
   link_seq #(
     .ACK_CYCLES(ACK_CYCLES), .REPLAY_CYCLES(REPLAY_CYCLES)
   ) sequencing (
-    .clk, .rst,
+    .clk, .rst, .epoch(epoch_q),
     .hdr_valid, .hdr_ack_valid, .hdr_nak, .hdr_ack,
     .frame_taken, .frame_bytes, .frame_gap,
     .crc_error(rx_crc_error_q),
@@ -181,8 +184,8 @@ module hi_core #(
     .ctrl_valid, .ctrl_op, .ctrl_arg,
     .tx_header, .tx_sequenced, .tx_data, .tx_ack_carried, .tx_nak_carried, .tx_ack_field,
     .tx_ctrl_done, .tx_ctrl_op,
-    .tx_retain_lost(tx_retain_lost_q),
-    .expected, .next_seq, .last_ack, .link_up, .data_credit_ok, .resync_wait,
+    .tx_retain_lost(tx_retain_lost_q), .release_settled,
+    .expected, .acknowledge, .next_seq, .last_ack, .link_up, .data_credit_ok, .resync_wait,
     .ack_req, .nak_req, .ctrl_req, .ctrl_req_op, .ctrl_req_byte1, .ctrl_req_arg,
     .tx_replay_valid, .tx_replay_seq, .tx_release_seq,
     .flush, .retain_event(void_event), .void_first, .void_end
@@ -221,7 +224,7 @@ module hi_core #(
   logic                     store_room, end_valid, end_ready, end_release, end_unbind;
   logic [255:0]             end_record;
   logic [1:0]               end_engine;
-  logic                     release_valid, release_ready, release_settled;
+  logic                     release_valid, release_ready;
   logic [7:0]               release_tag;
   logic                     unbind_valid, unbind_ready;
   logic [1:0]               unbind_engine;
@@ -363,7 +366,7 @@ module hi_core #(
     .credit_open, .credit_tag, .credit_granted, .credit_changed,
     .status_valid, .status_tag, .status_data, .status_taken, .status_seq,
     .tx_up(tx_up_q), .tx_abort(tx_retain_lost_q), .void_event, .link_up, .resync_wait, .sweep_busy,
-    .expected, .next_seq, .data_credit_ok,
+    .expected, .acknowledge, .next_seq, .data_credit_ok,
     .ack_req, .nak_req, .ctrl_req, .ctrl_op(ctrl_req_op), .ctrl_byte1(ctrl_req_byte1),
     .ctrl_arg(ctrl_req_arg),
     .tx_header, .tx_sequenced, .tx_data, .tx_ack_carried, .tx_nak_carried, .tx_ack_field,

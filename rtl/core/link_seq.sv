@@ -1,13 +1,15 @@
-// Link sequencing state of the core: numbers, acknowledges, replays and link resets.
+// Link sequencing state of the core: numbers, acknowledges, replays, resyncs and link resets.
 module link_seq #(
   parameter int ACK_BYTES     = 2048,
   parameter int ACK_CYCLES    = 360,    // 4 us at 90 MHz
   parameter int REPLAY_CYCLES = 1800,   // 20 us at 90 MHz
   parameter int DATA_WINDOW   = 64,     // unacknowledged DATA frames tracked
-  parameter int RELEASE_HOLD  = 512     // cycles the old numbers stay released after a peer reset
+  parameter int RELEASE_HOLD  = 512,    // cycles the old numbers stay released after a peer reset
+  parameter int SETTLE_CYCLES = 4       // from RESYNC_ACK until the status store has seen its acknowledge
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic [7:0]  epoch,            // core resets, counted in the mgmt domain
 
   // INBOUND EVENTS
   input  logic        hdr_valid,
@@ -34,9 +36,11 @@ module link_seq #(
   input  logic        tx_ctrl_done,
   input  logic [7:0]  tx_ctrl_op,
   input  logic        tx_retain_lost,
+  input  logic        release_settled,  // the status store has freed every acknowledged status
 
   // STATE
   output logic [15:0] expected,
+  output logic [15:0] acknowledge,      // one past the last frame accepted
   output logic [15:0] next_seq,
   output logic [15:0] last_ack,
   output logic        link_up,
@@ -76,6 +80,14 @@ module link_seq #(
   assign ack_in_window = ack_offset <= window_size;
   assign outstanding   = window_size != 16'd0;
 
+  // TX RESET STATE
+  logic        resync_waiting;   // no sequenced frame until RESYNC_ACK and the void decision
+  logic        resync_answered;
+  logic        resync_closing;   // holds resync_wait until the status store has seen the void event
+  logic [15:0] resync_seq;
+  logic [$clog2(SETTLE_CYCLES+1)-1:0] settle_count;
+  logic        void_now;
+
   // UNACKNOWLEDGED DATA FRAMES
   logic        data_empty, data_full;
   logic [15:0] data_head;
@@ -83,6 +95,7 @@ module link_seq #(
   logic        data_pop;
   logic        peer_reset;
   logic [15:0] head_offset;
+  logic        head_acked;
 
   // The pop is decided from registered values and skips the cycle after a
   // pop, when they still describe the entry that went.
@@ -90,6 +103,7 @@ module link_seq #(
   logic data_popped;
 
   assign head_offset = data_head - last_ack;
+  assign head_acked  = !data_empty && head_offset >= window_size;
   assign data_pop    = data_acked_q && !data_popped;
 
   always_ff @(posedge clk) begin
@@ -97,14 +111,14 @@ module link_seq #(
       data_acked_q <= 1'b0;
       data_popped  <= 1'b0;
     end else begin
-      data_acked_q <= !data_empty && head_offset >= window_size && !tx_retain_lost && !peer_reset;
+      data_acked_q <= head_acked && !void_now && !peer_reset;
       data_popped  <= data_pop;
     end
   end
 
   core_fifo #(.WIDTH(16), .DEPTH(DATA_WINDOW)) data_frames (
     .clk, .rst,
-    .clear     (peer_reset || tx_retain_lost),
+    .clear     (peer_reset || void_now),
     .push      (tx_header && tx_data),
     .push_data (next_seq),
     .pop       (data_pop),
@@ -136,30 +150,44 @@ module link_seq #(
     end
   end
 
+  // The void decision waits for the answer's acknowledge to have freed the
+  // statuses and DATA frames below it, so only frames the ASIC never took
+  // are counted as void.
+  assign void_now = resync_answered && settle_count == '0 && release_settled && !head_acked &&
+                    !data_acked_q && !data_popped;
+
   // CONTROL REQUESTS
-  logic reset_ack_pending, link_reset_pending, resync_pending;
-  logic resync_unconfirmed, replay_after_resync;
+  logic reset_ack_pending, link_reset_pending, resync_pending, answer_pending;
+  logic [7:0]   peer_epoch;
+  logic [15:0]  answer_seq;
   logic [$clog2(REPLAY_CYCLES+1)-1:0] reset_timer, replay_timer;
   logic [$clog2(ACK_CYCLES+1)-1:0]    ack_timer;
   logic [12:0]  ack_bytes;
   logic [15:0]  ack_sent_value;
+  logic         ack_owed;
   logic         nak_done;
   logic [15:0]  nak_for;
+  logic         nak_spent;
 
-  assign peer_reset = ctrl_valid && ctrl_op == CTRL_LINK_RESET;
+  // A LINK_RESET from the peer counts only once the own one is answered.
+  assign peer_reset = ctrl_valid && ctrl_op == CTRL_LINK_RESET && link_up;
+  assign nak_spent  = nak_done && nak_for == expected;
 
   always_comb begin
-    ctrl_req       = reset_ack_pending || link_reset_pending || resync_pending;
+    ctrl_req       = reset_ack_pending || link_reset_pending || answer_pending || resync_pending;
     ctrl_req_op    = CTRL_RESYNC;
     ctrl_req_byte1 = 8'd0;
-    ctrl_req_arg   = next_seq;
+    ctrl_req_arg   = resync_seq;
     if (reset_ack_pending) begin
       ctrl_req_op  = CTRL_RESET_ACK;
-      ctrl_req_arg = 16'd0;
+      ctrl_req_arg = {8'd0, peer_epoch};
     end else if (link_reset_pending) begin
       ctrl_req_op    = CTRL_LINK_RESET;
       ctrl_req_byte1 = 8'd1;
-      ctrl_req_arg   = 16'd0;
+      ctrl_req_arg   = {8'd0, epoch};
+    end else if (answer_pending) begin
+      ctrl_req_op  = CTRL_RESYNC_ACK;
+      ctrl_req_arg = answer_seq;
     end
   end
 
@@ -169,57 +197,74 @@ module link_seq #(
   logic [$clog2(RELEASE_HOLD+1)-1:0] hold_count;
   logic [15:0] hold_value;
 
-  assign resync_wait    = resync_pending || hold_count != '0;
+  assign resync_wait = resync_waiting || resync_closing || hold_count != '0;
+
   always_ff @(posedge clk) begin
     if (rst)
       ack_req <= 1'b0;
     else
-      ack_req <= link_up && expected != ack_sent_value && !(tx_header && tx_ack_carried) &&
-                 (ack_bytes >= 13'(ACK_BYTES) || ack_timer >= ACK_CYCLES[$bits(ack_timer)-1:0]);
+      ack_req <= link_up && !(tx_header && tx_ack_carried) &&
+                 (ack_owed || (acknowledge != ack_sent_value &&
+                  (ack_bytes >= 13'(ACK_BYTES) || ack_timer >= ACK_CYCLES[$bits(ack_timer)-1:0])));
   end
-
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      expected            <= '0;
-      next_seq            <= '0;
-      last_ack            <= '0;
-      credit              <= '0;
-      data_sent           <= '0;
-      link_up             <= 1'b0;
-      reset_ack_pending   <= 1'b0;
-      link_reset_pending  <= 1'b1;
-      resync_pending      <= 1'b0;
-      resync_unconfirmed  <= 1'b0;
-      replay_after_resync <= 1'b0;
-      reset_timer         <= '0;
-      replay_timer        <= '0;
-      ack_timer           <= '0;
-      ack_bytes           <= '0;
-      ack_sent_value      <= '0;
-      nak_req             <= 1'b0;
-      nak_done            <= 1'b0;
-      nak_for             <= '0;
-      tx_replay_valid     <= 1'b0;
-      tx_replay_seq       <= '0;
-      hold_count          <= '0;
-      hold_value          <= '0;
-      tx_release_seq      <= '0;
-      flush               <= 1'b0;
-      retain_event        <= 1'b0;
-      void_first          <= '0;
-      void_end            <= '0;
+      expected           <= '0;
+      acknowledge        <= '0;
+      next_seq           <= '0;
+      last_ack           <= '0;
+      credit             <= '0;
+      data_sent          <= '0;
+      link_up            <= 1'b0;
+      reset_ack_pending  <= 1'b0;
+      link_reset_pending <= 1'b1;
+      resync_pending     <= 1'b0;
+      answer_pending     <= 1'b0;
+      answer_seq         <= '0;
+      peer_epoch         <= '0;
+      resync_waiting     <= 1'b0;
+      resync_answered    <= 1'b0;
+      resync_closing     <= 1'b0;
+      resync_seq         <= '0;
+      settle_count       <= '0;
+      reset_timer        <= '0;
+      replay_timer       <= '0;
+      ack_timer          <= '0;
+      ack_bytes          <= '0;
+      ack_sent_value     <= '0;
+      ack_owed           <= 1'b0;
+      nak_req            <= 1'b0;
+      nak_done           <= 1'b0;
+      nak_for            <= '0;
+      tx_replay_valid    <= 1'b0;
+      tx_replay_seq      <= '0;
+      hold_count         <= '0;
+      hold_value         <= '0;
+      tx_release_seq     <= '0;
+      flush              <= 1'b0;
+      retain_event       <= 1'b0;
+      void_first         <= '0;
+      void_end           <= '0;
     end else begin
       tx_replay_valid <= 1'b0;
       flush           <= 1'b0;
       retain_event    <= 1'b0;
+      resync_closing  <= 1'b0;
       tx_release_seq  <= hold_count != '0 ? hold_value : last_ack;
 
       // INBOUND SEQUENCE
-      if (frame_taken)
-        expected <= expected + 1'b1;
-      if (ctrl_valid && ctrl_op == CTRL_RESYNC && link_up)
-        expected <= ctrl_arg;
+      // A RESYNC moves the expected number only. The acknowledge catches up
+      // with the first frame taken at or after it.
+      if (frame_taken) begin
+        expected    <= expected + 1'b1;
+        acknowledge <= expected + 1'b1;
+      end
+      if (ctrl_valid && ctrl_op == CTRL_RESYNC && link_up) begin
+        expected       <= ctrl_arg;
+        answer_pending <= 1'b1;
+        answer_seq     <= ctrl_arg;
+      end
 
       // ACKNOWLEDGE POLICY
       if (tx_header && tx_ack_carried) begin
@@ -228,18 +273,29 @@ module link_seq #(
       end else if (frame_taken && ack_bytes < 13'(ACK_BYTES)) begin
         ack_bytes <= ack_bytes + 13'(frame_bytes);
       end
-      if (expected == ack_sent_value)
+      if (acknowledge == ack_sent_value)
         ack_timer <= '0;
       else if (ack_timer < ACK_CYCLES[$bits(ack_timer)-1:0])
         ack_timer <= ack_timer + 1'b1;
 
-      // NAK ONCE PER EXPECTED NUMBER
-      if ((frame_gap || crc_error) && link_up && !(nak_done && nak_for == expected))
+      // DROPPED FRAMES
+      // The first drop for an expected number asks for a replay. Every later
+      // sequenced frame dropped for its number gets a plain ACK, so a lost
+      // nak cannot leave the peer's retain buffer full.
+      if (tx_header && tx_ack_carried)
+        ack_owed <= 1'b0;
+      if ((frame_gap || crc_error) && link_up && !nak_spent)
         nak_req <= 1'b1;
+      if (frame_gap && link_up && nak_spent)
+        ack_owed <= 1'b1;
       if (tx_header && tx_nak_carried) begin
         nak_req  <= 1'b0;
         nak_done <= 1'b1;
         nak_for  <= tx_ack_field;
+      end
+      if (ctrl_valid && ctrl_op == CTRL_RESYNC && link_up) begin
+        nak_req  <= 1'b0;
+        nak_done <= 1'b0;
       end
 
       // OUTBOUND SEQUENCE AND CREDIT
@@ -251,30 +307,26 @@ module link_seq #(
         credit <= credit_count;
 
       // RECEIVED ACKNOWLEDGE
-      replay_timer <= outstanding && replay_timer < REPLAY_CYCLES[$bits(replay_timer)-1:0] ?
-                      replay_timer + 1'b1 : '0;
+      // Acknowledges are applied while a RESYNC waits for its answer, so a
+      // status that reached the peer frees its tag before the tag comes back.
+      replay_timer <= (outstanding || resync_waiting) &&
+                      replay_timer < REPLAY_CYCLES[$bits(replay_timer)-1:0] ? replay_timer + 1'b1 : '0;
       if (hdr_valid && hdr_ack_valid && link_up) begin
         if (ack_in_window) begin
           if (hdr_ack != last_ack)
             replay_timer <= '0;
-          last_ack           <= hdr_ack;
-          resync_unconfirmed <= 1'b0;
+          last_ack <= hdr_ack;
         end
-        if (hdr_nak) begin
-          if (ack_in_window && hdr_ack != next_seq) begin
-            tx_replay_valid <= 1'b1;
-            tx_replay_seq   <= hdr_ack;
-            replay_timer    <= '0;
-          end else if (!ack_in_window && resync_unconfirmed) begin
-            resync_pending      <= 1'b1;
-            replay_after_resync <= 1'b1;
-          end
+        if (hdr_nak && ack_in_window && hdr_ack != next_seq && !resync_waiting) begin
+          tx_replay_valid <= 1'b1;
+          tx_replay_seq   <= hdr_ack;
+          replay_timer    <= '0;
         end
-      end else if (outstanding && replay_timer == REPLAY_CYCLES[$bits(replay_timer)-1:0]) begin
-        if (resync_unconfirmed) begin
-          resync_pending      <= 1'b1;
-          replay_after_resync <= 1'b1;
-        end else begin
+      end else if (replay_timer == REPLAY_CYCLES[$bits(replay_timer)-1:0]) begin
+        if (resync_waiting) begin
+          if (!resync_answered)
+            resync_pending <= 1'b1;
+        end else if (outstanding) begin
           tx_replay_valid <= 1'b1;
           tx_replay_seq   <= last_ack;
         end
@@ -290,67 +342,97 @@ module link_seq #(
           end
           CTRL_RESYNC: begin
             resync_pending <= 1'b0;
-            if (replay_after_resync && outstanding) begin
-              tx_replay_valid <= 1'b1;
-              tx_replay_seq   <= last_ack;
-            end
-            replay_after_resync <= 1'b0;
+            replay_timer   <= '0;
           end
+          CTRL_RESYNC_ACK: answer_pending <= !(ctrl_valid && ctrl_op == CTRL_RESYNC && link_up);
           default: ;
         endcase
       end
 
       // LINK RESET HANDSHAKE
+      // Only an answer with the own epoch ends it, so the answer to an
+      // earlier repeat cannot open the link twice.
       if (!link_up && !link_reset_pending) begin
         if (reset_timer == REPLAY_CYCLES[$bits(reset_timer)-1:0])
           link_reset_pending <= 1'b1;
         else
           reset_timer <= reset_timer + 1'b1;
       end
-      if (ctrl_valid && ctrl_op == CTRL_RESET_ACK && !link_up) begin
+      if (ctrl_valid && ctrl_op == CTRL_RESET_ACK && !link_up && ctrl_arg[7:0] == epoch) begin
         link_up            <= 1'b1;
         link_reset_pending <= 1'b0;
       end
 
       // TX RETAIN BUFFER LOST
-      if (tx_retain_lost) begin
-        retain_event <= 1'b1;
-        void_first   <= last_ack;
-        void_end     <= next_seq;
-        last_ack     <= next_seq;
-        data_sent    <= data_sent - 32'(data_count);
-        replay_timer <= '0;
-        if (link_up) begin
-          resync_pending      <= 1'b1;
-          resync_unconfirmed  <= 1'b1;
-          replay_after_resync <= 1'b0;
-        end
+      // Nothing sequenced leaves until RESYNC_ACK, so next_seq stays at the
+      // RESYNC number meanwhile.
+      if (tx_retain_lost && link_up) begin
+        resync_waiting  <= 1'b1;
+        resync_answered <= 1'b0;
+        resync_pending  <= 1'b1;
+        resync_seq      <= next_seq;
+        replay_timer    <= '0;
+      end
+      if (ctrl_valid && ctrl_op == CTRL_RESYNC_ACK && resync_waiting && !resync_answered &&
+          ctrl_arg == resync_seq && !tx_retain_lost) begin
+        resync_answered <= 1'b1;
+        resync_pending  <= 1'b0;
+        settle_count    <= ($bits(settle_count))'(SETTLE_CYCLES);
+      end else if (settle_count != '0) begin
+        settle_count <= settle_count - 1'b1;
+      end
+
+      // VOID FRAMES
+      // Frames from the answer's acknowledge up to the RESYNC number never
+      // reached the peer. Their DATA frames give back their credit.
+      if (void_now && !tx_retain_lost) begin
+        retain_event    <= 1'b1;
+        void_first      <= last_ack;
+        void_end        <= resync_seq;
+        last_ack        <= resync_seq;
+        data_sent       <= data_sent - 32'(data_count);
+        resync_waiting  <= 1'b0;
+        resync_answered <= 1'b0;
+        resync_closing  <= 1'b1;
       end
 
       // PEER LINK RESET
       if (hold_count != '0)
         hold_count <= hold_count - 1'b1;
       if (peer_reset) begin
-        hold_count          <= ($bits(hold_count))'(RELEASE_HOLD);
-        hold_value          <= next_seq;
-        flush               <= 1'b1;
-        expected            <= '0;
-        next_seq            <= '0;
-        last_ack            <= '0;
-        credit              <= '0;
-        data_sent           <= '0;
-        reset_ack_pending   <= 1'b1;
-        resync_pending      <= 1'b0;
-        resync_unconfirmed  <= 1'b0;
-        replay_after_resync <= 1'b0;
-        replay_timer        <= '0;
-        ack_timer           <= '0;
-        ack_bytes           <= '0;
-        ack_sent_value      <= '0;
-        nak_req             <= 1'b0;
-        nak_done            <= 1'b0;
+        hold_count        <= ($bits(hold_count))'(RELEASE_HOLD);
+        hold_value        <= next_seq;
+        peer_epoch        <= ctrl_arg[7:0];
+        flush             <= 1'b1;
+        expected          <= '0;
+        acknowledge       <= '0;
+        next_seq          <= '0;
+        last_ack          <= '0;
+        credit            <= '0;
+        data_sent         <= '0;
+        reset_ack_pending <= 1'b1;
+        resync_pending    <= 1'b0;
+        answer_pending    <= 1'b0;
+        resync_waiting    <= 1'b0;
+        resync_answered   <= 1'b0;
+        settle_count      <= '0;
+        replay_timer      <= '0;
+        ack_timer         <= '0;
+        ack_bytes         <= '0;
+        ack_sent_value    <= '0;
+        ack_owed          <= 1'b0;
+        nak_req           <= 1'b0;
+        nak_done          <= 1'b0;
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // An acknowledge beyond the next number to be sent is the peer's fault.
+  // It is ignored, and a simulation stops on it.
+  always_ff @(posedge clk)
+    if (!rst && hdr_valid && hdr_ack_valid && link_up && !ack_in_window && $signed(hdr_ack - next_seq) > 0)
+      $error("acknowledge %0d beyond the next sequence number %0d", hdr_ack, next_seq);
+`endif
 
 endmodule

@@ -37,6 +37,7 @@ module hi_shell #(
   // CORE SIDE
   output logic          core_clk,
   output logic          core_rst,
+  output logic [7:0]    core_epoch,
   output logic          rxf_valid,
   input  logic          rxf_ready,
   output logic [63:0]   rxf_data,
@@ -101,7 +102,7 @@ module hi_shell #(
 
   reset_ctrl resets (
     .reset_n(reset_n), .mgmt_clk(osc_25m), .mgmt_rst(mgmt_rst), .soft_reset(soft_reset),
-    .core_clk(core_clk), .core_lock(core_lock), .core_rst(core_rst),
+    .core_clk(core_clk), .core_lock(core_lock), .core_rst(core_rst), .core_epoch(core_epoch),
     .sdram_clk(sdram_clk_int), .sdram_lock(sdram_lock), .sdram_rst(sdram_rst),
     .tx_clk(tx_clk), .tx_lock(tx_lock), .tx_clock_up(tx_clock_up), .tx_hold(tx_hold), .tx_rst(tx_rst),
     .rx_clk(rx_clk), .rx_clock_up(rx_clock_up), .rx_clock_lost(rx_clock_lost), .framing_lost(framing_lost),

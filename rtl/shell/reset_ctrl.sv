@@ -8,6 +8,7 @@ module reset_ctrl (
   input  logic       core_clk,
   input  logic       core_lock,         // asynchronous
   output logic       core_rst,
+  output logic [7:0] core_epoch,        // core resets modulo 256, core domain
 
   input  logic       sdram_clk,
   input  logic       sdram_lock,
@@ -37,8 +38,45 @@ module reset_ctrl (
   assign soft_held = soft_reset & {4{~mgmt_rst}};
 
   // CORE AND SDRAM
-  cdc_reset core_reset (.clk(core_clk), .rst_in(mgmt_rst | ~core_lock | soft_held[0]), .rst_out(core_rst));
+  logic core_request;
+
+  assign core_request = mgmt_rst | ~core_lock | soft_held[0];
+
+  cdc_reset core_reset (.clk(core_clk), .rst_in(core_request), .rst_out(core_rst));
   cdc_reset sdram_reset (.clk(sdram_clk), .rst_in(mgmt_rst | ~sdram_lock | soft_held[1]), .rst_out(sdram_rst));
+
+  // CORE RESET COUNT
+  // The flag is set by the request itself, so a core reset shorter than a
+  // mgmt cycle is still counted, and it stays set until the count has moved.
+  // The count crosses in gray code, one bit changing at a time. After a very
+  // short reset the core may send its first LINK_RESET before the count has
+  // moved. The answer then carries the old epoch and is ignored, and the
+  // repeat carries the new one.
+  logic       core_seen;
+  logic [2:0] core_seen_sync;
+  logic [7:0] core_count, core_gray, core_gray_sync;
+
+  always_ff @(posedge mgmt_clk or posedge core_request)
+    if (core_request)           core_seen <= 1'b1;
+    else if (core_seen_sync[1]) core_seen <= 1'b0;
+
+  always_ff @(posedge mgmt_clk or posedge mgmt_rst)
+    if (mgmt_rst) begin
+      core_seen_sync <= '0;
+      core_count     <= '0;
+      core_gray      <= '0;
+    end else begin
+      core_seen_sync <= {core_seen_sync[1:0], core_seen};
+      if (core_seen_sync[1] && !core_seen_sync[2]) begin
+        core_count <= core_count + 1'b1;
+        core_gray  <= (core_count + 1'b1) ^ ((core_count + 1'b1) >> 1);
+      end
+    end
+
+  cdc_sync #(.WIDTH(8)) core_count_sync (.clk(core_clk), .rst(core_rst), .in(core_gray), .out(core_gray_sync));
+
+  always_comb
+    for (int i = 0; i < 8; i++) core_epoch[i] = ^(core_gray_sync >> i);
 
   // OUTBOUND LINK
   assign tx_hold = soft_held[3];

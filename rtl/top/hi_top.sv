@@ -32,6 +32,7 @@ module hi_top #(
 
   // SHELL AND CORE PORTS
   logic         core_clk, core_rst;
+  logic [7:0]   core_epoch;
   logic         rxf_valid, rxf_ready, rxf_first, rxf_last;
   logic [63:0]  rxf_data;
   logic [3:0]   rxf_bytes;
@@ -69,7 +70,7 @@ module hi_top #(
     .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
     .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
     .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq),
-    .core_clk(core_clk), .core_rst(core_rst),
+    .core_clk(core_clk), .core_rst(core_rst), .core_epoch(core_epoch),
     .rxf_valid(rxf_valid), .rxf_ready(rxf_ready), .rxf_data(rxf_data), .rxf_first(rxf_first),
     .rxf_last(rxf_last), .rxf_bytes(rxf_bytes), .rx_up(rx_up), .rx_lost(rx_lost), .rx_crc_error(rx_crc_error),
     .txf_valid(txf_valid), .txf_ready(txf_ready), .txf_data(txf_data), .txf_first(txf_first),
@@ -85,7 +86,7 @@ module hi_top #(
     .ctx_rd_valid(ctx_rd_valid), .ctx_rd_ready(ctx_rd_ready), .ctx_rd_data(ctx_rd_data), .ctx_lost(ctx_lost));
 
   hi_core #(.VARIANT(VARIANT)) core (
-    .core_clk(core_clk), .core_rst(core_rst),
+    .core_clk(core_clk), .core_rst(core_rst), .core_epoch(core_epoch),
     .rxf_valid(rxf_valid), .rxf_ready(rxf_ready), .rxf_data(rxf_data), .rxf_first(rxf_first),
     .rxf_last(rxf_last), .rxf_bytes(rxf_bytes), .rx_up(rx_up), .rx_lost(rx_lost), .rx_crc_error(rx_crc_error),
     .txf_valid(txf_valid), .txf_ready(txf_ready), .txf_data(txf_data), .txf_first(txf_first),

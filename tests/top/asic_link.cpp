@@ -49,7 +49,9 @@ std::vector<uint8_t> Frame::bytes() const {
   return out;
 }
 
-bool AsicLink::corrupt_sent(uint8_t type) {
+bool AsicLink::corrupt_sent(const Frame& frame) {
+  uint8_t type = frame.type;
+  if (drop_sent && drop_sent(frame)) return true;
   if (corrupt_in_first[type] > 0) {
     corrupt_in_first[type]--;
     return true;
@@ -66,7 +68,7 @@ Frame AsicLink::make_frame(uint8_t type, uint8_t tag) {
   frame.type = type;
   frame.tag = tag;
   frame.ack_valid = link_ready;
-  frame.ack = rx_expected_;
+  frame.ack = rx_accepted_;
   return frame;
 }
 
@@ -93,6 +95,7 @@ void AsicLink::start_frame(const Frame& frame, bool corrupt) {
     wire_[bit / 8] ^= uint8_t(1 << (bit % 8));
     stats.corrupt_sent[frame.type]++;
   }
+  if (record) history.push_back({now, false, corrupt, frame});
   if (trace)
     std::printf("%.3f us asic sends type %d tag %d seq %d len %zu ack %d%s%s\n", now / 1e6, frame.type,
                 frame.tag, frame.seq, frame.payload.size(), frame.ack, frame.nak ? " nak" : "",
@@ -100,20 +103,25 @@ void AsicLink::start_frame(const Frame& frame, bool corrupt) {
 }
 
 bool AsicLink::pick_frame() {
+  if (paused) return false;
+
   // control class first
   if (!control_.empty()) {
     Frame frame = control_.front();
     control_.pop_front();
     frame.ack_valid = link_ready;
-    frame.ack = rx_expected_;
-    start_frame(frame, corrupt_sent(kCtrl));
+    frame.ack = rx_accepted_;
+    start_frame(frame, corrupt_sent(frame));
     return true;
   }
   if (!link_ready) return false;
-  if (nak_due_) {
+  // A nak asks for a replay from the expected number, a plain ACK answers a later duplicate.
+  if (nak_due_ || ack_owed_) {
     Frame frame = make_frame(kAck, 0);
-    frame.nak = true;
-    start_frame(frame, corrupt_sent(kAck));
+    frame.nak = nak_due_;
+    if (nak_due_) frame.ack = rx_expected_;
+    ack_owed_ = false;
+    start_frame(frame, corrupt_sent(frame));
     return true;
   }
 
@@ -132,12 +140,13 @@ bool AsicLink::pick_frame() {
     put32(frame.payload.data(), credit_granted_);
     credit_sent_ = credit_granted_;
     credit_sent_at_ = now;
-    start_frame(frame, corrupt_sent(kCredit));
+    start_frame(frame, corrupt_sent(frame));
     return true;
   }
 
-  if (rx_expected_ != ack_carried_ && (ack_bytes_ >= kAckBytes || now - ack_since_ >= kAckTime)) {
-    start_frame(make_frame(kAck, 0), corrupt_sent(kAck));
+  if (rx_accepted_ != ack_carried_ && (ack_bytes_ >= kAckBytes || now - ack_since_ >= kAckTime)) {
+    Frame frame = make_frame(kAck, 0);
+    start_frame(frame, corrupt_sent(frame));
     return true;
   }
 
@@ -151,9 +160,9 @@ bool AsicLink::pick_frame() {
   if (replay_at_ < retain_.size()) {
     Frame frame = retain_[replay_at_].frame;
     frame.ack_valid = true;
-    frame.ack = rx_expected_;
+    frame.ack = rx_accepted_;
     if (++replay_at_ == retain_.size()) replay_at_ = SIZE_MAX;
-    start_frame(frame, corrupt_sent(frame.type));
+    start_frame(frame, corrupt_sent(frame));
     return true;
   }
   replay_at_ = SIZE_MAX;
@@ -173,6 +182,7 @@ bool AsicLink::pick_frame() {
     put32(p + 8, job->out_limit);
     job->desc_queued = true;
     open[job->tag] = job;
+    closed_.erase(job->tag);
   } else {
     std::vector<AsicJob*> ready;
     for (auto& [tag, job] : open)
@@ -196,13 +206,19 @@ bool AsicLink::pick_frame() {
   entry.frame.seq = tx_next_++;
   if (retain_.empty()) last_ack_progress_ = now;
   retain_.push_back(entry);
-  start_frame(entry.frame, corrupt_sent(entry.frame.type));
+  start_frame(entry.frame, corrupt_sent(entry.frame));
   return true;
 }
 
 void AsicLink::inbound_word(uint32_t& data, uint8_t& frame) {
   data = 0;
   frame = 0;
+  if (rx_locked && !was_locked_) relocked_ = true;
+  was_locked_ = rx_locked;
+  if (!hold_reset_ack && !held_answers_.empty()) {
+    control_.insert(control_.end(), held_answers_.begin(), held_answers_.end());
+    held_answers_.clear();
+  }
 
   // patterns, with mode changes at the end of a pattern period
   if (mode != kFrames) {
@@ -249,6 +265,7 @@ void AsicLink::outbound_pattern(int kind) {
   if (peer_train_run_ == 4) {
     peer_training_ = true;
     peer_ready = false;
+    relocked_ = true;
   }
   if (peer_lock_run_ == 4) {
     peer_training_ = false;
@@ -279,12 +296,27 @@ void AsicLink::outbound_word(const uint8_t* bytes, uint8_t frame) {
   }
 }
 
+bool AsicLink::parse(const std::vector<uint8_t>& bytes, Frame& frame) const {
+  size_t size = bytes.size() - 4;
+  if (crc32(bytes.data(), size) != le32(bytes.data() + size)) return false;
+  frame.type = bytes[0] & 15;
+  frame.nak = bytes[0] & 0x10;
+  frame.ack_valid = bytes[0] & 0x20;
+  frame.tag = bytes[1];
+  frame.seq = le16(bytes.data() + 2);
+  frame.ack = le16(bytes.data() + 6);
+  frame.payload.assign(bytes.begin() + 8, bytes.begin() + size);
+  return true;
+}
+
 void AsicLink::receive(const std::vector<uint8_t>& received) {
   std::vector<uint8_t> bytes = received;
   uint8_t type = bytes[0] & 15;
+  Frame frame;
+  bool intact = parse(bytes, frame);
   bool corrupt = false;
   if (type >= 1 && type <= 5) {
-    corrupt = corrupt_out_first[type] > 0 || chance(corrupt_out[type]);
+    corrupt = corrupt_out_first[type] > 0 || chance(corrupt_out[type]) || (intact && drop_received && drop_received(frame));
     if (corrupt_out_first[type] > 0) corrupt_out_first[type]--;
   }
   if (corrupt) {
@@ -292,8 +324,8 @@ void AsicLink::receive(const std::vector<uint8_t>& received) {
     bytes[bit / 8] ^= uint8_t(1 << (bit % 8));
     stats.corrupt_received[type]++;
   }
-  size_t size = bytes.size() - 4;
-  if (crc32(bytes.data(), size) != le32(bytes.data() + size)) {
+  if (record && intact) history.push_back({now, true, corrupt, frame});
+  if (corrupt || !intact) {
     stats.crc_drops++;
     if (link_ready && !(nak_done_ && nak_for_ == rx_expected_)) nak_due_ = true;
     if (trace) {
@@ -303,14 +335,6 @@ void AsicLink::receive(const std::vector<uint8_t>& received) {
     }
     return;
   }
-  Frame frame;
-  frame.type = bytes[0] & 15;
-  frame.nak = bytes[0] & 0x10;
-  frame.ack_valid = bytes[0] & 0x20;
-  frame.tag = bytes[1];
-  frame.seq = le16(bytes.data() + 2);
-  frame.ack = le16(bytes.data() + 6);
-  frame.payload.assign(bytes.begin() + 8, bytes.begin() + size);
   stats.frames_in++;
   peer_ready = true;
   peer_training_ = false;
@@ -323,17 +347,38 @@ void AsicLink::receive(const std::vector<uint8_t>& received) {
     for (uint8_t b : frame.payload) std::printf(" %02x", b);
     std::printf("\n");
   }
+  if (defer_received && defer_received(frame)) {
+    deferred_.push_back(frame);
+    return;
+  }
   handle(frame);
 }
 
+void AsicLink::release_deferred() {
+  while (!deferred_.empty()) {
+    Frame frame = deferred_.front();
+    deferred_.pop_front();
+    handle(frame);
+  }
+}
+
+// An acknowledge outside the window is the FPGA's error: the FPGA's acknowledges never go back.
 void AsicLink::ack_received(uint16_t ack, bool nak) {
   uint16_t offset = uint16_t(ack - tx_acked_);
   uint16_t window = uint16_t(tx_next_ - tx_acked_);
-  if (offset > window) return;
+  if (offset > window) {
+    fail("acknowledge " + std::to_string(ack) + " outside the window " + std::to_string(tx_acked_) + " to " +
+         std::to_string(tx_next_));
+    return;
+  }
   size_t popped = 0;
   while (!retain_.empty() && seq_before(retain_.front().frame.seq, ack)) {
     Retained& entry = retain_.front();
     if (entry.job && entry.input_end == entry.job->input.size()) entry.job->input_acked = true;
+    if (!entry.job && entry.frame.type == kDesc) {
+      auto found = open.find(entry.frame.tag);
+      if (found != open.end()) found->second->desc_acked = true;
+    }
     retain_.pop_front();
     popped++;
   }
@@ -350,7 +395,7 @@ void AsicLink::ack_received(uint16_t ack, bool nak) {
   }
 }
 
-void AsicLink::link_reset() {
+void AsicLink::link_reset(uint8_t epoch) {
   stats.link_resets++;
   for (auto& [tag, job] : open) {
     if (!job->ended) {
@@ -359,22 +404,29 @@ void AsicLink::link_reset() {
     }
   }
   open.clear();
+  closed_.clear();
   retain_.clear();
   replay_at_ = SIZE_MAX;
   tx_next_ = tx_acked_ = 0;
-  rx_expected_ = 0;
+  rx_expected_ = rx_accepted_ = 0;
   ack_carried_ = ack_delivered_ = 0;
   data_received_ = 0;
   credit_granted_ = credit_sent_ = 0;
   credit_sent_at_ = 0;
-  nak_due_ = nak_done_ = false;
+  nak_due_ = nak_done_ = ack_owed_ = false;
   control_.clear();
-  Frame answer;
-  answer.type = kCtrl;
-  answer.payload = {kResetAck, 0, 0, 0};
-  control_.push_back(answer);
+  acted_epoch_ = epoch;
+  relocked_ = false;
   link_ready = true;
   if (on_link_reset) on_link_reset();
+}
+
+void AsicLink::answer_link_reset(uint8_t epoch) {
+  Frame answer;
+  answer.type = kCtrl;
+  answer.payload = {kResetAck, 0, epoch, 0};
+  if (hold_reset_ack) held_answers_.push_back(answer);
+  else control_.push_back(answer);
 }
 
 void AsicLink::handle(const Frame& frame) {
@@ -385,14 +437,30 @@ void AsicLink::handle(const Frame& frame) {
     }
     uint8_t op = frame.payload[0];
     if (op == kLinkReset) {
+      // Every LINK_RESET is answered. It is acted on only with a new epoch or after a relock.
+      uint8_t epoch = frame.payload[2];
       stats.last_reset_reason = frame.payload[1];
-      link_reset();
+      stats.last_reset_epoch = epoch;
+      if (epoch_ignored || acted_epoch_ != epoch || relocked_)
+        link_reset(epoch);
+      else
+        stats.link_resets_ignored++;
+      answer_link_reset(epoch);
       return;
     }
     if (op == kResync) {
+      // The expected number moves, the acknowledge stays until a frame at or after it is taken.
+      uint16_t point = le16(frame.payload.data() + 2);
       stats.resyncs++;
-      rx_expected_ = le16(frame.payload.data() + 2);
+      if (link_ready && seq_before(point, rx_accepted_))
+        fail("RESYNC to " + std::to_string(point) + " behind the acknowledge " + std::to_string(rx_accepted_));
+      rx_expected_ = point;
       nak_done_ = false;
+      nak_due_ = false;
+      Frame answer;
+      answer.type = kCtrl;
+      answer.payload = {kResyncAck, 0, frame.payload[2], frame.payload[3]};
+      if (link_ready) control_.push_back(answer);
     } else if (op != kResetAck) {
       fail("CTRL frame with operation " + std::to_string(op));
     }
@@ -402,11 +470,19 @@ void AsicLink::handle(const Frame& frame) {
 
   if (frame.type == kStatus || frame.type == kData) {
     if (frame.seq != rx_expected_) {
-      if (!(nak_done_ && nak_for_ == rx_expected_)) nak_due_ = true;
+      // The first drop for an expected number gets a nak, every later one a plain ACK.
+      stats.duplicates++;
+      if (!(nak_done_ && nak_for_ == rx_expected_)) {
+        nak_due_ = true;
+      } else {
+        ack_owed_ = true;
+        stats.acks_owed++;
+      }
       return;
     }
-    if (rx_expected_ == ack_carried_) ack_since_ = now;
+    if (rx_accepted_ == ack_carried_) ack_since_ = now;
     rx_expected_++;
+    rx_accepted_ = rx_expected_;
     ack_bytes_ += frame.payload.size();
     auto found = open.find(frame.tag);
     AsicJob* job = found == open.end() ? nullptr : found->second;
@@ -421,9 +497,16 @@ void AsicLink::handle(const Frame& frame) {
       job->last_output_seq = frame.seq;
       job->has_output = true;
     } else {
+      // A second status of an ended job counts against that job, while its tag is not open again.
       if (!job) {
-        fail("STATUS frame seq " + std::to_string(frame.seq) + " for tag " + std::to_string(frame.tag) +
-             " without an open job");
+        auto ended = closed_.find(frame.tag);
+        if (ended == closed_.end()) {
+          fail("STATUS frame seq " + std::to_string(frame.seq) + " for tag " + std::to_string(frame.tag) +
+               " without an open job");
+          return;
+        }
+        ended->second->statuses++;
+        if (trace) std::printf("  another status for the ended job of tag %d\n", frame.tag);
         return;
       }
       if (frame.payload.size() != 24) fail("STATUS frame of " + std::to_string(frame.payload.size()) + " bytes");
@@ -431,12 +514,16 @@ void AsicLink::handle(const Frame& frame) {
         fail("tag " + std::to_string(frame.tag) + ": STATUS before its DATA frame seq " +
              std::to_string(job->last_output_seq) + " was acknowledged (acknowledged up to " +
              std::to_string(ack_delivered_) + ")");
+      if (frame.payload.size() >= 12 && frame.payload[0] == 0 && le32(frame.payload.data() + 8) != job->output.size())
+        fail("tag " + std::to_string(frame.tag) + ": STATUS OK for " + std::to_string(le32(frame.payload.data() + 8)) +
+             " output bytes with " + std::to_string(job->output.size()) + " received");
       job->statuses++;
       job->status = frame.payload;
       job->ended = true;
       job->ended_time = now;
       for (int e = 0; e < 4; e++) job->held_at_end[e] = copier_held ? copier_held(e) : 0;
       open.erase(found);
+      closed_[frame.tag] = job;
     }
     return;
   }

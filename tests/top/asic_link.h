@@ -13,7 +13,7 @@ namespace tb {
 
 // FRAME TYPES AND CONTROL OPERATIONS
 enum : uint8_t { kDesc = 1, kStatus = 1, kData = 2, kCredit = 3, kAck = 4, kCtrl = 5 };
-enum : uint8_t { kResync = 1, kLinkReset = 2, kResetAck = 3 };
+enum : uint8_t { kResync = 1, kLinkReset = 2, kResetAck = 3, kResyncAck = 4 };
 
 uint32_t crc32(const uint8_t* data, size_t size, uint32_t crc = 0);
 
@@ -57,13 +57,24 @@ struct AsicJob {
   bool ended = false;       // status received or ended by a link reset
   uint64_t ended_time = 0;  // ps
   bool ended_by_link_reset = false;
+  bool desc_acked = false;  // the FPGA acknowledged the descriptor
+};
+
+// A frame as it crossed the link, for the directed scenarios' checks.
+struct LinkEvent {
+  uint64_t time = 0;  // ps
+  bool outbound = false;  // FPGA to ASIC
+  bool corrupt = false;
+  Frame frame;
 };
 
 struct LinkStats {
   uint64_t frames_out = 0, frames_in = 0, crc_drops = 0, naks_sent = 0, naks_received = 0;
-  uint64_t replays = 0, timeouts = 0, resyncs = 0, link_resets = 0;
+  uint64_t replays = 0, timeouts = 0, resyncs = 0, link_resets = 0, link_resets_ignored = 0;
+  uint64_t duplicates = 0, acks_owed = 0;
   uint64_t corrupt_sent[6] = {}, corrupt_received[6] = {};
   int last_reset_reason = -1;
+  int last_reset_epoch = -1;
 };
 
 // LINK PROTOCOL OF THE ASIC
@@ -86,6 +97,16 @@ class AsicLink {
   std::function<uint32_t(int)> copier_held;  // an engine's copier cycles spent waiting on framing
   bool trace = false;
 
+  // directed scenarios
+  bool paused = false;                                   // no frame is started while set
+  std::function<bool(const Frame&)> drop_sent;           // true corrupts a frame the ASIC sends
+  std::function<bool(const Frame&)> drop_received;       // true corrupts a frame from the FPGA
+  std::function<bool(const Frame&)> defer_received;      // true keeps a good frame for later
+  bool hold_reset_ack = false;                           // answers to LINK_RESET wait while set
+  bool record = false;                                   // keep every frame in history
+  std::vector<LinkEvent> history;
+  bool epoch_ignored = false;                            // a model fault: act on every LINK_RESET
+
   LinkStats stats;
   Mode mode = kTrain;
   bool rx_locked = false;
@@ -95,6 +116,11 @@ class AsicLink {
   std::deque<AsicJob*> queue;        // submitted, descriptor not yet sent
 
   void submit(AsicJob* job) { queue.push_back(job); }
+  void abort_frame() { wire_at_ = wire_.size(); }        // the frame on the wire is cut
+  void release_deferred();                               // handle the frames kept back
+  size_t deferred() const { return deferred_.size(); }
+  bool nak_owed() const { return nak_due_; }
+  uint16_t rx_accepted() const { return rx_accepted_; }
   void inbound_word(uint32_t& data, uint8_t& frame);
   void outbound_word(const uint8_t* bytes, uint8_t frame);
   void outbound_pattern(int kind);
@@ -125,6 +151,7 @@ class AsicLink {
   uint64_t ack_bytes_ = 0;
   uint64_t ack_since_ = 0;
   uint16_t ack_delivered_ = 0;  // ack field of the last frame sent intact
+  bool ack_owed_ = false;       // a dropped duplicate waits for its ACK
   bool nak_due_ = false;
   bool nak_done_ = false;
   uint16_t nak_for_ = 0;
@@ -140,7 +167,14 @@ class AsicLink {
   bool rx_in_frame_ = false;
   size_t rx_total_ = 0;
   uint16_t rx_expected_ = 0;
+  uint16_t rx_accepted_ = 0;    // one past the last frame accepted, the acknowledge
   uint32_t data_received_ = 0;
+  int acted_epoch_ = -1;        // epoch of the last LINK_RESET acted on
+  bool relocked_ = false;       // the link trained again since then
+  bool was_locked_ = false;
+  std::deque<Frame> held_answers_;
+  std::deque<Frame> deferred_;
+  std::map<uint8_t, AsicJob*> closed_;  // last ended job of each tag, until the tag opens again
   int peer_train_run_ = 0, peer_lock_run_ = 0;
   bool peer_training_ = false;
 
@@ -150,9 +184,11 @@ class AsicLink {
   void receive(const std::vector<uint8_t>& bytes);
   void handle(const Frame& frame);
   void ack_received(uint16_t ack, bool nak);
-  void link_reset();
+  void link_reset(uint8_t epoch);
+  void answer_link_reset(uint8_t epoch);
   bool chance(double p);
-  bool corrupt_sent(uint8_t type);
+  bool corrupt_sent(const Frame& frame);
+  bool parse(const std::vector<uint8_t>& bytes, Frame& frame) const;
 };
 
 }  // namespace tb

@@ -15,7 +15,7 @@
 
 // FRAME TYPES AND CODES
 enum { T_DESC = 1, T_STATUS = 1, T_DATA = 2, T_CREDIT = 3, T_ACK = 4, T_CTRL = 5 };
-enum { C_RESYNC = 1, C_LINK_RESET = 2, C_RESET_ACK = 3 };
+enum { C_RESYNC = 1, C_LINK_RESET = 2, C_RESET_ACK = 3, C_RESYNC_ACK = 4 };
 enum { E_OK = 0, E_BAD_LITLEN_CODE = 9, E_STREAM_FAILED = 32, E_LINK_ERROR = 33,
        E_RESET_ERROR = 34, E_BAD_DESCRIPTOR = 35 };
 
@@ -110,6 +110,7 @@ struct Bench {
   std::deque<Frame> retained;
   bool tx_up = true;
   bool tx_in_reset = false;
+  bool tx_cut = false;             // frames leave the core but never reach the ASIC
   bool retain_lost_pulse = false;
 
   // ASIC model, its transmitter
@@ -123,6 +124,7 @@ struct Bench {
 
   // ASIC model, its receiver
   uint16_t a_expected = 0;
+  uint16_t a_accepted = 0;         // the acknowledge, which a RESYNC does not move
   bool a_nak_sent = false;
   uint16_t a_ack_sent = 0;
   int a_accepts = 0;
@@ -151,7 +153,7 @@ struct Bench {
     core_data_sent = 0;
     credit_max = 0;
     a_next = 0; a_retain.clear(); a_sent = 0; a_control.clear();
-    a_expected = 0; a_nak_sent = false; a_ack_sent = 0; a_accepts = 0;
+    a_expected = 0; a_accepted = 0; a_nak_sent = false; a_ack_sent = 0; a_accepts = 0;
     a_data_accepted = 0; a_credit_sent = 0; a_credit_time = 0; a_progress = cycle;
   }
 
@@ -190,7 +192,7 @@ struct Bench {
     Frame f;
     f.type = type;
     f.ack_valid = true;
-    f.ack = a_expected;
+    f.ack = a_accepted;
     return f;
   }
 
@@ -211,9 +213,9 @@ struct Bench {
     }
     if (!have) return;
     f.ack_valid = asic_up;
-    f.ack = a_ack_hold ? a_ack_held : a_expected;
+    f.ack = a_ack_hold ? a_ack_held : f.nak ? a_expected : a_accepted;
     if (asic_up && !a_ack_hold) {
-      a_ack_sent = a_expected;
+      a_ack_sent = a_accepted;
       a_accepts = 0;
       a_ack_time = cycle;
     }
@@ -281,7 +283,7 @@ struct Bench {
       a_progress = cycle;
     }
     if (!asic_up) return;
-    if (a_expected != a_ack_sent && (a_accepts >= 2 || cycle - a_ack_time > 100) &&
+    if (a_accepted != a_ack_sent && (a_accepts >= 2 || cycle - a_ack_time > 100) &&
         a_control.empty() && !a_ack_hold && a_ack_frames)
       a_control.push_back(asic_frame(T_ACK));
     uint32_t grant = a_data_accepted + asic_buffer;
@@ -310,7 +312,7 @@ struct Bench {
         asic_up = true;
         Frame a = asic_frame(T_CTRL);
         a.ack_valid = false;
-        a.payload = {C_RESET_ACK, 0, 0, 0};
+        a.payload = {C_RESET_ACK, 0, f.payload.at(2), 0};
         a_control.push_back(a);
       } else if (op == C_RESET_ACK) {
         if (!asic_reset_wait) fail("RESET_ACK without a LINK_RESET");
@@ -321,6 +323,9 @@ struct Bench {
         resync_point = f.payload.at(2) | f.payload.at(3) << 8;
         a_expected = resync_point;
         a_nak_sent = false;
+        Frame a = asic_frame(T_CTRL);
+        a.payload = {C_RESYNC_ACK, 0, f.payload.at(2), f.payload.at(3)};
+        a_control.push_back(a);
       }
       return;
     }
@@ -341,6 +346,7 @@ struct Bench {
         return;
       }
       a_expected++;
+      a_accepted = a_expected;
       a_nak_sent = false;
       a_accepts++;
       auto it = jobs.find(f.tag);
@@ -399,7 +405,7 @@ struct Bench {
       printf("%8llu out type %d tag %3d seq %5u len %3zu ack %s%u%s\n", (unsigned long long)cycle,
              f.type, f.tag, f.seq, f.payload.size(), f.ack_valid ? "" : "-", f.ack,
              f.nak ? " nak" : "");
-    if (std::uniform_real_distribution<double>(0, 1)(rng) < tx_drop) {
+    if (tx_cut || std::uniform_real_distribution<double>(0, 1)(rng) < tx_drop) {
       if (f.type == T_DATA || f.type == T_STATUS) seq_drops++;
       return;
     }
@@ -813,14 +819,17 @@ static void scenario_tx_reset(Bench& b) {
   b.run_until([&] { return b.jobs[9].done() && b.jobs[1].out.size() > 8000; });
   b.a_ack_hold = true;
   b.a_ack_held = b.a_ack_sent;
+  b.tx_cut = true;
   b.run(400);
-  // tx reset: the retain buffer and the frame in flight are lost
+  // tx reset: the retain buffer and the frames still in the serializer are lost, so
+  // RESYNC_ACK names their DATA frames as void
   b.tx_in_reset = true;
   b.tx_up = false;
   b.retained.clear();
   b.tx_bytes.clear();
   b.run(200);
   b.tx_in_reset = false;
+  b.tx_cut = false;
   b.a_ack_hold = false;
   b.retain_lost_pulse = true;
   b.run(300);

@@ -71,7 +71,7 @@ module link_end #(
 
   reset_ctrl resets (
     .reset_n(reset_n), .mgmt_clk(osc), .mgmt_rst(mgmt_rst), .soft_reset(soft_reset),
-    .core_clk(core_clk), .core_lock(core_lock), .core_rst(core_rst),
+    .core_clk(core_clk), .core_lock(core_lock), .core_rst(core_rst), .core_epoch(),
     .sdram_clk(sdram_clk), .sdram_lock(sdram_lock), .sdram_rst(sdram_rst),
     .tx_clk(tx_clk), .tx_lock(tx_lock), .tx_clock_up(tx_clock_up), .tx_hold(tx_hold), .tx_rst(tx_rst),
     .rx_clk(rx_clk), .rx_clock_up(rx_clock_up), .rx_clock_lost(rx_clock_lost), .framing_lost(framing_lost),
