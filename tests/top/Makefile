@@ -23,9 +23,12 @@ TB_H     := $(CURDIR)/asic_link.h $(CURDIR)/asic_phy.h
 SIM      := $(BUILD)/obj/Vtb_top
 
 CI_SCENARIOS := smoke random_init@1 random_init@2 random_init@3 random_init@4 random_init@5 multi stalls errors malformed far worst_table distances \
-                reset_core reset_sdram reset_rx reset_tx
+                reset_core reset_sdram reset_rx reset_tx \
+                link_status_waits_for_ack link_resync_void_data link_tag_reuse_across_tx_reset link_nak_cancelled_by_resync \
+                link_lost_nak link_link_reset_repeated clock_loss framing_loss
+LOSS_SEEDS   := 1 2 3 4
 
-.PHONY: all ci full planted list clean
+.PHONY: all ci full loss planted planted-checks planted-link list clean
 
 all: ci
 
@@ -51,6 +54,11 @@ full: $(SIM)
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(FULL)/manifest.tsv --log-dir $(BUILD)/logs_full \
 	  --jobs $(FULL_PARTS) --parts $(FULL_PARTS) --seed $(SEED) --wall-limit 86400 --sim-limit-us 0 corpus
 
+# Both losses with the clock's phase and the lane skews of four seeds, and a 2 ms clock loss.
+loss: $(SIM)
+	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_loss \
+	  --jobs $(JOBS) $(foreach seed,$(LOSS_SEEDS),clock_loss@$(seed) clock_loss_long@$(seed) framing_loss@$(seed))
+
 # The bench must pass a stream and then fail it when one expected byte is wrong.
 PLANT_STREAM ?= distance_runs
 
@@ -60,8 +68,35 @@ planted: $(SIM)
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_planted \
 	  --jobs 1 --seed $(SEED) --stream $(PLANT_STREAM) --plant --expect-fail stream
 
+# Each check must fail on a copy of the design that breaks its rule: the status-before-acknowledge
+# check on a status that does not wait, the one-status check on a status sent twice.
+PLANT_SIM = $(BUILD)/plant_$(1)/obj/Vtb_top
+PLANT_RUN = python3 $(CURDIR)/run_scenarios.py --sim $(call PLANT_SIM,$(1)) --manifest $(CORPUS)/manifest.tsv \
+	  --log-dir $(BUILD)/plant_$(1)/logs --jobs $(JOBS) --seed $(SEED) --expect-fail --expect-message '$(2)' $(3)
+
+planted-checks:
+	for plant in status_early status_twice; do \
+	  python3 $(ROOT)/tests/plants.py --root $(RTL_ROOT) --out $(BUILD)/plant_$$plant $$plant && \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD)/plant_$$plant RTL_ROOT=$(BUILD)/plant_$$plant MODEL=$(MODEL) \
+	    $(BUILD)/plant_$$plant/obj/Vtb_top || exit 1; \
+	done
+	$(call PLANT_RUN,status_early,STATUS before its DATA frame,smoke link_status_waits_for_ack)
+	$(call PLANT_RUN,status_twice,: 2 statuses$$,smoke)
+
+# Each link scenario must fail on an ASIC model that breaks the rule of its own end.
+planted-link: $(SIM)
+	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_planted \
+	  --jobs $(JOBS) --asic-fault ack-follows-expected --expect-fail --expect-message 'RESYNC_ACK acknowledges past' \
+	  link_resync_void_data
+	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_planted \
+	  --jobs $(JOBS) --asic-fault nak-after-resync --expect-fail --expect-message 'a nak for .* left after the RESYNC' \
+	  link_nak_cancelled_by_resync
+	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_planted \
+	  --jobs $(JOBS) --asic-fault no-epoch --expect-fail --expect-message 'did not act on exactly one' \
+	  link_link_reset_repeated
+
 list: $(SIM)
 	$(SIM) --list
 
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/logs $(BUILD)/logs_full $(BUILD)/logs_planted
+	rm -rf $(BUILD)/obj $(BUILD)/logs $(BUILD)/logs_full $(BUILD)/logs_planted $(BUILD)/logs_loss $(BUILD)/plant_*

@@ -441,7 +441,7 @@ void AsicLink::handle(const Frame& frame) {
       uint8_t epoch = frame.payload[2];
       stats.last_reset_reason = frame.payload[1];
       stats.last_reset_epoch = epoch;
-      if (epoch_ignored || acted_epoch_ != epoch || relocked_)
+      if (fault == "no-epoch" || acted_epoch_ != epoch || relocked_)
         link_reset(epoch);
       else
         stats.link_resets_ignored++;
@@ -455,8 +455,9 @@ void AsicLink::handle(const Frame& frame) {
       if (link_ready && seq_before(point, rx_accepted_))
         fail("RESYNC to " + std::to_string(point) + " behind the acknowledge " + std::to_string(rx_accepted_));
       rx_expected_ = point;
+      if (fault == "ack-follows-expected") rx_accepted_ = point;
       nak_done_ = false;
-      nak_due_ = false;
+      if (fault != "nak-after-resync") nak_due_ = false;
       Frame answer;
       answer.type = kCtrl;
       answer.payload = {kResyncAck, 0, frame.payload[2], frame.payload[3]};

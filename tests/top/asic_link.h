@@ -11,6 +11,9 @@
 
 namespace tb {
 
+// Faults the model can carry, each breaking one rule of its own end.
+inline const char* const kAsicFaults[] = {"ack-follows-expected", "nak-after-resync", "no-epoch"};
+
 // FRAME TYPES AND CONTROL OPERATIONS
 enum : uint8_t { kDesc = 1, kStatus = 1, kData = 2, kCredit = 3, kAck = 4, kCtrl = 5 };
 enum : uint8_t { kResync = 1, kLinkReset = 2, kResetAck = 3, kResyncAck = 4 };
@@ -105,7 +108,7 @@ class AsicLink {
   bool hold_reset_ack = false;                           // answers to LINK_RESET wait while set
   bool record = false;                                   // keep every frame in history
   std::vector<LinkEvent> history;
-  bool epoch_ignored = false;                            // a model fault: act on every LINK_RESET
+  std::string fault;                                     // a planted fault of the model, see kAsicFaults
 
   LinkStats stats;
   Mode mode = kTrain;

@@ -47,6 +47,8 @@ struct InboundPhy {
 
   double slot_time = 0;
   int slot = 0;
+  bool stopped = false;         // the forwarded clock and every lane stand still
+  bool invert_frame = false;    // the frame lane is inverted on the board
   uint32_t word_data = 0;
   uint8_t word_frame = 0;
   bool level[kLanes] = {};
@@ -77,7 +79,7 @@ struct InboundPhy {
       if (bit != level[l]) push(slot_time + skew[l] + jitter(), l, bit);
       level[l] = bit;
     }
-    bool frame_bit = (word_frame >> slot) & 1;
+    bool frame_bit = ((word_frame >> slot) & 1) ^ invert_frame;
     if (frame_bit != level[kFramePin]) push(slot_time + skew[kFramePin] + jitter(), kFramePin, frame_bit);
     level[kFramePin] = frame_bit;
     double ppm = ppm_at(slot_time);
@@ -91,8 +93,18 @@ struct InboundPhy {
   }
 
   uint64_t next_time(uint64_t now) {
+    if (stopped) return events.empty() ? UINT64_MAX : events.top().time;
     while (events.empty() || slot_time < double(now) + 4 * kBitPs) next_slot();
     return events.top().time;
+  }
+
+  // The word in progress is lost. The clock comes back at a new phase, with new lane skews.
+  void stop() { stopped = true; }
+  void resume(uint64_t now, double phase, const double* new_skew) {
+    stopped = false;
+    slot = 0;
+    slot_time = std::max(slot_time, double(now)) + phase;
+    for (int l = 0; l < 7; l++) skew[l] = new_skew[l];
   }
 };
 

@@ -17,7 +17,8 @@ def run(args, label):
     seed = seed or str(args.seed)
     manifest = part_manifest(args, int(part)) if part else args.manifest
     log_path = os.path.join(args.log_dir, label.replace("@", "_").replace("#", "_part") +
-                            ("_planted" if args.plant else "") + ".log")
+                            ("_planted" if args.plant else "") +
+                            (f"_{args.asic_fault}" if args.asic_fault else "") + ".log")
     command = [args.sim, "--scenario", name, "--manifest", manifest, "--seed", seed]
     if args.sim_limit_us:
         command += ["--limit-us", str(args.sim_limit_us)]
@@ -25,6 +26,8 @@ def run(args, label):
         command.append("--plant")
     if args.stream:
         command += ["--stream", args.stream]
+    if args.asic_fault:
+        command += ["--asic-fault", args.asic_fault]
     start = time.monotonic()
     with open(log_path, "w") as log:
         try:
@@ -78,6 +81,9 @@ def main():
     parser.add_argument("--plant", action="store_true")
     parser.add_argument("--stream", default="")
     parser.add_argument("--expect-fail", action="store_true")
+    parser.add_argument("--expect-message", default="",
+                        help="with --expect-fail, a FAIL line of the log must match this pattern")
+    parser.add_argument("--asic-fault", default="", help="a planted fault of the ASIC model")
     parser.add_argument("--parts", type=int, default=1, help="split each scenario's manifest into this many runs")
     parser.add_argument("scenarios", nargs="+")
     args = parser.parse_args()
@@ -98,8 +104,20 @@ def main():
     passed = failed = 0
     for name, verdict, reason, wall, log_path in results:
         if args.expect_fail:
-            verdict = "PASS" if verdict == "FAIL" else "FAIL"
-            reason = "planted fault caught: " + reason if verdict == "PASS" else "planted fault missed"
+            caught = verdict == "FAIL"
+            if caught and args.expect_message:
+                pattern = re.compile(args.expect_message)
+                with open(log_path, errors="replace") as log:
+                    matches = [line.strip() for line in log if line.startswith("FAIL") and pattern.search(line)]
+                if matches:
+                    reason = "caught by the expected check: " + matches[0]
+                else:
+                    caught, reason = False, f"failed, but no FAIL line matches {args.expect_message!r}"
+            elif caught:
+                reason = "planted fault caught: " + reason
+            else:
+                reason = "planted fault missed"
+            verdict = "PASS" if caught else "FAIL"
         print(f"{verdict} {name:<12} {wall:7.1f} s  {reason}  ({log_path})")
         if verdict == "PASS":
             passed += 1

@@ -30,6 +30,8 @@ constexpr int kEngines = 4;
 
 // REGISTERS
 constexpr uint16_t kSoftReset = 0x0008;
+constexpr uint16_t kClockStatus = 0x000C;
+constexpr uint16_t kIrqStatus = 0x0010;
 constexpr uint16_t kRxRelocks = 0x0104;
 constexpr uint16_t kTxFrames = 0x0204;
 constexpr uint16_t kLogHead = 0x0300;
@@ -42,6 +44,7 @@ struct Options {
   std::string scenario;
   std::string manifest;
   std::string stream;
+  std::string asic_fault;
   uint64_t seed = 1;
   uint64_t limit_us = 0;
   bool trace = false;
@@ -60,6 +63,7 @@ struct TestJob {
   hi::JobResult expect;
   std::set<int> reset_errors;  // other verdicts the Resets table allows for this job
   bool reset_cut = false;
+  int required_error = -1;     // the one verdict allowed, for a job cut by a link event
 };
 
 struct StreamPlan {
@@ -101,6 +105,8 @@ class Bench {
 
     link_.random = &random_;
     link_.trace = options.trace;
+    link_.fault = options.asic_fault;
+    if (!options.asic_fault.empty()) std::printf("planted fault of the ASIC model: %s\n", options.asic_fault.c_str());
     out_.debug = options.trace;
     link_.fail = [this](const std::string& message) { fail(message); };
     link_.on_link_reset = [this]() { link_resets_seen_++; };
@@ -134,6 +140,7 @@ class Bench {
     link_.now = now_;
     uint64_t next = in_.next_time(now_);
     if (top_->eventsPending()) next = std::min<uint64_t>(next, top_->nextTimeSlot());
+    if (next == UINT64_MAX) throw std::runtime_error("nothing left to simulate");
     now_ = std::max(now_, next);
     context_->time(now_);
     link_.now = now_;
@@ -235,6 +242,71 @@ class Bench {
       case kRx: return top_->rx_rst_out;
       default: return top_->tx_rst_out;
     }
+  }
+
+  tb::InboundPhy& inbound() { return in_; }
+  int link_state() const { return top_->link_state; }
+  bool receiver_locked() const { return top_->link_state & 2; }
+  bool link_up_both_ways() const {
+    return (top_->link_state & 6) == 6 && link_.mode == tb::AsicLink::kFrames && link_.link_ready;
+  }
+
+  void write_soft_reset(uint32_t bits) {
+    auto answer = spi(true, kSoftReset, bits);
+    if (answer.status != 0) fail("SOFT_RESET write of " + hex(bits) + " answered with status " + hex(answer.status));
+  }
+
+  // A domain reset held for a while over SPI, until the domain is out of reset again.
+  void soft_reset(int domain, uint64_t hold_ps) {
+    write_soft_reset(1u << domain);
+    run_until([&] { return domain_in_reset(domain); }, 20 * kUs, std::string("the ") + kDomainName[domain] + " reset");
+    run_for(hold_ps);
+    write_soft_reset(0);
+    run_until([&] { return !domain_in_reset(domain); }, 2 * kMs, std::string("the end of the ") + kDomainName[domain] + " reset");
+  }
+
+  // One job of its own stream number, with start, and with end unless it is cut short.
+  TestJob* add_job(const hi::CorpusStream& stream, uint8_t number, size_t cut = 0) {
+    auto job = std::make_unique<TestJob>();
+    job->name = stream.name;
+    job->asic.start = true;
+    job->asic.end = cut == 0;
+    job->asic.wrapper = stream.wrapper;
+    job->asic.stream = number;
+    job->asic.input.assign(stream.data.begin(), cut ? stream.data.begin() + long(cut) : stream.data.end());
+    std::vector<TestJob*> order = {job.get()};
+    expect(order);
+    jobs.push_back(std::move(job));
+    return jobs.back().get();
+  }
+
+  void submit(TestJob* job, int tag = -1) {
+    job->asic.tag = tag >= 0 ? uint8_t(tag) : next_tag();
+    link_.submit(&job->asic);
+  }
+
+  bool wait_ended(const std::vector<TestJob*>& list, uint64_t limit_ps, const std::string& what) {
+    bool ended = run_until([&] {
+      for (TestJob* job : list)
+        if (!job->asic.ended) return false;
+      return true;
+    }, limit_ps, what);
+    run_for(10 * kUs);
+    return ended;
+  }
+
+  // Recorded frames of one type, FPGA to ASIC when outbound, for one tag or CTRL operation.
+  std::vector<const tb::LinkEvent*> frames(bool outbound, uint8_t type, int tag = -1, int op = -1,
+                                           uint64_t from = 0) const {
+    std::vector<const tb::LinkEvent*> out;
+    for (const auto& event : link_.history) {
+      const tb::Frame& frame = event.frame;
+      if (event.outbound != outbound || frame.type != type || event.time < from) continue;
+      if (tag >= 0 && frame.tag != tag) continue;
+      if (op >= 0 && (frame.payload.empty() || frame.payload[0] != op)) continue;
+      out.push_back(&event);
+    }
+    return out;
   }
 
   // BRING-UP
@@ -468,6 +540,15 @@ class Bench {
       if (stream != asic.stream) fail(who + ": status stream " + std::to_string(stream));
       if (engine >= kEngines && engine != 255) fail(who + ": status engine " + std::to_string(engine));
 
+      if (job.required_error >= 0) {
+        if (error != job.required_error)
+          fail(who + ": error " + hi::error_name(error) + ", the link event requires " +
+               hi::error_name(job.required_error));
+        else if (asic.output.size() > expect.output.size() ||
+                 !std::equal(asic.output.begin(), asic.output.end(), expect.output.begin()))
+          fail(who + ": output of a job cut by a link event is not a prefix of the expected output");
+        continue;
+      }
       if (error != expect.error && job.reset_errors.count(error)) {
         // cut by a reset: the data sent must be a prefix of the expected output
         if (asic.output.size() > expect.output.size() ||
@@ -647,6 +728,406 @@ void run_reset(Bench& bench, int domain) {
     bench.fail("LINK_RESET after the core reset gives reason " + std::to_string(bench.link().stats.last_reset_reason));
 }
 
+// LINK RULES
+// Each scenario replays a counterexample of the link protocol model.
+
+// The first bytes of a stream as a job of their own, cut where the model gives one DATA frame.
+size_t one_frame_cut(const hi::CorpusStream& stream) {
+  size_t best = 0;
+  for (size_t cut = 8; cut < stream.data.size(); cut += 8) {
+    hi::InflateModel model;
+    hi::Job job;
+    job.data = stream.data.data();
+    job.size = cut;
+    job.start = true;
+    job.wrapper = stream.wrapper;
+    size_t out = model.run(job).output.size();
+    if (out > 512) break;
+    if (out > 0) best = cut;
+  }
+  if (!best) throw std::runtime_error(stream.name + " has no cut with 1 to 512 output bytes");
+  return best;
+}
+
+uint16_t le16_at(const std::vector<uint8_t>& bytes, size_t at) { return uint16_t(bytes[at] | bytes[at + 1] << 8); }
+
+// The job's one DATA frame is cut on its way to the ASIC, each time it is sent, until the RESYNC arrives.
+struct CutJob {
+  TestJob* job = nullptr;
+  bool cutting = true;
+  uint16_t data_seq = 0;
+
+  CutJob(Bench& bench, uint8_t number) {
+    const auto& source = stream_named("text_6k_l1_raw");
+    job = bench.add_job(source, number, one_frame_cut(source));
+    bench.link().drop_received = [this](const tb::Frame& frame) {
+      return cutting && frame.type == tb::kData && frame.tag == job->asic.tag;
+    };
+  }
+
+  bool wait_sent(Bench& bench) {
+    if (!bench.run_until([&] { return !bench.frames(true, tb::kData, job->asic.tag).empty(); }, 400 * kUs,
+                         "the job's DATA frame"))
+      return false;
+    data_seq = bench.frames(true, tb::kData, job->asic.tag).front()->frame.seq;
+    std::printf("DATA frame seq %u of tag %d cut\n", data_seq, job->asic.tag);
+    return true;
+  }
+};
+
+// RESYNC_ACK of the ASIC after a point in time, or nullptr.
+const tb::LinkEvent* resync_answer(Bench& bench, uint64_t from) {
+  auto answers = bench.frames(false, tb::kCtrl, -1, tb::kResyncAck, from);
+  return answers.empty() ? nullptr : answers.front();
+}
+
+void link_status_waits_for_ack(Bench& bench) {
+  tb::AsicLink& link = bench.link();
+  link.record = true;
+  CutJob cut(bench, 0);
+  bench.submit(cut.job);
+  if (!cut.wait_sent(bench)) return;
+
+  // no status while the DATA frame is unacknowledged, replays included
+  bench.run_for(15 * kUs);
+  if (!bench.frames(true, tb::kStatus, cut.job->asic.tag).empty())
+    bench.fail("a STATUS left before its DATA frame was acknowledged");
+
+  uint64_t reset_at = bench.now();
+  uint64_t resyncs = link.stats.resyncs;
+  bench.soft_reset(kTx, 5 * kUs);
+  bench.run_until([&] { return link.stats.resyncs > resyncs; }, 500 * kUs, "the RESYNC");
+  cut.cutting = false;
+  cut.job->required_error = hi::kResetError;
+  bench.wait_ended({cut.job}, 500 * kUs, "the cut job's status");
+
+  const tb::LinkEvent* answer = resync_answer(bench, reset_at);
+  if (!answer) {
+    bench.fail("no RESYNC_ACK after the tx reset");
+  } else {
+    std::printf("RESYNC_ACK for %u acknowledges %u, the DATA frame was %u\n", le16_at(answer->frame.payload, 2),
+                answer->frame.ack, cut.data_seq);
+    if (answer->frame.ack != cut.data_seq) bench.fail("RESYNC_ACK does not name the cut DATA frame as not accepted");
+  }
+  for (const auto* status : bench.frames(true, tb::kStatus, cut.job->asic.tag))
+    if (!status->frame.payload.empty() && status->frame.payload[0] == hi::kOk) bench.fail("an OK status was sent");
+
+  TestJob* later = bench.add_job(stream_named("random_4k_l6_gzip"), 1);
+  bench.submit(later);
+  bench.wait_ended({later}, 1 * kMs, "a job after the tx reset");
+}
+
+void link_resync_void_data(Bench& bench) {
+  tb::AsicLink& link = bench.link();
+  link.record = true;
+  CutJob cut(bench, 0);
+  bench.submit(cut.job);
+  if (!cut.wait_sent(bench)) return;
+
+  // The ASIC sends nothing more until it has taken the RESYNC.
+  link.paused = true;
+  uint64_t reset_at = bench.now();
+  uint64_t resyncs = link.stats.resyncs;
+  bench.soft_reset(kTx, 5 * kUs);
+  bench.run_until([&] { return link.stats.resyncs > resyncs; }, 500 * kUs, "the RESYNC");
+  cut.cutting = false;
+  cut.job->required_error = hi::kResetError;
+  TestJob* later = bench.add_job(stream_named("random_4k_l6_gzip"), 1);
+  bench.submit(later);
+  link.paused = false;
+  bench.wait_ended({cut.job, later}, 1 * kMs, "both jobs' statuses");
+
+  auto resyncs_sent = bench.frames(true, tb::kCtrl, -1, tb::kResync, reset_at);
+  const tb::LinkEvent* answer = resync_answer(bench, reset_at);
+  if (resyncs_sent.empty() || !answer) {
+    bench.fail("no RESYNC and RESYNC_ACK after the tx reset");
+    return;
+  }
+  uint16_t point = le16_at(resyncs_sent.front()->frame.payload, 2);
+  std::printf("RESYNC to %u answered with acknowledge %u, the DATA frame was %u\n", point, answer->frame.ack,
+              cut.data_seq);
+  if (answer->frame.ack != cut.data_seq) bench.fail("RESYNC_ACK acknowledges past the cut DATA frame");
+  if (point == cut.data_seq) bench.fail("the RESYNC number is the cut DATA frame's");
+
+  // the descriptor sent after the answer still acknowledges the cut frame, and the core takes it
+  auto descriptors = bench.frames(false, tb::kDesc, later->asic.tag, -1, answer->time);
+  if (descriptors.empty()) {
+    bench.fail("no descriptor after the RESYNC_ACK");
+  } else {
+    std::printf("descriptor after the answer acknowledges %u\n", descriptors.front()->frame.ack);
+    if (descriptors.front()->frame.ack != cut.data_seq)
+      bench.fail("the descriptor's acknowledge moved with the RESYNC number");
+  }
+}
+
+void link_tag_reuse_across_tx_reset(Bench& bench) {
+  tb::AsicLink& link = bench.link();
+  link.record = true;
+  const auto& source = stream_named("text_6k_l1_raw");
+  TestJob* first = bench.add_job(source, 0, one_frame_cut(source));
+  bench.submit(first);
+
+  // The ASIC holds back the acknowledge of the status until the tx reset is over.
+  if (!bench.run_until([&] {
+        if (first->asic.ended) link.paused = true;
+        return first->asic.ended;
+      }, 500 * kUs, "the first job's status"))
+    return;
+  uint8_t tag = first->asic.tag;
+  uint16_t status_seq = bench.frames(true, tb::kStatus, tag).back()->frame.seq;
+  TestJob* reuse = bench.add_job(stream_named("random_4k_l6_gzip"), 1);
+  bench.submit(reuse, tag);
+
+  bench.soft_reset(kTx, 5 * kUs);
+  uint64_t reset_end = bench.now();
+  link.paused = false;
+  bench.wait_ended({reuse}, 1 * kMs, "the job that reuses the tag");
+
+  auto descriptors = bench.frames(false, tb::kDesc, tag, -1, reset_end);
+  const tb::LinkEvent* answer = resync_answer(bench, reset_end);
+  if (descriptors.empty() || !answer) {
+    bench.fail("no descriptor or no RESYNC_ACK after the tx reset");
+    return;
+  }
+  std::printf("status seq %u, the reusing descriptor acknowledges %u at %.3f us, RESYNC_ACK at %.3f us\n",
+              status_seq, descriptors.front()->frame.ack, descriptors.front()->time / 1e6, answer->time / 1e6);
+  if (descriptors.front()->time > answer->time) bench.fail("the descriptor did not arrive before RESYNC_ACK");
+  if (descriptors.front()->frame.ack != uint16_t(status_seq + 1))
+    bench.fail("the descriptor does not acknowledge the first job's status");
+  int statuses = 0;
+  for (const auto* status : bench.frames(true, tb::kStatus, tag, -1, reset_end)) statuses += !status->corrupt;
+  if (statuses != 1) bench.fail(std::to_string(statuses) + " statuses for the tag after the tx reset, not one");
+}
+
+void link_nak_cancelled_by_resync(Bench& bench) {
+  tb::AsicLink& link = bench.link();
+  link.record = true;
+  const auto& source = stream_named("text_6k_l1_raw");
+  TestJob* job = bench.add_job(source, 0, one_frame_cut(source));
+  bench.submit(job);
+
+  // The ASIC takes the DATA frame but sends nothing, so the FPGA's replay brings a duplicate and a nak is owed.
+  if (!bench.run_until([&] {
+        if (job->asic.has_output) link.paused = true;
+        return job->asic.has_output;
+      }, 400 * kUs, "the DATA frame"))
+    return;
+  uint16_t data_seq = job->asic.last_output_seq;
+  if (!bench.run_until([&] { return link.nak_owed(); }, 60 * kUs, "a nak owed for the replayed DATA frame")) return;
+
+  uint64_t reset_at = bench.now();
+  uint64_t resyncs = link.stats.resyncs;
+  bool owed = false;
+  bench.soft_reset(kTx, 5 * kUs);
+  bench.run_until([&] {
+    if (link.stats.resyncs > resyncs) return true;
+    owed = link.nak_owed();
+    return false;
+  }, 500 * kUs, "the RESYNC");
+  uint64_t resync_at = bench.now();
+  link.paused = false;
+  bench.wait_ended({job}, 500 * kUs, "the job's status");
+
+  std::printf("nak owed as the RESYNC arrived: %s\n", owed ? "yes" : "no");
+  if (!owed) bench.fail("no nak was owed when the RESYNC arrived");
+  for (const auto* ack : bench.frames(false, tb::kAck, -1, -1, resync_at))
+    if (ack->frame.nak) bench.fail("a nak for " + std::to_string(ack->frame.ack) + " left after the RESYNC");
+  const tb::LinkEvent* answer = resync_answer(bench, reset_at);
+  if (!answer) {
+    bench.fail("no RESYNC_ACK after the tx reset");
+  } else {
+    std::printf("RESYNC_ACK acknowledges %u, the DATA frame was %u\n", answer->frame.ack, data_seq);
+    if (answer->frame.ack != uint16_t(data_seq + 1)) bench.fail("RESYNC_ACK does not acknowledge the taken DATA frame");
+  }
+}
+
+void link_lost_nak(Bench& bench) {
+  tb::AsicLink& link = bench.link();
+  link.record = true;
+  bool losing = true;
+  link.drop_received = [&](const tb::Frame&) { return losing; };
+  const auto& text = stream_named("text_6k_l1_raw");
+  const auto& csv = stream_named("csv_8k_l6_raw");
+  TestJob* first = bench.add_job(text, 0, one_frame_cut(text));
+  TestJob* second = bench.add_job(csv, 1, one_frame_cut(csv));
+  bench.submit(first);
+  bench.submit(second);
+
+  // Everything the FPGA sends is lost until the ASIC's first replay has been answered.
+  if (!bench.run_until([&] { return link.stats.timeouts >= 1; }, 100 * kUs, "the ASIC's first replay")) return;
+  bench.run_for(3 * kUs);
+  losing = false;
+  int naks = 0;
+  for (const auto* ack : bench.frames(true, tb::kAck)) naks += ack->frame.nak && ack->corrupt;
+  std::printf("%d naks of the FPGA lost\n", naks);
+  if (naks == 0) bench.fail("the FPGA sent no nak for the replayed descriptors");
+
+  if (!bench.run_until([&] { return link.stats.timeouts >= 2; }, 100 * kUs, "the ASIC's second replay")) return;
+  uint64_t second_replay = bench.now();
+  bool freed = bench.run_until([&] { return link.retained() == 0; }, 10 * kUs, "the ASIC's retain buffer to empty");
+  int acks = 0;
+  for (const auto* ack : bench.frames(true, tb::kAck, -1, -1, second_replay)) acks += !ack->frame.nak && !ack->corrupt;
+  std::printf("%d plain ACKs after the second replay, retain buffer %s %.3f us after it\n", acks,
+              freed ? "empty" : "still full", (bench.now() - second_replay) / 1e6);
+  if (acks == 0) bench.fail("no ACK answered the replayed duplicates");
+  bench.wait_ended({first, second}, 1 * kMs, "both jobs' statuses");
+}
+
+void link_link_reset_repeated(Bench& bench) {
+  tb::AsicLink& link = bench.link();
+  link.record = true;
+  TestJob* open_a = bench.add_job(stream_named("text_48k_l9_gzip"), 0);
+  TestJob* open_b = bench.add_job(stream_named("mixed_24k_l6_raw"), 1);
+  bench.submit(open_a);
+  bench.submit(open_b);
+  bench.run_for(40 * kUs);
+  for (TestJob* job : {open_a, open_b})
+    if (job->asic.desc_queued && !job->asic.ended) job->reset_cut = true;
+
+  // The first answer is held past the repeat timer, and the repeat is kept back until a new job is open.
+  uint64_t acted = link.stats.link_resets, ignored = link.stats.link_resets_ignored;
+  link.hold_reset_ack = true;
+  link.defer_received = [&](const tb::Frame& frame) {
+    return frame.type == tb::kCtrl && frame.payload.size() == 4 && frame.payload[0] == tb::kLinkReset &&
+           link.stats.link_resets > acted;
+  };
+  bench.soft_reset(kCore, 5 * kUs);
+  if (!bench.run_until([&] { return link.deferred() > 0; }, 100 * kUs, "the repeated LINK_RESET")) return;
+  int epoch = link.stats.last_reset_epoch;
+  link.hold_reset_ack = false;
+  TestJob* fresh = bench.add_job(stream_named("random_4k_l6_gzip"), 2);
+  bench.submit(fresh);
+  if (!bench.run_until([&] { return !bench.frames(false, tb::kDesc, fresh->asic.tag).empty(); }, 100 * kUs,
+                       "the new job's descriptor"))
+    return;
+  bench.run_for(1 * kUs);
+  link.defer_received = nullptr;
+  link.release_deferred();
+  std::printf("LINK_RESET epoch %d: acted on %" PRIu64 ", answered without acting %" PRIu64 "\n", epoch,
+              link.stats.link_resets - acted, link.stats.link_resets_ignored - ignored);
+  if (link.stats.link_resets - acted != 1 || link.stats.link_resets_ignored - ignored != 1)
+    bench.fail("the ASIC did not act on exactly one of the two LINK_RESETs");
+  bench.wait_ended({fresh}, 1 * kMs, "the new job's status");
+
+  // a second core reset carries a new epoch, and the ASIC acts on it
+  acted = link.stats.link_resets;
+  bench.soft_reset(kCore, 5 * kUs);
+  bench.run_until([&] { return link.stats.link_resets > acted; }, 200 * kUs, "the ASIC to act on the next LINK_RESET");
+  std::printf("next LINK_RESET epoch %d\n", link.stats.last_reset_epoch);
+  if (link.stats.last_reset_epoch == epoch) bench.fail("the second core reset kept the epoch");
+  TestJob* last = bench.add_job(stream_named("csv_8k_l9_zlib"), 3);
+  bench.run_for(40 * kUs);
+  bench.submit(last);
+  bench.wait_ended({last}, 1 * kMs, "a job after the second core reset");
+}
+
+// LOSS OF CLOCK AND FRAMING
+struct RegisterRead {
+  uint16_t address;
+  const char* name;
+};
+
+// Every open job whose descriptor the FPGA holds and whose input is not all sent must end with LINK_ERROR.
+// A job whose input is all acknowledged goes on, and any other may end either way.
+void classify_open_jobs(Bench& bench) {
+  int required = 0, either = 0, complete = 0;
+  for (auto& job : bench.jobs) {
+    AsicJob& asic = job->asic;
+    if (!asic.desc_queued || asic.ended) continue;
+    if (asic.input_acked) {
+      complete++;
+    } else if (asic.desc_acked && asic.sent < asic.input.size()) {
+      job->required_error = hi::kLinkError;
+      required++;
+    } else {
+      job->reset_errors.insert(hi::kLinkError);
+      either++;
+    }
+  }
+  std::printf("open jobs at the loss: %d must end with LINK_ERROR, %d may, %d have all their input in\n", required,
+              either, complete);
+  if (required == 0) bench.fail("no job had its input open at the loss");
+}
+
+void check_registers(Bench& bench, bool clock_lost, const char* when) {
+  auto id = bench.spi(false, 0x0000, 0);
+  auto jobs = bench.spi(false, kJobsDone, 0);
+  auto clock = bench.spi(false, kClockStatus, 0);
+  auto relocks = bench.spi(false, kRxRelocks, 0);
+  std::printf("registers %s: ID %s status %d, JOBS_DONE %u status %d, CLOCK_STATUS 0x%02X status %d, "
+              "RX_RELOCKS %s status %d\n", when, Bench::hex(id.data).c_str(), id.status, jobs.data, jobs.status,
+              clock.data, clock.status, Bench::hex(relocks.data).c_str(), relocks.status);
+  if (id.status != 0 || id.data != 0x48494641) bench.fail(std::string("ID register ") + when);
+  if (jobs.status != 0) bench.fail(std::string("JOBS_DONE not answered ") + when);
+  if (clock.status != 0) bench.fail(std::string("CLOCK_STATUS not answered ") + when);
+  if (relocks.status & 2) bench.fail(std::string("RX_RELOCKS access still open at its status ") + when);
+  if (clock_lost && (relocks.status != 1 || relocks.data != 0xDEAD0002))
+    bench.fail(std::string("RX_RELOCKS without the rx clock: not the bridge error ") + when);
+}
+
+void run_loss(Bench& bench, bool clock, uint64_t outage) {
+  bench.enforce_cycles = false;
+  std::vector<StreamPlan> plans;
+  for (auto* stream : group("storage")) plans.push_back(whole(*stream));
+
+  auto midway = [&bench, clock, outage]() {
+    tb::AsicLink& link = bench.link();
+    tb::InboundPhy& phy = bench.inbound();
+    auto relocks_before = bench.spi(false, kRxRelocks, 0);
+    classify_open_jobs(bench);
+    uint64_t lost_at = bench.now();
+    if (clock) {
+      phy.stop();
+      link.abort_frame();
+    } else {
+      phy.invert_frame = true;
+    }
+    if (!bench.run_until([&] { return !bench.receiver_locked(); }, 50 * kUs, "the receiver to drop")) return;
+    std::printf("receiver dropped %.3f us after the %s\n", (bench.now() - lost_at) / 1e6,
+                clock ? "clock stopped" : "frame lane was inverted");
+    uint64_t back_at = bench.now();
+    if (!clock) phy.invert_frame = false;
+
+    if (clock) {
+      check_registers(bench, true, "during the loss");
+      if (outage > 1 * kMs) {
+        bench.run_until([&] { return bench.now() >= lost_at + outage / 2; }, outage, "half of the outage");
+        check_registers(bench, true, "half way through the loss");
+      }
+      bench.run_until([&] { return bench.now() >= lost_at + outage; }, outage + kMs, "the end of the outage");
+      std::uniform_real_distribution<double> skew(0.0, tb::kBitPs * 0.98);
+      double skews[7];
+      for (double& value : skews) value = skew(bench.random());
+      double phase = std::uniform_real_distribution<double>(0.0, tb::kBitPs)(bench.random());
+      phy.resume(bench.now(), phase, skews);
+      back_at = bench.now();
+      std::printf("clock back after %.1f us with phase %.0f ps, inbound skew ps:", (back_at - lost_at) / 1e6, phase);
+      for (double value : skews) std::printf(" %.0f", value);
+      std::printf("\n");
+    } else {
+      check_registers(bench, false, "during the loss");
+    }
+
+    bool locked = bench.run_until([&] { return bench.receiver_locked(); }, 1500 * kUs, "the receiver to lock");
+    uint64_t locked_at = bench.now();
+    bool up = locked && bench.run_until([&] { return bench.link_up_both_ways(); }, 1500 * kUs, "the link to come up");
+    std::printf("relock: receiver locked %.1f us and link up both ways %.1f us after the %s\n",
+                (locked_at - back_at) / 1e6, (bench.now() - back_at) / 1e6,
+                clock ? "clock's return" : "frame lane was restored");
+    if (up && bench.now() - back_at > 1 * kMs) bench.fail("relock later than 1 ms");
+
+    check_registers(bench, false, "after the relock");
+    auto relocks = bench.spi(false, kRxRelocks, 0);
+    auto clock_status = bench.spi(false, kClockStatus, 0);
+    auto irq = bench.spi(false, kIrqStatus, 0);
+    if (relocks.data != relocks_before.data + 1)
+      bench.fail("RX_RELOCKS went from " + std::to_string(relocks_before.data) + " to " + std::to_string(relocks.data));
+    if ((clock_status.data & 0x78) != 0x78) bench.fail("CLOCK_STATUS " + Bench::hex(clock_status.data) + " after the relock");
+    if (!(irq.data & 1)) bench.fail("the link-lost interrupt bit is not set");
+  };
+  bench.run_streams(plans, 3 * kMs + outage, midway, 60 * kUs);
+}
+
 std::vector<Scenario> scenarios() {
   return {
       {"smoke", "three storage streams, one job each",
@@ -755,6 +1236,24 @@ std::vector<Scenario> scenarios() {
       {"reset_sdram", "SOFT_RESET of the SDRAM domain in mid-traffic", [](Bench& bench) { run_reset(bench, kSdram); }},
       {"reset_rx", "SOFT_RESET of the rx domain in mid-traffic", [](Bench& bench) { run_reset(bench, kRx); }},
       {"reset_tx", "SOFT_RESET of the tx domain in mid-traffic", [](Bench& bench) { run_reset(bench, kTx); }},
+      {"link_status_waits_for_ack", "no status before its DATA frame is acknowledged, then a tx reset voids it",
+       link_status_waits_for_ack},
+      {"link_resync_void_data", "a cut DATA frame, a tx reset, and acknowledges that stay below the RESYNC number",
+       link_resync_void_data},
+      {"link_tag_reuse_across_tx_reset", "a tag reused by a descriptor that acknowledges its last status, "
+       "across a tx reset", link_tag_reuse_across_tx_reset},
+      {"link_nak_cancelled_by_resync", "a nak owed for a replayed DATA frame is cancelled by the RESYNC",
+       link_nak_cancelled_by_resync},
+      {"link_lost_nak", "the FPGA's nak is lost, and the next replay's duplicates are answered by an ACK",
+       link_lost_nak},
+      {"link_link_reset_repeated", "a repeated LINK_RESET answered after a new job opened, then a new epoch",
+       link_link_reset_repeated},
+      {"clock_loss", "the forwarded clock stopped for 100 us in mid-traffic, back with new phase and skews",
+       [](Bench& bench) { run_loss(bench, true, 100 * kUs); }},
+      {"clock_loss_long", "the forwarded clock stopped for 2 ms in mid-traffic, back with new phase and skews",
+       [](Bench& bench) { run_loss(bench, true, 2 * kMs); }},
+      {"framing_loss", "the frame lane inverted in mid-traffic until framing is lost",
+       [](Bench& bench) { run_loss(bench, false, 0); }},
       {"corpus", "every stream of the manifest, output rate in simulated time",
        [](Bench& bench) {
          // Four engines share both links here, so the cycle counts are printed but not judged.
@@ -779,6 +1278,7 @@ std::vector<Scenario> scenarios() {
 
 int usage() {
   std::printf("usage: Vtb_top --scenario NAME --manifest FILE [--seed N] [--limit-us N] [--trace] [--plant]\n"
+              "               [--asic-fault ack-follows-expected|nak-after-resync|no-epoch]\n"
               "       Vtb_top --list\n");
   return 2;
 }
@@ -799,6 +1299,7 @@ int main(int argc, char** argv) {
       if (arg == "--scenario") options.scenario = value();
       else if (arg == "--manifest") options.manifest = value();
       else if (arg == "--stream") options.stream = value();
+      else if (arg == "--asic-fault") options.asic_fault = value();
       else if (arg == "--seed") options.seed = std::stoull(value());
       else if (arg == "--limit-us") options.limit_us = std::stoull(value());
       else if (arg == "--trace") options.trace = true;
@@ -825,6 +1326,11 @@ int main(int argc, char** argv) {
   for (auto& scenario : all)
     if (options.scenario == scenario.name) chosen = &scenario;
   if (!chosen || options.manifest.empty()) return usage();
+  if (!options.asic_fault.empty() &&
+      std::find(std::begin(tb::kAsicFaults), std::end(tb::kAsicFaults), options.asic_fault) == std::end(tb::kAsicFaults)) {
+    std::printf("unknown ASIC model fault %s\n", options.asic_fault.c_str());
+    return usage();
+  }
 
   auto wall = std::chrono::steady_clock::now();
   int failures = 0;

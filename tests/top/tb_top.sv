@@ -31,6 +31,7 @@ module tb_top #(
   output logic        rx_rst_out,
   output logic        tx_rst_out,
   output logic [3:0]  bridge_request,     // core, sdram, rx, tx
+  output logic [2:0]  link_state,         // forwarded clock up, receiver locked, transmitter sending frames
   output int          sdram_errors,
   output logic [127:0] copier_held        // per engine, core cycles a copier waited on framing
 );
@@ -63,6 +64,7 @@ module tb_top #(
   assign rx_rst_out    = dut.shell.rx_rst;
   assign tx_rst_out    = dut.shell.tx_rst;
   assign bridge_request = dut.shell.dom_req;
+  assign link_state     = {dut.shell.sending, dut.shell.rx_locked, dut.shell.rx_clock_up};
 
   // OUTPUT BACK-PRESSURE
   // A copier that waits on a full framing FIFO waits for the shared outbound
