@@ -1,14 +1,15 @@
 ROOT  := $(abspath ../../..)
+RTL_ROOT ?= $(ROOT)
 BUILD ?= $(ROOT)/build/link/link_loop
 ARGS  ?=
 
-RTL := $(sort $(wildcard $(ROOT)/rtl/prim/*.sv)) \
-       $(addprefix $(ROOT)/rtl/shell/, cdc_sync.sv cdc_reset.sv cdc_event.sv cdc_fifo.sv clock_gen.sv reset_ctrl.sv \
+RTL := $(sort $(wildcard $(RTL_ROOT)/rtl/prim/*.sv)) \
+       $(addprefix $(RTL_ROOT)/rtl/shell/, cdc_sync.sv cdc_reset.sv cdc_event.sv cdc_fifo.sv clock_gen.sv reset_ctrl.sv \
          link_rx_lanes.sv link_rx_train.sv link_rx_frame.sv link_rx.sv link_tx_retain.sv link_tx_frame.sv \
          link_tx.sv link_tx_lanes.sv)
 TB  := lane_wire.sv link_end.sv tb_link_loop.sv
 
-.PHONY: run loop prims prims-icarus lint clean
+.PHONY: run loop prims prims-icarus lint planted clean
 
 run: prims loop
 
@@ -32,6 +33,18 @@ $(BUILD)/Vtb_link_loop: $(RTL) $(TB)
 	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -O2 -j 2 --top-module tb_link_loop \
 	  -Mdir $(BUILD) -o Vtb_link_loop $(RTL) $(TB)
+
+# A receiver that gives every lane the same tap links up on the board of seed 3, so only the
+# eye check can catch it there. The run must fail on that check.
+PLANT_ARGS ?= +seed=3
+
+planted:
+	python3 $(ROOT)/tests/plants.py --root $(ROOT) --out $(BUILD)/planted same_tap
+	$(MAKE) --no-print-directory RTL_ROOT=$(BUILD)/planted BUILD=$(BUILD)/planted $(BUILD)/planted/Vtb_link_loop
+	status=0; $(BUILD)/planted/Vtb_link_loop $(PLANT_ARGS) > $(BUILD)/planted/loop.log 2>&1 || status=$$?; \
+	  grep -E "^FAIL|passed|link up" $(BUILD)/planted/loop.log | head -20; \
+	  if [ $$status -ne 0 ] && grep -qE "^FAIL near lane .* from the eye centre" $(BUILD)/planted/loop.log; then \
+	    echo "planted fault caught by the eye check"; else echo "planted fault missed (exit $$status)"; exit 1; fi
 
 lint:
 	for top in link_rx link_rx_lanes link_tx link_tx_lanes clock_gen reset_ctrl; do \

@@ -115,6 +115,65 @@ module tb_link_loop;
 
   int errors = 0;
 
+  // EYE POSITION
+  // Each near lane's edges are timed against the forwarded clock at the pins, where every clock
+  // edge samples, so the tap that centres the eye follows from the skew the board applied.
+  localparam int  TAP_PS   = 25;             // nominal DELAYF step, as in its model
+  localparam int  TAP_SLACK_PS = 50;         // two taps either way
+  realtime clock_edge_at = 0;
+  real     edge_cos [NEAR_RX+1], edge_sin [NEAR_RX+1];
+  int      edge_count [NEAR_RX+1];
+  int      near_tap [NEAR_RX+1];
+
+  always @(posedge near_rx_clock or negedge near_rx_clock) clock_edge_at = $realtime;
+
+  function automatic void note_edge(int l);
+    real angle;
+    if (clock_edge_at == 0) return;
+    angle = 2.0 * 3.14159265358979 * ($realtime - clock_edge_at) / real'(UI_PS);
+    edge_cos[l]   += $cos(angle);
+    edge_sin[l]   += $sin(angle);
+    edge_count[l] += 1;
+  endfunction
+
+  initial
+    for (int l = 0; l <= NEAR_RX; l++) begin
+      edge_cos[l]   = 0.0;
+      edge_sin[l]   = 0.0;
+      edge_count[l] = 0;
+    end
+
+  for (genvar l = 0; l < NEAR_RX; l++) begin : eye
+    always @(near_rx_data[l]) note_edge(l);
+    assign near_tap[l] = near.receiver_lanes.lane[l].delay.tap;
+  end
+  always @(near_rx_frame) note_edge(NEAR_RX);
+  assign near_tap[NEAR_RX] = near.receiver_lanes.lane[NEAR_RX].delay.tap;
+
+  // A lane's delayed edges must sit half a bit from the sampling edges, and the register must
+  // report the tap the DELAYF holds.
+  task automatic check_taps(string when);
+    logic [31:0] value;
+    for (int l = 0; l <= NEAR_RX; l++) begin
+      real phase, offset;
+      read_rx(1, 16'h0108 + 16'(4 * l), value);
+      phase  = $atan2(edge_sin[l], edge_cos[l]) / (2.0 * 3.14159265358979) * real'(UI_PS);
+      offset = phase + real'(TAP_PS * near_tap[l]) - real'(UI_PS) / 2.0;
+      offset = offset - real'(UI_PS) * $floor(offset / real'(UI_PS) + 0.5);
+      $display("near lane %0d %s: skew %0d ps, edges at %0.0f ps after the clock over %0d edges, DELAYF tap %0d, register tap %0d shift %0d, eye centre off by %0.0f ps",
+               l, when, skew_in[l], phase, edge_count[l], near_tap[l], value[6:0], value[11:8], offset);
+      if (value[6:0] != 7'(near_tap[l])) begin
+        $display("FAIL near lane %0d %s: RX_LANE_DELAY tap %0d, DELAYF at %0d", l, when, value[6:0], near_tap[l]);
+        errors++;
+      end
+      if (offset > real'(TAP_SLACK_PS) || offset < -real'(TAP_SLACK_PS)) begin
+        $display("FAIL near lane %0d %s: tap %0d samples %0.0f ps from the eye centre, more than %0d", l, when,
+                 near_tap[l], offset, TAP_SLACK_PS);
+        errors++;
+      end
+    end
+  endtask
+
   function automatic bytes_t make_frame(int kind, int seq, int length, int salt);
     bytes_t frame;
     frame.push_back(8'(kind) | ((salt % 3 == 0) ? 8'h20 : 8'h00));   // some carry ack_valid
@@ -419,10 +478,7 @@ module tb_link_loop;
       $fatal(1, "link loopback failed");
     end
     $display("link up at %0.1f us", up_time / 1.0e6);
-    for (int l = 0; l <= NEAR_RX; l++) begin
-      read_rx(1, 16'h0108 + 16'(4 * l), value);
-      $display("near lane %0d: skew %0d ps, tap %0d, shift %0d", l, skew_in[l], value[6:0], value[11:8]);
-    end
+    check_taps("at first lock");
 
     // Traffic both ways, with a few unsequenced frames mixed in
     counting = 1;
@@ -517,6 +573,7 @@ module tb_link_loop;
         $display("near RX_RELOCKS is %0d, expected 2", value);
         errors++;
       end
+      check_taps("after the clock loss");
     end
 
     // Loss of framing: the inbound frame lane is inverted until the receiver gives up and retrains.
