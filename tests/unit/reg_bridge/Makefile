@@ -1,14 +1,15 @@
 ROOT   := $(abspath ../../..)
+RTL_ROOT ?= $(ROOT)
 BUILD  ?= $(ROOT)/build/reg_bridge
 JOBS   ?= 2
 SEEDS  ?= 1 2
 PART   ?= all
-BRIDGE ?= $(ROOT)/rtl/shell/reg_bridge_port.sv
+BRIDGE ?= $(RTL_ROOT)/rtl/shell/reg_bridge_port.sv
 
-RTL := $(ROOT)/rtl/pkg/hi_pkg.sv $(ROOT)/rtl/shell/spi_regs.sv $(BRIDGE)
-TB  := $(ROOT)/tests/models/spi_master.sv $(CURDIR)/bridge_target.sv $(CURDIR)/tb_reg_bridge.sv
+RTL := $(RTL_ROOT)/rtl/pkg/hi_pkg.sv $(RTL_ROOT)/rtl/shell/spi_regs.sv $(BRIDGE)
+TB  := $(ROOT)/tests/models/spi_master.sv $(CURDIR)/bridge_maps.sv $(CURDIR)/bridge_target.sv $(CURDIR)/tb_reg_bridge.sv
 
-.PHONY: run clean
+.PHONY: run planted clean
 
 $(BUILD)/Vtb_reg_bridge: $(TB) $(RTL) lint.vlt
 	mkdir -p $(BUILD)
@@ -27,6 +28,15 @@ run: $(BUILD)/Vtb_reg_bridge
 	  awk '/ [0-9]+ passed, [0-9]+ failed$$/ {runs++; passed += $$2; failed += $$4} \
 	    END {if (runs != $(words $(SEEDS))) {print "FAIL only " runs + 0 " of $(words $(SEEDS)) seeds finished"; failed++} \
 	    print passed + 0 " passed, " failed + 0 " failed"; exit failed != 0}'
+
+# A bridge that swaps the read data of two domains must fail.
+planted:
+	python3 $(ROOT)/tests/plants.py --root $(ROOT) --out $(BUILD)/planted bridge_answers_swapped
+	status=0; $(MAKE) --no-print-directory run RTL_ROOT=$(BUILD)/planted BUILD=$(BUILD)/planted PART=first SEEDS=1 \
+	  > $(BUILD)/planted/run.log 2>&1 || status=$$?; \
+	  grep -E "FAIL" $(BUILD)/planted/run.log | head -6; tail -1 $(BUILD)/planted/run.log; \
+	  if [ $$status -ne 0 ] && grep -qE "FAIL .*(rx|tx) read" $(BUILD)/planted/run.log; then \
+	    echo "planted fault caught"; else echo "planted fault missed (exit $$status)"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)

@@ -1,14 +1,15 @@
-// Register block standing in for the logic of one domain behind its bridge port.
-module bridge_target #(
+// Register block standing in for the registers of one domain behind its bridge port.
+module bridge_target
+  import bridge_maps::*;
+#(
   parameter int DOMAIN = 0
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic [2:0]  latency,          // cycles from request to answer, 1 to 7
 
   input  logic        req,
   input  logic        write,
-  input  logic [3:0]  index,          // word address bits 5:2
+  input  logic [15:0] addr,
   input  logic [31:0] wdata,
   output logic        ack,
   output logic [31:0] rdata,
@@ -24,48 +25,50 @@ module bridge_target #(
   output int          errors
 );
 
-  function automatic logic [31:0] reset_word(input logic [3:0] word);
-    return 32'hA000_0000 | (32'(DOMAIN) << 16) | (32'(word) << 2);
-  endfunction
-
   // REGISTERS
-  logic [31:0] words [16];
-  logic [15:0] written;
+  logic [31:0] words [32];
   logic        open;
-  logic [2:0]  remaining;
+  logic [4:0]  remaining;
   logic        open_write;
-  logic [3:0]  open_index;
+  logic [4:0]  open_word;
   logic [31:0] open_data;
+  logic [31:0] draw;            // latency draws, each domain its own sequence
+
+  function automatic logic [4:0] pick_latency(input int word, input logic [31:0] value);
+    int low, high;
+    low  = latency_low(DOMAIN, word);
+    high = latency_high(DOMAIN, word);
+    return 5'(low + int'((value >> 8) % 32'(high - low + 1)));
+  endfunction
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      written    <= '0;
+      for (int w = 0; w < 32; w++) words[w] <= reset_value(DOMAIN, w);
       open       <= 1'b0;
       remaining  <= '0;
       open_write <= 1'b0;
-      open_index <= '0;
+      open_word  <= '0;
       open_data  <= '0;
       ack        <= 1'b0;
       rdata      <= '0;
+      draw       <= 32'(DOMAIN) + 32'd7;
     end else begin
       ack <= 1'b0;
 
       if (req) begin
+        draw       <= draw * 32'd1103515245 + 32'd12345;
         open       <= 1'b1;
-        remaining  <= latency;
+        remaining  <= pick_latency(int'(addr[6:2]), draw);
         open_write <= write;
-        open_index <= index;
+        open_word  <= addr[6:2];
         open_data  <= wdata;
-      end else if (open && remaining > 3'd1) begin
-        remaining <= remaining - 3'd1;
+      end else if (open && remaining > 5'd1) begin
+        remaining <= remaining - 5'd1;
       end else if (open) begin
         open  <= 1'b0;
         ack   <= 1'b1;
-        rdata <= written[open_index] ? words[open_index] : reset_word(open_index);
-        if (open_write) begin
-          words[open_index]   <= open_data;
-          written[open_index] <= 1'b1;
-        end
+        rdata <= words[open_word];
+        if (open_write && writable(DOMAIN, int'(open_word))) words[open_word] <= open_data;
       end
     end
 
@@ -100,6 +103,10 @@ module bridge_target #(
         if (open) begin
           errors <= errors + 1;
           $display("%t FAIL domain %0d: request while an access is open", $realtime, DOMAIN);
+        end
+        if (addr[15:8] != BASE[DOMAIN]) begin
+          errors <= errors + 1;
+          $display("%t FAIL domain %0d: request for address %h of another domain", $realtime, DOMAIN, addr);
         end
       end
     end

@@ -3,6 +3,8 @@
 
 module tb_reg_bridge;
 
+  import bridge_maps::*;
+
   localparam int          TIMEOUT    = 56;
   localparam real         MGMT_CYCLE = 40.0;
   localparam logic [31:0] ERROR_WORD = 32'hDEAD_0000;
@@ -19,13 +21,8 @@ module tb_reg_bridge;
     endcase
   endfunction
 
-  function automatic logic [15:0] base(input int d);
-    case (d)
-      0:       return 16'h0400;
-      1:       return 16'h0300;
-      2:       return 16'h0100;
-      default: return 16'h0200;
-    endcase
+  function automatic logic [15:0] address_of(input int d, input int word);
+    return {BASE[d], 1'b0, 5'(word), 2'b00};
   endfunction
 
   // RANDOM DRAWS
@@ -112,13 +109,13 @@ module tb_reg_bridge;
     .dom_clk, .dom_rst, .dom_req, .dom_write, .dom_addr, .dom_wdata, .dom_ack, .dom_rdata);
 
   // DOMAIN REGISTERS
-  logic [2:0] latency [4];
+  // Each domain has its own map, contents and answer latency (bridge_maps).
   int         accesses [4], access_edge [4], rise_edge [4], target_errors [4];
 
   for (genvar d = 0; d < 4; d++) begin : g_domain
     bridge_target #(.DOMAIN(d)) target (
-      .clk(dom_clk[d]), .rst(dom_rst[d]), .latency(latency[d]),
-      .req(dom_req[d]), .write(dom_write), .index(dom_addr[5:2]), .wdata(dom_wdata),
+      .clk(dom_clk[d]), .rst(dom_rst[d]),
+      .req(dom_req[d]), .write(dom_write), .addr(dom_addr), .wdata(dom_wdata),
       .ack(dom_ack[d]), .rdata(dom_rdata[d]),
       .request(regs.request[d]), .port_ack(regs.port_ack[d]), .port_busy(regs.port_busy[d]),
       .accesses(accesses[d]), .access_edge(access_edge[d]), .rise_edge(rise_edge[d]),
@@ -126,14 +123,22 @@ module tb_reg_bridge;
   end
 
   // expected contents, cleared with each domain reset
-  logic [31:0] expected [4][16];
-
-  function automatic logic [31:0] reset_value(input int d, input int index);
-    return 32'hA000_0000 | (32'(d) << 16) | (32'(index) << 2);
-  endfunction
+  logic [31:0] expected [4][32];
 
   function automatic void clear_expected(input int d);
-    for (int i = 0; i < 16; i++) expected[d][i] = reset_value(d, i);
+    for (int i = 0; i < 32; i++) expected[d][i] = reset_value(d, i);
+  endfunction
+
+  function automatic void note_write(input int d, input int word, input logic [31:0] data);
+    if (writable(d, word)) expected[d][word] = data;
+  endfunction
+
+  // Mostly a listed register of the domain, now and then any word of its page
+  function automatic int pick_word(input int d);
+    int word;
+    if (draw() % 4 == 0) return int'(draw() % 32);
+    do word = int'(draw() % 32); while (!listed(d, word));
+    return word;
   endfunction
 
   function automatic string kind(input bit write);
@@ -156,9 +161,8 @@ module tb_reg_bridge;
   task automatic access(input bit write, input int d, input int index, input logic [31:0] data,
                         output logic [31:0] answer, output logic [7:0] status);
     logic [15:0] address;
-    address = base(d) + 16'(index << 2);
+    address = address_of(d, index);
     answer  = '0;
-    latency[d] = 3'(1 + draw() % 4);
     if (write) spi.write(address, data, status);
     else       spi.read(address, answer, status);
   endtask
@@ -173,7 +177,7 @@ module tb_reg_bridge;
     access(write, d, index, data, answer, status);
     if (write) begin
       check(status == 8'h00, $sformatf("%s: %s write status %h", what, NAME[d], status));
-      expected[d][index] = data;
+      note_write(d, index, data);
     end else begin
       check(status == 8'h00 && answer == expected[d][index],
             $sformatf("%s: %s read %h status %h, expected %h", what, NAME[d], answer, status,
@@ -198,7 +202,7 @@ module tb_reg_bridge;
     repeat (3) domain_edge(d);
     clear_expected(d);
     taken = accesses[d];
-    index  = int'(draw() % 16);
+    index  = pick_word(d);
 
     requested = 0;
     fork
@@ -247,7 +251,7 @@ module tb_reg_bridge;
 
     for (real step = -80.0; step < 40.0; step += cycle(d) / 2.0) begin
       write  = draw() % 2 == 1;
-      index  = int'(draw() % 16);
+      index  = pick_word(d);
       data   = draw() | 32'h1;
       offset = step + uniform(0.0, cycle(d) / 2.0);
 
@@ -267,7 +271,7 @@ module tb_reg_bridge;
       expected_edge = rise_edge[d] + 3;
       if (write) begin
         check(status == 8'h00, $sformatf("%s write, reset end %0.2f ns: status %h", NAME[d], offset, status));
-        expected[d][index] = data;
+        note_write(d, index, data);
       end else begin
         check(status == 8'h00 && answer == expected[d][index],
               $sformatf("%s read, reset end %0.2f ns: %h status %h, expected %h",
@@ -300,7 +304,7 @@ module tb_reg_bridge;
 
     for (real step = 40.0; step < 340.0; step += cycle(d)) begin
       write  = draw() % 2 == 1;
-      index  = int'(draw() % 16);
+      index  = pick_word(d);
       data   = draw() | 32'h1;
       offset = step + uniform(0.0, cycle(d));
       taken = accesses[d];
@@ -343,7 +347,7 @@ module tb_reg_bridge;
             check(accesses[d] == taken + 1,
                   $sformatf("%s took %0d requests for an access reaching a short reset", NAME[d],
                             accesses[d] - taken));
-            if (write) expected[d][index] = data;
+            if (write) note_write(d, index, data);
           end
         end
 
@@ -382,7 +386,6 @@ module tb_reg_bridge;
     logic [31:0] answer;
     logic [7:0]  status;
     string       part;
-    latency = '{3'd1, 3'd1, 3'd1, 3'd1};
     if (!$value$plusargs("part=%s", part)) part = "all";
     wait (seed != 0);
     $display("seed %0d, %s", seed, part);
@@ -397,8 +400,9 @@ module tb_reg_bridge;
     check(answer == 32'h4849_4641 && status == 8'h00, $sformatf("ID %h status %h", answer, status));
 
     for (int d = 0; d < 4; d++) begin
-      expect_access(1, d, 3, "write with the domain running");
-      expect_access(0, d, 3, "read with the domain running");
+      expect_access(1, d, 1, "write with the domain running");
+      expect_access(0, d, 1, "read with the domain running");
+      for (int word = 0; word < 32; word++) expect_access(0, d, word, "read of the domain's page");
       if (part != "mid") begin
         test_held(d);
         test_first_cycle(d);
