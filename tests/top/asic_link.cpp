@@ -150,7 +150,8 @@ bool AsicLink::pick_frame() {
     return true;
   }
 
-  // replay
+  // replay, and new sequenced frames, never while the own RESYNC waits for its answer
+  if (resync_waiting_) return false;
   if (!retain_.empty() && replay_at_ == SIZE_MAX && now - last_ack_progress_ > kReplayTimeout) {
     replay_at_ = 0;
     last_ack_progress_ = now;
@@ -362,11 +363,16 @@ void AsicLink::release_deferred() {
   }
 }
 
-// An acknowledge outside the window is the FPGA's error: the FPGA's acknowledges never go back.
+// An acknowledge behind the oldest retained frame is stale and ignored. One beyond the next number is
+// the FPGA's error.
 void AsicLink::ack_received(uint16_t ack, bool nak) {
   uint16_t offset = uint16_t(ack - tx_acked_);
   uint16_t window = uint16_t(tx_next_ - tx_acked_);
   if (offset > window) {
+    if (seq_before(ack, tx_acked_)) {
+      stats.stale_acks++;
+      return;
+    }
     fail("acknowledge " + std::to_string(ack) + " outside the window " + std::to_string(tx_acked_) + " to " +
          std::to_string(tx_next_));
     return;
@@ -395,6 +401,40 @@ void AsicLink::ack_received(uint16_t ack, bool nak) {
   }
 }
 
+void AsicLink::resync() {
+  Frame frame;
+  frame.type = kCtrl;
+  frame.payload = {kResync, 0, uint8_t(tx_next_), uint8_t(tx_next_ >> 8)};
+  control_.push_back(frame);
+  resync_point_ = tx_next_;
+  resync_waiting_ = true;
+  replay_at_ = SIZE_MAX;
+  stats.own_resyncs++;
+}
+
+// Frames from the answer's acknowledge up to the RESYNC number never reached the FPGA. A void descriptor
+// goes back to the queue. The model sends no data again, so a void DATA frame is a failure of the scenario.
+void AsicLink::resync_answered(uint16_t ack) {
+  std::deque<AsicJob*> again;
+  for (const Retained& entry : retain_) {
+    if (seq_before(entry.frame.seq, ack)) continue;
+    if (entry.frame.type == kDesc) {
+      auto found = open.find(entry.frame.tag);
+      if (found != open.end()) {
+        found->second->desc_queued = false;
+        again.push_back(found->second);
+        open.erase(found);
+      }
+    } else {
+      fail("void DATA frame seq " + std::to_string(entry.frame.seq) + " after the ASIC's RESYNC");
+    }
+  }
+  queue.insert(queue.begin(), again.begin(), again.end());
+  retain_.clear();
+  tx_acked_ = resync_point_;
+  resync_waiting_ = false;
+}
+
 void AsicLink::link_reset(uint8_t epoch) {
   stats.link_resets++;
   for (auto& [tag, job] : open) {
@@ -407,6 +447,7 @@ void AsicLink::link_reset(uint8_t epoch) {
   closed_.clear();
   retain_.clear();
   replay_at_ = SIZE_MAX;
+  resync_waiting_ = false;
   tx_next_ = tx_acked_ = 0;
   rx_expected_ = rx_accepted_ = 0;
   ack_carried_ = ack_delivered_ = 0;
@@ -462,12 +503,18 @@ void AsicLink::handle(const Frame& frame) {
       answer.type = kCtrl;
       answer.payload = {kResyncAck, 0, frame.payload[2], frame.payload[3]};
       if (link_ready) control_.push_back(answer);
+    } else if (op == kResyncAck) {
+      // applied below, after the acknowledge in its header
     } else if (op != kResetAck) {
       fail("CTRL frame with operation " + std::to_string(op));
     }
   }
   if (!link_ready) return;
   if (frame.ack_valid) ack_received(frame.ack, frame.nak);
+  if (frame.type == kCtrl && frame.payload[0] == kResyncAck) {
+    if (resync_waiting_ && le16(frame.payload.data() + 2) == resync_point_) resync_answered(frame.ack);
+    return;
+  }
 
   if (frame.type == kStatus || frame.type == kData) {
     if (frame.seq != rx_expected_) {

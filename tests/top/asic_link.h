@@ -74,7 +74,7 @@ struct LinkEvent {
 struct LinkStats {
   uint64_t frames_out = 0, frames_in = 0, crc_drops = 0, naks_sent = 0, naks_received = 0;
   uint64_t replays = 0, timeouts = 0, resyncs = 0, link_resets = 0, link_resets_ignored = 0;
-  uint64_t duplicates = 0, acks_owed = 0;
+  uint64_t duplicates = 0, acks_owed = 0, own_resyncs = 0, stale_acks = 0;
   uint64_t corrupt_sent[6] = {}, corrupt_received[6] = {};
   int last_reset_reason = -1;
   int last_reset_epoch = -1;
@@ -120,6 +120,7 @@ class AsicLink {
 
   void submit(AsicJob* job) { queue.push_back(job); }
   void abort_frame() { wire_at_ = wire_.size(); }        // the frame on the wire is cut
+  void resync();                                         // own frames from the acknowledge on are void
   void release_deferred();                               // handle the frames kept back
   size_t deferred() const { return deferred_.size(); }
   bool nak_owed() const { return nak_due_; }
@@ -178,6 +179,8 @@ class AsicLink {
   std::deque<Frame> held_answers_;
   std::deque<Frame> deferred_;
   std::map<uint8_t, AsicJob*> closed_;  // last ended job of each tag, until the tag opens again
+  bool resync_waiting_ = false;
+  uint16_t resync_point_ = 0;
   int peer_train_run_ = 0, peer_lock_run_ = 0;
   bool peer_training_ = false;
 
@@ -187,6 +190,7 @@ class AsicLink {
   void receive(const std::vector<uint8_t>& bytes);
   void handle(const Frame& frame);
   void ack_received(uint16_t ack, bool nak);
+  void resync_answered(uint16_t ack);
   void link_reset(uint8_t epoch);
   void answer_link_reset(uint8_t epoch);
   bool chance(double p);

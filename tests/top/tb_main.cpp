@@ -1021,11 +1021,40 @@ void link_link_reset_repeated(Bench& bench) {
   bench.wait_ended({last}, 1 * kMs, "a job after the second core reset");
 }
 
+// The core's own side of RESYNC, which the protocol model leaves out: a descriptor is lost, the ASIC
+// sends RESYNC at once, and the answer must name the descriptor as not accepted.
+void link_asic_resync(Bench& bench) {
+  tb::AsicLink& link = bench.link();
+  link.record = true;
+  TestJob* job = bench.add_job(stream_named("random_4k_l6_gzip"), 0);
+  bool lost = false;
+  link.drop_sent = [&](const tb::Frame& frame) {
+    if (lost || frame.type != tb::kDesc || frame.tag != job->asic.tag) return false;
+    lost = true;
+    link.resync();
+    return true;
+  };
+  bench.submit(job);
+  bench.wait_ended({job}, 1 * kMs, "the job's status");
+
+  auto descriptors = bench.frames(false, tb::kDesc, job->asic.tag);
+  auto resyncs = bench.frames(false, tb::kCtrl, -1, tb::kResync);
+  auto answers = bench.frames(true, tb::kCtrl, -1, tb::kResyncAck);
+  if (descriptors.size() < 2 || resyncs.empty() || answers.empty()) {
+    bench.fail("expected a lost descriptor, a RESYNC, its answer and the descriptor again");
+    return;
+  }
+  uint16_t lost_seq = descriptors.front()->frame.seq;
+  uint16_t point = le16_at(resyncs.front()->frame.payload, 2);
+  std::printf("descriptor seq %u lost, RESYNC to %u, RESYNC_ACK for %u acknowledges %u, descriptor again as %u\n",
+              lost_seq, point, le16_at(answers.front()->frame.payload, 2), answers.front()->frame.ack,
+              descriptors.back()->frame.seq);
+  if (le16_at(answers.front()->frame.payload, 2) != point) bench.fail("RESYNC_ACK does not repeat the RESYNC number");
+  if (answers.front()->frame.ack != lost_seq) bench.fail("RESYNC_ACK does not name the lost descriptor as not accepted");
+  if (descriptors.back()->frame.seq != point) bench.fail("the descriptor was not sent again under the RESYNC number");
+}
+
 // LOSS OF CLOCK AND FRAMING
-struct RegisterRead {
-  uint16_t address;
-  const char* name;
-};
 
 // Every open job whose descriptor the FPGA holds and whose input is not all sent must end with LINK_ERROR.
 // A job whose input is all acknowledged goes on, and any other may end either way.
@@ -1248,6 +1277,8 @@ std::vector<Scenario> scenarios() {
        link_lost_nak},
       {"link_link_reset_repeated", "a repeated LINK_RESET answered after a new job opened, then a new epoch",
        link_link_reset_repeated},
+      {"link_asic_resync", "a lost descriptor and the ASIC's own RESYNC, answered by the core",
+       link_asic_resync},
       {"clock_loss", "the forwarded clock stopped for 100 us in mid-traffic, back with new phase and skews",
        [](Bench& bench) { run_loss(bench, true, 100 * kUs); }},
       {"clock_loss_long", "the forwarded clock stopped for 2 ms in mid-traffic, back with new phase and skews",
