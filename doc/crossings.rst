@@ -153,6 +153,16 @@ Clocks and resets
      - ``SOFT_RESET`` bits, edge clock ready flags, framing restart
      - reset sync
      - none
+   * - core request
+     - mgmt
+     - a core reset seen, a flag set by the reset request (in ``reset_ctrl``)
+     - asynchronous set, level sync
+     - none
+   * - mgmt
+     - core
+     - count of core resets to ``core_epoch`` (in ``reset_ctrl``), 8 bits
+     - level sync of a gray count
+     - 11.1 ns
    * - mgmt
      - rx_edge, tx_edge
      - ``ECLKSYNCB`` stop and the ``CLKDIVF``, ``IDDRX2F`` and ``ODDRX2F``

@@ -75,10 +75,10 @@ changed its fill rate.
      - high
      - Sequenced frames, cumulative acknowledge, go-back-N replay, and
        cumulative credits.
-     - the link protocol model passes. In the ``errors`` scenario 20 CRC
-       drops, 14 naks and 19 replays recover with no link failure, but
-       the scenario fails on a job-cut fault.
-     - model passes, scenario open
+     - the link protocol model passes, ``errors`` recovers from a bit error
+       in every frame type both ways, and ``link_lost_nak`` recovers from a
+       lost ``nak``.
+     - closed
    * - R7
      - A tx PLL loss flushes queued statuses and a grant, and a cut job
        later reports success.
@@ -139,10 +139,10 @@ changed its fill rate.
        acknowledged. A tx reset that voids one ends the job with
        ``RESET_ERROR``.
      - the link protocol model checks that no ``OK`` status precedes its
-       data. The dispatcher holds each status until its data is
-       acknowledged. The RTL's tx-reset path does not yet wait for
-       ``RESYNC_ACK``.
-     - model passes, RTL open
+       data. ``link_status_waits_for_ack``, ``link_resync_void_data`` and
+       ``reset_tx`` pass with the core waiting for ``RESYNC_ACK``, and the
+       testbench's check fails on a copy that does not wait.
+     - closed
    * - R14
      - In B an sdram reset or PLL loss longer than the 64 ms refresh period
        decays every suspended window, yet only a torn save fails its

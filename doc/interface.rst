@@ -416,6 +416,11 @@ A valid and ready pair transfers a beat in a cycle where both are high.
      - in
      - 1
      - core clock and its reset, released synchronously
+   * - ``core_epoch``
+     - in
+     - 8
+     - count of core resets modulo 256, sent in ``LINK_RESET``. It moves a
+       few mgmt cycles after a core reset starts.
    * - ``rxf_valid``, ``rxf_ready``
      - in, out
      - 1

@@ -162,4 +162,6 @@ the specification's 1 ms:
 The peer trains in parallel on the training pattern that this end sends while
 it is not locked, so the link is up again within the same budget. The loopback
 testbench, which checks 16 words a tap instead of 64, relocks 35 us after the
-clock returns.
+clock returns. The top-level testbench, with the full sweep, has the link up
+both ways 71 to 81 us after the clock returns and 73 us after framing is
+restored (top-level simulation record, 7befa45).

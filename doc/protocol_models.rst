@@ -8,9 +8,9 @@ B's binding of jobs to engines and the ordering of saves and restores. Both
 run under rumur, at the smallest sizes at which requests collide, with every
 idle field undefined so that equal states compare equal.
 
-The models decided several rules that the specification does not yet give.
-They are listed in `Rules`_, and every counterexample that the models found
-is a directed test for the top-level testbench in `Directed tests`_.
+The models decided several rules, which are listed in `Rules`_ and which the
+specification adopts. Every counterexample that the models found is a
+directed test for the top-level testbench in `Directed tests`_.
 
 Running the models
 ------------------
@@ -237,7 +237,7 @@ Rules
 -----
 
 The link rules below were forced by counterexamples or by the model's
-structure. The specification does not yet state them.
+structure.
 
 L1. The acknowledge of every frame names one past the last sequenced frame
 that its sender has accepted. A ``RESYNC`` moves the receiver's expected
@@ -287,6 +287,71 @@ acknowledged and dropped.
 L11. The replay timeout must exceed a round trip plus the acknowledge delay,
 which the model assumes.
 
+We checked each link rule against the RTL of 00433c4 and put the missing
+ones in. The core's side lives in ``link_seq``, with the acknowledge field
+chosen in ``dispatch_tx`` and the epoch counted in ``reset_ctrl``. The table
+names the test that covers each rule.
+
+.. list-table:: Link rules in the RTL
+   :header-rows: 1
+   :widths: 8 24 40 28
+
+   * - Rule
+     - At 00433c4
+     - Now
+     - Test
+   * - L1
+     - acknowledge equal to the expected number, so a ``RESYNC`` moved it
+     - ``acknowledge`` kept apart from ``expected``, a ``nak`` carries the
+       expected number
+     - ``link_asic_resync``, ``link_resync_void_data`` (ASIC side)
+   * - L2
+     - an acknowledge outside the window ignored
+     - the same, and a simulation stops on one beyond the next number
+     - every scenario, ``link_resync_void_data`` for a stale one
+   * - L3
+     - ``RESYNC`` repeated until any new acknowledge, no answer sent
+     - repeated until the ``RESYNC_ACK`` with its own number, and an
+       inbound ``RESYNC`` answered
+     - ``link_status_waits_for_ack``, ``link_asic_resync``
+   * - L4
+     - every unacknowledged frame voided at the tx reset, sequenced frames
+       held only until the ``RESYNC`` left
+     - nothing sequenced until the answer, void frames decided from it once
+       the status store has released the acknowledged statuses
+     - ``link_resync_void_data``, ``link_nak_cancelled_by_resync``,
+       ``reset_tx``
+   * - L5
+     - acknowledges applied, but overtaken by the early void
+     - applied while the answer is awaited
+     - ``link_tag_reuse_across_tx_reset``
+   * - L6
+     - an owed ``nak`` kept across an inbound ``RESYNC``
+     - cancelled
+     - ``link_nak_cancelled_by_resync`` (ASIC side)
+   * - L7
+     - a ``nak`` once per expected number, later drops unanswered
+     - every later drop for its number answered by a plain ``ACK``
+     - ``link_lost_nak``
+   * - L8
+     - no epoch, any ``RESET_ACK`` accepted, a peer ``LINK_RESET`` taken
+       at any time
+     - epoch in byte 2, only an answer with the own epoch accepted, a peer
+       ``LINK_RESET`` taken only once the link is up
+     - ``link_link_reset_repeated``
+   * - L9
+     - in: the retain buffer and the outbound crossing take the core reset
+     - unchanged
+     - ``reset_core``
+   * - L10
+     - in: ``dispatch_rx`` takes and acknowledges data of a free tag
+     - unchanged
+     - ``reset_rx``, ``clock_loss``, ``framing_loss``
+   * - L11
+     - in: 20 us against a 4 us acknowledge delay
+     - unchanged
+     - parameters of ``link_seq``
+
 The swap rules are the following.
 
 S1. A stream stays active on its engine after its job ends. Its save is
@@ -320,8 +385,11 @@ Directed tests
 --------------
 
 Each test below replays a counterexample through the top-level testbench.
-The testbench's ASIC model follows rules L1, L3, L6, L7 and L8 for its own
-end. Every test also checks that each job ends with exactly one status.
+The testbench's ASIC model follows rules L1, L2, L3, L6, L7 and L8 for its
+own end. Every test also checks that each job ends with exactly one status.
+The six ``link_`` tests run in CI. ``make -C tests/top planted-link`` runs
+three of them on an ASIC model that breaks its own rule (``--asic-fault``),
+and each must fail on its own check.
 
 .. list-table::
    :header-rows: 1

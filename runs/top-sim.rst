@@ -2,7 +2,8 @@ Top-level simulation
 ====================
 
 Commit: c5daddd for the testbench and the first results below, f6c6c9c for
-the run before the fixes, 491e00e for the latest run and the full corpus.
+the run before the fixes, 491e00e for the full corpus, 7befa45 for the link
+rules and the losses of clock and framing.
 
 The testbench runs the whole image, ``hi_top`` with ``VARIANT`` 0 (four
 engines), in Verilator 5.046 with ``--timing``. ``tests/top/tb_top.sv`` wraps
@@ -48,16 +49,27 @@ The model drives and receives the lanes bit by bit, as the ASIC would.
   frames. It goes back to the lock pattern when the FPGA trains again.
 * Frames follow the interface note: CRC, sequence numbers, cumulative
   acknowledges on every frame, an ``ACK`` after 2,048 bytes or 4 us, ``nak``
-  once per expected number, go-back-N replay from a retain buffer of 64
-  frames on ``nak`` or after 20 us without a new acknowledge.
+  once per expected number and a plain ``ACK`` for every later duplicate,
+  go-back-N replay from a retain buffer of 64 frames on ``nak`` or after
+  20 us without a new acknowledge. A stale acknowledge is ignored and one
+  beyond the next number fails the run.
 * The ASIC grants outbound credits 16 frames ahead of the frames it has
   taken and repeats them every 30 us. It obeys the per-job inbound credits,
   keeps at most 16 jobs open, and stops sending a job's data once its
   status has arrived.
-* ``RESYNC`` sets the expected inbound number. ``LINK_RESET`` ends every open
-  job as ``RESET_ERROR``, zeroes numbers and credits and is answered with
-  ``RESET_ACK``. Jobs wait for 30 us without a further ``LINK_RESET``,
-  because a lost ``RESET_ACK`` brings the ``LINK_RESET`` again after 20 us.
+* ``RESYNC`` moves the expected inbound number, cancels an owed ``nak`` and
+  is answered with ``RESYNC_ACK``, whose acknowledge stays at the last
+  frame taken. Every ``LINK_RESET`` is answered with ``RESET_ACK`` and its
+  epoch. One with a new epoch, or the first after the link trained again,
+  ends every open job as ``RESET_ERROR`` and zeroes numbers and credits.
+  Jobs wait for 30 us without a further ``LINK_RESET``, because a lost
+  ``RESET_ACK`` brings the ``LINK_RESET`` again after 20 us.
+* For the directed scenarios the model can drop chosen frames either way,
+  hold its transmitter, hold its ``RESET_ACK``, keep a received frame back,
+  send a ``RESYNC`` of its own, and carry one of three planted faults
+  (``--asic-fault``).
+* The forwarded clock can stop, every lane standing still, and come back at
+  a new phase with new lane skews. The frame lane can be inverted.
 
 Checks
 ------
@@ -74,9 +86,11 @@ Checks
   bound, because the four engines share the outbound link and the model
   times one engine alone. All three figures are printed for every job. The check is off in ``stalls``, ``errors`` and
   the reset scenarios, whose stalls are deliberate, and in ``corpus``.
-* Exactly one status per job, no ``DATA`` or ``STATUS`` frame for a tag
-  without an open job, and no status before the job's last ``DATA`` frame is
-  covered by an acknowledge that the ASIC has sent intact.
+* Exactly one status per job: a second status for an ended job, while its
+  tag is not open again, counts against that job. No ``DATA`` or ``STATUS``
+  frame for a tag without an open job, no status before the job's last
+  ``DATA`` frame is covered by an acknowledge that the ASIC has sent intact,
+  and no ``OK`` status whose ``bytes_out`` differs from the bytes received.
 * The link must come up within 1 ms of reset, and the ``ID`` register must
   read ``0x48494641``.
 * A watchdog on simulated time (20 ms a scenario in CI) and a wall-clock
@@ -139,6 +153,32 @@ Scenarios
        soon as the SPI port allows (R7, R15, R16)
      - verdicts of the specification's Resets table, a normal answer to the
        read, ``LINK_RESET`` with reason 1 after a core reset
+   * - ``link_status_waits_for_ack``, ``link_resync_void_data``,
+       ``link_tag_reuse_across_tx_reset``, ``link_nak_cancelled_by_resync``,
+       ``link_lost_nak``, ``link_link_reset_repeated``
+     - the steps of the Directed tests table in the protocol models note,
+       with jobs of one ``DATA`` frame cut from ``text_6k_l1_raw`` and
+       ``csv_8k_l6_raw`` where the model gives 1 to 512 output bytes
+     - the outcomes of that table, and the acknowledge of every
+       ``RESYNC_ACK`` against the frames that were lost
+   * - ``link_asic_resync``
+     - the ASIC's descriptor is lost and the ASIC sends ``RESYNC`` at once
+     - the core's ``RESYNC_ACK`` repeats the number and acknowledges below
+       the lost descriptor, which runs when sent again
+   * - ``clock_loss``, ``clock_loss_long``
+     - 11 storage streams, after 60 us the forwarded clock stopped for
+       100 us (2 ms in ``clock_loss_long``, outside CI), back at a new phase
+       with new lane skews
+     - every job whose descriptor the FPGA had acknowledged and whose input
+       was not all sent ends with exactly one ``LINK_ERROR``. ``ID``,
+       ``JOBS_DONE`` and ``CLOCK_STATUS`` answer during the loss and
+       ``RX_RELOCKS`` gives the bridge error, all answer after it,
+       ``RX_RELOCKS`` counts one more and the link-lost interrupt is set.
+       Link up both ways within 1 ms of the clock's return.
+   * - ``framing_loss``
+     - as ``clock_loss``, with the frame lane inverted until the receiver
+       drops, then restored
+     - as ``clock_loss``, ``RX_RELOCKS`` answering throughout
    * - ``stream``
      - one stream named by ``--stream``, one job
      - cycles, used by the planted fault
@@ -149,8 +189,120 @@ Scenarios
 Results
 -------
 
-Latest run
-~~~~~~~~~~
+Link rules and losses
+~~~~~~~~~~~~~~~~~~~~~
+
+At 7befa45 the CI set passes 26 of 26. ``make top-sim`` took 2 min 23 s
+with its build on two cores, 77 s of it for the scenarios, beside a
+synthesis run. ``make -C tests/top loss`` passes all three losses with seeds
+1 to 4, 12 of 12 in 42 s on four cores.
+
+We ran the same testbench on the RTL of 00433c4, before the core followed
+rules L1 to L8 (``RTL_ROOT``). Each scenario that fails there fails on the
+missing rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Scenario
+     - At 00433c4
+     - At 7befa45
+   * - ``link_tag_reuse_across_tx_reset``
+     - the first job's status, voided at the tx reset, is sent again into
+       the reused tag: ``tag 1: STATUS OK for 511 output bytes with 0
+       received``
+     - pass, the descriptor's acknowledge frees the tag during the wait
+   * - ``link_nak_cancelled_by_resync``
+     - a DATA frame the ASIC had taken is voided, ``error RESET_ERROR,
+       model OK``
+     - pass, ``RESYNC_ACK`` acknowledges it
+   * - ``link_lost_nak``
+     - the duplicates go unanswered, ``time-out after 10 us waiting for the
+       ASIC's retain buffer to empty``
+     - pass, an ``ACK`` 0.4 us after the second replay
+   * - ``link_link_reset_repeated``, ``reset_core``
+     - ``LINK_RESET`` carries epoch 0 every time, so the ASIC takes the one
+       after the core reset for a repeat and every open job hangs
+     - pass, epochs 2 and 3 after one and two core resets
+   * - ``link_asic_resync``
+     - ``RESYNC`` is never answered, the job never ends
+     - pass
+   * - the other 20
+     - pass
+     - pass
+
+``link_status_waits_for_ack``, ``link_resync_void_data`` and the losses pass
+on both, because their rules were in before. Their checks fail on planted
+faults instead (``make -C tests/top planted-checks planted-link``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Planted fault
+     - Scenarios
+     - First failure
+   * - a status that does not wait for its data's acknowledge
+       (``tests/plants.py status_early``)
+     - ``smoke``, ``link_status_waits_for_ack``
+     - ``tag 3: STATUS before its DATA frame seq 16 was acknowledged``
+   * - the status of a job with ``end`` sent twice (``status_twice``)
+     - ``smoke``
+     - ``text_6k_l1_raw part 0 tag 1: 2 statuses``
+   * - ASIC acknowledge moved by ``RESYNC``
+     - ``link_resync_void_data``
+     - ``tag 1: STATUS OK for 511 output bytes with 0 received``
+   * - ASIC sends its owed ``nak`` after ``RESYNC``
+     - ``link_nak_cancelled_by_resync``
+     - ``a nak for 1 left after the RESYNC``
+   * - ASIC acts on every ``LINK_RESET``
+     - ``link_link_reset_repeated``
+     - ``the ASIC did not act on exactly one of the two LINK_RESETs``, then
+       ``acknowledge 2 outside the window 0 to 0``
+
+The runner's ``--expect-message`` makes each planted run pass only when a
+``FAIL`` line from the intended check appears, so a crash or another check
+does not count.
+
+Relock after a loss, at 7befa45. The receiver drops 0.74 us after the clock
+stops and 0.26 us after the frame lane is inverted. The times barely move
+with the seed, because the delay sweep has a fixed length and the clock
+check retries on a 10 us grid:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Scenario, seeds 1 to 4
+     - Receiver locked
+     - Link up both ways
+     - Jobs with ``LINK_ERROR``
+   * - ``clock_loss`` (100 us)
+     - 80.5 to 80.6 us
+     - 80.8 us
+     - 4, 4, 3, 3
+   * - ``clock_loss_long`` (2 ms)
+     - 71.0 us
+     - 71.2 to 71.3 us
+     - 4, 4, 3, 3
+   * - ``framing_loss``
+     - 72.8 us
+     - 73.1 us
+     - 4, 4, 3, 3
+
+::
+
+  registers during the loss: ID 0x48494641 status 0, JOBS_DONE 3 status 0, CLOCK_STATUS 0x07 status 0, RX_RELOCKS 0xDEAD0002 status 1
+  relock: receiver locked 80.5 us and link up both ways 80.8 us after the clock's return
+  registers after the relock: ID 0x48494641 status 0, JOBS_DONE 3 status 0, CLOCK_STATUS 0x7F status 0, RX_RELOCKS 0x00000002 status 0
+
+A job whose input was all acknowledged at the loss goes on to its model
+verdict, as the specification's Resets table has it for an rx reset. Seeds
+3 and 4 have one such job, and it ends ``OK``.
+
+Run at 491e00e
+~~~~~~~~~~~~~~
 
 At 491e00e (RTL as at f153bef) every scenario of the CI set passes, 17 of
 17, and ``tests/known_misses.tsv`` lists none. The fixes since the run
@@ -389,11 +541,15 @@ Not checked
   ``SOFT_RESET`` write that ends the reset is itself a frame, so the SPI port
   cannot do better. The first-cycle access is tested at the bridge ports
   (see the unit test record).
-* The status-before-acknowledge and one-status checks have not been seen to
-  fail, because no run has produced such a fault.
 * The ASIC receiver never lost lock on a tx reset in these runs, so the
   retraining path of R16 on the ASIC side ran only at power-up.
-* Loss of the forwarded clock, ``out_limit``, variant B and the descriptor
-  log contents are not exercised.
+* ``out_limit``, variant B and the descriptor log contents are not
+  exercised.
+* A loss of the forwarded clock during training, a second loss before the
+  relock, and a tx reset during the wait for ``RESYNC_ACK`` are not run.
+* The core's answer to an inbound ``RESYNC`` is run with one lost
+  descriptor only. A ``nak`` it owes when the ``RESYNC`` arrives (rule L6 on
+  the core's side) is not reached, because its ``nak`` leaves within a few
+  cycles.
 * No steady-state rate run with four engines busy throughout has been
   made, so the 720 MB/s figure is not yet shown in Verilator.

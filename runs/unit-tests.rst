@@ -240,6 +240,43 @@ run that the exit status alone had passed.
      - ``make sim``
      - pass, 10 scenarios in each variant
 
+Trained taps in the link loopback
+---------------------------------
+
+Commit: 6556b99
+
+The loopback printed each near lane's tap without checking it, and a
+receiver that gave every lane the same tap had passed. The testbench now
+times every near lane's edges against the forwarded clock at the pins (the
+circular mean over some 18,000 edges) and requires the tap that the
+``DELAYF`` holds to put the delayed edges within 50 ps, two taps, of half a
+bit from the sampling edges. ``RX_LANE_DELAY`` must report that tap. The
+check runs at the first lock and after the relock that follows the clock
+loss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Receiver
+     - Result
+   * - as committed, seeds 1, 3 and 4
+     - pass, every lane 1 to 22 ps from the eye centre
+   * - every lane on one tap (``make -C tests/unit/link_loop planted``,
+       ``tests/plants.py same_tap``), seed 3
+     - links up and passes every other check, fails 12 tap checks (six
+       lanes at first lock, six after the relock)
+   * - the same, seeds 1, 2 and 5
+     - the link never comes up (``FAIL: link not up in time``), because a
+       lane samples on its edges
+
+From the planted run on seed 3::
+
+  FAIL near lane 0 at first lock: tap 83 samples 799 ps from the eye centre, more than 50
+  FAIL near lane 1 at first lock: tap 83 samples -219 ps from the eye centre, more than 50
+
+The planted run takes under a minute with its build and is not in CI.
+
 Not checked
 -----------
 
@@ -386,10 +423,53 @@ twice, and its read data is no longer reset. Both parts then pass on seeds 1
 and 2, ``first`` with 1,096 checks and ``mid`` with 2,538, and the row left
 ``tests/known_misses.tsv``.
 
+A model for each domain
+-----------------------
+
+Commit: 48f9865
+
+Until then one register block served every domain, each word holding
+``0xA00d0000`` plus its offset and answering 1 to 4 cycles after its
+request. ``bridge_maps`` now gives each domain the map of the interface
+note: its listed words with values that no other domain's word holds,
+``LOG_INDEX`` the only writable word, zero and ignored writes elsewhere in
+the page. Each domain answers with its own latency: the core in 2 core
+cycles (its registered port), the SDRAM domain in 2 cycles or, for
+``LOG_WORD``, 8 to 24 cycles of a log fetch, and rx and tx in one cycle.
+Each block flags a request for another domain's page, and the run reads
+every word of every page once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Run (seeds 1 and 2)
+     - Checks
+     - Result
+   * - ``first``
+     - 1,608
+     - pass
+   * - ``mid``
+     - 3,050
+     - pass
+   * - ``first`` with the rx and tx answers swapped in ``spi_regs``
+       (``make -C tests/unit/reg_bridge planted``, seed 1)
+     - 77 failed
+     - ``FAIL read with the domain running: rx read 00000000 status 00,
+       expected 582b7fa6``
+
+We also ran the test of 00433c4 on the same swapped bridge. It fails 77
+checks too, because its values already carried the domain number, so it did
+catch a swap of answers. What it could not see is a bridge that is right
+only for the old model's shape: the core's words above ``0x043C``, a log
+fetch that takes longer than four cycles, or a request that reaches the
+right port with another domain's page.
+
 Not checked
 -----------
 
 * The real register blocks of each domain, which stand behind the ports in
-  the top-level testbench. Here one register model serves every domain.
+  the top-level testbench. The models here follow their maps and latencies,
+  with fixed values in place of the counters.
 * SPI clocks below 6.25 MHz, where a read's answer is sampled later.
 * A reset of the mgmt domain during an access.
