@@ -250,6 +250,10 @@ faults instead (``make -C tests/top planted-checks planted-link``):
    * - the status of a job with ``end`` sent twice (``status_twice``)
      - ``smoke``
      - ``text_6k_l1_raw part 0 tag 1: 2 statuses``
+   * - a loss of the receiver cuts no job (``no_cut``)
+     - ``clock_loss``
+     - ``text_48k_l9_gzip part 0 tag 3: error OK, the link event requires
+       LINK_ERROR``
    * - ASIC acknowledge moved by ``RESYNC``
      - ``link_resync_void_data``
      - ``tag 1: STATUS OK for 511 output bytes with 0 received``
@@ -264,6 +268,10 @@ faults instead (``make -C tests/top planted-checks planted-link``):
 The runner's ``--expect-message`` makes each planted run pass only when a
 ``FAIL`` line from the intended check appears, so a crash or another check
 does not count.
+
+The relock-time check and the register checks of the loss scenarios have
+not been seen to fail. A receiver slow enough to miss 1 ms would already
+fail the bring-up check of every scenario.
 
 Relock after a loss, at 7befa45. The receiver drops 0.74 us after the clock
 stops and 0.26 us after the frame lane is inverted. The times barely move

@@ -19,6 +19,12 @@ PLANTS = {
         "send_ptr   <= rewind || void_event ? release_ptr : send_ptr;",
         "the status of a job that releases its engine is sent twice",
     ),
+    "no_cut": (
+        "rtl/core/hi_core.sv",
+        "assign cut = rx_lost_q || (rx_up_qq && !rx_up_q);",
+        "assign cut = 1'b0;",
+        "a loss of the receiver cuts no job",
+    ),
     "same_tap": (
         "rtl/shell/link_rx_train.sv",
         "lane_tap <= {7'(best_start[0] + best_length[0][7:1]), lane_tap[NL-1:1]};",

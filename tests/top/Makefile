@@ -69,19 +69,21 @@ planted: $(SIM)
 	  --jobs 1 --seed $(SEED) --stream $(PLANT_STREAM) --plant --expect-fail stream
 
 # Each check must fail on a copy of the design that breaks its rule: the status-before-acknowledge
-# check on a status that does not wait, the one-status check on a status sent twice.
+# check on a status that does not wait, the one-status check on a status sent twice, and the loss
+# scenario's LINK_ERROR check on a core that cuts no job.
 PLANT_SIM = $(BUILD)/plant_$(1)/obj/Vtb_top
 PLANT_RUN = python3 $(CURDIR)/run_scenarios.py --sim $(call PLANT_SIM,$(1)) --manifest $(CORPUS)/manifest.tsv \
 	  --log-dir $(BUILD)/plant_$(1)/logs --jobs $(JOBS) --seed $(SEED) --expect-fail --expect-message '$(2)' $(3)
 
 planted-checks:
-	for plant in status_early status_twice; do \
+	for plant in status_early status_twice no_cut; do \
 	  python3 $(ROOT)/tests/plants.py --root $(RTL_ROOT) --out $(BUILD)/plant_$$plant $$plant && \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD)/plant_$$plant RTL_ROOT=$(BUILD)/plant_$$plant MODEL=$(MODEL) \
 	    $(BUILD)/plant_$$plant/obj/Vtb_top || exit 1; \
 	done
 	$(call PLANT_RUN,status_early,STATUS before its DATA frame,smoke link_status_waits_for_ack)
 	$(call PLANT_RUN,status_twice,: 2 statuses$$,smoke)
+	$(call PLANT_RUN,no_cut,the link event requires LINK_ERROR,clock_loss)
 
 # Each link scenario must fail on an ASIC model that breaks the rule of its own end.
 planted-link: $(SIM)
