@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Copy the RTL and plant one named fault in the copy, for a test that must be seen to fail on it."""
 import argparse
 import os
 import shutil
 import sys
 
+# Faults planted in a copy of the RTL, for a test that must be seen to fail on each.
 # name: (file, original text, planted text, what the fault does)
 PLANTS = {
     "status_early": (
