@@ -70,6 +70,11 @@ unit: corpus refmodel
 top-sim: corpus refmodel
 	$(MAKE) -C tests/top BUILD=$(abspath $(BUILD))/top
 
+# RATE RUNS (outside CI)
+.PHONY: rate-engine
+rate-engine: corpus-full refmodel
+	$(MAKE) -C tests/rate engine BUILD=$(abspath $(BUILD))/rate
+
 # FOUR-STATE RUN (Icarus)
 fourstate:
 	$(MAKE) -C tests/fourstate BUILD=$(abspath $(BUILD))/fourstate
