@@ -34,15 +34,7 @@ struct RtlResult {
   bool timeout = false;
 };
 
-template <typename Wide>
-uint64_t bits(const Wide& word, int low, int width) {
-  uint64_t value = 0;
-  for (int i = 0; i < width; i++) {
-    int bit = low + i;
-    value |= uint64_t((word[bit / 32] >> (bit % 32)) & 1) << i;
-  }
-  return value;
-}
+uint8_t out_byte(const VlWide<4>& data, int index) { return uint8_t(data[index / 4] >> (8 * (index % 4))); }
 
 class Bench {
  public:
@@ -106,15 +98,15 @@ class Bench {
       result.held += dut_->copier_held;
       if (dut_->out_valid && dut_->out_ready) {
         for (int i = 0; i < dut_->out_bytes && i < 16; i++)
-          result.output.push_back(uint8_t(bits(dut_->out_data, 8 * i, 8)));
+          result.output.push_back(out_byte(dut_->out_data, i));
       }
       if (dut_->st_valid && dut_->st_ready) {
-        result.error = int(bits(dut_->st, 0, 8));
-        result.stream_end = bits(dut_->st, 8, 1);
-        result.bytes_in = uint32_t(bits(dut_->st, 10, 32));
-        result.bytes_out = uint32_t(bits(dut_->st, 42, 32));
-        result.check = uint32_t(bits(dut_->st, 74, 32));
-        result.cycles = uint32_t(bits(dut_->st, 106, 32));
+        result.error = dut_->st_error;
+        result.stream_end = dut_->st_stream_end;
+        result.bytes_in = dut_->st_bytes_in;
+        result.bytes_out = dut_->st_bytes_out;
+        result.check = dut_->st_check;
+        result.cycles = dut_->st_cycles;
         tick();
         break;
       }

@@ -25,15 +25,21 @@ module tb_engine_rate
 
   output logic           st_valid,
   input  logic           st_ready,
-  output engine_status_t st,
+  output logic [7:0]     st_error,
+  output logic           st_stream_end,
+  output logic [31:0]    st_bytes_in,
+  output logic [31:0]    st_bytes_out,
+  output logic [31:0]    st_check,
+  output logic [31:0]    st_cycles,
 
   output logic           copier_take,     // bytes leave the copier this cycle
   output logic           copier_held      // the copier waits on framing
 );
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [12:0] in_room;
-  logic        busy;
+  logic [12:0]    in_room;
+  logic           busy;
+  engine_status_t st;
   /* verilator lint_on UNUSEDSIGNAL */
 
   engine #(.ENGINE_ID(0)) dut (
@@ -47,6 +53,13 @@ module tb_engine_rate
     .abort_code    (8'd0),
     .busy
   );
+
+  assign st_error      = st.error;
+  assign st_stream_end = st.stream_end;
+  assign st_bytes_in   = st.bytes_in;
+  assign st_bytes_out  = st.bytes_out;
+  assign st_check      = st.check;
+  assign st_cycles     = st.cycles;
 
   assign copier_take = dut.copy_valid && dut.copy_ready && dut.copy_count != 4'd0;
   assign copier_held = dut.copy_valid && !dut.copy_ready;
