@@ -257,6 +257,7 @@ void AsicLink::inbound_word(uint32_t& data, uint8_t& frame) {
   if (wire_at_ == 0) frame = 0xF;
   for (int j = 0; j < 3; j++) data |= uint32_t(wire_[wire_at_ + j]) << (8 * j);
   wire_at_ += 3;
+  stats.wire_bytes_sent += 3;
 }
 
 // RECEIVE
@@ -275,6 +276,7 @@ void AsicLink::outbound_pattern(int kind) {
 }
 
 void AsicLink::outbound_word(const uint8_t* bytes, uint8_t frame) {
+  if (frame == 0xF || (frame == 0 && rx_in_frame_)) stats.wire_bytes_received += 6;
   if (frame == 0xF) {
     if (rx_in_frame_) stats.crc_drops++;
     rx_buffer_.assign(bytes, bytes + 6);

@@ -76,6 +76,7 @@ struct LinkStats {
   uint64_t replays = 0, timeouts = 0, resyncs = 0, link_resets = 0, link_resets_ignored = 0;
   uint64_t duplicates = 0, acks_owed = 0, own_resyncs = 0, stale_acks = 0;
   uint64_t corrupt_sent[6] = {}, corrupt_received[6] = {};
+  uint64_t wire_bytes_sent = 0, wire_bytes_received = 0;  // frame words, padding included
   int last_reset_reason = -1;
   int last_reset_epoch = -1;
 };

@@ -1307,6 +1307,11 @@ std::vector<Scenario> scenarios() {
   };
 }
 
+// Scenarios that another bench compiles into this harness from its own file
+#ifdef TB_MORE_SCENARIOS
+#include TB_MORE_SCENARIOS
+#endif
+
 int usage() {
   std::printf("usage: Vtb_top --scenario NAME --manifest FILE [--seed N] [--limit-us N] [--trace] [--plant]\n"
               "               [--asic-fault ack-follows-expected|nak-after-resync|no-epoch]\n"
@@ -1349,6 +1354,9 @@ int main(int argc, char** argv) {
 
   std::setvbuf(stdout, nullptr, _IOLBF, 0);
   auto all = scenarios();
+#ifdef TB_MORE_SCENARIOS
+  add_more_scenarios(all);
+#endif
   if (options.list) {
     for (auto& scenario : all) std::printf("%-12s %s\n", scenario.name, scenario.checks);
     return 0;
