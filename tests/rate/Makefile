@@ -77,14 +77,14 @@ engine-planted: $(ENGINE_SIM)
 	@echo "planted faults caught: output byte, cycles outside the tolerance, rate below the floor"
 
 # STEADY STATE OF VARIANT A
-# The run takes about 13 minutes on one core. Its figures are the lines the
+# The run takes about 12 minutes on one core. Its figures are the lines the
 # scenario prints after the job list.
 SEED ?= 1
 
 top-a: $(TOP_SIM)
 	status=0; python3 $(TOP_DIR)/run_scenarios.py --sim $(TOP_SIM) --manifest $(FULL)/manifest.tsv \
 	  --log-dir $(BUILD)/top --jobs 1 --seed $(SEED) --wall-limit 86400 --sim-limit-us 0 steady || status=$$?; \
-	  grep -E "^(steady|engine [0-9]|inbound|outbound|link|FAIL)" $(BUILD)/top/steady.log | head -40 \
+	  grep -E "^(steady|engine [0-9]|output by|inbound|outbound|link|FAIL)" $(BUILD)/top/steady.log | head -40 \
 	  | tee $(BUILD)/top/steady_summary.txt; exit $$status
 
 # With two outbound frames of credit the scenario must miss the bar.
