@@ -19,7 +19,7 @@ TOP_TB     := $(TOP_DIR)/tb_top.sv $(TOP_DIR)/tb_main.cpp $(TOP_DIR)/asic_link.c
 TOP_SIM    := $(BUILD)/top_obj/Vtb_top
 ENGINE_PKG := $(ROOT)/rtl/pkg/hi_pkg.sv $(sort $(wildcard $(ROOT)/rtl/engine/*_pkg.sv))
 ENGINE_SRC := $(ENGINE_PKG) $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) \
-              $(filter-out $(ENGINE_PKG),$(sort $(wildcard $(ROOT)/rtl/engine/*.sv)))
+              $(filter-out $(ENGINE_PKG),$(sort $(wildcard $(ROOT)/rtl/engine/*.sv))) $(PRIM_SRC)
 ENGINE_SIM := $(BUILD)/engine_obj/Vtb_engine_rate
 
 .PHONY: all engine engine-planted top-a top-a-planted clean
