@@ -1,7 +1,8 @@
 Rate runs
 =========
 
-Commit: 4ac41bf, with the RTL as at 2566c03.
+Commit: ee08339, with the RTL as at 1b3f240. Both runs gave the same
+figures with the RTL as at 2566c03.
 
 Two Verilator runs measure the rate of the RTL. The engine run puts every
 stream of the full corpus through one engine, with nothing else in the way,
@@ -150,7 +151,7 @@ Steady state of variant A
 
 ``make rate-a`` builds the top-level testbench of ``tests/top`` with the
 ``steady`` scenario of ``tests/rate/top_steady.h`` compiled in, and runs it
-once with seed 1: 58.2 ms of simulated time in 686 s of wall time on one
+with seed 1: 58.2 ms of simulated time in 690 to 860 s of wall time on one
 core. The image is ``hi_top`` with ``VARIANT`` 0, and the ASIC model drives
 and samples the LVDS lanes bit by bit with its skew, drift and jitter.
 
