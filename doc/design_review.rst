@@ -31,8 +31,9 @@ loop, in which the loop holds the table read and the address select only.
        the engine that holds it. Saves and restores are separate queue
        entries, and a restore is eligible only after its stream's save.
      - the swap protocol model reaches this order and is free of deadlock
-       (``make model``). The B top-level test needs the context manager.
-     - model passes, RTL open
+       (``make model``). ``swap_r1_order`` replays it in B: S:J2 waits for
+       E0, E1 saves U and takes T:L1.
+     - closed
    * - R2
      - A fixed-code distance of 32,768 consumes 18 bits and a 15-bit dynamic
        distance code with 13 extra bits consumes 28, beyond a 16-way shifter.
@@ -115,21 +116,26 @@ loop, in which the loop holds the table read and the address select only.
      - medium
      - A resuming stream's tables are rebuilt during its restore, from a
        valid record only, while the engine is stalled (R21).
-     - not built (variant B)
-     - open
+     - every restore of the B scenarios rebuilds in its held engine only, and
+       every job's cycles stay within the bound. ``swap_restore_waits_for_save``
+       sends S:J2 during S's save, and its restore starts after the save.
+     - closed
    * - R11
      - A job that ends inside a dynamic header cannot resume.
      - medium
      - The state record holds the partial header.
-     - not built (variant B)
-     - open
+     - ``b_header_cut`` cuts a job inside a dynamic header's counts, its code
+       length code lengths and its code length symbols, and each resumes on
+       another engine after a swap, byte for byte.
+     - closed
    * - R12
      - The context FIFOs on the sdram clock lie outside the closed shell.
      - medium
      - The crossing FIFOs belong to the shell's SDRAM controller, with
        core-side ports in both variants.
      - the context FIFOs are in ``sdram_ctrl`` in both variants and the
-       crossing list is written. The routed bounds are not checked.
+       crossing list is written. Every B scenario moves its contexts through
+       them, the shell unchanged. The routed bounds are not checked.
      - partly closed
    * - R13
      - Job 5's last 1 KB waits for outbound credit while its success status
@@ -142,7 +148,8 @@ loop, in which the loop holds the table read and the address select only.
      - the link protocol model checks that no ``OK`` status precedes its
        data. ``link_status_waits_for_ack``, ``link_resync_void_data`` and
        ``reset_tx`` pass with the core waiting for ``RESYNC_ACK``, and the
-       testbench's check fails on a copy that does not wait.
+       testbench's check fails on a copy that does not wait. The B
+       scenarios apply the same check.
      - closed
    * - R14
      - In B an sdram reset or PLL loss longer than the 64 ms refresh period
@@ -151,9 +158,12 @@ loop, in which the loop holds the table read and the address select only.
      - high
      - On any sdram reset, PLL loss or missed refresh every stream whose
        context is in SDRAM is failed.
-     - the SDRAM model decays unrefreshed rows and ``sdram_ctrl`` raises
-       ``ctx_lost``. The stream failing belongs to the context manager.
-     - open (variant B)
+     - ``swap_sdram_reset_fails_suspended`` holds the sdram domain in reset
+       past the SDRAM model's decay time with S suspended, and again during
+       T's restore, ``b_sdram_reset_saving`` during a save, and the context
+       manager's unit test a missed refresh. A loss of the PLL's lock is not
+       simulated, though it acts through the same sdram reset.
+     - closed
    * - R15
      - An rx reset clears the crossing FIFO after a descriptor's frame was
        acknowledged, so the job is never opened. Or the job is opened, the
@@ -219,9 +229,9 @@ loop, in which the loop holds the table read and the address select only.
      - medium
      - A pre-build starts only while the engine is stalled for its restore,
        and the builder asserts that a build request finds it idle.
-     - the builder's assertion is in place. The B test needs the context
-       manager.
-     - open (variant B)
+     - the builder's assertion is in place and stays silent in every restore
+       of the B scenarios, 256 of them in ``b_streams_256``.
+     - closed
    * - D1
      - The root, distance and long tables of two sets sit on different EBR
        outputs, so each count passes a select of up to six sources before
@@ -245,8 +255,11 @@ loop, in which the loop holds the table read and the address select only.
      - The pending length and the table of the next lookup are stream state
        that the next job resumes from, and fields of the state record.
      - decode core unit test cutting a job inside the distance code and
-       inside its extra bits (A). The B swap test needs the context manager.
-     - open
+       inside its extra bits (A). In B ``b_distance_cut`` cuts two unpaired
+       matches inside the distance code and two inside its extra bits, and
+       each resumes with its pending distance on another engine, byte for
+       byte.
+     - B closed, A open
    * - D3
      - In the one-lookup-every-two-cycles mode the table outputs still show
        the last entry in the idle cycle, so the select adds its count again

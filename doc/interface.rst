@@ -642,6 +642,45 @@ status left. ``spi_miso`` is released within three mgmt cycles of
      - ``ENGINE_BYTES_IN[e]``, ``ENGINE_BYTES_OUT[e]``, ``ENGINE_CYCLES[e]``, ``ENGINE_STATE[e]``
      - 0
      - per engine, in that order
+   * - 0x0500
+     - core
+     - ``CTX_SAVES``
+     - 0
+     - B only: saves completed, lost ones not counted
+   * - 0x0504
+     - core
+     - ``CTX_RESTORES``
+     - 0
+     - B only: restores completed, the engine's tables rebuilt
+   * - 0x0508
+     - core
+     - ``CTX_LOSSES``
+     - 0
+     - B only: losses of the SDRAM's contents (``ctx_lost``) since the
+       core reset
+   * - 0x050C
+     - core
+     - ``CTX_STATUS``
+     - 0
+     - B only: bits 3:0 queue entries, 4 transfer running, 5 transfer running
+       without its engine, 6 table being swept, 7 queue head not eligible,
+       10:8 engines waiting for a save, 14:12 engines waiting for a restore
+   * - 0x0510
+     - core
+     - ``STREAM_SELECT``
+     - 0
+     - B only: stream whose entry ``STREAM_ENTRY`` reads, bits 7:0
+   * - 0x0514
+     - core
+     - ``STREAM_ENTRY``
+     - 0
+     - B only: the selected stream's entry, bits 2:0 state (0 idle, 1
+       active, 2 saving, 3 suspended, 4 restoring, 5 failed), 4:3 engine, 17:5
+       saved window in 8-byte beats, 18 record valid
+
+In A the addresses from 0x0500 read zero. The core registers of B clear with
+a core reset and with a peer's ``LINK_RESET``, which also clears the stream
+table.
 
 Where requests meet
 -------------------
@@ -671,3 +710,45 @@ Where requests meet
    * - a ``nak`` and a cumulative acknowledge in one frame
      - the acknowledge frees frames before ``ack`` and the replay starts
        at ``ack``
+
+In B the engines and the context manager add the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - two jobs of one stream
+     - they run in descriptor order on the engine that holds the stream,
+       even while it is saving or restoring it, and never on another engine
+   * - a job of a stream being saved
+     - the job waits until the save is complete, and the stream is then
+       restored into the first engine that is free or holds an idle stream
+   * - two streams and one engine
+     - an engine that holds an idle stream is given to a waiting stream. The
+       held stream is saved first, or failed without a save when it has
+       failed. The new stream's jobs wait for the save.
+   * - a save and a restore on one engine
+     - the save first, in arrival order, and the restore only once the
+       stream it loads is suspended with a valid record
+   * - a job with ``start`` and a suspended or failed stream
+     - the record is dropped and the stream starts afresh on the engine it
+       is bound to. On an active, saving or restoring stream the job waits
+       like any other.
+   * - a job without ``start`` and an idle or failed stream that no engine
+       holds
+     - the job ends at once with ``STREAM_FAILED`` and engine 255. A failed
+       stream that its engine still holds has the job ended there, as in A.
+   * - an SDRAM loss and a suspended, saving or restoring stream
+     - the stream fails. Its next job ends with ``STREAM_FAILED`` and engine
+       255, or, when the job had an engine waiting for its restore, with
+       ``RESET_ERROR`` from that engine, its later jobs then with
+       ``STREAM_FAILED``. A job with ``start`` runs.
+   * - an SDRAM loss and an engine waiting for its old stream's save
+     - the engine starts its new stream, and the old stream fails
+   * - a core reset or a peer's ``LINK_RESET`` and a swap
+     - every open job ends, every stream is idle, and no beat of the swap
+       reaches a later transfer
+   * - a ``STREAM_ENTRY`` read and a change of that entry
+     - the entry before or after the change, free

@@ -722,21 +722,122 @@ map and reset values are in the interface note.
 Context manager
 ---------------
 
-Variant B only. The stream table (256 entries in EBR) holds each stream's
-state (idle, active on engine k, saving, suspended, restoring, failed) and
-its SDRAM slot. A job of a stream that is active, saving or restoring is
-bound only to the engine that holds the stream, or waits. A stream is
-suspended when its current job's input ends and the next job for that
-engine belongs to another stream. Saves and restores are separate queue
-entries served one at a time in arrival order, and a restore becomes
-eligible only when its stream's save is complete and its record is valid. A
-resuming stream's tables are rebuilt during its restore, while its engine is
-stalled.
+Variant B only. Three engines serve 256 streams, and a stream that has no
+engine keeps its window and decoder state in its own SDRAM slot. The context
+manager (``context_mgr``) holds the stream table, the context queue and the
+path to the SDRAM controller's context FIFOs, and answers the dispatcher's
+bindings.
+
+Binding
+~~~~~~~
+
+The dispatcher binds as in A: a stream is bound to one engine, and every job
+of a stream that an engine holds goes to that engine, in descriptor order,
+whether the engine runs it, holds it idle or is swapping it in. In B a stream
+stays bound after its job ends. An engine whose stream is idle (its jobs
+have all ended, none is queued for it and its job slots are empty) can be
+given to a stream that waits for an engine. An unbound engine goes first.
+Every binding is put to the context manager, which answers from the stream's
+entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Stream state
+     - Head job
+     - Answer
+   * - idle, failed
+     - without ``start``
+     - drain: the stream's jobs end at once with ``STREAM_FAILED`` until a
+       job with ``start``
+   * - idle, or suspended or failed
+     - any, or with ``start``
+     - taken: the stream starts afresh on the engine, and an old record is
+       dropped
+   * - suspended
+     - without ``start``
+     - taken: the stream is restored into the engine
+   * - saving
+     - any
+     - wait: the binding is tried again when a save completes, or after
+       256 cycles
+
+When the engine held another stream, that stream is saved first (saving),
+or failed without a save when its engine or the dispatcher has failed it.
+The engine takes no job until its swap is done: a fresh stream waits for the
+old stream's save, a restored one for its own restore. A job with ``end``
+releases the engine once its status is sent, and the stream becomes idle
+without a save.
+
+Stream table and queue
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table holds 256 entries of 19 bits in one EBR: the state (idle, active,
+saving, suspended, restoring, failed), the engine of an active, saving or
+restoring stream, a valid flag for the record in SDRAM and the saved
+window's length in 8-byte beats. Stream ``s`` uses slot ``s``. One operation
+reads and writes the table at a time, and a register read of an entry waits
+at most for one operation, so it is answered within the bridge timeout.
+
+The context queue holds up to eight entries, a save and a restore for every
+engine at most. Its oldest entry is served alone: a save once its stream is
+saving from that engine, a restore once its stream is restoring into that
+engine with a valid record. The next entry waits for a save's completion, so
+the stream is suspended before anything behind it starts. An entry that is
+not eligible stays at the head, which the rules never allow (S5), and a
+simulation assertion stops on it.
+
+Transfers
+~~~~~~~~~
+
+An entry moves the record and then the window, each with one command to the
+controller, through register slices into the shell's context FIFOs. A save
+streams the engine's beats to the write FIFO, and a restore the read FIFO's
+beats to the engine.
+
+* A save reads the record from the engine's registers and the decode core's
+  run lists, then the valid window from the copier's banks, oldest byte
+  first, 8 bytes a beat.
+* A restore clears the engine's units, loads the record and rebuilds the
+  tables through the builder's own inputs: the fixed code first when a set
+  held it, then the header lengths and the runs of the block, then the
+  build of a dynamic or fixed block. Meanwhile the copier takes the window
+  back as literals with its output dropped, so its positions and its
+  40-byte ring follow. The decode core waits in ``S_IDLE`` until the tables
+  are in use and then resumes at its cut.
+
+A long stream moves 32 KB and 576 bytes each way. A save and a restore move
+about 450 MB/s, so a full window's swap stalls its engine for about 150 us
+(context manager record). A restore's table builds overlap its window.
+
+Losses
+~~~~~~
+
+``ctx_lost`` marks an sdram reset, a loss of the SDRAM PLL's lock or a missed
+refresh. The context manager then fails every saving, suspended and
+restoring stream and empties the queue. An engine that waited for the save
+of its old stream starts its fresh stream. An engine that waited for a
+restore drops it: the stream's next job ends with ``RESET_ERROR``, and later
+ones with ``STREAM_FAILED`` until a job with ``start``.
+
+A transfer that the loss finds running ends at once when its crossing FIFOs
+were reset, since the command FIFO is never full and a command FIFO that is
+not ready has been reset. Otherwise it runs to its end without the engine,
+writing zeros and dropping read beats, so the controller finishes the
+commands it took. A core reset clears the table, and a peer's
+``LINK_RESET`` clears it too while a transfer in flight runs to its end in
+the same way.
 
 State record
 ~~~~~~~~~~~~
 
-The record holds the decoder state at a symbol boundary.
+The record holds the decoder's state at a cut, where the decode core waits
+for input with nothing in flight. Beats 0 to 7 hold the fields below, beats 8
+to 65 the literal/length run list and beats 66 to 71 the distance run list,
+five runs of 12 bits a beat, so the record is 72 beats (576 bytes). The runs
+are the builder's own lists, a value and a count each, which a restore plays
+back through the builder's run input.
 
 .. list-table::
    :header-rows: 1
@@ -746,40 +847,54 @@ The record holds the decoder state at a symbol boundary.
      - Bits
      - Meaning
    * - bit residue
-     - 64 + 7
-     - unconsumed bits of the last input word and their count
+     - 128 + 8
+     - unconsumed bits from the next one, and their count, at most 57
    * - block state
      - 4
-     - between blocks, stored, fixed, dynamic, in header, final done
-   * - stored bytes left
-     - 16
-     - stored block only
+     - block header next, code length code lengths, code length symbols,
+       dynamic, fixed, stored length, stored data, trailer, stream done
+   * - final block, stored bytes left
+     - 1 + 16
+     - the block is the stream's last, and the bytes left of a stored block
    * - pending match
      - 9 + 1
      - the length of a committed ``LEN`` whose distance is not yet decoded,
        and whether the next lookup reads the distance table
-   * - code lengths
-     - 316 x 4
-     - dynamic block, the lengths from which the tables are rebuilt
    * - partial header
-     - 5 + 5 + 4 + 57 + 9 + 2 + 8
-     - HLIT, HDIST, HCLEN, code length code lengths, lengths decoded so far,
-       the repeat state and its count
-   * - checksum
-     - 32 + 32
-     - Adler-32 or CRC-32, and the gzip length
-   * - byte counts
-     - 32 + 32
-     - input and output bytes of the stream
-   * - wrapper state
+     - 9 + 6 + 5 + 57 + 5 + 9 + 4
+     - HLIT + 257, HDIST + 1, HCLEN + 4, the code length code lengths, the
+       lengths read one at a time (zero in the rebuilt core), the code
+       lengths decoded so far and the length that code 16 repeats
+   * - run counts
+     - 9 + 6
+     - entries of the two run lists
+   * - trailer
+     - 2 + 64
+     - trailer words read so far, and the words
+   * - output count
      - 16
-     - wrapper, header parse position and flags
+     - the stream's output, saturated at 32,768, for ``DIST_TOO_FAR``
+   * - wrapper, fixed code
+     - 2 + 1
+     - the decode core's wrapper, and whether a table set holds the fixed
+       code
+   * - framing
+     - 2 + 1 + 1 + 5 + 8 + 4 + 16 + 1
+     - wrapper, failed and ended flags, the header field being parsed, its
+       saved byte, the gzip flags, the bytes left of a field, and whether
+       the CRC unit holds the gzip header's CRC
+   * - checksums
+     - 32 + 32
+     - CRC-32 (the gzip header's while it is parsed) and Adler-32
+   * - output bytes
+     - 32
+     - the stream's output, for the gzip length
    * - window fill
      - 16
      - valid window bytes, up to 32,768
 
-The record fits in 256 bytes. A save writes the valid part of the window and
-the record, so a long stream moves 32 KB out and 32 KB in on a swap.
+At a block boundary the run counts are zero. The stream's input byte count
+is not kept, since no check needs it.
 
 SDRAM map
 ~~~~~~~~~

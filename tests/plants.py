@@ -37,6 +37,42 @@ PLANTS = {
         ".dom_req(dom_req[d]), .dom_ack(dom_ack[d]), .dom_rdata(dom_rdata[d ^ (d >> 1)]));",
         "the rx port takes its read data from the tx domain and the tx port from the rx domain",
     ),
+    "keeps_suspended": (
+        "rtl/core/context_mgr.sv",
+        "assign in_sdram = read_entry.state inside {ST_SAVING, ST_SUSPENDED, ST_RESTORING};",
+        "assign in_sdram = read_entry.state inside {ST_SAVING, ST_RESTORING};",
+        "an SDRAM loss leaves suspended streams suspended",
+    ),
+    "r1_binding": (
+        "rtl/core/dispatch_ctrl.sv",
+        "hit[e] = bound[e] && bound_stream[e] == new_desc.stream;",
+        "hit[e] = bound[e] && bound_stream[e] == new_desc.stream && !CONTEXT;",
+        "in B a job of a stream that an engine holds is bound like one of an unbound stream",
+    ),
+    "pending_distance_lost": (
+        "rtl/engine/decode_core.sv",
+        "pending_distance <= ctx_request.state.pending_distance;",
+        "pending_distance <= 1'b0;",
+        "a restore forgets that the next lookup reads the distance table",
+    ),
+    "header_restarts": (
+        "rtl/engine/decode_core.sv",
+        "resume_symbols <= ctx_request.state.block == context_pkg::BLOCK_CL_SYMBOLS;",
+        "resume_symbols <= 1'b0;",
+        "a restore inside the code length symbols counts the lengths from zero again",
+    ),
+    "slice_kept": (
+        "rtl/engine/stream_framing.sv",
+        "assign slice_clear = rst || stream_reset || core_flush || ctx_load;",
+        "assign slice_clear = rst || stream_reset || core_flush;",
+        "a restore keeps bytes that an ended stream left in framing's input slice",
+    ),
+    "poison_uncleared": (
+        "rtl/engine/engine_context.sv",
+        "assign clear = clear_q || poison;",
+        "assign clear = clear_q;",
+        "a poison leaves the units as the dropped restore left them",
+    ),
 }
 
 

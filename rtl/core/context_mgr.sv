@@ -194,6 +194,10 @@ module context_mgr
   logic [1:0]  decided;
   logic        decided_restore, decided_save;
 
+  // the streams that a loss fails, whose context is in SDRAM
+  logic in_sdram;
+  assign in_sdram = read_entry.state inside {ST_SAVING, ST_SUSPENDED, ST_RESTORING};
+
   // reads are presented in the first step of an operation
   always_comb begin
     read_address = bind_stream;
@@ -215,10 +219,12 @@ module context_mgr
           table_write   = 1'b1;
           write_address = sweep_index;
           write_entry   = read_entry;
-          if (!sweep_loss || read_entry.state inside {ST_SAVING, ST_SUSPENDED, ST_RESTORING})
+          if (!sweep_loss) begin
             write_entry = '0;
-          if (sweep_loss && read_entry.state inside {ST_SAVING, ST_SUSPENDED, ST_RESTORING})
+          end else if (in_sdram) begin
+            write_entry       = '0;
             write_entry.state = ST_FAILED;
+          end
         end
       OP_BIND:
         if (step == 2'd1 && decided == BIND_TAKEN) begin
@@ -344,9 +350,12 @@ module context_mgr
             restore_moved <= '0;
             saved_pending <= 1'b0;
             head_stuck    <= 1'b0;
-            sweeping      <= 1'b1;
-            sweep_loss    <= 1'b1;
-            sweep_index   <= '0;
+            // a sweep that clears the table after a reset covers the loss too
+            if (!sweeping || sweep_loss) begin
+              sweeping    <= 1'b1;
+              sweep_loss  <= 1'b1;
+              sweep_index <= '0;
+            end
           end else if (reg_pending) begin
             op <= OP_REGISTER;
           end else if (sweeping) begin

@@ -46,7 +46,8 @@ module engine_context
     C_CLEAR, C_HEADER, C_LOAD, C_FIXED, C_START, C_RUNS, C_WINDOW, C_FINISH
   } phase_t;
 
-  localparam int RECORD_BITS = 64 * HEADER_BEATS;
+  localparam int RECORD_BITS  = 64 * HEADER_BEATS;
+  localparam int HEADER_INDEX = $clog2(HEADER_BEATS);
 
   phase_t          phase;
   logic [12:0]     beat;            // beat within the current part
@@ -70,9 +71,7 @@ module engine_context
   assign busy         = phase != C_IDLE || out_valid;
   assign failed       = framing_state.failed;
   assign window_beats = 13'((window_fill + 16'd7) >> 3);
-  // The units stay held in the cycle of a poison, whose clear then empties
-  // the copier before any replayed byte can reach framing.
-  assign hold         = busy || poison;
+  assign hold         = busy;
 
   // RUN LISTS
   // A save reads the builder's run lists one entry a cycle and packs five
@@ -103,7 +102,7 @@ module engine_context
       if (out_ready) out_valid <= 1'b0;
       if (phase == C_SAVE_HEADER && out_free) begin
         out_valid <= 1'b1;
-        out_data  <= live[64 * beat[3:0] +: 64];
+        out_data  <= live[64 * beat[HEADER_INDEX-1:0] +: 64];
       end
       if (phase == C_SAVE_RUNS && run_beat_full && out_free) begin
         out_valid <= 1'b1;
@@ -185,6 +184,8 @@ module engine_context
   assign framing_poison     = poison;
 
   // SEQUENCE
+  // A poison clears the units in its own cycle, while they are still held,
+  // so that a core waiting to resume never decodes from half-built tables.
   logic clear_q;
 
   assign clear = clear_q || poison;
@@ -265,7 +266,7 @@ module engine_context
 
         C_HEADER:
           if (in_valid) begin
-            record[64 * beat[3:0] +: 64] <= in_data;
+            record[64 * beat[HEADER_INDEX-1:0] +: 64] <= in_data;
             beat <= beat + 13'd1;
             if (beat == 13'(HEADER_BEATS - 1)) begin
               beat  <= '0;

@@ -27,10 +27,11 @@ CI_SCENARIOS := smoke random_init@1 random_init@2 random_init@3 random_init@4 ra
                 reset_core reset_sdram reset_rx reset_tx \
                 link_status_waits_for_ack link_resync_void_data link_tag_reuse_across_tx_reset link_nak_cancelled_by_resync \
                 link_lost_nak link_link_reset_repeated link_asic_resync clock_loss framing_loss
-CI_SCENARIOS_B := b_smoke
+CI_SCENARIOS_B := b_smoke b_swaps swap_r1_order swap_restore_waits_for_save swap_queue_in_arrival_order \
+                  b_header_cut b_distance_cut swap_sdram_reset_fails_suspended b_sdram_reset_saving b_core_reset_restore
 LOSS_SEEDS   := 1 2 3 4
 
-.PHONY: all ci full loss planted planted-checks planted-link list clean
+.PHONY: all ci full full-b loss planted planted-checks planted-link planted-b list clean
 
 all: ci
 
@@ -59,6 +60,11 @@ ci: $(SIM) $(SIM_B)
 full: $(SIM)
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(FULL)/manifest.tsv --log-dir $(BUILD)/logs_full \
 	  --jobs $(FULL_PARTS) --parts $(FULL_PARTS) --seed $(SEED) --wall-limit 86400 --sim-limit-us 0 corpus
+
+# Every stream number of variant B saved and restored once, outside CI.
+full-b: $(SIM_B)
+	python3 $(CURDIR)/run_scenarios.py --sim $(SIM_B) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_b_full \
+	  --jobs $(JOBS) --seed $(SEED) --wall-limit 3600 --sim-limit-us 0 b_streams_256
 
 # Both losses with the clock's phase and the lane skews of four seeds, and a 2 ms clock loss.
 loss: $(SIM)
@@ -90,6 +96,24 @@ planted-checks:
 	$(call PLANT_RUN,status_early,STATUS before its DATA frame,smoke link_status_waits_for_ack)
 	$(call PLANT_RUN,status_twice,: 2 statuses$$,smoke)
 	$(call PLANT_RUN,no_cut,the link event requires LINK_ERROR,clock_loss)
+
+# Each variant B check must fail on a copy of the design that breaks its rule, outside CI.
+PLANT_SIM_B = $(BUILD)/plant_$(1)/obj_b/Vtb_top
+PLANT_RUN_B = python3 $(CURDIR)/run_scenarios.py --sim $(call PLANT_SIM_B,$(1)) --manifest $(CORPUS)/manifest.tsv \
+	  --log-dir $(BUILD)/plant_$(1)/logs --jobs $(JOBS) --seed $(SEED) --expect-fail $(2)
+
+planted-b:
+	for plant in keeps_suspended r1_binding pending_distance_lost header_restarts slice_kept poison_uncleared; do \
+	  python3 $(ROOT)/tests/plants.py --root $(RTL_ROOT) --out $(BUILD)/plant_$$plant $$plant && \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD)/plant_$$plant RTL_ROOT=$(BUILD)/plant_$$plant MODEL=$(MODEL) \
+	    $(BUILD)/plant_$$plant/obj_b/Vtb_top || exit 1; \
+	done
+	$(call PLANT_RUN_B,keeps_suspended,swap_sdram_reset_fails_suspended)
+	$(call PLANT_RUN_B,r1_binding,swap_r1_order)
+	$(call PLANT_RUN_B,pending_distance_lost,b_distance_cut)
+	$(call PLANT_RUN_B,header_restarts,b_header_cut)
+	$(call PLANT_RUN_B,slice_kept,b_swaps)
+	$(call PLANT_RUN_B,poison_uncleared,swap_sdram_reset_fails_suspended)
 
 # Each link scenario must fail on an ASIC model that breaks the rule of its own end.
 planted-link: $(SIM)
