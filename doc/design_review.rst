@@ -117,8 +117,9 @@ loop, in which the loop holds the table read and the address select only.
      - A resuming stream's tables are rebuilt during its restore, from a
        valid record only, while the engine is stalled (R21).
      - every restore of the B scenarios rebuilds in its held engine only, and
-       every job's cycles stay within the bound. ``swap_restore_waits_for_save``
-       sends S:J2 during S's save, and its restore starts after the save.
+       the jobs of the directed B scenarios, restored or not, stay within the
+       cycle bound. ``swap_restore_waits_for_save`` sends S:J2 during S's
+       save, and its restore starts after the save.
      - closed
    * - R11
      - A job that ends inside a dynamic header cannot resume.

@@ -26,6 +26,8 @@ module tb_decode_smoke;
   logic        flush = 1'b0;
   logic        block_start;
   logic        table_ready;
+  context_pkg::decode_ctx_request_t  ctx_request = '0;   // the context port of variant B, idle
+  context_pkg::decode_ctx_response_t ctx_response;
 
   decode_core dut (.*);
 

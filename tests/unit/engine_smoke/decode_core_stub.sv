@@ -27,8 +27,14 @@ module decode_core
   output logic [7:0]            error_code,
   input  logic                  flush,
   output logic                  block_start,
-  output logic                  table_ready
+  output logic                  table_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  context_pkg::decode_ctx_request_t ctx_request,   // variant B only
+  /* verilator lint_on UNUSEDSIGNAL */
+  output context_pkg::decode_ctx_response_t ctx_response
 );
+
+  assign ctx_response = '0;
 
   // RECORDS
   // Bits 127:124 give the kind, 123:92 the position and 91:0 the payload.
