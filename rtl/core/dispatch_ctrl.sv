@@ -250,6 +250,7 @@ module dispatch_ctrl
   logic        end_from_dup;
   logic        end_unbind_q;
   logic [1:0]  end_engine_q;
+  logic        move_cut;     // a loss met the MOVE before its tag was swept
   job_desc_t   move_desc;
 
   // Head descriptor of POP and DRAIN, complete in step 5. Both words are
@@ -297,8 +298,12 @@ module dispatch_ctrl
   // operation and step so that each memory has one write port.
   logic head_cut;
   logic drain_stop;
+  logic cut_seen;    // a loss that the sweep has not reached yet
+  logic pop_cut;
 
   assign head_cut   = state_q == TAG_CUT;
+  assign cut_seen   = cut || cut_pending;
+  assign pop_cut    = head_cut || cut_seen;
   assign drain_stop = op == OP_DRAIN && step == 3'd5 && !head_cut && head_desc.start;
 
   always_comb begin
@@ -330,8 +335,9 @@ module dispatch_ctrl
         release_ready = 1'b1;
       end
 
+      // A loss before the descriptor is taken drops it, and the ASIC sends it again.
       OP_NEW: begin
-        if (step == 3'd2) begin
+        if (step == 3'd2 && !cut_seen) begin
           if (state_q != TAG_FREE) begin
             dup_push   = !dup_full;
             desc_ready = 1'b1;
@@ -403,11 +409,11 @@ module dispatch_ctrl
               end_push      = 1'b1;
               end_push_data = {tag, ending(head_cut ? END_LINK_ERROR : END_STREAM_FAILED, 1'b0,
                                            2'd0)};
-            end else if (head_cut || (broken_q && !head_desc.start)) begin
+            end else if (pop_cut || (broken_q && !head_desc.start)) begin
               end_push      = 1'b1;
-              end_push_data = {tag, ending(head_cut ? END_LINK_ERROR : END_STREAM_FAILED,
+              end_push_data = {tag, ending(pop_cut ? END_LINK_ERROR : END_STREAM_FAILED,
                                            head_desc.finish, engine)};
-              set_broken[engine] = head_cut;
+              set_broken[engine] = pop_cut;
             end else begin
               push_now = 1'b1;
             end
@@ -490,6 +496,7 @@ module dispatch_ctrl
       pop_turn     <= '0;
       open_jobs    <= '0;
       end_valid    <= 1'b0;
+      move_cut     <= 1'b0;
       cut_mark     <= 1'b0;
       engine       <= '0;
       stream       <= '0;
@@ -497,6 +504,10 @@ module dispatch_ctrl
     end else begin
       if (cut)
         cut_pending <= 1'b1;
+      if (cut)
+        move_cut <= 1'b1;
+      else if (op == OP_MOVE && step == 3'd0)
+        move_cut <= 1'b0;
 
       case (op)
         OP_IDLE: begin
@@ -546,7 +557,7 @@ module dispatch_ctrl
           index     <= index + 1'b1;
           tag_raddr <= index + 1'b1;
           cut_addr <= index;
-          cut_mark <= step == 3'd0 && tag_rdata == TAG_WAITING;
+          cut_mark <= step == 3'd0 && tag_rdata != TAG_FREE;
           if (index == 8'd255)
             step <= 3'd1;
           if (step == 3'd1) begin
@@ -574,7 +585,7 @@ module dispatch_ctrl
             new_bad_q    <= new_bad;
           end
           if (step == 3'd2) begin
-            if (state_q != TAG_FREE) begin
+            if (state_q != TAG_FREE || cut_seen) begin
               op <= OP_IDLE;
             end else begin
               open_jobs <= open_jobs + 1'b1;
@@ -673,7 +684,8 @@ module dispatch_ctrl
           if (step == 3'd0) begin
             end_from_dup <= end_empty;
             if (!end_empty) begin
-              tag <= end_first;
+              tag       <= end_first;
+              tag_raddr <= end_first;
             end else begin
               tag          <= dup_head[75:68];
               end_code     <= END_BAD_DESCRIPTOR;
@@ -684,6 +696,7 @@ module dispatch_ctrl
           end
           if (step == 3'd2) begin
             word0_q <= word_rdata;
+            state_q <= tag_rdata;
           end
           if (step == 3'd3) begin
             if (!end_from_dup) begin
@@ -691,9 +704,9 @@ module dispatch_ctrl
               end_unbind_q <= word_rdata[35];
               end_engine_q <= word_rdata[33:32];
               if (word_rdata[35])
-                end_code <= word_rdata[34] ? END_LINK_ERROR : END_STREAM_FAILED;
+                end_code <= word_rdata[34] || head_cut ? END_LINK_ERROR : END_STREAM_FAILED;
               else
-                end_code <= word_rdata[33:32];
+                end_code <= head_cut ? END_LINK_ERROR : word_rdata[33:32];
             end
             end_valid <= 1'b1;
           end
@@ -718,18 +731,24 @@ module dispatch_ctrl
 `endif
 
   // END RECORD
+  // The status store covers a record that it takes in the cycle of the loss,
+  // and move_cut every later one.
   logic [7:0] end_error;
+  logic       end_link;
+
+  assign end_link = end_code == END_LINK_ERROR || (move_cut && !end_from_dup);
 
   always_comb begin
     case (end_code)
       END_STREAM_FAILED: end_error = ERR_STREAM_FAILED;
-      END_LINK_ERROR:    end_error = ERR_LINK_ERROR;
       default:           end_error = ERR_BAD_DESCRIPTOR;
     endcase
+    if (end_link)
+      end_error = ERR_LINK_ERROR;
   end
 
   assign end_record  = make_record(tag, move_desc, ENGINE_NONE, end_error, 1'b0,
-                                   end_code != END_BAD_DESCRIPTOR, '0, '0, '0, '0);
+                                   end_code != END_BAD_DESCRIPTOR || end_link, '0, '0, '0, '0);
   assign end_release = !end_from_dup;
   assign end_unbind  = end_unbind_q;
   assign end_engine  = end_engine_q;

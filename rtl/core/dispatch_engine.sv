@@ -45,6 +45,7 @@ module dispatch_engine
 
   // RX LOSS
   input  logic         cut,
+  input  logic         cut_break,    // a job of this engine's stream was in the status store, unsent
   output logic         abort_valid,
   output logic [7:0]   abort_code,
 
@@ -197,13 +198,11 @@ module dispatch_engine
   assign credit_tag     = in_tag;
   assign credit_granted = granted;
 
-  logic cut_input;
   logic done_pulse;      // the input job's last byte went in a cycle ago
   logic done_slot;
   logic drop_rest;       // the head job's status left before its input ended
   logic grant;
   logic [2:0] grant_frames;
-  assign cut_input = cut && input_found && !(done_pulse && done_slot == input_index);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -320,7 +319,7 @@ module dispatch_engine
     if (rst) begin
       abort_valid <= 1'b0;
     end else begin
-      abort_valid <= cut_input || (job_taken && tail.abort_on_take) || drop_rest;
+      abort_valid <= (cut && queue_count != 2'd0) || (job_taken && tail.abort_on_take) || drop_rest;
     end
   end
   assign abort_code = ERR_LINK_ERROR;
@@ -490,7 +489,7 @@ module dispatch_engine
 
   assign rec_data = make_record(job_tag[head_slot], head_desc, 8'(ENGINE_ID),
                                 head.code != 8'd0 ? head.code : held.error,
-                                held.stream_end,
+                                head.code == ERR_LINK_ERROR ? 1'b0 : held.stream_end,
                                 head.code != 8'd0 ? 1'b1 : held.stream_failed,
                                 held.bytes_in, held.bytes_out, held.check, held.cycles);
   assign rec_has_data = head.has_data;
@@ -590,19 +589,19 @@ module dispatch_engine
     broken_from_void = broken_mark;
 
     for (int i = 0; i < 2; i++) begin
-      logic in_done_now;
+      logic taken_now;
       logic cut_hit;
-      in_done_now = entries[i].in_done || (done_pulse && done_slot == i[0]);
-      cut_hit     = cut && entries[i].valid && !in_done_now;
+      taken_now = entries[i].beat_done || (job_taken && tail_index == i[0]);
+      cut_hit   = cut && entries[i].valid;
 
       next_entries[i] = entries[i];
       if (job_taken && tail_index == i[0])
         next_entries[i].beat_done = 1'b1;
       if ((done_pulse && done_slot == i[0]) ||
           (job_taken && tail_index == i[0] && entries[i].abort_on_take) ||
-          (cut_hit && entries[i].beat_done))
+          (cut_hit && taken_now))
         next_entries[i].in_done = 1'b1;
-      if (cut_hit && !entries[i].beat_done)
+      if (cut_hit && !taken_now)
         next_entries[i].abort_on_take = 1'b1;
       if (out_done_now && out_found && out_index == i[0])
         next_entries[i].out_done = 1'b1;
@@ -615,24 +614,31 @@ module dispatch_engine
         next_entries[i].data_seq = frame_seq;
       end
 
-      if (cut_hit) begin
-        next_entries[i].code    = ERR_LINK_ERROR;
-        next_entries[i].discard = 1'b1;
-      end
+      // a loss outranks every other verdict of a job still without a status
       if (void_hit[i]) begin
-        next_entries[i].code     = ERR_RESET_ERROR;
         next_entries[i].discard  = 1'b1;
         next_entries[i].has_data = 1'b0;
-      end else if (fail_hit[i] && entries[i].code == 8'd0 && !cut_hit) begin
+        if (entries[i].code != ERR_LINK_ERROR)
+          next_entries[i].code = ERR_RESET_ERROR;
+      end else if (fail_hit[i] && entries[i].code == 8'd0) begin
         next_entries[i].code    = ERR_STREAM_FAILED;
+        next_entries[i].discard = 1'b1;
+      end
+      if (cut_hit) begin
+        next_entries[i].code    = ERR_LINK_ERROR;
         next_entries[i].discard = 1'b1;
       end
 
       if (status_go && head_slot == i[0])
         next_entries[i] = '0;
+
+      // a job pushed in the cycle of the loss is one of its jobs
       if (push_valid && push_slot == i[0]) begin
-        next_entries[i]       = '0;
-        next_entries[i].valid = 1'b1;
+        next_entries[i]               = '0;
+        next_entries[i].valid         = 1'b1;
+        next_entries[i].code          = cut ? ERR_LINK_ERROR : 8'd0;
+        next_entries[i].discard       = cut;
+        next_entries[i].abort_on_take = cut;
       end
     end
   end
@@ -656,7 +662,7 @@ module dispatch_engine
         head_slot <= !head_slot;
       if (push_valid && push_desc.start)
         broken <= 1'b0;
-      if (set_broken || cut_input || (cut && job_valid) || broken_from_void)
+      if (set_broken || cut_break || (cut && (queue_count != 2'd0 || push_valid)) || broken_from_void)
         broken <= 1'b1;
     end
   end

@@ -45,6 +45,10 @@ module dispatch_status
   input  logic                      unbind_ready,
   output logic [1:0]                unbind_engine,
 
+  // RX LOSS
+  input  logic                      cut,
+  output logic [ENGINES-1:0]        cut_break,
+
   // TX RESET
   input  logic                      void_event,
   input  logic [15:0]               void_first,
@@ -237,6 +241,7 @@ module dispatch_status
   meta_t        send_meta;
   /* verilator lint_on UNUSEDSIGNAL */
   logic         send_void, send_sent;
+  logic         send_cut;
   logic         data_acked;
   logic         acked_q;       // data_acked a cycle ago, for the entry at send_ptr_q
   logic [PW:0]  send_ptr_q;
@@ -274,6 +279,11 @@ module dispatch_status
     record_final = record_out;
     if (send_void) begin
       record_final[39:32] = ERR_RESET_ERROR;
+      record_final[41]    = 1'b1;
+    end
+    if (send_cut) begin
+      record_final[39:32] = ERR_LINK_ERROR;
+      record_final[40]    = 1'b0;
       record_final[41]    = 1'b1;
     end
   end
@@ -361,6 +371,52 @@ module dispatch_status
   always_ff @(posedge clk) begin
     if (send_state == T_OFFER && status_taken)
       seqs[send_ptr[PW-1:0]] <= status_seq;
+  end
+
+  // RX LOSS
+  // Entries without a STATUS sent when a loss reaches the core are the next
+  // cut_left first sends, and they leave with LINK_ERROR. The transmitter
+  // copies the payload a cycle before status_taken, so an offer that the
+  // loss meets changes at once. An answer to a duplicate tag is not a job.
+  logic [PW:0] cut_left;
+  logic        first_now;
+  logic [PW:0] unsent_now;
+  logic [ENGINES-1:0][PW:0] engine_unsent;    // records of each engine not yet sent
+
+  assign first_now  = send_state == T_OFFER && status_taken && !send_sent;
+  assign send_cut   = !send_sent && send_meta.release_tag &&
+                      (cut_left != '0 || (cut && !status_taken));
+  assign unsent_now = write_ptr + (PW+1)'(writing || accept) - first_send -
+                      (PW+1)'(send_state == T_UNBIND) - (PW+1)'(first_now);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cut_left <= '0;
+    else if (cut)
+      cut_left <= unsent_now;
+    else if (first_now && cut_left != '0)
+      cut_left <= cut_left - 1'b1;
+  end
+
+  // An engine whose record had no STATUS sent has its stream failed, like
+  // one that held the job itself.
+  logic [ENGINES-1:0][PW:0] engine_left;
+
+  always_comb
+    for (int e = 0; e < ENGINES; e++)
+      engine_left[e] = engine_unsent[e] -
+                       (PW+1)'(first_now && send_meta.has_engine && send_meta.engine == 2'(e));
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (rst) begin
+        engine_unsent[e] <= '0;
+        cut_break[e]     <= 1'b0;
+      end else begin
+        engine_unsent[e] <= engine_left[e] + (PW+1)'(accept && !end_ready && engine_index == 2'(e));
+        cut_break[e]     <= cut && engine_left[e] != '0;
+      end
+    end
   end
 
   // RELEASE

@@ -259,6 +259,7 @@ module hi_core #(
   logic [ENGINES-1:0][255:0]  rec_data;
   logic [ENGINES-1:0][15:0]   rec_data_seq;
   logic [ENGINES-1:0]         sweep_hit;
+  logic [ENGINES-1:0]         cut_break;
   logic [ENGINES-1:0]         in_valid, in_ready, out_valid, out_ready, engine_busy;
   logic [ENGINES-1:0][3:0]    in_bytes;
   logic [ENGINES-1:0][4:0]    out_bytes;
@@ -289,7 +290,7 @@ module hi_core #(
       .in_valid(in_valid[e]), .in_ready(in_ready[e]), .in_data, .in_bytes(in_bytes[e]), .in_room,
       .credit_open(credit_open[e]), .credit_tag(credit_tag[e]),
       .credit_granted(credit_granted[e]), .credit_changed(credit_changed[e]),
-      .cut, .abort_valid, .abort_code,
+      .cut, .cut_break(cut_break[e]), .abort_valid, .abort_code,
       .out_valid(out_valid[e]), .out_ready(out_ready[e]), .out_data, .out_bytes(out_bytes[e]), .out_last,
       .row_valid(row_valid[e]), .row_ready(row_ready[e]), .row_addr(row_addr[e]), .row_data(row_data[e]),
       .frame_valid(frame_valid[e]), .frame_length(frame_length[e]), .frame_tag(frame_tag[e]),
@@ -333,6 +334,7 @@ module hi_core #(
     .status_valid, .status_tag, .status_data, .status_taken, .status_seq,
     .release_valid, .release_ready, .release_tag, .release_settled,
     .unbind_valid, .unbind_ready, .unbind_engine,
+    .cut, .cut_break,
     .void_event, .void_first, .void_end, .sweep_hit, .sweep_busy,
     .log_valid(log_push), .log_data(log_record),
     .job_done, .job_failed
