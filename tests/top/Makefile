@@ -25,7 +25,7 @@ SIM      := $(BUILD)/obj/Vtb_top
 CI_SCENARIOS := smoke random_init@1 random_init@2 random_init@3 random_init@4 random_init@5 multi stalls errors malformed far worst_table distances \
                 reset_core reset_sdram reset_rx reset_tx \
                 link_status_waits_for_ack link_resync_void_data link_tag_reuse_across_tx_reset link_nak_cancelled_by_resync \
-                link_lost_nak link_link_reset_repeated link_asic_resync clock_loss framing_loss
+                link_lost_nak link_link_reset_repeated link_asic_resync loss_after_input clock_loss framing_loss
 LOSS_SEEDS   := 1 2 3 4
 
 .PHONY: all ci full loss planted planted-checks planted-link list clean

@@ -246,6 +246,8 @@ class Bench {
 
   tb::InboundPhy& inbound() { return in_; }
   int link_state() const { return top_->link_state; }
+  int loss_count() const { return top_->loss_count; }
+  bool open_at_loss(int tag) const { return (top_->loss_jobs[tag / 32] >> (tag % 32)) & 1; }
   bool receiver_locked() const { return top_->link_state & 2; }
   bool link_up_both_ways() const {
     return (top_->link_state & 6) == 6 && link_.mode == tb::AsicLink::kFrames && link_.link_ready;
@@ -676,6 +678,8 @@ void storage_and_crafted(Bench& bench, std::vector<StreamPlan>& plans, bool spli
   }
 }
 
+void classify_open_jobs(Bench& bench);
+
 void run_reset(Bench& bench, int domain) {
   bench.enforce_cycles = false;
   std::vector<StreamPlan> plans;
@@ -684,12 +688,18 @@ void run_reset(Bench& bench, int domain) {
   auto midway = [&bench, domain]() {
     tb::AsicLink& link = bench.link();
     uint64_t before = bench.now();
+    int losses_before = bench.loss_count();
     if (domain == kCore) bench.core_reset_done = true;
     auto set = bench.spi(true, kSoftReset, 1u << domain);
     if (set.status != 0) bench.fail("SOFT_RESET write answered with status " + Bench::hex(set.status));
     bench.run_until([&] { return bench.domain_in_reset(domain); }, 10 * kUs, "the domain reset");
     std::printf("%s reset asserted %.2f us after the SPI access began, %zu jobs open\n", kDomainName[domain],
                 (bench.now() - before) / 1e6, link.open.size());
+    if (domain == kRx) {
+      if (!bench.run_until([&] { return bench.loss_count() > losses_before; }, 10 * kUs, "the loss to reach the core"))
+        return;
+      classify_open_jobs(bench);
+    }
     bench.run_for(5 * kUs);
     auto clear = bench.spi(true, kSoftReset, 0);
     if (clear.status != 0) bench.fail("SOFT_RESET clear answered with status " + Bench::hex(clear.status));
@@ -698,7 +708,6 @@ void run_reset(Bench& bench, int domain) {
     for (auto& job : bench.jobs) {
       AsicJob& asic = job->asic;
       if (!asic.desc_queued || asic.ended) continue;
-      if (domain == kRx && !asic.input_acked) job->reset_errors.insert(hi::kLinkError);
       if (domain == kTx) job->reset_errors.insert(hi::kResetError);
       if (domain == kCore) job->reset_cut = true;
     }
@@ -1056,26 +1065,30 @@ void link_asic_resync(Bench& bench) {
 
 // LOSS OF CLOCK AND FRAMING
 
-// Every open job whose descriptor the FPGA holds and whose input is not all sent must end with LINK_ERROR.
-// A job whose input is all acknowledged goes on, and any other may end either way.
+// Every job whose descriptor the core had taken, and whose STATUS it had not yet numbered, when the loss
+// reached it must end with exactly one LINK_ERROR. Every other job keeps its model verdict.
 void classify_open_jobs(Bench& bench) {
-  int required = 0, either = 0, complete = 0;
-  for (auto& job : bench.jobs) {
-    AsicJob& asic = job->asic;
-    if (!asic.desc_queued || asic.ended) continue;
-    if (asic.input_acked) {
-      complete++;
-    } else if (asic.desc_acked && asic.sent < asic.input.size()) {
-      job->required_error = hi::kLinkError;
-      required++;
-    } else {
-      job->reset_errors.insert(hi::kLinkError);
-      either++;
+  int input_open = 0, input_sent = 0, input_acked = 0;
+  for (int tag = 0; tag < 256; tag++) {
+    if (!bench.open_at_loss(tag)) continue;
+    TestJob* found = nullptr;
+    for (auto& job : bench.jobs)
+      if (job->asic.tag == tag && job->asic.desc_queued && !job->asic.ended) found = job.get();
+    if (!found) {
+      bench.fail("tag " + std::to_string(tag) + " was open in the core at the loss, but at the ASIC it is not");
+      continue;
     }
+    found->required_error = hi::kLinkError;
+    if (found->asic.input_acked) input_acked++;
+    else if (found->asic.sent == found->asic.input.size()) input_sent++;
+    else input_open++;
   }
-  std::printf("open jobs at the loss: %d must end with LINK_ERROR, %d may, %d have all their input in\n", required,
-              either, complete);
-  if (required == 0) bench.fail("no job had its input open at the loss");
+  int later = 0;
+  for (auto& job : bench.jobs) later += job->asic.desc_queued && !job->asic.ended && job->required_error < 0;
+  std::printf("jobs open in the core at the loss, each to end with LINK_ERROR: %d with input still to send, "
+              "%d with all input sent, %d with all input acknowledged. %d other jobs open at the ASIC\n",
+              input_open, input_sent, input_acked, later);
+  if (input_open + input_sent + input_acked == 0) bench.fail("no job was open in the core at the loss");
 }
 
 void check_registers(Bench& bench, bool clock_lost, const char* when) {
@@ -1094,6 +1107,19 @@ void check_registers(Bench& bench, bool clock_lost, const char* when) {
     bench.fail(std::string("RX_RELOCKS without the rx clock: not the bridge error ") + when);
 }
 
+// The clock comes back at a new phase, with new lane skews.
+uint64_t resume_clock(Bench& bench, uint64_t lost_at) {
+  std::uniform_real_distribution<double> skew(0.0, tb::kBitPs * 0.98);
+  double skews[7];
+  for (double& value : skews) value = skew(bench.random());
+  double phase = std::uniform_real_distribution<double>(0.0, tb::kBitPs)(bench.random());
+  bench.inbound().resume(bench.now(), phase, skews);
+  std::printf("clock back after %.1f us with phase %.0f ps, inbound skew ps:", (bench.now() - lost_at) / 1e6, phase);
+  for (double value : skews) std::printf(" %.0f", value);
+  std::printf("\n");
+  return bench.now();
+}
+
 void run_loss(Bench& bench, bool clock, uint64_t outage) {
   bench.enforce_cycles = false;
   std::vector<StreamPlan> plans;
@@ -1103,7 +1129,7 @@ void run_loss(Bench& bench, bool clock, uint64_t outage) {
     tb::AsicLink& link = bench.link();
     tb::InboundPhy& phy = bench.inbound();
     auto relocks_before = bench.spi(false, kRxRelocks, 0);
-    classify_open_jobs(bench);
+    int losses_before = bench.loss_count();
     uint64_t lost_at = bench.now();
     if (clock) {
       phy.stop();
@@ -1114,6 +1140,9 @@ void run_loss(Bench& bench, bool clock, uint64_t outage) {
     if (!bench.run_until([&] { return !bench.receiver_locked(); }, 50 * kUs, "the receiver to drop")) return;
     std::printf("receiver dropped %.3f us after the %s\n", (bench.now() - lost_at) / 1e6,
                 clock ? "clock stopped" : "frame lane was inverted");
+    if (!bench.run_until([&] { return bench.loss_count() > losses_before; }, 10 * kUs, "the loss to reach the core"))
+      return;
+    classify_open_jobs(bench);
     uint64_t back_at = bench.now();
     if (!clock) phy.invert_frame = false;
 
@@ -1124,15 +1153,7 @@ void run_loss(Bench& bench, bool clock, uint64_t outage) {
         check_registers(bench, true, "half way through the loss");
       }
       bench.run_until([&] { return bench.now() >= lost_at + outage; }, outage + kMs, "the end of the outage");
-      std::uniform_real_distribution<double> skew(0.0, tb::kBitPs * 0.98);
-      double skews[7];
-      for (double& value : skews) value = skew(bench.random());
-      double phase = std::uniform_real_distribution<double>(0.0, tb::kBitPs)(bench.random());
-      phy.resume(bench.now(), phase, skews);
-      back_at = bench.now();
-      std::printf("clock back after %.1f us with phase %.0f ps, inbound skew ps:", (back_at - lost_at) / 1e6, phase);
-      for (double value : skews) std::printf(" %.0f", value);
-      std::printf("\n");
+      back_at = resume_clock(bench, lost_at);
     } else {
       check_registers(bench, false, "during the loss");
     }
@@ -1155,6 +1176,62 @@ void run_loss(Bench& bench, bool clock, uint64_t outage) {
     if (!(irq.data & 1)) bench.fail("the link-lost interrupt bit is not set");
   };
   bench.run_streams(plans, 3 * kMs + outage, midway, 60 * kUs);
+}
+
+// Jobs whose input is all in and whose statuses wait for their DATA frames' acknowledge meet a clock loss.
+// Both must end with LINK_ERROR, and the next job of the first one's stream finds it failed.
+void loss_after_input(Bench& bench) {
+  tb::AsicLink& link = bench.link();
+  link.record = true;
+  const auto& text = stream_named("text_6k_l1_raw");
+  const auto& csv = stream_named("csv_8k_l6_raw");
+  size_t text_cut = one_frame_cut(text);
+  TestJob* first = bench.add_job(text, 0, text_cut);
+  TestJob* other = bench.add_job(csv, 1, one_frame_cut(csv));
+  bool cutting = true;
+  link.drop_received = [&](const tb::Frame& frame) {
+    return cutting && frame.type == tb::kData && (frame.tag == first->asic.tag || frame.tag == other->asic.tag);
+  };
+  bench.submit(first);
+  bench.submit(other);
+  if (!bench.run_until([&] {
+        return !bench.frames(true, tb::kData, first->asic.tag).empty() &&
+               !bench.frames(true, tb::kData, other->asic.tag).empty();
+      }, 400 * kUs, "both jobs' DATA frames"))
+    return;
+  bench.run_for(10 * kUs);
+  if (first->asic.ended || other->asic.ended) bench.fail("a status left before its DATA frame was acknowledged");
+
+  int losses_before = bench.loss_count();
+  uint64_t lost_at = bench.now();
+  bench.inbound().stop();
+  link.abort_frame();
+  if (!bench.run_until([&] { return bench.loss_count() > losses_before; }, 50 * kUs, "the loss to reach the core"))
+    return;
+  classify_open_jobs(bench);
+  if (first->required_error != hi::kLinkError || other->required_error != hi::kLinkError)
+    bench.fail("the two jobs were not open in the core at the loss");
+  bench.run_until([&] { return bench.now() >= lost_at + 50 * kUs; }, 100 * kUs, "the end of the outage");
+  resume_clock(bench, lost_at);
+  if (!bench.run_until([&] { return bench.link_up_both_ways(); }, 1500 * kUs, "the link to come up")) return;
+  cutting = false;
+  bench.wait_ended({first, other}, 500 * kUs, "the statuses of the jobs cut by the loss");
+
+  // the stream's next job, without start
+  auto next = std::make_unique<TestJob>();
+  next->name = text.name;
+  next->part = 1;
+  next->from = text_cut;
+  next->asic.end = true;
+  next->asic.wrapper = text.wrapper;
+  next->asic.input.assign(text.data.begin() + long(text_cut), text.data.end());
+  next->required_error = hi::kStreamFailed;
+  TestJob* after = next.get();
+  bench.jobs.push_back(std::move(next));
+  TestJob* fresh = bench.add_job(stream_named("random_4k_l6_gzip"), 2);
+  bench.submit(after);
+  bench.submit(fresh);
+  bench.wait_ended({after, fresh}, 1 * kMs, "the jobs after the loss");
 }
 
 std::vector<Scenario> scenarios() {
@@ -1279,6 +1356,8 @@ std::vector<Scenario> scenarios() {
        link_link_reset_repeated},
       {"link_asic_resync", "a lost descriptor and the ASIC's own RESYNC, answered by the core",
        link_asic_resync},
+      {"loss_after_input", "two jobs with all input in and statuses waiting for acknowledges, a clock loss, "
+       "then the next job of one's stream", loss_after_input},
       {"clock_loss", "the forwarded clock stopped for 100 us in mid-traffic, back with new phase and skews",
        [](Bench& bench) { run_loss(bench, true, 100 * kUs); }},
       {"clock_loss_long", "the forwarded clock stopped for 2 ms in mid-traffic, back with new phase and skews",

@@ -33,7 +33,9 @@ module tb_top #(
   output logic [3:0]  bridge_request,     // core, sdram, rx, tx
   output logic [2:0]  link_state,         // forwarded clock up, receiver locked, transmitter sending frames
   output int          sdram_errors,
-  output logic [127:0] copier_held        // per engine, core cycles a copier waited on framing
+  output logic [127:0] copier_held,       // per engine, core cycles a copier waited on framing
+  output int          loss_count,         // cycles in which a loss reached the core
+  output logic [255:0] loss_jobs          // tags of jobs open in the core at a loss
 );
 
   // OSCILLATOR
@@ -79,6 +81,38 @@ module tb_top #(
     end else begin : none
       assign copier_held[32*e +: 32] = '0;
     end
+  end
+
+  // JOBS OPEN AT A LOSS
+  // A job is open from the cycle its descriptor frame is taken to the cycle
+  // its STATUS frame is first numbered. A loss reaches the core from its
+  // port registers, a cycle after rx_lost and two after rx_up falls, and
+  // every job open in that cycle, that cycle's events included, must end
+  // with LINK_ERROR.
+  logic         lost_q = 1'b0, up_q = 1'b0, up_qq = 1'b0;
+  logic [255:0] job_open = '0;
+
+  initial begin
+    loss_count = 0;
+    loss_jobs  = '0;
+  end
+
+  always @(posedge dut.core_clk) begin
+    automatic logic [255:0] open_now = job_open;
+    if (dut.core.core_rst)
+      open_now = '0;
+    if (dut.core.desc_valid && dut.core.desc_ready)
+      open_now[dut.core.desc_tag] = 1'b1;
+    if (dut.core.status_taken)
+      open_now[dut.core.status_tag] = 1'b0;
+    if (lost_q || (up_qq && !up_q)) begin
+      loss_count <= loss_count + 1;
+      loss_jobs  <= loss_jobs | open_now;
+    end
+    job_open <= open_now;
+    lost_q   <= dut.core.rx_lost && !dut.core.core_rst;
+    up_q     <= dut.core.rx_up && !dut.core.core_rst;
+    up_qq    <= up_q && !dut.core.core_rst;
   end
 
   // SDRAM
