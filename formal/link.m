@@ -1020,12 +1020,15 @@ rule "rx reset"
 begin
   resets := resets + 1;
   Truncate(inbound, 0);
+  -- every job without a status sent ends with LINK_ERROR
   for t : Tag do
-    if fpga.tags[t].state = F_INPUT then
+    if fpga.tags[t].state = F_INPUT | fpga.tags[t].state = F_RUN | fpga.tags[t].state = F_STATUS then
+      cover "rx reset ends a job with its input in" fpga.tags[t].state != F_INPUT;
       fpga.tags[t].state := F_STATUS;
       fpga.tags[t].result := LINK_ERROR;
       undefine fpga.tags[t].received;
       undefine fpga.tags[t].grantSent;
+      undefine fpga.tags[t].produced;
     endif;
   end;
   Progress();
