@@ -390,7 +390,8 @@ image's own.
      - job of a failed stream, or without ``start`` on an unbound stream
    * - 33
      - ``LINK_ERROR``
-     - job input cut by loss of the forwarded clock or of framing
+     - job without a status sent when the forwarded clock or framing was
+       lost
    * - 34
      - ``RESET_ERROR``
      - job cut by a domain reset

@@ -171,8 +171,11 @@ crossing is never acknowledged and is replayed by the ASIC.
      - Other domains see
    * - rx
      - deskew, alignment, frame buffer, inbound crossing FIFO
-     - every job whose input is still open ends with ``LINK_ERROR``. Jobs
-       whose input is complete go on.
+     - every job whose descriptor the core has taken and whose ``STATUS``
+       has no sequence number yet ends with ``LINK_ERROR``, whether it waits,
+       takes input, decodes or sends output. Its stream is failed.
+       ``LINK_ERROR`` replaces any other verdict of such a job, and a status
+       already numbered is kept.
      - ``rx_up`` low. The core keeps its expected sequence number, and the
        ASIC replays from it once the link is up again. Replayed frames of
        ended jobs are taken and dropped.
