@@ -60,8 +60,9 @@ The model holds the ASIC, the FPGA and a channel in each direction.
 * Each channel is a FIFO that may lose frames. A frame that fails its CRC is
   dropped by its receiver, so a loss and a corruption are the same event.
 * One FPGA domain reset may occur at any point: rx (the inbound channel is
-  emptied), tx (the retain buffer is lost and any tail of the outbound
-  channel is cut) or core (jobs, sequencing state and credits are cleared).
+  emptied and every job without a status sent ends with ``LINK_ERROR``), tx
+  (the retain buffer is lost and any tail of the outbound channel is cut) or
+  core (jobs, sequencing state and credits are cleared).
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -122,11 +123,11 @@ shows as a deadlock. We use this instead of a rumur liveness property,
 because by its own progress report the liveness pass would have needed about
 an hour on a smaller configuration than this one.
 
-On two threads the model explores 11,298,529 states in about 70 s, and
-28,287,913 states in about 190 s with two losses. Eleven covers confirm that
+On two threads the model explores 12,171,798 states in about 90 s, and
+31,316,788 states in about 225 s with two losses. Twelve covers confirm that
 the hard cases occur, among them a status sent again after a tx reset, a tag
-reused before the FPGA freed it, a repeated ``LINK_RESET`` and a stale
-acknowledge.
+reused before the FPGA freed it, a repeated ``LINK_RESET``, a stale
+acknowledge and an rx reset that ends a job whose input is all in.
 
 The model leaves out the following.
 

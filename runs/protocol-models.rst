@@ -215,6 +215,50 @@ the oldest queue entry is always eligible found no error with three engines
 (219,266 states) or with two (89,886 states). The invariant is not kept in
 the model, so that the R1 fault still ends in its deadlock.
 
+Rx reset of every unsent job
+----------------------------
+
+Commit: c7fc0d0
+
+The rx reset of the link model used to end only the jobs still taking input.
+It now ends every job without a status sent with ``LINK_ERROR``, as the
+specification's Resets table has it, and a new cover shows a job whose input
+was all in being ended this way. We ran ``make model`` (link, swap and
+planted faults, 4 min 2 s of wall time) and ``make -C formal deep`` again on
+the same machine and tools.
+
+Every run ends as before. The clean runs report no error with all twelve
+covers hit, and each planted fault is reported with its expected message,
+from slightly larger state counts (``link-status-early`` 331,873,
+``link-nak-once`` 1,225,546).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Run
+     - At b52cc7a
+     - At c7fc0d0
+   * - ``link``
+     - 11,298,529 states, 70 s
+     - 12,171,798 states, 87 s
+   * - ``link-two-losses``
+     - 28,287,913 states, 193 s
+     - 31,316,788 states, 223 s
+   * - ``swap``, ``swap-two``
+     - 219,266 and 89,886 states
+     - unchanged
+
+::
+
+  link: pass, 12171798 states, 36359557 rules fired in 87s, 88 s wall
+  link-two-losses: pass, 31316788 states, 102152330 rules fired in 223s, 224 s wall
+  cover "rx reset ends a job with its input in" hit 92128 times
+
+The model still has one inbound data frame a job and one reset a run, so a
+job cut with part of its input taken, and a tx reset that meets a job
+already ended by an rx reset, are not in it.
+
 Not checked
 -----------
 
