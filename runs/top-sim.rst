@@ -3,7 +3,8 @@ Top-level simulation
 
 Commit: c5daddd for the testbench and the first results below, f6c6c9c for
 the run before the fixes, 491e00e for the full corpus, 7befa45 for the link
-rules and the losses of clock and framing.
+rules and the losses of clock and framing, fa67492 (RTL as at a183762) for
+the losses that end every unsent job.
 
 The testbench runs the whole image, ``hi_top`` with ``VARIANT`` 0 (four
 engines), in Verilator 5.046 with ``--timing``. ``tests/top/tb_top.sv`` wraps
@@ -91,6 +92,12 @@ Checks
   frame for a tag without an open job, no status before the job's last
   ``DATA`` frame is covered by an acknowledge that the ASIC has sent intact,
   and no ``OK`` status whose ``bytes_out`` differs from the bytes received.
+* At an rx loss, every job that the core had taken and not yet sent a
+  ``STATUS`` for must end with exactly one ``LINK_ERROR``, and every other
+  job with its model verdict. ``tb_top.sv`` follows the descriptors taken
+  and the ``STATUS`` frames numbered inside ``hi_core``, and takes the loss
+  as arriving a cycle after ``rx_lost`` or two after ``rx_up`` falls at the
+  core's ports, which is when the core's own port registers pass it on.
 * The link must come up within 1 ms of reset, and the ``ID`` register must
   read ``0x48494641``.
 * A watchdog on simulated time (20 ms a scenario in CI) and a wall-clock
@@ -151,8 +158,9 @@ Scenarios
      - 11 storage streams, after 60 us the domain's ``SOFT_RESET`` bit set
        over SPI for 5 us, then a read of one of the domain's registers as
        soon as the SPI port allows (R7, R15, R16)
-     - verdicts of the specification's Resets table, a normal answer to the
-       read, ``LINK_RESET`` with reason 1 after a core reset
+     - verdicts of the specification's Resets table (for rx the loss rule),
+       a normal answer to the read, ``LINK_RESET`` with reason 1 after a
+       core reset
    * - ``link_status_waits_for_ack``, ``link_resync_void_data``,
        ``link_tag_reuse_across_tx_reset``, ``link_nak_cancelled_by_resync``,
        ``link_lost_nak``, ``link_link_reset_repeated``
@@ -169,8 +177,7 @@ Scenarios
      - 11 storage streams, after 60 us the forwarded clock stopped for
        100 us (2 ms in ``clock_loss_long``, outside CI), back at a new phase
        with new lane skews
-     - every job whose descriptor the FPGA had acknowledged and whose input
-       was not all sent ends with exactly one ``LINK_ERROR``. ``ID``,
+     - the loss rule of the checks above. ``ID``,
        ``JOBS_DONE`` and ``CLOCK_STATUS`` answer during the loss and
        ``RX_RELOCKS`` gives the bridge error, all answer after it,
        ``RX_RELOCKS`` counts one more and the link-lost interrupt is set.
@@ -179,6 +186,12 @@ Scenarios
      - as ``clock_loss``, with the frame lane inverted until the receiver
        drops, then restored
      - as ``clock_loss``, ``RX_RELOCKS`` answering throughout
+   * - ``loss_after_input``
+     - two jobs of one ``DATA`` frame each, whose frames the ASIC drops
+       until the link is back, a 50 us clock loss, then the next job of the
+       first job's stream without ``start`` and a new stream
+     - both cut jobs end with ``LINK_ERROR``, the next job with
+       ``STREAM_FAILED`` and the new stream as the model
    * - ``stream``
      - one stream named by ``--stream``, one job
      - cycles, used by the planted fault
@@ -188,6 +201,122 @@ Scenarios
 
 Results
 -------
+
+Losses that end every unsent job
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An rx loss used to end only the jobs still taking input. A job whose input
+was complete went on to its own verdict, and the loss scenarios let a job
+whose input was sent but not acknowledged end either way. The Resets table
+now ends every job without a numbered ``STATUS`` with ``LINK_ERROR``, and
+the testbench holds the RTL to that with no job left open to either verdict.
+
+The core does this in four places (a183762):
+
+* the loss sweep marks every open tag, and a job that leaves the controller
+  with a marked tag, or in a ``MOVE`` or ``POP`` that the loss meets, ends
+  with ``LINK_ERROR``;
+* each engine aborts and marks every job it holds, a job pushed to it in the
+  cycle of the loss included;
+* the status store turns its next first sends to ``LINK_ERROR``, as many as
+  it held unsent entries at the loss, and fails the stream of each engine
+  that had one;
+* a descriptor whose frame the loss keeps from being taken is not opened,
+  so the ASIC sends it again.
+
+The second and the last also close races of the old cut that we found by
+reading and did not reproduce: a job pushed or taken by its engine in the cycle of the
+loss escaped the cut (a taken one waited for input that never came), and a
+descriptor that the controller had opened but the loss dropped came back as
+a duplicate tag, giving its tag two statuses.
+
+We ran the new testbench on the RTL of 1b3f240 (``RTL_ROOT``) and of
+a183762. The old RTL fails the stricter check wherever a job with all its
+input in meets the loss. In the random losses that is seeds 3 and 4, where
+``log_12k_l9_raw`` had its input acknowledged. Seeds 1 and 2 had only jobs
+still taking input, so they pass on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Scenario, seeds 1 to 4
+     - RTL at 1b3f240
+     - RTL at a183762
+   * - ``clock_loss``, ``clock_loss_long``, ``framing_loss``
+     - pass, pass, fail, fail
+     - pass on all 12
+   * - ``loss_after_input``
+     - fail on all 4, three failures each
+     - pass
+   * - ``reset_rx`` (seed 1)
+     - pass
+     - pass
+
+::
+
+  FAIL 671.806 us: log_12k_l9_raw part 0 tag 5: error OK, the link event requires LINK_ERROR
+  FAIL 318.746 us: text_6k_l1_raw part 0 tag 1: error OK, the link event requires LINK_ERROR
+  FAIL 318.746 us: csv_8k_l6_raw part 0 tag 2: error OK, the link event requires LINK_ERROR
+  FAIL 318.746 us: text_6k_l1_raw part 1 tag 3: error OK, the link event requires STREAM_FAILED
+
+Each loss of the 12 found four jobs open in the core, and each of them ended
+with ``LINK_ERROR``. The relock times are those of 7befa45 to 0.1 us
+(receiver locked 80.5 to 80.6 us after the clock's return, 71.0 us after a
+2 ms loss and 72.7 to 72.8 us after framing is restored)::
+
+  jobs open in the core at the loss, each to end with LINK_ERROR: 3 with input still to send, 0 with all input sent, 1 with all input acknowledged. 0 other jobs open at the ASIC
+
+Two copies of the new RTL under ``build/`` showed that each check of
+``loss_after_input`` catches its own part of the change. With the status
+store's change of verdict tied off, both cut jobs end ``OK`` (``requires
+LINK_ERROR``). With the store's stream failing tied off, the next job of
+the stream decodes and ends ``OK`` (``requires STREAM_FAILED``).
+
+The rest of the set at fa67492, on the shared development machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Run
+     - Result
+   * - ``make lint``
+     - no warning in either variant
+   * - ``make unit``
+     - 15 of 15 in 4 min 57 s, the dispatcher's ``rx_lost`` and
+       ``rx_lost_waiting`` unchanged
+   * - ``make top-sim``
+     - 27 of 27 in 2 min 3 s with the build, two cores
+   * - ``make -C tests/top loss JOBS=4``
+     - 12 of 12 in 54 s
+   * - ``make -C tests/top planted-checks``
+     - the three planted faults caught by their own checks in all four
+       runs, ``no_cut`` among them
+   * - full corpus, six parts on four cores
+     - 6 of 6, 227 streams, 378 s of wall time
+
+The full corpus ran as ``run_scenarios.py --jobs 4 --parts 6 --wall-limit
+86400 --sim-limit-us 0 corpus`` on the manifest of ``make corpus-full``,
+which is ``make -C tests/top full FULL_PARTS=6`` with four runs side by side
+in place of six. Its parts give 530 to 625 MB/s, each ending with one long
+stream alone as before.
+
+Out of context, ``hi_core`` of variant A with the timing stand-in engines
+grows from 7,237 to 7,340 LUT4, 845 to 885 carry cells and 6,153 to 6,202
+flip-flops (``synth_ecp5 -nowidelut``). On seed 1 it reaches 99.64 MHz
+against 95.88 MHz for 1b3f240. Both critical paths run from the
+unacknowledged DATA list in ``link_seq``, so neither shows the new logic.
+
+Not run or not covered:
+
+* the three races above, each a one-cycle window, have no scenario of their
+  own;
+* a loss while a tx reset waits for ``RESYNC_ACK``, where ``LINK_ERROR``
+  must win over ``RESET_ERROR``, a loss with the status store full, and a
+  second loss before the relock;
+* variant B, whose top-level testbench does not exist yet;
+* synthesis, packing and place and route of the whole design.
 
 Link rules and losses
 ~~~~~~~~~~~~~~~~~~~~~
