@@ -250,7 +250,6 @@ module dispatch_ctrl
   logic        end_from_dup;
   logic        end_unbind_q;
   logic [1:0]  end_engine_q;
-  logic        move_cut;     // a loss met the MOVE before its tag was swept
   job_desc_t   move_desc;
 
   // Head descriptor of POP and DRAIN, complete in step 5. Both words are
@@ -300,6 +299,7 @@ module dispatch_ctrl
   logic drain_stop;
   logic cut_seen;    // a loss that the sweep has not reached yet
   logic pop_cut;
+  logic move_cut;    // a loss met the MOVE before its tag was swept
 
   assign head_cut   = state_q == TAG_CUT;
   assign cut_seen   = cut || cut_pending;
