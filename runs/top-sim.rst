@@ -4,7 +4,8 @@ Top-level simulation
 Commit: c5daddd for the testbench and the first results below, f6c6c9c for
 the run before the fixes, 491e00e for the full corpus, 7befa45 for the link
 rules and the losses of clock and framing, fa67492 (RTL as at a183762) for
-the losses that end every unsent job.
+the losses that end every unsent job, with the CI set and the losses
+repeated at e106e57.
 
 The testbench runs the whole image, ``hi_top`` with ``VARIANT`` 0 (four
 engines), in Verilator 5.046 with ``--timing``. ``tests/top/tb_top.sv`` wraps
@@ -301,6 +302,9 @@ The full corpus ran as ``run_scenarios.py --jobs 4 --parts 6 --wall-limit
 which is ``make -C tests/top full FULL_PARTS=6`` with four runs side by side
 in place of six. Its parts give 530 to 625 MB/s, each ending with one long
 stream alone as before.
+
+At e106e57, which only moves a declaration, ``make top-sim`` again gives 27
+of 27 (2 min 9 s) and ``make -C tests/top loss JOBS=4`` 12 of 12 (37 s).
 
 Out of context, ``hi_core`` of variant A with the timing stand-in engines
 grows from 7,237 to 7,340 LUT4, 845 to 885 carry cells and 6,153 to 6,202
