@@ -311,6 +311,9 @@ grows from 7,237 to 7,340 LUT4, 845 to 885 carry cells and 6,153 to 6,202
 flip-flops (``synth_ecp5 -nowidelut``). On seed 1 it reaches 99.64 MHz
 against 95.88 MHz for 1b3f240. Both critical paths run from the
 unacknowledged DATA list in ``link_seq``, so neither shows the new logic.
+``make synth pack`` at e106e57 (18 min 50 s) packs variant A to 70,793 LUT
+cells and 132 EBRs and variant B to 56,738 and 102. We have no pack of
+1b3f240 from the same run to set beside it.
 
 Not run or not covered:
 
@@ -320,7 +323,7 @@ Not run or not covered:
   must win over ``RESET_ERROR``, a loss with the status store full, and a
   second loss before the relock;
 * variant B, whose top-level testbench does not exist yet;
-* synthesis, packing and place and route of the whole design.
+* place and route of the whole design.
 
 Link rules and losses
 ~~~~~~~~~~~~~~~~~~~~~
