@@ -225,11 +225,12 @@ The core does this in four places (a183762):
 * a descriptor whose frame the loss keeps from being taken is not opened,
   so the ASIC sends it again.
 
-The second and the last also close races of the old cut that we found by
-reading and did not reproduce: a job pushed or taken by its engine in the cycle of the
-loss escaped the cut (a taken one waited for input that never came), and a
-descriptor that the controller had opened but the loss dropped came back as
-a duplicate tag, giving its tag two statuses.
+The second and the last also close three races of the old cut that we
+found by reading and did not reproduce. A job pushed to its engine, or taken
+by it, in the cycle of the loss escaped the cut, and the taken one waited
+for input that never came. A descriptor that the controller had opened but
+the loss kept from being taken came back as a duplicate tag, giving its tag
+two statuses.
 
 We ran the new testbench on the RTL of 1b3f240 (``RTL_ROOT``) and of
 a183762. The old RTL fails the stricter check wherever a job with all its
