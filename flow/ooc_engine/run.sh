@@ -9,9 +9,9 @@ mkdir -p "$out"
 # SYNTHESIS
 # The top engine_boundary is the engine with the decode core replaced by
 # registers at its ports, which times the engine's own paths alone.
-sources="rtl/pkg/hi_pkg.sv rtl/common/*.sv rtl/engine/*.sv"
+sources="rtl/pkg/hi_pkg.sv rtl/pkg/crc32_pkg.sv rtl/common/*.sv rtl/engine/*.sv"
 if [ "$top" = engine_boundary ]; then
-  sources="rtl/pkg/hi_pkg.sv rtl/common/*.sv $(ls rtl/engine/*.sv | grep -v -e decode_ -e table_builder | tr '\n' ' ')"
+  sources="rtl/pkg/hi_pkg.sv rtl/pkg/crc32_pkg.sv rtl/common/*.sv $(ls rtl/engine/*.sv | grep -v -e decode_ -e table_builder | tr '\n' ' ')"
   sources="$sources flow/ooc_engine/decode_core_boundary.sv"
 fi
 yosys -q -l "$out/yosys.log" -p "

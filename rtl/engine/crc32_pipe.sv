@@ -13,27 +13,12 @@ module crc32_pipe (
   output logic        busy
 );
 
-  localparam logic [31:0] POLY = 32'hEDB88320;
-
   // Eight bytes from state s give the same CRC as eight zero bytes from
   // s xor the first four, plus the CRC of the last four from zero. The
   // second term is worked out a cycle ahead, so the loop holds one 32-bit
-  // parity matrix. Both matrices are fixed at elaboration.
-  typedef logic [31:0][31:0] matrix_t;
-
-  function automatic matrix_t zero_matrix(input int zero_bytes, input bit from_state);
-    matrix_t matrix;
-    for (int k = 0; k < 32; k++) begin
-      logic [31:0] value = from_state ? 32'b1 << k : 32'h0;
-      for (int bit_index = 0; bit_index < 8 * zero_bytes; bit_index++)
-        value = (value >> 1) ^ ((value[0] ^ (!from_state && bit_index == k)) ? POLY : 32'h0);
-      for (int j = 0; j < 32; j++) matrix[j][k] = value[j];
-    end
-    return matrix;
-  endfunction
-
-  localparam matrix_t LOOP_MATRIX = zero_matrix(8, 1'b1);
-  localparam matrix_t HIGH_MATRIX = zero_matrix(4, 1'b0);
+  // parity matrix.
+  localparam logic [31:0][31:0] LOOP_MASK = crc32_pkg::state_masks(64);
+  localparam logic [31:0][63:0] HIGH_MASK = crc32_pkg::data_masks(32);
 
   logic [31:0] state;
   logic [31:0] mixed;
@@ -48,8 +33,8 @@ module crc32_pipe (
 
   always_comb
     for (int j = 0; j < 32; j++) begin
-      high_term[j] = ^(word_data[63:32] & HIGH_MATRIX[j]);
-      loop_term[j] = ^(mixed & LOOP_MATRIX[j]) ^ word_high[j];
+      high_term[j] = ^(word_data[63:32] & HIGH_MASK[j][31:0]);
+      loop_term[j] = ^(mixed & LOOP_MASK[j]) ^ word_high[j];
     end
 
   assign busy  = loop_valid;

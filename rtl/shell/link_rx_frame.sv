@@ -23,16 +23,10 @@ module link_rx_frame #(
 
   localparam int          WB           = LANES / 2;     // bytes per word
   localparam int          HEADER_WORDS = 6 / WB;        // words up to the end of the length field
-  localparam logic [31:0] POLYNOMIAL   = 32'hEDB88320;
 
   if (WB != 3 && WB != 6) begin : unsupported
     $error("link_rx_frame supports 6 or 12 lanes");
   end
-
-  function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [8*WB-1:0] data);
-    for (int i = 0; i < 8 * WB; i++) crc = (crc >> 1) ^ ((crc[0] ^ data[i]) ? POLYNOMIAL : 32'h0);
-    return crc;
-  endfunction
 
   // The CRC runs over whole words, zero padding included. A good frame leaves the register at the
   // CRC-32 residue advanced over its padding bytes.
@@ -41,38 +35,17 @@ module link_rx_frame #(
     logic [31:0] value = 32'hDEBB20E3;
     for (int pad = 0; pad < WB; pad++) begin
       table_out[pad] = value;
-      for (int i = 0; i < 8; i++) value = (value >> 1) ^ (value[0] ? POLYNOMIAL : 32'h0);
+      value = crc32_pkg::advance(value, '0, 8);
     end
     return table_out;
   endfunction
 
   localparam logic [WB-1:0][31:0] RESIDUE = residue_table();
 
-  // The CRC of a word splits into a term of the previous value and a term of the data, each an
-  // XOR over fixed bits. The data term is registered with the word, so the loop holds only the first.
-  function automatic logic [31:0][31:0] state_masks();
-    logic [31:0][31:0] masks;
-    logic [31:0]       column;
-    for (int j = 0; j < 32; j++) begin
-      column = crc_word(32'h1 << j, '0);
-      for (int i = 0; i < 32; i++) masks[i][j] = column[i];
-    end
-    return masks;
-  endfunction
-
-  function automatic logic [31:0][8*WB-1:0] data_masks();
-    logic [31:0][8*WB-1:0] masks;
-    logic [31:0]           column;
-    for (int k = 0; k < 8 * WB; k++) begin
-      column = crc_word('0, (8*WB)'(1) << k);
-      for (int i = 0; i < 32; i++) masks[i][k] = column[i];
-    end
-    return masks;
-  endfunction
-
-  localparam logic [31:0][31:0]     STATE_MASK = state_masks();
-  localparam logic [31:0][8*WB-1:0] DATA_MASK  = data_masks();
-  localparam logic [31:0]           START_TERM = crc_word(32'hFFFFFFFF, '0);
+  // The data term is registered with the word, so the loop holds only the state term.
+  localparam logic [31:0][31:0] STATE_MASK = crc32_pkg::state_masks(8 * WB);
+  localparam logic [31:0][63:0] DATA_MASK  = crc32_pkg::data_masks(8 * WB);
+  localparam logic [31:0]       START_TERM = crc32_pkg::advance(32'hFFFFFFFF, '0, 8 * WB);
 
   function automatic logic [15:0] rotate_words(input logic [15:0] pattern, input int words);
     return 16'((pattern >> (4 * words)) | (pattern << (16 - 4 * words)));
@@ -150,7 +123,7 @@ module link_rx_frame #(
       lock_seen  <= 1'b0;
     end else begin
       word       <= arriving;
-      for (int i = 0; i < 32; i++) word_term[i] <= ^(arriving & DATA_MASK[i]);
+      for (int i = 0; i < 32; i++) word_term[i] <= ^(arriving & DATA_MASK[i][8*WB-1:0]);
       starts     <= arriving_locked && arriving_frame == 4'hF;
       idle       <= arriving_locked && arriving_frame == 4'h0;
       other      <= arriving_locked && arriving_frame != 4'h0 && arriving_frame != 4'hF && !arriving_equal;

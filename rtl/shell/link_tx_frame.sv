@@ -28,37 +28,10 @@ module link_tx_frame #(
   if (WB != 3 && WB != 6) begin : unsupported
     $error("link_tx_frame supports 6 or 12 lanes");
   end
-  localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
 
-  function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [8*WB-1:0] data);
-    for (int i = 0; i < 8 * WB; i++) crc = (crc >> 1) ^ ((crc[0] ^ data[i]) ? POLYNOMIAL : 32'h0);
-    return crc;
-  endfunction
-
-  // The CRC of a word splits into a term of the previous value and a term of the data, each an
-  // XOR over fixed bits. The data term is taken a stage early, so the loop holds only the first.
-  function automatic logic [31:0][31:0] state_masks();
-    logic [31:0][31:0] masks;
-    logic [31:0]       column;
-    for (int j = 0; j < 32; j++) begin
-      column = crc_word(32'h1 << j, '0);
-      for (int i = 0; i < 32; i++) masks[i][j] = column[i];
-    end
-    return masks;
-  endfunction
-
-  function automatic logic [31:0][8*WB-1:0] data_masks();
-    logic [31:0][8*WB-1:0] masks;
-    logic [31:0]           column;
-    for (int k = 0; k < 8 * WB; k++) begin
-      column = crc_word('0, (8*WB)'(1) << k);
-      for (int i = 0; i < 32; i++) masks[i][k] = column[i];
-    end
-    return masks;
-  endfunction
-
-  localparam logic [31:0][31:0]     STATE_MASK = state_masks();
-  localparam logic [31:0][8*WB-1:0] DATA_MASK  = data_masks();
+  // The data term is taken a stage early, so the loop holds only the state term.
+  localparam logic [31:0][31:0] STATE_MASK = crc32_pkg::state_masks(8 * WB);
+  localparam logic [31:0][63:0] DATA_MASK  = crc32_pkg::data_masks(8 * WB);
 
   // The CRC runs over whole words, so a frame whose data does not fill its last word is fed
   // with leading zero bytes, and the register starts from the all-ones value wound back over them.
@@ -67,7 +40,7 @@ module link_tx_frame #(
     logic [31:0] value = 32'hFFFFFFFF;
     for (int lead = 0; lead < WB; lead++) begin
       table_out[lead] = value;
-      for (int i = 0; i < 8; i++) value = {value[30:0] ^ (value[31] ? POLYNOMIAL[30:0] : 31'h0), value[31]};
+      for (int i = 0; i < 8; i++) value = {value[30:0] ^ (value[31] ? crc32_pkg::POLYNOMIAL[30:0] : 31'h0), value[31]};
     end
     return table_out;
   endfunction
@@ -76,7 +49,7 @@ module link_tx_frame #(
 
   function automatic logic [WB-1:0][31:0] start_terms();
     logic [WB-1:0][31:0] terms;
-    for (int lead = 0; lead < WB; lead++) terms[lead] = crc_word(CRC_START[lead], '0);
+    for (int lead = 0; lead < WB; lead++) terms[lead] = crc32_pkg::advance(CRC_START[lead], '0, 8 * WB);
     return terms;
   endfunction
 
@@ -450,7 +423,7 @@ module link_tx_frame #(
       sc_kind     <= sb_kind;
       sc_bytes    <= sb_bytes;
       // A frame's first term carries the start value, so the loop only clears the register.
-      for (int i = 0; i < 32; i++) sc_term[i] <= ^(sb_crc_bytes & DATA_MASK[i]) ^ (sb_first && START_TERM[sb_lead][i]);
+      for (int i = 0; i < 32; i++) sc_term[i] <= ^(sb_crc_bytes & DATA_MASK[i][8*WB-1:0]) ^ (sb_first && START_TERM[sb_lead][i]);
       sc_pattern  <= sb_pattern;
       sc_first    <= sb_first;
       sc_last     <= sb_last;

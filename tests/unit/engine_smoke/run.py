@@ -490,7 +490,7 @@ PLANTS = {
 
 
 def engine_sources(core, replace=None):
-    sources = [RTL / 'pkg' / 'hi_pkg.sv'] + sorted((RTL / 'common').glob('*.sv'))
+    sources = [RTL / 'pkg' / 'hi_pkg.sv', RTL / 'pkg' / 'crc32_pkg.sv'] + sorted((RTL / 'common').glob('*.sv'))
     names = ['crc32_byte.sv', 'crc32_pipe.sv', 'adler32_pipe.sv', 'history_copier.sv', 'stream_framing.sv',
              'engine.sv']
     sources += [RTL / 'engine' / name for name in names]

@@ -2,7 +2,7 @@ ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/link/link_loop
 ARGS  ?=
 
-RTL := $(sort $(wildcard $(ROOT)/rtl/prim/*.sv)) \
+RTL := $(sort $(wildcard $(ROOT)/rtl/prim/*.sv)) $(ROOT)/rtl/pkg/crc32_pkg.sv \
        $(addprefix $(ROOT)/rtl/shell/, cdc_sync.sv cdc_reset.sv cdc_event.sv cdc_fifo.sv clock_gen.sv reset_ctrl.sv \
          link_rx_lanes.sv link_rx_train.sv link_rx_frame.sv link_rx.sv link_tx_retain.sv link_tx_frame.sv \
          link_tx.sv link_tx_lanes.sv)
@@ -47,9 +47,9 @@ clean:
 # and each seed keeps its own log, so seeds can run side by side.
 CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SEED  ?= 1
-RX_SRC := $(addprefix $(ROOT)/rtl/shell/, cdc_sync.sv cdc_reset.sv cdc_event.sv cdc_fifo.sv \
+RX_SRC := $(ROOT)/rtl/pkg/crc32_pkg.sv $(addprefix $(ROOT)/rtl/shell/, cdc_sync.sv cdc_reset.sv cdc_event.sv cdc_fifo.sv \
             link_rx_train.sv link_rx_frame.sv link_rx.sv)
-TX_SRC := $(addprefix $(ROOT)/rtl/shell/, cdc_sync.sv cdc_reset.sv cdc_event.sv cdc_fifo.sv \
+TX_SRC := $(ROOT)/rtl/pkg/crc32_pkg.sv $(addprefix $(ROOT)/rtl/shell/, cdc_sync.sv cdc_reset.sv cdc_event.sv cdc_fifo.sv \
             link_tx_retain.sv link_tx_frame.sv link_tx.sv)
 OOC := $(ROOT)/build/link/ooc
 
