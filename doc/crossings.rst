@@ -18,9 +18,10 @@ We use four methods, each from its own module:
 * **Event count** (``cdc_event``): the source counts pulses in a 4-bit gray
   code, which crosses through two flip-flops, and the destination replays one
   pulse per step. Up to 15 events can be in flight.
-* **Gray FIFO** (``cdc_fifo``, ``sdram_fifo``): pointers cross in gray code
-  through two flip-flops and the data stays in the memory until the pointer
-  that covers it has crossed.
+* **Gray FIFO** (``cdc_fifo``): pointers cross in gray code through two
+  flip-flops and the data stays in the memory until the pointer that covers
+  it has crossed. Either side's reset passes a reset sync into both sides,
+  and each port waits for the far side's release through a level sync.
 
 The bound is the largest routed delay, from the launching flip-flop to the
 first flip-flop of the destination, that the method tolerates. For a gray

@@ -145,7 +145,9 @@ read FIFO has room for all of them. A core that stalls its context data can
 therefore never hold up the log, and a beat never waits inside a chunk. The
 controller books each chunk against claim pointers that run ahead of the
 FIFO pointers seen across the crossing, so the check needs no in-flight
-count.
+count. Claims on the read FIFO stop at 511 of its 512 entries, because its
+room flag is registered and may hide the last entry, and a read beat is then
+never refused.
 
 Refresh
 ~~~~~~~
@@ -354,7 +356,8 @@ Crossings
    * - FIFO resets
      - both
      - either reset asserts both sides at once, each side releases on its
-       own clock after two flip-flops
+       own clock after three flip-flops and then waits two more for the far
+       side's release
    * - core reset seen by the controller
      - core, sdram
      - reset synchronizer, two flip-flops

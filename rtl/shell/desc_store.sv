@@ -40,13 +40,16 @@ module desc_store #(
 
   // RECORD CROSSING
   logic [4:0] unused_read_seen, unused_written_seen;
+  logic [5:0] unused_level;
+  logic       unused_dropped;
 
-  sdram_fifo #(.WIDTH(256), .DEPTH(16), .RAM_STYLE("distributed")) record_fifo (
+  cdc_fifo #(.WIDTH(256), .DEPTH(16), .AHEAD(1'b1), .STYLE("distributed")) record_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst),
-    .wr_valid(log_valid), .wr_ready(log_ready), .wr_data(log_data), .read_seen(unused_read_seen),
+    .wr_valid(log_valid), .wr_ready(log_ready), .wr_data(log_data),
+    .wr_commit(1'b0), .wr_discard(1'b0), .wr_dropped(unused_dropped), .read_seen(unused_read_seen),
     .rd_clk(clk), .rd_rst(rst),
     .rd_valid(write_pending), .rd_ready(write_done), .rd_data(write_record),
-    .written_seen(unused_written_seen));
+    .rd_level(unused_level), .written_seen(unused_written_seen));
 
   // RING POSITION
   logic [31:0] log_head, log_index;

@@ -59,12 +59,13 @@ module link_tx #(
   logic [134:0] beat;
   logic [5:0]   beat_level;
   logic         dropped;
+  logic [4:0]   unused_read_seen, unused_written_seen;
 
-  cdc_fifo #(.WIDTH(135), .ADDR_BITS(4)) crossing (
+  cdc_fifo #(.WIDTH(135), .DEPTH(16), .STYLE("distributed")) crossing (
     .wr_clk(core_clk), .wr_rst(retain_rst), .wr_valid(store_valid), .wr_ready(store_ready), .wr_data(store_beat),
-    .wr_commit(1'b0), .wr_discard(1'b0), .wr_dropped(dropped),
+    .wr_commit(1'b0), .wr_discard(1'b0), .wr_dropped(dropped), .read_seen(unused_read_seen),
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(beat_valid), .rd_ready(beat_ready), .rd_data(beat),
-    .rd_level(beat_level));
+    .rd_level(beat_level), .written_seen(unused_written_seen));
 
   // WORDS
   logic [4*LANES-1:0] data_word;

@@ -78,37 +78,47 @@ module sdram_ctrl #(
   logic [20:0] cmd_addr;
   logic [12:0] cmd_beats;
   logic [2:0]  unused_cmd_read, unused_cmd_written;
+  logic [3:0]  unused_cmd_level;
+  logic        unused_cmd_dropped;
 
-  sdram_fifo #(.WIDTH(35), .DEPTH(4), .RAM_STYLE("distributed")) command_fifo (
+  cdc_fifo #(.WIDTH(35), .DEPTH(4), .AHEAD(1'b1), .STYLE("distributed")) command_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst),
-    .wr_valid(ctx_cmd_valid), .wr_ready(ctx_cmd_ready),
-    .wr_data({ctx_cmd_write, ctx_cmd_addr, ctx_cmd_beats}), .read_seen(unused_cmd_read),
+    .wr_valid(ctx_cmd_valid), .wr_ready(ctx_cmd_ready), .wr_data({ctx_cmd_write, ctx_cmd_addr, ctx_cmd_beats}),
+    .wr_commit(1'b0), .wr_discard(1'b0), .wr_dropped(unused_cmd_dropped), .read_seen(unused_cmd_read),
     .rd_clk(clk), .rd_rst(rst),
     .rd_valid(cmd_valid), .rd_ready(cmd_ready), .rd_data({cmd_write, cmd_addr, cmd_beats}),
-    .written_seen(unused_cmd_written));
+    .rd_level(unused_cmd_level), .written_seen(unused_cmd_written));
 
   logic        wdata_valid, wdata_pop;
   logic [63:0] wdata;
   logic [5:0]  unused_wdata_read, wdata_written;
+  logic [6:0]  unused_wdata_level;
+  logic        unused_wdata_dropped;
 
   // Distributed RAM keeps the RAM clock-to-out out of the sdram clock.
-  sdram_fifo #(.WIDTH(64), .DEPTH(WRFIFO_DEPTH), .RAM_STYLE("distributed")) write_fifo (
+  cdc_fifo #(.WIDTH(64), .DEPTH(WRFIFO_DEPTH), .AHEAD(1'b1), .STYLE("distributed")) write_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst),
-    .wr_valid(ctx_wr_valid), .wr_ready(ctx_wr_ready), .wr_data(ctx_wr_data), .read_seen(unused_wdata_read),
+    .wr_valid(ctx_wr_valid), .wr_ready(ctx_wr_ready), .wr_data(ctx_wr_data),
+    .wr_commit(1'b0), .wr_discard(1'b0), .wr_dropped(unused_wdata_dropped), .read_seen(unused_wdata_read),
     .rd_clk(clk), .rd_rst(rst),
     .rd_valid(wdata_valid), .rd_ready(wdata_pop), .rd_data(wdata),
-    .written_seen(wdata_written));
+    .rd_level(unused_wdata_level), .written_seen(wdata_written));
 
   logic        rdata_push, unused_rdata_ready;
   logic [63:0] rdata_beat;
   logic [9:0]  rdata_read, unused_rdata_written;
+  logic [10:0] unused_rdata_level;
+  logic        unused_rdata_dropped;
 
-  sdram_fifo #(.WIDTH(64), .DEPTH(RDFIFO_DEPTH), .RAM_STYLE("block")) read_fifo (
+  // Reads are claimed against read_seen before they are issued, so a push always finds room
+  // and wr_ready is not looked at.
+  cdc_fifo #(.WIDTH(64), .DEPTH(RDFIFO_DEPTH), .AHEAD(1'b1), .STYLE("block")) read_fifo (
     .wr_clk(clk), .wr_rst(rst),
-    .wr_valid(rdata_push), .wr_ready(unused_rdata_ready), .wr_data(rdata_beat), .read_seen(rdata_read),
+    .wr_valid(rdata_push), .wr_ready(unused_rdata_ready), .wr_data(rdata_beat),
+    .wr_commit(1'b0), .wr_discard(1'b0), .wr_dropped(unused_rdata_dropped), .read_seen(rdata_read),
     .rd_clk(core_clk), .rd_rst(core_rst),
     .rd_valid(ctx_rd_valid), .rd_ready(ctx_rd_ready), .rd_data(ctx_rd_data),
-    .written_seen(unused_rdata_written));
+    .rd_level(unused_rdata_level), .written_seen(unused_rdata_written));
 
   // DESCRIPTOR STORE
   logic         log_write_pending, log_write_done;
@@ -339,7 +349,7 @@ module sdram_ctrl #(
       chunk_q    <= ctx_chunk;
       // at least min(ctx_left, CHUNK) beats free, without the chunk's own compare in the way
       write_room <= 6'(wdata_written - write_claim) >= 6'(CHUNK) || ctx_left <= 13'(6'(wdata_written - write_claim));
-      read_room  <= 13'(10'(read_claim - rdata_read)) <= 13'(RDFIFO_DEPTH) - chunk_q;
+      read_room  <= 13'(10'(read_claim - rdata_read)) <= 13'(RDFIFO_DEPTH - 1) - chunk_q;
     end
 
   // NEXT ROW

@@ -6,7 +6,9 @@ RTL := $(ROOT)/rtl/pkg/hi_pkg.sv \
        $(ROOT)/rtl/shell/spi_regs.sv \
        $(ROOT)/rtl/shell/reg_bridge_port.sv \
        $(ROOT)/rtl/shell/sdram_ctrl.sv \
-       $(ROOT)/rtl/shell/sdram_fifo.sv \
+       $(ROOT)/rtl/shell/cdc_fifo.sv \
+       $(ROOT)/rtl/shell/cdc_reset.sv \
+       $(ROOT)/rtl/shell/cdc_sync.sv \
        $(ROOT)/rtl/shell/desc_store.sv \
        $(ROOT)/rtl/shell/sdram_phy.sv
 
@@ -27,7 +29,7 @@ all: lint sim synth
 # Every RTL file and the testbench
 lint:
 	verilator --lint-only -Wall $(CURDIR)/lint.vlt --top-module spi_regs $(ROOT)/rtl/pkg/hi_pkg.sv $(ROOT)/rtl/shell/spi_regs.sv $(ROOT)/rtl/shell/reg_bridge_port.sv
-	verilator --lint-only -Wall --timescale 1ns/1ps $(CURDIR)/lint.vlt --top-module sdram_ctrl $(filter $(ROOT)/rtl/shell/sdram_% $(ROOT)/rtl/shell/desc_%,$(RTL)) $(PRIMS)
+	verilator --lint-only -Wall --timescale 1ns/1ps $(CURDIR)/lint.vlt --top-module sdram_ctrl $(filter $(ROOT)/rtl/shell/sdram_% $(ROOT)/rtl/shell/desc_% $(ROOT)/rtl/shell/cdc_%,$(RTL)) $(PRIMS)
 	verilator --lint-only $(VERILATOR_FLAGS) --top-module tb_sdram_spi $(TB) $(RTL) $(MODELS)
 
 $(BUILD)/sim/Vtb_sdram_spi: $(TB) $(RTL) $(MODELS) lint.vlt
@@ -48,7 +50,7 @@ synth:
 	mkdir -p $(BUILD)/synth
 	cd $(ROOT) && yosys -q -l $(BUILD)/synth/synth.log -p "\
 	  read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
-	  read_slang --top sdram_ctrl rtl/shell/sdram_ctrl.sv rtl/shell/sdram_fifo.sv rtl/shell/desc_store.sv rtl/shell/sdram_phy.sv; \
+	  read_slang --top sdram_ctrl rtl/shell/sdram_ctrl.sv rtl/shell/cdc_fifo.sv rtl/shell/cdc_reset.sv rtl/shell/cdc_sync.sv rtl/shell/desc_store.sv rtl/shell/sdram_phy.sv; \
 	  synth_ecp5 -top sdram_ctrl -json $(BUILD)/synth/sdram_ctrl.json; \
 	  tee -o $(BUILD)/synth/sdram_ctrl.stat stat"
 	cd $(ROOT) && yosys -q -l $(BUILD)/synth/synth_spi.log -p "\
