@@ -133,7 +133,7 @@ module dispatch_ctrl
   // QUEUES
   logic       bind_push, bind_pop, bind_empty;
   logic [7:0] bind_push_stream, bind_head;
-  logic [8:0] bind_count;
+  logic [8:0] bind_count, unused_bind_free;
   logic       end_push, end_pop, end_empty;
   // Queue pushes are registered, so an operation's decision never drives a
   // queue's write port directly. Nothing reads a queue in the next cycle.
@@ -141,16 +141,16 @@ module dispatch_ctrl
   logic [7:0] bind_push_stream_q;
   logic [11:0] end_push_data_q;
   logic [11:0] end_push_data;    // tag and ending
-  logic       dup_push, dup_pop, dup_empty, dup_full;
+  logic       dup_push, dup_pop, dup_empty, dup_ready;
   logic [75:0] dup_head;
-  logic        unused_bind_full;
-  logic [2:0]  unused_dup_count;
+  logic        unused_bind_ready, unused_bind_valid, unused_dup_valid;
+  logic [2:0]  unused_dup_count, unused_dup_free;
 
-  core_fifo #(.WIDTH(8), .DEPTH(256)) bind_queue (
+  hi_fifo #(.WIDTH(8), .DEPTH(256), .AHEAD(1'b1), .STYLE("distributed")) bind_queue (
     .clk, .rst, .clear(1'b0),
-    .push(bind_push_q), .push_data(bind_push_stream_q),
-    .pop(bind_pop), .pop_data(bind_head),
-    .empty(bind_empty), .full(unused_bind_full), .count(bind_count)
+    .in_valid(bind_push_q), .in_ready(unused_bind_ready), .in_data(bind_push_stream_q),
+    .out_valid(unused_bind_valid), .out_ready(bind_pop), .out_data(bind_head),
+    .empty(bind_empty), .ram_count(bind_count), .ram_free(unused_bind_free)
   );
 
   // JOBS ENDED WITHOUT AN ENGINE
@@ -170,11 +170,11 @@ module dispatch_ctrl
   endfunction
 
   // A duplicate tag keeps the open job's descriptor, so the answer carries its own.
-  core_fifo #(.WIDTH(76), .DEPTH(4)) dup_queue (
+  hi_fifo #(.WIDTH(76), .DEPTH(4), .AHEAD(1'b1), .STYLE("distributed")) dup_queue (
     .clk, .rst, .clear(1'b0),
-    .push(dup_push), .push_data({desc_tag, new_desc}),
-    .pop(dup_pop), .pop_data(dup_head),
-    .empty(dup_empty), .full(dup_full), .count(unused_dup_count)
+    .in_valid(dup_push), .in_ready(dup_ready), .in_data({desc_tag, new_desc}),
+    .out_valid(unused_dup_valid), .out_ready(dup_pop), .out_data(dup_head),
+    .empty(dup_empty), .ram_count(unused_dup_count), .ram_free(unused_dup_free)
   );
 
   // NEW DESCRIPTOR FIELDS
@@ -333,7 +333,7 @@ module dispatch_ctrl
       OP_NEW: begin
         if (step == 3'd2) begin
           if (state_q != TAG_FREE) begin
-            dup_push   = !dup_full;
+            dup_push   = dup_ready;
             desc_ready = 1'b1;
           end else begin
             tag_we     = 1'b1;

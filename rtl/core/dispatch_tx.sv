@@ -139,14 +139,14 @@ module dispatch_tx #(
   // counted as sent only once it has left the core.
   logic         beat_push, beat_pop, beat_empty;
   logic [135:0] beat_in, beat_head;
-  logic [$clog2(BEAT_DEPTH):0] beat_count;
-  logic         unused_beat_full;
+  logic [$clog2(BEAT_DEPTH):0] beat_count, unused_beat_free;
+  logic         unused_beat_ready, unused_beat_valid;
 
-  core_fifo #(.WIDTH(136), .DEPTH(BEAT_DEPTH)) beats (
+  hi_fifo #(.WIDTH(136), .DEPTH(BEAT_DEPTH), .AHEAD(1'b1), .STYLE("distributed")) beats (
     .clk, .rst, .clear(tx_abort),
-    .push(beat_push), .push_data(beat_in),
-    .pop(beat_pop), .pop_data(beat_head),
-    .empty(beat_empty), .full(unused_beat_full), .count(beat_count)
+    .in_valid(beat_push), .in_ready(unused_beat_ready), .in_data(beat_in),
+    .out_valid(unused_beat_valid), .out_ready(beat_pop), .out_data(beat_head),
+    .empty(beat_empty), .ram_count(beat_count), .ram_free(unused_beat_free)
   );
 
   assign out_valid    = !beat_empty;

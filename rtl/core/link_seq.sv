@@ -77,9 +77,9 @@ module link_seq #(
   assign outstanding   = window_size != 16'd0;
 
   // UNACKNOWLEDGED DATA FRAMES
-  logic        data_empty, data_full;
+  logic        data_empty, data_ready, unused_data_valid;
   logic [15:0] data_head;
-  logic [$clog2(DATA_WINDOW):0] data_count;
+  logic [$clog2(DATA_WINDOW):0] data_count, unused_data_free;
   logic        data_pop;
   logic        peer_reset;
   logic [15:0] head_offset;
@@ -102,16 +102,18 @@ module link_seq #(
     end
   end
 
-  core_fifo #(.WIDTH(16), .DEPTH(DATA_WINDOW)) data_frames (
+  hi_fifo #(.WIDTH(16), .DEPTH(DATA_WINDOW), .AHEAD(1'b1), .STYLE("distributed")) data_frames (
     .clk, .rst,
     .clear     (peer_reset || tx_retain_lost),
-    .push      (tx_header && tx_data),
-    .push_data (next_seq),
-    .pop       (data_pop),
-    .pop_data  (data_head),
-    .empty     (data_empty),
-    .full      (data_full),
-    .count     (data_count)
+    .in_valid  (tx_header && tx_data),
+    .in_ready  (data_ready),
+    .in_data   (next_seq),
+    .out_valid (unused_data_valid),
+    .out_ready (data_pop),
+    .out_data  (data_head),
+    .ram_count (data_count),
+    .ram_free  (unused_data_free),
+    .empty     (data_empty)
   );
 
   logic [31:0] credit, data_sent;
@@ -131,7 +133,7 @@ module link_seq #(
       data_credit_ok <= 1'b0;
     end else begin
       credit_left_q  <= credit_left;
-      data_credit_ok <= !credit_left_q[31] && credit_left_q != 32'd0 && !data_full &&
+      data_credit_ok <= !credit_left_q[31] && credit_left_q != 32'd0 && data_ready &&
                         !(tx_header && tx_data);
     end
   end

@@ -327,7 +327,7 @@ module history_copier
   logic        fifo_in_ready;
   logic        pop;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [$clog2(OUT_DEPTH):0] fifo_free;
+  logic [$clog2(OUT_DEPTH):0] fifo_free, fifo_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb
@@ -343,6 +343,7 @@ module history_copier
     .out_valid,
     .out_ready,
     .out_data  ({out_end, out_count, out_lane, out_data}),
+    .ram_count (fifo_count),
     .ram_free  (fifo_free),
     .empty     (fifo_empty)
   );

@@ -145,7 +145,7 @@ module stream_framing
   logic        push;
   logic        in_fifo_ready;
   logic        in_fifo_clear;
-  logic [$clog2(IN_DEPTH):0] in_fifo_free;
+  logic [$clog2(IN_DEPTH):0] in_fifo_free, unused_in_fifo_count;
 
   assign in_ready = !rst && (intake_open ? in_fifo_ready : state != S_IDLE);
   assign push     = in_valid && in_ready && intake_open && in_bytes != 4'd0;
@@ -184,6 +184,7 @@ module stream_framing
     .out_valid (front_valid),
     .out_ready (front_ready),
     .out_data  ({front_count, front_data}),
+    .ram_count (unused_in_fifo_count),
     .ram_free  (in_fifo_free),
     .empty     (front_empty)
   );
@@ -632,7 +633,7 @@ module stream_framing
   logic [4:0]   beat_count;
   logic         beat_close;      // write the beat as the job's last
   logic         beat_push;
-  logic [$clog2(OUT_DEPTH):0] out_fifo_free;
+  logic [$clog2(OUT_DEPTH):0] out_fifo_free, unused_out_fifo_count;
   logic         out_fifo_ready;
   logic         out_room;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -680,6 +681,7 @@ module stream_framing
     .out_valid,
     .out_ready,
     .out_data  ({out_last, out_bytes, out_data}),
+    .ram_count (unused_out_fifo_count),
     .ram_free  (out_fifo_free),
     .empty     (out_fifo_empty)
   );

@@ -4,7 +4,7 @@ ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/dispatch
 SEED  ?= 1
 
-CORE_SRC := $(ROOT)/rtl/pkg/hi_pkg.sv $(ROOT)/rtl/core/core_pkg.sv \
+CORE_SRC := $(ROOT)/rtl/pkg/hi_pkg.sv $(ROOT)/rtl/core/core_pkg.sv $(ROOT)/rtl/common/hi_fifo.sv \
             $(filter-out $(ROOT)/rtl/core/core_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/core/*.sv)))
 STUB     := $(CURDIR)/engine_echo.sv
 TIMING   := $(CURDIR)/engine_timing.sv
