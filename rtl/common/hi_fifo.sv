@@ -25,12 +25,15 @@ module hi_fifo #(
   localparam int AW = $clog2(DEPTH);
 
   logic [AW:0] write_pointer, read_pointer;
+  logic        ram_filled;
   logic        push, pop, read_issue;
 
-  assign ram_count = write_pointer - read_pointer;
-  assign ram_free  = (AW+1)'(DEPTH) - ram_count;
-  assign in_ready  = !rst && ram_count != (AW+1)'(DEPTH);
-  assign push      = in_valid && in_ready;
+  // The count never exceeds DEPTH, so its top bit alone flags a full RAM.
+  assign ram_count  = write_pointer - read_pointer;
+  assign ram_free   = (AW+1)'(DEPTH) - ram_count;
+  assign ram_filled = write_pointer != read_pointer;
+  assign in_ready   = !rst && !ram_count[AW];
+  assign push       = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -50,7 +53,7 @@ module hi_fifo #(
     (* ram_style = STYLE *)
     logic [WIDTH-1:0] memory [DEPTH];
 
-    assign out_valid  = ram_count != 0;
+    assign out_valid  = ram_filled;
     assign out_data   = memory[read_pointer[AW-1:0]];
     assign pop        = out_valid && out_ready;
     assign read_issue = pop;
@@ -71,9 +74,9 @@ module hi_fifo #(
     assign out_valid  = buffer_count != 0;
     assign out_data   = buffer[0];
     assign pop        = out_valid && out_ready;
-    assign read_issue = ram_count != 0 &&
+    assign read_issue = ram_filled &&
                         ({1'b0, buffer_count} + {2'b0, read_pending} - {2'b0, pop}) < 3'd2;
-    assign empty      = ram_count == 0 && !read_pending && buffer_count == 0;
+    assign empty      = !ram_filled && !read_pending && buffer_count == 0;
 
     hi_ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH), .STYLE(STYLE)) ram (
       .clk,
