@@ -1,4 +1,4 @@
-// First-word-fall-through FIFO, read through two output registers or straight from LUT RAM.
+// First-word-fall-through FIFO, read through the RAM's read register and one output register, or straight from LUT RAM.
 module hi_fifo #(
   parameter int    WIDTH = 8,
   parameter int    DEPTH = 512,       // power of two
@@ -26,7 +26,7 @@ module hi_fifo #(
 
   logic [AW:0] write_pointer, read_pointer;
   logic        ram_filled;
-  logic        push, pop, read_issue;
+  logic        push, read_issue;
 
   // The count never exceeds DEPTH, so its top bit alone flags a full RAM.
   assign ram_count  = write_pointer - read_pointer;
@@ -52,6 +52,7 @@ module hi_fifo #(
 
     (* ram_style = STYLE *)
     logic [WIDTH-1:0] memory [DEPTH];
+    logic             pop;
 
     assign out_valid  = ram_filled;
     assign out_data   = memory[read_pointer[AW-1:0]];
@@ -63,20 +64,18 @@ module hi_fifo #(
       if (push) memory[write_pointer[AW-1:0]] <= in_data;
 
   end else begin : g_buffered
-    // OUTPUT BUFFER
-    // Two words are buffered after the RAM so that its read latency costs no
-    // throughput. A read is issued only when the buffer is sure to have room.
-    logic             read_pending;
-    logic [1:0]       buffer_count;
-    logic [WIDTH-1:0] buffer [2];
-    logic [WIDTH-1:0] ram_data;
+    // OUTPUT REGISTER
+    // The RAM's read register holds the next word and one register behind it
+    // drives out_data, so the RAM's clock-to-out stays off the output. A word
+    // is read whenever the read register is free or hands its word on.
+    logic             held, head_valid, hand_on;
+    logic [WIDTH-1:0] ram_data, head;
 
-    assign out_valid  = buffer_count != 0;
-    assign out_data   = buffer[0];
-    assign pop        = out_valid && out_ready;
-    assign read_issue = ram_filled &&
-                        ({1'b0, buffer_count} + {2'b0, read_pending} - {2'b0, pop}) < 3'd2;
-    assign empty      = !ram_filled && !read_pending && buffer_count == 0;
+    assign out_valid  = head_valid;
+    assign out_data   = head;
+    assign hand_on    = held && (!head_valid || out_ready);
+    assign read_issue = ram_filled && (!held || hand_on);
+    assign empty      = !ram_filled && !held && !head_valid;
 
     hi_ram_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH), .STYLE(STYLE)) ram (
       .clk,
@@ -90,23 +89,16 @@ module hi_fifo #(
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
-        read_pending <= 1'b0;
-        buffer_count <= '0;
+        held       <= 1'b0;
+        head_valid <= 1'b0;
       end else begin
-        read_pending <= read_issue;
-        buffer_count <= buffer_count + {1'b0, read_pending} - {1'b0, pop};
+        held       <= read_issue || (held && !hand_on);
+        head_valid <= hand_on || (head_valid && !out_ready);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pop) begin
-        buffer[0] <= (buffer_count == 2'd2) ? buffer[1] : ram_data;
-        if (buffer_count == 2'd2 && read_pending) buffer[1] <= ram_data;
-      end else if (read_pending) begin
-        if (buffer_count == 2'd0) buffer[0] <= ram_data;
-        else                      buffer[1] <= ram_data;
-      end
-    end
+    always_ff @(posedge clk)
+      if (hand_on) head <= ram_data;
   end
 
 endmodule
