@@ -382,7 +382,9 @@ Not met or not run
   context, the four-state runs and the full-corpus top-level run were not
   repeated at e2033f0.
 * The planted-fault row in ``crc32_byte.sv`` lost its line with the shared
-  CRC package, so four rows of the table still run.
+  CRC package. ``make mutants`` at e2033f0 ran the four rows that are left
+  and caught all four (``planted faults: 4 caught, 0 missed, 4 gone``), one
+  above the floor of three.
 * The decode core's clock was not helped by the cut. It routes at 64 to
   68 MHz out of context against 120 MHz (a third attempt, recorded in the
   decode core run record, gained nothing).
