@@ -84,15 +84,16 @@ module context_mgr
   // CONTEXT QUEUE
   // Saves and restores wait here in arrival order, at most one of each for
   // every engine.
-  logic         queue_push, queue_pop, queue_empty, queue_full, queue_clear;
+  logic         queue_push, queue_pop, queue_empty, queue_ready, queue_clear;
   queue_entry_t queue_push_entry, queue_head;
-  logic [3:0]   queue_count;
+  logic [3:0]   queue_count, unused_queue_free;
+  logic         unused_queue_valid;
 
-  core_fifo #(.WIDTH($bits(queue_entry_t)), .DEPTH(8)) queue (
+  hi_fifo #(.WIDTH($bits(queue_entry_t)), .DEPTH(8), .AHEAD(1'b1), .STYLE("distributed")) queue (
     .clk, .rst(rst || clear), .clear(queue_clear),
-    .push(queue_push), .push_data(queue_push_entry),
-    .pop(queue_pop), .pop_data(queue_head),
-    .empty(queue_empty), .full(queue_full), .count(queue_count)
+    .in_valid(queue_push), .in_ready(queue_ready), .in_data(queue_push_entry),
+    .out_valid(unused_queue_valid), .out_ready(queue_pop), .out_data(queue_head),
+    .empty(queue_empty), .ram_count(queue_count), .ram_free(unused_queue_free)
   );
 
   // SDRAM PATH
@@ -486,7 +487,7 @@ module context_mgr
 
   always_ff @(posedge clk)
     if (!rst && !clear && queue_push)
-      assert (!queue_full) else $error("context queue overflow");
+      assert (queue_ready) else $error("context queue overflow");
 
   always_ff @(posedge clk)
     if (!rst && !clear && op == OP_BIND && step == 2'd1 && decided == BIND_TAKEN)

@@ -57,17 +57,21 @@ module context_mgr_path
   assign idle = !busy;
 
   // COMMANDS
-  // The manager has at most three commands in its slice and the four-entry
-  // command FIFO, so once a command of the transfer is in, a command FIFO
-  // that is not ready has been reset with the sdram or core domain, and
-  // every command and beat in the crossing FIFOs and the slices is gone.
+  // The window command waits until the record's beats have all moved, which
+  // the controller allows only after it has taken the record command. The
+  // command FIFO then holds at most two commands (a save's window command
+  // and the next record command), and it closes only at three, so once a
+  // command of the transfer is in, a command FIFO that is not ready has
+  // been reset with the sdram or core domain, and every command and beat in
+  // the crossing FIFOs and the slices is gone.
   logic [20:0] slot_base;
   logic        command_push;
   logic        open_path;
 
   assign open_path     = !fifo_reset && fifo_alive;
   assign slot_base     = 21'(current.stream) << SLOT_SHIFT;
-  assign ctx_cmd_valid = busy && commands_left != 2'd0 && !detached && open_path;
+  assign ctx_cmd_valid = busy && commands_left != 2'd0 && (record_next || beats_owed == 14'd0) && !detached &&
+                         open_path;
   assign ctx_cmd_write = !current.restore;
   assign ctx_cmd_addr  = record_next ? slot_base + 21'(RECORD_OFFSET) : slot_base;
   assign ctx_cmd_beats = record_next ? 13'(RECORD_BEATS) : window_q;

@@ -152,7 +152,7 @@ module dispatch_ctrl
   // QUEUES
   logic       bind_push, bind_pop, bind_empty;
   logic [7:0] bind_push_stream, bind_head;
-  logic [8:0] bind_count;
+  logic [8:0] bind_count, unused_bind_free;
   logic       end_push, end_pop, end_empty;
   // Queue pushes are registered, so an operation's decision never drives a
   // queue's write port directly. Nothing reads a queue in the next cycle.
@@ -160,16 +160,16 @@ module dispatch_ctrl
   logic [7:0] bind_push_stream_q;
   logic [11:0] end_push_data_q;
   logic [11:0] end_push_data;    // tag and ending
-  logic       dup_push, dup_pop, dup_empty, dup_full;
+  logic       dup_push, dup_pop, dup_empty, dup_ready;
   logic [75:0] dup_head;
-  logic        unused_bind_full;
-  logic [2:0]  unused_dup_count;
+  logic        unused_bind_ready, unused_bind_valid, unused_dup_valid;
+  logic [2:0]  unused_dup_count, unused_dup_free;
 
-  core_fifo #(.WIDTH(8), .DEPTH(256)) bind_queue (
+  hi_fifo #(.WIDTH(8), .DEPTH(256), .AHEAD(1'b1), .STYLE("distributed")) bind_queue (
     .clk, .rst, .clear(1'b0),
-    .push(bind_push_q), .push_data(bind_push_stream_q),
-    .pop(bind_pop), .pop_data(bind_head),
-    .empty(bind_empty), .full(unused_bind_full), .count(bind_count)
+    .in_valid(bind_push_q), .in_ready(unused_bind_ready), .in_data(bind_push_stream_q),
+    .out_valid(unused_bind_valid), .out_ready(bind_pop), .out_data(bind_head),
+    .empty(bind_empty), .ram_count(bind_count), .ram_free(unused_bind_free)
   );
 
   // JOBS ENDED WITHOUT AN ENGINE
@@ -189,11 +189,11 @@ module dispatch_ctrl
   endfunction
 
   // A duplicate tag keeps the open job's descriptor, so the answer carries its own.
-  core_fifo #(.WIDTH(76), .DEPTH(4)) dup_queue (
+  hi_fifo #(.WIDTH(76), .DEPTH(4), .AHEAD(1'b1), .STYLE("distributed")) dup_queue (
     .clk, .rst, .clear(1'b0),
-    .push(dup_push), .push_data({desc_tag, new_desc}),
-    .pop(dup_pop), .pop_data(dup_head),
-    .empty(dup_empty), .full(dup_full), .count(unused_dup_count)
+    .in_valid(dup_push), .in_ready(dup_ready), .in_data({desc_tag, new_desc}),
+    .out_valid(unused_dup_valid), .out_ready(dup_pop), .out_data(dup_head),
+    .empty(dup_empty), .ram_count(unused_dup_count), .ram_free(unused_dup_free)
   );
 
   // NEW DESCRIPTOR FIELDS
@@ -336,8 +336,13 @@ module dispatch_ctrl
   // operation and step so that each memory has one write port.
   logic head_cut;
   logic drain_stop;
+  logic cut_seen;    // a loss that the sweep has not reached yet
+  logic pop_cut;
+  logic move_cut;    // a loss met the MOVE before its tag was swept
 
   assign head_cut   = state_q == TAG_CUT;
+  assign cut_seen   = cut || cut_pending;
+  assign pop_cut    = head_cut || cut_seen;
   assign drain_stop = op == OP_DRAIN && step == 3'd5 && !head_cut && head_desc.start;
 
   always_comb begin
@@ -369,10 +374,11 @@ module dispatch_ctrl
         release_ready = 1'b1;
       end
 
+      // A loss before the descriptor is taken drops it, and the ASIC sends it again.
       OP_NEW: begin
-        if (step == 3'd2) begin
+        if (step == 3'd2 && !cut_seen) begin
           if (state_q != TAG_FREE) begin
-            dup_push   = !dup_full;
+            dup_push   = dup_ready;
             desc_ready = 1'b1;
           end else begin
             tag_we     = 1'b1;
@@ -442,11 +448,11 @@ module dispatch_ctrl
               end_push      = 1'b1;
               end_push_data = {tag, ending(head_cut ? END_LINK_ERROR : END_STREAM_FAILED, 1'b0,
                                            2'd0)};
-            end else if (head_cut || (broken_q && !head_desc.start)) begin
+            end else if (pop_cut || (broken_q && !head_desc.start)) begin
               end_push      = 1'b1;
-              end_push_data = {tag, ending(head_cut ? END_LINK_ERROR : END_STREAM_FAILED,
+              end_push_data = {tag, ending(pop_cut ? END_LINK_ERROR : END_STREAM_FAILED,
                                            head_desc.finish, engine)};
-              set_broken[engine] = head_cut;
+              set_broken[engine] = pop_cut;
             end else begin
               push_now = 1'b1;
             end
@@ -565,6 +571,7 @@ module dispatch_ctrl
       pop_turn     <= '0;
       open_jobs    <= '0;
       end_valid    <= 1'b0;
+      move_cut     <= 1'b0;
       cut_mark     <= 1'b0;
       engine       <= '0;
       stream       <= '0;
@@ -574,6 +581,10 @@ module dispatch_ctrl
     end else begin
       if (cut)
         cut_pending <= 1'b1;
+      if (cut)
+        move_cut <= 1'b1;
+      else if (op == OP_MOVE && step == 3'd0)
+        move_cut <= 1'b0;
 
       // A stream that waits for its save is tried again after 256 cycles, or
       // at once when a save completes.
@@ -633,7 +644,7 @@ module dispatch_ctrl
           index     <= index + 1'b1;
           tag_raddr <= index + 1'b1;
           cut_addr <= index;
-          cut_mark <= step == 3'd0 && tag_rdata == TAG_WAITING;
+          cut_mark <= step == 3'd0 && tag_rdata != TAG_FREE;
           if (index == 8'd255)
             step <= 3'd1;
           if (step == 3'd1) begin
@@ -661,7 +672,7 @@ module dispatch_ctrl
             new_bad_q    <= new_bad;
           end
           if (step == 3'd2) begin
-            if (state_q != TAG_FREE) begin
+            if (state_q != TAG_FREE || cut_seen) begin
               op <= OP_IDLE;
             end else begin
               open_jobs <= open_jobs + 1'b1;
@@ -797,7 +808,8 @@ module dispatch_ctrl
           if (step == 3'd0) begin
             end_from_dup <= end_empty;
             if (!end_empty) begin
-              tag <= end_first;
+              tag       <= end_first;
+              tag_raddr <= end_first;
             end else begin
               tag          <= dup_head[75:68];
               end_code     <= END_BAD_DESCRIPTOR;
@@ -808,6 +820,7 @@ module dispatch_ctrl
           end
           if (step == 3'd2) begin
             word0_q <= word_rdata;
+            state_q <= tag_rdata;
           end
           if (step == 3'd3) begin
             if (!end_from_dup) begin
@@ -815,9 +828,9 @@ module dispatch_ctrl
               end_unbind_q <= word_rdata[35];
               end_engine_q <= word_rdata[33:32];
               if (word_rdata[35])
-                end_code <= word_rdata[34] ? END_LINK_ERROR : END_STREAM_FAILED;
+                end_code <= word_rdata[34] || head_cut ? END_LINK_ERROR : END_STREAM_FAILED;
               else
-                end_code <= word_rdata[33:32];
+                end_code <= head_cut ? END_LINK_ERROR : word_rdata[33:32];
             end
             end_valid <= 1'b1;
           end
@@ -842,18 +855,24 @@ module dispatch_ctrl
 `endif
 
   // END RECORD
+  // The status store covers a record that it takes in the cycle of the loss,
+  // and move_cut every later one.
   logic [7:0] end_error;
+  logic       end_link;
+
+  assign end_link = end_code == END_LINK_ERROR || (move_cut && !end_from_dup);
 
   always_comb begin
     case (end_code)
       END_STREAM_FAILED: end_error = ERR_STREAM_FAILED;
-      END_LINK_ERROR:    end_error = ERR_LINK_ERROR;
       default:           end_error = ERR_BAD_DESCRIPTOR;
     endcase
+    if (end_link)
+      end_error = ERR_LINK_ERROR;
   end
 
   assign end_record  = make_record(tag, move_desc, ENGINE_NONE, end_error, 1'b0,
-                                   end_code != END_BAD_DESCRIPTOR, '0, '0, '0, '0);
+                                   end_code != END_BAD_DESCRIPTOR || end_link, '0, '0, '0, '0);
   assign end_release = !end_from_dup;
   assign end_unbind  = end_unbind_q;
   assign end_engine  = end_engine_q;

@@ -14,7 +14,7 @@ PKG    := $(ROOT)/rtl/pkg/hi_pkg.sv $(ROOT)/rtl/pkg/context_pkg.sv
 SLICE  := $(addprefix $(ROOT)/rtl/prim/,LUT4.sv PFUMX.sv L6MUX21.sv)
 DECODE := $(PKG) $(ROOT)/rtl/engine/table_builder.sv $(sort $(wildcard $(ROOT)/rtl/engine/decode_*.sv)) $(SLICE)
 SELECT := $(ROOT)/rtl/engine/decode_select.sv $(SLICE)
-CONTEXT := $(PKG) $(addprefix $(ROOT)/rtl/core/,core_fifo.sv core_slice.sv context_mgr_path.sv context_mgr.sv)
+CONTEXT := $(PKG) $(ROOT)/rtl/common/hi_fifo.sv $(addprefix $(ROOT)/rtl/core/,core_slice.sv context_mgr_path.sv context_mgr.sv)
 COPIER := $(PKG) $(ROOT)/rtl/common/hi_fifo.sv $(ROOT)/rtl/common/hi_ram_sdp.sv \
           $(ROOT)/rtl/engine/history_copier.sv
 REF    := $(CURDIR)/decode_core/deflate_ref.h
