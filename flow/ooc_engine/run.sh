@@ -40,7 +40,7 @@ status=0
 for seed in $seeds; do
   log=$out/nextpnr_seed$seed.log
   fmax=$(grep "Max frequency for clock" "$log" | tail -1 || true)
-  cells=$(grep -E "TRELLIS_COMB:" "$log" | tail -1 | awk '{print $2}' || true)
+  cells=$(grep -E "TRELLIS_COMB:" "$log" | tail -1 | sed -E 's/.*TRELLIS_COMB: *([0-9]+).*/\1/' || true)
   if ! grep -q "Router2 time\|Routing complete" "$log" || [ -z "$fmax" ]; then
     echo "seed $seed: not routed"
     status=1

@@ -64,11 +64,14 @@ module decode_core
   logic        beat_room;            // buffer_count is at most TAKE_LIMIT
   logic [ALIGNED_BITS-1:0] aligned;
   logic [7:0]  have;                 // valid bits from A
+  logic [2:0]  bit_offset;           // of A in the first buffer byte
   logic [6:0]  shift;
   logic [3:0]  direct;               // bytes that a byte step consumes in this cycle
   logic [6:0]  step;                 // bits that leave the buffer, bit offset of A, shift and direct
   logic [7:0]  avail;                // valid bits from the window's start
   logic [7:0]  beat_at;              // where a beat taken now starts in the next aligned
+  logic [6:0]  consume;              // shift and direct, which never overlap
+  logic [ALIGNED_BITS-1:0] beat_placed;
   logic [39:0] window;
 
   logic        take;
@@ -81,7 +84,6 @@ module decode_core
   logic [3:0]  direct_next;
   logic [4:0]  count_next;
   logic [7:0]  have_next;
-  logic [7:0]  avail_next;
 
   assign in_ready = beat_room && accepting;
   assign take = in_valid && in_ready;
@@ -89,16 +91,25 @@ module decode_core
   // The beat lands in aligned right behind the last valid bit, at a
   // position kept in a register, so it needs no shifted buffer first.
   always_comb begin
-    for (int b = 0; b < 8; b++) beat[8*b +: 8] = (take && 4'(b) < in_bytes) ? in_data[8*b +: 8] : 8'd0;
+    for (int b = 0; b < 8; b++) beat[8*b +: 8] = (4'(b) < in_bytes) ? in_data[8*b +: 8] : 8'd0;
     take_bytes = take ? in_bytes : 4'd0;
+    // The sums of registered counts are formed here rather than registered,
+    // which keeps the adders off the path from the table outputs to shift.
+    // A byte step follows alignment, so shift is below 8 whenever direct is
+    // set and the two are joined without an adder.
+    consume = (direct != 0) ? {direct, shift[2:0]} : shift;
+    step = 7'(bit_offset) + consume;
+    avail = have - 8'(shift);
+    beat_at = have - 8'(consume);
     merged = buffer;
     for (int j = 0; j <= TAKE_LIMIT; j++)
-      merged = merged | ({8*BUFFER_BYTES{count_is[j]}} & ((8*BUFFER_BYTES)'(beat) << (8 * j)));
+      merged = merged | ({8*BUFFER_BYTES{take && count_is[j]}} & ((8*BUFFER_BYTES)'(beat) << (8 * j)));
     dropped = merged >> {step[6:3], 3'b000};
     count_next = buffer_count + 5'(take_bytes) - 5'(step[6:3]);
     have_next = {count_next, 3'b000} - 8'(step[2:0]);
-    avail_next = have_next - 8'(shift_next);
-    aligned_next = ALIGNED_BITS'(buffer >> step) | ALIGNED_BITS'((ALIGNED_BITS + 64)'(beat) << beat_at);
+    // the beat is placed whether or not it is taken, and gated last
+    beat_placed = ALIGNED_BITS'((ALIGNED_BITS + 64)'(beat) << beat_at);
+    aligned_next = ALIGNED_BITS'(buffer >> step) | (beat_placed & {ALIGNED_BITS{take}});
   end
 
   decode_shift #(.WIDTH(40)) window_shift (.data(aligned[70:0]), .shift(shift[4:0]), .result(window));
@@ -109,6 +120,7 @@ module decode_core
   // the registered entry, a cycle after its read.
   logic [35:0] lit_entry, dist_entry, long_entry;
   logic [2:0]  use_table;
+  logic [2:0]  consume_table;        // use_table of a read that commits, which shift takes its total from
   logic [8:0]  inject;
   logic [8:0]  lookup_address;
   logic [8:0]  long_address, long_formed, long_held;
@@ -137,23 +149,33 @@ module decode_core
   logic        pending;              // a lookup waits on lookup_table
   logic [2:0]  lookup_table;
   logic        fast;                 // the next read is fast
-  logic        read_before;          // a lookup was read in the previous cycle
   logic [7:0]  avail_before;
   logic [7:0]  lookup_bits;          // bits of the tested entry in the window that selected it
   logic        lookup_final;         // that window held the stream's last bit
   logic        final_before;
   logic        long_from_dist;       // the long entry follows a distance SUB
   logic        pending_distance;     // the next lookup reads the distance table
+  logic        waiting;              // a failed lookup waits for input before it is read again
+  logic        long_waiting;         // a failed long entry waits for wait_bits in the window
+  logic [4:0]  wait_bits;
+  logic [3:0]  long_width;           // index bits of the SUB that led to the long table
+  logic        took_before, took_twice; // a beat was taken one and two cycles ago
+  logic        index_wait;           // the tested entry failed on its index alone
+  logic        wait_next, long_wait_next;
+  logic [4:0]  wait_bits_next;
   logic [8:0]  pending_length;       // length of a committed LEN, for its distance
 
   logic [2:0]  kind;
-  logic        dist_format;
+  logic        dist_format;          // the entry is in the distance format
   logic        is_lit, is_len, is_pair, is_dist, is_eob, is_sub, is_err;
   logic [4:0]  total;
+  logic [7:0]  lookup_bits_next;
+  logic        bits_ge9, bits_ge31;  // lookup_bits of at least 9 and 31
   logic        fit, total_fits;
   logic        lookup_now;
   logic [2:0]  table_now;
-  logic        room;
+  logic        in_decode;
+  logic        read_ok;              // neither the token rule nor a wait stops a read
   logic        read;
   logic        stage;                // entry commits its tokens in this cycle
   logic        header_step;
@@ -161,11 +183,13 @@ module decode_core
   logic        fail;
   logic [7:0]  fail_code;
   logic [4:0]  fifo_count;
+  logic        pop;
+
+  assign pop = tok_valid && tok_ready;
 
   always_comb begin
     kind = entry[7:5];
     total = entry[4:0];
-    dist_format = entry_table[1] || (entry_table[2] && long_from_dist);
     is_lit = !dist_format && kind == EK_LIT;
     is_len = !dist_format && kind == EK_LEN;
     is_pair = !dist_format && kind == EK_PAIR;
@@ -176,20 +200,24 @@ module decode_core
 
     // A LIT, LEN or SUB entry depends on every index bit, so a slow one
     // also waits for the index until the window holds the stream's last bit.
-    total_fits = 8'(total) <= lookup_bits;
-    fit = total_fits && (!(is_lit || is_len || is_sub) || lookup_bits >= 8'd9 || lookup_final);
+    total_fits = bits_ge31 || total <= lookup_bits[4:0];
+    fit = total_fits && (!(is_lit || is_len || is_sub) || bits_ge9 || lookup_final);
 
     // After a fast read the next table follows from the entry just registered.
     lookup_now = fast_commit ? !(is_sub || is_eob || is_err) : pending;
     table_now = fast_commit ? (is_len ? DIST : ROOT) : lookup_table;
 
-    room = 6'(fifo_count) + 6'(read_before) < 6'd16;
-    read = state == S_DECODE && lookup_now && room;
-    stage = state == S_DECODE && (fast_commit || (testing && fit));
-
-    use_table = 3'b000;
-    if (read && fast) use_table = table_now;
-    if (state == S_DECODE && testing && fit) use_table = entry_table;
+    // Every term of the table choice but the entry's kind is a register, to
+    // keep use_table well ahead of the totals. A test cycle selects the next
+    // address as if the entry fits. If it does not, that address is read and
+    // discarded, and the lookup is read again a cycle later.
+    in_decode = state == S_DECODE;
+    read = in_decode && lookup_now && read_ok;
+    stage = in_decode && (fast_commit || (testing && fit));
+    for (int t = 0; t < 3; t++) begin
+      use_table[t] = in_decode && ((read_ok && fast && table_now[t] && lookup_now) || (testing && entry_table[t]));
+      consume_table[t] = use_table[t] && (!testing || fit);
+    end
   end
 
   // LONG-CODE ADDRESS
@@ -201,6 +229,32 @@ module decode_core
   end
 
   always_ff @(posedge clk) long_held <= long_address;
+
+  assign lookup_bits_next = avail_before - 8'(shift);
+
+  // WAITING FOR INPUT
+  // A test that fails with no new bits since the select waits for a beat,
+  // and the lookup is read again three cycles after it is taken, never
+  // before the model's first read of a job and its test. A long entry that
+  // fails waits until the window holds its total, or its index if that was
+  // incomplete, and then its root entry is read again.
+  always_comb begin
+    wait_next = waiting && !took_twice && !(index_wait && input_final && !took_before);
+    long_wait_next = long_waiting && avail < 8'(wait_bits);
+    wait_bits_next = wait_bits;
+    if (state == S_DECODE && testing && !fit) begin
+      if (entry_table[2]) begin
+        wait_bits_next = (lookup_bits >= 8'd9 + 8'(long_width)) ? total : 5'd9 + 5'(long_width);
+        long_wait_next = avail < 8'(wait_bits_next);
+      end else if (avail == lookup_bits && !(total_fits && input_final)) begin
+        wait_next = 1'b1;
+      end
+    end
+    if (state != S_DECODE) begin
+      wait_next = 1'b0;
+      long_wait_next = 1'b0;
+    end
+  end
 
   // CODE LENGTH CODE
   localparam logic [18:0][4:0] CL_ORDER = {
@@ -229,14 +283,21 @@ module decode_core
 
   // CL SYMBOL MATCH
   // Exactly one pattern of a complete code matches, so the fields are ORed
-  // rather than priority-encoded. A symbol commits at once when the window
-  // holds 14 bits, otherwise a cycle after it was seen to fit.
-  logic [18:0][3:0] cl_total;         // code and extra bits of each symbol
+  // rather than priority-encoded. The symbols are read from cl_bits, a
+  // register that holds the next 14 bits from the symbol's first bit, so
+  // the window shift stays out of this loop. A symbol commits at once when
+  // cl_bits is full, otherwise a cycle after it was seen to fit.
+  logic [18:16][3:0] cl_total;        // code and extra bits of the repeat symbols
   logic [18:0][6:0] cl_mask;          // low cl_length bits set
   logic [18:0] cl_match;
   logic [4:0]  cl_symbol;
   logic [3:0]  cl_need;
-  logic        cl_fast;
+  logic [7:1][7:0] cl_limit;          // end of the codes up to each length, MSB-aligned in 1/128
+  logic [6:0]  cl_prefix;             // the next 7 bits, first bit most significant
+  logic [3:0]  cl_code_length;
+  logic [13:0] cl_bits;
+  logic [3:0]  cl_valid;              // valid bits in cl_bits, up to 14
+  logic [7:0]  cl_spare;              // avail less 14, what may be consumed and leave cl_bits full
   logic        cl_fit_q;
   logic        cl_go;
   logic [2:0][6:0] repeat_extra;
@@ -255,27 +316,33 @@ module decode_core
     return 4'd0;
   endfunction
 
+  // The bits a symbol consumes are its code length, found by comparing the
+  // next 7 bits with the end of each length's codes, plus the extra bits of
+  // the three repeat symbols. This keeps the 19 matches off the loop through
+  // cl_bits, and they only name the symbol.
   always_comb begin
     cl_symbol = '0;
-    cl_need = '0;
     for (int s = 0; s < 19; s++) begin
       logic [6:0] stream_code;
       for (int i = 0; i < 7; i++) stream_code[i] = cl_code[s][6 - i];
-      cl_match[s] = cl_mask[s] != 0 && ((window[6:0] ^ stream_code) & cl_mask[s]) == 0;
+      cl_match[s] = cl_mask[s] != 0 && ((cl_bits[6:0] ^ stream_code) & cl_mask[s]) == 0;
       cl_symbol = cl_symbol | ({5{cl_match[s]}} & 5'(s));
-      cl_need = cl_need | ({4{cl_match[s]}} & cl_total[s]);
     end
+    for (int i = 0; i < 7; i++) cl_prefix[i] = cl_bits[6 - i];
+    cl_code_length = 4'd1;
+    for (int l = 1; l < 7; l++) cl_code_length = cl_code_length + 4'({1'b0, cl_prefix} >= cl_limit[l]);
+    cl_need = cl_match[16] ? cl_total[16] : cl_match[17] ? cl_total[17] : cl_match[18] ? cl_total[18] : cl_code_length;
     if (cl_empty) begin
       cl_symbol = '0;
       cl_need = 4'd1;
     end
-    cl_fast = avail >= 8'd14;
-    cl_go = state == S_CL_SYMBOLS && !header_full && !repeat_bad && (cl_fast || cl_fit_q);
+    cl_spare = avail - 8'd14;
+    cl_go = state == S_CL_SYMBOLS && !header_full && !repeat_bad && (cl_valid == 4'd14 || cl_fit_q);
     // The three repeat symbols have known code lengths, so their counts and
     // checks are worked out from the window at once and the match only selects.
     for (int r = 0; r < 3; r++) begin
       logic [6:0] field;
-      field = 7'(window[13:0] >> cl_length[16 + r]);
+      field = 7'(cl_bits >> cl_length[16 + r]);
       repeat_extra[r] = (r == 0) ? 7'(field[1:0]) : (r == 1) ? 7'(field[2:0]) : field;
       repeat_counts[r] = ((r == 2) ? 8'd11 : 8'd3) + 8'(repeat_extra[r]);
     end
@@ -371,51 +438,62 @@ module decode_core
   // lookups. The stored length, stored bytes and trailer bytes are whole
   // bytes and leave the buffer at once.
   logic        stored_ok;
+  logic        stored_failed;        // NLEN was not the complement of LEN, the job fails in this cycle
+  logic [15:0] stored_length;        // LEN, from the byte-aligned buffer
+  logic [15:0] stored_after;         // stored bytes left after this cycle's
+  logic [4:0]  copy_held;            // buffer bytes after this cycle's stored bytes, with nothing in shift
+  logic [4:0]  length_held;          // buffer bytes after LEN and NLEN
   logic [15:0] stored_left;
   logic [1:0]  trailer_parts;
   logic [1:0]  trailer_part;
   logic        header_ok;
   logic        header_bad;           // reserved block type or too many symbols
+  logic        header_failed;        // a header was bad, the job fails in this cycle
+  logic [7:0]  header_code;
   logic [4:0]  header_need;
   logic [2:0]  align_bits;
   logic [6:0]  aux_shift;
   logic        avail_next_32;
-  logic [4:0]  fifo_count_next;
+  logic        stored_go;            // the window holds the alignment bits, LEN and NLEN
+  logic        copy_room_next;       // room for stored bytes next cycle, with nothing else pushed
   logic        avail_3, avail_17, avail_32;
 
   always_comb begin
     avail_3 = avail >= 8'd3;
     avail_17 = avail >= 8'd17;
     avail_32 = avail >= 8'd32;
-    header_step = !too_far && (state == S_HEADER || (state == S_DECODE && fast_commit && is_eob && !final_block));
+    header_step = !too_far && !header_failed &&
+                  (state == S_HEADER || (state == S_DECODE && fast_commit && is_eob && !final_block));
     header_need = (window[2:1] == 2'd2) ? 5'd17 : 5'd3;
     header_ok = (window[2:1] == 2'd2) ? avail_17 : avail_3;
     header_bad = window[2:1] == 2'd3 ||
                  (window[2:1] == 2'd2 && (window[7:3] > 5'd29 || window[12:8] > 5'd29));
-    stored_ok = window[15:0] == ~window[31:16];
+    stored_length = window[15:0];
+    stored_ok = stored_length == ~window[31:16];
+    stored_after = stored_left - 16'(direct);
+    copy_held = buffer_count + 5'(take_bytes) - 5'(direct);
+    length_held = buffer_count + 5'(take_bytes) - 5'd4 - 5'(step[3]);
     align_bits = 3'd0 - step[2:0];
-    avail_next_32 = avail_next >= 8'd32;
+    // The byte steps only follow alignment, so the next window holds 32 bits
+    // when the buffer holds 4 bytes after the one that alignment finishes.
+    avail_next_32 = count_next >= 5'd4 + 5'(step[2:0] != 3'd0);
+    stored_go = avail >= 8'd32 + 8'(align_bits);
+    copy_room_next = fifo_count + 5'(state == S_STORED_COPY && direct != 0) - 5'(pop) < 5'd16;
   end
 
   assign trailer_parts = (wrapper_q == WRAP_GZIP) ? 2'd2 : (wrapper_q == WRAP_ZLIB) ? 2'd1 : 2'd0;
   assign select_fixed = header_step && header_ok && window[2:1] == 2'd1 && fixed_cached;
 
   always_comb begin
-    aux_shift = '0;
-    if (header_step && header_ok) aux_shift = 7'(header_need);
-    case (state)
-      S_CL_LENGTHS:
-        if (cl_bulk_go) aux_shift = 7'(cl_lengths_bits);
-      S_CL_SYMBOLS:
-        if (cl_go) aux_shift = 7'(cl_need);
-      S_STORED_ALIGN, S_END, S_TRAILER:
-        aux_shift = 7'(align_bits);
-      default: ;
-    endcase
-    shift_next = aux_shift;
-    if (use_table != 3'b000)
-      shift_next = {2'b00, (lit_entry[4:0] & {5{use_table[0]}}) | (dist_entry[4:0] & {5{use_table[1]}}) |
-                           (long_entry[4:0] & {5{use_table[2]}})};
+    // the steps are exclusive, so their counts are ORed
+    aux_shift = ({7{header_step && header_ok}} & 7'(header_need)) |
+                ({7{cl_bulk_go}} & 7'(cl_lengths_bits)) |
+                ({7{cl_go}} & 7'(cl_need)) |
+                ({7{state == S_STORED_ALIGN || state == S_END || state == S_TRAILER}} & 7'(align_bits));
+    // aux_shift is zero in every cycle in which a table is used
+    shift_next = aux_shift | {2'b00, (lit_entry[4:0] & {5{consume_table[0]}}) |
+                                     (dist_entry[4:0] & {5{consume_table[1]}}) |
+                                     (long_entry[4:0] & {5{consume_table[2]}})};
   end
 
   // BYTE STEPS
@@ -424,29 +502,29 @@ module decode_core
   function automatic logic [3:0] copy_bytes(input logic [15:0] left, input logic [4:0] held, input logic room_next);
     logic [3:0] bytes;
     bytes = (held > 5'd8) ? 4'd8 : held[3:0];
-    if (left[15:3] == 0 && 16'(bytes) > left) bytes = left[3:0];
+    if (left[15:3] == 0 && bytes > left[3:0]) bytes = left[3:0];
     return room_next ? bytes : 4'd0;
   endfunction
 
   always_comb begin
     direct_next = '0;
     case (state)
-      S_STORED_ALIGN: if (avail_next_32) direct_next = 4'd4;
+      S_STORED_ALIGN: if (stored_go) direct_next = 4'd4;
       S_STORED_LENGTH:
         if (direct == 0) begin
           if (avail_next_32) direct_next = 4'd4;
-        end else if (window[15:0] != 0 && stored_ok) begin
-          direct_next = copy_bytes(window[15:0], count_next, !fifo_count_next[4]);
+        end else if (stored_length != 0 && stored_ok) begin
+          direct_next = copy_bytes(stored_length, length_held, copy_room_next);
         end
       S_STORED_COPY:
-        if (16'(direct) != stored_left) direct_next = copy_bytes(stored_left - 16'(direct), count_next, !fifo_count_next[4]);
+        if (stored_after != 0) direct_next = copy_bytes(stored_after, copy_held, copy_room_next);
       S_END: if (!fifo_count[4] && trailer_parts != 0 && avail_next_32) direct_next = 4'd4;
       S_TRAILER: if (trailer_parts != 0 && avail_next_32) direct_next = 4'd4;
       S_TRAILER_BYTES:
         if ((direct == 0 || trailer_part + 2'd1 != trailer_parts) && avail_next_32) direct_next = 4'd4;
       default: ;
     endcase
-    if (fail || rst || flush || stream_start) direct_next = '0;
+    if (rst || flush || stream_start || stored_failed) direct_next = '0;
   end
 
   // STAGE: TOKEN FROM THE REGISTERED ENTRY
@@ -459,6 +537,10 @@ module decode_core
   logic [12:0] extra_value;
   logic [4:0]  pair_dsym;
   logic [15:0] distance;
+  logic [15:0] distance_start;       // the distance without its extra bits
+  logic [15:0] produced;             // stream output, saturated at 32,768
+  logic [16:0] distance_room;        // output so far less distance_start
+  logic        beyond;               // the distance reaches past the output so far
   logic [8:0]  length;
   logic        entry_token;
   logic        end_token;
@@ -487,8 +569,13 @@ module decode_core
     end
     extra_value = 13'(aligned[31:0] >> extra_offset) & 13'((14'd1 << extra_bits) - 14'd1);
     length = entry[16:8] + 9'(extra_value);
-    if (dist_format) distance = 16'(entry[30:16]) + 16'd1 + 16'(extra_value);
-    else distance = distance_base(pair_dsym) + 16'(extra_value);
+    distance_start = dist_format ? 16'(entry[30:16]) + 16'd1 : distance_base(pair_dsym);
+    distance = distance_start + 16'(extra_value);
+
+    // The check compares the extra bits with the room left, so that it runs
+    // beside the distance sum rather than after it.
+    distance_room = {1'b0, produced} - {1'b0, distance_start};
+    beyond = distance_room[16] || 17'(extra_value) > distance_room;
 
     entry_token = stage && !too_far && (is_lit || is_pair || is_dist);
     end_token = (stage && !too_far && is_eob && final_block) || (state == S_END && !fifo_count[4]);
@@ -520,7 +607,6 @@ module decode_core
   // cycle after its commit. The copier would find it later, after more input
   // had been consumed, so the core keeps the bytes after the match's last bit
   // in far_leftover for bytes_in.
-  logic [15:0] produced;             // stream output, saturated at 32,768
   logic [15:0] produced_next;
   logic [8:0]  token_bytes;
   logic        token_match;
@@ -538,7 +624,7 @@ module decode_core
   end
 
   always_ff @(posedge clk) begin
-    too_far <= push && token_match && push_token[37:22] > produced;
+    too_far <= entry_token && (is_dist || is_pair) && beyond;
     if (push) produced <= produced_next;
     if (push && token_match && !too_far && state != S_ERROR)
       far_leftover <= 5'((have - 8'(total)) >> 3) + 5'(take_bytes);
@@ -551,9 +637,6 @@ module decode_core
   // TOKEN FIFO
   logic [TOKEN_BITS-1:0] fifo [TOKEN_FIFO_DEPTH];
   logic [3:0]  fifo_write, fifo_read;
-  logic        pop;
-
-  assign pop = tok_valid && tok_ready;
 
   always_ff @(posedge clk) begin
     if (push) fifo[fifo_write] <= push_token;
@@ -561,8 +644,6 @@ module decode_core
 
   assign tok_valid = fifo_count != 0;
   assign tok = fifo[fifo_read];
-
-  assign fifo_count_next = fifo_count + 5'(push) - 5'(pop);
 
   always_ff @(posedge clk) begin
     if (rst || flush || stream_start) begin
@@ -572,13 +653,12 @@ module decode_core
     end else begin
       if (push) fifo_write <= fifo_write + 4'd1;
       if (pop) fifo_read <= fifo_read + 4'd1;
-      fifo_count <= fifo_count_next;
+      fifo_count <= fifo_count + 5'(push) - 5'(pop);
     end
   end
 
   // MAIN SEQUENCE
   logic        hungry;
-  logic        index_wait;           // the tested entry failed on its index alone
   logic        starved_q;
   logic        fixed_hit;
   logic        build_fixed_q;
@@ -587,15 +667,17 @@ module decode_core
     fail = 1'b0;
     fail_code = ERR_OK;
     hungry = 1'b0;
-    if (header_step) begin
-      hungry = !header_ok;
-      if (header_ok && window[2:1] == 2'd3) begin
-        fail = 1'b1;
-        fail_code = ERR_BAD_BLOCK_TYPE;
-      end else if (header_ok && window[2:1] == 2'd2 && (window[7:3] > 5'd29 || window[12:8] > 5'd29)) begin
-        fail = 1'b1;
-        fail_code = ERR_TOO_MANY_SYMBOLS;
-      end
+    // A bad header or stored length is registered and fails the job in the
+    // next cycle, to keep the window compares off the state and error
+    // registers. A failed stored length moves on with no bytes meanwhile.
+    if (header_step) hungry = !header_ok;
+    if (header_failed) begin
+      fail = 1'b1;
+      fail_code = header_code;
+    end
+    if (stored_failed) begin
+      fail = 1'b1;
+      fail_code = ERR_BAD_STORED_LEN;
     end
     case (state)
       S_CL_LENGTHS: hungry = !cl_bulk_go;
@@ -605,7 +687,7 @@ module decode_core
           fail_code = ERR_BAD_CL_SET;
         end
       S_CL_SYMBOLS: begin
-        hungry = !cl_fast && !cl_fit_q && !header_full && 8'(cl_need) > avail;
+        hungry = !cl_go && !cl_fit_q && !header_full && cl_need > cl_valid && avail == 8'(cl_valid);
         if (repeat_bad) begin
           fail = 1'b1;
           fail_code = ERR_BAD_REPEAT;
@@ -617,22 +699,14 @@ module decode_core
           fail_code = set_error_code;
         end
       S_DECODE: begin
-        // The retry after a failed test waits on the same bits, unless the
-        // last byte has come in and only the index was missing.
-        if (testing && !fit && avail == lookup_bits && !(total_fits && input_final)) hungry = 1'b1;
-        if (read && !fast && starved_q && !(index_wait && input_final)) hungry = 1'b1;
+        hungry = wait_next || long_wait_next;
         if (stage && is_err) begin
           fail = 1'b1;
           fail_code = dist_format ? ERR_BAD_DIST_CODE : ERR_BAD_LITLEN_CODE;
         end
       end
-      S_STORED_LENGTH: begin
-        hungry = direct == 0 && !avail_32;
-        if (direct != 0 && !stored_ok) begin
-          fail = 1'b1;
-          fail_code = ERR_BAD_STORED_LEN;
-        end
-      end
+      S_STORED_ALIGN: hungry = !stored_go;
+      S_STORED_LENGTH: hungry = direct == 0 && !avail_32;
       S_STORED_COPY: hungry = direct == 0 && avail[7:3] == 0;
       S_TRAILER_BYTES: hungry = direct == 0 && !avail_32;
       default: ;
@@ -666,23 +740,28 @@ module decode_core
     beat_room <= count_next <= 5'(TAKE_LIMIT);
     aligned <= aligned_next;
     have <= have_next;
+    bit_offset <= step[2:0];
     shift <= shift_next;
     direct <= direct_next;
-    step <= 7'(step[2:0]) + shift_next + {direct_next, 3'b000};
-    avail <= avail_next;
-    beat_at <= have_next - {direct_next, 3'b000} - 8'(shift_next);
     avail_before <= avail;
     final_before <= input_final;
 
     // lookups
-    read_before <= read;
     fast_commit <= read && fast;
     testing <= read && !fast;
+    // the token rule for the next cycle, queued tokens plus this read below 16
+    read_ok <= !wait_next && !long_wait_next && !(in_decode && testing && !fit) &&
+               (fifo_count < 5'd14 || (fifo_count == 5'd14 && !(push && read && !pop)) ||
+                (fifo_count == 5'd15 && 2'(push) + 2'(read) <= 2'(pop)) ||
+                (fifo_count == 5'd16 && pop && !push && !read));
     if (read) begin
       entry <= ({36{table_now[0]}} & lit_entry) | ({36{table_now[1]}} & dist_entry) |
                ({36{table_now[2]}} & long_entry);
       entry_table <= table_now;
-      lookup_bits <= avail_before - 8'(shift);
+      dist_format <= table_now[1] || (table_now[2] && long_from_dist);
+      lookup_bits <= lookup_bits_next;
+      bits_ge9 <= lookup_bits_next >= 8'd9;
+      bits_ge31 <= lookup_bits_next >= 8'd31;
       lookup_final <= final_before;
     end
 
@@ -690,7 +769,7 @@ module decode_core
     pending <= 1'b0;
     fast <= avail >= 8'(FAST_BITS);
     if (state == S_DECODE)
-      if (lookup_now && !room) begin
+      if (lookup_now && !read) begin
         pending <= 1'b1;
         lookup_table <= table_now;
       end else if (!read && testing && fit) begin
@@ -715,13 +794,33 @@ module decode_core
         pending_distance <= 1'b1;
       end
       if (is_dist) pending_distance <= 1'b0;
-      if (is_sub) long_from_dist <= entry_table[1];
+      if (is_sub) begin
+        long_from_dist <= entry_table[1];
+        long_width <= entry[21:18];
+      end
     end
+    waiting <= wait_next;
+    long_waiting <= long_wait_next;
+    wait_bits <= wait_bits_next;
+    took_before <= take;
+    took_twice <= took_before;
+    if (state == S_DECODE && testing && !fit) index_wait <= total_fits;
 
     starved_q <= hungry && !take;
-    index_wait <= testing && !fit && total_fits;
-    cl_fit_q <= state == S_CL_SYMBOLS && !cl_go && (cl_fit_q || (!cl_fast && 8'(cl_need) <= avail));
+    cl_fit_q <= state == S_CL_SYMBOLS && !cl_go && (cl_fit_q || cl_need <= cl_valid);
 
+    // cl_bits follows the window, a symbol on when one commits
+    if (cl_go) begin
+      cl_bits <= 14'(window >> cl_need);
+      cl_valid <= (avail >= 8'd28 || (!cl_spare[7] && cl_spare >= 8'(cl_need))) ? 4'd14 : 4'(avail - 8'(cl_need));
+    end else begin
+      cl_bits <= window[13:0];
+      cl_valid <= (avail >= 8'd14) ? 4'd14 : avail[3:0];
+    end
+
+    header_failed <= header_step && header_ok && header_bad;
+    stored_failed <= state == S_STORED_LENGTH && direct != 0 && !stored_ok;
+    header_code <= (window[2:1] == 2'd3) ? ERR_BAD_BLOCK_TYPE : ERR_TOO_MANY_SYMBOLS;
     if (header_step && header_ok && !header_bad) begin
       final_block <= window[0];
       case (window[2:1])
@@ -762,7 +861,7 @@ module decode_core
         cl_rank <= cl_rank_next;
         cl_length_count <= cl_count_next;
         if (cl_step == 0) begin
-          for (int s = 0; s < 19; s++) cl_total[s] <= 4'(cl_length[s]) + cl_extra(s);
+          for (int s = 16; s < 19; s++) cl_total[s] <= 4'(cl_length[s]) + cl_extra(s);
           cl_longest_count <= 5'($countones(cl_is_longest));
           for (int s = 0; s < 19; s++)
             for (int i = 0; i < 7; i++) cl_mask[s][i] <= 3'(i) < cl_length[s];
@@ -772,6 +871,7 @@ module decode_core
           for (int s = 0; s < 19; s++)
             if (cl_of_length[s]) cl_code[s] <= 7'(cl_running) + 7'(cl_rank[s] << (3'd7 - cl_build_length));
           cl_running <= cl_running + (11'(cl_length_count) << (3'd7 - cl_build_length));
+          cl_limit[cl_build_length] <= 8'(cl_running + (11'(cl_length_count) << (3'd7 - cl_build_length)));
         end
         if (cl_step == 4'd7) begin
           have_lengths <= '0;
@@ -808,19 +908,21 @@ module decode_core
           state <= S_HEADER;
         end
 
-      S_STORED_ALIGN: state <= S_STORED_LENGTH;
+      // The alignment step waits for LEN and NLEN, so that the length is
+      // read in the cycle after it, as the model counts the two.
+      S_STORED_ALIGN: if (stored_go) state <= S_STORED_LENGTH;
 
       S_STORED_LENGTH:
         if (direct != 0) begin
-          stored_left <= window[15:0];
-          if (window[15:0] == 0) state <= final_block ? S_END : S_HEADER;
+          stored_left <= stored_length;
+          if (stored_length == 0 && stored_ok) state <= final_block ? S_END : S_HEADER;
           else state <= S_STORED_COPY;
         end
 
       S_STORED_COPY:
         if (direct != 0) begin
-          stored_left <= stored_left - 16'(direct);
-          if (16'(direct) == stored_left) state <= final_block ? S_END : S_HEADER;
+          stored_left <= stored_after;
+          if (stored_after == 0) state <= final_block ? S_END : S_HEADER;
         end
 
       // A stored final block pushes END here, a coded one in its EOB's commit cycle.
@@ -870,15 +972,17 @@ module decode_core
       have <= '0;
       shift <= '0;
       direct <= '0;
-      step <= '0;
-      avail <= '0;
-      beat_at <= '0;
-      read_before <= 1'b0;
+      bit_offset <= '0;
+      read_ok <= 1'b1;
       fast_commit <= 1'b0;
       testing <= 1'b0;
       pending <= 1'b0;
       pending_distance <= 1'b0;
+      waiting <= 1'b0;
+      long_waiting <= 1'b0;
       cl_fit_q <= 1'b0;
+      header_failed <= 1'b0;
+      stored_failed <= 1'b0;
       error_code <= ERR_OK;
       starved_q <= 1'b0;
       final_block <= 1'b0;
@@ -887,6 +991,12 @@ module decode_core
     end
     if (stream_start) wrapper_q <= wrapper;
   end
+
+`ifndef SYNTHESIS
+  // consume joins shift and direct without an adder
+  always_ff @(posedge clk)
+    if (!rst && direct != 0) assert (shift < 7'd8) else $error("direct bytes with a shift of %0d", shift);
+`endif
 
   assign done = state == S_DONE;
   assign leftover_bytes = (state == S_ERROR && error_code == ERR_DIST_TOO_FAR) ? far_leftover :

@@ -175,14 +175,19 @@ module table_builder
   logic [9:0]  run_end;
   logic [8:0]  lit_run_count;
   logic [7:0]  dist_run_count;
+  logic [8:0]  lit_room;          // lit/len lengths left from the run's first symbol
+  logic        run_in_lit;        // the run starts among the lit/len lengths
+  logic        run_in_dist;       // it has distance lengths
 
+  // The split is decided by two compares side by side, so the stores' enables
+  // never wait on a count.
   always_comb begin
     run_end = {1'b0, run_position} + 10'(run_count);
-    lit_run_count = '0;
-    if (run_position < litlen_count)
-      lit_run_count = 9'(((run_end < {1'b0, litlen_count}) ? run_end : {1'b0, litlen_count}) -
-                         {1'b0, run_position});
-    dist_run_count = run_count - lit_run_count[7:0];
+    lit_room = litlen_count - run_position;
+    run_in_lit = run_position < litlen_count;
+    run_in_dist = !run_in_lit || 9'(run_count) > lit_room;
+    lit_run_count = !run_in_lit ? 9'd0 : run_in_dist ? lit_room : 9'(run_count);
+    dist_run_count = !run_in_lit ? run_count : run_in_dist ? run_count - lit_room[7:0] : 8'd0;
   end
 
   // SETUP RESULTS
@@ -209,9 +214,10 @@ module table_builder
   // lengths marked seen, so clearing the seen marks clears the store, and
   // the fixed code's counts are constants selected with fixed_set.
   logic        setup_write;
-  logic [3:0]  count_address;
   logic [8:0]  lit_count_stored, lit_count_now;
   logic [5:0]  dist_count_stored, dist_count_now;
+  logic [8:0]  lit_count_run;      // the stored counts of a run's length, read apart from the setup's
+  logic [5:0]  dist_count_run;
   logic [8:0]  lit_count_ram [16];
   logic [5:0]  dist_count_ram [16];
   logic [8:0]  lit_base [16];      // sorted index minus code
@@ -226,17 +232,18 @@ module table_builder
   // SORTED SYMBOLS
   // Two EBRs hold the lit/len symbols in canonical order, one a word, and
   // the run lists in their upper halves. Port A only reads. Port B writes
-  // during the header and the sort pass and reads during the fill.
+  // during the header and the sort pass and reads during the fill. A run
+  // word is its length value, its count and a mark for a count of one.
   logic        sort_write;
   logic [8:0]  sort_position;
   logic [8:0]  sort_symbol;
   logic [9:0]  sort_index;
   logic        run_store, dist_run_store;
 
-  (* no_rw_check *) logic [11:0] sort_one [1024];
-  (* no_rw_check *) logic [11:0] sort_two [1024];
+  (* no_rw_check *) logic [12:0] sort_one [1024];
+  (* no_rw_check *) logic [12:0] sort_two [1024];
   logic [9:0]  one_a_addr, one_b_addr, two_a_addr, two_b_addr;
-  logic [11:0] one_a_data, one_b_value, two_a_data, two_b_value;
+  logic [12:0] one_a_data, one_b_value, two_a_data, two_b_value;
   logic [8:0]  one_b_data, two_b_data;
 
   always_ff @(posedge clk) begin
@@ -268,16 +275,20 @@ module table_builder
   logic [8:0]  run_read_next;
   logic [7:0]  run_used;
   logic        run_advance;
-  logic [11:0] run_word;
+  logic [12:0] run_word;
+  logic [7:0]  run_count_held;     // count of the run on the pins, once registered
+  logic        run_fresh;          // the run on the pins was read in this cycle for the first time
   logic [5:0]  dist_run_read;
   logic [5:0]  dist_run_read_next;
   logic [7:0]  dist_run_used;
   logic        dist_run_advance;
+  logic [7:0]  dist_count_held;
+  logic        dist_fresh;
   logic [3:0]  sort_length;
   logic [3:0]  dist_sort_length;
   logic        lit_sorting, dist_sorting;
 
-  assign run_word         = one_a_data[11:0];
+  assign run_word         = one_a_data;
   assign lit_sorting      = state == B_SORT && sort_index < {1'b0, litlen_count};
   assign dist_sorting     = state == B_SORT && sort_index < {4'd0, dist_count};
   assign sort_length      = fixed_set ? fixed_length(sort_index[8:0]) : run_word[11:8];
@@ -295,12 +306,17 @@ module table_builder
 
   assign sort_write       = sort_pending;
   assign sort_position    = lit_cursor[sort_pending_length];
-  assign run_store        = run_valid && lit_run_count != 0;
-  assign dist_run_store   = run_valid && dist_run_count != 0;
-  assign run_advance      = lit_sorting && !fixed_set && run_used + 8'd1 == run_word[7:0];
-  assign run_read_next    = (state == B_SORT) ? run_read + 9'(run_advance) : '0;
-  assign dist_run_advance = dist_sorting && !fixed_set && dist_run_used + 8'd1 == two_a_data[7:0];
-  assign dist_run_read_next = (state == B_SORT) ? dist_run_read + 6'(dist_run_advance) : '0;
+  assign run_store        = run_valid && run_in_lit;
+  assign dist_run_store   = run_valid && run_in_dist;
+  // The run list is read at the address of the run in use, and the next run
+  // is read once it ends. A run that has just arrived on the pins ends at
+  // once only with a count of one, so only its mark reaches the address.
+  assign run_advance      = lit_sorting && !fixed_set &&
+                            (run_fresh ? run_word[12] : run_used + 8'd1 == run_count_held);
+  assign run_read_next    = (state != B_SORT) ? '0 : run_advance ? run_read + 9'd1 : run_read;
+  assign dist_run_advance = dist_sorting && !fixed_set &&
+                            (dist_fresh ? two_a_data[12] : dist_run_used + 8'd1 == dist_count_held);
+  assign dist_run_read_next = (state != B_SORT) ? '0 : dist_run_advance ? dist_run_read + 6'd1 : dist_run_read;
   assign dist_sort_write  = dist_sorting && dist_sort_length != 0;
   assign dist_sort_position = dist_cursor[dist_sort_length];
 
@@ -881,11 +897,11 @@ module table_builder
   always_comb begin
     one_a_addr = (state == B_FILL) ? {1'b0, f1_sorted} : {1'b1, run_read_next};
     one_b_addr = sort_pending ? {1'b0, sort_position} : (state == B_FILL) ? {1'b0, second_sorted} : {1'b1, run_write};
-    one_b_value = sort_pending ? {3'd0, sort_symbol} : {run_value, lit_run_count[7:0]};
+    one_b_value = sort_pending ? {4'd0, sort_symbol} : {lit_run_count == 9'd1, run_value, lit_run_count[7:0]};
     two_a_addr = (state == B_FILL) ? {1'b0, third_sorted} : {4'b1000, dist_run_read_next};
     two_b_addr = sort_pending ? {1'b0, sort_position} : (state == B_FILL) ? {1'b0, walk_position}
                                                                           : {4'b1000, dist_run_write};
-    two_b_value = sort_pending ? {3'd0, sort_symbol} : {run_value, dist_run_count};
+    two_b_value = sort_pending ? {4'd0, sort_symbol} : {dist_run_count == 8'd1, run_value, dist_run_count};
   end
 
   // TABLE MEMORIES
@@ -939,17 +955,18 @@ module table_builder
 
   always_comb begin
     setup_write = state == B_SETUP && setup_length != 0;
-    count_address = run_valid ? run_value : setup_length;
-    lit_count_stored = (count_address != 0 && lit_seen[count_address]) ? lit_count_ram[count_address] : '0;
-    dist_count_stored = (count_address != 0 && dist_seen[count_address]) ? dist_count_ram[count_address] : '0;
-    lit_count_now = fixed_set ? fixed_lit_count(count_address) : lit_count_stored;
-    dist_count_now = fixed_set ? ((count_address == 4'd5) ? 6'd32 : 6'd0) : dist_count_stored;
+    lit_count_run = (run_value != 0 && lit_seen[run_value]) ? lit_count_ram[run_value] : '0;
+    dist_count_run = (run_value != 0 && dist_seen[run_value]) ? dist_count_ram[run_value] : '0;
+    lit_count_stored = (setup_length != 0 && lit_seen[setup_length]) ? lit_count_ram[setup_length] : '0;
+    dist_count_stored = (setup_length != 0 && dist_seen[setup_length]) ? dist_count_ram[setup_length] : '0;
+    lit_count_now = fixed_set ? fixed_lit_count(setup_length) : lit_count_stored;
+    dist_count_now = fixed_set ? ((setup_length == 4'd5) ? 6'd32 : 6'd0) : dist_count_stored;
   end
 
   always_ff @(posedge clk) begin
     if (run_valid && !header_start && run_value != 0) begin
-      lit_count_ram[run_value] <= lit_count_stored + lit_run_count;
-      dist_count_ram[run_value] <= dist_count_stored + 6'(dist_run_count);
+      lit_count_ram[run_value] <= lit_count_run + lit_run_count;
+      dist_count_ram[run_value] <= dist_count_run + 6'(dist_run_count);
     end
     if (setup_write) begin
       lit_base[setup_length] <= lit_position[8:0] - lit_code[8:0];
@@ -1001,12 +1018,12 @@ module table_builder
       dist_run_write <= '0;
     end else if (run_valid) begin
       if (run_value != 0) begin
-        if (lit_run_count != 0) lit_seen[run_value] <= 1'b1;
-        if (dist_run_count != 0) dist_seen[run_value] <= 1'b1;
+        if (run_in_lit) lit_seen[run_value] <= 1'b1;
+        if (run_in_dist) dist_seen[run_value] <= 1'b1;
       end
       if (run_position <= 9'd256 && run_end > 10'd256) eob_length <= run_value;
-      if (lit_run_count != 0) run_write <= run_write + 9'd1;
-      if (dist_run_count != 0) dist_run_write <= dist_run_write + 6'd1;
+      if (run_in_lit) run_write <= run_write + 9'd1;
+      if (run_in_dist) dist_run_write <= dist_run_write + 6'd1;
     end
 
     case (state)
@@ -1095,8 +1112,10 @@ module table_builder
           end
           run_read <= '0;
           run_used <= '0;
+          run_fresh <= 1'b1;
           dist_run_read <= '0;
           dist_run_used <= '0;
+          dist_fresh <= 1'b1;
           sort_count <= '0;
         end
       end
@@ -1106,11 +1125,15 @@ module table_builder
           if (!fixed_set) begin
             run_read <= run_read_next;
             run_used <= run_advance ? 8'd0 : run_used + 8'd1;
+            run_fresh <= run_advance;
+            if (run_fresh) run_count_held <= run_word[7:0];
           end
         end
         if (dist_sorting && !fixed_set) begin
           dist_run_read <= dist_run_read_next;
           dist_run_used <= dist_run_advance ? 8'd0 : dist_run_used + 8'd1;
+          dist_fresh <= dist_run_advance;
+          if (dist_fresh) dist_count_held <= two_a_data[7:0];
         end
         sort_count <= sort_count + 10'd1;
         if (sort_index + 10'd1 == 10'(widest)) state <= B_FILL;

@@ -705,12 +705,14 @@ int main(int argc, char** argv) {
     cached(true, "with the fixed code in the idle set");
     reads(expect(first), "before the fixed block");
 
-    bench.dut()->lit_addr = 0x1f;
+    // The read set is a register, so the first address after the header reads it.
     bench.dut()->select_fixed = 1;
     bench.tick();
     bench.idle();
+    bench.dut()->lit_addr = 0x1f;
+    bench.tick();
     std::string first_lookup = compare(bench.dut()->lit_entry, fixed_expected.lit[0x1f]);
-    if (why.empty() && !first_lookup.empty()) why = "lookup issued with select_fixed: " + first_lookup;
+    if (why.empty() && !first_lookup.empty()) why = "lookup issued after select_fixed: " + first_lookup;
     reads(fixed_expected, "after the fixed block header");
     cached(true, "after the fixed block header");
 
