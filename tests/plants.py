@@ -73,6 +73,12 @@ PLANTS = {
         "assign clear = clear_q;",
         "a poison leaves the units as the dropped restore left them",
     ),
+    "end_mark_kept": (
+        "rtl/engine/stream_framing.sv",
+        "      job_is_end    <= 1'b0;\n",
+        "",
+        "a restored core sees the end mark of the engine's last job as its own",
+    ),
 }
 
 

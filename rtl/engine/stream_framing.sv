@@ -786,10 +786,13 @@ module stream_framing
       stream_ended  <= 1'b0;
       reset_lost    <= 1'b1;
     end else if (ctx_load) begin
+      // The last job's end mark would tell the restored core that its input
+      // is all in before its own job is taken.
       wrapper       <= ctx_load_state.wrapper;
       stream_failed <= ctx_load_state.failed;
       stream_ended  <= ctx_load_state.ended;
       reset_lost    <= 1'b0;
+      job_is_end    <= 1'b0;
     end else begin
       if (draining && (input_exhausted || abort_valid)) draining <= 1'b0;
 

@@ -103,7 +103,7 @@ PLANT_RUN_B = python3 $(CURDIR)/run_scenarios.py --sim $(call PLANT_SIM_B,$(1)) 
 	  --log-dir $(BUILD)/plant_$(1)/logs --jobs $(JOBS) --seed $(SEED) --expect-fail $(2)
 
 planted-b:
-	for plant in keeps_suspended r1_binding pending_distance_lost header_restarts slice_kept poison_uncleared; do \
+	for plant in keeps_suspended r1_binding pending_distance_lost header_restarts slice_kept poison_uncleared end_mark_kept; do \
 	  python3 $(ROOT)/tests/plants.py --root $(RTL_ROOT) --out $(BUILD)/plant_$$plant $$plant && \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD)/plant_$$plant RTL_ROOT=$(BUILD)/plant_$$plant MODEL=$(MODEL) \
 	    $(BUILD)/plant_$$plant/obj_b/Vtb_top || exit 1; \
@@ -114,6 +114,7 @@ planted-b:
 	$(call PLANT_RUN_B,header_restarts,b_header_cut)
 	$(call PLANT_RUN_B,slice_kept,b_swaps)
 	$(call PLANT_RUN_B,poison_uncleared,swap_sdram_reset_fails_suspended)
+	$(call PLANT_RUN_B,end_mark_kept,b_swaps)
 
 # Each link scenario must fail on an ASIC model that breaks the rule of its own end.
 planted-link: $(SIM)

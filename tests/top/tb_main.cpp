@@ -570,9 +570,12 @@ class Bench {
         continue;
       }
       if (error != expect.error) {
+        auto diff = std::mismatch(asic.output.begin(), asic.output.end(), expect.output.begin(), expect.output.end());
         fail(who + ": error " + hi::error_name(error) + ", model " + hi::error_name(expect.error) + " (bytes_in " +
              std::to_string(bytes_in) + "/" + std::to_string(expect.bytes_in) + ", check " + hex(check) + "/" +
-             hex(expect.check) + ", output " + (asic.output == expect.output ? "equal" : "differs") + ")");
+             hex(expect.check) + ", output " +
+             (asic.output == expect.output ? "equal" : "differs from byte " + std::to_string(diff.first - asic.output.begin())) +
+             ")");
         continue;
       }
       if (stream_end != expect.stream_end) fail(who + ": stream_end " + std::to_string(stream_end));
