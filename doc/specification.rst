@@ -797,7 +797,11 @@ Transfers
 An entry moves the record and then the window, each with one command to the
 controller, through register slices into the shell's context FIFOs. A save
 streams the engine's beats to the write FIFO, and a restore the read FIFO's
-beats to the engine.
+beats to the engine. The window's command is sent once the record's 72
+beats have moved, which the controller allows only after taking the
+record's command. The four-entry command FIFO thus holds at most two of the
+manager's commands (a save's window and the next record) and never reaches
+the three at which it closes.
 
 * A save reads the record from the engine's registers and the decode core's
   run lists, then the valid window from the copier's banks, oldest byte
@@ -825,8 +829,7 @@ restore drops it: the stream's next job ends with ``RESET_ERROR``, and later
 ones with ``STREAM_FAILED`` until a job with ``start``.
 
 A transfer that the loss finds running ends at once when its crossing FIFOs
-were reset, since the command FIFO is never full and a command FIFO that is
-not ready has been reset. Otherwise it runs to its end without the engine,
+were reset, since a command FIFO that is not ready has been reset. Otherwise it runs to its end without the engine,
 writing zeros and dropping read beats, so the controller finishes the
 commands it took. A core reset clears the table, and a peer's
 ``LINK_RESET`` clears it too while a transfer in flight runs to its end in
