@@ -2,6 +2,7 @@
 
 // The package is shared, and no one top uses every constant
 lint_off -rule UNUSEDPARAM -file "*rtl/pkg/hi_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*rtl/pkg/context_pkg.sv"
 
 // core_rst leaves reset_ctrl released in step with core_clk. The bridge port
 // resets on it asynchronously and the core samples it as a synchronous reset.
@@ -17,3 +18,7 @@ lint_off -rule VARHIDDEN -file "*rtl/engine/table_builder.sv" -match "*'distance
 // The core's resets take their power-up value from configuration
 lint_off -rule PROCASSINIT -file "*rtl/core/hi_core.sv" -match "*'rst'*"
 lint_off -rule PROCASSINIT -file "*rtl/core/hi_core.sv" -match "*'job_rst'*"
+
+// Builder functions name their arguments as the decode core names its own signals
+lint_off -rule VARHIDDEN -file "*rtl/engine/table_builder.sv" -match "*'kind'*"
+lint_off -rule VARHIDDEN -file "*rtl/engine/table_builder.sv" -match "*'total'*"

@@ -19,16 +19,19 @@ PRIM_SRC := $(sort $(wildcard $(RTL_ROOT)/rtl/prim/*.sv))
 MODELS   := $(ROOT)/tests/models/sdram_model.sv $(ROOT)/tests/models/spi_master.sv
 TB_SV    := $(CURDIR)/tb_top.sv
 TB_CPP   := $(CURDIR)/tb_main.cpp $(CURDIR)/asic_link.cpp
-TB_H     := $(CURDIR)/asic_link.h $(CURDIR)/asic_phy.h
+TB_H     := $(CURDIR)/asic_link.h $(CURDIR)/asic_phy.h $(CURDIR)/scenarios_b.inc
 SIM      := $(BUILD)/obj/Vtb_top
+SIM_B    := $(BUILD)/obj_b/Vtb_top
 
 CI_SCENARIOS := smoke random_init@1 random_init@2 random_init@3 random_init@4 random_init@5 multi stalls errors malformed far worst_table distances \
                 reset_core reset_sdram reset_rx reset_tx \
                 link_status_waits_for_ack link_resync_void_data link_tag_reuse_across_tx_reset link_nak_cancelled_by_resync \
                 link_lost_nak link_link_reset_repeated link_asic_resync loss_after_input clock_loss framing_loss
+CI_SCENARIOS_B := b_smoke b_swaps swap_r1_order swap_restore_waits_for_save swap_queue_in_arrival_order \
+                  b_header_cut b_distance_cut swap_sdram_reset_fails_suspended b_sdram_reset_saving b_core_reset_restore
 LOSS_SEEDS   := 1 2 3 4
 
-.PHONY: all ci full loss planted planted-checks planted-link list clean
+.PHONY: all ci full full-b loss planted planted-checks planted-link planted-b list clean
 
 all: ci
 
@@ -36,23 +39,32 @@ all: ci
 $(MODEL)/libinflate_model.a:
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL) $(MODEL)/libinflate_model.a
 
-$(SIM): $(TB_SV) $(TB_CPP) $(TB_H) $(RTL_ALL) $(PRIM_SRC) $(MODELS) $(MODEL)/libinflate_model.a
-	mkdir -p $(BUILD)/obj
+# Variant B is a second binary from the same bench.
+$(BUILD)/%/Vtb_top: $(TB_SV) $(TB_CPP) $(TB_H) $(RTL_ALL) $(PRIM_SRC) $(MODELS) $(MODEL)/libinflate_model.a
+	mkdir -p $(BUILD)/$*
 	verilator --cc --exe --build --timing -O2 -j $(JOBS) --timescale 1ps/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  --top-module tb_top -GVARIANT=0 -Mdir $(BUILD)/obj -o Vtb_top \
-	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model -I$(CURDIR)" -LDFLAGS "$(MODEL)/libinflate_model.a" \
-	  $(RTL_ALL) $(PRIM_SRC) $(MODELS) $(TB_SV) $(TB_CPP) > $(BUILD)/build.log 2>&1 \
-	  || { tail -40 $(BUILD)/build.log; exit 1; }
+	  --top-module tb_top -GVARIANT=$(if $(filter obj_b,$*),1,0) -Mdir $(BUILD)/$* -o Vtb_top \
+	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model -I$(CURDIR) -DTB_VARIANT=$(if $(filter obj_b,$*),1,0)" \
+	  -LDFLAGS "$(MODEL)/libinflate_model.a" \
+	  $(RTL_ALL) $(PRIM_SRC) $(MODELS) $(TB_SV) $(TB_CPP) > $(BUILD)/build_$*.log 2>&1 \
+	  || { tail -40 $(BUILD)/build_$*.log; exit 1; }
 
 # RUNS
-ci: $(SIM)
+ci: $(SIM) $(SIM_B)
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs \
 	  --jobs $(JOBS) --seed $(SEED) $(CI_SCENARIOS)
+	python3 $(CURDIR)/run_scenarios.py --sim $(SIM_B) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_b \
+	  --jobs $(JOBS) --seed $(SEED) $(CI_SCENARIOS_B)
 
 full: $(SIM)
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(FULL)/manifest.tsv --log-dir $(BUILD)/logs_full \
 	  --jobs $(FULL_PARTS) --parts $(FULL_PARTS) --seed $(SEED) --wall-limit 86400 --sim-limit-us 0 corpus
+
+# Every stream number of variant B saved and restored once, outside CI.
+full-b: $(SIM_B)
+	python3 $(CURDIR)/run_scenarios.py --sim $(SIM_B) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_b_full \
+	  --jobs $(JOBS) --seed $(SEED) --wall-limit 3600 --sim-limit-us 0 b_streams_256
 
 # Both losses with the clock's phase and the lane skews of four seeds, and a 2 ms clock loss.
 loss: $(SIM)
@@ -85,6 +97,24 @@ planted-checks:
 	$(call PLANT_RUN,status_twice,: 2 statuses$$,smoke)
 	$(call PLANT_RUN,no_cut,the link event requires LINK_ERROR,clock_loss)
 
+# Each variant B check must fail on a copy of the design that breaks its rule, outside CI.
+PLANT_SIM_B = $(BUILD)/plant_$(1)/obj_b/Vtb_top
+PLANT_RUN_B = python3 $(CURDIR)/run_scenarios.py --sim $(call PLANT_SIM_B,$(1)) --manifest $(CORPUS)/manifest.tsv \
+	  --log-dir $(BUILD)/plant_$(1)/logs --jobs $(JOBS) --seed $(SEED) --expect-fail $(2)
+
+planted-b:
+	for plant in keeps_suspended r1_binding pending_distance_lost header_restarts slice_kept poison_uncleared; do \
+	  python3 $(ROOT)/tests/plants.py --root $(RTL_ROOT) --out $(BUILD)/plant_$$plant $$plant && \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD)/plant_$$plant RTL_ROOT=$(BUILD)/plant_$$plant MODEL=$(MODEL) \
+	    $(BUILD)/plant_$$plant/obj_b/Vtb_top || exit 1; \
+	done
+	$(call PLANT_RUN_B,keeps_suspended,swap_sdram_reset_fails_suspended)
+	$(call PLANT_RUN_B,r1_binding,swap_r1_order)
+	$(call PLANT_RUN_B,pending_distance_lost,b_distance_cut)
+	$(call PLANT_RUN_B,header_restarts,b_header_cut)
+	$(call PLANT_RUN_B,slice_kept,b_swaps)
+	$(call PLANT_RUN_B,poison_uncleared,swap_sdram_reset_fails_suspended)
+
 # Each link scenario must fail on an ASIC model that breaks the rule of its own end.
 planted-link: $(SIM)
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_planted \
@@ -97,8 +127,10 @@ planted-link: $(SIM)
 	  --jobs $(JOBS) --asic-fault no-epoch --expect-fail --expect-message 'did not act on exactly one' \
 	  link_link_reset_repeated
 
-list: $(SIM)
+list: $(SIM) $(SIM_B)
 	$(SIM) --list
+	$(SIM_B) --list
 
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/logs $(BUILD)/logs_full $(BUILD)/logs_planted $(BUILD)/logs_loss $(BUILD)/plant_*
+	rm -rf $(BUILD)/obj $(BUILD)/obj_b $(BUILD)/logs $(BUILD)/logs_b $(BUILD)/logs_full $(BUILD)/logs_planted \
+	  $(BUILD)/logs_loss $(BUILD)/plant_*

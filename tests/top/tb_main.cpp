@@ -26,7 +26,12 @@ using tb::AsicJob;
 constexpr uint64_t kNs = 1000;
 constexpr uint64_t kUs = 1000000;
 constexpr uint64_t kMs = 1000000000;
-constexpr int kEngines = 4;
+#ifndef TB_VARIANT
+#define TB_VARIANT 0
+#endif
+constexpr int kVariant = TB_VARIANT;
+constexpr int kEngines = kVariant == 1 ? 3 : 4;
+constexpr uint32_t kId = kVariant == 1 ? 0x48494642 : 0x48494641;
 
 // REGISTERS
 constexpr uint16_t kSoftReset = 0x0008;
@@ -50,6 +55,7 @@ struct Options {
   bool trace = false;
   bool plant = false;
   bool list = false;
+  std::string plusarg;
   int argc = 0;
   char** argv = nullptr;
 };
@@ -79,6 +85,7 @@ class Bench {
     context_->threads(1);
     // Registers start from random values when the scenario asks for it, in place of X.
     std::vector<std::string> args(options.argv, options.argv + options.argc);
+    if (!options.plusarg.empty()) args.push_back(options.plusarg);
     if (options.scenario == "random_init") {
       args.push_back("+verilator+rand+reset+2");
       args.push_back("+verilator+seed+" + std::to_string(options.seed));
@@ -189,8 +196,12 @@ class Bench {
         request_after_release[d] = now_;
       was_requested_[d] = request;
     }
+    if (on_step) on_step();
     if (context_->gotFinish()) throw std::runtime_error("$finish called by the design or a model");
   }
+
+  std::function<void()> on_step;  // a scenario's own observer, after every time step
+  Vtb_top& top() { return *top_; }
 
   bool run_until(const std::function<bool()>& done, uint64_t limit_ps, const std::string& what) {
     uint64_t end = now_ + limit_ps;
@@ -339,7 +350,7 @@ class Bench {
     }, 500 * kUs, "a quiet link after the LINK_RESET handshake");
 
     auto id = spi(false, 0x0000, 0);
-    if (id.status != 0 || id.data != 0x48494641) fail("ID register reads " + hex(id.data) + " status " + hex(id.status));
+    if (id.status != 0 || id.data != kId) fail("ID register reads " + hex(id.data) + " status " + hex(id.status));
     return true;
   }
 
@@ -664,6 +675,7 @@ struct Scenario {
   const char* checks;
   std::function<void(Bench&)> run;
   std::function<void(Bench&)> prepare = nullptr;  // before the link comes up
+  const char* plusarg = nullptr;                    // for the models, such as the SDRAM's decay time
 };
 
 std::string chosen_stream;
@@ -1177,6 +1189,9 @@ void run_loss(Bench& bench, bool clock, uint64_t outage) {
   };
   bench.run_streams(plans, 3 * kMs + outage, midway, 60 * kUs);
 }
+#if TB_VARIANT == 1
+#include "scenarios_b.inc"
+#endif
 
 // Jobs whose input is all in and whose statuses wait for their DATA frames' acknowledge meet a clock loss.
 // Both must end with LINK_ERROR, and the next job of the first one's stream finds it failed.
@@ -1235,6 +1250,9 @@ void loss_after_input(Bench& bench) {
 }
 
 std::vector<Scenario> scenarios() {
+#if TB_VARIANT == 1
+  return scenarios_b();
+#endif
   return {
       {"smoke", "three storage streams, one job each",
        [](Bench& bench) {
@@ -1456,6 +1474,7 @@ int main(int argc, char** argv) {
   try {
     corpus = hi::read_corpus(options.manifest);
     chosen_stream = options.stream;
+    if (chosen->plusarg) options.plusarg = chosen->plusarg;
     Bench bench(options);
     if (chosen->prepare) chosen->prepare(bench);
     if (bench.bring_up()) {
