@@ -101,6 +101,7 @@ module link_seq #(
   // pop, when they still describe the entry that went.
   logic data_acked_q;
   logic data_popped;
+  logic ack_moved;        // last_ack took a new value in the cycle before
 
   assign head_offset = data_head - last_ack;
   assign head_acked  = !data_empty && head_offset >= window_size;
@@ -110,9 +111,11 @@ module link_seq #(
     if (rst) begin
       data_acked_q <= 1'b0;
       data_popped  <= 1'b0;
+      ack_moved    <= 1'b0;
     end else begin
       data_acked_q <= head_acked && !void_now && !peer_reset;
       data_popped  <= data_pop;
+      ack_moved    <= hdr_valid && hdr_ack_valid && link_up && ack_in_window && hdr_ack != last_ack;
     end
   end
 
@@ -152,8 +155,9 @@ module link_seq #(
 
   // The void decision waits for the answer's acknowledge to have freed the
   // statuses and DATA frames below it, so only frames the ASIC never took
-  // are counted as void.
-  assign void_now = resync_answered && settle_count == '0 && release_settled && !head_acked &&
+  // are counted as void. It uses the registered head check, which still
+  // holds when neither a pop nor a new acknowledge came in the cycle before.
+  assign void_now = resync_answered && settle_count == '0 && release_settled && !ack_moved &&
                     !data_acked_q && !data_popped;
 
   // CONTROL REQUESTS
