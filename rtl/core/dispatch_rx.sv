@@ -189,7 +189,9 @@ module dispatch_rx #(
           end
         end
 
-        S_DESC: if (pop) begin
+        // in_ready is always set here but for a header, so the descriptor
+        // registers are enabled without the engines' ready on their path.
+        S_DESC: if (in_valid && !in_first) begin
           if (desc_count == 10'd0)
             desc_data[63:0] <= in_data;
           else if (desc_count == 10'd8)

@@ -67,6 +67,16 @@ module dispatch_status
 
   localparam int PW = $clog2(ENTRIES);
 
+  // A number is acknowledged when it lies outside [first, next) in 16-bit
+  // serial order. Two compares against the bounds side by side, rather than
+  // two subtractions in a row, keep one carry chain behind each RAM read.
+  function automatic logic acknowledged(input logic [15:0] number, first, next);
+    logic above_first, below_next;
+    above_first = number >= first;
+    below_next  = number < next;
+    return first <= next ? !(above_first && below_next) : !(above_first || below_next);
+  endfunction
+
   typedef struct packed {
     logic [7:0]  tag;
     logic        release_tag;
@@ -271,8 +281,7 @@ module dispatch_status
   assign send_void  = offer_void;
   // entries are first sent in order, so the ones behind first_send were sent before
   assign send_sent  = !offer_first;
-  assign data_acked = !send_meta.has_data ||
-                      16'(send_meta.data_seq - last_ack) >= 16'(next_seq - last_ack);
+  assign data_acked = !send_meta.has_data || acknowledged(send_meta.data_seq, last_ack, next_seq);
   assign word_raddr = {send_ptr[PW-1:0], read_count[2:0]};
 
   always_comb begin
@@ -399,13 +408,15 @@ module dispatch_status
   end
 
   // An engine whose record had no STATUS sent has its stream failed, like
-  // one that held the job itself.
-  logic [ENGINES-1:0][PW:0] engine_left;
+  // one that held the job itself. Each count moves by one step at most, so
+  // it takes a single adder.
+  logic [ENGINES-1:0] engine_sent, engine_added;
 
   always_comb
-    for (int e = 0; e < ENGINES; e++)
-      engine_left[e] = engine_unsent[e] -
-                       (PW+1)'(first_now && send_meta.has_engine && send_meta.engine == 2'(e));
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_sent[e]  = first_now && send_meta.has_engine && send_meta.engine == 2'(e);
+      engine_added[e] = accept && !end_ready && engine_index == 2'(e);
+    end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
@@ -413,8 +424,11 @@ module dispatch_status
         engine_unsent[e] <= '0;
         cut_break[e]     <= 1'b0;
       end else begin
-        engine_unsent[e] <= engine_left[e] + (PW+1)'(accept && !end_ready && engine_index == 2'(e));
-        cut_break[e]     <= cut && engine_left[e] != '0;
+        if (engine_added[e] && !engine_sent[e])
+          engine_unsent[e] <= engine_unsent[e] + 1'b1;
+        else if (engine_sent[e] && !engine_added[e])
+          engine_unsent[e] <= engine_unsent[e] - 1'b1;
+        cut_break[e] <= cut && engine_unsent[e] != (PW+1)'(engine_sent[e]);
       end
     end
   end
@@ -432,8 +446,7 @@ module dispatch_status
 
   assign release_meta = metas[release_ptr[PW-1:0]];
   assign release_seq  = seqs[release_ptr[PW-1:0]];
-  assign head_due     = release_ptr != send_ptr &&
-                        16'(release_seq - last_ack) >= 16'(next_seq - last_ack);
+  assign head_due     = release_ptr != send_ptr && acknowledged(release_seq, last_ack, next_seq);
   assign release_valid   = releasing;
 
   // Releases go from the registered check, and not in the cycle after the

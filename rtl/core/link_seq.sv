@@ -94,7 +94,6 @@ module link_seq #(
   logic [$clog2(DATA_WINDOW):0] data_count;
   logic        data_pop;
   logic        peer_reset;
-  logic [15:0] head_offset;
   logic        head_acked;
 
   // The pop is decided from registered values and skips the cycle after a
@@ -103,8 +102,15 @@ module link_seq #(
   logic data_popped;
   logic ack_moved;        // last_ack took a new value in the cycle before
 
-  assign head_offset = data_head - last_ack;
-  assign head_acked  = !data_empty && head_offset >= window_size;
+  // The head is acknowledged when it lies outside [last_ack, next_seq).
+  // Compares against both bounds side by side keep one carry chain behind
+  // the RAM read.
+  logic head_above, head_below;
+
+  assign head_above = data_head >= last_ack;
+  assign head_below = data_head < next_seq;
+  assign head_acked = !data_empty && (last_ack <= next_seq ? !(head_above && head_below) :
+                                                             !(head_above || head_below));
   assign data_pop    = data_acked_q && !data_popped;
 
   always_ff @(posedge clk) begin
