@@ -301,6 +301,11 @@ module dispatch_ctrl
   logic pop_cut;
   logic move_cut;    // a loss met the MOVE before its tag was swept
 
+  // A descriptor is accepted in step 2 of NEW (a duplicate tag) or step 3,
+  // as decided in the step before. A loss in step 2 itself still stops it.
+  logic desc_dup_q;     // step 2 of NEW will answer a duplicate tag
+  logic desc_taken_q;   // step 3 of NEW takes the descriptor
+
   assign head_cut   = state_q == TAG_CUT;
   assign cut_seen   = cut || cut_pending;
   assign pop_cut    = head_cut || cut_seen;
@@ -315,7 +320,7 @@ module dispatch_ctrl
     end_push = 1'b0; end_push_data = '0; end_pop = 1'b0;
     dup_push = 1'b0; dup_pop = 1'b0;
     push_now = 1'b0; set_broken = '0;
-    desc_ready = 1'b0; release_ready = 1'b0; unbind_ready = 1'b0;
+    desc_ready = (desc_dup_q && !cut) || desc_taken_q; release_ready = 1'b0; unbind_ready = 1'b0;
 
     case (op)
       OP_INIT: begin
@@ -340,7 +345,6 @@ module dispatch_ctrl
         if (step == 3'd2 && !cut_seen) begin
           if (state_q != TAG_FREE) begin
             dup_push   = !dup_full;
-            desc_ready = 1'b1;
           end else begin
             tag_we     = 1'b1;
             tag_waddr  = desc_tag;
@@ -379,7 +383,6 @@ module dispatch_ctrl
           word_we    = 1'b1;
           word_waddr = {desc_tag, 1'b1};
           word_wdata = {end_push_q ? end_push_data_q[3:0] : 4'd0, new_desc.out_limit};
-          desc_ready = 1'b1;
         end
       end
 
@@ -449,10 +452,10 @@ module dispatch_ctrl
       default: ;
     endcase
 
-    // the ending goes into the second descriptor word, which POP and DRAIN
-    // do not write otherwise
-    if ((op == OP_POP || op == OP_DRAIN) && end_push) begin
-      word_we    = 1'b1;
+    // The ending goes into the second descriptor word, which POP and DRAIN
+    // do not write otherwise. Its address does not wait for the decision.
+    if (op == OP_POP || op == OP_DRAIN) begin
+      word_we    = end_push;
       word_waddr = {tag, 1'b1};
       word_wdata = {end_push_data[3:0], word1_q};
     end
@@ -498,6 +501,8 @@ module dispatch_ctrl
       end_valid    <= 1'b0;
       move_cut     <= 1'b0;
       cut_mark     <= 1'b0;
+      desc_dup_q   <= 1'b0;
+      desc_taken_q <= 1'b0;
       engine       <= '0;
       stream       <= '0;
       tag          <= '0;
@@ -508,6 +513,8 @@ module dispatch_ctrl
         move_cut <= 1'b1;
       else if (op == OP_MOVE && step == 3'd0)
         move_cut <= 1'b0;
+      desc_dup_q   <= op == OP_NEW && step == 3'd1 && tag_rdata != TAG_FREE && !cut_seen;
+      desc_taken_q <= op == OP_NEW && step == 3'd2 && state_q == TAG_FREE && !cut_seen;
 
       case (op)
         OP_IDLE: begin

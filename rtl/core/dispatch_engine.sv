@@ -163,6 +163,16 @@ module dispatch_engine
   logic job_taken;
   assign job_taken = job_valid && job_ready;
 
+  // The beat's byte count is compared two bits at a time, written out as
+  // logic, which maps to two LUT levels where a compare cell gave a ripple.
+  function automatic logic at_least(input logic [3:0] a, b);
+    logic high_above, high_same, low_at_least;
+    high_above   = (a[3] && !b[3]) || (a[3] == b[3] && a[2] && !b[2]);
+    high_same    = a[3:2] == b[3:2];
+    low_at_least = (a[1] && !b[1]) || (a[1] == b[1] && (a[0] || !b[0]));
+    return high_above || (high_same && low_at_least);
+  endfunction
+
   // INPUT
   logic        in_active;
   logic [7:0]  in_tag;
@@ -190,9 +200,9 @@ module dispatch_engine
   assign left_small     = in_left[23:4] == 20'd0;
   assign beat_ok        = frame_open_in ? frame_ok : in_active && has_credit;
   assign beat_use       = !beat_ok ? 4'd0 :
-                          (left_small && beat_bytes > in_left[3:0] ? in_left[3:0] : beat_bytes);
+                          (left_small && !at_least(in_left[3:0], beat_bytes) ? in_left[3:0] : beat_bytes);
   assign input_complete = beat_take && beat_ok && left_small && in_left[3:0] != 4'd0 &&
-                          beat_bytes >= in_left[3:0];
+                          at_least(beat_bytes, in_left[3:0]);
   assign left_next      = in_left - 24'(beat_use);
   assign credit_open    = in_active;
   assign credit_tag     = in_tag;

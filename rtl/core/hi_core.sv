@@ -92,7 +92,7 @@ module hi_core #(
   end
 
   // PORT REGISTERS
-  logic        rx_up_q, rx_up_qq, rx_lost_q, rx_crc_error_q;
+  logic        rx_up_q, rx_crc_error_q;
   logic        tx_up_q, tx_retain_lost_q;
   logic        reg_req_q, reg_write_q;
   logic [15:0] reg_addr_q;
@@ -103,15 +103,11 @@ module hi_core #(
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_up_q          <= 1'b0;
-      rx_up_qq         <= 1'b0;
-      rx_lost_q        <= 1'b0;
       rx_crc_error_q   <= 1'b0;
       tx_up_q          <= 1'b0;
       tx_retain_lost_q <= 1'b0;
     end else begin
       rx_up_q          <= rx_up;
-      rx_up_qq         <= rx_up_q;
-      rx_lost_q        <= rx_lost;
       rx_crc_error_q   <= rx_crc_error;
       tx_up_q          <= tx_up;
       tx_retain_lost_q <= tx_retain_lost;
@@ -135,8 +131,15 @@ module hi_core #(
     ctx_rd_ready  <= 1'b0;
   end
 
+  // The loss pulse is registered straight from the ports, a cycle after
+  // rx_lost or the fall of rx_up, because it fans out to every unit.
   logic cut;
-  assign cut = rx_lost_q || (rx_up_qq && !rx_up_q);
+
+  always_ff @(posedge clk)
+    if (rst)
+      cut <= 1'b0;
+    else
+      cut <= rx_lost || (rx_up_q && !rx_up);
 
   // INBOUND SLICE
   logic        rx_valid, rx_ready, rx_first, rx_last;
