@@ -393,3 +393,283 @@ Not checked
   the top-level testbench. Here one register model serves every domain.
 * SPI clocks below 6.25 MHz, where a read's answer is sampled later.
 * A reset of the mgmt domain during an access.
+
+Decode core testbench from the specification
+============================================
+
+Commits: a769a0c to the commit of this record. RTL of ``rtl/engine`` at 51e12d0 and at 3a2f2fa (tree 73d7608), model at 51e12d0, 7894bec and 73d7608
+
+We rewrote the decode core testbench in ``tests/unit/decode_core`` from the
+specification's Engine section and the review findings D2 to D4 of the
+rebuilt decode loop, using only the core's ports. It replaces the
+corpus-driven testbench described above. Its inputs are 48 streams that
+``tests/cases/gen_decode_core.py`` writes into the build folder from
+hand-built code sets and zlib, so that each case has the codes and bit
+positions it needs. The expected tokens come from a reference in the harness
+(``decode_ref.h``) that decodes each stream lookup by lookup as Decode
+tables defines the entries, without building a table. zlib checks the
+reference's output and verdict on every stream. Cycles come from the
+reference model, which is linked into the testbench.
+
+.. code-block:: sh
+
+   make -C tests/unit decode_core planted-decode_core
+   make -C tests/unit BUILD=$PWD/build/other MODEL_DIR=$PWD/build/other/model decode_core
+
+The second line builds against another model, for example one taken from a
+branch with ``git archive``. The testbench simulates 17.7 million cycles in
+22 to 25 s on one core, and its build takes about 40 s.
+
+Checks
+------
+
+Every run is checked as follows.
+
+* Tokens: kinds, literals, lengths, distances and ``END``, one for one with
+  the reference. Every literal/length lookup pushes one token, so the
+  packing of ``LIT`` entries is checked as well. A stored block's bytes may
+  come in tokens of any size.
+* Status: ``done`` and ``END`` for a complete stream, ``error_code`` for a
+  format error, and ``starved`` without ``done`` once a truncated stream's
+  input is all in. ``leftover_bytes`` must equal the bytes taken after the
+  byte that holds the last consumed bit, which after an error is the last
+  bit of the faulty field or entry.
+* Breaks: where the input stops and the harness waits for the decoder to
+  drain, as an engine does between jobs, ``starved`` must be high and every
+  token whose bits are in must be out. ``LIT``, ``LEN`` and root ``SUB``
+  entries also need their whole index.
+* Cycles, for the runs that the model can time (input at full rate, and
+  job boundaries): each job's cycles within 3% plus 64 cycles a block of the
+  model's, from the job's first beat offered to the last byte leaving the
+  harness copier. Each token's pop, and its push where the FIFO was empty
+  before it, may be 0 to N cycles later than in the model's trace, where N
+  counts the uncounted cycles of Engine timing that apply. These are the
+  job's first lookup and its retry phase, the stream's start, the
+  registered end of the last job, ``END``, and each code length symbol read
+  with fewer than 14 bits in. The harness copier takes tokens by the
+  model's rule, so pops compare one for one.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Runs and coverage it demands
+   * - every stream at full rate
+     - all 48 streams, the harness copier taking tokens as the copier does
+   * - every entry kind under a full token FIFO
+     - the entry-kind streams with ``tok_ready`` low for 60 of 62 cycles,
+       300 of 330, at random 85% and 40%. ``LIT`` of 1, 2 and 3, ``LEN``,
+       ``PAIR``, ``DIST``, ``EOB``, long ``LIT``, ``LEN`` and ``DIST``,
+       ``SUB`` into both long regions and ``ERR`` in both tables must each
+       pass. The FIFO must give at least 16 tokens back to back after a hold.
+   * - input running dry (D2)
+     - seven streams cut at every byte of their data (every fourth past byte
+       400), once as a pause inside a job and once as a job boundary with a
+       short last beat, ``input_final`` low. Each cut is named by the step
+       that waits on it. A literal run, a length alone, a paired entry, a
+       distance code, distance extra bits, long codes and an end of block
+       must each pass in both ways.
+   * - job cut inside a header and mid-block
+     - the same on three multi-block streams. Block header fields, code
+       length code lengths, code length symbols, stored ``LEN`` and
+       ``NLEN``, stored data and a literal run must each pass in both ways.
+   * - a beat at every offset after a starved lookup (D4)
+     - the 'a','b','c' cut with its next beat 0 to 12 cycles after
+       ``starved`` rises and after the last beat, inside a job and between
+       jobs, and one cut of every kind with offsets 0 to 10
+   * - one lookup every two cycles near the end of the input (D3)
+     - four streams of entries of 3 to 9 bits and the entry-kind stream
+       under back-pressure, in beats of one and two bytes, and paused at
+       each of their last 24 bytes with the next beat 0 to 2 cycles after
+       ``starved``
+   * - SUB entries back to back
+     - long literal, length and distance codes in a row, with a root
+       ``SUB`` right after a long entry in both tables
+   * - end of block into each header
+     - 14 blocks, every change from a fixed or dynamic block into a stored,
+       fixed or dynamic one
+   * - every bit count
+     - ``total`` of 1 to 28 bits, a 32 KB distance in a fixed block (18
+       bits) and in a dynamic block (28 bits, a 15-bit code and 13 extra
+       bits), lengths of 258 from symbol 285 and from 284 with extra bits 31
+   * - every error in zlib's order
+     - 27 streams that end with each of the 11 codes the core raises, many
+       with a second fault behind the first, at full rate, under
+       back-pressure and cut at every seventh byte
+   * - TRUNCATED
+     - six streams whose last job ends at each byte, so the input ends inside
+       every kind of step
+   * - zlib streams
+     - seven zlib streams at levels 1, 6 and 9 and the fixed, RLE and
+       Huffman-only strategies, with input stalls, beats of 1 to 7 bytes and
+       back-pressure, and in jobs of 1,499 bytes
+   * - table-ready latency (R4), fixed code kept (R20), trailer, streams back
+       to back with a flush
+     - as in the testbench above. The latency is also measured from the
+       cycle that takes the header's last byte, including a header of 316
+       code lengths without repeats
+   * - job cycles, token cycles
+     - the cycle checks above
+   * - token cycle comparison on the model's own trace
+     - the comparison itself, fed with tokens made from the model's trace
+
+Readings of the specification
+-----------------------------
+
+* No entry can consume 29 to 31 bits. The widest is a 15-bit distance code
+  with 13 extra bits, so the testbench demands totals 1 to 28.
+* A canonical code gives codes of one length in symbol order, so a 6-bit
+  'b' of 110010 cannot sit above a 6-bit 'c' of 110000. Our 'b' is
+  1100100. The seven bits before the cut are still 'a' (010) and 1100, and
+  the two zero bits after them make 'c' (110000), so the lookup reads 'a'
+  and 'c' with a ``total`` of 9 where the whole bits give 'a' alone.
+* Engine timing says that a match beyond the output pushes no token, and
+  also that the core checks the distance a cycle after the token is formed,
+  which takes two uncounted cycles. We accept the match itself and at most
+  two tokens after it, which the copier's own check keeps out of the output.
+* An empty distance set gives ``ERR`` entries that consume one bit, as the
+  unused half of a one-code set does.
+* The ports show tokens only, so lookup read and commit cycles are checked
+  through the tokens they push.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 12 40
+
+   * - RTL
+     - Model
+     - Cases passed
+     - Failed
+   * - 51e12d0 (the core before the rebuild)
+     - 51e12d0, no trace
+     - 18 of 19
+     - token cycles, because this model gives no trace
+   * - 51e12d0
+     - 7894bec
+     - 18 of 20
+     - job cycles (8 of 1,954 runs) and token cycles, because this core
+       follows the old rules
+   * - 3a2f2fa (the rebuilt core, in the tree of 73d7608)
+     - the same tree
+     - 19 of 20
+     - token cycles, below
+
+Against the rebuilt core the token, status, break and coverage cases all
+pass, every job's cycles are within the bound, and the tables are ready at
+most 1,142 cycles after the header's last bit (``header_latency``, 316 code
+lengths without repeats). The run simulates 17.7 million cycles in 60 s, and
+the build takes 16 s on four cores.
+
+From the report on the rebuilt core::
+
+   PASS a beat at every cycle offset after a starved lookup (D4): 184 runs, 'a','b','c' cut at byte 45 and 12 other cuts; 'a','c' is rejected (token 12 is LITS 2 61 63, expected LITS 1 61)
+   PASS table-ready latency of every dynamic block: ... 50 blocks from the header's last bit, at most 1142 cycles (header_latency), limit 1500
+   FAIL token cycles against the model's trace, within the RTL's uncounted cycles: 455 of 1954 runs outside the allowance (0 whole, 455 in jobs, 455 at a job's first token); kinds_dynamic_fixed cut at 80: job 1 token 0 (LITS 2 61 61, output byte 0) popped in cycle 4, model 5, allowed 0 to 3 late
+   ... pop lateness:tokens <0:54494 +0:509210 +1:9 +2:33017 >4:0, from -1 to +2
+
+Failures on the rebuilt core
+----------------------------
+
+Every stream run whole keeps to the model's token cycles within the
+allowance, and no token is more than two cycles late. The failures are all
+at the second job of a stream cut in two. Where the input stops inside a
+lookup, the model reads that lookup in the new job's cycle 1, as Engine
+timing allows at the earliest. Its select window of cycle 0 holds only the
+bits left from the first job, so the read fails its fit test in cycle 2 and
+the lookup is read again in cycle 3. The core reads it in cycle 2, on the
+window of cycle 1 that already holds the first beat, which is the first
+cycle in which the lookup fits. Its tokens are then one cycle ahead of the
+model's for the rest of the job.
+
+The two rules disagree at a job's first lookup: "read in cycle 1 at the
+earliest" and the fail-test-reread sequence put the read in cycle 3, while
+"reads its lookup again in the first cycle in which the lookup would fit"
+puts it in cycle 2. Either the model skips a read that cannot fit at a job's
+start, or the core holds the lookup until its cycle-1 read has been tested.
+The check stays strict until Engine timing settles it.
+
+The first run on the rebuilt core also failed three cases through faults of
+the harness, which we fixed before the run above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - Cause
+     - Fix
+   * - token cycles of error streams, up to 29 cycles early
+     - after an error the harness raised ``tok_ready`` every cycle, so
+       tokens left the FIFO without the copier's pace
+     - the harness copier keeps its pace after an error
+   * - R4, 1,625 cycles from the header's last bit
+     - the latency was counted from the take of the header's last byte,
+       and the rebuilt core takes a beat only when its window has room
+     - counted from the later of the byte's arrival at 8 bytes a cycle and
+       the model's header cycle, as Engine timing defines it
+   * - TRUNCATED, five runs ending inside a long code with no end
+     - the harness waited for ``starved`` on 64 cycles in a row, and the
+       core, retrying a long code from its root, holds ``starved`` high on
+       two cycles of every four
+     - the run ends as the engine ends a job, drained on two cycles in a
+       row, and fails if a token, an error or ``done`` follows within 64
+       cycles
+
+While it waits at the end of a truncated stream inside a long code, the
+rebuilt core holds ``starved`` high for at most two cycles in a row (85 of
+the 1,095 TRUNCATED runs). The engine's drain rule needs exactly two, so
+the job ends, with no margin.
+
+Planted faults
+--------------
+
+Each fault spoils one expectation in the harness (``--plant KIND``), and
+each was caught on the rebuilt core. ``make planted`` runs the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Kind
+     - Fault
+     - Cases that failed
+   * - ``token``
+     - first literal of ``kinds_dynamic_fixed`` flipped
+     - full rate, full FIFO, D2, D4, D3, back to back
+   * - ``error``
+     - ``err_after_match`` expected to end with ``BAD_DIST_CODE``
+     - full rate, errors
+   * - ``leftover``
+     - last consumed bit of ``err_after_match`` a byte later
+     - full rate, errors (``leftover_bytes`` 0, expected -1)
+   * - ``drain``
+     - one byte more expected out at every drained break
+     - D2, header cuts, errors, zlib streams
+   * - ``cycles``
+     - model job cycles scaled by 0.8, token cycles taken 3 early
+     - job cycles (1,856 of 1,954 runs), token cycles, and the comparison
+       on the model's own trace, which passes otherwise
+   * - ``coverage``
+     - the totals and ``sub_chain`` streams left out of the coverage
+     - SUB back to back, bit counts (24, 26, 27 and 28 missing)
+
+The D4 case also gives the token check the tokens of a core that commits
+'a','c' at the cut, and fails unless the check rejects them.
+
+Not checked
+-----------
+
+* A planted fault in the RTL itself, such as a fit test against the later
+  bit count. The testbench was written without reading the core's body.
+* Read and commit cycles of lookups that push no token, and a token's push
+  when the FIFO held tokens before it. Only pops are then compared.
+* The decoder state across a variant B save and restore. Between jobs here
+  the core keeps its state.
+* Wrapper headers, which framing strips before the core.

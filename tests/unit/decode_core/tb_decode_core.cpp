@@ -24,6 +24,7 @@ namespace {
 constexpr int kTableReadyLimit = 1500;
 constexpr int kFifoDepth = 16;
 constexpr int kBreakLimit = 4000;  // cycles a break may wait for the decoder
+constexpr uint64_t kHangCycles = 5000;  // longer than a table build and the header before it
 
 std::string format(const char* fmt, ...) {
   char text[1024];
@@ -112,6 +113,7 @@ struct Outcome {
   uint64_t cycles = 0;
   uint64_t end_cycle = 0;
   int longest_burst = 0;     // tokens popped on consecutive cycles after a long hold
+  int starved_low = 0;       // cycles without starved after a truncated stream first drained
   int starved_at_breaks = 0;
 };
 
@@ -168,7 +170,10 @@ class Bench {
     bool burst_open = false;
     uint64_t head_since = 0;
     bool head_valid = false;
-    uint64_t done_cycle = 0, quiet = 0, after_error = 0, idle_after_done = 0;
+    uint64_t done_cycle = 0, after_error = 0, idle_after_done = 0;
+    uint64_t idle_in = 0, starved_run = 0, longest_starved = 0, starved_cycles = 0;
+    uint64_t first_pair = 0, starved_low = 0;
+    bool drained_end_before = false;
     uint64_t cycle_limit = 600000 + 80 * limit;
     std::vector<uint64_t> open_starts;
 
@@ -182,7 +187,7 @@ class Bench {
       } else if (feed.ready == Ready::kRandom) {
         ready = ready && chance(rng) >= feed.low_chance;
       }
-      if (out.error) ready = true;
+      if (out.error) ready = cycle >= copier_free;
       dut_->tok_ready = ready;
 
       // INPUT SIDE
@@ -262,8 +267,10 @@ class Bench {
       }
 
       // BREAKS
+      // The engine's drain rule: starved, nothing in flight and no beat
+      // taken in this cycle, on two cycles in a row
       bool copier_idle = cycle + 1 >= copier_free;
-      bool drained_now = dut_->starved && !dut_->tok_valid && copier_idle;
+      bool drained_now = dut_->starved && !dut_->tok_valid && copier_idle && !take;
       if (phase == kWaiting) {
         const Break& b = breaks[next_break];
         bool over = out.done || dut_->error_valid;
@@ -316,7 +323,11 @@ class Bench {
         out.leftover = dut_->leftover_bytes;
         out.end_cycle = cycle + 1;
       }
-      if (out.error && ++after_error > 64) break;
+      // after an error the queued tokens drain at the copier's pace
+      if (out.error) {
+        after_error = (!dut_->tok_valid && copier_idle) ? after_error + 1 : 0;
+        if (after_error > 16) break;
+      }
       if (dut_->done && !out.done) {
         out.done = true;
         done_cycle = cycle;
@@ -330,15 +341,41 @@ class Bench {
           break;
         }
       }
+      // A stream's last job ends where the engine ends it, drained on two
+      // cycles in a row with all input in. The decoder must then stay
+      // quiet, or the engine would have cut it short.
       bool all_in = position >= limit && !offering;
-      quiet = (all_in && dut_->starved && !dut_->tok_valid && !out.done && !out.error) ? quiet + 1 : 0;
-      if (quiet >= 64) {
-        out.starved = true;
-        out.end_cycle = cycle - 63;
-        break;
+      bool drained_end = all_in && drained_now && !out.done && !out.error;
+      if (!first_pair && drained_end && drained_end_before) first_pair = cycle;
+      drained_end_before = drained_end;
+      if (first_pair) {
+        starved_low += !dut_->starved;
+        if (pop || out.done || out.error) {
+          out.problem = format("%s %llu cycles after the decoder drained with all input in",
+                               pop ? "a token" : out.done ? "done" : "an error",
+                               (unsigned long long)(cycle - first_pair));
+          break;
+        }
+        if (cycle >= first_pair + 64) {
+          out.starved = true;
+          out.starved_low = int(starved_low);
+          out.end_cycle = first_pair;
+          break;
+        }
       }
-      if (cycle > cycle_limit) {
+
+      // A decoder with all of its input that neither ends, nor fails, nor
+      // gives a token, nor stays starved, has hung.
+      starved_run = dut_->starved ? starved_run + 1 : 0;
+      longest_starved = std::max(longest_starved, starved_run);
+      starved_cycles += dut_->starved;
+      idle_in = (all_in && !pop && !out.done && !out.error) ? idle_in + 1 : 0;
+      if (idle_in == 1) starved_cycles = dut_->starved, longest_starved = starved_run;
+      if (idle_in > kHangCycles || cycle > cycle_limit) {
         out.timeout = true;
+        out.problem = format("no end %llu cycles after the last token with all input in, starved in %llu of "
+                             "them and at most %llu in a row", (unsigned long long)idle_in,
+                             (unsigned long long)starved_cycles, (unsigned long long)longest_starved);
         break;
       }
       tick();
@@ -408,8 +445,8 @@ struct Prepared {
 };
 
 std::string describe(const Outcome& o) {
-  if (o.timeout) return format("no end after %llu cycles", (unsigned long long)o.cycles);
   if (!o.problem.empty()) return o.problem;
+  if (o.timeout) return format("no end after %llu cycles", (unsigned long long)o.cycles);
   if (o.error) return format("error %s", error_name(o.error));
   if (o.starved) return "starved";
   if (o.done) return "done";
@@ -567,6 +604,7 @@ struct ModelJobs {
   std::vector<hi::JobResult> jobs;
 #ifdef MODEL_TRACE
   std::vector<std::vector<hi::TraceRecord>> tokens;  // per job, in push order
+  std::vector<hi::TraceRecord> records;
 #endif
 };
 
@@ -575,6 +613,7 @@ ModelJobs model_run(const std::vector<uint8_t>& data, size_t size, const std::ve
   hi::InflateModel model;
 #ifdef MODEL_TRACE
   model.trace_to([&m](const hi::TraceRecord& t) {
+    m.records.push_back(t);
     if (t.type == hi::TraceRecord::kJob) m.tokens.emplace_back();
     if (t.type == hi::TraceRecord::kToken && !m.tokens.empty()) m.tokens.back().push_back(t);
   });
@@ -700,7 +739,8 @@ void compare_token_cycles(const Outcome& o, const ModelJobs& m, const Reference&
 
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
-  std::string manifest, plant, only;
+  std::string manifest, plant, only, dump;
+  size_t dump_cut = 0;
   uint32_t seed = 1;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
@@ -708,6 +748,8 @@ int main(int argc, char** argv) {
     else if (arg == "--plant" && i + 1 < argc) plant = argv[++i];
     else if (arg == "--seed" && i + 1 < argc) seed = uint32_t(std::atoi(argv[++i]));
     else if (arg == "--only" && i + 1 < argc) only = argv[++i];
+    else if (arg == "--dump" && i + 1 < argc) dump = argv[++i];
+    else if (arg == "--dump-cut" && i + 1 < argc) dump_cut = size_t(std::atol(argv[++i]));
   }
   auto started = std::chrono::steady_clock::now();
 
@@ -845,15 +887,52 @@ int main(int argc, char** argv) {
   // model's trace, for runs that the model can time: the input at full rate
   // and every job boundary waiting for the drain
   TokenCycles token_cycles;
-  int token_runs = 0, token_misses = 0;
+  int token_runs = 0, token_misses = 0, token_whole = 0, token_split = 0, token_first_of_job = 0;
   std::vector<std::string> token_notes;
-  auto check_cycles = [&](Prepared& p, const Feed& feed, const Outcome& o) {
+  auto check_cycles = [&](Prepared& p, const Feed& feed, const Outcome& o) -> ModelJobs {
     std::vector<size_t> ends;
     for (auto& b : feed.breaks)
       if (b.job) ends.push_back(b.at);
     size_t size = feed.size ? std::min(feed.size, p.stream->data.size()) : p.stream->data.size();
     ModelJobs m = model_run(p.stream->data, size, ends);
     cycle_runs++;
+#ifdef MODEL_TRACE
+    // A side-by-side listing for diagnosis: the model's records in order,
+    // each token with the run's cycles
+    if (p.stream->name == dump && (dump_cut ? ends == std::vector<size_t>{dump_cut} : ends.empty())) {
+      size_t k = 0, job = 0;
+      uint64_t origin = o.jobs[0].first_offer;
+      for (auto& r : m.records) {
+        if (r.type == hi::TraceRecord::kJob) {
+          origin = o.jobs[std::min(job, o.jobs.size() - 1)].first_offer;
+          std::printf("dump job %zu from byte %llu, cycle 0 is the run's cycle %llu\n", job,
+                      (unsigned long long)r.job_start, (unsigned long long)origin);
+          job++;
+        }
+        if (r.type == hi::TraceRecord::kRead)
+          std::printf("dump read %llu commit %lld %s table %d %s bit %llu total %d held %llu\n",
+                      (unsigned long long)r.read, (long long)r.commit, r.fast ? "fast" : "slow", r.table,
+                      hi::trace_kind_name(r.table, r.kind), (unsigned long long)r.bit, r.total,
+                      (unsigned long long)r.held);
+        else if (r.type == hi::TraceRecord::kBlock)
+          std::printf("dump block type %d header %llu tables %llu build %llu first %llu\n", r.block_type,
+                      (unsigned long long)r.header, (unsigned long long)r.tables, (unsigned long long)r.build,
+                      (unsigned long long)r.first);
+        else if (r.type == hi::TraceRecord::kToken) {
+          std::string rtl = "-";
+          if (k < o.tokens.size())
+            rtl = format("%s visible %llu pop %llu", token_text(o.tokens[k]).c_str(),
+                         (unsigned long long)(o.tokens[k].visible - origin), (unsigned long long)(o.tokens[k].pop - origin));
+          std::printf("dump token %zu model push %llu pop %llu | run %s\n", k, (unsigned long long)r.push,
+                      (unsigned long long)r.pop, rtl.c_str());
+          k++;
+        }
+      }
+      for (size_t b = 0; b < o.take_cycle.size(); b++)
+        if (b == 0 || o.take_cycle[b] != o.take_cycle[b - 1])
+          std::printf("dump take byte %zu in the run's cycle %llu\n", b, (unsigned long long)o.take_cycle[b]);
+    }
+#endif
     std::string c = compare_cycles(o, m, std::max<int>(1, int(p.ref.blocks.size())), model_scale);
     if (!c.empty()) {
       cycle_misses++;
@@ -873,8 +952,11 @@ int main(int argc, char** argv) {
       std::string where;
       for (auto& b : feed.breaks) where += format(" cut at %zu", b.at);
       if (token_notes.size() < 8) token_notes.push_back(p.stream->name + where + ": " + one.first);
+      (where.empty() ? token_whole : token_split)++;
+      token_first_of_job += one.first.find(" token 0 ") != std::string::npos;
     }
 #endif
+    return m;
   };
 
   auto run_case = [&](const std::string& name, const std::function<std::string(std::string&)>& body) {
@@ -968,8 +1050,20 @@ int main(int argc, char** argv) {
         note(why, p->stream->name + ": " + w);
         continue;
       }
-      check_cycles(*p, feed, o);
+      ModelJobs m = check_cycles(*p, feed, o);
 
+      // The latency from the header's last bit starts at the later of the
+      // cycle that takes that bit and the block's header cycle. The core
+      // takes a beat only when its window has room, so the byte's arrival is
+      // counted at 8 bytes a cycle, as in Engine timing. The ports do not
+      // show the header cycle, so the model's is taken, and without a trace
+      // only the stream's first block is measured.
+      std::vector<uint64_t> headers;
+#ifdef MODEL_TRACE
+      for (auto& r : m.records)
+        if (r.type == hi::TraceRecord::kBlock && r.block_type == 2) headers.push_back(r.header);
+#endif
+      size_t dynamic = 0;
       std::vector<const RefBlock*> coded;
       for (auto& b : p->ref.blocks)
         if (b.type == 1 || b.type == 2) coded.push_back(&b);
@@ -978,8 +1072,11 @@ int main(int argc, char** argv) {
         int measured = int(o.latencies[k].table_ready - o.latencies[k].block_start);
         dynamic_latency.push_back({p->stream->name, measured});
         size_t last_byte = (coded[k]->data_bit - 1) / 8;
-        if (last_byte < o.take_cycle.size())
-          last_bit_latency.push_back({p->stream->name, int(o.latencies[k].table_ready - o.take_cycle[last_byte])});
+        size_t d = dynamic++;
+        if (d >= headers.size() && coded[k] != &p->ref.blocks[0]) continue;
+        uint64_t from = o.jobs[0].first_offer + last_byte / 8;
+        if (d < headers.size()) from = std::max(from, o.jobs[0].first_offer + headers[d]);
+        last_bit_latency.push_back({p->stream->name, int(o.latencies[k].table_ready - from)});
         formula_offsets[measured - (24 + std::max(coded[k]->litlen_codes, coded[k]->dist_codes) + 512)]++;
         formula_blocks++;
       }
@@ -1294,6 +1391,7 @@ int main(int argc, char** argv) {
   // TRUNCATED STREAMS
   run_case("TRUNCATED: the stream's last job ends inside each step", [&](std::string& detail) {
     std::string why;
+    std::map<std::string, int> toggling;
     Coverage cover;
     int runs = 0;
     for (const char* name : {"kinds_dynamic_fixed", "blocks", "headers", "tail_mixed", "tail_lengths", "abc_fit"}) {
@@ -1304,10 +1402,12 @@ int main(int argc, char** argv) {
         Feed feed;
         feed.size = c;
         feed.seed = seed + uint32_t(c);
-        std::string w = run_checked(*p, feed, &cover);
+        Outcome o;
+        std::string w = run_checked(*p, feed, &cover, &o);
         runs++;
         if (!w.empty()) note(why, format("%s ends at byte %zu (%s): %s", name, c, cut_label(p->ref, 8 * c).c_str(), w.c_str()));
         else cover.cuts[cut_label(p->ref, 8 * c)]++;
+        if (o.starved && o.starved_low) toggling[cut_label(p->ref, 8 * c)]++;
       }
     }
     std::string missing = cover.missing({"block header fields", "code length code lengths", "code length symbols",
@@ -1315,7 +1415,10 @@ int main(int argc, char** argv) {
                                          "inside a length", "after a length alone", "inside a distance code",
                                          "inside distance extra bits", "inside a paired entry"}, cover.cuts);
     if (why.empty() && !missing.empty()) why = "no passing end " + missing;
-    detail = format("%d runs; ends %s", runs, cut_summary(cover).c_str());
+    std::string low;
+    for (auto& [label, n] : toggling) low += format("%s%s %d", low.empty() ? "" : ", ", label.c_str(), n);
+    detail = format("%d runs; ends %s; starved low again after the first wait: %s", runs, cut_summary(cover).c_str(),
+                    low.empty() ? "never" : low.c_str());
     return why;
   });
 
@@ -1357,11 +1460,10 @@ int main(int argc, char** argv) {
       if (cycles > latest) latest = cycles, latest_where = stream;
     std::string offsets;
     for (auto& [offset, blocks] : formula_offsets) offsets += format(" %+d:%d", offset, blocks);
-    detail = format("%d blocks, build at most %d cycles (%s), offset from the formula:blocks%s; from the header's "
-                    "last bit at most %d cycles (%s), limit %d", formula_blocks, most, where.c_str(), offsets.c_str(),
-                    latest, latest_where.c_str(), kTableReadyLimit);
-    if (formula_blocks == 0 || last_bit_latency.size() != dynamic_latency.size())
-      return std::string("no dynamic block measured, or a block without its last header byte");
+    detail = format("%d blocks, build at most %d cycles (%s), offset from the formula:blocks%s; %zu blocks from the "
+                    "header's last bit, at most %d cycles (%s), limit %d", formula_blocks, most, where.c_str(),
+                    offsets.c_str(), last_bit_latency.size(), latest, latest_where.c_str(), kTableReadyLimit);
+    if (formula_blocks == 0 || last_bit_latency.empty()) return std::string("no dynamic block measured");
     if (latest > kTableReadyLimit) return detail;
     if (formula_offsets.size() != 1 || formula_offsets.begin()->first != 0) return detail;
     bool worst = false, plain = false;
@@ -1470,7 +1572,8 @@ int main(int argc, char** argv) {
                     token_cycles.pushes, token_cycles.skipped, late.c_str());
     if (token_runs == 0) return std::string("no run compared");
     if (token_misses == 0) return std::string();
-    std::string text = format("%d of %d runs outside the allowance", token_misses, token_runs);
+    std::string text = format("%d of %d runs outside the allowance (%d whole, %d in jobs, %d at a job's first token)",
+                              token_misses, token_runs, token_whole, token_split, token_first_of_job);
     for (auto& n : token_notes) text += "; " + n;
     return text + "; " + late;
   });
@@ -1506,7 +1609,7 @@ int main(int argc, char** argv) {
           o.tokens.push_back(t);
         }
       }
-      compare_token_cycles(o, m, p->ref, 0, own);
+      compare_token_cycles(o, m, p->ref, token_shift, own);
       runs++;
     }
     std::string late;
