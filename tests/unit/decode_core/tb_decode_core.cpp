@@ -777,9 +777,9 @@ int main(int argc, char** argv) {
         w = format("reference gives %s, zlib %s", error_name(p.ref.verdict), error_name(p.zlib.verdict));
       else if (p.zlib.verdict == kOk && p.ref.output != p.zlib.output)
         w = "reference output differs from zlib";
-      else if (p.zlib.verdict != kOk && !std::equal(p.ref.output.begin(), p.ref.output.end(), p.zlib.output.begin(),
-                                                     p.zlib.output.end()) && p.ref.output.size() > p.zlib.output.size())
-        w = "reference output before the error is longer than zlib's";
+      else if (p.ref.output.size() > p.zlib.output.size() ||
+               !std::equal(p.ref.output.begin(), p.ref.output.end(), p.zlib.output.begin()))
+        w = "reference output is not a prefix of zlib's";
       if (!w.empty()) why += (why.empty() ? "" : "; ") + s.name + ": " + w;
     }
     result(why.empty(), "reference decode agrees with zlib",
@@ -856,6 +856,13 @@ int main(int argc, char** argv) {
     if (size < data.size()) {
       cut_ref = reference_decode(data, size);
       ref = &cut_ref;
+      ZlibResult z = zlib_raw(data.data(), size);
+      // a truncated stream gives up to two literals fewer than zlib's partial output
+      if (z.verdict != cut_ref.verdict || cut_ref.output.size() > z.output.size() ||
+          cut_ref.output.size() + 2 < z.output.size() ||
+          !std::equal(cut_ref.output.begin(), cut_ref.output.end(), z.output.begin()))
+        return format("reference of the first %zu bytes: %s and %zu bytes, zlib %s and %zu bytes", size,
+                      error_name(cut_ref.verdict), cut_ref.output.size(), error_name(z.verdict), z.output.size());
     }
     Outcome o = bench.run(data, feed);
     std::string why = check_run(o, *ref);
