@@ -417,7 +417,9 @@ reference model, which is linked into the testbench.
    make -C tests/unit BUILD=$PWD/build/other MODEL_DIR=$PWD/build/other/model decode_core
 
 The second line builds against another model, for example one taken from a
-branch with ``git archive``. The testbench simulates 17.7 million cycles in
+branch with ``git archive``. For a stream cut short, the reference of the
+bytes given must agree with zlib on the verdict, and zlib's partial output
+may be longer by at most the two literals that Engine timing allows. The testbench simulates 17.7 million cycles in
 22 to 25 s on one core, and its build takes about 40 s.
 
 Checks
