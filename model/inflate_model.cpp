@@ -245,6 +245,7 @@ struct InflateModel::State {
   uint64_t pop_cycle[kTokenRing] = {};
   uint64_t tokens = 0;
   int64_t last_read = -1;      // cycle of the latest read
+  bool carried = false;        // the job began with a lookup left waiting by the previous job
   uint64_t last_read_bit = 0;  // and the first bit of its entry
 
   TraceSink trace;
@@ -405,8 +406,12 @@ struct InflateModel::State {
     uint64_t leaf_need = sub ? fit_end(leaf, long_table, start, root_bits) : root_need;
     if ((std::max(root_need, leaf_need) + 7) / 8 > job_end) return false;
 
-    // A failed lookup is read again once its select window would hold it
+    // A failed lookup is read again once its select window would hold it.
+    // A lookup left waiting by the previous job has been retried all along,
+    // so it is read in the first cycle in which it fits.
     uint64_t floor = next_read;
+    if (carried) floor = std::max(floor, arrival(root_need) + 1);
+    carried = false;
     for (;;) {
       Read first = read_once(floor, start, root_need, table, root);
       if (!first.fits) {
@@ -683,6 +688,7 @@ Step InflateModel::State::wrapper_step() {
 }
 
 Step InflateModel::State::header_step() {
+  carried = false;
   uint64_t t;
   if (!ready(bit + 3, decoder_free, t)) return Step::kWait;
   uint64_t v = peek();
@@ -721,6 +727,7 @@ Step InflateModel::State::header_step() {
 }
 
 Step InflateModel::State::code_lengths_step() {
+  carried = false;
   uint64_t t;
   if (phase == Phase::kCodeLengthLengths) {
     if (!ready(bit + 3 * code_length_codes, decoder_free, t)) return Step::kWait;
@@ -804,6 +811,7 @@ Step InflateModel::State::code_lengths_step() {
 }
 
 Step InflateModel::State::stored_step() {
+  carried = false;
   uint64_t t;
   if (phase == Phase::kStoredLength) {
     uint64_t aligned = (bit + 7) & ~uint64_t(7);
@@ -908,6 +916,7 @@ Step InflateModel::State::distance_step() {
 }
 
 Step InflateModel::State::trailer_step() {
+  carried = false;
   // The check waits for the END token to leave the copier
   uint64_t t;
   if (!ready(bit + 32, copier_free, t)) return Step::kWait;
@@ -1003,6 +1012,7 @@ JobResult InflateModel::run(const Job& job) {
   s.header_cycle = 0;
   s.tokens = 0;
   s.last_read = -1;
+  s.carried = true;
   s.error = kOk;
   s.ended_here = false;
 

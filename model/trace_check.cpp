@@ -57,6 +57,7 @@ void TraceCheck::operator()(const TraceRecord& record) {
       last_job_ = record.last_job;
       floor_ = 1;
       have_read_ = false;
+      carried_ = true;
       history_.clear();
       copier_free_ = 0;
       eob_this_job_ = false;
@@ -87,6 +88,7 @@ void TraceCheck::block(const TraceRecord& b) {
   if (expect_ == Expect::kAfterEob && eob_this_job_ && b.header < uint64_t(pending_.commit) + 1)
     fault("header cycle " + std::to_string(b.header) + " before the cycle after the EOB commit");
   expect_ = Expect::kNone;
+  carried_ = false;
   stored_ = b.block_type == 0;
   if (b.block_type == 0) return;
 
@@ -160,6 +162,9 @@ void TraceCheck::read(const TraceRecord& r) {
   if (r.commit != commit) fault(at + ": commit " + std::to_string(r.commit) + ", expected " + std::to_string(commit));
 
   // CYCLE
+  // a lookup left waiting by the previous job is read as soon as it fits
+  if (carried_) floor_ = std::max(floor_, fit_cycle(need));
+  carried_ = false;
   uint64_t expected = first_allowed(floor_);
   if (r.read != expected) fault(at + ": expected the read at " + std::to_string(expected));
   stalls_ += expected != floor_;

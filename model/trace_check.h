@@ -68,6 +68,7 @@ class TraceCheck {
   // DECODER
   uint64_t floor_ = 1;          // earliest read of the next lookup
   bool have_read_ = false;
+  bool carried_ = false;        // the job began with a lookup left waiting by the previous job
   uint64_t last_read_ = 0;      // cycle and first bit of the latest read
   uint64_t last_bit_ = 0;
   Expect expect_ = Expect::kNone;
