@@ -589,9 +589,9 @@ The following rules settle what the list above leaves open:
   included, although it pushes no token.
 * A lookup whose bits, with the index where it needs one, run past the end
   of its job waits for the next job without a read in this one, and reads
-  that the RTL makes on it meanwhile are not counted. The first lookup of a job is read in cycle 1 at the
-  earliest, and no read of the previous job counts in the window or token
-  rules.
+  that the RTL makes on it meanwhile are not counted. In the next job it is
+  read in the first cycle in which it fits, cycle 1 at the earliest, and no
+  read of the previous job counts in the window or token rules.
 * A match whose distance is beyond the output ends the job in its commit
   cycle, as an ``ERR`` entry does, and pushes no token.
 * The table-ready latency of a dynamic block runs from the later of the
