@@ -86,8 +86,14 @@ module dispatch_tx #(
 
   // Round robin as a masked first-one search, with a one-hot grant that
   // drives the row multiplexer directly, so the choice is two levels deep.
+  // The search is written out bit by bit, as a subtraction maps to a ripple.
   function automatic logic [ENGINES-1:0] first_one(input logic [ENGINES-1:0] bits);
-    first_one = bits & ~(bits - 1'b1);
+    logic seen;
+    seen = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      first_one[e] = bits[e] && !seen;
+      seen         = seen || bits[e];
+    end
   endfunction
 
   always_comb begin
@@ -116,8 +122,9 @@ module dispatch_tx #(
     end
   end
 
+  // a row is granted whenever one is offered
   always_ff @(posedge clk) begin
-    write_valid <= |write_grant && !rst;
+    write_valid <= |row_valid && !rst;
     write_addr  <= grant_addr;
     write_data  <= grant_data;
   end
@@ -131,8 +138,9 @@ module dispatch_tx #(
   always_ff @(posedge clk) begin
     if (rst)
       write_after <= '0;
-    else if (|write_grant)
-      write_after <= ~((write_grant << 1) - 1'b1);
+    else if (|row_valid)
+      for (int e = 0; e < ENGINES; e++)
+        write_after[e] <= |(write_grant & ENGINES'((1 << e) - 1));
   end
 
   // BEAT QUEUE
@@ -210,7 +218,7 @@ module dispatch_tx #(
   logic        beat_room;
   logic        candidate, candidate_discard;
   logic [1:0]  candidate_index;
-  logic        start_ctrl, start_ack, start_status, start_credit, start_data, drop_data;
+  logic        start_ctrl, start_ack, start_status, start_credit, start_data;
   logic        choose;
   logic [191:0] status_q;
   logic [7:0]  status_tag_q;
@@ -257,13 +265,15 @@ module dispatch_tx #(
                         status_valid && !sweep_busy;
   assign start_credit = can_start && !start_ctrl && !start_ack && !start_status && link_up &&
                         !resync_wait && credit_req;
-  assign drop_data    = can_start && !start_ctrl && !start_ack && !start_status && !start_credit &&
-                        link_up && !resync_wait && !sweep_busy && candidate && candidate_discard;
   assign start_data   = can_start && !start_ctrl && !start_ack && !start_status && !start_credit &&
                         link_up && !resync_wait && !sweep_busy && candidate && !candidate_discard &&
                         data_credit_ok;
-  assign choose       = start_ctrl || start_ack || start_status || start_credit || start_data ||
-                        drop_data;
+  // any start above, or the drop of a discarded frame, written without the priorities
+  assign choose       = can_start && ((ctrl_req && !ctrl_in_flight) ||
+                                      (link_up && (ack_req || nak_req ||
+                                                   (!resync_wait && (credit_req ||
+                                                    (!sweep_busy && (status_valid ||
+                                                     (candidate && (candidate_discard || data_credit_ok)))))))));
 
   // The engine for the next DATA frame is chosen a cycle ahead, and never in
   // the cycle after a frame was taken, when its engine's count is stale.
