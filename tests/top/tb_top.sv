@@ -42,7 +42,8 @@ module tb_top #(
   output int          save_starts, save_dones, restore_starts, restore_dones,
   output logic [15:0] save_start_last, save_done_last, restore_start_last, restore_done_last,
   output int          pending_distance_loads,  // restores into a pending distance lookup
-  output logic [15:0] loaded_blocks            // block states seen by restores, one bit each
+  output logic [15:0] loaded_blocks,           // block states seen by restores, one bit each
+  output int          early_ends               // cycles a released core saw its input end before its job
 );
 
   // OSCILLATOR
@@ -126,7 +127,7 @@ module tb_top #(
   if (VARIANT == 1) begin : context_events
     initial begin
       save_starts = 0; save_dones = 0; restore_starts = 0; restore_dones = 0;
-      pending_distance_loads = 0; loaded_blocks = '0;
+      pending_distance_loads = 0; loaded_blocks = '0; early_ends = 0;
     end
 
     always @(posedge dut.core_clk) begin
@@ -158,6 +159,17 @@ module tb_top #(
           loaded_blocks[dut.core.lane[e].decoder.g_context.port.loaded.decode.block] = 1'b1;
           if (dut.core.lane[e].decoder.g_context.port.loaded.decode.pending_distance) pending_distance_loads++;
         end
+
+      // From a restore's load to its stream's next job nothing has come in,
+      // and the core runs once the port lets it go.
+      logic restored = 1'b0;
+
+      always @(posedge dut.core_clk) begin
+        if (restored && !dut.core.lane[e].decoder.g_context.port.hold && dut.core.lane[e].decoder.core.input_final)
+          early_ends++;
+        if (dut.core.lane[e].decoder.g_context.port.phase.name() == "C_LOAD") restored <= 1'b1;
+        else if (dut.core.lane[e].decoder.framing.job_accept || dut.core.core_rst) restored <= 1'b0;
+      end
     end
   end else begin : no_context_events
     assign save_starts = 0;
@@ -170,6 +182,7 @@ module tb_top #(
     assign restore_done_last = '0;
     assign pending_distance_loads = 0;
     assign loaded_blocks = '0;
+    assign early_ends = 0;
   end
 
   // SDRAM
