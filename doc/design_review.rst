@@ -245,9 +245,11 @@ loop, in which the loop holds the table read and the address select only.
        the three results join in the last multiplexer level under the
        registered choice. The window is aligned and registered a cycle
        ahead.
-     - the loop probe on this structure out of context on four seeds, and
-       the decode core's routed worst path.
-     - open
+     - the loop probe on this structure out of context on four seeds:
+       115.0 to 117.1 MHz against 120, the EBR output to the address pins
+       through both select levels on every seed (decode core record). The
+       decode core's own worst paths lie outside the loop.
+     - open (120 MHz not reached)
    * - D2
      - A job cut between a length entry and its distance entry leaves the
        pending length and the next table only in the registered entry, so
@@ -259,8 +261,9 @@ loop, in which the loop holds the table read and the address select only.
        inside its extra bits (A). In B ``b_distance_cut`` cuts two unpaired
        matches inside the distance code and two inside its extra bits, and
        each resumes with its pending distance on another engine, byte for
-       byte.
-     - B closed, A open
+       byte. The decode core test passes its 2,144 runs of input running dry
+       inside each entry kind, 74 of them inside a distance code.
+     - closed
    * - D3
      - In the one-lookup-every-two-cycles mode the table outputs still show
        the last entry in the idle cycle, so the select adds its count again
@@ -270,8 +273,8 @@ loop, in which the loop holds the table read and the address select only.
      - The idle cycle masks the selects and forms the address from
        registers, and its output never enters the registered entry.
      - decode core unit test ending a job's input inside runs of literals,
-       lengths and paired entries, against the model.
-     - open
+       lengths and paired entries, against the model: 395 runs pass.
+     - closed
    * - D4
      - The last 7 valid bits hold 'a' (010) and four bits of 'b' (110010).
        The missing index bits read as zero, so the lookup returns 'a' and
@@ -281,5 +284,6 @@ loop, in which the loop holds the table read and the address select only.
      - Each lookup carries the bit count of the window that selected its
        address, and the fit test uses that count only.
      - decode core unit test with input beats at every cycle offset after
-       a starved lookup, and the top-level job-cut scenarios.
-     - open
+       a starved lookup (184 runs, 'a','c' rejected), and the top-level
+       job-cut scenarios, all passing.
+     - closed

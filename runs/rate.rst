@@ -1,18 +1,43 @@
 Rate runs
 =========
 
-Commit: ee08339, with the RTL as at 1b3f240. Both runs gave the same
-figures with the RTL as at 2566c03.
-
+Commit: a8669ff for the rebuilt decode core. The first figures below each
+table were taken at ee08339 with the RTL as at 1b3f240, the previous decode
+core.
 Two Verilator runs measure the rate of the RTL. The engine run puts every
 stream of the full corpus through one engine, with nothing else in the way,
 and compares its cycles with the reference model's. The steady-state run
 keeps the four engines of variant A busy through the whole image, the link
 path and the ASIC model of the top-level testbench, and measures the output
 rate at the 90 MHz core clock. Both run outside CI, each from one make
-target, and both read the decode core as it stands. The decode core is being
-rebuilt, so the figures below are the baseline of the current core, and the
-targets run unchanged on the new one.
+target, and both read the decode core as it stands. Both targets ran
+unchanged on the rebuilt decode core.
+
+Rebuilt decode core
+-------------------
+
+At a8669ff, ``make rate-engine`` (six processes, 17 s) gives 3.183 bytes a
+cycle over the 184 streams that end OK, against the model's 3.184 on the
+same one-job split, and the mean of the streams' own rates is 3.557 against
+3.574. All 227 streams match the model's output and status, none is outside
+3% plus 64 cycles a block, and the 43 malformed streams end with the model's
+error. The flushed streams run at 1.993 (``mixed_768k_l6_gzip_full8k``),
+2.002, 2.107 and 2.680 bytes a cycle, as in the model.
+
+``make rate-a`` (one core, about 14 min) gives 844.2 MB/s over a 56.627 ms
+steady-state window, with 5 ms slices from 809.3 to 862.3 MB/s. The engines
+run at 2.335, 2.171, 2.360 and 2.514 bytes a core cycle, each copier held by
+framing in 14.0% to 15.7% of its cycles. The inbound link carries 361.8 MB/s
+of frames (80.4%) and the outbound link 880.8 MB/s (97.9%), so the outbound
+link limits the rate, as with the previous core.
+
+::
+
+  steady-state window: 0.523 ms to 57.149 ms, 56.627 ms, 5096390 core cycles at 90 MHz
+  outbound link: 880.8 MB/s of frames, 97.9% of 900 MB/s raw, 844.2 MB/s of output
+  steady-state output: 47802490 bytes in 56.627 ms, 844.2 MB/s at 90 MHz, bar 720 MB/s: met
+
+The sections below describe the runs and give the previous core's figures.
 
 Engine rate
 -----------
