@@ -71,12 +71,15 @@ top-sim: corpus refmodel
 	$(MAKE) -C tests/top BUILD=$(abspath $(BUILD))/top
 
 # RATE RUNS (outside CI)
-.PHONY: rate-engine rate-a
+.PHONY: rate-engine rate-a rate-b
 rate-engine: corpus-full refmodel
 	$(MAKE) -C tests/rate engine BUILD=$(abspath $(BUILD))/rate
 
 rate-a: corpus-full refmodel
 	$(MAKE) -C tests/rate top-a BUILD=$(abspath $(BUILD))/rate
+
+rate-b: corpus-full refmodel
+	$(MAKE) -C tests/rate top-b BUILD=$(abspath $(BUILD))/rate
 
 # FOUR-STATE RUN (Icarus)
 fourstate:

@@ -17,12 +17,13 @@ PRIM_SRC   := $(sort $(wildcard $(ROOT)/rtl/prim/*.sv))
 MODELS     := $(ROOT)/tests/models/sdram_model.sv $(ROOT)/tests/models/spi_master.sv
 TOP_TB     := $(TOP_DIR)/tb_top.sv $(TOP_DIR)/tb_main.cpp $(TOP_DIR)/asic_link.cpp
 TOP_SIM    := $(BUILD)/top_obj/Vtb_top
+TOP_SIM_B  := $(BUILD)/top_obj_b/Vtb_top
 ENGINE_PKG := $(ROOT)/rtl/pkg/hi_pkg.sv $(ROOT)/rtl/pkg/crc32_pkg.sv $(ROOT)/rtl/pkg/context_pkg.sv $(sort $(wildcard $(ROOT)/rtl/engine/*_pkg.sv))
 ENGINE_SRC := $(ENGINE_PKG) $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) \
               $(filter-out $(ENGINE_PKG),$(sort $(wildcard $(ROOT)/rtl/engine/*.sv))) $(PRIM_SRC)
 ENGINE_SIM := $(BUILD)/engine_obj/Vtb_engine_rate
 
-.PHONY: all engine engine-planted top-a top-a-planted clean
+.PHONY: all engine engine-planted top-a top-a-planted top-b top-b-planted clean
 
 all: engine top-a
 
@@ -49,6 +50,20 @@ $(TOP_SIM): top_steady.h $(TOP_TB) $(TOP_DIR)/asic_link.h $(TOP_DIR)/asic_phy.h 
 	  -LDFLAGS "$(MODEL)/libinflate_model.a" \
 	  $(RTL_ALL) $(PRIM_SRC) $(MODELS) $(TOP_TB) > $(BUILD)/top_build.log 2>&1 \
 	  || { tail -40 $(BUILD)/top_build.log; exit 1; }
+
+# Variant B reads the SDRAM model's data word count through the root class.
+$(TOP_SIM_B): top_steady.h sdram_words.vlt $(TOP_TB) $(TOP_DIR)/scenarios_b.inc $(TOP_DIR)/asic_link.h $(TOP_DIR)/asic_phy.h \
+              $(RTL_ALL) $(PRIM_SRC) $(MODELS) $(MODEL)/libinflate_model.a
+	mkdir -p $(@D)
+	verilator --cc --exe --build --timing -O2 -j $(JOBS) --timescale 1ps/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module tb_top -GVARIANT=1 -Mdir $(@D) -o Vtb_top \
+	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model -I$(TOP_DIR) -I$(CURDIR) -DTB_VARIANT=1 \
+	    -DTB_MORE_SCENARIOS='\"top_steady.h\"' \
+	    -DSTEADY_SDRAM_MODEL=__PVT__tb_top__DOT__memory" \
+	  -LDFLAGS "$(MODEL)/libinflate_model.a" \
+	  $(CURDIR)/sdram_words.vlt $(RTL_ALL) $(PRIM_SRC) $(MODELS) $(TOP_TB) > $(BUILD)/top_b_build.log 2>&1 \
+	  || { tail -40 $(BUILD)/top_b_build.log; exit 1; }
 
 # ENGINE RATE
 engine: $(ENGINE_SIM)
@@ -92,6 +107,21 @@ top-a-planted: $(TOP_SIM)
 	python3 $(TOP_DIR)/run_scenarios.py --sim $(TOP_SIM) --manifest $(FULL)/manifest.tsv --log-dir $(BUILD)/top \
 	  --jobs 1 --seed $(SEED) --wall-limit 3600 --sim-limit-us 0 --expect-fail steady_planted
 	grep "^steady-state output" $(BUILD)/top/steady_planted.log | grep "bar 720 MB/s: MISSED"
+
+# STEADY STATE OF VARIANT B
+# The run takes about half an hour on one core. It prints the context
+# manager's saves and restores and the SDRAM's data rate after the engines.
+top-b: $(TOP_SIM_B)
+	status=0; python3 $(TOP_DIR)/run_scenarios.py --sim $(TOP_SIM_B) --manifest $(FULL)/manifest.tsv \
+	  --log-dir $(BUILD)/top_b --jobs 1 --seed $(SEED) --wall-limit 86400 --sim-limit-us 0 steady_b || status=$$?; \
+	  grep -E "^(steady|engine [0-9]|output by|inbound|outbound|context|sdram|FAIL)" $(BUILD)/top_b/steady_b.log \
+	  | head -40 | tee $(BUILD)/top_b/steady_b_summary.txt; exit $$status
+
+# Against variant A's bar the scenario must miss.
+top-b-planted: $(TOP_SIM_B)
+	python3 $(TOP_DIR)/run_scenarios.py --sim $(TOP_SIM_B) --manifest $(FULL)/manifest.tsv --log-dir $(BUILD)/top_b \
+	  --jobs 1 --seed $(SEED) --wall-limit 3600 --sim-limit-us 0 --expect-fail steady_b_planted
+	grep "^steady-state output" $(BUILD)/top_b/steady_b_planted.log | grep "bar 720 MB/s: MISSED"
 
 clean:
 	rm -rf $(BUILD)

@@ -1,11 +1,22 @@
+// The bench includes this file inside its own anonymous namespace, so the
+// generated headers of the SDRAM model's word count are included outside it.
+#ifdef STEADY_SDRAM_MODEL
+}  // namespace
+#include "Vtb_top___024root.h"
+#include "Vtb_top_sdram_model.h"
+namespace {
+#endif
+
 // STEADY STATE OF VARIANT A
 constexpr size_t kSteadyJobBytes = 65536;        // input of every job but a stream's last
 constexpr uint64_t kSteadySettle = 500 * kUs;     // after every engine has given output
+constexpr size_t kSteadyScanBytes = 256;         // input pieces of the model pass that finds B's cuts
 constexpr uint64_t kSteadyShortest = 3 * kMs;
 constexpr uint64_t kSteadySlice = 5 * kMs;
 constexpr double kSteadyBar = 720.0;              // MB/s of output
 constexpr double kCoreMHz = 90.0;
 constexpr double kInboundRaw = 450.0, kOutboundRaw = 900.0;  // MB/s
+constexpr double kSdramPeak = 500.0;                          // MB/s, 32 bits at 125 MHz
 
 // One stream more than there are engines is open, so a stream always waits
 // in the dispatcher for the next free engine, and every open stream keeps
@@ -16,12 +27,18 @@ constexpr size_t kSteadyJobsAhead = 2;
 struct SteadySettings {
   int credit_window = 16;     // outbound DATA frames the ASIC grants ahead
   uint64_t window_limit = 0;  // end the run once the window is this long, 0 for never
+  double bar = kSteadyBar;
+  size_t open_streams = kSteadyOpenStreams;
+  size_t turn_jobs = 0;       // jobs of a turn before the stream is parked, 0 for no turns
+  size_t job_output = 0;      // least output of a job but a stream's last, 0 for 64 KB jobs of input
 };
 
 struct SteadyStream {
   const hi::CorpusStream* source = nullptr;
   std::vector<TestJob*> jobs;
   size_t submitted = 0;
+  size_t turn_end = 0;
+  bool in_turn = false;
 };
 
 struct SteadySnapshot {
@@ -29,6 +46,8 @@ struct SteadySnapshot {
   std::vector<size_t> output, sent;  // per job
   uint64_t wire_sent = 0, wire_received = 0;
   uint32_t held[kEngines] = {};
+  uint32_t saves = 0, restores = 0;
+  uint64_t sdram_words = 0;
 };
 
 SteadySnapshot steady_snapshot(Bench& bench) {
@@ -41,6 +60,11 @@ SteadySnapshot steady_snapshot(Bench& bench) {
   snapshot.wire_sent = bench.link().stats.wire_bytes_sent;
   snapshot.wire_received = bench.link().stats.wire_bytes_received;
   for (int e = 0; e < kEngines; e++) snapshot.held[e] = bench.link().copier_held(e);
+  snapshot.saves = uint32_t(bench.top().save_dones);
+  snapshot.restores = uint32_t(bench.top().restore_dones);
+#ifdef STEADY_SDRAM_MODEL
+  snapshot.sdram_words = uint64_t(bench.top().rootp->STEADY_SDRAM_MODEL->data_words);
+#endif
   return snapshot;
 }
 
@@ -67,11 +91,34 @@ void run_steady(Bench& bench, const SteadySettings& settings) {
     stream.source = source;
     hi::InflateModel model;
     size_t size = source->data.size();
-    for (size_t from = 0; from < size; from += kSteadyJobBytes) {
-      size_t to = std::min(size, from + kSteadyJobBytes);
+
+    // Cuts for the least output of a job, found by a model pass over the stream in small pieces
+    std::vector<size_t> cuts;
+    if (settings.job_output) {
+      hi::InflateModel scan;
+      size_t given = 0;
+      for (size_t from = 0; from < size; from += kSteadyScanBytes) {
+        hi::Job piece;
+        piece.data = source->data.data() + from;
+        piece.size = std::min(kSteadyScanBytes, size - from);
+        piece.start = from == 0;
+        piece.wrapper = source->wrapper;
+        given += scan.run(piece).output.size();
+        if (given >= settings.job_output && from + piece.size < size) {
+          cuts.push_back(from + piece.size);
+          given = 0;
+        }
+      }
+    } else {
+      for (size_t to = kSteadyJobBytes; to < size; to += kSteadyJobBytes) cuts.push_back(to);
+    }
+    cuts.push_back(size);
+
+    for (size_t k = 0, from = 0; k < cuts.size(); from = cuts[k++]) {
+      size_t to = cuts[k];
       auto job = std::make_unique<TestJob>();
       job->name = source->name;
-      job->part = int(from / kSteadyJobBytes);
+      job->part = int(stream.jobs.size());
       job->from = from;
       job->asic.start = from == 0;
       job->asic.end = to == size;
@@ -89,12 +136,17 @@ void run_steady(Bench& bench, const SteadySettings& settings) {
     }
     streams.push_back(stream);
   }
-  std::printf("steady: %zu streams, %zu jobs of up to %zu bytes, %zu streams open at a time\n", streams.size(),
-              bench.jobs.size(), kSteadyJobBytes, kSteadyOpenStreams);
+  if (settings.turn_jobs)
+    std::printf("steady: %zu streams, %zu jobs of at least %zu output bytes, %zu streams open, %zu jobs a turn\n",
+                streams.size(), bench.jobs.size(), settings.job_output, settings.open_streams, settings.turn_jobs);
+  else
+    std::printf("steady: %zu streams, %zu jobs of up to %zu bytes, %zu streams open at a time\n", streams.size(),
+                bench.jobs.size(), kSteadyJobBytes, settings.open_streams);
 
   // FEED
   size_t next = 0;
   std::vector<size_t> open;
+  std::deque<size_t> parked;  // open streams without a turn, oldest first
   std::vector<bool> number_used(256, false);
   std::vector<int> number(streams.size(), -1);
   int next_number = 0;
@@ -123,22 +175,60 @@ void run_steady(Bench& bench, const SteadySettings& settings) {
     }
 
     // The window closes once the list is used up and an engine has no stream left to take.
-    bool used_up = next == streams.size() && open.size() < size_t(kEngines);
+    // With turns it closes once fewer streams are open than there are turns, since a stream then follows itself.
+    size_t least = settings.turn_jobs ? kSteadyOpenStreams : size_t(kEngines);
+    bool used_up = next == streams.size() && open.size() < least;
     bool long_enough = settings.window_limit && bench.now() >= first.time + settings.window_limit;
     if (opened && !closed && (used_up || long_enough)) {
       last = steady_snapshot(bench);
       closed = true;
     }
 
-    while (open.size() < kSteadyOpenStreams && next < streams.size()) {
+    while (open.size() < settings.open_streams && next < streams.size()) {
       // stream numbers rotate, so a number is never taken again at once
       while (number_used[next_number]) next_number = (next_number + 1) % 256;
       number[next] = next_number;
       number_used[next_number] = true;
       next_number = (next_number + 1) % 256;
+      if (settings.turn_jobs) parked.push_back(next);
       open.push_back(next++);
     }
+
+    // TURNS
+    // A turn's jobs are all submitted at once. The stream is parked when they have ended, so the waiting
+    // turn takes its engine and the context manager saves it.
+    if (settings.turn_jobs) {
+      size_t turns = 0;
+      for (size_t s : open) {
+        SteadyStream& stream = streams[s];
+        if (!stream.in_turn) continue;
+        bool ended = true;
+        for (size_t j = 0; j < stream.submitted; j++) ended = ended && stream.jobs[j]->asic.ended;
+        if (ended) {
+          stream.in_turn = false;
+          parked.push_back(s);
+        } else {
+          turns++;
+        }
+      }
+      while (turns < kSteadyOpenStreams && !parked.empty()) {
+        size_t s = parked.front();
+        parked.pop_front();
+        SteadyStream& stream = streams[s];
+        stream.turn_end = std::min(stream.jobs.size(), stream.submitted + settings.turn_jobs);
+        while (stream.submitted < stream.turn_end) {
+          TestJob* job = stream.jobs[stream.submitted++];
+          job->asic.stream = uint8_t(number[s]);
+          job->asic.tag = bench.next_tag();
+          link.submit(&job->asic);
+        }
+        stream.in_turn = true;
+        turns++;
+      }
+    }
+
     for (size_t s : open) {
+      if (settings.turn_jobs) break;
       SteadyStream& stream = streams[s];
       size_t waiting = 0;
       for (size_t j = 0; j < stream.submitted; j++) waiting += !stream.jobs[j]->asic.ended;
@@ -188,6 +278,10 @@ void run_steady(Bench& bench, const SteadySettings& settings) {
     done = (next == streams.size() && open.empty()) || (closed && settings.window_limit);
     return done;
   };
+#if TB_VARIANT == 1
+  ContextLog context_log;
+  if (settings.turn_jobs) context_log.attach(bench);
+#endif
   uint64_t start = bench.now();
   bench.run_until(progress, 2000 * kMs, "every job's status");
   bench.run_for(10 * kUs);
@@ -214,6 +308,9 @@ void run_steady(Bench& bench, const SteadySettings& settings) {
                                ": output in the window from a job without an engine");
   }
   double rate = output / window_us;
+#if TB_VARIANT == 1
+  const ContextLog& contexts = context_log;
+#endif
   std::printf("steady-state window: %.3f ms to %.3f ms, %.3f ms, %.0f core cycles at %.0f MHz\n",
               (first.time - start) / 1e9, (last.time - start) / 1e9, window_us / 1e3, window_cycles, kCoreMHz);
 
@@ -243,13 +340,64 @@ void run_steady(Bench& bench, const SteadySettings& settings) {
               100.0 * wire_in / kInboundRaw, kInboundRaw, input / window_us);
   std::printf("outbound link: %.1f MB/s of frames, %.1f%% of %.0f MB/s raw, %.1f MB/s of output\n", wire_out,
               100.0 * wire_out / kOutboundRaw, kOutboundRaw, rate);
+  if (settings.turn_jobs) {
+    uint32_t saves = last.saves - first.saves, restores = last.restores - first.restores;
+    double sdram = 4.0 * (last.sdram_words - first.sdram_words) / window_us;
+    std::printf("context manager: %u saves and %u restores completed in the window, %.1f a ms\n", saves, restores,
+                (saves + restores) / (window_us / 1e3));
+    std::printf("sdram: %.1f MB/s of data words, %.1f%% of the %.0f MB/s peak\n", sdram, 100.0 * sdram / kSdramPeak,
+                kSdramPeak);
+    if (!saves || !restores) bench.fail("no save or no restore in the window");
+#if TB_VARIANT == 1
+    for (int e = 0; e < kEngines; e++) {
+      int done[2] = {};
+      for (const ContextEvent& event : contexts.events)
+        if (event.engine == e && event.time >= first.time && event.time < last.time)
+          done[0] += event.kind == ContextEvent::kSaveDone, done[1] += event.kind == ContextEvent::kRestoreDone;
+      std::printf("context manager, engine %d: %d saves, %d restores\n", e, done[0], done[1]);
+      if (!done[0] || !done[1]) bench.fail("engine " + std::to_string(e) + " without a save or a restore in the window");
+    }
+#endif
+#ifdef STEADY_SDRAM_MODEL
+    if (!sdram) bench.fail("no SDRAM data words in the window");
+#else
+    bench.fail("no SDRAM word count in this build");
+#endif
+  }
   std::printf("steady-state output: %" PRIu64 " bytes in %.3f ms, %.1f MB/s at %.0f MHz, bar %.0f MB/s: %s\n",
-              output, window_us / 1e3, rate, kCoreMHz, kSteadyBar, rate >= kSteadyBar ? "met" : "MISSED");
+              output, window_us / 1e3, rate, kCoreMHz, settings.bar, rate >= settings.bar ? "met" : "MISSED");
   if (last.time - first.time < kSteadyShortest) bench.fail("steady-state window shorter than 3 ms");
-  if (rate < kSteadyBar) bench.fail("steady-state output below the bar");
+  if (rate < settings.bar) bench.fail("steady-state output below the bar");
+}
+
+// STEADY STATE OF VARIANT B
+// Twelve streams take turns of two jobs, each job ending once it has given
+// 64 KB, so a stream is parked after 128 KB of its output and every engine
+// saves and restores.
+SteadySettings steady_b_settings() {
+  SteadySettings settings;
+  settings.bar = 400.0;
+  settings.open_streams = 4 * kEngines;
+  settings.turn_jobs = 2;
+  settings.job_output = 65536;
+  return settings;
 }
 
 void add_more_scenarios(std::vector<Scenario>& all) {
+  if (kVariant == 1) {
+    all.push_back({"steady_b", "three engines over every OK stream of the manifest, stream switches every 128 KB "
+                   "of output with swaps, steady-state rate",
+                   [](Bench& bench) { run_steady(bench, steady_b_settings()); }});
+    // Variant A's bar is above what three engines give, so the run must miss it.
+    all.push_back({"steady_b_planted", "as steady_b for 3 ms of window against a bar of 720 MB/s, must miss it",
+                   [](Bench& bench) {
+                     SteadySettings settings = steady_b_settings();
+                     settings.bar = kSteadyBar;
+                     settings.window_limit = kSteadyShortest;
+                     run_steady(bench, settings);
+                   }});
+    return;
+  }
   all.push_back({"steady", "four engines busy over every OK stream of the manifest in 64 KB jobs, steady-state rate",
                  [](Bench& bench) { run_steady(bench, SteadySettings()); }});
   // The ASIC grants two outbound frames ahead, so the run must miss the bar. With one it
