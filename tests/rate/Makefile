@@ -117,11 +117,15 @@ top-b: $(TOP_SIM_B)
 	  grep -E "^(steady|engine [0-9]|output by|inbound|outbound|context|sdram|FAIL)" $(BUILD)/top_b/steady_b.log \
 	  | head -40 | tee $(BUILD)/top_b/steady_b_summary.txt; exit $$status
 
-# Against variant A's bar the scenario must miss.
+# Against variant A's bar the scenario must miss, and without turns it must find no swaps.
 top-b-planted: $(TOP_SIM_B)
 	python3 $(TOP_DIR)/run_scenarios.py --sim $(TOP_SIM_B) --manifest $(FULL)/manifest.tsv --log-dir $(BUILD)/top_b \
 	  --jobs 1 --seed $(SEED) --wall-limit 3600 --sim-limit-us 0 --expect-fail steady_b_planted
 	grep "^steady-state output" $(BUILD)/top_b/steady_b_planted.log | grep "bar 720 MB/s: MISSED"
+	python3 $(TOP_DIR)/run_scenarios.py --sim $(TOP_SIM_B) --manifest $(FULL)/manifest.tsv --log-dir $(BUILD)/top_b \
+	  --jobs 1 --seed $(SEED) --wall-limit 3600 --sim-limit-us 0 --expect-fail steady_b_no_swaps
+	grep -q "^FAIL .*: no save or no restore in the window" $(BUILD)/top_b/steady_b_no_swaps.log
+	grep -q "^FAIL .*: engine 0 without a save or a restore in the window" $(BUILD)/top_b/steady_b_no_swaps.log
 
 clean:
 	rm -rf $(BUILD)

@@ -396,6 +396,14 @@ void add_more_scenarios(std::vector<Scenario>& all) {
                      settings.window_limit = kSteadyShortest;
                      run_steady(bench, settings);
                    }});
+    // Turns longer than any stream leave nothing to save, so the swap checks must fail.
+    all.push_back({"steady_b_no_swaps", "as steady_b for 3 ms of window with turns of 1000 jobs, must miss swaps",
+                   [](Bench& bench) {
+                     SteadySettings settings = steady_b_settings();
+                     settings.turn_jobs = 1000;
+                     settings.window_limit = kSteadyShortest;
+                     run_steady(bench, settings);
+                   }});
     return;
   }
   all.push_back({"steady", "four engines busy over every OK stream of the manifest in 64 KB jobs, steady-state rate",
