@@ -251,11 +251,140 @@ and 64 cycles a block), 17 of the 430 jobs would be above it, for example
 We take it that a job that is starved of input at some times and
 decode-bound at others exceeds both terms, but we have not checked this.
 
+Variant B in steady state
+-------------------------
+
+Commit: 15a30fc, with the RTL as at a8669ff.
+
+``make rate-b`` builds the top-level testbench with ``VARIANT`` 1 and the
+``steady_b`` scenario of ``tests/rate/top_steady.h``, the A scenario's code
+with turns added, and runs it with seed 1: 79.3 ms of simulated time in
+899 s of wall time on one core. The SDRAM model's count of data words is
+read through a Verilator configuration file (``tests/rate/sdram_words.vlt``).
+
+* The 184 streams that end OK are shuffled by the seed. A model pass over
+  each stream in 256-byte pieces cuts it into jobs that give at least 64 KB
+  of output, 824 jobs in all. The 640 jobs that do not end a stream gave
+  65,536 to 66,825 bytes.
+* Twelve streams are open, and four of them hold a turn at a time, so one
+  turn always waits in the dispatcher. A turn is two jobs submitted
+  together. When both have ended the stream is parked behind the other open
+  streams, and the waiting turn takes its engine, so the engine saves the
+  parked stream and restores or starts the next one. A stream is therefore
+  switched once per 128 KB of its output, the requirement's worst case.
+* The window opens as in A and closes once the list is used up and fewer
+  than four streams are open, because a stream then follows itself on its
+  own engine.
+* Every job's output and status are checked against the model, and cycles
+  are printed but not judged, as in A. The scenario fails when the window is
+  shorter than 3 ms, when the output is below 400 MB/s, or when an engine
+  completes no save or no restore in the window.
+
+::
+
+  steady-state window: 0.522 ms to 78.346 ms, 77.824 ms, 7004126 core cycles at 90 MHz
+  engine 0: 16044192 output bytes, 2.291 bytes a core cycle, copier held by framing 0.1% of cycles, 16946.8 us between jobs
+  output by 5 ms slice, MB/s: 617.1 556.5 670.7 627.9 632.5 615.3 662.3 561.6 557.6 592.7 638.0 637.9 574.2 615.5 613.5
+  inbound link: 264.9 MB/s of frames, 58.9% of 450 MB/s raw, 253.3 MB/s of job data
+  outbound link: 641.2 MB/s of frames, 71.2% of 900 MB/s raw, 614.0 MB/s of output
+  context manager: 283 saves and 282 restores completed in the window, 7.3 a ms
+  sdram: 242.4 MB/s of data words, 48.5% of the 500 MB/s peak
+  steady-state output: 47784691 bytes in 77.824 ms, 614.0 MB/s at 90 MHz, bar 400 MB/s: met
+  steady_b: 824 statuses checked, 48724299 output bytes
+
+.. list-table:: Steady state, variant B, 77.8 ms window
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - RTL
+     - System model
+     - Bar
+   * - decompressed output
+     - 614.0 MB/s
+     - 663.5 MB/s
+     - 400 MB/s
+   * - slowest 5 ms slice
+     - 556.5 MB/s
+     -
+     - 400 MB/s
+   * - outbound link load
+     - 71.2%
+     -
+     -
+   * - inbound link load
+     - 58.9%
+     -
+     -
+   * - swaps (save and restore pairs)
+     - 3,636 a second
+     - 3,626 a second
+     -
+   * - SDRAM data words
+     - 242.4 MB/s, 48.5% of 500
+     - 154.6 MB/s
+     -
+
+The system model's output is that of its record for seed 1 with the
+rebuilt decode loop. Its swaps and SDRAM load are given there only for the
+earlier model, at 695.9 MB/s. The RTL is 7.5% below the system model and 54% above
+the bar. We have not traced the difference.
+
+.. list-table:: Engines in the window
+   :header-rows: 1
+   :widths: 10 18 14 16 14 14 14
+
+   * - Engine
+     - Output bytes
+     - Bytes a cycle
+     - Copier held by framing
+     - Gaps between jobs
+     - Saves
+     - Restores
+   * - 0
+     - 16,044,192
+     - 2.291
+     - 0.1%
+     - 16.9 ms
+     - 99
+     - 87
+   * - 1
+     - 16,019,894
+     - 2.287
+     - 0.1%
+     - 18.2 ms
+     - 96
+     - 101
+   * - 2
+     - 15,720,605
+     - 2.244
+     - 0.3%
+     - 17.2 ms
+     - 88
+     - 94
+
+Unlike A, B is not held by the outbound link. Its copiers almost never
+wait on framing, and the link carries 71% of its raw rate. The gaps between
+jobs, 22% to 23% of the window on every engine, hold the swaps, since a
+stream's first job after a switch gives no output until the old stream is
+saved and the new one restored. The system model puts the swap stalls at
+17.0% of the engines' time. The bytes a cycle are counted over the whole
+window, gaps included.
+
+The SDRAM count holds every data word at the SDRAM pins, so it includes the
+descriptor log. Without swaps the same scenario moved 0.3 MB/s (below), so
+nearly all of the 242.4 MB/s is swap traffic. It comes to about 33,400
+bytes a save or restore, close to a full window and its record (33,344
+bytes), and to 69% of the 350 MB/s that the requirements take the SDRAM to
+give. The system model moved less because it found most swaps shorter than
+a full window. We have not checked which streams of this run swap less
+than a full window.
+
 Planted faults
 --------------
 
-Each check of the two runs was seen to fail once (``make -C tests/rate
-engine-planted top-a-planted``):
+Each check of the three runs was seen to fail once (``make -C tests/rate
+engine-planted top-a-planted top-b-planted``):
 
 * One expected byte changed in each of the six processes fails six
   streams with ``output byte ... differs``.
@@ -266,6 +395,11 @@ engine-planted top-a-planted``):
 * The ``steady_planted`` scenario, with the ASIC granting two outbound frames
   ahead, gives ``511.3 MB/s at 90 MHz, bar 720 MB/s: MISSED`` over a 3 ms
   window.
+* The ``steady_b_planted`` scenario, variant B against the bar of 720 MB/s,
+  gives ``632.9 MB/s at 90 MHz, bar 720 MB/s: MISSED`` over a 3 ms window.
+* The ``steady_b_no_swaps`` scenario, with turns of 1,000 jobs, completes
+  no save and no restore in its 3 ms window and fails the swap check of
+  every engine, at 692.7 MB/s.
 
 With one frame of credit the ASIC model sent nothing but ``CREDIT`` frames
 and no job started in 244 ms, because it grants whenever half of its window
@@ -275,9 +409,15 @@ windows of two frames or more.
 Not run
 -------
 
-* Variant B, whose context manager is not built.
 * The engine run has one job a stream and no back-pressure. Split jobs are
   run only in the steady-state run, at 64 KB.
-* The steady-state run used one seed and one stream order, and does not
-  judge cycles.
+* Each steady-state run used one seed and one stream order, and neither
+  judges cycles.
+* The SDRAM word count was not seen to fail. The run for B counts it only
+  in its own build, and a build without the count fails the run.
+* Variant B was not run at the top level with streams of the low-ratio
+  part of the storage group alone, nor with more than twelve open streams.
+* With the RTL as at a8669ff, A's ``steady_planted`` scenario gives
+  508.8 MB/s, not the 511.3 MB/s above. The scenario code of 15a30fc gives
+  the same 1,526,695 bytes as before it. The full A run was not repeated.
 * The cause of the RTL's extra 2.65% on the long text streams.
