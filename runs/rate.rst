@@ -4,13 +4,13 @@ Rate runs
 Commit: ee08339, with the RTL as at 1b3f240. Both runs gave the same
 figures with the RTL as at 2566c03.
 
-Two Verilator runs measure the rate of the RTL. The engine run puts every
+Three Verilator runs measure the rate of the RTL. The engine run puts every
 stream of the full corpus through one engine, with nothing else in the way,
-and compares its cycles with the reference model's. The steady-state run
-keeps the four engines of variant A busy through the whole image, the link
-path and the ASIC model of the top-level testbench, and measures the output
-rate at the 90 MHz core clock. Both run outside CI, each from one make
-target, and both read the decode core as it stands. The decode core is being
+and compares its cycles with the reference model's. The two steady-state
+runs keep the engines of variant A or B busy through the whole image, the
+link path and the ASIC model of the top-level testbench, and measure the
+output rate at the 90 MHz core clock. All run outside CI, each from one make
+target, and all read the decode core as it stands. The decode core is being
 rebuilt, so the figures below are the baseline of the current core, and the
 targets run unchanged on the new one.
 
