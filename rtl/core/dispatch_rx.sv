@@ -143,6 +143,28 @@ module dispatch_rx #(
       frame_taken = 1'b1;
   end
 
+  // DESCRIPTOR WORDS
+  // The words are cleared by a descriptor's header and loaded in S_DESC,
+  // where in_ready is always set but for a header. Their enables are kept
+  // apart from the state machine, so the engines' ready is not on them and
+  // the clear maps to the flip-flops' reset.
+  logic desc_clear, desc_load_low, desc_load_high;
+
+  assign desc_clear     = !rst && !cut && header && link_up && h_type == FT_DESC;
+  assign desc_load_low  = !rst && !cut && state == S_DESC && in_valid && !in_first && desc_count == 10'd0;
+  assign desc_load_high = !rst && !cut && state == S_DESC && in_valid && !in_first && desc_count == 10'd8;
+
+  always_ff @(posedge clk) begin
+    if (desc_clear)
+      desc_data[63:0] <= '0;
+    else if (desc_load_low)
+      desc_data[63:0] <= in_data;
+    if (desc_clear)
+      desc_data[127:64] <= '0;
+    else if (desc_load_high)
+      desc_data[127:64] <= in_data;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || cut) begin
       state        <= S_HEADER;
@@ -168,7 +190,6 @@ module dispatch_rx #(
             case (h_type)
               FT_DESC: begin
                 desc_tag   <= h_tag;
-                desc_data  <= '0;
                 desc_count <= '0;
                 if (!in_order)
                   state <= in_last ? S_HEADER : S_DROP;
@@ -189,13 +210,7 @@ module dispatch_rx #(
           end
         end
 
-        // in_ready is always set here but for a header, so the descriptor
-        // registers are enabled without the engines' ready on their path.
         S_DESC: if (in_valid && !in_first) begin
-          if (desc_count == 10'd0)
-            desc_data[63:0] <= in_data;
-          else if (desc_count == 10'd8)
-            desc_data[127:64] <= in_data;
           if (desc_count < 10'd512)
             desc_count <= desc_count + 10'(in_bytes);
           if (in_last)

@@ -389,20 +389,22 @@ module dispatch_status
   // loss meets changes at once. An answer to a duplicate tag is not a job.
   logic [PW:0] cut_left;
   logic        first_now;
-  logic [PW:0] unsent_before;   // without a first send in this cycle, which is taken off last
+  logic [PW:0] unsent_base;     // without this cycle's new record and first send, added last
+  logic        unsent_grows;
   logic [ENGINES-1:0][PW:0] engine_unsent;    // records of each engine not yet sent
 
   assign first_now  = send_state == T_OFFER && status_taken && !send_sent;
   assign send_cut   = !send_sent && send_meta.release_tag &&
                       (cut_left != '0 || (cut && !status_taken));
-  assign unsent_before = write_ptr + (PW+1)'(writing || accept) - first_send -
-                         (PW+1)'(send_state == T_UNBIND);
+  assign unsent_base  = write_ptr + (PW+1)'(writing) - first_send - (PW+1)'(send_state == T_UNBIND);
+  assign unsent_grows = !writing && accept;
 
   always_ff @(posedge clk) begin
     if (rst)
       cut_left <= '0;
     else if (cut)
-      cut_left <= first_now ? unsent_before - 1'b1 : unsent_before;
+      cut_left <= unsent_grows == first_now ? unsent_base :
+                  unsent_grows ? unsent_base + 1'b1 : unsent_base - 1'b1;
     else if (first_now && cut_left != '0)
       cut_left <= cut_left - 1'b1;
   end

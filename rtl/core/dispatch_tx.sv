@@ -288,6 +288,13 @@ module dispatch_tx #(
   end
 
   // HEADER
+  // A STATUS header leaves in the cycle after its start, so status_taken
+  // comes from a register of its own rather than the decoded kind.
+  logic        status_next;
+
+  always_ff @(posedge clk)
+    status_next <= !rst && start_status;
+
   logic        header_go;
   logic        sequenced_kind;
   logic [3:0]  h_type;
@@ -338,7 +345,7 @@ module dispatch_tx #(
   assign tx_ack_carried = header_go && link_up;
   assign tx_nak_carried = header_go && kind == K_ACK && nak_q;
   assign tx_ack_field   = ack_field;
-  assign status_taken   = header_go && kind == K_STATUS;
+  assign status_taken   = status_next && !tx_abort;
   assign status_seq     = next_seq;
   assign frame_sent     = header_go && kind == K_DATA;
   assign frame_seq      = next_seq;
@@ -462,12 +469,16 @@ module dispatch_tx #(
           end else if (start_credit) begin
             kind <= K_CREDIT;
           end else begin
-            kind        <= start_data ? K_DATA : K_DROP;
-            rows_issued <= '0;
-            data_turn   <= candidate_index + 1'b1 == 2'(ENGINES) ? 2'd0 : candidate_index + 1'b1;
+            kind <= start_data ? K_DATA : K_DROP;
           end
         end
+        // The turn and the row count of a DATA frame move a cycle after its
+        // choice, from registers. Neither is used before then.
         B_HEADER: begin
+          if (kind == K_DATA || kind == K_DROP) begin
+            rows_issued <= '0;
+            data_turn   <= data_engine + 1'b1 == 2'(ENGINES) ? 2'd0 : data_engine + 1'b1;
+          end
           case (kind)
             K_CTRL:   build <= B_CTRL;
             K_STATUS: build <= B_STATUS;
