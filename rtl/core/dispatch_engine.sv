@@ -160,8 +160,16 @@ module dispatch_engine
   assign job_length    = tail_desc.length;
   assign job_out_limit = tail_desc.out_limit;
 
-  logic job_taken;
+  // The take is also worked out for each slot from that slot's own bits,
+  // which keeps the tail multiplexer off the path into the slot registers.
+  logic       job_taken;
+  logic [1:0] slot_taken;
+
   assign job_taken = job_valid && job_ready;
+
+  always_comb
+    for (int i = 0; i < 2; i++)
+      slot_taken[i] = job_ready && entries[i].valid && !entries[i].beat_done && tail_index == i[0];
 
   // The beat's byte count is compared two bits at a time, written out as
   // logic, which maps to two LUT levels where a compare cell gave a ripple.
@@ -601,14 +609,14 @@ module dispatch_engine
     for (int i = 0; i < 2; i++) begin
       logic taken_now;
       logic cut_hit;
-      taken_now = entries[i].beat_done || (job_taken && tail_index == i[0]);
+      taken_now = entries[i].beat_done || slot_taken[i];
       cut_hit   = cut && entries[i].valid;
 
       next_entries[i] = entries[i];
-      if (job_taken && tail_index == i[0])
+      if (slot_taken[i])
         next_entries[i].beat_done = 1'b1;
       if ((done_pulse && done_slot == i[0]) ||
-          (job_taken && tail_index == i[0] && entries[i].abort_on_take) ||
+          (slot_taken[i] && entries[i].abort_on_take) ||
           (cut_hit && taken_now))
         next_entries[i].in_done = 1'b1;
       if (cut_hit && !taken_now)

@@ -133,15 +133,14 @@ module dispatch_rx #(
   assign desc_short    = desc_count != 10'd16;
 
 
-  always_comb begin
-    frame_taken = 1'b0;
-    if (header && link_up && (h_type == FT_DESC || h_type == FT_DATA))
-      frame_taken = in_order && in_last && h_type == FT_DATA;
-    if (state == S_DESC_WAIT && desc_ready)
-      frame_taken = 1'b1;
-    if ((state == S_DATA || state == S_TAKE) && pop && in_last)
-      frame_taken = 1'b1;
-  end
+  // The end of a DATA frame is decoded per state, so only S_DATA waits on
+  // the engine's ready.
+  logic data_end;
+
+  assign data_end    = in_valid && in_last && !in_first &&
+                       (state == S_TAKE || (state == S_DATA && beat_ready[engine]));
+  assign frame_taken = (header && link_up && h_type == FT_DATA && in_order && in_last) ||
+                       (state == S_DESC_WAIT && desc_ready) || data_end;
 
   // DESCRIPTOR WORDS
   // The words are cleared by a descriptor's header and loaded in S_DESC,

@@ -218,7 +218,7 @@ module dispatch_tx #(
   logic        beat_room;
   logic        candidate, candidate_discard;
   logic [1:0]  candidate_index;
-  logic        start_ctrl, start_ack, start_status, start_credit, start_data;
+  logic        start_ctrl, start_status;
   logic        choose;
   logic [191:0] status_q;
   logic [7:0]  status_tag_q;
@@ -259,21 +259,30 @@ module dispatch_tx #(
 
   assign can_start    = build == B_IDLE && tx_up && !tx_abort && !flush && beat_space;
   assign beat_room    = beat_count != ($bits(beat_count))'(BEAT_DEPTH);
-  assign start_ctrl   = can_start && ctrl_req && !ctrl_in_flight;
-  assign start_ack    = can_start && !start_ctrl && link_up && (ack_req || nak_req);
-  assign start_status = can_start && !start_ctrl && !start_ack && link_up && !resync_wait &&
-                        status_valid && !sweep_busy;
-  assign start_credit = can_start && !start_ctrl && !start_ack && !start_status && link_up &&
-                        !resync_wait && credit_req;
-  assign start_data   = can_start && !start_ctrl && !start_ack && !start_status && !start_credit &&
-                        link_up && !resync_wait && !sweep_busy && candidate && !candidate_discard &&
-                        data_credit_ok;
-  // any start above, or the drop of a discarded frame, written without the priorities
-  assign choose       = can_start && ((ctrl_req && !ctrl_in_flight) ||
-                                      (link_up && (ack_req || nak_req ||
-                                                   (!resync_wait && (credit_req ||
-                                                    (!sweep_busy && (status_valid ||
-                                                     (candidate && (candidate_discard || data_credit_ok)))))))));
+  // FRAME WANTS
+  // Each kind of frame is wanted or not from registers, and the kind is
+  // encoded bit by bit from these five, so the priority is two levels deep.
+  logic want_ctrl, want_ack, want_status, want_credit, want_data;
+  kind_t kind_next;
+
+  assign want_ctrl   = ctrl_req && !ctrl_in_flight;
+  assign want_ack    = link_up && (ack_req || nak_req);
+  assign want_status = link_up && !resync_wait && status_valid && !sweep_busy;
+  assign want_credit = link_up && !resync_wait && credit_req;
+  assign want_data   = link_up && !resync_wait && !sweep_busy && candidate && !candidate_discard &&
+                       data_credit_ok;
+
+  // a frame of any kind, or the drop of a discarded one
+  assign choose       = can_start && (want_ctrl || want_ack || want_status || want_credit || want_data ||
+                                      (link_up && !resync_wait && !sweep_busy && candidate &&
+                                       candidate_discard));
+  assign start_ctrl   = can_start && want_ctrl;
+  assign start_status = can_start && !want_ctrl && !want_ack && want_status;
+
+  // K_CTRL 0, K_ACK 1, K_STATUS 2, K_CREDIT 3, K_DATA 4, K_DROP 5
+  assign kind_next = kind_t'({!want_ctrl && !want_ack && !want_status && !want_credit,
+                              !want_ctrl && !want_ack && (want_status || want_credit),
+                              !want_ctrl && (want_ack || (!want_status && (want_credit || !want_data)))});
 
   // The engine for the next DATA frame is chosen a cycle ahead, and never in
   // the cycle after a frame was taken, when its engine's count is stale.
@@ -459,18 +468,9 @@ module dispatch_tx #(
       case (build)
         B_IDLE: if (choose) begin
           build <= B_HEADER;
-          if (start_ctrl) begin
-            kind           <= K_CTRL;
+          kind  <= kind_next;
+          if (start_ctrl)
             ctrl_in_flight <= 1'b1;
-          end else if (start_ack) begin
-            kind <= K_ACK;
-          end else if (start_status) begin
-            kind <= K_STATUS;
-          end else if (start_credit) begin
-            kind <= K_CREDIT;
-          end else begin
-            kind <= start_data ? K_DATA : K_DROP;
-          end
         end
         // The turn and the row count of a DATA frame move a cycle after its
         // choice, from registers. Neither is used before then.

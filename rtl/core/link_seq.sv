@@ -70,15 +70,17 @@ module link_seq #(
   import hi_pkg::*;
 
   // ACKNOWLEDGE WINDOW
-  logic [15:0] window_size;
-  logic [15:0] ack_offset;
+  // An acknowledge is in the window when it lies in [last_ack, next_seq] in
+  // 16-bit serial order. It is compared against both bounds side by side,
+  // which keeps one carry chain between hdr_ack and the state it moves.
+  logic        ack_above, ack_below;
   logic        ack_in_window;
   logic        outstanding;
 
-  assign window_size   = next_seq - last_ack;
-  assign ack_offset    = hdr_ack - last_ack;
-  assign ack_in_window = ack_offset <= window_size;
-  assign outstanding   = window_size != 16'd0;
+  assign ack_above     = hdr_ack >= last_ack;
+  assign ack_below     = hdr_ack <= next_seq;
+  assign ack_in_window = last_ack <= next_seq ? ack_above && ack_below : ack_above || ack_below;
+  assign outstanding   = next_seq != last_ack;
 
   // TX RESET STATE
   logic        resync_waiting;   // no sequenced frame until RESYNC_ACK and the void decision
@@ -211,6 +213,14 @@ module link_seq #(
 
   assign resync_wait = resync_waiting || resync_closing || hold_count != '0;
 
+  logic [12:0] ack_bytes_taken, ack_bytes_idle;
+
+  always_comb begin
+    ack_bytes_idle  = tx_header && tx_ack_carried ? 13'd0 : ack_bytes;
+    ack_bytes_taken = tx_header && tx_ack_carried ? 13'(frame_bytes) :
+                      ack_bytes < 13'(ACK_BYTES) ? ack_bytes + 13'(frame_bytes) : ack_bytes;
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       ack_req <= 1'b0;
@@ -279,12 +289,10 @@ module link_seq #(
       end
 
       // ACKNOWLEDGE POLICY
-      if (tx_header && tx_ack_carried) begin
+      // both counts are ready before frame_taken, which picks one last
+      if (tx_header && tx_ack_carried)
         ack_sent_value <= tx_ack_field;
-        ack_bytes      <= frame_taken ? 13'(frame_bytes) : 13'd0;
-      end else if (frame_taken && ack_bytes < 13'(ACK_BYTES)) begin
-        ack_bytes <= ack_bytes + 13'(frame_bytes);
-      end
+      ack_bytes <= frame_taken ? ack_bytes_taken : ack_bytes_idle;
       if (acknowledge == ack_sent_value)
         ack_timer <= '0;
       else if (ack_timer < ACK_CYCLES[$bits(ack_timer)-1:0])

@@ -53,13 +53,24 @@ module stats #(
   logic             update_valid;
   logic             clearing, clearing_q;   // the first sweep after reset writes zero
 
+  // The byte counts are registered before they are added, because the
+  // engines' handshakes reach them through the ports' logic. They are
+  // counted a cycle late.
+  logic [ENGINES-1:0][4:0] bytes_in_q, bytes_out_q;
+
+  always_ff @(posedge clk)
+    for (int e = 0; e < ENGINES; e++) begin
+      bytes_in_q[e]  <= rst || !bytes_in_valid[e] ? 5'd0 : 5'(bytes_in[e]);
+      bytes_out_q[e] <= rst || !bytes_out_valid[e] ? 5'd0 : bytes_out[e];
+    end
+
   always_comb begin
     event_count = '0;
     event_count[SLOT_DONE]   = 5'(job_done);
     event_count[SLOT_FAILED] = 5'(job_failed);
     for (int e = 0; e < ENGINES; e++) begin
-      event_count[4*e]     = bytes_in_valid[e] ? 5'(bytes_in[e]) : 5'd0;
-      event_count[4*e + 1] = bytes_out_valid[e] ? bytes_out[e] : 5'd0;
+      event_count[4*e]     = bytes_in_q[e];
+      event_count[4*e + 1] = bytes_out_q[e];
       event_count[4*e + 2] = 5'(engine_busy[e]);
     end
   end
