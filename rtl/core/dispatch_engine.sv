@@ -191,6 +191,7 @@ module dispatch_engine
   logic        beat_ok;
   logic [3:0]  beat_use;
   logic        input_complete;
+  logic        beat_finishes;    // the beat, if taken, ends the job's input
   logic        left_small;
   logic        has_credit;
 
@@ -209,9 +210,13 @@ module dispatch_engine
   assign beat_ok        = frame_open_in ? frame_ok : in_active && has_credit;
   assign beat_use       = !beat_ok ? 4'd0 :
                           (left_small && !at_least(in_left[3:0], beat_bytes) ? in_left[3:0] : beat_bytes);
-  assign input_complete = beat_take && beat_ok && left_small && in_left[3:0] != 4'd0 &&
-                          at_least(beat_bytes, in_left[3:0]);
-  assign left_next      = in_left - 24'(beat_use);
+  assign beat_finishes  = beat_ok && left_small && in_left[3:0] != 4'd0 && at_least(beat_bytes, in_left[3:0]);
+  assign input_complete = beat_take && beat_finishes;
+  // in_left is written only for a beat with bytes to use, so beat_ok holds
+  // there. A beat that covers the rest leaves nothing, else its bytes are
+  // taken off. The subtraction then waits on no compare.
+  assign left_next      = left_small && !at_least(in_left[3:0], beat_bytes) ? 24'd0 :
+                          in_left - 24'(beat_bytes);
   assign credit_open    = in_active;
   assign credit_tag     = in_tag;
   assign credit_granted = granted;

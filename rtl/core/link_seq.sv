@@ -230,6 +230,22 @@ module link_seq #(
                   (ack_bytes >= 13'(ACK_BYTES) || ack_timer >= ACK_CYCLES[$bits(ack_timer)-1:0])));
   end
 
+  // REPLAY TIMER
+  // Every event that restarts the timer is gathered into one clear.
+  logic replay_clear;
+
+  assign replay_clear = (hdr_valid && hdr_ack_valid && link_up && ack_in_window &&
+                         (hdr_ack != last_ack || (hdr_nak && hdr_ack != next_seq && !resync_waiting))) ||
+                        (tx_ctrl_done && tx_ctrl_op == CTRL_RESYNC) || (tx_retain_lost && link_up) ||
+                        peer_reset;
+
+  always_ff @(posedge clk)
+    if (rst || replay_clear)
+      replay_timer <= '0;
+    else
+      replay_timer <= (outstanding || resync_waiting) &&
+                      replay_timer < REPLAY_CYCLES[$bits(replay_timer)-1:0] ? replay_timer + 1'b1 : '0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       expected           <= '0;
@@ -251,7 +267,6 @@ module link_seq #(
       resync_seq         <= '0;
       settle_count       <= '0;
       reset_timer        <= '0;
-      replay_timer       <= '0;
       ack_timer          <= '0;
       ack_bytes          <= '0;
       ack_sent_value     <= '0;
@@ -329,18 +344,12 @@ module link_seq #(
       // RECEIVED ACKNOWLEDGE
       // Acknowledges are applied while a RESYNC waits for its answer, so a
       // status that reached the peer frees its tag before the tag comes back.
-      replay_timer <= (outstanding || resync_waiting) &&
-                      replay_timer < REPLAY_CYCLES[$bits(replay_timer)-1:0] ? replay_timer + 1'b1 : '0;
       if (hdr_valid && hdr_ack_valid && link_up) begin
-        if (ack_in_window) begin
-          if (hdr_ack != last_ack)
-            replay_timer <= '0;
+        if (ack_in_window)
           last_ack <= hdr_ack;
-        end
         if (hdr_nak && ack_in_window && hdr_ack != next_seq && !resync_waiting) begin
           tx_replay_valid <= 1'b1;
           tx_replay_seq   <= hdr_ack;
-          replay_timer    <= '0;
         end
       end else if (replay_timer == REPLAY_CYCLES[$bits(replay_timer)-1:0]) begin
         if (resync_waiting) begin
@@ -360,10 +369,7 @@ module link_seq #(
             link_reset_pending <= 1'b0;
             reset_timer        <= '0;
           end
-          CTRL_RESYNC: begin
-            resync_pending <= 1'b0;
-            replay_timer   <= '0;
-          end
+          CTRL_RESYNC: resync_pending <= 1'b0;
           CTRL_RESYNC_ACK: answer_pending <= !(ctrl_valid && ctrl_op == CTRL_RESYNC && link_up);
           default: ;
         endcase
@@ -391,7 +397,6 @@ module link_seq #(
         resync_answered <= 1'b0;
         resync_pending  <= 1'b1;
         resync_seq      <= next_seq;
-        replay_timer    <= '0;
       end
       if (ctrl_valid && ctrl_op == CTRL_RESYNC_ACK && resync_waiting && !resync_answered &&
           ctrl_arg == resync_seq && !tx_retain_lost) begin
@@ -436,7 +441,6 @@ module link_seq #(
         resync_waiting    <= 1'b0;
         resync_answered   <= 1'b0;
         settle_count      <= '0;
-        replay_timer      <= '0;
         ack_timer         <= '0;
         ack_bytes         <= '0;
         ack_sent_value    <= '0;
