@@ -205,8 +205,9 @@ module dispatch_engine
   assign beat_ready     = !in_valid || in_ready;
   assign beat_take      = beat_valid && beat_ready;
   // The credit check and in_left < 16 come straight from registers, which
-  // keeps every wide compare off the beat path.
-  assign left_small     = in_left[23:4] == 20'd0;
+  // keeps every wide compare off the beat path. left_small is kept beside
+  // in_left. After a beat it holds if it held before, or if in_left was
+  // 16 to 31 and the beat borrows from the upper bits.
   assign beat_ok        = frame_open_in ? frame_ok : in_active && has_credit;
   assign beat_use       = !beat_ok ? 4'd0 :
                           (left_small && !at_least(in_left[3:0], beat_bytes) ? in_left[3:0] : beat_bytes);
@@ -235,6 +236,7 @@ module dispatch_engine
       frame_ok      <= 1'b0;
       in_tag        <= '0;
       in_left       <= '0;
+      left_small    <= 1'b1;
       granted       <= '0;
       received      <= '0;
     end else begin
@@ -247,8 +249,9 @@ module dispatch_engine
           frame_ok <= beat_ok;
         if (beat_use != 4'd0) begin
           in_valid <= 1'b1;
-          in_bytes <= beat_use;
-          in_left  <= left_next;
+          in_bytes   <= beat_use;
+          in_left    <= left_next;
+          left_small <= left_small || (in_left[23:4] == 20'd1 && !at_least(in_left[3:0], beat_bytes));
         end
         if (beat_last && beat_ok)
           received <= received + 1'b1;
@@ -262,11 +265,12 @@ module dispatch_engine
       end
 
       if (job_taken) begin
-        in_active <= !tail.abort_on_take;
-        in_tag    <= job_tag[tail_index];
-        in_left   <= tail_desc.length;
-        granted   <= '0;
-        received  <= '0;
+        in_active  <= !tail.abort_on_take;
+        in_tag     <= job_tag[tail_index];
+        in_left    <= tail_desc.length;
+        left_small <= tail_desc.length[23:4] == 20'd0;
+        granted    <= '0;
+        received   <= '0;
       end
 
       if (cut)

@@ -289,6 +289,10 @@ module link_seq #(
       retain_event    <= 1'b0;
       resync_closing  <= 1'b0;
       tx_release_seq  <= hold_count != '0 ? hold_value : last_ack;
+      // The number is loaded in every cycle, as only its value beside
+      // tx_replay_valid counts. A nak replays from its acknowledge, a
+      // timeout from last_ack.
+      tx_replay_seq   <= hdr_valid && hdr_ack_valid && link_up ? hdr_ack : last_ack;
 
       // INBOUND SEQUENCE
       // A RESYNC moves the expected number only. The acknowledge catches up
@@ -347,17 +351,14 @@ module link_seq #(
       if (hdr_valid && hdr_ack_valid && link_up) begin
         if (ack_in_window)
           last_ack <= hdr_ack;
-        if (hdr_nak && ack_in_window && hdr_ack != next_seq && !resync_waiting) begin
+        if (hdr_nak && ack_in_window && hdr_ack != next_seq && !resync_waiting)
           tx_replay_valid <= 1'b1;
-          tx_replay_seq   <= hdr_ack;
-        end
       end else if (replay_timer == REPLAY_CYCLES[$bits(replay_timer)-1:0]) begin
         if (resync_waiting) begin
           if (!resync_answered)
             resync_pending <= 1'b1;
         end else if (outstanding) begin
           tx_replay_valid <= 1'b1;
-          tx_replay_seq   <= last_ack;
         end
       end
 
