@@ -17,7 +17,7 @@ PRIM_SRC   := $(sort $(wildcard $(ROOT)/rtl/prim/*.sv))
 MODELS     := $(ROOT)/tests/models/sdram_model.sv $(ROOT)/tests/models/spi_master.sv
 TOP_TB     := $(TOP_DIR)/tb_top.sv $(TOP_DIR)/tb_main.cpp $(TOP_DIR)/asic_link.cpp
 TOP_SIM    := $(BUILD)/top_obj/Vtb_top
-ENGINE_PKG := $(ROOT)/rtl/pkg/hi_pkg.sv $(ROOT)/rtl/pkg/crc32_pkg.sv $(sort $(wildcard $(ROOT)/rtl/engine/*_pkg.sv))
+ENGINE_PKG := $(ROOT)/rtl/pkg/hi_pkg.sv $(ROOT)/rtl/pkg/crc32_pkg.sv $(ROOT)/rtl/pkg/context_pkg.sv $(sort $(wildcard $(ROOT)/rtl/engine/*_pkg.sv))
 ENGINE_SRC := $(ENGINE_PKG) $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) \
               $(filter-out $(ENGINE_PKG),$(sort $(wildcard $(ROOT)/rtl/engine/*.sv))) $(PRIM_SRC)
 ENGINE_SIM := $(BUILD)/engine_obj/Vtb_engine_rate

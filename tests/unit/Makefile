@@ -10,19 +10,24 @@ JOBS   ?= 2
 # folder named unit, which is then used as it is.
 OUT    := $(if $(filter unit,$(notdir $(BUILD))),$(BUILD),$(BUILD)/unit)
 
-PKG    := $(ROOT)/rtl/pkg/hi_pkg.sv
+PKG    := $(ROOT)/rtl/pkg/hi_pkg.sv $(ROOT)/rtl/pkg/context_pkg.sv
 SLICE  := $(addprefix $(ROOT)/rtl/prim/,LUT4.sv PFUMX.sv L6MUX21.sv)
 DECODE := $(PKG) $(ROOT)/rtl/engine/table_builder.sv $(sort $(wildcard $(ROOT)/rtl/engine/decode_*.sv)) $(SLICE)
 SELECT := $(ROOT)/rtl/engine/decode_select.sv $(SLICE)
+CONTEXT := $(PKG) $(ROOT)/rtl/common/hi_fifo.sv $(addprefix $(ROOT)/rtl/core/,core_slice.sv context_mgr_path.sv context_mgr.sv)
 COPIER := $(PKG) $(ROOT)/rtl/common/hi_fifo.sv $(ROOT)/rtl/common/hi_ram_sdp.sv \
           $(ROOT)/rtl/engine/history_copier.sv
 REF    := $(CURDIR)/decode_core/deflate_ref.h
+MODEL_DIR ?= $(ROOT)/model
+MODEL  := $(MODEL_DIR)/inflate_model.cpp $(MODEL_DIR)/decode_tables.cpp
+STREAMS := $(OUT)/decode_core/streams/manifest.tsv
+TRACE  := $(if $(shell grep -l trace_to $(MODEL_DIR)/inflate_model.h 2>/dev/null),-DMODEL_TRACE)
 
 VERILATE := verilator --cc --exe --build -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --assert \
             -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/decode_core" -LDFLAGS -lz
 
 # Unit testbenches, then the developer tests of other folders
-UNIT   := decode_core table_builder history_copier decode_select
+UNIT   := decode_core table_builder history_copier decode_select context_mgr
 OTHERS := decode_smoke engine_smoke link_loop sdram_spi dispatch bridge_first_cycle bridge_mid_access
 
 .PHONY: all fresh unit others planted summary full clean $(UNIT) $(OTHERS) \
@@ -35,17 +40,28 @@ fresh:
 	rm -rf $(OUT)/results
 
 # BUILDS
-$(OUT)/decode_core/Vdecode_core: decode_core/tb_decode_core.cpp $(REF) $(DECODE)
+# The decode core testbench links the reference model for its cycle counts.
+$(OUT)/decode_core/Vdecode_core: decode_core/tb_decode_core.cpp decode_core/decode_ref.h $(DECODE) $(MODEL) \
+                                 $(wildcard $(MODEL_DIR)/*.h)
 	@mkdir -p $(@D)
-	$(VERILATE) --top-module decode_core -Mdir $(@D) -o Vdecode_core \
-	  $(DECODE) $(CURDIR)/decode_core/tb_decode_core.cpp > $(@D)/build.log 2>&1 || \
+	$(VERILATE) --top-module decode_core -Mdir $(@D) -o Vdecode_core -CFLAGS "-I$(MODEL_DIR) $(TRACE)" \
+	  $(DECODE) $(CURDIR)/decode_core/tb_decode_core.cpp $(MODEL) > $(@D)/build.log 2>&1 || \
 	  { tail -30 $(@D)/build.log; exit 1; }
+
+$(STREAMS): $(ROOT)/tests/cases/gen_decode_core.py $(ROOT)/tests/cases/deflate_writer.py
+	python3 $(ROOT)/tests/cases/gen_decode_core.py --out $(@D) > /dev/null
 
 $(OUT)/table_builder/Vtable_builder: table_builder/tb_table_builder.cpp $(REF) $(DECODE)
 	@mkdir -p $(@D)
 	$(VERILATE) --top-module table_builder -Mdir $(@D) -o Vtable_builder \
 	  $(PKG) $(ROOT)/rtl/engine/table_builder.sv $(CURDIR)/table_builder/tb_table_builder.cpp \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+$(OUT)/context_mgr/Vcontext_mgr: context_mgr/tb_context_mgr.cpp $(CONTEXT)
+	@mkdir -p $(@D)
+	$(VERILATE) --top-module context_mgr -Mdir $(@D) -o Vcontext_mgr \
+	  $(CONTEXT) $(CURDIR)/context_mgr/tb_context_mgr.cpp > $(@D)/build.log 2>&1 || \
+	  { tail -30 $(@D)/build.log; exit 1; }
 
 $(OUT)/history_copier/Vhistory_copier: history_copier/tb_history_copier.cpp $(REF) $(COPIER)
 	@mkdir -p $(@D)
@@ -103,10 +119,12 @@ unit: $(UNIT)
 
 # The build runs inside the recorded command, so a build failure is a
 # failed test and the other folders still run.
-DECODE_RUN  = $(MAKE) --no-print-directory $(OUT)/decode_core/Vdecode_core && \
-              $(OUT)/decode_core/Vdecode_core --manifest $(CORPUS)/manifest.tsv --seed $(SEED)
+DECODE_RUN  = $(MAKE) --no-print-directory $(OUT)/decode_core/Vdecode_core $(STREAMS) && \
+              $(OUT)/decode_core/Vdecode_core --manifest $(STREAMS) --seed $(SEED)
 BUILDER_RUN = $(MAKE) --no-print-directory $(OUT)/table_builder/Vtable_builder && \
               $(OUT)/table_builder/Vtable_builder --manifest $(CORPUS)/manifest.tsv --seed $(SEED)
+CONTEXT_RUN = $(MAKE) --no-print-directory $(OUT)/context_mgr/Vcontext_mgr && \
+              $(OUT)/context_mgr/Vcontext_mgr --seed $(SEED)
 COPIER_RUN  = $(MAKE) --no-print-directory $(OUT)/history_copier/Vhistory_copier && \
               $(OUT)/history_copier/Vhistory_copier --manifest $(CORPUS)/manifest.tsv --seed $(SEED)
 SELECT_RUN  = $(MAKE) --no-print-directory $(OUT)/decode_select/rtl/Vdecode_select \
@@ -124,6 +142,9 @@ table_builder:
 
 history_copier:
 	$(call record,history_copier,$(COPIER_RUN),count)
+
+context_mgr:
+	$(call record,context_mgr,$(CONTEXT_RUN),count)
 
 decode_select:
 	$(call record,decode_select,$(SELECT_RUN),count)
@@ -144,13 +165,16 @@ endef
 planted: $(addprefix planted-,$(UNIT))
 
 planted-decode_core:
-	$(call expect_failure,decode_core,$(DECODE_RUN) --plant)
+	$(call expect_failure,decode_core,$(DECODE_RUN) --plant token)
 
 planted-table_builder:
 	$(call expect_failure,table_builder,$(BUILDER_RUN) --plant)
 
 planted-history_copier:
 	$(call expect_failure,history_copier,$(COPIER_RUN) --plant)
+
+planted-context_mgr:
+	$(call expect_failure,context_mgr,$(CONTEXT_RUN) --plant)
 
 planted-decode_select:
 	$(call expect_failure,decode_select,$(SELECT_PLANTED))
