@@ -154,23 +154,25 @@ module dispatch_engine
   /* verilator lint_on UNUSEDSIGNAL */
   assign tail          = entries[tail_index];
   assign tail_desc     = job_desc[tail_index];
-  assign job_valid     = tail.valid && !tail.beat_done;
   assign job_start     = tail_desc.start;
   assign job_end       = tail_desc.finish;
   assign job_wrapper   = tail_desc.wrapper;
   assign job_length    = tail_desc.length;
   assign job_out_limit = tail_desc.out_limit;
 
-  // The take is also worked out for each slot from that slot's own bits,
-  // which keeps the tail multiplexer off the path into the slot registers.
+  // The offer and the take are worked out for each slot from that slot's
+  // own bits, which keeps the tail multiplexer off the job_ready paths.
   logic       job_taken;
-  logic [1:0] slot_taken;
-
-  assign job_taken = job_valid && job_ready;
+  logic [1:0] slot_offer, slot_taken;
 
   always_comb
-    for (int i = 0; i < 2; i++)
-      slot_taken[i] = job_ready && entries[i].valid && !entries[i].beat_done && tail_index == i[0];
+    for (int i = 0; i < 2; i++) begin
+      slot_offer[i] = entries[i].valid && !entries[i].beat_done && tail_index == i[0];
+      slot_taken[i] = slot_offer[i] && job_ready;
+    end
+
+  assign job_valid = |slot_offer;
+  assign job_taken = |slot_taken;
 
   // The beat's byte count is compared two bits at a time, written out as
   // logic, which maps to two LUT levels where a compare cell gave a ripple.
@@ -347,7 +349,8 @@ module dispatch_engine
     if (rst) begin
       abort_valid <= 1'b0;
     end else begin
-      abort_valid <= (cut && queue_count != 2'd0) || (job_taken && tail.abort_on_take) || drop_rest;
+      abort_valid <= (cut && queue_count != 2'd0) || drop_rest ||
+                     (slot_taken[0] && entries[0].abort_on_take) || (slot_taken[1] && entries[1].abort_on_take);
     end
   end
   assign abort_code = ERR_LINK_ERROR;

@@ -371,37 +371,41 @@ module dispatch_tx #(
   assign issue_read = build == B_DATA && rows_issued != rows_total &&
                       beat_count + 4'(read_pending) < 4'(BEAT_DEPTH - 1);
 
+  // The frame buffer's row comes straight from the block RAM's output, so
+  // it is selected last, against a beat already built from registers.
+  logic [135:0] beat_built;
+
   always_comb begin
-    beat_push = 1'b0;
-    beat_in   = '0;
+    beat_push  = 1'b0;
+    beat_built = '0;
     case (build)
       B_HEADER: begin
-        beat_push = header_go;
-        beat_in   = {1'b0, h_length == 16'd0, 1'b1, 5'd8, 64'd0, header};
+        beat_push  = header_go;
+        beat_built = {1'b0, h_length == 16'd0, 1'b1, 5'd8, 64'd0, header};
       end
       B_CTRL: begin
-        beat_push = beat_room;
-        beat_in   = {1'b1, 1'b1, 1'b0, 5'd4, 96'd0, ctrl_q};
+        beat_push  = beat_room;
+        beat_built = {1'b1, 1'b1, 1'b0, 5'd4, 96'd0, ctrl_q};
       end
       B_STATUS: begin
-        beat_push = beat_room;
-        beat_in   = {1'b0, 1'b0, 1'b0, 5'd16, status_q[127:0]};
+        beat_push  = beat_room;
+        beat_built = {1'b0, 1'b0, 1'b0, 5'd16, status_q[127:0]};
       end
       B_STATUS_TAIL: begin
-        beat_push = beat_room;
-        beat_in   = {1'b0, 1'b1, 1'b0, 5'd8, 64'd0, status_q[191:128]};
+        beat_push  = beat_room;
+        beat_built = {1'b0, 1'b1, 1'b0, 5'd8, 64'd0, status_q[191:128]};
       end
       B_CREDIT: begin
-        beat_push = beat_room;
-        beat_in   = {1'b0, 1'b1, 1'b0, credit_bytes_q, credit_q};
+        beat_push  = beat_room;
+        beat_built = {1'b0, 1'b1, 1'b0, credit_bytes_q, credit_q};
       end
       default: ;
     endcase
-    if (read_pending) begin
+    if (read_pending)
       beat_push = 1'b1;
-      beat_in   = {1'b0, read_last, 1'b0, read_bytes, read_data};
-    end
   end
+
+  assign beat_in = read_pending ? {1'b0, read_last, 1'b0, read_bytes, read_data} : beat_built;
 
   // Every field a frame may need is copied in each idle cycle, so only the
   // kind waits on the choice.
