@@ -10,7 +10,7 @@ STUB     := $(CURDIR)/engine_echo.sv
 TIMING   := $(CURDIR)/engine_timing.sv
 TIMERS   := -GACK_CYCLES=60 -GREPLAY_CYCLES=600 -GCREDIT_REPEAT=1500
 
-.PHONY: all lint sim synth pack ooc clean
+.PHONY: all lint sim synth pack ooc ooc-b clean
 
 all: lint sim
 
@@ -68,6 +68,14 @@ ooc: $(BUILD)/synth/hi_core_a.json
 	  --report $(BUILD)/ooc/seed$(SEED)/report.json -l $(BUILD)/ooc/seed$(SEED)/nextpnr.log
 	python3 $(ROOT)/scripts/pnr_summary.py $(BUILD)/ooc/seed$(SEED)/nextpnr.log \
 	  $(BUILD)/ooc/seed$(SEED)/report.json | tee $(BUILD)/ooc/seed$(SEED)/summary.txt
+
+ooc-b: $(BUILD)/synth/hi_core_b.json
+	mkdir -p $(BUILD)/ooc_b/seed$(SEED)
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+	  --json $< --freq 120 --placer static --seed $(SEED) \
+	  --report $(BUILD)/ooc_b/seed$(SEED)/report.json -l $(BUILD)/ooc_b/seed$(SEED)/nextpnr.log
+	python3 $(ROOT)/scripts/pnr_summary.py $(BUILD)/ooc_b/seed$(SEED)/nextpnr.log \
+	  $(BUILD)/ooc_b/seed$(SEED)/report.json | tee $(BUILD)/ooc_b/seed$(SEED)/summary.txt
 
 clean:
 	rm -rf $(BUILD)
