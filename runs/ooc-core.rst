@@ -1,6 +1,252 @@
 Out-of-context timing of the core
 =================================
 
+Link and loss rules, back to 120 MHz
+------------------------------------
+
+Commit: e675578
+
+The link rules L1 to L8 and the strict loss rule had taken ``hi_core`` of
+variant A from 117.1 to 122.7 MHz at 172c25f down to 95.4 to 105.1 MHz at
+bd14a25, with the stand-in engines and the flow of the sections below
+(``make -C tests/unit/dispatch ooc SEED=n``, static placer, seeds 1 to 4
+side by side). We brought it back above 120 MHz on all four seeds in nine
+commits. Each took the worst path of each seed and shortened it, and each
+was checked with ``make lint``, ``make unit`` and ``make top-sim`` before it
+was committed. At e675578 the top-level testbench passes 27 of 27 scenarios
+of A and 10 of 10 of B.
+
+.. list-table:: ``core_clk`` of variant A after routing, before and after
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Seed
+     - bd14a25 / e675578
+     - Critical path, before and after
+   * - 1
+     - 100.61 / 123.24 MHz
+     - DATA list RAM read, head window compare, void decision, reset of
+       ``resync_answered`` (9.94 ns) / the engine's ``in_ready``, the
+       port's ``beat_ready``, the parser's ready, the parser's reset of
+       ``credit_valid`` (8.11 ns)
+   * - 2
+     - 95.35 / 125.80 MHz
+     - DATA list RAM read to the void decision's enable of ``data_sent``
+       (10.49 ns) / frame buffer EBR output into the beat queue's write
+       data (7.95 ns)
+   * - 3
+     - 105.12 / 125.64 MHz
+     - the same as seed 2 (9.51 ns / 7.96 ns)
+   * - 4
+     - 104.88 / 126.98 MHz
+     - the same as seed 2 (9.53 ns / 7.88 ns)
+
+::
+
+  bd14a25  ERROR: Max frequency for clock 'core_clk': 95.35 MHz (FAIL at 120.00 MHz)
+           Info:   clk-to-q  0.40  0.40 Source sequencing.data_frames.store.0.8_DO_1_TRELLIS_FF_Q_DI_TRELLIS_FF_DI.Q
+           Info:      setup  0.00  10.49 Source sequencing.data_sent_TRELLIS_FF_Q_29.CE
+           Info: 3.09 ns logic, 7.40 ns routing
+  e675578  Info: Max frequency for clock 'core_clk': 123.24 MHz (PASS at 120.00 MHz)
+           Info:   clk-to-q  0.40  0.40 Source lane[1].decoder.in_ready_TRELLIS_FF_Q.Q
+           Info:      setup  0.29  8.11 Source inbound.credit_valid_TRELLIS_FF_Q.LSR
+           Info: 2.12 ns logic, 5.99 ns routing
+
+Seed 1 of e675578 used 11,189 LUT4s (1,332 of them distributed RAM), 6,242
+flip-flops and 6 EBRs, against 11,097, 6,202 and 6 at bd14a25. The FIFO and
+context manager merges from main are in the later figure too.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The new rules put decisions behind RAM reads and wide compares again, in
+the shape that the first closure below had removed. The void decision
+read the head of the unacknowledged DATA list from distributed RAM,
+subtracted ``last_ack`` and compared the result with the window, and that
+decision enabled 32-bit state. The loss pulse ``cut`` was a gate on two
+port registers and reached every unit. Once the void path was gone, each
+seed showed another path of seven to nine LUT levels with 6 to 8 ns of
+routing, and most of them were a handshake or a priority chain that
+synthesis had mapped as a ripple. The steps were:
+
+- The void decision uses the registered head check and waits a cycle
+  after ``last_ack`` moves, when that check is stale.
+- Acknowledge windows are tested against both bounds side by side, each
+  bound a single compare, in the DATA list, the status store's release and
+  data checks and the received acknowledge. The subtraction of
+  ``last_ack`` and the second compare behind it are gone.
+- ``cut`` is a register loaded from ``rx_lost`` and the fall of ``rx_up``,
+  which gives exactly the old pulse.
+- The controller accepts a descriptor from flags set in the step before,
+  and addresses the ending's descriptor word before its decision.
+- The status store counts each engine's unsent records with one adder and
+  applies the cut's new record and first send last. ``status_taken`` comes
+  from a register set by the STATUS start.
+- The frame builder's row grant, frame choice and frame kind are written
+  as plain logic from five wants. A DATA frame's turn and row count move in
+  its header cycle, and the frame buffer's row is selected last.
+- The engine port compares a beat's byte count two bits at a time, keeps
+  ``left_small`` beside ``in_left``, subtracts a beat before the compare
+  that may zero the rest, and offers and takes a job per slot.
+- The parser enables the descriptor words apart from its state machine and
+  decodes the end of a DATA frame per state. The link sequencing gathers
+  the replay timer's restarts into one clear and picks the acknowledge byte
+  count last.
+
+Three of the steps change what is seen at a port or a register, and the
+specification allows each:
+
+- The void decision after ``RESYNC_ACK`` comes a cycle later when an
+  acknowledge moved ``last_ack`` in the cycle before. The specification
+  bounds that decision by no cycle count, and the frames it voids are still
+  those after the answer's acknowledge.
+- The statistics add the engines' byte counts a cycle late. The interface
+  note ties these counters to no cycle of the data, and a read is answered
+  up to 18 cycles after its request in any case.
+- ``tx_replay_seq`` is loaded in every cycle. Its value beside
+  ``tx_replay_valid`` is the one it had before, and the interface note
+  defines it only there.
+
+.. list-table:: ``core_clk`` of variant A by step, MHz
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Step (commit)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - start (bd14a25)
+     - 100.61
+     - 95.35
+     - 105.12
+     - 104.88
+   * - void decision from the registered head check (28740c3)
+     - 118.55
+     - 119.83
+     - 117.01
+     - 110.49
+   * - window bounds side by side, one adder for the unsent counts,
+       descriptor enables (b30b646)
+     - 112.52
+     - 116.33
+     - 108.85
+     - 115.65
+   * - registered ``cut``, descriptor acceptance, beat byte compare
+       (223bc43)
+     - 118.18
+     - 113.88
+     - 119.01
+     - 113.93
+   * - row grant and frame choice as plain logic (14c2777)
+     - 115.83
+     - 117.03
+     - 116.90
+     - 113.10
+   * - ``status_taken`` register, DATA turn, cut count, descriptor clear
+       (b51310f)
+     - 115.94
+     - 116.40
+     - 112.25
+     - 101.20
+   * - job take per slot, DATA end per state, not committed alone
+     - 116.47
+     - 117.50
+     - 114.03
+     - not run
+   * - the above with the kind from five wants, the acknowledge window and
+       the late byte counts, after the FIFO merge (4fc008f)
+     - 122.46
+     - 116.27
+     - 119.90
+     - 116.48
+   * - replay timer clear, beat subtraction, input end split (74cb96a)
+     - 123.15
+     - 121.48
+     - 118.22
+     - 119.57
+   * - ``left_small`` register, ``tx_replay_seq`` in every cycle (ff648f0)
+     - 122.20
+     - 118.69
+     - 119.77
+     - 126.98
+   * - job offer per slot, frame buffer row last, before the context
+       manager merge
+     - 124.77
+     - 127.98
+     - 124.25
+     - 122.58
+   * - the same after the merge (e675578)
+     - 123.24
+     - 125.80
+     - 125.64
+     - 126.98
+
+The spread between seeds stays at 3 to 5 MHz, so a step that removed a
+seed's worst path could still lose a seed to a new placement, as the fall
+of seed 4 to 101.20 MHz at b51310f shows. That path, the engine port's job
+take into its slot registers, was fixed two steps later.
+
+Variant B
+~~~~~~~~~
+
+The bench builds variant B with three stand-in engines and the context
+manager, and ``make -C tests/unit/dispatch ooc-b SEED=n`` places and routes
+it the same way. At e675578 it misses 120 MHz on every seed:
+
+.. list-table:: ``core_clk`` of variant B after routing, e675578
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Seed
+     - Achieved
+     - Critical path
+   * - 1
+     - 111.16 MHz
+     - context manager, stream table EBR output to the queue's push entry
+   * - 2
+     - 103.31 MHz
+     - context manager, stream table EBR output to the enable of
+       ``head_stuck``
+   * - 3
+     - 106.50 MHz
+     - context manager, stream table EBR output to ``restore_moved``
+   * - 4
+     - 108.35 MHz
+     - context manager, stream table EBR output to the enable of
+       ``head_stuck``
+
+::
+
+  Info:   clk-to-q  4.26  4.26 Source g_context.contexts.table_ram.0.0.DOB0
+  Info:      setup  0.00  9.68 Source g_context.contexts.head_stuck_TRELLIS_FF_Q.CE
+  Info: 5.34 ns logic, 4.34 ns routing
+
+Every one of these paths starts at the stream table's block RAM, whose
+output has no register (4.1 to 4.3 ns from the clock), and runs through
+four to six LUTs of the manager's decisions. The context manager is not
+part of this work and was not changed, so the dispatcher's own paths in B
+are hidden behind it and were not seen. Seed 1 of B used 11,022 LUT4s,
+6,249 flip-flops and 7 EBRs.
+
+Not checked
+~~~~~~~~~~~
+
+- Variant B's core misses 120 MHz on all four seeds, on the context
+  manager's paths above.
+- nextpnr reported no hold analysis in these runs, so hold is unchecked.
+- The full design was not placed and routed again, and the real engines
+  are not in these runs.
+- ``make unit`` at e675578 passes 16 of 17, the failure being the decode
+  core's token cycle check that ``tests/known_misses.tsv`` lists. The
+  merge commits were tested only together with the step that followed
+  them, and the row of the table that was not committed alone had no
+  seed 4 run.
+
+First closure
+-------------
+
+
 Commit: 975f841
 
 We placed and routed ``hi_core`` of variant A out of context on the
