@@ -251,7 +251,7 @@ module dispatch_engine
         if (!frame_open_in)
           frame_ok <= beat_ok;
         if (beat_use != 4'd0) begin
-          in_valid <= 1'b1;
+          in_valid   <= 1'b1;
           in_bytes   <= beat_use;
           in_left    <= left_next;
           left_small <= left_small || (in_left[23:4] == 20'd1 && !at_least(in_left[3:0], beat_bytes));
