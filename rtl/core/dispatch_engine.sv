@@ -154,15 +154,25 @@ module dispatch_engine
   /* verilator lint_on UNUSEDSIGNAL */
   assign tail          = entries[tail_index];
   assign tail_desc     = job_desc[tail_index];
-  assign job_valid     = tail.valid && !tail.beat_done;
   assign job_start     = tail_desc.start;
   assign job_end       = tail_desc.finish;
   assign job_wrapper   = tail_desc.wrapper;
   assign job_length    = tail_desc.length;
   assign job_out_limit = tail_desc.out_limit;
 
-  logic job_taken;
-  assign job_taken = job_valid && job_ready;
+  // The offer and the take are worked out for each slot from that slot's
+  // own bits, which keeps the tail multiplexer off the job_ready paths.
+  logic       job_taken;
+  logic [1:0] slot_offer, slot_taken;
+
+  always_comb
+    for (int i = 0; i < 2; i++) begin
+      slot_offer[i] = entries[i].valid && !entries[i].beat_done && tail_index == i[0];
+      slot_taken[i] = slot_offer[i] && job_ready;
+    end
+
+  assign job_valid = |slot_offer;
+  assign job_taken = |slot_taken;
 
   // The beat's byte count is compared two bits at a time, written out as
   // logic, which maps to two LUT levels where a compare cell gave a ripple.
@@ -184,6 +194,7 @@ module dispatch_engine
   logic        beat_ok;
   logic [3:0]  beat_use;
   logic        input_complete;
+  logic        beat_finishes;    // the beat, if taken, ends the job's input
   logic        left_small;
   logic        has_credit;
 
@@ -197,14 +208,19 @@ module dispatch_engine
   assign beat_ready     = !in_valid || in_ready;
   assign beat_take      = beat_valid && beat_ready;
   // The credit check and in_left < 16 come straight from registers, which
-  // keeps every wide compare off the beat path.
-  assign left_small     = in_left[23:4] == 20'd0;
+  // keeps every wide compare off the beat path. left_small is kept beside
+  // in_left. After a beat it holds if it held before, or if in_left was
+  // 16 to 31 and the beat borrows from the upper bits.
   assign beat_ok        = frame_open_in ? frame_ok : in_active && has_credit;
   assign beat_use       = !beat_ok ? 4'd0 :
                           (left_small && !at_least(in_left[3:0], beat_bytes) ? in_left[3:0] : beat_bytes);
-  assign input_complete = beat_take && beat_ok && left_small && in_left[3:0] != 4'd0 &&
-                          at_least(beat_bytes, in_left[3:0]);
-  assign left_next      = in_left - 24'(beat_use);
+  assign beat_finishes  = beat_ok && left_small && in_left[3:0] != 4'd0 && at_least(beat_bytes, in_left[3:0]);
+  assign input_complete = beat_take && beat_finishes;
+  // in_left is written only for a beat with bytes to use, so beat_ok holds
+  // there. A beat that covers the rest leaves nothing, else its bytes are
+  // taken off. The subtraction then waits on no compare.
+  assign left_next      = left_small && !at_least(in_left[3:0], beat_bytes) ? 24'd0 :
+                          in_left - 24'(beat_bytes);
   assign credit_open    = in_active;
   assign credit_tag     = in_tag;
   assign credit_granted = granted;
@@ -223,6 +239,7 @@ module dispatch_engine
       frame_ok      <= 1'b0;
       in_tag        <= '0;
       in_left       <= '0;
+      left_small    <= 1'b1;
       granted       <= '0;
       received      <= '0;
     end else begin
@@ -234,9 +251,10 @@ module dispatch_engine
         if (!frame_open_in)
           frame_ok <= beat_ok;
         if (beat_use != 4'd0) begin
-          in_valid <= 1'b1;
-          in_bytes <= beat_use;
-          in_left  <= left_next;
+          in_valid   <= 1'b1;
+          in_bytes   <= beat_use;
+          in_left    <= left_next;
+          left_small <= left_small || (in_left[23:4] == 20'd1 && !at_least(in_left[3:0], beat_bytes));
         end
         if (beat_last && beat_ok)
           received <= received + 1'b1;
@@ -250,11 +268,12 @@ module dispatch_engine
       end
 
       if (job_taken) begin
-        in_active <= !tail.abort_on_take;
-        in_tag    <= job_tag[tail_index];
-        in_left   <= tail_desc.length;
-        granted   <= '0;
-        received  <= '0;
+        in_active  <= !tail.abort_on_take;
+        in_tag     <= job_tag[tail_index];
+        in_left    <= tail_desc.length;
+        left_small <= tail_desc.length[23:4] == 20'd0;
+        granted    <= '0;
+        received   <= '0;
       end
 
       if (cut)
@@ -330,7 +349,8 @@ module dispatch_engine
     if (rst) begin
       abort_valid <= 1'b0;
     end else begin
-      abort_valid <= (cut && queue_count != 2'd0) || (job_taken && tail.abort_on_take) || drop_rest;
+      abort_valid <= (cut && queue_count != 2'd0) || drop_rest ||
+                     (slot_taken[0] && entries[0].abort_on_take) || (slot_taken[1] && entries[1].abort_on_take);
     end
   end
   assign abort_code = ERR_LINK_ERROR;
@@ -602,14 +622,14 @@ module dispatch_engine
     for (int i = 0; i < 2; i++) begin
       logic taken_now;
       logic cut_hit;
-      taken_now = entries[i].beat_done || (job_taken && tail_index == i[0]);
+      taken_now = entries[i].beat_done || slot_taken[i];
       cut_hit   = cut && entries[i].valid;
 
       next_entries[i] = entries[i];
-      if (job_taken && tail_index == i[0])
+      if (slot_taken[i])
         next_entries[i].beat_done = 1'b1;
       if ((done_pulse && done_slot == i[0]) ||
-          (job_taken && tail_index == i[0] && entries[i].abort_on_take) ||
+          (slot_taken[i] && entries[i].abort_on_take) ||
           (cut_hit && taken_now))
         next_entries[i].in_done = 1'b1;
       if (cut_hit && !taken_now)

@@ -133,14 +133,35 @@ module dispatch_rx #(
   assign desc_short    = desc_count != 10'd16;
 
 
-  always_comb begin
-    frame_taken = 1'b0;
-    if (header && link_up && (h_type == FT_DESC || h_type == FT_DATA))
-      frame_taken = in_order && in_last && h_type == FT_DATA;
-    if (state == S_DESC_WAIT && desc_ready)
-      frame_taken = 1'b1;
-    if ((state == S_DATA || state == S_TAKE) && pop && in_last)
-      frame_taken = 1'b1;
+  // The end of a DATA frame is decoded per state, so only S_DATA waits on
+  // the engine's ready.
+  logic data_end;
+
+  assign data_end    = in_valid && in_last && !in_first &&
+                       (state == S_TAKE || (state == S_DATA && beat_ready[engine]));
+  assign frame_taken = (header && link_up && h_type == FT_DATA && in_order && in_last) ||
+                       (state == S_DESC_WAIT && desc_ready) || data_end;
+
+  // DESCRIPTOR WORDS
+  // The words are cleared by a descriptor's header and loaded in S_DESC,
+  // where in_ready is always set but for a header. Their enables are kept
+  // apart from the state machine, so the engines' ready is not on them and
+  // the clear maps to the flip-flops' reset.
+  logic desc_clear, desc_load_low, desc_load_high;
+
+  assign desc_clear     = !rst && !cut && header && link_up && h_type == FT_DESC;
+  assign desc_load_low  = !rst && !cut && state == S_DESC && in_valid && !in_first && desc_count == 10'd0;
+  assign desc_load_high = !rst && !cut && state == S_DESC && in_valid && !in_first && desc_count == 10'd8;
+
+  always_ff @(posedge clk) begin
+    if (desc_clear)
+      desc_data[63:0] <= '0;
+    else if (desc_load_low)
+      desc_data[63:0] <= in_data;
+    if (desc_clear)
+      desc_data[127:64] <= '0;
+    else if (desc_load_high)
+      desc_data[127:64] <= in_data;
   end
 
   always_ff @(posedge clk) begin
@@ -168,7 +189,6 @@ module dispatch_rx #(
             case (h_type)
               FT_DESC: begin
                 desc_tag   <= h_tag;
-                desc_data  <= '0;
                 desc_count <= '0;
                 if (!in_order)
                   state <= in_last ? S_HEADER : S_DROP;
@@ -189,13 +209,7 @@ module dispatch_rx #(
           end
         end
 
-        // in_ready is always set here but for a header, so the descriptor
-        // registers are enabled without the engines' ready on their path.
         S_DESC: if (in_valid && !in_first) begin
-          if (desc_count == 10'd0)
-            desc_data[63:0] <= in_data;
-          else if (desc_count == 10'd8)
-            desc_data[127:64] <= in_data;
           if (desc_count < 10'd512)
             desc_count <= desc_count + 10'(in_bytes);
           if (in_last)

@@ -218,7 +218,7 @@ module dispatch_tx #(
   logic        beat_room;
   logic        candidate, candidate_discard;
   logic [1:0]  candidate_index;
-  logic        start_ctrl, start_ack, start_status, start_credit, start_data;
+  logic        start_ctrl, start_status;
   logic        choose;
   logic [191:0] status_q;
   logic [7:0]  status_tag_q;
@@ -259,21 +259,30 @@ module dispatch_tx #(
 
   assign can_start    = build == B_IDLE && tx_up && !tx_abort && !flush && beat_space;
   assign beat_room    = beat_count != ($bits(beat_count))'(BEAT_DEPTH);
-  assign start_ctrl   = can_start && ctrl_req && !ctrl_in_flight;
-  assign start_ack    = can_start && !start_ctrl && link_up && (ack_req || nak_req);
-  assign start_status = can_start && !start_ctrl && !start_ack && link_up && !resync_wait &&
-                        status_valid && !sweep_busy;
-  assign start_credit = can_start && !start_ctrl && !start_ack && !start_status && link_up &&
-                        !resync_wait && credit_req;
-  assign start_data   = can_start && !start_ctrl && !start_ack && !start_status && !start_credit &&
-                        link_up && !resync_wait && !sweep_busy && candidate && !candidate_discard &&
-                        data_credit_ok;
-  // any start above, or the drop of a discarded frame, written without the priorities
-  assign choose       = can_start && ((ctrl_req && !ctrl_in_flight) ||
-                                      (link_up && (ack_req || nak_req ||
-                                                   (!resync_wait && (credit_req ||
-                                                    (!sweep_busy && (status_valid ||
-                                                     (candidate && (candidate_discard || data_credit_ok)))))))));
+  // FRAME WANTS
+  // Each kind of frame is wanted or not from registers, and the kind is
+  // encoded bit by bit from these five, so the priority is two levels deep.
+  logic want_ctrl, want_ack, want_status, want_credit, want_data;
+  kind_t kind_next;
+
+  assign want_ctrl   = ctrl_req && !ctrl_in_flight;
+  assign want_ack    = link_up && (ack_req || nak_req);
+  assign want_status = link_up && !resync_wait && status_valid && !sweep_busy;
+  assign want_credit = link_up && !resync_wait && credit_req;
+  assign want_data   = link_up && !resync_wait && !sweep_busy && candidate && !candidate_discard &&
+                       data_credit_ok;
+
+  // a frame of any kind, or the drop of a discarded one
+  assign choose       = can_start && (want_ctrl || want_ack || want_status || want_credit || want_data ||
+                                      (link_up && !resync_wait && !sweep_busy && candidate &&
+                                       candidate_discard));
+  assign start_ctrl   = can_start && want_ctrl;
+  assign start_status = can_start && !want_ctrl && !want_ack && want_status;
+
+  // K_CTRL 0, K_ACK 1, K_STATUS 2, K_CREDIT 3, K_DATA 4, K_DROP 5
+  assign kind_next = kind_t'({!want_ctrl && !want_ack && !want_status && !want_credit,
+                              !want_ctrl && !want_ack && (want_status || want_credit),
+                              !want_ctrl && (want_ack || (!want_status && (want_credit || !want_data)))});
 
   // The engine for the next DATA frame is chosen a cycle ahead, and never in
   // the cycle after a frame was taken, when its engine's count is stale.
@@ -288,6 +297,13 @@ module dispatch_tx #(
   end
 
   // HEADER
+  // A STATUS header leaves in the cycle after its start, so status_taken
+  // comes from a register of its own rather than the decoded kind.
+  logic        status_next;
+
+  always_ff @(posedge clk)
+    status_next <= !rst && start_status;
+
   logic        header_go;
   logic        sequenced_kind;
   logic [3:0]  h_type;
@@ -338,7 +354,7 @@ module dispatch_tx #(
   assign tx_ack_carried = header_go && link_up;
   assign tx_nak_carried = header_go && kind == K_ACK && nak_q;
   assign tx_ack_field   = ack_field;
-  assign status_taken   = header_go && kind == K_STATUS;
+  assign status_taken   = status_next && !tx_abort;
   assign status_seq     = next_seq;
   assign frame_sent     = header_go && kind == K_DATA;
   assign frame_seq      = next_seq;
@@ -355,37 +371,41 @@ module dispatch_tx #(
   assign issue_read = build == B_DATA && rows_issued != rows_total &&
                       beat_count + 4'(read_pending) < 4'(BEAT_DEPTH - 1);
 
+  // The frame buffer's row comes straight from the block RAM's output, so
+  // it is selected last, against a beat already built from registers.
+  logic [135:0] beat_built;
+
   always_comb begin
-    beat_push = 1'b0;
-    beat_in   = '0;
+    beat_push  = 1'b0;
+    beat_built = '0;
     case (build)
       B_HEADER: begin
-        beat_push = header_go;
-        beat_in   = {1'b0, h_length == 16'd0, 1'b1, 5'd8, 64'd0, header};
+        beat_push  = header_go;
+        beat_built = {1'b0, h_length == 16'd0, 1'b1, 5'd8, 64'd0, header};
       end
       B_CTRL: begin
-        beat_push = beat_room;
-        beat_in   = {1'b1, 1'b1, 1'b0, 5'd4, 96'd0, ctrl_q};
+        beat_push  = beat_room;
+        beat_built = {1'b1, 1'b1, 1'b0, 5'd4, 96'd0, ctrl_q};
       end
       B_STATUS: begin
-        beat_push = beat_room;
-        beat_in   = {1'b0, 1'b0, 1'b0, 5'd16, status_q[127:0]};
+        beat_push  = beat_room;
+        beat_built = {1'b0, 1'b0, 1'b0, 5'd16, status_q[127:0]};
       end
       B_STATUS_TAIL: begin
-        beat_push = beat_room;
-        beat_in   = {1'b0, 1'b1, 1'b0, 5'd8, 64'd0, status_q[191:128]};
+        beat_push  = beat_room;
+        beat_built = {1'b0, 1'b1, 1'b0, 5'd8, 64'd0, status_q[191:128]};
       end
       B_CREDIT: begin
-        beat_push = beat_room;
-        beat_in   = {1'b0, 1'b1, 1'b0, credit_bytes_q, credit_q};
+        beat_push  = beat_room;
+        beat_built = {1'b0, 1'b1, 1'b0, credit_bytes_q, credit_q};
       end
       default: ;
     endcase
-    if (read_pending) begin
+    if (read_pending)
       beat_push = 1'b1;
-      beat_in   = {1'b0, read_last, 1'b0, read_bytes, read_data};
-    end
   end
+
+  assign beat_in = read_pending ? {1'b0, read_last, 1'b0, read_bytes, read_data} : beat_built;
 
   // Every field a frame may need is copied in each idle cycle, so only the
   // kind waits on the choice.
@@ -452,22 +472,17 @@ module dispatch_tx #(
       case (build)
         B_IDLE: if (choose) begin
           build <= B_HEADER;
-          if (start_ctrl) begin
-            kind           <= K_CTRL;
+          kind  <= kind_next;
+          if (start_ctrl)
             ctrl_in_flight <= 1'b1;
-          end else if (start_ack) begin
-            kind <= K_ACK;
-          end else if (start_status) begin
-            kind <= K_STATUS;
-          end else if (start_credit) begin
-            kind <= K_CREDIT;
-          end else begin
-            kind        <= start_data ? K_DATA : K_DROP;
-            rows_issued <= '0;
-            data_turn   <= candidate_index + 1'b1 == 2'(ENGINES) ? 2'd0 : candidate_index + 1'b1;
-          end
         end
+        // The turn and the row count of a DATA frame move a cycle after its
+        // choice, from registers. Neither is used before then.
         B_HEADER: begin
+          if (kind == K_DATA || kind == K_DROP) begin
+            rows_issued <= '0;
+            data_turn   <= data_engine + 1'b1 == 2'(ENGINES) ? 2'd0 : data_engine + 1'b1;
+          end
           case (kind)
             K_CTRL:   build <= B_CTRL;
             K_STATUS: build <= B_STATUS;

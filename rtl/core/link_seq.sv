@@ -70,15 +70,17 @@ module link_seq #(
   import hi_pkg::*;
 
   // ACKNOWLEDGE WINDOW
-  logic [15:0] window_size;
-  logic [15:0] ack_offset;
+  // An acknowledge is in the window when it lies in [last_ack, next_seq] in
+  // 16-bit serial order. It is compared against both bounds side by side,
+  // which keeps one carry chain between hdr_ack and the state it moves.
+  logic        ack_above, ack_below;
   logic        ack_in_window;
   logic        outstanding;
 
-  assign window_size   = next_seq - last_ack;
-  assign ack_offset    = hdr_ack - last_ack;
-  assign ack_in_window = ack_offset <= window_size;
-  assign outstanding   = window_size != 16'd0;
+  assign ack_above     = hdr_ack >= last_ack;
+  assign ack_below     = hdr_ack <= next_seq;
+  assign ack_in_window = last_ack <= next_seq ? ack_above && ack_below : ack_above || ack_below;
+  assign outstanding   = next_seq != last_ack;
 
   // TX RESET STATE
   logic        resync_waiting;   // no sequenced frame until RESYNC_ACK and the void decision
@@ -211,6 +213,14 @@ module link_seq #(
 
   assign resync_wait = resync_waiting || resync_closing || hold_count != '0;
 
+  logic [12:0] ack_bytes_taken, ack_bytes_idle;
+
+  always_comb begin
+    ack_bytes_idle  = tx_header && tx_ack_carried ? 13'd0 : ack_bytes;
+    ack_bytes_taken = tx_header && tx_ack_carried ? 13'(frame_bytes) :
+                      ack_bytes < 13'(ACK_BYTES) ? ack_bytes + 13'(frame_bytes) : ack_bytes;
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       ack_req <= 1'b0;
@@ -219,6 +229,22 @@ module link_seq #(
                  (ack_owed || (acknowledge != ack_sent_value &&
                   (ack_bytes >= 13'(ACK_BYTES) || ack_timer >= ACK_CYCLES[$bits(ack_timer)-1:0])));
   end
+
+  // REPLAY TIMER
+  // Every event that restarts the timer is gathered into one clear.
+  logic replay_clear;
+
+  assign replay_clear = (hdr_valid && hdr_ack_valid && link_up && ack_in_window &&
+                         (hdr_ack != last_ack || (hdr_nak && hdr_ack != next_seq && !resync_waiting))) ||
+                        (tx_ctrl_done && tx_ctrl_op == CTRL_RESYNC) || (tx_retain_lost && link_up) ||
+                        peer_reset;
+
+  always_ff @(posedge clk)
+    if (rst || replay_clear)
+      replay_timer <= '0;
+    else
+      replay_timer <= (outstanding || resync_waiting) &&
+                      replay_timer < REPLAY_CYCLES[$bits(replay_timer)-1:0] ? replay_timer + 1'b1 : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -241,7 +267,6 @@ module link_seq #(
       resync_seq         <= '0;
       settle_count       <= '0;
       reset_timer        <= '0;
-      replay_timer       <= '0;
       ack_timer          <= '0;
       ack_bytes          <= '0;
       ack_sent_value     <= '0;
@@ -264,6 +289,10 @@ module link_seq #(
       retain_event    <= 1'b0;
       resync_closing  <= 1'b0;
       tx_release_seq  <= hold_count != '0 ? hold_value : last_ack;
+      // The number is loaded in every cycle, as only its value beside
+      // tx_replay_valid counts. A nak replays from its acknowledge, a
+      // timeout from last_ack.
+      tx_replay_seq   <= hdr_valid && hdr_ack_valid && link_up ? hdr_ack : last_ack;
 
       // INBOUND SEQUENCE
       // A RESYNC moves the expected number only. The acknowledge catches up
@@ -279,12 +308,10 @@ module link_seq #(
       end
 
       // ACKNOWLEDGE POLICY
-      if (tx_header && tx_ack_carried) begin
+      // both counts are ready before frame_taken, which picks one last
+      if (tx_header && tx_ack_carried)
         ack_sent_value <= tx_ack_field;
-        ack_bytes      <= frame_taken ? 13'(frame_bytes) : 13'd0;
-      end else if (frame_taken && ack_bytes < 13'(ACK_BYTES)) begin
-        ack_bytes <= ack_bytes + 13'(frame_bytes);
-      end
+      ack_bytes <= frame_taken ? ack_bytes_taken : ack_bytes_idle;
       if (acknowledge == ack_sent_value)
         ack_timer <= '0;
       else if (ack_timer < ACK_CYCLES[$bits(ack_timer)-1:0])
@@ -321,26 +348,17 @@ module link_seq #(
       // RECEIVED ACKNOWLEDGE
       // Acknowledges are applied while a RESYNC waits for its answer, so a
       // status that reached the peer frees its tag before the tag comes back.
-      replay_timer <= (outstanding || resync_waiting) &&
-                      replay_timer < REPLAY_CYCLES[$bits(replay_timer)-1:0] ? replay_timer + 1'b1 : '0;
       if (hdr_valid && hdr_ack_valid && link_up) begin
-        if (ack_in_window) begin
-          if (hdr_ack != last_ack)
-            replay_timer <= '0;
+        if (ack_in_window)
           last_ack <= hdr_ack;
-        end
-        if (hdr_nak && ack_in_window && hdr_ack != next_seq && !resync_waiting) begin
+        if (hdr_nak && ack_in_window && hdr_ack != next_seq && !resync_waiting)
           tx_replay_valid <= 1'b1;
-          tx_replay_seq   <= hdr_ack;
-          replay_timer    <= '0;
-        end
       end else if (replay_timer == REPLAY_CYCLES[$bits(replay_timer)-1:0]) begin
         if (resync_waiting) begin
           if (!resync_answered)
             resync_pending <= 1'b1;
         end else if (outstanding) begin
           tx_replay_valid <= 1'b1;
-          tx_replay_seq   <= last_ack;
         end
       end
 
@@ -352,10 +370,7 @@ module link_seq #(
             link_reset_pending <= 1'b0;
             reset_timer        <= '0;
           end
-          CTRL_RESYNC: begin
-            resync_pending <= 1'b0;
-            replay_timer   <= '0;
-          end
+          CTRL_RESYNC: resync_pending <= 1'b0;
           CTRL_RESYNC_ACK: answer_pending <= !(ctrl_valid && ctrl_op == CTRL_RESYNC && link_up);
           default: ;
         endcase
@@ -383,7 +398,6 @@ module link_seq #(
         resync_answered <= 1'b0;
         resync_pending  <= 1'b1;
         resync_seq      <= next_seq;
-        replay_timer    <= '0;
       end
       if (ctrl_valid && ctrl_op == CTRL_RESYNC_ACK && resync_waiting && !resync_answered &&
           ctrl_arg == resync_seq && !tx_retain_lost) begin
@@ -428,7 +442,6 @@ module link_seq #(
         resync_waiting    <= 1'b0;
         resync_answered   <= 1'b0;
         settle_count      <= '0;
-        replay_timer      <= '0;
         ack_timer         <= '0;
         ack_bytes         <= '0;
         ack_sent_value    <= '0;
