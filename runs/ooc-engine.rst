@@ -1,6 +1,56 @@
 Out-of-context timing of the engine
 ===================================
 
+Commit: a4d4dbe for the rebuilt decode core; 9e54e23 for the sections
+after it
+
+Rebuilt decode core
+-------------------
+
+The decode core was rebuilt on the loop that holds the table read and the
+hand-mapped address select only (specification, Decode loop). We timed the
+decode core with its builder out of context with ``flow/ooc_engine/run.sh``
+(``read_slang``, ``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5
+--out-of-context --placer static --freq 120`` in a band around an EBR row),
+seeds 1 to 4 side by side. The core and builder take about 10,600 LUT
+cells, against about 7,700 for the previous core and 5,800 in the estimate.
+
+.. list-table:: Decode core with builder, MHz at 120 MHz
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Version
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - first build of the new loop, 3a2f2fa
+     - 69.75
+     - 69.18
+     - 69.31
+     - 65.13
+   * - other paths off the loop, a4d4dbe
+     - 79 to 90 on the four seeds
+     -
+     -
+     -
+
+The range for a4d4dbe is the one written in its commit message, because
+logs are not committed. The worst paths of
+these runs are not the loop. On 3a2f2fa they ran from the shifted window
+through the fit compare's carry chain into the builder's set error and the
+job's failure flag (12.65 ns). After a4d4dbe they are chains of carry
+logic in the control around the loop: input acceptance into the token FIFO
+count and the stored-block step, and the window shift into the stored-block
+failure and the code length step. The loop itself reaches 115.0 to 117.1
+MHz in the probe (decode core record).
+
+The whole engine was not timed out of context on the rebuilt core, so the
+110 MHz aim for it is unchecked.
+
+Earlier runs
+------------
+
 Commit: 9e54e23
 
 We placed and routed the history copier, the stream framing and the engine

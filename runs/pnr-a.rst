@@ -1,6 +1,102 @@
 Variant A at full size
 ======================
 
+Commit: b0ab501 for the latest runs (rebuilt decode core); 2566c03,
+f153bef and dae3929 for the runs before them, d3600d9 for the first attempt
+
+Rebuilt decode core
+-------------------
+
+At b0ab501 the decode core is rebuilt on the loop that holds the table read
+and the address select only, and the link rules, the strict loss rule and
+the shorter core paths are in. We synthesized A with ``make
+build/synth/hi_top_a.json`` (one Yosys run, ``synth_ecp5 -nowidelut``) and
+ran ``scripts/pnr.sh a SEED`` for seeds 1 to 4 side by side with the four
+seeds of B, with the same nextpnr options as before (``--placer static``,
+``constraints/hi_top.lpf``, no allow-fail or allow-unconstrained option, no
+floorplan). A packs to 80,976 LUT cells (96.8% of the device), 33,468
+flip-flops and 132 EBRs, up from 70,368 LUT cells, because each rebuilt
+decode core with its builder takes about 10,600 LUT cells. Seed 1 placed and
+routed in 69 minutes with eight runs on the machine.
+
+.. list-table:: Variant A at b0ab501, MHz after routing
+   :header-rows: 1
+   :widths: 24 15 15 15 15 16
+
+   * - Clock (target)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Verdict
+   * - core (90)
+     - 74.32
+     - not routed
+     - not routed
+     - 75.36
+     - fail
+   * - rx word (150)
+     - 189.75
+     -
+     -
+     - 189.36
+     - pass
+   * - tx word (150)
+     - 187.34
+     -
+     -
+     - 173.19
+     - pass
+   * - SDRAM (125)
+     - 122.53
+     -
+     -
+     - 127.67
+     - seed 1 fails
+   * - management (25)
+     - 120.95
+     -
+     -
+     - 111.56
+     - pass
+
+Seeds 2 and 3 were still routing when the record was written, seed 2
+nearly done and seed 3 with about 73,000 overused wires after 33 minutes of
+routing, so their columns are empty. Seed 1 took 69 minutes and seed 4 76. nextpnr reported no hold violation on the seeds that
+routed.
+
+The core clock rose from 55.2 to 63.5 MHz at 2566c03 to 74.3 MHz on seed 1,
+still 17% short. Its worst path on seed 1 (13.46 ns) is not the decode loop:
+it runs from the free count of engine 1's input FIFO through the engine
+port's ready into the inbound dispatcher's control valid, the same ready
+chain across engines that limits seed 2 of B. A registered room flag per
+engine would take it out.
+
+The SDRAM clock misses by 2% on seed 1 (8.16 ns against 8.0): the refresh
+start of the SDRAM controller runs through twelve LUT levels, 2.2 ns of
+logic and 5.9 ns of routing, near tile (64,4) beside the pins, and wants a
+register in the middle. We have not traced which change since 2566c03
+(133.2 MHz) lengthened it.
+
+::
+
+  Info: Max frequency for clock '$glbnet$osc_25m$TRELLIS_IO_IN': 120.95 MHz (PASS at 25.00 MHz)
+  Info: Max frequency for clock          '$glbnet$shell.tx_clk': 187.34 MHz (PASS at 150.01 MHz)
+  ERROR: Max frequency for clock   '$glbnet$shell.sdram_clk_int': 122.53 MHz (FAIL at 125.00 MHz)
+  Info: Max frequency for clock          '$glbnet$shell.rx_clk': 189.75 MHz (PASS at 150.01 MHz)
+  ERROR: Max frequency for clock              '$glbnet$core_clk': 74.32 MHz (FAIL at 90.00 MHz)
+
+.. figure:: pictures/pnr-a-b0ab501-seed1.png
+
+   Seed 1 placement at b0ab501, colours as below. With the device 97% full
+   the engines spread over the whole core area.
+
+Not run at this commit: the floorplan and the locked shell, the routed
+crossing bounds, and a bitstream pack of the routed design.
+
+Earlier runs
+------------
+
 Commit: 2566c03 for the latest run, f153bef and dae3929 for the runs
 before it, d3600d9 for the first attempt
 

@@ -1,6 +1,99 @@
 Variant B at full size
 ======================
 
+Commit: b0ab501 for the latest runs (rebuilt decode core, context manager);
+2566c03, f153bef and dae3929 for the runs before them
+
+Rebuilt decode core and context manager
+---------------------------------------
+
+At b0ab501 variant B has its context manager and the rebuilt decode core.
+We synthesized it with ``make build/synth/hi_top_b.json`` (one Yosys run of
+the whole design, ``synth_ecp5 -nowidelut``) and ran ``scripts/pnr.sh b
+SEED`` for seeds 1 to 4 side by side with the four seeds of A:
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --seed
+SEED`` with ``constraints/hi_top.lpf``, no allow-fail or
+allow-unconstrained option, and no floorplan. It packs to 75,089 LUT cells
+(89.8%), 30,597 flip-flops, 105 EBRs and 3 multipliers. Seeds 2 to 4 placed
+and routed in about 60 minutes each with eight runs on the machine.
+
+.. list-table:: Variant B at b0ab501, MHz after routing
+   :header-rows: 1
+   :widths: 24 15 15 15 15 16
+
+   * - Clock (target)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Verdict
+   * - core (90)
+     - not routed
+     - 67.94
+     - 67.66
+     - 68.78
+     - fail
+   * - rx word (150)
+     -
+     - 170.47
+     - 190.29
+     - 202.39
+     - pass
+   * - tx word (150)
+     -
+     - 189.21
+     - 192.86
+     - 179.73
+     - pass
+   * - SDRAM (125)
+     -
+     - 128.17
+     - 129.42
+     - 126.28
+     - pass
+   * - management (25)
+     -
+     - 108.10
+     - 112.56
+     - 121.61
+     - pass
+
+Seed 1 placed but did not finish routing: its overuse stayed at about
+252,000 wires from 20 to over 30 minutes of routing while the other three
+seeds finished, so the committed seed has no figure at this commit and the
+run was left going. nextpnr reported no hold violation on the seeds that routed.
+The core clock rose from 59.7 MHz at 2566c03 to 67.7 to 68.8 MHz, still 24%
+short of 90 MHz. Its worst paths differ by seed, and none is the decode
+loop:
+
+* seed 2, 14.72 ns: an engine's input FIFO write pointer to its free count,
+  the engine port's ready, the next engine's take and the load enable of
+  the core's shared rx slice, with 2.27 ns of routing across the die;
+* seed 3: a copier's token valid through the context port's poison flag
+  into the context manager's write and read slices;
+* seed 4: the decode core's window shift into the stored-block failure and
+  the code length fit flag.
+
+The first is a ready chain across engines that wants a registered room
+flag, the second the context port's handshake, the third a decode core
+control path that the out-of-context runs also show. The SDRAM clock passes
+with 1% to 3.5% of margin only.
+
+Three MULT18X18D cells appear in B: Yosys maps the code length code's bit
+count (three times HCLEN plus four) on the restore path of each decode core
+to a multiplier. The requirements use no multipliers, so that product must
+be written as a shift and an add.
+
+.. figure:: pictures/pnr-b-b0ab501-seed2.png
+
+   Seed 2 placement at b0ab501, colours as in the record of A.
+
+Not run at this commit: the floorplan and the locked shell, the routed
+crossing bounds, and a bitstream pack of the routed design.
+
+Earlier runs
+------------
+
 Commit: 2566c03, f153bef and dae3929 for the runs before it
 
 Variant B has three engines and, so far, no context manager. We ran
