@@ -31,42 +31,47 @@ routed in 69 minutes with eight runs on the machine.
      - Verdict
    * - core (90)
      - 74.32
-     - not routed
+     - 75.65
      - not routed
      - 75.36
      - fail
    * - rx word (150)
      - 189.75
-     -
+     - 197.28
      -
      - 189.36
      - pass
    * - tx word (150)
      - 187.34
-     -
+     - 176.77
      -
      - 173.19
      - pass
    * - SDRAM (125)
      - 122.53
-     -
+     - 142.41
      -
      - 127.67
      - seed 1 fails
    * - management (25)
      - 120.95
-     -
+     - 112.52
      -
      - 111.56
      - pass
 
-Seeds 2 and 3 were still routing when the record was written, seed 2
-nearly done and seed 3 with about 73,000 overused wires after 33 minutes of
-routing, so their columns are empty. Seed 1 took 69 minutes and seed 4 76. nextpnr reported no hold violation on the seeds that
+Seed 3 was still routing when the record was written, with about 73,000
+overused wires after 33 minutes of routing, so its column is empty. Seeds
+1, 2 and 4 took 69 to 79 minutes. On seeds 2 and 4 every clock but the core
+clock meets its frequency. nextpnr reported no hold violation on the seeds that
 routed.
 
-The core clock rose from 55.2 to 63.5 MHz at 2566c03 to 74.3 MHz on seed 1,
-still 17% short. Its worst path on seed 1 (13.46 ns) is not the decode loop:
+The core clock rose from 55.2 to 63.5 MHz at 2566c03 to 74.3 to 75.7 MHz,
+still 16% short. On seed 2 the worst path (13.22 ns) runs in a decode core
+from the registered entry through the distance decode, the distance check
+and the length into the token FIFO's write data, control that the
+out-of-context runs also show. The worst path on seed 1 (13.46 ns) is not
+in an engine:
 it runs from the free count of engine 1's input FIFO through the engine
 port's ready into the inbound dispatcher's control valid, the same ready
 chain across engines that limits seed 2 of B. A registered room flag per

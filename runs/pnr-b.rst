@@ -60,8 +60,8 @@ and routed in about 60 minutes each with eight runs on the machine.
 
 Seed 1 placed but did not finish routing: its overuse stayed at about
 252,000 wires from 20 to over 30 minutes of routing while the other three
-seeds finished, so the committed seed has no figure at this commit and the
-run was left going. nextpnr reported no hold violation on the seeds that routed.
+seeds finished, and we stopped it, so the committed seed has no figure at
+this commit. nextpnr reported no hold violation on the seeds that routed.
 The core clock rose from 59.7 MHz at 2566c03 to 67.7 to 68.8 MHz, still 24%
 short of 90 MHz. Its worst paths differ by seed, and none is the decode
 loop:
