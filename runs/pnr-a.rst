@@ -60,8 +60,8 @@ routed in 69 minutes with eight runs on the machine.
      - 111.56
      - pass
 
-Seed 3 was still routing when the record was written, with about 73,000
-overused wires after 33 minutes of routing, so its column is empty. Seeds
+Seed 3 did not finish routing: its overuse stayed near 74,000 wires for
+over 50 minutes of routing, and we stopped it, so its column is empty. Seeds
 1, 2 and 4 took 69 to 79 minutes. On seeds 2 and 4 every clock but the core
 clock meets its frequency. nextpnr reported no hold violation on the seeds that
 routed.
