@@ -449,29 +449,55 @@ The decoder's loop holds the table read and the address select only. In
 each cycle the ``total`` field of the entry on a table's output pins picks
 the next lookup address out of the window through a 32-way select
 (``decode_select``), and that address goes straight to the root and distance
-EBRs' address pins. Nothing else reads the EBR outputs in that cycle. The
-entry is registered, and tokens, errors, the end of a block, headers, the
-fit test and stalls are decided from the registered entry in the next cycle.
+EBRs' address pins. The table outputs feed nothing else but the registers
+that take the entry and the bits it consumes. Tokens, errors, the end of a
+block, headers, the fit test and stalls are decided from the registered
+entry in the next cycle.
 
-The window is 40 bits wide, the index and the widest entry. It is formed in
-each cycle from the registered window and the registered ``total`` of the
-previous entry, so the wide shift runs a cycle behind the loop, in parallel
-with the EBR read. Input bytes are merged into the registered window at a
-position taken from registered counts, and reach the window from the cycle
-after they are taken.
+The window is 40 bits wide, the index and the widest entry. A 74-bit
+register holds the stream from the start of the previous cycle's window, and
+the window is that register shifted by the bits the previous cycle consumed,
+so the wide shift runs a cycle behind the loop, in parallel with the EBR
+read. The shift is two LUT levels with the slice's wide multiplexers. Whole
+bytes wait behind the window in a 24-byte buffer, which takes a beat while it
+holds 16 bytes or fewer. A beat taken in one cycle is placed behind the last
+valid bit at a position kept in registers, and is in the window from the
+next cycle.
 
 The root, distance and long-code tables each drive their own select from
 their own output pins, and the three results are joined in the select's last
-multiplexer level under a registered table choice. Both table sets share
-each table's EBRs with the set as a registered address bit. A cycle without
-a lookup of its own (after a ``SUB``, an end of block, a header step, a
-stall or a failed fit test) masks the three selects and forms the address
-from registers instead, and the long-code table's address (the ``SUB``
-base plus the bits after the root) is always formed from registers.
+multiplexer level under a table choice made from registers. Both table sets
+share each table's EBRs with the set as a registered address bit. We read a
+lookup in one of the following ways:
 
-The select is two LUT levels with the slice's PFUMX and L6MUX21 multiplexers,
-instantiated by hand in its own hierarchy so that synthesis keeps other logic
-out of it.
+* A fast read is consumed by the select in its read cycle.
+* A slow read masks the select, which forms the same address from registers,
+  so the entry is read again in the next cycle. That cycle tests the
+  registered entry and lets the select consume the entry on the pins. An
+  entry that does not fit throws away the address that the select formed,
+  and the lookup is read again a cycle later.
+* A read held back by the token rule or by a wait for input masks the select
+  and reads the same address again.
+* After a ``SUB`` the long-code address, the ``SUB`` base plus the bits
+  after the root, is formed from registers in the ``SUB``'s commit cycle and
+  goes to the long table's own address port.
+* The read after an ``EOB`` or an ``ERR`` entry is discarded.
+
+A test that fails with no new bits since the select waits for a beat, and the
+lookup is read again in the third cycle after the beat is taken, which is
+when the model's first read of a job and its test would read it. A long
+entry that fails waits until the window holds its ``total``, or its index if
+that was not complete, before its root entry is read again.
+
+The pending length of a committed ``LEN`` and the choice of the distance
+table for the next lookup are kept in their own registers
+(``pending_length``, ``pending_distance``). With the bit buffer and the block
+state they are what a job leaves for the next job of its stream, and they
+are the pending match of the state record.
+
+The stored length, the stored bytes and the trailer are consumed as whole
+bytes in the cycle that reads them, with their count known a cycle ahead,
+so every select of the buffer comes from registers.
 
 Tokens
 ~~~~~~
@@ -640,14 +666,19 @@ engine is stalled for the restore, when neither the decoder's own build nor
 a header is running.
 
 The RTL adds a few cycles that the model does not count, within the
-tolerance below: one before the first lookup of a job and after the input
-ran dry, one for ``END`` after the final end-of-block code, an alignment cycle and 4
-trailer bytes a cycle, a second cycle for a code length symbol when fewer
-than 14 bits are buffered, one a byte for wrapper headers (one more for each
-checked header byte), up to 7 for the CRC tail of a job and one or two at a
-format error. ``DIST_TOO_FAR`` takes two more, because the decode core checks
-a match's distance a cycle after its token is formed, and an ``ERR`` entry
-found in the cycle after a match waits one cycle for that check.
+tolerance below:
+
+* an alignment cycle and 4 trailer bytes a cycle;
+* a second cycle for a code length symbol when fewer than 14 bits follow it
+  in the window;
+* one a byte for wrapper headers, one more for each checked header byte, and
+  up to 7 for the CRC tail of a job;
+* one or two at a format error. ``DIST_TOO_FAR`` takes two more, because the
+  decode core checks a match's distance a cycle after its token is formed.
+  A bad block header fails the job a cycle after the header;
+* one for each failed fit test, because the test cycle's select has already
+  formed the next address, and up to three when a long entry's index was
+  incomplete, which takes a second root and long read.
 
 The decode core takes every input from a register, to keep the other units'
 logic out of its loop, and this costs a few more uncounted cycles:

@@ -54,33 +54,38 @@ module decode_core
   // Whole bytes wait in the buffer from the byte that holds bit A. The
   // register aligned holds the same bits from A, and shift is what the
   // previous cycle consumed, so this cycle's window starts at A + shift.
-  // Bits consumed now only reach aligned at the end of the next cycle. The
-  // byte steps (stored length, stored data, trailer) take whole bytes at
-  // once instead, and their count is known a cycle ahead in direct, so every
-  // select of the buffer comes from registers.
+  // Bits consumed now only reach aligned at the end of the next cycle, when
+  // aligned and the buffer bytes behind it pass the same two-level shift as
+  // the window. The byte steps (stored length, stored data, trailer) take
+  // whole bytes at once instead, and their count is known a cycle ahead in
+  // direct, so every select of the buffer comes from registers.
   logic [8*BUFFER_BYTES-1:0] buffer;
   logic [4:0]  buffer_count;
   logic [TAKE_LIMIT:0] count_is;     // one-hot buffer_count up to TAKE_LIMIT, the merge select
   logic        beat_room;            // buffer_count is at most TAKE_LIMIT
   logic [ALIGNED_BITS-1:0] aligned;
   logic [7:0]  have;                 // valid bits from A
-  logic [2:0]  bit_offset;           // of A in the first buffer byte
-  logic [6:0]  shift;
+  logic [4:0]  shift;
   logic [3:0]  direct;               // bytes that a byte step consumes in this cycle
+  logic [2:0]  bit_offset;           // of A in the first buffer byte
   logic [6:0]  step;                 // bits that leave the buffer, bit offset of A, shift and direct
   logic [7:0]  avail;                // valid bits from the window's start
   logic [7:0]  beat_at;              // where a beat taken now starts in the next aligned
   logic [6:0]  consume;              // shift and direct, which never overlap
   logic [ALIGNED_BITS-1:0] beat_placed;
+  logic [ALIGNED_BITS+30:0] extended; // aligned and the 31 buffer bits behind it
+  logic [ALIGNED_BITS-1:0] advanced; // extended less the bits consumed now
   logic [39:0] window;
 
   logic        take;
   logic [3:0]  take_bytes;
   logic [63:0] beat;
   logic [8*BUFFER_BYTES-1:0] merged;
+  logic [8*BUFFER_BYTES-1:0] placed;   // the beat at the buffer's first free byte, taken or not
   logic [8*BUFFER_BYTES-1:0] dropped;
+  logic [ALIGNED_BITS-1:0] held_dropped; // the buffer without the beat, dropped by a byte step
   logic [ALIGNED_BITS-1:0] aligned_next;
-  logic [6:0]  shift_next;
+  logic [4:0]  shift_next;
   logic [3:0]  direct_next;
   logic [4:0]  count_next;
   logic [7:0]  have_next;
@@ -97,22 +102,29 @@ module decode_core
     // which keeps the adders off the path from the table outputs to shift.
     // A byte step follows alignment, so shift is below 8 whenever direct is
     // set and the two are joined without an adder.
-    consume = (direct != 0) ? {direct, shift[2:0]} : shift;
+    consume = 7'(shift) | {direct, 3'b000};
     step = 7'(bit_offset) + consume;
     avail = have - 8'(shift);
     beat_at = have - 8'(consume);
-    merged = buffer;
+    placed = '0;
     for (int j = 0; j <= TAKE_LIMIT; j++)
-      merged = merged | ({8*BUFFER_BYTES{take && count_is[j]}} & ((8*BUFFER_BYTES)'(beat) << (8 * j)));
+      placed = placed | ({8*BUFFER_BYTES{count_is[j]}} & ((8*BUFFER_BYTES)'(beat) << (8 * j)));
+    merged = buffer | (placed & {8*BUFFER_BYTES{take}});
     dropped = merged >> {step[6:3], 3'b000};
     count_next = buffer_count + 5'(take_bytes) - 5'(step[6:3]);
     have_next = {count_next, 3'b000} - 8'(step[2:0]);
     // the beat is placed whether or not it is taken, and gated last
     beat_placed = ALIGNED_BITS'((ALIGNED_BITS + 64)'(beat) << beat_at);
-    aligned_next = ALIGNED_BITS'(buffer >> step) | (beat_placed & {ALIGNED_BITS{take}});
+    extended = {31'(buffer >> (7'(bit_offset) + 7'(ALIGNED_BITS))), aligned};
+    // A byte step leaves whole bytes, so its aligned value is the buffer
+    // dropped by them. The beat joins last in either case, off the path
+    // through the buffer shift.
+    held_dropped = ALIGNED_BITS'(buffer >> {step[6:3], 3'b000});
+    aligned_next = ((direct != 0) ? held_dropped : advanced) | (beat_placed & {ALIGNED_BITS{take}});
   end
 
-  decode_shift #(.WIDTH(40)) window_shift (.data(aligned[70:0]), .shift(shift[4:0]), .result(window));
+  decode_shift #(.WIDTH(40)) window_shift (.data(aligned[70:0]), .shift(shift), .result(window));
+  decode_shift #(.WIDTH(ALIGNED_BITS)) aligned_shift (.data(extended), .shift(shift), .result(advanced));
 
   // TABLE LOOKUP
   // The select takes each table's total straight from its EBR output pins
@@ -278,7 +290,7 @@ module decode_core
   // The code length code lengths are read at once, as soon as the window
   // holds them all. The header's 17 bits are still in aligned in the first
   // cycle after it, and nothing is consumed while they wait.
-  assign cl_bulk = (shift == 7'd17) ? aligned[17 +: 57] : aligned[56:0];
+  assign cl_bulk = (shift == 5'd17) ? aligned[17 +: 57] : aligned[56:0];
   assign cl_bulk_go = state == S_CL_LENGTHS && avail >= 8'(cl_lengths_bits);
 
   // CL SYMBOL MATCH
@@ -295,6 +307,9 @@ module decode_core
   logic [7:1][7:0] cl_limit;          // end of the codes up to each length, MSB-aligned in 1/128
   logic [6:0]  cl_prefix;             // the next 7 bits, first bit most significant
   logic [3:0]  cl_code_length;
+  logic [6:1]  cl_longer;             // the code is longer than each length, a thermometer
+  logic [13:0] cl_bits_next;
+  logic [3:0]  cl_shift;
   logic [13:0] cl_bits;
   logic [3:0]  cl_valid;              // valid bits in cl_bits, up to 14
   logic [7:0]  cl_spare;              // avail less 14, what may be consumed and leave cl_bits full
@@ -329,8 +344,11 @@ module decode_core
       cl_symbol = cl_symbol | ({5{cl_match[s]}} & 5'(s));
     end
     for (int i = 0; i < 7; i++) cl_prefix[i] = cl_bits[6 - i];
-    cl_code_length = 4'd1;
-    for (int l = 1; l < 7; l++) cl_code_length = cl_code_length + 4'({1'b0, cl_prefix} >= cl_limit[l]);
+    // the limits rise with the length, so the compares form a thermometer
+    for (int l = 1; l < 7; l++) cl_longer[l] = {1'b0, cl_prefix} >= cl_limit[l];
+    cl_code_length = 4'd1 + {1'b0, cl_longer[4], (cl_longer[2] && !cl_longer[4]) || cl_longer[6],
+                             (cl_longer[1] && !cl_longer[2]) || (cl_longer[3] && !cl_longer[4]) ||
+                             (cl_longer[5] && !cl_longer[6])};
     cl_need = cl_match[16] ? cl_total[16] : cl_match[17] ? cl_total[17] : cl_match[18] ? cl_total[18] : cl_code_length;
     if (cl_empty) begin
       cl_symbol = '0;
@@ -369,6 +387,11 @@ module decode_core
                                 (cl_match[17] && 9'(repeat_counts[1]) > remaining) ||
                                 (cl_match[18] && 9'(repeat_counts[2]) > remaining));
   end
+
+  assign cl_shift = cl_go ? cl_need : 4'd0;
+
+  decode_shift #(.WIDTH(14), .SHIFT_BITS(4)) cl_bits_shift (.data({1'b0, window[27:0]}), .shift(cl_shift),
+                                                           .result(cl_bits_next));
 
   // CL TABLE BUILD STEP
   // Each build step assigns the codes of one length from the running first
@@ -441,8 +464,11 @@ module decode_core
   logic        stored_failed;        // NLEN was not the complement of LEN, the job fails in this cycle
   logic [15:0] stored_length;        // LEN, from the byte-aligned buffer
   logic [15:0] stored_after;         // stored bytes left after this cycle's
-  logic [4:0]  copy_held;            // buffer bytes after this cycle's stored bytes, with nothing in shift
-  logic [4:0]  length_held;          // buffer bytes after LEN and NLEN
+  logic [4:0]  copy_base;            // buffer bytes after this cycle's stored bytes, before a beat
+  logic [4:0]  length_base;          // the same after LEN and NLEN
+  logic [31:0] stored_header;        // LEN and NLEN, seen from the alignment cycle
+  logic [15:0] stored_length_q;      // LEN, checked and registered in the alignment cycle
+  logic        stored_ok_q;
   logic [15:0] stored_left;
   logic [1:0]  trailer_parts;
   logic [1:0]  trailer_part;
@@ -452,7 +478,8 @@ module decode_core
   logic [7:0]  header_code;
   logic [4:0]  header_need;
   logic [2:0]  align_bits;
-  logic [6:0]  aux_shift;
+  logic [4:0]  aux_shift;
+  logic [4:0]  cl_rest;              // code length code bits above 31, consumed a cycle later
   logic        avail_next_32;
   logic        stored_go;            // the window holds the alignment bits, LEN and NLEN
   logic        copy_room_next;       // room for stored bytes next cycle, with nothing else pushed
@@ -466,18 +493,28 @@ module decode_core
                   (state == S_HEADER || (state == S_DECODE && fast_commit && is_eob && !final_block));
     header_need = (window[2:1] == 2'd2) ? 5'd17 : 5'd3;
     header_ok = (window[2:1] == 2'd2) ? avail_17 : avail_3;
+    // HLIT or HDIST above 29 is 30 or 31, so four bits tell it
     header_bad = window[2:1] == 2'd3 ||
-                 (window[2:1] == 2'd2 && (window[7:3] > 5'd29 || window[12:8] > 5'd29));
-    stored_length = window[15:0];
-    stored_ok = stored_length == ~window[31:16];
-    stored_after = stored_left - 16'(direct);
-    copy_held = buffer_count + 5'(take_bytes) - 5'(direct);
-    length_held = buffer_count + 5'(take_bytes) - 5'd4 - 5'(step[3]);
+                 (window[2:1] == 2'd2 && (window[7:4] == 4'hf || window[12:9] == 4'hf));
     align_bits = 3'd0 - step[2:0];
-    // The byte steps only follow alignment, so the next window holds 32 bits
-    // when the buffer holds 4 bytes after the one that alignment finishes.
-    avail_next_32 = count_next >= 5'd4 + 5'(step[2:0] != 3'd0);
-    stored_go = avail >= 8'd32 + 8'(align_bits);
+
+    // LEN and NLEN are checked in the alignment cycle, which waits until the
+    // window holds them, so the length cycle only takes registered results.
+    stored_header = 32'(window >> align_bits);
+    stored_length = stored_header[15:0];
+    stored_ok = stored_length == ~stored_header[31:16];
+    stored_after = stored_left - 16'(direct);
+    copy_base = buffer_count - 5'(direct);
+    // LEN starts on a byte, so the bits before it in the buffer's first
+    // byte are consumed exactly when A is not on a byte
+    length_base = buffer_count - 5'd4 - 5'(bit_offset != 3'd0);
+    // A byte step is set up from this cycle's window alone, leaving out the
+    // beat taken now. The trailer is not counted by the model, so it may
+    // start a cycle later. The states that ask have no byte step running,
+    // and the window less the alignment bits holds whole buffer bytes, so
+    // four of them are there exactly when the window holds 32 bits.
+    avail_next_32 = avail_32;
+    stored_go = avail_next_32;
     copy_room_next = fifo_count + 5'(state == S_STORED_COPY && direct != 0) - 5'(pop) < 5'd16;
   end
 
@@ -485,23 +522,31 @@ module decode_core
   assign select_fixed = header_step && header_ok && window[2:1] == 2'd1 && fixed_cached;
 
   always_comb begin
-    // the steps are exclusive, so their counts are ORed
-    aux_shift = ({7{header_step && header_ok}} & 7'(header_need)) |
-                ({7{cl_bulk_go}} & 7'(cl_lengths_bits)) |
-                ({7{cl_go}} & 7'(cl_need)) |
-                ({7{state == S_STORED_ALIGN || state == S_END || state == S_TRAILER}} & 7'(align_bits));
+    // The steps are exclusive, so their counts are ORed. The shift is below
+    // 32, so code length code lengths over 31 bits are consumed in two
+    // cycles, the second one in the table build.
+    aux_shift = ({5{header_step && header_ok}} & header_need) |
+                ({5{cl_bulk_go}} & (cl_lengths_bits[6:5] != 0 ? 5'd31 : cl_lengths_bits[4:0])) |
+                ({5{state == S_CL_BUILD}} & cl_rest) |
+                ({5{cl_go}} & 5'(cl_need)) |
+                ({5{state == S_STORED_ALIGN || state == S_END || state == S_TRAILER}} & 5'(align_bits));
     // aux_shift is zero in every cycle in which a table is used
-    shift_next = aux_shift | {2'b00, (lit_entry[4:0] & {5{consume_table[0]}}) |
-                                     (dist_entry[4:0] & {5{consume_table[1]}}) |
-                                     (long_entry[4:0] & {5{consume_table[2]}})};
+    shift_next = aux_shift | (lit_entry[4:0] & {5{consume_table[0]}}) | (dist_entry[4:0] & {5{consume_table[1]}}) |
+                 (long_entry[4:0] & {5{consume_table[2]}});
   end
 
   // BYTE STEPS
   // The bytes that the next cycle consumes, from next values only. A stored
   // byte passes once it is in the window, up to 8 a cycle.
-  function automatic logic [3:0] copy_bytes(input logic [15:0] left, input logic [4:0] held, input logic room_next);
-    logic [3:0] bytes;
-    bytes = (held > 5'd8) ? 4'd8 : held[3:0];
+  // The beat of this cycle only picks between two counts worked out beside it.
+  function automatic logic [3:0] copy_bytes(input logic [15:0] left, input logic [4:0] base, input logic [3:0] beat_bytes,
+                                           input logic taken, input logic room_next);
+    logic [4:0] with_beat;
+    logic [3:0] bytes, held_before, held_after;
+    with_beat = base + 5'(beat_bytes);
+    held_before = (base > 5'd8) ? 4'd8 : base[3:0];
+    held_after = (with_beat > 5'd8) ? 4'd8 : with_beat[3:0];
+    bytes = taken ? held_after : held_before;
     if (left[15:3] == 0 && bytes > left[3:0]) bytes = left[3:0];
     return room_next ? bytes : 4'd0;
   endfunction
@@ -511,17 +556,14 @@ module decode_core
     case (state)
       S_STORED_ALIGN: if (stored_go) direct_next = 4'd4;
       S_STORED_LENGTH:
-        if (direct == 0) begin
-          if (avail_next_32) direct_next = 4'd4;
-        end else if (stored_length != 0 && stored_ok) begin
-          direct_next = copy_bytes(stored_length, length_held, copy_room_next);
-        end
+        if (stored_length_q != 0 && stored_ok_q)
+          direct_next = copy_bytes(stored_length_q, length_base, in_bytes, take, copy_room_next);
       S_STORED_COPY:
-        if (stored_after != 0) direct_next = copy_bytes(stored_after, copy_held, copy_room_next);
+        if (stored_after != 0) direct_next = copy_bytes(stored_after, copy_base, in_bytes, take, copy_room_next);
       S_END: if (!fifo_count[4] && trailer_parts != 0 && avail_next_32) direct_next = 4'd4;
       S_TRAILER: if (trailer_parts != 0 && avail_next_32) direct_next = 4'd4;
       S_TRAILER_BYTES:
-        if ((direct == 0 || trailer_part + 2'd1 != trailer_parts) && avail_next_32) direct_next = 4'd4;
+        if (direct == 0 ? avail_32 : (trailer_part + 2'd1 != trailer_parts && avail >= 8'd64)) direct_next = 4'd4;
       default: ;
     endcase
     if (rst || flush || stream_start || stored_failed) direct_next = '0;
@@ -535,6 +577,7 @@ module decode_core
   logic [4:0]  extra_offset;
   logic [3:0]  extra_bits;
   logic [12:0] extra_value;
+  logic [12:0] extra_field;          // the 13 bits at extra_offset
   logic [4:0]  pair_dsym;
   logic [15:0] distance;
   logic [15:0] distance_start;       // the distance without its extra bits
@@ -567,7 +610,13 @@ module decode_core
       extra_offset = entry[25:21];
       extra_bits = entry[20:17];
     end
-    extra_value = 13'(aligned[31:0] >> extra_offset) & 13'((14'd1 << extra_bits) - 14'd1);
+  end
+
+  decode_shift #(.WIDTH(13)) extra_shift (.data(aligned[43:0]), .shift(extra_offset), .result(extra_field));
+
+  always_comb begin
+    // the mask is a compare a bit, not a subtraction
+    for (int i = 0; i < 13; i++) extra_value[i] = extra_field[i] && 4'(i) < extra_bits;
     length = entry[16:8] + 9'(extra_value);
     distance_start = dist_format ? 16'(entry[30:16]) + 16'd1 : distance_base(pair_dsym);
     distance = distance_start + 16'(extra_value);
@@ -706,7 +755,6 @@ module decode_core
         end
       end
       S_STORED_ALIGN: hungry = !stored_go;
-      S_STORED_LENGTH: hungry = direct == 0 && !avail_32;
       S_STORED_COPY: hungry = direct == 0 && avail[7:3] == 0;
       S_TRAILER_BYTES: hungry = direct == 0 && !avail_32;
       default: ;
@@ -811,15 +859,17 @@ module decode_core
 
     // cl_bits follows the window, a symbol on when one commits
     if (cl_go) begin
-      cl_bits <= 14'(window >> cl_need);
+      cl_bits <= cl_bits_next;
       cl_valid <= (avail >= 8'd28 || (!cl_spare[7] && cl_spare >= 8'(cl_need))) ? 4'd14 : 4'(avail - 8'(cl_need));
     end else begin
-      cl_bits <= window[13:0];
+      cl_bits <= cl_bits_next;
       cl_valid <= (avail >= 8'd14) ? 4'd14 : avail[3:0];
     end
 
     header_failed <= header_step && header_ok && header_bad;
-    stored_failed <= state == S_STORED_LENGTH && direct != 0 && !stored_ok;
+    stored_failed <= state == S_STORED_LENGTH && !stored_ok_q;
+    stored_length_q <= stored_length;
+    stored_ok_q <= stored_ok;
     header_code <= (window[2:1] == 2'd3) ? ERR_BAD_BLOCK_TYPE : ERR_TOO_MANY_SYMBOLS;
     if (header_step && header_ok && !header_bad) begin
       final_block <= window[0];
@@ -849,6 +899,7 @@ module decode_core
     case (state)
       S_CL_LENGTHS:
         if (cl_bulk_go) begin
+          cl_rest <= (cl_lengths_bits[6:5] != 0) ? 5'(cl_lengths_bits - 7'd31) : 5'd0;
           for (int i = 0; i < 19; i++)
             cl_length[CL_ORDER[i]] <= (5'(i) < cl_codes) ? cl_bulk[3*i +: 3] : 3'd0;
           cl_step <= '0;
@@ -857,6 +908,7 @@ module decode_core
 
       S_CL_BUILD: begin
         cl_step <= cl_step + 4'd1;
+        cl_rest <= '0;
         cl_of_length <= cl_of_next;
         cl_rank <= cl_rank_next;
         cl_length_count <= cl_count_next;
@@ -912,12 +964,13 @@ module decode_core
       // read in the cycle after it, as the model counts the two.
       S_STORED_ALIGN: if (stored_go) state <= S_STORED_LENGTH;
 
-      S_STORED_LENGTH:
-        if (direct != 0) begin
-          stored_left <= stored_length;
-          if (stored_length == 0 && stored_ok) state <= final_block ? S_END : S_HEADER;
-          else state <= S_STORED_COPY;
-        end
+      // The alignment cycle saw LEN and NLEN in the window, so this one
+      // always takes them.
+      S_STORED_LENGTH: begin
+        stored_left <= stored_length_q;
+        if (stored_length_q == 0 && stored_ok_q) state <= final_block ? S_END : S_HEADER;
+        else state <= S_STORED_COPY;
+      end
 
       S_STORED_COPY:
         if (direct != 0) begin
@@ -995,7 +1048,14 @@ module decode_core
 `ifndef SYNTHESIS
   // consume joins shift and direct without an adder
   always_ff @(posedge clk)
-    if (!rst && direct != 0) assert (shift < 7'd8) else $error("direct bytes with a shift of %0d", shift);
+    if (!rst && direct != 0) assert (shift < 5'd8) else $error("direct bytes with a shift of %0d", shift);
+  // avail_32 stands for four whole buffer bytes after the alignment bits
+  always_ff @(posedge clk)
+    if (!rst && (state == S_STORED_ALIGN || state == S_END || state == S_TRAILER)) begin
+      assert (direct == 0) else $error("byte step running in state %0d", state);
+      assert (avail_32 == (buffer_count >= 5'd4 + 5'(step[6:3]) + 5'(step[2:0] != 3'd0)))
+        else $error("avail_32 differs from the buffer byte count");
+    end
 `endif
 
   assign done = state == S_DONE;
