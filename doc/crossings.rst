@@ -18,9 +18,10 @@ We use four methods, each from its own module:
 * **Event count** (``cdc_event``): the source counts pulses in a 4-bit gray
   code, which crosses through two flip-flops, and the destination replays one
   pulse per step. Up to 15 events can be in flight.
-* **Gray FIFO** (``cdc_fifo``, ``sdram_fifo``): pointers cross in gray code
-  through two flip-flops and the data stays in the memory until the pointer
-  that covers it has crossed.
+* **Gray FIFO** (``cdc_fifo``): pointers cross in gray code through two
+  flip-flops and the data stays in the memory until the pointer that covers
+  it has crossed. Either side's reset passes a reset sync into both sides,
+  and each port waits for the far side's release through a level sync.
 
 The bound is the largest routed delay, from the launching flip-flop to the
 first flip-flop of the destination, that the method tolerates. For a gray
@@ -153,6 +154,16 @@ Clocks and resets
      - ``SOFT_RESET`` bits, edge clock ready flags, framing restart
      - reset sync
      - none
+   * - core request
+     - mgmt
+     - a core reset seen, a flag set by the reset request (in ``reset_ctrl``)
+     - asynchronous set, level sync
+     - none
+   * - mgmt
+     - core
+     - count of core resets to ``core_epoch`` (in ``reset_ctrl``), 8 bits
+     - level sync of a gray count
+     - 11.1 ns
    * - mgmt
      - rx_edge, tx_edge
      - ``ECLKSYNCB`` stop and the ``CLKDIVF``, ``IDDRX2F`` and ``ODDRX2F``

@@ -2,7 +2,8 @@
 module dispatch_ctrl
   import core_pkg::*;
 #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 4,
+  parameter bit CONTEXT = 1'b0   // variant B binds through the context manager
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -44,7 +45,25 @@ module dispatch_ctrl
   output logic                    unbind_ready,
   input  logic [1:0]              unbind_engine,
 
-  output logic [8:0]              open_jobs
+  output logic [8:0]              open_jobs,
+
+  // CONTEXT MANAGER (variant B)
+  input  logic [ENGINES-1:0]      engine_idle,      // engine and its job slots empty
+  input  logic [ENGINES-1:0]      swap_busy,
+  input  logic                    save_done,
+  output logic [ENGINES-1:0]      clear_broken,
+  output logic                    ctx_bind_valid,
+  input  logic                    ctx_bind_ready,
+  output logic [7:0]              ctx_bind_stream,
+  output logic [1:0]              ctx_bind_engine,
+  output logic                    ctx_bind_start,
+  output logic                    ctx_bind_evict,
+  output logic [7:0]              ctx_bind_evict_stream,
+  output logic                    ctx_bind_evict_failed,
+  input  logic [1:0]              ctx_bind_answer,
+  output logic                    ctx_release_valid,
+  input  logic                    ctx_release_ready,
+  output logic [7:0]              ctx_release_stream
 );
 
   import hi_pkg::*;
@@ -133,7 +152,7 @@ module dispatch_ctrl
   // QUEUES
   logic       bind_push, bind_pop, bind_empty;
   logic [7:0] bind_push_stream, bind_head;
-  logic [8:0] bind_count;
+  logic [8:0] bind_count, unused_bind_free;
   logic       end_push, end_pop, end_empty;
   // Queue pushes are registered, so an operation's decision never drives a
   // queue's write port directly. Nothing reads a queue in the next cycle.
@@ -141,16 +160,16 @@ module dispatch_ctrl
   logic [7:0] bind_push_stream_q;
   logic [11:0] end_push_data_q;
   logic [11:0] end_push_data;    // tag and ending
-  logic       dup_push, dup_pop, dup_empty, dup_full;
+  logic       dup_push, dup_pop, dup_empty, dup_ready;
   logic [75:0] dup_head;
-  logic        unused_bind_full;
-  logic [2:0]  unused_dup_count;
+  logic        unused_bind_ready, unused_bind_valid, unused_dup_valid;
+  logic [2:0]  unused_dup_count, unused_dup_free;
 
-  core_fifo #(.WIDTH(8), .DEPTH(256)) bind_queue (
+  hi_fifo #(.WIDTH(8), .DEPTH(256), .AHEAD(1'b1), .STYLE("distributed")) bind_queue (
     .clk, .rst, .clear(1'b0),
-    .push(bind_push_q), .push_data(bind_push_stream_q),
-    .pop(bind_pop), .pop_data(bind_head),
-    .empty(bind_empty), .full(unused_bind_full), .count(bind_count)
+    .in_valid(bind_push_q), .in_ready(unused_bind_ready), .in_data(bind_push_stream_q),
+    .out_valid(unused_bind_valid), .out_ready(bind_pop), .out_data(bind_head),
+    .empty(bind_empty), .ram_count(bind_count), .ram_free(unused_bind_free)
   );
 
   // JOBS ENDED WITHOUT AN ENGINE
@@ -170,11 +189,11 @@ module dispatch_ctrl
   endfunction
 
   // A duplicate tag keeps the open job's descriptor, so the answer carries its own.
-  core_fifo #(.WIDTH(76), .DEPTH(4)) dup_queue (
+  hi_fifo #(.WIDTH(76), .DEPTH(4), .AHEAD(1'b1), .STYLE("distributed")) dup_queue (
     .clk, .rst, .clear(1'b0),
-    .push(dup_push), .push_data({desc_tag, new_desc}),
-    .pop(dup_pop), .pop_data(dup_head),
-    .empty(dup_empty), .full(dup_full), .count(unused_dup_count)
+    .in_valid(dup_push), .in_ready(dup_ready), .in_data({desc_tag, new_desc}),
+    .out_valid(unused_dup_valid), .out_ready(dup_pop), .out_data(dup_head),
+    .empty(dup_empty), .ram_count(unused_dup_count), .ram_free(unused_dup_free)
   );
 
   // NEW DESCRIPTOR FIELDS
@@ -251,6 +270,8 @@ module dispatch_ctrl
   logic        end_unbind_q;
   logic [1:0]  end_engine_q;
   job_desc_t   move_desc;
+  logic        bind_requested;
+  logic [7:0]  bind_wait;
 
   // Head descriptor of POP and DRAIN, complete in step 5. Both words are
   // registered first because the block RAM output is slow.
@@ -263,6 +284,13 @@ module dispatch_ctrl
   logic [1:0]  hit_engine;
   logic        free_found, pop_found;
   logic [1:0]  free_engine, pop_engine;
+  logic        evict_found;
+  logic [1:0]  evict_engine;
+  logic [ENGINES-1:0] swapping;
+
+  // In variant B an engine that holds an idle stream may be given another
+  // stream, whose binding saves the held one first.
+  assign swapping = CONTEXT ? swap_busy : '0;
 
   always_comb begin
     hit        = '0;
@@ -275,9 +303,20 @@ module dispatch_ctrl
     free_found  = 1'b0;
     free_engine = '0;
     for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (!bound[e]) begin
+      if (!bound[e] && !swapping[e] && (!CONTEXT || engine_idle[e])) begin
         free_found  = 1'b1;
         free_engine = 2'(e);
+      end
+    end
+    evict_found  = 1'b0;
+    evict_engine = '0;
+    for (int k = ENGINES - 1; k >= 0; k--) begin
+      logic [1:0] e;
+      e = 2'((int'(pop_turn) + k) % ENGINES);
+      if (CONTEXT && bound[e] && !pending[e] && !pop_block[e] && !push_q[e] && engine_idle[e] &&
+          !swapping[e]) begin
+        evict_found  = 1'b1;
+        evict_engine = e;
       end
     end
     pop_found  = 1'b0;
@@ -285,7 +324,7 @@ module dispatch_ctrl
     for (int k = ENGINES - 1; k >= 0; k--) begin
       logic [1:0] e;
       e = 2'((int'(pop_turn) + k) % ENGINES);
-      if (bound[e] && !pop_block[e] && pending[e] && can_take[e] && !push_q[e]) begin
+      if (bound[e] && !pop_block[e] && pending[e] && can_take[e] && !push_q[e] && !swapping[e]) begin
         pop_found  = 1'b1;
         pop_engine = e;
       end
@@ -297,8 +336,18 @@ module dispatch_ctrl
   // operation and step so that each memory has one write port.
   logic head_cut;
   logic drain_stop;
+  logic cut_seen;    // a loss that the sweep has not reached yet
+  logic pop_cut;
+  logic move_cut;    // a loss met the MOVE before its tag was swept
+
+  // A descriptor is accepted in step 2 of NEW (a duplicate tag) or step 3,
+  // as decided in the step before. A loss in step 2 itself still stops it.
+  logic desc_dup_q;     // step 2 of NEW will answer a duplicate tag
+  logic desc_taken_q;   // step 3 of NEW takes the descriptor
 
   assign head_cut   = state_q == TAG_CUT;
+  assign cut_seen   = cut || cut_pending;
+  assign pop_cut    = head_cut || cut_seen;
   assign drain_stop = op == OP_DRAIN && step == 3'd5 && !head_cut && head_desc.start;
 
   always_comb begin
@@ -309,8 +358,8 @@ module dispatch_ctrl
     bind_push = 1'b0; bind_push_stream = stream; bind_pop = 1'b0;
     end_push = 1'b0; end_push_data = '0; end_pop = 1'b0;
     dup_push = 1'b0; dup_pop = 1'b0;
-    push_now = 1'b0; set_broken = '0;
-    desc_ready = 1'b0; release_ready = 1'b0; unbind_ready = 1'b0;
+    push_now = 1'b0; set_broken = '0; clear_broken = '0;
+    desc_ready = (desc_dup_q && !cut) || desc_taken_q; release_ready = 1'b0; unbind_ready = 1'b0;
 
     case (op)
       OP_INIT: begin
@@ -330,11 +379,11 @@ module dispatch_ctrl
         release_ready = 1'b1;
       end
 
+      // A loss before the descriptor is taken drops it, and the ASIC sends it again.
       OP_NEW: begin
-        if (step == 3'd2) begin
+        if (step == 3'd2 && !cut_seen) begin
           if (state_q != TAG_FREE) begin
-            dup_push   = !dup_full;
-            desc_ready = 1'b1;
+            dup_push   = dup_ready;
           end else begin
             tag_we     = 1'b1;
             tag_waddr  = desc_tag;
@@ -346,7 +395,7 @@ module dispatch_ctrl
               tag_wdata     = TAG_ACTIVE;
               end_push      = 1'b1;
               end_push_data = {desc_tag, ending(END_BAD_DESCRIPTOR, 1'b0, 2'd0)};
-            end else if (hit_q || row_q.waiting || row_q.nonempty || new_desc.start) begin
+            end else if (hit_q || row_q.waiting || row_q.nonempty || new_desc.start || CONTEXT) begin
               tag_wdata = TAG_WAITING;
               row_we    = 1'b1;
               row_waddr = new_desc.stream;
@@ -373,7 +422,6 @@ module dispatch_ctrl
           word_we    = 1'b1;
           word_waddr = {desc_tag, 1'b1};
           word_wdata = {end_push_q ? end_push_data_q[3:0] : 4'd0, new_desc.out_limit};
-          desc_ready = 1'b1;
         end
       end
 
@@ -403,11 +451,11 @@ module dispatch_ctrl
               end_push      = 1'b1;
               end_push_data = {tag, ending(head_cut ? END_LINK_ERROR : END_STREAM_FAILED, 1'b0,
                                            2'd0)};
-            end else if (head_cut || (broken_q && !head_desc.start)) begin
+            end else if (pop_cut || (broken_q && !head_desc.start)) begin
               end_push      = 1'b1;
-              end_push_data = {tag, ending(head_cut ? END_LINK_ERROR : END_STREAM_FAILED,
+              end_push_data = {tag, ending(pop_cut ? END_LINK_ERROR : END_STREAM_FAILED,
                                            head_desc.finish, engine)};
-              set_broken[engine] = head_cut;
+              set_broken[engine] = pop_cut;
             end else begin
               push_now = 1'b1;
             end
@@ -416,18 +464,47 @@ module dispatch_ctrl
       end
 
       OP_UNBIND: begin
-        if (step == 3'd2)
+        if (step == 3'd2 && (!CONTEXT || ctx_release_ready))
           unbind_ready = 1'b1;
       end
 
       OP_BIND: begin
         if (step == 3'd0)
           bind_pop = 1'b1;
-        if (step == 3'd2) begin
+        if (!CONTEXT && step == 3'd2) begin
           row_we = 1'b1;
           row_wdata.waiting = 1'b0;
           if (row_q.nonempty)
             set_broken[engine] = 1'b1;
+        end
+
+        // BINDING IN VARIANT B
+        // Step 2 reads the head job's first word for its start flag, the
+        // context manager answers in step 4. A restored stream is whole, so
+        // its engine's mark of a failed stream is cleared.
+        if (CONTEXT && step == 3'd2) begin
+          word_raddr = {row_q.head, 1'b0};
+          if (!row_q.nonempty) begin
+            row_we = 1'b1;
+            row_wdata.waiting = 1'b0;
+          end
+        end
+        if (CONTEXT && step == 3'd4 && ctx_bind_ready) begin
+          case (ctx_bind_answer)
+            context_pkg::BIND_TAKEN: begin
+              row_we = 1'b1;
+              row_wdata.waiting = 1'b0;
+              if (ctx_bind_start)
+                set_broken[engine] = 1'b1;
+              else
+                clear_broken[engine] = 1'b1;
+            end
+            context_pkg::BIND_WAIT: begin
+              bind_push        = 1'b1;
+              bind_push_stream = stream;
+            end
+            default: ;
+          endcase
         end
       end
 
@@ -443,10 +520,10 @@ module dispatch_ctrl
       default: ;
     endcase
 
-    // the ending goes into the second descriptor word, which POP and DRAIN
-    // do not write otherwise
-    if ((op == OP_POP || op == OP_DRAIN) && end_push) begin
-      word_we    = 1'b1;
+    // The ending goes into the second descriptor word, which POP and DRAIN
+    // do not write otherwise. Its address does not wait for the decision.
+    if (op == OP_POP || op == OP_DRAIN) begin
+      word_we    = end_push;
       word_waddr = {tag, 1'b1};
       word_wdata = {end_push_data[3:0], word1_q};
     end
@@ -472,6 +549,13 @@ module dispatch_ctrl
   end
 
   assign push_valid = push_q;
+
+  // CONTEXT MANAGER REQUESTS
+  // A request drops in the cycle of its answer, so the manager never sees
+  // it twice.
+  assign ctx_bind_valid     = bind_requested && !ctx_bind_ready;
+  assign ctx_release_valid  = CONTEXT && op == OP_UNBIND && step == 3'd2 && !ctx_release_ready;
+  assign ctx_release_stream = stream;
   assign busy      = !init_done || op == OP_CUT || cut_pending;
 
   // SEQUENCER
@@ -490,13 +574,31 @@ module dispatch_ctrl
       pop_turn     <= '0;
       open_jobs    <= '0;
       end_valid    <= 1'b0;
+      move_cut     <= 1'b0;
       cut_mark     <= 1'b0;
+      desc_dup_q   <= 1'b0;
+      desc_taken_q <= 1'b0;
       engine       <= '0;
       stream       <= '0;
       tag          <= '0;
+      bind_requested <= 1'b0;
+      bind_wait    <= '0;
     end else begin
       if (cut)
         cut_pending <= 1'b1;
+      if (cut)
+        move_cut <= 1'b1;
+      else if (op == OP_MOVE && step == 3'd0)
+        move_cut <= 1'b0;
+      desc_dup_q   <= op == OP_NEW && step == 3'd1 && tag_rdata != TAG_FREE && !cut_seen;
+      desc_taken_q <= op == OP_NEW && step == 3'd2 && state_q == TAG_FREE && !cut_seen;
+
+      // A stream that waits for its save is tried again after 256 cycles, or
+      // at once when a save completes.
+      if (save_done)
+        bind_wait <= '0;
+      else if (bind_wait != 8'd0)
+        bind_wait <= bind_wait - 1'b1;
 
       case (op)
         OP_IDLE: begin
@@ -521,9 +623,12 @@ module dispatch_ctrl
             engine <= unbind_engine;
           end else if (desc_valid && release_settled) begin
             op <= OP_NEW;
-          end else if (!bind_empty && free_found) begin
+          end else if (!bind_empty && free_found && !CONTEXT) begin
             op     <= OP_BIND;
             engine <= free_engine;
+          end else if (!bind_empty && (free_found || evict_found) && CONTEXT && bind_wait == 8'd0) begin
+            op     <= OP_BIND;
+            engine <= free_found ? free_engine : evict_engine;
           end else if (pop_found) begin
             op       <= OP_POP;
             engine   <= pop_engine;
@@ -546,7 +651,7 @@ module dispatch_ctrl
           index     <= index + 1'b1;
           tag_raddr <= index + 1'b1;
           cut_addr <= index;
-          cut_mark <= step == 3'd0 && tag_rdata == TAG_WAITING;
+          cut_mark <= step == 3'd0 && tag_rdata != TAG_FREE;
           if (index == 8'd255)
             step <= 3'd1;
           if (step == 3'd1) begin
@@ -574,7 +679,7 @@ module dispatch_ctrl
             new_bad_q    <= new_bad;
           end
           if (step == 3'd2) begin
-            if (state_q != TAG_FREE) begin
+            if (state_q != TAG_FREE || cut_seen) begin
               op <= OP_IDLE;
             end else begin
               open_jobs <= open_jobs + 1'b1;
@@ -643,10 +748,14 @@ module dispatch_ctrl
             pending[engine]   <= 1'b0;
           end
           if (step == 3'd2) begin
-            op <= OP_IDLE;
-            if (row_q.nonempty) begin
-              drain_valid  <= 1'b1;
-              drain_stream <= stream;
+            if (CONTEXT && !ctx_release_ready) begin
+              step <= step;
+            end else begin
+              op <= OP_IDLE;
+              if (row_q.nonempty) begin
+                drain_valid  <= 1'b1;
+                drain_stream <= stream;
+              end
             end
           end
         end
@@ -657,13 +766,46 @@ module dispatch_ctrl
             stream <= bind_head;
           if (step == 3'd1)
             row_q <= row_rdata;
-          if (step == 3'd2) begin
+          if (step == 3'd2 && !CONTEXT) begin
             op <= OP_IDLE;
             if (row_q.nonempty) begin
               bound[engine]        <= 1'b1;
               bound_stream[engine] <= stream;
               pending[engine]      <= 1'b1;
               pop_block[engine]    <= 1'b0;
+            end
+          end
+
+          // variant B asks the context manager
+          if (step == 3'd2 && CONTEXT && !row_q.nonempty)
+            op <= OP_IDLE;
+          if (step == 3'd3 && CONTEXT) begin
+            bind_requested        <= 1'b1;
+            ctx_bind_stream       <= stream;
+            ctx_bind_engine       <= engine;
+            ctx_bind_start        <= word_rdata[24];
+            ctx_bind_evict        <= bound[engine];
+            ctx_bind_evict_stream <= bound_stream[engine];
+            ctx_bind_evict_failed <= broken[engine];
+          end
+          if (step == 3'd4 && CONTEXT) begin
+            step <= step;
+            if (ctx_bind_ready) begin
+              bind_requested <= 1'b0;
+              op             <= OP_IDLE;
+              case (ctx_bind_answer)
+                context_pkg::BIND_TAKEN: begin
+                  bound[engine]        <= 1'b1;
+                  bound_stream[engine] <= stream;
+                  pending[engine]      <= 1'b1;
+                  pop_block[engine]    <= 1'b0;
+                end
+                context_pkg::BIND_DRAIN: begin
+                  drain_valid  <= 1'b1;
+                  drain_stream <= stream;
+                end
+                default: bind_wait <= 8'd255;
+              endcase
             end
           end
         end
@@ -673,7 +815,8 @@ module dispatch_ctrl
           if (step == 3'd0) begin
             end_from_dup <= end_empty;
             if (!end_empty) begin
-              tag <= end_first;
+              tag       <= end_first;
+              tag_raddr <= end_first;
             end else begin
               tag          <= dup_head[75:68];
               end_code     <= END_BAD_DESCRIPTOR;
@@ -684,6 +827,7 @@ module dispatch_ctrl
           end
           if (step == 3'd2) begin
             word0_q <= word_rdata;
+            state_q <= tag_rdata;
           end
           if (step == 3'd3) begin
             if (!end_from_dup) begin
@@ -691,9 +835,9 @@ module dispatch_ctrl
               end_unbind_q <= word_rdata[35];
               end_engine_q <= word_rdata[33:32];
               if (word_rdata[35])
-                end_code <= word_rdata[34] ? END_LINK_ERROR : END_STREAM_FAILED;
+                end_code <= word_rdata[34] || head_cut ? END_LINK_ERROR : END_STREAM_FAILED;
               else
-                end_code <= word_rdata[33:32];
+                end_code <= head_cut ? END_LINK_ERROR : word_rdata[33:32];
             end
             end_valid <= 1'b1;
           end
@@ -718,18 +862,24 @@ module dispatch_ctrl
 `endif
 
   // END RECORD
+  // The status store covers a record that it takes in the cycle of the loss,
+  // and move_cut every later one.
   logic [7:0] end_error;
+  logic       end_link;
+
+  assign end_link = end_code == END_LINK_ERROR || (move_cut && !end_from_dup);
 
   always_comb begin
     case (end_code)
       END_STREAM_FAILED: end_error = ERR_STREAM_FAILED;
-      END_LINK_ERROR:    end_error = ERR_LINK_ERROR;
       default:           end_error = ERR_BAD_DESCRIPTOR;
     endcase
+    if (end_link)
+      end_error = ERR_LINK_ERROR;
   end
 
   assign end_record  = make_record(tag, move_desc, ENGINE_NONE, end_error, 1'b0,
-                                   end_code != END_BAD_DESCRIPTOR, '0, '0, '0, '0);
+                                   end_code != END_BAD_DESCRIPTOR || end_link, '0, '0, '0, '0);
   assign end_release = !end_from_dup;
   assign end_unbind  = end_unbind_q;
   assign end_engine  = end_engine_q;

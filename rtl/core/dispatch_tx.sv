@@ -45,6 +45,7 @@ module dispatch_tx #(
   input  logic                      resync_wait,
   input  logic                      sweep_busy,
   input  logic [15:0]               expected,
+  input  logic [15:0]               acknowledge,
   input  logic [15:0]               next_seq,
   input  logic                      data_credit_ok,
   input  logic                      ack_req,
@@ -85,8 +86,14 @@ module dispatch_tx #(
 
   // Round robin as a masked first-one search, with a one-hot grant that
   // drives the row multiplexer directly, so the choice is two levels deep.
+  // The search is written out bit by bit, as a subtraction maps to a ripple.
   function automatic logic [ENGINES-1:0] first_one(input logic [ENGINES-1:0] bits);
-    first_one = bits & ~(bits - 1'b1);
+    logic seen;
+    seen = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      first_one[e] = bits[e] && !seen;
+      seen         = seen || bits[e];
+    end
   endfunction
 
   always_comb begin
@@ -115,8 +122,9 @@ module dispatch_tx #(
     end
   end
 
+  // a row is granted whenever one is offered
   always_ff @(posedge clk) begin
-    write_valid <= |write_grant && !rst;
+    write_valid <= |row_valid && !rst;
     write_addr  <= grant_addr;
     write_data  <= grant_data;
   end
@@ -130,8 +138,9 @@ module dispatch_tx #(
   always_ff @(posedge clk) begin
     if (rst)
       write_after <= '0;
-    else if (|write_grant)
-      write_after <= ~((write_grant << 1) - 1'b1);
+    else if (|row_valid)
+      for (int e = 0; e < ENGINES; e++)
+        write_after[e] <= |(write_grant & ENGINES'((1 << e) - 1));
   end
 
   // BEAT QUEUE
@@ -139,14 +148,14 @@ module dispatch_tx #(
   // counted as sent only once it has left the core.
   logic         beat_push, beat_pop, beat_empty;
   logic [135:0] beat_in, beat_head;
-  logic [$clog2(BEAT_DEPTH):0] beat_count;
-  logic         unused_beat_full;
+  logic [$clog2(BEAT_DEPTH):0] beat_count, unused_beat_free;
+  logic         unused_beat_ready, unused_beat_valid;
 
-  core_fifo #(.WIDTH(136), .DEPTH(BEAT_DEPTH)) beats (
+  hi_fifo #(.WIDTH(136), .DEPTH(BEAT_DEPTH), .AHEAD(1'b1), .STYLE("distributed")) beats (
     .clk, .rst, .clear(tx_abort),
-    .push(beat_push), .push_data(beat_in),
-    .pop(beat_pop), .pop_data(beat_head),
-    .empty(beat_empty), .full(unused_beat_full), .count(beat_count)
+    .in_valid(beat_push), .in_ready(unused_beat_ready), .in_data(beat_in),
+    .out_valid(unused_beat_valid), .out_ready(beat_pop), .out_data(beat_head),
+    .empty(beat_empty), .ram_count(beat_count), .ram_free(unused_beat_free)
   );
 
   assign out_valid    = !beat_empty;
@@ -209,7 +218,7 @@ module dispatch_tx #(
   logic        beat_room;
   logic        candidate, candidate_discard;
   logic [1:0]  candidate_index;
-  logic        start_ctrl, start_ack, start_status, start_credit, start_data, drop_data;
+  logic        start_ctrl, start_ack, start_status, start_credit, start_data;
   logic        choose;
   logic [191:0] status_q;
   logic [7:0]  status_tag_q;
@@ -256,13 +265,15 @@ module dispatch_tx #(
                         status_valid && !sweep_busy;
   assign start_credit = can_start && !start_ctrl && !start_ack && !start_status && link_up &&
                         !resync_wait && credit_req;
-  assign drop_data    = can_start && !start_ctrl && !start_ack && !start_status && !start_credit &&
-                        link_up && !resync_wait && !sweep_busy && candidate && candidate_discard;
   assign start_data   = can_start && !start_ctrl && !start_ack && !start_status && !start_credit &&
                         link_up && !resync_wait && !sweep_busy && candidate && !candidate_discard &&
                         data_credit_ok;
-  assign choose       = start_ctrl || start_ack || start_status || start_credit || start_data ||
-                        drop_data;
+  // any start above, or the drop of a discarded frame, written without the priorities
+  assign choose       = can_start && ((ctrl_req && !ctrl_in_flight) ||
+                                      (link_up && (ack_req || nak_req ||
+                                                   (!resync_wait && (credit_req ||
+                                                    (!sweep_busy && (status_valid ||
+                                                     (candidate && (candidate_discard || data_credit_ok)))))))));
 
   // The engine for the next DATA frame is chosen a cycle ahead, and never in
   // the cycle after a frame was taken, when its engine's count is stale.
@@ -283,6 +294,7 @@ module dispatch_tx #(
   logic [7:0]  h_tag;
   logic [15:0] h_length;
   logic [63:0] header;
+  logic [15:0] ack_field;
 
   assign header_go      = build == B_HEADER && kind != K_DROP && !tx_abort;
   assign sequenced_kind = kind == K_STATUS || kind == K_DATA;
@@ -312,16 +324,20 @@ module dispatch_tx #(
       end
       default: ;
     endcase
-    header = {expected, h_length, sequenced_kind ? next_seq : 16'd0, h_tag, 2'b00, link_up,
+    header = {ack_field, h_length, sequenced_kind ? next_seq : 16'd0, h_tag, 2'b00, link_up,
               kind == K_ACK && nak_q, h_type};
   end
+
+  // A nak asks for a replay from the expected number, which a RESYNC may
+  // have moved past the acknowledge.
+  assign ack_field = kind == K_ACK && nak_q ? expected : acknowledge;
 
   assign tx_header      = header_go;
   assign tx_sequenced   = header_go && sequenced_kind;
   assign tx_data        = header_go && kind == K_DATA;
   assign tx_ack_carried = header_go && link_up;
   assign tx_nak_carried = header_go && kind == K_ACK && nak_q;
-  assign tx_ack_field   = expected;
+  assign tx_ack_field   = ack_field;
   assign status_taken   = header_go && kind == K_STATUS;
   assign status_seq     = next_seq;
   assign frame_sent     = header_go && kind == K_DATA;

@@ -7,6 +7,7 @@ module hi_core #(
 ) (
   input  logic         core_clk,
   input  logic         core_rst,
+  input  logic [7:0]   core_epoch,
 
   // INBOUND FRAMES
   input  logic         rxf_valid,
@@ -64,6 +65,7 @@ module hi_core #(
   import core_pkg::*;
 
   localparam int ENGINES = VARIANT == hi_pkg::VARIANT_A ? 4 : 3;
+  localparam bit CONTEXT = VARIANT == hi_pkg::VARIANT_B;
 
   logic clk;
   assign clk = core_clk;
@@ -91,49 +93,41 @@ module hi_core #(
   end
 
   // PORT REGISTERS
-  logic        rx_up_q, rx_up_qq, rx_lost_q, rx_crc_error_q;
+  logic        rx_up_q, rx_crc_error_q;
   logic        tx_up_q, tx_retain_lost_q;
   logic        reg_req_q, reg_write_q;
   logic [15:0] reg_addr_q;
   logic [31:0] reg_wdata_q;
-  logic        ctx_inputs_q;
+  logic [7:0]  epoch_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_up_q          <= 1'b0;
-      rx_up_qq         <= 1'b0;
-      rx_lost_q        <= 1'b0;
       rx_crc_error_q   <= 1'b0;
       tx_up_q          <= 1'b0;
       tx_retain_lost_q <= 1'b0;
     end else begin
       rx_up_q          <= rx_up;
-      rx_up_qq         <= rx_up_q;
-      rx_lost_q        <= rx_lost;
       rx_crc_error_q   <= rx_crc_error;
       tx_up_q          <= tx_up;
       tx_retain_lost_q <= tx_retain_lost;
     end
+    epoch_q      <= core_epoch;
     reg_req_q    <= reg_req && !core_rst;
     reg_write_q  <= reg_write;
     reg_addr_q   <= reg_addr;
     reg_wdata_q  <= reg_wdata;
-    ctx_inputs_q <= ctx_cmd_ready ^ ctx_wr_ready ^ ctx_rd_valid ^ (^ctx_rd_data) ^ ctx_lost;
   end
 
-  // The context path is not built yet, so its ports stay idle in both variants.
-  always_ff @(posedge clk) begin
-    ctx_cmd_valid <= 1'b0;
-    ctx_cmd_write <= 1'b0;
-    ctx_cmd_addr  <= '0;
-    ctx_cmd_beats <= '0;
-    ctx_wr_valid  <= 1'b0;
-    ctx_wr_data   <= '0;
-    ctx_rd_ready  <= 1'b0;
-  end
-
+  // The loss pulse is registered straight from the ports, a cycle after
+  // rx_lost or the fall of rx_up, because it fans out to every unit.
   logic cut;
-  assign cut = rx_lost_q || (rx_up_qq && !rx_up_q);
+
+  always_ff @(posedge clk)
+    if (rst)
+      cut <= 1'b0;
+    else
+      cut <= rx_lost || (rx_up_q && !rx_up);
 
   // INBOUND SLICE
   logic        rx_valid, rx_ready, rx_first, rx_last;
@@ -162,8 +156,8 @@ module hi_core #(
   logic [15:0] tx_ack_field;
   logic        tx_ctrl_done;
   logic [7:0]  tx_ctrl_op;
-  logic [15:0] expected, next_seq, last_ack;
-  logic        link_up, data_credit_ok, resync_wait;
+  logic [15:0] expected, acknowledge, next_seq, last_ack;
+  logic        link_up, data_credit_ok, resync_wait, release_settled;
   logic        ack_req, nak_req, ctrl_req;
   logic [7:0]  ctrl_req_op, ctrl_req_byte1;
   logic [15:0] ctrl_req_arg;
@@ -173,7 +167,7 @@ module hi_core #(
   link_seq #(
     .ACK_CYCLES(ACK_CYCLES), .REPLAY_CYCLES(REPLAY_CYCLES)
   ) sequencing (
-    .clk, .rst,
+    .clk, .rst, .epoch(epoch_q),
     .hdr_valid, .hdr_ack_valid, .hdr_nak, .hdr_ack,
     .frame_taken, .frame_bytes, .frame_gap,
     .crc_error(rx_crc_error_q),
@@ -181,8 +175,8 @@ module hi_core #(
     .ctrl_valid, .ctrl_op, .ctrl_arg,
     .tx_header, .tx_sequenced, .tx_data, .tx_ack_carried, .tx_nak_carried, .tx_ack_field,
     .tx_ctrl_done, .tx_ctrl_op,
-    .tx_retain_lost(tx_retain_lost_q),
-    .expected, .next_seq, .last_ack, .link_up, .data_credit_ok, .resync_wait,
+    .tx_retain_lost(tx_retain_lost_q), .release_settled,
+    .expected, .acknowledge, .next_seq, .last_ack, .link_up, .data_credit_ok, .resync_wait,
     .ack_req, .nak_req, .ctrl_req, .ctrl_req_op, .ctrl_req_byte1, .ctrl_req_arg,
     .tx_replay_valid, .tx_replay_seq, .tx_release_seq,
     .flush, .retain_event(void_event), .void_first, .void_end
@@ -221,14 +215,23 @@ module hi_core #(
   logic                     store_room, end_valid, end_ready, end_release, end_unbind;
   logic [255:0]             end_record;
   logic [1:0]               end_engine;
-  logic                     release_valid, release_ready, release_settled;
+  logic                     release_valid, release_ready;
   logic [7:0]               release_tag;
   logic                     unbind_valid, unbind_ready;
   logic [1:0]               unbind_engine;
   logic [8:0]               open_jobs;
   logic                     unused_control_busy;
 
-  dispatch_ctrl #(.ENGINES(ENGINES)) control (
+  // context manager requests, variant B
+  logic [ENGINES-1:0]       engine_idle, swap_busy, clear_broken;
+  logic                     save_done;
+  logic                     bind_valid, bind_ready, bind_start, bind_evict, bind_evict_failed;
+  logic [7:0]               bind_stream, bind_evict_stream;
+  logic [1:0]               bind_engine, bind_answer;
+  logic                     ctx_release_valid, ctx_release_ready;
+  logic [7:0]               ctx_release_stream;
+
+  dispatch_ctrl #(.ENGINES(ENGINES), .CONTEXT(CONTEXT)) control (
     .clk, .rst(job_rst), .busy(unused_control_busy),
     .desc_valid, .desc_ready, .desc_tag, .desc_data, .desc_short, .release_settled,
     .cut,
@@ -236,7 +239,13 @@ module hi_core #(
     .store_room, .end_valid, .end_ready, .end_record, .end_release, .end_unbind, .end_engine,
     .release_valid, .release_ready, .release_tag,
     .unbind_valid, .unbind_ready, .unbind_engine,
-    .open_jobs
+    .open_jobs,
+    .engine_idle, .swap_busy, .save_done, .clear_broken,
+    .ctx_bind_valid(bind_valid), .ctx_bind_ready(bind_ready), .ctx_bind_stream(bind_stream),
+    .ctx_bind_engine(bind_engine), .ctx_bind_start(bind_start), .ctx_bind_evict(bind_evict),
+    .ctx_bind_evict_stream(bind_evict_stream), .ctx_bind_evict_failed(bind_evict_failed),
+    .ctx_bind_answer(bind_answer),
+    .ctx_release_valid, .ctx_release_ready, .ctx_release_stream
   );
 
   // ENGINES
@@ -256,10 +265,16 @@ module hi_core #(
   logic [ENGINES-1:0][255:0]  rec_data;
   logic [ENGINES-1:0][15:0]   rec_data_seq;
   logic [ENGINES-1:0]         sweep_hit;
+  logic [ENGINES-1:0]         cut_break;
   logic [ENGINES-1:0]         in_valid, in_ready, out_valid, out_ready, engine_busy;
   logic [ENGINES-1:0][3:0]    in_bytes;
   logic [ENGINES-1:0][4:0]    out_bytes;
   logic [ENGINES-1:0][31:0]   engine_state;
+  logic [ENGINES-1:0]         ctx_save, ctx_restore, ctx_poison, ctx_busy, ctx_failed;
+  logic [ENGINES-1:0][12:0]   ctx_window_beats;
+  logic [ENGINES-1:0]         ctx_out_valid, ctx_out_ready, ctx_in_valid, ctx_in_ready;
+  logic [ENGINES-1:0][63:0]   ctx_out_data;
+  logic [63:0]                ctx_in_data;
 
   for (genvar e = 0; e < ENGINES; e++) begin : lane
     logic         job_valid, job_ready, job_start, job_end;
@@ -279,14 +294,14 @@ module hi_core #(
     dispatch_engine #(.ENGINE_ID(e)) port (
       .clk, .rst(job_rst),
       .can_take(can_take[e]), .push_valid(push_valid[e]), .push_tag, .push_desc,
-      .set_broken(set_broken[e]), .broken(broken[e]),
+      .set_broken(set_broken[e]), .clear_broken(clear_broken[e]), .broken(broken[e]),
       .job_valid, .job_ready, .job_start, .job_end, .job_wrapper, .job_length, .job_out_limit,
       .route_open(route_open[e]), .route_tag(route_tag[e]),
       .beat_valid(beat_valid[e]), .beat_ready(beat_ready[e]), .beat_data, .beat_bytes, .beat_last,
       .in_valid(in_valid[e]), .in_ready(in_ready[e]), .in_data, .in_bytes(in_bytes[e]), .in_room,
       .credit_open(credit_open[e]), .credit_tag(credit_tag[e]),
       .credit_granted(credit_granted[e]), .credit_changed(credit_changed[e]),
-      .cut, .abort_valid, .abort_code,
+      .cut, .cut_break(cut_break[e]), .abort_valid, .abort_code,
       .out_valid(out_valid[e]), .out_ready(out_ready[e]), .out_data, .out_bytes(out_bytes[e]), .out_last,
       .row_valid(row_valid[e]), .row_ready(row_ready[e]), .row_addr(row_addr[e]), .row_data(row_data[e]),
       .frame_valid(frame_valid[e]), .frame_length(frame_length[e]), .frame_tag(frame_tag[e]),
@@ -299,14 +314,20 @@ module hi_core #(
       .queue_count
     );
 
-    engine #(.ENGINE_ID(e)) decoder (
+    engine #(.ENGINE_ID(e), .CONTEXT(CONTEXT)) decoder (
       .clk, .rst(job_rst),
       .job_valid, .job_ready, .job_start, .job_end, .job_wrapper, .job_length, .job_out_limit,
       .in_valid(in_valid[e]), .in_ready(in_ready[e]), .in_data, .in_bytes(in_bytes[e]), .in_room,
       .out_valid(out_valid[e]), .out_ready(out_ready[e]), .out_data, .out_bytes(out_bytes[e]), .out_last,
       .st_valid, .st_ready, .st,
-      .abort_valid, .abort_code, .busy(engine_busy[e])
+      .abort_valid, .abort_code, .busy(engine_busy[e]),
+      .ctx_save(ctx_save[e]), .ctx_restore(ctx_restore[e]), .ctx_poison(ctx_poison[e]),
+      .ctx_busy(ctx_busy[e]), .ctx_failed(ctx_failed[e]), .ctx_window_beats(ctx_window_beats[e]),
+      .ctx_out_valid(ctx_out_valid[e]), .ctx_out_ready(ctx_out_ready[e]), .ctx_out_data(ctx_out_data[e]),
+      .ctx_in_valid(ctx_in_valid[e]), .ctx_in_ready(ctx_in_ready[e]), .ctx_in_data
     );
+
+    assign engine_idle[e] = queue_count == 2'd0 && !engine_busy[e] && !ctx_busy[e];
 
     assign engine_state[e] = {16'd0, bound_stream[e], 2'd0, broken[e], credit_open[e],
                               queue_count, engine_busy[e], bound[e]};
@@ -330,6 +351,7 @@ module hi_core #(
     .status_valid, .status_tag, .status_data, .status_taken, .status_seq,
     .release_valid, .release_ready, .release_tag, .release_settled,
     .unbind_valid, .unbind_ready, .unbind_engine,
+    .cut, .cut_break,
     .void_event, .void_first, .void_end, .sweep_hit, .sweep_busy,
     .log_valid(log_push), .log_data(log_record),
     .job_done, .job_failed
@@ -363,7 +385,7 @@ module hi_core #(
     .credit_open, .credit_tag, .credit_granted, .credit_changed,
     .status_valid, .status_tag, .status_data, .status_taken, .status_seq,
     .tx_up(tx_up_q), .tx_abort(tx_retain_lost_q), .void_event, .link_up, .resync_wait, .sweep_busy,
-    .expected, .next_seq, .data_credit_ok,
+    .expected, .acknowledge, .next_seq, .data_credit_ok,
     .ack_req, .nak_req, .ctrl_req, .ctrl_op(ctrl_req_op), .ctrl_byte1(ctrl_req_byte1),
     .ctrl_arg(ctrl_req_arg),
     .tx_header, .tx_sequenced, .tx_data, .tx_ack_carried, .tx_nak_carried, .tx_ack_field,
@@ -389,18 +411,76 @@ module hi_core #(
 
   // The registers leave reset with core_rst itself, so that an access in the
   // first cycle after the reset is answered.
+  logic        stats_ack, ctx_reg_ack, ctx_range;
+  logic [31:0] stats_rdata, ctx_reg_rdata;
+
+  assign ctx_range = CONTEXT && reg_addr_q[15:8] == 8'h05;
+  assign reg_ack   = stats_ack || ctx_reg_ack;
+  assign reg_rdata = stats_rdata | ctx_reg_rdata;
+
   stats #(.ENGINES(ENGINES)) counters (
     .clk, .rst(core_rst),
-    .reg_req(reg_req_q), .reg_write(reg_write_q), .reg_addr(reg_addr_q),
-    .reg_ack, .reg_rdata, .irq,
+    .reg_req(reg_req_q && !ctx_range), .reg_write(reg_write_q), .reg_addr(reg_addr_q),
+    .reg_ack(stats_ack), .reg_rdata(stats_rdata), .irq,
     .job_done, .job_failed, .open_jobs,
     .bytes_in_valid(in_taken), .bytes_in(in_bytes),
     .bytes_out_valid(out_taken), .bytes_out(out_bytes),
     .engine_busy, .engine_state
   );
 
-  // registered but unused inputs
-  logic unused;
-  assign unused = ^reg_wdata_q ^ ctx_inputs_q;
+  // CONTEXT MANAGER
+  // Variant A keeps the context ports idle, and its engines have no context port.
+  if (CONTEXT) begin : g_context
+    context_mgr #(.ENGINES(ENGINES)) contexts (
+      .clk, .rst, .clear(job_rst),
+      .bind_valid, .bind_ready, .bind_stream, .bind_engine, .bind_start, .bind_evict,
+      .bind_evict_stream, .bind_evict_failed, .bind_answer,
+      .release_valid(ctx_release_valid), .release_ready(ctx_release_ready),
+      .release_stream(ctx_release_stream),
+      .swap_busy, .save_done,
+      .engine_save(ctx_save), .engine_restore(ctx_restore), .engine_poison(ctx_poison),
+      .engine_busy(ctx_busy), .engine_failed(ctx_failed), .engine_window_beats(ctx_window_beats),
+      .engine_out_valid(ctx_out_valid), .engine_out_ready(ctx_out_ready),
+      .engine_out_data(ctx_out_data),
+      .engine_in_valid(ctx_in_valid), .engine_in_ready(ctx_in_ready), .engine_in_data(ctx_in_data),
+      .ctx_cmd_valid, .ctx_cmd_ready, .ctx_cmd_write, .ctx_cmd_addr, .ctx_cmd_beats,
+      .ctx_wr_valid, .ctx_wr_ready, .ctx_wr_data,
+      .ctx_rd_valid, .ctx_rd_ready, .ctx_rd_data, .ctx_lost,
+      .reg_req(reg_req_q && ctx_range), .reg_write(reg_write_q), .reg_addr(reg_addr_q),
+      .reg_wdata(reg_wdata_q), .reg_ack(ctx_reg_ack), .reg_rdata(ctx_reg_rdata)
+    );
+  end else begin : g_no_context
+    assign bind_ready        = 1'b0;
+    assign bind_answer       = '0;
+    assign ctx_release_ready = 1'b0;
+    assign swap_busy         = '0;
+    assign save_done         = 1'b0;
+    assign ctx_save          = '0;
+    assign ctx_restore       = '0;
+    assign ctx_poison        = '0;
+    assign ctx_out_ready     = '0;
+    assign ctx_in_valid      = '0;
+    assign ctx_in_data       = '0;
+    assign ctx_reg_ack       = 1'b0;
+    assign ctx_reg_rdata     = '0;
+
+    always_ff @(posedge clk) begin
+      ctx_cmd_valid <= 1'b0;
+      ctx_cmd_write <= 1'b0;
+      ctx_cmd_addr  <= '0;
+      ctx_cmd_beats <= '0;
+      ctx_wr_valid  <= 1'b0;
+      ctx_wr_data   <= '0;
+      ctx_rd_ready  <= 1'b0;
+    end
+
+    logic unused_context;
+    assign unused_context = bind_valid ^ bind_start ^ bind_evict ^ bind_evict_failed ^ (^bind_stream) ^
+                            (^bind_evict_stream) ^ (^bind_engine) ^ ctx_release_valid ^
+                            (^ctx_release_stream) ^ (^engine_idle) ^ (^ctx_busy) ^ (^ctx_failed) ^
+                            (^ctx_window_beats) ^ (^ctx_out_valid) ^ (^ctx_out_data) ^ (^ctx_in_ready) ^
+                            ctx_cmd_ready ^ ctx_wr_ready ^ ctx_rd_valid ^ (^ctx_rd_data) ^ ctx_lost ^
+                            (^reg_wdata_q);
+  end
 
 endmodule

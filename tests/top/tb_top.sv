@@ -31,8 +31,18 @@ module tb_top #(
   output logic        rx_rst_out,
   output logic        tx_rst_out,
   output logic [3:0]  bridge_request,     // core, sdram, rx, tx
+  output logic [2:0]  link_state,         // forwarded clock up, receiver locked, transmitter sending frames
   output int          sdram_errors,
-  output logic [127:0] copier_held        // per engine, core cycles a copier waited on framing
+  output logic [127:0] copier_held,       // per engine, core cycles a copier waited on framing
+  output int          loss_count,         // cycles in which a loss reached the core
+  output logic [255:0] loss_jobs,         // tags of jobs open in the core at a loss
+
+  // CONTEXT EVENTS OF VARIANT B
+  // A count of each kind and the {engine, stream} of the latest one.
+  output int          save_starts, save_dones, restore_starts, restore_dones,
+  output logic [15:0] save_start_last, save_done_last, restore_start_last, restore_done_last,
+  output int          pending_distance_loads,  // restores into a pending distance lookup
+  output logic [15:0] loaded_blocks            // block states seen by restores, one bit each
 );
 
   // OSCILLATOR
@@ -63,6 +73,7 @@ module tb_top #(
   assign rx_rst_out    = dut.shell.rx_rst;
   assign tx_rst_out    = dut.shell.tx_rst;
   assign bridge_request = dut.shell.dom_req;
+  assign link_state     = {dut.shell.sending, dut.shell.rx_locked, dut.shell.rx_clock_up};
 
   // OUTPUT BACK-PRESSURE
   // A copier that waits on a full framing FIFO waits for the shared outbound
@@ -77,6 +88,88 @@ module tb_top #(
     end else begin : none
       assign copier_held[32*e +: 32] = '0;
     end
+  end
+
+  // JOBS OPEN AT A LOSS
+  // A job is open from the cycle its descriptor frame is taken to the cycle
+  // its STATUS frame is first numbered. A loss reaches the core from its
+  // port registers, a cycle after rx_lost and two after rx_up falls, and
+  // every job open in that cycle, that cycle's events included, must end
+  // with LINK_ERROR.
+  logic         lost_q = 1'b0, up_q = 1'b0, up_qq = 1'b0;
+  logic [255:0] job_open = '0;
+
+  initial begin
+    loss_count = 0;
+    loss_jobs  = '0;
+  end
+
+  always @(posedge dut.core_clk) begin
+    automatic logic [255:0] open_now = job_open;
+    if (dut.core.core_rst)
+      open_now = '0;
+    if (dut.core.desc_valid && dut.core.desc_ready)
+      open_now[dut.core.desc_tag] = 1'b1;
+    if (dut.core.status_taken)
+      open_now[dut.core.status_tag] = 1'b0;
+    if (lost_q || (up_qq && !up_q)) begin
+      loss_count <= loss_count + 1;
+      loss_jobs  <= loss_jobs | open_now;
+    end
+    job_open <= open_now;
+    lost_q   <= dut.core.rx_lost && !dut.core.core_rst;
+    up_q     <= dut.core.rx_up && !dut.core.core_rst;
+    up_qq    <= up_q && !dut.core.core_rst;
+  end
+
+  // CONTEXT EVENTS
+  if (VARIANT == 1) begin : context_events
+    initial begin
+      save_starts = 0; save_dones = 0; restore_starts = 0; restore_dones = 0;
+      pending_distance_loads = 0; loaded_blocks = '0;
+    end
+
+    always @(posedge dut.core_clk) begin
+      if (dut.core.g_context.contexts.path_start) begin
+        if (dut.core.g_context.contexts.path_entry.restore) begin
+          restore_starts++;
+          restore_start_last = {6'd0, dut.core.g_context.contexts.path_entry.engine,
+                                dut.core.g_context.contexts.path_entry.stream};
+        end else begin
+          save_starts++;
+          save_start_last = {6'd0, dut.core.g_context.contexts.path_entry.engine,
+                             dut.core.g_context.contexts.path_entry.stream};
+        end
+      end
+      if (dut.core.g_context.contexts.op.name() == "OP_SAVED") begin
+        save_dones++;
+        save_done_last = {6'd0, dut.core.g_context.contexts.saved_engine, dut.core.g_context.contexts.saved_stream};
+      end
+      if (dut.core.g_context.contexts.op.name() == "OP_RESTORED") begin
+        restore_dones++;
+        restore_done_last = {6'd0, dut.core.g_context.contexts.restored_engine,
+                             dut.core.g_context.contexts.restore_stream[dut.core.g_context.contexts.restored_engine]};
+      end
+    end
+
+    for (genvar e = 0; e < 3; e++) begin : loads
+      always @(posedge dut.core_clk)
+        if (dut.core.lane[e].decoder.g_context.port.phase.name() == "C_LOAD") begin
+          loaded_blocks[dut.core.lane[e].decoder.g_context.port.loaded.decode.block] = 1'b1;
+          if (dut.core.lane[e].decoder.g_context.port.loaded.decode.pending_distance) pending_distance_loads++;
+        end
+    end
+  end else begin : no_context_events
+    assign save_starts = 0;
+    assign save_dones = 0;
+    assign restore_starts = 0;
+    assign restore_dones = 0;
+    assign save_start_last = '0;
+    assign save_done_last = '0;
+    assign restore_start_last = '0;
+    assign restore_done_last = '0;
+    assign pending_distance_loads = 0;
+    assign loaded_blocks = '0;
   end
 
   // SDRAM

@@ -15,7 +15,7 @@
 
 // FRAME TYPES AND CODES
 enum { T_DESC = 1, T_STATUS = 1, T_DATA = 2, T_CREDIT = 3, T_ACK = 4, T_CTRL = 5 };
-enum { C_RESYNC = 1, C_LINK_RESET = 2, C_RESET_ACK = 3 };
+enum { C_RESYNC = 1, C_LINK_RESET = 2, C_RESET_ACK = 3, C_RESYNC_ACK = 4 };
 enum { E_OK = 0, E_BAD_LITLEN_CODE = 9, E_STREAM_FAILED = 32, E_LINK_ERROR = 33,
        E_RESET_ERROR = 34, E_BAD_DESCRIPTOR = 35 };
 
@@ -110,6 +110,7 @@ struct Bench {
   std::deque<Frame> retained;
   bool tx_up = true;
   bool tx_in_reset = false;
+  bool tx_cut = false;             // frames leave the core but never reach the ASIC
   bool retain_lost_pulse = false;
 
   // ASIC model, its transmitter
@@ -123,6 +124,7 @@ struct Bench {
 
   // ASIC model, its receiver
   uint16_t a_expected = 0;
+  uint16_t a_accepted = 0;         // the acknowledge, which a RESYNC does not move
   bool a_nak_sent = false;
   uint16_t a_ack_sent = 0;
   int a_accepts = 0;
@@ -135,6 +137,10 @@ struct Bench {
   uint64_t a_credit_time = 0;
   std::map<int, uint16_t> last_data_seq;
   std::map<int, uint16_t> ack_when_status;
+
+  // context path of variant B: commands and write beats are taken at once,
+  // and a read returns zeros, as the echo engine saves
+  int ctx_reads_owed = 0;
 
   // jobs by tag
   std::map<int, Job> jobs;
@@ -151,7 +157,7 @@ struct Bench {
     core_data_sent = 0;
     credit_max = 0;
     a_next = 0; a_retain.clear(); a_sent = 0; a_control.clear();
-    a_expected = 0; a_nak_sent = false; a_ack_sent = 0; a_accepts = 0;
+    a_expected = 0; a_accepted = 0; a_nak_sent = false; a_ack_sent = 0; a_accepts = 0;
     a_data_accepted = 0; a_credit_sent = 0; a_credit_time = 0; a_progress = cycle;
   }
 
@@ -190,7 +196,7 @@ struct Bench {
     Frame f;
     f.type = type;
     f.ack_valid = true;
-    f.ack = a_expected;
+    f.ack = a_accepted;
     return f;
   }
 
@@ -211,9 +217,9 @@ struct Bench {
     }
     if (!have) return;
     f.ack_valid = asic_up;
-    f.ack = a_ack_hold ? a_ack_held : a_expected;
+    f.ack = a_ack_hold ? a_ack_held : f.nak ? a_expected : a_accepted;
     if (asic_up && !a_ack_hold) {
-      a_ack_sent = a_expected;
+      a_ack_sent = a_accepted;
       a_accepts = 0;
       a_ack_time = cycle;
     }
@@ -281,7 +287,7 @@ struct Bench {
       a_progress = cycle;
     }
     if (!asic_up) return;
-    if (a_expected != a_ack_sent && (a_accepts >= 2 || cycle - a_ack_time > 100) &&
+    if (a_accepted != a_ack_sent && (a_accepts >= 2 || cycle - a_ack_time > 100) &&
         a_control.empty() && !a_ack_hold && a_ack_frames)
       a_control.push_back(asic_frame(T_ACK));
     uint32_t grant = a_data_accepted + asic_buffer;
@@ -310,7 +316,7 @@ struct Bench {
         asic_up = true;
         Frame a = asic_frame(T_CTRL);
         a.ack_valid = false;
-        a.payload = {C_RESET_ACK, 0, 0, 0};
+        a.payload = {C_RESET_ACK, 0, f.payload.at(2), 0};
         a_control.push_back(a);
       } else if (op == C_RESET_ACK) {
         if (!asic_reset_wait) fail("RESET_ACK without a LINK_RESET");
@@ -321,6 +327,9 @@ struct Bench {
         resync_point = f.payload.at(2) | f.payload.at(3) << 8;
         a_expected = resync_point;
         a_nak_sent = false;
+        Frame a = asic_frame(T_CTRL);
+        a.payload = {C_RESYNC_ACK, 0, f.payload.at(2), f.payload.at(3)};
+        a_control.push_back(a);
       }
       return;
     }
@@ -341,6 +350,7 @@ struct Bench {
         return;
       }
       a_expected++;
+      a_accepted = a_expected;
       a_nak_sent = false;
       a_accepts++;
       auto it = jobs.find(f.tag);
@@ -399,7 +409,7 @@ struct Bench {
       printf("%8llu out type %d tag %3d seq %5u len %3zu ack %s%u%s\n", (unsigned long long)cycle,
              f.type, f.tag, f.seq, f.payload.size(), f.ack_valid ? "" : "-", f.ack,
              f.nak ? " nak" : "");
-    if (std::uniform_real_distribution<double>(0, 1)(rng) < tx_drop) {
+    if (tx_cut || std::uniform_real_distribution<double>(0, 1)(rng) < tx_drop) {
       if (f.type == T_DATA || f.type == T_STATUS) seq_drops++;
       return;
     }
@@ -450,6 +460,10 @@ struct Bench {
     d->tx_up = tx_up;
     d->tx_retain_lost = retain_lost_pulse;
     d->log_ready = !log_stall || rng() % 4 == 0;
+    d->ctx_cmd_ready = 1;
+    d->ctx_wr_ready = 1;
+    d->ctx_rd_valid = ctx_reads_owed > 0;
+    d->ctx_rd_data = 0;
     rx_lost_pulse = crc_pulse = retain_lost_pulse = false;
 
     d->core_clk = 0;
@@ -457,6 +471,8 @@ struct Bench {
     bool rx_take = d->rxf_valid && d->rxf_ready;
     bool tx_take = d->txf_valid && d->txf_ready;
     bool log_take = d->log_valid && d->log_ready;
+    if (d->ctx_cmd_valid && !d->ctx_cmd_write) ctx_reads_owed += d->ctx_cmd_beats;
+    if (d->ctx_rd_valid && d->ctx_rd_ready) ctx_reads_owed--;
     bool replay = d->tx_replay_valid;
     uint16_t replay_seq = d->tx_replay_seq;
     uint16_t release_seq = d->tx_release_seq;
@@ -627,7 +643,7 @@ static void scenario_basic(Bench& b) {
     out += b.read_reg(0x0444 + 16 * e);
   }
   if (in != total || out != total) fail("ENGINE_BYTES in %u out %u, expected %zu", in, out, total);
-  if (b.read_reg(0x0500) != 0) fail("unlisted register reads non-zero");
+  if (b.read_reg(0x0600) != 0) fail("unlisted register reads non-zero");
   if (b.logs.size() != 12) fail("%zu log records", b.logs.size());
   for (auto& r : b.logs) {
     Job& j = b.jobs[r[0]];
@@ -728,10 +744,12 @@ static void scenario_binding(Bench& b) {
     for (int s = 0; s < ENGINES; s++) if (!b.jobs[30 + s].done()) return false;
     return true;
   });
-  if (b.jobs[20].done()) fail("stream 8 ran without a free engine");
+  // variant B gives an idle engine's stream to the waiting one and saves it first
+  if (ENGINES == 4 && b.jobs[20].done()) fail("stream 8 ran without a free engine");
   for (int s = 0; s < ENGINES; s++) b.add_job(40 + s, s, false, true, 1000);
   b.run_until([&] { return b.all_done(); });
   for (auto& [t, j] : b.jobs) b.expect(t, E_OK);
+  if (ENGINES == 3 && b.read_reg(0x0500) == 0) fail("stream 8 ran without a save");
   if (!b.jobs[20].statuses.empty() && b.jobs[20].statuses.front().engine >= ENGINES)
     fail("stream 8 on engine %d", b.jobs[20].statuses.front().engine);
 }
@@ -789,7 +807,7 @@ static void scenario_rx_lost_waiting(Bench& b) {
   b.add_job(21, 9, false, false, 900);
   b.add_job(22, 10, true, true, 900);
   b.run(3000);
-  if (b.jobs[20].done() || b.jobs[22].done()) fail("a stream ran without a free engine");
+  if (ENGINES == 4 && (b.jobs[20].done() || b.jobs[22].done())) fail("a stream ran without a free engine");
   b.rx_queue.clear();
   b.rx_active = false;
   b.rx_lost_pulse = true;
@@ -797,9 +815,11 @@ static void scenario_rx_lost_waiting(Bench& b) {
   b.run(300);
   b.rx_up = true;
   b.run_until([&] { return b.jobs[20].done() && b.jobs[21].done() && b.jobs[22].done(); }, 20000);
-  b.expect(20, E_LINK_ERROR);
-  b.expect(21, E_LINK_ERROR);
-  b.expect(22, E_LINK_ERROR);
+  // in variant B the streams may have run on engines given up by idle streams
+  for (int t = 20; t <= 22; t++) {
+    int error = b.jobs[t].statuses.empty() ? -1 : b.jobs[t].statuses.front().error;
+    if (ENGINES == 4 || error != E_OK) b.expect(t, E_LINK_ERROR);
+  }
   b.add_job(30, 0, false, true, 500);
   b.run_until([&] { return b.jobs[30].done(); });
   b.expect(30, E_OK);
@@ -813,14 +833,17 @@ static void scenario_tx_reset(Bench& b) {
   b.run_until([&] { return b.jobs[9].done() && b.jobs[1].out.size() > 8000; });
   b.a_ack_hold = true;
   b.a_ack_held = b.a_ack_sent;
+  b.tx_cut = true;
   b.run(400);
-  // tx reset: the retain buffer and the frame in flight are lost
+  // tx reset: the retain buffer and the frames still in the serializer are lost, so
+  // RESYNC_ACK names their DATA frames as void
   b.tx_in_reset = true;
   b.tx_up = false;
   b.retained.clear();
   b.tx_bytes.clear();
   b.run(200);
   b.tx_in_reset = false;
+  b.tx_cut = false;
   b.a_ack_hold = false;
   b.retain_lost_pulse = true;
   b.run(300);
