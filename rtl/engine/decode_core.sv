@@ -486,15 +486,14 @@ module decode_core
   // Headers, code lengths and alignment consume through shift like the
   // lookups. The stored length, stored bytes and trailer bytes are whole
   // bytes and leave the buffer at once.
-  logic        stored_ok;
+  logic        stored_ok;            // NLEN is the complement of LEN
   logic        stored_failed;        // NLEN was not the complement of LEN, the job fails in this cycle
-  logic [15:0] stored_length;        // LEN, from the byte-aligned buffer
   logic [15:0] stored_after;         // stored bytes left after this cycle's
   logic [4:0]  copy_base;            // buffer bytes after this cycle's stored bytes, before a beat
   logic [4:0]  stored_base;          // the same after LEN and NLEN
   logic [31:0] stored_header;        // LEN and NLEN, seen from the alignment cycle
-  logic [15:0] stored_length_q;      // LEN, checked and registered in the alignment cycle
-  logic        stored_ok_q;
+  logic [31:0] stored_header_q;      // the same, registered for the length cycle
+  logic [15:0] stored_length_q;
   logic [15:0] stored_left;
   logic [1:0]  trailer_parts;
   logic [1:0]  trailer_part;
@@ -524,11 +523,11 @@ module decode_core
                  (window[2:1] == 2'd2 && (window[7:4] == 4'hf || window[12:9] == 4'hf));
     align_bits = 3'd0 - step[2:0];
 
-    // LEN and NLEN are checked in the alignment cycle, which waits until the
-    // window holds them, so the length cycle only takes registered results.
+    // LEN and NLEN are taken in the alignment cycle, which waits until the
+    // window holds them, and checked from a register in the length cycle.
     stored_header = 32'(window >> align_bits);
-    stored_length = stored_header[15:0];
-    stored_ok = stored_length == ~stored_header[31:16];
+    stored_length_q = stored_header_q[15:0];
+    stored_ok = stored_length_q == ~stored_header_q[31:16];
     stored_after = stored_left - 16'(direct);
     copy_base = buffer_count - 5'(direct);
     // LEN starts on a byte, so the bits before it in the buffer's first
@@ -582,7 +581,7 @@ module decode_core
     case (state)
       S_STORED_ALIGN: if (stored_go) direct_next = 4'd4;
       S_STORED_LENGTH:
-        if (stored_length_q != 0 && stored_ok_q)
+        if (stored_length_q != 0 && stored_ok)
           direct_next = copy_bytes(stored_length_q, stored_base, in_bytes, take, copy_room_next);
       S_STORED_COPY:
         if (stored_after != 0) direct_next = copy_bytes(stored_after, copy_base, in_bytes, take, copy_room_next);
@@ -729,7 +728,12 @@ module decode_core
     end else begin
       if (push) fifo_write <= fifo_write + 4'd1;
       if (pop) fifo_read <= fifo_read + 4'd1;
-      fifo_count <= fifo_count + 5'(push) - 5'(pop);
+      // push is late in the cycle, so it only picks between sums
+      case ({push, pop})
+        2'b10:   fifo_count <= fifo_count + 5'd1;
+        2'b01:   fifo_count <= fifo_count - 5'd1;
+        default: ;
+      endcase
     end
   end
 
@@ -894,9 +898,8 @@ module decode_core
     end
 
     header_failed <= header_step && header_ok && header_bad;
-    stored_failed <= state == S_STORED_LENGTH && !stored_ok_q;
-    stored_length_q <= stored_length;
-    stored_ok_q <= stored_ok;
+    stored_failed <= state == S_STORED_LENGTH && !stored_ok;
+    stored_header_q <= stored_header;
     header_code <= (window[2:1] == 2'd3) ? ERR_BAD_BLOCK_TYPE : ERR_TOO_MANY_SYMBOLS;
     if (header_step && header_ok && !header_bad) begin
       final_block <= window[0];
@@ -999,7 +1002,7 @@ module decode_core
       // always takes them.
       S_STORED_LENGTH: begin
         stored_left <= stored_length_q;
-        if (stored_length_q == 0 && stored_ok_q) state <= final_block ? S_END : S_HEADER;
+        if (stored_length_q == 0 && stored_ok) state <= final_block ? S_END : S_HEADER;
         else state <= S_STORED_COPY;
       end
 
