@@ -192,6 +192,9 @@ module decode_core
   logic [2:0]  table_now;
   logic        in_decode;
   logic        read_ok;              // neither the token rule nor a wait stops a read
+  (* keep *) logic [2:0] held_use;   // use_table without a fast read's successor
+  (* keep *) logic fast_follow;      // a fast read's successor is read now
+  (* keep *) logic next_root, next_dist; // the table that follows the entry's kind
   logic        read;
   logic        stage;                // entry commits its tokens in this cycle
   logic        header_step;
@@ -230,10 +233,19 @@ module decode_core
     in_decode = state == S_DECODE;
     read = in_decode && lookup_now && read_ok;
     stage = in_decode && (fast_commit || (testing && fit));
-    for (int t = 0; t < 3; t++) begin
-      use_table[t] = in_decode && ((read_ok && fast && table_now[t] && lookup_now) || (testing && entry_table[t]));
-      consume_table[t] = use_table[t] && (!testing || fit);
-    end
+    // use_table is written out so that the entry's kind enters the last
+    // LUT, beside terms that are formed from registers alone
+    fast_follow = in_decode && read_ok && fast && fast_commit;
+    for (int t = 0; t < 3; t++)
+      held_use[t] = in_decode && ((!fast_commit && read_ok && fast && pending && lookup_table[t]) ||
+                                  (testing && entry_table[t]));
+    next_root = !dist_format ? !(kind == EK_LEN || kind == EK_EOB || kind == EK_SUB || kind == EK_ERR)
+                             : !(kind == EK_SUB || kind == EK_ERR);
+    next_dist = !dist_format && kind == EK_LEN;
+    use_table[0] = held_use[0] || (fast_follow && next_root);
+    use_table[1] = held_use[1] || (fast_follow && next_dist);
+    use_table[2] = held_use[2];
+    for (int t = 0; t < 3; t++) consume_table[t] = use_table[t] && (!testing || fit);
   end
 
   // LONG-CODE ADDRESS
@@ -313,7 +325,7 @@ module decode_core
   logic [3:0]  cl_code_length;
   logic [6:1]  cl_longer;             // the code is longer than each length, a thermometer
   logic [13:0] cl_bits_next;
-  logic [3:0]  cl_shift;
+  logic [14:0] cl_take;               // one-hot bits that the committing symbol consumes
   logic [13:0] cl_bits;
   logic [3:0]  cl_valid;              // valid bits in cl_bits, up to 14
   logic [7:0]  cl_spare;              // avail less 14, what may be consumed and leave cl_bits full
@@ -392,10 +404,25 @@ module decode_core
                                 (cl_match[18] && 9'(repeat_counts[2]) > remaining));
   end
 
-  assign cl_shift = cl_go ? cl_need : 4'd0;
-
-  decode_shift #(.WIDTH(14), .SHIFT_BITS(4)) cl_bits_shift (.data({1'b0, window[27:0]}), .shift(cl_shift),
-                                                           .result(cl_bits_next));
+  // The next cl_bits are picked by a one-hot count, which spares the
+  // count's encoding and the commit gate on the way back into cl_bits.
+  always_comb begin
+    logic [7:1] length_is;
+    logic       repeat_match;
+    length_is[1] = !cl_longer[1];
+    for (int l = 2; l < 7; l++) length_is[l] = cl_longer[l - 1] && !cl_longer[l];
+    length_is[7] = cl_longer[6];
+    repeat_match = cl_match[16] || cl_match[17] || cl_match[18];
+    cl_take[0] = !cl_go;
+    for (int n = 1; n < 15; n++) begin
+      logic hit;
+      hit = !repeat_match && n < 8 && length_is[n < 8 ? n : 7];
+      for (int r = 16; r < 19; r++) hit = hit || (cl_match[r] && cl_total[r] == 4'(n));
+      cl_take[n] = cl_go && (cl_empty ? n == 1 : hit);
+    end
+    cl_bits_next = '0;
+    for (int n = 0; n < 15; n++) cl_bits_next = cl_bits_next | ({14{cl_take[n]}} & window[n +: 14]);
+  end
 
   // CL TABLE BUILD STEP
   // Each build step assigns the codes of one length from the running first
@@ -1198,6 +1225,18 @@ module decode_core
   // consume joins shift and direct without an adder
   always_ff @(posedge clk)
     if (!rst && direct != 0) assert (shift < 5'd8) else $error("direct bytes with a shift of %0d", shift);
+  // use_table as the lookup rules give it
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int t = 0; t < 3; t++)
+        assert (use_table[t] == (in_decode && ((read_ok && fast && table_now[t] && lookup_now) || (testing && entry_table[t]))))
+          else $error("use_table differs from the lookup rules");
+
+  // the one-hot pick of cl_bits follows cl_need
+  always_ff @(posedge clk)
+    if (!rst && state == S_CL_SYMBOLS)
+      assert (cl_bits_next == 14'(window >> (cl_go ? cl_need : 4'd0))) else $error("cl_bits pick differs from cl_need");
+
   // avail_32 stands for four whole buffer bytes after the alignment bits
   always_ff @(posedge clk)
     if (!rst && (state == S_STORED_ALIGN || state == S_END || state == S_TRAILER)) begin
