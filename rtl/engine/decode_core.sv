@@ -1130,7 +1130,7 @@ module decode_core
       litlen_codes <= ctx_request.state.litlen_codes;
       dist_codes <= ctx_request.state.dist_codes;
       cl_codes <= ctx_request.state.cl_codes;
-      cl_lengths_bits <= 7'(ctx_request.state.cl_codes) * 7'd3;
+      cl_lengths_bits <= {1'b0, ctx_request.state.cl_codes, 1'b0} + 7'(ctx_request.state.cl_codes);
       cl_length <= ctx_request.state.cl_lengths;
       cl_rest <= '0;
       have_lengths <= ctx_request.state.lengths_done;
