@@ -190,3 +190,265 @@ The engine alone (``--top engine``, ``-nowidelut``, out of context at
 Stream framing alone, after its area cut (05e1b31), routes at 124.1, 131.8
 and 124.1 MHz on seeds 1 to 3 at 2,895 LUT cells, where it had reached
 only 113.5, 110.7 and 109.2 MHz without wide LUTs before.
+
+Rebuilt decode core
+-------------------
+
+Commits: 3a2f2fa (first rebuild) to 3ddb5fc, engine runs at dcd4334 and
+3ddb5fc
+
+The decode core was rebuilt on the select-only loop of the specification's
+Decode loop section. We time the core with its builder, and the engine, with
+``flow/ooc_engine/run.sh decode_core 1 2 3 4`` and ``flow/ooc_engine/run.sh
+engine 1 2 3 4``. The script synthesizes once and runs the four seeds of
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
+static --freq 120`` side by side. The core's cells are held in a band of
+rows 34 to 58 around an EBR row (``region_core.py``) and the engine's in rows
+30 to 62 (``region_engine.py``). LUT cells are nextpnr's ``TRELLIS_COMB``
+count. The loop alone, with the same select, reached 115.0 to 117.1 MHz in
+the select probe of the decode core record, so 120 MHz was out of reach for
+the core from the start. We aimed for the loop to be the worst path instead.
+
+.. list-table:: Final runs
+   :header-rows: 1
+   :widths: 30 12 12 12 12 14
+
+   * - Top and commit
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - LUT cells
+   * - old core and builder, 57590c0
+     - 66.05
+     - 65.72
+     - 64.36
+     - 65.33
+     - 9,026
+   * - ``decode_core``, 3a2f2fa
+     - 69.75
+     - 69.18
+     - 69.31
+     - 65.13
+     - not read
+   * - ``decode_core``, 66aad29
+     - 95.14
+     - 93.48
+     - 93.30
+     - 91.79
+     - 10,976
+   * - ``decode_core``, e8c372c (context port merged)
+     - 93.62
+     - 92.58
+     - 93.18
+     - 91.91
+     - 12,095
+   * - ``decode_core``, af03c97
+     - 87.71
+     - 91.87
+     - 97.01
+     - 95.72
+     - 12,239
+   * - ``decode_core``, 3ddb5fc
+     - 95.86
+     - 92.70
+     - 100.63
+     - 86.50
+     - 12,221
+   * - ``engine``, dcd4334
+     - 83.42
+     - 88.87
+     - 93.62
+     - 97.96
+     - 15,973
+   * - ``engine``, af03c97 and 3ddb5fc
+     - 90.98
+     - 89.73
+     - 90.59
+     - 93.18
+     - 15,938
+
+The old core was run with the same commands from its own sources. Its four
+worst paths start at a table EBR's output (4.26 ns clock to output) and end
+in the window or buffer registers after 15.1 to 15.5 ns. The engine runs
+build variant A's engine, whose context port is tied off, so af03c97 and
+3ddb5fc give the same netlist and the same figures.
+
+Neither target is met. The core reaches 86.5 to 100.6 MHz against 120 MHz
+and the engine 89.7 to 93.2 MHz against 110 MHz. The loop is not the worst
+path on any seed of the last two core runs. It was the worst path on seed 3
+at 66aad29 (10.72 ns) and on seed 1 of the first engine run (11.99 ns), both
+times through a table choice that took four LUT levels from the registered
+entry::
+
+  clk-to-q  0.40  0.40  core.entry_TRELLIS_FF_Q_6.Q
+  logic     0.18  2.88  core.pending_LUT4_A_C_LUT4_Z.F
+  ...
+  logic     0.18  4.86  core.fast_LUT4_C.F
+  logic     0.18  6.13  core.select.use_table_LUT4_Z_2.F
+  ...
+  logic     0.18  8.79  core.select.g_bit[2].g_table[2].lut.F
+  ...
+  setup     0.17 11.99  core.builder.lit_b.0.0.ADB6
+
+af03c97 writes ``use_table`` so that the entry's kind enters the last LUT
+beside terms formed from registers only. Nextpnr reports one path a clock,
+so the loop's own delay after that change was not read.
+
+The last runs end on paths with 1.9 to 3.6 ns of logic and 6.9 to 8.9 ns of
+routing:
+
+.. list-table:: Worst paths at 3ddb5fc
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Run
+     - ns
+     - Path
+   * - core, seed 1
+     - 10.43
+     - ``cl_bits`` through the code length and the wait compare into
+       ``cl_valid``
+   * - core, seed 2
+     - 10.79
+     - ``shift`` through the step sum and the byte drop into ``aligned``
+   * - core, seed 3
+     - 9.94
+     - ``bit_offset`` through the stored byte count into ``direct``
+   * - core, seed 4
+     - 11.56
+     - ``shift`` through the window shift, the header check and the
+       builder's ready into ``state``
+   * - engine, seed 1
+     - 10.99
+     - framing ``check_byte`` through ``check_pending`` into ``error_code``
+   * - engine, seed 2
+     - 11.15
+     - code length ranks of the next build step (``cl_rank_next``)
+   * - engine, seed 3
+     - 11.04
+     - ``cl_bits`` through the code length and ``shift_next`` into ``cl_valid``
+   * - engine, seed 4
+     - 10.73
+     - ``bit_offset`` through the stored byte count into ``direct``
+
+Runs
+~~~~
+
+We ran the core 24 times. Runs 2 to 10 led to a4d4dbe, runs 11 to 20 to
+66aad29, and 21 to 24 are the merge of the context port and the three
+commits after it. The fixes of each group are listed in its commit message.
+LUT cells were not read before run 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Runs
+     - Commit
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - LUT cells
+   * - 1
+     - 3a2f2fa
+     - 69.75
+     - 69.18
+     - 69.31
+     - 65.13
+     -
+   * - 2 to 9, lowest and highest
+     - uncommitted
+     - 63.0 to 90.0
+     - 63.1 to 87.2
+     - 65.3 to 86.5
+     - 62.8 to 88.9
+     -
+   * - 10
+     - a4d4dbe
+     - 85.24
+     - 90.11
+     - 79.02
+     - 89.70
+     -
+   * - 11 to 19, lowest and highest
+     - uncommitted
+     - 73.6 to 91.7
+     - 76.7 to 95.4
+     - 74.8 to 91.5
+     - 78.1 to 93.2
+     - 10,394 to 10,958
+   * - 20
+     - 66aad29
+     - 95.14
+     - 93.48
+     - 93.30
+     - 91.79
+     - 10,976
+   * - 21
+     - e8c372c
+     - 93.62
+     - 92.58
+     - 93.18
+     - 91.91
+     - 12,095
+   * - 22
+     - dcd4334
+     - 91.60
+     - 89.19
+     - 86.47
+     - 80.91
+     - 12,063
+   * - 23
+     - af03c97
+     - 87.71
+     - 91.87
+     - 97.01
+     - 95.72
+     - 12,239
+   * - 24
+     - 3ddb5fc
+     - 95.86
+     - 92.70
+     - 100.63
+     - 86.50
+     - 12,221
+
+Run 1 ended on the input ready through the beat merge and on the code length
+build. Run 17 ended on the step into the stored start and the state, on the
+beat taken through the merge and byte drop into ``aligned``, and on ``have``
+through the header check into ``shift_next``. Runs 18 to 20 moved the stored
+and trailer waits onto the window's 32 bits, joined the beat after the byte-
+step shift and wrote the extra-bit mask as compares. Run 21 ended, among
+other paths, on the stored ``LEN`` and ``NLEN`` check and on the token
+count, which 22 took off, and run 22 ended on the code length symbol loop on
+every seed, which 23 shortened together with the table choice. Run 24 only
+replaced a product by three in the context load, which had mapped to a
+``MULT18X18D``.
+
+The spread between seeds of one netlist is 5 to 11 MHz, as large as most
+single changes, so a change was kept when it shortened the path it was made
+for, not by its Fmax. Run 22 lost 11 MHz on seed 4 to the code length symbol
+loop, which that commit did not touch.
+
+Area
+~~~~
+
+The core and its builder take 12,221 LUT cells at 3ddb5fc, of which about
+1,100 came with the context port (10,976 before the merge). The old core,
+without a context port, takes 9,026 in the same flow (6,814 ``LUT4``, 603
+``CCU2C`` and 62 ``TRELLIS_DPR16X4`` in the synthesis statistics), and the
+new one 9,697 ``LUT4``, 696 ``CCU2C`` and 67 ``TRELLIS_DPR16X4``. The estimate
+is 5,800 (2,800 and 3,000). We did not cut function to fit.
+
+Not met and not checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* 120 MHz for the core and 110 MHz for the engine are not met, and the loop
+  is not the worst path on two seeds.
+* Routing is three quarters of every worst path. We did not try other
+  regions, placers or seeds beyond 1 to 4.
+* Hold is not reported, and the runs are out of context, so the paths to the
+  framing FIFO, the copier and the context manager are not timed against
+  their real neighbours.
