@@ -81,8 +81,10 @@ with 1% to 3.5% of margin only.
 
 Three MULT18X18D cells appear in B: Yosys maps the code length code's bit
 count (three times HCLEN plus four) on the restore path of each decode core
-to a multiplier. The requirements use no multipliers, so that product must
-be written as a shift and an add.
+to a multiplier. The requirements use no multipliers. That product is now
+a shift and an add (3ddb5fc), the context port's run slot offset, which
+then mapped to multipliers as well, uses constant offsets, and the CI pack
+stage fails on any multiplier. B was not placed again after these changes.
 
 .. figure:: pictures/pnr-b-b0ab501-seed2.png
 

@@ -132,7 +132,11 @@ module engine_context
   logic        build_pending;
   logic        build_dynamic, build_fixed;
 
-  assign replay_run   = replay_beat[12 * replay_slot +: 12];
+  always_comb begin
+    replay_run = '0;
+    for (int slot = 0; slot < 5; slot++)
+      if (replay_slot == 3'(slot)) replay_run = replay_beat[12 * slot +: 12];
+  end
   assign replay_used  = replay_index < (replay_distance ? 9'(loaded.decode.dist_runs) : loaded.decode.lit_runs);
   assign header_needed = loaded.decode.block inside {BLOCK_CL_LENGTHS, BLOCK_CL_SYMBOLS, BLOCK_DYNAMIC};
   assign build_needed  = loaded.decode.block inside {BLOCK_DYNAMIC, BLOCK_FIXED};
@@ -230,7 +234,10 @@ module engine_context
             run_slot_issue <= run_slot_issue + 3'd1;
           end
           if (run_landing) begin
-            run_beat[12 * run_slot_land +: 12] <= run_landing_used ? decode_response.run_data : 12'd0;
+            // Constant slot offsets, because a variable one is mapped to a multiplier.
+            for (int slot = 0; slot < 5; slot++)
+              if (run_slot_land == 3'(slot))
+                run_beat[12 * slot +: 12] <= run_landing_used ? decode_response.run_data : 12'd0;
             run_slot_land <= run_slot_land + 3'd1;
             if (run_slot_land == 3'd4) run_beat_full <= 1'b1;
           end
