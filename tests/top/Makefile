@@ -19,7 +19,8 @@ PRIM_SRC := $(sort $(wildcard $(RTL_ROOT)/rtl/prim/*.sv))
 MODELS   := $(ROOT)/tests/models/sdram_model.sv $(ROOT)/tests/models/spi_master.sv
 TB_SV    := $(CURDIR)/tb_top.sv
 TB_CPP   := $(CURDIR)/tb_main.cpp $(CURDIR)/asic_link.cpp
-TB_H     := $(CURDIR)/asic_link.h $(CURDIR)/asic_phy.h $(CURDIR)/scenarios_b.inc
+TB_H     := $(CURDIR)/asic_link.h $(CURDIR)/asic_phy.h $(CURDIR)/scenarios_b.inc \
+            $(CURDIR)/scenarios_link_rules.inc $(CURDIR)/scenarios_port_rules.inc
 SIM      := $(BUILD)/obj/Vtb_top
 SIM_B    := $(BUILD)/obj_b/Vtb_top
 
@@ -29,6 +30,10 @@ CI_SCENARIOS := smoke random_init@1 random_init@2 random_init@3 random_init@4 ra
                 link_lost_nak link_link_reset_repeated link_asic_resync loss_after_input clock_loss framing_loss
 CI_SCENARIOS_B := b_smoke b_swaps swap_r1_order swap_restore_waits_for_save swap_queue_in_arrival_order \
                   b_header_cut b_distance_cut swap_sdram_reset_fails_suspended b_sdram_reset_saving b_core_reset_restore
+include $(CURDIR)/scenarios_link_rules.mk
+include $(CURDIR)/scenarios_port_rules.mk
+CI_SCENARIOS   += $(LINK_RULES_SCENARIOS) $(PORT_RULES_SCENARIOS)
+CI_SCENARIOS_B += $(LINK_RULES_SCENARIOS_B) $(PORT_RULES_SCENARIOS_B)
 LOSS_SEEDS   := 1 2 3 4
 
 .PHONY: all ci full full-b loss planted planted-checks planted-link planted-b list clean

@@ -1407,6 +1407,10 @@ std::vector<Scenario> scenarios() {
   };
 }
 
+// Scenarios of the link rules and of the port-level behaviour, each file adding its own
+#include "scenarios_link_rules.inc"
+#include "scenarios_port_rules.inc"
+
 // Scenarios that another bench compiles into this harness from its own file
 #ifdef TB_MORE_SCENARIOS
 #include TB_MORE_SCENARIOS
@@ -1454,6 +1458,8 @@ int main(int argc, char** argv) {
 
   std::setvbuf(stdout, nullptr, _IOLBF, 0);
   auto all = scenarios();
+  add_link_rule_scenarios(all);
+  add_port_rule_scenarios(all);
 #ifdef TB_MORE_SCENARIOS
   add_more_scenarios(all);
 #endif
