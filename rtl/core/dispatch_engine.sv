@@ -518,11 +518,15 @@ module dispatch_engine
       held <= st;
   end
 
+  // A verdict of the dispatcher's own (STREAM_FAILED, LINK_ERROR, RESET_ERROR)
+  // discards the job's output, so the record claims neither output nor an end.
+  logic replaced;
+  assign replaced = head.code != 8'd0;
   assign rec_data = make_record(job_tag[head_slot], head_desc, 8'(ENGINE_ID),
-                                head.code != 8'd0 ? head.code : held.error,
-                                head.code == ERR_LINK_ERROR ? 1'b0 : held.stream_end,
-                                head.code != 8'd0 ? 1'b1 : held.stream_failed,
-                                held.bytes_in, held.bytes_out, held.check, held.cycles);
+                                replaced ? head.code : held.error,
+                                replaced ? 1'b0 : held.stream_end,
+                                replaced ? 1'b1 : held.stream_failed,
+                                held.bytes_in, replaced ? 32'd0 : held.bytes_out, held.check, held.cycles);
   assign rec_has_data = head.has_data;
   assign rec_data_seq = head.data_seq;
   assign rec_unbind   = head_desc.finish;

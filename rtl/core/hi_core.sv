@@ -416,7 +416,7 @@ module hi_core #(
 
   assign ctx_range = CONTEXT && reg_addr_q[15:8] == 8'h05;
   assign reg_ack   = stats_ack || ctx_reg_ack;
-  assign reg_rdata = stats_rdata | ctx_reg_rdata;
+  assign reg_rdata = ctx_reg_ack ? ctx_reg_rdata : stats_rdata;
 
   stats #(.ENGINES(ENGINES)) counters (
     .clk, .rst(core_rst),
