@@ -278,13 +278,17 @@ job without ``start`` on an unbound stream ends with ``STREAM_FAILED``.
 
 After any format error the engine discards the rest of the job's input,
 still returning credits, and the stream is failed. Later jobs of a failed
-stream end at once with ``STREAM_FAILED`` until a job with ``start``.
+stream end at once with ``STREAM_FAILED`` until a job with ``start``. In A a
+failed stream keeps its engine until a job with ``end``. After a format error
+or ``OUTPUT_LIMIT`` its later jobs end on that engine and name it. After
+``LINK_ERROR`` or ``RESET_ERROR`` the dispatcher ends them itself, with
+engine 255.
 
 A job whose input ends before its stream does is a normal job. Its status
 has ``stream_end`` clear and the engine keeps the decoder state for the
 stream's next job. A job with ``end`` whose input ends before the final block
 and trailer is reported as ``TRUNCATED``. Bytes after the trailer are
-consumed and ignored, as zlib does.
+ignored and not counted in ``bytes_in``.
 
 The engine takes a job only when it is idle, so the next job's data is
 never fetched early. The dispatcher sends exactly ``in_length`` bytes after
@@ -295,8 +299,10 @@ sends none of a job's data once it has the status, so when an engine gives a
 status before the job's input is all in, the dispatcher stops granting
 credit, drops the rest of the job's data and aborts the engine's drain. A job
 without ``start`` after a reset gets ``STREAM_FAILED``. ``OUTPUT_LIMIT``
-delivers exactly ``out_limit`` bytes. A trailer check error sets both
-``stream_end`` and ``stream_failed``, and ``TRUNCATED`` fails the stream.
+delivers exactly ``out_limit`` bytes and fails the stream. Its ``bytes_in`` is
+free up to ``in_length``, because the decoder may have taken input past the
+symbol that reached the limit. A trailer check error sets ``stream_failed``
+and leaves ``stream_end`` clear, and ``TRUNCATED`` fails the stream.
 ``NEED_DICT`` is raised after the four dictionary identifier bytes, as zlib
 does. ``cycles`` also counts a job without output, from its first input
 byte to the cycle its input is consumed.
@@ -649,9 +655,13 @@ The following rules settle what the list above leaves open:
   push. ``END`` is pushed in the cycle after the final end-of-block code is
   read, and the trailer is checked in the cycle after ``END`` leaves the
   copier.
-* ``bytes_in`` counts the job's bytes up to the last byte that holds a
-  consumed bit. A job without ``start`` after its stream has ended is
-  consumed and ignored and ends with ``OK`` and no output.
+* ``bytes_in`` of the job that ends the stream, or that fails it with an
+  error code from 1 to 19, counts the job's bytes up to the last byte that
+  holds a consumed bit. A job that ends before its stream counts all of its
+  bytes, since its unconsumed bits stay in the decoder for the next job, and
+  so does a ``TRUNCATED`` job. A job without ``start`` after its stream has
+  ended is ignored and ends with ``OK``, no output, ``bytes_in`` 0,
+  ``stream_end`` clear and the check unchanged.
 
 The requirements bound the table-ready time from the header's last bit,
 which can arrive long before the decoder reads the last code length. The
@@ -729,7 +739,9 @@ cases follow zlib:
 * HLIT and HDIST are checked (``TOO_MANY_SYMBOLS``) before the code length
   code lengths are read.
 * The code length code must be complete, even with a single code, or the
-  job ends with ``BAD_CL_SET``.
+  job ends with ``BAD_CL_SET``. An empty one (every length zero) is
+  accepted, as in zlib. Every code length then reads as zero from one bit,
+  and the job ends with ``MISSING_EOB``.
 * A repeat may run from the literal/length lengths into the distance
   lengths. Code 16 first, or a repeat past HLIT + HDIST, is ``BAD_REPEAT``.
 * A zero length for symbol 256 is ``MISSING_EOB``, checked before the
