@@ -295,9 +295,14 @@ the peer's need.
      - every open job is ended and every sequence number and credit count
        restarts at zero. Byte 1 holds the reason (1 core reset, 2 board
        reset) and byte 2 the epoch, the count of core resets modulo 256.
+       The core sends reason 1 after every core reset, the one that
+       ``reset_n`` causes included, and its epoch counts that reset too.
    * - 3
      - ``RESET_ACK``
-     - answer to ``LINK_RESET``, byte 2 returning its epoch
+     - answer to ``LINK_RESET``, byte 2 returning its epoch. Between its own
+       ``LINK_RESET`` and the ``RESET_ACK`` that returns its epoch, the ASIC
+       drops every other frame. The core answers a peer's ``LINK_RESET``
+       before it sends any frame of the new numbering.
    * - 4
      - ``RESYNC_ACK``
      - answer to ``RESYNC``. Bytes 3:2 repeat the ``RESYNC`` number and the

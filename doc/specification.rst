@@ -195,7 +195,9 @@ crossing is never acknowledged and is replayed by the ASIC.
        its epoch) until ``RESET_ACK`` returns the epoch, and drops every other
        inbound frame until then. The ASIC ends each of its open jobs with
        ``RESET_ERROR``.
-     - the link restarts its sequence numbers and credits at zero
+     - the link restarts its sequence numbers and credits at zero. An
+       outbound frame cut by the reset reaches the ASIC with a bad CRC and
+       is dropped there.
    * - sdram
      - controller, descriptor store, context FIFOs
      - none in A. In B every stream whose context is in SDRAM is failed,
