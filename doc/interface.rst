@@ -531,10 +531,10 @@ The SPI port works in mode 0 with ``spi_sclk`` at most 6.25 MHz. A frame
 starts with ``spi_cs_n`` low, an 8-bit command (0x02 write, 0x03 read), most
 significant bit first, and a 16-bit address. A write follows with 32 data
 bits. A read follows with 16 wait bits and then 32 data bits on
-``spi_miso``. Eight status bits follow either: bit 0 is set when the access
-ended with the bridge error, bit 1 when the access was still open as the
-status left. ``spi_miso`` is released within three mgmt cycles of
-``spi_cs_n`` going high.
+``spi_miso``. Eight status bits follow either, and each shows the access as
+that bit leaves: bit 0 is set when the access ended with the bridge error,
+bit 1 while the access is still open. ``spi_miso`` is released within three
+mgmt cycles of ``spi_cs_n`` going high.
 
 .. list-table::
    :header-rows: 1
@@ -605,7 +605,7 @@ status left. ``spi_miso`` is released within three mgmt cycles of
      - tx
      - ``TX_REPLAYS``
      - 0
-     - replays started
+     - replays started. Cleared by every tx reset, as is ``TX_FRAMES``.
    * - 0x0204
      - tx
      - ``TX_FRAMES``
@@ -620,7 +620,8 @@ status left. ``spi_miso`` is released within three mgmt cycles of
      - sdram
      - ``LOG_INDEX``
      - 0
-     - record to read through ``LOG_WORD``, modulo 2^19
+     - record to read through ``LOG_WORD``. It reads back as written, and
+       the record fetched is ``LOG_INDEX`` modulo 2^19.
    * - 0x0320 to 0x033C
      - sdram
      - ``LOG_WORD[0:7]``
@@ -645,9 +646,30 @@ status left. ``spi_miso`` is released within three mgmt cycles of
      - open job tags
    * - 0x0440 + 16e
      - core
-     - ``ENGINE_BYTES_IN[e]``, ``ENGINE_BYTES_OUT[e]``, ``ENGINE_CYCLES[e]``, ``ENGINE_STATE[e]``
+     - ``ENGINE_BYTES_IN[e]``
      - 0
-     - per engine, in that order
+     - input bytes that engine ``e`` took, input drained after a status
+       included
+   * - 0x0444 + 16e
+     - core
+     - ``ENGINE_BYTES_OUT[e]``
+     - 0
+     - output bytes that engine ``e`` handed to the dispatcher
+   * - 0x0448 + 16e
+     - core
+     - ``ENGINE_CYCLES[e]``
+     - 0
+     - core cycles in which engine ``e`` had a job, from taking it to its
+       status, or drained input after a status
+   * - 0x044C + 16e
+     - core
+     - ``ENGINE_STATE[e]``
+     - 0 in bits 7:0
+     - bit 0 a stream is bound, 1 engine busy, 3:2 jobs queued for the
+       engine, 4 the current job's inbound credit open, 5 the bound stream
+       failed at the dispatcher, which ends its jobs without ``start`` with
+       ``STREAM_FAILED`` and engine 255, 15:8 the bound stream, meaningful
+       only while bit 0 is set
    * - 0x0500
      - core
      - ``CTX_SAVES``
@@ -663,7 +685,7 @@ status left. ``spi_miso`` is released within three mgmt cycles of
      - ``CTX_LOSSES``
      - 0
      - B only: losses of the SDRAM's contents (``ctx_lost``) since the
-       core reset
+       last core reset or peer's ``LINK_RESET``
    * - 0x050C
      - core
      - ``CTX_STATUS``
@@ -684,9 +706,10 @@ status left. ``spi_miso`` is released within three mgmt cycles of
        active, 2 saving, 3 suspended, 4 restoring, 5 failed), 4:3 engine, 17:5
        saved window in 8-byte beats, 18 record valid
 
-In A the addresses from 0x0500 read zero. The core registers of B clear with
-a core reset and with a peer's ``LINK_RESET``, which also clears the stream
-table.
+In A the addresses from 0x0500 read zero. ``JOBS_DONE``, ``JOBS_FAILED`` and
+the engines' byte and cycle counts clear only with a core reset, in both
+variants. In B the registers from 0x0500 and the stream table clear with a
+core reset and with a peer's ``LINK_RESET``.
 
 Where requests meet
 -------------------
