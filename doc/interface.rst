@@ -497,7 +497,7 @@ A valid and ready pair transfers a beat in a cycle where both are high.
    * - ``log_valid``, ``log_ready``, ``log_data``
      - out, in, out
      - 1, 1, 256
-     - job record for the descriptor store, see the specification
+     - job record for the descriptor store, see `Descriptor log record`_
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - 1, 1, 16, 32
@@ -615,7 +615,8 @@ mgmt cycles of ``spi_cs_n`` going high.
      - sdram
      - ``LOG_HEAD``
      - 0
-     - number of job records written to the descriptor log
+     - number of job records written to the descriptor log. Records that
+       the full store drops are not counted (SDRAM note).
    * - 0x0304
      - sdram
      - ``LOG_INDEX``
@@ -710,6 +711,55 @@ In A the addresses from 0x0500 read zero. ``JOBS_DONE``, ``JOBS_FAILED`` and
 the engines' byte and cycle counts clear only with a core reset, in both
 variants. In B the registers from 0x0500 and the stream table clear with a
 core reset and with a peer's ``LINK_RESET``.
+
+.. _descriptor log record:
+
+.. list-table:: Descriptor log record (32 bytes, ``log_data`` and ``LOG_WORD``)
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bytes
+     - Field
+     - Meaning
+   * - 0
+     - tag
+     - job tag
+   * - 1
+     - stream
+     - stream number from the descriptor
+   * - 2
+     - start, end, wrapper
+     - byte 1 of the descriptor, bits 7:4 zero
+   * - 3
+     - engine
+     - as in the status
+   * - 4
+     - error
+     - as in the status
+   * - 5
+     - stream_end, stream_failed
+     - byte 1 of the status
+   * - 7:6
+     - reserved
+     - zero
+   * - 11:8
+     - in_length
+     - from the descriptor
+   * - 15:12
+     - out_limit
+     - from the descriptor
+   * - 19:16
+     - bytes_in
+     - as in the status
+   * - 23:20
+     - bytes_out
+     - as in the status
+   * - 27:24
+     - check
+     - as in the status
+   * - 31:28
+     - cycles
+     - as in the status
 
 Where requests meet
 -------------------

@@ -4,9 +4,14 @@ SDRAM controller and descriptor store
 The SDRAM controller (``sdram_ctrl``) drives one 32-bit SDR SDRAM on the top
 banks at 125 MHz and serves two clients. The descriptor store (``desc_store``)
 appends the core's 32-byte job records to a ring and reads one back through
-the registers. The context path moves long bursts of 8-byte beats for the
-context manager of variant B. It is idle in variant A but present, since both
-variants link the same shell. Every clock crossing of the unit is inside it.
+the registers. Up to 16 records wait in the record FIFO and the core's log
+register until the SDRAM takes them, and a record that finds no room is
+dropped, so that no status waits for the log. While the SDRAM powers up or
+the sdram domain is in reset, later records are therefore dropped, and an
+sdram reset also drops the records that the FIFO holds. The context path
+moves long bursts of 8-byte beats for the context manager of variant B. It is
+idle in variant A but present, since both variants link the same shell. Every
+clock crossing of the unit is inside it.
 
 These notes give the part we assume, the schedule, the efficiency we measure
 and the timing budget at the pins.
@@ -279,8 +284,9 @@ so an answer that comes after the bridge timeout acts on nothing else.
      - Behaviour
    * - 0x0300
      - ``LOG_HEAD``
-     - records written since the sdram reset. It counts a record once its
-       last WRITE has been issued, so a fetch of it sees the new data.
+     - records written since the sdram reset, dropped records not counted.
+       It counts a record once its last WRITE has been issued, so a fetch of
+       it sees the new data.
    * - 0x0304
      - ``LOG_INDEX``
      - a write selects record ``LOG_INDEX mod 2^19`` and asks for its fetch

@@ -952,7 +952,8 @@ SDRAM map
 
 Context slot ``s`` is at byte ``s x 65,536``: the window at offset 0 and the
 record at offset 32,768. The 256 slots take 16 MB. The descriptor log
-follows at 16 MB, as a ring of 2^19 32-byte job records. The SDRAM's
+follows at 16 MB, as a ring of 2^19 32-byte job records, laid out as in the
+interface note. The SDRAM's
 timing, schedule and pin budget are in the SDRAM note.
 
 Receiver training
