@@ -121,8 +121,7 @@ Ceiling
 
 Once control traffic is taken off, the outbound link carries at most about
 866 MB/s of payload. That is the ceiling of variant A. The system model runs
-four engines over the corpus mix and reaches 858 MB/s with the outbound link
-99% loaded and the inbound link 83% loaded, so the engines are never the
-limit at 720 MB/s. Variant B delivers 696 MB/s in the same model, with the
-outbound link at 80%. The figures and their assumptions are in the run
-record of the system model.
+four engines over the corpus mix and reaches 857.4 MB/s with the outbound link
+99% loaded, so the engines are never the limit at 720 MB/s. Variant B
+delivers 663.5 MB/s in the same run. Both figures and their assumptions are
+in the System model run record, section Rebuilt decode loop.
