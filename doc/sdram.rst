@@ -14,7 +14,7 @@ idle in variant A but present, since both variants link the same shell. Every
 clock crossing of the unit is inside it.
 
 These notes give the part we assume, the schedule, the efficiency we measure
-and the timing budget at the pins.
+and the timing budget at the pins, with the SPI port's beside it.
 
 Part and address map
 --------------------
@@ -266,6 +266,87 @@ The testbench model delays its read data by the clock path plus the return
 path (``PATH_NS``, 3.0 ns by default). Reads are correct at 2.5 and 5.5 ns,
 the two corners above, and fail at 1.0 and 7.0 ns. A board whose round trip
 is longer than the corners above needs ``READ_CAPTURE`` = 5.
+
+SPI port
+~~~~~~~~
+
+The register port has no clock of its own in the FPGA. ``spi_sclk``,
+``spi_cs_n`` and ``spi_mosi`` each pass two flip-flops in the 25 MHz mgmt
+clock, and a third flip-flop on ``spi_sclk`` finds its rising edge. The frame
+logic takes all three as they were sampled at one mgmt edge ``E``, the first
+that sees ``spi_sclk`` high. If the rising edge reaches its flip-flop at
+``R``, then ``E`` lies between ``R - 0.5`` and ``R + 40.5`` ns, one mgmt
+period widened by the setup and hold. ``spi_miso`` is loaded at the second
+mgmt edge after ``E``. A mode 0 slave would change it on the falling edge,
+but at 6.25 MHz that edge is seen too late. The synchronizers and the
+``spi_miso`` register sit in the fabric, not in the I/O logic.
+
+.. list-table:: Assumed figures, SPI port
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Figure
+     - Value
+     - Source
+   * - FPGA input register setup and hold
+     - 0.5 ns, 0.5 ns
+     - assumed, as above
+   * - FPGA pad to synchronizer, LVCMOS33
+     - 0.5 to 6 ns
+     - assumed, input buffer and routing
+   * - Skew between the three inputs at their flip-flops
+     - 3 ns
+     - assumed
+   * - FPGA clock-to-pad of ``spi_miso``, LVCMOS33
+     - 1.5 to 10 ns
+     - assumed, the I/O register figure above plus 5.5 ns of routing
+   * - Board trace, each SPI line
+     - 0 to 1 ns
+     - assumed
+   * - Controller ``spi_sclk`` high and low time at 6.25 MHz
+     - 72 ns or more
+     - assumed, duty cycle 45% to 55%
+   * - Controller ``spi_mosi`` change after the falling edge
+     - 0 to 10 ns
+     - assumed
+   * - Controller ``spi_cs_n`` low to the first rising edge, and the last
+       rising edge to ``spi_cs_n`` high
+     - 80 ns or more
+     - assumed
+   * - Controller ``spi_cs_n`` high between frames
+     - 160 ns or more
+     - assumed
+   * - Controller ``spi_miso`` setup and hold at the rising edge
+     - 10 ns, 5 ns
+     - assumed
+
+The inputs must be steady while ``E`` samples them, from ``R - 1.0`` to
+``R + 41.0`` ns. The board and the input paths move ``spi_mosi`` and
+``spi_cs_n`` by up to 4 ns against ``spi_sclk``. This gives:
+
+- ``spi_sclk`` high and low: each must span a mgmt edge with its setup and
+  hold, 41 ns against 72 ns, a margin of 31 ns;
+- ``spi_mosi`` setup: the last change is at most ``R - 72 + 10 + 4`` =
+  ``R - 58`` ns, a margin of 57 ns;
+- ``spi_mosi`` hold: the next change is at least ``R + 72 - 4`` = ``R + 68``
+  ns, a margin of 27 ns;
+- ``spi_cs_n`` falls at least 76 ns before ``R`` of the first bit, a margin of
+  75 ns, and rises at least 76 ns after ``R`` of the last bit, a margin of
+  35 ns. Its high time of 160 ns against 41 ns leaves 119 ns.
+
+At the controller, a ``spi_miso`` bit changes after the rising edge that
+sampled the bit before it, by the trace, the input path, ``E - R``, two mgmt
+periods, the clock-to-pad and the trace again:
+
+- earliest: 0 + 0.5 - 0.5 + 80 + 1.5 + 0 = 81.5 ns, after the falling edge
+  at 80 ns. The controller's hold has a margin of 76.5 ns;
+- latest: 1 + 6 + 40.5 + 80 + 10 + 1 = 138.5 ns. The next rising edge comes
+  at 160 ns, so setup has 160 - 138.5 - 10 = 11.5 ns of margin.
+
+The port thus runs up to about 6.7 MHz on these figures, and the interface's
+limit of 6.25 MHz holds with 11.5 ns to spare. The unit testbench runs the
+port at half periods of 80 and 500 ns with no delay on any line, so these
+margins are not simulated.
 
 Registers
 ---------
