@@ -329,7 +329,8 @@ module hi_core #(
 
     assign engine_idle[e] = queue_count == 2'd0 && !engine_busy[e] && !ctx_busy[e];
 
-    assign engine_state[e] = {16'd0, bound_stream[e], 2'd0, broken[e], credit_open[e],
+    // the bound stream has no reset, so it reads zero while no stream is bound
+    assign engine_state[e] = {16'd0, bound[e] ? bound_stream[e] : 8'd0, 2'd0, broken[e], credit_open[e],
                               queue_count, engine_busy[e], bound[e]};
   end
 
