@@ -665,12 +665,12 @@ mgmt cycles of ``spi_cs_n`` going high.
    * - 0x044C + 16e
      - core
      - ``ENGINE_STATE[e]``
-     - 0 in bits 7:0
+     - 0
      - bit 0 a stream is bound, 1 engine busy, 3:2 jobs queued for the
        engine, 4 the current job's inbound credit open, 5 the bound stream
        failed at the dispatcher, which ends its jobs without ``start`` with
-       ``STREAM_FAILED`` and engine 255, 15:8 the bound stream, meaningful
-       only while bit 0 is set
+       ``STREAM_FAILED`` and engine 255, 15:8 the bound stream while bit 0
+       is set, zero otherwise
    * - 0x0500
      - core
      - ``CTX_SAVES``

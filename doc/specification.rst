@@ -284,7 +284,10 @@ stream end at once with ``STREAM_FAILED`` until a job with ``start``. In A a
 failed stream keeps its engine until a job with ``end``. After a format error
 or ``OUTPUT_LIMIT`` its later jobs end on that engine and name it. After
 ``LINK_ERROR`` or ``RESET_ERROR`` the dispatcher ends them itself, with
-engine 255.
+engine 255. A status whose error the dispatcher gives in place of the
+engine's (``STREAM_FAILED``, ``LINK_ERROR`` or ``RESET_ERROR``) has
+``stream_end`` clear and ``bytes_out`` zero, because the job's output is
+discarded.
 
 A job whose input ends before its stream does is a normal job. Its status
 has ``stream_end`` clear and the engine keeps the decoder state for the
