@@ -254,7 +254,8 @@ accepted payload or 4 us, whichever comes first.
      - stream number from the descriptor
    * - 3
      - engine
-     - engine that ran the job, 255 if none
+     - engine that ran the job, 255 if none. A status without an engine
+       carries zero in ``bytes_in``, ``bytes_out``, ``check`` and ``cycles``.
    * - 7:4
      - bytes_in
      - input bytes consumed by the decoder in this job
