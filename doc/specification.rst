@@ -738,6 +738,10 @@ cases follow zlib:
   one-bit code, whose other half is an ``ERR`` entry. An empty distance set
   is accepted, and any distance then ends the job with ``BAD_DIST_CODE``.
 * Length symbol 284 with extra bits 31 gives length 258, as zlib decodes it.
+* The trailer's check word (Adler-32, or the gzip CRC-32) is compared as
+  soon as its last byte is in, before the gzip ISIZE is read. A mismatch ends
+  the job that holds that byte with ``BAD_DATA_CHECK``, and its ``bytes_in``
+  ends at the check word.
 
 On a format error ``bytes_out`` counts the output produced ahead of the
 faulty block header or symbol.

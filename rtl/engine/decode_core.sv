@@ -19,8 +19,9 @@ module decode_core
 
   output logic        trailer_valid,
   output logic [63:0] trailer,
+  output logic        check_valid,      // pulse, the trailer's first word is in trailer[31:0]
   output logic        done,
-  output logic [4:0]  leftover_bytes,   // whole bytes after the last consumed bit, once done or failed
+  output logic [4:0]  leftover_bytes,   // whole bytes after the last consumed bit, once done or failed, and with check_valid
   output logic        starved,
   output logic        error_valid,
   output logic [7:0]  error_code,
@@ -836,6 +837,7 @@ module decode_core
     fixed_hit <= 1'b0;
     table_ready <= builder_ready || fixed_hit;
     trailer_valid <= 1'b0;
+    check_valid <= 1'b0;
     header_full <= 1'b0;
     repeat_bad <= 1'b0;
 
@@ -1059,6 +1061,7 @@ module decode_core
         if (direct != 0) begin
           trailer[32*trailer_part +: 32] <= window[31:0];
           trailer_part <= trailer_part + 2'd1;
+          if (trailer_part == 2'd0) check_valid <= 1'b1;
           if (trailer_part + 2'd1 == trailer_parts) begin
             trailer_valid <= 1'b1;
             state <= S_DONE;
@@ -1248,7 +1251,7 @@ module decode_core
 
   assign done = state == S_DONE;
   assign leftover_bytes = (state == S_ERROR && error_code == ERR_DIST_TOO_FAR) ? far_leftover :
-                          (state == S_DONE || state == S_ERROR) ? 5'(avail >> 3) : 5'd0;
+                          (state == S_DONE || state == S_ERROR || check_valid) ? 5'(avail >> 3) : 5'd0;
   assign error_valid = state == S_ERROR;
 
 endmodule

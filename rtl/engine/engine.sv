@@ -84,7 +84,7 @@ module engine
   logic [63:0] core_in_data;
   logic [3:0]  core_in_bytes;
   logic        core_input_final;
-  logic        core_trailer_valid;
+  logic        core_check_valid;
   logic [63:0] core_trailer;
   logic        core_done;
   logic [4:0]  core_leftover;
@@ -125,6 +125,7 @@ module engine
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic        block_start, table_ready;   // for statistics, not used here
+  logic        core_trailer_valid;         // framing reads the words from core_trailer
   /* verilator lint_on UNUSEDSIGNAL */
 
   stream_framing framing (
@@ -162,7 +163,7 @@ module engine
     .core_in_bytes,
     .core_input_final,
     .core_tok_valid     (tok_valid),
-    .core_trailer_valid,
+    .core_check_valid,
     .core_trailer,
     .core_done,
     .core_leftover,
@@ -202,6 +203,7 @@ module engine
     .tok,
     .trailer_valid  (core_trailer_valid),
     .trailer        (core_trailer),
+    .check_valid    (core_check_valid),
     .done           (core_done),
     .leftover_bytes (core_leftover),
     .starved        (core_starved),

@@ -43,7 +43,7 @@ module stream_framing
   output logic [3:0]     core_in_bytes,
   output logic           core_input_final,
   input  logic           core_tok_valid,
-  input  logic           core_trailer_valid,
+  input  logic           core_check_valid,
   input  logic [63:0]    core_trailer,
   input  logic           core_done,
   input  logic [4:0]     core_leftover,
@@ -107,8 +107,11 @@ module stream_framing
   logic        reset_lost;      // the stream's context was lost with the SDRAM
   logic        end_seen;
   logic        done_seen;
-  logic        trailer_seen;
-  logic [63:0] trailer;
+  logic        check_held;    // the core has read the trailer's check word
+  logic        check_passed;  // and it matched the output's checksum
+  logic        check_fail;
+  logic        check_failed;  // the job ends on the check word
+  logic [31:0] check_in;      // bytes_in up to the end of the check word
   logic        complete;      // final block and trailer done in this job
   logic        truncated;
   logic [4:0]  leftover;
@@ -130,10 +133,10 @@ module stream_framing
   assign abort_now    = abort_valid && state inside {S_RUN, S_QUIESCE, S_FLUSH, S_SETTLE};
 
   // The core and the copier take the stream start a cycle late, from a
-  // register, and their done, trailer, error and starved outputs still
+  // register, and their done, check, error and starved outputs still
   // describe the old stream in that cycle, so they are masked meanwhile.
   logic        core_starting;
-  logic        decode_done, decode_trailer, decode_error, decode_starved, copier_error;
+  logic        decode_done, decode_check, decode_error, decode_starved, copier_error;
 
   always_ff @(posedge clk) core_starting <= !rst && stream_reset;
 
@@ -141,7 +144,7 @@ module stream_framing
   assign copy_stream_start = core_starting;
   assign core_wrapper      = wrapper;
   assign decode_done       = core_done && !core_starting;
-  assign decode_trailer    = core_trailer_valid && !core_starting;
+  assign decode_check      = core_check_valid && !core_starting;
   assign decode_error      = core_error_valid && !core_starting;
   assign decode_starved    = core_starved && !core_starting;
   assign copier_error      = copy_error_valid && !core_starting;
@@ -428,11 +431,6 @@ module stream_framing
   // ERRORS
   logic error_found;              // a decode, copier or header error is latched this cycle
 
-  assign error_found = !abort_now && !limit_hit &&
-                       ((state inside {S_RUN, S_QUIESCE} && copier_error && error_rank < RANK_COPIER) ||
-                        (state == S_RUN && error_rank == 2'd0 &&
-                         ((check_pending && header_error) || decode_error)));
-
   always_ff @(posedge clk) begin
     if (rst || job_accept) begin
       error_rank <= 2'd0;
@@ -457,22 +455,22 @@ module stream_framing
       end else if (decode_error) begin
         error_rank <= RANK_DECODE;
         error_code <= core_error_code;
+      end else if (check_fail) begin
+        error_rank <= RANK_DECODE;
+        error_code <= ERR_BAD_DATA_CHECK;
       end
     end
   end
 
+  assign error_found = !abort_now && !limit_hit &&
+                       ((state inside {S_RUN, S_QUIESCE} && copier_error && error_rank < RANK_COPIER) ||
+                        (state == S_RUN && error_rank == 2'd0 &&
+                         ((check_pending && header_error) || decode_error)));
+
   // STREAM END
   always_ff @(posedge clk) begin
-    if (rst || stream_reset || ctx_load) begin
-      done_seen    <= 1'b0;
-      trailer_seen <= 1'b0;
-    end else begin
-      if (decode_trailer && !trailer_seen) begin
-        trailer_seen <= 1'b1;
-        trailer      <= core_trailer;
-      end
-      if (decode_done && !done_seen && state == S_RUN) done_seen <= 1'b1;
-    end
+    if (rst || stream_reset || ctx_load) done_seen <= 1'b0;
+    else if (decode_done && !done_seen && state == S_RUN) done_seen <= 1'b1;
   end
 
   // PACKER
@@ -639,6 +637,37 @@ module stream_framing
     .check      (adler_check),
     .busy       (adler_busy)
   );
+
+  // TRAILER CHECK
+  // The check word is compared as soon as it is in and the output's checksum
+  // is final, before the gzip length is read, as zlib does. A job that holds
+  // its last byte therefore ends only after the compare.
+  logic        sums_final;      // END has left the copier and both checksums are settled
+  logic        check_ready;
+  logic        check_match;
+
+  assign sums_final  = end_seen && !word_valid && !serial_busy && !crc_busy && !adler_busy;
+  assign check_ready = state == S_RUN && error_rank == 2'd0 && !abort_now && !limit_hit && !error_found &&
+                       wrapper != WRAP_RAW && check_held && !check_passed && sums_final;
+  assign check_match = (wrapper == WRAP_ZLIB) ?
+                       adler_check == {core_trailer[7:0], core_trailer[15:8], core_trailer[23:16], core_trailer[31:24]} :
+                       crc_check == core_trailer[31:0];
+  assign check_fail  = check_ready && !check_match;
+
+  always_ff @(posedge clk) begin
+    if (rst || stream_reset || ctx_load) check_held <= 1'b0;
+    else if (decode_check)               check_held <= 1'b1;
+
+    if (rst || stream_reset || ctx_load)  check_passed <= 1'b0;
+    else if (check_ready && check_match) check_passed <= 1'b1;
+
+    // the core's leftover counts the bytes behind the word in the cycle of its pulse
+    if (job_accept)        check_in <= '0;
+    else if (decode_check) check_in <= consumed - 32'(core_leftover);
+
+    if (rst || job_accept) check_failed <= 1'b0;
+    else if (check_fail)   check_failed <= 1'b1;
+  end
 
   // BEAT ASSEMBLY
   // A full beat is written only when the next word shows whether it is the
@@ -820,11 +849,11 @@ module stream_framing
           end else if (error_pending) begin
             leftover <= core_leftover;
             state    <= S_QUIESCE;
-          end else if (done_seen && end_seen) begin
+          end else if (done_seen && end_seen && (check_passed || wrapper == WRAP_RAW)) begin
             complete <= 1'b1;
             leftover <= core_leftover;
             state    <= S_FLUSH;
-          end else if (job_drained && !done_seen) begin
+          end else if (job_drained && !done_seen && !(check_held && !check_passed)) begin
             truncated <= job_is_end;
             state     <= S_FLUSH;
           end
@@ -843,12 +872,7 @@ module stream_framing
         S_VERDICT: begin
           automatic logic [7:0] code = error_code;
           if (!error_pending && complete) begin
-            if (wrapper == WRAP_ZLIB &&
-                adler_check != {trailer[7:0], trailer[15:8], trailer[23:16], trailer[31:24]})
-              code = ERR_BAD_DATA_CHECK;
-            else if (wrapper == WRAP_GZIP && crc_check != trailer[31:0])
-              code = ERR_BAD_DATA_CHECK;
-            else if (wrapper == WRAP_GZIP && stream_out != trailer[63:32])
+            if (wrapper == WRAP_GZIP && stream_out != core_trailer[63:32])
               code = ERR_BAD_LENGTH_CHECK;
           end else if (!error_pending && truncated) begin
             code = ERR_TRUNCATED;
@@ -856,10 +880,7 @@ module stream_framing
           st.error         <= code;
           st.stream_end    <= complete && code == ERR_OK;
           st.stream_failed <= stream_failed || code != ERR_OK;
-          // zlib stops at a bad gzip CRC before it reads ISIZE
-          st.bytes_in      <= consumed - 32'(leftover) -
-                              ((wrapper == WRAP_GZIP && complete && !error_pending && crc_check != trailer[31:0]) ?
-                               32'd4 : 32'd0);
+          st.bytes_in      <= check_failed ? check_in : consumed - 32'(leftover);
           st.bytes_out     <= job_out;
           st.check         <= (wrapper == WRAP_ZLIB) ? adler_check : header_crc_live ? 32'd0 : crc_check;
           st.cycles        <= (cycles < 32'(input_words)) ? 32'(input_words) : cycles;

@@ -7,8 +7,8 @@ module decode_core
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  stream_start,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]            wrapper,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]           in_data,
   input  logic                  input_final,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -20,6 +20,7 @@ module decode_core
   output logic [TOKEN_BITS-1:0] tok,
   output logic                  trailer_valid,
   output logic [63:0]           trailer,
+  output logic                  check_valid,
   output logic                  done,
   output logic [4:0]            leftover_bytes,
   output logic                  starved,
@@ -53,6 +54,7 @@ module decode_core
   end
 
   int unsigned next_record;
+  logic        check_given;
   int unsigned stream_record;
   longint      bytes_in;
   logic        active;
@@ -96,6 +98,8 @@ module decode_core
       stopped       <= 1'b0;
       done          <= 1'b0;
       trailer_valid <= 1'b0;
+      check_valid   <= 1'b0;
+      check_given   <= 1'b0;
       error_valid   <= 1'b0;
       stream_record <= 0;
       next_record   <= 0;
@@ -109,14 +113,18 @@ module decode_core
       stopped       <= 1'b0;
       done          <= 1'b0;
       trailer_valid <= 1'b0;
+      check_valid   <= 1'b0;
+      check_given   <= 1'b0;
       error_valid   <= 1'b0;
       bytes_in      <= 0;
       fifo.delete();
     end else if (flush) begin
       stopped     <= 1'b1;
+      check_valid <= 1'b0;
       error_valid <= 1'b0;
       fifo.delete();
     end else if (active) begin
+      check_valid <= 1'b0;
       if (tok_valid && tok_ready) fifo.pop_front();
       if (in_valid && in_ready) bytes_in <= bytes_in + longint'(in_bytes);
 
@@ -127,9 +135,17 @@ module decode_core
               fifo.push_back(record[TOKEN_BITS-1:0]);
               next_record <= next_record + 1;
             end
+          // The gzip CRC word is handed over on its own, a cycle or more
+          // ahead of ISIZE, with the bytes behind it as the leftover.
           R_FINAL:
-            if (bytes_in >= record_position) begin
+            if (wrapper == WRAP_GZIP && !check_given && bytes_in >= record_position - 4) begin
+              check_valid    <= 1'b1;
+              check_given    <= 1'b1;
+              trailer        <= {32'd0, record[31:0]};
+              leftover_bytes <= 5'(bytes_in - (record_position - 4));
+            end else if (bytes_in >= record_position) begin
               trailer_valid  <= 1'b1;
+              check_valid    <= !check_given && wrapper != WRAP_RAW;
               trailer        <= record[63:0];
               done           <= 1'b1;
               leftover_bytes <= 5'(bytes_in - record_position);
