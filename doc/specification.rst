@@ -935,7 +935,11 @@ back through the builder's run input.
      - valid window bytes, up to 32,768
 
 At a block boundary the run counts are zero. The stream's input byte count
-is not kept, since no check needs it.
+is not kept, since no check needs it. Framing's mark that ``END`` has left
+the copier and its record of the check word are not kept either. A cut has
+nothing in flight, so a restore into the trailer or stream done state sets
+the mark, takes the check word as read when the trailer words read so far are
+not zero, and compares that word again.
 
 SDRAM map
 ~~~~~~~~~

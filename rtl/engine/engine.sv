@@ -103,6 +103,7 @@ module engine
   logic                              hold, clear;
   context_pkg::framing_context_t     framing_state, framing_load_state;
   logic                              framing_load, framing_poison;
+  logic                              ctx_load_past_end, ctx_load_check_held;
   context_pkg::decode_ctx_request_t  decode_request;
   context_pkg::decode_ctx_response_t decode_response;
   logic [15:0]                       window_fill;
@@ -185,6 +186,8 @@ module engine
     .ctx_state      (framing_state),
     .ctx_load       (framing_load),
     .ctx_load_state (framing_load_state),
+    .ctx_load_past_end,
+    .ctx_load_check_held,
     .ctx_poison     (framing_poison)
   );
 
@@ -248,6 +251,11 @@ module engine
   assign replay_ready     = copier_tok_ready && hold;
   assign copy_valid       = copier_out_valid && !hold;
   assign copier_out_ready = copy_ready || hold;
+
+  // A cut holds nothing in flight, so a core restored past the final block
+  // has sent END through the copier, and framing takes it as seen.
+  assign ctx_load_past_end   = decode_request.state.block inside {context_pkg::BLOCK_TRAILER, context_pkg::BLOCK_DONE};
+  assign ctx_load_check_held = ctx_load_past_end && decode_request.state.trailer_part != 2'd0;
 
   // CONTEXT PORT
   if (CONTEXT) begin : g_context

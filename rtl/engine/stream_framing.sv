@@ -69,6 +69,8 @@ module stream_framing
   output context_pkg::framing_context_t ctx_state,
   input  logic           ctx_load,        // only while idle
   input  context_pkg::framing_context_t ctx_load_state,
+  input  logic           ctx_load_past_end,   // the restored core is past END, which has left the copier
+  input  logic           ctx_load_check_held, // and it has read the trailer's check word
   input  logic           ctx_poison       // the stream fails and its next job ends with RESET_ERROR
 );
 
@@ -546,7 +548,8 @@ module stream_framing
     end else begin
       if (word_fire) word_valid <= 1'b0;
       if (word_load) word_valid <= 1'b1;
-      if (stream_reset || ctx_load) end_seen <= 1'b0;
+      if (stream_reset)  end_seen <= 1'b0;
+      else if (ctx_load) end_seen <= ctx_load_past_end;
 
       if (job_accept) begin
         residue_fill <= 3'd0;
@@ -641,7 +644,8 @@ module stream_framing
   // TRAILER CHECK
   // The check word is compared as soon as it is in and the output's checksum
   // is final, before the gzip length is read, as zlib does. A job that holds
-  // its last byte therefore ends only after the compare.
+  // its last byte therefore ends only after the compare. A restore repeats a
+  // compare that passed, from the checksum and the word that it loads.
   logic        sums_final;      // END has left the copier and both checksums are settled
   logic        check_ready;
   logic        check_match;
@@ -655,8 +659,9 @@ module stream_framing
   assign check_fail  = check_ready && !check_match;
 
   always_ff @(posedge clk) begin
-    if (rst || stream_reset || ctx_load) check_held <= 1'b0;
-    else if (decode_check)               check_held <= 1'b1;
+    if (rst || stream_reset) check_held <= 1'b0;
+    else if (ctx_load)       check_held <= ctx_load_check_held;
+    else if (decode_check)   check_held <= 1'b1;
 
     if (rst || stream_reset || ctx_load)  check_passed <= 1'b0;
     else if (check_ready && check_match) check_passed <= 1'b1;
