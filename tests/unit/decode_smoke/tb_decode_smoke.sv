@@ -18,6 +18,7 @@ module tb_decode_smoke;
   logic [TOKEN_BITS-1:0] tok;
   logic        trailer_valid;
   logic [63:0] trailer;
+  logic        check_valid;
   logic        done;
   logic [4:0]  leftover_bytes;
   logic        starved;
