@@ -755,6 +755,10 @@ cases follow zlib:
   one-bit code, whose other half is an ``ERR`` entry. An empty distance set
   is accepted, and any distance then ends the job with ``BAD_DIST_CODE``.
 * Length symbol 284 with extra bits 31 gives length 258, as zlib decodes it.
+* The trailer's check word (Adler-32, or the gzip CRC-32) is compared as
+  soon as its last byte is in, before the gzip ISIZE is read. A mismatch ends
+  the job that holds that byte with ``BAD_DATA_CHECK``, and its ``bytes_in``
+  ends at the check word.
 
 On a format error ``bytes_out`` counts the output produced ahead of the
 faulty block header or symbol.
@@ -948,7 +952,11 @@ back through the builder's run input.
      - valid window bytes, up to 32,768
 
 At a block boundary the run counts are zero. The stream's input byte count
-is not kept, since no check needs it.
+is not kept, since no check needs it. Framing's mark that ``END`` has left
+the copier and its record of the check word are not kept either. A cut has
+nothing in flight, so a restore into the trailer or stream done state sets
+the mark, takes the check word as read when the trailer words read so far are
+not zero, and compares that word again.
 
 SDRAM map
 ~~~~~~~~~

@@ -84,7 +84,7 @@ module engine
   logic [63:0] core_in_data;
   logic [3:0]  core_in_bytes;
   logic        core_input_final;
-  logic        core_trailer_valid;
+  logic        core_check_valid;
   logic [63:0] core_trailer;
   logic        core_done;
   logic [4:0]  core_leftover;
@@ -103,6 +103,7 @@ module engine
   logic                              hold, clear;
   context_pkg::framing_context_t     framing_state, framing_load_state;
   logic                              framing_load, framing_poison;
+  logic                              ctx_load_past_end, ctx_load_check_held;
   context_pkg::decode_ctx_request_t  decode_request;
   context_pkg::decode_ctx_response_t decode_response;
   logic [15:0]                       window_fill;
@@ -125,6 +126,7 @@ module engine
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic        block_start, table_ready;   // for statistics, not used here
+  logic        core_trailer_valid;         // framing reads the words from core_trailer
   /* verilator lint_on UNUSEDSIGNAL */
 
   stream_framing framing (
@@ -162,7 +164,7 @@ module engine
     .core_in_bytes,
     .core_input_final,
     .core_tok_valid     (tok_valid),
-    .core_trailer_valid,
+    .core_check_valid,
     .core_trailer,
     .core_done,
     .core_leftover,
@@ -184,6 +186,8 @@ module engine
     .ctx_state      (framing_state),
     .ctx_load       (framing_load),
     .ctx_load_state (framing_load_state),
+    .ctx_load_past_end,
+    .ctx_load_check_held,
     .ctx_poison     (framing_poison)
   );
 
@@ -202,6 +206,7 @@ module engine
     .tok,
     .trailer_valid  (core_trailer_valid),
     .trailer        (core_trailer),
+    .check_valid    (core_check_valid),
     .done           (core_done),
     .leftover_bytes (core_leftover),
     .starved        (core_starved),
@@ -246,6 +251,11 @@ module engine
   assign replay_ready     = copier_tok_ready && hold;
   assign copy_valid       = copier_out_valid && !hold;
   assign copier_out_ready = copy_ready || hold;
+
+  // A cut holds nothing in flight, so a core restored past the final block
+  // has sent END through the copier, and framing takes it as seen.
+  assign ctx_load_past_end   = decode_request.state.block inside {context_pkg::BLOCK_TRAILER, context_pkg::BLOCK_DONE};
+  assign ctx_load_check_held = ctx_load_past_end && decode_request.state.trailer_part != 2'd0;
 
   // CONTEXT PORT
   if (CONTEXT) begin : g_context
