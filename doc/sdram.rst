@@ -268,7 +268,10 @@ Registers
 The registers of the sdram domain are those of the interface note. The store
 decodes a request in the clock it arrives and answers in the next clock,
 except for one case. It reads the register bus only in the request clock,
-so an answer that comes after the bridge timeout acts on nothing else.
+so an answer that comes after the bridge timeout acts on nothing else. A
+``LOG_WORD`` read that still waits when the next request arrives is
+dropped, so its answer never follows that request, and the bridge port
+drops an answer that comes after the timeout.
 
 .. list-table::
    :header-rows: 1

@@ -80,7 +80,9 @@ module desc_store #(
   // REGISTER TARGET
   // The request is decoded in the clock it arrives. Only a LOG_WORD read
   // can wait, and it keeps its own word index, so the register bus is not
-  // needed after the request.
+  // needed after the request. A waiting read that the bridge has dropped at
+  // its timeout is given up when the next request arrives, so its answer
+  // never comes after that request.
   logic       word_read, word_pending;
   logic [2:0] word_index;
 
@@ -99,10 +101,10 @@ module desc_store #(
       if (fetch_start) fetch_pending <= 1'b0;
 
       if (reg_req) begin
-        reg_rdata <= '0;
+        reg_rdata    <= '0;
+        word_pending <= word_read;
         if (word_read) begin
-          word_pending <= 1'b1;
-          word_index   <= reg_addr[4:2];
+          word_index <= reg_addr[4:2];
         end else begin
           reg_ack <= 1'b1;
           if (reg_write && reg_addr == ADDR_LOG_INDEX) begin
@@ -114,7 +116,7 @@ module desc_store #(
         end
       end
 
-      if (word_pending && !fetch_pending && !fetch_busy) begin
+      if (word_pending && !reg_req && !fetch_pending && !fetch_busy) begin
         word_pending <= 1'b0;
         reg_ack      <= 1'b1;
         reg_rdata    <= record_words[word_index];

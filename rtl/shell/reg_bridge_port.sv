@@ -14,7 +14,7 @@ module reg_bridge_port (
 );
 
   logic [1:0] request_sync;
-  logic       pending;
+  logic       pending, answered, dropped;
 
   // A domain reset in the middle of an access clears the port while the
   // management side still holds the request. The request level and the
@@ -33,6 +33,14 @@ module reg_bridge_port (
 
   assign busy = pending || acknowledge;
 
+  // An access whose request falls before its answer has timed out at the
+  // management side. It is closed at once, so a target that answers late
+  // never holds up the next access, and the late answer finds the port
+  // idle and is dropped. A target registers its answer, so an answer seen
+  // in the cycle of dom_req belongs to an earlier access.
+  assign answered = pending && !dom_req && dom_ack && request_sync[1];
+  assign dropped  = pending && !request_sync[1];
+
   always_ff @(posedge dom_clk or posedge dom_rst)
     if (dom_rst) begin
       request_sync <= '0;
@@ -48,16 +56,14 @@ module reg_bridge_port (
         pending <= 1'b1;
       end
 
-      if (pending && dom_ack) begin
-        pending     <= 1'b0;
-        acknowledge <= 1'b1;
-      end else if (!request_sync[1]) begin
-        acknowledge <= 1'b0;
-      end
+      if (answered || dropped) pending <= 1'b0;
+
+      if (answered) acknowledge <= 1'b1;
+      else if (!request_sync[1]) acknowledge <= 1'b0;
     end
 
   // The answer survives a reset, so an answer already taken stays intact.
   always_ff @(posedge dom_clk)
-    if (pending && dom_ack) read_data <= dom_rdata;
+    if (answered) read_data <= dom_rdata;
 
 endmodule
