@@ -332,7 +332,8 @@ ring from its start.
 A core reset flushes the same FIFOs. The controller then drops the context
 transfer it was running, the read data still on its way and a record it was
 writing, so that no beat of the old transfer reaches the core after the
-reset. It raises no ``ctx_lost``.
+reset. It raises no ``ctx_lost``, and neither does an sdram reset that is
+still on when the core reset ends.
 
 Crossings
 ---------
@@ -366,10 +367,12 @@ Crossings
      - reset synchronizer, two flip-flops
    * - sdram reset seen for ``ctx_lost``
      - sdram, core
-     - reset synchronizer, two flip-flops
+     - reset synchronizer, two flip-flops, then two flip-flops of the core
+       reset
    * - missed refresh
      - sdram, core
-     - toggle through three flip-flops, cleared with the sdram reset
+     - toggle through three flip-flops, cleared with the sdram reset, then
+       two flip-flops of the core reset
 
 Verification
 ------------

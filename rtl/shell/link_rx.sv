@@ -110,15 +110,23 @@ module link_rx #(
     end
 
   // REGISTERS
+  // The counters outlive the rx reset, which clears crc_error and relock at
+  // any instant. Both pulses are taken through two flip-flops of the
+  // counters' own reset first, so a reset that lands next to a clock edge
+  // can only drop or keep the whole event and never splits the count.
   logic [31:0] crc_errors, relocks;
+  logic        crc_counted, relock_counted;
+
+  cdc_sync #(.WIDTH(2)) count_sync (.clk(rx_clk), .rst(rx_stat_rst), .in({relock, crc_error}),
+                                    .out({relock_counted, crc_counted}));
 
   always_ff @(posedge rx_clk or posedge rx_stat_rst)
     if (rx_stat_rst) begin
       crc_errors <= '0;
       relocks    <= '0;
     end else begin
-      if (crc_error) crc_errors <= crc_errors + 1'b1;
-      if (relock)    relocks    <= relocks + 1'b1;
+      if (crc_counted)    crc_errors <= crc_errors + 1'b1;
+      if (relock_counted) relocks    <= relocks + 1'b1;
     end
 
   always_ff @(posedge rx_clk or posedge rx_rst)

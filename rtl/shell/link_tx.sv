@@ -98,11 +98,18 @@ module link_tx #(
     end
 
   // REGISTERS
+  // The counters outlive a core reset, which clears the replay crossing and
+  // the crossing FIFO's read side, and so replay_tx and frame_started, at
+  // any instant. Both pulses pass two flip-flops of the tx reset before they
+  // are counted, so a reset next to a clock edge drops or keeps the whole
+  // event and never splits the count.
   logic [31:0] replays, frames_sent;
-  logic        replay_tx;
+  logic        replay_tx, replay_counted, frame_counted;
 
   cdc_event replay_event (.src_clk(core_clk), .src_rst(retain_rst), .src_pulse(replay_started),
                           .dst_clk(tx_clk), .dst_rst(tx_rst), .dst_pulse(replay_tx));
+  cdc_sync #(.WIDTH(2)) count_sync (.clk(tx_clk), .rst(tx_rst), .in({frame_started, replay_tx}),
+                                    .out({frame_counted, replay_counted}));
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
@@ -111,8 +118,8 @@ module link_tx #(
       reg_ack     <= 1'b0;
       reg_rdata   <= '0;
     end else begin
-      if (replay_tx)     replays     <= replays + 1'b1;
-      if (frame_started) frames_sent <= frames_sent + 1'b1;
+      if (replay_counted) replays    <= replays + 1'b1;
+      if (frame_counted)  frames_sent <= frames_sent + 1'b1;
       reg_ack   <= reg_req;
       reg_rdata <= '0;
       if (reg_req && !reg_write) begin

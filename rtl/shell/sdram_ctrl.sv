@@ -796,8 +796,8 @@ module sdram_ctrl #(
   // together by an sdram reset, so that clearing the toggle is not taken
   // for a second event.
   logic [1:0] reset_seen;
-  logic       reset_seen_prev;
   logic [2:0] missed_sync;
+  logic       missed_event, missed_pulse, sdram_up, sdram_up_before;
   logic       any_rst;
 
   assign any_rst = rst | core_rst;
@@ -807,16 +807,29 @@ module sdram_ctrl #(
     else     reset_seen <= {reset_seen[0], 1'b0};
 
   always_ff @(posedge core_clk or posedge any_rst)
-    if (any_rst) missed_sync <= '0;
-    else         missed_sync <= {missed_sync[1:0], missed_toggle};
+    if (any_rst) begin
+      missed_sync  <= '0;
+      missed_event <= 1'b0;
+    end else begin
+      missed_sync  <= {missed_sync[1:0], missed_toggle};
+      missed_event <= missed_sync[2] != missed_sync[1];
+    end
+
+  // An sdram reset moves both signals at any instant of the core clock, and
+  // the context manager counts ctx_lost. Both pass two flip-flops of the
+  // core reset first, so a loss is seen whole, once. The reset is taken as
+  // the fall of sdram_up, which starts low, so an sdram reset that is still
+  // on when the core reset ends is not reported.
+  cdc_sync #(.WIDTH(2)) lost_sync (.clk(core_clk), .rst(core_rst), .in({missed_event, !reset_seen[1]}),
+                                   .out({missed_pulse, sdram_up}));
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      reset_seen_prev <= 1'b0;
+      sdram_up_before <= 1'b0;
       ctx_lost        <= 1'b0;
     end else begin
-      reset_seen_prev <= reset_seen[1];
-      ctx_lost        <= (reset_seen[1] && !reset_seen_prev) || (missed_sync[2] != missed_sync[1]);
+      sdram_up_before <= sdram_up;
+      ctx_lost        <= (sdram_up_before && !sdram_up) || missed_pulse;
     end
 
 endmodule
