@@ -117,8 +117,8 @@ module link_rx #(
   logic [31:0] crc_errors, relocks;
   logic        crc_counted, relock_counted;
 
-  cdc_sync #(.WIDTH(2)) count_sync (.clk(rx_clk), .rst(rx_stat_rst), .in({relock, crc_error}),
-                                    .out({relock_counted, crc_counted}));
+  cdc_sync crc_sync (.clk(rx_clk), .rst(rx_stat_rst), .in(crc_error), .out(crc_counted));
+  cdc_sync relock_sync (.clk(rx_clk), .rst(rx_stat_rst), .in(relock), .out(relock_counted));
 
   always_ff @(posedge rx_clk or posedge rx_stat_rst)
     if (rx_stat_rst) begin

@@ -108,8 +108,8 @@ module link_tx #(
 
   cdc_event replay_event (.src_clk(core_clk), .src_rst(retain_rst), .src_pulse(replay_started),
                           .dst_clk(tx_clk), .dst_rst(tx_rst), .dst_pulse(replay_tx));
-  cdc_sync #(.WIDTH(2)) count_sync (.clk(tx_clk), .rst(tx_rst), .in({frame_started, replay_tx}),
-                                    .out({frame_counted, replay_counted}));
+  cdc_sync replay_sync (.clk(tx_clk), .rst(tx_rst), .in(replay_tx), .out(replay_counted));
+  cdc_sync frame_sync (.clk(tx_clk), .rst(tx_rst), .in(frame_started), .out(frame_counted));
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin

@@ -820,8 +820,8 @@ module sdram_ctrl #(
   // core reset first, so a loss is seen whole, once. The reset is taken as
   // the fall of sdram_up, which starts low, so an sdram reset that is still
   // on when the core reset ends is not reported.
-  cdc_sync #(.WIDTH(2)) lost_sync (.clk(core_clk), .rst(core_rst), .in({missed_event, !reset_seen[1]}),
-                                   .out({missed_pulse, sdram_up}));
+  cdc_sync up_sync (.clk(core_clk), .rst(core_rst), .in(!reset_seen[1]), .out(sdram_up));
+  cdc_sync event_sync (.clk(core_clk), .rst(core_rst), .in(missed_event), .out(missed_pulse));
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
