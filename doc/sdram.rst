@@ -354,7 +354,10 @@ Registers
 The registers of the sdram domain are those of the interface note. The store
 decodes a request in the clock it arrives and answers in the next clock,
 except for one case. It reads the register bus only in the request clock,
-so an answer that comes after the bridge timeout acts on nothing else.
+so an answer that comes after the bridge timeout acts on nothing else. A
+``LOG_WORD`` read that still waits when the next request arrives is
+dropped, so its answer never follows that request, and the bridge port
+drops an answer that comes after the timeout.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +419,8 @@ ring from its start.
 A core reset flushes the same FIFOs. The controller then drops the context
 transfer it was running, the read data still on its way and a record it was
 writing, so that no beat of the old transfer reaches the core after the
-reset. It raises no ``ctx_lost``.
+reset. It raises no ``ctx_lost``, and neither does an sdram reset that is
+still on when the core reset ends.
 
 Crossings
 ---------
@@ -450,10 +454,12 @@ Crossings
      - reset synchronizer, two flip-flops
    * - sdram reset seen for ``ctx_lost``
      - sdram, core
-     - reset synchronizer, two flip-flops
+     - reset synchronizer, two flip-flops, then two flip-flops of the core
+       reset
    * - missed refresh
      - sdram, core
-     - toggle through three flip-flops, cleared with the sdram reset
+     - toggle through three flip-flops, cleared with the sdram reset, then
+       two flip-flops of the core reset
 
 Verification
 ------------
