@@ -21,7 +21,7 @@ LPF        := constraints/hi_top.lpf
 ECP5_CELLS := -v $(shell yosys-config --datdir)/ecp5/cells_bb.v,flow/ecp5_slice_bb.v
 ECP5_SIM_CELLS := read_verilog -lib +/ecp5/cells_sim.v
 
-.PHONY: all ci docs lint corpus corpus-full refmodel model-check model-check-full model \
+.PHONY: all ci docs lint rdc corpus corpus-full refmodel model-check model-check-full model \
         unit top-sim fourstate fourstate-netlist synth pack pins mutants release pnr-a pnr-b clean
 
 all: ci
@@ -39,6 +39,29 @@ lint: | $(BUILD)/lint
 	  flow/lint.vlt $(RTL_SRC) $(PRIM_SRC) 2>&1 | tee $(BUILD)/lint/variant_a.log
 	verilator --lint-only -Wall -Wno-MULTITOP --timescale 1ps/1ps --top-module hi_top -GVARIANT=1 \
 	  flow/lint.vlt $(RTL_SRC) $(PRIM_SRC) 2>&1 | tee $(BUILD)/lint/variant_b.log
+
+# RESET CROSSINGS
+# Elaborated, not mapped, so every flip-flop keeps its reset and its RTL name. The case under
+# tests/cases/rdc runs first and must give exactly its planted crossings.
+RDC_PASSES := hierarchy -purge_lib; proc; flatten; opt_clean
+RDC_CHECK  := python3 scripts/check_rdc.py
+
+rdc: $(BUILD)/rdc/rdc_case.json $(BUILD)/rdc/hi_top_a.json $(BUILD)/rdc/hi_top_b.json
+	$(RDC_CHECK) --top rdc_case --netlist A=$(BUILD)/rdc/rdc_case.json \
+	  --resets tests/cases/rdc/resets.tsv --waivers tests/cases/rdc/expected.tsv
+	$(RDC_CHECK) --netlist A=$(BUILD)/rdc/hi_top_a.json --netlist B=$(BUILD)/rdc/hi_top_b.json \
+	  --resets tests/rdc_resets.tsv --waivers tests/rdc_waivers.tsv --findings $(BUILD)/rdc/findings.tsv
+
+$(BUILD)/rdc/rdc_case.json: tests/cases/rdc/rdc_case.sv rtl/shell/cdc_reset.sv | $(BUILD)/rdc
+	yosys -q -l $(BUILD)/rdc/rdc_case.log -p "read_slang --top rdc_case $^; $(RDC_PASSES); write_json -noscopeinfo $@"
+
+$(BUILD)/rdc/hi_top_a.json: $(RTL_SRC) | $(BUILD)/rdc
+	yosys -q -l $(BUILD)/rdc/hi_top_a.log -p "$(ECP5_SIM_CELLS); read_slang $(ECP5_CELLS) --top hi_top -G VARIANT=0 $(RTL_SRC); \
+	  $(RDC_PASSES); write_json -noscopeinfo $@"
+
+$(BUILD)/rdc/hi_top_b.json: $(RTL_SRC) | $(BUILD)/rdc
+	yosys -q -l $(BUILD)/rdc/hi_top_b.log -p "$(ECP5_SIM_CELLS); read_slang $(ECP5_CELLS) --top hi_top -G VARIANT=1 $(RTL_SRC); \
+	  $(RDC_PASSES); write_json -noscopeinfo $@"
 
 # CORPUS AND REFERENCE MODEL
 corpus:
@@ -131,7 +154,7 @@ mutants:
 release:
 	scripts/release.sh $(BUILD)
 
-$(BUILD)/lint $(BUILD)/synth $(BUILD)/pnr:
+$(BUILD)/lint $(BUILD)/rdc $(BUILD)/synth $(BUILD)/pnr:
 	mkdir -p $@
 
 clean:

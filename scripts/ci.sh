@@ -63,6 +63,7 @@ stage pins make BUILD="$build" pins
 stage hold-probe flow/hold_probe/run.sh "$build"
 stage docs make BUILD="$build" docs
 stage lint make BUILD="$build" lint
+stage rdc make BUILD="$build" rdc
 stage model-check make BUILD="$build" model-check
 stage unit env BUILD="$build" scripts/test_stages.sh unit
 stage top-sim env BUILD="$build" scripts/test_stages.sh top-sim
