@@ -232,3 +232,123 @@ the link and clocking modules every synchronizer flip-flop carries the
 ``async_reg`` attribute, and the names end in ``capture`` and ``stable``, or
 ``chain`` for the reset synchronizers, so a script can find each crossing in
 the routed netlist.
+
+Reset crossings
+---------------
+
+Every domain reset asserts asynchronously. When the reset of one register
+asserts while a register of the same clock that it feeds stays out of reset,
+the fed register sees its input change at any point of its clock period and
+can take a mix of old and new bits. ``make rdc`` elaborates both variants
+with Yosys (``read_slang``, ``proc``, ``flatten``, no mapping), and
+``scripts/check_rdc.py`` lists every register with an asynchronous reset or
+set whose next value or enable depends through logic on a register of the
+same clock with another reset. A pair is dropped when the source's reset can
+assert only together with the destination's, which holds in three cases:
+
+* The netlist shows it. The source reset reaches the destination reset
+  through OR gates, inversions or the asynchronous set of a synchronizer
+  (``cdc_reset`` and the ones inside ``cdc_event`` and ``cdc_fifo``).
+* Every assertion of the source reset is launched by registers of the
+  destination's own clock, as for the framing restart inside ``reset_ctrl``,
+  so the path is a same-clock one.
+* A line of ``tests/rdc_resets.tsv`` gives the reason. Its one line covers
+  ``rx_edge_rst``, which the start-up sequencer raises at the edge where it
+  clears ``rx_clock_up`` and so asserts ``rx_rst``.
+
+Accepted crossings are listed in ``tests/rdc_waivers.tsv``, each with the
+destination's width and a reason. The check fails on a crossing without a
+waiver, on a waiver that matches nothing, and on any cell or connection that
+it does not model. A small case in ``tests/cases/rdc`` runs first. It holds
+two planted crossings and one safe path of each kind, and must give exactly
+the planted pair.
+
+Registers without an asynchronous reset are not taken as destinations. The
+core resets synchronously, so paths from the shell into the core are not
+covered (for example the read side of the inbound frame buffer, which an rx
+reset clears). Nor do we compare the routed delay of a same-clock reset path
+with the clock period.
+
+On the design as it stands the check finds 85 crossings, 82 in A and 85 in
+B. We waive 18 and 67 are open, so the ``rdc`` stage fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 8 8 34
+
+   * - Destination (reset)
+     - Source (reset)
+     - Clock
+     - Bits
+     - Status
+   * - ``link_rx.crc_errors`` (``rx_stat_rst``)
+     - ``link_rx_frame.crc_error`` (``rx_rst``)
+     - rx
+     - 32
+     - open. A framing restart clears the enable of the ``RX_CRC_ERRORS``
+       counter between rx edges.
+   * - ``link_rx.relocks`` (``rx_stat_rst``)
+     - ``link_rx_train.relock`` (``rx_rst``)
+     - rx
+     - 32
+     - open, as above for ``RX_RELOCKS``
+   * - ``link_tx.replays`` (``tx_rst``)
+     - ``replay_event.dst_pulse`` (core or tx reset)
+     - tx
+     - 32
+     - open, as above for ``TX_REPLAYS`` at a core reset
+   * - 13 registers of ``link_tx_frame`` (``tx_rst``), among them
+       ``following``, ``current`` and ``loaded``
+     - read side of ``link_tx.crossing`` (core or tx reset)
+     - tx
+     - 1 to 128
+     - open. A core reset clears the read side between tx edges, so a
+       refill can take part of a beat, and the CRC is formed over what was
+       taken.
+   * - 23 registers of ``sdram_ctrl`` (``sdram_rst``), among them
+       ``ctx_addr``, ``write_claim`` and ``source``
+     - ``core_reset_seen`` (``core_rst``)
+     - sdram
+     - 1 to 21
+     - open. A core reset sets both stages of the flag, so the stage in use
+       rises between sdram edges.
+   * - 20 registers of ``sdram_ctrl`` (``sdram_rst``), among them
+       ``ctx_addr``, ``ev_next_addr`` and ``record_beat_q``
+     - sdram side of the command, record, write and read FIFOs (core or
+       sdram reset)
+     - sdram
+     - 1 to 64
+     - open. A core reset clears the sdram side of each FIFO between sdram
+       edges.
+   * - B: ``ctx_lost`` and ``reset_seen_prev`` (``core_rst``)
+     - ``reset_seen`` (``sdram_rst``)
+     - core
+     - 1
+     - open. Both sample the asynchronous rise of ``reset_seen[1]`` and can
+       resolve differently, which loses the ``ctx_lost`` pulse.
+   * - B: ``ctx_lost`` (``core_rst``)
+     - ``missed_sync`` (sdram or core reset)
+     - core
+     - 1
+     - waived, a pulse at an sdram reset, which loses the contents anyway
+   * - ``reset_ctrl.core_seen_sync`` (``mgmt_rst``)
+     - ``core_seen`` (core reset request)
+     - mgmt
+     - 1
+     - waived, the first stage of its synchronizer
+   * - ``link_tx.tx_up`` (``core_rst``)
+     - ``sending_sync.stable`` (core or tx reset)
+     - core
+     - 1
+     - waived, a level that falls a cycle early or late
+   * - ``link_tx.held_before`` and ``tx_retain_lost`` (``core_rst``)
+     - ``held_reset`` output (``tx_rst``)
+     - core
+     - 1
+     - waived. The rise is masked and the fall that is detected is
+       synchronous.
+   * - 13 ``ODDRX2F`` of ``link_tx_lanes`` (``tx_edge_rst``)
+     - ``data_word`` and ``frame_word`` (``tx_rst``)
+     - tx
+     - 1
+     - waived, one upset word on the wire in a frame that the reset cuts
