@@ -258,8 +258,9 @@ assert only together with the destination's, which holds in three cases:
 
 Accepted crossings are listed in ``tests/rdc_waivers.tsv``, each with the
 destination's width and a reason. The check fails on a crossing without a
-waiver, on a waiver that matches nothing, and on any cell or connection that
-it does not model. A small case in ``tests/cases/rdc`` runs first. It holds
+waiver, on a waiver that matches nothing, on any cell or connection that it
+does not model, and when no register meets another reset in its clock,
+which would mean that the netlist was not read as intended. A small case in ``tests/cases/rdc`` runs first. It holds
 two planted crossings and one safe path of each kind, and must give exactly
 the planted pair.
 
