@@ -27,10 +27,19 @@ module cdc_fifo #(
   localparam int ADDR_BITS = $clog2(DEPTH);
 
   // RESETS
-  // Either side's reset clears both pointers, and neither port moves until the far side is out of reset.
+  // Either side's reset clears both pointers, and neither port moves until the far side is out of
+  // reset. A side's own reset acts at once. The far side's reset is asserted on the local clock, so
+  // that the registers behind a port, which only the local reset clears, see the port change on
+  // clock edges only. It arrives two edges after the far reset, one edge before the far pointer's
+  // jump to zero could reach rd_valid or wr_ready through the pointer synchronizers.
   logic wr_reset, rd_reset, rd_alive, wr_alive;
-  cdc_reset wr_reset_sync (.clk(wr_clk), .rst_in(wr_rst | rd_rst), .rst_out(wr_reset));
-  cdc_reset rd_reset_sync (.clk(rd_clk), .rst_in(wr_rst | rd_rst), .rst_out(rd_reset));
+  logic wr_own, wr_far, rd_own, rd_far;
+  cdc_reset wr_own_sync (.clk(wr_clk), .rst_in(wr_rst), .rst_out(wr_own));
+  cdc_reset #(.CLOCKED(1'b1)) wr_far_sync (.clk(wr_clk), .rst_in(rd_rst), .rst_out(wr_far));
+  cdc_reset rd_own_sync (.clk(rd_clk), .rst_in(rd_rst), .rst_out(rd_own));
+  cdc_reset #(.CLOCKED(1'b1)) rd_far_sync (.clk(rd_clk), .rst_in(wr_rst), .rst_out(rd_far));
+  assign wr_reset = wr_own | wr_far;
+  assign rd_reset = rd_own | rd_far;
   cdc_sync rd_alive_sync (.clk(wr_clk), .rst(wr_reset), .in(~rd_reset), .out(rd_alive));
   cdc_sync wr_alive_sync (.clk(rd_clk), .rst(rd_reset), .in(~wr_reset), .out(wr_alive));
 

@@ -288,7 +288,7 @@ module sdram_ctrl #(
   logic [20:0] ctx_addr;
   logic [12:0] ctx_left;
   logic [12:0] ctx_chunk;
-  logic [1:0]  core_reset_seen;
+  logic        core_reset_seen;
   logic        job_ends, pick, pick_fetch, pick_ctx;
   logic        log_pop_q;
   logic [63:0] landed;
@@ -303,9 +303,8 @@ module sdram_ctrl #(
   // CORE RESET
   // A core reset flushes the crossing FIFOs, so the context transfer and a
   // log record being written are dropped with them.
-  always_ff @(posedge clk or posedge core_rst)
-    if (core_rst) core_reset_seen <= 2'b11;
-    else          core_reset_seen <= {core_reset_seen[0], 1'b0};
+  // The flag is asserted on this clock, since it steers registers that only the sdram reset clears.
+  cdc_reset #(.STAGES(2), .CLOCKED(1'b1)) core_reset_flag (.clk, .rst_in(core_rst), .rst_out(core_reset_seen));
 
   // CONTEXT FLOW CONTROL
   // A chunk claims its beats of the write FIFO, or its room in the read
@@ -333,7 +332,7 @@ module sdram_ctrl #(
       read_room   <= 1'b1;
       claim_write <= 1'b0;
       claim_read  <= 1'b0;
-    end else if (core_reset_seen[1]) begin
+    end else if (core_reset_seen) begin
       write_claim <= '0;
       read_claim  <= '0;
       write_room  <= chunk_q == '0;
@@ -431,7 +430,7 @@ module sdram_ctrl #(
       beat_hit       = bank_row[beat_bank] == beat_row;
       beat_column    = beat_open && beat_hit && rcd_wait[beat_bank] == '0
                        && (!job_write || write_wait == '0)
-                       && !(source == SRC_CTX && (core_reset_seen[1] || job_write && prefetch_count == '0));
+                       && !(source == SRC_CTX && (core_reset_seen || job_write && prefetch_count == '0));
       beat_precharge = beat_open && !beat_hit && pre_wait[beat_bank] == '0;
       beat_activate  = !beat_open && act_wait[beat_bank] == '0;
       next_open      = bank_open[next_bank];
@@ -468,7 +467,7 @@ module sdram_ctrl #(
       // command ends the running one. Requests in their order of priority.
       fetch     = log_fetch_pending;
       log_write = log_write_pending && !log_pop_q && source != SRC_LOG_WRITE;
-      ctx       = ctx_busy && ctx_settle == '0 && !core_reset_seen[1]
+      ctx       = ctx_busy && ctx_settle == '0 && !core_reset_seen
                   && (ctx_write ? write_room : read_room);
 
       idle_q       <= !refreshing && !start_refresh && source == SRC_NONE;
@@ -504,7 +503,7 @@ module sdram_ctrl #(
   assign pick_fetch = fetch_q && (idle_q || job_ends);
   assign pick_ctx   = ctx_chosen_q && (idle_q || job_ends);
 
-  assign cmd_ready       = !ctx_busy && source != SRC_CTX && !core_reset_seen[1];
+  assign cmd_ready       = !ctx_busy && source != SRC_CTX && !core_reset_seen;
   assign log_fetch_start = pick_fetch;
   assign log_write_done  = log_pop_q;
 
@@ -528,7 +527,7 @@ module sdram_ctrl #(
       prefetch_count <= '0;
       prefetch_in    <= 1'b0;
       prefetch_out   <= 1'b0;
-    end else if (core_reset_seen[1]) begin
+    end else if (core_reset_seen) begin
       landed_valid   <= 1'b0;
       prefetch_count <= '0;
       prefetch_in    <= 1'b0;
@@ -589,7 +588,7 @@ module sdram_ctrl #(
         ctx_busy <= ev_ctx_busy_next;
       end
 
-      if (core_reset_seen[1]) begin
+      if (core_reset_seen) begin
         ctx_busy <= 1'b0;
         if (source == SRC_CTX || source == SRC_LOG_WRITE) source <= SRC_NONE;
       end
@@ -771,7 +770,7 @@ module sdram_ctrl #(
       pipe_last[0]  <= job_ends;
       // read data for a core that has since been reset is dropped
       for (int s = 1; s < PIPE_STAGES; s++) begin
-        pipe_valid[s] <= pipe_valid[s-1] && !(core_reset_seen[1] && !pipe_log[s-1]);
+        pipe_valid[s] <= pipe_valid[s-1] && !(core_reset_seen && !pipe_log[s-1]);
         pipe_log[s]   <= pipe_log[s-1];
         pipe_beat[s]  <= pipe_beat[s-1];
         pipe_last[s]  <= pipe_last[s-1];
