@@ -209,8 +209,13 @@ crossing is never acknowledged and is replayed by the ASIC.
      - none
      - soft-reset bits return to zero, so a held domain reset ends
 
-No port accepts a transfer while the logic behind it is in reset. A register
-access in the first cycle after a domain reset ends is answered normally.
+No port accepts a transfer while the logic behind it is in reset. Where that
+logic lies across a clock crossing, its reset reaches the port on the second
+edge of the port's clock, so that the registers behind the port see it on
+their own clock. A transfer on the first two edges writes into the crossing,
+which the reset then empties, or reads data that the crossing held before
+the reset. A register access in the first cycle after a domain reset ends is
+answered normally.
 
 Link
 ----

@@ -131,9 +131,14 @@ module tb_sdram_spi;
   int ctx_lost_count;
   always @(posedge core_clk) if (ctx_lost) ctx_lost_count++;
 
-  // no transfer is accepted on a port whose logic is in reset
+  // no transfer is accepted on a port whose logic is in reset; an sdram reset is on
+  // the far side of these ports and reaches them on the second core clock edge
+  logic [1:0] sdram_rst_seen;
+  initial sdram_rst_seen = '0;
+  always @(posedge core_clk) sdram_rst_seen <= {sdram_rst_seen[0], dom_rst[DOM_SDRAM]};
+
   always @(posedge core_clk) begin
-    if (dom_rst[DOM_SDRAM] || dom_rst[DOM_CORE]) begin
+    if ((dom_rst[DOM_SDRAM] && sdram_rst_seen[1]) || dom_rst[DOM_CORE]) begin
       if (log_valid && log_ready) begin failures++; $display("%t FAIL log accepted in reset", $realtime); end
       if (ctx_cmd_valid && ctx_cmd_ready) begin failures++; $display("%t FAIL command accepted in reset", $realtime); end
       if (ctx_wr_valid && ctx_wr_ready) begin failures++; $display("%t FAIL data accepted in reset", $realtime); end
