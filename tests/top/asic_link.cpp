@@ -10,11 +10,11 @@ namespace {
 
 constexpr uint64_t kUs = 1000000;  // ps
 constexpr size_t kRetainFrames = 64;
-constexpr size_t kOpenJobs = 16;
 constexpr uint64_t kReplayTimeout = 20 * kUs;
 constexpr uint64_t kAckTime = 4 * kUs;
 constexpr uint64_t kAckBytes = 2048;
 constexpr uint64_t kCreditRepeat = 30 * kUs;
+constexpr uint64_t kLockedHold = 250000;  // ps, eight locked periods after a training of its own
 
 uint32_t le32(const uint8_t* p) { return p[0] | p[1] << 8 | p[2] << 16 | uint32_t(p[3]) << 24; }
 uint16_t le16(const uint8_t* p) { return uint16_t(p[0] | p[1] << 8); }
@@ -104,6 +104,7 @@ void AsicLink::start_frame(const Frame& frame, bool corrupt) {
 
 bool AsicLink::pick_frame() {
   if (paused) return false;
+  if (reset_waiting_ && now - reset_sent_at_ > kReplayTimeout) queue_link_reset();
 
   // control class first
   if (!control_.empty()) {
@@ -171,7 +172,7 @@ bool AsicLink::pick_frame() {
 
   // new sequenced frames
   Retained entry;
-  if (!queue.empty() && open.size() < kOpenJobs && !open.count(queue.front()->tag)) {
+  if (!queue.empty() && open.size() < open_limit && !open.count(queue.front()->tag)) {
     AsicJob* job = queue.front();
     queue.pop_front();
     entry.frame = make_frame(kDesc, job->tag);
@@ -224,9 +225,9 @@ void AsicLink::inbound_word(uint32_t& data, uint8_t& frame) {
   // patterns, with mode changes at the end of a pattern period
   if (mode != kFrames) {
     if (pattern_phase_ == 0) {
-      if (mode == kTrain && rx_locked) mode = kLocked;
-      else if (mode == kLocked && !rx_locked) mode = kTrain;
-      else if (mode == kLocked && peer_ready && !peer_training_) mode = kFrames;
+      if (mode == kTrain && rx_locked && now >= train_until) mode = kLocked;
+      else if (mode == kLocked && (!rx_locked || now < train_until)) mode = kTrain;
+      else if (mode == kLocked && peer_ready && !peer_training_ && now >= train_until + kLockedHold) mode = kFrames;
     }
     if (mode != kFrames) {
       uint8_t nibble = ((mode == kTrain ? kTrainPattern : kLockPattern) >> (4 * pattern_phase_)) & 15;
@@ -238,8 +239,9 @@ void AsicLink::inbound_word(uint32_t& data, uint8_t& frame) {
   }
 
   if (wire_at_ >= wire_.size()) {
-    if (!rx_locked || peer_training_) {
-      mode = rx_locked ? kLocked : kTrain;
+    bool training = !rx_locked || now < train_until;
+    if (training || peer_training_) {
+      mode = training ? kTrain : kLocked;
       pattern_phase_ = 0;
       inbound_word(data, frame);
       return;
@@ -318,8 +320,13 @@ void AsicLink::receive(const std::vector<uint8_t>& received) {
   Frame frame;
   bool intact = parse(bytes, frame);
   bool corrupt = false;
+  // While the own LINK_RESET waits for its answer, every other frame is dropped.
+  bool reset_drop = intact && reset_waiting_ &&
+                    !(frame.type == kCtrl && frame.payload.size() == 4 && frame.payload[0] == kResetAck &&
+                      frame.payload[2] == epoch_);
   if (type >= 1 && type <= 5) {
-    corrupt = corrupt_out_first[type] > 0 || chance(corrupt_out[type]) || (intact && drop_received && drop_received(frame));
+    corrupt = corrupt_out_first[type] > 0 || chance(corrupt_out[type]) || reset_drop ||
+              (intact && drop_received && drop_received(frame));
     if (corrupt_out_first[type] > 0) corrupt_out_first[type]--;
   }
   if (corrupt) {
@@ -437,8 +444,7 @@ void AsicLink::resync_answered(uint16_t ack) {
   resync_waiting_ = false;
 }
 
-void AsicLink::link_reset(uint8_t epoch) {
-  stats.link_resets++;
+void AsicLink::clear_link() {
   for (auto& [tag, job] : open) {
     if (!job->ended) {
       job->ended = true;
@@ -458,10 +464,33 @@ void AsicLink::link_reset(uint8_t epoch) {
   credit_sent_at_ = 0;
   nak_due_ = nak_done_ = ack_owed_ = false;
   control_.clear();
+}
+
+void AsicLink::link_reset(uint8_t epoch) {
+  stats.link_resets++;
+  clear_link();
   acted_epoch_ = epoch;
   relocked_ = false;
   link_ready = true;
   if (on_link_reset) on_link_reset();
+}
+
+// The ASIC's own link reset ends its jobs and numbers as the FPGA's does, and is repeated until answered.
+void AsicLink::send_link_reset(uint8_t reason) {
+  clear_link();
+  link_ready = false;
+  reset_waiting_ = true;
+  reset_reason_ = reason;
+  epoch_++;
+  queue_link_reset();
+}
+
+void AsicLink::queue_link_reset() {
+  Frame frame;
+  frame.type = kCtrl;
+  frame.payload = {kLinkReset, reset_reason_, epoch_, 0};
+  control_.push_back(frame);
+  reset_sent_at_ = now;
 }
 
 void AsicLink::answer_link_reset(uint8_t epoch) {
@@ -507,7 +536,12 @@ void AsicLink::handle(const Frame& frame) {
       if (link_ready) control_.push_back(answer);
     } else if (op == kResyncAck) {
       // applied below, after the acknowledge in its header
-    } else if (op != kResetAck) {
+    } else if (op == kResetAck) {
+      if (reset_waiting_ && frame.payload[2] == epoch_) {
+        reset_waiting_ = false;
+        link_ready = true;
+      }
+    } else {
       fail("CTRL frame with operation " + std::to_string(op));
     }
   }

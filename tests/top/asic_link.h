@@ -91,6 +91,7 @@ class AsicLink {
   int payload_min = 512, payload_max = 512;
   bool stalls = false;
   int credit_window = 16;
+  size_t open_limit = 16;      // jobs open at a time
   double corrupt_in[6] = {};   // chance per frame type sent by the ASIC
   double corrupt_out[6] = {};  // chance per frame type received by the ASIC
   int corrupt_in_first[6] = {};   // frames of each type corrupted first, whatever the chance
@@ -107,6 +108,7 @@ class AsicLink {
   std::function<bool(const Frame&)> drop_received;       // true corrupts a frame from the FPGA
   std::function<bool(const Frame&)> defer_received;      // true keeps a good frame for later
   bool hold_reset_ack = false;                           // answers to LINK_RESET wait while set
+  uint64_t train_until = 0;                              // training pattern between frames until then, ps
   bool record = false;                                   // keep every frame in history
   std::vector<LinkEvent> history;
   std::string fault;                                     // a planted fault of the model, see kAsicFaults
@@ -120,6 +122,9 @@ class AsicLink {
   std::deque<AsicJob*> queue;        // submitted, descriptor not yet sent
 
   void submit(AsicJob* job) { queue.push_back(job); }
+  void send_link_reset(uint8_t reason);                  // own LINK_RESET with the next epoch
+  bool reset_waiting() const { return reset_waiting_; }
+  uint8_t epoch() const { return epoch_; }
   void abort_frame() { wire_at_ = wire_.size(); }        // the frame on the wire is cut
   void resync();                                         // own frames from the acknowledge on are void
   void release_deferred();                               // handle the frames kept back
@@ -185,6 +190,12 @@ class AsicLink {
   int peer_train_run_ = 0, peer_lock_run_ = 0;
   bool peer_training_ = false;
 
+  // own link reset
+  bool reset_waiting_ = false;  // every frame but the RESET_ACK is dropped meanwhile
+  uint8_t epoch_ = 0;
+  uint8_t reset_reason_ = 0;
+  uint64_t reset_sent_at_ = 0;
+
   void start_frame(const Frame& frame, bool corrupt);
   bool pick_frame();
   Frame make_frame(uint8_t type, uint8_t tag);
@@ -192,7 +203,9 @@ class AsicLink {
   void handle(const Frame& frame);
   void ack_received(uint16_t ack, bool nak);
   void resync_answered(uint16_t ack);
+  void clear_link();
   void link_reset(uint8_t epoch);
+  void queue_link_reset();
   void answer_link_reset(uint8_t epoch);
   bool chance(double p);
   bool corrupt_sent(const Frame& frame);

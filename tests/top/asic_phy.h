@@ -122,6 +122,7 @@ struct OutboundPhy {
   double skew[kLanes] = {};
   std::function<void(const uint8_t* bytes, uint8_t frame)> on_word;  // six bytes
   std::function<void(int pattern)> on_pattern;                       // 0 train, 1 lock, -1 other
+  std::function<void(const uint8_t* nibble)> on_lanes;               // every word once locked, frame lane last
 
   State state = kMeasure;
   bool level[kLanes] = {};
@@ -322,6 +323,7 @@ struct OutboundPhy {
       }
       return;
     }
+    if (on_lanes) on_lanes(nibble);
     uint8_t frame = nibble[kFrameLane];
     bool good = pattern || frame == 0 || frame == 15;
     if (on_pattern) on_pattern(kind);

@@ -37,6 +37,13 @@ module tb_top #(
   output int          loss_count,         // cycles in which a loss reached the core
   output logic [255:0] loss_jobs,         // tags of jobs open in the core at a loss
 
+  // LINK TIMING
+  // For timing a stimulus only, never for a verdict.
+  output int          headers_numbered,   // sequenced headers numbered in the core
+  output int          link_resets_taken,  // LINK_RESETs of the ASIC taken by the core
+  output logic        status_at_head,     // a STATUS header waits at the head of the outbound crossing
+  output int          frames_started,     // frames started by the frame builder, counted two tx cycles late
+
   // CONTEXT EVENTS OF VARIANT B
   // A count of each kind and the {engine, stream} of the latest one.
   output int          save_starts, save_dones, restore_starts, restore_dones,
@@ -75,6 +82,25 @@ module tb_top #(
   assign tx_rst_out    = dut.shell.tx_rst;
   assign bridge_request = dut.shell.dom_req;
   assign link_state     = {dut.shell.sending, dut.shell.rx_locked, dut.shell.rx_clock_up};
+
+  // LINK TIMING
+  initial begin
+    headers_numbered  = 0;
+    link_resets_taken = 0;
+    frames_started    = 0;
+  end
+
+  always @(posedge dut.core_clk) begin
+    if (dut.core.tx_header && dut.core.tx_sequenced) headers_numbered <= headers_numbered + 1;
+    if (dut.core.ctrl_valid && dut.core.ctrl_op == hi_pkg::CTRL_LINK_RESET && dut.core.link_up)
+      link_resets_taken <= link_resets_taken + 1;
+  end
+
+  always @(posedge dut.shell.transmitter.tx_clk)
+    if (dut.shell.transmitter.frame_started) frames_started <= frames_started + 1;
+
+  assign status_at_head = dut.shell.transmitter.beat_valid && dut.shell.transmitter.beat[133] &&
+                          dut.shell.transmitter.beat[3:0] == 4'd1;
 
   // OUTPUT BACK-PRESSURE
   // A copier that waits on a full framing FIFO waits for the shared outbound
