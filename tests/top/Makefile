@@ -76,6 +76,18 @@ loss: $(SIM)
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_loss \
 	  --jobs $(JOBS) $(foreach seed,$(LOSS_SEEDS),clock_loss@$(seed) clock_loss_long@$(seed) framing_loss@$(seed))
 
+# The link rule scenarios on more seeds, with the ASIC's LINK_RESET at every 0.1 us of a status burst, outside CI.
+LINK_SWEEP_SEEDS := 1 2 3 4
+
+.PHONY: link-sweep
+link-sweep: $(SIM) $(SIM_B)
+	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_link_sweep \
+	  --jobs $(JOBS) $(foreach seed,$(LINK_SWEEP_SEEDS),link_peer_reset_sweep@$(seed) link_peer_reset_burst@$(seed) \
+	  link_resync_answered_once@$(seed) link_pattern_whole_periods@$(seed))
+	python3 $(CURDIR)/run_scenarios.py --sim $(SIM_B) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_link_sweep_b \
+	  --jobs $(JOBS) $(foreach seed,$(LINK_SWEEP_SEEDS),link_peer_reset_sweep@$(seed) link_peer_reset_burst@$(seed) \
+	  link_resync_answered_once@$(seed) link_pattern_whole_periods@$(seed) b_core_reset_at_frame_start@$(seed))
+
 # The bench must pass a stream and then fail it when one expected byte is wrong.
 PLANT_STREAM ?= distance_runs
 
