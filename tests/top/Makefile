@@ -56,11 +56,14 @@ $(BUILD)/%/Vtb_top: $(TB_SV) $(TB_CPP) $(TB_H) $(RTL_ALL) $(PRIM_SRC) $(MODELS) 
 	  || { tail -40 $(BUILD)/build_$*.log; exit 1; }
 
 # RUNS
+# Variant B runs even when a scenario of A fails, so that a known miss in A never hides B's results.
 ci: $(SIM) $(SIM_B)
+	status=0; \
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs \
-	  --jobs $(JOBS) --seed $(SEED) $(CI_SCENARIOS)
+	  --jobs $(JOBS) --seed $(SEED) $(CI_SCENARIOS) || status=1; \
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM_B) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_b \
-	  --jobs $(JOBS) --seed $(SEED) $(CI_SCENARIOS_B)
+	  --jobs $(JOBS) --seed $(SEED) $(CI_SCENARIOS_B) || status=1; \
+	exit $$status
 
 full: $(SIM)
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(FULL)/manifest.tsv --log-dir $(BUILD)/logs_full \
@@ -80,13 +83,16 @@ loss: $(SIM)
 LINK_SWEEP_SEEDS := 1 2 3 4
 
 .PHONY: link-sweep
+# Both variants run, and the target fails if either does.
 link-sweep: $(SIM) $(SIM_B)
+	status=0; \
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_link_sweep \
 	  --jobs $(JOBS) $(foreach seed,$(LINK_SWEEP_SEEDS),link_peer_reset_sweep@$(seed) link_peer_reset_burst@$(seed) \
-	  link_resync_answered_once@$(seed) link_pattern_whole_periods@$(seed))
+	  link_resync_answered_once@$(seed) link_pattern_whole_periods@$(seed)) || status=1; \
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM_B) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_link_sweep_b \
 	  --jobs $(JOBS) $(foreach seed,$(LINK_SWEEP_SEEDS),link_peer_reset_sweep@$(seed) link_peer_reset_burst@$(seed) \
-	  link_resync_answered_once@$(seed) link_pattern_whole_periods@$(seed) b_core_reset_at_frame_start@$(seed))
+	  link_resync_answered_once@$(seed) link_pattern_whole_periods@$(seed) b_core_reset_at_frame_start@$(seed)) || status=1; \
+	exit $$status
 
 # The bench must pass a stream and then fail it when one expected byte is wrong.
 PLANT_STREAM ?= distance_runs
