@@ -100,19 +100,21 @@ $(OUT)/decode_select/planted/Vdecode_select: decode_select/tb_decode_select.cpp 
 # Each run keeps its log and exit status. A run also fails on a log line
 # that reports a failure, since some testbenches exit 0 after one. With a
 # third argument the run must end with the line "N passed, 0 failed".
+# The whole log goes to the output with the run's name before each line,
+# and the status follows, for the stage judge (scripts/check_results.py).
 FAILURE_LINE := ^\s*FAIL|[1-9][0-9]* failed|fail [1-9]|TEST FAILED
 
 define record
 	@mkdir -p $(OUT)/results
 	@echo "=== $(1)"
-	@status=0; $(2) > $(OUT)/results/$(1).log 2>&1 || status=$$?; \
-	  grep -E '^(FAIL|planted)' $(OUT)/results/$(1).log | head -40; tail -1 $(OUT)/results/$(1).log; \
+	@status=0; { $(2); } > $(OUT)/results/$(1).log 2>&1 || status=$$?; \
+	  sed 's/^/$(1)| /' $(OUT)/results/$(1).log; \
 	  if [ $$status -eq 0 ] && grep -qE '$(FAILURE_LINE)' $(OUT)/results/$(1).log; then \
 	    echo "failure reported in the log"; status=1; fi; \
 	  if [ $$status -eq 0 ] && [ -n "$(3)" ] && \
 	     ! tail -1 $(OUT)/results/$(1).log | grep -qE '^[0-9]+ passed, 0 failed$$'; then \
 	    echo "no closing count line"; status=1; fi; \
-	  echo "exit status $$status"; echo $$status > $(OUT)/results/$(1).status
+	  echo "=== $(1) status $$status"; echo $$status > $(OUT)/results/$(1).status
 endef
 
 unit: $(UNIT)
@@ -155,11 +157,13 @@ decode_select:
 define expect_failure
 	@mkdir -p $(OUT)/results
 	@echo "=== planted $(1)"
-	@status=0; $(2) > $(OUT)/results/planted-$(1).log 2>&1 || status=$$?; \
-	  grep -E '^planted' $(OUT)/results/planted-$(1).log; tail -1 $(OUT)/results/planted-$(1).log; \
+	@status=0; { $(2); } > $(OUT)/results/planted-$(1).log 2>&1 || status=$$?; \
+	  { grep -E '^planted' $(OUT)/results/planted-$(1).log; tail -1 $(OUT)/results/planted-$(1).log; } | \
+	    sed 's/^/planted-$(1)| /'; \
 	  if [ $$status -eq 1 ] && tail -1 $(OUT)/results/planted-$(1).log | grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$'; then \
 	    echo 0 > $(OUT)/results/planted-$(1).status; echo "planted fault detected"; \
-	  else echo 1 > $(OUT)/results/planted-$(1).status; echo "planted fault missed (exit $$status)"; fi
+	  else echo 1 > $(OUT)/results/planted-$(1).status; echo "planted fault missed (exit $$status)"; fi; \
+	  echo "=== planted-$(1) status $$(cat $(OUT)/results/planted-$(1).status)"
 endef
 
 planted: $(addprefix planted-,$(UNIT))

@@ -38,8 +38,11 @@ std::string format(const char* fmt, ...) {
 int passed = 0;
 int failed = 0;
 
-void result(bool ok, const std::string& name, const std::string& detail) {
-  std::printf("%s %s%s%s\n", ok ? "PASS" : "FAIL", name.c_str(), detail.empty() ? "" : ": ", detail.c_str());
+// One verdict line a check: PASS or FAIL, the check's identifier, its title
+// and the detail. The stage judge keys the known misses on the identifier.
+void result(bool ok, const std::string& check, const std::string& title, const std::string& detail) {
+  std::printf("%s %-16s %s%s%s\n", ok ? "PASS" : "FAIL", check.c_str(), title.c_str(), detail.empty() ? "" : ": ",
+              detail.c_str());
   std::fflush(stdout);
   (ok ? passed : failed)++;
 }
@@ -757,7 +760,7 @@ int main(int argc, char** argv) {
   std::vector<CaseStream> streams;
   std::string problem;
   if (manifest.empty() || !read_manifest(manifest, streams, problem)) {
-    result(false, "streams", manifest.empty() ? "no --manifest given" : problem);
+    result(false, "streams", "streams", manifest.empty() ? "no --manifest given" : problem);
     std::printf("%d passed, %d failed\n", passed, failed);
     return 1;
   }
@@ -782,7 +785,7 @@ int main(int argc, char** argv) {
         w = "reference output is not a prefix of zlib's";
       if (!w.empty()) why += (why.empty() ? "" : "; ") + s.name + ": " + w;
     }
-    result(why.empty(), "reference decode agrees with zlib",
+    result(why.empty(), "reference", "reference decode agrees with zlib",
            why.empty() ? format("%zu streams", streams.size()) : why);
   }
   auto with_case = [&](const std::string& group) {
@@ -827,7 +830,7 @@ int main(int argc, char** argv) {
         if (p.stream->group == "totals" || p.stream->group == "sub") uncounted.insert(name);
       std::printf("planted: entries of the totals and sub streams left out of the coverage\n");
     } else {
-      result(false, "planted fault", "unknown kind " + kind);
+      result(false, "plant", "planted fault", "unknown kind " + kind);
     }
   }
   double model_scale = plants.count("cycles") ? 0.8 : 1.0;
@@ -966,17 +969,19 @@ int main(int argc, char** argv) {
     return m;
   };
 
-  auto run_case = [&](const std::string& name, const std::function<std::string(std::string&)>& body) {
+  auto run_case = [&](const std::string& check, const std::string& title,
+                      const std::function<std::string(std::string&)>& body) {
     if (!only.empty()) {
       bool wanted = false;
       std::stringstream list(only);
       std::string part;
-      while (std::getline(list, part, ',')) wanted |= name.find(part) != std::string::npos;
+      while (std::getline(list, part, ','))
+        wanted |= check == part || title.find(part) != std::string::npos;
       if (!wanted) return;
     }
     std::string detail;
     std::string why = body(detail);
-    result(why.empty(), name, why.empty() ? detail : why);
+    result(why.empty(), check, title, why.empty() ? detail : why);
   };
 
   auto note = [](std::string& text, const std::string& what) {
@@ -1046,7 +1051,7 @@ int main(int argc, char** argv) {
   };
 
   // TOKENS AND STATUS AT FULL RATE
-  run_case("every stream at full rate, tokens and status", [&](std::string& detail) {
+  run_case("full_rate", "every stream at full rate, tokens and status", [&](std::string& detail) {
     std::string why;
     for (Prepared* p : all) {
       Feed feed;
@@ -1093,7 +1098,7 @@ int main(int argc, char** argv) {
   });
 
   // ENTRY KINDS UNDER A FULL TOKEN FIFO
-  run_case("every entry kind under a full token FIFO", [&](std::string& detail) {
+  run_case("full_fifo", "every entry kind under a full token FIFO", [&](std::string& detail) {
     std::string why;
     Coverage cover;
     int runs = 0, burst = 0;
@@ -1121,7 +1126,8 @@ int main(int argc, char** argv) {
 
   // INPUT RUNNING DRY (D2)
   std::vector<std::pair<Prepared*, size_t>> offset_cuts;
-  run_case("input running dry inside each entry kind, inside a job and between jobs (D2)", [&](std::string& detail) {
+  run_case("input_dry",
+           "input running dry inside each entry kind, inside a job and between jobs (D2)", [&](std::string& detail) {
     std::string why;
     Coverage cover;
     std::map<std::string, std::set<int>> modes;
@@ -1154,7 +1160,7 @@ int main(int argc, char** argv) {
   });
 
   // JOB CUT INSIDE A HEADER
-  run_case("job cut inside a header and mid-block", [&](std::string& detail) {
+  run_case("header_cut", "job cut inside a header and mid-block", [&](std::string& detail) {
     std::string why;
     Coverage cover;
     std::map<std::string, std::set<int>> modes;
@@ -1175,7 +1181,7 @@ int main(int argc, char** argv) {
   });
 
   // BEAT AT EVERY OFFSET AFTER A STARVED LOOKUP (D4)
-  run_case("a beat at every cycle offset after a starved lookup (D4)", [&](std::string& detail) {
+  run_case("beat_offset", "a beat at every cycle offset after a starved lookup (D4)", [&](std::string& detail) {
     std::string why;
     Prepared* p = find("abc_fit");
     if (!p || !p->stream->marks.count("cut")) return std::string("abc_fit or its cut missing");
@@ -1245,7 +1251,7 @@ int main(int argc, char** argv) {
   });
 
   // ONE LOOKUP EVERY TWO CYCLES NEAR THE END OF THE INPUT (D3)
-  run_case("one lookup every two cycles near the end of the input (D3)", [&](std::string& detail) {
+  run_case("slow_lookup", "one lookup every two cycles near the end of the input (D3)", [&](std::string& detail) {
     std::string why;
     int runs = 0;
     std::vector<Prepared*> slow = with_case("tail");
@@ -1284,7 +1290,7 @@ int main(int argc, char** argv) {
   });
 
   // SUB ENTRIES BACK TO BACK
-  run_case("SUB entries back to back", [&](std::string& detail) {
+  run_case("sub_chain", "SUB entries back to back", [&](std::string& detail) {
     std::string why;
     Coverage cover;
     Prepared* p = find("sub_chain");
@@ -1303,7 +1309,7 @@ int main(int argc, char** argv) {
   });
 
   // END OF BLOCK INTO EACH HEADER
-  run_case("end of block into stored, fixed and dynamic headers", [&](std::string& detail) {
+  run_case("block_order", "end of block into stored, fixed and dynamic headers", [&](std::string& detail) {
     std::string why;
     std::set<std::string> seen;
     static const char* names[] = {"stored", "fixed", "dynamic"};
@@ -1332,7 +1338,8 @@ int main(int argc, char** argv) {
   });
 
   // BIT COUNTS
-  run_case("every bit count from 1 to 28, 13-bit distance extras, 258-byte matches", [&](std::string& detail) {
+  run_case("bit_counts",
+           "every bit count from 1 to 28, 13-bit distance extras, 258-byte matches", [&](std::string& detail) {
     std::string why;
     Prepared* p = find("totals_far");
     if (!p) return std::string("totals_far missing");
@@ -1364,7 +1371,7 @@ int main(int argc, char** argv) {
   });
 
   // ERRORS
-  run_case("every error in zlib's order", [&](std::string& detail) {
+  run_case("errors", "every error in zlib's order", [&](std::string& detail) {
     std::string why;
     int runs = 0;
     std::map<int, int> seen;
@@ -1396,7 +1403,7 @@ int main(int argc, char** argv) {
   });
 
   // TRUNCATED STREAMS
-  run_case("TRUNCATED: the stream's last job ends inside each step", [&](std::string& detail) {
+  run_case("truncated", "TRUNCATED: the stream's last job ends inside each step", [&](std::string& detail) {
     std::string why;
     std::map<std::string, int> toggling;
     Coverage cover;
@@ -1430,7 +1437,8 @@ int main(int argc, char** argv) {
   });
 
   // ZLIB STREAMS
-  run_case("zlib streams with input stalls, short beats and token back-pressure", [&](std::string& detail) {
+  run_case("zlib_streams",
+           "zlib streams with input stalls, short beats and token back-pressure", [&](std::string& detail) {
     std::string why;
     int runs = 0;
     for (Prepared* p : with_case("zlib")) {
@@ -1457,7 +1465,8 @@ int main(int argc, char** argv) {
   });
 
   // TABLE-READY LATENCY (R4)
-  run_case("table-ready latency of every dynamic block: the build formula, and 1,500 cycles from the header's last bit (R4)",
+  run_case("table_ready",
+           "table-ready latency of every dynamic block: the build formula, and 1,500 cycles from the header's last bit (R4)",
            [&](std::string& detail) {
     int most = 0, latest = 0;
     std::string where, latest_where;
@@ -1481,7 +1490,7 @@ int main(int argc, char** argv) {
   });
 
   // FIXED CODE KEPT (R20)
-  run_case("fixed code built once and kept in the idle set (R20)", [&](std::string& detail) {
+  run_case("fixed_kept", "fixed code built once and kept in the idle set (R20)", [&](std::string& detail) {
     Prepared* p = find("fixed_reuse");
     if (!p) return std::string("fixed_reuse missing");
     Outcome o;
@@ -1498,7 +1507,7 @@ int main(int argc, char** argv) {
   });
 
   // TRAILER
-  run_case("trailer after the final block, zlib and gzip", [&](std::string& detail) {
+  run_case("trailer", "trailer after the final block, zlib and gzip", [&](std::string& detail) {
     Prepared* p = find("zlib_text_6");
     if (!p) return std::string("zlib_text_6 missing");
     std::string why;
@@ -1532,7 +1541,8 @@ int main(int argc, char** argv) {
   });
 
   // STREAMS BACK TO BACK
-  run_case("streams back to back without reset, a third cut by a flush first", [&](std::string& detail) {
+  run_case("back_to_back",
+           "streams back to back without reset, a third cut by a flush first", [&](std::string& detail) {
     std::string why;
     int count = 0, flushes = 0;
     std::mt19937 rng(seed + 800);
@@ -1556,7 +1566,7 @@ int main(int argc, char** argv) {
   });
 
   // CYCLES
-  run_case("job cycles against the model within 3% and 64 cycles a block", [&](std::string& detail) {
+  run_case("job_cycles", "job cycles against the model within 3% and 64 cycles a block", [&](std::string& detail) {
     detail = format("%d runs", cycle_runs);
     if (cycle_runs == 0) return std::string("no run compared");
     if (cycle_misses == 0) return std::string();
@@ -1565,7 +1575,8 @@ int main(int argc, char** argv) {
     return text;
   });
 #ifdef MODEL_TRACE
-  run_case("token cycles against the model's trace, within the RTL's uncounted cycles", [&](std::string& detail) {
+  run_case("token_cycles",
+           "token cycles against the model's trace, within the RTL's uncounted cycles", [&](std::string& detail) {
     int early = 0, later = 0, most = 0, least = 0;
     std::string late;
     for (auto& [d, n] : token_cycles.late) {
@@ -1586,7 +1597,7 @@ int main(int argc, char** argv) {
   });
   // The comparison itself, on tokens made from the model's own trace: every
   // token must pair, on time.
-  run_case("token cycle comparison on the model's own trace", [&](std::string& detail) {
+  run_case("token_compare", "token cycle comparison on the model's own trace", [&](std::string& detail) {
     TokenCycles own;
     int runs = 0;
     for (Prepared* p : all) {
@@ -1627,7 +1638,8 @@ int main(int argc, char** argv) {
     return std::string();
   });
 #else
-  run_case("token cycles against the model's trace, within the RTL's uncounted cycles", [&](std::string&) {
+  run_case("token_cycles",
+           "token cycles against the model's trace, within the RTL's uncounted cycles", [&](std::string&) {
     return std::string("the model built here gives no trace");
   });
 #endif
