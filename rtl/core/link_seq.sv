@@ -371,7 +371,7 @@ module link_seq #(
             reset_timer        <= '0;
           end
           CTRL_RESYNC: resync_pending <= 1'b0;
-          CTRL_RESYNC_ACK: answer_pending <= !(ctrl_valid && ctrl_op == CTRL_RESYNC && link_up);
+          CTRL_RESYNC_ACK: answer_pending <= ctrl_valid && ctrl_op == CTRL_RESYNC && link_up;
           default: ;
         endcase
       end
