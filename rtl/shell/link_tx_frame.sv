@@ -210,8 +210,8 @@ module link_tx_frame #(
         M_TRAIN:  if (locked_sync && phase == 2'd3) mode_next = M_LOCKED;
         M_LOCKED: if (!locked_sync && phase == 2'd3) mode_next = M_TRAIN;
                   else if (ready_sync && !training_sync && phase == 2'd3 && lock_periods[3]) mode_next = M_FRAMES;
-        M_FRAMES: if (!locked_sync) mode_next = M_TRAIN;
-                  else if (training_sync) mode_next = M_LOCKED;
+        M_FRAMES: if (!locked_sync && phase == 2'd3) mode_next = M_TRAIN;
+                  else if (training_sync && phase == 2'd3) mode_next = M_LOCKED;
         default:  mode_next = M_TRAIN;
       endcase
   end
