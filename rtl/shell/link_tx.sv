@@ -55,6 +55,8 @@ module link_tx #(
     .replay_started(replay_started));
 
   // CROSSING
+  // The frame builder takes the crossing's read reset through a synchronizer of its own with the
+  // same input, so it never starts a frame from a beat that the reset has taken away.
   logic         beat_valid, beat_ready;
   logic [134:0] beat;
   logic [5:0]   beat_level;
@@ -67,13 +69,17 @@ module link_tx #(
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(beat_valid), .rd_ready(beat_ready), .rd_data(beat),
     .rd_level(beat_level), .written_seen(unused_written_seen));
 
+  logic intake_rst;
+
+  cdc_reset intake_reset (.clk(tx_clk), .rst_in(retain_rst | tx_rst), .rst_out(intake_rst));
+
   // WORDS
   logic [4*LANES-1:0] data_word;
   logic [3:0]         frame_word;
   logic               frame_started, underflow;
 
   link_tx_frame #(.LANES(LANES), .TRAIN_PATTERN(TRAIN_PATTERN), .LOCK_PATTERN(LOCK_PATTERN)) frame (
-    .clk(tx_clk), .rst(tx_rst),
+    .clk(tx_clk), .rst(tx_rst), .intake_rst(intake_rst),
     .rx_locked(rx_locked), .peer_training(peer_training), .peer_ready(peer_ready),
     .beat_valid(beat_valid), .beat_ready(beat_ready), .beat(beat), .beat_level(beat_level),
     .data_word(data_word), .frame_word(frame_word), .sending(sending),

@@ -7,6 +7,7 @@ module link_tx_frame #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               intake_rst,      // the crossing's read reset, tx reset included
   input  logic               rx_locked,       // own receiver, already synchronized
   input  logic               peer_training,
   input  logic               peer_ready,
@@ -105,7 +106,9 @@ module link_tx_frame #(
 
   // HEAD OF THE CROSSING FIFO
   // Everything about the next frame is worked out from its header beat over three cycles, so a
-  // start waits three cycles after a pop changes the head.
+  // start waits three cycles after a pop changes the head. These copies, the start and the refill
+  // wish are reset with the crossing's read side, since a reset there takes the head away
+  // between a copy and its use.
   logic [9:0] head_length;
   logic [9:0] next_data_bytes;
   logic [2:0] next_lead;
@@ -121,8 +124,8 @@ module link_tx_frame #(
 
   assign head_length = {beat[41:40], beat[39:32]};
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge intake_rst)
+    if (intake_rst) begin
       next_data_bytes <= '0;
       next_beats      <= '0;
       next_need       <= '0;
@@ -188,18 +191,25 @@ module link_tx_frame #(
   // beat_ready enables every data register of the crossing's read side. The first frame after
   // entering M_FRAMES starts a cycle later than the mode allows.
   logic leaving;
+  logic cut;                            // the crossing was reset under the frame in hand
   assign leaving = !in_frame && tails_left == 2'd0 && !start && !(locked_sync && !training_sync);
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge intake_rst)
+    if (intake_rst) begin
       start   <= 1'b0;
       wanting <= 1'b0;
     end else begin
       start   <= mode == M_FRAMES && !leaving && head_first && head_enough && !popped && since_pop >= 2'd2
               && (start ? 1'b0 : in_frame ? (last_word && tail_words <= 2'd1) : (tails_left <= 2'd2));
       wanting <= refill ? 1'b0 : start ? (next_beats > 6'd1)
-               : (in_frame && !last_word && more_beats && (shift_beats || !following_valid));
+               : (in_frame && !last_word && more_beats && !cut && (shift_beats || !following_valid));
     end
+
+  // A frame that the reset cut runs on without refills and leaves with a bad CRC. Refills would
+  // take the first beats that arrive after the reset, whose frame could then never start.
+  always_ff @(posedge clk or posedge intake_rst)
+    if (intake_rst) cut <= 1'b1;
+    else if (!in_frame) cut <= 1'b0;
 
   // Mode changes happen between frames, and between pattern periods. The locked pattern goes
   // out for at least eight periods, so the peer always has time to recognize it.
@@ -342,7 +352,7 @@ module link_tx_frame #(
         end
         if (last_word) begin
           in_frame    <= 1'b0;
-          s1_corrupt  <= corrupt || !available;
+          s1_corrupt  <= corrupt || !available || cut;
           s1_crc_base <= 5'(last_bytes);
           // CRC bytes that do not fit behind the data go into tail words.
           tails_left <= tail_words;
