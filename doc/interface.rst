@@ -480,6 +480,12 @@ A valid and ready pair transfers a beat in a cycle where both are high.
      - out
      - 16
      - retained frames before this sequence number may be freed
+   * - ``tx_retain_clear``
+     - out
+     - 1
+     - one-cycle pulse when a peer's ``LINK_RESET`` is taken. The retain
+       buffer and the outbound crossing FIFO are emptied as by a core reset,
+       and a frame that the shell is sending leaves with a bad CRC.
    * - ``tx_up``
      - in
      - 1

@@ -30,6 +30,7 @@ module hi_core #(
   output logic         tx_replay_valid,
   output logic [15:0]  tx_replay_seq,
   output logic [15:0]  tx_release_seq,
+  output logic         tx_retain_clear,
   input  logic         tx_up,
   input  logic         tx_retain_lost,
 
@@ -163,6 +164,7 @@ module hi_core #(
   logic [15:0] ctrl_req_arg;
   logic        void_event;
   logic [15:0] void_first, void_end;
+  logic        peer_reset;
 
   link_seq #(
     .ACK_CYCLES(ACK_CYCLES), .REPLAY_CYCLES(REPLAY_CYCLES)
@@ -179,7 +181,7 @@ module hi_core #(
     .expected, .acknowledge, .next_seq, .last_ack, .link_up, .data_credit_ok, .resync_wait,
     .ack_req, .nak_req, .ctrl_req, .ctrl_req_op, .ctrl_req_byte1, .ctrl_req_arg,
     .tx_replay_valid, .tx_replay_seq, .tx_release_seq,
-    .flush, .retain_event(void_event), .void_first, .void_end
+    .peer_reset, .flush, .retain_event(void_event), .void_first, .void_end
   );
 
   // INBOUND PARSER
@@ -376,6 +378,12 @@ module hi_core #(
   logic         tx_valid, tx_ready, tx_first, tx_last;
   logic [127:0] tx_data_beat;
   logic [4:0]   tx_bytes;
+  logic         tx_abort;
+
+  // A tx reset and a peer LINK_RESET both drop the frame in hand. One
+  // register carries both, to keep the abort off the status store's paths.
+  always_ff @(posedge clk)
+    tx_abort <= !rst && (tx_retain_lost || peer_reset);
 
   dispatch_tx #(.ENGINES(ENGINES), .CREDIT_REPEAT(CREDIT_REPEAT)) outbound (
     .clk, .rst, .flush(job_rst),
@@ -384,7 +392,7 @@ module hi_core #(
     .frame_take, .frame_sent, .frame_seq, .frame_free,
     .credit_open, .credit_tag, .credit_granted, .credit_changed,
     .status_valid, .status_tag, .status_data, .status_taken, .status_seq,
-    .tx_up(tx_up_q), .tx_abort(tx_retain_lost_q), .void_event, .link_up, .resync_wait, .sweep_busy,
+    .tx_up(tx_up_q), .tx_abort(tx_abort), .void_event, .link_up, .resync_wait, .sweep_busy,
     .expected, .acknowledge, .next_seq, .data_credit_ok,
     .ack_req, .nak_req, .ctrl_req, .ctrl_op(ctrl_req_op), .ctrl_byte1(ctrl_req_byte1),
     .ctrl_arg(ctrl_req_arg),
@@ -397,12 +405,19 @@ module hi_core #(
   // The pulse itself clears the port register, so no beat of a frame cut by
   // the tx reset is offered after it.
   core_slice #(.WIDTH(135)) tx_slice (
-    .clk, .rst, .clear(core_rst || tx_retain_lost),
+    .clk, .rst, .clear(core_rst || tx_retain_lost || flush),
     .in_valid(tx_valid), .in_ready(tx_ready),
     .in_data({tx_first, tx_last, tx_bytes, tx_data_beat}),
     .out_valid(txf_valid), .out_ready(txf_ready),
     .out_data({txf_first, txf_last, txf_bytes, txf_data})
   );
+
+  // The shell empties the retain buffer and the crossing three cycles after a
+  // peer LINK_RESET is taken. The port register is empty by then, and job_rst
+  // holds the builder until after the clear, so RESET_ACK is the first frame
+  // to reach the retain buffer.
+  always_ff @(posedge clk)
+    tx_retain_clear <= !rst && flush;
 
   // STATISTICS
   logic [ENGINES-1:0] in_taken, out_taken;

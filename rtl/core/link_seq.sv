@@ -4,7 +4,6 @@ module link_seq #(
   parameter int ACK_CYCLES    = 360,    // 4 us at 90 MHz
   parameter int REPLAY_CYCLES = 1800,   // 20 us at 90 MHz
   parameter int DATA_WINDOW   = 64,     // unacknowledged DATA frames tracked
-  parameter int RELEASE_HOLD  = 512,    // cycles the old numbers stay released after a peer reset
   parameter int SETTLE_CYCLES = 4       // from RESYNC_ACK until the status store has seen its acknowledge
 ) (
   input  logic        clk,
@@ -61,6 +60,7 @@ module link_seq #(
   output logic [15:0] tx_release_seq,
 
   // DISPATCHER EVENTS
+  output logic        peer_reset,       // a peer LINK_RESET is taken in this cycle
   output logic        flush,
   output logic        retain_event,
   output logic [15:0] void_first,
@@ -95,7 +95,6 @@ module link_seq #(
   logic [15:0] data_head;
   logic [$clog2(DATA_WINDOW):0] data_count, unused_data_free;
   logic        data_pop;
-  logic        peer_reset;
   logic        head_acked;
 
   // The pop is decided from registered values and skips the cycle after a
@@ -205,13 +204,7 @@ module link_seq #(
     end
   end
 
-  // After a peer LINK_RESET the retain buffer still holds frames of the old
-  // numbering. They are released by holding tx_release_seq at the old next
-  // number, and no sequenced frame is sent until the hold ends.
-  logic [$clog2(RELEASE_HOLD+1)-1:0] hold_count;
-  logic [15:0] hold_value;
-
-  assign resync_wait = resync_waiting || resync_closing || hold_count != '0;
+  assign resync_wait = resync_waiting || resync_closing;
 
   logic [12:0] ack_bytes_taken, ack_bytes_idle;
 
@@ -276,8 +269,6 @@ module link_seq #(
       nak_for            <= '0;
       tx_replay_valid    <= 1'b0;
       tx_replay_seq      <= '0;
-      hold_count         <= '0;
-      hold_value         <= '0;
       tx_release_seq     <= '0;
       flush              <= 1'b0;
       retain_event       <= 1'b0;
@@ -288,7 +279,7 @@ module link_seq #(
       flush           <= 1'b0;
       retain_event    <= 1'b0;
       resync_closing  <= 1'b0;
-      tx_release_seq  <= hold_count != '0 ? hold_value : last_ack;
+      tx_release_seq  <= last_ack;
       // The number is loaded in every cycle, as only its value beside
       // tx_replay_valid counts. A nak replays from its acknowledge, a
       // timeout from last_ack.
@@ -423,11 +414,10 @@ module link_seq #(
       end
 
       // PEER LINK RESET
-      if (hold_count != '0)
-        hold_count <= hold_count - 1'b1;
+      // The flush also drops every outbound frame not yet on the wire, in the
+      // core and in the shell, so no frame of the old numbering is sent or
+      // replayed after the reset.
       if (peer_reset) begin
-        hold_count        <= ($bits(hold_count))'(RELEASE_HOLD);
-        hold_value        <= next_seq;
         peer_epoch        <= ctrl_arg[7:0];
         flush             <= 1'b1;
         expected          <= '0;

@@ -56,6 +56,7 @@ module hi_shell #(
   input  logic          tx_replay_valid,
   input  logic [15:0]   tx_replay_seq,
   input  logic [15:0]   tx_release_seq,
+  input  logic          tx_retain_clear,
   output logic          tx_up,
   output logic          tx_retain_lost,
   input  logic          log_valid,
@@ -176,7 +177,7 @@ module hi_shell #(
     .txf_valid(txf_valid), .txf_ready(txf_ready), .txf_data(txf_data), .txf_first(txf_first),
     .txf_last(txf_last), .txf_bytes(txf_bytes),
     .tx_replay_valid(tx_replay_valid), .tx_replay_seq(tx_replay_seq), .tx_release_seq(tx_release_seq),
-    .tx_up(tx_up), .tx_retain_lost(tx_retain_lost));
+    .tx_retain_clear(tx_retain_clear), .tx_up(tx_up), .tx_retain_lost(tx_retain_lost));
 
   // SDRAM
   sdram_ctrl memory (

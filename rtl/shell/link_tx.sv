@@ -33,6 +33,7 @@ module link_tx #(
   input  logic             tx_replay_valid,
   input  logic [15:0]      tx_replay_seq,
   input  logic [15:0]      tx_release_seq,
+  input  logic             tx_retain_clear,
   output logic             tx_up,
   output logic             tx_retain_lost
 );
@@ -42,12 +43,17 @@ module link_tx #(
   logic         retain_rst, tx_held, held_before;
   logic         store_valid, store_ready, replay_started;
   logic [134:0] store_beat;
+  logic         clear;
 
   cdc_reset retain_reset (.clk(core_clk), .rst_in(core_rst | tx_rst), .rst_out(retain_rst));
   cdc_reset held_reset (.clk(core_clk), .rst_in(tx_rst), .rst_out(tx_held));
 
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) clear <= 1'b0;
+    else          clear <= tx_retain_clear;
+
   link_tx_retain retain (
-    .clk(core_clk), .rst(retain_rst),
+    .clk(core_clk), .rst(retain_rst), .clear(clear),
     .txf_valid(txf_valid), .txf_ready(txf_ready), .txf_data(txf_data), .txf_first(txf_first),
     .txf_last(txf_last), .txf_bytes(txf_bytes),
     .tx_replay_valid(tx_replay_valid), .tx_replay_seq(tx_replay_seq), .tx_release_seq(tx_release_seq),
@@ -55,8 +61,9 @@ module link_tx #(
     .replay_started(replay_started));
 
   // CROSSING
-  // The frame builder takes the crossing's read reset through a synchronizer of its own with the
-  // same input, so it never starts a frame from a beat that the reset has taken away.
+  // A clear resets the crossing as a core reset does. The frame builder takes the crossing's read
+  // reset through a synchronizer of its own with the same input, so it never starts a frame from a
+  // beat that the reset has taken away.
   logic         beat_valid, beat_ready;
   logic [134:0] beat;
   logic [5:0]   beat_level;
@@ -64,14 +71,14 @@ module link_tx #(
   logic [4:0]   unused_read_seen, unused_written_seen;
 
   cdc_fifo #(.WIDTH(135), .DEPTH(16), .STYLE("distributed")) crossing (
-    .wr_clk(core_clk), .wr_rst(retain_rst), .wr_valid(store_valid), .wr_ready(store_ready), .wr_data(store_beat),
+    .wr_clk(core_clk), .wr_rst(retain_rst | clear), .wr_valid(store_valid), .wr_ready(store_ready), .wr_data(store_beat),
     .wr_commit(1'b0), .wr_discard(1'b0), .wr_dropped(dropped), .read_seen(unused_read_seen),
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(beat_valid), .rd_ready(beat_ready), .rd_data(beat),
     .rd_level(beat_level), .written_seen(unused_written_seen));
 
   logic intake_rst;
 
-  cdc_reset intake_reset (.clk(tx_clk), .rst_in(retain_rst | tx_rst), .rst_out(intake_rst));
+  cdc_reset intake_reset (.clk(tx_clk), .rst_in(retain_rst | clear | tx_rst), .rst_out(intake_rst));
 
   // WORDS
   logic [4*LANES-1:0] data_word;

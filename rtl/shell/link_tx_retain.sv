@@ -8,6 +8,7 @@ module link_tx_retain #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         clear,          // drops every frame held, and the beat arriving with it
   input  logic         txf_valid,
   output logic         txf_ready,      // from a flip-flop
   input  logic [127:0] txf_data,
@@ -74,6 +75,11 @@ module link_tx_retain #(
       held_valid <= 1'b0;
       held_beat  <= '0;
       txf_ready  <= 1'b0;
+    end else if (clear) begin
+      room_data  <= 1'b0;
+      room_other <= 1'b0;
+      held_valid <= 1'b0;
+      txf_ready  <= 1'b0;
     end else begin
       room_other <= used_beats <= (RING_BITS+1)'(RING - MAX_BEATS - 1)
                  && used_frames <= (TABLE_BITS+1)'(TABLE - 2);
@@ -111,6 +117,10 @@ module link_tx_retain #(
       entry_start     <= '0;
       entry_seq       <= '0;
       entry_sequenced <= 1'b0;
+    end else if (clear) begin
+      input_busy <= 1'b0;
+      beat_head  <= '0;
+      frame_head <= '0;
     end else if (accept) begin
       beat_head <= beat_head + 1'b1;
       if (source_first) begin
@@ -144,7 +154,7 @@ module link_tx_retain #(
     end else begin
       looked       <= frames[look[TABLE_BITS-1:0]];
       looked_at    <= look;
-      looked_valid <= !table_write;
+      looked_valid <= !table_write && !clear;
     end
 
   assign fresh        = looked_valid && looked_at == look;
@@ -184,6 +194,17 @@ module link_tx_retain #(
       stage_clear       <= 1'b0;
       out_valid         <= 1'b0;
       out_beat          <= '0;
+    end else if (clear) begin
+      state             <= S_IDLE;
+      frame_send        <= '0;
+      frame_new         <= '0;
+      replay_pending    <= 1'b0;
+      read_replay       <= 1'b0;
+      read_first        <= 1'b0;
+      replay_started    <= 1'b0;
+      stage_valid       <= 1'b0;
+      stage_clear       <= 1'b0;
+      out_valid         <= 1'b0;
     end else begin
       replay_started <= 1'b0;
 
@@ -267,11 +288,14 @@ module link_tx_retain #(
     end else begin
       oldest       <= frames[frame_tail[TABLE_BITS-1:0]];
       oldest_at    <= frame_tail;
-      oldest_valid <= !table_write;
+      oldest_valid <= !table_write && !clear;
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      frame_tail <= '0;
+      beat_tail  <= '0;
+    end else if (clear) begin
       frame_tail <= '0;
       beat_tail  <= '0;
     end else if (frame_tail != frame_send && state != S_SEARCH && oldest_valid && oldest_at == frame_tail

@@ -42,7 +42,7 @@ module hi_top #(
   logic [4:0]   txf_bytes;
   logic         tx_replay_valid;
   logic [15:0]  tx_replay_seq, tx_release_seq;
-  logic         tx_up, tx_retain_lost;
+  logic         tx_retain_clear, tx_up, tx_retain_lost;
   logic         log_valid, log_ready;
   logic [255:0] log_data;
   logic         reg_req, reg_write, reg_ack;
@@ -76,7 +76,7 @@ module hi_top #(
     .txf_valid(txf_valid), .txf_ready(txf_ready), .txf_data(txf_data), .txf_first(txf_first),
     .txf_last(txf_last), .txf_bytes(txf_bytes),
     .tx_replay_valid(tx_replay_valid), .tx_replay_seq(tx_replay_seq), .tx_release_seq(tx_release_seq),
-    .tx_up(tx_up), .tx_retain_lost(tx_retain_lost),
+    .tx_retain_clear(tx_retain_clear), .tx_up(tx_up), .tx_retain_lost(tx_retain_lost),
     .log_valid(log_valid), .log_ready(log_ready), .log_data(log_data),
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata), .core_irq(core_irq),
@@ -92,7 +92,7 @@ module hi_top #(
     .txf_valid(txf_valid), .txf_ready(txf_ready), .txf_data(txf_data), .txf_first(txf_first),
     .txf_last(txf_last), .txf_bytes(txf_bytes),
     .tx_replay_valid(tx_replay_valid), .tx_replay_seq(tx_replay_seq), .tx_release_seq(tx_release_seq),
-    .tx_up(tx_up), .tx_retain_lost(tx_retain_lost),
+    .tx_retain_clear(tx_retain_clear), .tx_up(tx_up), .tx_retain_lost(tx_retain_lost),
     .log_valid(log_valid), .log_ready(log_ready), .log_data(log_data),
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata), .irq(core_irq),

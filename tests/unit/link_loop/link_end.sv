@@ -112,6 +112,6 @@ module link_end #(
     .txf_valid(txf_valid), .txf_ready(txf_ready), .txf_data(txf_data), .txf_first(txf_first),
     .txf_last(txf_last), .txf_bytes(txf_bytes),
     .tx_replay_valid(tx_replay_valid), .tx_replay_seq(tx_replay_seq), .tx_release_seq(tx_release_seq),
-    .tx_up(tx_up), .tx_retain_lost(tx_retain_lost));
+    .tx_retain_clear(1'b0), .tx_up(tx_up), .tx_retain_lost(tx_retain_lost));
 
 endmodule
