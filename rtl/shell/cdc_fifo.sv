@@ -21,7 +21,8 @@ module cdc_fifo #(
   input  logic                     rd_ready,
   output logic [WIDTH-1:0]         rd_data,
   output logic [$clog2(DEPTH)+1:0] rd_level,     // entries the reader can see, a cycle late
-  output logic [$clog2(DEPTH):0]   written_seen  // entries published so far, mod 2 DEPTH, on rd_clk
+  output logic [$clog2(DEPTH):0]   written_seen, // entries published so far, mod 2 DEPTH, on rd_clk
+  output logic                     rd_resetting  // the read side's reset, for registers that copy its head
 );
 
   localparam int ADDR_BITS = $clog2(DEPTH);
@@ -40,6 +41,7 @@ module cdc_fifo #(
   cdc_reset #(.CLOCKED(1'b1)) rd_far_sync (.clk(rd_clk), .rst_in(wr_rst), .rst_out(rd_far));
   assign wr_reset = wr_own | wr_far;
   assign rd_reset = rd_own | rd_far;
+  assign rd_resetting = rd_reset;
   cdc_sync rd_alive_sync (.clk(wr_clk), .rst(wr_reset), .in(~rd_reset), .out(rd_alive));
   cdc_sync wr_alive_sync (.clk(rd_clk), .rst(rd_reset), .in(~wr_reset), .out(wr_alive));
 

@@ -40,6 +40,7 @@ module desc_store #(
 
   // RECORD CROSSING
   logic [4:0] unused_read_seen, unused_written_seen;
+  logic       unused_resetting;
   logic [5:0] unused_level;
   logic       unused_dropped;
 
@@ -49,7 +50,7 @@ module desc_store #(
     .wr_commit(1'b0), .wr_discard(1'b0), .wr_dropped(unused_dropped), .read_seen(unused_read_seen),
     .rd_clk(clk), .rd_rst(rst),
     .rd_valid(write_pending), .rd_ready(write_done), .rd_data(write_record),
-    .rd_level(unused_level), .written_seen(unused_written_seen));
+    .rd_level(unused_level), .written_seen(unused_written_seen), .rd_resetting(unused_resetting));
 
   // RING POSITION
   logic [31:0] log_head, log_index;

@@ -79,12 +79,13 @@ module link_rx #(
   logic        dropped;
   logic [10:0] level;
   logic [9:0]  unused_read_seen, unused_written_seen;
+  logic        unused_resetting;
 
   cdc_fifo #(.WIDTH(70), .DEPTH(512), .COMMIT(1'b1), .STYLE("block")) buffer (
     .wr_clk(rx_clk), .wr_rst(rx_rst), .wr_valid(beat_valid), .wr_ready(beat_ready), .wr_data(beat),
     .wr_commit(frame_commit), .wr_discard(frame_discard), .wr_dropped(dropped), .read_seen(unused_read_seen),
     .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(rxf_valid), .rd_ready(rxf_ready), .rd_data(out_beat),
-    .rd_level(level), .written_seen(unused_written_seen));
+    .rd_level(level), .written_seen(unused_written_seen), .rd_resetting(unused_resetting));
 
   assign rxf_data  = out_beat[63:0];
   assign rxf_bytes = out_beat[67:64];

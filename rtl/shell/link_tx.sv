@@ -61,24 +61,21 @@ module link_tx #(
     .replay_started(replay_started));
 
   // CROSSING
-  // A clear resets the crossing as a core reset does. The frame builder takes the crossing's read
-  // reset through a synchronizer of its own with the same input, so it never starts a frame from a
-  // beat that the reset has taken away.
+  // A clear resets the crossing as a core reset does. The frame builder's intake takes the
+  // crossing's own read reset, so it never starts a frame from a beat that the reset has taken
+  // away.
   logic         beat_valid, beat_ready;
   logic [134:0] beat;
   logic [5:0]   beat_level;
   logic         dropped;
   logic [4:0]   unused_read_seen, unused_written_seen;
+  logic         intake_rst;
 
   cdc_fifo #(.WIDTH(135), .DEPTH(16), .STYLE("distributed")) crossing (
     .wr_clk(core_clk), .wr_rst(retain_rst | clear), .wr_valid(store_valid), .wr_ready(store_ready), .wr_data(store_beat),
     .wr_commit(1'b0), .wr_discard(1'b0), .wr_dropped(dropped), .read_seen(unused_read_seen),
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(beat_valid), .rd_ready(beat_ready), .rd_data(beat),
-    .rd_level(beat_level), .written_seen(unused_written_seen));
-
-  logic intake_rst;
-
-  cdc_reset intake_reset (.clk(tx_clk), .rst_in(retain_rst | clear | tx_rst), .rst_out(intake_rst));
+    .rd_level(beat_level), .written_seen(unused_written_seen), .rd_resetting(intake_rst));
 
   // WORDS
   logic [4*LANES-1:0] data_word;

@@ -78,6 +78,7 @@ module sdram_ctrl #(
   logic [20:0] cmd_addr;
   logic [12:0] cmd_beats;
   logic [2:0]  unused_cmd_read, unused_cmd_written;
+  logic        unused_cmd_resetting;
   logic [3:0]  unused_cmd_level;
   logic        unused_cmd_dropped;
 
@@ -87,11 +88,12 @@ module sdram_ctrl #(
     .wr_commit(1'b0), .wr_discard(1'b0), .wr_dropped(unused_cmd_dropped), .read_seen(unused_cmd_read),
     .rd_clk(clk), .rd_rst(rst),
     .rd_valid(cmd_valid), .rd_ready(cmd_ready), .rd_data({cmd_write, cmd_addr, cmd_beats}),
-    .rd_level(unused_cmd_level), .written_seen(unused_cmd_written));
+    .rd_level(unused_cmd_level), .written_seen(unused_cmd_written), .rd_resetting(unused_cmd_resetting));
 
   logic        wdata_valid, wdata_pop;
   logic [63:0] wdata;
   logic [5:0]  unused_wdata_read, wdata_written;
+  logic        unused_wdata_resetting;
   logic [6:0]  unused_wdata_level;
   logic        unused_wdata_dropped;
 
@@ -102,11 +104,12 @@ module sdram_ctrl #(
     .wr_commit(1'b0), .wr_discard(1'b0), .wr_dropped(unused_wdata_dropped), .read_seen(unused_wdata_read),
     .rd_clk(clk), .rd_rst(rst),
     .rd_valid(wdata_valid), .rd_ready(wdata_pop), .rd_data(wdata),
-    .rd_level(unused_wdata_level), .written_seen(wdata_written));
+    .rd_level(unused_wdata_level), .written_seen(wdata_written), .rd_resetting(unused_wdata_resetting));
 
   logic        rdata_push, unused_rdata_ready;
   logic [63:0] rdata_beat;
   logic [9:0]  rdata_read, unused_rdata_written;
+  logic        unused_rdata_resetting;
   logic [10:0] unused_rdata_level;
   logic        unused_rdata_dropped;
 
@@ -118,7 +121,7 @@ module sdram_ctrl #(
     .wr_commit(1'b0), .wr_discard(1'b0), .wr_dropped(unused_rdata_dropped), .read_seen(rdata_read),
     .rd_clk(core_clk), .rd_rst(core_rst),
     .rd_valid(ctx_rd_valid), .rd_ready(ctx_rd_ready), .rd_data(ctx_rd_data),
-    .rd_level(unused_rdata_level), .written_seen(unused_rdata_written));
+    .rd_level(unused_rdata_level), .written_seen(unused_rdata_written), .rd_resetting(unused_rdata_resetting));
 
   // DESCRIPTOR STORE
   logic         log_write_pending, log_write_done;
