@@ -58,7 +58,7 @@ $(BUILD)/%/Vtb_top: $(TB_SV) $(TB_CPP) $(TB_H) $(RTL_ALL) $(PRIM_SRC) $(MODELS) 
 # RUNS
 # Variant B runs even when a scenario of A fails, so that a known miss in A never hides B's results.
 ci: $(SIM) $(SIM_B)
-	status=0; \
+	@status=0; \
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs \
 	  --jobs $(JOBS) --seed $(SEED) $(CI_SCENARIOS) || status=1; \
 	python3 $(CURDIR)/run_scenarios.py --sim $(SIM_B) --manifest $(CORPUS)/manifest.tsv --log-dir $(BUILD)/logs_b \

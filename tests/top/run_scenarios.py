@@ -91,6 +91,8 @@ def main():
         args.scenarios = [f"{name.partition('@')[0]}#{part}" + (f"@{name.partition('@')[2]}" if "@" in name else "")
                           for name in args.scenarios for part in range(args.parts)]
 
+    # the stage judge tells the runs apart by this line
+    print(f"run_scenarios.py --sim {args.sim}", flush=True)
     for path in (args.sim, args.manifest):
         if not os.path.isfile(path):
             print(f"missing {path}")
