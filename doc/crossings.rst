@@ -20,8 +20,9 @@ We use four methods, each from its own module:
   pulse per step. Up to 15 events can be in flight.
 * **Gray FIFO** (``cdc_fifo``): pointers cross in gray code through two
   flip-flops and the data stays in the memory until the pointer that covers
-  it has crossed. Either side's reset passes a reset sync into both sides,
-  and each port waits for the far side's release through a level sync.
+  it has crossed. Either side's reset resets both sides, its own at once
+  and the far one on the far clock (see `Reset crossings`_), and each port
+  waits for the far side's release through a level sync.
 
 The bound is the largest routed delay, from the launching flip-flop to the
 first flip-flop of the destination, that the method tolerates. For a gray
@@ -236,10 +237,10 @@ the routed netlist.
 Reset crossings
 ---------------
 
-Every domain reset asserts asynchronously. When the reset of one register
-asserts while a register of the same clock that it feeds stays out of reset,
-the fed register sees its input change at any point of its clock period and
-can take a mix of old and new bits. ``make rdc`` elaborates both variants
+Every domain reset asserts asynchronously in its own domain. When the reset
+of one register asserts while a register of the same clock that it feeds
+stays out of reset, the fed register sees its input change at any point of
+its clock period and can take a mix of old and new bits. ``make rdc`` elaborates both variants
 with Yosys (``read_slang``, ``proc``, ``flatten``, no mapping), and
 ``scripts/check_rdc.py`` lists every register with an asynchronous reset or
 set whose next value or enable depends through logic on a register of the
@@ -264,14 +265,26 @@ which would mean that the netlist was not read as intended. A small case in ``te
 two planted crossings and one safe path of each kind, and must give exactly
 the planted pair.
 
+The design keeps such crossings out in three ways. Each side of a crossing
+FIFO takes its own reset at once and the far side's reset through a
+``cdc_reset`` whose first stage alone is set asynchronously
+(``CLOCKED``), so it asserts on the side's own clock two edges late, one
+edge before the far pointer's jump to zero could reach ``rd_valid`` or
+``wr_ready``. The SDRAM controller's core reset flag is the same form with
+two stages. The outbound frame builder's intake registers take the
+crossing's own read reset (``rd_resetting``), so they clear in the same
+cycle as the head that they copy. Counters that survive another domain's
+reset (``RX_CRC_ERRORS``, ``RX_RELOCKS``, ``TX_REPLAYS``, ``TX_FRAMES``,
+``CTX_LOSSES``) count a pulse taken through two flip-flops of their own
+reset.
+
 Registers without an asynchronous reset are not taken as destinations. The
 core resets synchronously, so paths from the shell into the core are not
-covered (for example the read side of the inbound frame buffer, which an rx
-reset clears). Nor do we compare the routed delay of a same-clock reset path
-with the clock period.
+checked, although the crossing FIFOs' core sides now take a shell domain's
+reset on the core clock. Nor do we compare the routed delay of a same-clock
+reset path with the clock period.
 
-On the design as it stands the check finds 85 crossings, 82 in A and 85 in
-B. We waive 18 and 67 are open, so the ``rdc`` stage fails.
+The check finds 22 crossings, 20 in A and 22 in B, and every one is waived.
 
 .. list-table::
    :header-rows: 1
@@ -281,75 +294,39 @@ B. We waive 18 and 67 are open, so the ``rdc`` stage fails.
      - Source (reset)
      - Clock
      - Bits
-     - Status
-   * - ``link_rx.crc_errors`` (``rx_stat_rst``)
-     - ``link_rx_frame.crc_error`` (``rx_rst``)
-     - rx
-     - 32
-     - open. A framing restart clears the enable of the ``RX_CRC_ERRORS``
-       counter between rx edges.
-   * - ``link_rx.relocks`` (``rx_stat_rst``)
-     - ``link_rx_train.relock`` (``rx_rst``)
-     - rx
-     - 32
-     - open, as above for ``RX_RELOCKS``
-   * - ``link_tx.replays`` (``tx_rst``)
-     - ``replay_event.dst_pulse`` (core or tx reset)
-     - tx
-     - 32
-     - open, as above for ``TX_REPLAYS`` at a core reset
-   * - 13 registers of ``link_tx_frame`` (``tx_rst``), among them
-       ``following``, ``current`` and ``loaded``
-     - read side of ``link_tx.crossing`` (core or tx reset)
-     - tx
-     - 1 to 128
-     - open. A core reset clears the read side between tx edges, so a
-       refill can take part of a beat, and the CRC is formed over what was
-       taken.
-   * - 23 registers of ``sdram_ctrl`` (``sdram_rst``), among them
-       ``ctx_addr``, ``write_claim`` and ``source``
-     - ``core_reset_seen`` (``core_rst``)
-     - sdram
-     - 1 to 21
-     - open. A core reset sets both stages of the flag, so the stage in use
-       rises between sdram edges.
-   * - 20 registers of ``sdram_ctrl`` (``sdram_rst``), among them
-       ``ctx_addr``, ``ev_next_addr`` and ``record_beat_q``
-     - sdram side of the command, record, write and read FIFOs (core or
-       sdram reset)
-     - sdram
-     - 1 to 64
-     - open. A core reset clears the sdram side of each FIFO between sdram
-       edges.
-   * - B: ``ctx_lost`` and ``reset_seen_prev`` (``core_rst``)
-     - ``reset_seen`` (``sdram_rst``)
+     - Reason for the waiver
+   * - ``capture`` stage of ``crc_sync``, ``relock_sync`` (``rx_stat_rst``)
+       and ``replay_sync`` (``tx_rst``)
+     - ``crc_error``, ``relock`` (``rx_rst``), ``replay_event`` output
+       (core or tx reset)
+     - rx, tx
+     - 1
+     - first stage of the counter's synchronizer, which may go metastable by
+       design
+   * - B: ``capture`` stage of ``up_sync`` and ``event_sync``
+       (``core_rst``)
+     - ``reset_seen`` (``sdram_rst``), ``missed_event`` (sdram or core
+       reset)
      - core
      - 1
-     - open. Both sample the asynchronous rise of ``reset_seen[1]`` and can
-       resolve differently, which loses the ``ctx_lost`` pulse.
-   * - B: ``ctx_lost`` (``core_rst``)
-     - ``missed_sync`` (sdram or core reset)
-     - core
-     - 1
-     - waived, a pulse at an sdram reset, which loses the contents anyway
+     - first stage of the ``ctx_lost`` synchronizers
    * - ``reset_ctrl.core_seen_sync`` (``mgmt_rst``)
      - ``core_seen`` (core reset request)
      - mgmt
      - 1
-     - waived, the first stage of its synchronizer
+     - first stage of its synchronizer
    * - ``link_tx.tx_up`` (``core_rst``)
      - ``sending_sync.stable`` (core or tx reset)
      - core
      - 1
-     - waived, a level that falls a cycle early or late
+     - a level that falls a cycle early or late
    * - ``link_tx.held_before`` and ``tx_retain_lost`` (``core_rst``)
      - ``held_reset`` output (``tx_rst``)
      - core
      - 1
-     - waived. The rise is masked and the fall that is detected is
-       synchronous.
+     - the rise is masked and the fall that is detected is synchronous
    * - 13 ``ODDRX2F`` of ``link_tx_lanes`` (``tx_edge_rst``)
      - ``data_word`` and ``frame_word`` (``tx_rst``)
      - tx
      - 1
-     - waived, one upset word on the wire in a frame that the reset cuts
+     - one upset word on the wire in a frame that the reset cuts
