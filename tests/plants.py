@@ -21,8 +21,8 @@ PLANTS = {
     ),
     "no_cut": (
         "rtl/core/hi_core.sv",
-        "assign cut = rx_lost_q || (rx_up_qq && !rx_up_q);",
-        "assign cut = 1'b0;",
+        "cut <= rx_lost || (rx_up_q && !rx_up);",
+        "cut <= 1'b0;",
         "a loss of the receiver cuts no job",
     ),
     "same_tap": (
