@@ -319,7 +319,7 @@ module sdram_ctrl #(
   // next clock will see, to keep the compares out of the evaluate clock.
   logic [5:0]  write_claim;
   logic [9:0]  read_claim;
-  logic [12:0] chunk_q;
+  logic [12:0] chunk_q, read_limit;
   logic        write_room, read_room;
   logic [1:0]  ctx_settle;
   logic        claim_write, claim_read;
@@ -331,6 +331,7 @@ module sdram_ctrl #(
       write_claim <= '0;
       read_claim  <= '0;
       chunk_q     <= '0;
+      read_limit  <= 13'(RDFIFO_DEPTH - 1);
       write_room  <= 1'b1;
       read_room   <= 1'b1;
       claim_write <= 1'b0;
@@ -349,9 +350,10 @@ module sdram_ctrl #(
       if (claim_write) write_claim <= write_claim + 6'(chunk_q);
       if (claim_read)  read_claim  <= read_claim + 10'(chunk_q);
       chunk_q    <= ctx_chunk;
+      read_limit <= 13'(RDFIFO_DEPTH - 1) - ctx_chunk;   // always RDFIFO_DEPTH - 1 - chunk_q
       // at least min(ctx_left, CHUNK) beats free, without the chunk's own compare in the way
       write_room <= 6'(wdata_written - write_claim) >= 6'(CHUNK) || ctx_left <= 13'(6'(wdata_written - write_claim));
-      read_room  <= 13'(10'(read_claim - rdata_read)) <= 13'(RDFIFO_DEPTH - 1) - chunk_q;
+      read_room  <= 13'(10'(read_claim - rdata_read)) <= read_limit;
     end
 
   // NEXT ROW
