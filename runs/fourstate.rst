@@ -1,8 +1,8 @@
 Four-state run
 ==============
 
-Commit: a3cf132 (testbench), 82e7a0b (netlist target), RTL at ba6037b, Icarus
-Verilog 13.0 (stable), Yosys with ``read_slang``
+Commit: a3cf132 (testbench), 82e7a0b (netlist target), RTL at ba6037b and
+98fbff5, Icarus Verilog 13.0 (stable), Yosys with ``read_slang``
 
 The testbench in ``tests/fourstate`` wraps ``hi_top`` with the primitive
 models of ``rtl/prim`` under a 1 ps timescale. A 25 MHz oscillator runs
@@ -161,6 +161,11 @@ locked. From the variant A report::
    PASS sdram_cke
    PASS spi_miso
    15 passed, 0 failed
+
+At 98fbff5, after the mends of the defects seen at the ports, ``make -j2
+fourstate-netlist`` passed again: 15 of 15 pins in each variant, with
+``CLOCK_STATUS 00000007`` read inside the window, in 9 minutes with
+the place and route runs on the machine.
 
 With ``+plant`` the testbench forces ``sdram_cke`` to X for 1 us inside
 the window, and the check reports it::

@@ -1,7 +1,8 @@
 Rate runs
 =========
 
-Commit: a8669ff for the rebuilt decode core. The first figures below each
+Commit: 98fbff5 for the runs after the port defect mends, a8669ff for the
+rebuilt decode core. The first figures below each
 table were taken at ee08339 with the RTL as at 1b3f240, the previous decode
 core, and variant B's run at 15a30fc.
 
@@ -13,6 +14,34 @@ link path and the ASIC model of the top-level testbench, and measure the
 output rate at the 90 MHz core clock. All run outside CI, each from one make
 target, and all read the decode core as it stands. The engine and A runs
 ran unchanged on the rebuilt decode core, and B's run was made on it.
+
+After the port defect mends
+---------------------------
+
+At 98fbff5, with the mends of the defects seen at the ports (stream
+framing's check word and end mark, the dispatcher's replaced verdicts, the
+link's peer reset and the crossing resets), the three runs were repeated
+with eight place and route runs on the machine:
+
+.. list-table:: Rates at 98fbff5 against a8669ff
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - a8669ff
+     - 98fbff5
+   * - ``make rate-engine``, bytes a cycle over the corpus
+     - 3.183 (model 3.184)
+     - 3.183 (model 3.184), 228 streams, none outside the tolerance
+   * - ``make rate-a``, steady-state output
+     - 844.2 MB/s
+     - 844.8 MB/s, outbound link 97.9% of raw
+   * - ``make rate-b``, steady-state output
+     - 614.0 MB/s
+     - 613.7 MB/s, 283 saves and 282 restores, SDRAM 48.5% of peak
+
+The corpus gained one malformed stream (``gzip_bad_crc_short``), which ends
+with the model's ``BAD_DATA_CHECK``.
 
 Rebuilt decode core
 -------------------
