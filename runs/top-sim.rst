@@ -5,7 +5,7 @@ Commit: c5daddd for the testbench and the first results below, f6c6c9c for
 the run before the fixes, 491e00e for the full corpus, 7befa45 for the link
 rules and the losses of clock and framing, fa67492 (RTL as at a183762) for
 the losses that end every unsent job, with the CI set and the losses
-repeated at e106e57.
+repeated at e106e57, and the losses again at 98fbff5.
 
 The testbench runs the whole image, ``hi_top`` with ``VARIANT`` 0 (four
 engines), in Verilator 5.046 with ``--timing``. ``tests/top/tb_top.sv`` wraps
@@ -268,6 +268,10 @@ with ``LINK_ERROR``. The relock times are those of 7befa45 to 0.1 us
 2 ms loss and 72.7 to 72.8 us after framing is restored)::
 
   jobs open in the core at the loss, each to end with LINK_ERROR: 3 with input still to send, 0 with all input sent, 1 with all input acknowledged. 0 other jobs open at the ASIC
+
+At 98fbff5, after the mends of the defects seen at the ports, ``make -C
+tests/top loss`` passed 12 of 12 again: the link was up both ways 71.2 to
+80.8 us after the clock's return and 73.0 us after framing was restored.
 
 Two copies of the new RTL under ``build/`` showed that each check of
 ``loss_after_input`` catches its own part of the change. With the status
