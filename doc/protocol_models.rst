@@ -278,9 +278,10 @@ until then drops every other inbound frame. The ASIC answers every
 ``LINK_RESET`` but acts on one only when its epoch differs from the last one
 acted on, or the link has relocked since then.
 
-L9. A core reset also empties the tx retain buffer and the outbound crossing
-FIFO, because sequence numbers restart at zero and an old frame must never
-be replayed under a new number.
+L9. A core reset, and a peer's ``LINK_RESET`` that the core takes, also
+empty the tx retain buffer and the outbound crossing FIFO, because sequence
+numbers restart at zero and an old frame must never be replayed under a new
+number.
 
 L10. Inbound data for a tag whose job has ended, or for a free tag, is taken,
 acknowledged and dropped.
@@ -313,8 +314,9 @@ names the test that covers each rule.
    * - L3
      - ``RESYNC`` repeated until any new acknowledge, no answer sent
      - repeated until the ``RESYNC_ACK`` with its own number, and an
-       inbound ``RESYNC`` answered
-     - ``link_status_waits_for_ack``, ``link_asic_resync``
+       inbound ``RESYNC`` answered once
+     - ``link_status_waits_for_ack``, ``link_asic_resync``,
+       ``link_resync_answered_once``
    * - L4
      - every unacknowledged frame voided at the tx reset, sequenced frames
        held only until the ``RESYNC`` left
@@ -341,9 +343,10 @@ names the test that covers each rule.
        ``LINK_RESET`` taken only once the link is up
      - ``link_link_reset_repeated``
    * - L9
-     - in: the retain buffer and the outbound crossing take the core reset
-     - unchanged
-     - ``reset_core``
+     - in for a core reset: the retain buffer and the outbound crossing
+       take it
+     - they are emptied by a peer's ``LINK_RESET`` as well
+     - ``reset_core``, ``link_peer_reset_burst``
    * - L10
      - in: ``dispatch_rx`` takes and acknowledges data of a free tag
      - unchanged

@@ -1,8 +1,130 @@
 Variant B at full size
 ======================
 
-Commit: b0ab501 for the latest runs (rebuilt decode core, context manager);
-2566c03, f153bef and dae3929 for the runs before them
+Commit: 98fbff5 for the latest runs (mends of the defects seen at the
+ports) and a885b3e for the run before its SDRAM change; b0ab501 for the
+rebuilt decode core and the context manager; 2566c03, f153bef and dae3929
+for the runs before them
+
+After the port defect mends
+---------------------------
+
+B was placed and routed with the four seeds of A, in the same flow and with
+the same options (record of A). At 98fbff5 it packs to 76,410 LUT cells
+(91.4%), 30,654 flip-flops, 105 EBRs and no multiplier, and the routed seeds
+took 24 to 45 minutes.
+
+.. list-table:: Variant B at 98fbff5, MHz after routing
+   :header-rows: 1
+   :widths: 24 15 15 15 15 16
+
+   * - Clock (target)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Verdict
+   * - core (90)
+     - 64.50
+     - stopped
+     - 66.58
+     - 67.40
+     - fail
+   * - rx word (150)
+     - 175.56
+     -
+     - 179.63
+     - 170.36
+     - pass
+   * - tx word (150)
+     - 174.09
+     -
+     - 153.26
+     - 197.36
+     - pass
+   * - SDRAM (125)
+     - 129.82
+     -
+     - 124.81
+     - 124.83
+     - seed 1 only
+   * - management (25)
+     - 135.43
+     -
+     - 108.33
+     - 106.10
+     - pass
+
+Seed 2 placed, but its overuse stayed at about 48,000 wires for the last
+20 of its 47 minutes of routing, and we stopped it. nextpnr reported no
+hold violation on the routed seeds. The
+core clock misses by 25% to 28%, and on every routed seed its worst path
+is the context port's handshake: an engine's ``ctx_poison`` into the
+context manager's ``beats_owed``, 14.8 to 15.5 ns with 11.9 to 12.6 ns of
+routing.
+
+The SDRAM clock was the reason for the second run. At a885b3e it missed on
+seeds 1 to 3 (115.50, 119.82 and 123.05 MHz; 130.01 on seed 4), each worst
+path running from the read FIFO's crossed pointer through
+``read_claim - rdata_read``, ``RDFIFO_DEPTH - 1 - chunk_q`` and their compare
+into ``read_room``, with 5.3 to 5.8 ns of routing::
+
+   Info: 2.84 ns logic, 5.82 ns routing    (seed 1, sdram_clk_int)
+
+98fbff5 registers the limit beside ``chunk_q``, which took one carry chain
+out of that path. The worst SDRAM path then runs from ``ctx_left`` through
+the chunk size into the new limit, 8.0 ns with 5.6 to 5.8 ns of routing,
+and misses by 0.2% on seeds 3 and 4 while seed 1 passes with 3.9% of
+margin. Every routed path of this domain that misses is over 70% routing,
+and no floorplan places the controller beside its pins.
+
+.. list-table:: Variant B at a885b3e, MHz after routing
+   :header-rows: 1
+   :widths: 24 15 15 15 15 16
+
+   * - Clock (target)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Verdict
+   * - core (90)
+     - 72.82
+     - 71.17
+     - 62.78
+     - 73.94
+     - fail
+   * - rx word (150)
+     - 156.15
+     - 178.67
+     - 179.73
+     - 168.41
+     - pass
+   * - tx word (150)
+     - 167.98
+     - 172.41
+     - 154.23
+     - 176.96
+     - pass
+   * - SDRAM (125)
+     - 115.50
+     - 119.82
+     - 123.05
+     - 130.01
+     - seed 4 only
+   * - management (25)
+     - 120.39
+     - 117.52
+     - 117.18
+     - 120.41
+     - pass
+
+.. figure:: pictures/pnr-b-98fbff5-seed1.png
+
+   Seed 1 placement at 98fbff5, colours as in the record of A.
+
+Not run at these commits: the floorplan and the locked shell, the routed
+crossing bounds, and a bitstream pack of the routed design.
 
 Rebuilt decode core and context manager
 ---------------------------------------
