@@ -1,8 +1,136 @@
 Variant A at full size
 ======================
 
-Commit: b0ab501 for the latest runs (rebuilt decode core); 2566c03,
-f153bef and dae3929 for the runs before them, d3600d9 for the first attempt
+Commit: 98fbff5 for the latest runs (mends of the defects seen at the
+ports) and a885b3e for the run before its SDRAM change; b0ab501 for the
+rebuilt decode core; 2566c03, f153bef and dae3929 for the runs before them,
+d3600d9 for the first attempt
+
+After the port defect mends
+---------------------------
+
+The mends of the defects seen at the ports touch the link, the crossing
+FIFOs' resets, framing's trailer check and the dispatcher's records, and the
+RTL of 430a4cc (the core's and the decode core's shorter paths, no
+multiplier) had not been placed at full size, so both variants were placed
+and routed again. We ran ``make synth`` (``synth_ecp5 -nowidelut``, 10 to 13
+minutes) and ``scripts/pnr.sh a SEED`` for seeds 1 to 4 side by side with
+the four seeds of B, with the same nextpnr options as before
+(``--placer static``, ``constraints/hi_top.lpf``, no allow-fail or
+allow-unconstrained option, no floorplan). At 98fbff5 A packs to 83,172 LUT
+cells (99.4%), 33,540 flip-flops and 132 EBRs, and seeds 1 to 3 took 40 to
+44 minutes with up to twelve runs on the machine.
+
+.. list-table:: Variant A at 98fbff5, MHz after routing
+   :header-rows: 1
+   :widths: 24 15 15 15 15 16
+
+   * - Clock (target)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Verdict
+   * - core (90)
+     - 69.96
+     - 66.58
+     - 70.02
+     - 68.42
+     - fail
+   * - rx word (150)
+     - 176.58
+     - 192.79
+     - 187.79
+     - 175.04
+     - pass
+   * - tx word (150)
+     - 169.12
+     - 163.27
+     - 177.49
+     - 161.81
+     - pass
+   * - SDRAM (125)
+     - 136.41
+     - 141.36
+     - 144.99
+     - 145.29
+     - pass
+   * - management (25)
+     - 121.33
+     - 107.64
+     - 119.65
+     - 115.77
+     - pass
+
+All four seeds routed, seed 4 in 67 minutes, and nextpnr reported no hold
+violation on any. On the committed seed every clock but the core meets its
+target, and so it does on seeds 2 to 4. From the log of seed 1::
+
+   Info: Max frequency for clock          '$glbnet$shell.tx_clk': 169.12 MHz (PASS at 150.01 MHz)
+   Info: Max frequency for clock   '$glbnet$shell.sdram_clk_int': 136.41 MHz (PASS at 125.00 MHz)
+   Info: Max frequency for clock          '$glbnet$shell.rx_clk': 176.58 MHz (PASS at 150.01 MHz)
+   ERROR: Max frequency for clock              '$glbnet$core_clk': 69.96 MHz (FAIL at 90.00 MHz)
+
+The core clock misses by 22% to 26%. Its worst paths are 14.3 to 15.0 ns
+with 11.6 to 12.6 ns of routing: on seeds 1 and 4 framing's state into the
+enable of a header byte, on seeds 2 and 3 an engine's input FIFO read
+pointer into the enable of the core's shared inbound slice (the ready chain
+that wants a registered room flag). The run before the SDRAM change, at a885b3e,
+reached 73.9 to 78.8 MHz on seeds 1 to 3 with the same RTL but one
+register, so most of the spread is placement. Its figures:
+
+.. list-table:: Variant A at a885b3e, MHz after routing
+   :header-rows: 1
+   :widths: 24 15 15 15 15 16
+
+   * - Clock (target)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Verdict
+   * - core (90)
+     - 78.76
+     - 77.78
+     - 73.89
+     - stopped
+     - fail
+   * - rx word (150)
+     - 176.40
+     - 160.67
+     - 165.04
+     -
+     - pass
+   * - tx word (150)
+     - 162.07
+     - 182.75
+     - 181.42
+     -
+     - pass
+   * - SDRAM (125)
+     - 144.74
+     - 142.41
+     - 127.47
+     -
+     - pass
+   * - management (25)
+     - 106.37
+     - 101.63
+     - 122.04
+     -
+     - pass
+
+Seed 4 at a885b3e still had 58,000 overused wires after 85 minutes of
+routing, and we stopped it. A's SDRAM worst paths run into the refresh
+start (``start_refresh_q``) and the context chunk size, with 4.7 to 5.7 ns
+of routing, and pass on every routed seed at both commits.
+
+.. figure:: pictures/pnr-a-98fbff5-seed1.png
+
+   Seed 1 placement at 98fbff5, colours as below.
+
+Not run at these commits: the floorplan and the locked shell, the routed
+crossing bounds, and a bitstream pack of the routed design.
 
 Rebuilt decode core
 -------------------
