@@ -1,8 +1,22 @@
 Out-of-context timing of the engine
 ===================================
 
-Commit: 3ddb5fc for the rebuilt decode core; 9e54e23 for the sections
-after it
+Commit: RTL of 98fbff5 for the engine boundary after the port defect mends;
+3ddb5fc for the rebuilt decode core; 9e54e23 for the sections after it
+
+Engine boundary after the port defect mends
+-------------------------------------------
+
+The stand-in decode core of ``engine_boundary`` had lost step with the real
+core's ports (the context request and response, and the check word pulse),
+so the flow stopped in elaboration. With the ports added,
+``flow/ooc_engine/run.sh engine_boundary 1 2`` on the RTL of 98fbff5 gives
+118.43 MHz on seed 1 (fails 120) and 120.66 MHz on seed 2, at 5,005 LUT
+cells, against 129.58 MHz and 5,579 LUT cells at 9e54e23. The worst path of seed 1 runs from the copier's
+output FIFO head through framing's output limit into ``limit_near``, 8.44 ns
+with 5.15 ns of routing::
+
+  Info: 3.29 ns logic, 5.15 ns routing
 
 Rebuilt decode core
 -------------------
