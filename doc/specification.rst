@@ -292,7 +292,9 @@ or ``OUTPUT_LIMIT`` its later jobs end on that engine and name it. After
 engine 255. A status whose error the dispatcher gives in place of the
 engine's (``STREAM_FAILED``, ``LINK_ERROR`` or ``RESET_ERROR``) has
 ``stream_end`` clear and ``bytes_out`` zero, because the job's output is
-discarded.
+discarded. A job that its engine had already taken when the stream failed
+names that engine, and its ``bytes_in``, ``check`` and ``cycles`` are the
+engine's.
 
 A job whose input ends before its stream does is a normal job. Its status
 has ``stream_end`` clear and the engine keeps the decoder state for the
